@@ -1,0 +1,23 @@
+# dtsp_slice: the specification's limits for the slice partition
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 28000
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 11.764
+uncertainty_ns = [0.05, 0.353]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 1.5]
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal1"
