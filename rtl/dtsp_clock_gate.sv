@@ -1,0 +1,20 @@
+// ============================================================================
+// dtsp_clock_gate.sv
+// Latch-based clock gate with test enable
+// ============================================================================
+
+module dtsp_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_en,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_en),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,33 @@
+// ============================================================================
+// dtsp_sync.sv
+// Multi-flop synchronizer for level signals
+// ============================================================================
+
+module dtsp_sync #(
+  parameter int WIDTH  = 1,
+  parameter int STAGES = 2
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] sync_stage [STAGES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < STAGES; i++) begin
+        sync_stage[i] <= '0;
+      end
+    end else begin
+      sync_stage[0] <= d;
+      for (int i = 1; i < STAGES; i++) begin
+        sync_stage[i] <= sync_stage[i-1];
+      end
+    end
+  end
+
+  assign q = sync_stage[STAGES-1];
+
+endmodule
