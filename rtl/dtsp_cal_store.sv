@@ -1,0 +1,186 @@
+// ============================================================================
+// dtsp_cal_store.sv
+// Per-bin offset tables in two 2048x64 macros
+// ============================================================================
+
+module dtsp_cal_store (
+  input  logic        clk_solve,
+  input  logic        rst_core_n,
+
+  input  logic        decode_read,
+  input  logic [11:0] decode_word,
+  output logic [63:0] decode_data,
+
+  input  logic        cal_req,
+  input  logic        cal_write,
+  input  logic        cal_fill,
+  input  logic [11:0] cal_word,
+  input  logic [63:0] cal_wdata,
+  output logic        cal_ack,
+  output logic [63:0] cal_rdata,
+  output logic        cal_pending
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    READ,
+    CAPTURE,
+    WRITE,
+    FILL,
+    ACKNOWLEDGE
+  } access_state_t;
+
+  access_state_t state;
+  logic [10:0]   fill_address;
+  logic          read_macro;
+  logic          data_macro;
+
+  // --------------------------------------------------------------------------
+  // Register access sequence
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk_solve or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      state <= IDLE;
+      fill_address <= 11'd0;
+      cal_ack <= 1'b0;
+    end
+    else begin
+      case (state)
+        IDLE: begin
+          fill_address <= 11'd0;
+          if (cal_req & cal_fill) begin
+            state <= FILL;
+          end
+          else if (cal_req & cal_write) begin
+            state <= WRITE;
+          end
+          else if (cal_req) begin
+            state <= READ;
+          end
+        end
+        READ: begin
+          state <= CAPTURE;
+        end
+        CAPTURE: begin
+          state <= ACKNOWLEDGE;
+          cal_ack <= 1'b1;
+        end
+        WRITE: begin
+          state <= ACKNOWLEDGE;
+          cal_ack <= 1'b1;
+        end
+        FILL: begin
+          fill_address <= fill_address + 11'd1;
+          if (fill_address == 11'd2047) begin
+            state <= ACKNOWLEDGE;
+            cal_ack <= 1'b1;
+          end
+        end
+        default: begin
+          if (!cal_req) begin
+            state <= IDLE;
+            cal_ack <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // The sequencer holds the solve clock on while this is high, because the
+  // request is seen and completed only on gated edges
+  assign cal_pending = cal_req | (state != IDLE);
+
+  // --------------------------------------------------------------------------
+  // Macro pins
+  // --------------------------------------------------------------------------
+
+  logic        access_read;
+  logic        access_write;
+  logic        filling;
+  logic [1:0]  macro_enable;
+  logic [1:0]  macro_write;
+  logic [1:0]  macro_read;
+  logic [10:0] macro_address;
+
+  assign access_read = state == READ;
+  assign access_write = state == WRITE;
+  assign filling = state == FILL;
+
+  assign macro_read[0] = (decode_read & ~decode_word[11]) | (access_read & ~cal_word[11]);
+  assign macro_read[1] = (decode_read & decode_word[11]) | (access_read & cal_word[11]);
+  assign macro_write[0] = filling | (access_write & ~cal_word[11]);
+  assign macro_write[1] = filling | (access_write & cal_word[11]);
+  assign macro_enable = macro_read | macro_write;
+
+  always_comb begin
+    if (decode_read) begin
+      macro_address = decode_word[10:0];
+    end
+    else if (filling) begin
+      macro_address = fill_address;
+    end
+    else begin
+      macro_address = cal_word[10:0];
+    end
+  end
+
+  logic [63:0] macro_dout_0;
+  logic [63:0] macro_dout_1;
+
+  dtsp_sram_2048x64 u_offset_0 (
+    .clk  (clk_solve),
+    .men  (macro_enable[0]),
+    .wen  (macro_write[0]),
+    .ren  (macro_read[0]),
+    .addr (macro_address),
+    .din  (cal_wdata),
+    .dout (macro_dout_0)
+  );
+
+  dtsp_sram_2048x64 u_offset_1 (
+    .clk  (clk_solve),
+    .men  (macro_enable[1]),
+    .wen  (macro_write[1]),
+    .ren  (macro_read[1]),
+    .addr (macro_address),
+    .din  (cal_wdata),
+    .dout (macro_dout_1)
+  );
+
+  // --------------------------------------------------------------------------
+  // Read capture
+  // --------------------------------------------------------------------------
+
+  // Capture every cycle with no enable, so that no logic sits between the
+  // macro outputs and these flops. The macro holds its data until the next read.
+  logic [63:0] capture_0;
+  logic [63:0] capture_1;
+
+  always_ff @(posedge clk_solve) begin
+    capture_0 <= macro_dout_0;
+    capture_1 <= macro_dout_1;
+  end
+
+  // data_macro changes on the capture edge, so a word stays selected until
+  // the next read's data replaces it
+  always_ff @(posedge clk_solve or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      read_macro <= 1'b0;
+      data_macro <= 1'b0;
+    end
+    else begin
+      if (macro_read[0]) begin
+        read_macro <= 1'b0;
+      end
+      else if (macro_read[1]) begin
+        read_macro <= 1'b1;
+      end
+      data_macro <= read_macro;
+    end
+  end
+
+  assign decode_data = data_macro ? capture_1 : capture_0;
+  assign cal_rdata = decode_data;
+
+endmodule

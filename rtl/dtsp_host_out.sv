@@ -1,0 +1,250 @@
+// ============================================================================
+// dtsp_host_out.sv
+// Host FIFO, stream port and decode stall
+// ============================================================================
+
+module dtsp_host_out (
+  input  logic        clk_core,
+  input  logic        clk_solve,
+  input  logic        clk_host,
+  input  logic        rst_core_n,
+  input  logic        rst_host_n,
+  input  logic        test_mode,
+
+  input  logic        word_valid,
+  input  logic [31:0] word_data,
+  input  logic        word_last,
+
+  output logic [31:0] host_data,
+  output logic        host_valid,
+  output logic        host_last,
+  input  logic        host_ready,
+
+  output logic        stall_n,
+  output logic        profile_done,
+  output logic        profile_cut
+);
+
+  // The write at solve edge k that brings the level to ALMOST_FULL clears
+  // stall_n at edge k+1, and the gate latches pass that low enable in the
+  // second half of the same cycle, so edge k+1 still writes and edge k+2 is
+  // the first one stopped. No word is in flight behind the FIFO because the
+  // whole decode path stops with it, so the level peaks at 13 of 16, and the
+  // late read pointer can only overstate the level.
+  localparam logic [4:0] ALMOST_FULL = 5'd12;
+
+  // --------------------------------------------------------------------------
+  // Clears across the crossing
+  // --------------------------------------------------------------------------
+
+  logic host_running;
+  logic core_running;
+  logic write_clear_n;
+  logic read_clear_n;
+
+  dtsp_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_host_reset_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (rst_host_n),
+    .q     (host_running)
+  );
+
+  dtsp_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_core_reset_sync (
+    .clk   (clk_host),
+    .rst_n (rst_host_n),
+    .d     (rst_core_n),
+    .q     (core_running)
+  );
+
+  // Scan shift must not clear through the synchronizer flops, so test_mode
+  // leaves each side to its own reset
+  assign write_clear_n = rst_core_n & (host_running | test_mode);
+  assign read_clear_n = rst_host_n & (core_running | test_mode);
+
+  // --------------------------------------------------------------------------
+  // Pointer synchronizers
+  // --------------------------------------------------------------------------
+
+  // One stage longer than the reset synchronizers, so a pointer that a reset
+  // changed in several bits arrives after the clear it comes with
+  logic [4:0] write_gray;
+  logic [4:0] read_gray;
+  logic [4:0] write_gray_host;
+  logic [4:0] read_gray_core;
+
+  dtsp_sync #(
+    .WIDTH  (5),
+    .STAGES (3)
+  ) u_write_pointer_sync (
+    .clk   (clk_host),
+    .rst_n (read_clear_n),
+    .d     (write_gray),
+    .q     (write_gray_host)
+  );
+
+  dtsp_sync #(
+    .WIDTH  (5),
+    .STAGES (3)
+  ) u_read_pointer_sync (
+    .clk   (clk_core),
+    .rst_n (write_clear_n),
+    .d     (read_gray),
+    .q     (read_gray_core)
+  );
+
+  // --------------------------------------------------------------------------
+  // Write side
+  // --------------------------------------------------------------------------
+
+  logic [32:0] fifo_memory [16];
+  logic [4:0]  write_pointer;
+  logic [4:0]  write_pointer_next;
+  logic [4:0]  read_pointer_core;
+  logic [4:0]  write_level;
+  logic        fifo_write;
+
+  logic        cut_request_toggle;
+  logic        cut_taken_toggle;
+  logic        cut_request;
+  logic        in_profile;
+  logic        discard;
+  logic        cut_now;
+  logic        cut_toggle;
+  logic        done_toggle;
+
+  for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : g_read_binary
+    assign read_pointer_core[bit_index] = ^read_gray_core[4:bit_index];
+  end
+
+  assign write_level = write_pointer - read_pointer_core;
+  assign write_pointer_next = write_pointer + 5'd1;
+
+  // After a host reset the rest of the current profile is dropped, so the
+  // stream restarts with word 0 of the next profile
+  assign cut_request = cut_request_toggle ^ cut_taken_toggle;
+  assign cut_now = ~discard & (cut_request | ~host_running) & (in_profile | word_valid);
+  assign fifo_write = word_valid & ~discard & ~cut_request & host_running;
+
+  always_ff @(posedge clk_solve) begin
+    if (fifo_write) begin
+      fifo_memory[write_pointer[3:0]] <= {word_last, word_data};
+    end
+  end
+
+  always_ff @(posedge clk_solve or negedge write_clear_n) begin
+    if (!write_clear_n) begin
+      write_pointer <= 5'd0;
+      write_gray <= 5'd0;
+    end
+    else if (fifo_write) begin
+      write_pointer <= write_pointer_next;
+      write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+    end
+  end
+
+  always_ff @(posedge clk_solve or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      cut_taken_toggle <= 1'b0;
+      in_profile <= 1'b0;
+      discard <= 1'b0;
+      cut_toggle <= 1'b0;
+      done_toggle <= 1'b0;
+    end
+    else begin
+      cut_taken_toggle <= cut_request_toggle;
+      if (word_valid) begin
+        in_profile <= ~word_last;
+      end
+      if (word_valid & word_last) begin
+        discard <= 1'b0;
+      end
+      else if (cut_now) begin
+        discard <= 1'b1;
+      end
+      if (cut_now) begin
+        cut_toggle <= ~cut_toggle;
+      end
+      if (word_valid & word_last) begin
+        done_toggle <= ~done_toggle;
+      end
+    end
+  end
+
+  // Overflow check
+  assert property (@(posedge clk_solve) disable iff (!write_clear_n) fifo_write |-> (write_level < 5'd16));
+
+  // --------------------------------------------------------------------------
+  // Stall flag and pulses on the ungated clock
+  // --------------------------------------------------------------------------
+
+  logic host_running_last;
+  logic host_went_down;
+  logic fifo_holds_words;
+  logic cut_toggle_seen;
+  logic done_toggle_seen;
+
+  assign host_went_down = host_running_last & ~host_running;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      stall_n <= 1'b1;
+      fifo_holds_words <= 1'b0;
+      host_running_last <= 1'b0;
+      cut_request_toggle <= 1'b0;
+      cut_toggle_seen <= 1'b0;
+      done_toggle_seen <= 1'b0;
+      profile_cut <= 1'b0;
+      profile_done <= 1'b0;
+    end
+    else begin
+      stall_n <= write_level < ALMOST_FULL;
+      fifo_holds_words <= write_level != 5'd0;
+      host_running_last <= host_running;
+      cut_request_toggle <= cut_request_toggle ^ host_went_down;
+      cut_toggle_seen <= cut_toggle;
+      done_toggle_seen <= done_toggle;
+      profile_cut <= (host_went_down & fifo_holds_words & ~in_profile) | (cut_toggle ^ cut_toggle_seen);
+      profile_done <= done_toggle ^ done_toggle_seen;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read side and host port
+  // --------------------------------------------------------------------------
+
+  logic [4:0] read_pointer;
+  logic [4:0] read_pointer_next;
+  logic       fifo_empty;
+  logic       host_load;
+
+  assign read_pointer_next = read_pointer + 5'd1;
+  assign fifo_empty = read_gray == write_gray_host;
+  assign host_load = ~fifo_empty & (~host_valid | host_ready);
+
+  always_ff @(posedge clk_host or negedge read_clear_n) begin
+    if (!read_clear_n) begin
+      read_pointer <= 5'd0;
+      read_gray <= 5'd0;
+      host_valid <= 1'b0;
+      host_data <= 32'd0;
+      host_last <= 1'b0;
+    end
+    else if (host_load) begin
+      read_pointer <= read_pointer_next;
+      read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+      host_valid <= 1'b1;
+      host_data <= fifo_memory[read_pointer[3:0]][31:0];
+      host_last <= fifo_memory[read_pointer[3:0]][32];
+    end
+    else if (host_ready) begin
+      host_valid <= 1'b0;
+    end
+  end
+
+endmodule
