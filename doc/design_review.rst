@@ -1,0 +1,138 @@
+..
+   ===========================================================================
+   design_review.rst    Faults found in the plan and their fixes
+   ===========================================================================
+
+==========================
+Melfort-DTSP Design Review
+==========================
+
+Before design work the plan was reviewed against the requirements by working
+concrete cases through it: area and pins against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the hazards of the
+design itself. Only faults that could be shown with a failing case were kept.
+The table below gives each one with its severity, the fix now in the
+Melfort-DTSP Specification, and the testbench run or sign-off script that
+covers it. Rows R1 to B3 come from that review, and rows S1 to S4 from a second
+reading of the plan. No target was relaxed.
+
++------+--------------------------------+----------+--------------------------------+----------------------+
+| Id   | Failing case                   | Severity | Fix                            | Covered by           |
++======+================================+==========+================================+======================+
+| R1   | With L = 64 a reflector at bin | high     | The solve unit drops the first | bench run reflectors |
+|      | 100 comes out at bin 163,      |          | L - 1 outputs of each profile  | (bins 0, 1, 100 and  |
+|      | because correlator output n    |          | and starts its bin count       | 16,384 - L, checked  |
+|      | belongs to bin n - 63. The     |          | there.                         | in the word and the  |
+|      | offsets, the attenuation term, |          |                                | half-word)           |
+|      | the packing parity and         |          |                                |                      |
+|      | ``host_last`` all shift with   |          |                                |                      |
+|      | it.                            |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R2   | An offset write from the ring  | high     | The solve region's enable is   | bench run offsets    |
+|      | while the block is idle        |          | held on while an offset access |                      |
+|      | reaches a macro whose clock is |          | is pending, and the answer     |                      |
+|      | gated off. The write is lost   |          | returns after the macro write. |                      |
+|      | or the handshake never ends.   |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R3   | The last L - 1 bins lack the   | medium   | Bins above 16,384 - L are sent | bench run limits     |
+|      | returns beyond bin 16,383. A   |          | as 0xFFFF, and the interface   |                      |
+|      | 10% step at bin 16,360 decodes |          | states which bins are exact.   |                      |
+|      | as 1.069 instead of 1.100 and  |          |                                |                      |
+|      | still goes out as valid.       |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R4   | The first shot of the B slices | medium   | The first shot of each slice's | bench run first_shot |
+|      | is shot 2, which reads before  |          | own code writes without        | (banks filled by a   |
+|      | it writes. The first profile   |          | reading.                       | core reset in        |
+|      | after power-up then adds       |          |                                | mid-acquisition)     |
+|      | whatever the banks held.       |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| R5   | At a period of 16,458 cycles   | medium   | The sequencer clamps the       | bench run period     |
+|      | the returns of one shot from   |          | period to TD + 16,667 + L +    | (trigger spacing     |
+|      | 19.75 km to 20 km land in the  |          | 32.                            | measured on          |
+|      | first bins of the next, and    |          |                                | ``laser_trig``)      |
+|      | the complement shot does not   |          |                                |                      |
+|      | cancel them.                   |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| E1   | A core reset alone clears the  | high     | Both resets clear both sides   | bench runs resets    |
+|      | FIFO write pointer while the   |          | of each crossing, each side    | and reset_sweep      |
+|      | host side's synchronizers      |          | releases through its own       |                      |
+|      | resolve differently, and       |          | synchronizer, and the write    |                      |
+|      | ``host_valid`` rises with a    |          | pointer is cleared without     |                      |
+|      | stale word. The ring handshake |          | waiting for the gated clock.   |                      |
+|      | and a host reset alone fail in |          |                                |                      |
+|      | the same way.                  |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| E2   | A transport flop in a channel  | medium   | All flops of the decode path   | bench run stall      |
+|      | that runs on the ungated trunk |          | are behind a regional gate,    |                      |
+|      | keeps clocking during a stall. |          | and the sequencer's decode     |                      |
+|      | One bin is lost and the next   |          | count freezes with the stall.  |                      |
+|      | one doubled.                   |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| E3   | A small positive D gives a     | medium   | GAMMA at least 0xFFFF times D  | bench run limits (D  |
+|      | quotient above 0xFFFF. A true  |          | gives the invalid code, and    | at the overflow      |
+|      | 1,100 K comes out as 76 K and  |          | valid results lie in 0 to      | threshold and just   |
+|      | looks valid, and 0xFFFF is     |          | 0xFFFE.                        | above zero)          |
+|      | both a value and the invalid   |          |                                |                      |
+|      | code.                          |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| E4   | With a trigger delay of 150    | medium   | The period floor includes TD   | bench run period, at |
+|      | cycles the light of the next   |          | (merged with R5).              | the largest TD       |
+|      | shot reaches the converter     |          |                                |                      |
+|      | before the current bin window  |          |                                |                      |
+|      | ends.                          |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| B1   | With 15% of the 17,200 core    | medium   | At most about 1,000 core flops | idle-power script on |
+|      | flops ungated and only two     |          | (6%) run ungated, and the      | the routed netlist,  |
+|      | slices clocked during          |          | register file and the ring     | run by make signoff  |
+|      | acquisition, idle power comes  |          | node's core side sit behind    | (planned for the     |
+|      | to about 27% of acquisition    |          | local gates.                   | first full layout)   |
+|      | power.                         |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| B2   | A stall flag raised only on a  | medium   | The flag is raised at 12 of 16 | bench run stall,     |
+|      | full FIFO lets one more edge   |          | words, which covers the flag   | with the FIFO's      |
+|      | through the latch-based gates, |          | register and the gate latches  | overflow assertion   |
+|      | and a word can be written into |          | with margin.                   |                      |
+|      | the full FIFO.                 |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| B3   | A slice of 1,610 x 1,800 um    | medium   | 10 um halos, the slice height  | utilization script   |
+|      | comes to 45% utilization, and  |          | derived from 52% at the trial  | on the placed slice, |
+|      | the outline does not follow    |          | placement, and the top region  | run by make signoff  |
+|      | from 52%.                      |          | sized to keep the strip at     | (planned for the     |
+|      |                                |          | 4.5:1.                         | first full layout)   |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| S1   | Resets asserted asynchronously | high     | The other domain's reset       | bench runs resets    |
+|      | across domains upset logic     |          | enters each side through a     | and reset_sweep      |
+|      | that is still running. A core  |          | synchronizer on the local      |                      |
+|      | reset alone clears             |          | ungated clock, for assertion   |                      |
+|      | ``host_valid`` at an arbitrary |          | as well as release, and        |                      |
+|      | point of ``clk_host``. A host  |          | ``host_valid`` is blocked      |                      |
+|      | reset alone clears the write   |          | before the write pointer can   |                      |
+|      | pointer, which can leave the   |          | look non-empty.                |                      |
+|      | stall flag metastable and put  |          |                                |                      |
+|      | one slice out of lockstep. The |          |                                |                      |
+|      | ring handshake fails likewise. |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| S2   | After a host reset in the      | high     | The rest of the current        | bench run resets     |
+|      | middle of a profile the rest   |          | profile is dropped, the stream |                      |
+|      | of it would be sent and taken  |          | restarts at word 0 of the next |                      |
+|      | as bins 0 and 1 onward. A      |          | profile, and PROFILE_CUT is    |                      |
+|      | reset after word 3,000 places  |          | set.                           |                      |
+|      | every later temperature 6,000  |          |                                |                      |
+|      | bins, about 7.2 km, too near.  |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| S3   | A ring access that the core    | high     | Such accesses are answered     | bench runs ring and  |
+|      | side cannot perform (core in   |          | with the refused status,       | resets               |
+|      | reset, a reset between request |          | returned without waiting for   |                      |
+|      | and acknowledge, an offset     |          | the core side.                 |                      |
+|      | write during a profile) has no |          |                                |                      |
+|      | defined end and can hang the   |          |                                |                      |
+|      | ring.                          |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| S4   | Settings written during a      | medium   | START takes working copies of  | bench run settings   |
+|      | measurement can mix two        |          | the settings, which are used   |                      |
+|      | configurations in one profile. |          | until the profile's last word. |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+
+The bench runs are those of the top-level testbench. The idle-power script
+(on the routed netlist) and the utilization script (on the placed slice) run in
+make signoff. Both are planned for the first full layout and do not exist yet.

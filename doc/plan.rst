@@ -1,0 +1,1034 @@
+..
+   ===========================================================================
+   plan.rst    Melfort-DTSP specification, floorplan and clocking
+   ===========================================================================
+
+==========================
+Melfort-DTSP Specification
+==========================
+
+Melfort-DTSP is the trace processor of a Raman distributed temperature sensing
+interrogator for 20 km of fiber. It fires the laser with the codes of a Golay
+complementary pair, accumulates the anti-Stokes and Stokes returns of up to
+16,384 shots per slice, decodes each trace with a fast Golay correlator and
+sends one 16-bit temperature for each 1.2 m range bin to the host. The block is
+built on IHP SG13G2 as one hard block in a 4.5:1 strip between the analog front
+end (north) and the host subsystem (south).
+
+The design has two levels. The slice (``dtsp_slice``) holds the four
+accumulation banks and the correlator of one channel and one code. It is
+hardened once and placed four times. The top (``dtsp_top``) holds the four
+slices, the input conditioner, the shot sequencer, the register ring node, the
+solve unit with its two offset macros and the host output. The code length L is
+the parameter ``CODE_LENGTH``, 64 by default. The fast correlator needs a power
+of two, so 32 is the only other legal value, and both lengths decode one bin per
+clock.
+
+Figures marked "estimate" rest on the planned cell counts and on the kit's
+library data. The trial placement and the first routed layout replace them, and
+the run records hold the measured values. The ports, the register ring and the
+behaviour seen from outside the block are specified in the Melfort-DTSP
+Interface.
+
+
+1 Units and conventions
+=======================
+
+Cycle counts are in ``clk_core`` cycles of 11.764 ns (85 MHz) unless another
+clock is named. The units below are used throughout.
+
++----------------+----------------------------------------------------------------+
+| Unit           | Definition                                                     |
++================+================================================================+
+| bin            | One ``clk_core`` cycle of round trip in the fiber, about 1.2   |
+|                | m. A bin takes two 14-bit samples per channel from the 170     |
+|                | MS/s converter.                                                |
++----------------+----------------------------------------------------------------+
+| shot           | One laser trigger and the 16,384 bins that follow it.          |
++----------------+----------------------------------------------------------------+
+| group          | Four shots in the order A, A', B, B'.                          |
++----------------+----------------------------------------------------------------+
+| profile        | 16,384 bins (19.66 km) with one temperature each, sent as      |
+|                | 8,192 host words.                                              |
++----------------+----------------------------------------------------------------+
+| bank word      | 64 bits of an accumulation bank, two 32-bit bins.              |
++----------------+----------------------------------------------------------------+
+| offset word    | 64 bits of an offset macro, four 16-bit offsets.               |
++----------------+----------------------------------------------------------------+
+| host word      | 32 bits on the host stream, two 16-bit temperatures.           |
++----------------+----------------------------------------------------------------+
+| log2 unit      | A base-2 logarithm. Fixed-point values state their fraction    |
+|                | bits.                                                          |
++----------------+----------------------------------------------------------------+
+
+The edges of the acquisition path are numbered from the edge that registers a
+bin's ADC words at the input register (edge 0). A latency of k cycles means that
+the result is registered, or written, at edge k. Inside a slice only the edges
+at which its regional clock runs count (enabled edges).
+
+
+2 Data flow
+===========
+
+Samples enter on the north edge at the west end of the strip, the bins travel
+east to the slices, and the correlations travel back west to the solve unit. The
+temperatures leave on the south edge. The units are listed below in the order of
+the data flow.
+
++----------------------+---------+------------------------------------+------------------+
+| Unit                 | Level   | Function                           | Clock region     |
++======================+=========+====================================+==================+
+| ``dtsp_conditioner`` | top     | Registers two samples per channel, | local gate       |
+|                      |         | subtracts the dark level and adds  |                  |
+|                      |         | each pair into one signed 16-bit   |                  |
+|                      |         | bin per channel.                   |                  |
++----------------------+---------+------------------------------------+------------------+
+| ``dtsp_sequencer``   | top     | Shot timing, ``laser_trig`` and    | ungated          |
+|                      |         | ``laser_code``, bin windows,       |                  |
+|                      |         | phases and region enables.         |                  |
++----------------------+---------+------------------------------------+------------------+
+| ``dtsp_accumulator`` | slice   | Read-modify-write of 32-bit bins   | slice region     |
+|                      |         | in four banks, read and clear      |                  |
+|                      |         | during decode.                     |                  |
++----------------------+---------+------------------------------------+------------------+
+| ``dtsp_golay_corr``  | slice   | N add-subtract stages with delay   | slice region     |
+|                      |         | lines of L/2 down to 1 words (N =  |                  |
+|                      |         | log2 L).                           |                  |
++----------------------+---------+------------------------------------+------------------+
+| ``dtsp_solve``       | top     | Channel sums, log ratio,           | solve region     |
+|                      |         | attenuation and offset terms,      |                  |
+|                      |         | division and packing.              |                  |
++----------------------+---------+------------------------------------+------------------+
+| ``dtsp_cal_store``   | top     | Two offset macros, loaded over the | solve region     |
+|                      |         | ring and read during decode.       |                  |
++----------------------+---------+------------------------------------+------------------+
+| ``dtsp_host_out``    | top     | Asynchronous FIFO, host port,      | solve region,    |
+|                      |         | stall flag and profile events.     | ungated,         |
+|                      |         |                                    | ``clk_host``     |
++----------------------+---------+------------------------------------+------------------+
+| ``dtsp_ring_node``   | top     | Receives, forwards and answers     | ``clk_ring``     |
+|                      |         | ring packets, and passes accesses  |                  |
+|                      |         | to the register file through a     |                  |
+|                      |         | request and acknowledge handshake. |                  |
++----------------------+---------+------------------------------------+------------------+
+| ``dtsp_regfile``     | top     | Registers, working copies, status  | local gate       |
+|                      |         | and offset access.                 |                  |
++----------------------+---------+------------------------------------+------------------+
+
+Each slice takes one channel and one code, as given below. The code comes from
+the static input ``code_sel``, which is tied at the top, so that the four
+instances share one layout.
+
++---------------+--------------+----------------+--------------+----------------+
+| Instance      | Channel      | Code           | Adds on      | Subtracts on   |
+|               |              | (code_sel)     |              |                |
++===============+==============+================+==============+================+
+| ``u_slice_0`` | anti-Stokes  | A (0)          | A            | A'             |
++---------------+--------------+----------------+--------------+----------------+
+| ``u_slice_1`` | anti-Stokes  | B (1)          | B            | B'             |
++---------------+--------------+----------------+--------------+----------------+
+| ``u_slice_2`` | Stokes       | A (0)          | A            | A'             |
++---------------+--------------+----------------+--------------+----------------+
+| ``u_slice_3`` | Stokes       | B (1)          | B            | B'             |
++---------------+--------------+----------------+--------------+----------------+
+
+Kit cells and macros appear only inside four wrappers: ``dtsp_sram_2048x64``,
+``dtsp_clock_gate``, ``dtsp_sync`` and ``dtsp_reset_sync``.
+
+
+3 Operation
+===========
+
+3.1 Measurement phases
+----------------------
+
+A measurement is started by a write of START over the register ring. The
+settings are then copied into working copies, and the block passes through two
+phases. In ACQUIRE the sequencer fires 4 x G shots, where G is SHOT_GROUPS
+clamped to 1 to 8,192. In DECODE the slices stream their traces through the
+correlators, and the solve unit turns them into one profile on the host stream.
+BUSY covers both phases and clears when the profile's last word has been written
+into the host FIFO. A write to a setting during a measurement therefore takes
+effect with the next START.
+
+3.2 Shots and codes
+-------------------
+
+Each shot pulses ``laser_trig`` for one cycle and sends the L code bits on
+``laser_code`` in the L cycles that follow, inverted for a complement shot.
+Because the laser is unipolar, a code shot minus its complement shot gives the
+bipolar code of +1 and -1 chips. Shots follow one another at the effective
+period of section 7. The exact port timing and the code bits are given in the
+Melfort-DTSP Interface, section 3.
+
+3.3 Bins
+--------
+
+Bin b of a shot (b = 0 to 16,383) is formed from the two ADC words that are
+present TD + b cycles after the trigger cycle, where TD is TRIG_DELAY. The
+conditioner forms ``(s0 - DARK) + (s1 - DARK)`` for each channel, which fits a
+signed 16-bit value without saturation. Transport flops at each slice entry then
+drive the bin, the shot's code and the complement and first-shot flags into the
+slice. ADC words outside the bin windows are ignored.
+
+3.4 Accumulation
+----------------
+
+A slice acts only on the shots of its own code. The first such shot of a
+measurement (shot A or B of group 0) writes its bins without reading, which
+keeps power-up contents and earlier measurements out of the sums. Later code
+shots add their bins and complement shots subtract them. The background and the
+dark level cancel between a shot and its complement, and after G groups bin b
+holds ``G * sum_k a[k] * h(b - k)`` plus noise, where ``a[k]`` is the chip (+1
+or -1) of code bit k and ``h`` is the channel's response per bin. Only the two
+slices of the current code are clocked during a shot.
+
+3.5 Decode
+----------
+
+Decode starts 12 cycles after the last shot's final bin has passed the ADC port,
+which is more than the 10 cycles that the bin needs to reach its bank. The
+sequencer pulses ``dec_start``, which reaches the four slices in the same cycle.
+Each slice then reads its bins 0 to 16,383 in order, one per enabled cycle,
+writes zero behind each read, and feeds the bins into its correlator followed by
+L - 1 zeros. Because the slices start together and stall together, they stay in
+lockstep for the whole profile.
+
+The correlator of section 6.2 is cleared at ``dec_start`` to keep an earlier
+profile from leaking into the next. Output n is the correlation of the trace
+with the slice's code at bin ``z = n - (L - 1)``, and the solve unit drops the
+first L - 1 outputs of each profile. The autocorrelations of a Golay pair add to
+2L at zero shift and to zero elsewhere. For a noiseless trace the two
+correlations of one channel therefore add to ``2 * L * G * h(z)``. This holds
+for ``z <= 16384 - L``. Above that bin the decode lacks the returns beyond the
+last stored bin, and such bins are sent as invalid.
+
+3.6 Solve
+---------
+
+For each bin the solve unit forms the channel sums AS and S, the log ratio
+``R = log2 AS - log2 S``, the attenuation term ``ATTEN * z`` and the offset
+``OFFSET(z)`` from the offset macros. It then computes ``D = O + A - R`` and
+``T = GAMMA / D``. Bins that cannot be decoded exactly or solved get the invalid
+code 0xFFFF. Section 6.3 gives the bit-exact arithmetic and the invalid cases.
+
+3.7 Host stream
+---------------
+
+Two temperatures are packed into each 32-bit word (Melfort-DTSP Interface,
+section 4.2). The words pass through a 16-word asynchronous FIFO into ``clk_host`` and leave
+on a valid/ready stream, with ``host_last`` on the 8,192nd word. Decode yields
+one temperature per clock, that is 85 M bins/s or 42.5 M words/s, against the
+50 M words/s that the host port can take. The FIFO therefore stays almost empty
+in normal operation, and backpressure from the host stalls the decode without
+loss (section 8).
+
+
+4 Memories
+==========
+
+4.1 Macros
+----------
+
+The block uses 18 single-port ``RM_IHPSG13_1P_2048x64_c2_bm_bist`` macros of
+784.48 x 626.70 um, with all pins on one long edge. Sixteen are accumulation
+banks, four in each slice, and two are offset tables in the top (``u_offset_0``
+and ``u_offset_1``). Each macro is instantiated through ``dtsp_sram_2048x64``,
+with A_DLY tied high, the bit mask all ones and the BIST inputs tied low. Read
+data appears after the clock edge and holds until the next read of that macro.
+It is captured in a flop placed at the macro pins with no logic in front of it,
+because the access time of 9.0 ns at the slow corner leaves only about 1.5 ns of
+the cycle (section 13).
+
+4.2 Bank mapping
+----------------
+
+Bin b lives in bank word ``w = b >> 1``, the even bin in bits 31:0 and the odd
+bin in bits 63:32. Word w lies in bank ``w[1:0]`` at address ``w >> 2`` (11
+bits). Consecutive words rotate over the four banks, as the first rows below
+show. A pass thus visits each bank once in 8 cycles.
+
++----------------+----------+----------+------------+
+| Bins           | Word     | Bank     | Address    |
++================+==========+==========+============+
+| 0, 1           | 0        | 0        | 0          |
++----------------+----------+----------+------------+
+| 2, 3           | 1        | 1        | 0          |
++----------------+----------+----------+------------+
+| 4, 5           | 2        | 2        | 0          |
++----------------+----------+----------+------------+
+| 6, 7           | 3        | 3        | 0          |
++----------------+----------+----------+------------+
+| 8, 9           | 4        | 0        | 1          |
++----------------+----------+----------+------------+
+| 16382, 16383   | 8191     | 3        | 2047       |
++----------------+----------+----------+------------+
+
+Each bin is a 32-bit two's complement sum. Its range is derived in
+section 6.1.
+
+4.3 Read-ahead
+--------------
+
+A pass, either a shot or the decode, streams the words 0 to 8,191 in order with
+one bin per cycle and therefore one word per two cycles. With the even bin of
+word w the accumulator issues the read of word w + 2. The data has then passed
+the macro's access time and sits in its capture flop at least one cycle before
+the adder needs it, and the access time is never in series with the adder. The
+reads issued by the last two words of a pass wrap to words 0 and 1 and prime the
+next pass. The capture flop takes the macro output at each enabled edge, and the
+macro holds its output until its next read. The primed words therefore survive
+while the slice is gated off between its shots.
+
+The even bin waits one cycle for its odd partner, and the whole word is written
+back two edges after the odd bin. Within its 8-cycle turn a bank takes its read
+and its write in different cycles, and its single port never sees both at once.
+The first shot of a slice's code issues only the two priming reads. During
+decode each word is written with zero behind its read.
+
+4.4 Offset tables
+-----------------
+
+The offset of bin z is the 16-bit lane ``z & 3`` (lane 0 in bits 15:0) of offset
+word ``z >> 2``. Word w lies in macro ``w >> 11`` at address ``w & 2047``.
+``u_offset_0`` thus holds bins 0 to 8,191 and ``u_offset_1`` bins 8,192 to
+16,383. The tables are written over the ring only while no profile is in
+progress, and the solve region's clock is held on while such an access is
+pending, to make sure that the write reaches a clocked macro.
+
+
+5 Pipeline depths
+=================
+
+5.1 Acquisition path
+--------------------
+
+The specification bounds the path from the ADC port to the bank write at 10
+cycles, because the sequencer times the region enables to it. The planned stages
+of the odd bin of a word are given below. The even bin reaches the sum register
+one edge earlier and is written with its partner, which costs it one cycle more.
+
++--------+------------------------------------------+--------------------+
+| Edge   | Stage                                    | Unit               |
++========+==========================================+====================+
+| 0      | ADC input register                       | conditioner        |
++--------+------------------------------------------+--------------------+
+| 1      | dark subtraction                         | conditioner        |
++--------+------------------------------------------+--------------------+
+| 2      | pair sum                                 | conditioner        |
++--------+------------------------------------------+--------------------+
+| 3      | transport flop at the slice entry        | top                |
++--------+------------------------------------------+--------------------+
+| 4      | slice input register                     | slice              |
++--------+------------------------------------------+--------------------+
+| 5      | sum register (stored word plus or minus  | accumulator        |
+|        | bin)                                     |                    |
++--------+------------------------------------------+--------------------+
+| 6      | bank address, data and write enable      | accumulator        |
++--------+------------------------------------------+--------------------+
+| 7      | bank write                               | macro              |
++--------+------------------------------------------+--------------------+
+
+The odd bin is written at edge 7 and the even bin 8 cycles after its own edge 0,
+which leaves 2 cycles of margin. The top uses edges 0 to 3, which leaves the
+slice at most 6 edges from its input register to the bank write. It uses 4.
+
+5.2 Decode path
+---------------
+
+The planned decode pipeline is listed below (estimate). The sum is the profile
+latency, counted from the last shot's final bin at the ADC port to the host's
+acceptance of the profile's last word.
+
++------------------------------------------------------+----------------+
+| Segment                                              | Cycles         |
++======================================================+================+
+| final bin at the ADC port to ``dec_start``           | 13             |
++------------------------------------------------------+----------------+
+| ``dec_start`` to the first bin leaving the bank      | 3              |
+| capture                                              |                |
++------------------------------------------------------+----------------+
+| correlator stages (L = 64)                           | 6              |
++------------------------------------------------------+----------------+
+| transport flop in the solve region                   | 1              |
++------------------------------------------------------+----------------+
+| solve pipeline and packing, to the FIFO write        | 16             |
++------------------------------------------------------+----------------+
+| FIFO crossing and host output register (4            | 7              |
+| ``clk_host`` cycles)                                 |                |
++------------------------------------------------------+----------------+
+| bins and flush, 16,384 + L - 1                       | 16,447         |
++------------------------------------------------------+----------------+
+| total                                                | 16,493         |
++------------------------------------------------------+----------------+
+
+The total is about 16,500 cycles against the limit of 17,000, a margin of
+roughly 500 cycles. It assumes no stall. The sustained workload run of the
+testbench measures the figure.
+
+
+6 Widths and number formats
+===========================
+
+6.1 Accumulation
+----------------
+
+A sample and a dark level both lie in 0 to 16,383. ``s - DARK`` therefore needs
+15 bits, and the bin value ``(s0 - DARK) + (s1 - DARK)`` lies in -32,766 to
+32,766, which fits 16 bits. A slice sums at most 16,384 such terms (8,192 groups
+with a code shot and a complement shot each). The sum is bounded by
+``16,384 x 32,766 = 536,838,144``, which is less than 2^29 and fits a signed
+30-bit value. The bins are stored as 32 bits because two of them fill a 64-bit
+bank word exactly, which leaves two bits of headroom.
+
+6.2 Correlator
+--------------
+
+The input ``r(n)`` is the stored trace, bins 0 to 16,383, followed by L - 1
+zeros. With ``x0 = y0 = r`` each stage s = 1 to N has the delay
+``Ds = L >> s`` (32, 16, 8, 4, 2 and 1 for L = 64) and computes::
+
+    xs(n) = x(s-1)(n - Ds) + y(s-1)(n)
+    ys(n) = x(s-1)(n - Ds) - y(s-1)(n)
+
+Delayed values before the first input are zero. The code A slices output xN and
+the code B slices yN. A sum or difference of two k-bit values needs k + 1 bits,
+so stage s takes 32 + s - 1 bits and gives 32 + s. The output is therefore
+38 bits wide for L = 64 and 37 bits for L = 32. The true range is smaller
+(the sums need 30 bits and the correlation grows them by at most the factor L,
+which gives 36 bits for L = 64), and the two spare bits are the headroom of the
+stored bin. The delay line of stage s holds Ds words of
+32 + s - 1 bits, which adds up to::
+
+    L = 64:  32x32 + 16x33 + 8x34 + 4x35 + 2x36 + 1x37 = 2,073 flops
+    L = 32:  16x32 +  8x33 + 4x34 + 2x35 + 1x36         = 1,018 flops
+
+The delay lines are cleared by reset and at ``dec_start``.
+
+6.3 Solve arithmetic
+--------------------
+
+The solve unit is bit-exact to the steps below, for each correlator output n
+with ``n >= L - 1`` and its bin ``z = n - (L - 1)``:
+
+1. ``AS = c0 + c1`` and ``S = c2 + c3``, signed 39 bits, where ci is
+   ``corr_data`` of ``u_slice_i`` for the same n. Two 38-bit values need 39
+   bits.
+2. For ``x >= 1`` of up to 39 bits, ``e = floor(log2 x)`` (0 to 38),
+   ``m = x << (38 - e)`` (39 bits, bit 38 set), ``f = m[37:22]``,
+   ``i = f[15:10]`` and ``r = f[9:0]``. With
+   ``Ltab[i] = floor(65536 * log2(1 + i/64) + 0.5)`` for i = 0 to 64
+   (``Ltab[0] = 0``, ``Ltab[64] = 65536``) the logarithm is
+   ``log2fix(x) = (e << 16) + Ltab[i] + (((Ltab[i+1] - Ltab[i]) * r) >> 10)``.
+   It is unsigned with 16 fraction bits. Its largest value is below ``39 << 16``
+   and fits 22 bits.
+3. ``R = log2fix(AS) - log2fix(S)``, signed 23 bits.
+4. ``A = (ATTEN * z) >>> 8``, where ATTEN is signed with 24 fraction bits in
+   log2 units per bin, z is unsigned and the shift rounds toward minus infinity.
+   The product has at most 30 bits, which makes A signed 22 bits with 16
+   fraction bits.
+5. ``O = OFFSET(z) << 4``, where OFFSET is signed 16 bits with 12 fraction bits.
+   O is signed 20 bits with 16 fraction bits.
+6. ``D = O + A - R``. Its magnitude is below ``2^19 + 2^21 + 2^22``, which is
+   less than 2^23, and D is therefore signed 24 bits with 16 fraction bits.
+7. ``T = floor(GAMMA / D)`` with GAMMA unsigned 32 bits.
+
+The result is 0xFFFF when ``AS <= 0``, ``S <= 0``, ``D <= 0``,
+``GAMMA >= 0xFFFF * D`` or ``z > 16384 - L``. Otherwise it is T, which then lies
+in 0 to 0xFFFE. The quotient needs 16 bits and the division 16 steps. The offset
+and attenuation terms are taken from the bin count z, never from n.
+
+6.4 Temperature scale
+---------------------
+
+D is the denominator of the Raman ratio equation in log2 units, and the host
+sets the unit of T through GAMMA. For T in steps of 2^-q K, GAMMA is
+``round(2^(16+q) * gamma / ln 2)``, where gamma is the Raman shift expressed as
+a temperature (about 633 K for the 13.2 THz shift of silica). With q = 6 the
+step is 1/64 K, the highest valid temperature is 0xFFFE / 64 = 1,023.97 K and
+GAMMA is about 3.83 x 10^9, which fits its 32 bits. The block itself does not
+depend on the choice.
+
+
+7 Shot period floor
+===================
+
+The sequencer spaces the triggers by the effective period::
+
+    Peff = max(SHOT_PERIOD, TD + 16,667 + L + 32)
+
+The terms of the floor are as follows:
+
+- TD is the delay from the trigger to bin 0. Light of the next shot reaches the
+  converter through the instrument's own optics before its own bin 0. The whole
+  delay must therefore pass before the next trigger, or that light falls into
+  the current window at a large TD.
+- 16,667 bins span the 20 km fiber (20,000 m / 1.2 m, rounded up), and the
+  far-end returns arrive until bin 16,666.
+- L covers the code, whose last bit leaves L cycles after the first and whose
+  far-end return ends that much later.
+- P = 32 keeps the pipeline behind the port clear. A bin needs at most 10 cycles
+  to reach its bank, and a slice's enable stays on for 12 cycles after its last
+  bin and comes on 4 cycles before its next first bin. These add up to 26
+  cycles, which are rounded up to 32.
+
+With L = 64 the floor is 16,763 cycles (197.2 us) at TD = 0 and 17,786 cycles
+(209.2 us) at the largest TD of 1,023. Between the last bin of one shot and the
+first bin of the next at least 379 cycles pass without a bin. With its 20 bits,
+SHOT_PERIOD allows periods up to 1,048,575 cycles (12.3 ms). A full acquisition
+of 8,192 groups at the floor takes 32,768 x 16,763 cycles, which is 6.5 s.
+
+
+8 Decode stall
+==============
+
+8.1 Mechanism
+-------------
+
+The FIFO between the solve region and ``clk_host`` holds 16 words and uses Gray
+pointers, each brought into the other clock through three flops. Its write side
+is clocked by the solve region. A registered, active-low flag ``stall_n`` on the
+ungated clock is 0 while the write-side level is at or above the almost-full
+level of 12. Each region enable passes through exactly one AND gate with
+``stall_n`` ahead of its regional clock gate. The slices, the correlation
+transport flops, the solve unit and the FIFO write side therefore freeze at the
+same edge and resume at the same edge, and no word is lost or repeated. The
+sequencer's decode count advances only in cycles in which the solve enable and
+``stall_n`` are both high.
+
+The flag may fall only in DECODE, from ``dec_start`` on. Acquisition is never
+stalled, because its bins arrive from the fiber, and the 12 cycles before
+``dec_start`` must not stall either, so that the last bins reach the banks and
+``dec_start`` meets a running slice. Words left from the previous profile, when
+the host is slow, can hold the level at 12 through the next acquisition, which
+is why the flag is blocked outside DECODE.
+
+8.2 Almost-full level
+---------------------
+
+The write-side level is the write pointer minus the read pointer as seen through
+its synchronizer. A read reaches the write side only after the synchronizer, and
+the level therefore never reads low. Counted from the edge k at which a write
+brings the level to 12, the four places above it are accounted for as follows:
+
+- Flag register. ``stall_n`` is loaded at edge k + 1, and the enables still hold
+  their earlier value for that edge. One more word can be written, and the level
+  can reach 13.
+- Gate latch. Each regional gate takes its enable through a latch that is open
+  while ``clk_core`` is low. The low flag leaves its register at edge k + 1 and
+  reaches each latch, the farthest about 6.4 mm away, before the clock rises
+  again, because each enable path closes in one cycle (section 13). The latches
+  therefore block edge k + 2. One place is still held for a latch that the
+  enable reaches late, the failure found for a flag raised only when the FIFO is
+  full.
+- Words in flight. All flops between the solve pipeline and the FIFO memory are
+  behind the same gates, and no word moves while they are closed. Two places are
+  held in reserve, which lets timing closure add up to two register stages on
+  the level or flag path without changing the level.
+
+The level thus peaks at 13 of 16 and three places are margin. The level is not
+set lower, because the host side must stay busy while a stall releases. When the
+level falls below 12 the FIFO still holds 11 words, 220 ns of host transfers,
+while the first new word arrives about 7 ``clk_core`` cycles (82 ns) later,
+after the read pointer synchronizer, the flag register and the gate. An
+assertion in ``dtsp_host_out`` checks in each simulation that no write reaches a
+full FIFO.
+
+
+9 Clocks and modes
+==================
+
+9.1 Clocks
+----------
+
+The three clocks are asynchronous to one another. They are listed below. Setup
+uncertainty is 3% of the period and hold uncertainty is 50 ps. Setup is timed at
+the slow corner (1.08 V, 125 C) and hold at the slow and fast corners, with 5%
+on-chip variation.
+
++--------------+------------+------------+----------------+------------+--------------------------+
+| Clock        | Period     | Frequency  | Setup          | Entry      | Domain                   |
+|              | (ns)       |            | uncertainty    |            |                          |
+|              |            |            | (ns)           |            |                          |
++==============+============+============+================+============+==========================+
+| ``clk_core`` | 11.764     | 85 MHz     | 0.353          | west edge, | all datapaths, the ADC   |
+|              |            |            |                | band       | port and the laser port  |
+|              |            |            |                | height     |                          |
++--------------+------------+------------+----------------+------------+--------------------------+
+| ``clk_host`` | 20.0       | 50 MHz     | 0.600          | south edge | FIFO read side, host     |
+|              |            |            |                |            | port                     |
++--------------+------------+------------+----------------+------------+--------------------------+
+| ``clk_ring`` | 40.0       | 25 MHz     | 1.200          | south edge | ring node                |
++--------------+------------+------------+----------------+------------+--------------------------+
+
+``clk_core`` is the converter's 170 MS/s sample clock divided by two in the
+chip's clock block. The ADC and laser port delays are given against
+``clk_core`` at the block boundary.
+
+9.2 Crossings
+-------------
+
+All crossings go through ``dtsp_sync`` or the FIFO, as listed below. Each is
+bounded to one ``clk_core`` period of data path with the clock latency left out,
+and only its hold check is cut.
+
++----------------------------+----------------+----------------+----------------------------+
+| Signal                     | From           | To             | Scheme                     |
++============================+================+================+============================+
+| FIFO write pointer (Gray,  | ``clk_core``   | ``clk_host``   | three flops                |
+| 5 bits)                    |                |                |                            |
++----------------------------+----------------+----------------+----------------------------+
+| FIFO read pointer (Gray, 5 | ``clk_host``   | ``clk_core``   | three flops                |
+| bits)                      |                |                |                            |
++----------------------------+----------------+----------------+----------------------------+
+| FIFO words                 | ``clk_core``   | ``clk_host``   | read behind the            |
+|                            |                |                | synchronized write pointer |
++----------------------------+----------------+----------------+----------------------------+
+| ring request               | ``clk_ring``   | ``clk_core``   | two flops, address, data   |
+|                            |                |                | and direction held while   |
+|                            |                |                | the request is high        |
++----------------------------+----------------+----------------+----------------------------+
+| ring acknowledge           | ``clk_core``   | ``clk_ring``   | two flops, status and read |
+|                            |                |                | data held while the        |
+|                            |                |                | acknowledge is high        |
++----------------------------+----------------+----------------+----------------------------+
+| core reset                 | ``clk_core``   | ``clk_host``,  | two flops on each side     |
+|                            |                | ``clk_ring``   |                            |
++----------------------------+----------------+----------------+----------------------------+
+| host reset                 | ``clk_host``   | ``clk_core``   | two flops                  |
++----------------------------+----------------+----------------+----------------------------+
+| ring reset                 | ``clk_ring``   | ``clk_core``   | two flops                  |
++----------------------------+----------------+----------------+----------------------------+
+| reset ports                | outside        | own domain     | ``dtsp_reset_sync``, two   |
+|                            |                |                | flops                      |
++----------------------------+----------------+----------------+----------------------------+
+
+The pointer synchronizers are one stage longer than the reset synchronizers, so
+that a pointer which a reset changed in several bits at once arrives after the
+clear that comes with it.
+
+9.3 Modes
+---------
+
+There are two modes. In ``func`` the clocks run as listed above and ``scan_en``
+and ``test_mode`` are 0. In ``shift`` all three clocks run at 50 ns (setup
+uncertainty 1.5 ns), ``scan_en`` and ``test_mode`` are 1, the clock gates pass
+the clock through their test enables, the reset synchronizers pass their raw
+reset ports, and the clears between domains are bypassed. The slice has four
+scan chains and the top four more, which gives the block 20 chains of about
+equal length. A chain stays in one clock domain or crosses through a lockup
+latch.
+
+
+10 Resets
+=========
+
+10.1 Structure
+--------------
+
+Each domain has its own active-low reset port (``rst_core_n``, ``rst_host_n``
+and ``rst_ring_n``). It is asserted asynchronously and released through a
+two-flop ``dtsp_reset_sync`` on its clock. The slices take the synchronized core
+reset. At each crossing (FIFO and ring handshake) each side is cleared by the
+reset of its domain and by the other domain's reset, which enters through a
+``dtsp_sync`` on the local ungated clock. That clear is therefore asserted and
+released synchronously, and no running logic sees an asynchronous edge from
+another domain. Where it acts on gated flops it drives their asynchronous reset
+pins from the ungated synchronizer flop and does not wait for a gated clock. The
+behaviour seen at the ports during and after each reset is given in the
+Melfort-DTSP Interface, section 8.
+
+10.2 Minimum lengths
+--------------------
+
+A reset must stay low until the synchronizers of the other domains have seen it
+and the handshakes behind it have returned to idle. A two-flop synchronizer
+shows an asynchronous edge within three cycles of its clock, and the logic
+behind it needs one more cycle to act. The table below gives what each reset
+must clear, the time that needs, and the specified minimum.
+
++----------------+------------------------------------------+----------------+----------------+
+| Reset          | Must clear                               | Needed         | Minimum        |
++================+==========================================+================+================+
+| ``rst_core_n`` | The ring side sees the reset (3          | 4 ``clk_ring`` | 16             |
+|                | ``clk_ring`` cycles) and drops its       | cycles (160    | ``clk_ring``   |
+|                | request (1), which must happen before    | ns)            | cycles (640    |
+|                | the core side restarts. The host side    |                | ns)            |
+|                | sees it (3 ``clk_host`` cycles) and      |                |                |
+|                | clears its read pointer and              |                |                |
+|                | ``host_valid`` (1) before the core       |                |                |
+|                | side's read pointer synchronizer         |                |                |
+|                | restarts.                                |                |                |
++----------------+------------------------------------------+----------------+----------------+
+| ``rst_host_n`` | The core side sees the reset (3          | 3 ``clk_host`` | 16             |
+|                | ``clk_core`` cycles), clears its write   | cycles (60 ns) | ``clk_host``   |
+|                | pointer and marks the profile as cut     |                | cycles (320    |
+|                | (1), before the host side's write        |                | ns)            |
+|                | pointer synchronizer restarts.           |                |                |
++----------------+------------------------------------------+----------------+----------------+
+| ``rst_ring_n`` | The core side sees the reset (3          | 2 ``clk_ring`` | 16             |
+|                | ``clk_core`` cycles) and drops its       | cycles (80 ns) | ``clk_ring``   |
+|                | acknowledge (1) before the ring side's   |                | cycles (640    |
+|                | acknowledge synchronizer restarts.       |                | ns)            |
++----------------+------------------------------------------+----------------+----------------+
+
+Each minimum is 16 cycles of the slowest clock that the reset must reach, which
+is at least four times what the chain needs. A shorter reset can be missed by
+the synchronizer of another domain and is outside the specification.
+
+
+11 Clock gating and clock trunk
+===============================
+
+11.1 Regions
+------------
+
+Five regional gates cover the decode path. ``u_region_gate`` sits inside each
+slice at its clock pin and clocks all flops and banks of the slice. A slice with
+a low enable therefore freezes completely and resumes exactly where it stopped.
+``u_solve_gate`` in the top clocks the solve region (``dtsp_solve``,
+``dtsp_cal_store``, the FIFO write side and the correlation transport flops).
+Each gate is a ``dtsp_clock_gate`` around ``sg13g2_slgcp_1``, with ``test_mode``
+on its test enable. The enable of each gate is a sequencer flop, ANDed with
+``stall_n``.
+
+The sequencer keeps each slice's enable on from at least 4 enabled cycles before
+the first bin of a shot of its code until at least 12 cycles after that shot's
+last bin. During decode all five enables are on from at least 2 cycles before
+``dec_start`` until the profile's last word is written into the FIFO, except
+for stall cycles. The solve enable is also held on while an offset access is
+pending. The bin transport flops run on the ungated clock, and a slice reads
+them only in its enabled cycles.
+
+Local gates (ordinary ``dtsp_clock_gate`` instances) stop the conditioner
+outside the bin windows and the register file while no request is pending.
+Only the sequencer, the synchronizers, the FIFO read-pointer synchronizer, the
+stall flag, the bin transport flops and the sticky status bits run on the
+ungated clock.
+
+11.2 Flop shares
+----------------
+
+The core flops are shared out as below (estimate, from about 17,200 core flops).
+
++--------------------------------------+----------------+--------------+
+| Group                                | Flops          | Share        |
++======================================+================+==============+
+| slices, behind ``u_region_gate``     | 14,000         | 81%          |
++--------------------------------------+----------------+--------------+
+| solve region, behind                 | 2,300          | 13%          |
+| ``u_solve_gate``                     |                |              |
++--------------------------------------+----------------+--------------+
+| conditioner and register file, local | 500            | 3%           |
+| gates                                |                |              |
++--------------------------------------+----------------+--------------+
+| ungated                              | 400            | 2%           |
++--------------------------------------+----------------+--------------+
+
+About 95% of the core flops sit behind a regional gate, against the target of
+85%. The ungated flops stay well inside their budget of about 1,000 (6%), which
+the idle power target sets. With all regions gated off, only those flops and the
+trunk are clocked, while a shot clocks two slices, the conditioner and the
+ungated flops.
+
+11.3 Trunk
+----------
+
+The trunk targets are listed below.
+
++----------------------------------------------+--------------------------------+
+| Target                                       | Value                          |
++==============================================+================================+
+| insertion delay, port to any core sink       | at most 5.1 ns                 |
++----------------------------------------------+--------------------------------+
+| skew over all core sinks                     | at most 0.7 ns                 |
++----------------------------------------------+--------------------------------+
+| arrival at the four slice clock entries      | within 0.3 ns                  |
++----------------------------------------------+--------------------------------+
+| core flops behind the five regional gates    | at least 85%                   |
++----------------------------------------------+--------------------------------+
+| standard-cell power with all regions gated   | at most 15% of acquisition     |
+| off                                          | power                          |
++----------------------------------------------+--------------------------------+
+| each enable path (sequencer flop, one gate,  | one cycle                      |
+| regional gate)                               |                                |
++----------------------------------------------+--------------------------------+
+
+The trunk starts at the ``clk_core`` port on the west edge at band height and
+runs east in the Metal5 corridor. Its buffers are placed in the top region and
+in the channels, never inside a slice. Each slice's branch leaves the trunk in
+the channel at the slice's west edge, and the branches of the nearer slices are
+padded with buffers in their channels until the four slice entries see the same
+arrival. The regional gate at each slice's clock pin is clocked by the trunk
+ahead of the slice's tree. The top's sinks tap the trunk in the top region and
+are balanced to the slice sinks.
+
+The planned insertion delay is about 1.9 ns from the port to a slice entry,
+0.2 ns through the regional gate and about 1.5 ns through the slice tree, about
+3.6 ns in all (estimate). The laser port sets a tighter bound than the target
+(section 13). The laser output flops must see their clock by about 3.9 ns, so
+they are placed at the early end of the skew window, and the latest core sink
+must stay below about 4.6 ns.
+
+
+12 Floorplan
+============
+
+12.1 Slice outline
+------------------
+
+Each slice places its four banks as two rows of two, the north row in R0 and the
+south row in MX. The pin edge of each macro then faces the central east-west
+band that holds the slice logic. Each macro keeps a halo of 10 um on every side,
+inside the slice outline. The outline follows from the macros and from the slice
+utilization of 52%:
+
+- Width: ``2 x (784.48 + 2 x 10) = 1,608.96 um``, which is a whole number of
+  sites (3,352 x 0.48 um).
+- Band: the slice needs 0.39 mm2 of standard cells (14,000 cells with tree and
+  repair buffers, estimate). At 52% that takes ``0.39 / 0.52 = 0.750 mm2``,
+  which over the width gives a band of ``750,000 / 1,608.96 = 466.1 um``.
+- Height: ``2 x (626.70 + 2 x 10) + 466.1 = 1,759.5 um``, rounded up to
+  466 rows of 3.78 um, that is 1,761.48 um. The band is then 468.08 um high.
+
+The outline is 1,608.96 x 1,761.48 um, and the estimated cell area fills the
+band to ``0.39 / (1,608.96 x 468.08) = 51.8%``. Slice utilization is the
+standard-cell area (tree and repair buffers included, fill, decap and taps
+excluded) over the slice core area less the macros and their halos. The band
+height is set from the cell area of the trial placement, and the outline is
+fixed at RTL freeze.
+
+12.2 Strip and top region
+-------------------------
+
+The slices sit 10 um in from the north and south edges of the strip, snapped to
+the row grid (11.34 um). The strip is therefore
+``1,761.48 + 2 x 11.34 = 1,784.16 um`` high and 4.5:1 asks for 8,028.72 um. The
+channels between regions set the slice pitch, which must be a whole number of
+power strap pitches (section 12.5). A strap pitch of 82.08 um and channels of
+32.64 um give a slice pitch of ``20 x 82.08 = 1,641.60 um``. The four slices
+then take ``3 x 1,641.60 + 1,608.96 = 6,533.76 um``, and with a 10.08 um margin
+at the east end the top region and its channel take the remaining 1,484.88 um,
+rounded to 18 strap pitches (1,477.44 um). The top region is therefore 1,444.80
+um wide, and the strip is 8,021.28 x 1,784.16 um, or 4.50:1. The regions follow
+the data flow from west to east, as given below.
+
++------------------+----------------+----------------+
+| Region           | West x (um)    | East x (um)    |
++==================+================+================+
+| top region       | 0              | 1,444.80       |
++------------------+----------------+----------------+
+| channel          | 1,444.80       | 1,477.44       |
++------------------+----------------+----------------+
+| ``u_slice_0``    | 1,477.44       | 3,086.40       |
++------------------+----------------+----------------+
+| channel          | 3,086.40       | 3,119.04       |
++------------------+----------------+----------------+
+| ``u_slice_1``    | 3,119.04       | 4,728.00       |
++------------------+----------------+----------------+
+| channel          | 4,728.00       | 4,760.64       |
++------------------+----------------+----------------+
+| ``u_slice_2``    | 4,760.64       | 6,369.60       |
++------------------+----------------+----------------+
+| channel          | 6,369.60       | 6,402.24       |
++------------------+----------------+----------------+
+| ``u_slice_3``    | 6,402.24       | 8,011.20       |
++------------------+----------------+----------------+
+| east margin      | 8,011.20       | 8,021.28       |
++------------------+----------------+----------------+
+
+The top region places its two offset macros at its east side, one in R0 in the
+north row and one in MX in the south row, in line with the slices' banks. The
+solve unit sits in the band between them, next to the channel where the
+correlation buses arrive. The west column, about 640 um wide, holds the
+conditioner in the north under the ADC pins, the sequencer at band height next
+to the ``clk_core`` port, and the register file, ring node and host output in
+the south near their pins. The top's 15,000 cells (about 0.42 mm2, estimate)
+fill ``1,444.80 x 1,784.16 - 2 x 804.48 x 646.70 = 1.54 mm2`` of free area to
+about 27%.
+
+The top region cannot be narrower than an offset macro with its halos (804.48
+um) plus its logic at 55%, about ``420,000 / (0.55 x 1,784) = 428 um``, that is
+about 1,230 um. The 4.5:1 strip therefore holds only while the slices are large
+enough to leave the top region that width. A slice much smaller than the
+estimate shortens the strip and moves it off 4.5:1.
+
+The bands of all five regions line up, from y = 658.04 um to y = 1,126.12 um.
+
+12.3 Channels and corridor
+--------------------------
+
+The channels are 32.64 um wide, within the limit of 40 um, and hold only
+repeaters and the pipeline flops of the top's east-west nets. Those nets run on
+Metal5 over a corridor in the band that each slice keeps free of its own signal
+routing. The corridor is widest over ``u_slice_0``, where the nets of the three
+farther slices pass, as counted below.
+
++------------------------------------+--------------+--------------+--------------+
+| Net group                          | Over         | Over         | Over         |
+|                                    | u_slice_0    | u_slice_1    | u_slice_2    |
++====================================+==============+==============+==============+
+| bin controls (valid, first, code,  | 5            | 5            | 5            |
+| complement, first shot)            |              |              |              |
++------------------------------------+--------------+--------------+--------------+
+| anti-Stokes bins                   | 16           | 0            | 0            |
++------------------------------------+--------------+--------------+--------------+
+| Stokes bins                        | 16           | 16           | 16           |
++------------------------------------+--------------+--------------+--------------+
+| ``dec_start``, reset, ``scan_en``, | 4            | 4            | 4            |
+| ``test_mode``                      |              |              |              |
++------------------------------------+--------------+--------------+--------------+
+| region enables                     | 3            | 2            | 1            |
++------------------------------------+--------------+--------------+--------------+
+| correlation buses (39 bits each)   | 117          | 78           | 39           |
++------------------------------------+--------------+--------------+--------------+
+| scan chains (8 per slice)          | 24           | 16           | 8            |
++------------------------------------+--------------+--------------+--------------+
+| trunk                              | 1            | 1            | 1            |
++------------------------------------+--------------+--------------+--------------+
+| total                              | 186          | 122          | 74           |
++------------------------------------+--------------+--------------+--------------+
+
+The long parallel runs use one net per two Metal5 tracks (0.84 um). The
+corridor is sized for all 225 ports of the three farther slices at that usage,
+``225 x 0.84 = 189 um``, which covers the 186 nets above with room for the
+trunk's shields. It is centred in the band. The slice pins sit on the slice's
+west edge on Metal3 within the band, with the clock entry at the band's centre
+line.
+
+12.4 Pins
+---------
+
+The pins are placed by edge as follows. The exact order is given in the
+Melfort-DTSP Interface, section 1.
+
++--------------------+----------------------------------------------------------+
+| Edge               | Ports                                                    |
++====================+==========================================================+
+| north, west third  | ``adc_as_data[27:0]``, ``adc_st_data[27:0]``             |
++--------------------+----------------------------------------------------------+
+| north              | ``laser_trig``, ``laser_code``                           |
++--------------------+----------------------------------------------------------+
+| west               | ``clk_core``                                             |
++--------------------+----------------------------------------------------------+
+| south              | ``clk_host``, ``host_*``, ``clk_ring``, ``ring_*``,      |
+|                    | ``rst_core_n``, ``rst_host_n``, ``rst_ring_n``,          |
+|                    | ``scan_en``, ``test_mode``, ``scan_in[19:0]``,           |
+|                    | ``scan_out[19:0]``                                       |
++--------------------+----------------------------------------------------------+
+| east               | none                                                     |
++--------------------+----------------------------------------------------------+
+
+All north and south pins lie within the top region, and the ADC pins within the
+west third of the north edge.
+
+12.5 Power grid
+---------------
+
+Signals are routed on Metal2 to Metal5 and TopMetal1, and Metal1 carries the
+rails and the cell pins. The block draws nothing on TopMetal2, which carries the
+chip's grid. Power arrives from that grid onto north-south TopMetal1 straps at
+one pitch over the whole strip. The pitch is the site-grid value nearest 82 um
+that divides the slice pitch (82.08 um, 20 to a slice pitch), and the first
+slice starts a whole number of pitches from the west edge. The straps then fall
+at the same offset in each slice. The slice's straps share that pitch and
+offset, so the top's straps land on them, and both levels expose them as pins.
+The Metal1 rails reach TopMetal1 through via stacks. Metal5 grids over the
+macros cross the macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and
+connect them to the straps.
+
+The static IR-drop limit of 3% per rail is shared between the two levels,
+because their drops add: 1.5% (18 mV at 1.2 V) for the slice from its strap pins
+to its cells and macros, and 1.5% for the top from the chip grid to its cells
+and to the slice pins.
+
+
+13 Budgets
+==========
+
+The main budgets are listed below. Each is derived in the text that follows.
+
++--------------------------+--------------------------+--------------------------+
+| Item                     | Budget                   | Basis                    |
++==========================+==========================+==========================+
+| bank read to capture     | 1.5 ns of slack          | estimate                 |
+| flop                     |                          |                          |
++--------------------------+--------------------------+--------------------------+
+| ADC port to bank write   | 8 cycles, 10 at most     | planned stages           |
++--------------------------+--------------------------+--------------------------+
+| far enable path          | one cycle, about 6 ns of | estimate                 |
+|                          | slack                    |                          |
++--------------------------+--------------------------+--------------------------+
+| profile latency          | about 16,500 cycles,     | estimate, measured by    |
+|                          | 17,000 at most           | the workload run         |
++--------------------------+--------------------------+--------------------------+
+| host rate                | 42.5 of 50 M words/s     | exact                    |
++--------------------------+--------------------------+--------------------------+
+| laser outputs            | clock at the laser flops | estimate                 |
+|                          | by 3.9 ns                |                          |
++--------------------------+--------------------------+--------------------------+
+| ADC input hold           | about 1.8 ns of delay at | estimate                 |
+|                          | the fast corner          |                          |
++--------------------------+--------------------------+--------------------------+
+| trunk insertion          | about 3.6 ns, 5.1 ns at  | estimate                 |
+|                          | most                     |                          |
++--------------------------+--------------------------+--------------------------+
+| correlator delay flops   | 2,073 (L = 64), 1,018 (L | exact                    |
+|                          | = 32)                    |                          |
++--------------------------+--------------------------+--------------------------+
+| cells                    | slice 14,000, top        | estimate                 |
+|                          | 15,000, block 71,000     |                          |
++--------------------------+--------------------------+--------------------------+
+| ungated core flops       | about 1,000 at most      | about 400, estimate      |
++--------------------------+--------------------------+--------------------------+
+| idle standard-cell power | 15% of acquisition power | measured on the routed   |
+|                          | at most                  | netlist                  |
++--------------------------+--------------------------+--------------------------+
+
+Bank read path. The read data must be captured within the cycle in which it is
+read, which leaves ``11.764 - 0.353 (uncertainty) - 9.45 (access time 9.0 ns
+with 5% derate) - 0.2 (setup) - 0.2 (clock skew and variation) = 1.56 ns``
+(estimate). The capture flop
+therefore sits at the macro pins, and the accumulator's adder works on the
+captured word in the next cycle.
+
+ADC port to bank write. Section 5.1 plans 7 cycles for the odd bin and 8 for
+the even bin, against the bound of 10.
+
+Far enable path. The enable of ``u_slice_3`` is launched by a sequencer flop
+(clock at about 3.6 ns), passes the AND gate and about 6.4 mm of buffered
+Metal5, and reaches the latch of the slice's regional gate, whose clock comes
+from the trunk at the slice entry, about 1.9 ns after the port edge and so
+earlier than the launch. The data arrives at about ``(3.6 + 0.45 + 0.25 + 2.0)
+x 1.05 = 6.6 ns``. It is required by ``11.764 + 0.95 x 1.9 - 0.353 - 0.2 =
+13.0 ns``, which leaves about 6 ns (estimate).
+
+Profile latency. Section 5.2 gives about 16,500 cycles without stall.
+
+Host rate. Decode yields 85 M temperatures/s, packed two per word into
+42.5 M words/s, and the host port moves up to 50 M words/s. The stream keeps up
+as long as the host holds ``host_ready`` low for less than 15% of its cycles
+during decode. Beyond that the stall slows the decode and the profile latency
+grows.
+
+Laser outputs. The output delay of 6.5 ns leaves ``11.764 - 6.5 - 0.353 =
+4.911 ns`` from the port clock edge to the output pin. With about 0.45 ns from
+clock to output and 0.3 ns to the pin, and 5% derate on the clock path, the
+laser flops must see their clock by ``(4.911 - 0.75) / 1.05 = 3.96 ns``
+(estimate). The trunk plan of section 11.3 is built around this bound.
+
+ADC input hold. The samples may change 0.4 ns after the port clock edge, while
+the input registers see their clock about 2.0 ns after it at the fast corner
+(estimate). Each ADC input therefore needs about 1.8 ns of delay at the fast
+corner, which the hold repair inserts. That delay is about 3.6 ns at the slow
+corner, well inside the ``11.764 + 0.95 x 3.6 - 0.353 - 0.1 - 5.3 = 9.4 ns``
+that setup allows.
+
+Cells and flops. A slice has about 14,000 cells (3,500 of them scan flops), and
+the top about 15,000 more. The block therefore has about 71,000 placed cells and
+18 macros. ``CODE_LENGTH`` moves the size most, and 64 is kept after trial
+synthesis unless the size forces 32 at the same decode rate.
+
+Idle power. With all regions gated off, the ungated flops and the trunk set the
+standard-cell power, which must stay at most 15% of the acquisition power. The
+figure is measured on the routed netlist with the activity of the workload run.
