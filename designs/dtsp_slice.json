@@ -1,0 +1,62 @@
+{
+  "top": "dtsp_slice",
+  "files": [
+    "rtl/dtsp_clock_gate.sv",
+    "rtl/dtsp_sram_2048x64.sv",
+    "rtl/dtsp_accumulator.sv",
+    "rtl/dtsp_golay_corr.sv",
+    "rtl/dtsp_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 11.764, "target_ns": 11.764}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "dtsp_tb",
+    "instance": "dut.u_slice_0",
+    "files": [
+      "rtl/dtsp_sync.sv",
+      "rtl/dtsp_reset_sync.sv",
+      "rtl/dtsp_ring_node.sv",
+      "rtl/dtsp_regfile.sv",
+      "rtl/dtsp_sequencer.sv",
+      "rtl/dtsp_conditioner.sv",
+      "rtl/dtsp_solve.sv",
+      "rtl/dtsp_cal_store.sv",
+      "rtl/dtsp_host_out.sv",
+      "rtl/dtsp_top.sv",
+      "tb/dtsp_tb_pkg.sv",
+      "tb/dtsp_tb_shots.sv",
+      "tb/dtsp_tb_host.sv",
+      "tb/dtsp_tb_ring.sv",
+      "tb/dtsp_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=reflectors",
+      "+test=offsets",
+      "+test=limits",
+      "+test=first_shot",
+      "+test=period",
+      "+test=stall",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=settings",
+      "+test=ring"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/dtsp_model.py",
+  "macros": ["RM_IHPSG13_1P_2048x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/settings/dtsp_slice.tcl",
+    "sdc": ["constraints/dtsp_slice.func.sdc"]
+  },
+  "goal": {"figure": "period_ns", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,67 @@
+{
+  "top": "dtsp_top",
+  "files": [
+    "rtl/dtsp_sync.sv",
+    "rtl/dtsp_reset_sync.sv",
+    "rtl/dtsp_clock_gate.sv",
+    "rtl/dtsp_sram_2048x64.sv",
+    "rtl/dtsp_accumulator.sv",
+    "rtl/dtsp_golay_corr.sv",
+    "rtl/dtsp_slice.sv",
+    "rtl/dtsp_ring_node.sv",
+    "rtl/dtsp_regfile.sv",
+    "rtl/dtsp_sequencer.sv",
+    "rtl/dtsp_conditioner.sv",
+    "rtl/dtsp_solve.sv",
+    "rtl/dtsp_cal_store.sv",
+    "rtl/dtsp_host_out.sv",
+    "rtl/dtsp_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 11.764, "target_ns": 11.764},
+    {"port": "clk_host", "period_ns": 20.0, "target_ns": 20.0},
+    {"port": "clk_ring", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_host_n", "active": "low", "sync": false},
+    {"port": "rst_ring_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "dtsp_tb",
+    "files": [
+      "tb/dtsp_tb_pkg.sv",
+      "tb/dtsp_tb_shots.sv",
+      "tb/dtsp_tb_host.sv",
+      "tb/dtsp_tb_ring.sv",
+      "tb/dtsp_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=reflectors",
+      "+test=offsets",
+      "+test=limits",
+      "+test=first_shot",
+      "+test=period",
+      "+test=stall",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=settings",
+      "+test=ring"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/dtsp_model.py",
+  "macros": ["RM_IHPSG13_1P_2048x64_c2_bm_bist", "dtsp_slice"],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/settings/dtsp_top.tcl",
+    "sdc": ["constraints/dtsp_top.func.sdc"]
+  },
+  "goal": {"figure": "bench_profile_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,100 @@
+# ==============================================================================
+#  dtsp_slice.toml            Sign-off configuration of the slice partition
+# ==============================================================================
+
+include = "signoff/dtsp_slice.limits.toml"
+design  = "designs/dtsp_slice.json"
+
+# ------------------------------------------------------------------------------
+#  Views written by the flow
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/dtsp_slice/synth/dtsp_slice.v"
+def   = "build/dtsp_slice/final/dtsp_slice.def"
+gds   = "build/dtsp_slice/final/dtsp_slice.gds"
+
+# ------------------------------------------------------------------------------
+#  Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dtsp_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dtsp_slice.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+#  Port budgets
+# ------------------------------------------------------------------------------
+
+# The slice's pins face the top's transport flops. Inputs arrive up to 6.0 ns
+# after the mean clock because the launching flops sit in the top region, up
+# to 6.6 mm of buffered Metal5 from the far slice. Outputs leave the top 7.0 ns
+# to reach the capture flop in the next channel.
+[[timing.port]]
+name     = ["rst_core_n", "region_en", "code_sel", "acq_*", "dec_start"]
+input_ns = [0.1, 6.0]
+
+[[timing.port]]
+name      = ["corr_valid", "corr_data"]
+output_ns = [0.0, 7.0]
+
+# Scan pins: a nominal 2 ns in functional mode, where nothing they carry is
+# captured, and in shift mode the top's 20 ns plus the route across the strip.
+[[timing.port]]
+name      = ["scan_in"]
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name     = ["scan_in"]
+modes    = ["shift"]
+input_ns = [0.0, 30.0]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["shift"]
+output_ns = [0.0, 30.0]
+
+# The trunk buffers drive the clock pin and channel repeaters drive the rest.
+# Each output sees one repeater or flop input and about 100 um of route.
+[[timing.port]]
+name   = ["clk_core"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 20.0
+
+# ------------------------------------------------------------------------------
+#  Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+#  Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and the four chains are inserted and stitched by the layout flow"
+
+# ------------------------------------------------------------------------------
+#  Power
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
