@@ -1,0 +1,100 @@
+# ============================================================================
+# abstract.tcl
+# Abstract and timing view of the placed slice
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+read_stage 4_detail_place
+source $level_dir/floorplan/plan.tcl
+
+set view_dir $level_dir/abstract
+file mkdir $view_dir
+
+# ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+
+# Resets are asserted asynchronously and released through a synchronizer, so
+# the clear arcs of the flops carry no path to a data pin. Left in, they put
+# paths from the reset through the adders into the model's reset setup.
+set_disable_timing -from RESET_B -to Q [get_lib_cells */sg13g2_dfrbp*]
+
+# The placed slice has no clock tree yet, and its gated clock net with some
+# 3,000 loads would put tens of ns into every clock arc of the model. A trial
+# tree, built in this session only, gives the model a realistic latency.
+clock_tree_synthesis -sink_clustering_size $clock_fanout
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+
+foreach corner $corners {
+  write_timing_model -corner $corner -library_name ${level}_$corner $view_dir/${level}_$corner.lib
+}
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+
+# The corridor blockage keeps the slice's own wires off Metal5 in the band.
+# In the abstract the opposite holds: the slice owns every layer but the
+# corridor, and TopMetal1 between its straps, and the top routes its
+# east-west nets through the corridor alone. Nothing here is saved, and the
+# blockages come after the timing views, whose wire estimates they would
+# bend.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+lassign $die_area die_x0 die_y0 die_x1 die_y1
+lassign $corridor corridor_x0 corridor_y0 corridor_x1 corridor_y1
+set pin_depth 1.0
+
+create_obstruction -region [list $die_x0 $die_y0 $die_x1 $die_y1] -layer Metal1
+foreach layer {Metal2 Metal3 Metal4} {
+  create_obstruction -region [list [expr {$die_x0 + $pin_depth}] $die_y0 $die_x1 $die_y1] -layer $layer
+}
+create_obstruction -region [list $die_x0 $die_y0 $die_x1 $corridor_y0] -layer $corridor_layer
+create_obstruction -region [list $die_x0 $corridor_y1 $die_x1 $die_y1] -layer $corridor_layer
+
+# TopMetal1 between the straps, one spacing clear of each strap pin. The
+# straps themselves leave the abstract as pins alone, so that the top's
+# straps can run over them.
+set strap_spacing 1.64
+set strap_edges {}
+foreach net [list $supply_net $ground_net] {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[[$via getTopLayer] getName] eq $strap_layer} {
+          odb::dbSBox_destroy $box
+        }
+      } elseif {[[$box getTechLayer] getName] eq $strap_layer} {
+        lappend strap_edges [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+        odb::dbSBox_destroy $box
+      }
+    }
+  }
+}
+set strap_edges [lsort -unique -real -index 0 $strap_edges]
+set free_from $die_x0
+foreach edge $strap_edges {
+  lassign $edge strap_x0 strap_x1
+  if {$strap_x0 - $strap_spacing > $free_from} {
+    create_obstruction -region [list $free_from $die_y0 [expr {$strap_x0 - $strap_spacing}] $die_y1] \
+      -layer $strap_layer
+  }
+  set free_from [expr {$strap_x1 + $strap_spacing}]
+}
+if {$free_from < $die_x1} {
+  create_obstruction -region [list $free_from $die_y0 $die_x1 $die_y1] -layer $strap_layer
+}
+
+if {[lindex $corners 0] eq $setup_corner} {
+  write_abstract_lef -bloat_factor 0 $view_dir/$level.lef
+}

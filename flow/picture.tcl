@@ -1,0 +1,36 @@
+# ============================================================================
+# picture.tcl
+# Layout picture of a placed level, for the GUI
+# ============================================================================
+
+set lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+read_lef $lef_dir/sg13g2_tech.lef
+read_lef $lef_dir/sg13g2_stdcell.lef
+read_lef $lef_dir/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef
+if {[info exists ::env(SLICE_LEF)]} {
+  read_lef $::env(SLICE_LEF)
+}
+read_def $::env(DEF)
+
+# Layers are left out, so that cells, macro outlines and the Metal5
+# corridor stay readable. Only the TopMetal1 straps are drawn.
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/TopMetal1" visible true
+gui::set_display_controls "Layers/Metal5" visible true
+gui::set_display_controls "Nets/Signal" visible false
+gui::set_display_controls "Nets/Clock" visible false
+gui::set_display_controls "Misc/Instances/names" visible false
+
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set area [list [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] \
+  [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
+
+# A square at the west end shows the top region with the first channel
+if {[info exists ::env(WEST_END)]} {
+  lset area 2 [expr {[lindex $area 0] + [lindex $area 3] - [lindex $area 1]}]
+}
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1600}]
+gui::fit
+save_image -area $area -width $width $::env(PICTURE)
+exit

@@ -1,0 +1,85 @@
+# ============================================================================
+# common.tcl
+# Kit, corners and power grid shared by both levels
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+set kit_dir            $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_lef_dir   $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set tech_lef           $platform_lef_dir/sg13g2_tech.lef
+set cell_lef           $platform_lef_dir/sg13g2_stdcell.lef
+set sram_lef           $platform_lef_dir/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef
+set sram_cell          RM_IHPSG13_1P_2048x64_c2_bm_bist
+set site               CoreSite
+set site_width         0.48
+set row_height         3.78
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# The SRAM has no view at -40 C, so its -55 C view stands in at the fast corner.
+set corners            {slow fast}
+set slow_liberty       [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                             $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib]
+set fast_liberty       [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                             $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib]
+set setup_corner       slow
+set hold_corner        fast
+set ocv_late           1.05
+set ocv_early          0.95
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+
+set dont_use_cells     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set tree_buffer        sg13g2_buf_8
+set tie_cells          {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
+set tie_separation     1.0
+
+# ----------------------------------------------------------------------------
+# Tracks and channels
+# ----------------------------------------------------------------------------
+
+# Tracks of Metal1 to Metal5 on the cells' grid in both directions
+set track_pitch_x      0.48
+set track_pitch_y      0.42
+set channel_min        20.0
+set channel_max        40.0
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+# Metal1 carries the rails and cell pins, TopMetal2 is the chip's grid.
+set signal_layers      Metal2-TopMetal1
+set clock_layers       Metal2-TopMetal1
+set top_signal_layer   TopMetal1
+set barred_layers      {TopMetal2}
+set pin_layer_h        Metal3
+set pin_layer_v        Metal2
+set corridor_layer     Metal5
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# TopMetal1 straps of both levels share pitch and offset in die coordinates,
+# so the top's straps land on the slice's strap pins. The pitch is chosen
+# by the floorplan so that every slice origin falls on it.
+set strap_layer        TopMetal1
+set strap_width        2.2
+set strap_pitch_target 82.0
+set strap_offset       20.0
+set rail_layer         Metal1
+set rail_width         0.44
+set macro_grid_layer   Metal5
+set macro_strap_width  2.0
+set macro_strap_pitch  16.0
+set supply_net         VDD
+set ground_net         VSS
+set ir_budget_pct      1.5
