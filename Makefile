@@ -23,7 +23,8 @@ export PDK_ROOT FLOW_HOME
 
 BUILD          := build
 RTL_DIR        ?= rtl
-RTL_FILES      := $(sort $(wildcard $(RTL_DIR)/*.sv))
+RTL_PACKAGE    := $(RTL_DIR)/dtsp_pkg.sv
+RTL_FILES      := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SLICE_SDC      ?= constraints/dtsp_slice.func.sdc
 TOP_SDC        ?= constraints/dtsp_top.func.sdc
 

@@ -1,6 +1,7 @@
 {
   "top": "dtsp_slice",
   "files": [
+    "rtl/dtsp_pkg.sv",
     "rtl/dtsp_clock_gate.sv",
     "rtl/dtsp_sram_2048x64.sv",
     "rtl/dtsp_accumulator.sv",
@@ -9,9 +10,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 11.764, "target_ns": 11.764}
+    {
+      "port": "clk_core",
+      "period_ns": 11.764,
+      "target_ns": 11.764
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "dtsp_tb",
     "instance": "dut.u_slice_0",
@@ -33,7 +42,9 @@
       "tb/dtsp_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -51,12 +62,22 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/dtsp_model.py",
-  "macros": ["RM_IHPSG13_1P_2048x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/settings/dtsp_slice.tcl",
-    "sdc": ["constraints/dtsp_slice.func.sdc"]
+    "sdc": [
+      "constraints/dtsp_slice.func.sdc"
+    ]
   },
-  "goal": {"figure": "period_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "period_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,6 +1,7 @@
 {
   "top": "dtsp_top",
   "files": [
+    "rtl/dtsp_pkg.sv",
     "rtl/dtsp_sync.sv",
     "rtl/dtsp_reset_sync.sv",
     "rtl/dtsp_clock_gate.sv",
@@ -19,14 +20,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 11.764, "target_ns": 11.764},
-    {"port": "clk_host", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "clk_ring", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_core",
+      "period_ns": 11.764,
+      "target_ns": 11.764
+    },
+    {
+      "port": "clk_host",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_host_n", "active": "low", "sync": false},
-    {"port": "rst_ring_n", "active": "low", "sync": false}
+    {
+      "port": "rst_host_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "dtsp_tb",
@@ -38,7 +63,9 @@
       "tb/dtsp_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -56,12 +83,23 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/dtsp_model.py",
-  "macros": ["RM_IHPSG13_1P_2048x64_c2_bm_bist", "dtsp_slice"],
+  "macros": [
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist",
+    "dtsp_slice"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/settings/dtsp_top.tcl",
-    "sdc": ["constraints/dtsp_top.func.sdc"]
+    "sdc": [
+      "constraints/dtsp_top.func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_profile_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_profile_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module dtsp_golay_corr #(
-  parameter int CODE_LENGTH = 64
+  parameter int CODE_LENGTH = dtsp_pkg::CODE_LENGTH
 ) (
   input  logic               clk,
   input  logic               rst_n,

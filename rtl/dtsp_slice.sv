@@ -4,7 +4,7 @@
 // ============================================================================
 
 module dtsp_slice #(
-  parameter int CODE_LENGTH = 64
+  parameter int CODE_LENGTH = dtsp_pkg::CODE_LENGTH
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
