@@ -1,0 +1,413 @@
+..
+   ===========================================================================
+   testplan.rst    Top-level testbench and its test plan
+   ===========================================================================
+
+======================
+Melfort-DTSP Test Plan
+======================
+
+The top-level testbench ``dtsp_tb`` drives ``dtsp_top`` as the instance ``dut``
+from all of its ports and checks every output in every cycle against the
+Melfort-DTSP Interface and the Melfort-DTSP Specification. It is written from
+those documents and not from the RTL. The host words are compared with the
+reference model's ``expected.memh`` of each test case, so every decoded bin is
+checked bit for bit. The testbench uses no DPI, writes no files, overrides no
+parameter and never reaches inside the design. It runs in Verilator
+(``--binary --timing``) and compiles in the simulator of the tools page.
+
+1 Testbench
+===========
+
+1.1 Parts
+---------
+
+The testbench is made of the parts below.
+
++----------------------+----------------------------------------------------------+
+| Part                 | Function                                                 |
++======================+==========================================================+
+| ``dtsp_tb``          | clocks, resets, register model, the runs and the verdict |
++----------------------+----------------------------------------------------------+
+| ``dtsp_tb_shots``    | ADC words by the stimulus rule, laser output checker     |
++----------------------+----------------------------------------------------------+
+| ``dtsp_tb_host``     | ``host_ready`` patterns, host stream checker             |
++----------------------+----------------------------------------------------------+
+| ``dtsp_tb_ring``     | upstream ring node, returned packet checker              |
++----------------------+----------------------------------------------------------+
+| ``dtsp_tb_pkg``      | register map, codes, test case reader, error count       |
++----------------------+----------------------------------------------------------+
+
+1.2 Clocks and resets
+---------------------
+
+The clocks are given in the table below. Each part samples the outputs of its
+domain and drives its inputs 2 ns after the rising edge. The first edges are
+offset by odd picoseconds, so that at the default period no edge of one clock
+meets an edge or a sampling point of another, and the order of events between
+domains is never decided by the simulator.
+
++--------------+-----------------------------+------------------+
+| Clock        | Period                      | First rising edge|
++==============+=============================+==================+
+| ``clk_core`` | ``+period_ns``, 11.764 ns   | 5.882 ns         |
+|              | by default                  |                  |
++--------------+-----------------------------+------------------+
+| ``clk_host`` | 20 ns                       | 3.001 ns         |
++--------------+-----------------------------+------------------+
+| ``clk_ring`` | 40 ns                       | 7.003 ns         |
++--------------+-----------------------------+------------------+
+
+The resets are applied at the minimum lengths of the Melfort-DTSP
+Specification, section 10.2 (640 ns, 320 ns and 640 ns), or longer. Checks start
+20 ns after power-up, once the resets have acted.
+
+1.3 Stimulus
+------------
+
+The ADC words inside each bin window follow the stimulus rule of the test case
+description (Test Cases, section 3), counted from the triggers that the design
+actually gives, so a misplaced trigger shows as wrong data as well as a laser
+error. Outside the windows, and in every run without case data, the words are
+random. Each ring request carries random pass-through bits in CMD, and a read
+request carries random DATA, which the node must replace. ``host_ready`` is
+driven high, toggling, random or in random stretches, as each run states.
+
+1.4 Checks
+----------
+
+The checks are listed below. Each one holds in every cycle of its domain, idle
+cycles and reset cycles included.
+
++----------------------+------------------------------------------------------------+
+| Port or register     | Check                                                      |
++======================+============================================================+
+| ``laser_trig``       | High only in the trigger cycles. The first follows the     |
+|                      | START write within 64 cycles (after the request's last     |
+|                      | byte, at most 64 cycles after the answer's first byte).    |
+|                      | Each later one follows after exactly Peff cycles, and      |
+|                      | 4 x G of them come. Low at once when ``rst_core_n`` falls. |
++----------------------+------------------------------------------------------------+
+| ``laser_code``       | Code bit k in cycle T + 1 + k, inverted for A' and B', low |
+|                      | in every other cycle.                                      |
++----------------------+------------------------------------------------------------+
+| ``host_valid``       | Low while no word is due: before the last shot's final bin |
+|                      | of an armed profile, after word 8,191, during a host reset |
+|                      | and at once when it starts, and from the third clk_host    |
+|                      | edge after a core reset until the next profile.            |
++----------------------+------------------------------------------------------------+
+| ``host_data``,       | Held with ``host_valid`` until taken. Each taken word      |
+| ``host_last``        | equals the expected word, ``host_last`` exactly on word    |
+|                      | 8,191. Words taken in the three cycles after a core reset  |
+|                      | must still be the right words.                             |
++----------------------+------------------------------------------------------------+
+| ``ring_out_valid``,  | Packets of 8 consecutive bytes, at least 8 idle cycles     |
+| ``ring_out_data``    | apart, at most 16 cycles from the last request byte, in    |
+|                      | request order, with the contents of the node table. No     |
+|                      | packet without a request, none for a dropped request, low  |
+|                      | during a ring reset and at once when it starts.            |
++----------------------+------------------------------------------------------------+
+| registers            | Every read is compared with a register model: reset        |
+|                      | values, field widths, last written values, the offset      |
+|                      | tables, refusals and the sticky bits they set.             |
++----------------------+------------------------------------------------------------+
+| STATUS phases        | BUSY, ACQUIRE, DECODE and FILLING read at points where the |
+|                      | phase is certain: after START, during shots, during        |
+|                      | decode, after word 8,191 and with the last words held.     |
++----------------------+------------------------------------------------------------+
+| profile time         | The workload run prints ``FIGURE profile_cycles N`` and    |
+|                      | fails above 17,000 (section 3).                            |
++----------------------+------------------------------------------------------------+
+
+``host_data`` and ``host_last`` while ``host_valid`` is low, ``ring_out_data``
+while ``ring_out_valid`` is low and ``scan_out`` carry no meaning in the
+functional mode and are not checked.
+
+A check that never meets its case proves nothing (Under-Constrained False
+Proofs, section 4). Every check therefore counts the cases that it judged, and
+each run fails unless its counts reach the run's purpose: host words of every
+profile it claims, triggers and code cycles, idle cycles of every port, ring
+answers, and backpressure cycles in the stall run. A missing or unreadable test
+case fails the run, and a watchdog ends a run that hangs. Each run ends with
+``BENCH PASS`` or ``BENCH FAIL``.
+
+2 Profile time
+==============
+
+``FIGURE profile_cycles`` counts ``clk_core`` cycles from cycle
+``T_last + TD + 16,383``, in which the last shot's final bin is at the ADC port,
+to the ``clk_core`` cycle in which the host takes word 8,191. A word is taken at
+a ``clk_host`` rising edge. The testbench counts ``clk_core`` rising edges and
+records the count at that ``clk_host`` edge, which is the number of the
+``clk_core`` cycle in progress. Because no two edges meet, the count is never
+off by one through the order of events. The result is therefore exact to the
+cycle in which the edge falls, and may read up to one ``clk_core`` cycle later
+than the last write into the FIFO plus the crossing. In the workload run
+``host_ready`` stays high.
+
+3 Runs
+======
+
+The runs are selected by ``+test=NAME``. Each one is listed below with its test
+cases from ``tests/cases``.
+
++--------------+-------------------+----------------------------------------------------+
+| Run          | Cases             | Content                                            |
++==============+===================+====================================================+
+| workload     | workload          | Idle window, two groups, decode with the host      |
+|              |                   | always ready. Prints the profile time and the      |
+|              |                   | window times for the power run (``FIGURE           |
+|              |                   | idle_start_ns``, ``idle_end_ns``,                  |
+|              |                   | ``acquire_start_ns``, ``acquire_end_ns``,          |
+|              |                   | ``decode_end_ns``).                                |
++--------------+-------------------+----------------------------------------------------+
+| reflectors   | reflectors        | Reflectors at bins 0, 1, 100 and 16,320, host      |
+|              |                   | ready 85% of cycles.                               |
++--------------+-------------------+----------------------------------------------------+
+| offsets      | offsets           | Fill and 64 single words, word 0 through the       |
+|              |                   | address wrap after 4,095, read-back of every word, |
+|              |                   | offset writes, reads and FILL refused during       |
+|              |                   | acquisition and decode, OFFSET_ADDR written during |
+|              |                   | the profile, tables and holding register unchanged |
+|              |                   | afterwards.                                        |
++--------------+-------------------+----------------------------------------------------+
+| limits       | limits            | Far-end step, D on the quotient limit, one above   |
+|              |                   | and below, D = 1, 0 and -1.                        |
++--------------+-------------------+----------------------------------------------------+
+| first_shot   | first_shot        | Random words in the windows of three shots, core   |
+|              |                   | reset in the fourth, then the case.                |
++--------------+-------------------+----------------------------------------------------+
+| period       | period            | TD 1,023 and SHOT_PERIOD one below the floor,      |
+|              |                   | SHOT_GROUPS written as 0. Then TD 0 and a period   |
+|              |                   | one above the floor, three shots, core reset.      |
++--------------+-------------------+----------------------------------------------------+
+| stall        | workload          | ``host_ready`` toggling every cycle, then random   |
+|              |                   | stretches, a long stop, and a stop that holds the  |
+|              |                   | last 10 words in the FIFO while BUSY clears.       |
++--------------+-------------------+----------------------------------------------------+
+| resets       | first_shot        | Ring reset inside a request during acquisition,    |
+|              |                   | host reset while words flow, START during a host   |
+|              |                   | reset, ring reset while an answer leaves, core     |
+|              |                   | reset while words flow with a request during it,   |
+|              |                   | whole profiles after each.                         |
++--------------+-------------------+----------------------------------------------------+
+| reset_sweep  | first_shot        | Power-up and every reset at the minimum length.    |
+|              |                   | Random settings, data, traffic and backpressure,   |
+|              |                   | then all resets together. Each reset stepped       |
+|              |                   | through a ring access (ring reset 34 steps of one  |
+|              |                   | ring cycle, host reset 8, core reset 112 steps of  |
+|              |                   | one core cycle, all together 34), with a request   |
+|              |                   | at the first edge that must drop or take it. Host  |
+|              |                   | and core resets at 4 successive ``clk_host``       |
+|              |                   | cycles of a host word, all together once, and a    |
+|              |                   | whole profile after each.                          |
++--------------+-------------------+----------------------------------------------------+
+| settings     | settings_a,       | Settings of the second case written during the     |
+|              | settings_b        | first one's acquisition and decode, START ignored  |
+|              |                   | twice, then START while the first one's last words |
+|              |                   | wait in the FIFO. Both profiles checked.           |
++--------------+-------------------+----------------------------------------------------+
+| ring         | none              | Reset value and field width of every register,     |
+|              |                   | read-only and unmapped addresses, forwarding by    |
+|              |                   | HOP and STATUS, cut and short packets, a burst at  |
+|              |                   | exactly 8 idle cycles, the address wrap, what      |
+|              |                   | FILLING and BUSY refuse, START with FILL, requests |
+|              |                   | during a core reset, ring and host reset while     |
+|              |                   | idle.                                              |
++--------------+-------------------+----------------------------------------------------+
+
+4 Scenarios
+===========
+
+Each feature was taken through the four scenario classes of Verification
+Methodology, chapter 9 (Scenario Taxonomy: Legal, Boundary, Illegal,
+Concurrent). A legal case is the whole documented range and not one example, a
+boundary case lies on a limit or just past it, an illegal case has a documented
+refusal, and a concurrent case is an overlap of independently timed events
+whose outcome the Melfort-DTSP Interface, section 7 fixes. The table below
+gives the scenarios and the runs that hold them.
+
++---------------+----------------------------+----------------------------+----------------------------+----------------------------+
+| Feature       | Legal                      | Boundary                   | Illegal                    | Concurrent                 |
++===============+============================+============================+============================+============================+
+| Shots and     | groups 1 and 2, TD 16 to   | period one below and one   | SHOT_GROUPS 0 (counts as   | settings written during    |
+| laser         | 1,023, period 0, 20,000    | above the floor, TD 0 and  | 1); START during a profile | acquisition (settings);    |
+|               | (all data runs)            | 1,023 (period)             | or FILL (settings, ring)   | acquisition with words     |
+|               |                            |                            |                            | still in the FIFO          |
+|               |                            |                            |                            | (settings)                 |
++---------------+----------------------------+----------------------------+----------------------------+----------------------------+
+| Accumulation  | fiber cases, code and      | bins 0 and 16,383, banks   | ADC words outside windows  | core reset in              |
+| and decode    | complement (all data runs) | holding an aborted sum     | and before START (all      | mid-acquisition            |
+|               |                            | (first_shot)               | runs)                      | (first_shot, resets)       |
++---------------+----------------------------+----------------------------+----------------------------+----------------------------+
+| Solve and     | valid and invalid bins,    | bins 0, 1, 100 and 16,320  | AS or S not positive       | GAMMA and ATTEN changed    |
+| packing       | two GAMMA scales           | (reflectors); D at the     | (reflectors); bins above   | during decode (settings)   |
+|               | (settings)                 | quotient limit and D = 1,  | 16,320 (limits)            |                            |
+|               |                            | 0, -1 (limits)             |                            |                            |
++---------------+----------------------------+----------------------------+----------------------------+----------------------------+
+| Offsets       | fill, single words,        | words 0, 2047, 2048,       | offset write, read and     | OFFSET_ADDR written during |
+|               | read-back (offsets)        | 4095, extreme lanes,       | FILL during a profile or a | a profile (offsets);       |
+|               |                            | address wrap (offsets,     | FILL (offsets, ring)       | START while FILLING (ring) |
+|               |                            | ring)                      |                            |                            |
++---------------+----------------------------+----------------------------+----------------------------+----------------------------+
+| Host stream   | host always ready          | last 10 words held while   | none defined               | backpressure every other   |
+|               | (workload)                 | BUSY clears, word 8,191,   |                            | cycle and in stretches     |
+|               |                            | profile time (workload,    |                            | (stall); host reset while  |
+|               |                            | stall)                     |                            | words flow (resets)        |
++---------------+----------------------------+----------------------------+----------------------------+----------------------------+
+| Register ring | every register and field,  | HOP 1 and 255, burst at    | unmapped and read-only     | requests during and right  |
+|               | forwarding by HOP and      | exactly 8 idle cycles,     | addresses, START with      | after each reset           |
+|               | STATUS (ring)              | first edge that takes a    | FILL, cut and short        | (reset_sweep)              |
+|               |                            | packet after a ring reset  | packets (ring)             |                            |
+|               |                            | (reset_sweep)              |                            |                            |
++---------------+----------------------------+----------------------------+----------------------------+----------------------------+
+| Resets        | each reset alone, all      | minimum lengths, first     | requests during a core     | each reset through every   |
+|               | together (resets,          | cycle after release        | reset (ring, resets)       | cycle of a ring access and |
+|               | reset_sweep)               | (resets, reset_sweep)      |                            | of a host word             |
+|               |                            |                            |                            | (reset_sweep)              |
++---------------+----------------------------+----------------------------+----------------------------+----------------------------+
+
+5 Review rows
+=============
+
+The rows of the Melfort-DTSP Design Review are covered as given below.
+
++------+--------------------------------------------------------------+----------------------+
+| Row  | Check                                                        | Run                  |
++======+==============================================================+======================+
+| R1   | Reflector words 0, 50 and 8,160 against the model, both      | reflectors           |
+|      | halves, ``host_last`` on 8,191 only                          |                      |
++------+--------------------------------------------------------------+----------------------+
+| R2   | Offsets written while idle and read back, then decoded       | offsets              |
++------+--------------------------------------------------------------+----------------------+
+| R3   | Bins above 16,320 invalid, bin 16,320 valid                  | limits               |
++------+--------------------------------------------------------------+----------------------+
+| R4   | First acquisition over banks that hold an aborted sum        | first_shot           |
++------+--------------------------------------------------------------+----------------------+
+| R5   | Trigger spacing Peff at a period below the floor             | period               |
++------+--------------------------------------------------------------+----------------------+
+| E1   | Each reset alone and together at its minimum length, in      | resets, reset_sweep  |
+|      | mid-transfer and stepped through a ring access and a host    |                      |
+|      | word, a request in the first allowed cycle                   |                      |
++------+--------------------------------------------------------------+----------------------+
+| E2   | Whole profile with ``host_ready`` toggling and in stretches  | stall                |
++------+--------------------------------------------------------------+----------------------+
+| E3   | D on the quotient limit, one above and below, D = 1, 0, -1   | limits               |
++------+--------------------------------------------------------------+----------------------+
+| E4   | As R5 at TD 1,023                                            | period               |
++------+--------------------------------------------------------------+----------------------+
+| B1   | Activity windows of the workload for the power run. The      | workload (windows    |
+|      | ratio itself is not a testbench check.                       | only)                |
++------+--------------------------------------------------------------+----------------------+
+| B2   | Stall at the FIFO level with every backpressure pattern; the | stall                |
+|      | RTL's overflow assertion fails the run                       |                      |
++------+--------------------------------------------------------------+----------------------+
+| B3   | Floorplan only, no testbench check                           | none                 |
++------+--------------------------------------------------------------+----------------------+
+| S1   | Resets across domains while logic runs: ``host_valid``,      | resets, reset_sweep  |
+|      | ring answers and the next profile checked after each step    |                      |
++------+--------------------------------------------------------------+----------------------+
+| S2   | Host reset in mid-profile: PROFILE_CUT, no stale word, next  | resets, reset_sweep  |
+|      | profile whole from word 0                                    |                      |
++------+--------------------------------------------------------------+----------------------+
+| S3   | Ring accesses that the core cannot perform are refused       | ring, resets,        |
+|      | within the turnaround                                        | reset_sweep          |
++------+--------------------------------------------------------------+----------------------+
+| S4   | Settings written during a measurement apply from the next    | settings             |
+|      | START                                                        |                      |
++------+--------------------------------------------------------------+----------------------+
+
+6 Not covered
+=============
+
+The open items are judged as in Verification Methodology, chapter 6
+(Coverage-Driven Verification: Closing the Loop): a real gap stays on the list
+with the reason it is not closed, an unreachable item is excluded with its
+proof, and a reachable item with nothing behind it is waived with the condition
+that reopens it.
+
++----------------------------------------+------------------+------------------------------------------------+
+| Item                                   | Judgement        | Reason                                         |
++========================================+==================+================================================+
+| SHOT_GROUPS above 2 and up to 8,192,   | real gap         | One group takes 67,000 cycles, and the runs    |
+| full 16,384-term bin sums              |                  | must stay within 40 s together. The clamp      |
+|                                        |                  | above 8,192 is not seen.                       |
++----------------------------------------+------------------+------------------------------------------------+
+| SHOT_PERIOD far above the floor        | real gap         | Same time limit. The longest run period is     |
+|                                        |                  | 20,000 cycles.                                 |
++----------------------------------------+------------------+------------------------------------------------+
+| Data with TD 0                         | real gap         | No test case has TD 0. The trigger and code    |
+|                                        |                  | timing is checked at TD 0 with random words.   |
++----------------------------------------+------------------+------------------------------------------------+
+| Exact cycle of each STATUS change      | unreachable      | A ring read samples somewhere within its       |
+|                                        |                  | turnaround, and the Melfort-DTSP Interface,    |
+|                                        |                  | section 7, allows either state during a        |
+|                                        |                  | change.                                        |
++----------------------------------------+------------------+------------------------------------------------+
+| CODE_LENGTH 32                         | unreachable      | The testbench never overrides a parameter. The |
+|                                        |                  | codes are derived for any length, and CONFIG   |
+|                                        |                  | selects them.                                  |
++----------------------------------------+------------------+------------------------------------------------+
+| ``scan_en``, ``test_mode``,            | hollow           | No function in the functional mode. Reopened   |
+| ``scan_out``                           |                  | if a functional use is specified. The scan     |
+|                                        |                  | shift has its own script.                      |
++----------------------------------------+------------------+------------------------------------------------+
+| Data outputs while their valid is low  | hollow           | No meaning by the Melfort-DTSP Interface.      |
++----------------------------------------+------------------+------------------------------------------------+
+| Either-outcome windows: 5th ring edge  | hollow           | Both outcomes are allowed. The edges on each   |
+| after a ring reset, 1 to 3 ring edges  |                  | side of each window are checked.               |
+| after a core reset, host reset between |                  |                                                |
+| the final bin and the first word       |                  |                                                |
++----------------------------------------+------------------+------------------------------------------------+
+| START or an offset write cut by a      | real gap         | The stepped accesses write and read GAMMA      |
+| reset                                  |                  | only.                                          |
++----------------------------------------+------------------+------------------------------------------------+
+| Sticky bit set in the cycle of its     | real gap         | A ring write cannot be aimed at one core       |
+| clearing write                         |                  | cycle.                                         |
++----------------------------------------+------------------+------------------------------------------------+
+| Metastability, unknown values          | unreachable      | Zero-delay two-state simulation. Gate-level    |
+|                                        |                  | runs of the sign-off start from random states. |
++----------------------------------------+------------------+------------------------------------------------+
+| Other clock ratios                     | real gap         | The runs use the nominal periods only.         |
++----------------------------------------+------------------+------------------------------------------------+
+| Senders that break the ring rules      | hollow           | No defined result.                             |
++----------------------------------------+------------------+------------------------------------------------+
+
+7 Results
+=========
+
+The table below gives the results of all runs in Verilator (``--binary
+--timing``) with the kit's simulation models, one run after another on one core.
+Every run also passed in the four-state simulator, and the runs workload,
+first_shot, ring, resets, reset_sweep, settings, stall and offsets passed from
+two random start states of the design and the testbench variables. The worst
+ring turnaround seen was 8 cycles in every run.
+
++--------------+---------+------------+-----------+------------------------------------------+
+| Run          | Result  | Simulated  | Wall time | Checked                                  |
++==============+=========+============+===========+==========================================+
+| workload     | PASS    | 1.84 ms    | 1.6 s     | 8,192 words, profile_cycles 16,489       |
++--------------+---------+------------+-----------+------------------------------------------+
+| reflectors   | PASS    | 1.03 ms    | 0.6 s     | 8,192 words, 1,467 wait cycles           |
++--------------+---------+------------+-----------+------------------------------------------+
+| offsets      | PASS    | 1.42 ms    | 0.7 s     | 8,192 words, 502 ring answers            |
++--------------+---------+------------+-----------+------------------------------------------+
+| limits       | PASS    | 1.05 ms    | 0.7 s     | 8,192 words                              |
++--------------+---------+------------+-----------+------------------------------------------+
+| first_shot   | PASS    | 1.57 ms    | 0.8 s     | 8,192 words after an aborted acquisition |
++--------------+---------+------------+-----------+------------------------------------------+
+| period       | PASS    | 1.47 ms    | 0.7 s     | 8,192 words, 7 trigger spacings          |
++--------------+---------+------------+-----------+------------------------------------------+
+| stall        | PASS    | 2.03 ms    | 1.2 s     | 8,192 words, 11,538 wait cycles          |
++--------------+---------+------------+-----------+------------------------------------------+
+| resets       | PASS    | 3.92 ms    | 1.9 s     | 21,387 words, 2 whole profiles, 1 cut    |
++--------------+---------+------------+-----------+------------------------------------------+
+| reset_sweep  | PASS    | 10.36 ms   | 5.1 s     | 26,220 words, 1,550 ring answers, 192    |
+|              |         |            |           | ring steps, 9 word steps                 |
++--------------+---------+------------+-----------+------------------------------------------+
+| settings     | PASS    | 2.92 ms    | 1.5 s     | 16,384 words in 2 profiles               |
++--------------+---------+------------+-----------+------------------------------------------+
+| ring         | PASS    | 0.44 ms    | 0.3 s     | 288 ring answers                         |
++--------------+---------+------------+-----------+------------------------------------------+
+| all          | PASS    |            | 15.0 s    | within the 40 s of the specification     |
++--------------+---------+------------+-----------+------------------------------------------+
