@@ -511,26 +511,27 @@ its synchronizer. A read reaches the write side only after the synchronizer, and
 the level therefore never reads low. Counted from the edge k at which a write
 brings the level to 12, the four places above it are accounted for as follows:
 
-- Flag register. ``stall_n`` is loaded at edge k + 1, and the enables still hold
-  their earlier value for that edge. One more word can be written, and the level
-  can reach 13.
+- Flag registers. ``stall_n`` is loaded in the FIFO unit at edge k + 1, and the
+  sequencer registers it once more, in DECODE only, at edge k + 2. That second
+  flop is the one that feeds the AND gates, so the enables still hold their
+  earlier value for edges k + 1 and k + 2. Two more words can be written, and
+  the level can reach 14.
 - Gate latch. Each regional gate takes its enable through a latch that is open
-  while ``clk_core`` is low. The low flag leaves its register at edge k + 1 and
-  reaches each latch, the farthest about 6.4 mm away, before the clock rises
-  again, because each enable path closes in one cycle (section 13). The latches
-  therefore block edge k + 2. One place is still held for a latch that the
-  enable reaches late, the failure found for a flag raised only when the FIFO is
-  full.
+  while ``clk_core`` is low. The low flag leaves the sequencer's register at
+  edge k + 2 and reaches each latch, the farthest about 6.4 mm away, before the
+  clock rises again, because each enable path closes in one cycle (section 13).
+  The latches therefore block edge k + 3.
 - Words in flight. All flops between the solve pipeline and the FIFO memory are
-  behind the same gates, and no word moves while they are closed. Two places are
-  held in reserve, which lets timing closure add up to two register stages on
-  the level or flag path without changing the level.
+  behind the same gates, and no word moves while they are closed.
 
-The level thus peaks at 13 of 16 and three places are margin. The level is not
+The level thus peaks at 14 of 16, and two places are margin, one of them for a
+latch that the enable reaches late, the failure found for a flag raised only
+when the FIFO is full. Words arrive at most on every second solve edge, so the
+stall run sees a peak of 13. The level is not
 set lower, because the host side must stay busy while a stall releases. When the
 level falls below 12 the FIFO still holds 11 words, 220 ns of host transfers,
-while the first new word arrives about 7 ``clk_core`` cycles (82 ns) later,
-after the read pointer synchronizer, the flag register and the gate. An
+while the first new word arrives about 8 ``clk_core`` cycles (94 ns) later,
+after the read pointer synchronizer, the two flag registers and the gate. An
 assertion in ``dtsp_host_out`` checks in each simulation that no write reaches a
 full FIFO.
 

@@ -14,6 +14,7 @@ module dtsp_accumulator (
   input  logic signed [15:0] bin_value,
 
   input  logic               decode_start,
+  input  logic               scan_en,
 
   output logic               trace_valid,
   output logic               trace_last,
@@ -164,6 +165,8 @@ module dtsp_accumulator (
   logic [10:0] bank_address      [BANKS];
   logic [63:0] bank_data         [BANKS];
   logic [63:0] bank_dout         [BANKS];
+  logic        macro_enable      [BANKS];
+  logic        macro_store       [BANKS];
 
   for (genvar k = 0; k < BANKS; k++) begin : g_bank
     logic read_hit;
@@ -195,6 +198,10 @@ module dtsp_accumulator (
       end
     end
 
+    // Scan shift keeps the bank idle, because its enable flops shift random values
+    assign macro_enable[k] = bank_enable[k] & ~scan_en;
+    assign macro_store[k]  = bank_write_enable[k] & ~scan_en;
+
     // Capture flop sits at the macro pins with nothing in front of it
     always_ff @(posedge clk) begin
       capture_word[k] <= bank_dout[k];
@@ -205,8 +212,8 @@ module dtsp_accumulator (
 
   dtsp_sram_2048x64 u_bank_0 (
     .clk  (clk),
-    .men  (bank_enable[0]),
-    .wen  (bank_write_enable[0]),
+    .men  (macro_enable[0]),
+    .wen  (macro_store[0]),
     .ren  (bank_read_enable[0]),
     .addr (bank_address[0]),
     .din  (bank_data[0]),
@@ -215,8 +222,8 @@ module dtsp_accumulator (
 
   dtsp_sram_2048x64 u_bank_1 (
     .clk  (clk),
-    .men  (bank_enable[1]),
-    .wen  (bank_write_enable[1]),
+    .men  (macro_enable[1]),
+    .wen  (macro_store[1]),
     .ren  (bank_read_enable[1]),
     .addr (bank_address[1]),
     .din  (bank_data[1]),
@@ -225,8 +232,8 @@ module dtsp_accumulator (
 
   dtsp_sram_2048x64 u_bank_2 (
     .clk  (clk),
-    .men  (bank_enable[2]),
-    .wen  (bank_write_enable[2]),
+    .men  (macro_enable[2]),
+    .wen  (macro_store[2]),
     .ren  (bank_read_enable[2]),
     .addr (bank_address[2]),
     .din  (bank_data[2]),
@@ -235,8 +242,8 @@ module dtsp_accumulator (
 
   dtsp_sram_2048x64 u_bank_3 (
     .clk  (clk),
-    .men  (bank_enable[3]),
-    .wen  (bank_write_enable[3]),
+    .men  (macro_enable[3]),
+    .wen  (macro_store[3]),
     .ren  (bank_read_enable[3]),
     .addr (bank_address[3]),
     .din  (bank_data[3]),

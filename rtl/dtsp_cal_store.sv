@@ -6,6 +6,7 @@
 module dtsp_cal_store (
   input  logic        clk_solve,
   input  logic        rst_core_n,
+  input  logic        scan_en,
 
   input  logic        decode_read,
   input  logic [11:0] decode_word,
@@ -48,7 +49,6 @@ module dtsp_cal_store (
     else begin
       case (state)
         IDLE: begin
-          fill_address <= 11'd0;
           if (cal_req & cal_fill) begin
             state <= FILL;
           end
@@ -99,6 +99,7 @@ module dtsp_cal_store (
   logic        access_write;
   logic        filling;
   logic [1:0]  macro_enable;
+  logic [1:0]  macro_store;
   logic [1:0]  macro_write;
   logic [1:0]  macro_read;
   logic [10:0] macro_address;
@@ -111,7 +112,10 @@ module dtsp_cal_store (
   assign macro_read[1] = (decode_read & decode_word[11]) | (access_read & cal_word[11]);
   assign macro_write[0] = filling | (access_write & ~cal_word[11]);
   assign macro_write[1] = filling | (access_write & cal_word[11]);
-  assign macro_enable = macro_read | macro_write;
+
+  // Scan shift keeps both macros idle, because the access flops shift random values
+  assign macro_enable = (macro_read | macro_write) & ~{2{scan_en}};
+  assign macro_store = macro_write & ~{2{scan_en}};
 
   always_comb begin
     if (decode_read) begin
@@ -131,7 +135,7 @@ module dtsp_cal_store (
   dtsp_sram_2048x64 u_offset_0 (
     .clk  (clk_solve),
     .men  (macro_enable[0]),
-    .wen  (macro_write[0]),
+    .wen  (macro_store[0]),
     .ren  (macro_read[0]),
     .addr (macro_address),
     .din  (cal_wdata),
@@ -141,7 +145,7 @@ module dtsp_cal_store (
   dtsp_sram_2048x64 u_offset_1 (
     .clk  (clk_solve),
     .men  (macro_enable[1]),
-    .wen  (macro_write[1]),
+    .wen  (macro_store[1]),
     .ren  (macro_read[1]),
     .addr (macro_address),
     .din  (cal_wdata),

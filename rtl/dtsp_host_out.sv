@@ -26,11 +26,12 @@ module dtsp_host_out (
 );
 
   // The write at solve edge k that brings the level to ALMOST_FULL clears
-  // stall_n at edge k+1, and the gate latches pass that low enable in the
-  // second half of the same cycle, so edge k+1 still writes and edge k+2 is
-  // the first one stopped. No word is in flight behind the FIFO because the
-  // whole decode path stops with it, so the level peaks at 13 of 16, and the
-  // late read pointer can only overstate the level.
+  // stall_n at edge k+1, the sequencer's stall register copies it at edge
+  // k+2, and the gate latches pass that low enable in the second half of the
+  // same cycle. Edges k+1 and k+2 can still write and edge k+3 is the first
+  // one stopped, so the level peaks at 14 of 16. No word is in flight behind
+  // the FIFO because the whole decode path stops with it, and the late read
+  // pointer can only overstate the level.
   localparam logic [4:0] ALMOST_FULL = 5'd12;
 
   // --------------------------------------------------------------------------

@@ -70,10 +70,10 @@ module dtsp_regfile #(
   localparam logic [31:0] CONFIG_VALUE = {16'h4000, 8'd4, 8'(CODE_LENGTH)};
 
   typedef enum logic [1:0] {
-    ACCESS_IDLE = 2'd0,
-    ACCESS_EXEC = 2'd1,
-    ACCESS_CAL  = 2'd2,
-    ACCESS_ACK  = 2'd3
+    ACCESS_IDLE    = 2'd0,
+    ACCESS_EXECUTE = 2'd1,
+    ACCESS_CAL     = 2'd2,
+    ACCESS_ACK     = 2'd3
   } access_t;
 
   typedef enum logic [1:0] {
@@ -134,7 +134,7 @@ module dtsp_regfile #(
   // Access decode
   // ==========================================================================
 
-  logic        exec;
+  logic        execute;
   logic        setting_write;
   logic        filling;
   logic        offset_locked;
@@ -166,8 +166,8 @@ module dtsp_regfile #(
   logic [15:0] atten_reg;
   logic [31:0] gamma_reg;
 
-  assign exec          = (access_state == ACCESS_EXEC);
-  assign setting_write = exec && req_write && !refuse;
+  assign execute       = (access_state == ACCESS_EXECUTE);
+  assign setting_write = execute && req_write && !refuse;
   assign offset_locked = busy || filling;
   assign is_offset     = (req_addr == ADDR_OFFSET_LO) || (req_addr == ADDR_OFFSET_HI);
   assign mapped        = (req_addr <= ADDR_OFFSET_HI);
@@ -186,7 +186,7 @@ module dtsp_regfile #(
                   (control_fill && !control_start && offset_locked) ||
                   control_both;
 
-  assign status_clear = exec && req_write && (req_addr == ADDR_STATUS);
+  assign status_clear = execute && req_write && (req_addr == ADDR_STATUS);
 
   assign status_value = {20'd0,
                          profile_cut_flag, start_ignored, offset_refused, done_flag,
@@ -233,9 +233,9 @@ module dtsp_regfile #(
       case (access_state)
         ACCESS_IDLE: begin
           if (req_sync && (filling || (cal_state == CAL_IDLE)))
-            access_state <= ACCESS_EXEC;
+            access_state <= ACCESS_EXECUTE;
         end
-        ACCESS_EXEC: begin
+        ACCESS_EXECUTE: begin
           ack_refused <= refuse;
           ack_data    <= read_value;
           if (cal_access) begin
@@ -282,7 +282,7 @@ module dtsp_regfile #(
     else begin
       case (cal_state)
         CAL_IDLE: begin
-          if (exec && (fill_ok || cal_access)) begin
+          if (execute && (fill_ok || cal_access)) begin
             cal_state <= CAL_REQ;
             cal_req   <= 1'b1;
             cal_write <= !fill_ok && req_write;
@@ -373,8 +373,8 @@ module dtsp_regfile #(
       gamma       <= '0;
     end
     else begin
-      start_pulse <= exec && start_ok;
-      if (exec && start_ok) begin
+      start_pulse <= execute && start_ok;
+      if (execute && start_ok) begin
         shot_period <= shot_period_reg;
         trig_delay  <= trig_delay_reg;
         shot_groups <= shot_groups_reg;
@@ -393,7 +393,7 @@ module dtsp_regfile #(
   // ==========================================================================
 
   // Ungated, because profile events arrive while the local gate is closed.
-  // The clear and set terms come from the EXEC state, which lasts exactly
+  // The clear and set terms come from the execute state, which lasts exactly
   // one clock with the gate open.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -408,12 +408,12 @@ module dtsp_regfile #(
       else if (status_clear && req_data[8])
         done_flag <= 1'b0;
 
-      if (exec && req_write && ((is_offset && offset_locked) || (control_fill && !control_start && offset_locked)))
+      if (execute && req_write && ((is_offset && offset_locked) || (control_fill && !control_start && offset_locked)))
         offset_refused <= 1'b1;
       else if (status_clear && req_data[9])
         offset_refused <= 1'b0;
 
-      if (exec && control_start && !control_fill && offset_locked)
+      if (execute && control_start && !control_fill && offset_locked)
         start_ignored <= 1'b1;
       else if (status_clear && req_data[10])
         start_ignored <= 1'b0;

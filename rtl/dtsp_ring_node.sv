@@ -127,7 +127,7 @@ module dtsp_ring_node (
   assign req_data  = data;
 
   // A new request waits until the previous one has returned to zero
-  assign handshake_idle = !req && !ack_sync;
+  assign handshake_idle = !ack_sync;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

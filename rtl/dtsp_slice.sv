@@ -22,13 +22,13 @@ module dtsp_slice #(
   output logic        corr_valid,
   output logic [37:0] corr_data,
 
-  // Scan inputs are left to the flow, which stitches the chains
-  // verilator lint_off UNUSEDSIGNAL
   input  logic        scan_en,
   input  logic        test_mode,
+  // Chains are stitched by the flow
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [3:0]  scan_in,
-  output logic [3:0]  scan_out
   // verilator lint_on UNUSEDSIGNAL
+  output logic [3:0]  scan_out
 );
 
   // --------------------------------------------------------------------------
@@ -103,6 +103,7 @@ module dtsp_slice #(
     .bin_init     (acq_init_q),
     .bin_value    (acq_data_q),
     .decode_start (dec_start_q),
+    .scan_en      (scan_en),
     .trace_valid  (trace_valid),
     .trace_last   (trace_last),
     .trace_value  (trace_value)

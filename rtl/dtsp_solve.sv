@@ -238,25 +238,23 @@ module dtsp_solve #(
   end
 
   // --------------------------------------------------------------------------
-  // Stage 3: table lookup and interpolation
+  // Stage 3: table lookup
   // --------------------------------------------------------------------------
 
   logic [26:0] anti_stokes_entry;
   logic [26:0] stokes_entry;
-  logic [20:0] anti_stokes_product;
-  logic [20:0] stokes_product;
 
   assign anti_stokes_entry = LOG_TABLE[anti_stokes_fraction_2[15:10]];
   assign stokes_entry = LOG_TABLE[stokes_fraction_2[15:10]];
-  assign anti_stokes_product = anti_stokes_entry[26:16] * anti_stokes_fraction_2[9:0];
-  assign stokes_product = stokes_entry[26:16] * stokes_fraction_2[9:0];
 
   logic        valid_3;
   logic        invalid_3;
   logic [21:0] anti_stokes_whole_3;
   logic [21:0] stokes_whole_3;
-  logic [10:0] anti_stokes_interp_3;
-  logic [10:0] stokes_interp_3;
+  logic [10:0] anti_stokes_step_3;
+  logic [10:0] stokes_step_3;
+  logic [9:0]  anti_stokes_position_3;
+  logic [9:0]  stokes_position_3;
   logic [1:0]  lane_3;
   logic        last_3;
 
@@ -273,23 +271,27 @@ module dtsp_solve #(
     invalid_3 <= invalid_2;
     anti_stokes_whole_3 <= {anti_stokes_exponent_2, anti_stokes_entry[15:0]};
     stokes_whole_3 <= {stokes_exponent_2, stokes_entry[15:0]};
-    anti_stokes_interp_3 <= anti_stokes_product[20:10];
-    stokes_interp_3 <= stokes_product[20:10];
+    anti_stokes_step_3 <= anti_stokes_entry[26:16];
+    stokes_step_3 <= stokes_entry[26:16];
+    anti_stokes_position_3 <= anti_stokes_fraction_2[9:0];
+    stokes_position_3 <= stokes_fraction_2[9:0];
     lane_3 <= lane_2;
     last_3 <= last_2;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 4: denominator D = O + A - R
+  // Stage 4: interpolation and offset lane
   // --------------------------------------------------------------------------
 
+  logic [20:0] anti_stokes_product;
+  logic [20:0] stokes_product;
   logic [15:0] offset_lane;
-  logic [30:0] atten_sum;
-  logic [23:0] offset_term;
-  logic [23:0] atten_term;
-  logic [23:0] ratio_term;
 
-  // offset_data was captured from the macro at the edge that loaded stage 3
+  assign anti_stokes_product = anti_stokes_step_3 * anti_stokes_position_3;
+  assign stokes_product = stokes_step_3 * stokes_position_3;
+
+  // Take the lane here, because the next offset word replaces this one at
+  // the edge that loads stage 4 of the word's last bin
   always_comb begin
     case (lane_3)
       2'd0:    offset_lane = offset_data[15:0];
@@ -299,27 +301,12 @@ module dtsp_solve #(
     endcase
   end
 
-  // atten_sum holds ATTEN * z for the bin in stage 3, so no multiplier is needed
-  always_ff @(posedge clk_solve or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      atten_sum <= 31'd0;
-    end
-    else if (valid_3 & last_3) begin
-      atten_sum <= 31'd0;
-    end
-    else if (valid_3) begin
-      atten_sum <= atten_sum + {{15{atten[15]}}, atten};
-    end
-  end
-
-  // Terms of D
-  assign offset_term = {{4{offset_lane[15]}}, offset_lane, 4'd0};
-  assign atten_term = {atten_sum[30], atten_sum[30:8]};
-  assign ratio_term = {2'b00, anti_stokes_whole_3} + {13'd0, anti_stokes_interp_3} - {2'b00, stokes_whole_3} - {13'd0, stokes_interp_3};
-
   logic        valid_4;
   logic        invalid_4;
-  logic [23:0] denominator_4;
+  logic [23:0] whole_difference_4;
+  logic [10:0] anti_stokes_interpolation_4;
+  logic [10:0] stokes_interpolation_4;
+  logic [15:0] offset_lane_4;
   logic        last_4;
 
   always_ff @(posedge clk_solve or negedge rst_core_n) begin
@@ -333,19 +320,69 @@ module dtsp_solve #(
 
   always_ff @(posedge clk_solve) begin
     invalid_4 <= invalid_3;
-    denominator_4 <= offset_term + atten_term - ratio_term;
+    whole_difference_4 <= {2'b00, anti_stokes_whole_3} - {2'b00, stokes_whole_3};
+    anti_stokes_interpolation_4 <= anti_stokes_product[20:10];
+    stokes_interpolation_4 <= stokes_product[20:10];
+    offset_lane_4 <= offset_lane;
     last_4 <= last_3;
   end
 
   // --------------------------------------------------------------------------
-  // Stages 5 to 12: restoring division, two quotient steps per stage
+  // Stage 5: denominator D = O + A - R
+  // --------------------------------------------------------------------------
+
+  logic [30:0] atten_sum;
+  logic [23:0] offset_term;
+  logic [23:0] atten_term;
+  logic [23:0] ratio_term;
+
+  // atten_sum holds ATTEN * z for the bin in stage 4, so no multiplier is needed
+  always_ff @(posedge clk_solve or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      atten_sum <= 31'd0;
+    end
+    else if (valid_4 & last_4) begin
+      atten_sum <= 31'd0;
+    end
+    else if (valid_4) begin
+      atten_sum <= atten_sum + {{15{atten[15]}}, atten};
+    end
+  end
+
+  // Terms of D
+  assign offset_term = {{4{offset_lane_4[15]}}, offset_lane_4, 4'd0};
+  assign atten_term = {atten_sum[30], atten_sum[30:8]};
+  assign ratio_term = whole_difference_4 + {13'd0, anti_stokes_interpolation_4} - {13'd0, stokes_interpolation_4};
+
+  logic        valid_5;
+  logic        invalid_5;
+  logic [23:0] denominator_5;
+  logic        last_5;
+
+  always_ff @(posedge clk_solve or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      valid_5 <= 1'b0;
+    end
+    else begin
+      valid_5 <= valid_4;
+    end
+  end
+
+  always_ff @(posedge clk_solve) begin
+    invalid_5 <= invalid_4;
+    denominator_5 <= offset_term + atten_term - ratio_term;
+    last_5 <= last_4;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stages 6 to 13: restoring division, two quotient steps per stage
   // --------------------------------------------------------------------------
 
   // GAMMA >= D << 16 is the same test as GAMMA[31:16] >= D, and it leaves a
   // quotient below 0x10000, so a quotient of 0xFFFF is already the invalid code
   logic denominator_bad;
 
-  assign denominator_bad = denominator_4[23] | (denominator_4 == 24'd0) | ({7'd0, gamma[31:16]} >= denominator_4[22:0]);
+  assign denominator_bad = denominator_5[23] | (denominator_5 == 24'd0) | ({7'd0, gamma[31:16]} >= denominator_5[22:0]);
 
   logic        divide_valid     [DIVIDE_STAGES];
   logic        divide_invalid   [DIVIDE_STAGES];
@@ -356,9 +393,9 @@ module dtsp_solve #(
   logic [38:0] divide_first     [DIVIDE_STAGES];
   logic [38:0] divide_second    [DIVIDE_STAGES];
 
-  // First step of each stage reads the previous stage, or the stage 4 values
-  assign divide_first[0] = divide_step({7'd0, gamma[31:16]}, gamma[15:0], denominator_4[22:0]);
-  assign divide_second[0] = divide_step(divide_first[0][38:16], divide_first[0][15:0], denominator_4[22:0]);
+  // First step of each stage reads the previous stage, or the stage 5 values
+  assign divide_first[0] = divide_step({7'd0, gamma[31:16]}, gamma[15:0], denominator_5[22:0]);
+  assign divide_second[0] = divide_step(divide_first[0][38:16], divide_first[0][15:0], denominator_5[22:0]);
 
   for (genvar stage = 1; stage < DIVIDE_STAGES; stage++) begin : g_divide_steps
     assign divide_first[stage] = divide_step(divide_remainder[stage-1], divide_low[stage-1], divide_divisor[stage-1]);
@@ -372,7 +409,7 @@ module dtsp_solve #(
       end
     end
     else begin
-      divide_valid[0] <= valid_4;
+      divide_valid[0] <= valid_5;
       for (int stage = 1; stage < DIVIDE_STAGES; stage++) begin
         divide_valid[stage] <= divide_valid[stage-1];
       end
@@ -380,9 +417,9 @@ module dtsp_solve #(
   end
 
   always_ff @(posedge clk_solve) begin
-    divide_invalid[0] <= invalid_4 | denominator_bad;
-    divide_last[0] <= last_4;
-    divide_divisor[0] <= denominator_4[22:0];
+    divide_invalid[0] <= invalid_5 | denominator_bad;
+    divide_last[0] <= last_5;
+    divide_divisor[0] <= denominator_5[22:0];
     divide_remainder[0] <= divide_second[0][38:16];
     divide_low[0] <= divide_second[0][15:0];
     for (int stage = 1; stage < DIVIDE_STAGES; stage++) begin
@@ -395,7 +432,7 @@ module dtsp_solve #(
   end
 
   // --------------------------------------------------------------------------
-  // Stage 13: packing
+  // Stage 14: packing
   // --------------------------------------------------------------------------
 
   logic [15:0] temperature;

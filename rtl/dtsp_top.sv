@@ -414,6 +414,7 @@ module dtsp_top (
   dtsp_cal_store u_cal_store (
     .clk_solve   (clk_solve),
     .rst_core_n  (core_rst_n),
+    .scan_en     (scan_en),
     .decode_read (offset_read),
     .decode_word (offset_word),
     .decode_data (offset_data),
