@@ -78,7 +78,8 @@
       "+test=resets",
       "+test=reset_sweep",
       "+test=settings",
-      "+test=ring"
+      "+test=ring",
+      "+test=retention"
     ]
   },
   "spec": "doc/plan.rst",

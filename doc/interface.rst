@@ -125,6 +125,9 @@ in the scan shift mode.
 | ``scan_out``  | out   | 20      | south    | same mapping as ``scan_in``                    |
 +---------------+-------+---------+----------+------------------------------------------------+
 
+The offset tables and the banks keep their contents through scan shift,
+whatever the other inputs do while ``scan_en`` is 1.
+
 1.6 Pin order
 -------------
 

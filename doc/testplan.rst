@@ -72,6 +72,8 @@ error. Outside the windows, and in every run without case data, the words are
 random. Each ring request carries random pass-through bits in CMD, and a read
 request carries random DATA, which the node must replace. ``host_ready`` is
 driven high, toggling, random or in random stretches, as each run states.
+``scan_en``, ``test_mode`` and ``scan_in`` are held at 0, except during the
+scan shift of the retention run.
 
 1.4 Checks
 ----------
@@ -109,7 +111,17 @@ cycles and reset cycles included.
 +----------------------+------------------------------------------------------------+
 | registers            | Every read is compared with a register model: reset        |
 |                      | values, field widths, last written values, the offset      |
-|                      | tables, refusals and the sticky bits they set.             |
+|                      | tables, refusals and the sticky bits they set. A read      |
+|                      | answered done carries the register value, also when a core |
+|                      | reset follows it before the answer leaves.                 |
++----------------------+------------------------------------------------------------+
+| offset tables        | Kept through every reset and through scan shift. After the |
+|                      | shift, with random ``scan_in`` and an offset write and a   |
+|                      | FILL requested on the ring meanwhile, every single word of |
+|                      | the case reads back and the profile matches the model.     |
+|                      | After a core reset that cuts an offset write, an offset    |
+|                      | read or a START, the next write and read-back of another   |
+|                      | word must be done and correct, and no measurement may run. |
 +----------------------+------------------------------------------------------------+
 | STATUS phases        | BUSY, ACQUIRE, DECODE and FILLING read at points where the |
 |                      | phase is certain: after START, during shots, during        |
@@ -121,7 +133,9 @@ cycles and reset cycles included.
 
 ``host_data`` and ``host_last`` while ``host_valid`` is low, ``ring_out_data``
 while ``ring_out_valid`` is low and ``scan_out`` carry no meaning in the
-functional mode and are not checked.
+functional mode and are not checked. No output is judged during scan shift,
+which runs at the functional clock periods. The checks resume when ``scan_en`` and ``test_mode`` fall, 50 ns after the
+resets that end the shift have been asserted.
 
 A check that never meets its case proves nothing (Under-Constrained False
 Proofs, section 4). Every check therefore counts the cases that it judged, and
@@ -215,6 +229,16 @@ cases from ``tests/cases``.
 |              |                   | during a core reset, ring and host reset while     |
 |              |                   | idle.                                              |
 +--------------+-------------------+----------------------------------------------------+
+| retention    | offsets           | Core reset stepped through an OFFSET_HI write (52  |
+|              |                   | steps of one core cycle), an offset read and a     |
+|              |                   | START (26 steps each), each followed by a write    |
+|              |                   | and read-back of another word, then a whole        |
+|              |                   | profile. Then 2,700 cycles of scan shift with      |
+|              |                   | random ``scan_in`` and an offset write and a FILL  |
+|              |                   | requested on the ring, all resets together,        |
+|              |                   | read-back of every single word and a whole         |
+|              |                   | profile.                                           |
++--------------+-------------------+----------------------------------------------------+
 
 4 Scenarios
 ===========
@@ -245,10 +269,13 @@ gives the scenarios and the runs that hold them.
 |               | (settings)                 | quotient limit and D = 1,  | 16,320 (limits)            |                            |
 |               |                            | 0, -1 (limits)             |                            |                            |
 +---------------+----------------------------+----------------------------+----------------------------+----------------------------+
-| Offsets       | fill, single words,        | words 0, 2047, 2048,       | offset write, read and     | OFFSET_ADDR written during |
-|               | read-back (offsets)        | 4095, extreme lanes,       | FILL during a profile or a | a profile (offsets);       |
-|               |                            | address wrap (offsets,     | FILL (offsets, ring)       | START while FILLING (ring) |
-|               |                            | ring)                      |                            |                            |
+| Offsets       | fill, single words,        | words 0, 2047, 2048, 4095, | offset write, read and     | OFFSET_ADDR written during |
+|               | read-back (offsets)        | extreme lanes, address     | FILL during a profile or a | a profile (offsets); START |
+|               |                            | wrap (offsets, ring)       | FILL (offsets, ring)       | while FILLING (ring); core |
+|               |                            |                            |                            | reset in an offset write   |
+|               |                            |                            |                            | or read, offset write and  |
+|               |                            |                            |                            | FILL during scan shift     |
+|               |                            |                            |                            | (retention)                |
 +---------------+----------------------------+----------------------------+----------------------------+----------------------------+
 | Host stream   | host always ready          | last 10 words held while   | none defined               | backpressure every other   |
 |               | (workload)                 | BUSY clears, word 8,191,   |                            | cycle and in stretches     |
@@ -263,8 +290,10 @@ gives the scenarios and the runs that hold them.
 +---------------+----------------------------+----------------------------+----------------------------+----------------------------+
 | Resets        | each reset alone, all      | minimum lengths, first     | requests during a core     | each reset through every   |
 |               | together (resets,          | cycle after release        | reset (ring, resets)       | cycle of a ring access and |
-|               | reset_sweep)               | (resets, reset_sweep)      |                            | of a host word             |
-|               |                            |                            |                            | (reset_sweep)              |
+|               | reset_sweep), all together | (resets, reset_sweep)      |                            | of a host word             |
+|               | after scan shift           |                            |                            | (reset_sweep); core reset  |
+|               | (retention)                |                            |                            | through an offset access   |
+|               |                            |                            |                            | and a START (retention)    |
 +---------------+----------------------------+----------------------------+----------------------------+----------------------------+
 
 5 Review rows
@@ -278,7 +307,8 @@ The rows of the Melfort-DTSP Design Review are covered as given below.
 | R1   | Reflector words 0, 50 and 8,160 against the model, both      | reflectors           |
 |      | halves, ``host_last`` on 8,191 only                          |                      |
 +------+--------------------------------------------------------------+----------------------+
-| R2   | Offsets written while idle and read back, then decoded       | offsets              |
+| R2   | Offsets written while idle and read back, then decoded, also | offsets, retention   |
+|      | after scan shift and after core resets in offset accesses    |                      |
 +------+--------------------------------------------------------------+----------------------+
 | R3   | Bins above 16,320 invalid, bin 16,320 valid                  | limits               |
 +------+--------------------------------------------------------------+----------------------+
@@ -311,7 +341,8 @@ The rows of the Melfort-DTSP Design Review are covered as given below.
 |      | profile whole from word 0                                    |                      |
 +------+--------------------------------------------------------------+----------------------+
 | S3   | Ring accesses that the core cannot perform are refused       | ring, resets,        |
-|      | within the turnaround                                        | reset_sweep          |
+|      | within the turnaround                                        | reset_sweep,         |
+|      |                                                              | retention            |
 +------+--------------------------------------------------------------+----------------------+
 | S4   | Settings written during a measurement apply from the next    | settings             |
 |      | START                                                        |                      |
@@ -348,9 +379,13 @@ that reopens it.
 |                                        |                  | codes are derived for any length, and CONFIG   |
 |                                        |                  | selects them.                                  |
 +----------------------------------------+------------------+------------------------------------------------+
-| ``scan_en``, ``test_mode``,            | hollow           | No function in the functional mode. Reopened   |
-| ``scan_out``                           |                  | if a functional use is specified. The scan     |
+| ``scan_out``, and the shift apart from | hollow           | No meaning in the functional mode, and the     |
+| the retention of the offset tables     |                  | chains are stitched by the flow. The scan      |
 |                                        |                  | shift has its own script.                      |
++----------------------------------------+------------------+------------------------------------------------+
+| Bank contents through scan shift       | unreachable      | The first shots of every measurement overwrite |
+|                                        |                  | the banks, so their contents never reach a     |
+|                                        |                  | port.                                          |
 +----------------------------------------+------------------+------------------------------------------------+
 | Data outputs while their valid is low  | hollow           | No meaning by the Melfort-DTSP Interface.      |
 +----------------------------------------+------------------+------------------------------------------------+
@@ -359,8 +394,11 @@ that reopens it.
 | after a core reset, host reset between |                  |                                                |
 | the final bin and the first word       |                  |                                                |
 +----------------------------------------+------------------+------------------------------------------------+
-| START or an offset write cut by a      | real gap         | The stepped accesses write and read GAMMA      |
+| Offset write or START cut by a ring    | real gap         | The ring reset steps write and read GAMMA      |
 | reset                                  |                  | only.                                          |
++----------------------------------------+------------------+------------------------------------------------+
+| Word that a cut offset write aims at   | hollow           | It may or may not be stored. It is rewritten   |
+|                                        |                  | before the profile.                            |
 +----------------------------------------+------------------+------------------------------------------------+
 | Sticky bit set in the cycle of its     | real gap         | A ring write cannot be aimed at one core       |
 | clearing write                         |                  | cycle.                                         |
@@ -377,37 +415,74 @@ that reopens it.
 =========
 
 The table below gives the results of all runs in Verilator (``--binary
---timing``) with the kit's simulation models, one run after another on one core.
-Every run also passed in the four-state simulator, and the runs workload,
-first_shot, ring, resets, reset_sweep, settings, stall and offsets passed from
-two random start states of the design and the testbench variables. The worst
-ring turnaround seen was 8 cycles in every run.
+--timing``) with the kit's simulation models, one run after another on one core
+of a machine shared with other jobs. Every run gave the same result in the
+four-state simulator, and so did the runs ring, reset_sweep and retention from
+two random start states of the design. The worst ring turnaround seen was 8
+cycles in every run.
 
 +--------------+---------+------------+-----------+------------------------------------------+
 | Run          | Result  | Simulated  | Wall time | Checked                                  |
 +==============+=========+============+===========+==========================================+
-| workload     | PASS    | 1.84 ms    | 1.6 s     | 8,192 words, profile_cycles 16,489       |
+| workload     | PASS    | 1.84 ms    | 1.9 s     | 8,192 words, profile_cycles 16,491       |
 +--------------+---------+------------+-----------+------------------------------------------+
-| reflectors   | PASS    | 1.03 ms    | 0.6 s     | 8,192 words, 1,467 wait cycles           |
+| reflectors   | PASS    | 1.03 ms    | 1.1 s     | 8,192 words, 1,467 wait cycles           |
 +--------------+---------+------------+-----------+------------------------------------------+
-| offsets      | PASS    | 1.42 ms    | 0.7 s     | 8,192 words, 502 ring answers            |
+| offsets      | PASS    | 1.42 ms    | 1.5 s     | 8,192 words, 502 ring answers            |
 +--------------+---------+------------+-----------+------------------------------------------+
-| limits       | PASS    | 1.05 ms    | 0.7 s     | 8,192 words                              |
+| limits       | PASS    | 1.05 ms    | 1.1 s     | 8,192 words                              |
 +--------------+---------+------------+-----------+------------------------------------------+
-| first_shot   | PASS    | 1.57 ms    | 0.8 s     | 8,192 words after an aborted acquisition |
+| first_shot   | PASS    | 1.57 ms    | 1.5 s     | 8,192 words after an aborted acquisition |
 +--------------+---------+------------+-----------+------------------------------------------+
-| period       | PASS    | 1.47 ms    | 0.7 s     | 8,192 words, 7 trigger spacings          |
+| period       | PASS    | 1.47 ms    | 1.4 s     | 8,192 words, 7 trigger spacings          |
 +--------------+---------+------------+-----------+------------------------------------------+
-| stall        | PASS    | 2.03 ms    | 1.2 s     | 8,192 words, 11,538 wait cycles          |
+| stall        | PASS    | 2.03 ms    | 1.9 s     | 8,192 words, 11,537 wait cycles          |
 +--------------+---------+------------+-----------+------------------------------------------+
-| resets       | PASS    | 3.92 ms    | 1.9 s     | 21,387 words, 2 whole profiles, 1 cut    |
+| resets       | PASS    | 3.92 ms    | 4.0 s     | 21,388 words, 2 whole profiles, 1 cut    |
 +--------------+---------+------------+-----------+------------------------------------------+
-| reset_sweep  | PASS    | 10.36 ms   | 5.1 s     | 26,220 words, 1,550 ring answers, 192    |
-|              |         |            |           | ring steps, 9 word steps                 |
+| reset_sweep  | FAIL    | 10.36 ms   | 9.0 s     | 26,222 words, 1,550 ring answers, 3      |
+|              |         |            |           | reads answered with DATA 0               |
 +--------------+---------+------------+-----------+------------------------------------------+
-| settings     | PASS    | 2.92 ms    | 1.5 s     | 16,384 words in 2 profiles               |
+| settings     | PASS    | 2.92 ms    | 2.4 s     | 16,384 words in 2 profiles               |
 +--------------+---------+------------+-----------+------------------------------------------+
-| ring         | PASS    | 0.44 ms    | 0.3 s     | 288 ring answers                         |
+| ring         | PASS    | 0.45 ms    | 0.4 s     | 301 ring answers                         |
 +--------------+---------+------------+-----------+------------------------------------------+
-| all          | PASS    |            | 15.0 s    | within the 40 s of the specification     |
+| retention    | FAIL    | 3.52 ms    | 2.6 s     | 16,384 words in 2 profiles, 1,649 ring   |
+|              |         |            |           | answers, 4 reads answered with DATA 0    |
 +--------------+---------+------------+-----------+------------------------------------------+
+| all          | FAIL    |            | 28.9 s    | within the 40 s of the specification     |
++--------------+---------+------------+-----------+------------------------------------------+
+
+Both failures come from one fault of the design. A ring read that a core reset
+meets after the core side has served it, but before the answer has left the
+node, is answered done with DATA 0 instead of the register value. The
+reset_sweep run shows it for GAMMA at core reset steps 37, 39 and 41, and the
+retention run for OFFSET_LO and OFFSET_HI at steps 40 to 46. In these steps
+the reset falls 5 or 6 ``clk_ring`` cycles after the last request byte, and the
+answer leaves 2 or 3 cycles later. A done read must return the register value
+(Melfort-DTSP Interface, section 5.2), and the offset tables keep their
+contents through every reset, so neither answer is allowed. The first error of
+each run reads as follows::
+
+   ERROR step 37: GAMMA read as 00000000, held c10df0e0
+   ERROR CUT_OFFSET_READ cut at step 40: read answered 00000000, word 2596 holds 16461b82
+
+In the retention run the cut accesses were answered as listed below, counting
+only the steps in which the reset came after the last request byte.
+
++---------------+---------+------+
+| Access        | Refused | Done |
++===============+=========+======+
+| OFFSET_HI     | 14      | 32   |
+| write         |         |      |
++---------------+---------+------+
+| OFFSET_LO or  | 7       | 16   |
+| OFFSET_HI     |         |      |
+| read          |         |      |
++---------------+---------+------+
+| START         | 5       | 18   |
++---------------+---------+------+
+
+As a control, a copy of the testbench that held ``scan_en`` at 0 during the
+shift was run once. The FILL requested meanwhile overwrote the offset words, and
+its read-back after the resets failed from the first word on.

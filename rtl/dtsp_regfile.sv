@@ -226,8 +226,6 @@ module dtsp_regfile #(
     if (!handshake_rst_n) begin
       access_state <= ACCESS_IDLE;
       ack          <= 1'b0;
-      ack_refused  <= 1'b0;
-      ack_data     <= '0;
     end
     else begin
       case (access_state)
@@ -236,8 +234,6 @@ module dtsp_regfile #(
             access_state <= ACCESS_EXECUTE;
         end
         ACCESS_EXECUTE: begin
-          ack_refused <= refuse;
-          ack_data    <= read_value;
           if (cal_access) begin
             access_state <= ACCESS_CAL;
           end
@@ -250,8 +246,6 @@ module dtsp_regfile #(
           if (cal_done) begin
             access_state <= ACCESS_ACK;
             ack          <= 1'b1;
-            if (!req_write)
-              ack_data <= (req_addr == ADDR_OFFSET_HI) ? cal_rdata[63:32] : cal_rdata[31:0];
           end
         end
         ACCESS_ACK: begin
@@ -261,6 +255,19 @@ module dtsp_regfile #(
           end
         end
       endcase
+    end
+  end
+
+  // The answer has no reset. A core reset can clear ack after the ring side
+  // has already seen it rise, and the ring side then takes these fields, so
+  // they must keep the value of the access that was served.
+  always_ff @(posedge gclk) begin
+    if (access_state == ACCESS_EXECUTE) begin
+      ack_refused <= refuse;
+      ack_data    <= read_value;
+    end
+    else if (access_state == ACCESS_CAL && cal_done && !req_write) begin
+      ack_data <= (req_addr == ADDR_OFFSET_HI) ? cal_rdata[63:32] : cal_rdata[31:0];
     end
   end
 

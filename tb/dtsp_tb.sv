@@ -93,6 +93,9 @@ module dtsp_tb;
   logic        ring_in_valid;
   logic [7:0]  ring_out_data;
   logic        ring_out_valid;
+  logic        scan_en     = 1'b0;
+  logic        test_mode   = 1'b0;
+  logic [19:0] scan_in     = '0;
   logic [19:0] scan_out;
   int          acquisitions;
 
@@ -115,9 +118,9 @@ module dtsp_tb;
     .ring_in_valid  (ring_in_valid),
     .ring_out_data  (ring_out_data),
     .ring_out_valid (ring_out_valid),
-    .scan_en        (1'b0),
-    .test_mode      (1'b0),
-    .scan_in        (20'h0),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
     .scan_out       (scan_out)
   );
 
@@ -1058,6 +1061,7 @@ module dtsp_tb;
     ring.idle(6);
     check_all_registers();
     pulse_resets(0, HOST_RESET_MIN, 0);
+    check_all_registers();
     check_status(PHASE_IDLE, "after a host reset while idle");
   endtask
 
@@ -1270,8 +1274,7 @@ module dtsp_tb;
         check_outcome(response.status, $sformatf("core reset step %0d", step));
       if (kind == KIND_HOST && response.status != RING_DONE)
         fail($sformatf("host reset step %0d: access answered %b", step, response.status));
-      if (!write && response.status == RING_DONE && response.data != held
-          && !(core_hit && response.data == 0))
+      if (!write && response.status == RING_DONE && response.data != held)
         fail($sformatf("step %0d: GAMMA read as %h, held %h", step, response.data, held));
     end
     if (!core_hit && write && responded && response.status == RING_DONE)
@@ -1391,6 +1394,221 @@ module dtsp_tb;
   endtask
 
   // ===========================================================================
+  // Retention run
+  // ===========================================================================
+
+  // Core reset steps, counted in clk_core cycles from the first request byte.
+  // The last byte is registered near step 25 and a done answer leaves about
+  // 27 cycles later, so the steps cover both with some cycles to spare.
+  localparam int CUT_FIRST    = 20;
+  localparam int CUT_LAST     = 71;
+  localparam int SHIFT_CYCLES = 2700;
+  localparam real SHIFT_EXIT  = 50.0;
+
+  typedef enum { CUT_OFFSET_WRITE, CUT_OFFSET_READ, CUT_START } cut_access_t;
+
+  int cut_refused [3] = '{0, 0, 0};
+  int cut_done [3]    = '{0, 0, 0};
+
+  // A word that the case leaves at the fill pattern
+  function automatic int free_word(dtsp_case item, int taken);
+    int word;
+    bit used;
+    do begin
+      word = $urandom_range(4095);
+      used = (word == taken);
+      foreach (item.offset_word[k])
+        if (item.offset_word[k] == word)
+          used = 1;
+    end while (used);
+    return word;
+  endfunction
+
+  task automatic restore_word(dtsp_case item, int word);
+    write_reg(ADDR_OFFSET_ADDR, word);
+    write_reg(ADDR_OFFSET_LO, item.fill_lo);
+    write_reg(ADDR_OFFSET_HI, item.fill_hi);
+  endtask
+
+  task automatic check_offset_words(dtsp_case item);
+    foreach (item.offset_word[k]) begin
+      write_reg(ADDR_OFFSET_ADDR, item.offset_word[k]);
+      check_reg(ADDR_OFFSET_LO);
+      check_reg(ADDR_OFFSET_HI);
+    end
+  endtask
+
+  // A core reset a chosen number of clk_core cycles into an OFFSET_HI write,
+  // an offset read or a START. The word that a cut write aims at may or may
+  // not be stored, so it is left unchecked. A read answered done must carry
+  // the stored word, the next write and read of another word must work as
+  // usual, and no measurement may follow.
+  task automatic cut_step(cut_access_t access, int step, int word, int other_word);
+    packet_t     request;
+    packet_t     response;
+    bit          responded;
+    logic [15:0] read_addr = ((step / 2) % 2 == 0) ? ADDR_OFFSET_LO : ADDR_OFFSET_HI;
+    logic [63:0] stored    = offset_memory[word];
+    logic [31:0] expected  = (read_addr == ADDR_OFFSET_LO) ? stored[31:0] : stored[63:32];
+    string       where     = $sformatf("%s cut at step %0d", access.name(), step);
+
+    case (access)
+      CUT_OFFSET_WRITE: begin
+        write_reg(ADDR_OFFSET_ADDR, word);
+        write_reg(ADDR_OFFSET_LO, $urandom);
+        request = ring.make_request(1'b1, ADDR_OFFSET_HI, $urandom);
+      end
+      CUT_OFFSET_READ: begin
+        write_reg(ADDR_OFFSET_ADDR, word);
+        request = ring.make_request(1'b0, read_addr, 32'h0);
+      end
+      default: begin
+        shots.arm(null, shots.STIMULUS_RANDOM, int'(shadow[ADDR_SHOT_GROUPS]),
+                  int'(shadow[ADDR_SHOT_PERIOD]), int'(shadow[ADDR_TRIG_DELAY]));
+        request = ring.make_request(1'b1, ADDR_CONTROL, CONTROL_START);
+      end
+    endcase
+
+    fork
+      ring.transact(request, ring.RESPONSE_REQUIRED, responded, response);
+      begin
+        wait (ring_in_valid === 1'b1);
+        #(step * core_period + 13.0);
+        pulse_resets(CORE_RESET_MIN, 0, 0);
+      end
+    join
+
+    if (responded) begin
+      ring.check_executed(request, response);
+      check_outcome(response.status, where);
+      if (ring.request_cycle < core_assert_ring) begin
+        if (response.status == RING_DONE)
+          cut_done[access]++;
+        else
+          cut_refused[access]++;
+      end
+      if (access == CUT_OFFSET_READ && response.status == RING_DONE && offset_known[word]
+          && response.data !== expected)
+        fail($sformatf("%s: read answered %h, word %0d holds %h", where, response.data, word,
+                       expected));
+    end
+    if (access == CUT_OFFSET_WRITE)
+      offset_known[word] = 0;
+
+    // Next write and read of another word
+    ring.idle(6);
+    write_reg(ADDR_OFFSET_ADDR, other_word);
+    write_reg(ADDR_OFFSET_LO, $urandom);
+    write_reg(ADDR_OFFSET_HI, $urandom);
+    write_reg(ADDR_OFFSET_ADDR, other_word);
+    check_reg(ADDR_OFFSET_LO);
+    check_reg(ADDR_OFFSET_HI);
+    check_status(PHASE_IDLE, {"after ", where});
+  endtask
+
+  // Shift with random scan_in while the ring asks for an offset write and a
+  // FILL. The flops of the RTL do not shift, so these requests are what
+  // brings write attempts to the macros during shift. The outputs are not
+  // judged until the resets.
+  task automatic scan_shift(dtsp_case item);
+    int word = item.offset_word[$urandom_range(item.offset_word.size() - 1)];
+    shots.checking = 0;
+    host.checking  = 0;
+    ring.checking  = 0;
+    @(posedge clk_core);
+    #(2.0);
+    scan_en   = 1'b1;
+    test_mode = 1'b1;
+    fork
+      repeat (SHIFT_CYCLES) begin
+        @(posedge clk_core);
+        #(2.0);
+        scan_in = 20'($urandom);
+      end
+      begin
+        ring.send(ring.make_request(1'b1, ADDR_OFFSET_ADDR, word));
+        ring.send(ring.make_request(1'b1, ADDR_OFFSET_LO, $urandom));
+        ring.send(ring.make_request(1'b1, ADDR_OFFSET_HI, $urandom));
+        ring.send(ring.make_request(1'b1, ADDR_CONTROL, CONTROL_FILL));
+      end
+    join
+
+    // The resets are asserted before the shift ends, so that the shifted
+    // state never runs in the functional mode. Each is held for its minimum
+    // length after the return to the functional mode.
+    fork
+      pulse_resets(CORE_RESET_MIN + SHIFT_EXIT, HOST_RESET_MIN + SHIFT_EXIT,
+                   RING_RESET_MIN + SHIFT_EXIT);
+      begin
+        #(SHIFT_EXIT);
+        scan_en        = 1'b0;
+        test_mode      = 1'b0;
+        scan_in        = '0;
+        shots.checking = 1;
+        host.checking  = 1;
+        ring.checking  = 1;
+      end
+    join
+    ring.idle(6);
+  endtask
+
+  task automatic run_retention();
+    dtsp_case item = load_case("offsets");
+    int       cut_word;
+    int       other_word;
+    int       count;
+    bring_up(CORE_RESET_MIN, HOST_RESET_MIN, RING_RESET_MIN);
+    if (!item.loaded)
+      return;
+    program_case(item);
+    count      = item.offset_word.size();
+    cut_word   = free_word(item, -1);
+    other_word = free_word(item, cut_word);
+
+    // Core resets through offset accesses and START, then a whole profile
+    for (int step = CUT_FIRST; step <= CUT_LAST; step++)
+      cut_step(CUT_OFFSET_WRITE, step, cut_word, other_word);
+    for (int step = CUT_FIRST; step <= CUT_LAST; step += 2)
+      cut_step(CUT_OFFSET_READ, step, item.offset_word[step % count], other_word);
+    for (int step = CUT_FIRST + 1; step <= CUT_LAST; step += 2)
+      cut_step(CUT_START, step, cut_word, other_word);
+    restore_word(item, cut_word);
+    restore_word(item, other_word);
+    check_offset_words(item);
+    write_settings(item);
+    host.ready_mode    = host.READY_RANDOM;
+    host.ready_percent = 90;
+    start_profile(item);
+    finish_profile("profile after the cut accesses");
+
+    // Scan shift, then the tables read back and a whole profile
+    scan_shift(item);
+    check_all_registers();
+    check_status(PHASE_IDLE, "after scan shift and the resets");
+    check_offset_words(item);
+    for (int i = 0; i < 8; i++) begin
+      write_reg(ADDR_OFFSET_ADDR, $urandom_range(4095));
+      check_reg(ADDR_OFFSET_LO);
+      check_reg(ADDR_OFFSET_HI);
+    end
+    write_settings(item);
+    start_profile(item);
+    finish_profile("profile after scan shift");
+
+    $display("SUMMARY cut after the last byte, refused and done: write %0d %0d, read %0d %0d",
+             cut_refused[CUT_OFFSET_WRITE], cut_done[CUT_OFFSET_WRITE],
+             cut_refused[CUT_OFFSET_READ], cut_done[CUT_OFFSET_READ]);
+    $display("SUMMARY cut after the last byte, refused and done: START %0d %0d",
+             cut_refused[CUT_START], cut_done[CUT_START]);
+    require(cut_refused[CUT_OFFSET_WRITE] > 0 && cut_done[CUT_OFFSET_WRITE] > 0,
+            "both answers to a cut offset write");
+    require(cut_refused[CUT_OFFSET_READ] > 0 && cut_done[CUT_OFFSET_READ] > 0,
+            "both answers to a cut offset read");
+    require(cut_refused[CUT_START] > 0 && cut_done[CUT_START] > 0,
+            "both answers to a cut START");
+  endtask
+
+  // ===========================================================================
   // Run selection, watchdog and verdict
   // ===========================================================================
 
@@ -1403,6 +1621,7 @@ module dtsp_tb;
       "resets":             return 6.0e6;
       "reset_sweep":        return 1.5e7;
       "ring":               return 1.5e6;
+      "retention":          return 8.0e6;
       default:              return 2.5e6;
     endcase
   endfunction
@@ -1459,13 +1678,15 @@ module dtsp_tb;
   initial if (selected("reset_sweep")) begin run_reset_sweep();                  run_finished = 1; end
   initial if (selected("settings"))    begin run_settings();                     run_finished = 1; end
   initial if (selected("ring"))        begin run_ring();                         run_finished = 1; end
+  initial if (selected("retention"))   begin run_retention();                    run_finished = 1; end
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     note($sformatf("run %s, clk_core period %0.3f ns", test_name, core_period));
     if (!(test_name inside {"workload", "reflectors", "offsets", "limits", "first_shot", "period",
-                            "stall", "resets", "reset_sweep", "settings", "ring"})) begin
+                            "stall", "resets", "reset_sweep", "settings", "ring",
+                            "retention"})) begin
       fail($sformatf("unknown run %s", test_name));
       run_finished = 1;
     end
@@ -1480,7 +1701,7 @@ module dtsp_tb;
         require(host.profiles_done == 1 && host.words_checked == WORDS, "one full profile");
       "period":
         require(host.profiles_done == 1 && shots.triggers_checked >= 7, "the trigger spacing");
-      "settings":
+      "settings", "retention":
         require(host.profiles_done == 2 && host.words_checked == 2 * WORDS, "two profiles");
       "stall":
         require(host.profiles_done == 1 && host.words_checked == WORDS && host.wait_cycles > 4000,
@@ -1488,8 +1709,8 @@ module dtsp_tb;
       default: ;
     endcase
     if (shots.triggers_checked > 0)
-      require(shots.code_cycles_checked >= code_length * shots.triggers_checked,
-              "the code bits");
+      require(shots.code_cycles_checked
+              >= code_length * (shots.triggers_checked - shots.shots_cut), "the code bits");
     summary();
     if (errors == 0)
       $display("BENCH PASS");

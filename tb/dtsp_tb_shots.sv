@@ -58,6 +58,7 @@ module dtsp_tb_shots
   int          code_cycles_checked = 0;
   int          idle_cycles_checked = 0;
   int          bins_driven         = 0;
+  int          shots_cut           = 0;
   int          silent_errors       = 0;
 
   initial begin
@@ -153,6 +154,8 @@ module dtsp_tb_shots
     if (!rst_core_n) begin
       if (laser_trig !== 1'b0 || laser_code !== 1'b0)
         laser_error($sformatf("laser outputs %b%b during core reset", laser_trig, laser_code));
+      if (shots_seen > 0 && core_cycle - last_trigger <= length)
+        shots_cut++;
       disarm();
       return;
     end
