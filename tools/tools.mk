@@ -52,3 +52,63 @@ run_equivalence = cd $(realpath $(1)) && $(EQCHECK) --config synth/eqcheck.yaml
 
 # $(call run_simulation,FILE_LIST,TOP,SEED)
 run_simulation  = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# Each command takes the rest of its input last: the simulator a file list,
+# the timing session a Tcl script.
+# $(call four_state_sim,TOPS)
+CHECK_THREADS  ?= 4
+four_state_sim  = $(POPPY) sim --seed 1 -nospecify --threads $(CHECK_THREADS) $(foreach top,$(1),--top $(top)) -f
+TIMING_SESSION  = $(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit
+
+# ----------------------------------------------------------------------------
+# Checks of a placed level
+# ----------------------------------------------------------------------------
+
+# $(call run_layout_check,SCRIPT,LOG)
+run_layout_check = $(LAYPNR) -threads $(CHECK_THREADS) -no_splash -log $(2) -exit $(1) > /dev/null
+
+# The RTL written as synthesis writes its reference, less the named output
+# ports, which a placed netlist drives from its scan chains.
+# $(call write_reference,TOP,OUT_DIR,RTL,LIBERTY,REMOVED_PORTS)
+write_reference = $(GATESYN) ref --top $(1) $(foreach file,$(4),--lib $(file)) \
+                    $(foreach port,$(5),--remove-port $(port)) \
+                    --findings $(2)/reference.findings -o $(2)/reference.v $(3) > $(2)/reference.log 2>&1
+
+# Job paths are relative to the level folder, and the reference, netlist
+# and hints lie one folder below it. Several clocks turn the control rule
+# off, so glitches and crossings are left to the crossing check.
+# $(call write_equivalence_job,LEVEL_DIR,JOB_DIR,REFERENCE_DIR,NETLIST,TOP,LIBERTY,CLOCKS,CONSTANTS)
+EQUIVALENCE_WALL ?= 600
+job_comma := ,
+job_space := $() $()
+job_list   = $(subst $(job_space),$(job_comma)$(job_space),$(strip $(1)))
+define write_equivalence_job
+	{ echo "input_paths:"; \
+	  echo "  - ['$(3)/reference.v', '$(3)/reference.v.boxes']"; \
+	  echo "  - ['$(4)', '$(3)/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(5)'"; \
+	  echo "verilog_design2_top: '$(5)'"; \
+	  echo "liberty_files: [$(call job_list,$(foreach file,$(6),'$(abspath $(file))'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(call job_list,$(foreach clock,$(7),'$(clock)'))]"; \
+	  $(if $(word 2,$(7)),echo "control_rule: off";) \
+	  echo "constants: {$(subst =,: ,$(call job_list,$(8)))}"; \
+	  echo "hints: ['synth/stages']"; \
+	  echo "threads: $(CHECK_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIVALENCE_WALL)"; \
+	  echo "report_json: '$(2)/eqcheck.json'"; \
+	  echo "log_file: '$(2)/eqcheck.log'"; \
+	} > $(1)/$(2)/eqcheck.yaml
+endef
+
+# Only exit 0 passes, since a real fault can also end as 2 (no answer).
+# $(call run_equivalence_job,LEVEL_DIR,JOB_DIR)
+run_equivalence_job = cd "$$(realpath -e $(1))" && status=0 && \
+                      { $(EQCHECK) --config $(2)/eqcheck.yaml > $(2)/eqcheck.out 2>&1 || status=$$?; } && \
+                      { grep -h 'Verdict' $(2)/eqcheck.out || tail -5 $(2)/eqcheck.out; } && exit $$status
