@@ -1,6 +1,6 @@
 # ============================================================================
 # Makefile
-# Melfort-DTSP build from RTL to placed layout
+# Melfort-DTSP build from RTL to routed layout and GDS
 # ============================================================================
 
 SHELL       := /bin/bash
@@ -27,6 +27,8 @@ RTL_PACKAGE    := $(RTL_DIR)/dtsp_pkg.sv
 RTL_FILES      := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SLICE_SDC      ?= constraints/dtsp_slice.func.sdc
 TOP_SDC        ?= constraints/dtsp_top.func.sdc
+SLICE_FLOW_SDC ?= constraints/dtsp_slice.flow.sdc
+TOP_FLOW_SDC   ?= constraints/dtsp_top.flow.sdc
 
 SLOW_LIBERTY   := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
@@ -40,8 +42,9 @@ LEF_FILES      := $(PLATFORM_LEF)/sg13g2_tech.lef \
 SLICE          := $(BUILD)/dtsp_slice
 TOP            := $(BUILD)/dtsp_top
 FLOW_COMMON    := flow/load.tcl flow/settings/common.tcl flow/settings.py
-SLICE_VIEWS    := $(SLICE)/abstract/dtsp_slice.lef $(SLICE)/abstract/dtsp_slice_slow.lib \
-                  $(SLICE)/abstract/dtsp_slice_fast.lib $(SLICE)/floorplan/plan.json
+SLICE_VIEWS_ONLY := $(SLICE)/abstract/dtsp_slice.lef $(SLICE)/abstract/dtsp_slice_slow.lib \
+                  $(SLICE)/abstract/dtsp_slice_typ.lib $(SLICE)/abstract/dtsp_slice_fast.lib
+SLICE_VIEWS    := $(SLICE_VIEWS_ONLY) $(SLICE)/floorplan/plan.json
 
 # A level's constraints file sources its neighbours, so all count as inputs.
 sdc_files       = $(sort $(2) $(wildcard $(dir $(2))$(1).*.sdc))
@@ -53,8 +56,8 @@ all: place
 
 synth: slice-synth top-synth
 place: slice-place top-place
-slice: slice-abstract
-top: top-place
+slice: slice-final slice-abstract
+top: top-final
 
 # ----------------------------------------------------------------------------
 # Content sums
@@ -104,60 +107,66 @@ top-equivalence: $(TOP)/synth/dtsp_top.v
 # Each stage reads the database of the one before and saves its own, with a
 # DEF beside it, under build/LEVEL. The top's stages also read the slice's
 # timing views, which the database does not hold.
-# $(eval $(call layout_rules,LEVEL,SDC,EXTRA_INPUTS))
-define layout_rules
-$(BUILD)/$(1)/sums/floorplan.sum: $(BUILD)/$(1)/synth/$(1).v $(call sdc_files,$(1),$(2)) flow/floorplan.tcl flow/floorplan.py \
-    flow/settings/$(1).tcl $(FLOW_COMMON) $(3) FORCE
-	$$(call content_sum,$$(call run_layout,flow/floorplan.tcl,LOG))
+# $(eval $(call layout_stage,LEVEL,SDC,SCRIPT,INPUT,OUTPUT,EXTRA_INPUTS))
+define layout_stage
+$(BUILD)/$(1)/sums/$(5).sum: $(4) $(call sdc_files,$(1),$(2)) flow/$(3).tcl flow/settings/$(1).tcl $(FLOW_COMMON) $(6) FORCE
+	$$(call content_sum,$$(call run_layout,flow/$(3).tcl,LOG))
 
-$(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/sums/floorplan.sum
-	$(call LAYOUT_ENV,$(1),$(2)) $$(call run_layout,flow/floorplan.tcl,$(BUILD)/$(1)/logs/1_floorplan.log)
-
-$(BUILD)/$(1)/sums/pdn.sum: $(BUILD)/$(1)/1_floorplan.odb $(call sdc_files,$(1),$(2)) flow/pdn.tcl flow/settings/$(1).tcl \
-    $(FLOW_COMMON) $(3) FORCE
-	$$(call content_sum,$$(call run_layout,flow/pdn.tcl,LOG))
-
-$(BUILD)/$(1)/2_pdn.odb: $(BUILD)/$(1)/sums/pdn.sum
-	$(call LAYOUT_ENV,$(1),$(2)) $$(call run_layout,flow/pdn.tcl,$(BUILD)/$(1)/logs/2_pdn.log)
-
-$(BUILD)/$(1)/sums/global_place.sum: $(BUILD)/$(1)/2_pdn.odb $(call sdc_files,$(1),$(2)) flow/global_place.tcl \
-    flow/settings/$(1).tcl $(FLOW_COMMON) $(3) FORCE
-	$$(call content_sum,$$(call run_layout,flow/global_place.tcl,LOG))
-
-$(BUILD)/$(1)/3_global_place.odb: $(BUILD)/$(1)/sums/global_place.sum
-	$(call LAYOUT_ENV,$(1),$(2)) $$(call run_layout,flow/global_place.tcl,$(BUILD)/$(1)/logs/3_global_place.log)
-
-$(BUILD)/$(1)/sums/detail_place.sum: $(BUILD)/$(1)/3_global_place.odb $(call sdc_files,$(1),$(2)) flow/detail_place.tcl \
-    flow/paths_by_unit.py \
-    flow/settings/$(1).tcl $(FLOW_COMMON) $(3) FORCE
-	$$(call content_sum,$$(call run_layout,flow/detail_place.tcl,LOG))
-
-$(BUILD)/$(1)/4_detail_place.odb: $(BUILD)/$(1)/sums/detail_place.sum
-	$(call LAYOUT_ENV,$(1),$(2)) $$(call run_layout,flow/detail_place.tcl,$(BUILD)/$(1)/logs/4_detail_place.log)
-	python3 flow/paths_by_unit.py --level $(1) $(BUILD)/$(1)/reports/4_detail_place.paths.tsv \
-	  > $(BUILD)/$(1)/reports/4_detail_place.units.rpt
-	@grep -h '^stage' $(BUILD)/$(1)/logs/4_detail_place.log
+$(BUILD)/$(1)/$(5).odb: $(BUILD)/$(1)/sums/$(5).sum
+	$(call LAYOUT_ENV,$(1),$(2)) $$(call run_layout,flow/$(3).tcl,$(BUILD)/$(1)/logs/$(5).log)
+	@grep -h '^stage\|^scan_\|^route:\|^trunk:' $(BUILD)/$(1)/logs/$(5).log || true
 endef
 
-$(eval $(call layout_rules,dtsp_slice,$(SLICE_SDC),))
-$(eval $(call layout_rules,dtsp_top,$(TOP_SDC),$(SLICE_VIEWS)))
+# $(eval $(call layout_rules,LEVEL,SDC,EXTRA_INPUTS,TREE_INPUT,BLOCK_GDS,BLOCK_LEF))
+# The tree starts from detailed placement, or at the top from the trunk.
+define layout_rules
+$(call layout_stage,$(1),$(2),floorplan,$(BUILD)/$(1)/synth/$(1).v flow/floorplan.py,1_floorplan,$(3))
+$(call layout_stage,$(1),$(2),scan_swap,$(BUILD)/$(1)/1_floorplan.odb,1_scan,$(3))
+$(call layout_stage,$(1),$(2),pdn,$(BUILD)/$(1)/1_scan.odb,2_pdn,$(3))
+$(call layout_stage,$(1),$(2),global_place,$(BUILD)/$(1)/2_pdn.odb,3_global_place,$(3))
+$(call layout_stage,$(1),$(2),scan_stitch,$(BUILD)/$(1)/3_global_place.odb,3_scan,$(3))
+$(call layout_stage,$(1),$(2),detail_place,$(BUILD)/$(1)/3_scan.odb flow/paths_by_unit.py,4_detail_place,$(3))
+$(call layout_stage,$(1),$(2),clock_tree,$(BUILD)/$(1)/$(4).odb,5_clock_tree,$(3))
+$(call layout_stage,$(1),$(2),route,$(BUILD)/$(1)/5_clock_tree.odb,6_route,$(3))
+$(call layout_stage,$(1),$(2),final,$(BUILD)/$(1)/6_route.odb,7_final,$(3))
+
+$(BUILD)/$(1)/reports/4_detail_place.units.rpt: $(BUILD)/$(1)/4_detail_place.odb flow/paths_by_unit.py
+	python3 flow/paths_by_unit.py --level $(1) $(BUILD)/$(1)/reports/4_detail_place.paths.tsv > $$@
+
+# The GDS is merged from the final DEF with the LEFs named in full, since
+# the flow's layer set-up would look for them beside the DEF.
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/7_final.odb flow/gds_merge.py $(5)
+	$(KLAYOUT) -zz -r flow/gds_merge.py -rd def_file=$(BUILD)/$(1)/final/$(1).def -rd top=$(1) \
+	  -rd lefs="$(LEF_FILES) $(6)" -rd gds="$(CELL_GDS) $(5)" -rd layer_map=$(LAYER_MAP) -rd out=$$@ \
+	  > $(BUILD)/$(1)/logs/7_gds.log 2>&1
+	@grep -h '^gds_merge' $(BUILD)/$(1)/logs/7_gds.log
+endef
+
+KLAYOUT        ?= klayout
+LAYER_MAP      := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+CELL_GDS       := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_2048x64_c2_bm_bist.gds
+
+$(eval $(call layout_rules,dtsp_slice,$(SLICE_FLOW_SDC),,4_detail_place,,))
+$(eval $(call layout_rules,dtsp_top,$(TOP_FLOW_SDC),$(SLICE_VIEWS),5_trunk,$(SLICE)/final/dtsp_slice.gds,$(SLICE)/abstract/dtsp_slice.lef))
+$(eval $(call layout_stage,dtsp_top,$(TOP_FLOW_SDC),trunk,$(TOP)/4_detail_place.odb,5_trunk,$(SLICE_VIEWS)))
 
 # ----------------------------------------------------------------------------
 # Slice views for the top
 # ----------------------------------------------------------------------------
 
-# One session for each corner, since a session with both corners gives the
-# fast view the slow clock-to-output times.
-$(SLICE)/sums/abstract.sum: $(SLICE)/4_detail_place.odb $(call sdc_files,dtsp_slice,$(SLICE_SDC)) flow/abstract.tcl $(FLOW_COMMON) FORCE
+# One session for each corner, since a session with several corners gives
+# every view the slow clock-to-output times.
+$(SLICE)/sums/abstract.sum: $(SLICE)/7_final.odb $(call sdc_files,dtsp_slice,$(SLICE_SDC)) flow/abstract.tcl $(FLOW_COMMON) FORCE
 	$(call content_sum,$(call run_layout,flow/abstract.tcl,LOG))
 
-$(SLICE)/abstract/dtsp_slice.lef $(SLICE)/abstract/dtsp_slice_slow.lib $(SLICE)/abstract/dtsp_slice_fast.lib &: \
-    $(SLICE)/sums/abstract.sum
+$(SLICE_VIEWS_ONLY) &: $(SLICE)/sums/abstract.sum
 	@mkdir -p $(SLICE)/abstract
 	$(call LAYOUT_ENV,dtsp_slice,$(SLICE_SDC)) CORNERS=slow \
-	  $(call run_layout,flow/abstract.tcl,$(SLICE)/logs/5_abstract_slow.log)
+	  $(call run_layout,flow/abstract.tcl,$(SLICE)/logs/8_abstract_slow.log)
+	$(call LAYOUT_ENV,dtsp_slice,$(SLICE_SDC)) CORNERS=typ \
+	  $(call run_layout,flow/abstract.tcl,$(SLICE)/logs/8_abstract_typ.log)
 	$(call LAYOUT_ENV,dtsp_slice,$(SLICE_SDC)) CORNERS=fast \
-	  $(call run_layout,flow/abstract.tcl,$(SLICE)/logs/5_abstract_fast.log)
+	  $(call run_layout,flow/abstract.tcl,$(SLICE)/logs/8_abstract_fast.log)
 
 $(SLICE)/floorplan/plan.json: $(SLICE)/1_floorplan.odb
 
@@ -165,14 +174,22 @@ $(SLICE)/floorplan/plan.json: $(SLICE)/1_floorplan.odb
 # Level targets
 # ----------------------------------------------------------------------------
 
-.PHONY: slice-floorplan slice-pdn slice-place slice-abstract top-floorplan top-pdn top-place
+.PHONY: slice-floorplan slice-pdn slice-place slice-clock slice-route slice-final slice-abstract \
+        top-floorplan top-pdn top-place top-trunk top-clock top-route top-final
 slice-floorplan: $(SLICE)/1_floorplan.odb
 slice-pdn:       $(SLICE)/2_pdn.odb
 slice-place:     $(SLICE)/4_detail_place.odb
+slice-clock:     $(SLICE)/5_clock_tree.odb
+slice-route:     $(SLICE)/6_route.odb
+slice-final:     $(SLICE)/final/dtsp_slice.gds
 slice-abstract:  $(SLICE_VIEWS)
 top-floorplan:   $(TOP)/1_floorplan.odb
 top-pdn:         $(TOP)/2_pdn.odb
 top-place:       $(TOP)/4_detail_place.odb
+top-trunk:       $(TOP)/5_trunk.odb
+top-clock:       $(TOP)/5_clock_tree.odb
+top-route:       $(TOP)/6_route.odb
+top-final:       $(TOP)/final/dtsp_top.gds
 
 # ----------------------------------------------------------------------------
 # Floorplan checks
@@ -206,6 +223,241 @@ pictures: $(SLICE)/4_detail_place.odb $(TOP)/4_detail_place.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/4_detail_place.def PICTURE=$(PICTURES)/dtsp_top_region_placed.png \
 	  WIDTH=1600 WEST_END=1 SLICE_LEF=$(SLICE)/abstract/dtsp_slice.lef \
 	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/dtsp_top_region.log 2>&1
+
+.PHONY: pictures-final
+pictures-final: $(SLICE)/final/dtsp_slice.gds $(TOP)/final/dtsp_top.gds
+	@mkdir -p $(PICTURES)
+	QT_QPA_PLATFORM=offscreen DEF=$(SLICE)/final/dtsp_slice.def PICTURE=$(PICTURES)/dtsp_slice_routed.png \
+	  WIDTH=1600 ROUTES=signal openroad -threads 4 -gui -no_splash flow/picture.tcl \
+	  > $(PICTURES)/dtsp_slice_routed.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final/dtsp_top.def PICTURE=$(PICTURES)/dtsp_top_clock.png \
+	  WIDTH=4000 ROUTES=clock SLICE_LEF=$(SLICE)/abstract/dtsp_slice.lef \
+	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/dtsp_top_clock.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final/dtsp_top.def PICTURE=$(PICTURES)/dtsp_top_region_routed.png \
+	  WIDTH=1600 WEST_END=1 ROUTES=signal SLICE_LEF=$(SLICE)/abstract/dtsp_slice.lef \
+	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/dtsp_top_region_routed.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Own checks of the specification's targets
+# ----------------------------------------------------------------------------
+
+# Each check reads the final views by default and fails where one is
+# missing. The -synth and -placed targets read earlier views while the
+# layout is not yet routed, and the -fails targets feed each check a bad
+# input that it must refuse with the named message.
+CHECKS          := $(BUILD)/own_checks
+SLICE_NETLIST   ?= $(SLICE)/final/dtsp_slice.v
+TOP_NETLIST     ?= $(TOP)/final/dtsp_top.v
+SLICE_DEF       ?= $(SLICE)/final/dtsp_slice.def
+SIGNOFF_DIR     ?= $(BUILD)/signoff
+PLACED_STAGE    ?= 5_clock_tree
+PLACED          := $(CHECKS)/$(PLACED_STAGE)
+SYNTH_NETLISTS  := --top $(TOP)/synth/dtsp_top.v --slice $(SLICE)/synth/dtsp_slice.v
+PLACED_NETLISTS := --top $(PLACED)/dtsp_top/dtsp_top.v --slice $(PLACED)/dtsp_slice/dtsp_slice.v
+BAD_CLOCKS      := tests/cases/clock_tree_bad
+spef            = $(SIGNOFF_DIR)/$(1)/parasitics/$(2).spef
+FINAL_TIMING    := --top $(TOP_NETLIST) --slice $(SLICE_NETLIST) \
+                   --top-spef $(call spef,dtsp_top,slow_1p08V_125C) $(call spef,dtsp_top,fast_1p32V_m40C) \
+                   --slice-spef $(call spef,dtsp_slice,slow_1p08V_125C) $(call spef,dtsp_slice,fast_1p32V_m40C)
+PLACED_TIMING   := $(PLACED_NETLISTS) \
+                   --top-spef $(PLACED)/dtsp_top/estimated_slow.spef $(PLACED)/dtsp_top/estimated_fast.spef \
+                   --slice-spef $(PLACED)/dtsp_slice/estimated_slow.spef $(PLACED)/dtsp_slice/estimated_fast.spef
+BAD_TIMING      := --top $(BAD_CLOCKS)/dtsp_top.v --slice $(BAD_CLOCKS)/dtsp_slice.v \
+                   --top-spef $(BAD_CLOCKS)/top.spef $(BAD_CLOCKS)/top.spef \
+                   --slice-spef $(BAD_CLOCKS)/slice.spef $(BAD_CLOCKS)/slice.spef
+
+# $(call expect_failure,NAME,COMMAND,MESSAGE)
+define expect_failure
+	@mkdir -p $(CHECKS)
+	@if $(2) > $(CHECKS)/$(1).log 2>&1; then \
+	  cat $(CHECKS)/$(1).log; echo "$(1): the bad input was accepted"; exit 1; \
+	elif ! grep -q '$(3)' $(CHECKS)/$(1).log; then \
+	  cat $(CHECKS)/$(1).log; echo "$(1): the check failed, but not with '$(3)'"; exit 1; \
+	else \
+	  grep 'FAIL' $(CHECKS)/$(1).log; echo "$(1): the bad input was refused, as it must be"; \
+	fi
+endef
+
+.PHONY: own-checks own-checks-fail reset-xcheck reset-xcheck-netlist gated-flops gated-flops-synth \
+        slice-utilization slice-utilization-placed trunk-report trunk-report-placed flat-timing \
+        flat-timing-placed idle-power idle-power-synth idle-power-placed placed-parasitics \
+        check-reset-xcheck-fails check-gated-flops-fails check-slice-utilization-fails \
+        check-trunk-report-fails check-flat-timing-fails check-idle-power-fails
+
+own-checks: reset-xcheck reset-xcheck-netlist gated-flops slice-utilization trunk-report flat-timing idle-power
+own-checks-fail: check-reset-xcheck-fails check-gated-flops-fails check-slice-utilization-fails \
+                 check-trunk-report-fails check-flat-timing-fails check-idle-power-fails
+
+# Four-state reset
+XCHECK_NETLISTS ?= $(TOP)/synth/dtsp_top.v $(SLICE)/synth/dtsp_slice.v
+reset-xcheck:
+	python3 scripts/reset_xcheck --simulator "$(call four_state_sim,reset_xcheck_tb)" \
+	  --out $(CHECKS)/reset_xcheck/rtl $(RTL_FILES)
+reset-xcheck-netlist:
+	python3 scripts/reset_xcheck --simulator "$(call four_state_sim,reset_xcheck_tb)" \
+	  --out $(CHECKS)/reset_xcheck/netlist $(XCHECK_NETLISTS)
+
+# The patch takes the reset off laser_trig's flop and gives it a load
+# enable, so that it keeps its unknown start value until the first shot.
+check-reset-xcheck-fails:
+	rm -rf $(CHECKS)/reset_xcheck/bad && mkdir -p $(CHECKS)/reset_xcheck/bad
+	cp -r $(RTL_DIR) $(CHECKS)/reset_xcheck/bad/rtl
+	patch -s -d $(CHECKS)/reset_xcheck/bad -p1 < tests/cases/reset_xcheck_bad/laser_trig_no_reset.patch
+	$(call expect_failure,reset_xcheck_bad,python3 scripts/reset_xcheck \
+	  --simulator "$(call four_state_sim,reset_xcheck_tb)" --out $(CHECKS)/reset_xcheck/bad/run \
+	  $(subst $(RTL_DIR)/,$(CHECKS)/reset_xcheck/bad/rtl/,$(RTL_FILES)),unknown after reset: laser_trig)
+
+# Gated flop share
+gated-flops:
+	python3 scripts/gated_flops.py --top $(TOP_NETLIST) --slice $(SLICE_NETLIST)
+gated-flops-synth:
+	python3 scripts/gated_flops.py $(SYNTH_NETLISTS)
+check-gated-flops-fails:
+	$(call expect_failure,gated_flops_bad,python3 scripts/gated_flops.py \
+	  --top $(BAD_CLOCKS)/dtsp_top.v --slice $(BAD_CLOCKS)/dtsp_slice.v,regional share)
+
+# Slice utilization
+slice-utilization:
+	python3 scripts/slice_utilization.py $(SLICE_DEF)
+slice-utilization-placed:
+	python3 scripts/slice_utilization.py $(SLICE)/$(PLACED_STAGE).def
+check-slice-utilization-fails:
+	$(call expect_failure,slice_utilization_bad,python3 scripts/slice_utilization.py \
+	  tests/cases/slice_utilization_bad/dtsp_slice.def,outside 52%)
+
+# Netlists and estimated parasitics of placed levels, for the -placed targets
+placed-parasitics:
+	@mkdir -p $(PLACED)
+	for level in dtsp_slice dtsp_top; do \
+	  LEVEL=$$level OUT_DIR=$(PLACED)/$$level DATABASE=$(BUILD)/$$level/$(PLACED_STAGE).odb \
+	  SLICE_ABSTRACT=$(SLICE)/abstract RC_FILE=$(RC_FILE) \
+	  $(TIMING_SESSION) scripts/placed_parasitics.tcl > $(PLACED)/$$level.log 2>&1 || \
+	  { tail -5 $(PLACED)/$$level.log; exit 1; }; \
+	done
+
+# Trunk report and flat timing
+trunk-report:
+	python3 scripts/trunk_report --timer "$(TIMING_SESSION)" $(FINAL_TIMING) --out $(CHECKS)/trunk
+trunk-report-placed: placed-parasitics
+	python3 scripts/trunk_report --timer "$(TIMING_SESSION)" $(PLACED_TIMING) --out $(CHECKS)/trunk_placed
+check-trunk-report-fails:
+	$(call expect_failure,trunk_report_bad,python3 scripts/trunk_report --timer "$(TIMING_SESSION)" \
+	  $(BAD_TIMING) --sdc $(BAD_CLOCKS)/dtsp_top.func.sdc --out $(CHECKS)/trunk_bad,entry spread)
+
+flat-timing:
+	python3 scripts/flat_timing --timer "$(TIMING_SESSION)" $(FINAL_TIMING) --out $(CHECKS)/flat
+flat-timing-placed: placed-parasitics
+	python3 scripts/flat_timing --timer "$(TIMING_SESSION)" $(PLACED_TIMING) --out $(CHECKS)/flat_placed
+check-flat-timing-fails:
+	$(call expect_failure,flat_timing_bad,python3 scripts/flat_timing --timer "$(TIMING_SESSION)" \
+	  $(BAD_TIMING) --constraints $(BAD_CLOCKS) --out $(CHECKS)/flat_bad,func slow setup)
+
+# Idle power
+POWER_SIM       := $(call four_state_sim,dtsp_tb power_dump)
+idle-power:
+	python3 scripts/idle_power --simulator "$(POWER_SIM)" --timer "$(TIMING_SESSION)" \
+	  --top $(TOP_NETLIST) --slice $(SLICE_NETLIST) \
+	  --top-spef $(call spef,dtsp_top,typ_1p20V_25C) --slice-spef $(call spef,dtsp_slice,typ_1p20V_25C) \
+	  --out $(CHECKS)/idle_power/final
+idle-power-synth:
+	python3 scripts/idle_power --simulator "$(POWER_SIM)" --timer "$(TIMING_SESSION)" $(SYNTH_NETLISTS) \
+	  --ideal-clocks --out $(CHECKS)/idle_power/synth
+
+# The estimate uses one wire model at every corner, so its slow file
+# serves for the typical corner.
+idle-power-placed: placed-parasitics
+	python3 scripts/idle_power --simulator "$(POWER_SIM)" --timer "$(TIMING_SESSION)" $(PLACED_NETLISTS) \
+	  --top-spef $(PLACED)/dtsp_top/estimated_slow.spef --slice-spef $(PLACED)/dtsp_slice/estimated_slow.spef \
+	  --out $(CHECKS)/idle_power/placed
+
+# The sed script ties every regional enable high in a copy of the
+# synthesized top, so that all regions run through the idle window.
+check-idle-power-fails:
+	@mkdir -p $(CHECKS)/idle_power/bad
+	sed -f tests/cases/idle_power_bad/regions_always_on.sed $(TOP)/synth/dtsp_top.v \
+	  > $(CHECKS)/idle_power/bad/dtsp_top.v
+	$(call expect_failure,idle_power_bad,python3 scripts/idle_power --simulator "$(POWER_SIM)" \
+	  --timer "$(TIMING_SESSION)" --top $(CHECKS)/idle_power/bad/dtsp_top.v \
+	  --slice $(SLICE)/synth/dtsp_slice.v --ideal-clocks --out $(CHECKS)/idle_power/bad/run,regional clocks run)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Every check of a landing, ending with the line 'N passed, N failed'.
+.PHONY: ci
+ci:
+	scripts/ci_checks.sh
+
+# ----------------------------------------------------------------------------
+# Slice flow through global placement and its equivalence, for CI
+# ----------------------------------------------------------------------------
+
+# The stitched and globally placed slice is checked under sign-off's
+# functional constraints, and the logs of its stages are searched for
+# constraints that match nothing and supply pins off the grid. Its netlist
+# is then proved equal to the RTL with scan_en and test_mode held at 0.
+CI_STAGE        := 3_scan
+CI_STAGES       := 1_floorplan 1_scan 2_pdn 3_global_place 3_scan
+CI_CHECK        := $(SLICE)/reports/$(CI_STAGE).check.rpt
+CI_CHECK_LOG    := $(SLICE)/logs/$(CI_STAGE)_check.log
+CI_NETLIST      := $(SLICE)/equivalence/dtsp_slice.no_scan_out.v
+CI_REFERENCE    := $(SLICE)/equivalence/reference.v
+CI_CLOCKS       := clk_core
+CI_CONSTANTS    := scan_en=0 test_mode=0
+CI_SCAN_OUTPUTS := scan_out
+BAD_STAGE_CHECK := tests/cases/stage_check_bad
+BAD_NETLIST     := tests/cases/equivalence_bad/nand_to_nor.sed
+
+.PHONY: ci-slice-flow ci-slice-equivalence check-stage-fails check-equivalence-fails
+
+ci-slice-flow: $(SLICE)/$(CI_STAGE).odb
+	$(call LAYOUT_ENV,dtsp_slice,$(SLICE_SDC)) STAGE=$(CI_STAGE) REPORT=$(CI_CHECK) \
+	  $(call run_layout_check,scripts/check_placed.tcl,$(CI_CHECK_LOG))
+	@grep -h '^check_placed' $(CI_CHECK_LOG)
+	python3 scripts/check_stage.py $(SLICE) --stages $(CI_STAGES) --setup-report $(CI_CHECK) \
+	  --logs $(CI_CHECK_LOG)
+
+# Both netlists leave out fill and tap cells, and the second one the scan
+# outputs too.
+$(CI_NETLIST): $(SLICE)/$(CI_STAGE).odb scripts/write_placed_netlist.tcl flow/settings/dtsp_slice.tcl
+	@mkdir -p $(@D)
+	$(call LAYOUT_ENV,dtsp_slice,$(SLICE_SDC)) STAGE=$(CI_STAGE) OUT_DIR=$(@D) \
+	  $(call run_layout_check,scripts/write_placed_netlist.tcl,$(SLICE)/logs/$(CI_STAGE)_netlist.log)
+
+$(CI_REFERENCE): $(RTL_FILES) tools/tools.mk
+	@mkdir -p $(@D)
+	$(call write_reference,dtsp_slice,$(@D),$(RTL_FILES),$(SLOW_LIBERTY),$(CI_SCAN_OUTPUTS))
+
+ci-slice-equivalence: $(CI_NETLIST) $(CI_REFERENCE) $(SLICE)/synth/dtsp_slice.v
+	$(call write_equivalence_job,$(SLICE),equivalence,equivalence,equivalence/$(notdir $(CI_NETLIST)),dtsp_slice,$(SLOW_LIBERTY),$(CI_CLOCKS),$(CI_CONSTANTS))
+	$(call run_equivalence_job,$(SLICE),equivalence)
+
+# The bad constraints name a port that the slice lacks and take the output
+# budget off corr_valid. Both faults must be reported.
+check-stage-fails: $(SLICE)/$(CI_STAGE).odb
+	@mkdir -p $(CHECKS)/stage_check_bad
+	$(call LAYOUT_ENV,dtsp_slice,$(BAD_STAGE_CHECK)/dtsp_slice.func.sdc) STAGE=$(CI_STAGE) \
+	  REPORT=$(CHECKS)/stage_check_bad/check.rpt \
+	  $(call run_layout_check,scripts/check_placed.tcl,$(CHECKS)/stage_check_bad/check.log)
+	$(call expect_failure,stage_check_bad,python3 scripts/check_stage.py $(SLICE) --stages $(CI_STAGES) \
+	  --setup-report $(CHECKS)/stage_check_bad/check.rpt --logs $(CHECKS)/stage_check_bad/check.log,object that does not exist)
+	@grep -q 'unconstrained endpoint' $(CHECKS)/stage_check_bad.log || \
+	  { echo "check-stage-fails: the unconstrained output was not reported"; exit 1; }
+
+# The changed copy must end as not equivalent (exit 1). No answer (exit 2)
+# fails this target too.
+check-equivalence-fails: $(CI_NETLIST) $(CI_REFERENCE) $(SLICE)/synth/dtsp_slice.v
+	@mkdir -p $(SLICE)/equivalence_bad
+	sed -f $(BAD_NETLIST) $(CI_NETLIST) > $(SLICE)/equivalence_bad/dtsp_slice.v
+	@if cmp -s $(CI_NETLIST) $(SLICE)/equivalence_bad/dtsp_slice.v; then \
+	  echo "check-equivalence-fails: $(BAD_NETLIST) changed nothing"; exit 1; fi
+	$(call write_equivalence_job,$(SLICE),equivalence_bad,equivalence,equivalence_bad/dtsp_slice.v,dtsp_slice,$(SLOW_LIBERTY),$(CI_CLOCKS),$(CI_CONSTANTS))
+	@status=0; ( $(call run_equivalence_job,$(SLICE),equivalence_bad) ) || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  echo "check-equivalence-fails: exit $$status, where 1 (not equivalent) is expected"; exit 1; \
+	fi; \
+	echo "check-equivalence-fails: the changed netlist was refused, as it must be"
 
 # ----------------------------------------------------------------------------
 # Housekeeping

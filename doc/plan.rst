@@ -771,6 +771,98 @@ The planned insertion delay is about 1.9 ns from the port to a slice entry,
 they are placed at the early end of the skew window, and the latest core sink
 must stay below about 4.6 ns.
 
+11.4 Trunk as built
+-------------------
+
+The trunk is a chain of hops along the band, and the nearer slices are padded
+to the farthest. A balanced tap point was not used, because no buffer can
+stand inside a slice. The only sites east of the top region are the four
+channels, 1,641.6 um apart, so a tap in the middle of the strip would have to
+feed the near slices through branches as long as the one to ``u_slice_3``,
+about 4.9 mm of added wire each through channels that are 32.6 um wide and
+already carry the corridor's repeaters. Padding costs ten buffers.
+
+The port ``clk_core`` lies on the west edge at the band's centre line
+(y = 786.24 um), level with the four slice clock pins. The trunk cells are
+listed below, with their places in the top's coordinates.
+
++----------------------+------------------+----------------------------+------------------------+
+| Cell                 | Type             | Place (um)                 | Drives                 |
++======================+==================+============================+========================+
+| ``trunk_root``       | ``sg13g2_buf_16``| 12.0, 786.2                | hop 0, top region taps |
++----------------------+------------------+----------------------------+------------------------+
+| ``trunk_hop_0`` to   | ``sg13g2_buf_16``| channel centre less 4 um,  | next hop, the channel's|
+| ``trunk_hop_3``      |                  | y about 794 (1126.6,       | slice branch and taps  |
+|                      |                  | 2770.6, 4404.0, 6053.8)    |                        |
++----------------------+------------------+----------------------------+------------------------+
+| ``trunk_pad_*``      | ``sg13g2_buf_4`` | in the branch's channel    | 6, 3, 1 and 0 in the   |
+|                      |                  |                            | branches of slices 0   |
+|                      |                  |                            | to 3                   |
++----------------------+------------------+----------------------------+------------------------+
+| ``trunk_entry_0`` to | ``sg13g2_buf_8`` | channel's east edge less   | the slice clock pin    |
+| ``trunk_entry_3``    |                  | 6 um, at the pin           |                        |
++----------------------+------------------+----------------------------+------------------------+
+| ``trunk_tap_*``      | ``sg13g2_buf_8`` | top region and channels    | one group of top sinks |
++----------------------+------------------+----------------------------+------------------------+
+
+The port net and every net of the root, the hops, the pads and the entries are
+routed with a non-default rule of twice the width and twice the spacing
+(``trunk_rule``). Between the channels the trunk runs in the slices' Metal5
+corridor.
+
+The top's own sinks are grouped by region (top region or channel) and by the
+clock gate behind which they sit. Each group has its own tap on the trunk
+nearby: the top region's on the root, a channel's on its hop. The clock trees
+below the taps are built by the tree builder, then each tap gets pads until its
+group's mean arrival meets the slice sinks' mean arrival. The regional gate
+``u_solve_gate`` clocks the correlation transport flops in every channel, so
+it has a copy in each channel (``u_solve_gate.u_cell_region_0`` to
+``_region_3``) with the same enable and test enable. The local gates get a
+copy in the same way wherever their flops lie in more than one region. No
+gated tree then runs the length of the strip.
+
+The arrivals reached after routing, on extracted wires, are given below.
+The slice's internal latency is that of its own timing views, from the slice
+clock pin to the earliest and the latest of its registers and banks. Each
+slice's sinks are counted from its entry through that range.
+
++--------------------------------------------+----------------+----------------+
+| Figure                                     | Slow corner    | Fast corner    |
++============================================+================+================+
+| slice entries 0 to 3 (ns)                  | 1.262, 1.105,  | 0.541, 0.497,  |
+|                                            | 1.071, 1.077   | 0.501, 0.533   |
++--------------------------------------------+----------------+----------------+
+| spread of the four entries (ns), limit 0.3 | 0.191          | 0.043          |
++--------------------------------------------+----------------+----------------+
+| slice internal latency (ns)                | 0.88 to 1.11   | 0.39 to 0.49   |
++--------------------------------------------+----------------+----------------+
+| slice sinks, mean (ns)                     | 2.124          | 0.958          |
++--------------------------------------------+----------------+----------------+
+| top sinks (ns)                             | 1.992 to 2.333 | 0.920 to 0.992 |
++--------------------------------------------+----------------+----------------+
+| insertion delay, port to any core sink     | 2.373          | 1.031          |
+| (ns), limit 5.1                            |                |                |
++--------------------------------------------+----------------+----------------+
+| skew over all core sinks (ns), limit 0.7   | 0.421          | 0.143          |
++--------------------------------------------+----------------+----------------+
+
+The insertion delay is about 1.2 ns below the estimate of section 11.3, since
+the slice tree takes 0.88 to 1.11 ns where 1.5 ns was planned and the regional
+gate stands at the slice pin. The laser flops therefore see their clock well
+before the 3.9 ns that the laser port allows.
+
+The branches are padded on estimated wires behind the tree. Pads scale with
+the corner and wire does not, so each pad goes to the earliest entry of the
+corner with the wider spread. Extraction then reads the far entries earlier
+than the estimate did: the slow spread rose from 0.11 to 0.19 ns and the fast
+one fell from 0.14 to 0.04 ns.
+
+Every enable path from the sequencer through its AND gate to a regional gate
+closes in one cycle. The tightest setup is 7.46 ns to the solve gate's copy in
+channel 3 and 7.47 ns to the enable of ``u_slice_3`` at the slow corner, and
+the tightest hold is 0.43 ns at the fast corner.
+
+
 
 12 Floorplan
 ============

@@ -1,36 +1,53 @@
 # ============================================================================
 # abstract.tcl
-# Abstract and timing view of the placed slice
+# Abstract and timing views of the routed slice
 # ============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
 
-read_stage 4_detail_place
+read_db $level_dir/7_final.odb
 source $level_dir/floorplan/plan.tcl
 
 set view_dir $level_dir/abstract
 file mkdir $view_dir
 
 # ----------------------------------------------------------------------------
-# Timing views
+# Constraints for the views
+# ----------------------------------------------------------------------------
+
+# The views are written from a copy of the constraints without the driving
+# cells, which would otherwise add the clock driver's delay to every arc.
+set sdc_copy $view_dir/sdc
+file mkdir $sdc_copy
+foreach file [glob [file dirname $sdc_file]/$level.*.sdc] {
+  set in [open $file]
+  set out [open $sdc_copy/[file tail $file] w]
+  foreach line [split [read $in] "\n"] {
+    if {![string match "set_driving_cell *" [string trim $line]]} {
+      puts $out $line
+    }
+  }
+  close $in
+  close $out
+}
+set sdc_file $sdc_copy/$level.func.sdc
+set ::clock_tree_built 1
+read_timing
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+
+# ----------------------------------------------------------------------------
+# Timing view
 # ----------------------------------------------------------------------------
 
 # Resets are asserted asynchronously and released through a synchronizer, so
 # the clear arcs of the flops carry no path to a data pin. Left in, they put
 # paths from the reset through the adders into the model's reset setup.
-set_disable_timing -from RESET_B -to Q [get_lib_cells */sg13g2_dfrbp*]
+set_disable_timing -from RESET_B -to Q [get_lib_cells {*/sg13g2_dfrbp* */sg13g2_sdfrbp*}]
 
-# The placed slice has no clock tree yet, and its gated clock net with some
-# 3,000 loads would put tens of ns into every clock arc of the model. A trial
-# tree, built in this session only, gives the model a realistic latency.
-clock_tree_synthesis -sink_clustering_size $clock_fanout
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_clock_skew
-
-foreach corner $corners {
-  write_timing_model -corner $corner -library_name ${level}_$corner $view_dir/${level}_$corner.lib
-}
+set corner [lindex $corners 0]
+report_clock_latency > $level_dir/reports/8_abstract_$corner.latency.rpt
+write_timing_model -corner $corner -library_name ${level}_$corner $view_dir/${level}_$corner.lib
 
 # ----------------------------------------------------------------------------
 # Abstract

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-read_stage 3_global_place
+read_stage 3_scan
 source $level_dir/floorplan/plan.tcl
 
 # ----------------------------------------------------------------------------
@@ -104,6 +104,14 @@ foreach net [expr {[llength $channels] > 0 ? [$block getNets] : {}}] {
   }
 }
 puts "detail_place: $repeaters channel repeaters"
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every switching port meets a buffer of its own. Clock inputs are left to
+# the tree.
+buffer_ports -inputs -outputs
 
 # ----------------------------------------------------------------------------
 # Repair and legalisation

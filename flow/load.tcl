@@ -156,3 +156,66 @@ proc report_stage {name} {
     setup WNS [dict get $figures setup_wns_ns] ns TNS [dict get $figures setup_tns_ns] ns,\
     hold WNS [dict get $figures hold_wns_ns] ns"
 }
+
+# ----------------------------------------------------------------------------
+# Clock arrivals
+# ----------------------------------------------------------------------------
+
+# Rising arrival at a pin for one corner, midway between early and late
+proc clock_arrival {pin corner} {
+  global corners
+  set scene [lindex [sta::scenes] [lsearch $corners $corner]]
+  with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+  if {![regexp {\(\S+ \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# The slice's own clock latency at one corner, as its views were written:
+# the earliest and the latest of its registers and banks
+proc slice_latency {corner} {
+  set in [open $::env(SLICE_DIR)/reports/8_abstract_$corner.latency.rpt]
+  set text [read $in]
+  close $in
+  regexp {([0-9.]+)\s+([0-9.]+)\s+latency} $text -> low high
+  return [list $low $high]
+}
+
+# Insertion and skew over every core sink, each slice's sinks counted from
+# its entry through the slice's own earliest and latest latency, and the
+# spread of the four slice entries.
+proc report_trunk {file} {
+  global corners clock_port slice_entries
+  set out [open $file w]
+  puts $out "corner  insertion_ns  skew_ns  entry_spread_ns  top_min_ns  top_max_ns  slice_sinks_ns  entries_ns"
+  foreach corner $corners {
+    set top_times {}
+    foreach pin [all_registers -clock [get_clocks $clock_port] -clock_pins] {
+      if {![get_property [get_cells -of_objects $pin] is_macro]} {
+        lappend top_times [clock_arrival $pin $corner]
+      }
+    }
+    set entry_times {}
+    foreach entry $slice_entries {
+      foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $entry/X]]] {
+        if {[get_property $pin lib_pin_name] eq $clock_port} {
+          lappend entry_times [clock_arrival $pin $corner]
+        }
+      }
+    }
+    lassign [slice_latency $corner] low high
+    set all_times $top_times
+    foreach time $entry_times {
+      lappend all_times [expr {$time + $low}] [expr {$time + $high}]
+    }
+    set first [tcl::mathfunc::min {*}$all_times]
+    set last [tcl::mathfunc::max {*}$all_times]
+    puts -nonewline $out [format "%-6s  %12.3f  %7.3f  %15.3f  %10.3f  %10.3f  %14.3f" $corner $last [expr {$last - $first}] \
+      [expr {[tcl::mathfunc::max {*}$entry_times] - [tcl::mathfunc::min {*}$entry_times]}] \
+      [tcl::mathfunc::min {*}$top_times] [tcl::mathfunc::max {*}$top_times] \
+      [expr {[tcl::mathop::+ {*}$entry_times] / [llength $entry_times] + ($low + $high) / 2.0}]]
+    puts $out "  [lmap time $entry_times {format %.3f $time}]"
+  }
+  close $out
+}

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-read_stage 1_floorplan
+read_stage 1_scan
 source $level_dir/floorplan/plan.tcl
 
 # ----------------------------------------------------------------------------

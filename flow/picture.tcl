@@ -13,13 +13,23 @@ if {[info exists ::env(SLICE_LEF)]} {
 read_def $::env(DEF)
 
 # Layers are left out, so that cells, macro outlines and the Metal5
-# corridor stay readable. Only the TopMetal1 straps are drawn.
+# corridor stay readable. Only the TopMetal1 straps are drawn. A routed
+# level shows its clock nets, and with ROUTES its signal wiring as well.
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Layers/TopMetal1" visible true
 gui::set_display_controls "Layers/Metal5" visible true
 gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Nets/Clock" visible false
 gui::set_display_controls "Misc/Instances/names" visible false
+if {[info exists ::env(ROUTES)]} {
+  foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Nets/Signal" visible [expr {$::env(ROUTES) eq "signal"}]
+  gui::set_display_controls "Nets/Clock" visible true
+}
 
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]

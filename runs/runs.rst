@@ -5,14 +5,17 @@ Melfort-DTSP runs
 1. Table of runs
 ================
 
-Each run below was made with ``make`` from the repository's flow. Timing is
-the placed timing on estimated wires with ideal clocks: setup at the slow
-corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C, the SRAM at
--55 C), both with 5% OCV and the specification's uncertainty. Overflow is the
-final density overflow of global placement, as no level has been routed. No
-run reached routing, so no DRC count exists yet. Area is the standard-cell
-area of the level, without macros and blocks. A dash marks a figure that no
-run produced, and n/r one that was not recorded.
+Each run below was made with ``make`` from the repository's flow. Setup is
+read at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V,
+-40 C, the SRAM at -55 C), both with 5% OCV and the specification's
+uncertainty. Up to r06 timing is the placed timing on estimated wires with
+ideal clocks, and overflow is the final density overflow of global placement.
+From r07 on, timing is read behind the built clock tree, on extracted wires
+once a level is routed, and overflow counts the gcell edges over capacity
+after global route. DRC counts the router's own violations after detailed
+routing; the kit's DRC deck was not run. Area is the standard-cell area of the
+level, without macros, blocks and fill. A dash marks a figure that no run
+produced, and n/r one that was not recorded.
 
 The runs are listed in the order they were made.
 
@@ -26,6 +29,13 @@ r03    dtsp_top    detail place     0.830       0.000      -0.304       n/r     
 r04    dtsp_slice  detail place     1.744       0.000      -0.306       0.0984    --     201,816
 r05    dtsp_top    detail place     0.267       0.000      -0.297       0.0985    --     261,139
 r06    dtsp_top    detail place     0.698       0.000      -0.306       0.0999    --     261,301
+r07    dtsp_slice  GDS              1.553       0.000      0.070        0         0      285,570
+r08    dtsp_top    clock tree       1.440       0.000      0.100        --        --     342,385
+r09    dtsp_top    GDS              1.177       0.000      0.054        0         0      339,850
+r10    dtsp_slice  GDS              1.553       0.000      0.070        0         0      285,570
+r10    dtsp_top    GDS              1.182       0.000      0.045        0         0      339,271
+r11    dtsp_slice  GDS              1.515       0.000      0.076        0         0      285,597
+r11    dtsp_top    GDS              0.810       0.000      0.060        0         0      341,200
 =====  ==========  ===============  ==========  =========  ===========  ========  =====  ===========
 
 Runs r01 to r03 used provisional constraints with the specification's clocks
@@ -33,6 +43,9 @@ and port delays of 5 ns, as the project's constraints did not exist yet. Runs
 r04 to r06 used the project's constraints (``constraints/*.func.sdc``). The top
 of r02, r03 and r05 was synthesized from a copy of its RTL with two local
 corrections, named in the record of r04 to r06; r06 used the RTL as it stands.
+From r07 on, the layout times the functional constraints with ``scan_en`` and
+``test_mode`` left free (``constraints/*.flow.sdc``), and sign-off's slack
+check was run on each routed level beside the flow.
 
 2. Records
 ==========
@@ -44,3 +57,12 @@ The runs that decided something have a record of their own:
 - r03: ``r03_channel_rows.rst``, channels too narrow for a flop.
 - r04 to r06: ``r04_first_placement.rst``, first placement of both levels and
   the floorplan figures derived from the first synthesis.
+- r07: ``r07_slice_route.rst``, scan, clock tree and route of the slice, port
+  buffers and the global-route cuts.
+- r08: ``r08_top_trunk.rst``, the clock trunk and the top's taps by region.
+- r09: ``r09_top_route.rst``, the top's global-route cuts and its scan chains
+  between clocks.
+- r10: ``r10_both_routed.rst``, both levels routed to GDS, with sign-off's
+  slack check beside the flow's figures.
+- r11: ``r11_routed_repair.rst``, repair of the routed top on extracted
+  wires, after changed RTL moved its placement.

@@ -27,6 +27,8 @@ set slow_liberty       [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p0
                              $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib]
 set fast_liberty       [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                              $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib]
+set typ_liberty        [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                             $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib]
 set setup_corner       slow
 set hold_corner        fast
 set ocv_late           1.05
@@ -83,3 +85,32 @@ set macro_strap_pitch  16.0
 set supply_net         VDD
 set ground_net         VSS
 set ir_budget_pct      1.5
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Each flop of the netlist and its scan twin, and the lockup latch placed
+# where a chain passes from one clock domain to the next.
+set scan_flops         {sg13g2_dfrbpq_1 sg13g2_sdfrbp_1 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2}
+set scan_enable        scan_en
+set lockup_cell        sg13g2_dllrq_1
+set lockup_tie         sg13g2_tiehi/L_HI
+set scan_stripe        20.0
+
+# Synchronizer flops, kept in stage order within a chain and never last
+set synchronizer_cells {*.sync_stage* *.release_first* *.release_second*}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Global-route capacity cut by layer, on tracks that match the cells' grid.
+# Metal2 and Metal3 carry the cells' pin access.
+set route_adjustments  {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.0}
+set antenna_diode      sg13g2_antennanp
+set antenna_margin     10
+set fill_cells         {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set route_rounds       5
+set routed_hold_margin 0.05
+set rcx_rules          $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules

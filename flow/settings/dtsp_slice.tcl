@@ -8,12 +8,14 @@
 # ----------------------------------------------------------------------------
 
 # The outline follows from the target utilization of the band between the
-# macro rows. The growth from the synthesized area to the placed area with
-# tree and repair measured 1.14 at the first trial placement. A band height
-# given here fixes the outline, as it must be from RTL freeze on.
+# macro rows. The growth from the synthesized area to the final area, with
+# scan flops, tree, hold and repair buffers, measured 1.54 on the first routed
+# slice, 285,570 of 186,048 um2 (1.14 at the first placement, before scan).
+# A band height given here fixes the outline, as it must be from RTL freeze
+# on.
 set target_utilization    0.52
 set utilization_tolerance 0.03
-set cell_area_growth      1.15
+set cell_area_growth      1.54
 set band_height           {}
 set macro_halo            10.0
 set macro_columns         2
@@ -54,3 +56,28 @@ set repeater_cell         sg13g2_buf_8
 
 set worst_path_count      200
 set clock_fanout          8
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_in_ports         {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
+set scan_out_ports        {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+# Four chains on the one clock
+set scan_groups           {{{clk_core} 4}}
+set scan_home             clk_core
+set scan_stripes          rows
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# The region gate stands at the clock pin and the whole tree hangs below it.
+# Cluster size is held to the library's fanout limit of 8.
+set pin_clock_gate        u_region_gate.u_cell
+set tree_cluster_size     8
+set tree_max_skew         0.15
+set hold_margin           0.10
+set setup_margin          0.0
+set routed_repair         0
+set tree_pad_cell         sg13g2_buf_4

@@ -55,3 +55,59 @@ set repeater_cell         sg13g2_buf_8
 
 set worst_path_count      200
 set clock_fanout          8
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# scan_in[15:0] and scan_out[15:0] are wired to the slices in the RTL
+set scan_in_ports         {scan_in[16] scan_in[17] scan_in[18] scan_in[19]}
+set scan_out_ports        {scan_out[16] scan_out[17] scan_out[18] scan_out[19]}
+# Four chains, each beginning and ending on clk_core. The clk_host and
+# clk_ring flops lie in the middle of the last chain, behind lockup latches.
+set scan_groups           {{{clk_core clk_host clk_ring} 4}}
+set scan_home             clk_core
+set scan_stripes          columns
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+set pin_clock_gate        {}
+set tree_cluster_size     8
+set tree_max_skew         0.15
+set hold_margin           0.10
+set setup_margin          0.0
+
+# The routed top is repaired once more on extracted wires, where nets across
+# the strip break slew, load and fanout limits that the estimates met.
+set routed_repair         1
+
+# ----------------------------------------------------------------------------
+# Clock trunk
+# ----------------------------------------------------------------------------
+
+# The trunk runs east along the band from the clk_core port, with a hop in
+# each channel. Each slice branch ends in an entry buffer at the slice's
+# clock pin and is padded until the four entries arrive together. The top's
+# own sinks hang on taps by region and clock gate, padded to the slice sinks.
+set trunk_cell            sg13g2_buf_16
+set trunk_entry_cell      sg13g2_buf_8
+set trunk_pad_cell        sg13g2_buf_4
+set trunk_root_x          12.0
+set trunk_tap_x           560.0
+set trunk_hop_offset      7.56
+set trunk_entry_spread    0.10
+set trunk_rule            trunk_rule
+set tree_pad_cell         sg13g2_buf_4
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The channels between the slices carry the repeaters, transport flops,
+# trunk, diodes and some of the solve logic in 33 um, and their mouths at
+# the corridor overflow at any cut below Metal5. Metal5 keeps its cut,
+# since the corridor over the slices does not close in detailed routing when
+# the global route fills it.
+set route_adjustments     {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.2 TopMetal1 0.0}

@@ -1,0 +1,161 @@
+# ============================================================================
+# clock_tree.tcl
+# Clock trees, timing repair behind them and legal placement
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+if {$level eq "dtsp_top"} {
+  read_stage 5_trunk
+  source $level_dir/trunk/taps.tcl
+} else {
+  read_stage 4_detail_place
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Gate at the clock pin
+# ----------------------------------------------------------------------------
+
+if {$pin_clock_gate ne {}} {
+  set gate [$block findInst $pin_clock_gate]
+  set pin_box [[$block findBTerm $clock_port] getBBox]
+  set gate_x [expr {[$pin_box xMax] + int(2.0 * $dbu)}]
+  set gate_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
+  detailed_placement -max_displacement $max_displacement
+  $gate setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+set tree_args [list -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew]
+if {[info exists tree_nets]} {
+  lappend tree_args -clk_nets $tree_nets
+}
+clock_tree_synthesis {*}$tree_args
+estimate_parasitics -placement
+report_clock_skew > $level_dir/reports/5_clock_tree.skew.rpt
+report_clock_latency > $level_dir/reports/5_clock_tree.latency.rpt
+
+# ----------------------------------------------------------------------------
+# Top groups balanced to the slice sinks
+# ----------------------------------------------------------------------------
+
+# Each register is traced back through the clock network to its tap. A
+# group's mean arrival is then raised to the slice sinks' by pads ahead of
+# its tap, since the trees below the taps differ in depth.
+proc tap_of {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    set driver {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] || [[$other getMTerm] getIoType] eq "OUTPUT"} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    if {[string match trunk_tap_* [$driver getName]]} {
+      return [$driver getName]
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm CLK]
+    }
+    if {$iterm eq "NULL"} {
+      return {}
+    }
+  }
+}
+
+proc group_mean {pins corner} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival $pin $corner]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc slice_sink_mean {corner} {
+  global slice_entries
+  set total 0.0
+  foreach entry $slice_entries {
+    set total [expr {$total + [clock_arrival [get_pins $entry/X] $corner]}]
+  }
+  lassign [slice_latency $corner] low high
+  return [expr {$total / [llength $slice_entries] + ($low + $high) / 2.0}]
+}
+
+if {[info exists trunk_taps]} {
+  set_propagated_clock [all_clocks]
+  set members [dict create]
+  foreach pin [all_registers -clock [get_clocks $clock_port] -clock_pins] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set tap [tap_of [$inst findITerm [get_property $pin lib_pin_name]]]
+    if {$tap ne {}} {
+      dict lappend members $tap $pin
+    }
+  }
+  set target [slice_sink_mean $setup_corner]
+  set tap_report {}
+  dict for {tap pins} $members {
+    set sample [lrange $pins 0 24]
+    set pads 0
+    set mean [group_mean $sample $setup_corner]
+    set step 0.0
+    while {$pads < 40} {
+      if {$mean + $step / 2.0 >= $target} {
+        break
+      }
+      lassign [[$block findInst $tap] getLocation] x y
+      insert_buffer -buffer_cell $tree_pad_cell -load_pins [get_pins $tap/A] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name ${tap}_pad -net_name ${tap}_pad_net
+      incr pads
+      estimate_parasitics -placement
+      set before $mean
+      set mean [group_mean $sample $setup_corner]
+      set step [expr {$mean - $before}]
+    }
+    lappend tap_report [format "%-14s %5d sinks %3d pads  mean %.3f ns" $tap [llength $pins] $pads $mean]
+  }
+  detailed_placement -max_displacement $max_displacement
+  puts "clock_tree: top groups against slice sinks at [format %.3f $target] ns (slow)"
+  puts [join $tap_report \n]
+}
+
+# ----------------------------------------------------------------------------
+# Repair behind the tree
+# ----------------------------------------------------------------------------
+
+# Port budgets follow the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_timing
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement -max_displacement $max_displacement
+check_placement -verbose -report_file_name $level_dir/reports/5_clock_tree.placement.rpt
+
+estimate_parasitics -placement
+report_stage 5_clock_tree
+report_clock_skew > $level_dir/reports/5_clock_tree.skew_repaired.rpt
+
+if {[info exists trunk_taps]} {
+  report_trunk $level_dir/reports/5_clock_tree.trunk.rpt
+}
+
+write_stage 5_clock_tree
