@@ -1,0 +1,94 @@
+#!/usr/bin/env bash
+# =============================================================================
+# ci_checks.sh           Checks run on every landing, with a count line
+# =============================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+OUT=build/ci
+mkdir -p "$OUT"
+passed=0
+failed=0
+failures=()
+
+# Each check runs to the end and logs to build/ci; a failure never stops the
+# later checks, so one landing shows every fault at once.
+check() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$OUT/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    printf 'PASS  %-24s %5d s\n' "$name" $((SECONDS - start))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    printf 'FAIL  %-24s %5d s   (%s)\n' "$name" $((SECONDS - start)) "$OUT/$name.log"
+    tail -n 15 "$OUT/$name.log" | sed 's/^/      /'
+  fi
+}
+
+cases_unchanged() {
+  python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases
+}
+
+documents_build() {
+  local document
+  for document in doc/*.rst tools/README.rst tests/cases/README.rst runs/*.rst; do
+    python3 -m docutils --halt=warning "$document" > /dev/null || return 1
+  done
+}
+
+signoff_level() {
+  local level=$1
+  shift
+  signoff run "signoff/$level.toml" "$@"
+}
+
+# -----------------------------------------------------------------------------
+# Specification model and test inputs
+# -----------------------------------------------------------------------------
+
+check model_self_tests     python3 -m pytest -q model
+check cases_unchanged      cases_unchanged
+check documents            documents_build
+
+# -----------------------------------------------------------------------------
+# Sign-off: sources, bench, coverage and mutants
+# -----------------------------------------------------------------------------
+
+check signoff_lock         signoff lock
+check top_function         signoff_level dtsp_top   --only lock,design,bench,coverage,mutants --out "$OUT/top_function"
+check slice_function       signoff_level dtsp_slice --only lock,design,bench,coverage,mutants --out "$OUT/slice_function"
+
+# -----------------------------------------------------------------------------
+# Slice flow through global placement, its gate and its equivalence
+# -----------------------------------------------------------------------------
+
+check slice_flow           make ci-slice-flow
+check slice_equivalence    make ci-slice-equivalence
+check floorplan            make check-floorplan
+check stage_check_fails    make check-stage-fails
+check equivalence_fails    make check-equivalence-fails
+check floorplan_fails      make check-floorplan-fails
+
+# -----------------------------------------------------------------------------
+# Early sign-off of every level
+# -----------------------------------------------------------------------------
+
+check slice_early          signoff_level dtsp_slice --early build/dtsp_slice/3_scan.def --out "$OUT/slice_early"
+check top_early            signoff_level dtsp_top   --early build/dtsp_top/synth/dtsp_top.v --out "$OUT/top_early"
+
+# -----------------------------------------------------------------------------
+# Own checks on bad inputs
+# -----------------------------------------------------------------------------
+
+check own_checks_fail      make own-checks-fail
+
+echo
+if ((failed > 0)); then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+((failed == 0))

@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gated_flops.py
+# Core flops behind regional, local or no clock gates
+# ============================================================================
+
+import argparse
+import sys
+from collections import Counter
+from pathlib import Path
+
+import netlist
+
+REGIONAL = ("u_region_gate", "u_solve_gate")
+REGIONAL_COUNT = 5
+MIN_REGIONAL_SHARE = 0.85
+MAX_UNGATED = 1000
+
+
+def fail(message):
+    print(f"gated_flops: FAIL, {message}")
+    sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Count core flops by the clock gate that drives them")
+    parser.add_argument("--top", required=True, help="netlist of dtsp_top")
+    parser.add_argument("--slice", required=True, help="netlist of dtsp_slice")
+    parser.add_argument("--clock", default="clk_core")
+    args = parser.parse_args()
+
+    lefs = netlist.platform_lefs()
+    for path in [args.top, args.slice] + lefs:
+        if not Path(path).is_file():
+            fail(f"missing input {path}")
+    try:
+        design = netlist.Design([args.slice, args.top], lefs, "dtsp_top")
+    except ValueError as error:
+        fail(str(error))
+    if "dtsp_slice" not in design.modules:
+        fail(f"netlists hold {sorted(design.modules)}, no dtsp_slice")
+
+    # Trace every flop. Copies that the tree makes of a gate's cell count as
+    # that gate.
+    by_gate = Counter()
+    other_clocks = Counter()
+    unresolved = []
+    for module_name, instance, parents in design.leaves():
+        if not {"CLK", "Q"} <= set(design.masters[instance["master"]]):
+            continue
+        kind, name = design.clock_source(module_name, instance["pins"].get("CLK", ""), parents)
+        if kind == "gate":
+            by_gate[name.partition(".u_cell")[0]] += 1
+        elif kind == "port" and name == args.clock:
+            by_gate["(none)"] += 1
+        elif kind == "port":
+            other_clocks[name] += 1
+        else:
+            unresolved.append(f"{instance['name']}: {kind} {name}")
+
+    # Report
+    regional = {gate: count for gate, count in by_gate.items() if gate.split("/")[-1].startswith(REGIONAL)}
+    local = {gate: count for gate, count in by_gate.items() if gate not in regional and gate != "(none)"}
+    core = sum(by_gate.values())
+    print(f"{'Clock source':<36} {'Kind':<9} {'Flops':>7}")
+    for kind, group in (("regional", regional), ("local", local), ("none", {"(none)": by_gate["(none)"]})):
+        for gate, count in sorted(group.items()):
+            print(f"{gate:<36} {kind:<9} {count:>7}")
+    for port, count in sorted(other_clocks.items()):
+        print(f"{port + ' (not core)':<36} {'port':<9} {count:>7}")
+
+    share = sum(regional.values()) / core if core else 0.0
+    ungated = by_gate["(none)"]
+    print(f"core flops {core}, behind regional gates {sum(regional.values())} ({100 * share:.1f}%), "
+          f"behind local gates {sum(local.values())}, ungated {ungated}")
+
+    failures = []
+    if unresolved:
+        failures.append(f"{len(unresolved)} flops with no clock traced, such as {unresolved[0]}")
+    if len(regional) != REGIONAL_COUNT:
+        failures.append(f"{len(regional)} regional gates drive flops, expected {REGIONAL_COUNT}")
+    if share < MIN_REGIONAL_SHARE:
+        failures.append(f"regional share {100 * share:.1f}% below {100 * MIN_REGIONAL_SHARE:.0f}%")
+    if ungated > MAX_UNGATED:
+        failures.append(f"{ungated} ungated core flops, above {MAX_UNGATED}")
+    if failures:
+        fail("; ".join(failures))
+    print(f"gated_flops: PASS, {100 * share:.1f}% behind regional gates (at least "
+          f"{100 * MIN_REGIONAL_SHARE:.0f}%), {ungated} ungated (at most {MAX_UNGATED})")
+
+
+if __name__ == "__main__":
+    main()

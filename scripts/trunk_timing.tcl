@@ -1,0 +1,78 @@
+# ============================================================================
+# trunk_timing.tcl
+# Core clock arrivals and regional enable slack, flat
+# ============================================================================
+
+source [file join [file dirname [info script]] flat_load.tcl]
+
+set out [open $::env(TIMING_TABLE) w]
+puts $out "kind\tcorner\tname\tearly_or_setup\tlate_or_hold\tstartpoint"
+
+# Arrival of the rising clk_core edge at a pin, {early late}
+proc rise_arrival {corner pin} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+  if {![regexp {\(clk_core \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "no rising clk_core arrival at [get_full_name $pin]"
+  }
+  list $early $late
+}
+
+# ----------------------------------------------------------------------------
+# Sinks
+# ----------------------------------------------------------------------------
+
+set sinks [all_registers -clock clk_core -edge_triggered -clock_pins]
+foreach corner $corners {
+  foreach pin $sinks {
+    puts $out "sink\t$corner\t[get_full_name $pin]\t[join [rise_arrival $corner $pin] \t]\t-"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Slice entries
+# ----------------------------------------------------------------------------
+
+# The slice's clock pin feeds its regional gate alone, so the gate's clock
+# pin stands for the entry.
+foreach corner $corners {
+  foreach slice $slices {
+    set pin [get_pins -quiet $slice/u_region_gate*/CLK]
+    if {[llength $pin] != 1} {
+      error "[llength $pin] regional gate clock pins in $slice, expected one"
+    }
+    puts $out "entry\t$corner\t$slice\t[join [rise_arrival $corner $pin] \t]\t-"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Enable paths
+# ----------------------------------------------------------------------------
+
+# The tree may split a regional gate into copies, one for each part of its
+# region, and every copy's enable path counts.
+set enables {}
+foreach pattern [concat [lmap slice $slices { string cat $slice/u_region_gate*/GATE }] u_solve_gate*/GATE] {
+  set pins [get_pins -quiet $pattern]
+  if {![llength $pins]} {
+    error "no pin matches $pattern"
+  }
+  lappend enables {*}$pins
+}
+foreach corner $corners {
+  foreach pin $enables {
+    set slack {}
+    set start {}
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -to $pin -path_delay $delay -scene $corner] 0]
+      if {$path eq ""} {
+        error "no $delay path to [get_full_name $pin] at $corner"
+      }
+      lappend slack [format %.4f [get_property $path slack]]
+      lappend start [get_full_name [get_property $path startpoint]]
+    }
+    puts $out "enable\t$corner\t[get_full_name $pin]\t[join $slack \t]\t[join $start ,]"
+  }
+}
+
+close $out
+puts "trunk_timing: [llength $sinks] sinks, [llength $enables] enables at $corners"
