@@ -207,7 +207,8 @@ module dtsp_accumulator (
       capture_word[k] <= bank_dout[k];
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(read_hit && write_hit));
+    // Checked in functional mode only, since scan shift scrambles the state
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en) !(read_hit && write_hit));
   end
 
   dtsp_sram_2048x64 u_bank_0 (
@@ -267,6 +268,6 @@ module dtsp_accumulator (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(bin_valid && decode_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) !(bin_valid && decode_valid));
 
 endmodule

@@ -381,8 +381,9 @@ module dtsp_top (
     corr_data_q[3] <= corr_data[3];
   end
 
-  // The four slices stream in lockstep
-  assert property (@(posedge clk_solve) disable iff (!core_rst_n)
+  // The four slices stream in lockstep. Scan shift moves their flops at
+  // random, so the check holds in functional mode only.
+  assert property (@(posedge clk_solve) disable iff (!core_rst_n || test_mode)
                    (corr_valid[0] == corr_valid[1]) && (corr_valid[0] == corr_valid[2]) &&
                    (corr_valid[0] == corr_valid[3]));
 
