@@ -87,7 +87,7 @@ name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 # ------------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and the four chains are inserted and stitched by the layout flow"

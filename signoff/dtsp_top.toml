@@ -165,10 +165,18 @@ reason = "the answer is held until the synchronized request drops"
 # ------------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and the top's four chains are inserted and stitched by the layout flow"
+
+# A chain that passes from one clock domain to the next does so through a
+# latch on the launching clock, open while it is low, with its reset tied
+# high.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a top scan chain passes between clk_core, clk_host and clk_ring, inserted by the layout flow"
 
 # ------------------------------------------------------------------------------
 #  Power
