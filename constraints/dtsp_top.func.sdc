@@ -38,10 +38,8 @@ source [file join [file dirname [info script]] dtsp_top.ports.sdc]
 
 # Scan data is never captured in functional mode, but the pins stay timed so
 # that no exception is needed before or after the chains are stitched. Every
-# chain begins and ends on a clk_core flop. The scan inputs are held static
-# outside shift, so they arrive with the clock edge; a chain's head flop can
-# lie anywhere in a slice, and a 2 ns arrival missed by 0.14 ns at u_slice_2.
-set_input_delay  {*}$core_edge -max 0.0 [get_ports scan_in*]
+# chain begins and ends on a clk_core flop.
+set_input_delay  {*}$core_edge -max 2.0 [get_ports scan_in*]
 set_input_delay  {*}$core_edge -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core_edge -max 2.0 [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]
