@@ -36,6 +36,7 @@ r10    dtsp_slice  GDS              1.553       0.000      0.070        0       
 r10    dtsp_top    GDS              1.182       0.000      0.045        0         0      339,271
 r11    dtsp_slice  GDS              1.515       0.000      0.076        0         0      285,597
 r11    dtsp_top    GDS              0.810       0.000      0.060        0         0      341,200
+r12    dtsp_slice  sign-off         1.563       0.000      0.083        0         0      285,597
 =====  ==========  ===============  ==========  =========  ===========  ========  =====  ===========
 
 Runs r01 to r03 used provisional constraints with the specification's clocks
@@ -66,3 +67,5 @@ The runs that decided something have a record of their own:
   slack check beside the flow's figures.
 - r11: ``r11_routed_repair.rst``, repair of the routed top on extracted
   wires, after changed RTL moved its placement.
+- r12: ``r12_slice_signoff.rst``, the slice re-derived to 52% utilization and
+  its first whole sign-off run.
