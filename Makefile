@@ -381,6 +381,23 @@ check-idle-power-fails:
 	  --slice $(SLICE)/synth/dtsp_slice.v --ideal-clocks --out $(CHECKS)/idle_power/bad/run,regional clocks run)
 
 # ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels from their sources to GDS, the sign-off command on the slice and
+# then on the top (whose check of levels reads the slice's run), and the
+# project's own checks on the results. Every step runs; the target fails if
+# any did.
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) slice top || status=1; \
+	signoff run signoff/dtsp_slice.toml || status=1; \
+	signoff run signoff/dtsp_top.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
