@@ -37,6 +37,7 @@ r10    dtsp_top    GDS              1.182       0.000      0.045        0       
 r11    dtsp_slice  GDS              1.515       0.000      0.076        0         0      285,597
 r11    dtsp_top    GDS              0.810       0.000      0.060        0         0      341,200
 r12    dtsp_slice  sign-off         1.563       0.000      0.083        0         0      285,597
+r13    dtsp_top    sign-off         -0.142      -0.142     0.067        0         0      341,200
 =====  ==========  ===============  ==========  =========  ===========  ========  =====  ===========
 
 Runs r01 to r03 used provisional constraints with the specification's clocks
@@ -69,3 +70,4 @@ The runs that decided something have a record of their own:
   wires, after changed RTL moved its placement.
 - r12: ``r12_slice_signoff.rst``, the slice re-derived to 52% utilization and
   its first whole sign-off run.
+- r13: ``r13_top_signoff.rst``, the top's first whole sign-off run.
