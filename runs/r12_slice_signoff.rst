@@ -65,5 +65,7 @@ slice's bank assertions now hold in functional mode only.
 The five mutant survivors are named in the pending list; none of them can be
 seen by the bench, since each changes only the zero written behind a decode
 read, the correlator input outside decode, a repeated read of the same bank
-word, or the bank enable in scan shift. The record row was not written, since
-that takes another whole run with ``--record``.
+word, or the bank enable in scan shift. A second whole run on the same layout,
+made with ``--record`` after the first run's folder had been emptied by
+mistake, gave the same results: every check passes but mutants, with drc and
+lvs clean, and it wrote ``runs/signoff.csv``.
