@@ -13,7 +13,8 @@ and host output with 18 SRAM macros in all.
 ![Routed top level: top region at the west end, four slices eastwards, clock nets drawn](doc/images/dtsp_top.png)
 
 The block is **not signed off**. The slice's whole sign-off run passes every
-check but mutants (25 of 30 caught against 26) and the record. The top's whole
+check, design rules and layout against schematic included, but mutants (25 of
+30 caught against 26). The top's whole
 run fails the supply connection of `u_slice_0` and one functional setup path
 from `scan_in[8]` into `u_slice_2`, and its design rule and layout-versus-
 schematic checks had not finished at the time of writing. Every open item
