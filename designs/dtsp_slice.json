@@ -22,43 +22,22 @@
     "sync": false
   },
   "bench": {
-    "top": "dtsp_tb",
-    "instance": "dut.u_slice_0",
+    "top": "dtsp_slice_tb",
     "files": [
-      "rtl/dtsp_sync.sv",
-      "rtl/dtsp_reset_sync.sv",
-      "rtl/dtsp_ring_node.sv",
-      "rtl/dtsp_regfile.sv",
-      "rtl/dtsp_sequencer.sv",
-      "rtl/dtsp_conditioner.sv",
-      "rtl/dtsp_solve.sv",
-      "rtl/dtsp_cal_store.sv",
-      "rtl/dtsp_host_out.sv",
-      "rtl/dtsp_top.sv",
-      "tb/dtsp_tb_pkg.sv",
-      "tb/dtsp_tb_shots.sv",
-      "tb/dtsp_tb_host.sv",
-      "tb/dtsp_tb_ring.sv",
-      "tb/dtsp_tb.sv"
+      "tb/slice/dtsp_slice_tb_pkg.sv",
+      "tb/slice/dtsp_slice_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=reflectors",
-      "+test=offsets",
-      "+test=limits",
-      "+test=first_shot",
-      "+test=period",
+      "+test=decode_twice",
       "+test=stall",
-      "+test=resets",
+      "+test=code_b",
+      "+test=reset",
       "+test=reset_sweep",
-      "+test=settings",
-      "+test=ring",
-      "+test=retention"
+      "+test=limits"
     ]
   },
   "spec": "doc/plan.rst",

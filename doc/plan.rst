@@ -1125,3 +1125,180 @@ synthesis unless the size forces 32 at the same decode rate.
 Idle power. With all regions gated off, the ungated flops and the trunk set the
 standard-cell power, which must stay at most 15% of the acquisition power. The
 figure is measured on the routed netlist with the activity of the workload run.
+
+
+14 Slice interface
+==================
+
+The slice is hardened once and placed four times, and the top reaches each
+instance only through the ports below. This section gives what the top
+guarantees at those ports and what the slice returns, so that the slice can be
+verified on its own. The function is that of sections 3 to 6, which remain the
+reference.
+
+14.1 Ports
+----------
+
+The ports of ``dtsp_slice`` are listed below. The code length L comes from
+``CODE_LENGTH`` of the package and is never overridden at the top.
+
++------------------+-------+---------+--------------------------------------------------+
+| Port             | Dir   | Width   | Description                                      |
++==================+=======+=========+==================================================+
+| ``clk_core``     | in    | 1       | Trunk clock at the slice entry. It drives only   |
+|                  |       |         | ``u_region_gate``.                               |
++------------------+-------+---------+--------------------------------------------------+
+| ``rst_core_n``   | in    | 1       | Synchronized core reset, active low              |
++------------------+-------+---------+--------------------------------------------------+
+| ``region_en``    | in    | 1       | Enable of ``u_region_gate``, a sequencer flop    |
+|                  |       |         | ANDed with ``stall_n``                           |
++------------------+-------+---------+--------------------------------------------------+
+| ``code_sel``     | in    | 1       | Code of the slice, 0 for A and 1 for B, tied at  |
+|                  |       |         | the top                                          |
++------------------+-------+---------+--------------------------------------------------+
+| ``acq_valid``    | in    | 1       | A bin is presented in this cycle                 |
++------------------+-------+---------+--------------------------------------------------+
+| ``acq_first``    | in    | 1       | The bin is bin 0 of its shot                     |
++------------------+-------+---------+--------------------------------------------------+
+| ``acq_code``     | in    | 1       | Code of the shot, 0 for A and 1 for B            |
++------------------+-------+---------+--------------------------------------------------+
+| ``acq_comp``     | in    | 1       | The shot is a complement shot (A' or B')         |
++------------------+-------+---------+--------------------------------------------------+
+| ``acq_init``     | in    | 1       | The shot is the first of its code in the         |
+|                  |       |         | measurement                                      |
++------------------+-------+---------+--------------------------------------------------+
+| ``acq_data``     | in    | 16      | Bin value, signed                                |
++------------------+-------+---------+--------------------------------------------------+
+| ``dec_start``    | in    | 1       | One-cycle pulse that starts the decode           |
++------------------+-------+---------+--------------------------------------------------+
+| ``corr_valid``   | out   | 1       | ``corr_data`` carries a correlator output        |
++------------------+-------+---------+--------------------------------------------------+
+| ``corr_data``    | out   | 38      | Correlator output, signed                        |
++------------------+-------+---------+--------------------------------------------------+
+| ``scan_en``      | in    | 1       | Scan shift, 0 in the functional mode             |
++------------------+-------+---------+--------------------------------------------------+
+| ``test_mode``    | in    | 1       | Test enable of ``u_region_gate``, 0 in the       |
+|                  |       |         | functional mode                                  |
++------------------+-------+---------+--------------------------------------------------+
+| ``scan_in``      | in    | 4       | Scan chain inputs                                |
++------------------+-------+---------+--------------------------------------------------+
+| ``scan_out``     | out   | 4       | Scan chain outputs, tied low in the RTL          |
++------------------+-------+---------+--------------------------------------------------+
+
+14.2 Clocking and registering
+-----------------------------
+
+Every flop and bank of the slice is clocked through ``u_region_gate``. An
+enabled edge is a rising edge of ``clk_core`` after a cycle with ``region_en``
+high, because the gate's latch takes the enable while the clock is low. At any
+other edge the slice holds its whole state, banks and outputs included, and it
+resumes at the next enabled edge exactly where it stopped.
+
+Every input apart from the clock and the reset is registered at the slice input
+by an enabled edge. An input is therefore read only in a cycle that ends with an
+enabled edge, and it has no effect in any other cycle. Both outputs are driven
+by flops. In this section edge 0 is the enabled edge that registers an input at
+the slice input, which is edge 4 of section 5.1 for a bin, and later edges count
+enabled edges only.
+
+``code_sel`` is static. ``scan_en`` and ``test_mode`` are held at 0 in the
+functional mode. With ``scan_en`` high no bank is read or written, and with
+``test_mode`` high the regional gate passes every edge. ``scan_out`` carries no
+meaning in the functional mode, since the chains are stitched by the flow.
+
+14.3 Timing given by the top
+----------------------------
+
+The top drives the inputs from ungated transport flops and keeps to the rules
+below. The acquisition inputs other than ``acq_valid`` carry no meaning in a
+cycle with ``acq_valid`` low and may hold any value there.
+
++--------------------+--------------------------------------------------------------+
+| Item               | Rule                                                         |
++====================+==============================================================+
+| shot               | 16,384 bins in consecutive cycles with ``acq_valid`` high.   |
+|                    | Bin 0 carries ``acq_first``, and ``acq_code``, ``acq_comp``  |
+|                    | and ``acq_init`` are held for the whole shot.                |
++--------------------+--------------------------------------------------------------+
+| gap between shots  | At least 379 cycles without a bin (section 7).               |
++--------------------+--------------------------------------------------------------+
+| first shot         | After a reset, and in each measurement, the first shot of    |
+|                    | each code is a code shot with ``acq_init`` high. No other    |
+|                    | shot carries ``acq_init``.                                   |
++--------------------+--------------------------------------------------------------+
+| own shot window    | For a shot of the slice's code, ``region_en`` is high from 4 |
+|                    | cycles before bin 0 to 12 cycles after bin 16,383. Bin 0 may |
+|                    | also come in the first cycle after a reset.                  |
++--------------------+--------------------------------------------------------------+
+| ``dec_start``      | High for one cycle, at least 8 cycles after bin 16,383 of    |
+|                    | the last shot, with ``region_en`` high in the two cycles     |
+|                    | before it and in its own cycle. No bin comes from then until |
+|                    | the pass has given its last output.                          |
++--------------------+--------------------------------------------------------------+
+| stall              | From the cycle after ``dec_start`` on, ``region_en`` may be  |
+|                    | low in any cycle until the pass has given its last output,   |
+|                    | also within the 12 cycles after the last bin. Acquisition is |
+|                    | never stalled.                                               |
++--------------------+--------------------------------------------------------------+
+| other cycles       | ``region_en`` may be high or low, also during shots of the   |
+|                    | other code.                                                  |
++--------------------+--------------------------------------------------------------+
+| reset              | Asserted asynchronously and released synchronously to        |
+|                    | ``clk_core``, low for at least 640 ns (section 10.2), with   |
+|                    | ``region_en`` high while it is low.                          |
++--------------------+--------------------------------------------------------------+
+
+14.4 Accumulation
+-----------------
+
+A bin counts only if ``acq_valid`` is high and ``acq_code`` equals
+``code_sel``. The slice numbers the bins of such a shot from ``acq_first`` and
+changes its stored bin b (section 4.2) as given below, in 32-bit two's
+complement. Shots of the other code leave the banks unchanged, whether
+``region_en`` is high or low during them.
+
++--------------+--------------+------------------------------------------+
+| ``acq_init`` | ``acq_comp`` | Stored bin b after bin b of the shot     |
++==============+==============+==========================================+
+| 1            | 0            | ``acq_data``, sign-extended              |
++--------------+--------------+------------------------------------------+
+| 0            | 0            | stored bin b + ``acq_data``              |
++--------------+--------------+------------------------------------------+
+| 0            | 1            | stored bin b - ``acq_data``              |
++--------------+--------------+------------------------------------------+
+
+The odd bin of a word reaches its bank at edge 3 and the even bin at edge 4,
+within the 6 edges that section 5.1 leaves to the slice.
+
+14.5 Decode
+-----------
+
+The edge that registers ``dec_start`` is edge 0 of the pass. The slice then
+reads its bins 0 to 16,383 in order, one per enabled edge, and writes zero
+behind each read. After a whole pass every stored bin is therefore zero, and a
+second pass without a shot in between gives outputs of zero.
+
+The correlator input is ``r(m)``, the stored bin m for m = 0 to 16,383 and zero
+for every other m. Output n, for n = 0 to 16,384 + L - 2, is::
+
+    c(n) = sum over j = 0 to L - 1 of  a(j) * r(n - (L - 1) + j)
+
+where ``a(j)`` is +1 if laser bit j of the slice's code is 1 and -1 if it is 0
+(Melfort-DTSP Interface, section 3.3), code A for ``code_sel`` 0 and code B
+for 1. This is the output xN or yN of section 6.2, and output n belongs
+to bin ``n - (L - 1)``. The correlator starts every pass empty.
+
+Output n is registered at enabled edge 7 + n. ``corr_valid`` is therefore high
+at exactly the 16,384 + L - 1 consecutive enabled edges 7 to 16,384 + L + 5
+(16,453 for L = 64), and low at every other enabled edge. ``corr_data`` is zero
+whenever ``corr_valid`` is low: before and after a pass, during acquisition,
+while the region runs idle and in reset. During a stall both outputs hold, and
+each output is counted once, at its own enabled edge.
+
+14.6 Reset
+----------
+
+While ``rst_core_n`` is low, ``corr_valid`` and ``corr_data`` are 0 and no
+input is taken. A reset may fall in any cycle of a shot, a pass or its flush.
+It ends the pass, and the stored bins are undefined until the next first shot
+of the slice's code has written them.

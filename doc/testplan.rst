@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   testplan.rst    Top-level testbench and its test plan
+   testplan.rst    Testbenches of both levels and their test plan
    ===========================================================================
 
 ======================
@@ -486,3 +486,200 @@ only the steps in which the reset came after the last request byte.
 As a control, a copy of the testbench that held ``scan_en`` at 0 during the
 shift was run once. The FILL requested meanwhile overwrote the offset words, and
 its read-back after the resets failed from the first word on.
+
+
+8 Slice testbench
+=================
+
+The slice has a testbench of its own, ``dtsp_slice_tb`` in ``tb/slice``, which
+drives ``dtsp_slice`` as the instance ``dut`` and is the slice level's bench in
+the sign-off configuration. It is written from the slice interface of the
+Melfort-DTSP Specification, section 14, and not from the RTL. The top's
+testbench cannot see a slice's ports, and the top ignores ``corr_data`` in the
+cycles that carry no valid output and never decodes the same banks twice, so a
+fault that shows only there is found at this level.
+
+8.1 Reference and checks
+------------------------
+
+The testbench keeps its own stored bins, accumulated by the rules of the
+Specification, section 14.4, and cleared by each pass. At each ``dec_start`` it
+computes the 16,447 expected outputs by direct correlation of the stored trace
+with the slice's code. The codes are built by passing an impulse through the
+add-subtract stages of section 6.2, and they are checked against the laser bits
+of the Melfort-DTSP Interface, section 3.3. ``clk_core`` runs at
+``+period_ns``, the inputs change 2 ns after its rising edge, and the outputs
+are judged at its falling edge with the checks below.
+
++--------------------------+----------------------------------------------------------+
+| Output                   | Check                                                    |
++==========================+==========================================================+
+| ``corr_valid``           | At every enabled edge, high exactly at enabled edges 7   |
+|                          | to 16,453 after the edge that takes ``dec_start``, and   |
+|                          | low at every other one.                                  |
++--------------------------+----------------------------------------------------------+
+| ``corr_data``, valid     | Equal to the expected output n at its edge, for n = 0 to |
+|                          | 16,446 in order. Each pass must give all 16,447.         |
++--------------------------+----------------------------------------------------------+
+| ``corr_data``, not valid | Zero in every cycle from the first reset on, during      |
+|                          | shots, idle cycles, stalls and resets.                   |
++--------------------------+----------------------------------------------------------+
+| both, blocked edge       | Unchanged at every edge that a low ``region_en`` blocks. |
++--------------------------+----------------------------------------------------------+
+| both, in reset           | 0 while ``rst_core_n`` is low.                           |
++--------------------------+----------------------------------------------------------+
+
+Every shot of the slice's own code keeps the least region window of section
+14.3 or a wider one, and outside these windows ``region_en`` follows the run's
+pattern. Where ``acq_valid`` is low the other acquisition inputs are random, and
+in every cycle that no enabled edge ends, reset cycles included, bins and
+``dec_start`` pulses are driven at random, which the slice must not take.
+``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
+
+Each run counts what it judged and fails unless the counts reach its purpose
+(Under-Constrained False Proofs, section 4): whole passes, held edges, stall
+cycles, other-code bins at enabled edges and resets. A watchdog ends a run after
+10 ms of simulated time, and each run ends with ``BENCH PASS`` or
+``BENCH FAIL``.
+
+8.2 Runs
+--------
+
+The runs are selected by ``+test=NAME`` and listed below with the scenario
+class of Verification Methodology, chapter 9 (Scenario Taxonomy: Legal,
+Boundary, Illegal, Concurrent) that each one holds. The slice refuses nothing,
+so the illegal class is reduced to inputs that it must ignore, which every run
+drives.
+
++----------------+------------------------------------------------------+--------------+
+| Run            | Content                                              | Class        |
++================+======================================================+==============+
+| workload       | Code A, two groups of fiber-like bins (decaying      | legal        |
+|                | backscatter, one reflector, noise), windows wider    |              |
+|                | than the least, the region off between shots and     |              |
+|                | during code B shots, one pass. It gives the slice's  |              |
+|                | activity for power.                                  |              |
++----------------+------------------------------------------------------+--------------+
+| decode_twice   | Code A, one group of random bins and a pass, 300     | legal        |
+|                | cycles with the region running idle, then a second   |              |
+|                | pass with no shot between, which must give 16,447    |              |
+|                | zero outputs.                                        |              |
++----------------+------------------------------------------------------+--------------+
+| stall          | Code B, the region random during code A shots and    | concurrent   |
+|                | gaps. The pass starts within the tail of the last B' |              |
+|                | shot and is stalled every other cycle for 3,000      |              |
+|                | enabled edges from the cycle after ``dec_start``,    |              |
+|                | then in random stretches with one stop of 600        |              |
+|                | cycles, and through its tail.                        |              |
++----------------+------------------------------------------------------+--------------+
+| code_b         | Code B, two groups with the region high through      | legal        |
+|                | every code A shot, one pass.                         |              |
++----------------+------------------------------------------------------+--------------+
+| reset          | Code A, core resets at a random bin of A', in a      | concurrent   |
+|                | stall at a random point of a pass and in the flush   |              |
+|                | of another. Each is followed by bin 0 of a new       |              |
+|                | measurement in the first cycle after it, and the     |              |
+|                | last pass is whole.                                  |              |
++----------------+------------------------------------------------------+--------------+
+| reset_sweep    | Code B, the core reset stepped through each of the   | concurrent,  |
+|                | 21 cycles from the last bin of a first shot to 12    | boundary     |
+|                | cycles after ``dec_start``, each step followed by a  |              |
+|                | new first shot, then a whole measurement and pass.   |              |
++----------------+------------------------------------------------------+--------------+
+| limits         | Code A, bins of +32,766, -32,766 and random, the     | boundary     |
+|                | least windows (4 and 12 cycles), gaps of 379 cycles, |              |
+|                | ``dec_start`` 8 cycles after the last bin with 2     |              |
+|                | cycles of lead, the region off right after the last  |              |
+|                | output and the next measurement 4 cycles later.      |              |
++----------------+------------------------------------------------------+--------------+
+
+8.3 Not covered
+---------------
+
+The open items are judged as in Verification Methodology, chapter 6
+(Coverage-Driven Verification: Closing the Loop). The mutants named are those of
+the sign-off command's default draw.
+
++------------------------+--------------+----------------------------------------------+
+| Item                   | Judgement    | Reason                                       |
++========================+==============+==============================================+
+| CODE_LENGTH 32         | unreachable  | The testbench never overrides a parameter.   |
++------------------------+--------------+----------------------------------------------+
+| Bin sums above four    | real gap     | A shot takes about 16,800 cycles, so the     |
+| full-scale shots       |              | 30-bit range of section 6.1 needs hours. The |
+|                        |              | upper bits of the bins and of ``corr_data``  |
+|                        |              | are seen only as sign bits.                  |
++------------------------+--------------+----------------------------------------------+
+| ``scan_en`` blocking   | hollow       | Every measurement's first shot rewrites the  |
+| the banks (mutant 24)  |              | banks, so their contents during a shift      |
+|                        |              | never reach a port. The scan shift has its   |
+|                        |              | own script.                                  |
++------------------------+--------------+----------------------------------------------+
+| Bank reads that no bin | unreachable  | An extra read, a read one cycle later, reads |
+| uses (mutants 12, 19,  |              | while idle, an enable without a read or      |
+| 96, 98, 101 and 105)   |              | write, and write-through on a write all      |
+|                        |              | leave the captured word that the next bin    |
+|                        |              | uses unchanged.                              |
++------------------------+--------------+----------------------------------------------+
+| ``test_mode`` high,    | hollow       | No meaning in the functional mode.           |
+| ``scan_out``           |              |                                              |
++------------------------+--------------+----------------------------------------------+
+| Inputs outside the     | hollow       | No defined result, for example a gap inside  |
+| rules of the           |              | a shot or ``dec_start`` during a pass.       |
+| Specification, section |              |                                              |
+| 14.3                   |              |                                              |
++------------------------+--------------+----------------------------------------------+
+| Other clock periods    | real gap     | The runs use the nominal period only.        |
++------------------------+--------------+----------------------------------------------+
+
+8.4 Results
+-----------
+
+The runs gave the results below in the sign-off command's Verilator build. Each
+run also passes in the four-state simulator.
+
++---------------+---------+-----------+------------+---------------------------------------+
+| Run           | Result  | Cycles    | Wall time  | Checked                               |
++===============+=========+===========+============+=======================================+
+| workload      | PASS    | 150,819   | 0.51 s     | 16,447 outputs, 134,371 zero checks,  |
+|               |         |           |            | 68,619 held edges                     |
++---------------+---------+-----------+------------+---------------------------------------+
+| decode_twice  | PASS    | 100,142   | 0.35 s     | 32,894 outputs in 2 passes, 33,198    |
+|               |         |           |            | quiet enabled edges                   |
++---------------+---------+-----------+------------+---------------------------------------+
+| stall         | PASS    | 95,154    | 0.14 s     | 16,447 outputs, 11,542 stall cycles,  |
+|               |         |           |            | 15,803 code A bins at enabled edges   |
++---------------+---------+-----------+------------+---------------------------------------+
+| code_b        | PASS    | 150,379   | 0.32 s     | 16,447 outputs, 65,536 code A bins at |
+|               |         |           |            | enabled edges                         |
++---------------+---------+-----------+------------+---------------------------------------+
+| reset         | PASS    | 267,359   | 0.35 s     | 36,122 outputs, 3 resets, 1 whole     |
+|               |         |           |            | pass                                  |
++---------------+---------+-----------+------------+---------------------------------------+
+| reset_sweep   | PASS    | 428,756   | 1.35 s     | 16,457 outputs, 21 resets, 1 whole    |
+|               |         |           |            | pass                                  |
++---------------+---------+-----------+------------+---------------------------------------+
+| limits        | PASS    | 166,435   | 0.24 s     | 32,894 outputs in 2 passes            |
++---------------+---------+-----------+------------+---------------------------------------+
+
+The sign-off command's checks of the slice level gave the results below. The
+second draw of mutants was taken with another seed.
+
++------------------------+----------------------------------------------------------+
+| Check                  | Result                                                   |
++========================+==========================================================+
+| bench                  | 7 of 7 runs pass, about 3 s of simulation together       |
++------------------------+----------------------------------------------------------+
+| coverage               | lines 100% (118 of 118), branches 100% (51 of 51)        |
++------------------------+----------------------------------------------------------+
+| mutants, all           | 27 of 30 caught (90%, bar 85%), 1 proved equivalent, 2   |
+|                        | set aside                                                |
++------------------------+----------------------------------------------------------+
+| mutants, control       | 16 of 20 caught (80%, bar 70%), 1 proved equivalent, 1   |
+|                        | set aside                                                |
++------------------------+----------------------------------------------------------+
+| mutants, second draw   | 30 of 30 and 18 of 20 caught                             |
++------------------------+----------------------------------------------------------+
+| gate-level             | every run passes on the synthesized and the final        |
+|                        | netlist, from three random starts and from all ones      |
++------------------------+----------------------------------------------------------+
