@@ -282,11 +282,13 @@ endef
         slice-utilization slice-utilization-placed trunk-report trunk-report-placed flat-timing \
         flat-timing-placed idle-power idle-power-synth idle-power-placed placed-parasitics \
         check-reset-xcheck-fails check-gated-flops-fails check-slice-utilization-fails \
-        check-trunk-report-fails check-flat-timing-fails check-idle-power-fails
+        check-trunk-report-fails check-flat-timing-fails check-idle-power-fails scan-shift \
+        check-scan-shift-fails
 
-own-checks: reset-xcheck reset-xcheck-netlist gated-flops slice-utilization trunk-report flat-timing idle-power
+own-checks: reset-xcheck reset-xcheck-netlist gated-flops slice-utilization trunk-report flat-timing idle-power \
+            scan-shift
 own-checks-fail: check-reset-xcheck-fails check-gated-flops-fails check-slice-utilization-fails \
-                 check-trunk-report-fails check-flat-timing-fails check-idle-power-fails
+                 check-trunk-report-fails check-flat-timing-fails check-idle-power-fails check-scan-shift-fails
 
 # Four-state reset
 XCHECK_NETLISTS ?= $(TOP)/synth/dtsp_top.v $(SLICE)/synth/dtsp_slice.v
@@ -379,6 +381,31 @@ check-idle-power-fails:
 	$(call expect_failure,idle_power_bad,python3 scripts/idle_power --simulator "$(POWER_SIM)" \
 	  --timer "$(TIMING_SESSION)" --top $(CHECKS)/idle_power/bad/dtsp_top.v \
 	  --slice $(SLICE)/synth/dtsp_slice.v --ideal-clocks --out $(CHECKS)/idle_power/bad/run,regional clocks run)
+
+# Scan shift
+SCAN_SIM        := $(call four_state_sim,scan_shift_tb)
+SLICE_ORDER     ?= $(SLICE)/reports/3_scan.order.tsv
+TOP_ORDER       ?= $(TOP)/reports/3_scan.order.tsv
+BAD_SCAN        := tests/cases/scan_shift_bad/swap_two_flops.sed
+
+# Both levels run, and the target fails if either did.
+scan-shift:
+	status=0; \
+	python3 scripts/scan_shift --simulator "$(SCAN_SIM)" --slice $(SLICE_NETLIST) $(SLICE_ORDER) \
+	  --out $(CHECKS)/scan_shift/dtsp_slice || status=1; \
+	python3 scripts/scan_shift --simulator "$(SCAN_SIM)" --slice $(SLICE_NETLIST) $(SLICE_ORDER) \
+	  --top $(TOP_NETLIST) $(TOP_ORDER) --out $(CHECKS)/scan_shift/dtsp_top || status=1; \
+	exit $$status
+
+# The sed script exchanges the places of two neighbouring flops of one slice
+# chain, which leaves the chain's length and its flush unchanged.
+check-scan-shift-fails: $(SLICE)/final/dtsp_slice.gds
+	@mkdir -p $(CHECKS)/scan_shift/bad
+	sed -f $(BAD_SCAN) $(SLICE_NETLIST) > $(CHECKS)/scan_shift/bad/dtsp_slice.v
+	@if cmp -s $(SLICE_NETLIST) $(CHECKS)/scan_shift/bad/dtsp_slice.v; then \
+	  echo "check-scan-shift-fails: $(BAD_SCAN) changed nothing"; exit 1; fi
+	$(call expect_failure,scan_shift_bad,python3 scripts/scan_shift --simulator "$(SCAN_SIM)" \
+	  --slice $(CHECKS)/scan_shift/bad/dtsp_slice.v $(SLICE_ORDER) --out $(CHECKS)/scan_shift/bad/run,differ from the order)
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -175,9 +175,13 @@ lassign [split $lockup_tie /] tie_cell tie_pin
 set tie_master [$db findMaster $tie_cell]
 set lockups 0
 set report [open $level_dir/reports/3_scan.chains.rpt w]
+# The order of every element, for the shift simulation of the routed netlist
+set order_file [open $level_dir/reports/3_scan.order.tsv w]
+puts $order_file "scan_in\tscan_out\tposition\tkind\tinstance"
 foreach chain $chains in_port $scan_in_ports out_port $scan_out_ports {
   set net [[$block findBTerm $in_port] getNet]
   set previous {}
+  set position -1
   foreach name $chain {
     set inst [$block findInst $name]
     if {$previous ne {} && [dict get $domain_of $name] ne [dict get $domain_of [$previous getName]]} {
@@ -190,9 +194,11 @@ foreach chain $chains in_port $scan_in_ports out_port $scan_out_ports {
       [$latch findITerm RESET_B] connect [output_net $tie $tie_pin]
       set net [output_net $latch Q]
       puts $report "lockup scan_lockup_$lockups after [$previous getName]"
+      puts $order_file "$in_port\t$out_port\t[incr position]\tlockup\tscan_lockup_$lockups"
       incr lockups
     }
     [$inst findITerm SCD] connect $net
+    puts $order_file "$in_port\t$out_port\t[incr position]\tflop\t$name"
     set net [output_net $inst Q]
     set previous $inst
   }
@@ -211,6 +217,7 @@ foreach chain $chains in_port $scan_in_ports out_port $scan_out_ports {
   puts $report "chain $in_port -> $out_port: [llength $chain] flops, first [lindex $chain 0], last [lindex $chain end]"
 }
 close $report
+close $order_file
 puts "scan_stitch: [llength $chains] chains of [lmap chain $chains {llength $chain}] flops, $lockups lockup latches"
 
 # ----------------------------------------------------------------------------

@@ -105,8 +105,9 @@ module dtsp_regfile #(
   );
 
   // A ring reset clears the handshake side through the synchronized flag,
-  // so the running core logic only ever sees a clocked edge.
-  assign handshake_rst_n = rst_n & ring_alive;
+  // so the running core logic only ever sees a clocked edge. In test mode
+  // the flag is a scan flop, and shift must not clear through it.
+  assign handshake_rst_n = rst_n & (ring_alive | test_mode);
 
   // ==========================================================================
   // Local clock gate
