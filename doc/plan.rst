@@ -1030,6 +1030,14 @@ The Metal1 rails reach TopMetal1 through via stacks. Metal5 grids over the
 macros cross the macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and
 connect them to the straps.
 
+At the top, the slices and the rows of the three channels between them would
+meet the rest of the grid only through the chip's TopMetal2 grid. Each net is
+therefore joined within the block by two Metal5 stripes 2 um wide, one in the
+rows south of the slices and one in the rows north of them, across the whole
+strip. Each stripe lies between two rails, clear of the rails' via stacks, and
+has a via to every TopMetal1 strap of its net, the straps drawn over the
+slices included. The power-grid stage fails unless each net is one piece.
+
 The static IR-drop limit of 3% per rail is shared between the two levels,
 because their drops add: 1.5% (18 mV at 1.2 V) for the slice from its strap pins
 to its cells and macros, and 1.5% for the top from the chip grid to its cells

@@ -99,6 +99,78 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Joining stripes beside the hardened blocks
+# ----------------------------------------------------------------------------
+
+# Each block's straps, and the rows of each channel between two blocks, meet
+# the rest of the grid only through the chip's TopMetal2 grid, which the
+# block does not draw. One Metal5 stripe of each net in the rows north and
+# south of the blocks crosses every TopMetal1 strap of its net and joins them
+# by a via, so that each net is one piece within the level. The stripes sit
+# between two rails, clear of the rails' via stacks.
+set blocks [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $sram_cell ? $inst : [continue]}
+}]
+if {[llength $blocks] > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  set stripe_layer [[ord::get_db_tech] findLayer $macro_grid_layer]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set rows_y0 [lindex [lsort -integer [lmap row [$block getRows] {[$row getBBox] yMin}]] 0]
+  set half_width [expr {round($macro_strap_width * $dbu / 2)}]
+  set halo [expr {round($row_halo * $dbu)}]
+  set blocks_y0 [tcl::mathfunc::min {*}[lmap inst $blocks {[$inst getBBox] yMin}]]
+  set blocks_y1 [tcl::mathfunc::max {*}[lmap inst $blocks {[$inst getBBox] yMax}]]
+
+  # The via that the SRAM grid uses where its Metal5 stripes of the same
+  # width cross a strap
+  set strap_dbu [expr {round($strap_width * $dbu)}]
+  set joining_via {}
+  foreach via [$block getVias] {
+    if {[[$via getBottomLayer] getName] eq $macro_grid_layer && [[$via getTopLayer] getName] eq $strap_layer
+        && [string match "*_${strap_dbu}_[expr {2 * $half_width}]_*" [$via getName]]} {
+      set joining_via $via
+    }
+  }
+  if {$joining_via eq {}} {
+    error "pdn.tcl: no $macro_grid_layer to $strap_layer via of [expr {2 * $half_width}] by $strap_dbu nm in the grid"
+  }
+
+  # Row slots counted from the rows' origin: two below the blocks' halo and
+  # two above it, one for each net on each side.
+  set south_slots [list 0 1]
+  set top_slot [expr {([$die yMax] - $rows_y0) / $row_height - 1}]
+  set north_slots [list $top_slot [expr {$top_slot - 1}]]
+  foreach {side slots} [list south $south_slots north $north_slots] {
+    foreach slot $slots net_name [list $supply_net $ground_net] {
+      set centre [expr {$rows_y0 + $slot * $row_height + $row_height / 2}]
+      set y0 [expr {$centre - $half_width}]
+      set y1 [expr {$centre + $half_width}]
+      if {($side eq "south" && $y1 > $blocks_y0 - $halo) || ($side eq "north" && $y0 < $blocks_y1 + $halo)} {
+        error "pdn.tcl: no room for the $side joining stripe of $net_name beside the blocks"
+      }
+      set net [$block findNet $net_name]
+      set swire [lindex [$net getSWires] 0]
+      odb::dbSBox_create $swire $stripe_layer [$die xMin] $y0 [$die xMax] $y1 STRIPE
+      set strap_centres {}
+      foreach each_swire [$net getSWires] {
+        foreach box [$each_swire getWires] {
+          if {[$box isVia] || [[$box getTechLayer] getName] ne $strap_layer || [$box yMin] > $y0 || [$box yMax] < $y1} {
+            continue
+          }
+          lappend strap_centres [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      }
+      set strap_centres [lsort -integer -unique $strap_centres]
+      foreach x $strap_centres {
+        odb::dbSBox_create $swire $joining_via $x $centre STRIPE
+      }
+      set joins [llength $strap_centres]
+      puts "pdn: $side joining stripe of $net_name at [expr {double($centre) / $dbu}] um, $joins straps joined"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Metal5 corridor
 # ----------------------------------------------------------------------------
 
@@ -111,10 +183,10 @@ if {[llength $corridor] == 4} {
 # Checks and output
 # ----------------------------------------------------------------------------
 
-# The chip's TopMetal2 grid feeds every strap pin, so parts joined only
-# through it count as joined.
+# Each net must be one piece within the level, without counting on the
+# chip's TopMetal2 grid to join its parts.
 foreach net [list $supply_net $ground_net] {
-  check_power_grid -net $net -floorplanning -fed_at_ports -error_file $level_dir/reports/2_pdn.$net.errors
+  check_power_grid -net $net -floorplanning -error_file $level_dir/reports/2_pdn.$net.errors
 }
 
 write_stage 2_pdn
