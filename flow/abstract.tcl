@@ -34,7 +34,7 @@ set sdc_file $sdc_copy/$level.func.sdc
 set ::clock_tree_built 1
 read_timing
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+read_extracted $view_dir/extracted_[lindex $corners 0].spef
 
 # ----------------------------------------------------------------------------
 # Timing view

@@ -13,12 +13,19 @@ source $level_dir/floorplan/plan.tcl
 # ----------------------------------------------------------------------------
 
 # No cell can stand over a slice, so a net that crosses one gets a repeater
-# in each channel that it passes, driving all that lies beyond. The chain is
-# built from the far end back towards the driver. Clock nets are left to the
-# tree.
+# in each channel between two slices that it passes, driving all that lies
+# beyond. The channel beside the top region gets none: a repeater there
+# stands within its width of the region's own cells, and the corridor's nets
+# all meet at its mouth. The chain is built from the far end back towards
+# the driver. Clock nets are left to the tree.
+set slice_x0 [tcl::mathfunc::min {*}[lmap place $macro_places {
+  expr {[string match u_slice_* [lindex $place 0]] ? [lindex $place 1] : [continue]}
+}] inf]
+set channels [lmap channel $channels {expr {[lindex $channel 0] > $slice_x0 ? $channel : [continue]}}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set repeaters 0
+set channel_repeaters {}
 foreach net [expr {[llength $channels] > 0 ? [$block getNets] : {}}] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
     continue
@@ -99,9 +106,17 @@ foreach net [expr {[llength $channels] > 0 ? [$block getNets] : {}}] {
     set repeater [insert_buffer -buffer_cell $repeater_cell \
       -load_pins [get_pins [lmap sink $far {lindex $sink 2}]] \
       -location [list $x $y] -buffer_name channel_repeater -net_name channel_net]
+    lappend channel_repeaters $repeater
     incr repeaters
     set sinks [concat $near [list [list $x $y "[get_full_name $repeater]/A"]]]
   }
+}
+
+# Timing repair would otherwise take the repeaters out and rebuffer the nets
+# with the smallest cells that meet their estimates, which left a 4.4 mm scan
+# net 7 ns long and short of its slack at sign-off.
+foreach repeater $channel_repeaters {
+  set_dont_touch $repeater
 }
 puts "detail_place: $repeaters channel repeaters"
 

@@ -30,7 +30,7 @@ puts "final: $antennas antenna violations"
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+read_extracted $final_dir/$level.spef
 report_stage 7_final
 report_clock_skew > $level_dir/reports/7_final.skew.rpt
 report_clock_min_period > $level_dir/reports/7_final.period.rpt

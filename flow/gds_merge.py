@@ -53,5 +53,9 @@ if empty or orphans or vias == 0:
     print("gds_merge: orphan cells: " + " ".join(orphans[:20]))
     sys.exit(1)
 
-result.write(out)
+# No time stamps, so that an unchanged layout streams to the same bytes and a
+# sign-off run on the slice stays valid for the top's run.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(out, save_options)
 print(f"gds_merge: wrote {out}")

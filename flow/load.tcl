@@ -46,11 +46,74 @@ proc read_physical_views {} {
 # Timing set-up
 # ----------------------------------------------------------------------------
 
+# Resistance of each cut layer in a technology LEF, in ohms per cut
+proc lef_cut_resistance {lef} {
+  set in [open $lef]
+  set layer {}
+  set cut 0
+  set resistance {}
+  foreach line [split [read $in] "\n"] {
+    set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+    switch -- [lindex $words 0] {
+      LAYER {
+        set layer [lindex $words 1]
+        set cut 0
+      }
+      TYPE {
+        set cut [expr {$layer ne {} && [lindex $words 1] eq "CUT"}]
+      }
+      RESISTANCE {
+        if {$cut && [string is double -strict [lindex $words 1]]} {
+          dict set resistance $layer [lindex $words 1]
+        }
+      }
+      END {
+        if {[lindex $words 1] eq $layer} {
+          set layer {}
+          set cut 0
+        }
+      }
+    }
+  }
+  close $in
+  if {[dict size $resistance] == 0} {
+    error "load.tcl: no cut layer with a resistance in $lef"
+  }
+  return $resistance
+}
+
+# Extracted parasitics, each loaded corner with its capacitance scale
+proc read_extracted {spef} {
+  global rcx_rules corners wire_cap_scale
+  extract_parasitics -for_timing -ext_model_file $rcx_rules
+  write_spef $spef
+  set in [open $spef]
+  set text [read $in]
+  close $in
+  foreach corner $corners {
+    set scaled [file rootname $spef].$corner.spef
+    if {![regsub -line {^\*C_UNIT\s+1\s+PF\s*$} $text "*C_UNIT [dict get $wire_cap_scale $corner] PF" scaled_text]} {
+      error "load.tcl: no '*C_UNIT 1 PF' line in $spef"
+    }
+    set out [open $scaled w]
+    puts -nonewline $out $scaled_text
+    close $out
+    read_spef -corner $corner $scaled
+  }
+}
+
 proc read_timing {} {
   global sdc_file ocv_late ocv_early
   read_sdc $sdc_file
+  # The platform's wire file sets each cut layer to a tenth of the technology
+  # LEF's resistance, and the databases keep what it set. Extraction is to
+  # read the LEF's cuts, as sign-off does: with the file's, the long nets of
+  # the top read up to 1 ns faster than at sign-off.
   if {[info exists ::env(RC_FILE)] && [file exists $::env(RC_FILE)]} {
     source $::env(RC_FILE)
+  }
+  dict for {name ohms} [lef_cut_resistance $::tech_lef] {
+    [[ord::get_db_tech] findLayer $name] setResistance $ohms
   }
   set_timing_derate -late $ocv_late
   set_timing_derate -early $ocv_early

@@ -131,10 +131,11 @@ puts "route: $violations antenna violations left"
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 
-# Where routed nets run longer than their estimates, limits and hold are
-# mended once more on extracted wires, and the router is asked again.
+# Where routed nets run longer than their estimates, limits, hold and setup
+# are mended once more on extracted wires, and the router is asked again.
 if {$routed_repair} {
-  repair_routed_timing -hold_margin $routed_hold_margin -extract_args [list -ext_model_file $rcx_rules]
+  repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
+    -extract_args [list -ext_model_file $rcx_rules]
   route_in_detail $level_dir/reports/6_route.drc.rpt
 }
 

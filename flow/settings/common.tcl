@@ -112,5 +112,13 @@ set antenna_diode      sg13g2_antennanp
 set antenna_margin     10
 set fill_cells         {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set route_rounds       5
-set routed_hold_margin 0.05
+set routed_hold_margin 0.08
+# Routed repair extracts at one capacitance, which sign-off raises by 12% at
+# the slow corner: the margin covers that on the long nets of the top.
+set routed_setup_margin 0.3
 set rcx_rules          $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# The extraction rules have one process corner. The sign-off parasitics take
+# its capacitance 12% higher at the slow corner and 12% lower at the fast
+# one, and the flow's extracted timing does the same.
+set wire_cap_scale     {slow 1.12 typ 1.00 fast 0.88}

@@ -44,7 +44,7 @@ set strap_pins            {TopMetal1}
 # ----------------------------------------------------------------------------
 
 set place_density         0.60
-set place_seed            1
+set place_seed            2
 set max_displacement      200
 set max_wire_length       0
 set repeater_cell         sg13g2_buf_8
@@ -77,11 +77,16 @@ set pin_clock_gate        {}
 set tree_cluster_size     8
 set tree_max_skew         0.15
 set hold_margin           0.10
-set setup_margin          0.0
+# Repair on estimated wires sees the slow corner's capacitance 12% lower than
+# sign-off's parasitics give it.
+set setup_margin          0.2
 
 # The routed top is repaired once more on extracted wires, where nets across
-# the strip break slew, load and fanout limits that the estimates met.
+# the strip break slew, load and fanout limits that the estimates met. Its
+# scan inputs cross the strip through small cells, and at sign-off's slow
+# corner capacitance they read up to 0.7 ns slower than that repair sees.
 set routed_repair         1
+set routed_setup_margin   1.0
 
 # ----------------------------------------------------------------------------
 # Clock trunk
@@ -111,3 +116,6 @@ set tree_pad_cell         sg13g2_buf_4
 # since the corridor over the slices does not close in detailed routing when
 # the global route fills it.
 set route_adjustments     {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.2 TopMetal1 0.0}
+# Nets that cross a slice share its Metal5 corridor, and the detailed router
+# has needed five calls there to clear the last shorts.
+set route_rounds          8
