@@ -128,7 +128,8 @@ $(call layout_stage,$(1),$(2),scan_stitch,$(BUILD)/$(1)/3_global_place.odb,3_sca
 $(call layout_stage,$(1),$(2),detail_place,$(BUILD)/$(1)/3_scan.odb flow/paths_by_unit.py,4_detail_place,$(3))
 $(call layout_stage,$(1),$(2),clock_tree,$(BUILD)/$(1)/$(4).odb,5_clock_tree,$(3))
 $(call layout_stage,$(1),$(2),route,$(BUILD)/$(1)/5_clock_tree.odb,6_route,$(3))
-$(call layout_stage,$(1),$(2),final,$(BUILD)/$(1)/6_route.odb,7_final,$(3))
+$(call layout_stage,$(1),$(2),eco,$(BUILD)/$(1)/6_route.odb,6_eco,$(3))
+$(call layout_stage,$(1),$(2),final,$(BUILD)/$(1)/6_eco.odb,7_final,$(3))
 
 $(BUILD)/$(1)/reports/4_detail_place.units.rpt: $(BUILD)/$(1)/4_detail_place.odb flow/paths_by_unit.py
 	python3 flow/paths_by_unit.py --level $(1) $(BUILD)/$(1)/reports/4_detail_place.paths.tsv > $$@

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-read_stage 6_route
+read_stage 6_eco
 set ::clock_tree_built 1
 read_timing
 set_propagated_clock [all_clocks]

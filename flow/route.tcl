@@ -135,6 +135,7 @@ puts "route: $violations antenna violations left"
 # are mended once more on extracted wires, and the router is asked again.
 if {$routed_repair} {
   repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
+    -design_args [list -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin] \
     -extract_args [list -ext_model_file $rcx_rules]
   route_in_detail $level_dir/reports/6_route.drc.rpt
 }

@@ -116,6 +116,7 @@ set routed_hold_margin 0.08
 # Routed repair extracts at one capacitance, which sign-off raises by 12% at
 # the slow corner: the margin covers that on the long nets of the top.
 set routed_setup_margin 0.3
+set routed_slew_margin  0
 set rcx_rules          $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
 # The extraction rules have one process corner. The sign-off parasitics take

@@ -87,6 +87,9 @@ set setup_margin          0.2
 # corner capacitance they read up to 0.7 ns slower than that repair sees.
 set routed_repair         1
 set routed_setup_margin   1.0
+# Slew and load kept this many percent inside their limits, since the same
+# capacitance left a 1.6 mm net in the south rows 0.7% over its slew limit.
+set routed_slew_margin    15
 
 # ----------------------------------------------------------------------------
 # Clock trunk
