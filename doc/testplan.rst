@@ -414,79 +414,45 @@ that reopens it.
 7 Results
 =========
 
-The table below gives the results of all runs in Verilator (``--binary
---timing``) with the kit's simulation models, one run after another on one core
-of a machine shared with other jobs. Every run gave the same result in the
-four-state simulator, and so did the runs ring, reset_sweep and retention from
-two random start states of the design. The worst ring turnaround seen was 8
-cycles in every run.
+The table below gives the results of the twelve runs in the sign-off
+command's Verilator build (``--binary --timing``) with the kit's simulation
+models, from the top's whole sign-off run r14, one run after another on one
+core. The same runs pass on the synthesized and the final netlists in that
+run's gate-level check.
 
-+--------------+---------+------------+-----------+------------------------------------------+
-| Run          | Result  | Simulated  | Wall time | Checked                                  |
-+==============+=========+============+===========+==========================================+
-| workload     | PASS    | 1.84 ms    | 1.9 s     | 8,192 words, profile_cycles 16,491       |
-+--------------+---------+------------+-----------+------------------------------------------+
-| reflectors   | PASS    | 1.03 ms    | 1.1 s     | 8,192 words, 1,467 wait cycles           |
-+--------------+---------+------------+-----------+------------------------------------------+
-| offsets      | PASS    | 1.42 ms    | 1.5 s     | 8,192 words, 502 ring answers            |
-+--------------+---------+------------+-----------+------------------------------------------+
-| limits       | PASS    | 1.05 ms    | 1.1 s     | 8,192 words                              |
-+--------------+---------+------------+-----------+------------------------------------------+
-| first_shot   | PASS    | 1.57 ms    | 1.5 s     | 8,192 words after an aborted acquisition |
-+--------------+---------+------------+-----------+------------------------------------------+
-| period       | PASS    | 1.47 ms    | 1.4 s     | 8,192 words, 7 trigger spacings          |
-+--------------+---------+------------+-----------+------------------------------------------+
-| stall        | PASS    | 2.03 ms    | 1.9 s     | 8,192 words, 11,537 wait cycles          |
-+--------------+---------+------------+-----------+------------------------------------------+
-| resets       | PASS    | 3.92 ms    | 4.0 s     | 21,388 words, 2 whole profiles, 1 cut    |
-+--------------+---------+------------+-----------+------------------------------------------+
-| reset_sweep  | FAIL    | 10.36 ms   | 9.0 s     | 26,222 words, 1,550 ring answers, 3      |
-|              |         |            |           | reads answered with DATA 0               |
-+--------------+---------+------------+-----------+------------------------------------------+
-| settings     | PASS    | 2.92 ms    | 2.4 s     | 16,384 words in 2 profiles               |
-+--------------+---------+------------+-----------+------------------------------------------+
-| ring         | PASS    | 0.45 ms    | 0.4 s     | 301 ring answers                         |
-+--------------+---------+------------+-----------+------------------------------------------+
-| retention    | FAIL    | 3.52 ms    | 2.6 s     | 16,384 words in 2 profiles, 1,649 ring   |
-|              |         |            |           | answers, 4 reads answered with DATA 0    |
-+--------------+---------+------------+-----------+------------------------------------------+
-| all          | FAIL    |            | 28.9 s    | within the 40 s of the specification     |
-+--------------+---------+------------+-----------+------------------------------------------+
++--------------+---------+------------+-----------+
+| Run          | Result  | Simulated  | Wall time |
++==============+=========+============+===========+
+| workload     | PASS    | 2 ms       | 1.5 s     |
++--------------+---------+------------+-----------+
+| reflectors   | PASS    | 1 ms       | 0.8 s     |
++--------------+---------+------------+-----------+
+| offsets      | PASS    | 1 ms       | 1.0 s     |
++--------------+---------+------------+-----------+
+| limits       | PASS    | 1 ms       | 0.6 s     |
++--------------+---------+------------+-----------+
+| first_shot   | PASS    | 2 ms       | 0.7 s     |
++--------------+---------+------------+-----------+
+| period       | PASS    | 1 ms       | 0.8 s     |
++--------------+---------+------------+-----------+
+| stall        | PASS    | 2 ms       | 1.4 s     |
++--------------+---------+------------+-----------+
+| resets       | PASS    | 4 ms       | 2.1 s     |
++--------------+---------+------------+-----------+
+| reset_sweep  | PASS    | 11 ms      | 7.8 s     |
++--------------+---------+------------+-----------+
+| settings     | PASS    | 3 ms       | 1.4 s     |
++--------------+---------+------------+-----------+
+| ring         | PASS    | 0.46 ms    | 0.4 s     |
++--------------+---------+------------+-----------+
+| retention    | PASS    | 4 ms       | 3.4 s     |
++--------------+---------+------------+-----------+
 
-Both failures come from one fault of the design. A ring read that a core reset
-meets after the core side has served it, but before the answer has left the
-node, is answered done with DATA 0 instead of the register value. The
-reset_sweep run shows it for GAMMA at core reset steps 37, 39 and 41, and the
-retention run for OFFSET_LO and OFFSET_HI at steps 40 to 46. In these steps
-the reset falls 5 or 6 ``clk_ring`` cycles after the last request byte, and the
-answer leaves 2 or 3 cycles later. A done read must return the register value
-(Melfort-DTSP Interface, section 5.2), and the offset tables keep their
-contents through every reset, so neither answer is allowed. The first error of
-each run reads as follows::
-
-   ERROR step 37: GAMMA read as 00000000, held c10df0e0
-   ERROR CUT_OFFSET_READ cut at step 40: read answered 00000000, word 2596 holds 16461b82
-
-In the retention run the cut accesses were answered as listed below, counting
-only the steps in which the reset came after the last request byte.
-
-+---------------+---------+------+
-| Access        | Refused | Done |
-+===============+=========+======+
-| OFFSET_HI     | 14      | 32   |
-| write         |         |      |
-+---------------+---------+------+
-| OFFSET_LO or  | 7       | 16   |
-| OFFSET_HI     |         |      |
-| read          |         |      |
-+---------------+---------+------+
-| START         | 5       | 18   |
-+---------------+---------+------+
-
-As a control, a copy of the testbench that held ``scan_en`` at 0 during the
-shift was run once. The FILL requested meanwhile overwrote the offset words, and
-its read-back after the resets failed from the first word on.
-
+The reset_sweep and retention runs first failed on one fault of the design: a
+ring read that a core reset met after the core side had served it, but before
+the answer had left the node, was answered done with DATA 0 instead of the
+register value. The register file was corrected for this case, and both runs
+pass.
 
 8 Slice testbench
 =================

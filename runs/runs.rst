@@ -38,6 +38,8 @@ r11    dtsp_slice  GDS              1.515       0.000      0.076        0       
 r11    dtsp_top    GDS              0.810       0.000      0.060        0         0      341,200
 r12    dtsp_slice  sign-off         1.563       0.000      0.083        0         0      285,597
 r13    dtsp_top    sign-off         -0.142      -0.142     0.067        0         0      341,200
+r14    dtsp_slice  sign-off         1.562       0.000      0.089        0         0      285,592
+r14    dtsp_top    sign-off         0.738       0.000      0.085        0         0      343,700
 =====  ==========  ===============  ==========  =========  ===========  ========  =====  ===========
 
 Runs r01 to r03 used provisional constraints with the specification's clocks
@@ -71,3 +73,6 @@ The runs that decided something have a record of their own:
 - r12: ``r12_slice_signoff.rst``, the slice re-derived to 52% utilization and
   its first whole sign-off run.
 - r13: ``r13_top_signoff.rst``, the top's first whole sign-off run.
+- r14: ``r14_second_pass.rst``, the top's supply in one piece, the flow's
+  timing brought to sign-off's, the scan shift simulation, the slice's own
+  bench, the RTL freeze and both whole sign-off runs.

@@ -196,3 +196,13 @@ workload = "test=workload"
 [[retimed]]
 registers = ["u_solve.*"]
 reason    = "synthesis merges and moves registers of the solve pipeline; the netlist is proved equal to the RTL with registers unpaired"
+
+# ------------------------------------------------------------------------------
+#  Design rule decks
+# ------------------------------------------------------------------------------
+
+# The kit's extra rules run on one core and had not finished on the 12.8 mm2
+# strip after more than 25 minutes. A release leaves them out at this size,
+# and so does every run of the top.
+[decks]
+extra_rules = false

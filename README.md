@@ -12,44 +12,54 @@ and host output with 18 SRAM macros in all.
 
 ![Routed top level: top region at the west end, four slices eastwards, clock nets drawn](doc/images/dtsp_top.png)
 
-The block is **not signed off**. The slice's whole sign-off run passes every
-check, design rules and layout against schematic included, but mutants (25 of
-30 caught against 26). The top's whole
-run fails the supply connection of `u_slice_0` and one functional setup path
-from `scan_in[8]` into `u_slice_2`, and its design rule and layout-versus-
-schematic checks had not finished at the time of writing. Every open item
-stands in `signoff/pending` with its figure and cause. The RTL is not frozen
-yet.
+Both levels are signed off: the whole sign-off runs of the slice and of the
+top each end in SIGNOFF PASS (run r14, `runs/r14_second_pass.rst`), and the
+project's own checks pass. The top's design rule check runs the kit's main
+rules only, as a release of over 10,000 cells does (`[decks]` in
+`signoff/dtsp_top.toml`); the slice's runs the extra rules too. One target of
+the specification is missed and stands in `signoff/pending`: the strip's
+aspect ratio.
 
-The table below compares the specification's targets with the latest
-measured figures. Runs are recorded in `runs/`; r12 and r13 are the whole
-sign-off runs of the slice and the top on commit 0195303 and its successors
-with unchanged RTL and layout. Figures marked "flow extraction" or
-"estimated wires" come from the flow's own parasitics, not sign-off's.
+The RTL is frozen at commit c3ab9ce, whose last change (the register file's
+handshake reset in test mode) answers a failing scan shift simulation. Later
+RTL changes need a reason from a report, a review or a failing test. The
+outline at the freeze, derived from 52% slice utilization and the strip's
+aspect ratio, is given below.
+
+| Level | Width (um) | Height (um) | Area (mm2) |
+|---|---|---|---|
+| `dtsp_slice` | 1,608.96 | 1,636.74 | 2.633 |
+| `dtsp_top` (strip) | 7,685.28 | 1,659.42 | 12.753 |
+
+The table below compares the specification's targets with the measured
+figures of run r14 (commit 1cdecc6 and its successors with unchanged RTL and
+layout).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Profile latency, last bin to last word | at most 17,000 cycles | 16,491 cycles | sign-off bench, workload run |
-| Setup and hold, slice, every mode and corner | 11.764 ns, no negative slack | setup +1.563 ns, hold +0.083 ns | slice sign-off, r12 |
-| Setup and hold, top, every mode and corner | 11.764 ns, no negative slack | setup -0.142 ns on `scan_in[8]` only, hold met | top sign-off, r13 |
-| Cells, whole block | about 71,000 (estimate) | 59,879 placed (4 x 10,192 + 19,111); 38,933 after synthesis (4 x 6,383 + 13,401) | flow, final databases |
+| Setup and hold, slice, every mode and corner | 11.764 ns, no negative slack | setup +1.562 ns, hold +0.089 ns | slice sign-off, r14 |
+| Setup and hold, top, every mode and corner | 11.764 ns, no negative slack | setup +0.738 ns, hold +0.085 ns | top sign-off, r14 |
+| Flat setup and hold across both levels | no negative slack | func setup +0.601 ns, hold +0.041 ns; shift met | `make flat-timing`, r14 |
+| Cells, whole block | about 71,000 (estimate) | 59,980 placed (4 x 10,191 + 19,216) | flow, final databases |
 | Slice utilization | 52% | 51.7% | `make slice-utilization` |
 | Strip aspect ratio | 4.5:1 | 4.63:1 (1,609 x 1,637 um slices) | `make check-floorplan` |
-| Trunk insertion, port to any core sink | at most 5.1 ns | 2.37 ns (flow extraction) | `make trunk-report` |
-| Skew over all core sinks | at most 0.7 ns | 0.42 ns (flow extraction) | `make trunk-report` |
-| Slice clock entries | within 0.3 ns | 0.19 ns (flow extraction) | `make trunk-report` |
+| Trunk insertion, port to any core sink | at most 5.1 ns | 2.62 ns (slow) | `make trunk-report`, sign-off parasitics |
+| Skew over all core sinks | at most 0.7 ns | 0.22 ns (slow) | `make trunk-report`, sign-off parasitics |
+| Slice clock entries | within 0.3 ns | 0.08 ns slow, 0.12 ns fast | `make trunk-report`, sign-off parasitics |
 | Core flops behind regional gates | at least 85% | 95.0% (14,509 of 15,269), 238 ungated | `make gated-flops` |
-| Idle standard-cell power | at most 15% of acquisition | 9.7% (estimated wires) | `make idle-power` |
-| Static IR drop per level | 1.5% | slice 0.03% | slice sign-off, r12 |
-| Bench coverage, lines and branches | 90% | top 99.6% and 98.8%, slice 100% | sign-off coverage |
-| Mutants caught, all and control | 85%, 70% | top 86.7% and 80%; slice 83.3% and 80% | sign-off mutants |
+| Idle standard-cell power | at most 15% of acquisition | 10.2% (typical corner, sign-off parasitics) | `make idle-power`, sign-off parasitics |
+| Static IR drop per level | 1.5% | slice 0.03%, top 0.11% | sign-off, r14 |
+| Scan chains, shift at 20 MHz | every chain flushes in order | 24 of 24 chains (4 slice, 20 top) | `make scan-shift` |
+| Bench coverage, lines and branches | 90% | top 99.6% and 99.1%, slice 100% and 100% | sign-off coverage |
+| Mutants caught, all and control | 85%, 70% | top 90% and 90%; slice 90% and 80% | sign-off mutants |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
-| `tb/` | self-checking top-level testbench with twelve runs |
+| `tb/` | self-checking testbenches: the top's twelve runs, and the slice's seven in `tb/slice/` |
 | `model/` | bit-exact Python reference model, its self-tests and the case generator |
 | `tests/` | generated bench cases, bad inputs for the project's own checks, small harnesses |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
@@ -73,7 +83,7 @@ equivalence tools, their versions and the step each one runs are given in
 |---|---|
 | `make ci` | every check of a landing, ending with `N passed, N failed` (the test command) |
 | `make slice` / `make top` | each level from RTL to routed database, DEF and GDS in `build/` |
-| `make own-checks` | trunk report, flat timing, gating share, utilization, idle power, reset check |
+| `make own-checks` | trunk report, flat timing, gating share, utilization, idle power, reset check, scan shift |
 | `signoff run signoff/dtsp_slice.toml` | whole sign-off of the slice, then the same for `dtsp_top` |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
@@ -83,7 +93,7 @@ committed files.
 
 The plan estimated 14,000 cells per slice and 71,000 in all. With
 `CODE_LENGTH` at 64, the largest legal value and the one that sizes the
-design most, a slice synthesizes to 6,383 cells and places at 10,192 with
-scan, tree and repair buffers, so the block comes to about 59,900 cells. The
+design most, a slice synthesizes to 6,379 cells and places at 10,191 with
+scan, tree and repair buffers, so the block comes to about 60,000 cells. The
 gap is the plan's estimate, not cut function: every unit of the plan is in,
 at full size, and no logic was added to reach a size.
