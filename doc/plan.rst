@@ -989,6 +989,15 @@ trunk's shields. It is centred in the band. The slice pins sit on the slice's
 west edge on Metal3 within the band, with the clock entry at the band's centre
 line.
 
+As built (run r14), a net that crosses a slice gets a repeater in each channel
+between two slices that it passes, and none in the channel beside the top
+region, where every corridor net enters the region. The placer also puts part
+of the solve logic into the channels, next to the slice pins it combines. The
+channel between ``u_slice_1`` and ``u_slice_2`` is the most crowded: a small
+change of the netlist once left it over capacity in global routing, and
+holding the channels to a lower density only moved the congestion to the
+corridor's entry beside ``u_slice_0``.
+
 12.4 Pins
 ---------
 
