@@ -21,3 +21,10 @@ ir_drop_pct = 1.5
 [routing]
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal1"
+
+# Outline fixed at RTL freeze: 52% standard-cell utilization of the slice
+# (1,608.96 x 1,636.74 um = 2,633,448 um2), within 1%
+[[goal]]
+figure = "die_area_um2"
+min = 2607000
+max = 2660000

@@ -70,3 +70,15 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_profile_cycles"
 max = 17000
+
+# Outline fixed at RTL freeze: a 4.5:1 strip around four slices at 52%
+# utilization; at most the 7,685.28 um strip of the freeze made 4.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 13150000
+
+[[goal]]
+figure = "strip_aspect"
+value = "die_width_um / die_height_um"
+min = 4.48
+max = 4.52
