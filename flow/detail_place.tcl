@@ -8,24 +8,26 @@ source [file join [file dirname [info script]] load.tcl]
 read_stage 3_scan
 source $level_dir/floorplan/plan.tcl
 
+# Transport flops held in their channels are legalized with the rest
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] eq "CORE"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Channel repeaters
 # ----------------------------------------------------------------------------
 
 # No cell can stand over a slice, so a net that crosses one gets a repeater
-# in each channel between two slices that it passes, driving all that lies
-# beyond. The channel beside the top region gets none: a repeater there
-# stands within its width of the region's own cells, and the corridor's nets
-# all meet at its mouth. The chain is built from the far end back towards
-# the driver. Clock nets are left to the tree.
-set slice_x0 [tcl::mathfunc::min {*}[lmap place $macro_places {
-  expr {[string match u_slice_* [lindex $place 0]] ? [lindex $place 1] : [continue]}
-}] inf]
-set channels [lmap channel $channels {expr {[lindex $channel 0] > $slice_x0 ? $channel : [continue]}}]
+# in each channel that it passes, driving all that lies beyond. The chain is
+# built from the far end back towards the driver. Clock nets are left to
+# the tree.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set repeaters 0
 set channel_repeaters {}
+set crossings {}
 foreach net [expr {[llength $channels] > 0 ? [$block getNets] : {}}] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
     continue
@@ -81,7 +83,28 @@ foreach net [expr {[llength $channels] > 0 ? [$block getNets] : {}}] {
   if {$driver_x < [lindex $crossed 0 0]} {
     set crossed [lreverse $crossed]
   }
+  set wanted 0.0
+  foreach sink $sinks {
+    set wanted [expr {$wanted + [lindex $sink 1] / [llength $sinks]}]
+  }
+  lappend crossings [list $driver_x $sinks $crossed $wanted]
+}
 
+# Over a slice the corridor is the only way. Each net gets a lane of its
+# own there, in the order of the heights that its sinks ask for, so that
+# the nets spread over the corridor's height rather than crowd its edges.
+if {[llength $slice_corridor] == 2 && [llength $crossings] > 0} {
+  lassign $slice_corridor corridor_y0 corridor_y1
+  set lane_low [expr {$corridor_y0 + 2 * $row_height}]
+  set lane_step [expr {($corridor_y1 - 2 * $row_height - $lane_low) / [llength $crossings]}]
+  set lane 0
+  set crossings [lmap crossing [lsort -real -index 3 $crossings] {
+    lset crossing 3 [expr {$lane_low + ([incr lane] - 0.5) * $lane_step}]
+  }]
+}
+
+foreach crossing $crossings {
+  lassign $crossing driver_x sinks crossed lane_y
   foreach channel $crossed {
     lassign $channel x0 x1
     set far {}
@@ -98,9 +121,12 @@ foreach net [expr {[llength $channels] > 0 ? [$block getNets] : {}}] {
     if {[lsearch -exact -index 2 $far {}] >= 0} {
       continue
     }
-    set y 0.0
-    foreach sink $far {
-      set y [expr {$y + [lindex $sink 1] / [llength $far]}]
+    set y $lane_y
+    if {[llength $slice_corridor] != 2} {
+      set y 0.0
+      foreach sink $far {
+        set y [expr {$y + [lindex $sink 1] / [llength $far]}]
+      }
     }
     set x [expr {($x0 + $x1) / 2.0}]
     set repeater [insert_buffer -buffer_cell $repeater_cell \
@@ -119,6 +145,52 @@ foreach repeater $channel_repeaters {
   set_dont_touch $repeater
 }
 puts "detail_place: $repeaters channel repeaters"
+
+# A net that spans a slice keeps its wire as the chain left it. Repair would
+# buffer it over the slice, where the nearest free site can lie hundreds of
+# microns from the wire.
+set slice_spans [lmap place $macro_places {
+  expr {[string match u_slice_* [lindex $place 0]] ? [list [lindex $place 5 0] [lindex $place 5 2]] : [continue]}
+}]
+set kept_nets 0
+set free_nets {}
+foreach net [expr {[llength $slice_spans] > 0 ? [$block getNets] : {}}] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"
+      || $clock_port in [lmap bterm [$net getBTerms] {$bterm getName}]} {
+    continue
+  }
+  set xs [concat [lmap iterm [$net getITerms] {[$iterm getBBox] xMin}] \
+    [lmap bterm [$net getBTerms] {[$bterm getBBox] xMin}]]
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set low [expr {[tcl::mathfunc::min {*}$xs] / double($dbu)}]
+  set high [expr {[tcl::mathfunc::max {*}$xs] / double($dbu)}]
+  set spans 0
+  foreach span $slice_spans {
+    lassign $span x0 x1
+    if {$low < $x0 && $high > $x1} {
+      set spans 1
+    }
+  }
+  if {$spans && [llength [$net getBTerms]] == 0} {
+    $net setDoNotTouch 1
+    incr kept_nets
+  } else {
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq ""} {
+      error "detail_place: net [$net getName] not found for timing"
+    }
+    lappend free_nets $sta_net
+  }
+}
+puts "detail_place: $kept_nets nets over the slices kept as wired"
+
+# Nets that cross no slice, the last legs to the region's cells among them,
+# take any layer again
+if {[llength $free_nets] > 0} {
+  set_net_routing -reset $free_nets
+}
 
 # ----------------------------------------------------------------------------
 # Port buffers

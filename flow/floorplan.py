@@ -198,25 +198,26 @@ def plan_top(design, config, slice_plan):
     if len(memories) != 2:
         sys.exit(f"floorplan: {len(memories)} offset macros found, 2 expected")
 
-    # Slices sit one edge margin in from north and south, on the row grid
-    slice_y = snap(margin, row, "up")
-    height = round(slice_height + 2 * slice_y, 4)
-
-    # The first slice origin is a whole number of strap pitches, so that
-    # every slice's straps fall on the top's. The width of the top region
-    # then keeps the strip's aspect ratio.
+    # The strip's height follows from its aspect ratio. The slices stay
+    # centred between two equal bands on the row grid, and the band that
+    # brings the width over height nearest the target is taken, with the top
+    # region at the least width that its offset macros and logic need.
     slices_width = (len(blocks) - 1) * slice_pitch + slice_width
     # Nothing but the block halo lies east of the last slice, so no row is
     # left there without a strap.
     east_margin = snap(config["block_halo"], site, "up")
-    target = config["strip_aspect"] * height - slices_width - east_margin
     memory_width = max(m["width"] for m in memories)
     memory_height = max(m["height"] for m in memories)
-    logic_width = design["cell_area"] * config["cell_area_growth"] / (config["region_utilization"] * height)
-    least_region = memory_width + 2 * halo + logic_width
-    first = max(snap(target, pitch), snap(least_region + channel, pitch, "up"))
+    choices = []
+    for rows in range(math.ceil(margin / row - 1e-9), math.ceil(margin / row) + 200):
+        slice_y = round(rows * row, 4)
+        height = round(slice_height + 2 * slice_y, 4)
+        logic_width = design["cell_area"] * config["cell_area_growth"] / (config["region_utilization"] * height)
+        first = snap(memory_width + 2 * halo + logic_width + channel, pitch, "up")
+        width = snap(first + slices_width + east_margin, site, "up")
+        choices.append((abs(width / height - config["strip_aspect"]), slice_y, height, first, width))
+    _, slice_y, height, first, width = min(choices)
     region = round(first - channel, 4)
-    width = snap(first + slices_width + east_margin, site, "up")
     die = [0.0, 0.0, width, height]
     core = [config["core_margin"], config["core_margin"],
             round(width - config["core_margin"], 4), round(height - config["core_margin"], 4)]
@@ -232,9 +233,18 @@ def plan_top(design, config, slice_plan):
                        "width": block["width"], "height": block["height"],
                        "halo": config["block_halo"]})
 
-    # Offset macros at the east side of the top region, in line with the
-    # slices' macro rows, pins facing the band where the buses arrive
-    memory_x = snap(region - halo - memory_width, GRID)
+    # Offset macros at the west side of the top region, in line with the
+    # slices' macro rows and pins facing the band between them. The region's
+    # logic then stands in one column of the full height at the corridor's
+    # mouth.
+    if config["memory_side"] == "west":
+        memory_x = snap(halo, GRID)
+        free_low = memory_x + memory_width + halo
+        free_high = region
+    else:
+        memory_x = snap(region - halo - memory_width, GRID)
+        free_low = 0.0
+        free_high = memory_x - halo
     band_low = slice_y + slice_plan["band"][1]
     band_high = slice_y + slice_plan["band"][3]
     north = memories[0]
@@ -260,14 +270,13 @@ def plan_top(design, config, slice_plan):
     pitch_pins = config["pin_pitch"]
     step_x = config["track_pitch_x"]
     step_y = config["track_pitch_y"]
-    free_east = memory_x - halo
     pins = []
     north_names = matching(config["pins_north_west"]) + matching(config["pins_north"])
     third = width / 3
-    for name, x in spread(north_names, margin, min(free_east, third) - margin, pitch_pins, step_x):
+    for name, x in spread(north_names, free_low + margin, min(free_high, third) - margin, pitch_pins, step_x):
         pins.append({"name": name, "edge": "north", "layer": config["pin_layer_v"], "x": x, "y": height})
     south_names = matching(config["pins_south"])
-    for name, x in spread(south_names, margin, free_east - margin, pitch_pins, step_x):
+    for name, x in spread(south_names, free_low + margin, free_high - margin, pitch_pins, step_x):
         pins.append({"name": name, "edge": "south", "layer": config["pin_layer_v"], "x": x, "y": 0.0})
     centre = snap((band_low + band_high) / 2, step_y)
     for name in matching(config["pins_west"]):
@@ -276,6 +285,14 @@ def plan_top(design, config, slice_plan):
     missing = [name for name in names if name not in placed]
     if missing:
         sys.exit(f"floorplan: no edge for ports {' '.join(missing[:8])}")
+
+    # Global placement keeps the top's logic out of the channels, which the
+    # flow fills with its own repeaters and transport flops. The bands north
+    # and south of the slices hold no cells at all, since repair would
+    # otherwise drop the buffers of nets over a slice there, hundreds of
+    # microns from their wires.
+    fences = [[x0, 0.0, x1, height] for x0, x1 in channels]
+    bands = [[region, 0.0, width, slice_y], [region, round(slice_y + slice_height, 4), width, height]]
 
     return {
         "level": design["level"],
@@ -290,7 +307,11 @@ def plan_top(design, config, slice_plan):
         "slice_pitch": slice_pitch,
         "channel": channel,
         "channels": channels,
+        "fences": fences,
+        "bands": bands,
+        "slice_corridor": [round(slice_y + slice_plan["corridor"][1], 4), round(slice_y + slice_plan["corridor"][3], 4)],
         "region_width": region,
+        "slice_y": slice_y,
         "aspect": round(width / height, 3),
         "synthesized_cell_area": round(design["cell_area"], 1),
         "cells": design["cell_count"],
@@ -312,6 +333,9 @@ def write_tcl(plan, path):
              f"set corridor    {{{' '.join(str(v) for v in plan['corridor'])}}}",
              f"set strap_pitch {plan['strap_pitch']}",
              f"set channels    {{{' '.join('{' + ' '.join(str(v) for v in c) + '}' for c in plan.get('channels', []))}}}",
+             f"set fences      {{{' '.join('{' + ' '.join(str(v) for v in c) + '}' for c in plan.get('fences', []))}}}",
+             f"set bands       {{{' '.join('{' + ' '.join(str(v) for v in c) + '}' for c in plan.get('bands', []))}}}",
+             f"set slice_corridor {{{' '.join(str(v) for v in plan.get('slice_corridor', []))}}}",
              f"set row_halo    {min(macro['halo'] for macro in plan['macros'])}",
              "set macro_places {"]
     for macro in plan["macros"]:

@@ -101,6 +101,11 @@ foreach place $macro_places {
   }
 }
 
+# Bands beside the hardened blocks are for wires alone
+foreach band $bands {
+  create_blockage -region $band
+}
+
 # ----------------------------------------------------------------------------
 # Tie cells
 # ----------------------------------------------------------------------------
@@ -125,8 +130,8 @@ foreach place $pin_places {
 # ----------------------------------------------------------------------------
 
 # Signal nets into the slices run east-west over the slices in the Metal5
-# corridor, so they are routed and estimated on that layer. The clock is
-# left to the tree.
+# corridor, so they are routed and estimated on that layer, with Metal4 for
+# their jogs in the channels. The clock is left to the tree.
 set corridor_nets {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -142,8 +147,8 @@ foreach inst [$block getInsts] {
 }
 if {[llength $corridor_nets] > 0} {
   set corridor_nets [lsort -unique $corridor_nets]
-  set_net_routing -layers $corridor_layer [get_nets $corridor_nets]
-  puts "floorplan: [llength $corridor_nets] nets into blocks kept to $corridor_layer"
+  set_net_routing -layers $corridor_net_layers [get_nets $corridor_nets]
+  puts "floorplan: [llength $corridor_nets] nets into blocks kept to $corridor_net_layers"
 }
 
 # ----------------------------------------------------------------------------

@@ -224,7 +224,14 @@ puts "scan_stitch: [llength $chains] chains of [lmap chain $chains {llength $cha
 # Placement with the chains
 # ----------------------------------------------------------------------------
 
+# The fences of global placement hold again, and the transport flops stay
+# where it left them.
+source $level_dir/floorplan/plan.tcl
+set fence_blockages [lmap fence $fences {create_blockage -region $fence}]
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
+foreach blockage $fence_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 estimate_parasitics -placement
 report_stage 3_scan

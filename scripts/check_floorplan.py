@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import json
 import math
 import os
 import re
@@ -227,19 +228,20 @@ def check_slice(layout, config, sizes, report):
 
     chains = config.get("scan_chains")
     if chains is None:
-        report.not_checked("scan chains", "the flow has no scan stage yet")
+        report.not_checked("scan chains", "the DEF has no scan chain section; make scan-shift simulates the chains")
     else:
         report.result("scan chains", layout["chains"] == chains, f"{layout['chains']} of {chains}")
 
 
-def check_top(layout, config, sizes, report):
+def check_top(layout, config, sizes, report, plan):
     die = layout["die"]
     _, memories, blocks = check_level("dtsp_top", layout, config, sizes, report)
 
-    # Slices in instance order eastwards, channels within the limit
+    # Slices in instance order eastwards, channels within the limit. The
+    # first channel is counted from the top region's east edge.
     order = sorted(blocks, key=lambda item: item[1][0])
     names = [component["name"] for component, _ in order]
-    edges = [max(b[2] for _, b in memories) + config["macro_halo"]] + [box[2] for _, box in order]
+    edges = [plan["region_width"]] + [box[2] for _, box in order]
     channels = [round(box[0] - edge, 3) for (_, box), edge in zip(order, edges)]
     ok = names == sorted(names, key=lambda n: int(re.sub(r"\D", "", n) or 0)) \
         and len(order) == config["slice_count"] and all(0 < c <= config["channel_max"] for c in channels)
@@ -260,8 +262,11 @@ def check_top(layout, config, sizes, report):
     report.result("pin sides", signal and not stray,
                   f"{len(signal)} signal pins on their edges" if not stray
                   else f"{len(stray)} pins off their edge, such as {stray[0]}")
-    print(f"{'dtsp_top':<11} {'aspect':<22} INFO  {(die[2] - die[0]) / (die[3] - die[1]):.2f} : 1 "
-          f"against {config['strip_aspect']} : 1")
+    # Strip aspect within the specification's window around 4.5 : 1
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    ok = abs(aspect - config["strip_aspect"]) <= config["aspect_tolerance"] + 1e-9
+    report.result("strip aspect", ok, f"{aspect:.3f} : 1 against {config['strip_aspect']} : 1 "
+                  f"+- {config['aspect_tolerance']}, die {(die[2] - die[0]) * (die[3] - die[1]) / 1e6:.3f} mm2")
 
 
 # ----------------------------------------------------------------------------
@@ -291,7 +296,8 @@ def main():
         config = settings.read("dtsp_top")
         report = Report("dtsp_top")
         abstract = Path(args.slice or "build/dtsp_slice") / "abstract" / "dtsp_slice.lef"
-        check_top(read_def(Path(args.top) / f"{args.stage}.def"), config, lef_sizes(lefs + [abstract]), report)
+        plan = json.loads((Path(args.top) / "floorplan" / "plan.json").read_text())
+        check_top(read_def(Path(args.top) / f"{args.stage}.def"), config, lef_sizes(lefs + [abstract]), report, plan)
         check_ir(args.top, args.stage, config, report)
         failed += report.failed
 

@@ -7,9 +7,11 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The strip keeps its aspect ratio by the width of the top region. The
-# slices follow in instance order eastwards, with channels between regions.
+# The strip keeps its aspect ratio by its height, with bands of rows north
+# and south of the slices. The slices follow in instance order eastwards,
+# with channels between regions.
 set strip_aspect          4.5
+set aspect_tolerance      0.02
 set edge_margin           10.0
 set macro_halo            10.0
 set block_halo            2.0
@@ -23,6 +25,7 @@ set core_margin           0.0
 # logic at this utilization, whatever the aspect ratio asks.
 set region_utilization    0.55
 set cell_area_growth      1.15
+set memory_side           west
 
 # Pins by edge. The ADC pins lie on the west third of the north edge, and
 # every edge keeps its pins within the top region.
@@ -44,7 +47,8 @@ set strap_pins            {TopMetal1}
 # ----------------------------------------------------------------------------
 
 set place_density         0.60
-set place_seed            2
+# The seed can be drawn anew for a trial from the environment
+set place_seed            [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 2}]
 set max_displacement      200
 set max_wire_length       0
 set repeater_cell         sg13g2_buf_8
@@ -103,7 +107,9 @@ set trunk_cell            sg13g2_buf_16
 set trunk_entry_cell      sg13g2_buf_8
 set trunk_pad_cell        sg13g2_buf_4
 set trunk_root_x          12.0
-set trunk_tap_x           560.0
+# The region's free-running taps stand in its logic column, east of the
+# offset macros
+set trunk_tap_x           960.0
 set trunk_hop_offset      7.56
 set trunk_entry_spread    0.10
 set trunk_rule            trunk_rule
@@ -114,11 +120,14 @@ set tree_pad_cell         sg13g2_buf_4
 # ----------------------------------------------------------------------------
 
 # The channels between the slices carry the repeaters, transport flops,
-# trunk, diodes and some of the solve logic in 33 um, and their mouths at
+# trunk and diodes in 33 um, and their mouths at
 # the corridor overflow at any cut below Metal5. Metal5 keeps its cut,
 # since the corridor over the slices does not close in detailed routing when
 # the global route fills it.
 set route_adjustments     {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.2 TopMetal1 0.0}
+# Nets into the slices cross them on Metal5 and turn on Metal4 in the
+# channels, where their repeaters stand in rows above and below their lanes.
+set corridor_net_layers   Metal4-Metal5
 # Nets that cross a slice share its Metal5 corridor, and the detailed router
 # has needed five calls there to clear the last shorts.
 set route_rounds          8
