@@ -90,17 +90,33 @@ foreach net [expr {[llength $channels] > 0 ? [$block getNets] : {}}] {
   lappend crossings [list $driver_x $sinks $crossed $wanted]
 }
 
-# Over a slice the corridor is the only way. Each net gets a lane of its
-# own there, in the order of the heights that its sinks ask for, so that
-# the nets spread over the corridor's height rather than crowd its edges.
+# Over a slice the corridor and the bands north and south are the only
+# ways. Each net gets a lane of its own, in the order of the heights that
+# its sinks ask for: the lowest share in the south band, the highest in the
+# north band and the rest spread over the corridor's height, so that no
+# edge of the corridor crowds. The repeaters of a band's nets stand in the
+# band's rows within the channels.
 if {[llength $slice_corridor] == 2 && [llength $crossings] > 0} {
   lassign $slice_corridor corridor_y0 corridor_y1
+  set count [llength $crossings]
+  set band_count [expr {int($count * $band_lane_share)}]
+  set south_y [expr {[lindex $bands 0 3] - $row_height}]
+  set north_y [expr {[lindex $bands 1 1]}]
   set lane_low [expr {$corridor_y0 + 2 * $row_height}]
-  set lane_step [expr {($corridor_y1 - 2 * $row_height - $lane_low) / [llength $crossings]}]
+  set lane_step [expr {($corridor_y1 - 2 * $row_height - $lane_low) / ($count - 2 * $band_count)}]
   set lane 0
   set crossings [lmap crossing [lsort -real -index 3 $crossings] {
-    lset crossing 3 [expr {$lane_low + ([incr lane] - 0.5) * $lane_step}]
+    if {$lane < $band_count} {
+      set y [expr {$south_y - ($lane % $band_rows) * $row_height}]
+    } elseif {$lane >= $count - $band_count} {
+      set y [expr {$north_y + (($count - 1 - $lane) % $band_rows) * $row_height}]
+    } else {
+      set y [expr {$lane_low + ($lane - $band_count + 0.5) * $lane_step}]
+    }
+    incr lane
+    lset crossing 3 $y
   }]
+  puts "detail_place: $count nets on lanes, $band_count in each band"
 }
 
 foreach crossing $crossings {

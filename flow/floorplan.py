@@ -288,11 +288,14 @@ def plan_top(design, config, slice_plan):
 
     # Global placement keeps the top's logic out of the channels, which the
     # flow fills with its own repeaters and transport flops. The bands north
-    # and south of the slices hold no cells at all, since repair would
-    # otherwise drop the buffers of nets over a slice there, hundreds of
-    # microns from their wires.
+    # and south of the slices hold no cells but in the channels, since repair
+    # would otherwise drop the buffers of nets over a slice there, hundreds
+    # of microns from their wires.
     fences = [[x0, 0.0, x1, height] for x0, x1 in channels]
-    bands = [[region, 0.0, width, slice_y], [region, round(slice_y + slice_height, 4), width, height]]
+    bands = []
+    for place in places[:len(blocks)]:
+        x0, x1 = place["x"], round(place["x"] + slice_width, 4)
+        bands += [[x0, 0.0, x1, slice_y], [x0, round(slice_y + slice_height, 4), x1, height]]
 
     return {
         "level": design["level"],

@@ -130,8 +130,8 @@ foreach place $pin_places {
 # ----------------------------------------------------------------------------
 
 # Signal nets into the slices run east-west over the slices in the Metal5
-# corridor, so they are routed and estimated on that layer, with Metal4 for
-# their jogs in the channels. The clock is left to the tree.
+# corridor or in the bands beside them, so they are routed and estimated
+# on the layers from Metal3 to Metal5. The clock is left to the tree.
 set corridor_nets {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

@@ -21,8 +21,14 @@ check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_outp
 source $level_dir/floorplan/plan.tcl
 set fence_blockages [lmap fence $fences {create_blockage -region $fence}]
 
-# Cells stay within the die, so the slice keeps to its outline.
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# Cells stay within the die, so the slice keeps to its outline. At the top
+# the placer neither buffers nor sizes, since its buffers on nets over the
+# slices would stand apart from the channel repeaters built later.
+set place_options [list -density $place_density -random_seed $place_seed]
+if {[info exists place_resize_overflow]} {
+  lappend place_options -keep_resize_below_overflow $place_resize_overflow
+}
+global_placement -timing_driven {*}$place_options
 
 foreach blockage $fence_blockages {
   odb::dbBlockage_destroy $blockage
@@ -82,6 +88,25 @@ foreach inst [expr {[llength $fences] > 0 ? [$block getInsts] : {}}] {
   }
 }
 puts "global_place: $moved transport flops moved to their channels"
+if {[llength $fences] > 0 && $moved != $transport_flops} {
+  error "global_place: $moved transport flops found, $transport_flops expected"
+}
+
+# Cells that the placer left over a slice or in a channel go back to the top
+# region's east edge, level with where they stood.
+set returned 0
+foreach inst [expr {[llength $fences] > 0 ? [$block getInsts] : {}}] {
+  set region_edge [expr {round([lindex $fences 0 0] * $dbu)}]
+  if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$x + [[$inst getMaster] getWidth] > $region_edge} {
+    $inst setLocation [expr {$region_edge - [[$inst getMaster] getWidth]}] $y
+    incr returned
+  }
+}
+puts "global_place: $returned cells returned to the top region"
 
 estimate_parasitics -placement
 report_stage 3_global_place

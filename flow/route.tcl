@@ -26,7 +26,11 @@ proc place_diode {name net x y} {
   set diode [odb::dbInst_create $block [$db findMaster $antenna_diode] $name]
   $diode setLocation [expr {int($x)}] [expr {int($y)}]
   $diode setPlacementStatus PLACED
+  # A net kept from repair takes its diodes all the same
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
 }
 
 set diodes 0

@@ -228,9 +228,32 @@ puts "scan_stitch: [llength $chains] chains of [lmap chain $chains {llength $cha
 # where it left them.
 source $level_dir/floorplan/plan.tcl
 set fence_blockages [lmap fence $fences {create_blockage -region $fence}]
-global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
+set place_options [list -density $place_density -random_seed $place_seed]
+if {[info exists place_resize_overflow]} {
+  lappend place_options -keep_resize_below_overflow $place_resize_overflow
+}
+global_placement -timing_driven -incremental {*}$place_options
 foreach blockage $fence_blockages {
   odb::dbBlockage_destroy $blockage
+}
+
+# Cells left over a slice or in a channel go back to the top region's edge
+if {[llength $fences] > 0} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region_edge [expr {round([lindex $fences 0 0] * $dbu)}]
+  set returned 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x + [[$inst getMaster] getWidth] > $region_edge} {
+      $inst setLocation [expr {$region_edge - [[$inst getMaster] getWidth]}] $y
+      incr returned
+    }
+  }
+  puts "scan_stitch: $returned cells returned to the top region"
 }
 
 estimate_parasitics -placement

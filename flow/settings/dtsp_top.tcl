@@ -51,6 +51,14 @@ set place_density         0.60
 set place_seed            [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 2}]
 set max_displacement      200
 set max_wire_length       0
+# The placer leaves the netlist alone, and each slice's 21 bin-stream and
+# control flops are moved to its channel after it.
+set place_resize_overflow 0
+set transport_flops       84
+# A fifth of the nets over the slices take each band, the rest the
+# corridor, with the bands' repeaters over the band's rows in the channels.
+set band_lane_share       0.2
+set band_rows             8
 set repeater_cell         sg13g2_buf_8
 
 # ----------------------------------------------------------------------------
@@ -125,9 +133,9 @@ set tree_pad_cell         sg13g2_buf_4
 # since the corridor over the slices does not close in detailed routing when
 # the global route fills it.
 set route_adjustments     {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.2 TopMetal1 0.0}
-# Nets into the slices cross them on Metal5 and turn on Metal4 in the
-# channels, where their repeaters stand in rows above and below their lanes.
-set corridor_net_layers   Metal4-Metal5
+# Nets into the slices cross them on Metal5 in the corridor, or on Metal3
+# and Metal5 in the bands, and turn on Metal4 in the channels.
+set corridor_net_layers   Metal3-Metal5
 # Nets that cross a slice share its Metal5 corridor, and the detailed router
 # has needed five calls there to clear the last shorts.
 set route_rounds          8
