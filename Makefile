@@ -284,12 +284,13 @@ endef
         flat-timing-placed idle-power idle-power-synth idle-power-placed placed-parasitics \
         check-reset-xcheck-fails check-gated-flops-fails check-slice-utilization-fails \
         check-trunk-report-fails check-flat-timing-fails check-idle-power-fails scan-shift \
-        check-scan-shift-fails
+        check-scan-shift-fails tm2-spacing check-tm2-spacing-fails
 
 own-checks: reset-xcheck reset-xcheck-netlist gated-flops slice-utilization trunk-report flat-timing idle-power \
-            scan-shift
+            scan-shift tm2-spacing
 own-checks-fail: check-reset-xcheck-fails check-gated-flops-fails check-slice-utilization-fails \
-                 check-trunk-report-fails check-flat-timing-fails check-idle-power-fails check-scan-shift-fails
+                 check-trunk-report-fails check-flat-timing-fails check-idle-power-fails check-scan-shift-fails \
+                 check-tm2-spacing-fails
 
 # Four-state reset
 XCHECK_NETLISTS ?= $(TOP)/synth/dtsp_top.v $(SLICE)/synth/dtsp_slice.v
@@ -355,6 +356,47 @@ check-flat-timing-fails:
 	$(call expect_failure,flat_timing_bad,python3 scripts/flat_timing --timer "$(TIMING_SESSION)" \
 	  $(BAD_TIMING) --constraints $(BAD_CLOCKS) --out $(CHECKS)/flat_bad,func slow setup)
 
+# Known risks of the specification: the enable paths stand in the trunk
+# report, the buses along the strip and the banks' read-modify-write in
+# reports of their own. Their bad cases cut a copy of the final netlists
+# and read the sign-off parasitics, which CI does not build, so they run
+# with risk-report-fails and stay out of own-checks-fail.
+RISK            := $(CHECKS)/risk
+TOP_DEF         ?= $(TOP)/final/dtsp_top.def
+BAD_BUS         := tests/cases/bus_report_bad/cut_acq_valid.sed
+BAD_BANK        := tests/cases/bank_report_bad/cut_read_bit.sed
+
+.PHONY: risk-report risk-report-fails bus-report bank-report check-bus-report-fails check-bank-report-fails
+own-checks: bus-report bank-report
+
+risk-report: trunk-report bus-report bank-report
+risk-report-fails: check-trunk-report-fails check-bus-report-fails check-bank-report-fails
+bus-report:
+	@mkdir -p $(RISK)
+	python3 scripts/bus_report --timer "$(TIMING_SESSION)" $(FINAL_TIMING) --def $(TOP_DEF) \
+	  --out $(RISK)/bus | tee $(RISK)/bus_report.txt
+bank-report:
+	@mkdir -p $(RISK)
+	python3 scripts/bank_report --timer "$(TIMING_SESSION)" $(FINAL_TIMING) \
+	  --out $(RISK)/bank | tee $(RISK)/bank_report.txt
+
+check-bus-report-fails:
+	@mkdir -p $(RISK)/bad
+	sed -f $(BAD_BUS) $(TOP_NETLIST) > $(RISK)/bad/dtsp_top.v
+	@if cmp -s $(TOP_NETLIST) $(RISK)/bad/dtsp_top.v; then \
+	  echo "check-bus-report-fails: $(BAD_BUS) changed nothing"; exit 1; fi
+	$(call expect_failure,risk/bus_report_bad,python3 scripts/bus_report --timer "$(TIMING_SESSION)" \
+	  $(subst $(TOP_NETLIST),$(RISK)/bad/dtsp_top.v,$(FINAL_TIMING)) --def $(TOP_DEF) \
+	  --out $(RISK)/bad/bus,u_slice_3/acq_valid is not connected)
+check-bank-report-fails:
+	@mkdir -p $(RISK)/bad
+	sed -f $(BAD_BANK) $(SLICE_NETLIST) > $(RISK)/bad/dtsp_slice.v
+	@if cmp -s $(SLICE_NETLIST) $(RISK)/bad/dtsp_slice.v; then \
+	  echo "check-bank-report-fails: $(BAD_BANK) changed nothing"; exit 1; fi
+	$(call expect_failure,risk/bank_report_bad,python3 scripts/bank_report --timer "$(TIMING_SESSION)" \
+	  $(subst $(SLICE_NETLIST),$(RISK)/bad/dtsp_slice.v,$(FINAL_TIMING)) \
+	  --out $(RISK)/bad/bank,A_DOUT\[17\] reaches no capture flop)
+
 # Idle power
 POWER_SIM       := $(call four_state_sim,dtsp_tb power_dump)
 idle-power:
@@ -408,21 +450,43 @@ check-scan-shift-fails: $(SLICE)/final/dtsp_slice.gds
 	$(call expect_failure,scan_shift_bad,python3 scripts/scan_shift --simulator "$(SCAN_SIM)" \
 	  --slice $(CHECKS)/scan_shift/bad/dtsp_slice.v $(SLICE_ORDER) --out $(CHECKS)/scan_shift/bad/run,differ from the order)
 
+# TopMetal2 spacing and clearance
+PYTHON_EXE      ?= python3
+KIT_LAYER_MAP   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+TM2_SPACING     := $(PYTHON_EXE) scripts/tm2_spacing.py --layer-map $(KIT_LAYER_MAP)
+TM2_CASES       := $(CHECKS)/tm2_spacing
+tm2-spacing:
+	$(TM2_SPACING) $(SLICE)/final/dtsp_slice.gds $(TOP)/final/dtsp_top.gds
+
+# The generated lines hold two TM2.bR violations among pairs that each miss
+# a limit of the rule, and those near misses alone must pass. The clearance
+# case draws only a pin and a label on TopMetal2, so that rule fires alone.
+check-tm2-spacing-fails:
+	@mkdir -p $(TM2_CASES)
+	$(PYTHON_EXE) tests/cases/tm2_spacing_bad/make_layouts.py $(TM2_CASES)
+	$(TM2_SPACING) --allow-topmetal2 $(TM2_CASES)/near_misses.gds
+	$(call expect_failure,tm2_spacing_bad,$(TM2_SPACING) --allow-topmetal2 $(TM2_CASES)/lines.gds,: 2 TM2.bR violations)
+	$(call expect_failure,tm2_clearance_bad,$(TM2_SPACING) $(TM2_CASES)/clearance.gds,: 2 shapes on TopMetal2)
+	@if grep -q 'TM2.bR violation' $(CHECKS)/tm2_clearance_bad.log; then \
+	  echo "check-tm2-spacing-fails: the clearance case also broke TM2.bR"; exit 1; fi
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 # Both levels from their sources to GDS, the sign-off command on the slice and
-# then on the top (whose check of levels reads the slice's run), and the
-# project's own checks on the results. Every step runs; the target fails if
-# any did.
+# then on the top (whose check of levels reads the slice's run), the
+# project's own checks on the results with the bad cases that need them, and
+# the hand-off views. Every step runs; the target fails if any did.
 .PHONY: signoff
 signoff:
 	status=0; \
 	$(MAKE) slice top || status=1; \
 	signoff run signoff/dtsp_slice.toml || status=1; \
 	signoff run signoff/dtsp_top.toml || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k risk-report-fails || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -503,6 +567,108 @@ check-equivalence-fails: $(CI_NETLIST) $(CI_REFERENCE) $(SLICE)/synth/dtsp_slice
 	  echo "check-equivalence-fails: exit $$status, where 1 (not equivalent) is expected"; exit 1; \
 	fi; \
 	echo "check-equivalence-fails: the changed netlist was refused, as it must be"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each level's views are built into build/views/LEVEL from its final
+# database and GDS and from the sign-off parasitics of that same layout.
+# They follow those files by content, through a sum taken on every call,
+# so that nothing here rebuilds a level or writes into its folders. The
+# target then reads every view back and checks the committed pin order.
+VIEWS_DIR       ?= $(BUILD)/views
+VIEW_WORK       := $(VIEWS_DIR)/work
+VIEW_CORNERS    := slow typ fast
+VIEW_MODES      := func shift
+corner_slow     := slow_1p08V_125C
+corner_typ      := typ_1p20V_25C
+corner_fast     := fast_1p32V_m40C
+view_sdc         = $(filter-out %.flow.sdc,$(wildcard constraints/$(1).*.sdc))
+view_inputs      = $(BUILD)/$(1)/7_final.odb $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).gds \
+                   $(SIGNOFF_DIR)/$(1)/layout/final.def $(SLICE_VIEWS_ONLY) \
+                   $(foreach corner,$(VIEW_CORNERS),$(call spef,$(1),$(corner_$(corner))))
+VIEW_ENV         = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SDC_FILE=constraints/$(1).func.sdc RC_FILE=$(RC_FILE) \
+                   SLICE_DIR=$(SLICE) VIEW_DIR=$(VIEWS_DIR)/$(1) WORK_DIR=$(VIEW_WORK)/$(1)
+
+# $(call write_views,LEVEL,CORNER,VIEWS)
+write_views      = $(VIEW_ENV) CORNERS=$(2) VIEWS="$(3)" SPEF=$(VIEWS_DIR)/$(1)/$(1)_$(2).spef \
+                   $(call run_layout,flow/views.tcl,$(VIEW_WORK)/$(1)/views_$(2).log) && \
+                   grep -h '^views:' $(VIEW_WORK)/$(1)/views_$(2).log
+
+# The parasitics are taken from sign-off only where its layout is this one.
+# $(call start_views,LEVEL)
+define start_views
+	@cmp -s $(SIGNOFF_DIR)/$(1)/layout/final.def $(BUILD)/$(1)/final/$(1).def || \
+	  { echo "views: the sign-off parasitics of $(1) are of another layout, so sign-off must run again"; exit 1; }
+	rm -rf $(VIEWS_DIR)/$(1) $(VIEW_WORK)/$(1)
+	mkdir -p $(VIEWS_DIR)/$(1)/sdc $(VIEW_WORK)/$(1)
+	cp $(BUILD)/$(1)/final/$(1).gds $(VIEWS_DIR)/$(1)/
+	cp $(call view_sdc,$(1)) $(VIEWS_DIR)/$(1)/sdc/
+	$(foreach corner,$(VIEW_CORNERS),cp $(call spef,$(1),$(corner_$(corner))) $(VIEWS_DIR)/$(1)/$(1)_$(corner).spef;)
+endef
+
+# $(call view_manifest,LEVEL)
+define view_manifest
+	cd $(VIEWS_DIR)/$(1) && find . -type f ! -name manifest.tsv -printf '%P\n' | sort | \
+	  while read -r file; do \
+	    printf '%s\t%s\t%s\n' "$$file" "$$(stat -c %s "$$file")" "$$(sha256sum < "$$file" | cut -c1-64)"; \
+	  done > manifest.tsv
+endef
+
+# $(call view_sum,LEVEL)
+define view_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^) $(call view_inputs,$(1)); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(VIEW_WORK)/dtsp_slice.sum: flow/views.tcl flow/settings/dtsp_slice.tcl $(FLOW_COMMON) \
+                             $(call view_sdc,dtsp_slice) FORCE
+	$(call view_sum,dtsp_slice)
+$(VIEW_WORK)/dtsp_top.sum: flow/views.tcl flow/settings/dtsp_top.tcl $(FLOW_COMMON) \
+                           $(call view_sdc,dtsp_top) FORCE
+	$(call view_sum,dtsp_top)
+
+# The slice's abstract and timing views are the ones the top was built on.
+$(VIEWS_DIR)/dtsp_slice/manifest.tsv: $(VIEW_WORK)/dtsp_slice.sum
+	$(call start_views,dtsp_slice)
+	cp $(SLICE_VIEWS_ONLY) $(VIEWS_DIR)/dtsp_slice/
+	$(call write_views,dtsp_slice,slow,netlist)
+	$(call view_manifest,dtsp_slice)
+
+# One session for each corner, as for the slice's views.
+$(VIEWS_DIR)/dtsp_top/manifest.tsv: $(VIEW_WORK)/dtsp_top.sum
+	$(call start_views,dtsp_top)
+	$(call write_views,dtsp_top,slow,netlist timing abstract)
+	$(call write_views,dtsp_top,typ,timing)
+	$(call write_views,dtsp_top,fast,timing)
+	$(call view_manifest,dtsp_top)
+
+# Every read-back runs, and the target fails if any failed. Each level's
+# abstract and timing views are linked in a holder at each corner, its
+# netlists are linked and annotated with each corner's parasitics, and its
+# constraints of both modes are read once.
+.PHONY: views
+views: $(VIEWS_DIR)/dtsp_slice/manifest.tsv $(VIEWS_DIR)/dtsp_top/manifest.tsv
+	status=0; \
+	for level in dtsp_slice dtsp_top; do \
+	  mkdir -p $(VIEW_WORK)/$$level/check; \
+	  for corner in $(VIEW_CORNERS); do \
+	    modes=; if [ $$corner = slow ]; then modes="$(VIEW_MODES)"; fi; \
+	    for part in abstract netlist; do \
+	      log=$(VIEW_WORK)/$$level/check/$${part}_$$corner.out; \
+	      LEVEL=$$level PART=$$part CORNER=$$corner MODES="$$modes" VIEW_DIR=$(VIEWS_DIR)/$$level \
+	        WORK_DIR=$(VIEW_WORK)/$$level/check SLICE_VIEW_DIR=$(VIEWS_DIR)/dtsp_slice \
+	        $(TIMING_SESSION) scripts/check_views.tcl > $$log 2>&1 || status=1; \
+	      grep -h '^check_views' $$log || { tail -3 $$log; status=1; }; \
+	    done; \
+	  done; \
+	  $(KLAYOUT) -zz -r scripts/check_gds.py -rd gds=$(VIEWS_DIR)/$$level/$$level.gds -rd top=$$level || status=1; \
+	done; \
+	python3 scripts/pin_order.py --def $(TOP)/final/dtsp_top.def --out $(VIEWS_DIR)/pin_order.rst \
+	  --check doc/pin_order.rst || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Housekeeping

@@ -84,6 +84,7 @@ check top_early            signoff_level dtsp_top   --early build/dtsp_top/synth
 # Own checks on bad inputs
 # -----------------------------------------------------------------------------
 
+check tm2_spacing_fails    make check-tm2-spacing-fails
 check own_checks_fail      make own-checks-fail
 
 echo

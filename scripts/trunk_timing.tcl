@@ -69,8 +69,25 @@ foreach corner $corners {
       }
       lappend slack [format %.4f [get_property $path slack]]
       lappend start [get_full_name [get_property $path startpoint]]
+      set worst($delay) $path
     }
     puts $out "enable\t$corner\t[get_full_name $pin]\t[join $slack \t]\t[join $start ,]"
+
+    # Launch clock against gate clock, and the cells of the setup path
+    set path $worst(max)
+    set flop [get_property [get_property $path startpoint] instance]
+    set launch [lindex [rise_arrival $corner [get_pins [get_full_name $flop]/CLK]] 1]
+    set gate [lindex [rise_arrival $corner [get_pins [get_full_name [get_property $pin instance]]/CLK]] 0]
+    puts $out "launch\t$corner\t[get_full_name $pin]\t$launch\t$gate\t[get_full_name $flop]"
+    set cells {}
+    foreach point [lrange [get_property $path points] 1 end-1] {
+      set cell [get_full_name [get_property [get_property $point pin] instance]]
+      if {[lindex $cells end] ne $cell} {
+        lappend cells $cell
+      }
+    }
+    set arrival [format %.4f [get_property $path arrival]]
+    puts $out "enable_path\t$corner\t[get_full_name $pin]\t$arrival\t[llength $cells]\t[join $cells ,]"
   }
 }
 
