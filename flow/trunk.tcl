@@ -161,8 +161,24 @@ foreach iterm $top_sinks {
   set group [expr {[$inst getMaster] eq $gate_master ? [$inst getName] : "free"}]
   dict lappend groups [list $region $group] $iterm
 }
-set tap_index 0
+# A channel's group is split into taps of at most clock_fanout sinks, in
+# order of height, since the tree builder leaves a compact group on one net.
+proc by_height {first second} {
+  expr {[[$first getBBox] yMin] - [[$second getBBox] yMin]}
+}
+set tap_groups {}
 dict for {key sinks} $groups {
+  if {[lindex $key 0] eq "top" || [llength $sinks] <= $clock_fanout} {
+    lappend tap_groups $key $sinks
+    continue
+  }
+  set ordered [lsort -command by_height $sinks]
+  for {set first 0} {$first < [llength $ordered]} {incr first $clock_fanout} {
+    lappend tap_groups $key [lrange $ordered $first [expr {$first + $clock_fanout - 1}]]
+  }
+}
+set tap_index 0
+foreach {key sinks} $tap_groups {
   lassign $key region group
   if {$region eq "top"} {
     set source $root_net
@@ -173,6 +189,9 @@ dict for {key sinks} $groups {
     set x [expr {($x0 + $x1) / 2.0}]
   }
   set y [expr {$trunk_y - 3 * $trunk_hop_offset}]
+  if {$region ne "top"} {
+    set y [expr {[[[lindex $sinks 0] getBBox] yMin] / double($dbu)}]
+  }
   if {$group ne "free"} {
     set box [[lindex $sinks 0] getBBox]
     set x [expr {[$box xMin] / double($dbu)}]

@@ -262,11 +262,15 @@ def check_top(layout, config, sizes, report, plan):
     report.result("pin sides", signal and not stray,
                   f"{len(signal)} signal pins on their edges" if not stray
                   else f"{len(stray)} pins off their edge, such as {stray[0]}")
-    # Strip aspect within the specification's window around 4.5 : 1
+    # Strip aspect within the specification's window around 4.5 : 1, and the
+    # die within its area limit
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     ok = abs(aspect - config["strip_aspect"]) <= config["aspect_tolerance"] + 1e-9
     report.result("strip aspect", ok, f"{aspect:.3f} : 1 against {config['strip_aspect']} : 1 "
-                  f"+- {config['aspect_tolerance']}, die {(die[2] - die[0]) * (die[3] - die[1]) / 1e6:.3f} mm2")
+                  f"+- {config['aspect_tolerance']}")
+    area = (die[2] - die[0]) * (die[3] - die[1])
+    report.result("die area", area <= config["die_area_max"],
+                  f"{area / 1e6:.3f} mm2 against {config['die_area_max'] / 1e6:.3f} mm2 at most")
 
 
 # ----------------------------------------------------------------------------

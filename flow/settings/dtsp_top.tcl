@@ -12,6 +12,7 @@
 # with channels between regions.
 set strip_aspect          4.5
 set aspect_tolerance      0.02
+set die_area_max          13150000
 set edge_margin           10.0
 set macro_halo            10.0
 set block_halo            2.0
