@@ -69,15 +69,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=reflectors",
-      "+test=offsets",
+      "+test=reflectors +host_ns=25.013 +ring_ns=50.027 +host_phase_ns=13.417 +ring_phase_ns=29.111",
+      "+test=offsets +host_ns=33.339 +ring_ns=38.833 +host_phase_ns=0.509 +ring_phase_ns=17.773",
       "+test=limits",
       "+test=first_shot",
       "+test=period",
       "+test=stall",
       "+test=resets",
       "+test=reset_sweep",
-      "+test=settings",
+      "+test=settings +host_ns=19.417 +ring_ns=66.673 +host_phase_ns=9.187 +ring_phase_ns=3.631",
       "+test=ring",
       "+test=retention"
     ]

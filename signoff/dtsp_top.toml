@@ -186,6 +186,20 @@ reason = "lockup latches where a top scan chain passes between clk_core, clk_hos
 workload = "test=workload"
 
 # ------------------------------------------------------------------------------
+#  Probe bench
+# ------------------------------------------------------------------------------
+
+# The same bench with a probe bound into every SRAM macro: the ADC port to
+# bank write latency (at most 10 cycles) and bins preloaded near the ends of
+# their range. Sign-off's own bench may not reach inside the design.
+[[extra_bench]]
+top       = "dtsp_tb"
+files     = ["tb/dtsp_tb_pkg.sv", "tb/dtsp_tb_shots.sv", "tb/dtsp_tb_host.sv", "tb/dtsp_tb_ring.sv",
+             "tb/dtsp_tb.sv", "tb/dtsp_tb_probe.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=headroom", "+test=workload"]
+
+# ------------------------------------------------------------------------------
 #  Registers that synthesis restructured
 # ------------------------------------------------------------------------------
 
@@ -201,8 +215,8 @@ reason    = "synthesis merges and moves registers of the solve pipeline; the net
 #  Design rule decks
 # ------------------------------------------------------------------------------
 
-# The kit's extra rules run on one core and had not finished on the 12.8 mm2
-# strip after more than 25 minutes. A release leaves them out at this size,
-# and so does every run of the top.
+# The kit's extra rules take about 12 minutes on the strip, on one core. A
+# release leaves them out at this size, and so does every routine run of the
+# top; they were run once on the final GDS, as recorded in run r15.
 [decks]
 extra_rules = false

@@ -12,18 +12,35 @@ module dtsp_tb;
   // Clocks, resets and time base
   // ===========================================================================
 
-  localparam real HOST_PERIOD = 20.0;
-  localparam real RING_PERIOD = 40.0;
+  // A run may set the host and ring clocks with +host_ns, +ring_ns,
+  // +host_phase_ns and +ring_phase_ns. The default first edges are offset by
+  // odd picoseconds, so that with the default periods no edge ever meets an
+  // edge or a sampling point of another clock.
+  function automatic real real_plusarg(string name, real default_value);
+    real value;
+    if ($value$plusargs({name, "=%f"}, value))
+      return value;
+    return default_value;
+  endfunction
 
-  // The first edges are offset by odd picoseconds, so that with the default
-  // clk_core period no edge ever meets an edge or a sampling point of another
-  // clock.
-  localparam real HOST_PHASE = 3.001;
-  localparam real RING_PHASE = 7.003;
+  real host_period = real_plusarg("host_ns", 20.0);
+  real ring_period = real_plusarg("ring_ns", 40.0);
+  real host_phase  = real_plusarg("host_phase_ns", 3.001);
+  real ring_phase  = real_plusarg("ring_phase_ns", 7.003);
 
-  localparam real CORE_RESET_MIN = 640.0;
-  localparam real HOST_RESET_MIN = 320.0;
-  localparam real RING_RESET_MIN = 640.0;
+  // Each reset lasts 16 cycles of the slowest clock it must reach, which is
+  // 640, 320 and 640 ns at the nominal periods.
+  function automatic real core_reset_min();
+    return 16.0 * ring_period;
+  endfunction
+
+  function automatic real host_reset_min();
+    return 16.0 * host_period;
+  endfunction
+
+  function automatic real ring_reset_min();
+    return 16.0 * ring_period;
+  endfunction
 
   // A packet whose first byte is on the ring port in the cycle after the one
   // holding the rst_ring_n release is taken at the 1st edge after the rise.
@@ -52,22 +69,22 @@ module dtsp_tb;
   end
 
   initial begin
-    #(HOST_PHASE);
+    #(host_phase);
     forever begin
       clk_host = 1'b1;
-      #(HOST_PERIOD / 2.0);
+      #(host_period / 2.0);
       clk_host = 1'b0;
-      #(HOST_PERIOD / 2.0);
+      #(host_period / 2.0);
     end
   end
 
   initial begin
-    #(RING_PHASE);
+    #(ring_phase);
     forever begin
       clk_ring = 1'b1;
-      #(RING_PERIOD / 2.0);
+      #(ring_period / 2.0);
       clk_ring = 1'b0;
-      #(RING_PERIOD / 2.0);
+      #(ring_period / 2.0);
     end
   end
 
@@ -414,6 +431,12 @@ module dtsp_tb;
   // Power-up: every reset at the given length, checks on once they act.
   task automatic bring_up(real core_ns, real host_ns, real ring_ns);
     logic [31:0] value;
+    if (core_ns < core_reset_min())
+      core_ns = core_reset_min();
+    if (host_ns < host_reset_min())
+      host_ns = host_reset_min();
+    if (ring_ns < ring_reset_min())
+      ring_ns = ring_reset_min();
     fork
       pulse_resets(core_ns, host_ns, ring_ns);
       begin
@@ -739,7 +762,7 @@ module dtsp_tb;
     repeat (item.trig_delay + BINS / 2)
       @(posedge clk_core);
     check_status(PHASE_ACQUIRE, "during the aborted acquisition");
-    pulse_resets(CORE_RESET_MIN, 0, 0);
+    pulse_resets(core_reset_min(), 0, 0);
     ring.idle(10);
     check_all_registers();
     check_status(PHASE_IDLE, "after the core reset");
@@ -748,7 +771,10 @@ module dtsp_tb;
     finish_profile("first_shot");
   endtask
 
-  // A period below the floor at the largest TD, and one just above the floor.
+  localparam int LONG_PERIOD = 32'h8_0001;
+
+  // A period below the floor at the largest TD, one just above the floor, and
+  // one above 2^19 cycles.
   task automatic run_period();
     dtsp_case item = load_case("period");
     int       floor_value;
@@ -771,9 +797,22 @@ module dtsp_tb;
     wait_shots(3);
     repeat (100)
       @(posedge clk_core);
-    pulse_resets(CORE_RESET_MIN, 0, 0);
+    pulse_resets(core_reset_min(), 0, 0);
     if (shots.triggers_checked < 7)
       fail("period: spacing above the floor was not measured");
+
+    // A period just above 2^19 cycles carries into the top bit of the shot
+    // counter. Two triggers are enough to measure it.
+    ring.idle(6);
+    write_reg(ADDR_SHOT_PERIOD, LONG_PERIOD);
+    write_reg(ADDR_SHOT_GROUPS, 1);
+    start_profile(null, 0);
+    wait_shots(2);
+    repeat (100)
+      @(posedge clk_core);
+    pulse_resets(core_reset_min(), 0, 0);
+    if (shots.triggers_checked < 9)
+      fail("period: the long period was not measured");
   endtask
 
   // Backpressure: every other cycle, random stretches, a long stop, and a
@@ -943,7 +982,7 @@ module dtsp_tb;
     logic [15:0] unmapped [10] = '{16'h000E, 16'h000F, 16'h0010, 16'h0014, 16'h0080, 16'h0104,
                                    16'h1004, 16'h4003, 16'h8000, 16'hFFFF};
     logic [31:0] value;
-    bring_up(CORE_RESET_MIN, HOST_RESET_MIN, RING_RESET_MIN);
+    bring_up(core_reset_min(), host_reset_min(), ring_reset_min());
 
     // Reset values
     check_all_registers();
@@ -1042,7 +1081,7 @@ module dtsp_tb;
     // A core reset ends the profile, and the core cannot serve the ring.
     // A START written during the reset starts nothing.
     fork
-      pulse_resets(3 * CORE_RESET_MIN, 0, 0);
+      pulse_resets(3 * core_reset_min(), 0, 0);
       begin
         ring.idle(3);
         read_reg(ADDR_ID, value, RING_REFUSED);
@@ -1054,15 +1093,71 @@ module dtsp_tb;
     check_all_registers();
     check_status(PHASE_IDLE, "after the core reset");
 
+    core_release_sweep();
+
     // A ring reset keeps the register file, a host reset changes nothing
     write_reg(ADDR_GAMMA, $urandom);
     write_reg(ADDR_SHOT_GROUPS, $urandom);
-    pulse_resets(0, 0, RING_RESET_MIN);
+    pulse_resets(0, 0, ring_reset_min());
     ring.idle(6);
     check_all_registers();
-    pulse_resets(0, HOST_RESET_MIN, 0);
+    pulse_resets(0, host_reset_min(), 0);
     check_all_registers();
     check_status(PHASE_IDLE, "after a host reset while idle");
+  endtask
+
+  // A GAMMA write whose last byte arrives at the edge before the release of
+  // a core reset, or at one of the four edges after it, with the release
+  // placed at five points of the clk_ring cycle. The status byte must tell
+  // whether the write took effect, so a write answered refused leaves GAMMA
+  // at its reset value.
+  int release_refused = 0;
+  int release_done    = 0;
+
+  task automatic core_release_step(int edge_after, real phase);
+    packet_t     request;
+    packet_t     response;
+    bit          responded;
+    logic [31:0] data = $urandom | 32'h1;
+    logic [31:0] value;
+    longint      assert_cycle;
+
+    ring.idle(12);
+    @(posedge clk_ring);
+    #(phase);
+    assert_cycle = ring_cycle;
+    request      = ring.make_request(1'b1, ADDR_GAMMA, data);
+    fork
+      pulse_resets(core_reset_min(), 0, 0);
+      begin
+        ring.send_at(request, assert_cycle + 8 + edge_after);
+        ring.await_response(ring.RESPONSE_REQUIRED, responded, response);
+      end
+    join
+    if (responded) begin
+      ring.check_executed(request, response);
+      check_outcome(response.status, $sformatf("last byte at release edge %0d", edge_after));
+      if (response.status == RING_DONE) begin
+        note_write(ADDR_GAMMA, data);
+        if (edge_after > 0 && edge_after < 4)
+          release_done++;
+      end else if (edge_after > 0 && edge_after < 4) begin
+        release_refused++;
+      end
+    end
+    ring.idle(4);
+    read_reg(ADDR_GAMMA, value);
+    if (value !== shadow[ADDR_GAMMA])
+      fail($sformatf("GAMMA %h after a write answered %b with its last byte at release edge %0d, expected %h",
+                     value, response.status, edge_after, shadow[ADDR_GAMMA]));
+  endtask
+
+  task automatic core_release_sweep();
+    for (int point = 0; point < 5; point++)
+      for (int edge_after = 0; edge_after <= 4; edge_after++)
+        core_release_step(edge_after, ring_period * (0.05 + 0.2 * point) + 0.013);
+    require(release_refused > 0 && release_done > 0,
+            "both answers to a write at the release of a core reset");
   endtask
 
   // ===========================================================================
@@ -1119,8 +1214,8 @@ module dtsp_tb;
       ring.send(request);
       begin
         wait (ring_in_valid === 1'b1);
-        #(3 * RING_PERIOD + 13.0);
-        pulse_resets(0, 0, RING_RESET_MIN);
+        #(3 * ring_period + 13.0);
+        pulse_resets(0, 0, ring_reset_min());
       end
     join
     ring.expect_quiet("after a ring reset");
@@ -1145,8 +1240,8 @@ module dtsp_tb;
                   ring.RESPONSE_OPTIONAL);
       begin
         wait (ring_out_valid === 1'b1);
-        #(2 * RING_PERIOD + 11.0);
-        pulse_resets(0, 0, RING_RESET_MIN);
+        #(2 * ring_period + 11.0);
+        pulse_resets(0, 0, ring_reset_min());
       end
     join
     if (responded)
@@ -1159,7 +1254,7 @@ module dtsp_tb;
   task automatic host_reset_in_stream();
     @(posedge clk_host);
     #(7.0);
-    pulse_resets(0, HOST_RESET_MIN, 0);
+    pulse_resets(0, host_reset_min(), 0);
     wait_not_busy("after a host reset");
     sticky[STATUS_DONE]        = 1'b1;
     sticky[STATUS_PROFILE_CUT] = 1'b1;
@@ -1174,7 +1269,7 @@ module dtsp_tb;
     @(posedge clk_host);
     #(5.0);
     fork
-      pulse_resets(CORE_RESET_MIN, 0, 0);
+      pulse_resets(core_reset_min(), 0, 0);
       begin
         ring.idle(3);
         read_reg(ADDR_SHOT_PERIOD, value, RING_REFUSED);
@@ -1188,7 +1283,7 @@ module dtsp_tb;
 
   task automatic run_resets();
     dtsp_case item = load_case("first_shot");
-    bring_up(CORE_RESET_MIN, HOST_RESET_MIN, RING_RESET_MIN);
+    bring_up(core_reset_min(), host_reset_min(), ring_reset_min());
     if (!item.loaded)
       return;
     program_case(item);
@@ -1225,7 +1320,7 @@ module dtsp_tb;
     core_reset_in_stream(item);
     start_profile(item);
     wait_shots(2);
-    pulse_resets(0, HOST_RESET_MIN, 0);
+    pulse_resets(0, host_reset_min(), 0);
     check_status(PHASE_ACQUIRE, "after a host reset in acquisition");
     finish_profile("profile after the core reset");
 
@@ -1238,10 +1333,10 @@ module dtsp_tb;
 
   task automatic pulse_kind(reset_kind_t kind);
     case (kind)
-      KIND_CORE: pulse_resets(CORE_RESET_MIN, 0, 0);
-      KIND_HOST: pulse_resets(0, HOST_RESET_MIN, 0);
-      KIND_RING: pulse_resets(0, 0, RING_RESET_MIN);
-      default:   pulse_resets(CORE_RESET_MIN, HOST_RESET_MIN, RING_RESET_MIN);
+      KIND_CORE: pulse_resets(core_reset_min(), 0, 0);
+      KIND_HOST: pulse_resets(0, host_reset_min(), 0);
+      KIND_RING: pulse_resets(0, 0, ring_reset_min());
+      default:   pulse_resets(core_reset_min(), host_reset_min(), ring_reset_min());
     endcase
   endtask
 
@@ -1318,7 +1413,7 @@ module dtsp_tb;
   task automatic word_step(dtsp_case item, reset_kind_t kind, int step, int word);
     wait_words(word);
     @(posedge clk_host);
-    #(step * HOST_PERIOD + 7.0);
+    #(step * host_period + 7.0);
     pulse_kind(kind);
     if (kind == KIND_HOST) begin
       wait_not_busy("after a host reset step");
@@ -1340,7 +1435,7 @@ module dtsp_tb;
     int          window;
     logic [31:0] value;
 
-    bring_up(CORE_RESET_MIN, HOST_RESET_MIN, RING_RESET_MIN);
+    bring_up(core_reset_min(), host_reset_min(), ring_reset_min());
     if (!item.loaded)
       return;
     if (!$value$plusargs("word_steps=%d", word_steps))
@@ -1364,7 +1459,7 @@ module dtsp_tb;
       read_reg(ADDR_STATUS, value);
       window -= 110;
     end
-    pulse_resets(CORE_RESET_MIN, HOST_RESET_MIN, RING_RESET_MIN);
+    pulse_resets(core_reset_min(), host_reset_min(), ring_reset_min());
     ring.idle(6);
     check_all_registers();
     check_status(PHASE_IDLE, "after all resets from a random state");
@@ -1373,13 +1468,13 @@ module dtsp_tb;
     // Each reset through every cycle of a ring access
     write_reg(ADDR_GAMMA, $urandom);
     for (int step = 0; step < 34; step++)
-      ring_step(KIND_RING, step, RING_PERIOD);
+      ring_step(KIND_RING, step, ring_period);
     for (int step = 0; step < 8; step++)
-      ring_step(KIND_HOST, step, RING_PERIOD);
+      ring_step(KIND_HOST, step, ring_period);
     for (int step = 0; step < 112; step++)
       ring_step(KIND_CORE, step, core_period);
     for (int step = 0; step < 34; step++)
-      ring_step(KIND_ALL, step, RING_PERIOD);
+      ring_step(KIND_ALL, step, ring_period);
 
     // Host and core resets through the cycles of a host word
     program_case(item);
@@ -1474,7 +1569,7 @@ module dtsp_tb;
       begin
         wait (ring_in_valid === 1'b1);
         #(step * core_period + 13.0);
-        pulse_resets(CORE_RESET_MIN, 0, 0);
+        pulse_resets(core_reset_min(), 0, 0);
       end
     join
 
@@ -1537,8 +1632,8 @@ module dtsp_tb;
     // state never runs in the functional mode. Each is held for its minimum
     // length after the return to the functional mode.
     fork
-      pulse_resets(CORE_RESET_MIN + SHIFT_EXIT, HOST_RESET_MIN + SHIFT_EXIT,
-                   RING_RESET_MIN + SHIFT_EXIT);
+      pulse_resets(core_reset_min() + SHIFT_EXIT, host_reset_min() + SHIFT_EXIT,
+                   ring_reset_min() + SHIFT_EXIT);
       begin
         #(SHIFT_EXIT);
         scan_en        = 1'b0;
@@ -1557,7 +1652,7 @@ module dtsp_tb;
     int       cut_word;
     int       other_word;
     int       count;
-    bring_up(CORE_RESET_MIN, HOST_RESET_MIN, RING_RESET_MIN);
+    bring_up(core_reset_min(), host_reset_min(), ring_reset_min());
     if (!item.loaded)
       return;
     program_case(item);
@@ -1609,6 +1704,141 @@ module dtsp_tb;
   endtask
 
   // ===========================================================================
+  // Headroom run
+  // ===========================================================================
+
+  // Peaks of M times each slice's code go into its banks after its first
+  // shot. The two correlations of a channel then add to 2 L M at the peak bin
+  // and cancel elsewhere (Golay pair), so only the peak bins leave the case's
+  // expected words. 2 L M is 2^38 - 2^22 + 2^20, around which log2fix does not
+  // move for a case sum below 2^20, so peaks in both channels give R = 0.
+  localparam int PEAK_SIZE = 32'h7FFF_A000;
+  localparam int PEAKS     = 6;
+
+  typedef struct {
+    int bin;
+    int anti_stokes;
+    int stokes;
+  } peak_t;
+
+  function automatic peak_t peak(int index);
+    peak_t result;
+    case (index)
+      0:       result = '{4, 1, 1};
+      1:       result = '{8000, -1, -1};
+      2:       result = '{12000, 1, -1};
+      3:       result = '{12100, -1, 1};
+      4:       result = '{14000, 1, 0};
+      default: result = '{BINS - code_length, 1, 1};
+    endcase
+    return result;
+  endfunction
+
+  function automatic logic [15:0] peak_temperature(dtsp_case item, peak_t where);
+    logic [63:0] word   = offset_memory[where.bin / 4];
+    longint      offset = longint'($signed(word[16 * (where.bin % 4) +: 16])) <<< 4;
+    longint      atten  = (longint'($signed(item.atten)) * where.bin) >>> 8;
+    longint      divisor = offset + atten;
+    if (where.anti_stokes <= 0 || where.stokes <= 0)
+      return 16'hFFFF;
+    if (divisor <= 0 || longint'(item.gamma) >= 64'hFFFF * divisor
+        || where.bin > BINS - code_length)
+      return 16'hFFFF;
+    return 16'(longint'(item.gamma) / divisor);
+  endfunction
+
+  // Adds the peaks to the banks of the slices of one code.
+  task automatic add_peaks(int code);
+    bit          code_a [MAX_LENGTH];
+    bit          code_b [MAX_LENGTH];
+    peak_t       where;
+    int          sign;
+    int          bin;
+    int          word;
+    logic [63:0] stored;
+    logic [31:0] half;
+    golay_codes(code_length, code_a, code_b);
+    for (int slice = code; slice < 4; slice += 2)
+      for (int index = 0; index < PEAKS; index++) begin
+        where = peak(index);
+        sign  = (slice < 2) ? where.anti_stokes : where.stokes;
+        for (int k = 0; k < code_length && sign != 0; k++) begin
+          bin    = where.bin + k;
+          word   = bin / 2;
+          bank_access(slice, word % 4, word / 4, 1'b0, stored);
+          half   = stored[32 * (bin % 2) +: 32];
+          if (((code == 0) ? code_a[k] : code_b[k]) ^ (sign < 0))
+            half = half + PEAK_SIZE;
+          else
+            half = half - PEAK_SIZE;
+          stored[32 * (bin % 2) +: 32] = half;
+          bank_access(slice, word % 4, word / 4, 1'b1, stored);
+        end
+      end
+  endtask
+
+  task automatic run_headroom();
+    dtsp_case item = new("first_shot");
+    string    folder;
+    peak_t    where;
+    int       word;
+    bring_up(1000.0, 1000.0, 1000.0);
+    if (!banks_visible()) begin
+      fail("the headroom run needs the bank probe of tb/dtsp_tb_probe.sv");
+      return;
+    end
+    if (!$value$plusargs("cases=%s", folder))
+      folder = "tests/cases";
+    if (!item.load(folder))
+      return;
+    if (item.shot_groups != 1)
+      fail("the headroom run needs a case of one group");
+    program_case(item);
+    for (int index = 0; index < PEAKS; index++) begin
+      where = peak(index);
+      word  = where.bin / 2;
+      item.expected[word][16 * (where.bin % 2) +: 16] = peak_temperature(item, where);
+    end
+    host.ready_mode    = host.READY_RANDOM;
+    host.ready_percent = 80;
+    start_profile(item);
+
+    // The backdoor acts between clock edges, after the slices' first shot
+    // and before the complement shot reads any word of a peak.
+    wait_shots(2);
+    #(1.0);
+    add_peaks(0);
+    wait_shots(4);
+    #(1.0);
+    add_peaks(1);
+    finish_profile("headroom");
+  endtask
+
+  // ===========================================================================
+  // Group count run
+  // ===========================================================================
+
+  // 257 groups carry the group counter into bit 8. The host stays in reset,
+  // so the decode of the random data is dropped, and no trigger may follow
+  // the last shot. This run takes about 17 million cycles and is not one of
+  // the sign-off's runs.
+  localparam int MANY_GROUPS = 257;
+
+  task automatic run_groups();
+    bring_up(1000.0, 1000.0, 1000.0);
+    write_reg(ADDR_SHOT_GROUPS, MANY_GROUPS);
+    rst_host_n = 1'b0;
+    start_profile(null, 0);
+    wait_shots(4 * MANY_GROUPS);
+    repeat (shots.period + 200)
+      @(posedge clk_core);
+    pulse_resets(core_reset_min(), 0, 0);
+    rst_host_n = 1'b1;
+    ring.idle(600);
+    require(shots.triggers_checked == 4 * MANY_GROUPS, "every trigger of 257 groups");
+  endtask
+
+  // ===========================================================================
   // Run selection, watchdog and verdict
   // ===========================================================================
 
@@ -1617,12 +1847,14 @@ module dtsp_tb;
   function automatic real run_limit(string name);
     case (name)
       "workload", "stall":  return 3.0e6;
-      "settings":           return 4.5e6;
+      "settings":           return 5.0e6;
       "resets":             return 6.0e6;
       "reset_sweep":        return 1.5e7;
       "ring":               return 1.5e6;
       "retention":          return 8.0e6;
-      default:              return 2.5e6;
+      "period":             return 1.0e7;
+      "groups":             return 2.2e8;
+      default:              return 3.0e6;
     endcase
   endfunction
 
@@ -1646,6 +1878,10 @@ module dtsp_tb;
              shots.bins_driven);
     $display("SUMMARY ring: %0d packets sent, %0d answers checked, worst turnaround %0d cycles",
              ring.packets_sent, ring.packets_checked, ring.turnaround_worst);
+    if (banks_visible())
+      $display("SUMMARY bank writes: %0d bins, %0d whole shots, latency %0d to %0d cycles (even), %0d to %0d (odd)",
+               shots.latency_checked, shots.shots_written, shots.latency_low[0],
+               shots.latency_high[0], shots.latency_low[1], shots.latency_high[1]);
     $display("SUMMARY %0d errors in %0.1f us simulated", errors, $realtime / 1000.0);
   endfunction
 
@@ -1679,14 +1915,17 @@ module dtsp_tb;
   initial if (selected("settings"))    begin run_settings();                     run_finished = 1; end
   initial if (selected("ring"))        begin run_ring();                         run_finished = 1; end
   initial if (selected("retention"))   begin run_retention();                    run_finished = 1; end
+  initial if (selected("headroom"))    begin run_headroom();                     run_finished = 1; end
+  initial if (selected("groups"))      begin run_groups();                       run_finished = 1; end
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    note($sformatf("run %s, clk_core period %0.3f ns", test_name, core_period));
+    note($sformatf("run %s, clk_core %0.3f ns, clk_host %0.3f ns, clk_ring %0.3f ns", test_name,
+                   core_period, host_period, ring_period));
     if (!(test_name inside {"workload", "reflectors", "offsets", "limits", "first_shot", "period",
                             "stall", "resets", "reset_sweep", "settings", "ring",
-                            "retention"})) begin
+                            "retention", "headroom", "groups"})) begin
       fail($sformatf("unknown run %s", test_name));
       run_finished = 1;
     end
@@ -1697,7 +1936,7 @@ module dtsp_tb;
     require(shots.idle_cycles_checked > 1000, "the idle laser outputs");
     require(host.idle_checked > 1000, "the idle host port");
     case (test_name)
-      "workload", "reflectors", "offsets", "limits", "first_shot":
+      "workload", "reflectors", "offsets", "limits", "first_shot", "headroom":
         require(host.profiles_done == 1 && host.words_checked == WORDS, "one full profile");
       "period":
         require(host.profiles_done == 1 && shots.triggers_checked >= 7, "the trigger spacing");
@@ -1711,6 +1950,17 @@ module dtsp_tb;
     if (shots.triggers_checked > 0)
       require(shots.code_cycles_checked
               >= code_length * (shots.triggers_checked - shots.shots_cut), "the code bits");
+
+    // ADC port to bank write, where the probe is compiled in
+    if (banks_visible()) begin
+      shots.check_shots_written();
+      if (shots.triggers_checked > 0)
+        require(shots.latency_checked > 0, "the bank writes");
+      if (shots.latency_checked > 0) begin
+        $display("FIGURE adc_to_bank_min_cycles %0d", shots.latency_low[1]);
+        $display("FIGURE adc_to_bank_max_cycles %0d", shots.latency_high[0]);
+      end
+    end
     summary();
     if (errors == 0)
       $display("BENCH PASS");

@@ -121,6 +121,65 @@ package dtsp_tb_pkg;
   endfunction
 
   // ===========================================================================
+  // Bank backdoor
+  // ===========================================================================
+
+  // tb/dtsp_tb_probe.sv binds a probe into every SRAM macro. Each probe of a
+  // slice bank counts itself here, serves backdoor requests for its own
+  // array and reports every write at the macro pins. The sign-off's own
+  // bench build does not compile the probe, so there the count stays at zero
+  // and the runs that need it refuse to run.
+  typedef struct {
+    int  slice;
+    int  bank;
+    int  address;
+    real time_ns;
+  } bank_write_t;
+
+  int          bank_probes = 0;
+  bank_write_t bank_writes [$];
+
+  // One backdoor request at a time, served in zero time by the probe of the
+  // named bank
+  event        backdoor_go;
+  int          backdoor_slice   = 0;
+  int          backdoor_bank    = 0;
+  int          backdoor_address = 0;
+  bit          backdoor_write   = 0;
+  logic [63:0] backdoor_data    = '0;
+  int          backdoor_served  = 0;
+
+  function automatic void note_bank_write(int slice, int bank, int address, real time_ns);
+    bank_write_t entry;
+    entry.slice   = slice;
+    entry.bank    = bank;
+    entry.address = address;
+    entry.time_ns = time_ns;
+    bank_writes.push_back(entry);
+  endfunction
+
+  function automatic bit banks_visible();
+    return bank_probes == 16;
+  endfunction
+
+  task automatic bank_access(int slice, int bank, int address, bit write,
+                             inout logic [63:0] data);
+    int served = backdoor_served;
+    backdoor_slice   = slice;
+    backdoor_bank    = bank;
+    backdoor_address = address;
+    backdoor_write   = write;
+    backdoor_data    = data;
+
+    // Every probe waits for the event again within the step that served the
+    // previous request, so a picosecond later all of them are listening.
+    #(0.001);
+    ->backdoor_go;
+    wait (backdoor_served != served);
+    data = backdoor_data;
+  endtask
+
+  // ===========================================================================
   // Codes
   // ===========================================================================
 

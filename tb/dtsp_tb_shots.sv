@@ -61,6 +61,18 @@ module dtsp_tb_shots
   int          shots_cut           = 0;
   int          silent_errors       = 0;
 
+  // Bank writes seen by the probe, against the bins at the ADC port
+  localparam int LATENCY_LIMIT = 10;
+
+  real         edge_time           = 0.0;
+  real         edge_step           = 1.0;
+  longint      slice_window [4]    = '{0, 0, 0, 0};
+  int          slice_word [4]      = '{-1, -1, -1, -1};
+  int          latency_low [2]     = '{1000, 1000};
+  int          latency_high [2]    = '{0, 0};
+  longint      latency_checked     = 0;
+  int          shots_written       = 0;
+
   initial begin
     acquisitions = 0;
     adc_as_data  = '0;
@@ -127,9 +139,12 @@ module dtsp_tb_shots
 
   always begin
     @(posedge clk_core);
+    edge_step = $realtime - edge_time;
+    edge_time = $realtime;
     #(SKEW);
     if (checking)
       check_laser();
+    check_bank_writes();
     drive_adc();
   end
 
@@ -246,6 +261,78 @@ module dtsp_tb_shots
     return {second[13:0], first[13:0]};
   endfunction
 
+  // ===========================================================================
+  // ADC port to bank write
+  // ===========================================================================
+
+  // Each slice of the shot's code writes words 0 to 8191 of the shot in
+  // order. The latency of a bin counts the clk_core cycles from the edge
+  // that registers it at the ADC port to the edge that writes its word at
+  // the macro pins, so the even bin also waits for its partner.
+  function automatic void open_bank_shot(int code);
+    if (!banks_visible())
+      return;
+    for (int slice = 0; slice < 4; slice++) begin
+      if (slice % 2 != code)
+        continue;
+      if (checking && slice_word[slice] >= 0 && slice_word[slice] < BINS / 2)
+        fail($sformatf("slice %0d wrote only %0d words of its previous shot", slice,
+                       slice_word[slice]));
+      slice_word[slice]   = 0;
+      slice_window[slice] = window_start;
+    end
+  endfunction
+
+  function automatic void check_bank_writes();
+    bank_write_t entry;
+    longint      write_edge;
+    longint      latency;
+    int          word;
+    while (bank_writes.size() > 0) begin
+      entry      = bank_writes.pop_front();
+      word       = entry.bank + 4 * entry.address;
+      write_edge = core_cycle - longint'((edge_time - entry.time_ns) / edge_step);
+      if (!checking || !rst_core_n || slice_word[entry.slice] < 0
+          || slice_word[entry.slice] >= BINS / 2)
+        continue;
+      if (word != slice_word[entry.slice]) begin
+        fail($sformatf("slice %0d wrote word %0d, expected word %0d of the shot", entry.slice,
+                       word, slice_word[entry.slice]));
+        slice_word[entry.slice] = -1;
+        continue;
+      end
+      for (int half = 0; half < 2; half++) begin
+        latency = write_edge - (slice_window[entry.slice] + 2 * word + half + 1);
+        if (latency < latency_low[half])
+          latency_low[half] = int'(latency);
+        if (latency > latency_high[half])
+          latency_high[half] = int'(latency);
+        if (latency > LATENCY_LIMIT)
+          fail($sformatf("slice %0d bin %0d written %0d cycles after the ADC port, limit %0d",
+                         entry.slice, 2 * word + half, latency, LATENCY_LIMIT));
+        latency_checked++;
+      end
+      slice_word[entry.slice]++;
+      if (slice_word[entry.slice] == BINS / 2)
+        shots_written++;
+    end
+  endfunction
+
+  // A core reset abandons the shots in progress.
+  always @(negedge rst_core_n) begin
+    foreach (slice_word[slice])
+      slice_word[slice] = -1;
+    bank_writes.delete();
+  end
+
+  // Every shot that was opened has been written whole.
+  function automatic void check_shots_written();
+    foreach (slice_word[slice])
+      if (slice_word[slice] >= 0 && slice_word[slice] < BINS / 2)
+        fail($sformatf("slice %0d wrote only %0d words of its last shot", slice,
+                       slice_word[slice]));
+  endfunction
+
   function automatic void drive_adc();
     longint bin;
     int     shot_type;
@@ -259,6 +346,7 @@ module dtsp_tb_shots
       window_open  = 1;
       shot_type    = drive_shot % 4;
       drive_shot++;
+      open_bank_shot(shot_type / 2);
     end
 
     bin = core_cycle - window_start;
