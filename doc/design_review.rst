@@ -133,6 +133,69 @@ reading of the plan. No target was relaxed.
 |      | configurations in one profile. |          | until the profile's last word. |                      |
 +------+--------------------------------+----------+--------------------------------+----------------------+
 
+Review of the 4.5:1 floorplan
+=============================
+
+The floorplan was changed for the strip's aspect ratio of 4.5:1 and for a top
+route that does not depend on the placement seed (Melfort-DTSP Specification,
+sections 12.2 and 12.3). That change was reviewed against the requirements by
+working area, routing tracks and timing across the new outline, on the first
+layout built from it. The faults found are given below, each with its fix and
+the run or check that covers it.
+
++------+--------------------------------+----------+--------------------------------+----------------------+
+| Id   | Failing case                   | Severity | Fix                            | Covered by           |
++======+================================+==========+================================+======================+
+| F1   | The placer's own buffers stood | high     | Global placement at the top    | run r15, seeds 1 to  |
+|      | over the slices and were       |          | leaves the netlist alone, and  | 3; the bus report's  |
+|      | legalized up to 809 um away    |          | cells left over a slice or in  | repeaters and slews  |
+|      | into the channels. 81 of 211   |          | a channel return to the top    | per bus, and the     |
+|      | nets over ``u_slice_0`` were   |          | region's edge before           | floorplan check's    |
+|      | driven by them, such as a 1.6  |          | legalization.                  | keep-outs            |
+|      | mm run from a buf_1 on         |          |                                |                      |
+|      | ``u_slice_3/corr_data[27]``.   |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| F2   | Only 27 of 84 transport flops  | medium   | The flops drive the slice pins | the global placement |
+|      | reached their channels, since  |          | directly once the placer adds  | stage, which fails   |
+|      | the search stopped at the      |          | no buffers, and the stage      | unless 84 flops are  |
+|      | placer's inverters.            |          | fails unless all 84 are moved. | moved                |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| F3   | Channel 0 cannot hold the      | medium   | A fifth of the nets over the   | run r15: global      |
+|      | repeaters of about 246 nets on |          | slices take lanes in each band | route tightest at 77 |
+|      | the corridor's 46 rows of 5    |          | north and south of the slices, | to 85%, no detailed  |
+|      | ``sg13g2_buf_8`` (102%, 137%   |          | with their repeaters in the    | route violation at   |
+|      | with its flops, trunk cells    |          | band's rows within the         | seeds 1 to 3         |
+|      | and diodes).                   |          | channels.                      |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| F4   | The floorplan check could not  | medium   | The check now holds the die    | make check-floorplan |
+|      | fail on the new claims: it did |          | area to the specification's    | and its bad case     |
+|      | not hold the die area, and it  |          | limit as well as the aspect.   |                      |
+|      | measured channel 0 from the    |          | Cells over a slice already     |                      |
+|      | plan's own region width.       |          | fail its keep-out check.       |                      |
+|      |                                |          | Channel 0 is still measured    |                      |
+|      |                                |          | from the plan.                 |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| F5   | The region's width was derived | low      | The derivation counts the band | the floorplan stage  |
+|      | from 1.15 times the            |          | between the macros. A top 8.5% |  and the sign-off    |
+|      | synthesized area, while the    |          | larger would take one more     | goal on the die area |
+|      | placed top holds 1.49 times    |          | strap pitch and k = 12, a      |                      |
+|      | it. The column alone would     |          | strip of 13.42 mm2 over the    |                      |
+|      | need 357 um at 55%.            |          | limit, which the check and the |                      |
+|      |                                |          | sign-off goal refuse.          |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| F6   | The trunk's description gave   | low      | Section 11.4 is rewritten from | make trunk-report    |
+|      | the port at y = 786.24 um, one |          | the trunk report of r15.       |                      |
+|      | solve gate copy per channel    |          |                                |                      |
+|      | and the pads of the old strip. |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+
+The review found the die area (13.10 mm2) and aspect (4.508:1) within the
+specification's limits, 60% of the corridor's adjusted Metal5 tracks used over
+``u_slice_0``, the south pins within the column with 6.9 um to spare, and a
+setup slack of at least 1.43 ns at the slow corner on every path across the
+strip. It did not check IR drop, DRC, LVS or shift-mode timing, which the
+sign-off run covers.
+
 The bench runs are those of the top-level testbench. The idle-power script
 (on the routed netlist) and the utilization script (on the placed slice) run in
 make signoff. Both are planned for the first full layout and do not exist yet.

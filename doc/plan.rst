@@ -783,24 +783,24 @@ about 4.9 mm of added wire each through channels that are 32.6 um wide and
 already carry the corridor's repeaters. Padding costs ten buffers.
 
 The port ``clk_core`` lies on the west edge at the band's centre line
-(y = 786.24 um), level with the four slice clock pins. The trunk cells are
-listed below, with their places in the top's coordinates.
+(y = 852.60 um), level with the four slice clock pins. The trunk cells are
+listed below, with their places in the top's coordinates (run r15).
 
 +----------------------+------------------+----------------------------+------------------------+
 | Cell                 | Type             | Place (um)                 | Drives                 |
 +======================+==================+============================+========================+
-| ``trunk_root``       | ``sg13g2_buf_16``| 12.0, 786.2                | hop 0, top region taps |
+| ``trunk_root``       | ``sg13g2_buf_16``| 12.0, 854.3                | hop 0, top region taps |
 +----------------------+------------------+----------------------------+------------------------+
-| ``trunk_hop_0`` to   | ``sg13g2_buf_16``| channel centre less 4 um,  | next hop, the channel's|
-| ``trunk_hop_3``      |                  | y about 794 (1126.6,       | slice branch and taps  |
-|                      |                  | 2770.6, 4404.0, 6053.8)    |                        |
+| ``trunk_hop_0`` to   | ``sg13g2_buf_16``| in each channel, y 824 to  | next hop, the channel's|
+| ``trunk_hop_3``      |                  | 862 (1116.0, 2775.8,       | slice branch and taps  |
+|                      |                  | 4403.0, 6047.0)            |                        |
 +----------------------+------------------+----------------------------+------------------------+
 | ``trunk_pad_*``      | ``sg13g2_buf_4`` | in the branch's channel    | 6, 3, 1 and 0 in the   |
 |                      |                  |                            | branches of slices 0   |
 |                      |                  |                            | to 3                   |
 +----------------------+------------------+----------------------------+------------------------+
-| ``trunk_entry_0`` to | ``sg13g2_buf_8`` | channel's east edge less   | the slice clock pin    |
-| ``trunk_entry_3``    |                  | 6 um, at the pin           |                        |
+| ``trunk_entry_0`` to | ``sg13g2_buf_8`` | channel's east side, at    | the slice clock pin    |
+| ``trunk_entry_3``    |                  | the pin                    |                        |
 +----------------------+------------------+----------------------------+------------------------+
 | ``trunk_tap_*``      | ``sg13g2_buf_8`` | top region and channels    | one group of top sinks |
 +----------------------+------------------+----------------------------+------------------------+
@@ -812,55 +812,54 @@ corridor.
 
 The top's own sinks are grouped by region (top region or channel) and by the
 clock gate behind which they sit. Each group has its own tap on the trunk
-nearby: the top region's on the root, a channel's on its hop. The clock trees
-below the taps are built by the tree builder, then each tap gets pads until its
-group's mean arrival meets the slice sinks' mean arrival. The regional gate
-``u_solve_gate`` clocks the correlation transport flops in every channel, so
-it has a copy in each channel (``u_solve_gate.u_cell_region_0`` to
-``_region_3``) with the same enable and test enable. The local gates get a
-copy in the same way wherever their flops lie in more than one region. No
-gated tree then runs the length of the strip.
+nearby: the top region's on the root, a channel's on its hop. A channel's
+group is split by height into taps of at most 8 sinks, since the tree builder
+leaves a compact group on one net, and the 21 transport flops of each channel
+would break the fanout limit. The clock trees below the taps are built by the
+tree builder, then each tap gets pads until its group's mean arrival meets the
+slice sinks' mean arrival. A local or regional gate whose flops lie in more
+than one region gets a copy in each with the same enable and test enable. With
+the correlation capture flops in the top region, only the solve gate and the
+conditioner's gate have a copy (``_region_top``). No gated tree runs the
+length of the strip.
 
-The arrivals reached after routing, on extracted wires, are given below.
-The slice's internal latency is that of its own timing views, from the slice
-clock pin to the earliest and the latest of its registers and banks. Each
-slice's sinks are counted from its entry through that range.
+The arrivals reached after routing, on sign-off's parasitics (run r15,
+``make trunk-report``), are given below.
 
 +--------------------------------------------+----------------+----------------+
 | Figure                                     | Slow corner    | Fast corner    |
 +============================================+================+================+
-| slice entries 0 to 3 (ns)                  | 1.262, 1.105,  | 0.541, 0.497,  |
-|                                            | 1.071, 1.077   | 0.501, 0.533   |
+| slice entries 0 to 3 (ns)                  | 1.519, 1.394,  | 0.680, 0.661,  |
+|                                            | 1.413, 1.481   | 0.702, 0.769   |
 +--------------------------------------------+----------------+----------------+
-| spread of the four entries (ns), limit 0.3 | 0.191          | 0.043          |
+| spread of the four entries (ns), limit 0.3 | 0.125          | 0.108          |
 +--------------------------------------------+----------------+----------------+
-| slice internal latency (ns)                | 0.88 to 1.11   | 0.39 to 0.49   |
+| slice sinks, insertion (ns)                | 2.574 to 2.699 | 1.171 to 1.279 |
 +--------------------------------------------+----------------+----------------+
-| slice sinks, mean (ns)                     | 2.124          | 0.958          |
+| skew within a slice (ns)                   | 0.068          | 0.025          |
 +--------------------------------------------+----------------+----------------+
-| top sinks (ns)                             | 1.992 to 2.333 | 0.920 to 0.992 |
+| solve region and other top sinks,          | 2.708, 2.622   | 1.217, 1.222   |
+| insertion (ns)                             |                |                |
 +--------------------------------------------+----------------+----------------+
-| insertion delay, port to any core sink     | 2.373          | 1.031          |
+| insertion delay, port to any core sink     | 2.708          | 1.279          |
 | (ns), limit 5.1                            |                |                |
 +--------------------------------------------+----------------+----------------+
-| skew over all core sinks (ns), limit 0.7   | 0.421          | 0.143          |
+| skew over all core sinks (ns), limit 0.7   | 0.216          | 0.191          |
 +--------------------------------------------+----------------+----------------+
 
-The insertion delay is about 1.2 ns below the estimate of section 11.3, since
-the slice tree takes 0.88 to 1.11 ns where 1.5 ns was planned and the regional
-gate stands at the slice pin. The laser flops therefore see their clock well
-before the 3.9 ns that the laser port allows.
+The insertion delay is about 0.9 ns below the estimate of section 11.3, since
+the slice tree takes less than planned and the regional gate stands at the
+slice pin. The laser flops therefore see their clock well before the 3.9 ns
+that the laser port allows.
 
-The branches are padded on estimated wires behind the tree. Pads scale with
-the corner and wire does not, so each pad goes to the earliest entry of the
-corner with the wider spread. Extraction then reads the far entries earlier
-than the estimate did: the slow spread rose from 0.11 to 0.19 ns and the fast
-one fell from 0.14 to 0.04 ns.
-
-Every enable path from the sequencer through its AND gate to a regional gate
-closes in one cycle. The tightest setup is 7.46 ns to the solve gate's copy in
-channel 3 and 7.47 ns to the enable of ``u_slice_3`` at the slow corner, and
-the tightest hold is 0.43 ns at the fast corner.
+Every enable path from the sequencer through its gate to a regional gate
+closes in one cycle. The tightest setup is 7.075 ns to the enable of
+``u_slice_3`` at the slow corner, through six cells (the sequencer's AND gate,
+four channel repeaters and the slice's input buffer), and the tightest hold is
+0.492 ns at the fast corner, to the solve gate's copy. The far slice's gate
+clock arrives 1.23 ns before the sequencer flop's clock at the slow corner, and
+that early clock takes no more than the 1.36 ns of the slowest case from any
+enable path's cycle.
 
 
 
@@ -884,69 +883,115 @@ utilization of 52%:
 - Height: ``2 x (626.70 + 2 x 10) + 466.1 = 1,759.5 um``, rounded up to
   466 rows of 3.78 um, that is 1,761.48 um. The band is then 468.08 um high.
 
-The outline is 1,608.96 x 1,761.48 um, and the estimated cell area fills the
-band to ``0.39 / (1,608.96 x 468.08) = 51.8%``. Slice utilization is the
-standard-cell area (tree and repair buffers included, fill, decap and taps
-excluded) over the slice core area less the macros and their halos. The band
-height is set from the cell area of the trial placement, and the outline is
-fixed at RTL freeze.
+The estimate gave an outline of 1,608.96 x 1,761.48 um. The band height was
+then set from the cell area of the trial placement (186,100 um2 synthesized,
+1.54 times that when placed with tree and repair buffers) and the outline fixed
+at RTL freeze, as given below.
+
++--------------------------+---------------------------+
+| Figure                   | Slice at RTL freeze       |
++==========================+===========================+
+| outline                  | 1,608.96 x 1,636.74 um    |
++--------------------------+---------------------------+
+| die area                 | 2.633 mm2                 |
++--------------------------+---------------------------+
+| band                     | y = 646.70 to 990.04 um   |
++--------------------------+---------------------------+
+| Metal5 corridor          | y = 723.66 to 912.66 um   |
++--------------------------+---------------------------+
+
+Slice utilization is the standard-cell area (tree and repair buffers included,
+fill, decap and taps excluded) over the slice core area less the macros and
+their halos. It is held at 52% by the project's own check.
 
 12.2 Strip and top region
 -------------------------
 
-The slices sit 10 um in from the north and south edges of the strip, snapped to
-the row grid (11.34 um). The strip is therefore
-``1,761.48 + 2 x 11.34 = 1,784.16 um`` high and 4.5:1 asks for 8,028.72 um. The
-channels between regions set the slice pitch, which must be a whole number of
-power strap pitches (section 12.5). A strap pitch of 82.08 um and channels of
-32.64 um give a slice pitch of ``20 x 82.08 = 1,641.60 um``. The four slices
-then take ``3 x 1,641.60 + 1,608.96 = 6,533.76 um``, and with a 10.08 um margin
-at the east end the top region and its channel take the remaining 1,484.88 um,
-rounded to 18 strap pitches (1,477.44 um). The top region is therefore 1,444.80
-um wide, and the strip is 8,021.28 x 1,784.16 um, or 4.50:1. The regions follow
-the data flow from west to east, as given below.
+The strip's width follows from the slices and the top region, and its height
+is then chosen for the aspect ratio of 4.5:1. A strap pitch of 82.08 um and
+channels of 32.64 um give a slice pitch of ``20 x 82.08 = 1,641.60 um``, and
+the four slices take ``3 x 1,641.60 + 1,608.96 = 6,533.76 um``. The top region
+must hold an offset macro with its halos (804.48 um) and the top's logic
+(234,500 um2 synthesized, 1.15 times that when placed) at 55% over the strip's
+height, about 290 um. With its channel that is about 1,125 um, rounded up to
+14 strap pitches (1,149.12 um), so that the first slice starts on a strap. The
+top region is therefore 1,116.48 um wide and, with a block halo of 2.40 um at
+the east end, the strip is 7,685.28 um wide.
+
+The slices are placed in the middle of the strip's height, with equal bands to
+the north and south on the row grid. A band of k rows gives a height of
+``1,636.74 + 2 x 3.78 k``, and the flow takes the k whose aspect ratio is
+nearest 4.5:1, as listed below.
+
++----------+--------------+--------------+----------------+
+| k        | Band (um)    | Height (um)  | Aspect         |
++==========+==============+==============+================+
+| 3        | 11.34        | 1,659.42     | 4.63           |
++----------+--------------+--------------+----------------+
+| 8        | 30.24        | 1,697.22     | 4.53           |
++----------+--------------+--------------+----------------+
+| 9        | 34.02        | 1,704.78     | 4.51           |
++----------+--------------+--------------+----------------+
+| 10       | 37.80        | 1,712.34     | 4.49           |
++----------+--------------+--------------+----------------+
+
+With k = 9 the strip is 7,685.28 x 1,704.78 um, 13.10 mm2, at 4.508:1, within
+the specification's window of 4.48 to 4.52 and its area limit of 13.15 mm2.
+The column for the logic is sized from 1.15 times the synthesized area, while
+the placed top holds about 1.49 times it with its tree, repair buffers and
+repeaters. The column alone would then need about 357 um at 55%, and the
+layout holds because a third of the top's cells stand in the band between the
+offset macros. A top more than 8.5% larger at synthesis takes one more strap
+pitch, and the band that then suits 4.5:1 (k = 12) gives a strip of 13.42
+mm2, over the area limit. The floorplan check and the sign-off goal refuse
+such a strip. The regions follow the data flow from west to east, as given
+below.
 
 +------------------+----------------+----------------+
 | Region           | West x (um)    | East x (um)    |
 +==================+================+================+
-| top region       | 0              | 1,444.80       |
+| top region       | 0              | 1,116.48       |
 +------------------+----------------+----------------+
-| channel          | 1,444.80       | 1,477.44       |
+| channel 0        | 1,116.48       | 1,149.12       |
 +------------------+----------------+----------------+
-| ``u_slice_0``    | 1,477.44       | 3,086.40       |
+| ``u_slice_0``    | 1,149.12       | 2,758.08       |
 +------------------+----------------+----------------+
-| channel          | 3,086.40       | 3,119.04       |
+| channel 1        | 2,758.08       | 2,790.72       |
 +------------------+----------------+----------------+
-| ``u_slice_1``    | 3,119.04       | 4,728.00       |
+| ``u_slice_1``    | 2,790.72       | 4,399.68       |
 +------------------+----------------+----------------+
-| channel          | 4,728.00       | 4,760.64       |
+| channel 2        | 4,399.68       | 4,432.32       |
 +------------------+----------------+----------------+
-| ``u_slice_2``    | 4,760.64       | 6,369.60       |
+| ``u_slice_2``    | 4,432.32       | 6,041.28       |
 +------------------+----------------+----------------+
-| channel          | 6,369.60       | 6,402.24       |
+| channel 3        | 6,041.28       | 6,073.92       |
 +------------------+----------------+----------------+
-| ``u_slice_3``    | 6,402.24       | 8,011.20       |
+| ``u_slice_3``    | 6,073.92       | 7,682.88       |
 +------------------+----------------+----------------+
-| east margin      | 8,011.20       | 8,021.28       |
+| east margin      | 7,682.88       | 7,685.28       |
 +------------------+----------------+----------------+
 
-The top region places its two offset macros at its east side, one in R0 in the
-north row and one in MX in the south row, in line with the slices' banks. The
-solve unit sits in the band between them, next to the channel where the
-correlation buses arrive. The west column, about 640 um wide, holds the
-conditioner in the north under the ADC pins, the sequencer at band height next
-to the ``clk_core`` port, and the register file, ring node and host output in
-the south near their pins. The top's 15,000 cells (about 0.42 mm2, estimate)
-fill ``1,444.80 x 1,784.16 - 2 x 804.48 x 646.70 = 1.54 mm2`` of free area to
-about 27%.
+The slices sit at y = 34.02 um, so their bands lie from y = 680.72 um to y =
+1,024.06 um and their corridors from y = 757.68 um to y = 946.68 um. The bands
+north and south of the slices, 34.02 um high, carry a fifth of the nets over
+the slices each (section 12.3) and the supply's joining stripes (section 12.5).
+Over the slices' width they are placement blockages from the floorplan on,
+because repair would otherwise drop the buffers of a net over a slice there,
+hundreds of microns from its wire. Their rows within the channels hold the
+repeaters of the band nets.
 
-The top region cannot be narrower than an offset macro with its halos (804.48
-um) plus its logic at 55%, about ``420,000 / (0.55 x 1,784) = 428 um``, that is
-about 1,230 um. The 4.5:1 strip therefore holds only while the slices are large
-enough to leave the top region that width. A slice much smaller than the
-estimate shortens the strip and moves it off 4.5:1.
-
-The bands of all five regions line up, from y = 658.04 um to y = 1,126.12 um.
+The top region places its two offset macros at its west side, one in R0 in the
+north row and one in MX in the south row, in line with the slices' banks and
+with their pins facing the band between them. The top's logic then stands in
+one column 312 um wide over the full height, between the macros and channel 0,
+and in the band between the macros. The correlation buses and bin streams leave
+the corridor into that column, whose vertical tracks spread them to the solve
+unit, the conditioner under the ADC pins and the host output above the south
+pins, rather than into one band 343 um high between two macros. The north and
+south pins lie over the column, the ADC pins among them within the west third.
+The top's 19,200 placed cells (about 0.35 mm2) fill
+``1,116.48 x 1,704.78 - 2 x 804.48 x 646.70 = 0.86 mm2`` of free area to about
+41%.
 
 12.3 Channels and corridor
 --------------------------
@@ -989,14 +1034,40 @@ trunk's shields. It is centred in the band. The slice pins sit on the slice's
 west edge on Metal3 within the band, with the clock entry at the band's centre
 line.
 
-As built (run r14), a net that crosses a slice gets a repeater in each channel
-between two slices that it passes, and none in the channel beside the top
-region, where every corridor net enters the region. The placer also puts part
-of the solve logic into the channels, next to the slice pins it combines. The
-channel between ``u_slice_1`` and ``u_slice_2`` is the most crowded: a small
-change of the netlist once left it over capacity in global routing, and
-holding the channels to a lower density only moved the congestion to the
-corridor's entry beside ``u_slice_0``.
+The channels hold the flow's own cells and nothing of the top's logic. Global
+placement runs with a placement blockage over each channel, so that the solve
+unit, the channel sums and every other cell of the top stay in the top region.
+The blockages are then removed, and the cells below are placed in the channels
+by script:
+
+- Transport flops. A flop whose output feeds one slice pin alone (the bin
+  stream, its controls and the region enable of each slice) is moved to that
+  slice's channel, level with its pin, and held there until legalization.
+- Repeaters. A net that crosses a slice gets a buffer (``sg13g2_buf_8``) in
+  each channel that it passes, channel 0 included, driving all that lies
+  beyond. The repeaters are kept from repair, and so are the nets between
+  them, since repair would buffer a net over a slice where the nearest free
+  site can be hundreds of microns from its wire.
+- The clock trunk's hops and entry buffers (section 11.4).
+
+Each net that crosses a slice is given a lane of its own. The nets are sorted
+by the mean height of their sinks. The lowest fifth takes lanes in the south
+band, the highest fifth in the north band, and the rest are spread evenly over
+the corridor, two rows inside its edges. Each net's repeaters stand at its
+lane's height in every channel, the band nets' in the band's rows within the
+channels, which are free of the band's blockage. The corridor's tracks are
+then used over its full height, and the nets leave it into the top region's
+logic column in the order of their destinations, not at one crossing point.
+The nets into the slices route on Metal3 to Metal5: on Metal5 over the slices,
+on Metal3 and Metal5 in the bands and on Metal4 for their turns in the
+channels.
+
+The lanes were sized from the first layout of this outline. With every net in
+the corridor, channel 0 needed 102% of the sites in the corridor's rows for its
+repeaters alone, and the corridor over ``u_slice_0`` filled to 107% of what
+detailed routing can fill. With a fifth in each band, the tightest area of the
+global route is 77% (seed 2), and the detailed route has no violation at
+placement seeds 1, 2 and 3 (run r15).
 
 12.4 Pins
 ---------

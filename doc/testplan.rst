@@ -14,7 +14,9 @@ those documents and not from the RTL. The host words are compared with the
 reference model's ``expected.memh`` of each test case, so every decoded bin is
 checked bit for bit. The testbench uses no DPI, writes no files, overrides no
 parameter and never reaches inside the design. It runs in Verilator
-(``--binary --timing``) and compiles in the simulator of the tools page.
+(``--binary --timing``) and compiles in the simulator of the tools page. The
+probe bench of section 6.2 is the same testbench with a probe bound into every
+SRAM macro, for the two checks that must see the banks.
 
 1 Testbench
 ===========
@@ -47,16 +49,20 @@ offset by odd picoseconds, so that at the default period no edge of one clock
 meets an edge or a sampling point of another, and the order of events between
 domains is never decided by the simulator.
 
-+--------------+-----------------------------+------------------+
-| Clock        | Period                      | First rising edge|
-+==============+=============================+==================+
-| ``clk_core`` | ``+period_ns``, 11.764 ns   | 5.882 ns         |
-|              | by default                  |                  |
-+--------------+-----------------------------+------------------+
-| ``clk_host`` | 20 ns                       | 3.001 ns         |
-+--------------+-----------------------------+------------------+
-| ``clk_ring`` | 40 ns                       | 7.003 ns         |
-+--------------+-----------------------------+------------------+
++--------------+-----------------------------+-----------------------+
+| Clock        | Period                      | First rising edge     |
++==============+=============================+=======================+
+| ``clk_core`` | ``+period_ns``, 11.764 ns   | 5.882 ns              |
+|              | by default                  |                       |
++--------------+-----------------------------+-----------------------+
+| ``clk_host`` | ``+host_ns``, 20 ns by      | ``+host_phase_ns``,   |
+|              | default                     | 3.001 ns by default   |
++--------------+-----------------------------+-----------------------+
+| ``clk_ring`` | ``+ring_ns``, 40 ns by      | ``+ring_phase_ns``,   |
+|              | default                     | 7.003 ns by default   |
++--------------+-----------------------------+-----------------------+
+
+Three runs take other host and ring clocks, as given in section 6.3.
 
 The resets are applied at the minimum lengths of the Melfort-DTSP
 Specification, section 10.2 (640 ns, 320 ns and 640 ns), or longer. Checks start
@@ -193,7 +199,10 @@ cases from ``tests/cases``.
 +--------------+-------------------+----------------------------------------------------+
 | period       | period            | TD 1,023 and SHOT_PERIOD one below the floor,      |
 |              |                   | SHOT_GROUPS written as 0. Then TD 0 and a period   |
-|              |                   | one above the floor, three shots, core reset.      |
+|              |                   | one above the floor, three shots, core reset. Then |
+|              |                   | SHOT_PERIOD 524,289, at which every bit of the     |
+|              |                   | shot counter carries, with the trigger spacing     |
+|              |                   | measured.                                          |
 +--------------+-------------------+----------------------------------------------------+
 | stall        | workload          | ``host_ready`` toggling every cycle, then random   |
 |              |                   | stretches, a long stop, and a stop that holds the  |
@@ -227,7 +236,9 @@ cases from ``tests/cases``.
 |              |                   | exactly 8 idle cycles, the address wrap, what      |
 |              |                   | FILLING and BUSY refuse, START with FILL, requests |
 |              |                   | during a core reset, ring and host reset while     |
-|              |                   | idle.                                              |
+|              |                   | idle. A GAMMA write whose last byte arrives around |
+|              |                   | the release of a core reset, whose status must say |
+|              |                   | whether it took effect.                            |
 +--------------+-------------------+----------------------------------------------------+
 | retention    | offsets           | Core reset stepped through an OFFSET_HI write (52  |
 |              |                   | steps of one core cycle), an offset read and a     |
@@ -357,15 +368,25 @@ with the reason it is not closed, an unreachable item is excluded with its
 proof, and a reachable item with nothing behind it is waived with the condition
 that reopens it.
 
+6.1 Open items
+--------------
+
+The items that remain open are listed below.
+
 +----------------------------------------+------------------+------------------------------------------------+
 | Item                                   | Judgement        | Reason                                         |
 +========================================+==================+================================================+
-| SHOT_GROUPS above 2 and up to 8,192,   | real gap         | One group takes 67,000 cycles, and the runs    |
-| full 16,384-term bin sums              |                  | must stay within 40 s together. The clamp      |
-|                                        |                  | above 8,192 is not seen.                       |
+| SHOT_GROUPS 3 to 256 and 258 to 8,192, | real gap         | One group takes 67,000 cycles, and the runs    |
+| the clamp above 8,192                  |                  | must stay within 40 s together. The groups run |
+|                                        |                  | of section 6.4 takes 257 groups outside the    |
+|                                        |                  | sign-off. Bins near the ends of their range    |
+|                                        |                  | are reached through the backdoor instead       |
+|                                        |                  | (section 6.2).                                 |
 +----------------------------------------+------------------+------------------------------------------------+
-| SHOT_PERIOD far above the floor        | real gap         | Same time limit. The longest run period is     |
-|                                        |                  | 20,000 cycles.                                 |
+| SHOT_PERIOD above 524,289 cycles       | real gap         | The period run reaches 524,289 cycles, at      |
+|                                        |                  | which every bit of the shot counter carries. A |
+|                                        |                  | longer period costs up to 12 ms of simulated   |
+|                                        |                  | time per shot.                                 |
 +----------------------------------------+------------------+------------------------------------------------+
 | Data with TD 0                         | real gap         | No test case has TD 0. The trigger and code    |
 |                                        |                  | timing is checked at TD 0 with random words.   |
@@ -390,9 +411,10 @@ that reopens it.
 | Data outputs while their valid is low  | hollow           | No meaning by the Melfort-DTSP Interface.      |
 +----------------------------------------+------------------+------------------------------------------------+
 | Either-outcome windows: 5th ring edge  | hollow           | Both outcomes are allowed. The edges on each   |
-| after a ring reset, 1 to 3 ring edges  |                  | side of each window are checked.               |
-| after a core reset, host reset between |                  |                                                |
-| the final bin and the first word       |                  |                                                |
+| after a ring reset, 1 to 3 ring edges  |                  | side of each window are checked, and a write   |
+| after a core reset, host reset between |                  | whose last byte arrives in the core reset      |
+| the final bin and the first word       |                  | window must leave GAMMA as its answer says     |
+|                                        |                  | (ring run).                                    |
 +----------------------------------------+------------------+------------------------------------------------+
 | Offset write or START cut by a ring    | real gap         | The ring reset steps write and read GAMMA      |
 | reset                                  |                  | only.                                          |
@@ -405,11 +427,206 @@ that reopens it.
 +----------------------------------------+------------------+------------------------------------------------+
 | Metastability, unknown values          | unreachable      | Zero-delay two-state simulation. Gate-level    |
 |                                        |                  | runs of the sign-off start from random states. |
+|                                        |                  | A missing synchronizer stage shows only here   |
+|                                        |                  | (mutant 11, section 6.4).                      |
 +----------------------------------------+------------------+------------------------------------------------+
-| Other clock ratios                     | real gap         | The runs use the nominal periods only.         |
+| Clock periods other than the four      | real gap         | Each further pair is a further run, and the    |
+| pairs of section 6.3                   |                  | bench has twelve runs at most.                 |
++----------------------------------------+------------------+------------------------------------------------+
+| ADC port to bank write and bins near   | real gap         | That bench may not reach inside the design, so |
+| the ends of their range in the         |                  | both are checked in the probe bench alone      |
+| sign-off's own bench                   |                  | (section 6.2), which binds at no release.      |
 +----------------------------------------+------------------+------------------------------------------------+
 | Senders that break the ring rules      | hollow           | No defined result.                             |
 +----------------------------------------+------------------+------------------------------------------------+
+
+6.2 Bank probe
+--------------
+
+``tb/dtsp_tb_probe.sv`` binds a probe into every
+``RM_IHPSG13_1P_2048x64_c2_bm_bist`` macro. The probe finds its slice and bank
+in its instance path, which holds ``slice_N`` and ``bank_N`` in the RTL and in
+both netlists, times each write at the macro pins and serves backdoor reads and
+writes of the kit model's array. The testbench files and this file, built with
+the same simulator command, form the probe bench, which can take every run of
+section 3 and adds the headroom run. The sign-off's own bench leaves the file
+out, because that bench may not reach inside the design, and there the headroom
+run refuses to run.
+
+ADC port to bank write. The Specification, section 5.1, bounds this path at 10
+cycles. In the probe bench each slice must write words 0 to 8,191 of every shot
+of its code once and in order, and each bin is timed in ``clk_core`` cycles from
+the edge that registers it at the ADC port to the edge that writes its word. A
+bin above 10 cycles fails the run. The counts measured in every bin of every
+shot are given below.
+
++------------------------------------+--------------------------------------+-----------+-----------+
+| Build                              | Runs                                 | Odd bin   | Even bin  |
++====================================+======================================+===========+===========+
+| RTL                                | all twelve runs and headroom         | 7         | 8         |
++------------------------------------+--------------------------------------+-----------+-----------+
+| final top netlist with the slice   | workload, headroom, period, ring and | 7         | 8         |
+| RTL, as the sign-off's gate-level  | the three runs of section 6.3, from  |           |           |
+| check builds it                    | random starts                        |           |           |
++------------------------------------+--------------------------------------+-----------+-----------+
+| final top and slice netlists       | workload and headroom from random    | 7         | 8         |
+|                                    | starts, first_shot from all ones     |           |           |
++------------------------------------+--------------------------------------+-----------+-----------+
+
+They match the plan of the Specification, section 5.1, and leave 2 cycles of
+margin. The probe samples the pins in the low phase of the macro clock, so the
+write is timed at the edge that performs it.
+
+Headroom run. Bins near the ends of their 32-bit range need far more shots than
+a run can take, so the headroom run puts them in through the backdoor. It uses
+the first_shot case (one group). After the first shot of each code, a peak of
+plus or minus M times that code is added at six bins to the banks of the slices
+of the code, with M = 2,147,459,072 (2^31 - 2^15 + 2^13). The stored bins then
+lie within 2^15 of both ends of their range, stage s of the correlator reaches
+2^s M and ``corr_data`` reaches 64 M, close to both ends of its 38 bits. By the
+Golay pair property the two correlations of a channel add to 2 L M at the peak
+bin and cancel in every other bin, so all other words of the profile stay as
+``expected.memh`` gives them. With a peak in both channels AS and S are 2^38 -
+2^22 + 2^20 plus the case's own sum, which stays below 2^18 in every fiber case.
+log2fix returns one value for the whole span of 2^20 around that sum, so R = 0
+and T = floor(GAMMA / (O + A)), or 0xFFFF under the rules of the Specification,
+section 6.3. A peak below zero in either channel makes AS or S negative, and a
+peak in the anti-Stokes channel alone makes D negative. The peaks are listed
+below.
+
++--------------+--------------+----------+----------------------------+
+| Bin          | Anti-Stokes  | Stokes   | T                          |
++==============+==============+==========+============================+
+| 4            | +M           | +M       | GAMMA / (O + A), 0x240A    |
++--------------+--------------+----------+----------------------------+
+| 8,000        | -M           | -M       | 0xFFFF                     |
++--------------+--------------+----------+----------------------------+
+| 12,000       | +M           | -M       | 0xFFFF                     |
++--------------+--------------+----------+----------------------------+
+| 12,100       | -M           | +M       | 0xFFFF                     |
++--------------+--------------+----------+----------------------------+
+| 14,000       | +M           | none     | 0xFFFF                     |
++--------------+--------------+----------+----------------------------+
+| 16,384 - L   | +M           | +M       | GAMMA / (O + A), 0x2D55    |
++--------------+--------------+----------+----------------------------+
+
+The reference model's own functions, run on the case's traces with the peaks
+added, give these two values and change no other word. Three faults that pass
+the workload and limits runs fail the headroom run: a bin adder of 24 bits, a
+correlator output of 37 bits, and bit 37 of the anti-Stokes sum stuck at 0.
+
+6.3 Other clock ratios
+----------------------
+
+The Melfort-DTSP Interface gives the nominal periods and lets the three clocks
+run asynchronously to one another. Its ring and reset rules are stated in cycles
+of each clock, and a host clock that is slower than the decode only adds
+backpressure. The three runs below therefore take the host and ring clocks down
+to 0.6 times nominal and up to 1.03 times, within the 3% setup uncertainty of
+the Specification, section 9.1, each with its own first edge. Their resets last
+16 cycles of the slowest clock they reach, as section 10.2 of the Specification
+requires. The periods of all runs are given below, with the ratio to nominal in
+parentheses.
+
++------------+---------------+------------+---------------+------------+------------+
+| Run        | clk_host (ns) | First edge | clk_ring (ns) | First edge | host_ready |
+|            |               | (ns)       |               | (ns)       |            |
++============+===============+============+===============+============+============+
+| reflectors | 25.013 (0.8)  | 13.417     | 50.027 (0.8)  | 29.111     | 85%        |
++------------+---------------+------------+---------------+------------+------------+
+| offsets    | 33.339 (0.6)  | 0.509      | 38.833 (1.03) | 17.773     | 90%        |
++------------+---------------+------------+---------------+------------+------------+
+| settings   | 19.417 (1.03) | 9.187      | 66.673 (0.6)  | 3.631      | 95%        |
++------------+---------------+------------+---------------+------------+------------+
+| all others | 20.000        | 3.001      | 40.000        | 7.003      | as section |
+|            |               |            |               |            | 3          |
++------------+---------------+------------+---------------+------------+------------+
+
+The bench has twelve runs at most, so these three runs keep the content and
+checks of section 3 and only change the clocks (``+host_ns``, ``+ring_ns``,
+``+host_phase_ns`` and ``+ring_phase_ns``). At 30 MHz the host takes fewer words
+than the decode gives, so in the offsets run the FIFO level stalls the decode
+while ``host_ready`` is high. The worst ring turnaround is 7 or 8 cycles in
+every run.
+
+6.4 Surviving mutants
+---------------------
+
+The last sign-off run left five mutants of the top alive. Each one is answered
+below by a run that kills it or by a proof that no check written from the
+specification can see it. Every mutant was applied by hand to a copy of the RTL
+and the bench was run on that copy.
+
++---------+----------------------------------+------------------------------------------------------+
+| Mutant  | Change                           | Answer                                               |
++=========+==================================+======================================================+
+| 4       | bit 8 of ``group_index + 1``     | The groups run fails at the 1,029th trigger. It      |
+|         | stuck at 0 (sequencer)           | takes 17 million cycles (130 s) and is not one of    |
+|         |                                  | the sign-off's runs, so the mutant still counts as a |
+|         |                                  | survivor there.                                      |
++---------+----------------------------------+------------------------------------------------------+
+| 11      | ``u_host_reset.release_first``   | Equivalent under the specification, proof below.     |
+|         | never reset                      | Every run passes with it.                            |
++---------+----------------------------------+------------------------------------------------------+
+| 27      | ``stream_valid & !stream_odd``   | Equivalent at every output, proof below. Every run   |
+|         | inverted in the ``read_request`` | passes with it, the headroom run and the probe's     |
+|         | of ``u_slice_2``                 | write checks included.                               |
++---------+----------------------------------+------------------------------------------------------+
+| 102     | ``shot_cycle[19]`` stuck at 0    | The period run fails: at SHOT_PERIOD 524,289 the     |
+|         | (sequencer)                      | second trigger comes one cycle early.                |
++---------+----------------------------------+------------------------------------------------------+
+| 106     | ``!core_alive`` stuck at 0 in    | The ring run fails: a GAMMA write whose last byte    |
+|         | the ring node's decision         | arrives just before a core reset ends is answered    |
+|         |                                  | refused but performed.                               |
++---------+----------------------------------+------------------------------------------------------+
+
+With these runs the sign-off's mutant check catches 27 of the 30 mutants of the
+default draw and all 20 of the control draw, mutants 102 and 106 in the period
+and ring runs. The groups run is selected with ``+test=groups``. It sets
+SHOT_GROUPS to 257, holds the host in reset so that the decode of its random
+data is dropped, and requires 1,028 triggers and none after them.
+
+Mutant 11. ``release_first`` drives nothing but ``release_second`` of its own
+synchronizer, and ``rst_host_n`` reaches the rest of the design only through
+``u_host_reset``. While ``rst_host_n`` is low both hold ``release_second``, and
+with it the synchronized host reset, at 0. After the release the design sets
+``release_first`` at the first ``clk_host`` edge and ``release_second`` at the
+second. The mutant's ``release_first`` is 1 from the first edge after power-up,
+so its ``release_second`` rises at the first edge. The mutant therefore behaves
+as the design does when the rising edge of ``rst_host_n`` comes one ``clk_host``
+period earlier, and with ``test_mode`` at 1 both pass ``rst_host_n`` straight
+through. A host reset of the minimum 16 cycles then acts as one of 15, five
+times the 3 cycles that the Specification, section 10.2, derives. No port shows
+the cycle in which the release is seen. ``host_valid`` stays low until the next
+profile's first word, and whether a profile is cut depends on when the reset is
+seen in ``clk_core`` (Melfort-DTSP Interface, section 8.2), which no port shows
+either. Each output sequence of the mutant is thus one that the design gives for
+an allowed input. What the mutant loses is the time that a metastable first
+stage has to settle, which zero-delay simulation does not model.
+
+Mutant 27. The mutated request is ``!(stream_valid & !stream_odd) & !(bin_valid
+& bin_init & !read_wraps)``. A stream is always a whole pass of 16,384 bins,
+because acquisition is never stalled and a stall stops the slice clock, or it is
+cut by a core reset, which clears ``next_index``. ``next_index`` is therefore 0
+whenever the stream is idle. The mutant differs in three cases. At an even bin
+of word w the design requests word w + 2 and the mutant requests nothing. At the
+odd bin the mutant requests the same word w + 2, one cycle later, and in a first
+shot both request only where ``read_wraps`` holds. In an idle cycle with the
+region clock running the mutant reads word 2 (bank 2, address 0). A bank is
+written in the cycle after an odd bin, which holds no mutant read except the
+idle read of bank 2 after bin 16,383, when bank 3 is written, so no bank gets a
+read and a write request in one cycle. A capture flop copies its macro output in
+every cycle, and that output changes only after a read of the same bank. A read
+reaches the capture flop three cycles after its request, so the mutant's read of
+word w + 2 is there in the cycle of its even bin, four cycles after the even bin
+of word w. The next read of that bank, for word w + 6, comes long after both
+bins of word w + 2. Words 0 and 1 of the next pass are requested at bins 16,381
+and 16,383 and are ready by the bins that use them, because a pass starts one
+cycle after the last bin at the earliest. The idle reads of word 2 are followed
+by the read at bin 1 of the next pass, so none of them is used. ``trace_value``,
+``corr_data`` and every output are therefore unchanged, and the mutant differs
+only at the macro pins, which is the case of reads that no output uses that the
+sign-off sets aside. Its analysis did not finish on the top.
 
 7 Results
 =========
@@ -576,16 +793,16 @@ the sign-off command's default draw.
 |                        |              | upper bits of the bins and of ``corr_data``  |
 |                        |              | are seen only as sign bits.                  |
 +------------------------+--------------+----------------------------------------------+
-| ``scan_en`` blocking   | hollow       | Every measurement's first shot rewrites the  |
-| the banks (mutant 24)  |              | banks, so their contents during a shift      |
-|                        |              | never reach a port. The scan shift has its   |
-|                        |              | own script.                                  |
+| ``scan_en`` high       | hollow       | The scan flops shift their chains, and the   |
+|                        |              | slice is defined again only from the core    |
+|                        |              | reset that follows. The next first shot then |
+|                        |              | rewrites every bank word. The scan shift has |
+|                        |              | its own script.                              |
 +------------------------+--------------+----------------------------------------------+
-| Bank reads that no bin | unreachable  | An extra read, a read one cycle later, reads |
-| uses (mutants 12, 19,  |              | while idle, an enable without a read or      |
-| 96, 98, 101 and 105)   |              | write, and write-through on a write all      |
-|                        |              | leave the captured word that the next bin    |
-|                        |              | uses unchanged.                              |
+| Bank reads that no     | unreachable  | Equivalent under the rules of the            |
+| used word sees         |              | Specification, section 14, as proved in      |
+| (mutants 12, 19, 24,   |              | section 8.5.                                 |
+| 96, 98, 101 and 105)   |              |                                              |
 +------------------------+--------------+----------------------------------------------+
 | ``test_mode`` high,    | hollow       | No meaning in the functional mode.           |
 | ``scan_out``           |              |                                              |
@@ -649,3 +866,161 @@ second draw of mutants was taken with another seed.
 | gate-level             | every run passes on the synthesized and the final        |
 |                        | netlist, from three random starts and from all ones      |
 +------------------------+----------------------------------------------------------+
+
+8.5 Surviving mutants
+---------------------
+
+Seven mutants of ``dtsp_accumulator`` in the default draw pass every run. Each
+of them changes only when a bank is read or what the macro output shows, and
+the proofs below show that no input sequence within the rules of the
+Specification, section 14, lets the change reach ``corr_valid`` or
+``corr_data``. They are therefore equivalent under the specification, and no
+run is added for them. The sign-off command's own proof admits any input and
+cuts the macros out, so it finds each of them different and counts them as
+survivors. Both draws stay above their bars with 27 of 30 and 16 of 20 caught.
+
+The mutants are listed below with the rule that an input sequence must break
+before the change can show.
+
++--------+---------+--------------------------------------+-------------------------------+
+| Mutant | Draw    | Change                               | Shows only with               |
++========+=========+======================================+===============================+
+| 12     | all     | ``bank_read_enable`` of one bank     | ``acq_init`` falling within a |
+|        |         | stuck at 1                           | shot                          |
++--------+---------+--------------------------------------+-------------------------------+
+| 19     | all     | bank 0 read where no read is         | ``acq_init`` falling within a |
+|        |         | requested                            | shot                          |
++--------+---------+--------------------------------------+-------------------------------+
+| 24     | all     | ``~scan_en`` stuck at 1 in one       | ``scan_en`` high during a     |
+|        |         | bank's ``macro_enable``              | pass                          |
++--------+---------+--------------------------------------+-------------------------------+
+| 96     | control | ``read_request`` no longer held off  | ``acq_init`` falling within a |
+|        |         | in a first shot                      | shot                          |
++--------+---------+--------------------------------------+-------------------------------+
+| 98     | control | ``read_request`` on odd bins too     | ``acq_init`` changing within  |
+|        |         |                                      | a word, or ``scan_en`` high   |
+|        |         |                                      | during a pass                 |
++--------+---------+--------------------------------------+-------------------------------+
+| 101    | control | bank 2 read where no read is         | ``acq_init`` falling within a |
+|        |         | requested                            | shot                          |
++--------+---------+--------------------------------------+-------------------------------+
+| 105    | control | ``macro_enable`` of one bank stuck   | ``scan_en`` high during a     |
+|        |         | at 1                                 | pass                          |
++--------+---------+--------------------------------------+-------------------------------+
+
+The mutant list numbers ``bank_read_enable`` and ``macro_enable`` from the
+other end of the array, so mutants 12 and 105 act on ``u_bank_3`` and mutant 24
+on ``u_bank_1``. The proofs hold for any bank.
+
+Every flop and bank of the slice runs on the regional clock, so a stall removes
+edges and changes nothing else (section 14.2), and the proofs count enabled
+edges only. For a word w in bank b, with edge 0 the enabled edge that registers
+the even bin of w at the slice input, the design serves the bank as follows.
+
++-------+--------------------------------------------------------------------+
+| Edge  | Bank b                                                             |
++=======+====================================================================+
+| -2    | Reads word w, requested by the even bin of word w - 2.             |
++-------+--------------------------------------------------------------------+
+| -1    | Its capture flop takes word w.                                     |
++-------+--------------------------------------------------------------------+
+| 0, 1  | Bins 2w and 2w + 1 take word w from the capture flop in the cycles |
+|       | after these edges.                                                 |
++-------+--------------------------------------------------------------------+
+| 4     | Word w is written.                                                 |
++-------+--------------------------------------------------------------------+
+| 6, 7  | Word w + 4 is read, and the capture flop takes it.                 |
++-------+--------------------------------------------------------------------+
+
+Five facts follow from this schedule, the RTL and the rules of section 14.3.
+Near the end and the start of a pass, edges are counted from the edge that
+registers bin 0 of that pass.
+
+1. A captured word is used only in the cycles after edges 0 and 1 of its word.
+   The read that feeds it falls at edge -2, and no write to that bank falls
+   between the two, because the bank's writes come at edge 4 of each of its
+   words.
+2. The last two words of a pass read words 0 and 1 at edges 16,382 and 16,384,
+   after the last writes to banks 0 and 1 at edges 16,380 and 16,382. Banks 0
+   and 1 see no other operation until the next pass writes words 0 and 1 at its
+   edges 4 and 6. Shots are at least 379 cycles apart and ``dec_start`` comes at
+   least 8 cycles after the last bin, so every pass finds words 0 and 1 in
+   those capture flops.
+3. Banks 2 and 3 are first read in a pass at edges 2 and 4 and first used after
+   edges 4 and 6. What their capture flops hold between passes is never used.
+4. A stored bin reaches the ports only through the sum of a shot without
+   ``acq_init`` and through ``trace_value`` during decode. A shot with
+   ``acq_init`` stores its own bin values whatever word it is given, and decode
+   writes zero.
+5. A core reset clears the stream position, the pending write and the bank
+   enables, and leaves the banks and the capture flops as they are. The next own
+   shot then carries ``acq_init`` (section 14.3). A decode before that shot
+   reads bins that section 14.6 leaves undefined, so its outputs are free.
+
+Mutants 24 and 105. With ``scan_en`` low, the mutated expression of mutant 24
+has the value of the original. Mutant 105 holds ``A_MEN`` high, but ``A_WEN``
+and ``A_REN`` come from flops that are loaded at the same edge as
+``bank_enable`` from its two terms and reset with it. Both are therefore low
+whenever ``bank_enable`` is low, and the macro stays idle in either design. In
+the functional mode both mutants equal the original under any inputs. With
+``scan_en`` high they read the bank where the original leaves it idle. Neither
+writes, because ``macro_store`` keeps its own ``~scan_en`` term, so only the
+macro output differs. ``scan_en`` is high only in the shift mode (sections 9.3
+and 14.2), in which every scan flop of the slice shifts its chain. The
+specification does not define the state that a shift leaves, and the slice is
+defined again only from the core reset that ends the shift. From there facts 2,
+3 and 5 apply. The first own shot uses no captured word, its last two words
+prime banks 0 and 1 with fresh reads, and banks 2 and 3 are read before their
+first use, so no output can carry a macro output of the shift. A decode after
+the shift and the reset with no shot between would take words 0 and 1 from the
+capture flops, but section 14.6 leaves those bins undefined.
+
+Mutant 98. The read request on odd bins repeats each read one edge later, at
+edge -1, with the same address. By fact 1 no write to that bank falls between
+the two reads, and the added request never meets a write, because a write hit
+comes in the cycle after an odd bin and never with one. The macro therefore
+returns the same word again, and its output, the capture flop and all that
+follows are unchanged at every edge. In a shot with ``acq_init`` the odd bins
+request nothing, except in the last two words, where they repeat the priming
+reads.
+
+Mutant 96. A shot with ``acq_init`` now reads like any later shot, at the same
+edges. These reads change only capture flops whose words the shot does not use
+(fact 4). After the shot, the priming reads set banks 0 and 1 alike in both
+designs, and banks 2 and 3 are read again before their first use (fact 3).
+
+Mutant 12. One bank's ``A_REN`` is held high. The macro acts only with
+``A_MEN`` high, so only the bank's writes change. The behavioural model of the
+macro puts the written word on ``A_DOUT`` when ``A_REN`` is high during a
+write, and writes the array as before. The bank's capture flop thus takes the
+written word at edges 5 and 6 of a word and the next read at edge 7, and fact 1
+places no use of the bank in the cycles after edges 5 and 6. After the bank's
+last write in a pass, the next read is a priming read for banks 0 and 1
+(fact 2), or a read at edge 2 or 4 of the next pass for banks 2 and 3 (fact 3).
+A reset in between leads to fact 5, and a shot with ``acq_init`` uses no
+captured word (fact 4).
+
+Mutants 19 and 101. With the request inverted, bank 0 (or bank 2) is read in
+every cycle in which ``read_word`` points at it and no read is requested. In a
+shot or a decode this is the odd bin after the even bin that should have read
+it, so the read falls at edge -1 and the capture flop takes the word at edge 0,
+in time for bin 2w. The capture flop differs only in the cycle after edge -1,
+when bin 2w - 1 uses the bank before it. For bank 0 the priming read of word 0
+moves to edge 16,383, still after the write at edge 16,380. In a shot with
+``acq_init`` the bank is also read at both bins of every word whose read-ahead
+points at it, and those captures are not used (fact 4). While the stream is
+idle its position is 0, after every whole pass and every reset, so
+``read_word`` is word 2. Bank 0 is then never read, and bank 2 reads word 2
+again at every idle enabled edge. Word 2 is not written between its write at
+edge 8 of one pass and the next pass, which reads it again at edge 3 before its
+first use after edge 4. No added read meets a write to the same bank. A write
+hit comes either in the cycle after an odd bin, where ``read_word`` points
+three words past the written one, or in the idle cycle after the last bin,
+where the write goes to bank 3 and the read to bank 2.
+
+Within the rules, every word that a sum or ``trace_value`` takes is therefore
+the same in each of the seven mutants as in the original, and so are every
+bank write and every output at every enabled edge. These are proofs by
+argument over the RTL and the specification. No constrained formal proof was
+run for them, because a pass of 16,384 bins lies far beyond a bounded proof
+from reset.

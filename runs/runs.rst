@@ -40,6 +40,8 @@ r12    dtsp_slice  sign-off         1.563       0.000      0.083        0       
 r13    dtsp_top    sign-off         -0.142      -0.142     0.067        0         0      341,200
 r14    dtsp_slice  sign-off         1.562       0.000      0.089        0         0      285,592
 r14    dtsp_top    sign-off         0.738       0.000      0.085        0         0      343,700
+r15    dtsp_slice  sign-off         1.562       0.000      0.089        0         0      285,592
+r15    dtsp_top    sign-off         1.286       0.000      0.130        0         0      359,643
 =====  ==========  ===============  ==========  =========  ===========  ========  =====  ===========
 
 Runs r01 to r03 used provisional constraints with the specification's clocks
@@ -76,3 +78,7 @@ The runs that decided something have a record of their own:
 - r14: ``r14_second_pass.rst``, the top's supply in one piece, the flow's
   timing brought to sign-off's, the scan shift simulation, the slice's own
   bench, the RTL freeze and both whole sign-off runs.
+- r15: ``r15_strip_and_lanes.rst``, the strip at 4.5:1, the channels fenced
+  and the nets over the slices on planned lanes, a top route at placement
+  seeds 1 to 3, the extra design rules at the top and both whole sign-off
+  runs.

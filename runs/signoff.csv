@@ -17,16 +17,17 @@ dtsp_top,bench_decode_end_ns,1.84285e+06
 dtsp_top,bench_idle_end_ns,63170
 dtsp_top,bench_idle_start_ns,43170
 dtsp_top,bench_profile_cycles,16491
-dtsp_top,cell_area_um2,343700
-dtsp_top,core_area_um2,1.00752e+07
-dtsp_top,die_area_um2,1.27531e+07
-dtsp_top,excepted_endpoints,3244
+dtsp_top,cell_area_um2,359643
+dtsp_top,core_area_um2,1.31017e+07
+dtsp_top,die_area_um2,1.31017e+07
+dtsp_top,excepted_endpoints,3242
 dtsp_top,exceptions,30
-dtsp_top,hold_slack_ns,0.085403
+dtsp_top,hold_slack_ns,0.129945
 dtsp_top,max_delays_ns,61.764
 dtsp_top,period_ns,11.764
-dtsp_top,power_mw,41.5126
-dtsp_top,setup_slack_ns,0.738174
+dtsp_top,power_mw,41.8811
+dtsp_top,setup_slack_ns,1.28577
+dtsp_top,strip_aspect,4.50808
 dtsp_top,synth_cells,13490
-dtsp_top,timed_endpoints,13041
-dtsp_top,wire_length_um,1.47811e+06
+dtsp_top,timed_endpoints,13033
+dtsp_top,wire_length_um,1.87255e+06

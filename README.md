@@ -12,47 +12,79 @@ and host output with 18 SRAM macros in all.
 
 ![Routed top level: top region at the west end, four slices eastwards, clock nets drawn](doc/images/dtsp_top.png)
 
-Both levels are signed off: the whole sign-off runs of the slice and of the
-top each end in SIGNOFF PASS (run r14, `runs/r14_second_pass.rst`), and the
-project's own checks pass. The top's design rule check runs the kit's main
-rules only, as a release of over 10,000 cells does (`[decks]` in
-`signoff/dtsp_top.toml`); the slice's runs the extra rules too. One target of
-the specification is missed and stands in `signoff/pending`: the strip's
-aspect ratio.
+Both levels are signed off on a 4.5:1 strip: the whole sign-off runs of the
+slice and of the top each end in SIGNOFF PASS (run r15,
+`runs/r15_strip_and_lanes.rst`), and the project's own checks pass. No item
+is pending in `signoff/pending`. The top's routine design rule check runs the
+kit's main rules, as a release of over 10,000 cells does (`[decks]` in
+`signoff/dtsp_top.toml`); the extra rules were run once on the final top GDS
+and passed (run r15, section 5).
 
 The RTL is frozen at commit c3ab9ce, whose last change (the register file's
 handshake reset in test mode) answers a failing scan shift simulation. Later
 RTL changes need a reason from a report, a review or a failing test. The
-outline at the freeze, derived from 52% slice utilization and the strip's
-aspect ratio, is given below.
+outline is fixed by the specification's locked limits: the slice at 52%
+utilization, and the strip at 4.5:1 around four slices, given below.
 
-| Level | Width (um) | Height (um) | Area (mm2) |
-|---|---|---|---|
-| `dtsp_slice` | 1,608.96 | 1,636.74 | 2.633 |
-| `dtsp_top` (strip) | 7,685.28 | 1,659.42 | 12.753 |
+| Level | Width (um) | Height (um) | Area (mm2) | Aspect |
+|---|---|---|---|---|
+| `dtsp_slice` | 1,608.96 | 1,636.74 | 2.633 | |
+| `dtsp_top` (strip) | 7,685.28 | 1,704.78 | 13.102 | 4.508:1 |
+
+The top region holds the two offset macros at its west side and its logic in
+a column beside channel 0 (picture below). The channels between the slices
+hold only the flow's repeaters, transport flops and trunk cells, and every net
+over a slice runs on a lane of its own in the slices' Metal5 corridor or in the
+bands north and south of them. The top routes without overflow or detailed-route
+violation at placement seeds 1, 2 and 3; seed 2 is kept.
+
+![Top region: offset macros at the west, logic column at the corridor's mouth, routed signal nets](doc/images/dtsp_top_region.png)
 
 The table below compares the specification's targets with the measured
-figures of run r14 (commit 1cdecc6 and its successors with unchanged RTL and
-layout).
+figures of run r15 (the slice on its unchanged layout, the top on commit
+cd81c79; own checks on the final databases and sign-off parasitics).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Profile latency, last bin to last word | at most 17,000 cycles | 16,491 cycles | sign-off bench, workload run |
-| Setup and hold, slice, every mode and corner | 11.764 ns, no negative slack | setup +1.562 ns, hold +0.089 ns | slice sign-off, r14 |
-| Setup and hold, top, every mode and corner | 11.764 ns, no negative slack | setup +0.738 ns, hold +0.085 ns | top sign-off, r14 |
-| Flat setup and hold across both levels | no negative slack | func setup +0.601 ns, hold +0.041 ns; shift met | `make flat-timing`, r14 |
-| Cells, whole block | about 71,000 (estimate) | 59,980 placed (4 x 10,191 + 19,216) | flow, final databases |
+| ADC port to bank write | at most 10 cycles | 7 (odd bins) and 8 (even bins) | probe bench, RTL and final netlists |
+| Setup and hold, slice, every mode and corner | 11.764 ns, no negative slack | setup +1.562 ns, hold +0.089 ns | slice sign-off, r15 |
+| Setup and hold, top, every mode and corner | 11.764 ns, no negative slack | setup +1.286 ns, hold +0.130 ns | top sign-off, r15 |
+| Flat setup and hold across both levels | no negative slack | func setup +1.174 ns, hold +0.062 ns; shift met | `make flat-timing` |
+| Cells, whole block | about 71,000 (estimate) | 60,651 placed (4 x 10,191 + 19,887) | flow, final databases |
 | Slice utilization | 52% | 51.7% | `make slice-utilization` |
-| Strip aspect ratio | 4.5:1 | 4.63:1 (1,609 x 1,637 um slices) | `make check-floorplan` |
-| Trunk insertion, port to any core sink | at most 5.1 ns | 2.62 ns (slow) | `make trunk-report`, sign-off parasitics |
-| Skew over all core sinks | at most 0.7 ns | 0.22 ns (slow) | `make trunk-report`, sign-off parasitics |
-| Slice clock entries | within 0.3 ns | 0.08 ns slow, 0.12 ns fast | `make trunk-report`, sign-off parasitics |
+| Strip aspect ratio and area | 4.48 to 4.52:1, at most 13.15 mm2 | 4.508:1, 13.102 mm2 | sign-off goals, `make check-floorplan` |
+| Trunk insertion, port to any core sink | at most 5.1 ns | 2.71 ns (slow) | `make trunk-report` |
+| Skew over all core sinks | at most 0.7 ns | 0.22 ns (slow) | `make trunk-report` |
+| Slice clock entries | within 0.3 ns | 0.13 ns slow, 0.11 ns fast | `make trunk-report` |
+| Far slice's enable path | one cycle | setup +7.08 ns slow, hold +0.49 ns fast (tightest enable) | `make trunk-report` |
 | Core flops behind regional gates | at least 85% | 95.0% (14,509 of 15,269), 238 ungated | `make gated-flops` |
-| Idle standard-cell power | at most 15% of acquisition | 10.2% (typical corner, sign-off parasitics) | `make idle-power`, sign-off parasitics |
-| Static IR drop per level | 1.5% | slice 0.03%, top 0.11% | sign-off, r14 |
+| Idle standard-cell power | at most 15% of acquisition | 11.2% (typical corner) | `make idle-power` |
+| Static IR drop per level | 1.5% | slice 0.03%, top 0.09% | sign-off, r15 |
+| TopMetal2 under the chip's grid | nothing drawn; TM2.bR kept | no shape on TopMetal2 at either level | `make tm2-spacing` |
 | Scan chains, shift at 20 MHz | every chain flushes in order | 24 of 24 chains (4 slice, 20 top) | `make scan-shift` |
 | Bench coverage, lines and branches | 90% | top 99.6% and 99.1%, slice 100% and 100% | sign-off coverage |
-| Mutants caught, all and control | 85%, 70% | top 90% and 90%; slice 90% and 80% | sign-off mutants |
+| Mutants caught, all and control | 85%, 70% | top 90% and 100%; slice 90% and 80% | sign-off mutants |
+
+## Known limits
+
+The items below were not run in full or rest on an argument rather than a
+tool's proof. Each is written up where the run record or test plan names it.
+
+- The top's sign-off proves 9,033 of 9,055 compare points between RTL and
+  netlist and rests 22 of the solve unit on 20,000 random cycles.
+- The surviving mutants (top 4, 11 and 27; slice seven in all) are argued
+  equivalent under the specification in the test plan, sections 6.4 and 8.5,
+  without a formal proof. Mutant 4 is killed only by a groups run too long
+  for sign-off.
+- The scan shift simulation is zero-delay; shift timing rests on static
+  timing in both modes.
+- The probe bench (ADC to bank latency, bins near their range ends) runs in
+  sign-off as an extra bench, which a `--release` run leaves out.
+- Both benches run at `CODE_LENGTH` 64 only, and the clock pairs other than
+  nominal are those of three runs (test plan, section 6.3).
+- The kit's extra design rules ran once on the top's final GDS; routine top
+  runs use the main rules.
 
 ## Layout of the repository
 
@@ -67,7 +99,7 @@ layout).
 | `scripts/` | the project's own checks of the targets that sign-off does not measure |
 | `signoff/` | sign-off configurations, the specification's locked limits and the pending list |
 | `designs/` | design descriptions read by sign-off |
-| `doc/` | specification, interface, design review, test plan |
+| `doc/` | specification, interface, design review, test plan, integration notes, pin order |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -83,7 +115,9 @@ equivalence tools, their versions and the step each one runs are given in
 |---|---|
 | `make ci` | every check of a landing, ending with `N passed, N failed` (the test command) |
 | `make slice` / `make top` | each level from RTL to routed database, DEF and GDS in `build/` |
-| `make own-checks` | trunk report, flat timing, gating share, utilization, idle power, reset check, scan shift |
+| `make own-checks` | trunk, bus and bank reports, flat timing, gating share, utilization, idle power, reset check, scan shift, TopMetal2 spacing |
+| `make views` | hand-off views of both levels into `build/views`, read back, and the pin order checked |
+| `make signoff` | both levels from RTL, the whole sign-off of each, the own checks and the views |
 | `signoff run signoff/dtsp_slice.toml` | whole sign-off of the slice, then the same for `dtsp_top` |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
