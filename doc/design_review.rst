@@ -175,8 +175,8 @@ the run or check that covers it.
 |      |                                |          | Channel 0 is still measured    |                      |
 |      |                                |          | from the plan.                 |                      |
 +------+--------------------------------+----------+--------------------------------+----------------------+
-| F5   | The region's width was derived | low      | The derivation counts the band | the floorplan stage  |
-|      | from 1.15 times the            |          | between the macros. A top 8.5% |  and the sign-off    |
+| F5   | The region's width was derived | low      | The derivation counts the band | make check-floorplan |
+|      | from 1.15 times the            |          | between the macros. A top 8.5% | and the sign-off     |
 |      | synthesized area, while the    |          | larger would take one more     | goal on the die area |
 |      | placed top holds 1.49 times    |          | strap pitch and k = 12, a      |                      |
 |      | it. The column alone would     |          | strip of 13.42 mm2 over the    |                      |

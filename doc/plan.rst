@@ -1041,8 +1041,8 @@ The blockages are then removed, and the cells below are placed in the channels
 by script:
 
 - Transport flops. A flop whose output feeds one slice pin alone (the bin
-  stream, its controls and the region enable of each slice) is moved to that
-  slice's channel, level with its pin, and held there until legalization.
+  stream and its controls, 21 for each slice) is moved to that slice's
+  channel, level with its pin, and held there until legalization.
 - Repeaters. A net that crosses a slice gets a buffer (``sg13g2_buf_8``) in
   each channel that it passes, channel 0 included, driving all that lies
   beyond. The repeaters are kept from repair, and so are the nets between

@@ -189,9 +189,13 @@ channels; it stays within 15%. The own checks above were run on the final
 databases with the sign-off parasitics of the top's check run on 3a1796b
 (``make trunk-report flat-timing idle-power gated-flops scan-shift``).
 
+After the tap change of section 6, seeds 1 and 3 were built again: both
+routed with no overflow (tightest area 86%) and no detailed-route violation
+on the first call, with setup WNS 0.868 and 1.167 ns and hold WNS 0.117 and
+0.113 ns at the flow's final stage.
+
 7. Not checked
 ==============
 
-The top's layout of this record was not built at seeds 1 and 3 after the tap
-change of section 6, which touches the clock stage alone. The lanes' share of
-a fifth per band was set from one trial and not varied.
+The lanes' share of a fifth per band was set from one trial and not varied.
+Seeds 1 and 3 were built and routed, not signed off.
