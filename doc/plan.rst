@@ -1214,6 +1214,75 @@ Idle power. With all regions gated off, the ungated flops and the trunk set the
 standard-cell power, which must stay at most 15% of the acquisition power. The
 figure is measured on the routed netlist with the activity of the workload run.
 
+13.1 Known risks as built
+-------------------------
+
+The requirements name four known risks: the far slice's enable against an
+early gate clock, the buses along the strip, the read-modify-write on the
+banks and the ADC port to bank write. Each is measured on the final layout of
+run r15 with sign-off's parasitics, or in the bench, as given below.
+
++--------------------------+--------------------------+-----------------------------+--------------------------+
+| Risk                     | Budget                   | As built (r15)              | Source                   |
++==========================+==========================+=============================+==========================+
+| far enable path          | one cycle                | setup +7.075 ns (slow) to   | ``make trunk-report``    |
+|                          |                          | ``u_slice_3``, hold at      |                          |
+|                          |                          | least +0.492 ns (fast) over |                          |
+|                          |                          | all enables                 |                          |
++--------------------------+--------------------------+-----------------------------+--------------------------+
+| bin stream and           | one cycle per leg        | worst setup +1.213 ns, at   | ``make bus-report``      |
+| correlation buses        |                          | the solve inputs; slew at   |                          |
+|                          |                          | most 1.381 ns               |                          |
++--------------------------+--------------------------+-----------------------------+--------------------------+
+| bank read to capture     | 1.5 ns of slack          | +1.506 ns at the slice      | ``make bank-report``     |
+|                          | (estimate)               | banks, +1.237 ns at the     | (estimate: the SRAM's    |
+|                          |                          | offset macros (slow)        | Liberty model)           |
++--------------------------+--------------------------+-----------------------------+--------------------------+
+| bank write               | one cycle                | data, address and control   | ``make bank-report``     |
+|                          |                          | at least +8.045 ns (slow),  | (estimate, as above)     |
+|                          |                          | hold +0.062 ns (fast)       |                          |
++--------------------------+--------------------------+-----------------------------+--------------------------+
+| ADC port to bank write   | 10 cycles at most        | 7 cycles (odd bins), 8      | probe bench, RTL and     |
+|                          |                          | (even bins)                 | final netlists           |
++--------------------------+--------------------------+-----------------------------+--------------------------+
+
+At the slow corner the far slice's gate clock arrives 1.23 ns before the
+sequencer flop's, and the enable reaches the gate at 5.51 ns through six
+cells, so the early clock leaves more than 7 ns of the cycle. The buses are
+listed below with their routed length, the channel repeaters and pipeline
+flops on them, and their worst setup slack and slew at the slow corner.
+
++--------------------------+-----------+-------------+-----------+-------+------------+-----------+
+| Bus                      | Bits      | Length (um) | Repeaters | Flops | Setup (ns) | Slew (ns) |
++==========================+===========+=============+===========+=======+============+===========+
+| anti-Stokes bin stream   | 16        | 54,846      | 16        | 32    | 8.456      | 1.294     |
++--------------------------+-----------+-------------+-----------+-------+------------+-----------+
+| Stokes bin stream        | 16        | 106,413     | 48        | 32    | 8.233      | 0.904     |
++--------------------------+-----------+-------------+-----------+-------+------------+-----------+
+| bin controls             | 5         | 38,627      | 15        | 20    | 7.322      | 1.338     |
++--------------------------+-----------+-------------+-----------+-------+------------+-----------+
+| ``dec_start``            | 4 copies  | 8,510       | 4         | 0     | 6.806      | 0.776     |
++--------------------------+-----------+-------------+-----------+-------+------------+-----------+
+| correlation,             | 39        | 7,980       | 62        | 39    | 1.213      | 0.257     |
+| ``u_slice_0``            |           |             |           |       |            |           |
++--------------------------+-----------+-------------+-----------+-------+------------+-----------+
+| correlation,             | 38        | 92,194      | 105       | 38    | 1.229      | 1.169     |
+| ``u_slice_1``            |           |             |           |       |            |           |
++--------------------------+-----------+-------------+-----------+-------+------------+-----------+
+| correlation,             | 38        | 182,637     | 140       | 38    | 1.407      | 1.271     |
+| ``u_slice_2``            |           |             |           |       |            |           |
++--------------------------+-----------+-------------+-----------+-------+------------+-----------+
+| correlation,             | 38        | 235,955     | 165       | 38    | 1.653      | 1.381     |
+| ``u_slice_3``            |           |             |           |       |            |           |
++--------------------------+-----------+-------------+-----------+-------+------------+-----------+
+
+The repeaters count the channel repeaters and the hold and repair buffers on
+each bus, and a length counts whole nets, scan branches included. The
+correlation buses' worst setup is on the leg from their capture flops in the
+top region into the solve unit's adders; the legs across the strip keep more
+than 7 ns. The bank figures rest on the SRAM's Liberty model and abstract, and
+at the fast corner its -55 C view stands in for -40 C.
+
 
 14 Slice interface
 ==================
