@@ -16,7 +16,9 @@ ports and registers is given in the Melfort-DTSP Interface, and its design in
 the Melfort-DTSP Specification. The figures below come from the final layout
 of run r15 and from the commands named with them. Both levels passed their
 whole sign-off runs on that layout (``signoff run signoff/dtsp_slice.toml``
-and ``signoff run signoff/dtsp_top.toml``, SIGNOFF PASS).
+and ``signoff run signoff/dtsp_top.toml``, SIGNOFF PASS), and release 1.0
+(run r16) rebuilt it byte for byte from a clean checkout and passed the
+release runs of both levels.
 
 
 1 Outline and origin
@@ -479,8 +481,9 @@ scan in sign-off        Equivalence is proved with ``scan_en``    The sign-off c
                         and ``test_mode`` at 0 only, and the      mode alone, and it does not search the shift
                         shift mode is not searched for clock      mode, which only shifts chains.
                         crossings.
-release run             The sign-off runs of r15 are not release  The routine runs keep the extra probe bench,
-                        runs (``signoff run --release``).         which a release run leaves out.
+release run             Release 1.0 (run r16) passed              The release bars count the sign-off bench
+                        ``signoff run --release`` at both         alone, so the probe bench's latency and
+                        levels.                                   headroom runs do not bind there.
 benches                 Both benches run at ``CODE_LENGTH`` 64    The test plan covers the other clock ratios
                         only, and other clock ratios in three     with those three runs (Melfort-DTSP Test Plan,
                         runs.                                     section 6.3).

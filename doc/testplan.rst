@@ -633,37 +633,42 @@ sign-off sets aside. Its analysis did not finish on the top.
 
 The table below gives the results of the twelve runs in the sign-off
 command's Verilator build (``--binary --timing``) with the kit's simulation
-models, from the top's whole sign-off run r14, one run after another on one
-core. The same runs pass on the synthesized and the final netlists in that
-run's gate-level check.
+models, from the top's whole sign-off run of release 1.0 (run r16), one run
+after another on one core. The same runs pass on the synthesized and the
+final netlists in that run's gate-level check, and the probe bench's headroom
+and workload runs pass as its extra bench.
 
 +--------------+---------+------------+-----------+
 | Run          | Result  | Simulated  | Wall time |
 +==============+=========+============+===========+
-| workload     | PASS    | 2 ms       | 1.5 s     |
+| workload     | PASS    | 2 ms       | 0.8 s     |
 +--------------+---------+------------+-----------+
-| reflectors   | PASS    | 1 ms       | 0.8 s     |
+| reflectors   | PASS    | 1 ms       | 0.5 s     |
 +--------------+---------+------------+-----------+
-| offsets      | PASS    | 1 ms       | 1.0 s     |
+| offsets      | PASS    | 2 ms       | 0.6 s     |
 +--------------+---------+------------+-----------+
-| limits       | PASS    | 1 ms       | 0.6 s     |
+| limits       | PASS    | 1 ms       | 0.5 s     |
 +--------------+---------+------------+-----------+
 | first_shot   | PASS    | 2 ms       | 0.7 s     |
 +--------------+---------+------------+-----------+
-| period       | PASS    | 1 ms       | 0.8 s     |
+| period       | PASS    | 8 ms       | 3.2 s     |
 +--------------+---------+------------+-----------+
-| stall        | PASS    | 2 ms       | 1.4 s     |
+| stall        | PASS    | 2 ms       | 1.3 s     |
 +--------------+---------+------------+-----------+
-| resets       | PASS    | 4 ms       | 2.1 s     |
+| resets       | PASS    | 4 ms       | 1.9 s     |
 +--------------+---------+------------+-----------+
-| reset_sweep  | PASS    | 11 ms      | 7.8 s     |
+| reset_sweep  | PASS    | 11 ms      | 4.8 s     |
 +--------------+---------+------------+-----------+
-| settings     | PASS    | 3 ms       | 1.4 s     |
+| settings     | PASS    | 3 ms       | 1.3 s     |
 +--------------+---------+------------+-----------+
-| ring         | PASS    | 0.46 ms    | 0.4 s     |
+| ring         | PASS    | 0.52 ms    | 0.2 s     |
 +--------------+---------+------------+-----------+
-| retention    | PASS    | 4 ms       | 3.4 s     |
+| retention    | PASS    | 4 ms       | 1.9 s     |
 +--------------+---------+------------+-----------+
+
+Coverage is 99.6% of lines and 99.1% of branches by the sign-off bench alone,
+and the mutants caught are 27 of 30 in the main draw and 20 of 20 in the
+control draw (run r15; the release bars count the sign-off bench alone).
 
 The reset_sweep and retention runs first failed on one fault of the design: a
 ring read that a core reset met after the core side had served it, but before

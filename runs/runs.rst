@@ -42,6 +42,8 @@ r14    dtsp_slice  sign-off         1.562       0.000      0.089        0       
 r14    dtsp_top    sign-off         0.738       0.000      0.085        0         0      343,700
 r15    dtsp_slice  sign-off         1.562       0.000      0.089        0         0      285,592
 r15    dtsp_top    sign-off         1.286       0.000      0.130        0         0      359,643
+r16    dtsp_slice  release          1.562       0.000      0.089        0         0      285,592
+r16    dtsp_top    release          1.286       0.000      0.130        0         0      359,643
 =====  ==========  ===============  ==========  =========  ===========  ========  =====  ===========
 
 Runs r01 to r03 used provisional constraints with the specification's clocks
@@ -82,3 +84,5 @@ The runs that decided something have a record of their own:
   and the nets over the slices on planned lanes, a top route at placement
   seeds 1 to 3, the extra design rules at the top and both whole sign-off
   runs.
+- r16: ``r16_release.rst``, release 1.0 from a clean checkout: ``make
+  signoff``, the release runs of both levels and CI.
