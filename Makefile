@@ -123,7 +123,8 @@ define layout_rules
 $(call layout_stage,$(1),$(2),floorplan,$(BUILD)/$(1)/synth/$(1).v flow/floorplan.py,1_floorplan,$(3))
 $(call layout_stage,$(1),$(2),scan_swap,$(BUILD)/$(1)/1_floorplan.odb,1_scan,$(3))
 $(call layout_stage,$(1),$(2),pdn,$(BUILD)/$(1)/1_scan.odb,2_pdn,$(3))
-$(call layout_stage,$(1),$(2),global_place,$(BUILD)/$(1)/2_pdn.odb,3_global_place,$(3))
+$(call layout_stage,$(1),$(2),spares,$(BUILD)/$(1)/2_pdn.odb,2_spares,$(3))
+$(call layout_stage,$(1),$(2),global_place,$(BUILD)/$(1)/2_spares.odb,3_global_place,$(3))
 $(call layout_stage,$(1),$(2),scan_stitch,$(BUILD)/$(1)/3_global_place.odb,3_scan,$(3))
 $(call layout_stage,$(1),$(2),detail_place,$(BUILD)/$(1)/3_scan.odb flow/paths_by_unit.py,4_detail_place,$(3))
 $(call layout_stage,$(1),$(2),clock_tree,$(BUILD)/$(1)/$(4).odb,5_clock_tree,$(3))
@@ -197,7 +198,7 @@ top-final:       $(TOP)/final/dtsp_top.gds
 # ----------------------------------------------------------------------------
 
 .PHONY: check-floorplan check-floorplan-fails
-check-floorplan: $(SLICE)/4_detail_place.odb $(TOP)/4_detail_place.odb
+check-floorplan: $(SLICE)/5_clock_tree.odb $(TOP)/5_clock_tree.odb
 	python3 scripts/check_floorplan.py --slice $(SLICE) --top $(TOP)
 
 # The bad case must be refused, so this target fails if the check passes.
@@ -237,6 +238,11 @@ pictures-final: $(SLICE)/final/dtsp_slice.gds $(TOP)/final/dtsp_top.gds
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final/dtsp_top.def PICTURE=$(PICTURES)/dtsp_top_region_routed.png \
 	  WIDTH=1600 WEST_END=1 ROUTES=signal SLICE_LEF=$(SLICE)/abstract/dtsp_slice.lef \
 	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/dtsp_top_region_routed.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(SLICE)/final/dtsp_slice.def PICTURE=$(PICTURES)/dtsp_slice_spares.png \
+	  WIDTH=800 SPARES=1 openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/dtsp_slice_spares.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final/dtsp_top.def PICTURE=$(PICTURES)/dtsp_top_region_spares.png \
+	  WIDTH=800 WEST_END=1 SPARES=1 SLICE_LEF=$(SLICE)/abstract/dtsp_slice.lef \
+	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/dtsp_top_region_spares.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Own checks of the specification's targets
@@ -284,13 +290,14 @@ endef
         flat-timing-placed idle-power idle-power-synth idle-power-placed placed-parasitics \
         check-reset-xcheck-fails check-gated-flops-fails check-slice-utilization-fails \
         check-trunk-report-fails check-flat-timing-fails check-idle-power-fails scan-shift \
-        check-scan-shift-fails tm2-spacing check-tm2-spacing-fails
+        check-scan-shift-fails tm2-spacing check-tm2-spacing-fails spare-report check-spare-report-fails \
+        check-outline-fails
 
 own-checks: reset-xcheck reset-xcheck-netlist gated-flops slice-utilization trunk-report flat-timing idle-power \
-            scan-shift tm2-spacing
+            scan-shift tm2-spacing spare-report
 own-checks-fail: check-reset-xcheck-fails check-gated-flops-fails check-slice-utilization-fails \
                  check-trunk-report-fails check-flat-timing-fails check-idle-power-fails check-scan-shift-fails \
-                 check-tm2-spacing-fails
+                 check-tm2-spacing-fails check-spare-report-fails check-outline-fails
 
 # Four-state reset
 XCHECK_NETLISTS ?= $(TOP)/synth/dtsp_top.v $(SLICE)/synth/dtsp_slice.v
@@ -470,6 +477,45 @@ check-tm2-spacing-fails:
 	@if grep -q 'TM2.bR violation' $(CHECKS)/tm2_clearance_bad.log; then \
 	  echo "check-tm2-spacing-fails: the clearance case also broke TM2.bR"; exit 1; fi
 
+# Spare cells and block outlines
+SPARES_DIR      := $(CHECKS)/spares
+OUTLINE_CASES   := $(CHECKS)/outline_bad
+# $(call check_outline,GDS_AND_LEF_WITHOUT_SUFFIX,TOP)
+check_outline    = $(KLAYOUT) -zz -r scripts/check_outline.py -rd gds=$(1).gds -rd lef=$(1).lef -rd top=$(2)
+
+# The reach is the one the floorplan plans its spare groups for.
+SPARE_REACH      = $(shell sed -n 's/^set spare_reach *//p' flow/settings/common.tcl)
+spare-report:
+	@test -n "$(SPARE_REACH)" || { echo "spare-report: no spare_reach in flow/settings/common.tcl"; exit 1; }
+	@mkdir -p $(SPARES_DIR)
+	status=0; \
+	for level in dtsp_slice dtsp_top; do \
+	  python3 scripts/spare_report.py --max-distance $(SPARE_REACH) --plan $(BUILD)/$$level/floorplan/plan.json \
+	    $(BUILD)/$$level/final/$$level.def | tee $(SPARES_DIR)/$$level.txt || status=1; \
+	done; \
+	exit $$status
+
+# The good group of the bad case must raise nothing, and each of the three
+# faults of the other group must be reported.
+check-spare-report-fails:
+	$(call expect_failure,spares_bad,python3 scripts/spare_report.py tests/cases/spares_bad/dtsp_slice.def,tie net spare_g00_tie_0_net has 9 loads)
+	@grep -q 'spare_g00_buf_0 is PLACED' $(CHECKS)/spares_bad.log || \
+	  { echo "check-spare-report-fails: the unfixed spare was not reported"; exit 1; }
+	@grep -q 'spare output spare_g00_nand2_0/Y drives' $(CHECKS)/spares_bad.log || \
+	  { echo "check-spare-report-fails: the connected spare output was not reported"; exit 1; }
+	@if grep 'FAIL.*spare_g01' $(CHECKS)/spares_bad.log; then \
+	  echo "check-spare-report-fails: the correct group was refused"; exit 1; fi
+
+# The generator writes a case inside its outline, which must pass, and one
+# with a shape and a label beyond it.
+check-outline-fails:
+	@mkdir -p $(OUTLINE_CASES)
+	$(KLAYOUT) -zz -r tests/cases/outline_bad/make_case.py -rd out=$(OUTLINE_CASES)
+	$(call check_outline,$(OUTLINE_CASES)/inside,outline_case)
+	$(call expect_failure,outline_bad,$(call check_outline,$(OUTLINE_CASES)/outside,outline_case),0.200 um out)
+	@grep -q 'labels outside' $(CHECKS)/outline_bad.log || \
+	  { echo "check-outline-fails: the label outside was not reported"; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -507,7 +553,7 @@ ci:
 # constraints that match nothing and supply pins off the grid. Its netlist
 # is then proved equal to the RTL with scan_en and test_mode held at 0.
 CI_STAGE        := 3_scan
-CI_STAGES       := 1_floorplan 1_scan 2_pdn 3_global_place 3_scan
+CI_STAGES       := 1_floorplan 1_scan 2_pdn 2_spares 3_global_place 3_scan
 CI_CHECK        := $(SLICE)/reports/$(CI_STAGE).check.rpt
 CI_CHECK_LOG    := $(SLICE)/logs/$(CI_STAGE)_check.log
 CI_NETLIST      := $(SLICE)/equivalence/dtsp_slice.no_scan_out.v
@@ -648,7 +694,8 @@ $(VIEWS_DIR)/dtsp_top/manifest.tsv: $(VIEW_WORK)/dtsp_top.sum
 # Every read-back runs, and the target fails if any failed. Each level's
 # abstract and timing views are linked in a holder at each corner, its
 # netlists are linked and annotated with each corner's parasitics, and its
-# constraints of both modes are read once.
+# constraints of both modes are read once. Every shape of its GDS must lie
+# inside the outline of its abstract.
 .PHONY: views
 views: $(VIEWS_DIR)/dtsp_slice/manifest.tsv $(VIEWS_DIR)/dtsp_top/manifest.tsv
 	status=0; \
@@ -665,6 +712,7 @@ views: $(VIEWS_DIR)/dtsp_slice/manifest.tsv $(VIEWS_DIR)/dtsp_top/manifest.tsv
 	    done; \
 	  done; \
 	  $(KLAYOUT) -zz -r scripts/check_gds.py -rd gds=$(VIEWS_DIR)/$$level/$$level.gds -rd top=$$level || status=1; \
+	  $(call check_outline,$(VIEWS_DIR)/$$level/$$level,$$level) || status=1; \
 	done; \
 	python3 scripts/pin_order.py --def $(TOP)/final/dtsp_top.def --out $(VIEWS_DIR)/pin_order.rst \
 	  --check doc/pin_order.rst || status=1; \

@@ -158,4 +158,18 @@ if {[info exists trunk_taps]} {
   report_trunk $level_dir/reports/5_clock_tree.trunk.rpt
 }
 
+# ----------------------------------------------------------------------------
+# Static IR estimate
+# ----------------------------------------------------------------------------
+
+# Default activities and every strap pin fed by the chip's grid: an estimate
+# against the level's share of the limit, not its figure for sign-off. It
+# waits for the tree, since before it each clock gate's cell carries the
+# switching of every sink of its region, which put 40 mV on the rail beside
+# the slice's gate.
+foreach net [list $supply_net $ground_net] {
+  tee -file $level_dir/reports/5_clock_tree.$net.ir.rpt \
+    [list analyze_power_grid -net $net -corner $setup_corner -fed_at_ports]
+}
+
 write_stage 5_clock_tree

@@ -8,9 +8,11 @@ source [file join [file dirname [info script]] load.tcl]
 read_stage 3_scan
 source $level_dir/floorplan/plan.tcl
 
-# Transport flops held in their channels are legalized with the rest
+# Transport flops held in their channels are legalized with the rest. The
+# spares stay where their stage fixed them.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] eq "CORE"} {
+  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] eq "CORE"
+      && ![string match spare_* [$inst getName]]} {
     $inst setPlacementStatus PLACED
   }
 }
@@ -233,17 +235,5 @@ check_placement -verbose -report_file_name $level_dir/reports/4_detail_place.pla
 
 estimate_parasitics -placement
 report_stage 4_detail_place
-
-# ----------------------------------------------------------------------------
-# Static IR estimate
-# ----------------------------------------------------------------------------
-
-# Default activities, no clock tree, and every strap pin fed by the chip's
-# grid: an estimate against the level's share of the limit, not its figure
-# for sign-off.
-foreach net [list $supply_net $ground_net] {
-  tee -file $level_dir/reports/4_detail_place.$net.ir.rpt \
-    [list analyze_power_grid -net $net -corner $setup_corner -fed_at_ports]
-}
 
 write_stage 4_detail_place

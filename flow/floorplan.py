@@ -71,6 +71,58 @@ def strap_pitch(slice_width, config):
     return pitch, round(pitch * count, 4)
 
 
+def row_area(core, config):
+    """Core area for the rows, inset from the planned core so that no cell
+    shape reaches the die edge."""
+    inset_x = config["row_inset_x"]
+    inset_y = config["row_inset_y"]
+    return [round(core[0] + inset_x, 4), round(core[1] + inset_y, 4),
+            round(core[2] - inset_x, 4), round(core[3] - inset_y, 4)]
+
+
+def spare_grid(cover, reach):
+    """Fewest centres on a regular grid over the cover box with every point
+    of it within the reach of one."""
+    width = cover[2] - cover[0]
+    height = cover[3] - cover[1]
+    best = None
+    for long_side, short_side, flip in ((width, height, False), (height, width, True)):
+        # Lines of groups across the short side first, then the pitch along
+        # the other that the reach leaves
+        across = math.ceil(short_side / (reach * math.sqrt(2)) - 1e-9)
+        step_across = short_side / across
+        half_along = math.sqrt(reach ** 2 - (step_across / 2) ** 2)
+        along = math.ceil(long_side / (2 * half_along) - 1e-9)
+        if best is None or across * along < best[0]:
+            best = (across * along, across, along, flip)
+    _, across, along, flip = best
+    columns, rows = (across, along) if flip else (along, across)
+    return [(round(cover[0] + (column + 0.5) * width / columns, 4),
+             round(cover[1] + (row + 0.5) * height / rows, 4))
+            for row in range(rows) for column in range(columns)]
+
+
+def plan_spares(areas, reach):
+    """Spare groups over the logic areas, numbered from south-west. Each area
+    gives the box its groups must cover, the box they may stand in, the kind
+    of group and, where only part of it has a clock, that part's height."""
+    groups = []
+    for area in areas:
+        low_x, low_y, high_x, high_y = area["place"]
+        for x, y in spare_grid(area["cover"], reach):
+            kind = area["kind"]
+            # Flops only where a clock runs within the reach
+            clocked = area.get("clocked")
+            if clocked and not clocked[0] - reach <= y <= clocked[1] + reach:
+                kind = "gates"
+            groups.append({"kind": kind, "x": min(max(x, low_x), high_x),
+                           "y": min(max(y, low_y), high_y)})
+    groups.sort(key=lambda group: (group["x"], group["y"]))
+    for index, group in enumerate(groups):
+        group["name"] = f"spare_g{index:02d}"
+    return groups
+
+
 # ----------------------------------------------------------------------------
 # Slice
 # ----------------------------------------------------------------------------
@@ -152,10 +204,16 @@ def plan_slice(design, config):
 
     pitch_straps, slice_pitch = strap_pitch(die[2], config)
     utilization = placed_area / (core_width * band)
+
+    # Spare groups over the band, the slice's only room for cells
+    rows_box = row_area(core, config)
+    band_box = [rows_box[0], band_low, rows_box[2], band_high]
+    reach = config["spare_reach"] - config["spare_margin"]
+    spares = plan_spares([{"kind": "full", "cover": band_box, "place": band_box}], reach)
     return {
         "level": design["level"],
         "die": die,
-        "core": core,
+        "core": rows_box,
         "band": [core[0], round(band_low, 4), core[2], round(band_high, 4)],
         "band_height": round(band, 4),
         "macros": places,
@@ -171,6 +229,7 @@ def plan_slice(design, config):
         "expected_cell_area": round(placed_area, 1),
         "expected_utilization": round(utilization, 4),
         "cells": design["cell_count"],
+        "spares": spares,
     }
 
 
@@ -292,15 +351,33 @@ def plan_top(design, config, slice_plan):
     # would otherwise drop the buffers of nets over a slice there, hundreds
     # of microns from their wires.
     fences = [[x0, 0.0, x1, height] for x0, x1 in channels]
+
+    # Spare groups in the logic column, which reach channel 0 as well, in the
+    # band between the offset macros and along channels 1 to 3
+    rows_box = row_area(core, config)
+    areas = [{"kind": "full", "cover": [free_low, rows_box[1], channels[0][1], rows_box[3]],
+              "place": [free_low, rows_box[1], free_high, rows_box[3]]}]
+    if config["memory_side"] == "west":
+        between = [rows_box[0], round(band_low, 4), free_low, round(band_high, 4)]
+        areas.append({"kind": "full", "cover": between, "place": between})
+    for x0, x1 in channels[1:]:
+        channel_box = [x0, rows_box[1], x1, rows_box[3]]
+        areas.append({"kind": "small", "cover": channel_box, "place": channel_box,
+                      "clocked": [round(band_low, 4), round(band_high, 4)]})
+    spares = plan_spares(areas, config["spare_reach"] - config["spare_margin"])
     bands = []
     for place in places[:len(blocks)]:
         x0, x1 = place["x"], round(place["x"] + slice_width, 4)
         bands += [[x0, 0.0, x1, slice_y], [x0, round(slice_y + slice_height, 4), x1, height]]
+    # The rows beyond the offset macros are kept empty too, so that no cell
+    # stands out of reach of the column's spare groups.
+    if config["memory_side"] == "west":
+        bands += [[0.0, 0.0, free_low, slice_y], [0.0, round(slice_y + slice_height, 4), free_low, height]]
 
     return {
         "level": design["level"],
         "die": die,
-        "core": core,
+        "core": rows_box,
         "band": [0.0, round(band_low, 4), width, round(band_high, 4)],
         "macros": places,
         "macro_halo": halo,
@@ -318,6 +395,7 @@ def plan_top(design, config, slice_plan):
         "aspect": round(width / height, 3),
         "synthesized_cell_area": round(design["cell_area"], 1),
         "cells": design["cell_count"],
+        "spares": spares,
     }
 
 
@@ -346,6 +424,10 @@ def write_tcl(plan, path):
                round(macro["y"] + macro["height"], 4)]
         lines.append(f"  {{{brace(macro['name'])} {macro['x']} {macro['y']} {macro['orient']} "
                      f"{macro['halo']} {{{' '.join(str(v) for v in box)}}}}}")
+    lines.append("}")
+    lines.append("set spare_groups {")
+    for group in plan["spares"]:
+        lines.append(f"  {{{group['name']} {group['kind']} {group['x']} {group['y']}}}")
     lines.append("}")
     lines.append("set pin_places {")
     for pin in plan["pins"]:

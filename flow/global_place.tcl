@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-read_stage 2_pdn
+read_stage 2_spares
 
 # Constraint checks, kept for review before the placement spends time
 check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay \

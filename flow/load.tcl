@@ -141,8 +141,79 @@ proc read_stage {name} {
 
 proc write_stage {name} {
   global level_dir
+  # Stage names sort in flow order, so the spares are checked from their
+  # own stage on.
+  if {[string compare $name 2_spares] >= 0} {
+    check_spares $level_dir/spares.tsv
+  }
   write_db $level_dir/$name.odb
   write_def $level_dir/$name.def
+}
+
+# Spares against the list of their stage: each one kept, in place, fixed,
+# and wired to its own tie nets alone
+proc check_spares {file} {
+  set block [ord::get_db_block]
+  set faults {}
+  set listed 0
+  set stream [open $file]
+  foreach line [split [string trimright [read $stream] "\n"] "\n"] {
+    set fields [split $line "\t"]
+    lassign $fields name master x y orient
+    incr listed
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "$name lost"
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend faults "$name is now a [[$inst getMaster] getName]"
+    }
+    if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient
+        || [$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend faults "$name moved or released ([$inst getLocation] [$inst getOrient] [$inst getPlacementStatus])"
+    }
+    foreach pin [lrange $fields 5 end] {
+      lassign [split $pin =] pin_name net_name
+      set net [[$inst findITerm $pin_name] getNet]
+      set now [expr {$net eq "NULL" ? "" : [$net getName]}]
+      if {$now ne $net_name} {
+        lappend faults "$name/$pin_name on '$now', listed on '$net_name'"
+      }
+    }
+  }
+  close $stream
+  set found 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      incr found
+    }
+  }
+  if {$found != $listed} {
+    lappend faults "$found spare cells in the design, $listed listed"
+  }
+  foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} {
+      foreach iterm [$net getITerms] {
+        if {![string match spare_* [[$iterm getInst] getName]]} {
+          lappend faults "[$net getName] reaches [[$iterm getInst] getName]"
+        }
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        lappend faults "[$net getName] reaches a port"
+      }
+      if {[$block findInst [$net getName]] ne "NULL"} {
+        lappend faults "[$net getName] is also the name of an instance"
+      }
+    }
+  }
+  foreach fault [lrange $faults 0 19] {
+    puts "spares: FAIL $fault"
+  }
+  if {[llength $faults] > 0} {
+    error "spares: [llength $faults] faults against $file"
+  }
+  puts "spares: $listed spare cells as placed and wired"
 }
 
 # ----------------------------------------------------------------------------

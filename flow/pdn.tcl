@@ -37,6 +37,17 @@ add_pdn_stripe -grid core_grid -layer $strap_layer -width $strap_width -pitch $s
   -offset $strap_start -extend_to_boundary
 add_pdn_connect -grid core_grid -layers [list $rail_layer $strap_layer]
 
+# Channel straps
+# The core straps fall at the same place in every channel, one net's only,
+# so the other net gets a strap of its own in each channel. Its rows are
+# otherwise fed from one side, up to 60 um away.
+if {[info exists channel_strap_net] && [llength $channels] > 1} {
+  set channel_pitch [expr {[lindex $channels 1 0] - [lindex $channels 0 0]}]
+  set channel_strap_start [expr {[lindex $channels 0 0] + $channel_strap_offset - $core_x}]
+  add_pdn_stripe -grid core_grid -layer $strap_layer -width $strap_width -pitch $channel_pitch \
+    -offset $channel_strap_start -nets $channel_strap_net -extend_to_boundary
+}
+
 # ----------------------------------------------------------------------------
 # Macro grids
 # ----------------------------------------------------------------------------
@@ -115,7 +126,8 @@ if {[llength $blocks] > 0} {
   set dbu [$block getDbUnitsPerMicron]
   set stripe_layer [[ord::get_db_tech] findLayer $macro_grid_layer]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set rows_y0 [lindex [lsort -integer [lmap row [$block getRows] {[$row getBBox] yMin}]] 0]
+  set rows_y0 [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]
+  set rows_y1 [tcl::mathfunc::max {*}[lmap row [$block getRows] {[$row getBBox] yMax}]]
   set half_width [expr {round($macro_strap_width * $dbu / 2)}]
   set halo [expr {round($row_halo * $dbu)}]
   set blocks_y0 [tcl::mathfunc::min {*}[lmap inst $blocks {[$inst getBBox] yMin}]]
@@ -138,7 +150,7 @@ if {[llength $blocks] > 0} {
   # Row slots counted from the rows' origin: two below the blocks' halo and
   # two above it, one for each net on each side.
   set south_slots [list 0 1]
-  set top_slot [expr {([$die yMax] - $rows_y0) / $row_height - 1}]
+  set top_slot [expr {($rows_y1 - $rows_y0) / $row_height - 1}]
   set north_slots [list $top_slot [expr {$top_slot - 1}]]
   foreach {side slots} [list south $south_slots north $north_slots] {
     foreach slot $slots net_name [list $supply_net $ground_net] {

@@ -31,6 +31,11 @@ if {[info exists ::env(ROUTES)]} {
   gui::set_display_controls "Nets/Clock" visible true
 }
 
+# Spare groups stand out in the first highlight colour
+if {[info exists ::env(SPARES)]} {
+  select -type Inst -name spare_* -highlight 0
+}
+
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [list [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] \

@@ -127,7 +127,7 @@ def macro_boxes(layout, sizes, masters):
 
 
 def check_ir(folder, stage, config, report):
-    """Static drop of each supply net from the placement stage's reports."""
+    """Static drop of each supply net from the clock tree stage's reports."""
     budget = config["ir_budget_pct"]
     for net in (config["supply_net"], config["ground_net"]):
         path = Path(folder) / "reports" / f"{stage}.{net}.ir.rpt"
@@ -282,6 +282,7 @@ def main():
     parser.add_argument("--slice", help="folder with the slice's placed DEF")
     parser.add_argument("--top", help="folder with the top's placed DEF")
     parser.add_argument("--stage", default="4_detail_place", help="stage whose DEF is read")
+    parser.add_argument("--ir-stage", default="5_clock_tree", help="stage whose IR estimate is read")
     args = parser.parse_args()
     if not args.slice and not args.top:
         sys.exit("check_floorplan: name --slice, --top or both")
@@ -294,7 +295,7 @@ def main():
         config = settings.read("dtsp_slice")
         report = Report("dtsp_slice")
         check_slice(read_def(Path(args.slice) / f"{args.stage}.def"), config, lef_sizes(lefs), report)
-        check_ir(args.slice, args.stage, config, report)
+        check_ir(args.slice, args.ir_stage, config, report)
         failed += report.failed
     if args.top:
         config = settings.read("dtsp_top")
@@ -302,7 +303,7 @@ def main():
         abstract = Path(args.slice or "build/dtsp_slice") / "abstract" / "dtsp_slice.lef"
         plan = json.loads((Path(args.top) / "floorplan" / "plan.json").read_text())
         check_top(read_def(Path(args.top) / f"{args.stage}.def"), config, lef_sizes(lefs + [abstract]), report, plan)
-        check_ir(args.top, args.stage, config, report)
+        check_ir(args.top, args.ir_stage, config, report)
         failed += report.failed
 
     if failed:

@@ -45,12 +45,12 @@ if {[llength $loose] > 0} {
 
 # The standard cells are legalized only at detailed placement, so they are
 # taken out of this session, which is never saved, and check_placement and
-# the grid check judge the macros alone.
+# the grid check judge the macros and the spares, fixed from their own stage.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
-  } else {
+  } elseif {![string match spare_* [$inst getName]]} {
     odb::dbInst_destroy $inst
   }
 }

@@ -24,13 +24,31 @@ def read_patterns(path):
     return patterns
 
 
+# The spare flops' clock pins are tied low until a metal change takes one
+# into use, so they alone may stand as unclocked register pins.
+UNCLOCKED = re.compile(r"^Warning: There (are|is) \d+ unclocked register/latch pins?\.$")
+SPARE_CLOCK = re.compile(r"^(\S+/)?spare_g\d+_dfrbp_\d+/CLK$")
+
+
 def check_setup_report(path):
     if not path.exists():
         return [f"{path} is missing"]
     findings = []
-    for line in path.read_text().splitlines():
-        if line.startswith("Warning:"):
-            findings.append(f"{path.name}: {line.strip()}")
+    lines = path.read_text().splitlines()
+    for number, line in enumerate(lines):
+        if not line.startswith("Warning:"):
+            continue
+        if UNCLOCKED.match(line.strip()):
+            pins = []
+            for listed in lines[number + 1:]:
+                if not listed.startswith((" ", "\t")):
+                    break
+                pins.append(listed.strip())
+            others = [pin for pin in pins if not SPARE_CLOCK.match(pin)]
+            if pins and not others:
+                print(f"check_stage: {len(pins)} spare flop clock pins tied off, as planned")
+                continue
+        findings.append(f"{path.name}: {line.strip()}")
     return findings
 
 
@@ -53,7 +71,7 @@ def main():
                                      "or unconnected supplies.")
     parser.add_argument("level_dir", type=Path, help="build folder of one level")
     parser.add_argument("--stages", nargs="+",
-                        default=["1_floorplan", "1_scan", "2_pdn", "3_global_place", "3_scan"])
+                        default=["1_floorplan", "1_scan", "2_pdn", "2_spares", "3_global_place", "3_scan"])
     parser.add_argument("--setup-report", type=Path,
                         help="constraint check, by default reports/3_scan.check.rpt of the level")
     parser.add_argument("--logs", nargs="+", type=Path, default=[],

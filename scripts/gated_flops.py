@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import re
 import sys
 from collections import Counter
 from pathlib import Path
@@ -15,11 +16,20 @@ REGIONAL = ("u_region_gate", "u_solve_gate")
 REGIONAL_COUNT = 5
 MIN_REGIONAL_SHARE = 0.85
 MAX_UNGATED = 1000
+TIE_CELL = re.compile(r"sg13g2_tie(lo|hi)$")
+CONSTANT = re.compile(r"\d*'[bh][01]$")
 
 
 def fail(message):
     print(f"gated_flops: FAIL, {message}")
     sys.exit(1)
+
+
+def tied(kind, name):
+    """A clock traced to a tie cell or to a constant in the netlist."""
+    if kind == "other":
+        return bool(TIE_CELL.match(name.split()[0]))
+    return kind == "undriven" and bool(CONSTANT.match(name.rsplit("/", 1)[-1]))
 
 
 def main():
@@ -41,10 +51,13 @@ def main():
         fail(f"netlists hold {sorted(design.modules)}, no dtsp_slice")
 
     # Trace every flop. Copies that the tree makes of a gate's cell count as
-    # that gate.
+    # that gate. A spare flop has its clock tied off and stays out of the
+    # share, where any other flop so tied is a fault.
     by_gate = Counter()
     other_clocks = Counter()
     unresolved = []
+    tied_spares = 0
+    tied_other = []
     for module_name, instance, parents in design.leaves():
         if not {"CLK", "Q"} <= set(design.masters[instance["master"]]):
             continue
@@ -55,6 +68,12 @@ def main():
             by_gate["(none)"] += 1
         elif kind == "port":
             other_clocks[name] += 1
+        elif tied(kind, name):
+            path = "/".join([parent["name"] for _, parent in parents] + [instance["name"]])
+            if instance["name"].rsplit("/", 1)[-1].startswith("spare_"):
+                tied_spares += 1
+            else:
+                tied_other.append(path)
         else:
             unresolved.append(f"{instance['name']}: {kind} {name}")
 
@@ -73,8 +92,12 @@ def main():
     ungated = by_gate["(none)"]
     print(f"core flops {core}, behind regional gates {sum(regional.values())} ({100 * share:.1f}%), "
           f"behind local gates {sum(local.values())}, ungated {ungated}")
+    print(f"{tied_spares} spare flops with their clock tied off, not counted")
 
     failures = []
+    if tied_other:
+        failures.append(f"{len(tied_other)} flops that are no spares have their clock tied off, "
+                        f"such as {tied_other[0]}")
     if unresolved:
         failures.append(f"{len(unresolved)} flops with no clock traced, such as {unresolved[0]}")
     if len(regional) != REGIONAL_COUNT:

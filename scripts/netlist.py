@@ -24,6 +24,20 @@ def plain(name):
     return name[1:].strip() if name.startswith("\\") else name
 
 
+def lef_classes(paths):
+    """Class words of every LEF macro, such as CORE or CORE SPACER."""
+    classes = {}
+    for path in paths:
+        macro = None
+        for line in Path(path).read_text().splitlines():
+            words = line.replace(";", " ").split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif macro and words[:1] == ["CLASS"]:
+                classes.setdefault(macro, words[1:])
+    return classes
+
+
 def lef_pins(paths):
     """Signal pin directions of every LEF macro."""
     macros = {}

@@ -12,6 +12,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
 import check_floorplan  # noqa: E402
+import netlist  # noqa: E402
 import settings  # noqa: E402
 
 EXCLUDED_CLASSES = {"SPACER", "ANTENNACELL", "WELLTAP", "ENDCAP"}
@@ -20,19 +21,6 @@ EXCLUDED_CLASSES = {"SPACER", "ANTENNACELL", "WELLTAP", "ENDCAP"}
 def fail(message):
     print(f"slice_utilization: FAIL, {message}")
     sys.exit(1)
-
-
-def lef_classes(paths):
-    classes = {}
-    for path in paths:
-        macro = None
-        for line in Path(path).read_text().splitlines():
-            words = line.replace(";", " ").split()
-            if words[:1] == ["MACRO"]:
-                macro = words[1]
-            elif macro and words[:1] == ["CLASS"]:
-                classes[macro] = words[1:]
-    return classes
 
 
 def union_area(boxes):
@@ -65,7 +53,7 @@ def main():
             fail(f"missing input {path}")
     config = settings.read("dtsp_slice")
     sizes = check_floorplan.lef_sizes(lefs)
-    classes = lef_classes(lefs)
+    classes = netlist.lef_classes(lefs)
     layout = check_floorplan.read_def(args.def_file)
 
     # Every component read, every master known

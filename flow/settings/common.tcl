@@ -17,6 +17,12 @@ set site               CoreSite
 set site_width         0.48
 set row_height         3.78
 
+# Rows stand one site and one row inside the die. The wells of the edge
+# cells reach up to 0.39 um past the cell and the rails' via stacks 0.63 um
+# past the rail, and the outline in the abstract must hold every shape.
+set row_inset_x        0.48
+set row_inset_y        3.78
+
 # ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------
@@ -42,6 +48,25 @@ set dont_use_cells     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp
 set tree_buffer        sg13g2_buf_8
 set tie_cells          {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
 set tie_separation     1.0
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Groups for metal-only changes, each within the reach of every cell of its
+# area. A full group serves the logic, a small one the channels at the
+# height of their transport flops and trunk taps, and a group of gates the
+# rest of the channels, which hold repeaters alone and no clock. Every input
+# is tied low through the group's own tie cells.
+set spare_reach        150.0
+# A group stands up to half a row and a site from its grid point, so the grid
+# is planned for the reach less this margin.
+set spare_margin       5.0
+set spare_full         {sg13g2_dfrbp_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_2 sg13g2_buf_4}
+set spare_small        {sg13g2_dfrbp_1 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_buf_4}
+set spare_gates        {sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_buf_4}
+set spare_tie          sg13g2_tielo
+set spare_tie_fanout   8
 
 # ----------------------------------------------------------------------------
 # Tracks and channels

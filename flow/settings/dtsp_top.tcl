@@ -42,6 +42,10 @@ set clock_port            clk_core
 # ----------------------------------------------------------------------------
 
 set strap_pins            {TopMetal1}
+# Centre of the ground strap in each channel, from its west edge, midway
+# between the channel's supply strap and the slice
+set channel_strap_net     VSS
+set channel_strap_offset  24.32
 
 # ----------------------------------------------------------------------------
 # Placement
