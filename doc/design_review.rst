@@ -196,6 +196,79 @@ setup slack of at least 1.43 ns at the slow corner on every path across the
 strip. It did not check IR drop, DRC, LVS or shift-mode timing, which the
 sign-off run covers.
 
+Review of the spare cells and the outline
+=========================================
+
+Release 1.1 keeps every drawn shape within the outline and adds spare cell
+groups at both levels (Melfort-DTSP Specification, sections 12.6 and 12.7).
+The changed sections were reviewed against the requirements by working a fix
+at the far end of ``u_slice_3``, a fix that needs a register, fanout and
+tie-offs, equivalence, scan, leakage and the idle-power figure through the
+plan, on a slice built with its spares and on the top of release 1.0. The
+faults found are given below, each with its fix and the run or check that
+covers it.
+
++------+--------------------------------+----------+--------------------------------+----------------------+
+| Id   | Failing case                   | Severity | Fix                            | Covered by           |
++======+================================+==========+================================+======================+
+| P1   | Each tie net bore the name of  | high     | A tie net is named after its   | sign-off's netlist   |
+|      | its tie cell. The final        |          | tie cell with ``_net`` added,  | reads, gate-level    |
+|      | netlist then declared          |          | and every stage from the       | simulation and       |
+|      | ``spare_g00_tie_0`` as a wire  |          | spares on fails where a spare  | parasitics at both   |
+|      | and as an instance of one      |          | net shares its name with an    | levels (run r17);    |
+|      | module, and reading it for     |          | instance.                      | the stages' spare    |
+|      | sign-off stopped with          |          |                                | check                |
+|      | "Cannot add cell".             |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| P2   | The plan gave a spare flop its | high     | The flop takes its clock       | make spare-report:   |
+|      | clock from the nearest leaf    |          | through its group's buffer,    | each group with a    |
+|      | net of the tree. 412 of the    |          | hung on a tree net one level   | flop has a clock net |
+|      | slice's 413 leaf nets already  |          | up, most of which drive 7      | with a free load     |
+|      | drive 8 sinks, the kit's       |          | loads. The report measures the | within the reach     |
+|      | fanout limit, so a ninth would |          | way from each group to the     | (29.6 um at the      |
+|      | break the electrical check.    |          | nearest clock net with a free  | slice, run r17)      |
+|      |                                |          | load.                          |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| P3   | The top region's rows north    | high     | Those rows are placement       | make spare-report:   |
+|      | and south of the offset macros |          | blockages from the floorplan   | farthest cell from a |
+|      | lay in no group's reach. On    |          | on, as the bands over the      | group at most 150 um |
+|      | the layout of release 1.0 the  |          | slices are.                    | at both levels       |
+|      | placer left 10 cells there, up |          |                                |                      |
+|      | to 621 um from a group.        |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| P4   | The channels have no gated     | medium   | Channel groups within the      | make spare-report    |
+|      | tree, and their trunk taps     |          | reach of the band are small    | (channel flops at    |
+|      | stand at band height only. A   |          | groups with a flop, which take | most 122.9 um from   |
+|      | spare flop 280 um or more      |          | a tap net of the channel, and  | a tap with a free    |
+|      | north or south of them had no  |          | the others hold gates alone.   | load, run r17)       |
+|      | clock within 350 to 760 um.    |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| P5   | The plan said how a spare flop | low      | The flop's ``RESET_B`` goes to | trial metal change,  |
+|      | gets a clock but not a reset,  |          | the nearest reset net of its   | not run              |
+|      | and with ``RESET_B`` tied low  |          | domain with a free load, or    |                      |
+|      | it stays in reset.             |          | the flop stays in reset.       |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| P6   | ``sg13g2_nor2_2`` is rated for | low      | The text gives the NOR2's      | review of the text   |
+|      | 0.3 pF, not 0.6 pF, and the    |          | rating and the AOI's size as a |                      |
+|      | kit does have an AOI of drive  |          | choice, to match the OAI.      |                      |
+|      | 2.                             |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| P7   | Wells and implants reach up to | low      | The table of section 12.6 and  | make views (outline  |
+|      | 0.30 um past a cell's side and |          | the share's count are          | check at both        |
+|      | 0.39 um past its top, not      |          | corrected. The insets of one   | levels); make        |
+|      | 0.24 um, and the core flops    |          | site and one row cover both.   | gated-flops          |
+|      | number 15,539, not 19,000.     |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+
+The review found that each slice group ties its 19 inputs on nets of 8, 8 and
+3 loads, that no spare output is connected and that every standard cell of the
+slice lies within 142.6 um of a group. The slice's netlist with its spares was
+proved equal to the RTL, the scan stitch takes no spare flop, and the spares'
+leakage at the typical corner (0.2 uW in all) moves the idle-power ratio of
+release 1.0 by less than 0.001 points. A one-site and one-row inset keeps every shape
+of both levels within the outline without moving a signal pin, a strap or a
+band lane.
+
 The bench runs are those of the top-level testbench. The idle-power script
 (on the routed netlist) and the utilization script (on the placed slice) run in
 make signoff. Both are planned for the first full layout and do not exist yet.

@@ -1123,6 +1123,160 @@ because their drops add: 1.5% (18 mV at 1.2 V) for the slice from its strap pins
 to its cells and macros, and 1.5% for the top from the chip grid to its cells
 and to the slice pins.
 
+12.6 Rows and the outline
+-------------------------
+
+Every drawn shape of a level lies within the outline that its abstract
+declares, so that the chip's own TopMetal1 routing and the wells of a
+neighbouring block can come up to the edge. The rows therefore stand one site
+(0.48 um) inside the east and west edges and one row (3.78 um) inside the north
+and south edges, as listed below. The die, the pins and the macro places are
+those of release 1.0.
+
++----------------------------------+-----------------+---------------------------+
+| Shape at the die edge            | Reach beyond    | Held inside by            |
+|                                  | its row         |                           |
++==================================+=================+===========================+
+| n-well and p+ implant of a cell  | up to 0.30 um   | one site at east and west |
+| at the row's end                 |                 |                           |
++----------------------------------+-----------------+---------------------------+
+| n-well of a cell in the          | up to 0.39 um   | one row at north and      |
+| outermost row                    |                 | south                     |
++----------------------------------+-----------------+---------------------------+
+| Metal1 rail on the row's edge    | 0.22 um         | one row at north and      |
+|                                  |                 | south                     |
++----------------------------------+-----------------+---------------------------+
+| via stack from the rail to a     | 0.63 um         | one row at north and      |
+| TopMetal1 strap                  |                 | south                     |
++----------------------------------+-----------------+---------------------------+
+
+The TopMetal1 straps still end at the die edge, where the chip's grid meets
+them. At the top the bands north and south of the slices keep eight rows each,
+which hold the band lanes' repeaters in the channels, and the joining stripes
+of section 12.5 move to the outermost two rows on each side. The slice loses
+no row, since its rows start and end beside macros at the north and south. A
+check of the project's own reads each level's GDS and abstract and fails where
+any shape on any layer lies outside the outline.
+
+12.7 Spare cells
+----------------
+
+Both levels hold groups of spare cells, so that a fault found after tape-out
+can be fixed by a change of the metal and via layers alone. A group holds what
+a small fix needs, as listed below. The full group serves the logic areas. The
+channels hold repeaters everywhere but transport flops and trunk taps only at
+the height of the slices' bands, so their groups there are small groups with a
+flop, and the rest hold gates alone.
+
++--------------------+------+-------+-------+----------------------------------------+
+| Cell               | Full | Small | Gates | Reason                                 |
++====================+======+=======+=======+========================================+
+| ``sg13g2_dfrbp_1`` | 1    | 1     |       | reset flop with both outputs, so that  |
+|                    |      |       |       | either polarity needs no inverter. It  |
+|                    |      |       |       | has no scan pins, since a metal change |
+|                    |      |       |       | cannot extend a chain.                 |
++--------------------+------+-------+-------+----------------------------------------+
+| ``sg13g2_inv_2``   | 2    | 1     | 1     | inversion, and a pair for a delay      |
++--------------------+------+-------+-------+----------------------------------------+
+| ``sg13g2_nand2_2`` | 1    | 1     | 1     | gating of a signal by an enable        |
++--------------------+------+-------+-------+----------------------------------------+
+| ``sg13g2_nor2_2``  | 1    | 1     | 1     | gating of an active-low signal         |
++--------------------+------+-------+-------+----------------------------------------+
+| ``sg13g2_a21oi_1`` | 1    |       |       | a set or clear term added to a         |
+|                    |      |       |       | next-state function                    |
++--------------------+------+-------+-------+----------------------------------------+
+| ``sg13g2_o21ai_1`` | 1    |       |       | the dual of the AOI                    |
++--------------------+------+-------+-------+----------------------------------------+
+| ``sg13g2_mux2_2``  | 1    |       |       | a choice between two sources, such as  |
+|                    |      |       |       | a bypass or a hold                     |
++--------------------+------+-------+-------+----------------------------------------+
+| ``sg13g2_buf_4``   | 1    | 1     | 1     | a repeater for a long or heavy net, or |
+|                    |      |       |       | a leaf buffer for a spare flop         |
++--------------------+------+-------+-------+----------------------------------------+
+| ``sg13g2_tielo``   | 3    | 2     | 1     | tie-offs, at most 8 inputs each        |
++--------------------+------+-------+-------+----------------------------------------+
+| cells in all       | 12   | 7     | 5     |                                        |
++--------------------+------+-------+-------+----------------------------------------+
+
+A spare's net runs up to its reach out and back, about 300 um and 60 fF, before
+its loads. The inverter, NAND2 and MUX2 therefore have a drive of 2
+(``max_capacitance`` 0.6 pF at the slow corner, twice that of the design's most
+common cells of drive 1), and the NOR2 of drive 2 is rated for 0.3 pF, which
+still carries such a net. The AOI has a drive of 1 to match the kit's only OAI.
+The buffer of drive 4 (1.2 pF) takes a net of a millimetre or a fanout of tens.
+
+Every input of a group, the flop's ``D``, ``CLK`` and ``RESET_B`` among them, is
+tied low through the group's own ``sg13g2_tielo`` cells, at most 8 inputs to a
+tie cell, the kit's fanout limit. A metal change cuts an input from its tie net
+where it takes the cell into use. The flop is held in reset with a low clock,
+so its outputs are known and never switch. Outputs are left open. The spares
+are named ``spare_gNN_KIND_I`` (for example ``spare_g07_nand2_0``), each tie net
+after its tie cell with ``_net`` added, because instances and nets share one
+name space in a Verilog module, and the groups are numbered from the
+south-west.
+
+The number of groups follows from a reach of 150 um: every standard cell must
+have a group within about 150 um. Each logic area is covered by a regular grid
+of groups whose cells' half-diagonal is at most 145 um, with the fewest groups.
+The 5 um margin holds the reach because a group stands on the row and site grid
+up to half a row from its grid point. The grids are listed below.
+
++--------------------------------+-------------------+--------+------------+-------------+
+| Area                           | Size (um)         | Groups | Pitch (um) | Farthest    |
+|                                |                   |        |            | point (um)  |
++================================+===================+========+============+=============+
+| slice band                     | 1,608.00 x 343.34 | 7 x 2  | 229.71 x   | 143.4       |
+|                                |                   | full   | 171.67     |             |
++--------------------------------+-------------------+--------+------------+-------------+
+| top logic column with channel 0| 344.64 x 1,697.22 | 2 x 8  | 172.32 x   | 136.7       |
+|                                |                   | full   | 212.15     |             |
++--------------------------------+-------------------+--------+------------+-------------+
+| top band between the offset    | 804.00 x 343.34   | 4 x 2  | 201.00 x   | 132.2       |
+| macros                         |                   | full   | 171.67     |             |
++--------------------------------+-------------------+--------+------------+-------------+
+| channels 1 to 3, each          | 32.64 x 1,697.22  | 1 x 6  | 282.87     | 142.4       |
+|                                |                   | 2 small|            |             |
+|                                |                   | 4 gates|            |             |
++--------------------------------+-------------------+--------+------------+-------------+
+
+A channel group is small where its grid point lies within the reach of the
+slices' band (y = 680.72 to 1,024.06 um), and holds gates elsewhere. The slice
+then holds 14 groups (168 cells, 1.6% of its cells) and the top 24 full, 6
+small and 12 gates groups (390 cells, 1.9%). The groups stand in the logic
+areas, never under the SRAMs or over the slices. Channel 0 has no groups of its
+own, because the column's east groups reach it. The rows north and south of the
+offset macros are kept free of cells, as the bands over the slices are, since
+they lie beyond the reach of every group. Each group stands on two adjacent
+rows, its flop and tie cells on the upper one, and is centred on its grid
+point.
+
+The spares are inserted and fixed in a stage of their own after the power
+grid, before global placement. The gates, the tie cells and the tie nets are
+kept from repair and buffering. The flops are not marked so, because the tree
+builder stops at such a flop, but their clock pins are tied low and so are
+never sinks of a tree. Every later stage compares the spares with the list
+that their stage wrote and fails where one is lost, moved or wired anew, or
+where a net of theirs shares its name with an instance. A report of the
+project's own gives per level the groups, the cells by type, the largest
+distance from a standard cell to its nearest group and, for each group with a
+flop, the distance to the nearest clock net with a free load.
+
+The trees are built with clusters of 8, the kit's fanout limit, so nearly
+every leaf net already drives 8 sinks, while most nets one level up drive 7.
+A spare flop is therefore given a clock through its group's buffer: a metal
+change wires the buffer's input to the nearest net of its region's tree that
+has a free load and the flop's ``CLK`` to the buffer's output. The buffer then
+stands as a leaf buffer of its own, at the depth of the others. In the channels
+the flops of the small groups take a trunk tap net of the channel in the same
+way. The flop's ``RESET_B`` is wired to the nearest reset net of its clock
+domain with a free load, or the flop stays held in reset. The new clock and
+data nets must be timed again, and a spare flop added to a path is outside
+every scan chain.
+
+A flop clocked from a gated tree joins the flops behind that gate, which
+raises the regional share by about 0.0003 points. A flop in a channel is
+clocked by the trunk and counts as ungated. It lowers the share by one flop in
+15,539 core flops (0.0003 points) and adds its clock pin to the idle power.
 
 13 Budgets
 ==========
