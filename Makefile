@@ -291,13 +291,13 @@ endef
         check-reset-xcheck-fails check-gated-flops-fails check-slice-utilization-fails \
         check-trunk-report-fails check-flat-timing-fails check-idle-power-fails scan-shift \
         check-scan-shift-fails tm2-spacing check-tm2-spacing-fails spare-report check-spare-report-fails \
-        check-outline-fails
+        check-outline-fails check-spare-stage-fails
 
 own-checks: reset-xcheck reset-xcheck-netlist gated-flops slice-utilization trunk-report flat-timing idle-power \
             scan-shift tm2-spacing spare-report
 own-checks-fail: check-reset-xcheck-fails check-gated-flops-fails check-slice-utilization-fails \
                  check-trunk-report-fails check-flat-timing-fails check-idle-power-fails check-scan-shift-fails \
-                 check-tm2-spacing-fails check-spare-report-fails check-outline-fails
+                 check-tm2-spacing-fails check-spare-report-fails check-outline-fails check-spare-stage-fails
 
 # Four-state reset
 XCHECK_NETLISTS ?= $(TOP)/synth/dtsp_top.v $(SLICE)/synth/dtsp_slice.v
@@ -505,6 +505,18 @@ check-spare-report-fails:
 	  { echo "check-spare-report-fails: the connected spare output was not reported"; exit 1; }
 	@if grep 'FAIL.*spare_g01' $(CHECKS)/spares_bad.log; then \
 	  echo "check-spare-report-fails: the correct group was refused"; exit 1; fi
+
+# A copy of the placed slice in the session alone, with one spare moved, one
+# lost, one input rewired and one output connected. The stages' own check
+# must report all four.
+check-spare-stage-fails: $(SLICE)/3_scan.odb
+	$(call expect_failure,spare_stage_bad,$(call LAYOUT_ENV,dtsp_slice,$(SLICE_SDC)) \
+	  $(call run_layout_check,tests/cases/spare_stage_bad/alter.tcl,$(CHECKS)/spare_stage_bad.session.log) \
+	  || { cat $(CHECKS)/spare_stage_bad.session.log; false; },spare_g00_nand2_0 moved)
+	@for fault in 'spare_g01_inv_1 lost' 'spare_g02_nor2_0/A on' 'spare_g03_buf_0/X on'; do \
+	  grep -q "$$fault" $(CHECKS)/spare_stage_bad.log || \
+	    { echo "check-spare-stage-fails: '$$fault' was not reported"; exit 1; }; \
+	done
 
 # The generator writes a case inside its outline, which must pass, and one
 # with a shape and a label beyond it.
