@@ -75,42 +75,8 @@ foreach layer {Metal2 Metal3 Metal4} {
 create_obstruction -region [list $die_x0 $die_y0 $die_x1 $corridor_y0] -layer $corridor_layer
 create_obstruction -region [list $die_x0 $corridor_y1 $die_x1 $die_y1] -layer $corridor_layer
 
-# TopMetal1 between the straps, one spacing clear of each strap pin. The
-# straps themselves leave the abstract as pins alone, so that the top's
-# straps can run over them.
-set strap_spacing 1.64
-set strap_edges {}
-foreach net [list $supply_net $ground_net] {
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        set via [$box getTechVia]
-        if {$via eq "NULL"} {
-          set via [$box getBlockVia]
-        }
-        if {[[$via getTopLayer] getName] eq $strap_layer} {
-          odb::dbSBox_destroy $box
-        }
-      } elseif {[[$box getTechLayer] getName] eq $strap_layer} {
-        lappend strap_edges [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
-        odb::dbSBox_destroy $box
-      }
-    }
-  }
-}
-set strap_edges [lsort -unique -real -index 0 $strap_edges]
-set free_from $die_x0
-foreach edge $strap_edges {
-  lassign $edge strap_x0 strap_x1
-  if {$strap_x0 - $strap_spacing > $free_from} {
-    create_obstruction -region [list $free_from $die_y0 [expr {$strap_x0 - $strap_spacing}] $die_y1] \
-      -layer $strap_layer
-  }
-  set free_from [expr {$strap_x1 + $strap_spacing}]
-}
-if {$free_from < $die_x1} {
-  create_obstruction -region [list $free_from $die_y0 $die_x1 $die_y1] -layer $strap_layer
-}
+# TopMetal1 between the straps
+strap_obstructions $die_x0 $die_y0 $die_x1 $die_y1
 
 if {[lindex $corners 0] eq $setup_corner} {
   write_abstract_lef -bloat_factor 0 $view_dir/$level.lef

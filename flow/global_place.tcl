@@ -92,20 +92,8 @@ if {[llength $fences] > 0 && $moved != $transport_flops} {
   error "global_place: $moved transport flops found, $transport_flops expected"
 }
 
-# Cells that the placer left over a slice or in a channel go back to the top
-# region's east edge, level with where they stood.
-set returned 0
-foreach inst [expr {[llength $fences] > 0 ? [$block getInsts] : {}}] {
-  set region_edge [expr {round([lindex $fences 0 0] * $dbu)}]
-  if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  if {$x + [[$inst getMaster] getWidth] > $region_edge} {
-    $inst setLocation [expr {$region_edge - [[$inst getMaster] getWidth]}] $y
-    incr returned
-  }
-}
+# Cells that the placer left over a slice or in a channel go back
+set returned [expr {[llength $fences] > 0 ? [return_to_region $fences] : 0}]
 puts "global_place: $returned cells returned to the top region"
 
 estimate_parasitics -placement

@@ -150,6 +150,70 @@ proc write_stage {name} {
   write_def $level_dir/$name.def
 }
 
+# Cells that a placement left over a slice or in a channel go back to the
+# top region's east edge, level with where they stood. Returns their count.
+proc return_to_region {fences} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region_edge [expr {round([lindex $fences 0 0] * $dbu)}]
+  set returned 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x + [[$inst getMaster] getWidth] > $region_edge} {
+      $inst setLocation [expr {$region_edge - [[$inst getMaster] getWidth]}] $y
+      incr returned
+    }
+  }
+  return $returned
+}
+
+# An abstract's TopMetal1 between the straps, one spacing clear of each
+# strap pin. The straps and their vias leave the database, so that they
+# stand in the abstract as pins alone and the level above can run its own
+# straps over them. Returns the straps found.
+proc strap_obstructions {die_x0 die_y0 die_x1 die_y1} {
+  global supply_net ground_net strap_layer
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set strap_spacing 1.64
+  set strap_edges {}
+  foreach net [list $supply_net $ground_net] {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          if {[[$via getTopLayer] getName] eq $strap_layer} {
+            odb::dbSBox_destroy $box
+          }
+        } elseif {[[$box getTechLayer] getName] eq $strap_layer} {
+          lappend strap_edges [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+          odb::dbSBox_destroy $box
+        }
+      }
+    }
+  }
+  set strap_edges [lsort -unique -real -index 0 $strap_edges]
+  set free_from $die_x0
+  foreach edge $strap_edges {
+    lassign $edge strap_x0 strap_x1
+    if {$strap_x0 - $strap_spacing > $free_from} {
+      create_obstruction -region [list $free_from $die_y0 [expr {$strap_x0 - $strap_spacing}] $die_y1] \
+        -layer $strap_layer
+    }
+    set free_from [expr {max($free_from, $strap_x1 + $strap_spacing)}]
+  }
+  if {$free_from < $die_x1} {
+    create_obstruction -region [list $free_from $die_y0 $die_x1 $die_y1] -layer $strap_layer
+  }
+  return $strap_edges
+}
+
 # Spares against the list of their stage: each one kept, in place, fixed,
 # and wired to its own tie nets alone
 proc check_spares {file} {

@@ -239,21 +239,7 @@ foreach blockage $fence_blockages {
 
 # Cells left over a slice or in a channel go back to the top region's edge
 if {[llength $fences] > 0} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set region_edge [expr {round([lindex $fences 0 0] * $dbu)}]
-  set returned 0
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    if {$x + [[$inst getMaster] getWidth] > $region_edge} {
-      $inst setLocation [expr {$region_edge - [[$inst getMaster] getWidth]}] $y
-      incr returned
-    }
-  }
-  puts "scan_stitch: $returned cells returned to the top region"
+  puts "scan_stitch: [return_to_region $fences] cells returned to the top region"
 }
 
 estimate_parasitics -placement
