@@ -147,6 +147,26 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# The SRAM inputs hold the least margin once the trunk drives the slice's
+# tree, so a macro input short of its own margin gets a delay cell beside it.
+if {[info exists macro_hold_margin]} {
+  set delayed 0
+  set macro_inputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_cell"] -filter "direction == input"]
+  foreach pin $macro_inputs {
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {$hold eq "INF" || $hold >= $macro_hold_margin || $setup < $macro_setup_reserve} {
+      continue
+    }
+    set box [[[ord::get_db_block] findITerm [get_full_name $pin]] getBBox]
+    insert_buffer -buffer_cell $macro_hold_cell -load_pins $pin \
+      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+      -buffer_name macro_hold -net_name macro_hold_net
+    incr delayed
+  }
+  puts "clock_tree: $delayed macro inputs delayed for hold"
+}
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose -report_file_name $level_dir/reports/5_clock_tree.placement.rpt
 

@@ -78,6 +78,11 @@ set pin_clock_gate        u_region_gate.u_cell
 set tree_cluster_size     8
 set tree_max_skew         0.15
 set hold_margin           0.10
+# The SRAM inputs keep a larger hold margin, so that the flat design across
+# both levels keeps one too, and a delay cell takes no setup slack below 1 ns.
+set macro_hold_margin     0.15
+set macro_setup_reserve   1.0
+set macro_hold_cell       sg13g2_dlygate4sd1_1
 set setup_margin          0.0
 set routed_repair         0
 set tree_pad_cell         sg13g2_buf_4
