@@ -226,6 +226,24 @@ pictures: $(SLICE)/4_detail_place.odb $(TOP)/4_detail_place.odb
 	  WIDTH=1600 WEST_END=1 SLICE_LEF=$(SLICE)/abstract/dtsp_slice.lef \
 	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/dtsp_top_region.log 2>&1
 
+# The pictures that the documents show, at the size they are shown, written
+# into doc/images from the final layouts.
+DOC_IMAGES     := doc/images
+picture_env     = QT_QPA_PLATFORM=offscreen SLICE_LEF=$(SLICE)/abstract/dtsp_slice.lef
+.PHONY: doc-images
+doc-images: $(SLICE)/final/dtsp_slice.gds $(TOP)/final/dtsp_top.gds
+	@mkdir -p $(PICTURES)
+	$(picture_env) DEF=$(TOP)/final/dtsp_top.def PICTURE=$(DOC_IMAGES)/dtsp_top.png WIDTH=1600 ROUTES=clock \
+	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_top.log 2>&1
+	$(picture_env) DEF=$(TOP)/final/dtsp_top.def PICTURE=$(DOC_IMAGES)/dtsp_top_region.png WIDTH=800 WEST_END=1 \
+	  ROUTES=signal openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_top_region.log 2>&1
+	$(picture_env) DEF=$(SLICE)/final/dtsp_slice.def PICTURE=$(DOC_IMAGES)/dtsp_slice.png WIDTH=800 ROUTES=signal \
+	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_slice.log 2>&1
+	$(picture_env) DEF=$(SLICE)/final/dtsp_slice.def PICTURE=$(DOC_IMAGES)/dtsp_slice_spares.png WIDTH=800 SPARES=1 \
+	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_slice_spares.log 2>&1
+	$(picture_env) DEF=$(TOP)/final/dtsp_top.def PICTURE=$(DOC_IMAGES)/dtsp_top_region_spares.png WIDTH=800 \
+	  WEST_END=1 SPARES=1 openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_top_spares.log 2>&1
+
 .PHONY: pictures-final
 pictures-final: $(SLICE)/final/dtsp_slice.gds $(TOP)/final/dtsp_top.gds
 	@mkdir -p $(PICTURES)
