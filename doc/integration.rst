@@ -14,11 +14,11 @@ hardened slice ``dtsp_slice``, two offset macros and the top's own logic. It
 runs from one supply pair and three asynchronous clocks. The behaviour at its
 ports and registers is given in the Melfort-DTSP Interface, and its design in
 the Melfort-DTSP Specification. The figures below come from the final layout
-of run r15 and from the commands named with them. Both levels passed their
-whole sign-off runs on that layout (``signoff run signoff/dtsp_slice.toml``
-and ``signoff run signoff/dtsp_top.toml``, SIGNOFF PASS), and release 1.0
-(run r16) rebuilt it byte for byte from a clean checkout and passed the
-release runs of both levels.
+of run r17, the layout of release 1.1, and from the commands named with them.
+Both levels passed their whole sign-off runs on that layout (``signoff run
+signoff/dtsp_slice.toml`` and ``signoff run signoff/dtsp_top.toml``, SIGNOFF
+PASS). Release 1.1 keeps the die, the signal pins and the pin order of
+release 1.0, and adds spare cells (section 8).
 
 
 1 Outline and origin
@@ -29,9 +29,11 @@ release runs of both levels.
 
 The block's origin is the lower left corner of its die, at (0, 0), and all
 coordinates below are in um from it. The die is 7,685.28 um wide and
-1,704.78 um high (13.10 mm2, aspect 4.508:1), and the core area is the whole
-die. The regions follow the data flow from west to east. They are listed
-below from the floorplan record of r15 (``build/dtsp_top/floorplan/plan.json``).
+1,704.78 um high (13.10 mm2, aspect 4.508:1). The rows stand 0.48 um inside
+the east and west edges and 3.78 um inside the north and south edges, so that
+no cell shape reaches the edge. The regions follow the data flow from west to
+east. They are listed below from the floorplan record of r17
+(``build/dtsp_top/floorplan/plan.json``).
 
 =============  ========  ========  ========  ========  =========================================
 Region         x from    x to      y from    y to      Contents
@@ -49,7 +51,7 @@ east margin    7,682.88  7,685.28  0.00      1,704.78  none
 =============  ========  ========  ========  ========  =========================================
 
 The hard instances are placed as given below, by their lower left corners in
-the final DEF of r15 (``build/dtsp_top/final/dtsp_top.def``). Each slice is
+the final DEF of r17 (``build/dtsp_top/final/dtsp_top.def``). Each slice is
 1,608.96 x 1,636.74 um and each offset macro 784.48 x 626.70 um.
 
 ==================================  ===============  ===========
@@ -67,17 +69,18 @@ The slices' logic band lies from y = 680.72 um to y = 1,024.06 um, and the
 Metal5 corridor that carries the top's nets over the slices from
 y = 757.68 um to y = 946.68 um.
 
-Note that the drawn layout reaches slightly beyond the die. In the final GDS
-of r15 the TopMetal1 straps end at y = -0.63 um and y = 1,705.41 um, and the
-wells of the cells in the edge rows reach x = -0.24 um and x = 7,685.52 um
-(per-layer boxes read with KLayout). The chip must keep its own shapes that
-far clear of the outline, in addition to the kit's spacing.
+Every drawn shape of both levels lies within the outline that its LEF
+declares. ``make views`` reads each level's GDS, the slices' layouts merged
+into the top, against its LEF and fails where a shape on any layer lies
+outside (``scripts/check_outline.py``), and it found none on the layouts of
+r17. The chip needs only the kit's spacing to the outline. Release 1.0 drew
+TopMetal1 via stacks up to 0.63 um and cell wells up to 0.39 um beyond it.
 
 1.2 Pins
 --------
 
 The signal pins lie on three edges, all within the top region. They are
-summarized below from the final DEF of r15. Every pin is 0.20 um wide along
+summarized below from the final DEF of r17. Every pin is 0.20 um wide along
 its edge and reaches 0.72 um in from it. The order, place and port timing of
 each pin are given in the Melfort-DTSP Pin Order, sections 1 to 3.
 
@@ -191,19 +194,25 @@ supplies ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` inside the block, and
 ``VSS!`` to ``VSS``. Both nets are pins on north-south TopMetal1 straps over
 the whole height of the die, y = 0 to 1,704.78 um, as given below.
 
-=====  =========  ==========  ===================  ======
-Net    Layer      Width (um)  Centres (um)         Straps
-=====  =========  ==========  ===================  ======
-VSS    TopMetal1  2.20        x = 20.00 + 82.08 n  94
-VDD    TopMetal1  2.20        x = 61.04 + 82.08 n  93
-=====  =========  ==========  ===================  ======
+=====  =========  ==========  =========================  ======
+Net    Layer      Width (um)  Centres (um)               Straps
+=====  =========  ==========  =========================  ======
+VSS    TopMetal1  2.20        x = 20.00 + 82.08 n        94
+VSS    TopMetal1  2.20        x = 1,140.80 + 1,641.60 m  4
+VDD    TopMetal1  2.20        x = 61.04 + 82.08 n        93
+=====  =========  ==========  =========================  ======
 
 The width (2.2 um) and the offset of the first strap (20.0 um) are settings of
 the power grid stage (``flow/settings/common.tcl``). The pitch of 82.08 um is
 chosen by the floorplan so that every slice starts on it, and both levels use
 the same pitch and offset, so the top's straps land on the slices' strap pins
-(Melfort-DTSP Specification, section 12.5). The centres and counts are read
-from the final DEF of r15. Inside the block each net is one piece, joined by
+(Melfort-DTSP Specification, section 12.5). The core straps fall at the same
+place in every channel, VDD's only, so each channel also holds a VSS strap of
+its own, one in each of channels 0 to 3. The centres and counts are read from
+the final DEF of r17. Every strap ends at the die's edge. In release 1.0 the
+Metal1 rails also ended on the east and west edges and were exposed as pins;
+from release 1.1 on they end inside the die, and only the TopMetal1 straps are
+pins. Inside the block each net is one piece, joined by
 two Metal5 stripes 2 um wide in the rows north and south of the slices, so no
 strap depends on the chip's grid to reach the others. The IR-drop figures of
 section 3.3 hold every strap pin at the ideal supply, so the chip's grid must
@@ -214,7 +223,7 @@ connect to every strap.
 
 The block draws nothing on TopMetal2, which carries the chip's grid. The
 project's check ``python3 scripts/tm2_spacing.py`` (``make tm2-spacing``), run
-on both final GDS files of r15, found no shape on TopMetal2 in either.
+on both final GDS files of r17, found no shape on TopMetal2 in either.
 
 Over the block the chip's TopMetal2 grid must keep the kit's wide-line rule
 TM2.bR (SG13G2 Layout Rules, section 5.25). Two TopMetal2 lines must be at
@@ -232,7 +241,7 @@ The specification's static IR-drop limit of 3% per rail is divided between
 the two levels, because their drops add: 1.5% (18 mV at 1.2 V) for the slice
 from its strap pins to its cells and macros, and 1.5% for the top from the
 chip's grid to its cells and to the slice pins (Melfort-DTSP Specification,
-section 12.5). The drops measured by the sign-off runs of r15 are given below, from
+section 12.5). The drops measured by the sign-off runs of r17 are given below, from
 the ``ir`` items of ``build/signoff/dtsp_slice/report.json`` and
 ``build/signoff/dtsp_top/report.json``. Both runs solve the static drop with
 ideal supplies on every TopMetal1 pin shape.
@@ -240,9 +249,9 @@ ideal supplies on every TopMetal1 pin shape.
 ===============  ============  =====================  =====================
 Level            Share         VDD                    VSS
 ===============  ============  =====================  =====================
-``dtsp_slice``   1.5%, 18 mV   0.028% (0.331 mV)      0.026% (0.311 mV)
-``dtsp_top``     1.5%, 18 mV   0.077% (0.925 mV)      0.094% (1.13 mV)
-sum              3%, 36 mV     0.105% (1.26 mV)       0.120% (1.44 mV)
+``dtsp_slice``   1.5%, 18 mV   0.028% (0.338 mV)      0.026% (0.314 mV)
+``dtsp_top``     1.5%, 18 mV   0.155% (1.85 mV)       0.078% (0.934 mV)
+sum              3%, 36 mV     0.183% (2.19 mV)       0.104% (1.25 mV)
 ===============  ============  =====================  =====================
 
 The sums add the worst point of each level wherever it lies, so they bound
@@ -252,7 +261,7 @@ straps comes on top and is not included.
 3.4 Power use
 -------------
 
-The top's sign-off run of r15 gives 41.88 mW for the whole block at the
+The top's sign-off run of r17 gives 42.04 mW for the whole block at the
 typical corner (1.20 V, 25 C), with the activity of the testbench's sustained
 workload in the functional mode and each slice counted with the 9.01 mW of its
 own run, so the four slices take 36.05 mW of it. That is about 35 mA from
@@ -265,7 +274,7 @@ glitch power is left out.
 
 The three clocks are asynchronous to one another, and every crossing between
 them is synchronized inside the block. They are listed below with their pins
-from the final DEF of r15.
+from the final DEF of r17.
 
 ============  ===========  =====  ======  ==========  =======================================
 Clock         Period (ns)  Edge   Layer   Pin (um)    Source
@@ -282,32 +291,32 @@ Clock         Period (ns)  Edge   Layer   Pin (um)    Source
 ``clk_core`` enters at the west edge on the centre line of the slices' band
 and runs east along the band as a buffered trunk with a hop in each channel
 (Melfort-DTSP Specification, section 11.4), to 15,287 sinks in all. Its
-figures from ``make trunk-report`` of run r15, on sign-off's parasitics
+figures from ``make trunk-report`` of run r17, on sign-off's parasitics
 (``build/own_checks/trunk/``), are given below. Each arrival is the late
 arrival of the rising edge at a sink, with the derates of the constraints.
 
 =========================================  ===========  ===========  ===========
 Figure                                     Slow (ns)    Fast (ns)    Limit (ns)
 =========================================  ===========  ===========  ===========
-insertion delay, port to any core sink     2.708        1.279        5.1
-earliest core sink                         2.492        1.087
-skew over all core sinks                   0.216        0.191        0.7
-spread of the four slice clock entries     0.125        0.108        0.3
+insertion delay, port to any core sink     2.716        1.337        5.1
+earliest core sink                         2.499        1.094
+skew over all core sinks                   0.217        0.243        0.7
+spread of the four slice clock entries     0.115        0.118        0.3
 =========================================  ===========  ===========  ===========
 
 The ADC and laser budgets of the Melfort-DTSP Interface, section 2, count from
 the mean arrival of ``clk_core`` at the block's port registers, not from the
 pin. The chip's clock block must therefore expect the latencies below behind
 the block's clock pins, and time the front end's side of the ADC and laser
-ports against the mean. The means are those of the top's sign-off run of r15
+ports against the mean. The means are those of the top's sign-off run of r17
 (its ``clocks`` items).
 
 ============  ==============  =========  ============  =========  ======================
 Clock         Port registers  Slow (ns)  Typical (ns)  Fast (ns)  Farthest from the mean
 ============  ==============  =========  ============  =========  ======================
-``clk_core``  66              2.499      1.606         1.114      0.097 ns, slow
-``clk_host``  44              0.442      0.281         0.192      0.006 ns, slow
-``clk_ring``  135             0.726      0.463         0.318      0.005 ns, slow
+``clk_core``  66              2.413      1.553         1.075      0.122 ns, fast
+``clk_host``  44              0.444      0.284         0.195      0.004 ns, slow
+``clk_ring``  135             0.795      0.506         0.349      0.005 ns, slow
 ============  ==============  =========  ============  =========  ======================
 
 4.2 Host and ring clocks
@@ -367,7 +376,7 @@ The block has 20 scan chains. Chains 0 to 15 run through the slices, four in
 each, on ``scan_in[15:0]`` and ``scan_out[15:0]``, where bits 4i to 4i + 3
 belong to ``u_slice_i``. Chains 16 to 19 are the top's own, on
 ``scan_in[19:16]`` and ``scan_out[19:16]``. Every chain begins and ends on a
-``clk_core`` flop. The lengths are given below from the chain orders of r15
+``clk_core`` flop. The lengths are given below from the chain orders of r17
 (``build/dtsp_slice/reports/3_scan.order.tsv``, the same in all four slices,
 and ``build/dtsp_top/reports/3_scan.order.tsv``).
 
@@ -387,7 +396,7 @@ for a load, 39.9 us at 50 ns. Chain 19 passes from ``clk_core`` to
 ``clk_host``, on to ``clk_ring`` and back to ``clk_core``, each time through a
 lockup latch (``scan_lockup_0`` to ``scan_lockup_2``, ``sg13g2_dllrq_1``). The
 latch is clocked by the launching clock, open while that clock is low, and
-adds no shift cycle. ``make scan-shift`` shifted every chain in order in r15
+adds no shift cycle. ``make scan-shift`` shifted every chain in order in r17
 (20 chains at the top, the slice's 4 on its own), in a simulation without
 delays.
 
@@ -408,7 +417,7 @@ must start again from a reset.
 
 The block keeps the keep-outs below inside its outline. They serve its own
 placement and routing, and are listed from the flow's settings and the
-floorplan record of r15.
+floorplan record of r17.
 
 ===============  =========  ==================================================================
 Keep-out         Size (um)  Where
@@ -418,8 +427,11 @@ macro halo       10.0       every side of each of the 18 SRAM macros, 16 in the 
 slice halo       2.0        every side of each slice instance, cut from the top's rows
 east margin      2.40       x = 7,682.88 to 7,685.28, east of ``u_slice_3``
 bands            34.02      y = 0 to 34.02 and y = 1,670.76 to 1,704.78 over each slice's
-                            width, blocked for placement and used for wires, the supply's
-                            joining stripes and, within the channels, repeaters
+                            width and over the offset macros (x = 0 to 804.48), blocked
+                            for placement and used for wires, the supply's joining
+                            stripes and, within the channels, repeaters
+row inset        0.48,      no rows within 0.48 um of the east and west edges and 3.78 um
+                 3.78       of the north and south edges
 channels         32.64      four, between the regions (section 1.1)
 Metal5 corridor  189.00     y = 757.68 to 946.68 over the slices, for the top's nets
 ===============  =========  ==================================================================
@@ -445,7 +457,81 @@ TopMetal2    none
 ===========  ======================================================================
 
 
-8 Register map
+8 Spare cells
+=============
+
+Both levels hold groups of spare cells for a fix by a change of the metal and
+via layers alone (Melfort-DTSP Specification, section 12.7). Every standard
+cell of a level has a group within 150 um. The groups are listed below by
+kind, from ``make spare-report`` on the final layouts of r17.
+
+========  ============  ============================================================  ======
+Kind      Level         Cells of one group                                            Cells
+========  ============  ============================================================  ======
+full      slice, top    ``sg13g2_dfrbp_1``, 2 ``sg13g2_inv_2``, ``sg13g2_nand2_2``,   12
+                        ``sg13g2_nor2_2``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+                        ``sg13g2_mux2_2``, ``sg13g2_buf_4``, 3 ``sg13g2_tielo``
+small     top           ``sg13g2_dfrbp_1``, ``sg13g2_inv_2``, ``sg13g2_nand2_2``,     7
+                        ``sg13g2_nor2_2``, ``sg13g2_buf_4``, 2 ``sg13g2_tielo``
+gates     top           ``sg13g2_inv_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``,      5
+                        ``sg13g2_buf_4``, ``sg13g2_tielo``
+========  ============  ============================================================  ======
+
+The groups stand where the logic is, as given below. Each group takes two
+adjacent rows, about 24 um wide, with its flop and tie cells on the upper row.
+The top's counts do not include the slices' spares.
+
+============  ==========================================  ========================  =============
+Level         Area                                        Groups                    Spare cells
+============  ==========================================  ========================  =============
+slice         band, at y = 729.54 and 903.42 um           14 full (7 x 2), from     168 (1.6%)
+                                                          x = 115.2 to 1,493.5 um
+top           logic column, x = 890.64 and 1,062.96 um    16 full (2 x 8)           390 (1.9%)
+top           band between the offset macros,             8 full (4 x 2)
+              y = 763.56 and 937.44 um
+top           channels 1 to 3, at y = 710.6 and           6 small, 12 gates
+              990.4 um small, elsewhere gates
+============  ==========================================  ========================  =============
+
+The pictures below show the groups (highlighted) in the slice's band and in
+the top region, from ``make doc-images``.
+
+.. figure:: images/dtsp_slice_spares.png
+   :width: 50%
+
+   Spare groups of ``dtsp_slice``, in two rows of seven in the band.
+
+.. figure:: images/dtsp_top_region_spares.png
+   :width: 50%
+
+   Spare groups of the top region: two columns of eight in the logic column
+   and two rows of four between the offset macros.
+
+The spares are named ``spare_gNN_KIND_I``, with NN the group's number on its
+level (numbered from the south-west), KIND the cell (``inv``, ``nand2``,
+``nor2``, ``a21oi``, ``o21ai``, ``mux2``, ``buf``, ``dfrbp`` or ``tie``) and I
+its index in the group, for example ``spare_g07_nand2_0`` or, in a slice of
+the top, ``u_slice_2/spare_g07_nand2_0``. Every input, the flop's ``D``,
+``CLK`` and ``RESET_B`` among them, is tied low by one of the group's own tie
+cells, at most 8 inputs to a tie cell, on a net named after the tie cell with
+``_net`` added (``spare_g07_tie_0_net``). Every output is open. The flops are
+in no scan chain. The spares are fixed in place, and every stage of the flow
+from their insertion on fails where one is lost, moved or wired anew.
+
+A metal-only change may alter Metal1 to Metal5, TopMetal1 and the vias between
+them (Via1 to Via4 and TopVia1). The front-end layers (NWell, Activ, GatPoly,
+the implants and Cont) stay as they are. It cuts a spare's input from its tie
+net and wires it to the logic, and takes the spare's output to its loads. A
+spare flop takes its clock through its group's ``sg13g2_buf_4``, hung on the
+nearest net of its region's clock tree with a free load (within 29.6 um of
+every slice group and 112.8 um of every group in the top region), and in a
+channel on the channel's trunk tap (within 122.9 um). Its ``RESET_B`` goes to
+the nearest reset net of its clock domain with a free load, or the flop stays
+in reset. Each such change must be timed again and run through the sign-off
+command with the frozen base layers.
+
+
+9 Register map
 ==============
 
 The block is one node of the chip's register ring. The packets, the node's
@@ -455,18 +541,18 @@ section 6 (6.1 to 6.3). Requests that meet on one register or resource are
 given in section 7.
 
 
-9 Open items
-============
+10 Open items
+=============
 
-No item of either level stands in the sign-off pending list after r15. The
+No item of either level stands in the sign-off pending list after r17. The
 items below were not run, not fully proved, or are left to the chip, each
 with its reason.
 
 ======================  ========================================  ==============================================
 Item                    State                                     Reason
 ======================  ========================================  ==============================================
-RTL against netlist     The top's sign-off of r15 proves 9,033    Synthesis merges and moves registers of the
-                        of 9,055 compare points and rests 22 of   solve pipeline, so those points have no
+RTL against netlist     The top's sign-off of r17 proves 9,035    Synthesis merges and moves registers of the
+                        of 9,055 compare points and rests 20 of   solve pipeline, so those points have no
                         the solve unit on 64 random runs of       partner in the RTL.
                         20,000 cycles.
 surviving mutants       Top 4, 11 and 27 and seven of the slice   Each is argued equivalent under the
@@ -500,17 +586,17 @@ metal density and fill  The GDS holds no metal fill, and no       Fill and densi
 macros                  The SRAM macros are checked as black      They are the kit's own layouts. The slices
                         boxes in the design rule and layout       are checked inside by their own sign-off run.
                         versus schematic checks.
-flat timing             The top's sign-off times the slices       ``make flat-timing`` of r15 times both levels
-                        through their Liberty models.             flat, with setup +1.174 ns and hold +0.062 ns
-                                                                  in the functional mode, and setup +20.633 ns
-                                                                  and hold +0.101 ns in the shift mode.
+flat timing             The top's sign-off times the slices       ``make flat-timing`` of r17 times both levels
+                        through their Liberty models.             flat, with setup +1.303 ns and hold +0.073 ns
+                                                                  in the functional mode, and setup +20.700 ns
+                                                                  and hold +0.099 ns in the shift mode.
 IR drop                 Only the static drop with ideal supplies  The sign-off command judges neither dynamic
                         is checked, with no dynamic drop and no   drop nor current density.
                         current density check.
-outline                 The drawn layout reaches up to 0.63 um    Strap ends and the wells of edge cells
-                        beyond the die (section 1.1).             overhang the outline, and the chip must keep
-                                                                  that clearance.
-top placement seeds     Seeds 1 and 3 were built and routed       The handed-over layout is that of seed 2. The
-                        after the last change without violation,  other seeds show that the route does not hang
-                        and were not signed off.                  on the placement seed.
+spare cells             No metal-only change has been made with   The clock and reset ways of section 8 rest on
+                        the spares.                               the spare report's distances to clock nets
+                                                                  with a free load, not on a routed change.
+top placement seeds     Release 1.0 was built and routed at       The handed-over layout is that of seed 2. The
+                        seeds 1 and 3 without violation, and      earlier seeds show that the route does not hang
+                        release 1.1 at seed 2 alone.              on the placement seed.
 ======================  ========================================  ==============================================

@@ -784,16 +784,16 @@ already carry the corridor's repeaters. Padding costs ten buffers.
 
 The port ``clk_core`` lies on the west edge at the band's centre line
 (y = 852.60 um), level with the four slice clock pins. The trunk cells are
-listed below, with their places in the top's coordinates (run r15).
+listed below, with their places in the top's coordinates (run r17).
 
 +----------------------+------------------+----------------------------+------------------------+
 | Cell                 | Type             | Place (um)                 | Drives                 |
 +======================+==================+============================+========================+
 | ``trunk_root``       | ``sg13g2_buf_16``| 12.0, 854.3                | hop 0, top region taps |
 +----------------------+------------------+----------------------------+------------------------+
-| ``trunk_hop_0`` to   | ``sg13g2_buf_16``| in each channel, y 824 to  | next hop, the channel's|
-| ``trunk_hop_3``      |                  | 862 (1116.0, 2775.8,       | slice branch and taps  |
-|                      |                  | 4403.0, 6047.0)            |                        |
+| ``trunk_hop_0`` to   | ``sg13g2_buf_16``| in each channel, y 827 to  | next hop, the channel's|
+| ``trunk_hop_3``      |                  | 862 (1116.0, 2767.2,       | slice branch and taps  |
+|                      |                  | 4403.0, 6053.3)            |                        |
 +----------------------+------------------+----------------------------+------------------------+
 | ``trunk_pad_*``      | ``sg13g2_buf_4`` | in the branch's channel    | 6, 3, 1 and 0 in the   |
 |                      |                  |                            | branches of slices 0   |
@@ -823,28 +823,28 @@ the correlation capture flops in the top region, only the solve gate and the
 conditioner's gate have a copy (``_region_top``). No gated tree runs the
 length of the strip.
 
-The arrivals reached after routing, on sign-off's parasitics (run r15,
+The arrivals reached after routing, on sign-off's parasitics (run r17,
 ``make trunk-report``), are given below.
 
 +--------------------------------------------+----------------+----------------+
 | Figure                                     | Slow corner    | Fast corner    |
 +============================================+================+================+
-| slice entries 0 to 3 (ns)                  | 1.519, 1.394,  | 0.680, 0.661,  |
-|                                            | 1.413, 1.481   | 0.702, 0.769   |
+| slice entries 0 to 3 (ns)                  | 1.569, 1.453,  | 0.719, 0.701,  |
+|                                            | 1.488, 1.553   | 0.752, 0.819   |
 +--------------------------------------------+----------------+----------------+
-| spread of the four entries (ns), limit 0.3 | 0.125          | 0.108          |
+| spread of the four entries (ns), limit 0.3 | 0.115          | 0.118          |
 +--------------------------------------------+----------------+----------------+
-| slice sinks, insertion (ns)                | 2.574 to 2.699 | 1.171 to 1.279 |
+| slice sinks, insertion (ns)                | 2.601 to 2.716 | 1.219 to 1.337 |
 +--------------------------------------------+----------------+----------------+
-| skew within a slice (ns)                   | 0.068          | 0.025          |
+| skew within a slice (ns)                   | 0.056          | 0.034          |
 +--------------------------------------------+----------------+----------------+
-| solve region and other top sinks,          | 2.708, 2.622   | 1.217, 1.222   |
+| solve region and other top sinks,          | 2.555, 2.700   | 1.151, 1.270   |
 | insertion (ns)                             |                |                |
 +--------------------------------------------+----------------+----------------+
-| insertion delay, port to any core sink     | 2.708          | 1.279          |
+| insertion delay, port to any core sink     | 2.716          | 1.337          |
 | (ns), limit 5.1                            |                |                |
 +--------------------------------------------+----------------+----------------+
-| skew over all core sinks (ns), limit 0.7   | 0.216          | 0.191          |
+| skew over all core sinks (ns), limit 0.7   | 0.217          | 0.243          |
 +--------------------------------------------+----------------+----------------+
 
 The insertion delay is about 0.9 ns below the estimate of section 11.3, since
@@ -853,13 +853,13 @@ slice pin. The laser flops therefore see their clock well before the 3.9 ns
 that the laser port allows.
 
 Every enable path from the sequencer through its gate to a regional gate
-closes in one cycle. The tightest setup is 7.075 ns to the enable of
+closes in one cycle. The tightest setup is 5.957 ns to the enable of
 ``u_slice_3`` at the slow corner, through six cells (the sequencer's AND gate,
 four channel repeaters and the slice's input buffer), and the tightest hold is
-0.492 ns at the fast corner, to the solve gate's copy. The far slice's gate
-clock arrives 1.23 ns before the sequencer flop's clock at the slow corner, and
-that early clock takes no more than the 1.36 ns of the slowest case from any
-enable path's cycle.
+0.692 ns at the fast corner, to the gate of ``u_slice_0``. The far slice's gate
+clock arrives 1.25 ns before the sequencer flop's clock at the slow corner, and
+that early clock takes no more than the 1.43 ns of the slowest case (the solve
+gate's copy) from any enable path's cycle.
 
 
 
@@ -1374,59 +1374,59 @@ figure is measured on the routed netlist with the activity of the workload run.
 The requirements name four known risks: the far slice's enable against an
 early gate clock, the buses along the strip, the read-modify-write on the
 banks and the ADC port to bank write. Each is measured on the final layout of
-run r15 with sign-off's parasitics, or in the bench, as given below.
+run r17 with sign-off's parasitics, or in the bench, as given below.
 
 +--------------------------+--------------------------+-----------------------------+--------------------------+
-| Risk                     | Budget                   | As built (r15)              | Source                   |
+| Risk                     | Budget                   | As built (r17)              | Source                   |
 +==========================+==========================+=============================+==========================+
-| far enable path          | one cycle                | setup +7.075 ns (slow) to   | ``make trunk-report``    |
+| far enable path          | one cycle                | setup +5.957 ns (slow) to   | ``make trunk-report``    |
 |                          |                          | ``u_slice_3``, hold at      |                          |
-|                          |                          | least +0.492 ns (fast) over |                          |
+|                          |                          | least +0.692 ns (fast) over |                          |
 |                          |                          | all enables                 |                          |
 +--------------------------+--------------------------+-----------------------------+--------------------------+
-| bin stream and           | one cycle per leg        | worst setup +1.213 ns, at   | ``make bus-report``      |
+| bin stream and           | one cycle per leg        | worst setup +1.762 ns, at   | ``make bus-report``      |
 | correlation buses        |                          | the solve inputs; slew at   |                          |
-|                          |                          | most 1.381 ns               |                          |
+|                          |                          | most 1.322 ns               |                          |
 +--------------------------+--------------------------+-----------------------------+--------------------------+
-| bank read to capture     | 1.5 ns of slack          | +1.506 ns at the slice      | ``make bank-report``     |
-|                          | (estimate)               | banks, +1.237 ns at the     | (estimate: the SRAM's    |
+| bank read to capture     | 1.5 ns of slack          | +1.441 ns at the slice      | ``make bank-report``     |
+|                          | (estimate)               | banks, +1.350 ns at the     | (estimate: the SRAM's    |
 |                          |                          | offset macros (slow)        | Liberty model)           |
 +--------------------------+--------------------------+-----------------------------+--------------------------+
 | bank write               | one cycle                | data, address and control   | ``make bank-report``     |
-|                          |                          | at least +8.045 ns (slow),  | (estimate, as above)     |
-|                          |                          | hold +0.062 ns (fast)       |                          |
+|                          |                          | at least +8.354 ns (slow),  | (estimate, as above)     |
+|                          |                          | hold +0.073 ns (fast)       |                          |
 +--------------------------+--------------------------+-----------------------------+--------------------------+
 | ADC port to bank write   | 10 cycles at most        | 7 cycles (odd bins), 8      | probe bench, RTL and     |
 |                          |                          | (even bins)                 | final netlists           |
 +--------------------------+--------------------------+-----------------------------+--------------------------+
 
-At the slow corner the far slice's gate clock arrives 1.23 ns before the
-sequencer flop's, and the enable reaches the gate at 5.51 ns through six
-cells, so the early clock leaves more than 7 ns of the cycle. The buses are
+At the slow corner the far slice's gate clock arrives 1.25 ns before the
+sequencer flop's, and the enable reaches the gate at 6.77 ns through six
+cells, so the early clock leaves almost 6 ns of the cycle. The buses are
 listed below with their routed length, the channel repeaters and pipeline
 flops on them, and their worst setup slack and slew at the slow corner.
 
 +--------------------------+-----------+-------------+-----------+-------+------------+-----------+
 | Bus                      | Bits      | Length (um) | Repeaters | Flops | Setup (ns) | Slew (ns) |
 +==========================+===========+=============+===========+=======+============+===========+
-| anti-Stokes bin stream   | 16        | 54,846      | 16        | 32    | 8.456      | 1.294     |
+| anti-Stokes bin stream   | 16        | 54,912      | 16        | 32    | 8.540      | 1.235     |
 +--------------------------+-----------+-------------+-----------+-------+------------+-----------+
-| Stokes bin stream        | 16        | 106,413     | 48        | 32    | 8.233      | 0.904     |
+| Stokes bin stream        | 16        | 106,521     | 48        | 32    | 8.483      | 0.880     |
 +--------------------------+-----------+-------------+-----------+-------+------------+-----------+
-| bin controls             | 5         | 38,627      | 15        | 20    | 7.322      | 1.338     |
+| bin controls             | 5         | 41,005      | 15        | 20    | 7.584      | 0.964     |
 +--------------------------+-----------+-------------+-----------+-------+------------+-----------+
-| ``dec_start``            | 4 copies  | 8,510       | 4         | 0     | 6.806      | 0.776     |
+| ``dec_start``            | 4 copies  | 8,703       | 4         | 0     | 7.347      | 0.523     |
 +--------------------------+-----------+-------------+-----------+-------+------------+-----------+
-| correlation,             | 39        | 7,980       | 62        | 39    | 1.213      | 0.257     |
+| correlation,             | 39        | 8,191       | 67        | 39    | 1.859      | 0.205     |
 | ``u_slice_0``            |           |             |           |       |            |           |
 +--------------------------+-----------+-------------+-----------+-------+------------+-----------+
-| correlation,             | 38        | 92,194      | 105       | 38    | 1.229      | 1.169     |
+| correlation,             | 38        | 85,471      | 103       | 38    | 1.762      | 0.999     |
 | ``u_slice_1``            |           |             |           |       |            |           |
 +--------------------------+-----------+-------------+-----------+-------+------------+-----------+
-| correlation,             | 38        | 182,637     | 140       | 38    | 1.407      | 1.271     |
+| correlation,             | 38        | 176,385     | 139       | 38    | 1.949      | 1.322     |
 | ``u_slice_2``            |           |             |           |       |            |           |
 +--------------------------+-----------+-------------+-----------+-------+------------+-----------+
-| correlation,             | 38        | 235,955     | 165       | 38    | 1.653      | 1.381     |
+| correlation,             | 38        | 233,202     | 187       | 38    | 2.266      | 1.306     |
 | ``u_slice_3``            |           |             |           |       |            |           |
 +--------------------------+-----------+-------------+-----------+-------+------------+-----------+
 
@@ -1434,7 +1434,7 @@ The repeaters count the channel repeaters and the hold and repair buffers on
 each bus, and a length counts whole nets, scan branches included. The
 correlation buses' worst setup is on the leg from their capture flops in the
 top region into the solve unit's adders; the legs across the strip keep more
-than 7 ns. The bank figures rest on the SRAM's Liberty model and abstract, and
+than 6 ns. The bank figures rest on the SRAM's Liberty model and abstract, and
 at the fast corner its -55 C view stands in for -40 C.
 
 

@@ -12,19 +12,25 @@ and host output with 18 SRAM macros in all.
 
 ![Routed top level: top region at the west end, four slices eastwards, clock nets drawn](doc/images/dtsp_top.png)
 
-This is release 1.0, built and signed off from a clean checkout of commit
-1a40101 with an empty `build/` (run r16, `runs/r16_release.rst`). There,
-`make signoff` ran both levels from RTL to GDS, ended both whole sign-off runs
-in SIGNOFF PASS (slice 30 passed, top 31), passed every own check and built
-and read back the hand-off views. `signoff run --release` then passed on both
-levels (slice 30 passed; top 31 passed). No item is pending in
-`signoff/pending`, and CI passes 16 of 16 checks on that commit. Later commits
-change documents and run records only. The layout and its figures are those of
-run r15 (`runs/r15_strip_and_lanes.rst`), byte for byte.
+This is release 1.1. It keeps every drawn shape of both levels inside the
+outline that its abstract declares, and adds groups of spare cells at both
+levels for metal-only changes, with the RTL still frozen at c3ab9ce. Its
+layout and figures are those of run r17 (`runs/r17_spares_and_outline.rst`),
+where both whole sign-off runs ended in SIGNOFF PASS (slice 29 passed, top 30)
+and every own check passed. No item is pending in `signoff/pending`. The
+releases are listed below.
+
+| Release | Commit | Change |
+|---|---|---|
+| 1.0 | 1a40101 | first release: the strip at 4.5:1, lanes over the slices (runs r15, r16) |
+| 1.1 | see `runs/` | rows inside the outline, spare groups, ground straps in the channels (run r17) |
+
+Release 1.0 stays buildable: `git checkout 1a40101` and `make signoff`
+rebuild it as recorded in `runs/r16_release.rst`.
 
 The top's routine design rule check runs the kit's main rules, as a release of
 over 10,000 cells does (`[decks]` in `signoff/dtsp_top.toml`); the extra rules
-were run once on the final top GDS and passed (run r15, section 5).
+are run once on each release's final top GDS (release 1.0: run r15, section 5).
 
 The RTL is frozen at commit c3ab9ce, whose last change (the register file's
 handshake reset in test mode) answers a failing scan shift simulation. Later
@@ -41,37 +47,39 @@ The top region holds the two offset macros at its west side and its logic in
 a column beside channel 0 (picture below). The channels between the slices
 hold only the flow's repeaters, transport flops and trunk cells, and every net
 over a slice runs on a lane of its own in the slices' Metal5 corridor or in the
-bands north and south of them. The top routes without overflow or detailed-route
-violation at placement seeds 1, 2 and 3; seed 2 is kept.
+bands north and south of them. In release 1.0 the top routed without overflow
+or detailed-route violation at placement seeds 1, 2 and 3; seed 2 is kept, and
+release 1.1 was built at seed 2 alone.
 
 ![Top region: offset macros at the west, logic column at the corridor's mouth, routed signal nets](doc/images/dtsp_top_region.png)
 
 The table below compares the specification's targets with the measured
-figures of release 1.0 (run r16, the same as r15's; own checks on the final
-databases and sign-off parasitics).
+figures of release 1.1 (run r17; own checks on the final databases and
+sign-off parasitics).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Profile latency, last bin to last word | at most 17,000 cycles | 16,491 cycles | sign-off bench, workload run |
 | ADC port to bank write | at most 10 cycles | 7 (odd bins) and 8 (even bins) | probe bench, RTL and final netlists |
-| Setup and hold, slice, every mode and corner | 11.764 ns, no negative slack | setup +1.562 ns, hold +0.089 ns | slice sign-off, r15 |
-| Setup and hold, top, every mode and corner | 11.764 ns, no negative slack | setup +1.286 ns, hold +0.130 ns | top sign-off, r15 |
-| Flat setup and hold across both levels | no negative slack | func setup +1.174 ns, hold +0.062 ns; shift met | `make flat-timing` |
-| Cells, whole block | about 71,000 (estimate) | 60,651 placed (4 x 10,191 + 19,887) | flow, final databases |
-| Slice utilization | 52% | 51.7% | `make slice-utilization` |
+| Setup and hold, slice, every mode and corner | 11.764 ns, no negative slack | setup +1.491 ns, hold +0.113 ns | slice sign-off, r17 |
+| Setup and hold, top, every mode and corner | 11.764 ns, no negative slack | setup +1.372 ns, hold +0.110 ns | top sign-off, r17 |
+| Flat setup and hold across both levels | no negative slack | func setup +1.303 ns, hold +0.073 ns; shift met | `make flat-timing` |
+| Cells, whole block | about 71,000 (estimate) | 61,771 placed (4 x 10,363 + 20,319), 1,062 of them spares | flow, final databases |
+| Slice utilization | 52% | 52.2% | `make slice-utilization` |
 | Strip aspect ratio and area | 4.48 to 4.52:1, at most 13.15 mm2 | 4.508:1, 13.102 mm2 | sign-off goals, `make check-floorplan` |
-| Trunk insertion, port to any core sink | at most 5.1 ns | 2.71 ns (slow) | `make trunk-report` |
+| Trunk insertion, port to any core sink | at most 5.1 ns | 2.72 ns (slow) | `make trunk-report` |
 | Skew over all core sinks | at most 0.7 ns | 0.22 ns (slow) | `make trunk-report` |
-| Slice clock entries | within 0.3 ns | 0.13 ns slow, 0.11 ns fast | `make trunk-report` |
-| Far slice's enable path | one cycle | setup +7.08 ns slow, hold +0.49 ns fast (tightest enable) | `make trunk-report` |
-| Core flops behind regional gates | at least 85% | 95.0% (14,509 of 15,269), 238 ungated | `make gated-flops` |
-| Idle standard-cell power | at most 15% of acquisition | 11.2% (typical corner) | `make idle-power` |
-| Static IR drop per level | 1.5% | slice 0.03%, top 0.09% | sign-off, r15 |
+| Slice clock entries | within 0.3 ns | 0.12 ns slow, 0.12 ns fast | `make trunk-report` |
+| Far slice's enable path | one cycle | setup +5.96 ns slow, hold +0.69 ns fast (tightest enable) | `make trunk-report` |
+| Core flops behind regional gates | at least 85% | 95.0% (14,509 of 15,269), 238 ungated; 86 tied spare flops apart | `make gated-flops` |
+| Idle standard-cell power | at most 15% of acquisition | 11.5% (typical corner) | `make idle-power` |
+| Static IR drop per level | 1.5% | slice 0.03%, top 0.15% | sign-off, r17 |
 | TopMetal2 under the chip's grid | nothing drawn; TM2.bR kept | no shape on TopMetal2 at either level | `make tm2-spacing` |
+| Drawn layout within the outline | every shape inside the LEF's outline | no shape outside at either level | `make views` (`scripts/check_outline.py`) |
+| Spare groups within reach | a group within about 150 um of every cell | slice 142.6 um, top 142.0 um at most | `make spare-report` |
 | Scan chains, shift at 20 MHz | every chain flushes in order | 24 of 24 chains (4 slice, 20 top) | `make scan-shift` |
 | Bench coverage, lines and branches | 90% | top 99.6% and 99.1%, slice 100% and 100% | sign-off coverage |
 | Mutants caught, all and control | 85%, 70% | top 90% and 100%; slice 90% and 80% | sign-off mutants |
-
 ## Hand-off
 
 The hand-off list is the following, each built by `make signoff` or committed:
@@ -83,7 +91,7 @@ The hand-off list is the following, each built by `make signoff` or committed:
 | Trunk plan and report | specification, sections 11.3 and 11.4; `make trunk-report` |
 | Pin orders of both neighbours | `doc/pin_order.rst` (generated by `scripts/pin_order.py`) |
 | Ring register map | Melfort-DTSP Interface (`doc/interface.rst`) |
-| Integration notes | `doc/integration.rst` |
+| Integration notes, spare cells for metal-only changes | `doc/integration.rst` (spares in section 8) |
 
 ## Known limits
 
@@ -104,6 +112,11 @@ tool's proof. Each is written up where the run record or test plan names it.
   nominal are those of three runs (test plan, section 6.3).
 - The kit's extra design rules ran once on the top's final GDS; routine top
   runs use the main rules.
+- No metal-only change has been made with the spares. Their clock and reset
+  ways rest on the spare report's distances to clock nets with a free load,
+  not on a routed change.
+- The flat hold margin rests on a delay cell at each SRAM input of the slice
+  short of 0.15 ns; the slice's other hold paths keep the margin of 0.10 ns.
 
 ## Layout of the repository
 
@@ -134,8 +147,9 @@ equivalence tools, their versions and the step each one runs are given in
 |---|---|
 | `make ci` | every check of a landing, ending with `N passed, N failed` (the test command) |
 | `make slice` / `make top` | each level from RTL to routed database, DEF and GDS in `build/` |
-| `make own-checks` | trunk, bus and bank reports, flat timing, gating share, utilization, idle power, reset check, scan shift, TopMetal2 spacing |
-| `make views` | hand-off views of both levels into `build/views`, read back, and the pin order checked |
+| `make own-checks` | trunk, bus and bank reports, flat timing, gating share, utilization, idle power, reset check, scan shift, TopMetal2 spacing, spare report |
+| `make views` | hand-off views of both levels into `build/views`, read back, each GDS held to its LEF's outline, and the pin order checked |
+| `make doc-images` | the layout pictures of `doc/images` from the final layouts |
 | `make signoff` | both levels from RTL, the whole sign-off of each, the own checks and the views |
 | `signoff run signoff/dtsp_slice.toml` | whole sign-off of the slice, then the same for `dtsp_top` |
 
@@ -146,7 +160,8 @@ committed files.
 
 The plan estimated 14,000 cells per slice and 71,000 in all. With
 `CODE_LENGTH` at 64, the largest legal value and the one that sizes the
-design most, a slice synthesizes to 6,379 cells and places at 10,191 with
-scan, tree and repair buffers, so the block comes to about 60,000 cells. The
+design most, a slice synthesizes to 6,379 cells and places at 10,363 with
+scan, tree and repair buffers and 168 spares, so the block comes to about
+61,800 cells, 1,062 of them spares. The
 gap is the plan's estimate, not cut function: every unit of the plan is in,
 at full size, and no logic was added to reach a size.
