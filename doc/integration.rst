@@ -17,8 +17,10 @@ the Melfort-DTSP Specification. The figures below come from the final layout
 of run r17, the layout of release 1.1, and from the commands named with them.
 Both levels passed their whole sign-off runs on that layout (``signoff run
 signoff/dtsp_slice.toml`` and ``signoff run signoff/dtsp_top.toml``, SIGNOFF
-PASS). Release 1.1 keeps the die, the signal pins and the pin order of
-release 1.0, and adds spare cells (section 8).
+PASS), and release 1.1 (run r18) rebuilt it byte for byte from a clean
+checkout and passed the release runs of both levels. Release 1.1 keeps the
+die, the signal pins and the pin order of release 1.0, and adds spare cells
+(section 8).
 
 
 1 Outline and origin
@@ -567,17 +569,18 @@ scan in sign-off        Equivalence is proved with ``scan_en``    The sign-off c
                         and ``test_mode`` at 0 only, and the      mode alone, and it does not search the shift
                         shift mode is not searched for clock      mode, which only shifts chains.
                         crossings.
-release run             Release 1.0 (run r16) passed              The release bars count the sign-off bench
+release run             Release 1.1 (run r18) passed              The release bars count the sign-off bench
                         ``signoff run --release`` at both         alone, so the probe bench's latency and
                         levels.                                   headroom runs do not bind there.
 benches                 Both benches run at ``CODE_LENGTH`` 64    The test plan covers the other clock ratios
                         only, and other clock ratios in three     with those three runs (Melfort-DTSP Test Plan,
                         runs.                                     section 6.3).
 extra design rules      The kit's extra rules ran once on the     Routine top runs use the main rules, as a
-                        top's final GDS of r15 and passed. Its    release of over 10,000 cells does. The marker
-                        one M2.d marker lies inside               is cut at the slice's edge, which the top's
-                        ``u_slice_0`` and is not counted.         run keeps as a black box, and the slice's own
-                                                                  run of the extra rules is clean.
+                        top's final GDS of r17 and passed. Its    release of over 10,000 cells does. The
+                        four M2.d markers lie inside slices 0,    markers are cut at a slice's edge, which the
+                        1 and 3 and are not counted.              top's run keeps as a black box; each whole
+                                                                  polygon measures 0.1449 um2, and the slice's
+                                                                  own run of the extra rules is clean.
 stricter antenna deck   The stricter copy of the kit's antenna    Sign-off does not run it. Its own antenna
                         deck was not run on either level.         check on the routed wires passed at both
                                                                   levels.

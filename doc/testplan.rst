@@ -668,7 +668,10 @@ and workload runs pass as its extra bench.
 
 Coverage is 99.6% of lines and 99.1% of branches by the sign-off bench alone,
 and the mutants caught are 27 of 30 in the main draw and 20 of 20 in the
-control draw (run r15; the release bars count the sign-off bench alone).
+control draw (run r15; the release bars count the sign-off bench alone). The
+whole sign-off runs of release 1.1 (runs r17 and r18), whose netlists hold the
+spare cells, passed every run of the bench on RTL and netlists with the same
+coverage and mutant figures.
 
 The reset_sweep and retention runs first failed on one fault of the design: a
 ring read that a core reset met after the core side had served it, but before

@@ -120,6 +120,24 @@ for the top, 32 minutes), which wrote ``runs/signoff.csv``:
    SIGNOFF PASS dtsp_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 The top's design rule check ran the kit's main rules, as routine top runs do.
+The kit's extra rules were then run once on the final top GDS, with a copy of
+``signoff/dtsp_top.toml`` that sets ``extra_rules = true`` and ``--only drc``
+in a folder of its own (37 minutes, on the GDS whose SHA-256 begins with
+0a919251):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2213 s
+           note: black boxes, not checked inside: dtsp_slice (passed in build/signoff/dtsp_slice/report.json)
+   Rule M2.d: 4 error(s)     (the deck's log of one of its six parts)
+
+The four M2.d markers (Metal2 area at least 0.144 um2) lie inside
+``u_slice_0``, ``u_slice_1`` (two) and ``u_slice_3``, each within 3 um of the
+slice's west edge, on shapes of the slice that the run keeps as a black box
+and cuts at its edge. It does not count them. Each whole polygon in the final
+GDS measures 0.1449 um2 (merged Metal2 read with KLayout at the four marker
+places), and the slice's own whole run, which runs the extra rules, found no
+marker. Release 1.0 showed the same kind of marker once (run r15).
 
 4. Figures before and after
 ===========================

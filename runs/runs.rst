@@ -46,6 +46,8 @@ r16    dtsp_slice  release          1.562       0.000      0.089        0       
 r16    dtsp_top    release          1.286       0.000      0.130        0         0      359,643
 r17    dtsp_slice  sign-off         1.491       0.000      0.113        0         0      288,101
 r17    dtsp_top    sign-off         1.372       0.000      0.110        0         0      365,500
+r18    dtsp_slice  release          1.491       0.000      0.113        0         0      288,101
+r18    dtsp_top    release          1.372       0.000      0.110        0         0      365,500
 =====  ==========  ===============  ==========  =========  ===========  ========  =====  ===========
 
 Runs r01 to r03 used provisional constraints with the specification's clocks
@@ -91,3 +93,5 @@ The runs that decided something have a record of their own:
 - r17: ``r17_spares_and_outline.rst``, rows inside the outline, spare groups
   at both levels, ground straps in the channels, delay cells at the SRAM
   inputs, and both whole sign-off runs.
+- r18: ``r18_release.rst``, release 1.1 from a clean checkout: ``make
+  signoff``, the release runs of both levels and CI.

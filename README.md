@@ -14,23 +14,30 @@ and host output with 18 SRAM macros in all.
 
 This is release 1.1. It keeps every drawn shape of both levels inside the
 outline that its abstract declares, and adds groups of spare cells at both
-levels for metal-only changes, with the RTL still frozen at c3ab9ce. Its
-layout and figures are those of run r17 (`runs/r17_spares_and_outline.rst`),
-where both whole sign-off runs ended in SIGNOFF PASS (slice 29 passed, top 30)
-and every own check passed. No item is pending in `signoff/pending`. The
-releases are listed below.
+levels for metal-only changes, with the RTL still frozen at c3ab9ce. It was
+built and signed off from a clean checkout of commit 74dd755 with an empty
+`build/` (run r18, `runs/r18_release.rst`). There, `make signoff` ran both
+levels from RTL to GDS, ended both whole sign-off runs in SIGNOFF PASS (slice
+30 passed, top 31), passed every own check and built and read back the
+hand-off views. `signoff run --release` then passed on both levels (slice 30
+passed; top 31 passed). No item is pending in `signoff/pending`,
+and CI passes 16 of 16 checks on that commit. Later commits change documents
+and run records only. The layout and its figures are those of run r17
+(`runs/r17_spares_and_outline.rst`), byte for byte. The releases are listed
+below.
 
 | Release | Commit | Change |
 |---|---|---|
 | 1.0 | 1a40101 | first release: the strip at 4.5:1, lanes over the slices (runs r15, r16) |
-| 1.1 | see `runs/` | rows inside the outline, spare groups, ground straps in the channels (run r17) |
+| 1.1 | 74dd755 | rows inside the outline, spare groups, ground straps in the channels, delay cells at the SRAM inputs (runs r17, r18) |
 
 Release 1.0 stays buildable: `git checkout 1a40101` and `make signoff`
 rebuild it as recorded in `runs/r16_release.rst`.
 
 The top's routine design rule check runs the kit's main rules, as a release of
 over 10,000 cells does (`[decks]` in `signoff/dtsp_top.toml`); the extra rules
-are run once on each release's final top GDS (release 1.0: run r15, section 5).
+are run once on each release's final top GDS and passed (release 1.0: run r15,
+section 5; release 1.1: run r17, section 3).
 
 The RTL is frozen at commit c3ab9ce, whose last change (the register file's
 handshake reset in test mode) answers a failing scan shift simulation. Later
@@ -54,8 +61,8 @@ release 1.1 was built at seed 2 alone.
 ![Top region: offset macros at the west, logic column at the corridor's mouth, routed signal nets](doc/images/dtsp_top_region.png)
 
 The table below compares the specification's targets with the measured
-figures of release 1.1 (run r17; own checks on the final databases and
-sign-off parasitics).
+figures of release 1.1 (run r18, the same as r17's; own checks on the final
+databases and sign-off parasitics).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
