@@ -80,9 +80,12 @@ write_reference = $(GATESYN) ref --top $(1) $(foreach file,$(4),--lib $(file)) \
 
 # Job paths are relative to the level folder, and the reference, netlist
 # and hints lie one folder below it. Several clocks turn the control rule
-# off, so glitches and crossings are left to the crossing check.
-# $(call write_equivalence_job,LEVEL_DIR,JOB_DIR,REFERENCE_DIR,NETLIST,TOP,LIBERTY,CLOCKS,CONSTANTS)
+# off, so glitches and crossings are left to the crossing check. Named
+# resets start the comparison from a reset of both designs, held for
+# RESET_TICKS edges of the first clock.
+# $(call write_equivalence_job,LEVEL_DIR,JOB_DIR,REFERENCE_DIR,NETLIST,TOP,LIBERTY,CLOCKS,CONSTANTS[,RESETS])
 EQUIVALENCE_WALL ?= 600
+RESET_TICKS      ?= 4
 job_comma := ,
 job_space := $() $()
 job_list   = $(subst $(job_space),$(job_comma)$(job_space),$(strip $(1)))
@@ -99,6 +102,7 @@ define write_equivalence_job
 	  echo "clock: [$(call job_list,$(foreach clock,$(7),'$(clock)'))]"; \
 	  $(if $(word 2,$(7)),echo "control_rule: off";) \
 	  echo "constants: {$(subst =,: ,$(call job_list,$(8)))}"; \
+	  $(if $(9),echo "reset: {$(subst =,: ,$(call job_list,$(9)))}"; echo "reset_cycles: $(RESET_TICKS)";) \
 	  echo "hints: ['synth/stages']"; \
 	  echo "threads: $(CHECK_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIVALENCE_WALL)"; \
@@ -106,6 +110,18 @@ define write_equivalence_job
 	  echo "log_file: '$(2)/eqcheck.log'"; \
 	} > $(1)/$(2)/eqcheck.yaml
 endef
+
+# As run_equivalence_job, but the recipe passes whatever the checker
+# decides. Its exit code is left in JOB_DIR/exit_code for the caller to
+# judge, a proof keeps its certificate in JOB_DIR/certificate, and the
+# verdict is shown with the points that differ.
+# $(call record_equivalence_job,LEVEL_DIR,JOB_DIR)
+record_equivalence_job = cd "$$(realpath -e $(1))" && rm -rf $(2)/certificate && status=0 && \
+                         { $(EQCHECK) --config $(2)/eqcheck.yaml --keep $(2)/certificate \
+                             > $(2)/eqcheck.out 2>&1 || status=$$?; } && \
+                         echo $$status > $(2)/exit_code && \
+                         { grep -h 'Found difference\|points that differ\|Verdict' $(2)/eqcheck.out || \
+                           tail -5 $(2)/eqcheck.out; }
 
 # Only exit 0 passes, since a real fault can also end as 2 (no answer).
 # $(call run_equivalence_job,LEVEL_DIR,JOB_DIR)
