@@ -272,3 +272,119 @@ band lane.
 The bench runs are those of the top-level testbench. The idle-power script
 (on the routed netlist) and the utilization script (on the placed slice) run in
 make signoff. Both are planned for the first full layout and do not exist yet.
+
+Review of the FLOOR_USED metal change
+=====================================
+
+Release 1.2 adds STATUS.FLOOR_USED as a change of the top's metal and via
+layers on the spare cells of release 1.1 (Melfort-DTSP Interface, sections 6.2
+and 6.3, and Melfort-DTSP Specification, sections 7 and 12.7). The change was
+reviewed against the requirements by working its clock, reset, set and clear
+terms, read path, hold, scan, equivalence and gating share through the routed
+top of release 1.1. The faults found are given below, each with its fix and
+the run or check that covers it.
+
++------+--------------------------------+----------+--------------------------------+----------------------+
+| Id   | Failing case                   | Severity | Fix                            | Covered by           |
++======+================================+==========+================================+======================+
+| M1   | Section 12.7 clocked a spare   | high     | A spare flop takes the clock   | change's sign-off    |
+|      | flop from the nearest net of   |          | of the RTL register that it    | (clocks, slack),     |
+|      | its region's tree with a free  |          | implements, never a trunk net  | hold of the new      |
+|      | load. For                      |          | (section 12.7). FLOOR_USED     | flop, make           |
+|      | ``spare_g05_dfrbp_0``, beside  |          | joins the ungated leaf net of  | trunk-report (run    |
+|      | the register file, that is the |          | the other sticky bits, 20 um   | r19)                 |
+|      | solve region's tree (17.9 um), |          | away (4 loads with it), at     |                      |
+|      | whose gate is off while idle,  |          | their depth.                   |                      |
+|      | so FLOOR_USED never sets. The  |          |                                |                      |
+|      | nearest ungated net with a     |          |                                |                      |
+|      | free load is the trunk root    |          |                                |                      |
+|      | (4.3 um), which clocks the     |          |                                |                      |
+|      | flop 0.93 ns early and misses  |          |                                |                      |
+|      | hold into ``ack_data[12]`` by  |          |                                |                      |
+|      | 0.51 ns at the fast corner.    |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| M2   | The spare report counted every | medium   | The report measures each flop  | make spare-report    |
+|      | clock net with fewer than 8    |          | group to the leaf nets and the | and its bad case     |
+|      | loads, trunk repeaters and     |          | nets one level up and, in a    |                      |
+|      | nets of other clocks included. |          | channel, to the tap nets and   |                      |
+|      | Its 122.9 um for the channel   |          | the nets into the taps. The    |                      |
+|      | groups led to a repeater       |          | channel groups lie within      |                      |
+|      | inside the chain of            |          | 130.6 um of such a net, and    |                      |
+|      | ``trunk_tap_10``, 0.39 ns      |          | integration section 8 gives    |                      |
+|      | ahead of the tap's output. The |          | the figures.                   |                      |
+|      | nearest tap net with a free    |          |                                |                      |
+|      | load lies 191 to 195 um from   |          |                                |                      |
+|      | each south channel group,      |          |                                |                      |
+|      | beyond the reach of 150 um.    |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| M3   | A FLOOR_USED term ORed into    | medium   | A MUX2 ahead of                | equivalence and RTL  |
+|      | the answer's logic after its   |          | ``ack_data[12]`` takes the     | check of the         |
+|      | execute qualifier loads 1 into |          | flag in place of the old next  | change's sign-off    |
+|      | ``ack_data[12]`` in the        |          | state where a STATUS access    |                      |
+|      | unreachable state of an offset |          | executes, selected by a NOR2   |                      |
+|      | read at address 0x0003, where  |          | of the existing terms          |                      |
+|      | the RTL loads the offset word. |          | not-execute and not-address-3. |                      |
+|      | Equivalence, register by       |          |                                |                      |
+|      | register, fails there.         |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| M4   | The testbench still expected   | medium   | The bench and the model learn  | sign-off bench and   |
+|      | STATUS bit 12 at 0. Run        |          | FLOOR_USED and the clear mask  | gate simulation on   |
+|      | workload, at SHOT_PERIOD 0,    |          | 0x1F00 in the same patch as    | the patched RTL and  |
+|      | reads 0x00001003 after START   |          | the RTL. The period run ends   | the final netlist,   |
+|      | where it expects 0x00000003,   |          | with the FLOOR_USED cases.     | make eco-mutants     |
+|      | and every run that ends at or  |          |                                |                      |
+|      | below the floor fails          |          |                                |                      |
+|      | likewise.                      |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| M5   | Interface section 6.3 said     | low      | The text names the core        | bench run period     |
+|      | that an ignored or refused     |          | reset's effect and tells       | (resets of each      |
+|      | START leaves FLOOR_USED as it  |          | firmware to clear FLOOR_USED   | domain in the        |
+|      | was. A START refused while     |          | before each START.             | FLOOR_USED cases)    |
+|      | ``rst_core_n`` is low finds it |          |                                |                      |
+|      | cleared by that reset, and     |          |                                |                      |
+|      | after a START whose answer a   |          |                                |                      |
+|      | ring reset lost, a set         |          |                                |                      |
+|      | FLOOR_USED may stem from the   |          |                                |                      |
+|      | START before.                  |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| M6   | Section 12.7 said that an      | low      | The text gives 15,269 flops    | make gated-flops and |
+|      | ungated spare flop lowers the  |          | and 0.0062 points.             | make idle-power on   |
+|      | regional share by 0.0003       |          |                                | the change           |
+|      | points of 15,539 core flops.   |          |                                |                      |
+|      | The top holds 15,269 core      |          |                                |                      |
+|      | flops, 14,509 of them behind   |          |                                |                      |
+|      | regional gates, and one        |          |                                |                      |
+|      | ungated flop lowers the share  |          |                                |                      |
+|      | by 0.0062 points.              |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| M7   | The new flop is in no chain.   | low      | None in metal. Pattern         | bench run period     |
+|      | ``spare_g05_a21oi_0/B1`` stuck |          | generation takes the flop as   | (the same steps);    |
+|      | at 0, which stops FLOOR_USED   |          | unknown, and a functional test | the chip's           |
+|      | from ever setting, is found by |          | step covers it: START at       | production test      |
+|      | no scan pattern, and neither   |          | SHOT_PERIOD 0, STATUS read,    |                      |
+|      | are about 32 other faults of   |          | clear and read again.          |                      |
+|      | the flop and its gates (0.03%  |          |                                |                      |
+|      | of the top's).                 |          |                                |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+| M8   | The set term ``_10213_``,      | low      | None. Its slew at the slow     | change's sign-off    |
+|      | driven by a NOR2 of drive 1    |          | corner is 1.02 ns against the  | (electrical, slack)  |
+|      | with 4 loads, lies 410 um from |          | kit's 2.5 ns, and the new      |                      |
+|      | group 5, past the 300 um that  |          | flop's setup slack is 6.8 ns.  |                      |
+|      | section 12.6 plans for a       |          | A buffer of group 7 halfway    |                      |
+|      | spare's net.                   |          | would take a second group into |                      |
+|      |                                |          | the change.                    |                      |
++------+--------------------------------+----------+--------------------------------+----------------------+
+
+The review found every term of the change as a net of the routed netlist of
+release 1.1 with a free load: the set term (START accepted with SHOT_PERIOD at
+or below the floor) as one NOR2 output, the STATUS write clear, write data bit
+12, not-execute and not-address-3. Their inverse copies at the fanout limit of
+8 were left alone, and so was the reset net of ``start_ignored`` and
+``profile_cut_flag``, which already drives 8 loads. The new flop takes the last
+free load of ``done_flag``'s reset net, 1.5 um away. One group, group 5
+beside the register file, holds every cell the change needs. A set and a clear
+in one cycle cannot come from the ports, because the START's flag is set before
+its answer leaves the node and a clear needs a later packet. The register
+file's own bench drives that case. The timing figures of the review were
+estimates with lumped wires. The routed change was timed at sign-off (run r19).
+

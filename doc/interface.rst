@@ -510,6 +510,11 @@ The fields of the registers are given below.
 | STATUS        | 11       | PROFILE_CUT, W1C, set when a host reset discarded    |
 |               |          | words of a profile                                   |
 +---------------+----------+------------------------------------------------------+
+| STATUS        | 12       | FLOOR_USED, W1C, set by a START that starts a        |
+|               |          | measurement whose SHOT_PERIOD is at or below the     |
+|               |          | floor (0 included), so that its shots follow one     |
+|               |          | another at the floor period (from release 1.2)       |
++---------------+----------+------------------------------------------------------+
 | SHOT_PERIOD   | 19:0     | cycles. The effective period is the larger of this   |
 |               |          | value and the floor (Melfort-DTSP Specification,     |
 |               |          | section 7), and 0 gives the floor                    |
@@ -539,7 +544,7 @@ The fields of the registers are given below.
 +---------------+----------+------------------------------------------------------+
 
 Writing 1 to a sticky STATUS bit clears it, and writing 0 leaves it. Writes to
-bits 3:0 are ignored. A sticky bit that is set in the same cycle as a write
+bits 3:0 are ignored. The bits of STATUS not listed read 0. A sticky bit that is set in the same cycle as a write
 clears it stays set. An offset is signed 16 bits with 12 fraction bits in log2
 units, and bin 4w + j sits in bits 16j + 15 to 16j of word w.
 
@@ -553,6 +558,18 @@ profile's last word has been written into the host FIFO. A setting written
 during a measurement therefore applies from the next START. When BUSY clears,
 DONE is set. START while BUSY or FILLING is ignored and sets START_IGNORED, and
 the answer is done, because the write itself was legal.
+
+A START that starts a measurement compares the copied SHOT_PERIOD with the
+floor at the copied TRIG_DELAY (Melfort-DTSP Specification, section 7). Where
+SHOT_PERIOD is at or below the floor, the shots follow one another at the floor
+period and FLOOR_USED is set, before the done answer leaves the node. An
+ignored START leaves FLOOR_USED as it was, and so does a START whose
+SHOT_PERIOD is above the floor. A core reset clears FLOOR_USED, so a START
+refused because ``rst_core_n`` is low finds it cleared. Firmware that sets
+SHOT_PERIOD from the fiber's length clears FLOOR_USED before each START and
+reads it once the START is answered, to learn which period its profile rate
+rests on. Where a ring reset loses that answer, a set FLOOR_USED may stem from
+the START before, unless it was cleared.
 
 FILL while idle writes the holding pair {OFFSET_HI, OFFSET_LO} to all 4,096
 offset words, both macros in parallel in 2,048 cycles. FILLING is set from the
@@ -755,3 +772,18 @@ the order of release is free. Once all resets have been released, the block
 behaves as after power-up. A ring packet whose first byte arrives at the 6th
 ``clk_ring`` edge after the last release or later is handled normally, and the
 first START after that starts a measurement whose profile is complete.
+
+
+9 Changes
+=========
+
+The changes to this interface since release 1.0 are listed below.
+
++---------+----------------------------------------------------------------------+
+| Release | Change                                                               |
++=========+======================================================================+
+| 1.1     | No change at the ports or registers.                                 |
++---------+----------------------------------------------------------------------+
+| 1.2     | STATUS bit 12, FLOOR_USED, added (sections 6.2 and 6.3). Every other |
+|         | bit of every register reads as before.                               |
++---------+----------------------------------------------------------------------+

@@ -478,6 +478,12 @@ first bin of the next at least 379 cycles pass without a bin. With its 20 bits,
 SHOT_PERIOD allows periods up to 1,048,575 cycles (12.3 ms). A full acquisition
 of 8,192 groups at the floor takes 32,768 x 16,763 cycles, which is 6.5 s.
 
+A START whose copied SHOT_PERIOD is at or below the floor, 0 included, sets the
+sticky bit STATUS.FLOOR_USED (Melfort-DTSP Interface, section 6.2), so that
+firmware learns when the floor set the profile rate. The sequencer's comparison
+of the copied SHOT_PERIOD with the floor gives the set term in the cycle of the
+accepted START.
+
 
 8 Decode stall
 ==============
@@ -1263,12 +1269,18 @@ flop, the distance to the nearest clock net with a free load.
 
 The trees are built with clusters of 8, the kit's fanout limit, so nearly
 every leaf net already drives 8 sinks, while most nets one level up drive 7.
-A spare flop is therefore given a clock through its group's buffer: a metal
-change wires the buffer's input to the nearest net of its region's tree that
-has a free load and the flop's ``CLK`` to the buffer's output. The buffer then
-stands as a leaf buffer of its own, at the depth of the others. In the channels
-the flops of the small groups take a trunk tap net of the channel in the same
-way. The flop's ``RESET_B`` is wired to the nearest reset net of its clock
+A spare flop takes the clock of the RTL register that it implements, never a
+trunk net or the tree of another region. A gated region's flop would miss the
+events that come while its gate is closed, and a trunk net clocks the flop up
+to 0.9 ns early, which breaks hold into the flops that it feeds. Where the
+leaf net of the register's neighbours has a free load, the flop joins that net
+at their depth. Otherwise a metal change wires the group's buffer to the net
+one level up that has a free load and the flop's ``CLK`` to the buffer's
+output, so that the buffer stands as a leaf buffer of its own. Where the leaf
+cells are inverters the net one level up carries the inverted clock, and the
+group's inverter takes the buffer's place. In the channels the flops of the
+small groups take a tap's output net of the channel, or the net into the tap
+through the group's buffer, which then stands as a tap of its own. The flop's ``RESET_B`` is wired to the nearest reset net of its clock
 domain with a free load, or the flop stays held in reset. The new clock and
 data nets must be timed again, and a spare flop added to a path is outside
 every scan chain.
@@ -1276,7 +1288,13 @@ every scan chain.
 A flop clocked from a gated tree joins the flops behind that gate, which
 raises the regional share by about 0.0003 points. A flop in a channel is
 clocked by the trunk and counts as ungated. It lowers the share by one flop in
-15,539 core flops (0.0003 points) and adds its clock pin to the idle power.
+15,269 core flops (0.0062 points) and adds its clock pin to the idle power.
+
+Release 1.2 uses six spares of the top's group 5, beside the register file,
+for STATUS.FLOOR_USED (section 7). Its flop joins the ungated leaf net of the
+other sticky status bits and their reset net, its set, clear and hold terms
+take a NAND2, the AOI and an inverter of the group, and its read into the
+ring's answer takes the group's NOR2 and MUX2.
 
 13 Budgets
 ==========
@@ -1613,3 +1631,19 @@ While ``rst_core_n`` is low, ``corr_valid`` and ``corr_data`` are 0 and no
 input is taken. A reset may fall in any cycle of a shot, a pass or its flush.
 It ends the pass, and the stored bins are undefined until the next first shot
 of the slice's code has written them.
+
+
+15 Changes
+==========
+
+The changes since release 1.0 are listed below.
+
++---------+------------------------------------------------------------------------+
+| Release | Change                                                                 |
++=========+========================================================================+
+| 1.1     | Spare cell groups in both levels (section 12), rows inset from the     |
+|         | die edge, no change of function.                                       |
++---------+------------------------------------------------------------------------+
+| 1.2     | STATUS.FLOOR_USED (section 7), made as a metal-only change of the top  |
+|         | level on the spare cells of release 1.1. The slice is unchanged.       |
++---------+------------------------------------------------------------------------+
