@@ -113,21 +113,7 @@ if {[llength $resized] > 0} {
   global_route -end_incremental
   puts "eco: [llength $resized] drivers resized, [llength $touched] nets routed again"
 
-  set report $level_dir/reports/6_eco.drc.rpt
-  for {set round 1} {$round <= $route_rounds} {incr round} {
-    file delete -force $report
-    detailed_route -output_drc $report -verbose 1
-    set in [open $report]
-    set markers [regexp -all {violation type} [read $in]]
-    close $in
-    puts "eco: detailed route call $round, $markers violations"
-    if {$markers == 0} {
-      break
-    }
-  }
-  if {$markers > 0} {
-    error "eco: $markers violations left after $route_rounds calls, see $report"
-  }
+  route_in_detail $level_dir/reports/6_eco.drc.rpt eco
   filler_placement $fill_cells
   global_connect
 } else {

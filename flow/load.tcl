@@ -150,6 +150,28 @@ proc write_stage {name} {
   write_def $level_dir/$name.def
 }
 
+# A detailed route that stops with violations left is followed by another
+# call, which goes on from its wires. Violations after the last call stop the
+# stage, which first saves the database under the name given, if any.
+proc route_in_detail {report tag {saved ""}} {
+  global route_rounds
+  for {set round 1} {$round <= $route_rounds} {incr round} {
+    file delete -force $report
+    detailed_route -output_drc $report -verbose 1
+    set in [open $report]
+    set markers [regexp -all {violation type} [read $in]]
+    close $in
+    puts "$tag: detailed route call $round, $markers violations"
+    if {$markers == 0} {
+      return
+    }
+  }
+  if {$saved ne ""} {
+    write_db $saved
+  }
+  error "$tag: $markers violations left after $route_rounds calls, see $report"
+}
+
 # Cells that a placement left over a slice or in a channel go back to the
 # top region's east edge, level with where they stood. Returns their count.
 proc return_to_region {fences} {

@@ -102,31 +102,12 @@ report_stage 6_global_route
 # Detailed route and antennas
 # ----------------------------------------------------------------------------
 
-# A call that stops with violations left is followed by another, which goes
-# on from its wires. Violations after the last call stop the flow.
-proc route_in_detail {report} {
-  global route_rounds level_dir
-  for {set round 1} {$round <= $route_rounds} {incr round} {
-    file delete -force $report
-    detailed_route -output_drc $report -verbose 1
-    set in [open $report]
-    set markers [regexp -all {violation type} [read $in]]
-    close $in
-    puts "route: detailed route call $round, $markers violations"
-    if {$markers == 0} {
-      return
-    }
-  }
-  write_db $level_dir/6_route_violations.odb
-  error "route: $markers violations left after $route_rounds calls, see $report"
-}
-
-route_in_detail $level_dir/reports/6_route.drc.rpt
+route_in_detail $level_dir/reports/6_route.drc.rpt route $level_dir/6_route_violations.odb
 
 set violations [check_antennas -report_file $level_dir/reports/6_route.antenna.rpt]
 if {$violations > 0} {
   repair_antennas $antenna_diode -ratio_margin $antenna_margin
-  route_in_detail $level_dir/reports/6_route.drc.rpt
+  route_in_detail $level_dir/reports/6_route.drc.rpt route $level_dir/6_route_violations.odb
   set violations [check_antennas -report_file $level_dir/reports/6_route.antenna.rpt]
 }
 puts "route: $violations antenna violations left"
@@ -141,7 +122,7 @@ if {$routed_repair} {
   repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
     -design_args [list -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin] \
     -extract_args [list -ext_model_file $rcx_rules]
-  route_in_detail $level_dir/reports/6_route.drc.rpt
+  route_in_detail $level_dir/reports/6_route.drc.rpt route $level_dir/6_route_violations.odb
 }
 
 # ----------------------------------------------------------------------------
