@@ -524,13 +524,51 @@ A metal-only change may alter Metal1 to Metal5, TopMetal1 and the vias between
 them (Via1 to Via4 and TopVia1). The front-end layers (NWell, Activ, GatPoly,
 the implants and Cont) stay as they are. It cuts a spare's input from its tie
 net and wires it to the logic, and takes the spare's output to its loads. A
-spare flop takes its clock through its group's ``sg13g2_buf_4``, hung on the
-nearest net of its region's clock tree with a free load (within 29.6 um of
-every slice group and 112.8 um of every group in the top region), and in a
-channel on the channel's trunk tap (within 122.9 um). Its ``RESET_B`` goes to
-the nearest reset net of its clock domain with a free load, or the flop stays
-in reset. Each such change must be timed again and run through the sign-off
+spare flop takes the clock of the register that it implements: the leaf net of
+that register's neighbours where it has a free load, or else the net one level
+up through the group's ``sg13g2_buf_4`` (its ``sg13g2_inv_2`` where the leaf
+cells invert), and in a channel a tap's output net or, through the buffer, the
+net into the tap. Such a net lies within 29.6 um of every slice group, 117.4 um
+of every group in the top region and 130.6 um of every channel group with a
+flop (``make spare-report``, release 1.1). Its ``RESET_B`` goes to the nearest
+reset net of its clock domain with a free load, or the flop stays in reset. Each such change must be timed again and run through the sign-off
 command with the frozen base layers.
+
+Release 1.2 is the first such change (Melfort-DTSP Specification, section 7,
+STATUS.FLOOR_USED). It changes Metal1 to Metal5, TopMetal1 and Via1 to Via4 of
+the top alone. The cells, their places, the fill cells, the pins, the pin
+order, the outline and every front-end layer are those of release 1.1, and the
+slice's GDS is unchanged. The spares that it uses, all of the top's group 5
+beside the register file, are listed below with the farthest cell that each
+one joins (``build/dtsp_top_eco/change/spares_used.tsv``).
+
+=====================  ==================  ===================================  ========
+Spare                  Function            Joins (farthest)                     Distance
+=====================  ==================  ===================================  ========
+``spare_g05_dfrbp_0``  FLOOR_USED flop     reset buffer ``load_slew36436``      31.0 um
+``spare_g05_nand2_0``  clear term          write data bit 12 (``fanout35533``)  106.0 um
+``spare_g05_a21oi_0``  next state          set term (``_20957_``, sequencer)    425.0 um
+``spare_g05_inv_0``    next state          group 5 only                         0.0 um
+``spare_g05_nor2_0``   STATUS read select  not-execute (``fanout35813``)        91.0 um
+``spare_g05_mux2_0``   answer bit 12       ``u_regfile.ack_data[12]``           106.5 um
+=====================  ==================  ===================================  ========
+
+The flop's clock is the ungated leaf net of the other sticky status bits
+(``clknet_leaf_14_trunk_tap_16_net``, 4 loads), and its reset the net of
+``done_flag`` (``net36436``, 8 loads). Group 5 keeps one ``sg13g2_inv_2``, the
+``sg13g2_o21ai_1``, the ``sg13g2_buf_4`` and its three tie cells. Every other
+group of the top (384 spares in all) and every slice group (168 in each
+instance) is unused.
+
+The picture below shows the register file's corner of the top region with the
+spare groups highlighted and the 17 nets of the change in the second colour,
+from ``make doc-images``. The long net to the east is the set term from the
+sequencer.
+
+.. figure:: images/dtsp_top_eco.png
+   :width: 50%
+
+   Release 1.2: the nets of the FLOOR_USED change around group 5.
 
 
 9 Register map

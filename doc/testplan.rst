@@ -552,81 +552,191 @@ every run.
 6.4 Surviving mutants
 ---------------------
 
-The last sign-off run left five mutants of the top alive. Each one is answered
-below by a run that kills it or by a proof that no check written from the
-specification can see it. Every mutant was applied by hand to a copy of the RTL
-and the bench was run on that copy.
+The last sign-off run left three mutants of the top alive (4, 11 and 27) and
+seven of the slice (section 8.5). Mutants 102 and 106 of the top's control
+draw, which an earlier run left alive, are killed by the period and ring runs.
+Each of the ten is applied to its own copy of the RTL, and the equivalence
+checker compares the copy with the unchanged RTL.
+``make mutant-proofs`` runs ``scripts/mutant_proofs`` on
+``tests/cases/mutants/surviving.tsv``, which holds each change as a sed
+expression or a patch together with the verdict that it must give, and fails
+when a verdict differs from the list.
 
-+---------+----------------------------------+------------------------------------------------------+
-| Mutant  | Change                           | Answer                                               |
-+=========+==================================+======================================================+
-| 4       | bit 8 of ``group_index + 1``     | The groups run fails at the 1,029th trigger. It      |
-|         | stuck at 0 (sequencer)           | takes 17 million cycles (130 s) and is not one of    |
-|         |                                  | the sign-off's runs, so the mutant still counts as a |
-|         |                                  | survivor there.                                      |
-+---------+----------------------------------+------------------------------------------------------+
-| 11      | ``u_host_reset.release_first``   | Equivalent under the specification, proof below.     |
-|         | never reset                      | Every run passes with it.                            |
-+---------+----------------------------------+------------------------------------------------------+
-| 27      | ``stream_valid & !stream_odd``   | Equivalent at every output, proof below. Every run   |
-|         | inverted in the ``read_request`` | passes with it, the headroom run and the probe's     |
-|         | of ``u_slice_2``                 | write checks included.                               |
-+---------+----------------------------------+------------------------------------------------------+
-| 102     | ``shot_cycle[19]`` stuck at 0    | The period run fails: at SHOT_PERIOD 524,289 the     |
-|         | (sequencer)                      | second trigger comes one cycle early.                |
-+---------+----------------------------------+------------------------------------------------------+
-| 106     | ``!core_alive`` stuck at 0 in    | The ring run fails: a GAMMA write whose last byte    |
-|         | the ring node's decision         | arrives just before a core reset ends is answered    |
-|         |                                  | refused but performed.                               |
-+---------+----------------------------------+------------------------------------------------------+
+The compare is set up as given below.
 
-With these runs the sign-off's mutant check catches 27 of the 30 mutants of the
-default draw and all 20 of the control draw, mutants 102 and 106 in the period
-and ring runs. The groups run is selected with ``+test=groups``. It sets
++----------------------+------------------------------------------------------------+
+| Item                 | Setting                                                    |
++======================+============================================================+
+| Golden               | Reference of the unchanged RTL, as synthesis writes it     |
++----------------------+------------------------------------------------------------+
+| Candidate            | Synthesized netlist of the mutated copy                    |
++----------------------+------------------------------------------------------------+
+| Claim                | Every start state of the mutant acts as some start state   |
+|                      | of the design, with registers matched by behaviour and not |
+|                      | by name                                                    |
++----------------------+------------------------------------------------------------+
+| Inputs               | ``scan_en`` and ``test_mode`` held at 0, all others free   |
++----------------------+------------------------------------------------------------+
+| Slice                | Compared at its ports on ``clk_core``                      |
++----------------------+------------------------------------------------------------+
+| Top                  | Compared flat with its four slices at its ports, on all    |
+|                      | three clocks, so that a mutant of one slice instance shows |
++----------------------+------------------------------------------------------------+
+| SRAM macros          | Boxes whose pins are compare points                        |
++----------------------+------------------------------------------------------------+
+| Model units          | Each macro taken as its behaviour around a boxed array     |
+|                      | (``tests/cases/mutants/sram_macro_model.sv``), from a      |
+|                      | reset of every domain held for 4 edges of ``clk_core``.    |
+|                      | Only a read or write of the array is compared, not the     |
+|                      | macro pins.                                                |
++----------------------+------------------------------------------------------------+
+| Budget               | 600 s of wall time and 4 threads for each compare          |
++----------------------+------------------------------------------------------------+
+
+The unchanged RTL is first proved against its own reference at each unit, so
+that a difference comes from the mutant alone. The verdicts are given below with
+the first point at which the two designs differ and the frame of the checker's
+trace in which they do. Each time is the checker's wall time, and synthesis
+added about 1 s at the slice and 6 to 7 s at the top. The whole list runs in 9.6
+minutes with two compares side by side.
+
++--------+--------------+-------------+----------------------------------------+----------+
+| Mutant | Unit         | Verdict     | First difference                       | Time (s) |
++========+==============+=============+========================================+==========+
+| 4      | top          | undecided   | None found. The budget ran out while   | 513      |
+|        |              |             | bit 8 of ``group_index`` was open.     |          |
++--------+--------------+-------------+----------------------------------------+----------+
+| 11     | top          | different   | ``host_data[0]``, frame 18             | 73       |
++--------+--------------+-------------+----------------------------------------+----------+
+| 27     | top          | different   | ``A_REN`` of bank 2 of ``u_slice_2``,  | 68       |
+|        |              |             | frame 5                                |          |
++--------+--------------+-------------+----------------------------------------+----------+
+| 27     | top, model   | different   | Access of the same bank's array,       | 38       |
+|        |              |             | frame 12                               |          |
++--------+--------------+-------------+----------------------------------------+----------+
+| 12     | slice        | different   | ``A_REN`` of ``u_bank_3``, frame 1     | 3.0      |
++--------+--------------+-------------+----------------------------------------+----------+
+| 12     | slice, model | different   | Write data of the ``u_bank_3`` array,  | 18.4     |
+|        |              |             | frame 269                              |          |
++--------+--------------+-------------+----------------------------------------+----------+
+| 19     | slice        | different   | ``A_ADDR[0]`` of ``u_bank_0``,         | 2.7      |
+|        |              |             | frame 12                               |          |
++--------+--------------+-------------+----------------------------------------+----------+
+| 19     | slice, model | different   | Access of the ``u_bank_0`` array,      | 3.8      |
+|        |              |             | frame 20                               |          |
++--------+--------------+-------------+----------------------------------------+----------+
+| 24     | slice        | equivalent  |                                        | 1.5      |
++--------+--------------+-------------+----------------------------------------+----------+
+| 24     | slice, model | equivalent  |                                        | 1.9      |
++--------+--------------+-------------+----------------------------------------+----------+
+| 96     | slice        | different   | ``A_REN`` of ``u_bank_2``, frame 4     | 2.7      |
++--------+--------------+-------------+----------------------------------------+----------+
+| 96     | slice, model | different   | Access of the ``u_bank_2`` array,      | 3.3      |
+|        |              |             | frame 12                               |          |
++--------+--------------+-------------+----------------------------------------+----------+
+| 98     | slice        | different   | ``A_REN`` of ``u_bank_2``, frame 6     | 2.9      |
++--------+--------------+-------------+----------------------------------------+----------+
+| 98     | slice, model | different   | Access of the ``u_bank_2`` array,      | 3.3      |
+|        |              |             | frame 14                               |          |
++--------+--------------+-------------+----------------------------------------+----------+
+| 101    | slice        | different   | ``A_REN`` of ``u_bank_2``, frame 3     | 2.8      |
++--------+--------------+-------------+----------------------------------------+----------+
+| 101    | slice, model | different   | Access of the ``u_bank_2`` array,      | 3.9      |
+|        |              |             | frame 10                               |          |
++--------+--------------+-------------+----------------------------------------+----------+
+| 105    | slice        | different   | ``A_MEN`` of ``u_bank_3``, frame 1     | 3.9      |
++--------+--------------+-------------+----------------------------------------+----------+
+| 105    | slice, model | equivalent  |                                        | 16.8     |
++--------+--------------+-------------+----------------------------------------+----------+
+
+Some further compares were run by hand within the same budget. Mutant 4 was
+compared with every reset named, once with the claim above and once with both
+designs started from the reset, and mutant 11 in the second way. None of these
+runs gave an answer (4 after 543 s and 537 s, 11 after 504 s). Mutants 24 and
+105 were compared with ``scan_en`` free, and both differ at ``A_MEN`` of their
+bank in frame 1. The slice mutants other than 24 were also compared at the macro
+pins from a reset, and each differs there within 20 frames.
+
+Mutants 24 and 105. The checker proves both equal to the design in the
+functional mode, 24 at the macro pins and 105 with the macros taken as their
+behaviour. The same compares with the roles swapped, the mutant's reference
+against the design's netlist, were run by hand and prove as well, so both hold
+in both directions. Each proof keeps its certificate beside its job, and the
+checker accepts the certificate again without a search. What remains is the
+shift mode, in which both read a bank that the design leaves idle. Section 8.5
+shows that no output can carry such a read.
+
+Mutant 4. The checker gives no answer. The two designs first differ after 256
+shot groups, about 17 million cycles after the START, far beyond a search from
+reset, and no relation between their registers holds, because they do differ.
+The groups run fails at the 1,029th trigger. It takes 17 million cycles
+(130 s) and is not one of the sign-off's runs, so the mutant still counts as a
+survivor there. The groups run is selected with ``+test=groups``. It sets
 SHOT_GROUPS to 257, holds the host in reset so that the decode of its random
 data is dropped, and requires 1,028 triggers and none after them.
 
-Mutant 11. ``release_first`` drives nothing but ``release_second`` of its own
-synchronizer, and ``rst_host_n`` reaches the rest of the design only through
-``u_host_reset``. While ``rst_host_n`` is low both hold ``release_second``, and
-with it the synchronized host reset, at 0. After the release the design sets
-``release_first`` at the first ``clk_host`` edge and ``release_second`` at the
-second. The mutant's ``release_first`` is 1 from the first edge after power-up,
-so its ``release_second`` rises at the first edge. The mutant therefore behaves
-as the design does when the rising edge of ``rst_host_n`` comes one ``clk_host``
-period earlier, and with ``test_mode`` at 1 both pass ``rst_host_n`` straight
-through. A host reset of the minimum 16 cycles then acts as one of 15, five
-times the 3 cycles that the Specification, section 10.2, derives. No port shows
-the cycle in which the release is seen. ``host_valid`` stays low until the next
-profile's first word, and whether a profile is cut depends on when the reset is
-seen in ``clk_core`` (Melfort-DTSP Interface, section 8.2), which no port shows
-either. Each output sequence of the mutant is thus one that the design gives for
-an allowed input. What the mutant loses is the time that a metastable first
-stage has to settle, which zero-delay simulation does not model.
+Mutant 11. The checker finds ``host_data[0]`` different 18 frames into a trace
+from a free start state and names the flop ``release_first`` of
+``u_host_reset``. This is the one-edge shift that the argument below allows,
+because the checker compares cycle by cycle for the same inputs, while the
+argument compares the mutant with the design under an input that rises one
+``clk_host`` period earlier. ``release_first`` drives nothing but
+``release_second`` of its own synchronizer, and ``rst_host_n`` reaches the rest
+of the design only through ``u_host_reset``. While ``rst_host_n`` is low both
+hold ``release_second``, and with it the synchronized host reset, at 0. After
+the release the design sets ``release_first`` at the first ``clk_host`` edge
+and ``release_second`` at the second. The mutant's ``release_first`` is 1 from
+the first edge after power-up, so its ``release_second`` rises at the first
+edge. The mutant therefore behaves as the design does when the rising edge of
+``rst_host_n`` comes one ``clk_host`` period earlier, and with ``test_mode`` at
+1 both pass ``rst_host_n`` straight through. A host reset of the minimum 16
+cycles then acts as one of 15, five times the 3 cycles that the Specification,
+section 10.2, derives. No port shows the cycle in which the release is seen.
+``host_valid`` stays low until the next profile's first word, and whether a
+profile is cut depends on when the reset is seen in ``clk_core``
+(Melfort-DTSP Interface, section 8.2), which no port shows either. Each output
+sequence of the mutant is thus one that the design gives for an allowed input.
+What the mutant loses is the time that a metastable first stage has to settle,
+which zero-delay simulation does not model.
 
-Mutant 27. The mutated request is ``!(stream_valid & !stream_odd) & !(bin_valid
-& bin_init & !read_wraps)``. A stream is always a whole pass of 16,384 bins,
-because acquisition is never stalled and a stall stops the slice clock, or it is
-cut by a core reset, which clears ``next_index``. ``next_index`` is therefore 0
-whenever the stream is idle. The mutant differs in three cases. At an even bin
-of word w the design requests word w + 2 and the mutant requests nothing. At the
-odd bin the mutant requests the same word w + 2, one cycle later, and in a first
-shot both request only where ``read_wraps`` holds. In an idle cycle with the
-region clock running the mutant reads word 2 (bank 2, address 0). A bank is
-written in the cycle after an odd bin, which holds no mutant read except the
-idle read of bank 2 after bin 16,383, when bank 3 is written, so no bank gets a
-read and a write request in one cycle. A capture flop copies its macro output in
-every cycle, and that output changes only after a read of the same bank. A read
-reaches the capture flop three cycles after its request, so the mutant's read of
-word w + 2 is there in the cycle of its even bin, four cycles after the even bin
-of word w. The next read of that bank, for word w + 6, comes long after both
-bins of word w + 2. Words 0 and 1 of the next pass are requested at bins 16,381
-and 16,383 and are ready by the bins that use them, because a pass starts one
-cycle after the last bin at the earliest. The idle reads of word 2 are followed
-by the read at bin 1 of the next pass, so none of them is used. ``trace_value``,
-``corr_data`` and every output are therefore unchanged, and the mutant differs
-only at the macro pins, which is the case of reads that no output uses that the
-sign-off sets aside. Its analysis did not finish on the top.
+Mutant 27. The checker finishes on the flat top in about a minute. It finds the
+change at the read enable of bank 2 of ``u_slice_2`` and, with the macros taken
+as their behaviour, an array read that the design does not make. Both are reads
+that, by the argument below, no output uses under the rules of the
+Specification, section 14.3. The mutated request is ``!(stream_valid &
+!stream_odd) & !(bin_valid & bin_init & !read_wraps)``. A stream is always a
+whole pass of 16,384 bins, because acquisition is never stalled and a stall
+stops the slice clock, or it is cut by a core reset, which clears
+``next_index``. ``next_index`` is therefore 0 whenever the stream is idle. The
+mutant differs in three cases. At an even bin of word w the design requests
+word w + 2 and the mutant requests nothing. At the odd bin the mutant requests
+the same word w + 2, one cycle later, and in a first shot both request only
+where ``read_wraps`` holds. In an idle cycle with the region clock running the
+mutant reads word 2 (bank 2, address 0). A bank is written in the cycle after
+an odd bin, which holds no mutant read except the idle read of bank 2 after bin
+16,383, when bank 3 is written, so no bank gets a read and a write request in
+one cycle. A capture flop copies its macro output in every cycle, and that
+output changes only after a read of the same bank. A read reaches the capture
+flop three cycles after its request, so the mutant's read of word w + 2 is
+there in the cycle of its even bin, four cycles after the even bin of word w.
+The next read of that bank, for word w + 6, comes long after both bins of word
+w + 2. Words 0 and 1 of the next pass are requested at bins 16,381 and 16,383
+and are ready by the bins that use them, because a pass starts one cycle after
+the last bin at the earliest. The idle reads of word 2 are followed by the read
+at bin 1 of the next pass, so none of them is used. ``trace_value``,
+``corr_data`` and every output are therefore unchanged.
+
+Mutants 12, 19, 96, 98 and 101. The checker finds each one different at the
+pins of the bank that it changes and, with the macros taken as their behaviour,
+at an access or the write data of that bank's array. The checker admits every
+input sequence, and each of these differences needs one that breaks a rule of
+the Specification, section 14.3, as the table of section 8.5 lists. The trace
+of mutant 12, for example, changes ``acq_init`` and ``acq_code`` within a run of
+bins and raises ``dec_start`` while bins arrive, and only then does a word
+written through to the read data reach a later write of the bank. No compare
+under those rules was run, because a pass of 16,384 bins lies far beyond a
+search from reset, so the proofs of section 8.5 remain the answer for these
+five mutants.
 
 7 Results
 =========
@@ -808,9 +918,9 @@ the sign-off command's default draw.
 |                        |              | its own script.                              |
 +------------------------+--------------+----------------------------------------------+
 | Bank reads that no     | unreachable  | Equivalent under the rules of the            |
-| used word sees         |              | Specification, section 14, as proved in      |
-| (mutants 12, 19, 24,   |              | section 8.5.                                 |
-| 96, 98, 101 and 105)   |              |                                              |
+| used word sees         |              | Specification, section 14, as argued in      |
+| (mutants 12, 19, 24,   |              | section 8.5. The checker proves 24, and 105  |
+| 96, 98, 101 and 105)   |              | with a macro model (section 6.4).            |
 +------------------------+--------------+----------------------------------------------+
 | ``test_mode`` high,    | hollow       | No meaning in the functional mode.           |
 | ``scan_out``           |              |                                              |
@@ -1029,6 +1139,76 @@ where the write goes to bank 3 and the read to bank 2.
 Within the rules, every word that a sum or ``trace_value`` takes is therefore
 the same in each of the seven mutants as in the original, and so are every
 bank write and every output at every enabled edge. These are proofs by
-argument over the RTL and the specification. No constrained formal proof was
-run for them, because a pass of 16,384 bins lies far beyond a bounded proof
-from reset.
+argument over the RTL and the specification. The equivalence checker proves
+mutant 24, and mutant 105 with the macros taken as their behaviour, in the
+functional mode (section 6.4). For the other five no compare under the rules
+was run, because a pass of 16,384 bins lies far beyond a search from reset.
+
+
+9 FLOOR_USED
+============
+
+Release 1.2 adds STATUS.FLOOR_USED (Melfort-DTSP Interface, sections 6.2 and
+6.3). Its RTL and bench change is the patch in ``eco/``, and the runs below
+are those of the patched copy that ``make eco-source`` writes. They were
+written from the interface, not from the patched RTL.
+
+9.1 Runs
+--------
+
+The bench's model of the sticky bits sets FLOOR_USED at each START that it
+expects to start a measurement at or below the floor and clears it with bit 12
+of a STATUS write, so every run checks the bit wherever it reads STATUS. The
+sign-off command allows twelve runs, so the FLOOR_USED cases follow the period
+run's own cases in the same run. ``+test=floor_used`` selects them alone. The
+cases are listed below.
+
++------------------------------------+---------------------------------------------------+
+| Case                               | Check                                             |
++====================================+===================================================+
+| SHOT_PERIOD 0, floor - 1, floor    | Flag set, STATUS and every other register read    |
+| and floor + 1, at TD 0 and 1,023   | exactly, trigger spacing equal to the floor or    |
+|                                    | SHOT_PERIOD, flag clear after a core reset        |
++------------------------------------+---------------------------------------------------+
+| SHOT_PERIOD 0xFFF00000 written and | Field masking, flag set by the read-back value 0; |
+| 0xFFFFF                            | flag clear above the floor                        |
++------------------------------------+---------------------------------------------------+
+| Settings written or flag cleared   | Flag follows the working copies of the START      |
+| during a measurement               | only                                              |
++------------------------------------+---------------------------------------------------+
+| START while BUSY, while FILLING,   | Flag stays clear (SHOT_PERIOD 0)                  |
+| and with FILL                      |                                                   |
++------------------------------------+---------------------------------------------------+
+| STATUS writes of 0, of bit 12 with | Only bit 12 clears, and only by its own bit       |
+| every sticky bit set, of bits 11   |                                                   |
+| to 8                               |                                                   |
++------------------------------------+---------------------------------------------------+
+| Ring reset in acquisition, host    | Flag kept, and cleared by a core reset            |
+| reset in decode                    |                                                   |
++------------------------------------+---------------------------------------------------+
+
+A set and a clear in one cycle cannot come from the ports. The START's set
+comes before its answer leaves the node, and a clear needs a later packet,
+which is carried across to the core clock before it executes. The register
+file's own bench (``tb/dtsp_tb_regfile.sv`` of the patch, ``make
+eco-regfile-bench``) therefore drives the set inputs of FLOOR_USED, DONE and
+PROFILE_CUT into each edge from three before to two after the edge of a STATUS
+write that clears all three, and each bit must stay set from the clearing edge
+on. It runs on the patched RTL alone.
+
+9.2 Results and mutants
+-----------------------
+
+Every run of the patched bench passed in sign-off's Verilator build on the
+patched RTL and in its gate-level check on the synthesized and final netlists
+of the change (run r19). On the unpatched RTL every run fails at its first
+STATUS read after a START at or below the floor, and ``+test=floor_used`` with
+22 errors. ``make eco-mutants`` applies twelve mutants of the new logic
+(``tests/cases/eco_mutants``) and needs each to be caught. Eleven are caught:
+the floor comparison strict, inverted for the flag or for both uses, the delay
+left out of the flag's floor or of both, the clear from bit 11 or dropped, the
+flag reset to 1, read at bit 13 or not read, all by the period and floor_used
+runs, and the set losing to a clear in one edge by the register file's bench
+alone. The twelfth, the set taken from START without the idle phase, is
+equivalent, because START rises only in the cycle after a START that found
+BUSY low.

@@ -31,9 +31,15 @@ if {[info exists ::env(ROUTES)]} {
   gui::set_display_controls "Nets/Clock" visible true
 }
 
-# Spare groups stand out in the first highlight colour
+# Spare groups stand out in the first highlight colour, and nets of a
+# metal change in the second
 if {[info exists ::env(SPARES)]} {
   select -type Inst -name spare_* -highlight 0
+}
+if {[info exists ::env(NETS)]} {
+  foreach pattern $::env(NETS) {
+    select -type Net -name $pattern -highlight 1
+  }
 }
 
 set die [[ord::get_db_block] getDieArea]
@@ -44,6 +50,9 @@ set area [list [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] \
 # A square at the west end shows the top region with the first channel
 if {[info exists ::env(WEST_END)]} {
   lset area 2 [expr {[lindex $area 0] + [lindex $area 3] - [lindex $area 1]}]
+}
+if {[info exists ::env(AREA)]} {
+  set area $::env(AREA)
 }
 set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1600}]
 gui::fit

@@ -48,6 +48,7 @@ r17    dtsp_slice  sign-off         1.491       0.000      0.113        0       
 r17    dtsp_top    sign-off         1.372       0.000      0.110        0         0      365,500
 r18    dtsp_slice  release          1.491       0.000      0.113        0         0      288,101
 r18    dtsp_top    release          1.372       0.000      0.110        0         0      365,500
+r19    dtsp_top    metal change     1.372       0.000      0.110        0         0      365,500
 =====  ==========  ===============  ==========  =========  ===========  ========  =====  ===========
 
 Runs r01 to r03 used provisional constraints with the specification's clocks
@@ -95,3 +96,5 @@ The runs that decided something have a record of their own:
   inputs, and both whole sign-off runs.
 - r18: ``r18_release.rst``, release 1.1 from a clean checkout: ``make
   signoff``, the release runs of both levels and CI.
+- r19: ``r19_floor_used.rst``, STATUS.FLOOR_USED as a metal-only change of
+  the top on the spares of release 1.1, and its whole sign-off run.

@@ -51,17 +51,21 @@ def main():
         fail(f"netlists hold {sorted(design.modules)}, no dtsp_slice")
 
     # Trace every flop. Copies that the tree makes of a gate's cell count as
-    # that gate. A spare flop has its clock tied off and stays out of the
-    # share, where any other flop so tied is a fault.
+    # that gate. A spare flop whose clock is tied off stays out of the share,
+    # where any other flop so tied is a fault. A spare flop that a metal
+    # change put on a clock counts as any other flop does.
     by_gate = Counter()
     other_clocks = Counter()
     unresolved = []
     tied_spares = 0
     tied_other = []
+    used_spares = []
     for module_name, instance, parents in design.leaves():
         if not {"CLK", "Q"} <= set(design.masters[instance["master"]]):
             continue
         kind, name = design.clock_source(module_name, instance["pins"].get("CLK", ""), parents)
+        path = "/".join([parent["name"] for _, parent in parents] + [instance["name"]])
+        spare = instance["name"].rsplit("/", 1)[-1].startswith("spare_")
         if kind == "gate":
             by_gate[name.partition(".u_cell")[0]] += 1
         elif kind == "port" and name == args.clock:
@@ -69,13 +73,17 @@ def main():
         elif kind == "port":
             other_clocks[name] += 1
         elif tied(kind, name):
-            path = "/".join([parent["name"] for _, parent in parents] + [instance["name"]])
-            if instance["name"].rsplit("/", 1)[-1].startswith("spare_"):
+            if spare:
                 tied_spares += 1
             else:
                 tied_other.append(path)
+            continue
         else:
             unresolved.append(f"{instance['name']}: {kind} {name}")
+            continue
+        if spare:
+            source = name.partition(".u_cell")[0] if kind == "gate" else name
+            used_spares.append(f"{path} ({'ungated, ' if source == args.clock else ''}{source})")
 
     # Report
     regional = {gate: count for gate, count in by_gate.items() if gate.split("/")[-1].startswith(REGIONAL)}
@@ -93,6 +101,8 @@ def main():
     print(f"core flops {core}, behind regional gates {sum(regional.values())} ({100 * share:.1f}%), "
           f"behind local gates {sum(local.values())}, ungated {ungated}")
     print(f"{tied_spares} spare flops with their clock tied off, not counted")
+    if used_spares:
+        print(f"used spare flops on a clock, counted: {', '.join(used_spares)}")
 
     failures = []
     if tied_other:

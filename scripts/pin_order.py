@@ -167,11 +167,12 @@ def read_sdc(path, ports):
 
 
 def read_config(path):
-    """The [[timing.port]] entries of a sign-off file and of the file it includes."""
+    """The [[timing.port]] entries of a sign-off file and of the files it includes."""
     config = tomllib.loads(Path(path).read_text())
     entries = config.get("timing", {}).get("port", [])
-    if "include" in config:
-        entries += read_config(Path(config["include"]))
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        entries += read_config(Path(name))
     return entries
 
 

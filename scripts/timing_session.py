@@ -26,7 +26,7 @@ def missing(args, *more):
             if not Path(path).is_file()]
 
 
-def run(args, script, sdc, name):
+def run(args, script, sdc, name, extra=None):
     """Rows of the table that the script writes, or None with the log's path."""
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -34,7 +34,7 @@ def run(args, script, sdc, name):
     log = out / f"{name}.log"
     table.unlink(missing_ok=True)
     environment = dict(os.environ, TOP_NETLIST=args.top, SLICE_NETLIST=args.slice, SDC_FILE=sdc,
-                       TIMING_TABLE=str(table))
+                       TIMING_TABLE=str(table), **(extra or {}))
     for index, corner in enumerate(CORNERS):
         environment[f"TOP_SPEF_{corner}"] = args.top_spef[index]
         environment[f"SLICE_SPEF_{corner}"] = args.slice_spef[index]

@@ -1,15 +1,15 @@
 # Two spare groups for scripts/spare_report.py, written by hand. Group g01 is
 # a correct full group. In the small group g00 the buffer was moved and is
 # only PLACED, the NAND's output drives a cell of the logic, and the one tie
-# cell holds all nine inputs of the group. A clock buffer gives both groups
-# a clock net with a free load nearby.
+# cell holds all nine inputs of the group. A clock buffer and its one flop
+# give both groups a leaf clock net with a free load nearby.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN dtsp_slice ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 200160 60480 ) ;
-COMPONENTS 22 ;
+COMPONENTS 23 ;
     - spare_g00_inv_0 sg13g2_inv_2 + FIXED ( 10080 7560 ) N ;
     - spare_g00_nand2_0 sg13g2_nand2_2 + FIXED ( 12000 7560 ) N ;
     - spare_g00_nor2_0 sg13g2_nor2_2 + FIXED ( 14880 7560 ) N ;
@@ -31,6 +31,7 @@ COMPONENTS 22 ;
     - u_logic_0 sg13g2_nand2_1 + PLACED ( 40320 22680 ) N ;
     - u_logic_1 sg13g2_inv_1 + PLACED ( 45120 22680 ) N ;
     - u_clock_leaf sg13g2_buf_8 + PLACED ( 90240 22680 ) N ;
+    - u_logic_2 sg13g2_sdfrbp_1 + PLACED ( 97920 22680 ) N ;
     - FILLER_0_0 sg13g2_fill_2 + SOURCE DIST + PLACED ( 49920 22680 ) N ;
 END COMPONENTS
 PINS 3 ;
@@ -38,10 +39,10 @@ PINS 3 ;
       + LAYER Metal3 ( -360 -100 ) ( 360 100 ) + PLACED ( 360 22680 ) N ;
     - logic_out + NET logic_out + DIRECTION OUTPUT + USE SIGNAL
       + LAYER Metal3 ( -360 -100 ) ( 360 100 ) + PLACED ( 199800 22680 ) N ;
-    - clock_in + NET clock_in + DIRECTION INPUT + USE CLOCK
+    - clk_core + NET clk_core + DIRECTION INPUT + USE CLOCK
       + LAYER Metal3 ( -360 -100 ) ( 360 100 ) + PLACED ( 360 30240 ) N ;
 END PINS
-NETS 9 ;
+NETS 10 ;
     - spare_g00_tie_0_net ( spare_g00_tie_0 L_LO ) ( spare_g00_inv_0 A ) ( spare_g00_nand2_0 A )
       ( spare_g00_nand2_0 B ) ( spare_g00_nor2_0 A ) ( spare_g00_nor2_0 B ) ( spare_g00_dfrbp_0 D )
       ( spare_g00_dfrbp_0 CLK ) ( spare_g00_dfrbp_0 RESET_B ) ( spare_g00_buf_0 A ) + USE SIGNAL ;
@@ -57,6 +58,7 @@ NETS 9 ;
     - net_b ( spare_g00_nand2_0 Y ) ( u_logic_0 B ) + USE SIGNAL ;
     - net_y ( u_logic_0 Y ) ( u_logic_1 A ) + USE SIGNAL ;
     - logic_out ( u_logic_1 Y ) ( PIN logic_out ) + USE SIGNAL ;
-    - clock_in ( PIN clock_in ) ( u_clock_leaf A ) + USE CLOCK ;
+    - clk_core ( PIN clk_core ) ( u_clock_leaf A ) + USE CLOCK ;
+    - clock_leaf ( u_clock_leaf X ) ( u_logic_2 CLK ) + USE CLOCK ;
 END NETS
 END DESIGN

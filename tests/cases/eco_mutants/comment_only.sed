@@ -1,0 +1,6 @@
+# ============================================================================
+# comment_only.sed
+# Comment of the sticky status edited, no logic change
+# ============================================================================
+
+s/^  \/\/ Sticky status$/  \/\/ Sticky status bits/

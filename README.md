@@ -12,36 +12,49 @@ and host output with 18 SRAM macros in all.
 
 ![Routed top level: top region at the west end, four slices eastwards, clock nets drawn](doc/images/dtsp_top.png)
 
-This is release 1.1. It keeps every drawn shape of both levels inside the
-outline that its abstract declares, and adds groups of spare cells at both
-levels for metal-only changes, with the RTL still frozen at c3ab9ce. It was
-built and signed off from a clean checkout of commit 74dd755 with an empty
-`build/` (run r18, `runs/r18_release.rst`). There, `make signoff` ran both
-levels from RTL to GDS, ended both whole sign-off runs in SIGNOFF PASS (slice
-30 passed, top 31), passed every own check and built and read back the
-hand-off views. `signoff run --release` then passed on both levels (slice 30
-passed; top 31 passed). No item is pending in `signoff/pending`,
-and CI passes 16 of 16 checks on that commit. Later commits change documents
-and run records only. The layout and its figures are those of run r17
-(`runs/r17_spares_and_outline.rst`), byte for byte. The releases are listed
-below.
+This is release 1.2. It adds the status bit FLOOR_USED (Melfort-DTSP
+Interface, section 6.2) as a change of the top's metal and via layers alone,
+made on six spare cells of release 1.1: the cells, their places, every
+front-end layer, the pins and the slice's GDS are those of release 1.1. The
+RTL of release 1.2 is `rtl/` with the patch `eco/floor_used.patch` applied,
+which also carries the bench's and the model's change. `make signoff` builds
+the layout of release 1.1 from RTL, applies the change to its routed top and
+runs the sign-off command on the slice, on the top of release 1.1 and on the
+change's own configuration (`signoff/dtsp_top_eco.toml`), which adds a
+`[frozen]` table against the layout of release 1.1. Run r19
+(`runs/r19_floor_used.rst`) made and signed off the change: SIGNOFF PASS with
+31 checks passed, 17 nets routed again, no cell added, removed, moved or
+resized, and the front-end layers of both top GDS files identical by XOR
+(`make frontend-xor`). No item is pending in `signoff/pending`. The releases
+are listed below.
 
 | Release | Commit | Change |
 |---|---|---|
 | 1.0 | 1a40101 | first release: the strip at 4.5:1, lanes over the slices (runs r15, r16) |
 | 1.1 | 74dd755 | rows inside the outline, spare groups, ground straps in the channels, delay cells at the SRAM inputs (runs r17, r18) |
+| 1.2 | see `runs/` | STATUS.FLOOR_USED as a metal-only change of the top on the spares of 1.1; RTL is `rtl/` with `eco/floor_used.patch` (run r19) |
 
-Release 1.0 stays buildable: `git checkout 1a40101` and `make signoff`
-rebuild it as recorded in `runs/r16_release.rst`.
+Releases 1.0 and 1.1 stay buildable: `git checkout 1a40101` or `git checkout
+74dd755` and `make signoff` rebuild them as recorded in `runs/r16_release.rst`
+and `runs/r18_release.rst`.
+
+A full-layer respin would take the change from `eco/`: apply
+`eco/floor_used.patch` to `rtl/`, `tb/` and `model/` and commit it, drop the
+change's stages, configuration and design file, and run `make signoff`. The
+flow would then synthesize FLOOR_USED as an ordinary register, stitch it into a
+scan chain, place and route both levels anew and give group 5 its spares
+back, and the top would be signed off with `signoff/dtsp_top.toml` alone.
 
 The top's routine design rule check runs the kit's main rules, as a release of
-over 10,000 cells does (`[decks]` in `signoff/dtsp_top.toml`); the extra rules
+over 10,000 cells does (`[decks]` in `signoff/dtsp_top.common.toml`); the extra rules
 are run once on each release's final top GDS and passed (release 1.0: run r15,
 section 5; release 1.1: run r17, section 3).
 
 The RTL is frozen at commit c3ab9ce, whose last change (the register file's
 handshake reset in test mode) answers a failing scan shift simulation. Later
-RTL changes need a reason from a report, a review or a failing test. The
+RTL changes need a reason from a report, a review or a failing test, and after
+tape-out they come as a patch in `eco/` with a metal-only change, as FLOOR_USED
+did. The
 outline is fixed by the specification's locked limits: the slice at 52%
 utilization, and the strip at 4.5:1 around four slices, given below.
 
@@ -61,15 +74,16 @@ release 1.1 was built at seed 2 alone.
 ![Top region: offset macros at the west, logic column at the corridor's mouth, routed signal nets](doc/images/dtsp_top_region.png)
 
 The table below compares the specification's targets with the measured
-figures of release 1.1 (run r18, the same as r17's; own checks on the final
-databases and sign-off parasitics).
+figures of release 1.2 (run r19; own checks on the change's final database
+and sign-off parasitics with the slice of release 1.1). Every figure not named
+below is that of release 1.1.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Profile latency, last bin to last word | at most 17,000 cycles | 16,491 cycles | sign-off bench, workload run |
 | ADC port to bank write | at most 10 cycles | 7 (odd bins) and 8 (even bins) | probe bench, RTL and final netlists |
 | Setup and hold, slice, every mode and corner | 11.764 ns, no negative slack | setup +1.491 ns, hold +0.113 ns | slice sign-off, r17 |
-| Setup and hold, top, every mode and corner | 11.764 ns, no negative slack | setup +1.372 ns, hold +0.110 ns | top sign-off, r17 |
+| Setup and hold, top, every mode and corner | 11.764 ns, no negative slack | setup +1.372 ns, hold +0.110 ns; FLOOR_USED flop +6.88 ns, +0.17 ns | change's sign-off, `make eco-timing`, r19 |
 | Flat setup and hold across both levels | no negative slack | func setup +1.303 ns, hold +0.073 ns; shift met | `make flat-timing` |
 | Cells, whole block | about 71,000 (estimate) | 61,771 placed (4 x 10,363 + 20,319), 1,062 of them spares | flow, final databases |
 | Slice utilization | 52% | 52.2% | `make slice-utilization` |
@@ -78,15 +92,17 @@ databases and sign-off parasitics).
 | Skew over all core sinks | at most 0.7 ns | 0.22 ns (slow) | `make trunk-report` |
 | Slice clock entries | within 0.3 ns | 0.12 ns slow, 0.12 ns fast | `make trunk-report` |
 | Far slice's enable path | one cycle | setup +5.96 ns slow, hold +0.69 ns fast (tightest enable) | `make trunk-report` |
-| Core flops behind regional gates | at least 85% | 95.0% (14,509 of 15,269), 238 ungated; 86 tied spare flops apart | `make gated-flops` |
+| Core flops behind regional gates | at least 85% | 95.0% (14,509 of 15,270), 239 ungated with FLOOR_USED; 85 tied spare flops apart | `make gated-flops` |
 | Idle standard-cell power | at most 15% of acquisition | 11.5% (typical corner) | `make idle-power` |
-| Static IR drop per level | 1.5% | slice 0.03%, top 0.15% | sign-off, r17 |
+| Static IR drop per level | 1.5% | slice 0.03%, top 0.15% | sign-off, r17 and r19 |
 | TopMetal2 under the chip's grid | nothing drawn; TM2.bR kept | no shape on TopMetal2 at either level | `make tm2-spacing` |
 | Drawn layout within the outline | every shape inside the LEF's outline | no shape outside at either level | `make views` (`scripts/check_outline.py`) |
-| Spare groups within reach | a group within about 150 um of every cell | slice 142.6 um, top 142.0 um at most | `make spare-report` |
+| Spare groups within reach | a group within about 150 um of every cell | slice 142.6 um, top 142.0 um at most; a spare flop's clock net within 130.6 um; 6 spares used, 384 left at the top | `make spare-report` |
 | Scan chains, shift at 20 MHz | every chain flushes in order | 24 of 24 chains (4 slice, 20 top) | `make scan-shift` |
 | Bench coverage, lines and branches | 90% | top 99.6% and 99.1%, slice 100% and 100% | sign-off coverage |
-| Mutants caught, all and control | 85%, 70% | top 90% and 100%; slice 90% and 80% | sign-off mutants |
+| Mutants caught, all and control | 85%, 70% | top 90% and 100%; slice 90% and 80%; 11 of 11 mutants of the FLOOR_USED logic, one more equivalent | sign-off mutants, `make eco-mutants` |
+| Front-end layers of the metal change | unchanged | 10 layers identical to release 1.1 by XOR | `make frontend-xor` |
+
 ## Hand-off
 
 The hand-off list is the following, each built by `make signoff` or committed:
@@ -105,12 +121,22 @@ The hand-off list is the following, each built by `make signoff` or committed:
 The items below were not run in full or rest on an argument rather than a
 tool's proof. Each is written up where the run record or test plan names it.
 
-- The top's sign-off proves 9,033 of 9,055 compare points between RTL and
+- The change's sign-off proves 9,036 of 9,058 compare points between RTL and
   netlist and rests 22 of the solve unit on 20,000 random cycles.
-- The surviving mutants (top 4, 11 and 27; slice seven in all) are argued
-  equivalent under the specification in the test plan, sections 6.4 and 8.5,
-  without a formal proof. Mutant 4 is killed only by a groups run too long
-  for sign-off.
+- Of the surviving mutants (top 4, 11 and 27; slice seven in all) the
+  equivalence checker proves slice mutant 24, and 105 only with a model of the
+  SRAM macro written for the proof (`make mutant-proofs`). The others rest on
+  the arguments of the test plan, sections 6.4 and 8.5. Mutant 4 is killed
+  only by a groups run too long for sign-off.
+- The FLOOR_USED flop is in no scan chain, so about 33 stuck-at faults of it
+  and its gates (the design review's estimate) rest on a functional test. A set and a clear of it in one
+  cycle cannot come from the ports and is covered by the register file's own
+  bench on RTL only.
+- The change's set term runs 425 um on a NOR2 of drive 1 (slew 1.02 ns at the
+  slow corner), past the 300 um that the spare plan assumes for a spare's net.
+- The spare report of release 1.1 measured the channel groups' clock reach to
+  repeaters inside the trunk; with the allowed nets only it is 130.6 um
+  (design review, row M2).
 - The scan shift simulation is zero-delay; shift timing rests on static
   timing in both modes.
 - The probe bench (ADC to bank latency, bins near their range ends) runs in
@@ -119,9 +145,6 @@ tool's proof. Each is written up where the run record or test plan names it.
   nominal are those of three runs (test plan, section 6.3).
 - The kit's extra design rules ran once on the top's final GDS; routine top
   runs use the main rules.
-- No metal-only change has been made with the spares. Their clock and reset
-  ways rest on the spare report's distances to clock nets with a free load,
-  not on a routed change.
 - The flat hold margin rests on a delay cell at each SRAM input of the slice
   short of 0.15 ns; the slice's other hold paths keep the margin of 0.10 ns.
 
@@ -132,7 +155,8 @@ tool's proof. Each is written up where the run record or test plan names it.
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | `tb/` | self-checking testbenches: the top's twelve runs, and the slice's seven in `tb/slice/` |
 | `model/` | bit-exact Python reference model, its self-tests and the case generator |
-| `tests/` | generated bench cases, bad inputs for the project's own checks, small harnesses |
+| `tests/` | generated bench cases, bad inputs for the project's own checks, mutants, small harnesses |
+| `eco/` | the change of release 1.2: the RTL, bench and model patch, and its spare cell plan |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | layout stages in OpenROAD Tcl, with Python for floorplan, pins and the GDS merge |
 | `scripts/` | the project's own checks of the targets that sign-off does not measure |
@@ -157,7 +181,10 @@ equivalence tools, their versions and the step each one runs are given in
 | `make own-checks` | trunk, bus and bank reports, flat timing, gating share, utilization, idle power, reset check, scan shift, TopMetal2 spacing, spare report |
 | `make views` | hand-off views of both levels into `build/views`, read back, each GDS held to its LEF's outline, and the pin order checked |
 | `make doc-images` | the layout pictures of `doc/images` from the final layouts |
-| `make signoff` | both levels from RTL, the whole sign-off of each, the own checks and the views |
+| `make eco` | the change of release 1.2 on the routed top: patched sources, their synthesis, the metal change and its GDS |
+| `make eco-checks` / `make eco-views` | the own checks, the FLOOR_USED benches and mutants, the front-end XOR and the views of the change |
+| `make mutant-proofs` | the equivalence checker on the surviving mutants of sign-off |
+| `make signoff` | both levels of release 1.1 from RTL and the change of release 1.2, the whole sign-off of the slice, the top and the change, the own checks and the views |
 | `signoff run signoff/dtsp_slice.toml` | whole sign-off of the slice, then the same for `dtsp_top` |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
