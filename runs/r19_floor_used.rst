@@ -35,6 +35,9 @@ below.
    spares: 390 spare cells as placed and wired
    final: 0 antenna violations
 
+Release 1.1 draws no metal fill, so the change refills nothing: its filler
+cells, the only fill of the layout, are front-end cells and stay as placed.
+
 The six spares used, all of group 5 beside the register file, are given below
 with the farthest cell of the logic that each one joins.
 
@@ -109,6 +112,18 @@ the mutants of the new logic and the timing of the new endpoints.
    fast    hold        0.171  spare_g05_dfrbp_0/D, from spare_g05_dfrbp_0/Q
    slow    setup       6.844  u_regfile.ack_data[12]$_DFFE_PP_/D, from u_ring_node.address[12]$_DFFE_PP_/Q
    fast    hold        0.146  u_regfile.ack_data[12]$_DFFE_PP_/D, from spare_g05_dfrbp_0/Q
+   idle_power: PASS, 11.5% at most 15%
+   spare_report: PASS dtsp_top: 42 groups, 390 spares (6 used), farthest cell 142.0 um from a group, farthest free clock load 130.6 um from a flop's group
+   check_frontend: PASS, 10 layers identical
+   eco_mutants: PASS, 11 mutants killed and 1 equivalent survived as listed, 90 s (build/eco_mutants/run)
+
+Every other own check passed as well (reset check, scan shift, TopMetal2
+spacing, bus and bank reports), and so did the hand-off views of the change
+(``make eco-views``), each read back, the GDS within its outline and the pin
+order unchanged. The front-end comparison XORed Activ, GatPoly, Cont, pSD,
+NWell, the boundary and recognition layers and the labels of both top GDS
+files in 2.5 minutes. The idle power ratio stays at 11.5% (2.661 mW idle
+against 23.100 mW in acquisition, the same to the microwatt as release 1.1).
 
 4. Figures
 ==========
