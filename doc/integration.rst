@@ -584,20 +584,21 @@ given in section 7.
 10 Open items
 =============
 
-No item of either level stands in the sign-off pending list after r17. The
+No item of either level stands in the sign-off pending list after r20. The
 items below were not run, not fully proved, or are left to the chip, each
 with its reason.
 
 ======================  ========================================  ==============================================
 Item                    State                                     Reason
 ======================  ========================================  ==============================================
-RTL against netlist     The top's sign-off of r17 proves 9,035    Synthesis merges and moves registers of the
-                        of 9,055 compare points and rests 20 of   solve pipeline, so those points have no
-                        the solve unit on 64 random runs of       partner in the RTL.
-                        20,000 cycles.
-surviving mutants       Top 4, 11 and 27 and seven of the slice   Each is argued equivalent under the
-                        are not caught.                           specification in the Melfort-DTSP Test Plan,
-                                                                  sections 6.4 and 8.5, without a formal proof.
+RTL against netlist     The change's sign-off of r20 proves       Synthesis merges and moves registers of the
+                        9,036 of 9,058 compare points and rests   solve pipeline, so those points have no
+                        22 of the solve unit on 64 random runs    partner in the RTL.
+                        of 20,000 cycles.
+surviving mutants       Top 4, 11 and 27 and seven of the slice   The equivalence checker proves slice mutant
+                        are not caught.                           24, and 105 with a model of the macro. The
+                                                                  others rest on the arguments of the
+                                                                  Melfort-DTSP Test Plan, sections 6.4 and 8.5.
                                                                   Mutant 4 is caught only by a run with more
                                                                   shot groups than sign-off can run.
 shift mode              The scan shift simulation runs without    Shift timing rests on static timing in the
@@ -607,14 +608,15 @@ scan in sign-off        Equivalence is proved with ``scan_en``    The sign-off c
                         and ``test_mode`` at 0 only, and the      mode alone, and it does not search the shift
                         shift mode is not searched for clock      mode, which only shifts chains.
                         crossings.
-release run             Release 1.1 (run r18) passed              The release bars count the sign-off bench
-                        ``signoff run --release`` at both         alone, so the probe bench's latency and
-                        levels.                                   headroom runs do not bind there.
+release run             Release 1.2 (run r20) passed              The release bars count the sign-off bench
+                        ``signoff run --release`` on the          alone, so the probe bench's latency and
+                        change's configuration, and release 1.1   headroom runs do not bind there.
+                        (run r18) at both levels.
 benches                 Both benches run at ``CODE_LENGTH`` 64    The test plan covers the other clock ratios
                         only, and other clock ratios in three     with those three runs (Melfort-DTSP Test Plan,
                         runs.                                     section 6.3).
 extra design rules      The kit's extra rules ran once on the     Routine top runs use the main rules, as a
-                        top's final GDS of r17 and passed. Its    release of over 10,000 cells does. The
+                        top's final GDS of r17 and of r19 and     release of over 10,000 cells does. The
                         four M2.d markers lie inside slices 0,    markers are cut at a slice's edge, which the
                         1 and 3 and are not counted.              top's run keeps as a black box; each whole
                                                                   polygon measures 0.1449 um2, and the slice's
@@ -634,9 +636,10 @@ flat timing             The top's sign-off times the slices       ``make flat-ti
 IR drop                 Only the static drop with ideal supplies  The sign-off command judges neither dynamic
                         is checked, with no dynamic drop and no   drop nor current density.
                         current density check.
-spare cells             No metal-only change has been made with   The clock and reset ways of section 8 rest on
-                        the spares.                               the spare report's distances to clock nets
-                                                                  with a free load, not on a routed change.
+FLOOR_USED              The flop of release 1.2 is in no scan     A metal change cannot stitch a chain. A
+                        chain, and its set against a clear in     functional test step covers the flop, and the
+                        one cycle is driven by the register       case of one cycle cannot come from the ports
+                        file's bench on RTL only.                 (Melfort-DTSP Test Plan, section 9).
 top placement seeds     Release 1.0 was built and routed at       The handed-over layout is that of seed 2. The
                         seeds 1 and 3 without violation, and      earlier seeds show that the route does not hang
                         release 1.1 at seed 2 alone.              on the placement seed.

@@ -151,8 +151,9 @@ Cells, nets routed again                     20,319               20,319, 17 net
 5. Not run
 ==========
 
-The kit's extra design rules were not run on the change's GDS (``[decks]
-extra_rules = false``, as for every routine run of the top). A set and a clear
+The kit's extra design rules were not run in this run (``[decks]
+extra_rules = false``, as for every routine run of the top). They ran once on
+the change's GDS afterwards (run r20, section 3). A set and a clear
 of FLOOR_USED in one cycle cannot come from the ports, so it is driven by the
 register file's own bench on the patched RTL only, never on a netlist. The new
 flop is outside every scan chain.

@@ -49,6 +49,7 @@ r17    dtsp_top    sign-off         1.372       0.000      0.110        0       
 r18    dtsp_slice  release          1.491       0.000      0.113        0         0      288,101
 r18    dtsp_top    release          1.372       0.000      0.110        0         0      365,500
 r19    dtsp_top    metal change     1.372       0.000      0.110        0         0      365,500
+r20    dtsp_top    release          1.372       0.000      0.110        0         0      365,500
 =====  ==========  ===============  ==========  =========  ===========  ========  =====  ===========
 
 Runs r01 to r03 used provisional constraints with the specification's clocks
@@ -98,3 +99,6 @@ The runs that decided something have a record of their own:
   signoff``, the release runs of both levels and CI.
 - r19: ``r19_floor_used.rst``, STATUS.FLOOR_USED as a metal-only change of
   the top on the spares of release 1.1, and its whole sign-off run.
+- r20: ``r20_release.rst``, release 1.2 from a clean checkout: ``make
+  signoff`` with the change, its release run, the extra design rules on the
+  change's GDS, the mutant proofs and CI.

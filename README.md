@@ -22,17 +22,24 @@ the layout of release 1.1 from RTL, applies the change to its routed top and
 runs the sign-off command on the slice, on the top of release 1.1 and on the
 change's own configuration (`signoff/dtsp_top_eco.toml`), which adds a
 `[frozen]` table against the layout of release 1.1. Run r19
-(`runs/r19_floor_used.rst`) made and signed off the change: SIGNOFF PASS with
-31 checks passed, 17 nets routed again, no cell added, removed, moved or
-resized, and the front-end layers of both top GDS files identical by XOR
-(`make frontend-xor`). No item is pending in `signoff/pending`. The releases
-are listed below.
+(`runs/r19_floor_used.rst`) made the change: 17 nets routed again, no cell
+added, removed, moved or resized, and the front-end layers of both top GDS
+files identical by XOR (`make frontend-xor`). Release 1.2 was built and
+signed off from a clean checkout of commit 3f480be with an empty `build/` (run
+r20, `runs/r20_release.rst`). There, `make signoff` ran in 103 minutes and
+ended the whole sign-off runs in SIGNOFF PASS (slice 30 passed, top of release
+1.1 31, the change 32), passed every own check and built and read back the
+views of both tops, with every layout byte-identical to r19's. `signoff run
+--release` then passed on the change's configuration (32 passed). No item is
+pending in `signoff/pending`, and CI passes 20 of 20 checks on that commit.
+Later commits change documents and run records only. The releases are listed
+below.
 
 | Release | Commit | Change |
 |---|---|---|
 | 1.0 | 1a40101 | first release: the strip at 4.5:1, lanes over the slices (runs r15, r16) |
 | 1.1 | 74dd755 | rows inside the outline, spare groups, ground straps in the channels, delay cells at the SRAM inputs (runs r17, r18) |
-| 1.2 | see `runs/` | STATUS.FLOOR_USED as a metal-only change of the top on the spares of 1.1; RTL is `rtl/` with `eco/floor_used.patch` (run r19) |
+| 1.2 | 3f480be | STATUS.FLOOR_USED as a metal-only change of the top on the spares of 1.1; RTL is `rtl/` with `eco/floor_used.patch` (runs r19, r20) |
 
 Releases 1.0 and 1.1 stay buildable: `git checkout 1a40101` or `git checkout
 74dd755` and `make signoff` rebuild them as recorded in `runs/r16_release.rst`
@@ -48,7 +55,7 @@ back, and the top would be signed off with `signoff/dtsp_top.toml` alone.
 The top's routine design rule check runs the kit's main rules, as a release of
 over 10,000 cells does (`[decks]` in `signoff/dtsp_top.common.toml`); the extra rules
 are run once on each release's final top GDS and passed (release 1.0: run r15,
-section 5; release 1.1: run r17, section 3).
+section 5; release 1.1: run r17, section 3; release 1.2: run r20, section 3).
 
 The RTL is frozen at commit c3ab9ce, whose last change (the register file's
 handshake reset in test mode) answers a failing scan shift simulation. Later
