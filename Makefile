@@ -41,7 +41,6 @@ LEF_FILES      := $(PLATFORM_LEF)/sg13g2_tech.lef \
 
 SLICE          := $(BUILD)/dtsp_slice
 TOP            := $(BUILD)/dtsp_top
-ECO            := $(BUILD)/dtsp_top_eco
 FLOW_COMMON    := flow/load.tcl flow/settings/common.tcl flow/settings.py
 SLICE_VIEWS_ONLY := $(SLICE)/abstract/dtsp_slice.lef $(SLICE)/abstract/dtsp_slice_slow.lib \
                   $(SLICE)/abstract/dtsp_slice_typ.lib $(SLICE)/abstract/dtsp_slice_fast.lib
@@ -232,12 +231,7 @@ pictures: $(SLICE)/4_detail_place.odb $(TOP)/4_detail_place.odb
 DOC_IMAGES     := doc/images
 picture_env     = QT_QPA_PLATFORM=offscreen SLICE_LEF=$(SLICE)/abstract/dtsp_slice.lef
 .PHONY: doc-images
-# The metal change's picture shows the register file's corner of the top
-# region, with the changed nets in the second highlight colour.
-ECO_PICTURE_AREA := 400 820 860 1080
-ECO_PICTURE_NETS  = $(shell sed -n 's/^metal_change: [0-9]* nets to route: //p' $(ECO)/logs/8_metal_change.log)
-
-doc-images: $(SLICE)/final/dtsp_slice.gds $(TOP)/final/dtsp_top.gds $(ECO)/final/dtsp_top.gds
+doc-images: $(SLICE)/final/dtsp_slice.gds $(TOP)/final/dtsp_top.gds
 	@mkdir -p $(PICTURES)
 	$(picture_env) DEF=$(TOP)/final/dtsp_top.def PICTURE=$(DOC_IMAGES)/dtsp_top.png WIDTH=1600 ROUTES=clock \
 	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_top.log 2>&1
@@ -249,9 +243,6 @@ doc-images: $(SLICE)/final/dtsp_slice.gds $(TOP)/final/dtsp_top.gds $(ECO)/final
 	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_slice_spares.log 2>&1
 	$(picture_env) DEF=$(TOP)/final/dtsp_top.def PICTURE=$(DOC_IMAGES)/dtsp_top_region_spares.png WIDTH=800 \
 	  WEST_END=1 SPARES=1 openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_top_spares.log 2>&1
-	$(picture_env) DEF=$(ECO)/final/dtsp_top.def PICTURE=$(DOC_IMAGES)/dtsp_top_eco.png WIDTH=800 \
-	  AREA="$(ECO_PICTURE_AREA)" SPARES=1 NETS="$(ECO_PICTURE_NETS)" \
-	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_top_eco.log 2>&1
 
 .PHONY: pictures-final
 pictures-final: $(SLICE)/final/dtsp_slice.gds $(TOP)/final/dtsp_top.gds
@@ -327,8 +318,7 @@ own-checks: reset-xcheck reset-xcheck-netlist gated-flops slice-utilization trun
             scan-shift tm2-spacing spare-report
 own-checks-fail: check-reset-xcheck-fails check-gated-flops-fails check-slice-utilization-fails \
                  check-trunk-report-fails check-flat-timing-fails check-idle-power-fails check-scan-shift-fails \
-                 check-tm2-spacing-fails check-spare-report-fails check-outline-fails check-spare-stage-fails \
-                 check-frontend-fails check-eco-mutants-fails
+                 check-tm2-spacing-fails check-spare-report-fails check-outline-fails check-spare-stage-fails
 
 # Four-state reset
 XCHECK_NETLISTS ?= $(TOP)/synth/dtsp_top.v $(SLICE)/synth/dtsp_slice.v
@@ -408,7 +398,7 @@ BAD_BANK        := tests/cases/bank_report_bad/cut_read_bit.sed
 own-checks: bus-report bank-report
 
 risk-report: trunk-report bus-report bank-report
-risk-report-fails: check-trunk-report-fails check-bus-report-fails check-bank-report-fails check-pin-timing-fails
+risk-report-fails: check-trunk-report-fails check-bus-report-fails check-bank-report-fails
 bus-report:
 	@mkdir -p $(RISK)
 	python3 scripts/bus_report --timer "$(TIMING_SESSION)" $(FINAL_TIMING) --def $(TOP_DEF) \
@@ -568,107 +558,21 @@ check-outline-fails:
 	  { echo "check-outline-fails: the label outside was not reported"; exit 1; }
 
 # ----------------------------------------------------------------------------
-# Metal change of release 1.2
-# ----------------------------------------------------------------------------
-
-# The change's RTL, bench and model are those of the release with the patch
-# in eco/ applied, in a copy under build/. rtl/ and the layout of release 1.1
-# stay as they are, so that make rebuilds that layout first. The change then
-# starts from its routed top and wires in spare cells on metal and vias only.
-ECO_BASE        := $(BUILD)/dtsp_top
-ECO_PATCH       := eco/floor_used.patch
-ECO_SOURCE      := $(ECO)/source
-ECO_RTL_FILES   := $(subst $(RTL_DIR)/,$(ECO_SOURCE)/rtl/,$(RTL_FILES))
-ECO_ENV          = mkdir -p $(ECO)/logs && LEVEL=dtsp_top LEVEL_DIR=$(ECO) SDC_FILE=$(TOP_FLOW_SDC) \
-                   RC_FILE=$(RC_FILE) SLICE_DIR=$(SLICE)
-ECO_SUMS        := $(ECO)/sums
-
-.PHONY: eco-source eco-synth eco-layout eco-equivalence
-eco-source: $(ECO_SOURCE)/applied
-eco-synth: $(ECO)/synth/dtsp_top.v
-eco-layout: $(ECO)/final/dtsp_top.gds
-
-$(ECO_SUMS)/source.sum: $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*/*.sv)) $(wildcard model/*.py) $(ECO_PATCH) FORCE
-	$(call content_sum,source)
-
-$(ECO_SOURCE)/applied: $(ECO_SUMS)/source.sum
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp -r $(RTL_DIR) tb model $(ECO_SOURCE)/
-	patch -s -d $(ECO_SOURCE) -p1 < $(ECO_PATCH)
-	touch $@
-
-# The patched RTL synthesized as the top's is, the reference of equivalence
-$(ECO_SUMS)/synth.sum: $(ECO_SOURCE)/applied $(call sdc_files,dtsp_top,$(TOP_SDC)) $(SYNTH_SCRIPT) tools/tools.mk \
-                       $(SLICE)/abstract/dtsp_slice_slow.lib $(SLICE)/abstract/dtsp_slice.lef FORCE
-	$(call content_sum,$(call run_synthesis,dtsp_top,OUT,$(TOP_SDC),dtsp_slice,RTL,LIB,LEF,rst_core_n rst_host_n rst_ring_n))
-
-$(ECO)/synth/dtsp_top.v: $(ECO_SUMS)/synth.sum
-	@mkdir -p $(@D)
-	$(call run_synthesis,dtsp_top,$(@D),$(TOP_SDC),dtsp_slice,$(ECO_RTL_FILES), \
-	  $(SLOW_LIBERTY) $(SLICE)/abstract/dtsp_slice_slow.lib,$(LEF_FILES) $(SLICE)/abstract/dtsp_slice.lef, \
-	  rst_core_n rst_host_n rst_ring_n)
-	@grep -h '^cells\|^registers\|^area' $(@D)/results.rpt | tr '\n' ' ' | sed 's/^/dtsp_top_eco: /'; echo
-
-# Nets that carry the change's terms, found by their function on the
-# netlist of release 1.1, and the spares nearest to the logic they join
-ECO_TYPICAL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-ECO_CHANGE      := $(ECO)/change/floor_used.tcl
-
-$(ECO_CHANGE): eco/floor_used.py scripts/netlist.py $(ECO_BASE)/7_final.odb $(ECO_BASE)/final/dtsp_top.v \
-               $(ECO_BASE)/final/dtsp_top.def $(ECO_BASE)/spares.tsv
-	@mkdir -p $(@D)
-	python3 eco/floor_used.py --netlist $(ECO_BASE)/final/dtsp_top.v --def $(ECO_BASE)/final/dtsp_top.def \
-	  --spares $(ECO_BASE)/spares.tsv --liberty $(ECO_TYPICAL_LIB) --change $@ \
-	  --used $(ECO)/change/spares_used.tsv --spares-after $(ECO)/spares.tsv > $(ECO)/change/floor_used.log
-	@cat $(ECO)/change/floor_used.log
-
-$(ECO_SUMS)/8_metal_change.sum: $(ECO_BASE)/7_final.odb $(ECO_CHANGE) flow/metal_change.tcl flow/settings/dtsp_top.tcl \
-                                $(FLOW_COMMON) $(call sdc_files,dtsp_top,$(TOP_FLOW_SDC)) $(SLICE_VIEWS) FORCE
-	$(call content_sum,$(call run_layout,flow/metal_change.tcl,LOG))
-
-$(ECO)/8_metal_change.odb: $(ECO_SUMS)/8_metal_change.sum
-	rm -rf $(ECO)/trunk && cp -r $(ECO_BASE)/trunk $(ECO)/trunk
-	$(ECO_ENV) START_DB=$(ECO_BASE)/7_final.odb CHANGE=$(ECO_CHANGE) \
-	  $(call run_layout,flow/metal_change.tcl,$(ECO)/logs/8_metal_change.log)
-	@grep -h '^metal_change: [0-9]\|^spares:\|FAIL' $(ECO)/logs/8_metal_change.log || true
-
-$(ECO_SUMS)/7_final.sum: $(ECO)/8_metal_change.odb flow/final.tcl flow/settings/dtsp_top.tcl $(FLOW_COMMON) \
-                         $(call sdc_files,dtsp_top,$(TOP_FLOW_SDC)) $(SLICE_VIEWS) FORCE
-	$(call content_sum,$(call run_layout,flow/final.tcl,LOG))
-
-$(ECO)/7_final.odb: $(ECO_SUMS)/7_final.sum
-	$(ECO_ENV) FINAL_FROM=8_metal_change $(call run_layout,flow/final.tcl,$(ECO)/logs/7_final.log)
-	@grep -h '^stage\|^final:' $(ECO)/logs/7_final.log || true
-
-$(ECO)/final/dtsp_top.gds: $(ECO)/7_final.odb flow/gds_merge.py $(SLICE)/final/dtsp_slice.gds
-	$(KLAYOUT) -zz -r flow/gds_merge.py -rd def_file=$(ECO)/final/dtsp_top.def -rd top=dtsp_top \
-	  -rd lefs="$(LEF_FILES) $(SLICE)/abstract/dtsp_slice.lef" \
-	  -rd gds="$(CELL_GDS) $(SLICE)/final/dtsp_slice.gds" -rd layer_map=$(LAYER_MAP) -rd out=$@ \
-	  > $(ECO)/logs/7_gds.log 2>&1
-	@grep -h '^gds_merge' $(ECO)/logs/7_gds.log
-
-# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both levels of release 1.1 from their sources to GDS and the metal change
-# of release 1.2 on that top, the sign-off command on the slice, the top and
-# the change (whose checks of levels read the slice's run), the project's own
-# checks on both tops with the bad cases that need them, and the hand-off
-# views. Every step runs; the target fails if any did.
+# Both levels from their sources to GDS, the sign-off command on the slice
+# and the top, the project's own checks with the bad cases that need them,
+# and the hand-off views. Every step runs; the target fails if any did.
 .PHONY: signoff
 signoff:
 	status=0; \
 	$(MAKE) slice top || status=1; \
 	signoff run signoff/dtsp_slice.toml || status=1; \
 	signoff run signoff/dtsp_top.toml || status=1; \
-	$(MAKE) eco || status=1; \
-	signoff run signoff/dtsp_top_eco.toml || status=1; \
 	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
 	$(MAKE) -k risk-report-fails || status=1; \
 	$(MAKE) views || status=1; \
-	$(MAKE) eco-views || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -910,113 +814,25 @@ views: $(VIEWS_DIR)/dtsp_slice/manifest.tsv $(VIEWS_DIR)/dtsp_top/manifest.tsv
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Checks and views of the metal change
+# Register file unit bench
 # ----------------------------------------------------------------------------
 
-# The own checks and the hand-off views of the top run again on the change's
-# final database, patched RTL and bench, and sign-off parasitics, with the
-# slice of release 1.1. The scan order is that of release 1.1, since the
-# change stitches nothing.
-ECO_VARIABLES   = TOP=$(ECO) TOP_SIGNOFF=dtsp_top_eco TOP_DESIGN=designs/dtsp_top_eco.json \
-                  TOP_ORDER=$(BUILD)/dtsp_top/reports/3_scan.order.tsv RTL_FILES="$(ECO_RTL_FILES)" \
-                  SPARES_USED=$(ECO)/change/spares_used.tsv
-
-.PHONY: eco eco-checks eco-views eco-regfile-bench eco-timing check-pin-timing-fails
-eco: eco-synth eco-layout
-
-eco-checks:
-	status=0; \
-	$(MAKE) -k own-checks CHECKS=$(BUILD)/own_checks_eco $(ECO_VARIABLES) || status=1; \
-	$(MAKE) eco-regfile-bench || status=1; \
-	$(MAKE) frontend-xor || status=1; \
-	$(MAKE) eco-mutants || status=1; \
-	$(MAKE) eco-timing || status=1; \
-	exit $$status
-
-# The change's new endpoints timed flat with the sign-off parasitics: the
-# FLOOR_USED flop and the answer's bit 12
-ECO_PINS        := spare_g05_dfrbp_0/D u_regfile.ack_data[12]$$_DFFE_PP_/D
-eco-timing:
-	@mkdir -p $(ECO)/timing
-	python3 scripts/pin_timing --timer "$(TIMING_SESSION)" --top $(ECO)/final/dtsp_top.v --slice $(SLICE_NETLIST) \
-	  --top-spef $(call spef,dtsp_top_eco,slow_1p08V_125C) $(call spef,dtsp_top_eco,fast_1p32V_m40C) \
-	  --slice-spef $(call spef,dtsp_slice,slow_1p08V_125C) $(call spef,dtsp_slice,fast_1p32V_m40C) \
-	  --out $(ECO)/timing $(foreach pin,$(ECO_PINS),'$(pin)') | tee $(ECO)/timing/pin_timing.txt
-
-# On the top of release 1.1 the spare flop's D is tied low, so no path ends
-# there and the check must refuse it.
-check-pin-timing-fails:
-	$(call expect_failure,pin_timing_bad,python3 scripts/pin_timing --timer "$(TIMING_SESSION)" \
-	  $(subst $(TOP_SIGNOFF),dtsp_top,$(FINAL_TIMING)) --out $(CHECKS)/pin_timing_bad 'spare_g05_dfrbp_0/D',the session failed)
-	@grep -q 'no setup path to spare_g05_dfrbp_0/D' $(CHECKS)/pin_timing_bad/pin_timing.log || \
-	  { echo "check-pin-timing-fails: the session failed for another reason"; exit 1; }
-
-# Mutants of the metal change
-#
-# Each mutant in tests/cases/eco_mutants is applied to a copy of the patched
-# source, and a run of the top bench or of the register file's bench must
-# catch it. The unmutated copy runs first and must pass every run named.
-# The runs go side by side, so each simulates on one thread.
-ECO_MUTANTS     := $(BUILD)/eco_mutants
-ECO_MUTANT_JOBS ?= 2
-ECO_MUTANT_RUN   = python3 scripts/eco_mutants --simulator "$(call four_state_sim,dtsp_tb)" \
-                   --unit-simulator "$(call four_state_sim,dtsp_tb_regfile)" --unit-files "$(ECO_REGFILE_FILES)" \
-                   --design designs/dtsp_top_eco.json --source $(ECO_SOURCE) --jobs $(ECO_MUTANT_JOBS)
-
-.PHONY: eco-mutants check-eco-mutants-fails
-eco-mutants check-eco-mutants-fails: CHECK_THREADS = 1
-eco-mutants: $(ECO_SOURCE)/applied
-	$(ECO_MUTANT_RUN) --out $(ECO_MUTANTS)/run tests/cases/eco_mutants/mutants.tsv
-
-# The bad table lists a comment edit as a killed mutant, which must survive.
-check-eco-mutants-fails: $(ECO_SOURCE)/applied
-	$(call expect_failure,eco_mutants_bad,$(ECO_MUTANT_RUN) --out $(ECO_MUTANTS)/bad \
-	  tests/cases/eco_mutants/comment_claimed_killed.tsv,comment_only survived)
-
-# Front-end layers of the metal change: every layer but Metal1 to Metal5,
-# TopMetal1 and their vias must be the same in both GDS files, TopMetal2 and
-# the fill included. The chip's mask change rests on this comparison, which
-# the frozen check of sign-off, reading the DEF, does not make.
-FRONTEND_BEFORE ?= $(ECO_BASE)/final/dtsp_top.gds
-FRONTEND_AFTER  ?= $(ECO)/final/dtsp_top.gds
-FRONTEND_CASES  := $(CHECKS)/frontend_bad
-# $(call check_frontend,BEFORE_GDS,AFTER_GDS,TOP)
-check_frontend   = $(KLAYOUT) -zz -r scripts/check_frontend.py -rd before=$(1) -rd after=$(2) -rd top=$(3)
-
-.PHONY: frontend-xor check-frontend-fails
-frontend-xor:
-	@mkdir -p $(ECO)/frontend
-	$(call check_frontend,$(FRONTEND_BEFORE),$(FRONTEND_AFTER),dtsp_top) -rd report=$(ECO)/frontend/frontend_xor.txt
-
-# The metal change alone must pass. The moved Activ shape and the TopMetal2
-# strap must each be refused, and no metal or via layer reported.
-check-frontend-fails:
-	@mkdir -p $(FRONTEND_CASES)
-	$(KLAYOUT) -zz -r tests/cases/frontend_bad/make_case.py -rd out=$(FRONTEND_CASES)
-	$(call check_frontend,$(FRONTEND_CASES)/before.gds,$(FRONTEND_CASES)/metal_only.gds,frontend_case)
-	$(call expect_failure,frontend_bad,$(call check_frontend,$(FRONTEND_CASES)/before.gds,$(FRONTEND_CASES)/activ_moved.gds,frontend_case),1/0 Activ.drawing: 2 differing polygons)
-	$(call expect_failure,frontend_topmetal2_bad,$(call check_frontend,$(FRONTEND_CASES)/before.gds,$(FRONTEND_CASES)/topmetal2_added.gds,frontend_case),134/0 TopMetal2.drawing: layer only in the after file)
-	@if grep -E 'FAIL .*: (8|10|19|29|30|49|50|66|67|125|126)/' $(CHECKS)/frontend_bad.log $(CHECKS)/frontend_topmetal2_bad.log; then \
-	  echo "check-frontend-fails: a metal or via layer was reported"; exit 1; fi
-
-# The register file's own bench drives a set and a clear of the sticky bits
-# into one edge, which no sequence at the ports can do. It runs on the
-# patched RTL alone, and the simulator's verdict is its BENCH line.
-ECO_REGFILE_DIR := $(ECO)/regfile_bench
-ECO_REGFILE_FILES = +define+FUNCTIONAL $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+# The register file's own bench drives a set and a clear of a sticky bit
+# into one edge, which no sequence at the ports can do. The simulator's
+# verdict is its BENCH line.
+REGFILE_DIR     := $(BUILD)/regfile_bench
+REGFILE_FILES   := +define+FUNCTIONAL $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                    $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-                   $(addprefix $(ECO_SOURCE)/rtl/,dtsp_pkg.sv dtsp_sync.sv dtsp_clock_gate.sv dtsp_regfile.sv) \
-                   $(addprefix $(ECO_SOURCE)/tb/,dtsp_tb_pkg.sv dtsp_tb_regfile.sv)
+                   $(addprefix $(RTL_DIR)/,dtsp_pkg.sv dtsp_sync.sv dtsp_clock_gate.sv dtsp_regfile.sv) \
+                   tb/dtsp_tb_pkg.sv tb/dtsp_tb_regfile.sv
 
-eco-regfile-bench: $(ECO_SOURCE)/applied
-	@mkdir -p $(ECO_REGFILE_DIR)
-	printf '%s\n' $(ECO_REGFILE_FILES) > $(ECO_REGFILE_DIR)/files.f
-	$(call run_simulation,$(ECO_REGFILE_DIR)/files.f,dtsp_tb_regfile,1) > $(ECO_REGFILE_DIR)/run.log 2>&1 || true
-	@grep -h '^SUMMARY\|^BENCH' $(ECO_REGFILE_DIR)/run.log
-	@grep -q '^BENCH PASS' $(ECO_REGFILE_DIR)/run.log
-
-eco-views:
-	$(MAKE) views VIEWS_DIR=$(BUILD)/views_eco $(ECO_VARIABLES)
+.PHONY: regfile-bench
+regfile-bench:
+	@mkdir -p $(REGFILE_DIR)
+	printf '%s\n' $(REGFILE_FILES) > $(REGFILE_DIR)/files.f
+	$(call run_simulation,$(REGFILE_DIR)/files.f,dtsp_tb_regfile,1) > $(REGFILE_DIR)/run.log 2>&1 || true
+	@grep -h '^SUMMARY\|^BENCH' $(REGFILE_DIR)/run.log
+	@grep -q '^BENCH PASS' $(REGFILE_DIR)/run.log
 
 # ----------------------------------------------------------------------------
 # Housekeeping

@@ -5,12 +5,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-# A metal change on a released layout ends in a stage of its own
-if {[info exists ::env(FINAL_FROM)]} {
-  read_stage $::env(FINAL_FROM)
-} else {
-  read_stage 6_eco
-}
+read_stage 6_eco
 set ::clock_tree_built 1
 read_timing
 set_propagated_clock [all_clocks]

@@ -189,6 +189,11 @@ def effective_period(shot_period, trig_delay, length):
     return max(shot_period & 0xFFFFF, period_floor(trig_delay, length))
 
 
+def floor_used(shot_period, trig_delay, length):
+    """STATUS.FLOOR_USED as set by a START that starts a measurement with these copies."""
+    return (shot_period & 0xFFFFF) <= period_floor(trig_delay, length)
+
+
 def shot_schedule(case):
     """Shots in order, with trigger and first-bin cycles counted from the first trigger."""
     period = effective_period(case.shot_period, case.trig_delay, case.length)

@@ -124,6 +124,27 @@ def test_period_clamp():
     assert model.effective_period(0x100000, 0, 64) == 16763
 
 
+@pytest.mark.parametrize("trig_delay, floor_value", [(0, 16763), (1023, 17786)])
+def test_floor_used_boundaries(trig_delay, floor_value):
+    assert model.period_floor(trig_delay, 64) == floor_value
+    for shot_period in (0, 1, floor_value - 1, floor_value):
+        assert model.floor_used(shot_period, trig_delay, 64)
+        assert model.effective_period(shot_period, trig_delay, 64) == floor_value
+    for shot_period in (floor_value + 1, 0xFFFFF):
+        assert not model.floor_used(shot_period, trig_delay, 64)
+        assert model.effective_period(shot_period, trig_delay, 64) == shot_period
+
+
+def test_floor_used_fields():
+    assert model.floor_used(0xFFF00000, 1023, 64)
+    assert model.floor_used(0x100000 | 16763, 0, 64)
+    assert not model.floor_used(0x100000 | 16764, 0, 64)
+    assert model.floor_used(17786, 0x7FF, 64)
+    assert not model.floor_used(16764, 0x400, 64)
+    assert model.floor_used(16731, 0, 32)
+    assert not model.floor_used(16732, 0, 32)
+
+
 def test_schedule_order_and_groups():
     case = Case(trig_delay=7, shot_period=20000, shot_groups=2)
     shots = model.shot_schedule(case)

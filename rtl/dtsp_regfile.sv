@@ -26,6 +26,7 @@ module dtsp_regfile #(
   input  logic        decode,
   input  logic        profile_done,
   input  logic        profile_cut,
+  input  logic        floor_start,
 
   // working copies
   output logic        start,
@@ -156,6 +157,7 @@ module dtsp_regfile #(
   logic        offset_refused;
   logic        start_ignored;
   logic        profile_cut_flag;
+  logic        floor_used;
   logic [11:0] offset_addr;
   logic [31:0] offset_lo;
   logic [31:0] offset_hi;
@@ -189,7 +191,7 @@ module dtsp_regfile #(
 
   assign status_clear = execute && req_write && (req_addr == ADDR_STATUS);
 
-  assign status_value = {20'd0,
+  assign status_value = {19'd0, floor_used,
                          profile_cut_flag, start_ignored, offset_refused, done_flag,
                          4'd0,
                          filling, decode, acquire, busy};
@@ -409,6 +411,7 @@ module dtsp_regfile #(
       offset_refused   <= 1'b0;
       start_ignored    <= 1'b0;
       profile_cut_flag <= 1'b0;
+      floor_used       <= 1'b0;
     end
     else begin
       if (profile_done)
@@ -430,6 +433,11 @@ module dtsp_regfile #(
         profile_cut_flag <= 1'b1;
       else if (status_clear && req_data[11])
         profile_cut_flag <= 1'b0;
+
+      if (floor_start)
+        floor_used <= 1'b1;
+      else if (status_clear && req_data[12])
+        floor_used <= 1'b0;
     end
   end
 

@@ -29,6 +29,7 @@ module dtsp_sequencer #(
   output logic [3:0]  slice_enable,
   output logic        solve_enable,
   output logic        dec_start,
+  output logic        floor_start,
 
   output logic        busy,
   output logic        acquire,
@@ -94,6 +95,7 @@ module dtsp_sequencer #(
   logic [CODE_BITS-1:0]    code_index;
   logic                    code_bit;
   logic [20:0]             period_floor;
+  logic                    period_low;
   logic [13:0]             groups_clamped;
 
   assign start_accept = start && (phase == PHASE_IDLE);
@@ -108,6 +110,8 @@ module dtsp_sequencer #(
 
   // Peff = max(SHOT_PERIOD, TD + 16667 + L + 32), stored as Peff - 1
   assign period_floor   = 21'(trig_delay) + 21'(FIBER_BINS + CODE_LENGTH + FLOOR_MARGIN);
+  assign period_low     = !({1'b0, shot_period} > period_floor);
+  assign floor_start    = start_accept && period_low;
   assign groups_clamped = (shot_groups == 14'd0)    ? 14'd1 :
                           (shot_groups > 14'd8192)  ? 14'd8192 :
                           shot_groups;
@@ -119,10 +123,10 @@ module dtsp_sequencer #(
       groups_last  <= '0;
     end
     else if (start_accept) begin
-      if ({1'b0, shot_period} > period_floor)
-        period_last <= shot_period - 20'd1;
-      else
+      if (period_low)
         period_last <= period_floor[19:0] - 20'd1;
+      else
+        period_last <= shot_period - 20'd1;
       window_start <= 11'(trig_delay) + 11'(LEAD - 1);
       groups_last  <= 13'(groups_clamped - 14'd1);
     end

@@ -98,6 +98,7 @@ module dtsp_top (
   logic        decode;
   logic        profile_done;
   logic        profile_cut;
+  logic        floor_start;
   logic        start;
   logic [19:0] shot_period;
   logic [9:0]  trig_delay;
@@ -132,6 +133,7 @@ module dtsp_top (
     .decode       (decode),
     .profile_done (profile_done),
     .profile_cut  (profile_cut),
+    .floor_start  (floor_start),
     .start        (start),
     .shot_period  (shot_period),
     .trig_delay   (trig_delay),
@@ -183,6 +185,7 @@ module dtsp_top (
     .slice_enable (slice_enable),
     .solve_enable (solve_enable),
     .dec_start    (dec_start),
+    .floor_start  (floor_start),
     .busy         (busy),
     .acquire      (acquire),
     .decode       (decode)

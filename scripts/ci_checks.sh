@@ -62,11 +62,8 @@ check signoff_lock         signoff lock
 check top_function         signoff_level dtsp_top   --only lock,design,bench,coverage,mutants --out "$OUT/top_function"
 check slice_function       signoff_level dtsp_slice --only lock,design,bench,coverage,mutants --out "$OUT/slice_function"
 
-# The metal change's bench runs on the release's RTL and bench with the
-# change's patch applied, and the register file's unit bench with it.
-check change_source        make eco-source
-check change_function      signoff_level dtsp_top_eco --only lock,design,bench,coverage,mutants --out "$OUT/change_function"
-check regfile_bench        make eco-regfile-bench
+# The register file's unit bench drives what the ports can't reach.
+check regfile_bench        make regfile-bench
 check mutant_proofs_fails  make check-mutant-proofs-fails
 
 # -----------------------------------------------------------------------------

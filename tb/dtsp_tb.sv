@@ -253,6 +253,13 @@ module dtsp_tb;
     endcase
   endfunction
 
+  // The working copies of a START that starts a measurement are the
+  // settings as they read at that moment.
+  function automatic void note_start();
+    if (floor_used(int'(shadow[ADDR_SHOT_PERIOD]), int'(shadow[ADDR_TRIG_DELAY]), code_length))
+      sticky[STATUS_FLOOR_USED] = 1'b1;
+  endfunction
+
   function automatic void note_fill();
     foreach (offset_memory[i]) begin
       offset_memory[i] = {holding_hi, holding_lo};
@@ -264,12 +271,15 @@ module dtsp_tb;
   // Register access
   // ===========================================================================
 
+  logic [1:0] write_status = 2'b00;
+
   task automatic do_write(input logic [15:0] addr, input logic [31:0] data,
                           input logic [1:0] expected);
     bit          responded;
     logic [1:0]  status;
     logic [31:0] value;
     ring.access(1'b1, addr, data, responded, status, value);
+    write_status = responded ? status : RING_REQUEST;
     if (!responded)
       return;
     if (status !== expected)
@@ -328,7 +338,7 @@ module dtsp_tb;
   // Phase bits must match exactly, sticky bits as the model has them.
   task automatic do_status(logic [3:0] phases, string where);
     logic [31:0] value;
-    logic [31:0] expected = {20'h0, sticky[11:8], 4'h0, phases};
+    logic [31:0] expected = {19'h0, sticky[12:8], 4'h0, phases};
     do_read(ADDR_STATUS, value, RING_DONE);
     if (value !== expected)
       fail($sformatf("STATUS %h %s, expected %h", value, where, expected));
@@ -547,6 +557,8 @@ module dtsp_tb;
     if (with_data)
       host.arm(item);
     write_reg(ADDR_CONTROL, CONTROL_START);
+    if (write_status == RING_DONE)
+      note_start();
     shots.set_start_window(ring.request_core, ring.response_core);
   endtask
 
@@ -1815,6 +1827,210 @@ module dtsp_tb;
   endtask
 
   // ===========================================================================
+  // Floor flag run
+  // ===========================================================================
+
+  localparam int FLOOR_CASES    = 10;
+  localparam int TD_LARGE       = 1023;
+  localparam int PERIOD_MAXIMUM = 32'h000F_FFFF;
+
+  typedef enum { FLOOR_PLAIN, FLOOR_LATE_SETTINGS, FLOOR_CLEARED, FLOOR_FLAG_ONLY } floor_variant_t;
+
+  int floor_cases_checked = 0;
+
+  // Every register but STATUS, leaving out the offset words while BUSY
+  // refuses them
+  task automatic check_other_registers(bit busy);
+    for (int addr = 0; addr <= 13; addr++)
+      if (addr != ADDR_STATUS && !(busy && addr inside {ADDR_OFFSET_LO, ADDR_OFFSET_HI}))
+        check_reg(16'(addr));
+  endtask
+
+  task automatic wait_fill_end(string where);
+    logic [31:0] value;
+    int          polls = 0;
+    do begin
+      read_reg(ADDR_STATUS, value);
+      polls++;
+    end while (value[STATUS_FILLING] && polls < 100);
+    if (value[STATUS_FILLING])
+      fail($sformatf("FILLING still set %s", where));
+  endtask
+
+  // The flag as read must agree with the trigger spacing on laser_trig.
+  task automatic check_flag_against_pin(longint spacing, int floor_value, string where);
+    logic [31:0] value;
+    read_reg(ADDR_STATUS, value);
+    if (value[STATUS_FLOOR_USED] !== (spacing == floor_value))
+      fail($sformatf("FLOOR_USED %b while laser_trig comes every %0d cycles, %s",
+                     value[STATUS_FLOOR_USED], spacing, where));
+  endtask
+
+  // One START, the flag and the spacing of the first two triggers, then a
+  // core reset, which must clear the flag. A period of 2^20 - 1 cycles is
+  // too long to wait for, so that case checks the flag alone.
+  task automatic floor_case(int trig_delay, int shot_period, floor_variant_t variant);
+    int     floor_value;
+    int     expected_spacing;
+    longint spacing;
+    string  where;
+
+    write_reg(ADDR_TRIG_DELAY, trig_delay);
+    write_reg(ADDR_SHOT_PERIOD, shot_period);
+    write_reg(ADDR_SHOT_GROUPS, 1);
+    floor_value = period_floor(int'(shadow[ADDR_TRIG_DELAY]), code_length);
+    where = $sformatf("TD %0d, SHOT_PERIOD %0d, floor %0d", shadow[ADDR_TRIG_DELAY],
+                      shadow[ADDR_SHOT_PERIOD], floor_value);
+    check_status(PHASE_IDLE, {"before START, ", where});
+
+    start_profile(null, 0);
+    check_status(PHASE_ACQUIRE, {"after START, ", where});
+    check_other_registers(1);
+    if (variant == FLOOR_FLAG_ONLY) begin
+      wait_shots(1);
+    end else begin
+      expected_spacing = effective_period(int'(shadow[ADDR_SHOT_PERIOD]),
+                                          int'(shadow[ADDR_TRIG_DELAY]), code_length);
+      wait_shots(2);
+      spacing = shots.last_trigger - shots.first_trigger;
+      if (spacing != expected_spacing)
+        fail($sformatf("laser_trig spacing %0d, expected %0d, %s", spacing, expected_spacing,
+                       where));
+      check_flag_against_pin(spacing, floor_value, where);
+    end
+
+    // Settings that would set the flag, written after START, must not.
+    if (variant == FLOOR_LATE_SETTINGS) begin
+      write_reg(ADDR_SHOT_PERIOD, 32'h0);
+      write_reg(ADDR_TRIG_DELAY, TD_LARGE);
+      check_status(PHASE_ACQUIRE, {"after settings below the floor, ", where});
+      wait_shots(3);
+      check_flag_against_pin(shots.last_trigger - shots.first_trigger - spacing, floor_value,
+                             {"after settings below the floor, ", where});
+    end
+
+    // A flag cleared during the measurement stays clear.
+    if (variant == FLOOR_CLEARED) begin
+      write_reg(ADDR_STATUS, 32'h1 << STATUS_FLOOR_USED);
+      check_status(PHASE_ACQUIRE, {"after clearing FLOOR_USED, ", where});
+      write_reg(ADDR_SHOT_PERIOD, 32'h0);
+      wait_shots(3);
+      check_status(PHASE_ACQUIRE, {"one period after clearing FLOOR_USED, ", where});
+    end
+
+    pulse_resets(core_reset_min(), 0, 0);
+    ring.idle(6);
+    check_status(PHASE_IDLE, {"after the core reset, ", where});
+    check_other_registers(0);
+    floor_cases_checked++;
+  endtask
+
+  // A whole measurement at SHOT_PERIOD 0 cut by a host reset, the other
+  // sticky bits next to FLOOR_USED, and STARTs that must not set it.
+  task automatic floor_sticky_bits(dtsp_case item);
+    program_case(item);
+    if (!floor_used(int'(shadow[ADDR_SHOT_PERIOD]), int'(shadow[ADDR_TRIG_DELAY]), code_length))
+      fail($sformatf("case %s does not run at the floor", item.name));
+
+    // Ring and host resets alone keep the flag.
+    start_profile(item);
+    check_status(PHASE_ACQUIRE, "after START at SHOT_PERIOD 0");
+    wait_shots(1);
+    pulse_resets(0, 0, ring_reset_min());
+    ring.idle(6);
+    check_status(PHASE_ACQUIRE, "after a ring reset");
+    check_other_registers(1);
+    wait_words(1500);
+    @(posedge clk_host);
+    #(7.0);
+    pulse_resets(0, host_reset_min(), 0);
+    wait_not_busy("after a host reset");
+    sticky[STATUS_DONE]        = 1'b1;
+    sticky[STATUS_PROFILE_CUT] = 1'b1;
+    check_status(PHASE_IDLE, "after a profile cut by a host reset");
+    check_other_registers(0);
+
+    // Every sticky bit set, then a write of bit 12 alone
+    write_reg(ADDR_CONTROL, CONTROL_FILL);
+    note_fill();
+    write_reg(ADDR_OFFSET_LO, $urandom, RING_REFUSED);
+    sticky[STATUS_OFFSET_REFUSED] = 1'b1;
+    write_reg(ADDR_CONTROL, CONTROL_START);
+    sticky[STATUS_START_IGNORED] = 1'b1;
+    check_status(PHASE_FILL, "with every sticky bit set");
+    wait_fill_end("after the first FILL");
+    write_reg(ADDR_STATUS, 32'h0);
+    check_status(PHASE_IDLE, "after writing 0 to STATUS");
+    write_reg(ADDR_STATUS, 32'h1 << STATUS_FLOOR_USED);
+    check_status(PHASE_IDLE, "after clearing FLOOR_USED alone");
+
+    // START while FILLING, and START with FILL, with the flag clear and
+    // SHOT_PERIOD still 0
+    write_reg(ADDR_STATUS, 32'h1 << STATUS_START_IGNORED);
+    write_reg(ADDR_CONTROL, CONTROL_FILL);
+    note_fill();
+    write_reg(ADDR_CONTROL, CONTROL_START);
+    sticky[STATUS_START_IGNORED] = 1'b1;
+    check_status(PHASE_FILL, "after START during FILL");
+    wait_fill_end("after the second FILL");
+    write_reg(ADDR_CONTROL, CONTROL_START | CONTROL_FILL, RING_REFUSED);
+    check_status(PHASE_IDLE, "after START and FILL together");
+    check_other_registers(0);
+
+    // Writes of the other sticky bits keep the flag.
+    start_profile(null, 0);
+    check_status(PHASE_ACQUIRE, "with five sticky bits set");
+    write_reg(ADDR_STATUS, STATUS_STICKY & ~(32'h1 << STATUS_FLOOR_USED));
+    check_status(PHASE_ACQUIRE, "after clearing bits 11 to 8");
+    write_reg(ADDR_CONTROL, CONTROL_START);
+    sticky[STATUS_START_IGNORED] = 1'b1;
+    write_reg(ADDR_OFFSET_HI, $urandom, RING_REFUSED);
+    sticky[STATUS_OFFSET_REFUSED] = 1'b1;
+    check_status(PHASE_ACQUIRE, "after an ignored START and a refused offset write");
+    write_reg(ADDR_STATUS, ~(32'h1 << STATUS_FLOOR_USED));
+    check_status(PHASE_ACQUIRE, "after writing every bit but bit 12");
+
+    // START while BUSY with the flag clear
+    write_reg(ADDR_STATUS, 32'h1 << STATUS_FLOOR_USED);
+    check_status(PHASE_ACQUIRE, "after clearing FLOOR_USED while BUSY");
+    write_reg(ADDR_CONTROL, CONTROL_START);
+    sticky[STATUS_START_IGNORED] = 1'b1;
+    check_status(PHASE_ACQUIRE, "after START while BUSY");
+    check_other_registers(1);
+    wait_shots(2);
+    check_status(PHASE_ACQUIRE, "one period after START while BUSY");
+    pulse_resets(core_reset_min(), 0, 0);
+    ring.idle(6);
+    check_status(PHASE_IDLE, "after the core reset");
+  endtask
+
+  task automatic run_floor_used();
+    dtsp_case item = load_case("first_shot");
+    int       floor_small;
+    int       floor_large;
+    bring_up(1000.0, 1000.0, 1000.0);
+    if (!item.loaded)
+      return;
+    floor_sticky_bits(item);
+
+    // 0, one below, at and one above the floor, at TD 0 and 1023
+    floor_small = period_floor(0, code_length);
+    floor_large = period_floor(TD_LARGE, code_length);
+    floor_case(0, 0, FLOOR_PLAIN);
+    floor_case(0, floor_small - 1, FLOOR_PLAIN);
+    floor_case(0, floor_small, FLOOR_PLAIN);
+    floor_case(0, floor_small + 1, FLOOR_LATE_SETTINGS);
+    floor_case(TD_LARGE, 0, FLOOR_PLAIN);
+    floor_case(TD_LARGE, floor_large - 1, FLOOR_PLAIN);
+    floor_case(TD_LARGE, floor_large, FLOOR_CLEARED);
+    floor_case(TD_LARGE, floor_large + 1, FLOOR_PLAIN);
+
+    // Bits above the field are ignored, so this period reads 0.
+    floor_case(TD_LARGE, 32'hFFF0_0000, FLOOR_FLAG_ONLY);
+    floor_case(0, PERIOD_MAXIMUM, FLOOR_FLAG_ONLY);
+  endtask
+
+  // ===========================================================================
   // Group count run
   // ===========================================================================
 
@@ -1852,7 +2068,8 @@ module dtsp_tb;
       "reset_sweep":        return 1.5e7;
       "ring":               return 1.5e6;
       "retention":          return 8.0e6;
-      "period":             return 1.0e7;
+      "period":             return 1.6e7;
+      "floor_used":         return 6.0e6;
       "groups":             return 2.2e8;
       default:              return 3.0e6;
     endcase
@@ -1908,7 +2125,18 @@ module dtsp_tb;
   initial if (selected("offsets"))     begin run_offsets();                      run_finished = 1; end
   initial if (selected("limits"))      begin run_single_case("limits", 100);     run_finished = 1; end
   initial if (selected("first_shot"))  begin run_first_shot();                   run_finished = 1; end
-  initial if (selected("period"))      begin run_period();                       run_finished = 1; end
+  // The period run goes on with the FLOOR_USED cases, which sign-off's
+  // limit of twelve runs leaves no run of their own.
+  int period_profiles;
+  int period_triggers;
+
+  initial if (selected("period")) begin
+    run_period();
+    period_profiles = host.profiles_done;
+    period_triggers = shots.triggers_checked;
+    run_floor_used();
+    run_finished = 1;
+  end
   initial if (selected("stall"))       begin run_stall();                        run_finished = 1; end
   initial if (selected("resets"))      begin run_resets();                       run_finished = 1; end
   initial if (selected("reset_sweep")) begin run_reset_sweep();                  run_finished = 1; end
@@ -1917,6 +2145,7 @@ module dtsp_tb;
   initial if (selected("retention"))   begin run_retention();                    run_finished = 1; end
   initial if (selected("headroom"))    begin run_headroom();                     run_finished = 1; end
   initial if (selected("groups"))      begin run_groups();                       run_finished = 1; end
+  initial if (selected("floor_used"))  begin run_floor_used();                   run_finished = 1; end
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1925,7 +2154,7 @@ module dtsp_tb;
                    core_period, host_period, ring_period));
     if (!(test_name inside {"workload", "reflectors", "offsets", "limits", "first_shot", "period",
                             "stall", "resets", "reset_sweep", "settings", "ring",
-                            "retention", "headroom", "groups"})) begin
+                            "retention", "headroom", "groups", "floor_used"})) begin
       fail($sformatf("unknown run %s", test_name));
       run_finished = 1;
     end
@@ -1938,13 +2167,19 @@ module dtsp_tb;
     case (test_name)
       "workload", "reflectors", "offsets", "limits", "first_shot", "headroom":
         require(host.profiles_done == 1 && host.words_checked == WORDS, "one full profile");
-      "period":
-        require(host.profiles_done == 1 && shots.triggers_checked >= 7, "the trigger spacing");
+      "period": begin
+        require(period_profiles == 1 && period_triggers >= 7, "the trigger spacing");
+        require(floor_cases_checked == FLOOR_CASES && host.profiles_cut == 1
+                && shots.triggers_checked - period_triggers >= 24, "every floor case");
+      end
       "settings", "retention":
         require(host.profiles_done == 2 && host.words_checked == 2 * WORDS, "two profiles");
       "stall":
         require(host.profiles_done == 1 && host.words_checked == WORDS && host.wait_cycles > 4000,
                 "a full profile under backpressure");
+      "floor_used":
+        require(floor_cases_checked == FLOOR_CASES && host.profiles_cut == 1
+                && shots.triggers_checked >= 24, "every floor case");
       default: ;
     endcase
     if (shots.triggers_checked > 0)

@@ -43,7 +43,8 @@ package dtsp_tb_pkg;
   localparam int STATUS_OFFSET_REFUSED = 9;
   localparam int STATUS_START_IGNORED  = 10;
   localparam int STATUS_PROFILE_CUT    = 11;
-  localparam logic [31:0] STATUS_STICKY = 32'h0000_0F00;
+  localparam int STATUS_FLOOR_USED     = 12;
+  localparam logic [31:0] STATUS_STICKY = 32'h0000_1F00;
 
   localparam logic [1:0] RING_REQUEST  = 2'b00;
   localparam logic [1:0] RING_DONE     = 2'b01;
@@ -81,6 +82,11 @@ package dtsp_tb_pkg;
 
   function automatic int period_floor(int trig_delay, int length);
     return trig_delay + 16667 + length + 32;
+  endfunction
+
+  // A START that starts a measurement sets FLOOR_USED from its copies.
+  function automatic bit floor_used(int shot_period, int trig_delay, int length);
+    return (shot_period & 32'h000F_FFFF) <= period_floor(trig_delay & 32'h0000_03FF, length);
   endfunction
 
   function automatic int effective_period(int shot_period, int trig_delay, int length);
