@@ -25,8 +25,10 @@ BUILD          := build
 RTL_DIR        ?= rtl
 RTL_PACKAGE    := $(RTL_DIR)/dtsp_pkg.sv
 RTL_FILES      := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard $(RTL_DIR)/*.sv)))
-SLICE_SDC      ?= constraints/dtsp_slice.func.sdc
-TOP_SDC        ?= constraints/dtsp_top.func.sdc
+# Synthesis and layout are built against the 100 MHz grade, the faster of
+# the two, and the same layout is signed off at both.
+SLICE_SDC      ?= constraints/dtsp_slice.func_100mhz.sdc
+TOP_SDC        ?= constraints/dtsp_top.func_100mhz.sdc
 SLICE_FLOW_SDC ?= constraints/dtsp_slice.flow.sdc
 TOP_FLOW_SDC   ?= constraints/dtsp_top.flow.sdc
 
@@ -241,6 +243,9 @@ doc-images: $(SLICE)/final/dtsp_slice.gds $(TOP)/final/dtsp_top.gds
 	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_slice.log 2>&1
 	$(picture_env) DEF=$(SLICE)/final/dtsp_slice.def PICTURE=$(DOC_IMAGES)/dtsp_slice_spares.png WIDTH=800 SPARES=1 \
 	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_slice_spares.log 2>&1
+	$(picture_env) DEF=$(SLICE)/final/dtsp_slice.def PICTURE=$(DOC_IMAGES)/dtsp_slice_bank_clocks.png WIDTH=800 \
+	  ROUTES=clock MACRO_CLOCKS=RM_IHPSG13_1P_2048x64_c2_bm_bist \
+	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_slice_bank_clocks.log 2>&1
 	$(picture_env) DEF=$(TOP)/final/dtsp_top.def PICTURE=$(DOC_IMAGES)/dtsp_top_region_spares.png WIDTH=800 \
 	  WEST_END=1 SPARES=1 openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_top_spares.log 2>&1
 
@@ -270,7 +275,18 @@ pictures-final: $(SLICE)/final/dtsp_slice.gds $(TOP)/final/dtsp_top.gds
 # missing. The -synth and -placed targets read earlier views while the
 # layout is not yet routed, and the -fails targets feed each check a bad
 # input that it must refuse with the named message.
-CHECKS          := $(BUILD)/own_checks
+#
+# One layout serves both speed grades. GRADE picks the grade's functional
+# constraints and sign-off runs, and each grade writes its own folder. The
+# 85 MHz grade keeps the plain names.
+GRADES          := 85mhz 100mhz
+GRADE           ?= 85mhz
+$(if $(filter-out 1,$(words $(filter $(GRADE),$(GRADES)))),$(error GRADE must be one of $(GRADES)))
+GRADE_SUFFIX    := $(if $(filter 85mhz,$(GRADE)),,_$(GRADE))
+CHECKS          := $(BUILD)/own_checks$(GRADE_SUFFIX)
+TOP_FUNC_SDC    ?= constraints/dtsp_top.func$(GRADE_SUFFIX).sdc
+TOP_SHIFT_SDC   ?= constraints/dtsp_top.shift.sdc
+SLICE_READS_SDC ?= constraints/dtsp_slice.reads.sdc
 SLICE_NETLIST   ?= $(SLICE)/final/dtsp_slice.v
 TOP_NETLIST     ?= $(TOP)/final/dtsp_top.v
 SLICE_DEF       ?= $(SLICE)/final/dtsp_slice.def
@@ -280,14 +296,16 @@ PLACED          := $(CHECKS)/$(PLACED_STAGE)
 SYNTH_NETLISTS  := --top $(TOP)/synth/dtsp_top.v --slice $(SLICE)/synth/dtsp_slice.v
 PLACED_NETLISTS := --top $(PLACED)/dtsp_top/dtsp_top.v --slice $(PLACED)/dtsp_slice/dtsp_slice.v
 BAD_CLOCKS      := tests/cases/clock_tree_bad
-TOP_SIGNOFF     ?= dtsp_top
-TOP_DESIGN      ?= designs/dtsp_top.json
+TOP_SIGNOFF     ?= dtsp_top$(GRADE_SUFFIX)
+SLICE_SIGNOFF   ?= dtsp_slice$(GRADE_SUFFIX)
+TOP_DESIGN      ?= designs/dtsp_top$(GRADE_SUFFIX).json
 TOP_GDS         ?= $(TOP)/final/dtsp_top.gds
 spef            = $(SIGNOFF_DIR)/$(1)/parasitics/$(2).spef
-FINAL_TIMING    := --top $(TOP_NETLIST) --slice $(SLICE_NETLIST) \
+FINAL_TIMING    := --top $(TOP_NETLIST) --slice $(SLICE_NETLIST) --slice-sdc $(SLICE_READS_SDC) \
                    --top-spef $(call spef,$(TOP_SIGNOFF),slow_1p08V_125C) $(call spef,$(TOP_SIGNOFF),fast_1p32V_m40C) \
-                   --slice-spef $(call spef,dtsp_slice,slow_1p08V_125C) $(call spef,dtsp_slice,fast_1p32V_m40C)
-PLACED_TIMING   := $(PLACED_NETLISTS) \
+                   --slice-spef $(call spef,$(SLICE_SIGNOFF),slow_1p08V_125C) \
+                   $(call spef,$(SLICE_SIGNOFF),fast_1p32V_m40C)
+PLACED_TIMING   := $(PLACED_NETLISTS) --slice-sdc $(SLICE_READS_SDC) \
                    --top-spef $(PLACED)/dtsp_top/estimated_slow.spef $(PLACED)/dtsp_top/estimated_fast.spef \
                    --slice-spef $(PLACED)/dtsp_slice/estimated_slow.spef $(PLACED)/dtsp_slice/estimated_fast.spef
 BAD_TIMING      := --top $(BAD_CLOCKS)/dtsp_top.v --slice $(BAD_CLOCKS)/dtsp_slice.v \
@@ -368,21 +386,31 @@ placed-parasitics:
 	done
 
 # Trunk report and flat timing
+GRADE_SDC       := --sdc $(TOP_FUNC_SDC)
+FLAT_SDC        := --func-sdc $(TOP_FUNC_SDC) --shift-sdc $(TOP_SHIFT_SDC)
+
 trunk-report:
-	python3 scripts/trunk_report --timer "$(TIMING_SESSION)" $(FINAL_TIMING) --out $(CHECKS)/trunk
+	python3 scripts/trunk_report --timer "$(TIMING_SESSION)" $(FINAL_TIMING) $(GRADE_SDC) --out $(CHECKS)/trunk
 trunk-report-placed: placed-parasitics
-	python3 scripts/trunk_report --timer "$(TIMING_SESSION)" $(PLACED_TIMING) --out $(CHECKS)/trunk_placed
+	python3 scripts/trunk_report --timer "$(TIMING_SESSION)" $(PLACED_TIMING) $(GRADE_SDC) \
+	  --out $(CHECKS)/trunk_placed
+
+# The bad trunk has no SRAM macro, so the count of their clock pins must
+# fail as well as the entry spread.
 check-trunk-report-fails:
 	$(call expect_failure,trunk_report_bad,python3 scripts/trunk_report --timer "$(TIMING_SESSION)" \
 	  $(BAD_TIMING) --sdc $(BAD_CLOCKS)/dtsp_top.func.sdc --out $(CHECKS)/trunk_bad,entry spread)
+	@grep -q '0 SRAM macro clock pins found, expected 18' $(CHECKS)/trunk_report_bad.log || \
+	  { echo "check-trunk-report-fails: the missing macro clock pins were not reported"; exit 1; }
 
 flat-timing:
-	python3 scripts/flat_timing --timer "$(TIMING_SESSION)" $(FINAL_TIMING) --out $(CHECKS)/flat
+	python3 scripts/flat_timing --timer "$(TIMING_SESSION)" $(FINAL_TIMING) $(FLAT_SDC) --out $(CHECKS)/flat
 flat-timing-placed: placed-parasitics
-	python3 scripts/flat_timing --timer "$(TIMING_SESSION)" $(PLACED_TIMING) --out $(CHECKS)/flat_placed
+	python3 scripts/flat_timing --timer "$(TIMING_SESSION)" $(PLACED_TIMING) $(FLAT_SDC) --out $(CHECKS)/flat_placed
 check-flat-timing-fails:
 	$(call expect_failure,flat_timing_bad,python3 scripts/flat_timing --timer "$(TIMING_SESSION)" \
-	  $(BAD_TIMING) --constraints $(BAD_CLOCKS) --out $(CHECKS)/flat_bad,func slow setup)
+	  $(BAD_TIMING) --func-sdc $(BAD_CLOCKS)/dtsp_top.func.sdc --shift-sdc $(BAD_CLOCKS)/dtsp_top.shift.sdc \
+	  --out $(CHECKS)/flat_bad,func slow setup)
 
 # Known risks of the specification: the enable paths stand in the trunk
 # report, the buses along the strip and the banks' read-modify-write in
@@ -401,11 +429,11 @@ risk-report: trunk-report bus-report bank-report
 risk-report-fails: check-trunk-report-fails check-bus-report-fails check-bank-report-fails
 bus-report:
 	@mkdir -p $(RISK)
-	python3 scripts/bus_report --timer "$(TIMING_SESSION)" $(FINAL_TIMING) --def $(TOP_DEF) \
+	python3 scripts/bus_report --timer "$(TIMING_SESSION)" $(FINAL_TIMING) $(GRADE_SDC) --def $(TOP_DEF) \
 	  --out $(RISK)/bus | tee $(RISK)/bus_report.txt
 bank-report:
 	@mkdir -p $(RISK)
-	python3 scripts/bank_report --timer "$(TIMING_SESSION)" $(FINAL_TIMING) \
+	python3 scripts/bank_report --timer "$(TIMING_SESSION)" $(FINAL_TIMING) $(GRADE_SDC) \
 	  --out $(RISK)/bank | tee $(RISK)/bank_report.txt
 
 check-bus-report-fails:
@@ -414,7 +442,7 @@ check-bus-report-fails:
 	@if cmp -s $(TOP_NETLIST) $(RISK)/bad/dtsp_top.v; then \
 	  echo "check-bus-report-fails: $(BAD_BUS) changed nothing"; exit 1; fi
 	$(call expect_failure,risk/bus_report_bad,python3 scripts/bus_report --timer "$(TIMING_SESSION)" \
-	  $(subst $(TOP_NETLIST),$(RISK)/bad/dtsp_top.v,$(FINAL_TIMING)) --def $(TOP_DEF) \
+	  $(subst $(TOP_NETLIST),$(RISK)/bad/dtsp_top.v,$(FINAL_TIMING)) $(GRADE_SDC) --def $(TOP_DEF) \
 	  --out $(RISK)/bad/bus,u_slice_3/acq_valid is not connected)
 check-bank-report-fails:
 	@mkdir -p $(RISK)/bad
@@ -422,7 +450,7 @@ check-bank-report-fails:
 	@if cmp -s $(SLICE_NETLIST) $(RISK)/bad/dtsp_slice.v; then \
 	  echo "check-bank-report-fails: $(BAD_BANK) changed nothing"; exit 1; fi
 	$(call expect_failure,risk/bank_report_bad,python3 scripts/bank_report --timer "$(TIMING_SESSION)" \
-	  $(subst $(SLICE_NETLIST),$(RISK)/bad/dtsp_slice.v,$(FINAL_TIMING)) \
+	  $(subst $(SLICE_NETLIST),$(RISK)/bad/dtsp_slice.v,$(FINAL_TIMING)) $(GRADE_SDC) \
 	  --out $(RISK)/bad/bank,A_DOUT\[17\] reaches no capture flop)
 
 # Idle power
@@ -430,29 +458,34 @@ POWER_SIM       := $(call four_state_sim,dtsp_tb power_dump)
 idle-power:
 	python3 scripts/idle_power --simulator "$(POWER_SIM)" --timer "$(TIMING_SESSION)" \
 	  --top $(TOP_NETLIST) --slice $(SLICE_NETLIST) \
-	  --top-spef $(call spef,$(TOP_SIGNOFF),typ_1p20V_25C) --slice-spef $(call spef,dtsp_slice,typ_1p20V_25C) \
-	  --design $(TOP_DESIGN) \
+	  --top-spef $(call spef,$(TOP_SIGNOFF),typ_1p20V_25C) --slice-spef $(call spef,$(SLICE_SIGNOFF),typ_1p20V_25C) \
+	  --design $(TOP_DESIGN) $(GRADE_SDC) \
 	  --out $(CHECKS)/idle_power/final
 idle-power-synth:
 	python3 scripts/idle_power --simulator "$(POWER_SIM)" --timer "$(TIMING_SESSION)" $(SYNTH_NETLISTS) \
-	  --ideal-clocks --out $(CHECKS)/idle_power/synth
+	  $(GRADE_SDC) --ideal-clocks --out $(CHECKS)/idle_power/synth
 
 # The estimate uses one wire model at every corner, so its slow file
 # serves for the typical corner.
 idle-power-placed: placed-parasitics
 	python3 scripts/idle_power --simulator "$(POWER_SIM)" --timer "$(TIMING_SESSION)" $(PLACED_NETLISTS) \
 	  --top-spef $(PLACED)/dtsp_top/estimated_slow.spef --slice-spef $(PLACED)/dtsp_slice/estimated_slow.spef \
-	  --out $(CHECKS)/idle_power/placed
+	  $(GRADE_SDC) --out $(CHECKS)/idle_power/placed
 
 # The sed script ties every regional enable high in a copy of the
-# synthesized top, so that all regions run through the idle window.
+# synthesized top, so that all regions run through the idle window. The
+# constraints without clk_core leave the workload without a period.
 check-idle-power-fails:
 	@mkdir -p $(CHECKS)/idle_power/bad
 	sed -f tests/cases/idle_power_bad/regions_always_on.sed $(TOP)/synth/dtsp_top.v \
 	  > $(CHECKS)/idle_power/bad/dtsp_top.v
 	$(call expect_failure,idle_power_bad,python3 scripts/idle_power --simulator "$(POWER_SIM)" \
 	  --timer "$(TIMING_SESSION)" --top $(CHECKS)/idle_power/bad/dtsp_top.v \
-	  --slice $(SLICE)/synth/dtsp_slice.v --ideal-clocks --out $(CHECKS)/idle_power/bad/run,regional clocks run)
+	  --slice $(SLICE)/synth/dtsp_slice.v $(GRADE_SDC) --ideal-clocks \
+	  --out $(CHECKS)/idle_power/bad/run,regional clocks run)
+	$(call expect_failure,idle_power_period_bad,python3 scripts/idle_power --simulator "$(POWER_SIM)" \
+	  --timer "$(TIMING_SESSION)" $(SYNTH_NETLISTS) --sdc tests/cases/idle_power_bad/no_core_clock.sdc \
+	  --ideal-clocks --out $(CHECKS)/idle_power/bad/period,no clk_core clock in)
 
 # Scan shift
 SCAN_SIM        := $(call four_state_sim,scan_shift_tb)
@@ -561,16 +594,22 @@ check-outline-fails:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both levels from their sources to GDS, the sign-off command on the slice
-# and the top, the project's own checks with the bad cases that need them,
-# and the hand-off views. Every step runs; the target fails if any did.
+# Both levels from their sources to GDS once, the sign-off command on each
+# level at both grades (the top's run reading the slice's run of its grade),
+# the project's own checks at both grades with the bad cases that need them,
+# the assertion runs and proof of the two-cycle reads, and the hand-off
+# views. Every step runs; the target fails if any did.
 .PHONY: signoff
 signoff:
 	status=0; \
 	$(MAKE) slice top || status=1; \
 	signoff run signoff/dtsp_slice.toml || status=1; \
 	signoff run signoff/dtsp_top.toml || status=1; \
+	signoff run signoff/dtsp_slice_100mhz.toml || status=1; \
+	signoff run signoff/dtsp_top_100mhz.toml || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k own-checks GRADE=100mhz || status=1; \
+	$(MAKE) read-assertions read-proof || status=1; \
 	$(MAKE) -k risk-report-fails || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
@@ -833,6 +872,131 @@ regfile-bench:
 	$(call run_simulation,$(REGFILE_DIR)/files.f,dtsp_tb_regfile,1) > $(REGFILE_DIR)/run.log 2>&1 || true
 	@grep -h '^SUMMARY\|^BENCH' $(REGFILE_DIR)/run.log
 	@grep -q '^BENCH PASS' $(REGFILE_DIR)/run.log
+
+# ----------------------------------------------------------------------------
+# Read-path checks
+# ----------------------------------------------------------------------------
+
+# Every SRAM read lands in its capture flop at the second edge after the
+# macro's read edge, which the constraints give as a multicycle path. The
+# path holds only while the macro takes no access in the cycle after a read,
+# and the RTL asserts this. Both benches run every run of the grade's design
+# file on the RTL, with the kit's SRAM model, and a run passes only where the
+# simulator exits with 0, which a failed assertion prevents, and its last
+# line is BENCH PASS.
+READ_CHECKS     := $(BUILD)/read_paths
+READ_CASES      := tests/cases/read_paths
+READ_PERIOD     := 10.0
+READ_MODELS     := +define+FUNCTIONAL $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                   $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
+                   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# Writes the bench top, its file list with the RTL taken from RTL_FOLDER,
+# and its runs, or only the one named.
+# $(call read_bench_setup,DESIGN,RTL_FOLDER,OUT_DIR[,RUN])
+define read_bench_setup
+	@mkdir -p $(3)
+	@python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' \
+	  designs/$(1)_100mhz.json > $(3)/top.txt
+	@{ printf '%s\n' $(READ_MODELS); \
+	   python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	     print("\n".join(design["files"] + design["bench"]["files"]))' designs/$(1)_100mhz.json | \
+	   sed 's|^rtl/|$(2)/|'; } > $(3)/files.f
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	  designs/$(1)_100mhz.json $(if $(4),| grep -E '^\+test=$(4)( |$$)') > $(3)/runs.txt
+endef
+
+# Runs each folder's runs in turn, keeps each log as RUN.log and prints its
+# verdict and time. It fails if any run failed.
+# $(call read_bench_runs,OUT_DIRS)
+read_bench_runs = status=0; \
+                  for folder in $(1); do \
+                    top=$$(cat $$folder/top.txt); \
+                    while read -r run <&3; do \
+                      name=$$(echo "$$run" | sed 's/^+test=\([a-z_0-9]*\).*/\1/'); \
+                      start=$$(date +%s%N); \
+                      exit_code=0; \
+                      $(call four_state_sim,$$top) $$folder/files.f $$run +period_ns=$(READ_PERIOD) \
+                        < /dev/null > $$folder/$$name.log 2>&1 || exit_code=$$?; \
+                      tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+                      verdict=PASS; \
+                      if [ $$exit_code -ne 0 ] || [ "$$(tail -1 $$folder/$$name.log)" != "BENCH PASS" ]; then \
+                        verdict=FAIL; status=1; \
+                      fi; \
+                      printf '%-14s %-12s %s in %d.%d s, exit %d\n' $$top $$name $$verdict \
+                        $$((tenths / 10)) $$((tenths % 10)) $$exit_code; \
+                    done 3< $$folder/runs.txt; \
+                  done; \
+                  exit $$status
+
+# The bad RTL must fail its run through the guarded assertion alone. The
+# bench's own checks must still pass, and no other source line may report a
+# failure. The assertion is found by its consequent in the unchanged RTL.
+# $(call read_bad_case,NAME,SED_FILE,CHANGED_FILE,DESIGN,RUN,ASSERTING_FILE,CONSEQUENT)
+define read_bad_case
+	rm -rf $(READ_CHECKS)/$(1) && mkdir -p $(READ_CHECKS)/$(1)
+	cp -r $(RTL_DIR) $(READ_CHECKS)/$(1)/rtl
+	sed -f $(READ_CASES)/$(2) $(RTL_DIR)/$(3) > $(READ_CHECKS)/$(1)/rtl/$(3)
+	@if cmp -s $(RTL_DIR)/$(3) $(READ_CHECKS)/$(1)/rtl/$(3); then \
+	  echo "check-read-assertions-fails: $(2) changed nothing"; exit 1; fi
+	$(call read_bench_setup,$(4),$(READ_CHECKS)/$(1)/rtl,$(READ_CHECKS)/$(1),$(5))
+	@line=$$(awk '/assert property/ { start = NR } index($$0, "$(7)") { print start; exit }' $(RTL_DIR)/$(6)); \
+	expected="$(6):$$line:"; \
+	log=$(READ_CHECKS)/$(1)/$(5).log; \
+	if ( $(call read_bench_runs,$(READ_CHECKS)/$(1)) ); then \
+	  echo "$(1): the bad RTL passed"; exit 1; fi; \
+	reported=$$({ grep -o '[A-Za-z0-9_]*\.sv:[0-9]*:' $$log || true; } | sort -u | tr '\n' ' '); \
+	if [ -z "$$line" ] || [ "$$reported" != "$$expected " ]; then \
+	  echo "$(1): failures reported at $$reported where only $$expected is expected"; exit 1; fi; \
+	if [ "$$(tail -1 $$log)" != "BENCH PASS" ]; then \
+	  grep -h '^SUMMARY' $$log; echo "$(1): the bench's own checks failed as well"; exit 1; fi; \
+	echo "$(1): the assertion at $${expected%:} failed $$(grep -c "$$expected" $$log) times and nothing else failed, as it must be"
+endef
+
+.PHONY: read-assertions check-read-assertions-fails read-proof check-read-proof-fails
+
+read-assertions:
+	$(call read_bench_setup,dtsp_slice,$(RTL_DIR),$(READ_CHECKS)/rtl/dtsp_slice)
+	$(call read_bench_setup,dtsp_top,$(RTL_DIR),$(READ_CHECKS)/rtl/dtsp_top)
+	@$(call read_bench_runs,$(READ_CHECKS)/rtl/dtsp_slice $(READ_CHECKS)/rtl/dtsp_top)
+
+# The first case holds a bank enabled in the cycle after each of its reads.
+# The second repeats a ring read of the offset store in its settle cycle,
+# and the third reads each offset word on two bins in a row. The macro
+# model's output changes only on a read, so the data stay right.
+check-read-assertions-fails:
+	$(call read_bad_case,bank_enable_held,bank_enable_held.sed,dtsp_accumulator.sv,dtsp_slice,workload,dtsp_accumulator.sv,|=> !bank_enable[k])
+	$(call read_bad_case,ring_read_twice,ring_read_twice.sed,dtsp_cal_store.sv,dtsp_top,offsets,dtsp_cal_store.sv,|=> !macro_enable[macro])
+	$(call read_bad_case,offset_read_twice,offset_read_twice.sed,dtsp_solve.sv,dtsp_top,workload,dtsp_cal_store.sv,|=> !macro_enable[macro])
+
+# The proof's file names the copy's path, so READ_PROOF stays where it is.
+# Only a finished proof passes. A failed or undecided one fails the target.
+READ_PROOF      := $(READ_CHECKS)/proof
+READ_PROOF_BAD  := $(READ_CHECKS)/proof_bad
+read-proof:
+	@mkdir -p $(READ_PROOF)
+	sed -f formal/strip_assertions.sed $(RTL_DIR)/dtsp_accumulator.sv > $(READ_PROOF)/dtsp_accumulator.sv
+	@status=0; \
+	sby -f formal/read_schedule.sby -d $(READ_PROOF)/run > $(READ_PROOF)/sby.log 2>&1 || status=$$?; \
+	grep -h 'summary: \(engine\|successful\|failed\)\|Trying induction\|DONE' $(READ_PROOF)/sby.log || tail -5 $(READ_PROOF)/sby.log; \
+	exit $$status
+
+# The same proof on a copy whose bank enable is held past each read must end
+# with the checker's assertion failed (exit 2).
+check-read-proof-fails:
+	@mkdir -p $(READ_PROOF_BAD)
+	sed -f formal/strip_assertions.sed $(RTL_DIR)/dtsp_accumulator.sv | sed -f $(READ_CASES)/bank_enable_held.sed \
+	  > $(READ_PROOF_BAD)/dtsp_accumulator.sv
+	@if sed -f formal/strip_assertions.sed $(RTL_DIR)/dtsp_accumulator.sv | cmp -s - $(READ_PROOF_BAD)/dtsp_accumulator.sv; then \
+	  echo "check-read-proof-fails: bank_enable_held.sed changed nothing"; exit 1; fi
+	sed 's|$(READ_PROOF)/|$(READ_PROOF_BAD)/|' formal/read_schedule.sby > $(READ_PROOF_BAD)/read_schedule.sby
+	@status=0; \
+	sby -f $(READ_PROOF_BAD)/read_schedule.sby -d $(READ_PROOF_BAD)/run > $(READ_PROOF_BAD)/sby.log 2>&1 || status=$$?; \
+	grep -h 'summary: *failed assertion\|DONE' $(READ_PROOF_BAD)/sby.log || tail -5 $(READ_PROOF_BAD)/sby.log; \
+	if [ $$status -ne 2 ] || ! grep -q 'failed assertion .* at read_schedule_check\.sv' $(READ_PROOF_BAD)/sby.log; then \
+	  echo "check-read-proof-fails: exit $$status, where a failed read_schedule_check.sv assertion is expected"; exit 1; fi; \
+	echo "check-read-proof-fails: the held bank enable was refused, as it must be"
 
 # ----------------------------------------------------------------------------
 # Housekeeping

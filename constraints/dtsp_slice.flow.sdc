@@ -2,10 +2,11 @@
 #  dtsp_slice.flow.sdc        Slice constraints for the layout flow
 # ==============================================================================
 
-# The layout times the functional constraints with scan_en and test_mode
-# left free, so that the shift paths through the scan inputs are timed and
-# get hold repair too. Sign-off's modes hold both by case analysis.
-source [file join [file dirname [info script]] dtsp_slice.func.sdc]
+# The layout times the functional constraints of the 100 MHz grade, which
+# bind the 85 MHz grade too. scan_en and test_mode are left free, so that
+# the shift paths through the scan inputs are timed and get hold repair too.
+# Sign-off's modes hold both by case analysis.
+source [file join [file dirname [info script]] dtsp_slice.func_100mhz.sdc]
 
 unset_case_analysis [get_ports {scan_en test_mode}]
 

@@ -1,40 +1,11 @@
 # ==============================================================================
-#  dtsp_slice.func.sdc        Slice constraints, functional mode
+#  dtsp_slice.func.sdc       Slice constraints, functional mode, 85 MHz
 # ==============================================================================
 
-# ------------------------------------------------------------------------------
-#  Clock
-# ------------------------------------------------------------------------------
+set core_period            11.764
+set core_setup_uncertainty 0.353
 
-set core_period 11.764
+set slice_input_budget     6.0
+set slice_output_budget    7.0
 
-create_clock -name clk_core -period $core_period [get_ports clk_core]
-
-set_clock_uncertainty -setup 0.353 [get_clocks clk_core]
-set_clock_uncertainty -hold  0.050 [get_clocks clk_core]
-
-# ------------------------------------------------------------------------------
-#  Mode
-# ------------------------------------------------------------------------------
-
-# Functional mode holds every scan mux on its data input and lets region_en
-# alone open the region gate.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-
-# ------------------------------------------------------------------------------
-#  Variation, drivers, loads and port budgets
-# ------------------------------------------------------------------------------
-
-source [file join [file dirname [info script]] dtsp_slice.ports.sdc]
-
-# ------------------------------------------------------------------------------
-#  Scan ports
-# ------------------------------------------------------------------------------
-
-# Scan data is never captured in functional mode, but the pins stay timed so
-# that no exception is needed before or after the chains are stitched.
-set_input_delay  {*}$core_edge -max 2.0 [get_ports scan_in*]
-set_input_delay  {*}$core_edge -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_edge -max 2.0 [get_ports scan_out*]
-set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]
+source [file join [file dirname [info script]] dtsp_slice.func_shared.sdc]

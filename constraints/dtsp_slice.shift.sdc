@@ -8,6 +8,10 @@
 
 set core_period 50.0
 
+# The functional budgets of the 85 MHz grade stand in shift mode too.
+set slice_input_budget  6.0
+set slice_output_budget 7.0
+
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 set_clock_uncertainty -setup 1.500 [get_clocks clk_core]

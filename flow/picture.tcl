@@ -42,6 +42,16 @@ if {[info exists ::env(NETS)]} {
   }
 }
 
+# With MACRO_CLOCKS, the clock net of each SRAM macro stands out in the
+# second highlight colour
+if {[info exists ::env(MACRO_CLOCKS)]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(MACRO_CLOCKS)} {
+      select -type Net -name [[[$inst findITerm A_CLK] getNet] getName] -highlight 1
+    }
+  }
+}
+
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [list [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] \

@@ -177,14 +177,34 @@ dict for {key sinks} $groups {
     lappend tap_groups $key [lrange $ordered $first [expr {$first + $clock_fanout - 1}]]
   }
 }
+# A hop drives the next hop, its slice's entry and its channel's taps. A
+# channel with more taps than the fanout limit leaves room for takes them
+# from a branch buffer beside its hop.
+set tap_counts [dict create]
+foreach {key sinks} $tap_groups {
+  dict incr tap_counts [lindex $key 0]
+}
+set tap_sources [dict create top $root_net]
+dict for {region count} $tap_counts {
+  if {$region eq "top"} {
+    continue
+  }
+  set hop_net [lindex $hop_nets $region]
+  if {$count + 2 > $clock_fanout} {
+    lassign [lindex $channels $region] x0 x1
+    set hop_net [add_cell $trunk_cell trunk_branch_$region [expr {($x0 + $x1) / 2.0 + 4.0}] \
+      [expr {$trunk_y + $trunk_hop_offset}] $hop_net]
+  }
+  dict set tap_sources $region $hop_net
+}
+
 set tap_index 0
 foreach {key sinks} $tap_groups {
   lassign $key region group
+  set source [dict get $tap_sources $region]
   if {$region eq "top"} {
-    set source $root_net
     set x $trunk_tap_x
   } else {
-    set source [lindex $hop_nets $region]
     lassign [lindex $channels $region] x0 x1
     set x [expr {($x0 + $x1) / 2.0}]
   }

@@ -138,10 +138,11 @@ module dtsp_accumulator (
   // Read-ahead
   // --------------------------------------------------------------------------
 
-  // Each even bin fetches the word two ahead, so the read lands in its
-  // capture flop one cycle before the word is needed. The last two words of
-  // a pass fetch words 0 and 1 for the next shot or for decode, which is why
-  // a first shot still makes those two reads and no others.
+  // Each even bin fetches the word two ahead. The read lands in its capture
+  // flop two cycles after the macro's edge, in time for the word's even bin.
+  // The last two words of a pass fetch words 0 and 1 for the next shot or for
+  // decode, which is why a first shot still makes those two reads and no
+  // others.
 
   logic        read_request;
   logic [12:0] read_word;
@@ -202,13 +203,34 @@ module dtsp_accumulator (
     assign macro_enable[k] = bank_enable[k] & ~scan_en;
     assign macro_store[k]  = bank_write_enable[k] & ~scan_en;
 
-    // Capture flop sits at the macro pins with nothing in front of it
+    // The capture flop loads the read data at the second edge after the
+    // macro's read edge, so the access time has two cycles, which the
+    // constraints give it as a multicycle path.
+    logic read_settling;
+    logic read_landing;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_settling <= 1'b0;
+        read_landing  <= 1'b0;
+      end else begin
+        read_settling <= bank_read_enable[k];
+        read_landing  <= read_settling;
+      end
+    end
+
     always_ff @(posedge clk) begin
-      capture_word[k] <= bank_dout[k];
+      if (read_landing) begin
+        capture_word[k] <= bank_dout[k];
+      end
     end
 
     // Checked in functional mode only, since scan shift scrambles the state
     assert property (@(posedge clk) disable iff (!rst_n || scan_en) !(read_hit && write_hit));
+
+    // The multicycle path holds only while the bank takes no access in the
+    // cycle after a read, so that its output stays put until the capture
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en) bank_read_enable[k] |=> !bank_enable[k]);
   end
 
   dtsp_sram_2048x64 u_bank_0 (

@@ -25,6 +25,7 @@ module dtsp_cal_store (
   typedef enum logic [2:0] {
     IDLE,
     READ,
+    SETTLE,
     CAPTURE,
     WRITE,
     FILL,
@@ -33,7 +34,6 @@ module dtsp_cal_store (
 
   access_state_t state;
   logic [10:0]   fill_address;
-  logic          read_macro;
   logic          data_macro;
 
   // --------------------------------------------------------------------------
@@ -60,6 +60,9 @@ module dtsp_cal_store (
           end
         end
         READ: begin
+          state <= SETTLE;
+        end
+        SETTLE: begin
           state <= CAPTURE;
         end
         CAPTURE: begin
@@ -156,32 +159,47 @@ module dtsp_cal_store (
   // Read capture
   // --------------------------------------------------------------------------
 
-  // Capture every cycle with no enable, so that no logic sits between the
-  // macro outputs and these flops. The macro holds its data until the next read.
+  // A read's data is captured at the second edge after the macro's read
+  // edge, so the access time has two cycles, which the constraints give it
+  // as a multicycle path. The enable is the only logic in front of these
+  // flops, and the macro holds its data until its next read.
+  logic [1:0]  read_settling;
+  logic [1:0]  read_landing;
   logic [63:0] capture_0;
   logic [63:0] capture_1;
 
-  always_ff @(posedge clk_solve) begin
-    capture_0 <= macro_dout_0;
-    capture_1 <= macro_dout_1;
-  end
-
-  // data_macro changes on the capture edge, so a word stays selected until
-  // the next read's data replaces it
   always_ff @(posedge clk_solve or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      read_macro <= 1'b0;
+      read_settling <= 2'b00;
+      read_landing <= 2'b00;
       data_macro <= 1'b0;
     end
     else begin
-      if (macro_read[0]) begin
-        read_macro <= 1'b0;
+      read_settling <= macro_read & macro_enable;
+      read_landing <= read_settling;
+      if (read_landing[0]) begin
+        data_macro <= 1'b0;
       end
-      else if (macro_read[1]) begin
-        read_macro <= 1'b1;
+      else if (read_landing[1]) begin
+        data_macro <= 1'b1;
       end
-      data_macro <= read_macro;
     end
+  end
+
+  always_ff @(posedge clk_solve) begin
+    if (read_landing[0]) begin
+      capture_0 <= macro_dout_0;
+    end
+    if (read_landing[1]) begin
+      capture_1 <= macro_dout_1;
+    end
+  end
+
+  // The multicycle path holds only while a macro takes no access in the
+  // cycle after a read, so that its output stays put until the capture
+  for (genvar macro = 0; macro < 2; macro++) begin : g_read_check
+    assert property (@(posedge clk_solve) disable iff (!rst_core_n || scan_en)
+                     (macro_read[macro] & macro_enable[macro]) |=> !macro_enable[macro]);
   end
 
   assign decode_data = data_macro ? capture_1 : capture_0;

@@ -177,15 +177,17 @@ module dtsp_solve #(
   always_ff @(posedge clk_solve or negedge rst_core_n) begin
     if (!rst_core_n) begin
       valid_1 <= 1'b0;
-      offset_read <= 1'b0;
-      offset_word <= 12'd0;
     end
     else begin
       valid_1 <= bin_accept;
-      offset_read <= bin_accept & (bin_count[1:0] == 2'd0);
-      offset_word <= bin_count[13:2];
     end
   end
+
+  // An offset word is read in the cycle in which its first bin is accepted,
+  // because the read takes two cycles to land and stage 4 of that bin takes
+  // the lane three edges later
+  assign offset_read = bin_accept & (bin_count[1:0] == 2'd0);
+  assign offset_word = bin_count[13:2];
 
   always_ff @(posedge clk_solve) begin
     anti_stokes_1 <= {corr_data_0[37], corr_data_0} + {corr_data_1[37], corr_data_1};

@@ -51,38 +51,51 @@ foreach macro $macros {
   if {[catch {
     set dout [get_pins $macro/A_DOUT*]
 
-    # Read data should go straight into a flop. A repeater that the repair
-    # put on the pin is followed, and any other cell counts as logic.
+    # Read data should go into a flop with at most two cells of logic in
+    # front, which synthesis may need for the load enable of a capture that
+    # holds its word between reads. Repeaters on the way are followed.
     set captures {}
     set count(direct) 0
     set count(repeated) 0
     set count(logic) 0
     foreach pin $dout {
-      set pending [get_nets -quiet -of_objects $pin]
-      if {![llength $pending]} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net]} {
         error "[get_full_name $pin] is not connected"
       }
-      set kind direct
-      set found 0
+      set pending [list [list $net direct 0]]
+      set reached {}
       while {[llength $pending]} {
-        set pending [lassign $pending net]
+        set pending [lassign $pending item]
+        lassign $item net kind depth
         foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
           set cell [get_property $load instance]
+          set outputs [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "direction == output"]]
           if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-            set kind repeated
-            lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-          } elseif {[get_property $cell is_sequential] && [get_property $load lib_pin_name] eq "D"} {
-            lappend captures [get_full_name $cell]
-            set found 1
-          } elseif {[llength [get_pins -quiet -of_objects $cell -filter "direction == output"]]} {
-            set kind logic
+            foreach output $outputs {
+              lappend pending [list $output [expr {$kind eq "direct" ? "repeated" : $kind}] $depth]
+            }
+          } elseif {[get_property $cell is_sequential]} {
+            if {[get_property $load lib_pin_name] eq "D"} {
+              lappend captures [get_full_name $cell]
+              lappend reached $kind
+            }
+          } elseif {$depth < 2 && [get_property $cell ref_name] ne $sram_cell} {
+            foreach output $outputs {
+              lappend pending [list $output logic [expr {$depth + 1}]]
+            }
           }
         }
       }
-      if {!$found} {
+      if {![llength $reached]} {
         error "[get_full_name $pin] reaches no capture flop"
       }
-      incr count($kind)
+      foreach kind {direct repeated logic} {
+        if {$kind in $reached} {
+          incr count($kind)
+          break
+        }
+      }
     }
     row capture $macro - [llength [lsort -unique $captures]] $count(direct),$count(repeated),$count(logic) -
 

@@ -66,6 +66,13 @@ check slice_function       signoff_level dtsp_slice --only lock,design,bench,cov
 check regfile_bench        make regfile-bench
 check mutant_proofs_fails  make check-mutant-proofs-fails
 
+# The two-cycle SRAM reads: the assertions on every bench run, the proof of
+# the bank schedule, and the bad read schedules that each must refuse.
+check read_assertions      make read-assertions
+check read_assertions_bad  make check-read-assertions-fails
+check read_proof           make read-proof
+check read_proof_bad       make check-read-proof-fails
+
 # -----------------------------------------------------------------------------
 # Slice flow through global placement, its gate and its equivalence
 # -----------------------------------------------------------------------------
@@ -83,6 +90,8 @@ check floorplan_fails      make check-floorplan-fails
 
 check slice_early          signoff_level dtsp_slice --early build/dtsp_slice/3_scan.def --out "$OUT/slice_early"
 check top_early            signoff_level dtsp_top   --early build/dtsp_top/synth/dtsp_top.v --out "$OUT/top_early"
+check slice_early_100mhz   signoff_level dtsp_slice_100mhz --early build/dtsp_slice/3_scan.def --out "$OUT/slice_early_100mhz"
+check top_early_100mhz     signoff_level dtsp_top_100mhz   --early build/dtsp_top/synth/dtsp_top.v --out "$OUT/top_early_100mhz"
 
 # -----------------------------------------------------------------------------
 # Own checks on bad inputs

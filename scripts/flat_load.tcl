@@ -49,5 +49,16 @@ foreach corner $corners {
 # are only timed once the parasitics are read anew.
 set clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+
+# Exceptions of the slice name its own cells, which the top's constraints
+# cannot, since the top is signed off with the slice as an abstract. Each
+# instance takes them under its path.
+if {[info exists ::env(SLICE_EXCEPTIONS)] && $::env(SLICE_EXCEPTIONS) ne ""} {
+  foreach slice $slices {
+    set slice_path $slice/
+    source $::env(SLICE_EXCEPTIONS)
+  }
+}
+
 set_propagated_clock [all_clocks]
 read_top_parasitics

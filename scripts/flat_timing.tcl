@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] flat_load.tcl]
 
 set out [open $::env(TIMING_TABLE) w]
 puts $out "corner\tcheck\tworst_ns\ttotal_ns\tfailing\tstartpoint\tendpoint"
+puts $out "-\tperiod\t[get_property [get_clocks clk_core] period]\t-\t-\t-\t-"
 foreach corner $corners {
   foreach {check delay} {setup max hold min} {
     set paths [find_timing_paths -path_delay $delay -scene $corner -group_path_count 100000 \

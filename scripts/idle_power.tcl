@@ -25,6 +25,19 @@ if {$::env(TOP_SPEF) ne ""} {
 }
 read_sdc $::env(SDC_FILE)
 
+# The workload runs at the period of clk_core that the constraints give. A
+# session without a dump reports that period alone.
+set core_clock [get_clocks -quiet clk_core]
+if {[llength $core_clock] != 1} {
+  error "no clk_core clock in $::env(SDC_FILE)"
+}
+set period_file [open $::env(OUT_DIR)/period.txt w]
+puts $period_file [get_property $core_clock period]
+close $period_file
+if {$::env(VCD_FILE) eq ""} {
+  exit
+}
+
 # A netlist without a tree drives thousands of clock pins from each gate.
 # Its clocks stay ideal, at the clock slew limit of the typical corner, to
 # avoid charging every flop with the internal power of a very slow edge.

@@ -21,10 +21,34 @@ proc rise_arrival {corner pin} {
 # Sinks
 # ----------------------------------------------------------------------------
 
-set sinks [all_registers -clock clk_core -edge_triggered -clock_pins]
+set period [get_property [get_clocks clk_core] period]
+puts $out "period\t-\tclk_core\t$period\t-\t-"
+
+# The SRAM macros' clock pins are core sinks too. The timer counts them among
+# the registers, and any that it leaves out are still taken by name, so that
+# a change of its rules cannot drop them from the skew unseen.
+set macro_pins {}
+foreach macro [get_cells -quiet -hierarchical -filter "ref_name == $sram_cell"] {
+  lappend macro_pins [get_pins [get_full_name $macro]/A_CLK]
+}
+set macro_names [lmap pin $macro_pins { get_full_name $pin }]
+set listed 0
+set sinks {}
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+  if {[get_full_name $pin] in $macro_names} {
+    incr listed
+  } else {
+    lappend sinks $pin
+  }
+}
+puts $out "macros_listed\t-\tall_registers\t$listed\t[llength $macro_pins]\t-"
+
 foreach corner $corners {
   foreach pin $sinks {
     puts $out "sink\t$corner\t[get_full_name $pin]\t[join [rise_arrival $corner $pin] \t]\t-"
+  }
+  foreach pin $macro_pins {
+    puts $out "macro\t$corner\t[get_full_name $pin]\t[join [rise_arrival $corner $pin] \t]\t-"
   }
 }
 
@@ -92,4 +116,5 @@ foreach corner $corners {
 }
 
 close $out
-puts "trunk_timing: [llength $sinks] sinks, [llength $enables] enables at $corners"
+puts "trunk_timing: [llength $sinks] register sinks, [llength $macro_pins] macro clock pins\
+  ($listed of them among the registers), [llength $enables] enables at $corners"

@@ -1,23 +1,16 @@
 # ==============================================================================
-#  dtsp_slice.toml            Sign-off configuration of the slice partition
+#  dtsp_slice.toml            Sign-off of the slice partition, 85 MHz
 # ==============================================================================
 
-include = "signoff/dtsp_slice.limits.toml"
+include = ["signoff/dtsp_slice.limits.toml", "signoff/dtsp_slice.common.toml"]
 design  = "designs/dtsp_slice.json"
-
-# ------------------------------------------------------------------------------
-#  Views written by the flow
-# ------------------------------------------------------------------------------
-
-[files]
-synth = "build/dtsp_slice/synth/dtsp_slice.v"
-def   = "build/dtsp_slice/final/dtsp_slice.def"
-gds   = "build/dtsp_slice/final/dtsp_slice.gds"
 
 # ------------------------------------------------------------------------------
 #  Modes
 # ------------------------------------------------------------------------------
 
+# The functional mode's constraints are the grade's, and scan shift is the
+# same at both grades.
 [[mode]]
 name = "func"
 sdc  = ["constraints/dtsp_slice.func.sdc"]
@@ -27,7 +20,7 @@ name = "shift"
 sdc  = ["constraints/dtsp_slice.shift.sdc"]
 
 # ------------------------------------------------------------------------------
-#  Port budgets
+#  Port budgets of the grade
 # ------------------------------------------------------------------------------
 
 # The slice's pins face the top's transport flops. Inputs arrive up to 6.0 ns
@@ -41,60 +34,3 @@ input_ns = [0.1, 6.0]
 [[timing.port]]
 name      = ["corr_valid", "corr_data"]
 output_ns = [0.0, 7.0]
-
-# Scan pins: a nominal 2 ns in functional mode, where nothing they carry is
-# captured, and in shift mode the top's 20 ns plus the route across the strip.
-[[timing.port]]
-name      = ["scan_in"]
-modes     = ["func"]
-input_ns  = [0.0, 2.0]
-
-[[timing.port]]
-name      = ["scan_out"]
-modes     = ["func"]
-output_ns = [0.0, 2.0]
-
-[[timing.port]]
-name     = ["scan_in"]
-modes    = ["shift"]
-input_ns = [0.0, 30.0]
-
-[[timing.port]]
-name      = ["scan_out"]
-modes     = ["shift"]
-output_ns = [0.0, 30.0]
-
-# The trunk buffers drive the clock pin and channel repeaters drive the rest.
-# Each output sees one repeater or flop input and about 100 um of route.
-[[timing.port]]
-name   = ["clk_core"]
-driver = "sg13g2_buf_8"
-
-[[timing.port]]
-name    = ["*"]
-driver  = "sg13g2_buf_4"
-load_ff = 20.0
-
-# ------------------------------------------------------------------------------
-#  Macros
-# ------------------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
-
-# ------------------------------------------------------------------------------
-#  Scan
-# ------------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops and the four chains are inserted and stitched by the layout flow"
-
-# ------------------------------------------------------------------------------
-#  Power
-# ------------------------------------------------------------------------------
-
-[power]
-workload = "test=workload"

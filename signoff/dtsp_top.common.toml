@@ -1,18 +1,6 @@
 # ==============================================================================
-#  dtsp_top.common.toml       Sign-off settings of every top-level layout
+#  dtsp_top.common.toml       Sign-off settings of the top at both grades
 # ==============================================================================
-
-# ------------------------------------------------------------------------------
-#  Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/dtsp_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/dtsp_top.shift.sdc"]
 
 # ------------------------------------------------------------------------------
 #  Port budgets
@@ -91,10 +79,12 @@ load_ff = 20.0
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
+# The slice's run at the same grade must have passed.
 [[macro]]
-name = "dtsp_slice"
-lef  = "build/dtsp_slice/abstract/dtsp_slice.lef"
-gds  = "build/dtsp_slice/final/dtsp_slice.gds"
+name   = "dtsp_slice"
+lef    = "build/dtsp_slice/abstract/dtsp_slice.lef"
+gds    = "build/dtsp_slice/final/dtsp_slice.gds"
+report = "build/signoff/$slice_signoff/report.json"
 
 [macro.lib]
 slow    = "build/dtsp_slice/abstract/dtsp_slice_slow.lib"

@@ -1,9 +1,26 @@
 # ==============================================================================
-#  dtsp_top.toml              Sign-off configuration of the top level
+#  dtsp_top.toml              Sign-off of the top level, 85 MHz
 # ==============================================================================
 
 include = ["signoff/dtsp_top.limits.toml", "signoff/dtsp_top.common.toml"]
 design  = "designs/dtsp_top.json"
+
+[vars]
+slice_signoff = "dtsp_slice"
+
+# ------------------------------------------------------------------------------
+#  Modes
+# ------------------------------------------------------------------------------
+
+# The functional mode's constraints are the grade's, and scan shift is the
+# same at both grades.
+[[mode]]
+name = "func"
+sdc  = ["constraints/dtsp_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dtsp_top.shift.sdc"]
 
 # ------------------------------------------------------------------------------
 #  Views written by the flow

@@ -1,0 +1,15 @@
+// ============================================================================
+// sram_box.sv
+// SRAM wrapper ports as a black box for proofs
+// ============================================================================
+
+module dtsp_sram_2048x64 (
+  input  logic        clk,
+  input  logic        men,
+  input  logic        wen,
+  input  logic        ren,
+  input  logic [10:0] addr,
+  input  logic [63:0] din,
+  output logic [63:0] dout
+);
+endmodule

@@ -1,0 +1,46 @@
+# ==============================================================================
+#  dtsp_top_100mhz.toml       Sign-off of the top level, 100 MHz
+# ==============================================================================
+
+include = ["signoff/dtsp_top_100mhz.limits.toml", "signoff/dtsp_top.common.toml"]
+design  = "designs/dtsp_top_100mhz.json"
+
+[vars]
+slice_signoff = "dtsp_slice_100mhz"
+
+# ------------------------------------------------------------------------------
+#  Modes
+# ------------------------------------------------------------------------------
+
+# The functional mode's constraints are the grade's, and scan shift is the
+# same at both grades.
+[[mode]]
+name = "func"
+sdc  = ["constraints/dtsp_top.func_100mhz.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dtsp_top.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+#  Views written by the flow
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/dtsp_top/synth/dtsp_top.v"
+def   = "build/dtsp_top/final/dtsp_top.def"
+gds   = "build/dtsp_top/final/dtsp_top.gds"
+
+# ------------------------------------------------------------------------------
+#  Probe bench
+# ------------------------------------------------------------------------------
+
+# The same bench with a probe bound into every SRAM macro: the ADC port to
+# bank write latency (at most 10 cycles) and bins preloaded near the ends of
+# their range. Sign-off's own bench may not reach inside the design.
+[[extra_bench]]
+top       = "dtsp_tb"
+files     = ["tb/dtsp_tb_pkg.sv", "tb/dtsp_tb_shots.sv", "tb/dtsp_tb_host.sv", "tb/dtsp_tb_ring.sv",
+             "tb/dtsp_tb.sv", "tb/dtsp_tb_probe.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=headroom", "+test=workload"]
