@@ -330,13 +330,14 @@ endef
         check-reset-xcheck-fails check-gated-flops-fails check-slice-utilization-fails \
         check-trunk-report-fails check-flat-timing-fails check-idle-power-fails scan-shift \
         check-scan-shift-fails tm2-spacing check-tm2-spacing-fails spare-report check-spare-report-fails \
-        check-outline-fails check-spare-stage-fails
+        check-outline-fails check-spare-stage-fails frozen-outline check-frozen-outline-fails
 
 own-checks: reset-xcheck reset-xcheck-netlist gated-flops slice-utilization trunk-report flat-timing idle-power \
-            scan-shift tm2-spacing spare-report
+            scan-shift tm2-spacing spare-report frozen-outline
 own-checks-fail: check-reset-xcheck-fails check-gated-flops-fails check-slice-utilization-fails \
                  check-trunk-report-fails check-flat-timing-fails check-idle-power-fails check-scan-shift-fails \
-                 check-tm2-spacing-fails check-spare-report-fails check-outline-fails check-spare-stage-fails
+                 check-tm2-spacing-fails check-spare-report-fails check-outline-fails check-spare-stage-fails \
+                 check-frozen-outline-fails
 
 # Four-state reset
 XCHECK_NETLISTS ?= $(TOP)/synth/dtsp_top.v $(SLICE)/synth/dtsp_slice.v
@@ -590,6 +591,31 @@ check-outline-fails:
 	@grep -q 'labels outside' $(CHECKS)/outline_bad.log || \
 	  { echo "check-outline-fails: the label outside was not reported"; exit 1; }
 
+# Release 1.2 outline and pins
+FROZEN_OUTLINE  := tests/cases/outline_release_1_2
+FROZEN_CASES    := $(CHECKS)/frozen_outline
+CHECK_FROZEN    := python3 scripts/check_frozen_outline.py
+frozen-outline:
+	status=0; \
+	$(CHECK_FROZEN) $(FROZEN_OUTLINE)/dtsp_slice.tsv $(SLICE)/final/dtsp_slice.def || status=1; \
+	$(CHECK_FROZEN) $(FROZEN_OUTLINE)/dtsp_top.tsv $(TOP)/final/dtsp_top.def || status=1; \
+	exit $$status
+
+# The small case must pass as written, and fail with one pin moved by a
+# track and with the die grown by a row.
+check-frozen-outline-fails:
+	@mkdir -p $(FROZEN_CASES)
+	$(CHECK_FROZEN) $(FROZEN_OUTLINE)/outline_case.tsv $(FROZEN_OUTLINE)/outline_case.def
+	@for change in pin_moved die_grown; do \
+	  sed -f $(FROZEN_OUTLINE)/$$change.sed $(FROZEN_OUTLINE)/outline_case.def > $(FROZEN_CASES)/$$change.def; \
+	  if cmp -s $(FROZEN_OUTLINE)/outline_case.def $(FROZEN_CASES)/$$change.def; then \
+	    echo "check-frozen-outline-fails: $$change.sed changed nothing"; exit 1; fi; \
+	done
+	$(call expect_failure,frozen_outline_pin_bad,$(CHECK_FROZEN) $(FROZEN_OUTLINE)/outline_case.tsv \
+	  $(FROZEN_CASES)/pin_moved.def,pin acq_code moved by (0.000, 0.420) um)
+	$(call expect_failure,frozen_outline_die_bad,$(CHECK_FROZEN) $(FROZEN_OUTLINE)/outline_case.tsv \
+	  $(FROZEN_CASES)/die_grown.def,die is 20.16 x 18.9 um at (0, 0))
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -599,14 +625,16 @@ check-outline-fails:
 # the project's own checks at both grades with the bad cases that need them,
 # the assertion runs and proof of the two-cycle reads, and the hand-off
 # views. Every step runs; the target fails if any did.
+# SIGNOFF_FLAGS=--record renews the run records as the runs go.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	status=0; \
 	$(MAKE) slice top || status=1; \
-	signoff run signoff/dtsp_slice.toml || status=1; \
-	signoff run signoff/dtsp_top.toml || status=1; \
-	signoff run signoff/dtsp_slice_100mhz.toml || status=1; \
-	signoff run signoff/dtsp_top_100mhz.toml || status=1; \
+	signoff run signoff/dtsp_slice.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/dtsp_top.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/dtsp_slice_100mhz.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/dtsp_top_100mhz.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k own-checks GRADE=100mhz || status=1; \
 	$(MAKE) read-assertions read-proof || status=1; \

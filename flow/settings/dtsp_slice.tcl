@@ -12,11 +12,13 @@
 # scan flops, tree, hold and repair buffers, measured 1.54 on the first routed
 # slice, 285,570 of 186,048 um2 (1.14 at the first placement, before scan).
 # A band height given here fixes the outline, as it must be from RTL freeze
-# on.
+# on. Release 2.0 keeps the band of release 1.2 (343.34 um, an outline of
+# 1,608.96 x 1,636.74 um), so that the chip's floorplan does not change, and
+# its capture enables raise the utilization a little above the target.
 set target_utilization    0.52
 set utilization_tolerance 0.03
 set cell_area_growth      1.54
-set band_height           {}
+set band_height           343.34
 set macro_halo            10.0
 set macro_columns         2
 set macro_rows            2
