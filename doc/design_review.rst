@@ -388,3 +388,440 @@ its answer leaves the node and a clear needs a later packet. The register
 file's own bench drives that case. The timing figures of the review were
 estimates with lumped wires. The routed change was timed at sign-off (run r19).
 
+Review of the 100 MHz grade
+===========================
+
+Release 2.0 closes one layout of both levels at 10.0 ns and signs it off at
+85 MHz and at 100 MHz (Melfort-DTSP Specification, section 15, with sections
+4, 5, 9, 11 and 13, and Melfort-DTSP Interface, sections 1.1, 2 and 6.4). The
+grade was reviewed against the requirements and the locked limits of both
+grades, which differ only in the period and setup uncertainty of
+``clk_core``. Concrete cases were worked through the sign-off, trunk, bank and
+bus reports of release 1.2 at 85 MHz and through the stage reports and
+sign-off timing of the first layout closed at 10 ns (run r21). A figure at
+10 ns derived from an 85 MHz measurement is an estimate, and a figure of the
+first 10 ns layout is measured on that layout. The faults found are given
+below, each with the fix made for release 2.0 or the reason for none, and the
+run or check that covers it on the layout with the two-cycle reads (run r22).
+A figure that those runs produced but that is not recorded here is marked as
+such.
+
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| Id   | Failing case                   | Severity | Fix                                    | Covered by                     |
++======+================================+==========+========================================+================================+
+| G1   | Every macro read fails at 10   | high     | Accepted, with another fix. The clock  | r22 sign-off at 100 MHz: slice |
+|      | ns. Release 1.2 measured       |          | offset was not taken. Every SRAM read, | setup +1.628 ns (r21 -0.179    |
+|      | +1.491 ns (slice sign-off) and |          | at the banks and at the offset macros, | ns), top +1.566 ns (r21 -0.268 |
+|      | +1.441 ns (bank report) at the |          | has two cycles, with enabled capture   | ns). r22 flow after routing:   |
+|      | banks, +1.372 and +1.350 ns at |          | flops and a multicycle path whose      | slice +1.111 ns, top +1.248    |
+|      | the offset macros, about       |          | reason is the RTL assertion and the    | ns. make read-assertions and   |
+|      | -0.22, -0.27, -0.34 and -0.36  |          | proof of G5 (Melfort-DTSP              | make read-proof (G5).          |
+|      | ns at 10 ns (estimate, with    |          | Specification, section 15.3). The      |                                |
+|      | about 9.0 ns from clock to     |          | macro clock pins stay on the tree as   |                                |
+|      | ``A_DOUT`` in the slow Liberty |          | built.                                 |                                |
+|      | model and 9.48 ns after        |          |                                        |                                |
+|      | derate). The first layout      |          |                                        |                                |
+|      | closed at 10 ns measures       |          |                                        |                                |
+|      | -0.179 ns at the slice (256    |          |                                        |                                |
+|      | endpoints) and -0.268 ns at    |          |                                        |                                |
+|      | the top (128) in sign-off, and |          |                                        |                                |
+|      | the top sees the slice as a    |          |                                        |                                |
+|      | minimum period of 10.258 ns.   |          |                                        |                                |
+|      | The plan sets the advance      |          |                                        |                                |
+|      | against the registers of the   |          |                                        |                                |
+|      | region, but a read sees only   |          |                                        |                                |
+|      | ``A_CLK`` against its own      |          |                                        |                                |
+|      | capture flops. The tree        |          |                                        |                                |
+|      | builder put those flops ahead  |          |                                        |                                |
+|      | of ``A_CLK`` by 0.08 ns        |          |                                        |                                |
+|      | (release 1.2 slice), 0.17 ns   |          |                                        |                                |
+|      | (first 10 ns slice) and 0.39   |          |                                        |                                |
+|      | ns (first 10 ns top), so a     |          |                                        |                                |
+|      | fixed advance of 0.40 to 0.45  |          |                                        |                                |
+|      | ns leaves a slack that moves   |          |                                        |                                |
+|      | by 0.3 ns from one build to    |          |                                        |                                |
+|      | the next.                      |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| G2   | The plan's reading of the      | medium   | Closed without action. No macro pin is | Trunk report at 100 MHz on     |
+|      | release 1.2 trees is right. In |          | moved, so neither the loaded level 4   | r22: SRAM clock pins at 2.540  |
+|      | the slice, the path to the     |          | net nor the lost pessimism removal     | to 2.653 ns, registers at      |
+|      | ``A_CLK`` of ``u_bank_2``      |          | arises.                                | 2.467 to 2.713 ns (slow        |
+|      | (1.064 ns) passes rising nets  |          |                                        | corner).                       |
+|      | at 0.861 ns (level 5, 0.20 ns  |          |                                        |                                |
+|      | ahead) and 0.681 ns (level 4,  |          |                                        |                                |
+|      | 0.38 ns ahead), and the gate   |          |                                        |                                |
+|      | output at 0.164 ns. In the     |          |                                        |                                |
+|      | solve region every net between |          |                                        |                                |
+|      | the gate output (1.494 ns) and |          |                                        |                                |
+|      | the leaf inverter (2.482 ns)   |          |                                        |                                |
+|      | is inverted. Two costs are     |          |                                        |                                |
+|      | missing. A level 4 net of the  |          |                                        |                                |
+|      | slice drives four buffers with |          |                                        |                                |
+|      | 140 fF and about a sixteenth   |          |                                        |                                |
+|      | of the slice's sinks, so a     |          |                                        |                                |
+|      | macro pin and its route hung   |          |                                        |                                |
+|      | on it after the tree is built  |          |                                        |                                |
+|      | delay every other sink below   |          |                                        |                                |
+|      | it. A branch of its own from   |          |                                        |                                |
+|      | the solve gate moves the       |          |                                        |                                |
+|      | common point with the capture  |          |                                        |                                |
+|      | flops from the level 3 buffer  |          |                                        |                                |
+|      | (0.215 ns of clock             |          |                                        |                                |
+|      | reconvergence pessimism        |          |                                        |                                |
+|      | removed) to the gate output    |          |                                        |                                |
+|      | (about 0.14 ns), which takes   |          |                                        |                                |
+|      | about 0.07 ns from the +0.22   |          |                                        |                                |
+|      | to +0.29 ns planned at the     |          |                                        |                                |
+|      | offset macros.                 |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| G3   | The trunk report's skew is the | high     | Closed without action. With no advance | Trunk report at 100 MHz on     |
+|      | spread of late arrivals over   |          | the skew is the tree's own, and the    | r22: skew 0.245 ns (slow) and  |
+|      | all core sinks, and it counts  |          | target of 0.7 ns holds with the 18     | 0.210 ns (fast) over all core  |
+|      | the 18 ``A_CLK`` pins (15,287  |          | SRAM clock pins counted.               | sinks, with exactly 18 SRAM    |
+|      | sinks in release 1.2). That    |          |                                        | clock pins among them, and the |
+|      | spread is 0.217 ns at the slow |          |                                        | slice entries within 0.100 and |
+|      | corner and 0.243 ns at the     |          |                                        | 0.105 ns.                      |
+|      | fast corner, with the macros   |          |                                        |                                |
+|      | already at its early end       |          |                                        |                                |
+|      | (offset macros at 2.507 ns,    |          |                                        |                                |
+|      | earliest sink at 2.500 ns). An |          |                                        |                                |
+|      | offset macro advanced by 0.45  |          |                                        |                                |
+|      | ns gives 0.66 ns, inside 0.7   |          |                                        |                                |
+|      | ns by 0.04 ns. On the first 10 |          |                                        |                                |
+|      | ns layout the tree alone has   |          |                                        |                                |
+|      | 0.385 ns at the slow corner,   |          |                                        |                                |
+|      | from an entry spread of 0.145  |          |                                        |                                |
+|      | ns and a spread of 1.02 to     |          |                                        |                                |
+|      | 1.26 ns inside the slice       |          |                                        |                                |
+|      | (0.056 ns in release 1.2), and |          |                                        |                                |
+|      | 0.385 + 0.40 = 0.79 ns misses  |          |                                        |                                |
+|      | the target. The plan's limit   |          |                                        |                                |
+|      | of 0.45 ns rests on the older  |          |                                        |                                |
+|      | tree.                          |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| G4   | The advance is buffer delay,   | low      | Closed without action. With no         | Hold in r22 sign-off at 100    |
+|      | which at the fast corner is    |          | advance, hold at the SRAM inputs and   | MHz: slice +0.096 ns, top      |
+|      | about half the slow figure     |          | at the capture flops is as in release  | +0.112 ns. Flat timing hold    |
+|      | (insertion 1.337 ns against    |          | 1.2, and the delay cell step of the    | +0.076 ns. The count of        |
+|      | 2.716 ns in release 1.2). An   |          | clock tree stage is unchanged.         | delayed SRAM inputs on r22 is  |
+|      | advance of 0.40 ns therefore   |          |                                        | not recorded here.             |
+|      | gains about 0.2 ns of hold at  |          |                                        |                                |
+|      | the macro inputs, where hold   |          |                                        |                                |
+|      | is checked at the fast corner. |          |                                        |                                |
+|      | The clock tree stage gives a   |          |                                        |                                |
+|      | delay cell to each macro input |          |                                        |                                |
+|      | with less than 0.15 ns of hold |          |                                        |                                |
+|      | (``macro_hold_margin``), 45    |          |                                        |                                |
+|      | per slice in release 1.2 and   |          |                                        |                                |
+|      | 53 on the first 10 ns layout,  |          |                                        |                                |
+|      | and the plan expects them to   |          |                                        |                                |
+|      | become unnecessary. Many will  |          |                                        |                                |
+|      | stay. Setup into the macro     |          |                                        |                                |
+|      | inputs falls from at least     |          |                                        |                                |
+|      | +8.354 ns at 85 MHz to about   |          |                                        |                                |
+|      | +6.2 ns at 10 ns, and hold at  |          |                                        |                                |
+|      | the capture flops falls by     |          |                                        |                                |
+|      | about 0.2 ns against about 3.3 |          |                                        |                                |
+|      | ns from clock to ``A_DOUT`` at |          |                                        |                                |
+|      | the fast corner (estimates).   |          |                                        |                                |
+|      | Both remain safe.              |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| G5   | The two-cycle read fits the    | medium   | Accepted, and the two-cycle read is    | make read-assertions (19 bench |
+|      | bank schedule with no cycle to |          | the fix of G1. The schedules of the    | runs at 10 ns, all pass), make |
+|      | spare. With ``READ_AHEAD`` of  |          | bank read and of the offset store's    | check-read-assertions-fails    |
+|      | two words, the read of word w  |          | decode and ring reads are worked       | (three bad cases), make        |
+|      | + 2 is loaded at the edge      |          | through (Melfort-DTSP Specification,   | read-proof (k-induction of the |
+|      | after the even bin of w, the   |          | section 15.3). The decode read of an   | bank property under three      |
+|      | macro reads at the next edge,  |          | offset word is issued without a        | stated assumptions,            |
+|      | the capture flop takes the     |          | register in the cycle that accepts the | successful) and make           |
+|      | word one edge later, and the   |          | word's first bin, so it lands for      | check-read-proof-fails. The    |
+|      | sum register needs it two      |          | stage 4 as before. The ring read waits | offset store has no proof. The |
+|      | edges after that. Capturing    |          | one cycle more in the new state        | probe bench's figure at 10 ns  |
+|      | one edge later uses that spare |          | SETTLE. The rule of no access in the   | is not recorded here.          |
+|      | cycle. It adds nothing to the  |          | cycle after a read is asserted in the  |                                |
+|      | ADC port to bank write path (7 |          | RTL of the accumulator and the offset  |                                |
+|      | and 8 cycles) and at most one  |          | store, not in the locked testbench.    |                                |
+|      | cycle to decode. The offset    |          | Neither the ADC port to bank write     |                                |
+|      | macros take their address      |          | path nor decode gains a cycle.         |                                |
+|      | without a register, and their  |          |                                        |                                |
+|      | read-ahead lies in the solve   |          |                                        |                                |
+|      | unit and the ring's read       |          |                                        |                                |
+|      | state, which the plan does not |          |                                        |                                |
+|      | work through. The plan also    |          |                                        |                                |
+|      | puts the proving assertion in  |          |                                        |                                |
+|      | the testbench, which is locked |          |                                        |                                |
+|      | from this release on.          |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| G6   | The 16-stage division rests on | medium   | Accepted. The division keeps 8 stages  | r22: top +1.248 ns after       |
+|      | an estimate that the first 10  |          | of two steps, and no multicycle path   | routing, top sign-off +1.566   |
+|      | ns layout does not bear out.   |          | from GAMMA is added. The gap of 0.345  | ns at 100 MHz, flat timing     |
+|      | With 8 stages its worst        |          | ns between flat timing and the top's   | +1.215 ns with the worst path  |
+|      | divider path has +0.561 ns at  |          | sign-off on the divider was not        | in a slice's correlator (make  |
+|      | 10 ns in the top's own final   |          | explained and stays open, well inside  | own-checks GRADE=100mhz).      |
+|      | timing, from the START copy of |          | the margins of r22.                    |                                |
+|      | GAMMA into the first           |          |                                        |                                |
+|      | remainder, and +0.696 ns       |          |                                        |                                |
+|      | inside the divider. The        |          |                                        |                                |
+|      | estimate of -0.41 ns comes     |          |                                        |                                |
+|      | from flat timing at 85 MHz     |          |                                        |                                |
+|      | (+1.303 ns, ``divide_low`` to  |          |                                        |                                |
+|      | ``divide_remainder``), which   |          |                                        |                                |
+|      | took 0.345 ns more than the    |          |                                        |                                |
+|      | top's sign-off (+1.648 ns) on  |          |                                        |                                |
+|      | a path entirely inside the     |          |                                        |                                |
+|      | top. That gap is not           |          |                                        |                                |
+|      | explained. The change costs    |          |                                        |                                |
+|      | about 520 flops and 8 cycles.  |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| G7   | The correlation legs into the  | medium   | Risk kept. No register stage was added | r22: -1.495 ns at detail       |
+|      | channel sums are not a pass of |          | ahead of the channel sums, and the     | placement before repair,       |
+|      | +0.05 ns but a repair case. On |          | legs are closed by the repair of the   | +1.300 ns at global route, top |
+|      | the first 10 ns layout they    |          | flow.                                  | +1.248 ns after routing. Flat  |
+|      | had -1.142 ns at detail        |          |                                        | timing at 100 MHz, +1.215 ns   |
+|      | placement (ideal clocks,       |          |                                        | over all paths.                |
+|      | before repair), through a      |          |                                        |                                |
+|      | ripple of about 40 AND-OR      |          |                                        |                                |
+|      | cells in the 39-bit sum, and   |          |                                        |                                |
+|      | about +0.72 ns after the clock |          |                                        |                                |
+|      | tree stage's repair. Flat      |          |                                        |                                |
+|      | timing took 0.40 ns more than  |          |                                        |                                |
+|      | the top's sign-off on this     |          |                                        |                                |
+|      | class in release 1.2 (+2.166   |          |                                        |                                |
+|      | ns against +1.762 ns in the    |          |                                        |                                |
+|      | bus report), so about +0.3 ns  |          |                                        |                                |
+|      | remains in flat timing         |          |                                        |                                |
+|      | (estimate).                    |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| G8   | The other classes at 10 ns, as | low      | Risk kept as stated. The capture flops | r22 sign-off at 100 MHz (slice |
+|      | the estimate of release 1.2    |          | were not delayed, so these classes     | +1.628 ns, top +1.566 ns) and  |
+|      | less 1.711 ns: correlator      |          | keep their margin.                     | at 85 MHz (slice +2.685 ns,    |
+|      | stages +0.36 ns, accumulator   |          |                                        | top +3.277 ns), and flat       |
+|      | add +0.58 ns, attenuation term |          |                                        | timing at 100 MHz (+1.215 ns   |
+|      | +1.05 ns, recovery from        |          |                                        | setup, +0.076 ns hold).        |
+|      | ``rst_core_n`` in the slice    |          |                                        |                                |
+|      | +0.58 ns (+0.731 ns measured   |          |                                        |                                |
+|      | in the first 10 ns slice       |          |                                        |                                |
+|      | sign-off), slice outputs +1.1  |          |                                        |                                |
+|      | ns, bin streams +6.8 ns, bin   |          |                                        |                                |
+|      | controls +5.9 ns,              |          |                                        |                                |
+|      | ``dec_start`` +5.6 ns and the  |          |                                        |                                |
+|      | corridor legs of the           |          |                                        |                                |
+|      | correlation buses over +4.3    |          |                                        |                                |
+|      | ns. All are positive, but the  |          |                                        |                                |
+|      | first two are within 0.6 ns    |          |                                        |                                |
+|      | and would fail if the capture  |          |                                        |                                |
+|      | flops were delayed instead of  |          |                                        |                                |
+|      | the macros advanced.           |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| G9   | The far enable closes. Release | low      | Accepted. Sections 13 and 15.3 of the  | Trunk report at 100 MHz on     |
+|      | 1.2 measured +5.957 ns to the  |          | Melfort-DTSP Specification give the    | r22: +5.103 ns to the gate of  |
+|      | gate of ``u_slice_3``, with    |          | measured figure.                       | u_slice_2, hold at least       |
+|      | the enable at 6.774 ns through |          |                                        | +0.633 ns.                     |
+|      | six cells and the gate clock   |          |                                        |                                |
+|      | 1.253 ns ahead of the          |          |                                        |                                |
+|      | sequencer flop's. In one cycle |          |                                        |                                |
+|      | of 10 ns that is +4.25 ns      |          |                                        |                                |
+|      | (estimate). On the first 10 ns |          |                                        |                                |
+|      | layout the launch clock is at  |          |                                        |                                |
+|      | 2.76 ns and the entry of       |          |                                        |                                |
+|      | ``u_slice_2`` at 1.24 ns, 1.5  |          |                                        |                                |
+|      | ns early, so about +4.0 ns.    |          |                                        |                                |
+|      | The plan gives about 4.7 ns in |          |                                        |                                |
+|      | section 13 and +4.2 ns in      |          |                                        |                                |
+|      | section 15.3.                  |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| G10  | Sign-off counts the port       | low      | Accepted. The Melfort-DTSP             | Port budgets and clock check   |
+|      | delays from the register whose |          | Specification (section 13) and the     | of the top's sign-off at both  |
+|      | clock arrival is nearest the   |          | Melfort-DTSP Interface (section 2) say | grades. r22 top setup +1.566   |
+|      | mean over all ``clk_core``     |          | that the budgets count from the        | ns and hold +0.112 ns at 100   |
+|      | registers of the level         |          | register nearest the mean arrival over | MHz. The clock check's own     |
+|      | (macros, slices and clock      |          | the level's registers, as the          | figures on r22 are not         |
+|      | gates left out), not from the  |          | ``at_mean_arrival`` helper of the      | recorded here.                 |
+|      | mean over the port's own       |          | constraints chooses it.                |                                |
+|      | registers, as the Melfort-DTSP |          |                                        |                                |
+|      | Interface (section 2) and      |          |                                        |                                |
+|      | section 13 say. On release 1.2 |          |                                        |                                |
+|      | the laser flops see 2.404 ns   |          |                                        |                                |
+|      | against a mean of 2.413 ns, so |          |                                        |                                |
+|      | the figures hold: the ADC      |          |                                        |                                |
+|      | inputs keep about +3.65 ns of  |          |                                        |                                |
+|      | 4.4 ns and the laser outputs   |          |                                        |                                |
+|      | about +1.75 ns of 3.2 ns       |          |                                        |                                |
+|      | (estimates), and ADC hold      |          |                                        |                                |
+|      | (+0.331 ns at the fast corner) |          |                                        |                                |
+|      | does not change. The clock     |          |                                        |                                |
+|      | check holds the port registers |          |                                        |                                |
+|      | to 3% of the period from the   |          |                                        |                                |
+|      | mean, 0.30 ns at 10 ns. The    |          |                                        |                                |
+|      | macro advance does not move    |          |                                        |                                |
+|      | the mean.                      |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| G11  | Every crossing bound in the    | medium   | Open, a documented risk. No run was    | make read-assertions runs all  |
+|      | top's crossing constraints is  |          | added. Three of the twelve top runs    | twelve top runs at 10 ns, and  |
+|      | one ``clk_core`` period and    |          | (reflectors, offsets, settings) take   | they pass. No run covers the   |
+|      | tightens to 10 ns, and none    |          | ``clk_host`` and ``clk_ring`` off the  | other phases.                  |
+|      | loosens. The tightest, through |          | integer ratios, and the other nine     |                                |
+|      | a scan lockup latch, had       |          | keep one phase.                        |                                |
+|      | +3.948 ns at 85 MHz, about     |          |                                        |                                |
+|      | +2.2 ns at 10 ns (estimate).   |          |                                        |                                |
+|      | The testbench makes            |          |                                        |                                |
+|      | ``clk_core`` from              |          |                                        |                                |
+|      | ``+period_ns`` and             |          |                                        |                                |
+|      | ``clk_host`` and ``clk_ring``  |          |                                        |                                |
+|      | at 20 and 40 ns with first     |          |                                        |                                |
+|      | edges at 3.001 and 7.003 ns,   |          |                                        |                                |
+|      | so at 10 ns the ratios are     |          |                                        |                                |
+|      | exactly 2 and 4, and every     |          |                                        |                                |
+|      | ``clk_host`` edge falls 1.999  |          |                                        |                                |
+|      | ns before a ``clk_core`` edge  |          |                                        |                                |
+|      | for the whole run. Nine of the |          |                                        |                                |
+|      | twelve top runs then try the   |          |                                        |                                |
+|      | synchronizers at one phase     |          |                                        |                                |
+|      | only.                          |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| G12  | The grade's bench never runs   | high     | Accepted. The 100 MHz configurations   | dtsp_slice_100mhz sign-off on  |
+|      | at 10 ns. Both top             |          | name design descriptions of their own, | r22: SIGNOFF PASS, 29 passed.  |
+|      | configurations name            |          | with ``clk_core`` at 10.0 ns.          | make read-assertions (the      |
+|      | ``designs/dtsp_top.json``, and |          |                                        | bench at 10 ns on the RTL).    |
+|      | both slice configurations      |          |                                        | The result of the whole        |
+|      | ``designs/dtsp_slice.json``,   |          |                                        | dtsp_top_100mhz sign-off is    |
+|      | whose ``clk_core`` has a       |          |                                        | not recorded here.             |
+|      | period and target of 11.764    |          |                                        |                                |
+|      | ns. The command passes the     |          |                                        |                                |
+|      | design's first clock to the    |          |                                        |                                |
+|      | bench as ``+period_ns``, so    |          |                                        |                                |
+|      | the bench, gate simulations,   |          |                                        |                                |
+|      | coverage, mutants and the      |          |                                        |                                |
+|      | activity for power and IR drop |          |                                        |                                |
+|      | of the 100 MHz sign-off run at |          |                                        |                                |
+|      | 85 MHz, and its profile figure |          |                                        |                                |
+|      | is that of 85 MHz. The first   |          |                                        |                                |
+|      | sign-off runs at 10 ns ran     |          |                                        |                                |
+|      | timing only.                   |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| G13  | The project's own checks never | high     | Accepted. make own-checks              | make own-checks GRADE=100mhz   |
+|      | run at 10 ns. make signoff     |          | ``GRADE=100mhz`` runs the project's    | on r22: flat timing, trunk     |
+|      | calls make own-checks twice,   |          | own checks with the grade's            | report and idle power (G6, G9, |
+|      | the second time with           |          | constraints.                           | G17). The bank and bus report  |
+|      | ``GRADE=100mhz``, but no rule  |          |                                        | figures at 100 MHz are not     |
+|      | reads ``GRADE``. The trunk,    |          |                                        | recorded here.                 |
+|      | flat timing, bank, bus and     |          |                                        |                                |
+|      | idle power scripts all default |          |                                        |                                |
+|      | to the 85 MHz top constraints  |          |                                        |                                |
+|      | and write to the same folder,  |          |                                        |                                |
+|      | so the enable slack in one 10  |          |                                        |                                |
+|      | ns cycle, flat timing, the     |          |                                        |                                |
+|      | bank and bus reports and the   |          |                                        |                                |
+|      | idle share at 100 MHz are      |          |                                        |                                |
+|      | never measured.                |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| G14  | On the first 10 ns layout      | medium   | Accepted. The trunk script gives a     | Electrical check of the        |
+|      | ``trunk_hop_0`` drives 9 loads |          | channel with more taps than its hop    | dtsp_top_100mhz sign-off,      |
+|      | against the kit's fanout limit |          | can drive beside the next hop and the  | whose result on r22 is not     |
+|      | of 8, in both modes and at     |          | slice entry a branch buffer. On r22    | recorded here.                 |
+|      | every corner of the top's      |          | ``trunk_hop_0`` is back at 8 loads, so |                                |
+|      | sign-off. The plan adds clock  |          | no branch was built. No clock branch   |                                |
+|      | branches for the offset        |          | is built for the offset macros.        |                                |
+|      | macros.                        |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| G15  | At 100 MHz decode gives 50 M   | medium   | Open, a documented risk. The           | Workload and stall runs at 10  |
+|      | words/s, exactly the host      |          | Melfort-DTSP Specification (section    | ns pass in make                |
+|      | port's rate. The host side     |          | 13) and the Melfort-DTSP Interface     | read-assertions with           |
+|      | takes a word in every          |          | (section 4.1) state that at 100 MHz    | ``host_ready`` as the bench    |
+|      | ``clk_host`` cycle with a word |          | the stream keeps up only while         | drives it. The profile figure  |
+|      | and ``host_ready`` high, so    |          | ``host_ready`` stays high.             | at 10 ns is not recorded here. |
+|      | the stream keeps up only while |          |                                        |                                |
+|      | ``host_ready`` stays high.     |          |                                        |                                |
+|      | Each ``clk_host`` cycle with   |          |                                        |                                |
+|      | ``host_ready`` low costs about |          |                                        |                                |
+|      | two ``clk_core`` cycles, so    |          |                                        |                                |
+|      | the margin of about 500 cycles |          |                                        |                                |
+|      | allows about 250 such cycles   |          |                                        |                                |
+|      | per profile (estimate). The    |          |                                        |                                |
+|      | profile limit of 17,000 cycles |          |                                        |                                |
+|      | can be met only with a host    |          |                                        |                                |
+|      | that holds ``host_ready`` high |          |                                        |                                |
+|      | during decode.                 |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| G16  | No stage is added to the       | low      | Accepted. Decode gains no cycle, since | Workload run: 16,491 cycles at |
+|      | acquisition path, which stays  |          | the division keeps 8 stages, no        | 85 MHz (r17, kept by release   |
+|      | at 7 and 8 cycles of 10 at     |          | correlation stage is added and the     | 1.2). At 10 ns it passes its   |
+|      | both grades. The decode        |          | offset word lands as before. The       | check of 17,000 cycles in make |
+|      | changes add 8 cycles for the   |          | Melfort-DTSP Specification (section    | read-assertions, with the      |
+|      | division, 1 for an extra       |          | 5.2) gives 16,493 cycles at 85 MHz and | figure not recorded here.      |
+|      | correlation stage and at most  |          | 16,494 at 100 MHz (estimate), and no   |                                |
+|      | 1 for a two-cycle read, so the |          | other total.                           |                                |
+|      | profile goes from 16,491       |          |                                        |                                |
+|      | cycles (release 1.1 at 85 MHz) |          |                                        |                                |
+|      | to at most 16,501 against      |          |                                        |                                |
+|      | 17,000. The plan gives 16,499  |          |                                        |                                |
+|      | and 16,500 in sections 5.2 and |          |                                        |                                |
+|      | 15.3 and 16,501 and 16,502 in  |          |                                        |                                |
+|      | the table of section 5.2.      |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| G17  | Static IR drop and power grow  | low      | Partly covered. The idle share and the | make own-checks at both grades |
+|      | about as 100/85, to about      |          | slice power are measured at 100 MHz.   | on r22: idle share 10.6% at    |
+|      | 0.18% (top) and 0.03% (slice)  |          | IR drop at 100 MHz is not recorded     | 100 MHz and 10.8% at 85 MHz.   |
+|      | against 1.5% per level, and    |          | here.                                  | dtsp_slice_100mhz sign-off:    |
+|      | the idle share stays near the  |          |                                        | 10.663 mW. Flat timing in      |
+|      | 11.5% of release 1.2, since    |          |                                        | shift mode: +20.752 ns setup,  |
+|      | the ungated flops and the      |          |                                        | +0.076 ns hold.                |
+|      | trunk scale with the clock as  |          |                                        |                                |
+|      | acquisition does (estimates).  |          |                                        |                                |
+|      | The 85 MHz sign-off of the     |          |                                        |                                |
+|      | same GDS uses the 85 MHz       |          |                                        |                                |
+|      | constraints and port budgets   |          |                                        |                                |
+|      | of the slice (6.0 and 7.0 ns), |          |                                        |                                |
+|      | and its hold is that of the    |          |                                        |                                |
+|      | 100 MHz layout. Scan shift     |          |                                        |                                |
+|      | stays at 50 ns, with +16.66 ns |          |                                        |                                |
+|      | (slice) and +20.70 ns (top) of |          |                                        |                                |
+|      | setup and +0.108 and +0.127 ns |          |                                        |                                |
+|      | of hold at the fast corner on  |          |                                        |                                |
+|      | the first 10 ns layout.        |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| G18  | The block does not know its    | low      | Open, a documented risk. The           | Review of the text. Firmware   |
+|      | grade. At 100 MHz the floor of |          | Melfort-DTSP Interface (section 6.4)   | setting is outside the block.  |
+|      | 16,763 cycles (167.6 us at TD  |          | gives the firmware settings of each    |                                |
+|      | = 0) keeps only 16.7 km of     |          | grade, and ``FLOOR_USED`` shows only   |                                |
+|      | fiber clear, and a 20 km fiber |          | that the floor was used.               |                                |
+|      | needs ``SHOT_PERIOD`` of at    |          |                                        |                                |
+|      | least TD + 20,096 cycles (L =  |          |                                        |                                |
+|      | 64). ATTEN takes 0.85 of its   |          |                                        |                                |
+|      | 85 MHz value, and an offset    |          |                                        |                                |
+|      | table made for one grade is    |          |                                        |                                |
+|      | wrong at the other. Firmware   |          |                                        |                                |
+|      | that keeps its 85 MHz settings |          |                                        |                                |
+|      | decodes without any error bit. |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| G19  | In the release 1.2 slice the   | low      | Closed by the two-cycle read. Each     | r22 slice sign-off at 100 MHz: |
+|      | bank read passes a repair      |          | capture flop now has an enable         | worst setup +1.628 ns over all |
+|      | buffer of 0.106 ns             |          | multiplexer in front of it, and a      | paths. The bank report's       |
+|      | (``rebuffer1538``,             |          | repair buffer of about 0.1 ns on these | figures at 100 MHz are not     |
+|      | ``sg13g2_buf_1``) between      |          | nets is small against a read of two    | recorded here.                 |
+|      | ``A_DOUT`` and its capture     |          | cycles.                                |                                |
+|      | flop, while the plan says that |          |                                        |                                |
+|      | only the offset macros have    |          |                                        |                                |
+|      | one. The first 10 ns layout    |          |                                        |                                |
+|      | has none.                      |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+
+The review found the grade's limits locked as described, the nets of the
+slice and solve trees as the plan reads them, and the trunk report counting
+the 18 SRAM clock pins among the core sinks. The ports, the far enable, the
+crossings, the bin streams, IR drop and scan shift keep positive margins at
+10 ns by estimate. The plan was wrong in the quantity that sets the macro
+advance (G1), in the room left for it in the skew target (G3), in the fate of
+the SRAM input delay cells (G4) and in the need for the 16-stage division
+(G6), and the sign-off and the project's own checks of the grade did not yet
+run at 10 ns (G12, G13). No layout, sign-off or bench run was made for the
+review itself, and no target was relaxed.
+
+The grade was then closed with a two-cycle read for both SRAM read classes
+instead of the clock offset, and with the division left at 8 stages. On r22
+both levels have positive setup and hold at both grades in sign-off, and the
+slice's 100 MHz sign-off passes whole. The fanout fault of the trunk (G14) is
+fixed in the trunk script. Three rows stay open as documented risks: the
+synchronizer phases of the bench (G11), the host rate at 100 MHz (G15) and the
+firmware's knowledge of the grade (G18). The unexplained gap between flat
+timing and the top's sign-off (G6) also stays open.

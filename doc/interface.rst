@@ -16,6 +16,11 @@ registers, to the level that a testbench can check it. The design behind it is
 described in the Melfort-DTSP Specification. Cycle numbers count ``clk_core``
 cycles unless another clock is named.
 
+The block is made in two speed grades from one layout, with ``clk_core`` at
+85 MHz or at 100 MHz. The ports, the registers and every behaviour counted in
+cycles are the same at both grades. Section 6.4 gives what changes for
+firmware.
+
 
 1 Ports
 =======
@@ -33,8 +38,8 @@ asynchronously and released through a synchronizer in their domain.
 +----------------+-------+---------+----------+------------------------------------------------+
 | Port           | Dir   | Width   | Edge     | Description                                    |
 +================+=======+=========+==========+================================================+
-| ``clk_core``   | in    | 1       | west     | 85 MHz core clock, the converter's 170 MS/s    |
-|                |       |         |          | clock divided by two                           |
+| ``clk_core``   | in    | 1       | west     | core clock, the converter's sample clock       |
+|                |       |         |          | divided by two, 85 or 100 MHz by grade         |
 +----------------+-------+---------+----------+------------------------------------------------+
 | ``clk_host``   | in    | 1       | south    | 50 MHz host clock                              |
 +----------------+-------+---------+----------+------------------------------------------------+
@@ -46,6 +51,17 @@ asynchronously and released through a synchronizer in their domain.
 +----------------+-------+---------+----------+------------------------------------------------+
 | ``rst_ring_n`` | in    | 1       | south    | ring reset                                     |
 +----------------+-------+---------+----------+------------------------------------------------+
+
+The grades differ only in ``clk_core``, as given below. ``clk_host`` and
+``clk_ring`` are the same at both.
+
++--------------+------------------+----------------+----------------+----------------+
+| Grade        | ``clk_core``     | Period (ns)    | Converter      | Bin length     |
++==============+==================+================+================+================+
+| 85 MHz       | 85 MHz           | 11.764         | 170 MS/s       | 1.2 m          |
++--------------+------------------+----------------+----------------+----------------+
+| 100 MHz      | 100 MHz          | 10.0           | 200 MS/s       | 1.0 m          |
++--------------+------------------+----------------+----------------+----------------+
 
 1.2 Front end
 -------------
@@ -160,9 +176,14 @@ coordinates.
 2 Port timing
 =============
 
-The delays at the ports are given below, relative to the rising edge of the
-named clock at its port. The corners, on-chip variation and clock uncertainties
-are those of the Melfort-DTSP Specification, section 9.1.
+The delays at the ports are given below. Each counts from the rising edge of
+the named clock as it arrives at one register of the top level, the one whose
+arrival lies nearest the mean arrival over all the top level's registers of
+that clock (the slices, the macros and the clock gates left out), not from the
+clock pin. The chip's clock block must therefore expect the block's clock
+latency behind the pin (Melfort-DTSP Integration Notes, section 4.1). The corners, on-chip variation and clock uncertainties are those
+of the Melfort-DTSP Specification, section 9.1. The delays are the same at
+both grades.
 
 +--------------------------------+--------------+----------------------------------+
 | Ports                          | Clock        | Delay                            |
@@ -191,6 +212,21 @@ are those of the Melfort-DTSP Specification, section 9.1.
 +--------------------------------+--------------+----------------------------------+
 | ``scan_in``, ``scan_out``      | all at 50 ns | timed in the shift mode only     |
 +--------------------------------+--------------+----------------------------------+
+
+Because the ``clk_core`` delays do not scale with the period, the 100 MHz grade
+leaves less time inside the block, as listed below after the setup
+uncertainty of 3%. The host and ring ports keep their clocks and their time.
+
++--------------------------------+-------------------------------+-------------------------------+
+| Ports                          | 85 MHz                        | 100 MHz                       |
++================================+===============================+===============================+
+| ``adc_as_data``,               | 11.764 - 5.3 - 0.353 = 6.1 ns | 10.0 - 5.3 - 0.30 = 4.4 ns    |
+| ``adc_st_data``, to the input  |                               |                               |
+| registers                      |                               |                               |
++--------------------------------+-------------------------------+-------------------------------+
+| ``laser_trig``, ``laser_code``,| 11.764 - 6.5 - 0.353 = 4.9 ns | 10.0 - 6.5 - 0.30 = 3.2 ns    |
+| from the clock edge to the pin |                               |                               |
++--------------------------------+-------------------------------+-------------------------------+
 
 
 3 Laser and bin timing
@@ -263,9 +299,11 @@ and ``host_ready`` are both high. While a word is offered and not yet taken,
 ``host_data`` and ``host_last`` hold their values and ``host_valid`` stays high.
 The only exception is a reset (section 8). ``host_valid`` never waits for
 ``host_ready``. ``host_data`` and ``host_last`` carry no meaning while
-``host_valid`` is low. At most one word moves per ``clk_host`` cycle, and during
-decode the stream averages 42.5 M words/s. ``host_valid`` can therefore be low
-between words.
+``host_valid`` is low. At most one word moves per ``clk_host`` cycle. During
+decode the stream averages 42.5 M words/s at 85 MHz, so ``host_valid`` can be
+low between words. At 100 MHz the decode yields 50 M words/s, a word in every
+``clk_host`` cycle, and each cycle with ``host_ready`` low beyond what the FIFO
+absorbs stalls the decode and delays the profile (section 7).
 
 4.2 Words
 ---------
@@ -590,6 +628,54 @@ The tables are loaded as follows:
 3. For each single word, write OFFSET_ADDR, OFFSET_LO and OFFSET_HI. Words in
    sequence need OFFSET_ADDR only once.
 
+6.4 Speed grades
+----------------
+
+The register map, the fields and the commands are the same at both grades, and
+CONFIG reads the same, so firmware takes the grade from the product and not
+from the block. Every time held in a register counts ``clk_core`` cycles, and
+every length counts bins, so at 100 MHz the same value means a shorter time,
+and each bin is 1.0 m of fiber instead of 1.2 m (both rounded, since a bin is
+one period of round trip). The values that depend on the
+grade are listed below.
+
++-------------------+------------------------+------------------------+------------------------------+
+| Register          | 85 MHz                 | 100 MHz                | Firmware                     |
++===================+========================+========================+==============================+
+| SHOT_PERIOD       | cycles of 11.764 ns,   | cycles of 10.0 ns,     | Writes the period in cycles  |
+|                   | up to 12.3 ms          | up to 10.5 ms          | of the grade. See the floor  |
+|                   |                        |                        | below.                       |
++-------------------+------------------------+------------------------+------------------------------+
+| TRIG_DELAY        | cycles of 11.764 ns,   | cycles of 10.0 ns,     | Writes TD in cycles of the   |
+|                   | up to 12.0 us          | up to 10.2 us          | grade.                       |
++-------------------+------------------------+------------------------+------------------------------+
+| ATTEN             | log2 units per bin of  | log2 units per bin of  | Computes the slope for the   |
+|                   | 1.2 m                  | 1.0 m                  | grade's bin length. For one  |
+|                   |                        |                        | fiber the 100 MHz value is   |
+|                   |                        |                        | 0.85 of the 85 MHz one, the  |
+|                   |                        |                        | ratio of the periods.        |
++-------------------+------------------------+------------------------+------------------------------+
+| OFFSET_LO,        | one offset per bin,    | one offset per bin,    | Computes the table for the   |
+| OFFSET_HI, FILL   | bin z at z x 1.2 m     | bin z at z x 1.0 m     | grade's bin length. A table  |
+|                   |                        |                        | made for one grade is wrong  |
+|                   |                        |                        | at the other.                |
++-------------------+------------------------+------------------------+------------------------------+
+
+SHOT_GROUPS, DARK_AS, DARK_ST and GAMMA hold no time or length and are the same
+at both grades. The host stream and the register ring keep their clocks, and
+the minimum reset lengths of section 8.1, counted in ``clk_host`` and
+``clk_ring`` cycles, are the same.
+
+The floor of the shot period is a fixed number of cycles,
+TD + 16,667 + L + 32 (Melfort-DTSP Specification, section 7), and its 16,667
+bins are the round trip of 20 km of fiber at 85 MHz but of 16.7 km at 100 MHz.
+At 100 MHz, for a fiber longer than 16.7 km, firmware must write SHOT_PERIOD as
+at least TD + n + L + 32, where n is the number of bins that the fiber's round
+trip takes (about one bin per metre), because the floor alone lets the returns from beyond 16.7 km fall into
+the next shot's bins. FLOOR_USED then tells only whether the floor was used,
+not whether the fiber is clear. The profile covers 16,384 bins, 19.7 km at
+85 MHz and 16.4 km at 100 MHz.
+
 
 7 Requests that meet
 ====================
@@ -786,4 +872,8 @@ The changes to this interface since release 1.0 are listed below.
 +---------+----------------------------------------------------------------------+
 | 1.2     | STATUS bit 12, FLOOR_USED, added (sections 6.2 and 6.3). Every other |
 |         | bit of every register reads as before.                               |
++---------+----------------------------------------------------------------------+
+| 2.0     | A second speed grade with ``clk_core`` at 100 MHz (sections 1.1, 2   |
+|         | and 6.4). FLOOR_USED is now built from the RTL and lies on a scan    |
+|         | chain. No change at the ports or in the registers.                   |
 +---------+----------------------------------------------------------------------+

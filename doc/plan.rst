@@ -11,9 +11,11 @@ Melfort-DTSP is the trace processor of a Raman distributed temperature sensing
 interrogator for 20 km of fiber. It fires the laser with the codes of a Golay
 complementary pair, accumulates the anti-Stokes and Stokes returns of up to
 16,384 shots per slice, decodes each trace with a fast Golay correlator and
-sends one 16-bit temperature for each 1.2 m range bin to the host. The block is
+sends one 16-bit temperature for each range bin to the host. The block is
 built on IHP SG13G2 as one hard block in a 4.5:1 strip between the analog front
-end (north) and the host subsystem (south).
+end (north) and the host subsystem (south). One layout serves two speed grades,
+with the core clock at 85 MHz and bins of 1.2 m, or at 100 MHz and bins of
+1.0 m (section 15).
 
 The design has two levels. The slice (``dtsp_slice``) holds the four
 accumulation banks and the correlator of one channel and one code. It is
@@ -34,22 +36,23 @@ Interface.
 1 Units and conventions
 =======================
 
-Cycle counts are in ``clk_core`` cycles of 11.764 ns (85 MHz) unless another
-clock is named. The units below are used throughout.
+Cycle counts are in ``clk_core`` cycles unless another clock is named. A cycle
+is 11.764 ns at the 85 MHz grade and 10.0 ns at the 100 MHz grade. The units
+below are used throughout.
 
 +----------------+----------------------------------------------------------------+
 | Unit           | Definition                                                     |
 +================+================================================================+
 | bin            | One ``clk_core`` cycle of round trip in the fiber, about 1.2   |
-|                | m. A bin takes two 14-bit samples per channel from the 170     |
-|                | MS/s converter.                                                |
+|                | m at 85 MHz and 1.0 m at 100 MHz. A bin takes two 14-bit       |
+|                | samples per channel from the converter (170 or 200 MS/s).      |
 +----------------+----------------------------------------------------------------+
 | shot           | One laser trigger and the 16,384 bins that follow it.          |
 +----------------+----------------------------------------------------------------+
 | group          | Four shots in the order A, A', B, B'.                          |
 +----------------+----------------------------------------------------------------+
-| profile        | 16,384 bins (19.66 km) with one temperature each, sent as      |
-|                | 8,192 host words.                                              |
+| profile        | 16,384 bins (19.66 km at 85 MHz, 16.4 km at 100 MHz) with one  |
+|                | temperature each, sent as 8,192 host words.                    |
 +----------------+----------------------------------------------------------------+
 | bank word      | 64 bits of an accumulation bank, two 32-bit bins.              |
 +----------------+----------------------------------------------------------------+
@@ -218,10 +221,11 @@ code 0xFFFF. Section 6.3 gives the bit-exact arithmetic and the invalid cases.
 Two temperatures are packed into each 32-bit word (Melfort-DTSP Interface,
 section 4.2). The words pass through a 16-word asynchronous FIFO into ``clk_host`` and leave
 on a valid/ready stream, with ``host_last`` on the 8,192nd word. Decode yields
-one temperature per clock, that is 85 M bins/s or 42.5 M words/s, against the
-50 M words/s that the host port can take. The FIFO therefore stays almost empty
-in normal operation, and backpressure from the host stalls the decode without
-loss (section 8).
+one temperature per clock. At 85 MHz that is 42.5 M words/s against the
+50 M words/s that the host port can take, so the FIFO stays almost empty in
+normal operation. At 100 MHz it is 50 M words/s, exactly the port's rate
+(section 13). Backpressure from the host stalls the decode without loss
+(section 8).
 
 
 4 Memories
@@ -235,10 +239,12 @@ The block uses 18 single-port ``RM_IHPSG13_1P_2048x64_c2_bm_bist`` macros of
 banks, four in each slice, and two are offset tables in the top (``u_offset_0``
 and ``u_offset_1``). Each macro is instantiated through ``dtsp_sram_2048x64``,
 with A_DLY tied high, the bit mask all ones and the BIST inputs tied low. Read
-data appears after the clock edge and holds until the next read of that macro.
-It is captured in a flop placed at the macro pins with no logic in front of it,
-because the access time of 9.0 ns at the slow corner leaves only about 1.5 ns of
-the cycle (section 13).
+data appears after the clock edge and holds until the next access of that
+macro. It is captured in flops placed at the macro pins, with an enable
+multiplexer as the only logic in front of them, because the access time of
+9.0 ns at the slow corner is close to a whole cycle. The capture flops load only
+at the second edge after the macro's read edge, and the macro takes no access at
+the edge between, so every read has two cycles at both grades (section 15.3).
 
 4.2 Bank mapping
 ----------------
@@ -272,17 +278,20 @@ section 6.1.
 
 A pass, either a shot or the decode, streams the words 0 to 8,191 in order with
 one bin per cycle and therefore one word per two cycles. With the even bin of
-word w the accumulator issues the read of word w + 2. The data has then passed
-the macro's access time and sits in its capture flop at least one cycle before
-the adder needs it, and the access time is never in series with the adder. The
-reads issued by the last two words of a pass wrap to words 0 and 1 and prime the
-next pass. The capture flop takes the macro output at each enabled edge, and the
-macro holds its output until its next read. The primed words therefore survive
+word w the accumulator issues the read of word w + 2, whose bank enable and
+address are registered at the next edge. The macro reads one edge later, and its
+capture flops load the word at the second edge after that, in the cycle in which
+the even bin of word w + 2 needs it. The access time is never in series with
+the adder, and the schedule has no cycle to spare (section 15.3). The reads
+issued by the last two words of a pass wrap to words 0 and 1 and prime the next
+pass. The capture flops load only after a read of their bank, and the macro
+holds its output until its next access. The primed words therefore survive
 while the slice is gated off between its shots.
 
 The even bin waits one cycle for its odd partner, and the whole word is written
 back two edges after the odd bin. Within its 8-cycle turn a bank takes its read
-and its write in different cycles, and its single port never sees both at once.
+and its write in different cycles, so its single port never sees both at once,
+and it takes no access in the cycle after its read.
 The first shot of a slice's code issues only the two priming reads. During
 decode each word is written with zero behind its read.
 
@@ -292,7 +301,12 @@ decode each word is written with zero behind its read.
 The offset of bin z is the 16-bit lane ``z & 3`` (lane 0 in bits 15:0) of offset
 word ``z >> 2``. Word w lies in macro ``w >> 11`` at address ``w & 2047``.
 ``u_offset_0`` thus holds bins 0 to 8,191 and ``u_offset_1`` bins 8,192 to
-16,383. The tables are written over the ring only while no profile is in
+16,383. During decode, an offset word is read in the cycle in which the solve
+unit accepts its first bin, and its capture flops load it at the second edge
+after the macro's read edge, in time for stage 4 of that bin. A ring read of an
+offset word passes the states READ, SETTLE and CAPTURE of the offset store, so
+that its capture also falls at the second edge after the read. The tables are
+written over the ring only while no profile is in
 progress, and the solve region's clock is held on while such an access is
 pending, to make sure that the write reaches a clocked macro.
 
@@ -338,33 +352,37 @@ slice at most 6 edges from its input register to the bank write. It uses 4.
 
 The planned decode pipeline is listed below (estimate). The sum is the profile
 latency, counted from the last shot's final bin at the ADC port to the host's
-acceptance of the profile's last word.
+acceptance of the profile's last word. Release 2.0 adds no stage to it, and
+only the crossing into ``clk_host`` takes about one core cycle more at 100 MHz.
 
-+------------------------------------------------------+----------------+
-| Segment                                              | Cycles         |
-+======================================================+================+
-| final bin at the ADC port to ``dec_start``           | 13             |
-+------------------------------------------------------+----------------+
-| ``dec_start`` to the first bin leaving the bank      | 3              |
-| capture                                              |                |
-+------------------------------------------------------+----------------+
-| correlator stages (L = 64)                           | 6              |
-+------------------------------------------------------+----------------+
-| transport flop in the solve region                   | 1              |
-+------------------------------------------------------+----------------+
-| solve pipeline and packing, to the FIFO write        | 16             |
-+------------------------------------------------------+----------------+
-| FIFO crossing and host output register (4            | 7              |
-| ``clk_host`` cycles)                                 |                |
-+------------------------------------------------------+----------------+
-| bins and flush, 16,384 + L - 1                       | 16,447         |
-+------------------------------------------------------+----------------+
-| total                                                | 16,493         |
-+------------------------------------------------------+----------------+
++------------------------------------------------------+----------------+----------------+
+| Segment                                              | 85 MHz         | 100 MHz        |
+|                                                      | (cycles)       | (cycles)       |
++======================================================+================+================+
+| final bin at the ADC port to ``dec_start``           | 13             | 13             |
++------------------------------------------------------+----------------+----------------+
+| ``dec_start`` to the first bin leaving the bank      | 3              | 3              |
+| capture                                              |                |                |
++------------------------------------------------------+----------------+----------------+
+| correlator stages (L = 64)                           | 6              | 6              |
++------------------------------------------------------+----------------+----------------+
+| transport flop in the solve region                   | 1              | 1              |
++------------------------------------------------------+----------------+----------------+
+| solve pipeline and packing, to the FIFO write        | 16             | 16             |
++------------------------------------------------------+----------------+----------------+
+| FIFO crossing and host output register (4            | 7              | 8              |
+| ``clk_host`` cycles)                                 |                |                |
++------------------------------------------------------+----------------+----------------+
+| bins and flush, 16,384 + L - 1                       | 16,447         | 16,447         |
++------------------------------------------------------+----------------+----------------+
+| total                                                | 16,493         | 16,494         |
++------------------------------------------------------+----------------+----------------+
 
 The total is about 16,500 cycles against the limit of 17,000, a margin of
 roughly 500 cycles. It assumes no stall. The sustained workload run of the
-testbench measures the figure.
+testbench measures the figure, and fails above 17,000 cycles. It measured
+16,491 cycles at 85 MHz on release 1.1 (run r17), which release 1.2 keeps.
+At 100 MHz the figure of 16,494 cycles is an estimate.
 
 
 6 Widths and number formats
@@ -472,11 +490,18 @@ The terms of the floor are as follows:
   bin and comes on 4 cycles before its next first bin. These add up to 26
   cycles, which are rounded up to 32.
 
-With L = 64 the floor is 16,763 cycles (197.2 us) at TD = 0 and 17,786 cycles
-(209.2 us) at the largest TD of 1,023. Between the last bin of one shot and the
+With L = 64 the floor is 16,763 cycles (197.2 us at 85 MHz, 167.6 us at
+100 MHz) at TD = 0 and 17,786 cycles (209.2 us, 177.9 us) at the largest TD of
+1,023. Between the last bin of one shot and the
 first bin of the next at least 379 cycles pass without a bin. With its 20 bits,
-SHOT_PERIOD allows periods up to 1,048,575 cycles (12.3 ms). A full acquisition
-of 8,192 groups at the floor takes 32,768 x 16,763 cycles, which is 6.5 s.
+SHOT_PERIOD allows periods up to 1,048,575 cycles (12.3 ms at 85 MHz). A full
+acquisition of 8,192 groups at the floor takes 32,768 x 16,763 cycles, which is
+6.5 s at 85 MHz and 5.5 s at 100 MHz.
+
+The floor counts cycles, and the block does not know its grade. At 100 MHz a
+bin is 1.0 m, so the 16,667 bins of the floor keep only 16.7 km of fiber clear.
+With a longer fiber at that grade, SHOT_PERIOD must be set above the floor by
+firmware (Melfort-DTSP Interface, section 6.4).
 
 A START whose copied SHOT_PERIOD is at or below the floor, 0 included, sets the
 sticky bit STATUS.FLOOR_USED (Melfort-DTSP Interface, section 6.2), so that
@@ -536,7 +561,8 @@ when the FIFO is full. Words arrive at most on every second solve edge, so the
 stall run sees a peak of 13. The level is not
 set lower, because the host side must stay busy while a stall releases. When the
 level falls below 12 the FIFO still holds 11 words, 220 ns of host transfers,
-while the first new word arrives about 8 ``clk_core`` cycles (94 ns) later,
+while the first new word arrives about 8 ``clk_core`` cycles (94 ns at 85 MHz,
+80 ns at 100 MHz) later,
 after the read pointer synchronizer, the two flag registers and the gate. An
 assertion in ``dtsp_host_out`` checks in each simulation that no write reaches a
 full FIFO.
@@ -548,36 +574,41 @@ full FIFO.
 9.1 Clocks
 ----------
 
-The three clocks are asynchronous to one another. They are listed below. Setup
-uncertainty is 3% of the period and hold uncertainty is 50 ps. Setup is timed at
-the slow corner (1.08 V, 125 C) and hold at the slow and fast corners, with 5%
-on-chip variation.
+The three clocks are asynchronous to one another. They are listed below, with
+``clk_core`` once for each speed grade. Setup uncertainty is 3% of the period
+and hold uncertainty is 50 ps. Setup is timed at the slow corner (1.08 V,
+125 C) and hold at the slow and fast corners, with 5% on-chip variation.
 
-+--------------+------------+------------+----------------+------------+--------------------------+
-| Clock        | Period     | Frequency  | Setup          | Entry      | Domain                   |
-|              | (ns)       |            | uncertainty    |            |                          |
-|              |            |            | (ns)           |            |                          |
-+==============+============+============+================+============+==========================+
-| ``clk_core`` | 11.764     | 85 MHz     | 0.353          | west edge, | all datapaths, the ADC   |
-|              |            |            |                | band       | port and the laser port  |
-|              |            |            |                | height     |                          |
-+--------------+------------+------------+----------------+------------+--------------------------+
-| ``clk_host`` | 20.0       | 50 MHz     | 0.600          | south edge | FIFO read side, host     |
-|              |            |            |                |            | port                     |
-+--------------+------------+------------+----------------+------------+--------------------------+
-| ``clk_ring`` | 40.0       | 25 MHz     | 1.200          | south edge | ring node                |
-+--------------+------------+------------+----------------+------------+--------------------------+
++--------------+---------+------------+------------+----------------+------------+--------------------------+
+| Clock        | Grade   | Period     | Frequency  | Setup          | Entry      | Domain                   |
+|              |         | (ns)       |            | uncertainty    |            |                          |
+|              |         |            |            | (ns)           |            |                          |
++==============+=========+============+============+================+============+==========================+
+| ``clk_core`` | 85 MHz  | 11.764     | 85 MHz     | 0.353          | west edge, | all datapaths, the ADC   |
+|              |         |            |            |                | band       | port and the laser port  |
+|              |         |            |            |                | height     |                          |
++--------------+---------+------------+------------+----------------+------------+--------------------------+
+| ``clk_core`` | 100 MHz | 10.0       | 100 MHz    | 0.300          | west edge, | all datapaths, the ADC   |
+|              |         |            |            |                | band       | port and the laser port  |
+|              |         |            |            |                | height     |                          |
++--------------+---------+------------+------------+----------------+------------+--------------------------+
+| ``clk_host`` | both    | 20.0       | 50 MHz     | 0.600          | south edge | FIFO read side, host     |
+|              |         |            |            |                |            | port                     |
++--------------+---------+------------+------------+----------------+------------+--------------------------+
+| ``clk_ring`` | both    | 40.0       | 25 MHz     | 1.200          | south edge | ring node                |
++--------------+---------+------------+------------+----------------+------------+--------------------------+
 
-``clk_core`` is the converter's 170 MS/s sample clock divided by two in the
-chip's clock block. The ADC and laser port delays are given against
-``clk_core`` at the block boundary.
+``clk_core`` is the converter's sample clock divided by two in the chip's clock
+block, 170 MS/s at the 85 MHz grade and 200 MS/s at the 100 MHz grade. The ADC
+and laser port delays are given against ``clk_core`` and are the same at both
+grades.
 
 9.2 Crossings
 -------------
 
 All crossings go through ``dtsp_sync`` or the FIFO, as listed below. Each is
-bounded to one ``clk_core`` period of data path with the clock latency left out,
-and only its hold check is cut.
+bounded to one ``clk_core`` period of data path (11.764 ns or 10.0 ns by grade)
+with the clock latency left out, and only its hold check is cut.
 
 +----------------------------+----------------+----------------+----------------------------+
 | Signal                     | From           | To             | Scheme                     |
@@ -772,10 +803,8 @@ are balanced to the slice sinks.
 
 The planned insertion delay is about 1.9 ns from the port to a slice entry,
 0.2 ns through the regional gate and about 1.5 ns through the slice tree, about
-3.6 ns in all (estimate). The laser port sets a tighter bound than the target
-(section 13). The laser output flops must see their clock by about 3.9 ns, so
-they are placed at the early end of the skew window, and the latest core sink
-must stay below about 4.6 ns.
+3.6 ns in all (estimate). Section 13 compares the clock of the laser flops
+with the laser port's budget at both grades.
 
 11.4 Trunk as built
 -------------------
@@ -790,7 +819,8 @@ already carry the corridor's repeaters. Padding costs ten buffers.
 
 The port ``clk_core`` lies on the west edge at the band's centre line
 (y = 852.60 um), level with the four slice clock pins. The trunk cells are
-listed below, with their places in the top's coordinates (run r17).
+listed below, with their places in the top's coordinates on the layout of
+release 1.1 (run r17).
 
 +----------------------+------------------+----------------------------+------------------------+
 | Cell                 | Type             | Place (um)                 | Drives                 |
@@ -810,6 +840,10 @@ listed below, with their places in the top's coordinates (run r17).
 +----------------------+------------------+----------------------------+------------------------+
 | ``trunk_tap_*``      | ``sg13g2_buf_8`` | top region and channels    | one group of top sinks |
 +----------------------+------------------+----------------------------+------------------------+
+| ``trunk_branch_*``   | ``sg13g2_buf_16``| beside the hop, only in a  | the channel's taps     |
+|                      |                  | channel with more taps     |                        |
+|                      |                  | than its hop can drive     |                        |
++----------------------+------------------+----------------------------+------------------------+
 
 The port net and every net of the root, the hops, the pads and the entries are
 routed with a non-default rule of twice the width and twice the spacing
@@ -821,7 +855,12 @@ clock gate behind which they sit. Each group has its own tap on the trunk
 nearby: the top region's on the root, a channel's on its hop. A channel's
 group is split by height into taps of at most 8 sinks, since the tree builder
 leaves a compact group on one net, and the 21 transport flops of each channel
-would break the fanout limit. The clock trees below the taps are built by the
+would break the fanout limit. A hop drives the next hop, its slice's entry and
+its channel's taps, all within the fanout limit of 8. A channel with more taps
+than the hop has loads left for takes them from a branch buffer beside the hop,
+added from release 2.0 after the first 10 ns layout (run r21) had 9 loads on
+``trunk_hop_0``. The layout of release 2.0 (run r22) needs no branch buffer.
+The clock trees below the taps are built by the
 tree builder, then each tap gets pads until its group's mean arrival meets the
 slice sinks' mean arrival. A local or regional gate whose flops lie in more
 than one region gets a copy in each with the same enable and test enable. With
@@ -829,8 +868,9 @@ the correlation capture flops in the top region, only the solve gate and the
 conditioner's gate have a copy (``_region_top``). No gated tree runs the
 length of the strip.
 
-The arrivals reached after routing, on sign-off's parasitics (run r17,
-``make trunk-report``), are given below.
+The arrivals reached after routing on the layout of release 1.1, on sign-off's
+parasitics (run r17, ``make trunk-report``), are given below. Section 15.3
+gives those of release 2.0.
 
 +--------------------------------------------+----------------+----------------+
 | Figure                                     | Slow corner    | Fast corner    |
@@ -855,8 +895,8 @@ The arrivals reached after routing, on sign-off's parasitics (run r17,
 
 The insertion delay is about 0.9 ns below the estimate of section 11.3, since
 the slice tree takes less than planned and the regional gate stands at the
-slice pin. The laser flops therefore see their clock well before the 3.9 ns
-that the laser port allows.
+slice pin. The laser flops see their clock at 2.405 ns at the slow corner
+(section 13).
 
 Every enable path from the sequencer through its gate to a regional gate
 closes in one cycle. The tightest setup is 5.957 ns to the enable of
@@ -1294,59 +1334,71 @@ Release 1.2 uses six spares of the top's group 5, beside the register file,
 for STATUS.FLOOR_USED (section 7). Its flop joins the ungated leaf net of the
 other sticky status bits and their reset net, its set, clear and hold terms
 take a NAND2, the AOI and an inverter of the group, and its read into the
-ring's answer takes the group's NOR2 and MUX2.
+ring's answer takes the group's NOR2 and MUX2. From release 2.0 the bit is
+ordinary RTL, a scan flop of the register file on the ungated clock of the
+other sticky status bits and on one of the top's chains, and every spare of
+the new layout is unused.
 
 13 Budgets
 ==========
 
-The main budgets are listed below. Each is derived in the text that follows.
+The main budgets are listed below for both grades. Each is derived in the text
+that follows. Figures at 100 MHz that rest on release 1.1 measurements are
+derived in section 15.3.
 
-+--------------------------+--------------------------+--------------------------+
-| Item                     | Budget                   | Basis                    |
-+==========================+==========================+==========================+
-| bank read to capture     | 1.5 ns of slack          | estimate                 |
-| flop                     |                          |                          |
-+--------------------------+--------------------------+--------------------------+
-| ADC port to bank write   | 8 cycles, 10 at most     | planned stages           |
-+--------------------------+--------------------------+--------------------------+
-| far enable path          | one cycle, about 6 ns of | estimate                 |
-|                          | slack                    |                          |
-+--------------------------+--------------------------+--------------------------+
-| profile latency          | about 16,500 cycles,     | estimate, measured by    |
-|                          | 17,000 at most           | the workload run         |
-+--------------------------+--------------------------+--------------------------+
-| host rate                | 42.5 of 50 M words/s     | exact                    |
-+--------------------------+--------------------------+--------------------------+
-| laser outputs            | clock at the laser flops | estimate                 |
-|                          | by 3.9 ns                |                          |
-+--------------------------+--------------------------+--------------------------+
-| ADC input hold           | about 1.8 ns of delay at | estimate                 |
-|                          | the fast corner          |                          |
-+--------------------------+--------------------------+--------------------------+
-| trunk insertion          | about 3.6 ns, 5.1 ns at  | estimate                 |
-|                          | most                     |                          |
-+--------------------------+--------------------------+--------------------------+
-| correlator delay flops   | 2,073 (L = 64), 1,018 (L | exact                    |
-|                          | = 32)                    |                          |
-+--------------------------+--------------------------+--------------------------+
-| cells                    | slice 14,000, top        | estimate                 |
-|                          | 15,000, block 71,000     |                          |
-+--------------------------+--------------------------+--------------------------+
-| ungated core flops       | about 1,000 at most      | about 400, estimate      |
-+--------------------------+--------------------------+--------------------------+
-| idle standard-cell power | 15% of acquisition power | measured on the routed   |
-|                          | at most                  | netlist                  |
-+--------------------------+--------------------------+--------------------------+
++--------------------------+--------------------------+--------------------------+--------------------------+
+| Item                     | 85 MHz                   | 100 MHz                  | Basis                    |
++==========================+==========================+==========================+==========================+
+| bank read to capture     | two cycles, about 13.3   | two cycles, about 9.9 ns | estimate                 |
+| flop                     | ns of slack              | of slack                 |                          |
++--------------------------+--------------------------+--------------------------+--------------------------+
+| ADC port to bank write   | 8 cycles, 10 at most     | 8 cycles, 10 at most     | planned stages           |
++--------------------------+--------------------------+--------------------------+--------------------------+
+| far enable path          | one cycle, about 6 ns of | one cycle, +5.103 ns     | estimate, measured at    |
+|                          | slack                    | (run r22)                | 100 MHz                  |
++--------------------------+--------------------------+--------------------------+--------------------------+
+| profile latency          | about 16,500 cycles,     | about 16,500 cycles,     | estimate, measured by    |
+|                          | 17,000 at most           | 17,000 at most           | the workload run         |
++--------------------------+--------------------------+--------------------------+--------------------------+
+| host rate                | 42.5 of 50 M words/s     | 50 of 50 M words/s       | exact                    |
++--------------------------+--------------------------+--------------------------+--------------------------+
+| laser outputs, clock     | 4.911 ns                 | 3.2 ns                   | exact                    |
+| edge to pin              |                          |                          |                          |
++--------------------------+--------------------------+--------------------------+--------------------------+
+| ADC inputs, data to      | 6.1 ns                   | 4.4 ns                   | exact                    |
+| input registers          |                          |                          |                          |
++--------------------------+--------------------------+--------------------------+--------------------------+
+| ADC input hold           | about 1.8 ns of delay at | about 1.8 ns of delay at | estimate                 |
+|                          | the fast corner          | the fast corner          |                          |
++--------------------------+--------------------------+--------------------------+--------------------------+
+| trunk insertion          | about 3.6 ns, 5.1 ns at  | about 3.6 ns, 5.1 ns at  | estimate                 |
+|                          | most                     | most                     |                          |
++--------------------------+--------------------------+--------------------------+--------------------------+
+| correlator delay flops   | 2,073 (L = 64), 1,018 (L | 2,073 (L = 64), 1,018 (L | exact                    |
+|                          | = 32)                    | = 32)                    |                          |
++--------------------------+--------------------------+--------------------------+--------------------------+
+| cells                    | slice 14,000, top        | slice 14,000, top        | estimate                 |
+|                          | 15,000, block 71,000     | 15,000, block 71,000     |                          |
++--------------------------+--------------------------+--------------------------+--------------------------+
+| ungated core flops       | about 1,000 at most      | about 1,000 at most      | about 400, estimate      |
++--------------------------+--------------------------+--------------------------+--------------------------+
+| idle standard-cell power | 15% of acquisition power | 15% of acquisition power | measured on the routed   |
+|                          | at most                  | at 100 MHz at most       | netlist                  |
++--------------------------+--------------------------+--------------------------+--------------------------+
 
-Bank read path. The read data must be captured within the cycle in which it is
-read, which leaves ``11.764 - 0.353 (uncertainty) - 9.45 (access time 9.0 ns
-with 5% derate) - 0.2 (setup) - 0.2 (clock skew and variation) = 1.56 ns``
-(estimate). The capture flop
-therefore sits at the macro pins, and the accumulator's adder works on the
-captured word in the next cycle.
+Bank read path. Captured in the cycle of the read, as up to release 1.2, the
+read data would have ``11.764 - 0.353 (uncertainty) - 9.45 (access time 9.0 ns
+with 5% derate) - 0.2 (setup) - 0.2 (clock skew and variation) = 1.56 ns`` at
+85 MHz and ``10.0 - 0.30 - 9.45 - 0.2 - 0.2 = -0.15 ns`` at 100 MHz
+(estimates). From release 2.0 every read has two cycles (section 15.3), which
+leaves about ``23.528 - 0.353 - 9.45 - 0.4 = 13.3 ns`` at 85 MHz and
+``20.0 - 0.30 - 9.45 - 0.4 = 9.85 ns`` at 100 MHz (estimates). The offset
+macros' reads are alike. The capture flops stay at the macro pins, and the
+accumulator's adder works on the captured word in the cycle that follows the
+capture edge.
 
 ADC port to bank write. Section 5.1 plans 7 cycles for the odd bin and 8 for
-the even bin, against the bound of 10.
+the even bin, against the bound of 10, at both grades.
 
 Far enable path. The enable of ``u_slice_3`` is launched by a sequencer flop
 (clock at about 3.6 ns), passes the AND gate and about 6.4 mm of buffered
@@ -1354,37 +1406,77 @@ Metal5, and reaches the latch of the slice's regional gate, whose clock comes
 from the trunk at the slice entry, about 1.9 ns after the port edge and so
 earlier than the launch. The data arrives at about ``(3.6 + 0.45 + 0.25 + 2.0)
 x 1.05 = 6.6 ns``. It is required by ``11.764 + 0.95 x 1.9 - 0.353 - 0.2 =
-13.0 ns``, which leaves about 6 ns (estimate).
+13.0 ns`` at 85 MHz, which leaves about 6 ns, and by
+``10.0 + 0.95 x 1.9 - 0.30 - 0.2 = 11.3 ns`` at 100 MHz, which leaves about
+4.7 ns (estimates). The layout of release 2.0 has +5.103 ns at 100 MHz, to the
+gate of ``u_slice_2``, and every enable holds by at least +0.633 ns (run r22,
+trunk report).
 
-Profile latency. Section 5.2 gives about 16,500 cycles without stall.
+Profile latency. Section 5.2 gives about 16,500 cycles without stall at both
+grades.
 
-Host rate. Decode yields 85 M temperatures/s, packed two per word into
-42.5 M words/s, and the host port moves up to 50 M words/s. The stream keeps up
-as long as the host holds ``host_ready`` low for less than 15% of its cycles
-during decode. Beyond that the stall slows the decode and the profile latency
-grows.
+Host rate. Decode yields one temperature per cycle, packed two per word, and
+the host port moves up to one word per ``clk_host`` cycle, 50 M words/s. At
+85 MHz decode gives 42.5 M words/s, and the stream keeps up as long as the host
+holds ``host_ready`` low for less than 15% of its cycles during decode. At
+100 MHz decode gives 100 M temperatures/s, that is 50 M words/s, exactly the
+host port's rate. The stream then keeps up only while ``host_ready`` stays high
+throughout the decode. The FIFO absorbs a few words up to its almost-full
+level, and beyond that every ``clk_host`` cycle with ``host_ready`` low stalls
+the decode, so the profile latency grows by about two ``clk_core`` cycles for
+each such cycle. The margin of about 500 cycles to the profile limit of 17,000
+then allows about 250 such ``clk_host`` cycles during a decode (estimate).
+This is a consequence of the grade, and the host must be told of it.
 
-Laser outputs. The output delay of 6.5 ns leaves ``11.764 - 6.5 - 0.353 =
-4.911 ns`` from the port clock edge to the output pin. With about 0.45 ns from
-clock to output and 0.3 ns to the pin, and 5% derate on the clock path, the
-laser flops must see their clock by ``(4.911 - 0.75) / 1.05 = 3.96 ns``
-(estimate). The trunk plan of section 11.3 is built around this bound.
+Laser outputs. The port budgets count from the clock arrival of one reference
+register, the ``clk_core`` register of the level whose arrival lies nearest the
+mean arrival over all that level's ``clk_core`` registers at every corner
+(Melfort-DTSP Interface, section 2). Clock gates and macros are left out of the
+mean, and so are the slices at the top. The constraints of both levels take the
+reference from the ``at_mean_arrival`` helper of sign-off, and it is not the
+mean over the port's own registers. The output delay of 6.5 ns then leaves
+``11.764 - 6.5 - 0.353 = 4.911 ns`` at 85 MHz and ``10.0 - 6.5 - 0.30 = 3.2 ns``
+at 100 MHz from that clock edge to the pin. The laser flops' clock-to-output and route to the north pin take about
+1.45 ns on the layout of release 1.1, whose laser outputs have +3.461 ns of
+slack at 85 MHz (run r17), which gives about +1.75 ns at 100 MHz (estimate).
+
+The first estimate of this budget counted from the clock pin instead, with
+0.75 ns from clock to pin and 5% derate on the clock path. The laser flops then
+had to see their clock by ``(4.911 - 0.75) / 1.05 = 3.96 ns`` at 85 MHz, and
+would have to by ``(3.2 - 0.75) / 1.05 = 2.33 ns`` at 100 MHz. The laser flops
+of release 1.1 and 1.2 see their clock at 2.405 ns at the slow corner (run
+r17), inside the first bound and 0.07 ns past the second, and the laser path
+needs more than the 0.75 ns assumed. Counted from the pin, the 100 MHz grade
+would therefore miss the laser budget. The specification counts it from the
+mean arrival, and the chip's clock block must expect the block's clock latency
+behind the pin, about 2.41 ns at the slow corner (Melfort-DTSP Integration
+Notes, section 4.1).
+
+ADC inputs. The samples are valid 5.3 ns after the edge, which leaves
+``11.764 - 5.3 - 0.353 = 6.1 ns`` at 85 MHz and ``10.0 - 5.3 - 0.30 = 4.4 ns``
+at 100 MHz to the input registers. On the layout of release 1.1 their setup
+slack is +5.360 ns at 85 MHz (run r17), about +3.65 ns at 100 MHz (estimate).
 
 ADC input hold. The samples may change 0.4 ns after the port clock edge, while
 the input registers see their clock about 2.0 ns after it at the fast corner
 (estimate). Each ADC input therefore needs about 1.8 ns of delay at the fast
 corner, which the hold repair inserts. That delay is about 3.6 ns at the slow
 corner, well inside the ``11.764 + 0.95 x 3.6 - 0.353 - 0.1 - 5.3 = 9.4 ns``
-that setup allows.
+that setup allows at 85 MHz and the ``10.0 + 0.95 x 3.6 - 0.30 - 0.1 - 5.3 =
+7.7 ns`` at 100 MHz. Hold does not depend on the period, and the ADC inputs of
+release 1.1 hold by +0.331 ns at the fast corner (run r17).
 
 Cells and flops. A slice has about 14,000 cells (3,500 of them scan flops), and
 the top about 15,000 more. The block therefore has about 71,000 placed cells and
 18 macros. ``CODE_LENGTH`` moves the size most, and 64 is kept after trial
-synthesis unless the size forces 32 at the same decode rate.
+synthesis unless the size forces 32 at the same decode rate. Release 2.0 adds
+an enable multiplexer to each SRAM capture flop, 256 in each slice and 128 in
+the offset store (section 15.3).
 
 Idle power. With all regions gated off, the ungated flops and the trunk set the
-standard-cell power, which must stay at most 15% of the acquisition power. The
-figure is measured on the routed netlist with the activity of the workload run.
+standard-cell power, which must stay at most 15% of the acquisition power at
+each grade. The figure is measured on the routed netlist with the activity of
+the workload run.
 
 13.1 Known risks as built
 -------------------------
@@ -1577,6 +1669,9 @@ cycle with ``acq_valid`` low and may hold any value there.
 |                    | ``region_en`` high while it is low.                          |
 +--------------------+--------------------------------------------------------------+
 
+The port delays that the slice is signed off against at each grade are
+derived in section 15.4.
+
 14.4 Accumulation
 -----------------
 
@@ -1633,7 +1728,421 @@ It ends the pass, and the stored bins are undefined until the next first shot
 of the slice's code has written them.
 
 
-15 Changes
+15 Speed grades
+===============
+
+Release 2.0 is one block for two products. The 85 MHz grade is that of
+releases 1.0 to 1.2. The 100 MHz grade takes ``clk_core`` from a converter at
+200 MS/s, halved in the chip's clock block in the same way. The layout is a
+full-layer respin of release 1.2 with the outline, pins and pin order of that
+release. It is closed at 100 MHz and signed off at both grades, so that one GDS
+serves both products.
+
+15.1 Grades
+-----------
+
+The grades differ only in the items below.
+
++------------------------------------------+------------------+------------------+
+| Item                                     | 85 MHz grade     | 100 MHz grade    |
++==========================================+==================+==================+
+| converter sample rate                    | 170 MS/s         | 200 MS/s         |
++------------------------------------------+------------------+------------------+
+| ``clk_core`` frequency                   | 85 MHz           | 100 MHz          |
++------------------------------------------+------------------+------------------+
+| ``clk_core`` period                      | 11.764 ns        | 10.0 ns          |
++------------------------------------------+------------------+------------------+
+| setup uncertainty of ``clk_core`` (3%)   | 0.353 ns         | 0.30 ns          |
++------------------------------------------+------------------+------------------+
+| bin length                               | 1.2 m            | 1.0 m            |
++------------------------------------------+------------------+------------------+
+| fiber covered by the 16,384 bins         | 19.7 km          | 16.4 km          |
++------------------------------------------+------------------+------------------+
+| fiber kept clear by the period floor     | 20.0 km          | 16.7 km          |
+| (16,667 bins, section 7)                 |                  |                  |
++------------------------------------------+------------------+------------------+
+
+Everything else is the same at both grades: ``clk_host`` at 20 ns,
+``clk_ring`` at 40 ns, the shift mode at 50 ns, the hold uncertainty of
+0.05 ns, every port budget, the cell ceilings, the static IR-drop limit of 1.5%
+per level, the routing layers, the outline and the strip goals, and the profile
+limit of 17,000 cycles.
+
+15.2 Targets
+------------
+
+The specification's targets hold at both grades with the same values. A target
+in time is read against the grade's own clock, as listed below.
+
++--------------------------------------------+--------------------------+--------------------------+
+| Target                                     | 85 MHz                   | 100 MHz                  |
++============================================+==========================+==========================+
+| insertion delay, port to any core sink     | 5.1 ns at most           | 5.1 ns at most           |
++--------------------------------------------+--------------------------+--------------------------+
+| skew over all core sinks, the 18 SRAM      | 0.7 ns at most           | 0.7 ns at most           |
+| clock pins included                        |                          |                          |
++--------------------------------------------+--------------------------+--------------------------+
+| arrival at the four slice clock entries    | within 0.3 ns            | within 0.3 ns            |
++--------------------------------------------+--------------------------+--------------------------+
+| each enable path                           | one cycle, 11.764 ns     | one cycle, 10.0 ns       |
++--------------------------------------------+--------------------------+--------------------------+
+| core flops behind the regional gates       | at least 85%             | at least 85%             |
++--------------------------------------------+--------------------------+--------------------------+
+| idle standard-cell power                   | 15% of acquisition power | 15% of acquisition power |
+|                                            | at 85 MHz at most        | at 100 MHz at most       |
++--------------------------------------------+--------------------------+--------------------------+
+| ADC port to bank write                     | 10 cycles (117.6 ns) at  | 10 cycles (100 ns) at    |
+|                                            | most                     | most                     |
++--------------------------------------------+--------------------------+--------------------------+
+| profile latency                            | 17,000 cycles (200 us)   | 17,000 cycles (170 us)   |
+|                                            | at most                  | at most                  |
++--------------------------------------------+--------------------------+--------------------------+
+| slice utilization                          | 52%                      | 52%                      |
++--------------------------------------------+--------------------------+--------------------------+
+| spare reach                                | 150 um                   | 150 um                   |
++--------------------------------------------+--------------------------+--------------------------+
+
+15.3 Closure at 100 MHz
+-----------------------
+
+A period of 10.0 ns takes 1.711 ns from every ``clk_core`` path, 1.764 ns of
+period less 0.053 ns of uncertainty. Before any layout was built at 10 ns, each
+path class was estimated as its slack at 85 MHz less 1.711 ns, as listed below.
+The measured figures are those of the release 1.1 layout at the slow corner
+(run r17, rebuilt byte for byte and signed off in r18, and kept by release 1.2
+in r20). The flat figures come from the project's own flat timing across both
+levels and from the bank and bus reports, which time the SRAMs through their
+Liberty models.
+
++----------------------------------+-------------+--------------------------+--------------------+
+| Path class                       | Endpoints   | Slack at 85 MHz          | Slack at 10 ns     |
+|                                  |             | (measured)               | (estimate)         |
++==================================+=============+==========================+====================+
+| bank read to capture flop, slice | 256 in each | +1.491 ns (slice         | -0.22 ns, -0.27 ns |
+|                                  | slice       | sign-off), +1.441 ns     |                    |
+|                                  |             | (bank report)            |                    |
++----------------------------------+-------------+--------------------------+--------------------+
+| offset macro read to capture     | 128         | +1.372 ns (top           | -0.34 ns, -0.36 ns |
+| flop, ``u_cal_store``            |             | sign-off), +1.350 ns     |                    |
+|                                  |             | (bank report)            |                    |
++----------------------------------+-------------+--------------------------+--------------------+
+| solve divider, ``divide_low`` to | 52 within   | +1.648 ns (top           | -0.06 ns, -0.41 ns |
+| ``divide_remainder``             | 0.2 ns of   | sign-off), +1.303 ns     |                    |
+|                                  | failing     | (flat)                   |                    |
++----------------------------------+-------------+--------------------------+--------------------+
+| correlation legs into the solve  | 78, two     | +2.166 ns (top           | +0.46 ns, +0.05 ns |
+| unit's channel sums              | 39-bit sums | sign-off), +1.762 ns     |                    |
+|                                  |             | (bus report)             |                    |
++----------------------------------+-------------+--------------------------+--------------------+
+| correlator stages, slice         |             | +2.068 ns (slice         | +0.36 ns           |
+|                                  |             | sign-off)                |                    |
++----------------------------------+-------------+--------------------------+--------------------+
+| accumulator add after the        |             | +2.287 ns (slice         | +0.58 ns           |
+| capture flop, slice              |             | sign-off), +2.297 ns     |                    |
+|                                  |             | (bank report)            |                    |
++----------------------------------+-------------+--------------------------+--------------------+
+| attenuation term, ATTEN to       |             | +2.760 ns (top sign-off) | +1.05 ns           |
+| ``atten_sum``                    |             |                          |                    |
++----------------------------------+-------------+--------------------------+--------------------+
+| slice port paths                 |             | +2.288 ns or more (slice | +1.58 ns or more,  |
+|                                  |             | sign-off)                | section 15.4       |
++----------------------------------+-------------+--------------------------+--------------------+
+| every other class                |             | +3.461 ns or more (top   | +1.75 ns or more   |
+|                                  |             | sign-off)                |                    |
++----------------------------------+-------------+--------------------------+--------------------+
+
+Both SRAM read classes fail by this estimate. The slice path has the macro's
+clock pin at 1.064 ns, 9.48 ns from clock to ``A_DOUT`` (9.0 ns in the Liberty
+model at the slow corner with 5% derate), the setup of 0.32 ns of the capture
+flop (``sg13g2_sdfrbp_1``) and the capture clock at about 0.98 ns. The offset
+macro's path is the same but for 9.51 ns from clock to ``A_DOUT`` into a load
+of 16.9 fF and a buffer of 0.18 ns in front of the capture flop. The first
+layout closed at 10 ns with the flow of release 1.2 unchanged (run r21) failed
+in these two classes after routing, and its failing endpoints at sign-off were
+theirs (256 in the slice, 128 in the top).
+
+Release 2.0 therefore gives every SRAM read two cycles, the bank reads of the
+slices and the offset reads of the solve region alike. Nothing else in the
+datapath changes, and the division keeps its 8 stages of two restoring steps.
+
+Two-cycle reads. A macro reads at a clock edge and holds its output until its
+next access. Its capture flops now load only at the second edge after that
+read edge, enabled by the read enable delayed through two flops
+(``read_settling`` and ``read_landing``), and the macro takes no access at the
+edge between. The schedule of each kind of read is given below. Cycle 0 is the
+cycle in which the read is issued, edge n ends cycle n - 1, and only enabled
+edges of the region count.
+
++----------------------------+--------------------------------+-----------+-----------+----------------------------+
+| Read                       | Cycle 0                        | Macro     | Capture   | Word taken                 |
+|                            |                                | read edge | edge      |                            |
++============================+================================+===========+===========+============================+
+| bank read of word w + 2    | even bin of word w in the      | 2         | 4         | in cycle 4, by the even    |
+|                            | stream, bank enable and        |           |           | bin of word w + 2          |
+|                            | address loaded at edge 1       |           |           |                            |
++----------------------------+--------------------------------+-----------+-----------+----------------------------+
+| decode read of offset word | bin 4w accepted by the solve   | 1         | 3         | at edge 4, into stage 4 of |
+| w                          | unit, read issued without a    |           |           | bin 4w                     |
+|                            | register                       |           |           |                            |
++----------------------------+--------------------------------+-----------+-----------+----------------------------+
+| ring read of an offset     | state READ, followed by SETTLE | 1         | 3         | from edge 3, with the      |
+| word                       | and CAPTURE                    |           |           | acknowledge (state         |
+|                            |                                |           |           | ACKNOWLEDGE)               |
++----------------------------+--------------------------------+-----------+-----------+----------------------------+
+
+The bank read needs no change of its read-ahead. The word lands at edge 4 and
+is taken in cycle 4, so the schedule has no cycle to spare. The bank of word w
+writes that word at edge 4 and reads word w + 4 at edge 6, which it captures at
+edge 8, so within its 8-edge turn no access falls between a read and its
+capture. The offset read is issued one cycle earlier than in release 1.2, in
+the cycle in which the word's first bin is accepted instead of from a register
+one edge later. Its word therefore still reaches the capture flops at edge 3,
+as before, and stage 4 of bins 4w to 4w + 3 takes its lanes from it. The next
+word's capture, at edge 7 at the earliest, coincides with the edge that loads
+stage 4 of bin 4w + 3, which still sees the old word. A ring read passes the
+added state SETTLE between READ and CAPTURE.
+
+The costs are listed below.
+
+- An enable multiplexer in front of each capture flop, 256 in each slice and
+  128 in the offset store, and two enable flops for each macro. The slice has
+  6,969 cells after synthesis in r22 against 6,366 in r21, and 11,136 placed
+  cells after routing.
+- One ``clk_core`` cycle more for a ring read of an offset word. The ring's
+  turnaround of at most 16 ``clk_ring`` cycles (Melfort-DTSP Interface,
+  section 5.3) is unchanged.
+- No cycle on the decode path or the acquisition path. The ADC port to bank
+  write stays at 7 and 8 cycles and the profile latency as in section 5.2.
+
+Timing exception. The read constraints of the slice and the offset read
+constraints of the top declare a multicycle path from each macro to its capture
+flops, ``-setup 2`` with ``-hold 1``, so that setup is checked at the second
+edge and hold stays at the launching edge. The exception is true only while the
+macro takes no access at the edge after a read, because that access would
+change its output before the capture. The RTL asserts this for each bank
+(``bank_read_enable[k] |=> !bank_enable[k]``) and for each offset macro (a read
+in one cycle, no enable in the next), with the assertions off in scan shift,
+where both macros are held idle. The checks below justify the exception.
+
+- ``make read-assertions`` runs the 19 bench runs of both levels (7 of the
+  slice, 12 of the top) on the RTL at 10 ns with the kit's SRAM model and the
+  assertions. All pass.
+- ``make check-read-assertions-fails`` runs three bad copies of the RTL: a bank
+  held enabled after each read, a ring read repeated in its settle cycle and
+  each offset word read on two bins in a row. Each fails through the assertion
+  alone, while the bench's own checks still pass.
+- ``make read-proof`` proves by k-induction (depth 4, z3) that no bank of the
+  accumulator takes an access in the cycle after its read, with the SRAM
+  outputs free. It rests on three assumptions, stated in the proof's checker:
+  the run starts from reset, ``scan_en`` is low, and a pass never restarts in
+  the cycle after an even bin, since a shot and a decode pass each stream bins
+  0 to 16,383 on successive enabled edges. ``make check-read-proof-fails``
+  shows that the proof refuses the held bank enable.
+
+The offset store's property is covered by the bench runs and the bad cases
+only, without a proof.
+
+Clock offset not taken. The plan before layout was to advance each macro's
+clock by 0.40 to 0.45 ns ahead of the registers of its region, with the
+two-cycle read as the fallback. Three findings of the design review of the
+grade ruled it out. A read sees ``A_CLK`` against its own capture flops, not
+against the region's registers, and the tree builder had put those flops ahead
+of ``A_CLK`` by 0.08 ns (release 1.2 slice), 0.17 ns (slice of r21) and 0.39 ns
+(top of r21), so a fixed advance left a slack that moved by 0.3 ns from one
+build to the next. The skew target of 0.7 ns counts the 18 SRAM clock pins, and
+on r21 the tree alone had 0.385 ns at the slow corner, so 0.385 + 0.40 =
+0.79 ns would have missed it. Moving a pin onto an earlier net of the slice
+tree loads a net that drives about a sixteenth of the slice's sinks, and a
+branch of its own from the solve gate loses about 0.07 ns of clock
+reconvergence pessimism removal. The two-cycle read leaves the trees as the
+clock tree stage builds them.
+
+Division. The 16-stage division was planned from flat timing at 85 MHz, which
+took 0.345 ns more than the top's own sign-off on the divider. On r21 the worst
+divider path kept +0.561 ns in the top's own final timing, and on r22 the top
+closes with margin after routing and in flat timing, so the division keeps its
+8 stages and adds neither flops nor cycles.
+
+Correlation legs. The legs from the correlation capture flops into the solve
+unit's channel sums fail at detail placement, before repair (-1.142 ns in r21,
+-1.495 ns in r22), through the ripple of the 39-bit sums. The repair of the
+flow closes them, to +1.300 ns at global route in r22. No register stage was
+added ahead of the channel sums.
+
+Results. The worst setup slack of each class at the slow corner, from the flow's
+reports at detail placement (before repair) and after routing, is given below
+for r21 and r22. A dash marks a figure that is not recorded for that run.
+
++----------------------+------------------+------------------+------------------+--------------+
+| Path class           | r21 detail       | r21 after        | r22 detail       | r22 after    |
+|                      | placement        | routing          | placement        | routing      |
++======================+==================+==================+==================+==============+
+| bank reads, slice    | -0.095 ns        | -0.205 ns (200   | -                | -            |
+|                      |                  | and more         |                  |              |
+|                      |                  | endpoints)       |                  |              |
++----------------------+------------------+------------------+------------------+--------------+
+| offset reads, top    | -                | -0.333 ns (128   | -                | -            |
+|                      |                  | endpoints)       |                  |              |
++----------------------+------------------+------------------+------------------+--------------+
+| solve divider        | -0.377 ns (solve | +0.561 ns        | -                | -            |
+|                      | unit)            |                  |                  |              |
++----------------------+------------------+------------------+------------------+--------------+
+| correlation legs     | -1.142 ns        | +0.56 ns         | -1.495 ns        | -            |
+| into the channel     |                  |                  | (+1.300 ns at    |              |
+| sums                 |                  |                  | global route)    |              |
++----------------------+------------------+------------------+------------------+--------------+
+| every other class    | -                | -                | -                | -            |
++----------------------+------------------+------------------+------------------+--------------+
+| worst of the slice   | -0.095 ns (bank  | -0.205 ns (bank  | +1.292 ns        | +1.111 ns    |
+|                      | reads)           | reads)           |                  |              |
++----------------------+------------------+------------------+------------------+--------------+
+| worst of the top     | -1.142 ns        | -0.333 ns        | -1.495 ns        | +1.248 ns    |
+|                      | (correlation     | (offset reads)   | (correlation     |              |
+|                      | legs)            |                  | legs)            |              |
++----------------------+------------------+------------------+------------------+--------------+
+
+Sign-off of both levels at 100 MHz gave the figures below on r21 and r22, and
+r22 was also timed at 85 MHz.
+
++--------------------------------+--------------------------------+--------------------------------+
+| Check at 100 MHz               | r21                            | r22                            |
++================================+================================+================================+
+| slice setup                    | -0.179 ns (256 bank read       | +1.628 ns                      |
+|                                | endpoints)                     |                                |
++--------------------------------+--------------------------------+--------------------------------+
+| slice hold                     | +0.107 ns                      | +0.096 ns                      |
++--------------------------------+--------------------------------+--------------------------------+
+| slice, whole run               | failed                         | SIGNOFF PASS (29 passed),      |
+|                                |                                | power 10.663 mW                |
++--------------------------------+--------------------------------+--------------------------------+
+| top setup                      | -0.268 ns (128 offset read     | +1.566 ns                      |
+|                                | endpoints)                     |                                |
++--------------------------------+--------------------------------+--------------------------------+
+| top, minimum period of the     | -0.258 ns (the slice's bank    | -                              |
+| slice view                     | read)                          |                                |
++--------------------------------+--------------------------------+--------------------------------+
+| top hold                       | +0.127 ns                      | +0.112 ns                      |
++--------------------------------+--------------------------------+--------------------------------+
+| top electrical                 | failed, trunk_hop_0 drives 9   | -                              |
+|                                | loads against 8                |                                |
++--------------------------------+--------------------------------+--------------------------------+
+| slice setup and hold at 85     | -                              | +2.685 ns, +0.096 ns           |
+| MHz, same layout               |                                |                                |
++--------------------------------+--------------------------------+--------------------------------+
+| top setup and hold at 85 MHz,  | -                              | +3.277 ns, +0.112 ns           |
+| same layout                    |                                |                                |
++--------------------------------+--------------------------------+--------------------------------+
+
+The project's own checks at 100 MHz (``make own-checks GRADE=100mhz``) on r22
+gave the figures below. The trunk report counts the SRAM clock pins among the
+core sinks, and finds exactly 18.
+
++------------------------------------+----------------------------+--------------------+
+| Check on r22                       | Slow corner                | Fast corner        |
++====================================+============================+====================+
+| flat timing, functional mode       | +1.215 ns setup (slice     | +0.076 ns hold     |
+| (setup, hold)                      | correlator)                |                    |
++------------------------------------+----------------------------+--------------------+
+| flat timing, shift mode (setup,    | +20.752 ns setup           | +0.076 ns hold     |
+| hold)                              |                            |                    |
++------------------------------------+----------------------------+--------------------+
+| insertion delay, port to any core  | 2.713 ns                   | 1.297 ns           |
+| sink (5.1 ns at most)              |                            |                    |
++------------------------------------+----------------------------+--------------------+
+| skew over all core sinks, the 18   | 0.245 ns                   | 0.210 ns           |
+| SRAM clock pins included (0.7 ns   |                            |                    |
+| at most)                           |                            |                    |
++------------------------------------+----------------------------+--------------------+
+| spread of the four slice entries   | 0.100 ns                   | 0.105 ns           |
+| (0.3 ns at most)                   |                            |                    |
++------------------------------------+----------------------------+--------------------+
+| SRAM clock pins, against the       | 2.540 to 2.653 ns, against | -                  |
+| registers                          | 2.467 to 2.713 ns          |                    |
++------------------------------------+----------------------------+--------------------+
+| worst enable path (one cycle)      | +5.103 ns setup            | +0.633 ns hold     |
+|                                    | (u_slice_2)                |                    |
++------------------------------------+----------------------------+--------------------+
+| idle share of acquisition power    | 10.6% at 100 MHz, 10.8% at | -                  |
+| (15% at most)                      | 85 MHz                     |                    |
++------------------------------------+----------------------------+--------------------+
+
+The remaining items are as follows.
+
+- Far enable. The tightest enable path is the one to ``u_slice_2``, at
+  +5.103 ns in one cycle of 10 ns, with hold at least +0.633 ns (trunk report,
+  r22).
+- ADC inputs. After the budget of 5.3 ns, 4.4 ns remain to the input registers.
+  Setup had +5.360 ns at 85 MHz, about +3.65 ns at 10 ns (estimate). Hold
+  (+0.331 ns at the fast corner, run r17) does not depend on the period.
+- Laser outputs. 3.2 ns remain from the clock edge to the pin, and the outputs
+  had +3.461 ns at 85 MHz, about +1.75 ns at 10 ns (estimate, section 13).
+- Host and ring crossings. Each is bounded by one ``clk_core`` period, 10 ns at
+  this grade. The tightest path under these bounds, through a scan lockup latch
+  between ``clk_core`` and ``clk_host``, had +3.948 ns at 85 MHz (run r17),
+  about +2.2 ns at 10 ns (estimate). The host and ring ports keep their clocks
+  and budgets.
+- IR drop and idle power. Static IR drop grows with the clock, from 0.155%
+  (top) and 0.028% (slice) of release 1.1 to about 0.18% and 0.03% (estimate),
+  against 1.5% per level. The idle share is 10.6% at 100 MHz and 10.8% at
+  85 MHz on r22.
+- Trunk fanout. On r21 ``trunk_hop_0`` drove 9 loads against the fanout limit of
+  8. A channel with more taps than its hop can drive beside the next hop and
+  the slice entry now takes them from a branch buffer beside the hop
+  (section 11.4). On r22 the hop's load count is back at 8, so no branch
+  buffer was needed.
+- Scan. The shift mode stays at 50 ns (20 MHz), with +20.752 ns of setup and
+  +0.076 ns of hold in flat timing on r22. FLOOR_USED joins the top's four
+  chains.
+
+15.4 Sign-off at both grades
+----------------------------
+
+The same GDS and netlists of both levels are signed off once for each grade,
+with the constraints and runs of that grade, as listed below. The layout is
+built against the 100 MHz constraints, and the 85 MHz runs time the same
+layout at 11.764 ns.
+
++-----------+-----------------------------------+-----------------------------------------+
+| Level     | 85 MHz                            | 100 MHz                                 |
++===========+===================================+=========================================+
+| slice     | ``signoff/dtsp_slice.toml``       | ``signoff/dtsp_slice_100mhz.toml``      |
++-----------+-----------------------------------+-----------------------------------------+
+| top       | ``signoff/dtsp_top.toml``         | ``signoff/dtsp_top_100mhz.toml``        |
++-----------+-----------------------------------+-----------------------------------------+
+
+Each configuration includes the locked limits of its own name, which differ
+between the grades only in the period and setup uncertainty of ``clk_core``.
+
+The slice is signed off against port delays of its own, which stand for the
+top's side of each slice pin. The top launches the slice inputs from flops in
+its own region, up to 6.6 mm of buffered Metal5 from the far slice, which
+takes about 4 ns at the slow corner with clock-to-output and trunk skew. That
+route is the same at both grades. The input budget falls by 1.0 ns to 5.0 ns,
+which still covers it, and the output budget falls to 6.0 ns in the same way,
+which the top keeps for the route from a slice pin to the transport flop in the
+next channel. The slice keeps the rest of the period, as given below.
+
++----------------------------------+-------------+-------------+-------------+-------------+
+| Slice ports                      | Budget at   | Slice keeps | Budget at   | Slice keeps |
+|                                  | 85 MHz      | at 85 MHz   | 100 MHz     | at 100 MHz  |
++==================================+=============+=============+=============+=============+
+| ``rst_core_n``, ``region_en``,   | 6.0 ns      | 5.4 ns      | 5.0 ns      | 4.7 ns      |
+| ``code_sel``, ``acq_*``,         |             |             |             |             |
+| ``dec_start`` (inputs)           |             |             |             |             |
++----------------------------------+-------------+-------------+-------------+-------------+
+| ``corr_valid``, ``corr_data``    | 7.0 ns      | 4.4 ns      | 6.0 ns      | 3.7 ns      |
+| (outputs)                        |             |             |             |             |
++----------------------------------+-------------+-------------+-------------+-------------+
+
+The slice's port paths lose 0.711 ns at 100 MHz. On the release 1.1 slice
+(run r17) they had +4.005 ns (``region_en`` to the gate), +4.065 ns (the
+acquisition inputs), +2.288 ns (recovery from ``rst_core_n``) and +2.825 ns
+(the outputs), about +3.29, +3.35, +1.58 and +2.11 ns at 100 MHz (estimates).
+On the top's side, the legs from the slice pins to the channel flops had at
+least +6.123 ns (bus report, run r17), about +4.4 ns at 10 ns.
+
+
+16 Changes
 ==========
 
 The changes since release 1.0 are listed below.
@@ -1646,4 +2155,12 @@ The changes since release 1.0 are listed below.
 +---------+------------------------------------------------------------------------+
 | 1.2     | STATUS.FLOOR_USED (section 7), made as a metal-only change of the top  |
 |         | level on the spare cells of release 1.1. The slice is unchanged.       |
++---------+------------------------------------------------------------------------+
+| 2.0     | A second speed grade at 100 MHz (section 15), closed on one layout of  |
+|         | both levels with the outline, pins and pin order of release 1.2 and    |
+|         | signed off at both grades. Every SRAM read takes two cycles, and a     |
+|         | ring read of an offset word one ``clk_core`` cycle more inside the     |
+|         | block (section 15.3).                                                  |
+|         | STATUS.FLOOR_USED is built from the RTL and lies on a scan chain. No   |
+|         | change at the ports or in the registers.                               |
 +---------+------------------------------------------------------------------------+
