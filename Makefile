@@ -744,7 +744,9 @@ UNIT_CONSTANTS  := scan_en=0 test_mode=0
 unit_top         = $(patsubst %_model,%,$(UNIT))
 unit_model       = $(filter %_model,$(UNIT))
 unit_slice       = $(filter dtsp_slice,$(unit_top))
-unit_sdc         = $(if $(unit_slice),$(SLICE_SDC),$(TOP_SDC))
+# A model unit flattens the macros that the read exceptions name, so the slice's
+# model takes its clock alone.
+unit_sdc         = $(if $(unit_slice),$(if $(unit_model),tests/cases/mutants/model_clock.sdc,$(SLICE_SDC)),$(TOP_SDC))
 unit_clocks      = $(if $(unit_slice),clk_core,clk_core clk_host clk_ring)
 unit_resets      = $(if $(unit_slice),rst_core_n,rst_core_n rst_host_n rst_ring_n)
 unit_liberty     = $(if $(unit_model),$(filter %sg13g2_stdcell_slow_1p08V_125C.lib,$(SLOW_LIBERTY)),$(SLOW_LIBERTY))
@@ -1025,6 +1027,58 @@ check-read-proof-fails:
 	if [ $$status -ne 2 ] || ! grep -q 'failed assertion .* at read_schedule_check\.sv' $(READ_PROOF_BAD)/sby.log; then \
 	  echo "check-read-proof-fails: exit $$status, where a failed read_schedule_check.sv assertion is expected"; exit 1; fi; \
 	echo "check-read-proof-fails: the held bank enable was refused, as it must be"
+
+# The timed checks run every slice run with an SRAM model of our own whose
+# read data stay unknown until READ_ACCESS after the read edge, which is
+# longer than one period and shorter than two, as the slow corner's access
+# time with setup and clock spread is. A capture one edge early then takes
+# X, which the kit's model hides by showing the data at the edge. The
+# unchanged RTL must pass. Each mutant of the list, applied to a copy of the
+# RTL, must either fail the bench's own checks (killed) or pass every run
+# (survives), as the list says.
+READ_TIMED       := $(READ_CHECKS)/timed
+READ_TIMED_LIST  := $(READ_CASES)/timed_mutants.tsv
+READ_TIMED_MODEL := $(READ_CASES)/timed_sram_2048x64.sv
+READ_ACCESS      := 12.0
+
+.PHONY: read-timed-mutants
+
+read-timed-mutants:
+	@rm -rf $(READ_TIMED) && mkdir -p $(READ_TIMED)
+	$(call read_bench_setup,dtsp_slice,$(RTL_DIR),$(READ_TIMED)/rtl)
+	@sed -i -e '\|/RM_IHPSG13_1P_core_behavioral_bm_bist\.v$$|d' \
+	  -e 's|^.*/RM_IHPSG13_1P_2048x64_c2_bm_bist\.v$$|$(READ_TIMED_MODEL)|' $(READ_TIMED)/rtl/files.f
+	@grep -qxF '$(READ_TIMED_MODEL)' $(READ_TIMED)/rtl/files.f
+	@sed -i 's/$$/ +sram_access_ns=$(READ_ACCESS)/' $(READ_TIMED)/rtl/runs.txt
+	@if ! ( $(call read_bench_runs,$(READ_TIMED)/rtl) ); then \
+	  echo "read-timed-mutants: FAIL, the unchanged RTL fails with the timed model"; exit 1; fi
+	@grep -v '^#' $(READ_TIMED_LIST) | tail -n +2 > $(READ_TIMED)/mutants.txt
+	@tab=$$(printf '\t'); unexpected=0; \
+	while IFS="$$tab" read -r number draw change expected <&4; do \
+	  folder=$(READ_TIMED)/mutant_$$number; \
+	  mkdir -p $$folder; cp -r $(RTL_DIR) $$folder/rtl; \
+	  sed -i -e "$$change" $$folder/rtl/dtsp_accumulator.sv; \
+	  if cmp -s $(RTL_DIR)/dtsp_accumulator.sv $$folder/rtl/dtsp_accumulator.sv; then \
+	    echo "mutant $$number: the change left the RTL as it was"; unexpected=1; continue; fi; \
+	  cp $(READ_TIMED)/rtl/top.txt $(READ_TIMED)/rtl/runs.txt $$folder/; \
+	  sed 's|^$(RTL_DIR)/|'"$$folder"'/rtl/|' $(READ_TIMED)/rtl/files.f > $$folder/files.f; \
+	  outcome=survives; \
+	  if ! ( $(call read_bench_runs,$$folder) ) > $$folder/runs.log; then \
+	    outcome=other; \
+	    for log in $$folder/*.log; do \
+	      if [ "$$(tail -1 $$log)" = "BENCH FAIL" ]; then outcome=killed; fi; \
+	    done; \
+	  fi; \
+	  killers=$$(awk '$$3 == "FAIL" { printf "%s%s", separator, $$2; separator = ", " }' $$folder/runs.log); \
+	  first=$$(grep -h -m1 '^\[[0-9.]* ns\] ERROR' $$folder/*.log | head -1 || true); \
+	  mark="as expected"; \
+	  if [ "$$outcome" != "$$expected" ]; then mark="expected $$expected"; unexpected=1; fi; \
+	  printf 'mutant %-4s %-8s %-9s %s\n' "$$number" "$$draw" "$$outcome" "$$mark"; \
+	  if [ -n "$$killers" ]; then echo "    failing runs: $$killers"; fi; \
+	  if [ -n "$$first" ]; then echo "    first error: $$first"; fi; \
+	done 4< $(READ_TIMED)/mutants.txt; \
+	if [ $$unexpected -ne 0 ]; then echo "read-timed-mutants: FAIL, an outcome differs from $(READ_TIMED_LIST)"; exit 1; fi; \
+	echo "read-timed-mutants: PASS, the RTL passes and every mutant is as listed"
 
 # ----------------------------------------------------------------------------
 # Housekeeping

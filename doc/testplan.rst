@@ -16,7 +16,9 @@ checked bit for bit. The testbench uses no DPI, writes no files, overrides no
 parameter and never reaches inside the design. It runs in Verilator
 (``--binary --timing``) and compiles in the simulator of the tools page. The
 probe bench of section 6.2 is the same testbench with a probe bound into every
-SRAM macro, for the two checks that must see the banks.
+SRAM macro, for the two checks that must see the banks. The register file
+has a unit bench of its own (section 9.1), and the two-cycle SRAM reads are
+checked by assertion runs, a proof and a timed SRAM model (section 10).
 
 1 Testbench
 ===========
@@ -44,16 +46,19 @@ The testbench is made of the parts below.
 ---------------------
 
 The clocks are given in the table below. Each part samples the outputs of its
-domain and drives its inputs 2 ns after the rising edge. The first edges are
-offset by odd picoseconds, so that at the default period no edge of one clock
-meets an edge or a sampling point of another, and the order of events between
-domains is never decided by the simulator.
+domain and drives its inputs 2 ns after the rising edge. The sign-off command
+gives ``+period_ns`` as the grade's ``clk_core`` period, 11.764 ns at 85 MHz and
+10.0 ns at 100 MHz. The first edges of the other clocks are offset by odd
+picoseconds, so that at either period and the default host and ring clocks no
+edge of one clock meets an edge or a sampling point of another, and the order
+of events between domains is never decided by the simulator.
 
 +--------------+-----------------------------+-----------------------+
 | Clock        | Period                      | First rising edge     |
 +==============+=============================+=======================+
-| ``clk_core`` | ``+period_ns``, 11.764 ns   | 5.882 ns              |
-|              | by default                  |                       |
+| ``clk_core`` | ``+period_ns``, 11.764 ns   | half a period (5.882  |
+|              | by default                  | ns at 11.764 ns, 5.0  |
+|              |                             | ns at 10.0 ns)        |
 +--------------+-----------------------------+-----------------------+
 | ``clk_host`` | ``+host_ns``, 20 ns by      | ``+host_phase_ns``,   |
 |              | default                     | 3.001 ns by default   |
@@ -168,8 +173,9 @@ than the last write into the FIFO plus the crossing. In the workload run
 3 Runs
 ======
 
-The runs are selected by ``+test=NAME``. Each one is listed below with its test
-cases from ``tests/cases``.
+The runs are selected by ``+test=NAME``. The twelve runs of the sign-off
+command are listed below with their test cases from ``tests/cases``. Two more
+stand outside them: floor_used (section 9.1) and groups (section 6.4).
 
 +--------------+-------------------+----------------------------------------------------+
 | Run          | Cases             | Content                                            |
@@ -202,7 +208,7 @@ cases from ``tests/cases``.
 |              |                   | one above the floor, three shots, core reset. Then |
 |              |                   | SHOT_PERIOD 524,289, at which every bit of the     |
 |              |                   | shot counter carries, with the trigger spacing     |
-|              |                   | measured.                                          |
+|              |                   | measured. Then the FLOOR_USED cases of section 9.1.|
 +--------------+-------------------+----------------------------------------------------+
 | stall        | workload          | ``host_ready`` toggling every cycle, then random   |
 |              |                   | stretches, a long stop, and a stop that holds the  |
@@ -423,7 +429,8 @@ The items that remain open are listed below.
 |                                        |                  | before the profile.                            |
 +----------------------------------------+------------------+------------------------------------------------+
 | Sticky bit set in the cycle of its     | real gap         | A ring write cannot be aimed at one core       |
-| clearing write                         |                  | cycle.                                         |
+| clearing write, at the ports           |                  | cycle. The register file's unit bench drives   |
+|                                        |                  | this case at its own ports (section 9.1).      |
 +----------------------------------------+------------------+------------------------------------------------+
 | Metastability, unknown values          | unreachable      | Zero-delay two-state simulation. Gate-level    |
 |                                        |                  | runs of the sign-off start from random states. |
@@ -431,7 +438,10 @@ The items that remain open are listed below.
 |                                        |                  | (mutant 11, section 6.4).                      |
 +----------------------------------------+------------------+------------------------------------------------+
 | Clock periods other than the four      | real gap         | Each further pair is a further run, and the    |
-| pairs of section 6.3                   |                  | bench has twelve runs at most.                 |
+| pairs of section 6.3                   |                  | bench has twelve runs at most. At 10.0 ns the  |
+|                                        |                  | default host and ring clocks are exactly 2 and |
+|                                        |                  | 4 core periods, so the nine runs that keep     |
+|                                        |                  | them try each crossing at one phase only.      |
 +----------------------------------------+------------------+------------------------------------------------+
 | ADC port to bank write and bins near   | real gap         | That bench may not reach inside the design, so |
 | the ends of their range in the         |                  | both are checked in the probe bench alone      |
@@ -457,8 +467,9 @@ ADC port to bank write. The Specification, section 5.1, bounds this path at 10
 cycles. In the probe bench each slice must write words 0 to 8,191 of every shot
 of its code once and in order, and each bin is timed in ``clk_core`` cycles from
 the edge that registers it at the ADC port to the edge that writes its word. A
-bin above 10 cycles fails the run. The counts measured in every bin of every
-shot are given below.
+bin above 10 cycles fails the run. The counts below were measured on release
+1.x at 11.764 ns in every bin of every shot. Those of release 2.0 are given in
+run r24's record.
 
 +------------------------------------+--------------------------------------+-----------+-----------+
 | Build                              | Runs                                 | Odd bin   | Even bin  |
@@ -546,21 +557,91 @@ The bench has twelve runs at most, so these three runs keep the content and
 checks of section 3 and only change the clocks (``+host_ns``, ``+ring_ns``,
 ``+host_phase_ns`` and ``+ring_phase_ns``). At 30 MHz the host takes fewer words
 than the decode gives, so in the offsets run the FIFO level stalls the decode
-while ``host_ready`` is high. The worst ring turnaround is 7 or 8 cycles in
-every run.
+while ``host_ready`` is high.
+
+The worst ring turnaround was 7 or 8 ``clk_ring`` cycles in every run of
+release 1.x at 11.764 ns. Release 2.0 adds one ``clk_core`` cycle (state
+SETTLE) to a ring read of an offset word, and that figure was not measured
+again at 11.764 ns. The assertion runs of release 2.0 at 10.0 ns (section 10.1)
+print a worst turnaround of 7 or 8 cycles in every run, and 8 in the offsets
+and ring runs, within the 16 cycles of the Melfort-DTSP Interface, section 5.3.
 
 6.4 Surviving mutants
 ---------------------
 
-The last sign-off run left three mutants of the top alive (4, 11 and 27) and
-seven of the slice (section 8.5). Mutants 102 and 106 of the top's control
-draw, which an earlier run left alive, are killed by the period and ring runs.
-Each of the ten is applied to its own copy of the RTL, and the equivalence
-checker compares the copy with the unchanged RTL.
-``make mutant-proofs`` runs ``scripts/mutant_proofs`` on
-``tests/cases/mutants/surviving.tsv``, which holds each change as a sed
-expression or a patch together with the verdict that it must give, and fails
-when a verdict differs from the list.
+The whole sign-off runs of release 2.0 at 100 MHz left two mutants of the top
+alive (4 and 11) and nine of the slice (section 8.5). The sign-off draws anew
+for each release, so the numbers differ from those of release 1.x. The
+changes of the earlier mutants 24 and 105 are now mutants 26 and 106, and the
+earlier mutant 12, which held one bank's ``A_REN`` high, is now mutant 13 and
+also loads that bank's settle flop. Mutants 96, 98, 4 and 11 keep their
+numbers. Two checks answer the survivors. A timed SRAM model shows the
+mutants that capture the read data too early, and the equivalence checker
+compares each of the others with the unchanged RTL.
+
+The kit's behavioural model of the macro drives ``A_DOUT`` at the read edge
+itself, so a simulation with it cannot tell a capture at the first edge after
+the read from one at the second, which is the edge that the multicycle
+constraint assumes. ``tests/cases/read_paths/timed_sram_2048x64.sv`` has the
+module name and ports of the macro and is used in its place. Its output
+becomes unknown 0.5 ns after each access edge and shows a read's word only at
+the access time after that edge, unless a later access has begun by then. A
+write without ``A_REN`` leaves the output unknown until the next read. The
+access time is 12 ns (``+sram_access_ns``), longer than the 10.0 ns period and
+shorter than two periods, because the slow corner's 9.45 ns access with the
+capture flop's setup and the clock spread exceeds one period. The model stops
+the run when the access time does not lie between one and two periods of
+``+period_ns``.
+
+``make read-timed-mutants`` runs the seven runs of the slice testbench with
+this model on the RTL, and then on each mutant of
+``tests/cases/read_paths/timed_mutants.tsv``, applied by sed to a copy of the
+RTL. A mutant counts as killed when a run ends with ``BENCH FAIL``, and as
+surviving when every run passes. Any other ending, or an outcome other than
+the listed one, fails the target. The RTL passes all seven runs, and the whole
+target takes about a minute. The outcomes are given below, together with
+the same mutated copies run by hand with the kit's model.
+
++--------+----------+----------------------------------+---------------------+---------------------+
+| Mutant | Draw     | Change                           | Timed model         | Kit's model         |
++========+==========+==================================+=====================+=====================+
+| 12     | all      | ``read_landing`` of bank 1       | killed, 7 of 7 runs | passes              |
+|        |          | inverted                         | fail                |                     |
++--------+----------+----------------------------------+---------------------+---------------------+
+| 102    | control  | ``read_settling`` of bank 3      | killed, 7 of 7 runs | passes              |
+|        |          | inverted                         | fail                |                     |
++--------+----------+----------------------------------+---------------------+---------------------+
+| 109    | control  | ``read_settling`` of bank 1      | killed, 7 of 7 runs | passes              |
+|        |          | inverted                         | fail                |                     |
++--------+----------+----------------------------------+---------------------+---------------------+
+| 98     | control  | ``read_request`` on odd bins too | killed, 7 of 7 runs | bench passes, the   |
+|        |          |                                  | fail                | RTL's assertion     |
+|        |          |                                  |                     | fails               |
++--------+----------+----------------------------------+---------------------+---------------------+
+| 14     | all      | ``read_settling`` of bank 0      | survives            | passes              |
+|        |          | stuck at 1                       |                     |                     |
++--------+----------+----------------------------------+---------------------+---------------------+
+| 13     | all      | ``bank_read_enable`` of          | survives            | passes              |
+|        |          | ``u_bank_3`` stuck at 1          |                     |                     |
++--------+----------+----------------------------------+---------------------+---------------------+
+| 96     | control  | ``read_request`` not held off in | survives            | not run             |
+|        |          | a first shot                     |                     |                     |
++--------+----------+----------------------------------+---------------------+---------------------+
+| 106    | control  | ``macro_enable`` of ``u_bank_3`` | survives            | not run             |
+|        |          | stuck at 1                       |                     |                     |
++--------+----------+----------------------------------+---------------------+---------------------+
+
+In mutants 12, 102 and 109 the capture flop of the bank loads at every edge
+except the landing edge, so it takes the unknown output at the first edge
+after the read and keeps it through both bins of the word. Every run then
+reports wrong outputs (the workload's first is ``output 10 is 0, expected
+-8077``). In mutant 98 the odd bin repeats each read one edge later, so the
+output is unknown again at the landing edge. The kit's model returns the same
+word at once, so there only the RTL's assertion that a bank takes no access in
+the cycle after a read fails, and the sign-off's mutants are applied to the
+logic that synthesis reads, without that assertion. The timed runs are
+outside the sign-off's bench, so the sign-off still counts these four as
+survivors.
 
 The compare is set up as given below.
 
@@ -593,94 +674,90 @@ The compare is set up as given below.
 | Budget               | 600 s of wall time and 4 threads for each compare          |
 +----------------------+------------------------------------------------------------+
 
-The unchanged RTL is first proved against its own reference at each unit, so
-that a difference comes from the mutant alone. The verdicts are given below with
-the first point at which the two designs differ and the frame of the checker's
-trace in which they do. Each time is the checker's wall time, and synthesis
-added about 1 s at the slice and 6 to 7 s at the top. The whole list runs in 9.6
-minutes with two compares side by side.
+``make mutant-proofs`` runs ``scripts/mutant_proofs`` on
+``tests/cases/mutants/surviving.tsv``, which holds each change as a sed
+expression or a patch together with the verdict that it must give, and fails
+when a verdict differs from the list. The unchanged RTL is first proved
+against its own reference at each unit, so that a difference comes from the
+mutant alone. Release 2.0's read multicycle names the macro instances, which
+a model unit flattens, and synthesis of the model units stops on that
+constraint. The model units were therefore synthesized with the slice clock
+alone (``SLICE_SDC=tests/cases/mutants/model_clock.sdc``), and the other units
+with the grade's constraints, one compare at a time. The model units took
+69 s and the other units 19 minutes. The verdicts are given
+below with the first point at which the two designs differ and the frame of
+the checker's trace in which they do. Each time is the checker's wall time,
+and synthesis added about 1 s at the slice and 7 s at the top.
 
 +--------+--------------+-------------+----------------------------------------+----------+
 | Mutant | Unit         | Verdict     | First difference                       | Time (s) |
 +========+==============+=============+========================================+==========+
-| 4      | top          | undecided   | None found. The budget ran out while   | 513      |
+| 4      | top          | undecided   | None found. The budget ran out while   | 526      |
 |        |              |             | bit 8 of ``group_index`` was open.     |          |
 +--------+--------------+-------------+----------------------------------------+----------+
-| 11     | top          | different   | ``host_data[0]``, frame 18             | 73       |
+| 11     | top          | undecided   | None found from a reset                | 549      |
 +--------+--------------+-------------+----------------------------------------+----------+
-| 27     | top          | different   | ``A_REN`` of bank 2 of ``u_slice_2``,  | 68       |
-|        |              |             | frame 5                                |          |
+| 13     | slice        | different   | ``A_REN`` of ``u_bank_3``, frame 1     | 3.9      |
 +--------+--------------+-------------+----------------------------------------+----------+
-| 27     | top, model   | different   | Access of the same bank's array,       | 38       |
-|        |              |             | frame 12                               |          |
-+--------+--------------+-------------+----------------------------------------+----------+
-| 12     | slice        | different   | ``A_REN`` of ``u_bank_3``, frame 1     | 3.0      |
-+--------+--------------+-------------+----------------------------------------+----------+
-| 12     | slice, model | different   | Write data of the ``u_bank_3`` array,  | 18.4     |
+| 13     | slice, model | different   | Write data of the ``u_bank_3`` array,  | 19.5     |
 |        |              |             | frame 269                              |          |
 +--------+--------------+-------------+----------------------------------------+----------+
-| 19     | slice        | different   | ``A_ADDR[0]`` of ``u_bank_0``,         | 2.7      |
-|        |              |             | frame 12                               |          |
+| 14     | slice        | different   | ``A_DIN[55]`` of ``u_bank_0``, frame   | 3.7      |
+|        |              |             | 26                                     |          |
 +--------+--------------+-------------+----------------------------------------+----------+
-| 19     | slice, model | different   | Access of the ``u_bank_0`` array,      | 3.8      |
-|        |              |             | frame 20                               |          |
+| 14     | slice, model | different   | ``corr_data[0]``, frame 56             | 12.5     |
 +--------+--------------+-------------+----------------------------------------+----------+
-| 24     | slice        | equivalent  |                                        | 1.5      |
+| 26     | slice        | equivalent  |                                        | 1.3      |
 +--------+--------------+-------------+----------------------------------------+----------+
-| 24     | slice, model | equivalent  |                                        | 1.9      |
+| 26     | slice, model | equivalent  |                                        | 1.5      |
 +--------+--------------+-------------+----------------------------------------+----------+
 | 96     | slice        | different   | ``A_REN`` of ``u_bank_2``, frame 4     | 2.7      |
 +--------+--------------+-------------+----------------------------------------+----------+
-| 96     | slice, model | different   | Access of the ``u_bank_2`` array,      | 3.3      |
+| 96     | slice, model | different   | Access of the ``u_bank_2`` array,      | 3.4      |
 |        |              |             | frame 12                               |          |
 +--------+--------------+-------------+----------------------------------------+----------+
-| 98     | slice        | different   | ``A_REN`` of ``u_bank_2``, frame 6     | 2.9      |
+| 98     | slice        | different   | ``A_REN`` of ``u_bank_2``, frame 6     | 2.6      |
 +--------+--------------+-------------+----------------------------------------+----------+
 | 98     | slice, model | different   | Access of the ``u_bank_2`` array,      | 3.3      |
 |        |              |             | frame 14                               |          |
 +--------+--------------+-------------+----------------------------------------+----------+
-| 101    | slice        | different   | ``A_REN`` of ``u_bank_2``, frame 3     | 2.8      |
+| 106    | slice        | different   | ``A_MEN`` of ``u_bank_3``, frame 1     | 3.8      |
 +--------+--------------+-------------+----------------------------------------+----------+
-| 101    | slice, model | different   | Access of the ``u_bank_2`` array,      | 3.9      |
-|        |              |             | frame 10                               |          |
-+--------+--------------+-------------+----------------------------------------+----------+
-| 105    | slice        | different   | ``A_MEN`` of ``u_bank_3``, frame 1     | 3.9      |
-+--------+--------------+-------------+----------------------------------------+----------+
-| 105    | slice, model | equivalent  |                                        | 16.8     |
+| 106    | slice, model | equivalent  |                                        | 17.4     |
 +--------+--------------+-------------+----------------------------------------+----------+
 
-Some further compares were run by hand within the same budget. Mutant 4 was
-compared with every reset named, once with the claim above and once with both
-designs started from the reset, and mutant 11 in the second way. None of these
-runs gave an answer (4 after 543 s and 537 s, 11 after 504 s). Mutants 24 and
-105 were compared with ``scan_en`` free, and both differ at ``A_MEN`` of their
-bank in frame 1. The slice mutants other than 24 were also compared at the macro
-pins from a reset, and each differs there within 20 frames.
+Mutants 26 and 106. The checker proves both equal to the design in the
+functional mode, 26 at the macro pins and 106 with the macros taken as their
+behaviour. What remains is the shift mode, in which both read a bank that the
+design leaves idle. Section 8.5 shows that no output can carry such a read.
 
-Mutants 24 and 105. The checker proves both equal to the design in the
-functional mode, 24 at the macro pins and 105 with the macros taken as their
-behaviour. The same compares with the roles swapped, the mutant's reference
-against the design's netlist, were run by hand and prove as well, so both hold
-in both directions. Each proof keeps its certificate beside its job, and the
-checker accepts the certificate again without a search. What remains is the
-shift mode, in which both read a bank that the design leaves idle. Section 8.5
-shows that no output can carry such a read.
+Mutants 13, 14, 96 and 98. The checker finds each one different, and each
+difference needs an input sequence that breaks a rule of the Specification,
+section 14.3, such as a stream cut by ``acq_first`` or a change of
+``acq_init`` within a shot. No compare under those rules was run, because a
+pass of 16,384 bins lies far beyond a search from reset. Mutant 98 is killed
+by the timed runs. Mutants 13, 14 and 96 rest on the arguments of section
+8.5, and they pass the timed runs as well.
 
 Mutant 4. The checker gives no answer. The two designs first differ after 256
 shot groups, about 17 million cycles after the START, far beyond a search from
 reset, and no relation between their registers holds, because they do differ.
-The groups run fails at the 1,029th trigger. It takes 17 million cycles
-(130 s) and is not one of the sign-off's runs, so the mutant still counts as a
-survivor there. The groups run is selected with ``+test=groups``. It sets
-SHOT_GROUPS to 257, holds the host in reset so that the decode of its random
-data is dropped, and requires 1,028 triggers and none after them.
+The groups run of the top testbench (``+test=groups``) sets SHOT_GROUPS to 257,
+holds the host in reset so that the decode of its random data is dropped, and
+requires 1,028 triggers and none after them. On release 2.0's RTL at 10.0 ns
+the run passes in 151 s. On the mutant it fails at cycle 17,232,814 with a
+trigger where no shot is due, the 1,029th, in 135 s, so the groups run kills
+mutant 4. The groups run is not one of the sign-off's runs, so the mutant still
+counts as a survivor there.
 
-Mutant 11. The checker finds ``host_data[0]`` different 18 frames into a trace
-from a free start state and names the flop ``release_first`` of
-``u_host_reset``. This is the one-edge shift that the argument below allows,
-because the checker compares cycle by cycle for the same inputs, while the
-argument compares the mutant with the design under an input that rises one
-``clk_host`` period earlier. ``release_first`` drives nothing but
+Mutant 11. The checker gives no answer within its budget. It reports that
+the two designs differ from some power-up states and that it found no
+difference after a reset, so the verdict is undecided and nothing is proved.
+Release 1.x's compare of the same change found ``host_data[0]`` different 18
+frames into a trace from a free start state. Either way the mutant rests on
+the argument below, which compares the mutant with the design under an input
+that rises one ``clk_host`` period earlier, where the checker compares cycle
+by cycle for the same inputs. ``release_first`` drives nothing but
 ``release_second`` of its own synchronizer, and ``rst_host_n`` reaches the rest
 of the design only through ``u_host_reset``. While ``rst_host_n`` is low both
 hold ``release_second``, and with it the synchronized host reset, at 0. After
@@ -699,54 +776,32 @@ sequence of the mutant is thus one that the design gives for an allowed input.
 What the mutant loses is the time that a metastable first stage has to settle,
 which zero-delay simulation does not model.
 
-Mutant 27. The checker finishes on the flat top in about a minute. It finds the
-change at the read enable of bank 2 of ``u_slice_2`` and, with the macros taken
-as their behaviour, an array read that the design does not make. Both are reads
-that, by the argument below, no output uses under the rules of the
-Specification, section 14.3. The mutated request is ``!(stream_valid &
-!stream_odd) & !(bin_valid & bin_init & !read_wraps)``. A stream is always a
-whole pass of 16,384 bins, because acquisition is never stalled and a stall
-stops the slice clock, or it is cut by a core reset, which clears
-``next_index``. ``next_index`` is therefore 0 whenever the stream is idle. The
-mutant differs in three cases. At an even bin of word w the design requests
-word w + 2 and the mutant requests nothing. At the odd bin the mutant requests
-the same word w + 2, one cycle later, and in a first shot both request only
-where ``read_wraps`` holds. In an idle cycle with the region clock running the
-mutant reads word 2 (bank 2, address 0). A bank is written in the cycle after
-an odd bin, which holds no mutant read except the idle read of bank 2 after bin
-16,383, when bank 3 is written, so no bank gets a read and a write request in
-one cycle. A capture flop copies its macro output in every cycle, and that
-output changes only after a read of the same bank. A read reaches the capture
-flop three cycles after its request, so the mutant's read of word w + 2 is
-there in the cycle of its even bin, four cycles after the even bin of word w.
-The next read of that bank, for word w + 6, comes long after both bins of word
-w + 2. Words 0 and 1 of the next pass are requested at bins 16,381 and 16,383
-and are ready by the bins that use them, because a pass starts one cycle after
-the last bin at the earliest. The idle reads of word 2 are followed by the read
-at bin 1 of the next pass, so none of them is used. ``trace_value``,
-``corr_data`` and every output are therefore unchanged.
+The answers to the survivors of release 2.0 are summed up below. A mutant
+whose answer is an argument has no run that kills it and no finished proof.
 
-Mutants 12, 19, 96, 98 and 101. The checker finds each one different at the
-pins of the bank that it changes and, with the macros taken as their behaviour,
-at an access or the write data of that bank's array. The checker admits every
-input sequence, and each of these differences needs one that breaks a rule of
-the Specification, section 14.3, as the table of section 8.5 lists. The trace
-of mutant 12, for example, changes ``acq_init`` and ``acq_code`` within a run of
-bins and raises ``dec_start`` while bins arrive, and only then does a word
-written through to the read data reach a later write of the bank. No compare
-under those rules was run, because a pass of 16,384 bins lies far beyond a
-search from reset, so the proofs of section 8.5 remain the answer for these
-five mutants.
++--------------+------------------------------------------------------------------+
+| Answer       | Mutants                                                          |
++==============+==================================================================+
+| Killed       | 12, 98, 102 and 109 by the timed runs, and 4 by the groups run   |
++--------------+------------------------------------------------------------------+
+| Proved       | 26 and 106 in the functional mode, with the shift mode argued in |
+|              | section 8.5                                                      |
++--------------+------------------------------------------------------------------+
+| Argument     | 13, 14 and 96 (section 8.5) and 11 (above)                       |
+| only         |                                                                  |
++--------------+------------------------------------------------------------------+
 
 7 Results
 =========
 
-The table below gives the results of the twelve runs in the sign-off
-command's Verilator build (``--binary --timing``) with the kit's simulation
-models, from the top's whole sign-off run of release 1.0 (run r16), one run
-after another on one core. The same runs pass on the synthesized and the
-final netlists in that run's gate-level check, and the probe bench's headroom
-and workload runs pass as its extra bench.
+The table below gives release 1.0's results of the twelve runs at 11.764 ns in
+the sign-off command's Verilator build (``--binary --timing``) with the kit's
+simulation models, from the top's whole sign-off run (run r16), one run after
+another on one core. The same runs passed on the synthesized and the final
+netlists in that run's gate-level check, and the probe bench's headroom and
+workload runs passed as its extra bench. The results of release 2.0 at both
+grades are given in run r24's record, and its four-state runs at 10.0 ns in
+section 10.1.
 
 +--------------+---------+------------+-----------+
 | Run          | Result  | Simulated  | Wall time |
@@ -776,12 +831,14 @@ and workload runs pass as its extra bench.
 | retention    | PASS    | 4 ms       | 1.9 s     |
 +--------------+---------+------------+-----------+
 
-Coverage is 99.6% of lines and 99.1% of branches by the sign-off bench alone,
-and the mutants caught are 27 of 30 in the main draw and 20 of 20 in the
-control draw (run r15; the release bars count the sign-off bench alone). The
-whole sign-off runs of release 1.1 (runs r17 and r18), whose netlists hold the
-spare cells, passed every run of the bench on RTL and netlists with the same
-coverage and mutant figures.
+In release 1.0 coverage was 99.6% of lines and 99.1% of branches by the
+sign-off bench alone, and the mutants caught were 27 of 30 in the main draw and
+20 of 20 in the control draw (run r15; the release bars count the sign-off
+bench alone). The whole sign-off runs of release 1.1 (runs r17 and r18), whose
+netlists hold the spare cells, passed every run of the bench on RTL and
+netlists with the same coverage and mutant figures. Release 2.0's coverage and
+mutant figures are given in run r24's record, and its surviving mutants in
+section 6.4.
 
 The reset_sweep and retention runs first failed on one fault of the design: a
 ring read that a core reset met after the core side had served it, but before
@@ -917,10 +974,11 @@ the sign-off command's default draw.
 |                        |              | rewrites every bank word. The scan shift has |
 |                        |              | its own script.                              |
 +------------------------+--------------+----------------------------------------------+
-| Bank reads that no     | unreachable  | Equivalent under the rules of the            |
-| used word sees         |              | Specification, section 14, as argued in      |
-| (mutants 12, 19, 24,   |              | section 8.5. The checker proves 24, and 105  |
-| 96, 98, 101 and 105)   |              | with a macro model (section 6.4).            |
+| Bank reads and capture | unreachable  | Equivalent under the rules of the            |
+| loads that no used     |              | Specification, section 14, as argued in      |
+| word sees (release     |              | section 8.5. The checker proves 26, and 106  |
+| 2.0's mutants 13, 14,  |              | with a macro model, in the functional mode   |
+| 26, 96 and 106)        |              | (section 6.4).                               |
 +------------------------+--------------+----------------------------------------------+
 | ``test_mode`` high,    | hollow       | No meaning in the functional mode.           |
 | ``scan_out``           |              |                                              |
@@ -930,14 +988,17 @@ the sign-off command's default draw.
 | Specification, section |              |                                              |
 | 14.3                   |              |                                              |
 +------------------------+--------------+----------------------------------------------+
-| Other clock periods    | real gap     | The runs use the nominal period only.        |
+| Other clock periods    | real gap     | The runs use the period of each grade only,  |
+|                        |              | 11.764 ns and 10.0 ns.                       |
 +------------------------+--------------+----------------------------------------------+
 
 8.4 Results
 -----------
 
-The runs gave the results below in the sign-off command's Verilator build. Each
-run also passes in the four-state simulator.
+The runs of release 1.x gave the results below at 11.764 ns in the sign-off
+command's Verilator build, and each one also passed in the four-state
+simulator. Release 2.0's results are given in run r24's record, and its
+four-state runs at 10.0 ns in section 10.1.
 
 +---------------+---------+-----------+------------+---------------------------------------+
 | Run           | Result  | Cycles    | Wall time  | Checked                               |
@@ -963,8 +1024,9 @@ run also passes in the four-state simulator.
 | limits        | PASS    | 166,435   | 0.24 s     | 32,894 outputs in 2 passes            |
 +---------------+---------+-----------+------------+---------------------------------------+
 
-The sign-off command's checks of the slice level gave the results below. The
-second draw of mutants was taken with another seed.
+The sign-off command's checks of the slice level of release 1.x gave the
+results below. The second draw of mutants was taken with another seed.
+Release 2.0's draws are discussed in section 8.5.
 
 +------------------------+----------------------------------------------------------+
 | Check                  | Result                                                   |
@@ -988,50 +1050,55 @@ second draw of mutants was taken with another seed.
 8.5 Surviving mutants
 ---------------------
 
-Seven mutants of ``dtsp_accumulator`` in the default draw pass every run. Each
-of them changes only when a bank is read or what the macro output shows, and
-the proofs below show that no input sequence within the rules of the
-Specification, section 14, lets the change reach ``corr_valid`` or
-``corr_data``. They are therefore equivalent under the specification, and no
-run is added for them. The sign-off command's own proof admits any input and
-cuts the macros out, so it finds each of them different and counts them as
-survivors. Both draws stay above their bars with 27 of 30 and 16 of 20 caught.
+Nine mutants of ``dtsp_accumulator`` in release 2.0's draws pass every run of
+the sign-off's bench, which runs in two-state simulation with the kit's SRAM
+model. Each of them changes only when a bank is read, when a capture flop
+loads, or a macro enable. The sign-off command's own proof admits any input
+and cuts the macros out, so it counts all nine as survivors. Both draws stay
+above their bars with 26 of 30 and 15 of 20 caught, and one more mutant of
+each draw proved equivalent.
 
-The mutants are listed below with the rule that an input sequence must break
-before the change can show.
+The mutants are listed below with their answer. Section 6.4 gives the runs
+and the compares.
 
 +--------+---------+--------------------------------------+-------------------------------+
-| Mutant | Draw    | Change                               | Shows only with               |
+| Mutant | Draw    | Change                               | Answer                        |
 +========+=========+======================================+===============================+
-| 12     | all     | ``bank_read_enable`` of one bank     | ``acq_init`` falling within a |
-|        |         | stuck at 1                           | shot                          |
+| 12     | all     | ``read_landing`` of bank 1 inverted  | killed by the timed runs      |
 +--------+---------+--------------------------------------+-------------------------------+
-| 19     | all     | bank 0 read where no read is         | ``acq_init`` falling within a |
-|        |         | requested                            | shot                          |
+| 13     | all     | ``bank_read_enable`` of ``u_bank_3`` | argument below                |
+|        |         | stuck at 1, at ``A_REN`` and at the  |                               |
+|        |         | settle flop                          |                               |
 +--------+---------+--------------------------------------+-------------------------------+
-| 24     | all     | ``~scan_en`` stuck at 1 in one       | ``scan_en`` high during a     |
-|        |         | bank's ``macro_enable``              | pass                          |
+| 14     | all     | ``read_settling`` of bank 0 stuck at | argument below                |
+|        |         | 1, so that the capture flop loads at |                               |
+|        |         | every edge                           |                               |
 +--------+---------+--------------------------------------+-------------------------------+
-| 96     | control | ``read_request`` no longer held off  | ``acq_init`` falling within a |
-|        |         | in a first shot                      | shot                          |
+| 26     | all     | ``~scan_en`` stuck at 1 in           | proved in the functional      |
+|        |         | ``u_bank_1``'s ``macro_enable``      | mode, shift mode argued below |
 +--------+---------+--------------------------------------+-------------------------------+
-| 98     | control | ``read_request`` on odd bins too     | ``acq_init`` changing within  |
-|        |         |                                      | a word, or ``scan_en`` high   |
-|        |         |                                      | during a pass                 |
+| 96     | control | ``read_request`` no longer held off  | argument below                |
+|        |         | in a first shot                      |                               |
 +--------+---------+--------------------------------------+-------------------------------+
-| 101    | control | bank 2 read where no read is         | ``acq_init`` falling within a |
-|        |         | requested                            | shot                          |
+| 98     | control | ``read_request`` on odd bins too     | killed by the timed runs      |
 +--------+---------+--------------------------------------+-------------------------------+
-| 105    | control | ``macro_enable`` of one bank stuck   | ``scan_en`` high during a     |
-|        |         | at 1                                 | pass                          |
+| 102    | control | ``read_settling`` of bank 3 inverted | killed by the timed runs      |
++--------+---------+--------------------------------------+-------------------------------+
+| 106    | control | ``macro_enable`` of ``u_bank_3``     | proved with the macros as     |
+|        |         | stuck at 1                           | behaviour, shift mode argued  |
+|        |         |                                      | below                         |
++--------+---------+--------------------------------------+-------------------------------+
+| 109    | control | ``read_settling`` of bank 1 inverted | killed by the timed runs      |
 +--------+---------+--------------------------------------+-------------------------------+
 
 The mutant list numbers ``bank_read_enable`` and ``macro_enable`` from the
-other end of the array, so mutants 12 and 105 act on ``u_bank_3`` and mutant 24
-on ``u_bank_1``. The proofs hold for any bank.
+other end of the array, so mutants 13 and 106 act on ``u_bank_3`` and mutant
+26 on ``u_bank_1``, as the sign-off's mutated netlist shows. The generate
+blocks keep the RTL's numbers, so mutant 14 acts on bank 0. The arguments
+hold for any bank.
 
 Every flop and bank of the slice runs on the regional clock, so a stall removes
-edges and changes nothing else (section 14.2), and the proofs count enabled
+edges and changes nothing else (section 14.2), and the arguments count enabled
 edges only. For a word w in bank b, with edge 0 the enabled edge that registers
 the even bin of w at the slice input, the design serves the bank as follows.
 
@@ -1040,14 +1107,16 @@ the even bin of w at the slice input, the design serves the bank as follows.
 +=======+====================================================================+
 | -2    | Reads word w, requested by the even bin of word w - 2.             |
 +-------+--------------------------------------------------------------------+
-| -1    | Its capture flop takes word w.                                     |
+| -1    | Takes no access, as the RTL asserts, while the read settles.       |
++-------+--------------------------------------------------------------------+
+| 0     | Its capture flop takes word w, at the second edge after the read.  |
 +-------+--------------------------------------------------------------------+
 | 0, 1  | Bins 2w and 2w + 1 take word w from the capture flop in the cycles |
 |       | after these edges.                                                 |
 +-------+--------------------------------------------------------------------+
 | 4     | Word w is written.                                                 |
 +-------+--------------------------------------------------------------------+
-| 6, 7  | Word w + 4 is read, and the capture flop takes it.                 |
+| 6, 8  | Word w + 4 is read, and the capture flop takes it.                 |
 +-------+--------------------------------------------------------------------+
 
 Five facts follow from this schedule, the RTL and the rules of section 14.3.
@@ -1055,28 +1124,57 @@ Near the end and the start of a pass, edges are counted from the edge that
 registers bin 0 of that pass.
 
 1. A captured word is used only in the cycles after edges 0 and 1 of its word.
-   The read that feeds it falls at edge -2, and no write to that bank falls
-   between the two, because the bank's writes come at edge 4 of each of its
-   words.
+   The bank takes no access from edge -1 to edge 3, so its output holds word w
+   from the end of the access time, which comes before edge 0, until edge 4.
 2. The last two words of a pass read words 0 and 1 at edges 16,382 and 16,384,
-   after the last writes to banks 0 and 1 at edges 16,380 and 16,382. Banks 0
-   and 1 see no other operation until the next pass writes words 0 and 1 at its
-   edges 4 and 6. Shots are at least 379 cycles apart and ``dec_start`` comes at
-   least 8 cycles after the last bin, so every pass finds words 0 and 1 in
-   those capture flops.
+   after the last writes to banks 0 and 1 at edges 16,380 and 16,382, and the
+   capture flops take them at edges 16,384 and 16,386. Banks 0 and 1 see no
+   other operation until the next pass writes words 0 and 1 at its edges 4 and
+   6. A pass starts one cycle after the last bin at the earliest, and shots
+   are at least 379 cycles apart, so every pass finds words 0 and 1 in those
+   capture flops and on the outputs of their banks.
 3. Banks 2 and 3 are first read in a pass at edges 2 and 4 and first used after
    edges 4 and 6. What their capture flops hold between passes is never used.
 4. A stored bin reaches the ports only through the sum of a shot without
    ``acq_init`` and through ``trace_value`` during decode. A shot with
    ``acq_init`` stores its own bin values whatever word it is given, and decode
    writes zero.
-5. A core reset clears the stream position, the pending write and the bank
-   enables, and leaves the banks and the capture flops as they are. The next own
-   shot then carries ``acq_init`` (section 14.3). A decode before that shot
-   reads bins that section 14.6 leaves undefined, so its outputs are free.
+5. A core reset clears the stream position, the pending write, the bank
+   enables and the settle and landing flops, and leaves the banks and the
+   capture flops as they are. The next own shot then carries ``acq_init``
+   (section 14.3). A decode before that shot reads bins that section 14.6
+   leaves undefined, so its outputs are free.
 
-Mutants 24 and 105. With ``scan_en`` low, the mutated expression of mutant 24
-has the value of the original. Mutant 105 holds ``A_MEN`` high, but ``A_WEN``
+Mutant 14. The capture flop of bank 0 loads at every enabled edge from the
+second edge after a reset, and not only at edge 0. Its loads at edge 0 are
+those of the design. Its load at edge 1 takes word w again, because the bank's
+output holds word w until edge 4 (fact 1), so both bins of the word see the
+same value in both designs. Every other load, the unknown output at edge -1
+of the timed model among them, is replaced at edge 0 of the bank's next word
+before that word is used, because the design loads at that edge too. Between
+passes the output of bank 0 holds word 0 from its priming read until the next
+pass writes it (fact 2), so the repeated loads take word 0. A stall or a
+stopped region only removes edges and gives the access more time, and a reset
+leads to fact 5. ``capture_word`` feeds nothing but ``stored_bin``, so every
+sum, every ``trace_value`` and every output is the same in both designs, with
+the macro's access time of the slow corner as well as with none. The mutant is
+therefore equivalent under the specification, and it passes the timed runs.
+
+Mutant 13. ``A_REN`` of ``u_bank_3`` is held high and the settle flop of bank 3
+is loaded with 1, so its capture flop loads at every edge as in mutant 14.
+``A_REN`` does nothing while ``A_MEN`` is low, so the array sees the same
+accesses. During a write both models put the written word on the output, the
+timed one after the access time, and write the array as before. The capture
+flop thus takes the written word after edge 4, and nothing uses it before the
+load at edge 8, which follows the read of word w + 4 at edge 6. The rest of the
+argument for mutant 14 applies. The RTL's assertion that a bank takes no access
+in the cycle after a read would fail at each access of ``u_bank_3`` if it saw
+the stuck value, but the sign-off applies its mutants to the logic that
+synthesis reads, without assertions, and the sed copy keeps the flop in the
+assertion.
+
+Mutants 26 and 106. With ``scan_en`` low, the mutated expression of mutant 26
+has the value of the original. Mutant 106 holds ``A_MEN`` high, but ``A_WEN``
 and ``A_REN`` come from flops that are loaded at the same edge as
 ``bank_enable`` from its two terms and reset with it. Both are therefore low
 whenever ``bank_enable`` is low, and the macro stays idle in either design. In
@@ -1093,65 +1191,35 @@ first use, so no output can carry a macro output of the shift. A decode after
 the shift and the reset with no shot between would take words 0 and 1 from the
 capture flops, but section 14.6 leaves those bins undefined.
 
-Mutant 98. The read request on odd bins repeats each read one edge later, at
-edge -1, with the same address. By fact 1 no write to that bank falls between
-the two reads, and the added request never meets a write, because a write hit
-comes in the cycle after an odd bin and never with one. The macro therefore
-returns the same word again, and its output, the capture flop and all that
-follows are unchanged at every edge. In a shot with ``acq_init`` the odd bins
-request nothing, except in the last two words, where they repeat the priming
-reads.
-
 Mutant 96. A shot with ``acq_init`` now reads like any later shot, at the same
-edges. These reads change only capture flops whose words the shot does not use
-(fact 4). After the shot, the priming reads set banks 0 and 1 alike in both
-designs, and banks 2 and 3 are read again before their first use (fact 3).
+edges, so its reads keep the schedule above. These reads change only capture
+flops whose words the shot does not use (fact 4). After the shot, the priming
+reads set banks 0 and 1 alike in both designs, and banks 2 and 3 are read again
+before their first use (fact 3). The mutant passes the timed runs.
 
-Mutant 12. One bank's ``A_REN`` is held high. The macro acts only with
-``A_MEN`` high, so only the bank's writes change. The behavioural model of the
-macro puts the written word on ``A_DOUT`` when ``A_REN`` is high during a
-write, and writes the array as before. The bank's capture flop thus takes the
-written word at edges 5 and 6 of a word and the next read at edge 7, and fact 1
-places no use of the bank in the cycles after edges 5 and 6. After the bank's
-last write in a pass, the next read is a priming read for banks 0 and 1
-(fact 2), or a read at edge 2 or 4 of the next pass for banks 2 and 3 (fact 3).
-A reset in between leads to fact 5, and a shot with ``acq_init`` uses no
-captured word (fact 4).
-
-Mutants 19 and 101. With the request inverted, bank 0 (or bank 2) is read in
-every cycle in which ``read_word`` points at it and no read is requested. In a
-shot or a decode this is the odd bin after the even bin that should have read
-it, so the read falls at edge -1 and the capture flop takes the word at edge 0,
-in time for bin 2w. The capture flop differs only in the cycle after edge -1,
-when bin 2w - 1 uses the bank before it. For bank 0 the priming read of word 0
-moves to edge 16,383, still after the write at edge 16,380. In a shot with
-``acq_init`` the bank is also read at both bins of every word whose read-ahead
-points at it, and those captures are not used (fact 4). While the stream is
-idle its position is 0, after every whole pass and every reset, so
-``read_word`` is word 2. Bank 0 is then never read, and bank 2 reads word 2
-again at every idle enabled edge. Word 2 is not written between its write at
-edge 8 of one pass and the next pass, which reads it again at edge 3 before its
-first use after edge 4. No added read meets a write to the same bank. A write
-hit comes either in the cycle after an odd bin, where ``read_word`` points
-three words past the written one, or in the idle cycle after the last bin,
-where the write goes to bank 3 and the read to bank 2.
+Mutants 12, 98, 102 and 109. Each loads a capture flop before the access time
+has passed, at the first edge after a read or at the landing edge of a read
+that was repeated one edge later, and the timed runs kill all four (section
+6.4). With the kit's model the word is on the output at the read edge itself,
+so the early load takes the right word, which is why the sign-off's bench
+passes them.
 
 Within the rules, every word that a sum or ``trace_value`` takes is therefore
-the same in each of the seven mutants as in the original, and so are every
-bank write and every output at every enabled edge. These are proofs by
-argument over the RTL and the specification. The equivalence checker proves
-mutant 24, and mutant 105 with the macros taken as their behaviour, in the
-functional mode (section 6.4). For the other five no compare under the rules
-was run, because a pass of 16,384 bins lies far beyond a search from reset.
+the same in mutants 13, 14, 26, 96 and 106 as in the original, and so are every
+bank write and every output at every enabled edge. For 26 and 106 the
+equivalence checker proves this in the functional mode. For 13, 14 and 96 these
+are proofs by argument over the RTL and the specification alone, and no
+compare under the rules was run.
 
 
 9 FLOOR_USED
 ============
 
-Release 1.2 adds STATUS.FLOOR_USED (Melfort-DTSP Interface, sections 6.2 and
-6.3). Its RTL and bench change is the patch in ``eco/``, and the runs below
-are those of the patched copy that ``make eco-source`` writes. They were
-written from the interface, not from the patched RTL.
+STATUS.FLOOR_USED (bit 12, Melfort-DTSP Interface, sections 6.2 and 6.3) came
+with release 1.2 as a metal-only change of the top. Release 2.0 builds it from
+the RTL as an ordinary sticky bit of the register file, whose flop lies on a
+scan chain, so it is tested on the RTL and the netlists like every other
+register. The cases below were written from the interface, not from the RTL.
 
 9.1 Runs
 --------
@@ -1160,8 +1228,8 @@ The bench's model of the sticky bits sets FLOOR_USED at each START that it
 expects to start a measurement at or below the floor and clears it with bit 12
 of a STATUS write, so every run checks the bit wherever it reads STATUS. The
 sign-off command allows twelve runs, so the FLOOR_USED cases follow the period
-run's own cases in the same run. ``+test=floor_used`` selects them alone. The
-cases are listed below.
+run's own cases in the same run. ``+test=floor_used`` selects them alone,
+outside the sign-off's runs. The cases are listed below.
 
 +------------------------------------+---------------------------------------------------+
 | Case                               | Check                                             |
@@ -1190,25 +1258,204 @@ cases are listed below.
 A set and a clear in one cycle cannot come from the ports. The START's set
 comes before its answer leaves the node, and a clear needs a later packet,
 which is carried across to the core clock before it executes. The register
-file's own bench (``tb/dtsp_tb_regfile.sv`` of the patch, ``make
-eco-regfile-bench``) therefore drives the set inputs of FLOOR_USED, DONE and
-PROFILE_CUT into each edge from three before to two after the edge of a STATUS
-write that clears all three, and each bit must stay set from the clearing edge
-on. It runs on the patched RTL alone.
+file's unit bench (``tb/dtsp_tb_regfile.sv``, run by ``make regfile-bench`` on
+the register file of ``rtl/`` and in CI) therefore drives the register file's
+ports directly. It drives the set inputs of FLOOR_USED, DONE and PROFILE_CUT
+into each edge from three before to two after the edge of a STATUS write that
+clears all three, and each bit must stay set from the clearing edge on. It also
+clears bit 12 alone and beside the other sticky bits, writes every other bit,
+holds the set input against a clear, and applies a ring reset, which keeps the
+flag, and a core reset, which clears it. A stand-in for the sequencer checks
+that a START at the floor sets the flag and that one above the floor or while
+BUSY leaves it. The bench counts edges, so it runs at 11.764 ns for both
+grades.
 
 9.2 Results and mutants
 -----------------------
 
-Every run of the patched bench passed in sign-off's Verilator build on the
-patched RTL and in its gate-level check on the synthesized and final netlists
-of the change (run r19). On the unpatched RTL every run fails at its first
-STATUS read after a START at or below the floor, and ``+test=floor_used`` with
-22 errors. ``make eco-mutants`` applies twelve mutants of the new logic
-(``tests/cases/eco_mutants``) and needs each to be caught. Eleven are caught:
-the floor comparison strict, inverted for the flag or for both uses, the delay
-left out of the flag's floor or of both, the clear from bit 11 or dropped, the
-flag reset to 1, read at bit 13 or not read, all by the period and floor_used
-runs, and the set losing to a clear in one edge by the register file's bench
-alone. The twelfth, the set taken from START without the idle phase, is
-equivalent, because START rises only in the cycle after a START that found
-BUSY low.
+In release 1.2 every run passed on the RTL and on the synthesized and final
+netlists of the change (run r19), and every run failed on the RTL without the
+bit at its first STATUS read after a START at or below the floor, and
+``+test=floor_used`` failed with 22 errors. Eleven of twelve mutants written
+by hand for the change's logic were caught, and the twelfth was equivalent.
+That list went with the change.
+
+In release 2.0 the logic of FLOOR_USED is part of the RTL from which the
+sign-off command draws its mutants, and it has no mutant list of its own. The
+period run, with the FLOOR_USED cases, passes among the assertion runs at
+10.0 ns (section 10.1), and ``make regfile-bench`` passes on the RTL with 0
+errors in 6.3 us of simulated time. The results of the sign-off runs at both
+grades are given in run r24's record. ``+test=floor_used`` was not run alone on
+release 2.0.
+
+10 Two-cycle reads
+==================
+
+From release 2.0 every SRAM read takes two cycles (Melfort-DTSP Specification,
+section 15.3). The capture flops load at the second edge after the macro's read
+edge, and the constraints declare a multicycle path from each macro to its
+capture flops. The exception holds only while the macro takes no access in the
+cycle after a read, because that access would change its output before the
+capture. The RTL asserts this for each bank of the accumulator and for each
+offset macro of the offset store, with the assertions off in scan shift, where
+the macros are held idle. The locked testbench has no check of its own for
+it, so the checks in the table below stand beside the sign-off's bench.
+
++--------------------------------+----------------------------------------------------+------------------+
+| Target                         | Check                                              | Run by           |
++================================+====================================================+==================+
+| ``make read-assertions``       | The 19 bench runs of both levels (7 of the slice,  | CI, ``make       |
+|                                | 12 of the top) on the RTL at 10.0 ns in the        | signoff``        |
+|                                | four-state simulator, with the kit's SRAM model    |                  |
+|                                | and the RTL assertions. A run passes only when the |                  |
+|                                | simulator exits with 0, which a failed assertion   |                  |
+|                                | prevents, and its last line is ``BENCH PASS``.     |                  |
++--------------------------------+----------------------------------------------------+------------------+
+| ``make                         | Three bad read schedules (section 10.2), each of   | CI               |
+| check-read-assertions-fails``  | which must fail at the guarded assertion alone     |                  |
+|                                | while the bench's own checks pass.                 |                  |
++--------------------------------+----------------------------------------------------+------------------+
+| ``make read-proof``            | The bank schedule of the accumulator, proved by    | CI, ``make       |
+|                                | k-induction (section 10.3).                        | signoff``        |
++--------------------------------+----------------------------------------------------+------------------+
+| ``make                         | The same proof on the first bad schedule, which    | CI               |
+| check-read-proof-fails``       | must end with the checker's assertion failed.      |                  |
++--------------------------------+----------------------------------------------------+------------------+
+| ``make read-timed-mutants``    | The slice runs with a timed SRAM model, on the RTL | by hand          |
+|                                | and on the slice's read-path mutants (section      |                  |
+|                                | 6.4).                                              |                  |
++--------------------------------+----------------------------------------------------+------------------+
+
+10.1 Assertion runs
+-------------------
+
+All 19 runs pass at 10.0 ns with no assertion failed. The top's runs take
+36.4 ms of simulated time together and the slice's 13.6 ms. The workload run
+prints ``FIGURE profile_cycles 16492``. The top's runs are given below with the
+worst ring turnaround that each printed.
+
++--------------+----------+------------------+------------------+
+| Run          | Result   | Simulated (us)   | Worst turnaround |
+|              |          |                  | (clk_ring)       |
++==============+==========+==================+==================+
+| workload     | PASS     | 1,574.1          | 7                |
++--------------+----------+------------------+------------------+
+| reflectors   | PASS     | 958.1            | 7                |
++--------------+----------+------------------+------------------+
+| offsets      | PASS     | 1,388.3          | 8                |
++--------------+----------+------------------+------------------+
+| limits       | PASS     | 898.1            | 7                |
++--------------+----------+------------------+------------------+
+| first_shot   | PASS     | 1,345.7          | 8                |
++--------------+----------+------------------+------------------+
+| period       | PASS     | 9,543.1          | 8                |
++--------------+----------+------------------+------------------+
+| stall        | PASS     | 1,798.0          | 7                |
++--------------+----------+------------------+------------------+
+| resets       | PASS     | 3,342.5          | 8                |
++--------------+----------+------------------+------------------+
+| reset_sweep  | PASS     | 9,342.9          | 8                |
++--------------+----------+------------------+------------------+
+| settings     | PASS     | 2,515.3          | 7                |
++--------------+----------+------------------+------------------+
+| ring         | PASS     | 483.2            | 8                |
++--------------+----------+------------------+------------------+
+| retention    | PASS     | 3,213.6          | 8                |
++--------------+----------+------------------+------------------+
+
+10.2 Bad read schedules
+-----------------------
+
+Each bad case is a sed script in ``tests/cases/read_paths`` applied to a copy
+of the RTL, and runs one bench run. The kit's SRAM model changes its output only
+on a read, so a repeated read returns the same word and the bench's own checks
+still pass. Only the assertion can see these faults. The target finds the
+assertion by its consequent in the unchanged RTL and fails if any other source
+line reports a failure. The cases are listed below.
+
++-----------------------+-------------------------------------+-------------+----------------------+----------+
+| Case                  | Change                              | Run         | Assertion that fails | Failures |
++=======================+=====================================+=============+======================+==========+
+| ``bank_enable_held``  | Bank enable held for one cycle      | slice       | accumulator, bank    | 32,770   |
+|                       | after each read                     | workload    |                      |          |
++-----------------------+-------------------------------------+-------------+----------------------+----------+
+| ``ring_read_twice``   | Ring read of the offset store       | top offsets | offset store, macro  | 166      |
+|                       | repeated in state SETTLE            |             |                      |          |
++-----------------------+-------------------------------------+-------------+----------------------+----------+
+| ``offset_read_twice`` | Each offset word read on two bins   | top         | offset store, macro  | 4,096    |
+|                       | in a row                            | workload    |                      |          |
++-----------------------+-------------------------------------+-------------+----------------------+----------+
+
+The counts are one failure for each read: 32,770 reads of three accumulating
+shots, the priming reads and one decode pass, one for each of the 4,096 offset
+words of the profile, and one for each ring read of an offset word in the
+offsets run.
+
+10.3 Proof of the bank schedule
+-------------------------------
+
+The proof binds a checker (``formal/read_schedule_check.sv``) into
+``dtsp_accumulator`` and claims that, outside reset, no bank is enabled in the
+cycle after its read. The proof's front end takes no implication in a
+concurrent assertion, so it reads a copy of the RTL without its assertions,
+and the checker restates the property. The SRAM macros are boxed, so their
+outputs are free in every cycle. The proof runs in SymbiYosys on smtbmc with
+z3 at depth 4 and ends with a successful proof by k-induction in under one
+second. On the copy with ``bank_enable_held`` its base case fails at step 3 on
+the checker's assertion, and the target requires that failure. The proof rests
+on the three assumptions below.
+
++---------------------------------+---------------------------------------------------------+
+| Assumption                      | Why it holds                                            |
++=================================+=========================================================+
+| ``rst_n`` is low in the first   | The slice is defined only from a core reset             |
+| cycle                           | (Specification, section 14.6), and every power-up and   |
+|                                 | every scan shift ends with one.                         |
++---------------------------------+---------------------------------------------------------+
+| ``scan_en`` is low              | The functional mode holds ``scan_en`` at 0. In the      |
+|                                 | shift mode the RTL gates every macro enable with        |
+|                                 | ``~scan_en``, so no macro takes an access and the       |
+|                                 | exception is not needed.                                |
++---------------------------------+---------------------------------------------------------+
+| No ``stream_first`` in the      | A shot and a decode pass each stream bins 0 to 16,383   |
+| cycle after an even bin of the  | on successive enabled edges (Specification, section     |
+| stream                          | 14.3), so bin 0 follows an odd bin or a cycle without a |
+|                                 | bin. ``dec_start`` during a pass lies outside those     |
+|                                 | rules. Without the assumption two decode starts in a    |
+|                                 | row read bank 2 twice in a row.                         |
++---------------------------------+---------------------------------------------------------+
+
+A stall or a region switched off removes edges from the accumulator and its
+banks alike, since both run on the regional clock, so it only gives a read more
+time. The proof covers the accumulator alone. That the top keeps the rule of
+the third assumption is not proved, and rests on the top's runs, in which the
+bank assertion would fail on a read repeated by a restarted pass.
+
+10.4 Not covered
+----------------
+
+The open items are judged as in section 6 and listed below.
+
++-------------------------------+--------------+----------------------------------------------------+
+| Item                          | Judgement    | Reason                                             |
++===============================+==============+====================================================+
+| Offset store read schedule    | real gap     | It has no proof and rests on the RTL assertion in  |
+|                               |              | the twelve top runs, with the two bad cases that   |
+|                               |              | show that the assertion can fail. A schedule that  |
+|                               |              | those runs do not reach is not checked.            |
++-------------------------------+--------------+----------------------------------------------------+
+| Access time in the bench      | real gap     | The kit's SRAM model has no access time and shows  |
+|                               |              | the word at the read edge itself, so a capture one |
+|                               |              | edge early passes every bench run, at RTL and gate |
+|                               |              | level, in the sign-off's bench too. Only the RTL   |
+|                               |              | assertions and the timed model guard the two-cycle |
+|                               |              | timing in simulation.                              |
++-------------------------------+--------------+----------------------------------------------------+
+| Offset reads with the timed   | real gap     | ``make read-timed-mutants`` replaces the macros of |
+| model                         |              | the slice bench only, so no timed run sees the     |
+|                               |              | offset store's capture.                            |
++-------------------------------+--------------+----------------------------------------------------+
+| Assertions on netlists        | unreachable  | Synthesis drops the assertions, so the gate-level  |
+|                               |              | runs do not check them. The netlists rest on the   |
+|                               |              | sign-off's equivalence check against the RTL.      |
++-------------------------------+--------------+----------------------------------------------------+
