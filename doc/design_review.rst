@@ -527,22 +527,22 @@ such.
 |      | Both remain safe.              |          |                                        |                                |
 +------+--------------------------------+----------+----------------------------------------+--------------------------------+
 | G5   | The two-cycle read fits the    | medium   | Accepted, and the two-cycle read is    | make read-assertions (19 bench |
-|      | bank schedule with no cycle to |          | the fix of G1. The schedules of the    | runs at 10 ns, all pass), make |
-|      | spare. With ``READ_AHEAD`` of  |          | bank read and of the offset store's    | check-read-assertions-fails    |
-|      | two words, the read of word w  |          | decode and ring reads are worked       | (three bad cases), make        |
-|      | + 2 is loaded at the edge      |          | through (Melfort-DTSP Specification,   | read-proof (k-induction of the |
-|      | after the even bin of w, the   |          | section 15.3). The decode read of an   | bank property under three      |
-|      | macro reads at the next edge,  |          | offset word is issued without a        | stated assumptions,            |
-|      | the capture flop takes the     |          | register in the cycle that accepts the | successful) and make           |
-|      | word one edge later, and the   |          | word's first bin, so it lands for      | check-read-proof-fails. The    |
-|      | sum register needs it two      |          | stage 4 as before. The ring read waits | offset store has no proof. The |
-|      | edges after that. Capturing    |          | one cycle more in the new state        | probe bench's figure at 10 ns  |
-|      | one edge later uses that spare |          | SETTLE. The rule of no access in the   | is not recorded here.          |
-|      | cycle. It adds nothing to the  |          | cycle after a read is asserted in the  |                                |
-|      | ADC port to bank write path (7 |          | RTL of the accumulator and the offset  |                                |
-|      | and 8 cycles) and at most one  |          | store, not in the locked testbench.    |                                |
-|      | cycle to decode. The offset    |          | Neither the ADC port to bank write     |                                |
-|      | macros take their address      |          | path nor decode gains a cycle.         |                                |
+|      | bank schedule with no cycle to |          | the fix of G1. The schedules of the    | runs at 10 ns, all pass on     |
+|      | spare. With ``READ_AHEAD`` of  |          | bank read and of the offset store's    | r24), make                     |
+|      | two words, the read of word w  |          | decode and ring reads are worked       | check-read-assertions-fails    |
+|      | + 2 is loaded at the edge      |          | through (Melfort-DTSP Specification,   | (three bad cases), make        |
+|      | after the even bin of w, the   |          | section 15.3). The decode read of an   | read-proof (k-induction of the |
+|      | macro reads at the next edge,  |          | offset word is issued without a        | bank property under three      |
+|      | the capture flop takes the     |          | register in the cycle that accepts the | stated assumptions, successful |
+|      | word one edge later, and the   |          | word's first bin, so it lands for      | on r24) and make               |
+|      | sum register needs it two      |          | stage 4 as before. The ring read waits | check-read-proof-fails. The    |
+|      | edges after that. Capturing    |          | one cycle more in the new state        | offset store has no proof. The |
+|      | one edge later uses that spare |          | SETTLE. The rule of no access in the   | probe bench of the r24         |
+|      | cycle. It adds nothing to the  |          | cycle after a read is asserted in the  | sign-off coverage runs counts  |
+|      | ADC port to bank write path (7 |          | RTL of the accumulator and the offset  | 7 cycles (odd bins) and 8      |
+|      | and 8 cycles) and at most one  |          | store, not in the locked testbench.    | (even bins) from the ADC port  |
+|      | cycle to decode. The offset    |          | Neither the ADC port to bank write     | to the bank write at both      |
+|      | macros take their address      |          | path nor decode gains a cycle.         | grades.                        |
 |      | without a register, and their  |          |                                        |                                |
 |      | read-ahead lies in the solve   |          |                                        |                                |
 |      | unit and the ring's read       |          |                                        |                                |
@@ -680,12 +680,12 @@ such.
 |      | only.                          |          |                                        |                                |
 +------+--------------------------------+----------+----------------------------------------+--------------------------------+
 | G12  | The grade's bench never runs   | high     | Accepted. The 100 MHz configurations   | dtsp_slice_100mhz sign-off on  |
-|      | at 10 ns. Both top             |          | name design descriptions of their own, | r22: SIGNOFF PASS, 29 passed.  |
-|      | configurations name            |          | with ``clk_core`` at 10.0 ns.          | make read-assertions (the      |
-|      | ``designs/dtsp_top.json``, and |          |                                        | bench at 10 ns on the RTL).    |
-|      | both slice configurations      |          |                                        | The result of the whole        |
-|      | ``designs/dtsp_slice.json``,   |          |                                        | dtsp_top_100mhz sign-off is    |
-|      | whose ``clk_core`` has a       |          |                                        | not recorded here.             |
+|      | at 10 ns. Both top             |          | name design descriptions of their own, | r24: SIGNOFF PASS, 29 passed.  |
+|      | configurations name            |          | with ``clk_core`` at 10.0 ns.          | dtsp_top_100mhz sign-off on    |
+|      | ``designs/dtsp_top.json``, and |          |                                        | r24: SIGNOFF PASS, 30 passed.  |
+|      | both slice configurations      |          |                                        | make read-assertions (the      |
+|      | ``designs/dtsp_slice.json``,   |          |                                        | bench at 10 ns on the RTL).    |
+|      | whose ``clk_core`` has a       |          |                                        |                                |
 |      | period and target of 11.764    |          |                                        |                                |
 |      | ns. The command passes the     |          |                                        |                                |
 |      | design's first clock to the    |          |                                        |                                |
@@ -700,12 +700,12 @@ such.
 |      | timing only.                   |          |                                        |                                |
 +------+--------------------------------+----------+----------------------------------------+--------------------------------+
 | G13  | The project's own checks never | high     | Accepted. make own-checks              | make own-checks GRADE=100mhz   |
-|      | run at 10 ns. make signoff     |          | ``GRADE=100mhz`` runs the project's    | on r22: flat timing, trunk     |
+|      | run at 10 ns. make signoff     |          | ``GRADE=100mhz`` runs the project's    | on r24: flat timing, trunk     |
 |      | calls make own-checks twice,   |          | own checks with the grade's            | report and idle power (G6, G9, |
-|      | the second time with           |          | constraints.                           | G17). The bank and bus report  |
-|      | ``GRADE=100mhz``, but no rule  |          |                                        | figures at 100 MHz are not     |
-|      | reads ``GRADE``. The trunk,    |          |                                        | recorded here.                 |
-|      | flat timing, bank, bus and     |          |                                        |                                |
+|      | the second time with           |          | constraints.                           | G17). The bank report (18      |
+|      | ``GRADE=100mhz``, but no rule  |          |                                        | macros) and the bus report (12 |
+|      | reads ``GRADE``. The trunk,    |          |                                        | buses) at 100 MHz find no      |
+|      | flat timing, bank, bus and     |          |                                        | negative slack on r24.         |
 |      | idle power scripts all default |          |                                        |                                |
 |      | to the 85 MHz top constraints  |          |                                        |                                |
 |      | and write to the same folder,  |          |                                        |                                |
@@ -717,8 +717,8 @@ such.
 +------+--------------------------------+----------+----------------------------------------+--------------------------------+
 | G14  | On the first 10 ns layout      | medium   | Accepted. The trunk script gives a     | Electrical check of the        |
 |      | ``trunk_hop_0`` drives 9 loads |          | channel with more taps than its hop    | dtsp_top_100mhz sign-off,      |
-|      | against the kit's fanout limit |          | can drive beside the next hop and the  | whose result on r22 is not     |
-|      | of 8, in both modes and at     |          | slice entry a branch buffer. On r22    | recorded here.                 |
+|      | against the kit's fanout limit |          | can drive beside the next hop and the  | passed on r24 (SIGNOFF PASS,   |
+|      | of 8, in both modes and at     |          | slice entry a branch buffer. On r22    | 30 passed).                    |
 |      | every corner of the top's      |          | ``trunk_hop_0`` is back at 8 loads, so |                                |
 |      | sign-off. The plan adds clock  |          | no branch was built. No clock branch   |                                |
 |      | branches for the offset        |          | is built for the offset macros.        |                                |
@@ -728,9 +728,9 @@ such.
 |      | words/s, exactly the host      |          | Melfort-DTSP Specification (section    | ns pass in make                |
 |      | port's rate. The host side     |          | 13) and the Melfort-DTSP Interface     | read-assertions with           |
 |      | takes a word in every          |          | (section 4.1) state that at 100 MHz    | ``host_ready`` as the bench    |
-|      | ``clk_host`` cycle with a word |          | the stream keeps up only while         | drives it. The profile figure  |
-|      | and ``host_ready`` high, so    |          | ``host_ready`` stays high.             | at 10 ns is not recorded here. |
-|      | the stream keeps up only while |          |                                        |                                |
+|      | ``clk_host`` cycle with a word |          | the stream keeps up only while         | drives it. The workload of the |
+|      | and ``host_ready`` high, so    |          | ``host_ready`` stays high.             | dtsp_top_100mhz sign-off on    |
+|      | the stream keeps up only while |          |                                        | r24 gives 16,492 cycles.       |
 |      | ``host_ready`` stays high.     |          |                                        |                                |
 |      | Each ``clk_host`` cycle with   |          |                                        |                                |
 |      | ``host_ready`` low costs about |          |                                        |                                |
@@ -743,12 +743,12 @@ such.
 |      | that holds ``host_ready`` high |          |                                        |                                |
 |      | during decode.                 |          |                                        |                                |
 +------+--------------------------------+----------+----------------------------------------+--------------------------------+
-| G16  | No stage is added to the       | low      | Accepted. Decode gains no cycle, since | Workload run: 16,491 cycles at |
-|      | acquisition path, which stays  |          | the division keeps 8 stages, no        | 85 MHz (r17, kept by release   |
-|      | at 7 and 8 cycles of 10 at     |          | correlation stage is added and the     | 1.2). At 10 ns it passes its   |
-|      | both grades. The decode        |          | offset word lands as before. The       | check of 17,000 cycles in make |
-|      | changes add 8 cycles for the   |          | Melfort-DTSP Specification (section    | read-assertions, with the      |
-|      | division, 1 for an extra       |          | 5.2) gives 16,493 cycles at 85 MHz and | figure not recorded here.      |
+| G16  | No stage is added to the       | low      | Accepted. Decode gains no cycle, since | Workload run of the top's      |
+|      | acquisition path, which stays  |          | the division keeps 8 stages, no        | sign-off on r24: 16,491 cycles |
+|      | at 7 and 8 cycles of 10 at     |          | correlation stage is added and the     | at 85 MHz and 16,492 at 100    |
+|      | both grades. The decode        |          | offset word lands as before. The       | MHz, against 17,000.           |
+|      | changes add 8 cycles for the   |          | Melfort-DTSP Specification (section    |                                |
+|      | division, 1 for an extra       |          | 5.2) gives 16,493 cycles at 85 MHz and |                                |
 |      | correlation stage and at most  |          | 16,494 at 100 MHz (estimate), and no   |                                |
 |      | 1 for a two-cycle read, so the |          | other total.                           |                                |
 |      | profile goes from 16,491       |          |                                        |                                |
@@ -760,15 +760,15 @@ such.
 |      | the table of section 5.2.      |          |                                        |                                |
 +------+--------------------------------+----------+----------------------------------------+--------------------------------+
 | G17  | Static IR drop and power grow  | low      | Partly covered. The idle share and the | make own-checks at both grades |
-|      | about as 100/85, to about      |          | slice power are measured at 100 MHz.   | on r22: idle share 10.6% at    |
-|      | 0.18% (top) and 0.03% (slice)  |          | IR drop at 100 MHz is not recorded     | 100 MHz and 10.8% at 85 MHz.   |
-|      | against 1.5% per level, and    |          | here.                                  | dtsp_slice_100mhz sign-off:    |
-|      | the idle share stays near the  |          |                                        | 10.663 mW. Flat timing in      |
-|      | 11.5% of release 1.2, since    |          |                                        | shift mode: +20.752 ns setup,  |
-|      | the ungated flops and the      |          |                                        | +0.076 ns hold.                |
-|      | trunk scale with the clock as  |          |                                        |                                |
-|      | acquisition does (estimates).  |          |                                        |                                |
-|      | The 85 MHz sign-off of the     |          |                                        |                                |
+|      | about as 100/85, to about      |          | slice power are measured at 100 MHz.   | on r24: idle share 11.2% at    |
+|      | 0.18% (top) and 0.03% (slice)  |          | IR drop at 100 MHz is measured by the  | 100 MHz and 11.5% at 85 MHz.   |
+|      | against 1.5% per level, and    |          | sign-off runs of r24.                  | Sign-off on r24 at 100 MHz:    |
+|      | the idle share stays near the  |          |                                        | slice 10.669 mW, top 49.64 mW, |
+|      | 11.5% of release 1.2, since    |          |                                        | IR drop 0.033% and 0.031%      |
+|      | the ungated flops and the      |          |                                        | (slice), 0.090% and 0.100%     |
+|      | trunk scale with the clock as  |          |                                        | (top) on VDD and VSS. Flat     |
+|      | acquisition does (estimates).  |          |                                        | timing in shift mode: +20.560  |
+|      | The 85 MHz sign-off of the     |          |                                        | ns setup, +0.010 ns hold.      |
 |      | same GDS uses the 85 MHz       |          |                                        |                                |
 |      | constraints and port budgets   |          |                                        |                                |
 |      | of the slice (6.0 and 7.0 ns), |          |                                        |                                |
@@ -794,13 +794,13 @@ such.
 |      | that keeps its 85 MHz settings |          |                                        |                                |
 |      | decodes without any error bit. |          |                                        |                                |
 +------+--------------------------------+----------+----------------------------------------+--------------------------------+
-| G19  | In the release 1.2 slice the   | low      | Closed by the two-cycle read. Each     | r22 slice sign-off at 100 MHz: |
-|      | bank read passes a repair      |          | capture flop now has an enable         | worst setup +1.628 ns over all |
-|      | buffer of 0.106 ns             |          | multiplexer in front of it, and a      | paths. The bank report's       |
-|      | (``rebuffer1538``,             |          | repair buffer of about 0.1 ns on these | figures at 100 MHz are not     |
-|      | ``sg13g2_buf_1``) between      |          | nets is small against a read of two    | recorded here.                 |
-|      | ``A_DOUT`` and its capture     |          | cycles.                                |                                |
-|      | flop, while the plan says that |          |                                        |                                |
+| G19  | In the release 1.2 slice the   | low      | Closed by the two-cycle read. Each     | r24 slice sign-off at 100 MHz: |
+|      | bank read passes a repair      |          | capture flop now has an enable         | worst setup +1.515 ns over all |
+|      | buffer of 0.106 ns             |          | multiplexer in front of it, and a      | paths. The bank report at 100  |
+|      | (``rebuffer1538``,             |          | repair buffer of about 0.1 ns on these | MHz on r24 finds no negative   |
+|      | ``sg13g2_buf_1``) between      |          | nets is small against a read of two    | slack at the 18 macros, and    |
+|      | ``A_DOUT`` and its capture     |          | cycles.                                | its figures are not recorded   |
+|      | flop, while the plan says that |          |                                        | here.                          |
 |      | only the offset macros have    |          |                                        |                                |
 |      | one. The first 10 ns layout    |          |                                        |                                |
 |      | has none.                      |          |                                        |                                |

@@ -13,14 +13,20 @@ host subsystem to the south, and it holds four placed instances of the
 hardened slice ``dtsp_slice``, two offset macros and the top's own logic. It
 runs from one supply pair and three asynchronous clocks. The behaviour at its
 ports and registers is given in the Melfort-DTSP Interface, and its design in
-the Melfort-DTSP Specification. The figures below come from the final layout
-of run r17, the layout of release 1.1, and from the commands named with them.
-Both levels passed their whole sign-off runs on that layout (``signoff run
-signoff/dtsp_slice.toml`` and ``signoff run signoff/dtsp_top.toml``, SIGNOFF
-PASS), and release 1.1 (run r18) rebuilt it byte for byte from a clean
-checkout and passed the release runs of both levels. Release 1.1 keeps the
-die, the signal pins and the pin order of release 1.0, and adds spare cells
-(section 8).
+the Melfort-DTSP Specification.
+
+Release 2.0 is one layout of both levels for two speed grades, with
+``clk_core`` at 85 MHz (11.764 ns) or at 100 MHz (10.0 ns). It is a full-layer
+respin of release 1.2, closed against the 100 MHz constraints and timed at both
+grades (Melfort-DTSP Specification, section 15). The die, the signal and supply
+pins and the pin order are those of release 1.2, so the chip's floorplan and
+its routes to the block stay as they were, while every layer of the layout is
+new. The figures of release 2.0 below are those of run r24, which built both
+levels from a clean checkout and signed them off at both grades, as the
+Melfort-DTSP Specification records them in sections 15.3 and 15.4. The layout
+that r24 built and that is handed over is byte-identical to that of run r23.
+A figure that r24 does not give is named as not recorded, and a figure of the
+layout of release 1.1 (run r17) is marked with its run.
 
 
 1 Outline and origin
@@ -34,8 +40,8 @@ coordinates below are in um from it. The die is 7,685.28 um wide and
 1,704.78 um high (13.10 mm2, aspect 4.508:1). The rows stand 0.48 um inside
 the east and west edges and 3.78 um inside the north and south edges, so that
 no cell shape reaches the edge. The regions follow the data flow from west to
-east. They are listed below from the floorplan record of r17
-(``build/dtsp_top/floorplan/plan.json``).
+east. They are listed below as the floorplan places them (Melfort-DTSP
+Specification, section 12.2).
 
 =============  ========  ========  ========  ========  =========================================
 Region         x from    x to      y from    y to      Contents
@@ -52,9 +58,9 @@ channel 3      6,041.28  6,073.92  0.00      1,704.78  as channel 0
 east margin    7,682.88  7,685.28  0.00      1,704.78  none
 =============  ========  ========  ========  ========  =========================================
 
-The hard instances are placed as given below, by their lower left corners in
-the final DEF of r17 (``build/dtsp_top/final/dtsp_top.def``). Each slice is
-1,608.96 x 1,636.74 um and each offset macro 784.48 x 626.70 um.
+The hard instances are placed by the floorplan as given below, by their lower
+left corners. Each slice is 1,608.96 x 1,636.74 um and each offset macro
+784.48 x 626.70 um.
 
 ==================================  ===============  ===========
 Instance                            Place (um)       Orientation
@@ -71,20 +77,26 @@ The slices' logic band lies from y = 680.72 um to y = 1,024.06 um, and the
 Metal5 corridor that carries the top's nets over the slices from
 y = 757.68 um to y = 946.68 um.
 
-Every drawn shape of both levels lies within the outline that its LEF
+Every drawn shape of both levels must lie within the outline that its LEF
 declares. ``make views`` reads each level's GDS, the slices' layouts merged
 into the top, against its LEF and fails where a shape on any layer lies
-outside (``scripts/check_outline.py``), and it found none on the layouts of
-r17. The chip needs only the kit's spacing to the outline. Release 1.0 drew
-TopMetal1 via stacks up to 0.63 um and cell wells up to 0.39 um beyond it.
+outside (``scripts/check_outline.py``). On run r24 it found every shape of
+both levels inside the outline, so the chip needs only the kit's spacing to
+the outline.
 
 1.2 Pins
 --------
 
 The signal pins lie on three edges, all within the top region. They are
-summarized below from the final DEF of r17. Every pin is 0.20 um wide along
-its edge and reaches 0.72 um in from it. The order, place and port timing of
-each pin are given in the Melfort-DTSP Pin Order, sections 1 to 3.
+summarized below from the final DEF of release 1.2. ``make frozen-outline``
+holds the die and every pin of both levels, the supply pins included, to
+those of release 1.2 (``tests/cases/outline_release_1_2/``), shape by shape.
+On run r24 both dies and all 77 pins of the slice and 161 of the top were as in
+release 1.2.
+Every pin is 0.20 um wide along its edge and reaches 0.72 um in from it. The
+order, place and port timing of each pin are given in the Melfort-DTSP Pin
+Order, sections 1 to 3, which ``make views`` compares with the pin order
+written again from the final DEF.
 
 =====  ================  ====  ======  ==============================================
 Edge   Faces             Pins  Layer   Extent (um)
@@ -96,10 +108,10 @@ east   none              0     none    none
 =====  ================  ====  ======  ==============================================
 
 The ADC pins therefore lie well within the west third of the north edge
-(x below 2,561.76 um). The constraints take every clock pin as driven by a
-``sg13g2_buf_8``, every other input by a ``sg13g2_buf_4``, and every output as
-loaded with 20 fF, and the chip's neighbours must drive and load the pins
-within these. The supply pins are described in section 3.
+(x below 2,561.76 um). The constraints of both grades take every clock pin as
+driven by a ``sg13g2_buf_8``, every other input by a ``sg13g2_buf_4``, and
+every output as loaded with 20 fF, and the chip's neighbours must drive and
+load the pins within these. The supply pins are described in section 3.
 
 
 2 Hand-off views
@@ -110,13 +122,16 @@ within these. The supply pins are described in section 3.
 
 ``make views`` builds the views of both levels into ``build/views/dtsp_slice/``
 and ``build/views/dtsp_top/``. It reads each level's final database and GDS and
-the parasitics that the level's sign-off run extracted. It refuses to start
-when the layout that sign-off read differs from the final DEF, so the
-parasitics always belong to the layout handed over. The views are build output
-and are never committed. Each folder also holds ``manifest.tsv`` with the size
-and SHA-256 sum of every file, and ``build/views/pin_order.rst`` is the pin
-order written again from the final DEF. The files are listed below, with LEVEL
-standing for ``dtsp_slice`` or ``dtsp_top``.
+the parasitics that the level's 85 MHz sign-off run extracted. Parasitics
+depend on the layout alone, so the same files serve both grades. The target
+refuses to start when the layout that sign-off read differs from the final
+DEF, so the parasitics always belong to the layout handed over. The views are
+build output and are never committed. Each folder also holds ``manifest.tsv``
+with the size and SHA-256 sum of every file, and ``build/views/pin_order.rst``
+is the pin order written again from the final DEF. The files are listed below,
+with LEVEL standing for ``dtsp_slice`` or ``dtsp_top``. One set of layout,
+netlist, model and parasitic files serves both grades, and only the
+constraints differ between them.
 
 ==============================  ===============================  ================================================
 View                            File in ``build/views/LEVEL/``   Written from
@@ -127,7 +142,8 @@ abstract                        ``LEVEL.lef``                    ``flow/abstract
                                                                  that the top was built on), ``flow/views.tcl``
                                                                  for the top
 timing, slow (1.08 V, 125 C)    ``LEVEL_slow.lib``               ``flow/abstract.tcl`` for the slice,
-                                                                 ``flow/views.tcl`` for the top
+                                                                 ``flow/views.tcl`` for the top, both with the
+                                                                 85 MHz functional constraints
 timing, typical (1.20 V, 25 C)  ``LEVEL_typ.lib``                as the slow model
 timing, fast (1.32 V, -40 C)    ``LEVEL_fast.lib``               as the slow model
 netlist                         ``LEVEL.v``                      final database, without fill, decap, tap and
@@ -136,13 +152,102 @@ netlist with physical cells     ``LEVEL.physical.v``             final database,
 parasitics, slow (max RC)       ``LEVEL_slow.spef``              sign-off's extraction of the final layout
 parasitics, typical             ``LEVEL_typ.spef``               sign-off's extraction of the final layout
 parasitics, fast (min RC)       ``LEVEL_fast.spef``              sign-off's extraction of the final layout
-constraints, functional mode    ``sdc/LEVEL.func.sdc``           ``constraints/``
-constraints, shift mode         ``sdc/LEVEL.shift.sdc``          ``constraints/``
-constraints of both modes       ``sdc/LEVEL.ports.sdc``,         ``constraints/``, sourced by the mode files
-                                ``sdc/dtsp_top.crossings.sdc``
+constraints                     ``sdc/LEVEL.*.sdc``              every ``constraints/LEVEL.*.sdc`` but
+                                                                 ``LEVEL.flow.sdc``, copied unchanged
+                                                                 (section 2.2)
 ==============================  ===============================  ================================================
 
-2.2 Read-back
+2.2 Constraints by grade
+------------------------
+
+The views carry the constraints of both grades, as given below. Each grade
+has a functional file of its own, which sets the period and setup uncertainty
+of ``clk_core`` (and at the slice its port budgets) and then sources the file
+that both grades share. The shift mode is the same at both grades. Every
+``clk_host`` and ``clk_ring`` setting, the hold uncertainty of 0.05 ns and
+every port budget of the top are the same at both grades.
+
++---------------------------+-----------+--------+----------------------------------------------+
+| File                      | Grade     | Mode   | Contents                                     |
++===========================+===========+========+==============================================+
+| ``LEVEL.func.sdc``        | 85 MHz    | func   | ``clk_core`` at 11.764 ns with 0.353 ns of   |
+|                           |           |        | setup uncertainty, then                      |
+|                           |           |        | ``LEVEL.func_shared.sdc``                    |
++---------------------------+-----------+--------+----------------------------------------------+
+| ``LEVEL.func_100mhz.sdc`` | 100 MHz   | func   | ``clk_core`` at 10.0 ns with 0.30 ns of      |
+|                           |           |        | setup uncertainty, then                      |
+|                           |           |        | ``LEVEL.func_shared.sdc``                    |
++---------------------------+-----------+--------+----------------------------------------------+
+| ``LEVEL.func_shared.sdc`` | both      | func   | clocks, case analysis, ``LEVEL.ports.sdc``,  |
+|                           |           |        | scan ports, the two-cycle SRAM reads         |
+|                           |           |        | (section 4.5) and, at the top,               |
+|                           |           |        | ``dtsp_top.crossings.sdc``                   |
++---------------------------+-----------+--------+----------------------------------------------+
+| ``dtsp_slice.reads.sdc``  | both      | func   | the bank reads of one slice, under           |
+|                           |           |        | ``slice_path``                               |
++---------------------------+-----------+--------+----------------------------------------------+
+| ``LEVEL.shift.sdc``       | both      | shift  | every clock at 50 ns, then                   |
+|                           |           |        | ``LEVEL.ports.sdc``                          |
++---------------------------+-----------+--------+----------------------------------------------+
+| ``LEVEL.ports.sdc``       | both      | both   | derates, drivers, loads and port delays      |
++---------------------------+-----------+--------+----------------------------------------------+
+| ``dtsp_top.crossings.sdc``| both      | func   | one ``clk_core`` period on every crossing    |
+|                           |           |        | and reset path                               |
++---------------------------+-----------+--------+----------------------------------------------+
+
+``LEVEL.flow.sdc`` is not handed over. It is the layout's own file, the 100 MHz
+functional constraints with ``scan_en`` and ``test_mode`` left free, so that
+the flow also repairs hold on the shift paths. The layout is therefore built
+against the tighter grade, and the 85 MHz runs time the same layout at
+11.764 ns.
+
+2.3 Sign-off by grade
+---------------------
+
+The same GDS and netlists of both levels are signed off once for each grade
+with the configurations below. Each includes the locked limits of its own
+name, which differ between the grades only in the period and setup
+uncertainty of ``clk_core``, and each names a design description with the
+grade's ``clk_core``, so that its bench, gate simulations and activity run at
+the grade's period. The top times the slices through the slice's abstract and
+Liberty models and requires the slice's run of the same grade to have passed.
+
+===================================  =====  =======  ===================================  ======================
+Configuration                        Level  Grade    Functional constraints               Slice run read
+===================================  =====  =======  ===================================  ======================
+``signoff/dtsp_slice.toml``          slice  85 MHz   ``dtsp_slice.func.sdc``              none
+``signoff/dtsp_top.toml``            top    85 MHz   ``dtsp_top.func.sdc``                ``dtsp_slice``
+``signoff/dtsp_slice_100mhz.toml``   slice  100 MHz  ``dtsp_slice.func_100mhz.sdc``       none
+``signoff/dtsp_top_100mhz.toml``     top    100 MHz  ``dtsp_top.func_100mhz.sdc``         ``dtsp_slice_100mhz``
+===================================  =====  =======  ===================================  ======================
+
+The shift mode of every configuration reads ``LEVEL.shift.sdc``. The
+project's own checks run at either grade, with that grade's functional
+constraints and sign-off parasitics: ``make own-checks`` at 85 MHz into
+``build/own_checks/``, and ``make own-checks GRADE=100mhz`` at 100 MHz into
+``build/own_checks_100mhz/``.
+
+The figures of run r24 are given below (Melfort-DTSP Specification,
+sections 15.3 and 15.4). Setup is read at the slow corner and hold at the fast
+corner. The shift mode is given in section 4.4.
+
+===========================================  ==============================  ==============================
+Figure on r24                                85 MHz                          100 MHz
+===========================================  ==============================  ==============================
+slice sign-off, setup and hold               +2.646, +0.122 ns               +1.515, +0.122 ns
+slice sign-off, whole run                    SIGNOFF PASS, 29 passed         SIGNOFF PASS, 29 passed
+top sign-off, setup and hold                 +3.154, +0.122 ns               +1.443, +0.122 ns
+top sign-off, whole run                      SIGNOFF PASS, 30 passed         SIGNOFF PASS, 30 passed
+flat timing, functional mode, setup, hold    +2.799 ns (``u_slice_1``        +1.088 ns, +0.010 ns
+                                             correlator stage 5), +0.010 ns
+===========================================  ==============================  ==============================
+
+The worst flat hold is the path from ``u_sequencer.laser_code`` to the
+``laser_code`` port, and the top's own sign-off gives +0.122 ns as its worst
+hold at both grades. The release runs of all four configurations are in run
+r24's record.
+
+2.4 Read-back
 -------------
 
 Once the files are written, ``make views`` reads every view back and fails on
@@ -151,13 +256,17 @@ the Liberty model are linked in a holder netlist that places the level as one
 cell. Their pins must match the netlist's ports, the LEF must have supply
 pins and the model timing arcs. Both netlists are linked, the one with
 physical cells is annotated with the corner's SPEF, and every net with a load
-must carry parasitics. At the slow corner the constraints of both modes are
-read on the linked netlist. Each GDS must hold its level as its only top cell
-and no empty placed cell (``scripts/check_gds.py``). Last, the pin order is
-written again from the final DEF and compared with the committed Melfort-DTSP
-Pin Order.
+must carry parasitics. At the slow corner ``LEVEL.func.sdc`` and
+``LEVEL.shift.sdc`` are read on the linked netlist. ``LEVEL.func_100mhz.sdc``
+is copied but not read back. It differs from the 85 MHz file only in the
+values that it sets before it sources the shared file. Each GDS must hold its
+level as its only top cell and no empty placed cell
+(``scripts/check_gds.py``). Last, the pin order is written again from the
+final DEF and compared with the committed Melfort-DTSP Pin Order. On run
+r24 every view was read back, the outline check passed at both levels and the
+pin order matched.
 
-2.3 Caveats
+2.5 Caveats
 -----------
 
 The views carry the caveats below.
@@ -165,14 +274,21 @@ The views carry the caveats below.
 - The SPEF files must be read on ``LEVEL.physical.v``. They name the pins of
   the antenna diodes, which ``LEVEL.v`` leaves out.
 - ``LEVEL.ports.sdc`` sources ``/opt/signoff/sdc.tcl`` by its absolute path
-  for ``at_mean_arrival``. That procedure gives ``-clock CLOCK`` before the
-  clock tree is built, and after it adds a reference pin at the mean clock
-  arrival of the level's registers. Every port delay therefore counts from that mean
-  arrival, not from the clock pin. A session without the sign-off
-  installation must supply the file at that path or replace the calls.
-- The Liberty models cover the functional mode only, since they are written
-  from the functional constraints. Shift-mode timing of the block is taken
-  from the netlist, the SPEF and ``LEVEL.shift.sdc``.
+  for ``at_mean_arrival``. While the clocks are ideal that procedure gives
+  ``-clock CLOCK`` alone. Once the clocks are propagated it adds as
+  ``-reference_pin`` the clock pin of one register, the one whose arrival lies
+  nearest the mean arrival over all the level's registers of that clock at
+  every corner, with macros and clock gates left out. Every port delay
+  therefore counts from the level's mean clock arrival, neither from the clock
+  pin nor from the port's own registers. The reference is chosen when the file
+  is read, so the netlist, the parasitics and propagated clocks must be in
+  place first (``scripts/flat_load.tcl`` sets ``clock_tree_built`` to 1 before
+  it reads the constraints). A session without the sign-off installation must
+  supply the file at that path or replace the calls.
+- The Liberty models cover the functional mode only. They are written from the
+  85 MHz functional constraints, and serve the 100 MHz grade as well, because
+  their arcs do not depend on the period. Shift-mode timing of the block is
+  taken from the netlist, the SPEF and ``LEVEL.shift.sdc``.
 - The models are written with the driving cells taken out of a copy of the
   constraints and with the flops' clear arcs disabled, because every reset is
   released through a synchronizer. They hold no arc from a reset port through
@@ -194,7 +310,8 @@ The views carry the caveats below.
 The block has one supply net, ``VDD``, and one ground net, ``VSS``. The SRAM
 supplies ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` inside the block, and
 ``VSS!`` to ``VSS``. Both nets are pins on north-south TopMetal1 straps over
-the whole height of the die, y = 0 to 1,704.78 um, as given below.
+the whole height of the die, y = 0 to 1,704.78 um, as given below. The straps
+are pins, so ``make frozen-outline`` holds them to those of release 1.2.
 
 =====  =========  ==========  =========================  ======
 Net    Layer      Width (um)  Centres (um)               Straps
@@ -210,22 +327,19 @@ chosen by the floorplan so that every slice starts on it, and both levels use
 the same pitch and offset, so the top's straps land on the slices' strap pins
 (Melfort-DTSP Specification, section 12.5). The core straps fall at the same
 place in every channel, VDD's only, so each channel also holds a VSS strap of
-its own, one in each of channels 0 to 3. The centres and counts are read from
-the final DEF of r17. Every strap ends at the die's edge. In release 1.0 the
-Metal1 rails also ended on the east and west edges and were exposed as pins;
-from release 1.1 on they end inside the die, and only the TopMetal1 straps are
-pins. Inside the block each net is one piece, joined by
-two Metal5 stripes 2 um wide in the rows north and south of the slices, so no
-strap depends on the chip's grid to reach the others. The IR-drop figures of
-section 3.3 hold every strap pin at the ideal supply, so the chip's grid must
-connect to every strap.
+its own, one in each of channels 0 to 3. Every strap ends at the die's edge,
+and only the TopMetal1 straps are pins. Inside the block each net is one
+piece, joined by two Metal5 stripes 2 um wide in the rows north and south of
+the slices, so no strap depends on the chip's grid to reach the others. The
+IR-drop figures of section 3.3 hold every strap pin at the ideal supply, so
+the chip's grid must connect to every strap.
 
 3.2 TopMetal2
 -------------
 
 The block draws nothing on TopMetal2, which carries the chip's grid. The
-project's check ``python3 scripts/tm2_spacing.py`` (``make tm2-spacing``), run
-on both final GDS files of r17, found no shape on TopMetal2 in either.
+project's check ``python3 scripts/tm2_spacing.py`` (``make tm2-spacing``) finds
+any shape on TopMetal2 in the final GDS files. It passed on run r24.
 
 Over the block the chip's TopMetal2 grid must keep the kit's wide-line rule
 TM2.bR (SG13G2 Layout Rules, section 5.25). Two TopMetal2 lines must be at
@@ -243,100 +357,241 @@ The specification's static IR-drop limit of 3% per rail is divided between
 the two levels, because their drops add: 1.5% (18 mV at 1.2 V) for the slice
 from its strap pins to its cells and macros, and 1.5% for the top from the
 chip's grid to its cells and to the slice pins (Melfort-DTSP Specification,
-section 12.5). The drops measured by the sign-off runs of r17 are given below, from
-the ``ir`` items of ``build/signoff/dtsp_slice/report.json`` and
-``build/signoff/dtsp_top/report.json``. Both runs solve the static drop with
-ideal supplies on every TopMetal1 pin shape.
+section 12.5). Sign-off solves the static drop with ideal supplies on every
+TopMetal1 pin shape. The drop grows with the clock, and the figures of run
+r24 are given below for VDD and VSS (Melfort-DTSP Specification, section
+15.4).
 
-===============  ============  =====================  =====================
-Level            Share         VDD                    VSS
-===============  ============  =====================  =====================
-``dtsp_slice``   1.5%, 18 mV   0.028% (0.338 mV)      0.026% (0.314 mV)
-``dtsp_top``     1.5%, 18 mV   0.155% (1.85 mV)       0.078% (0.934 mV)
-sum              3%, 36 mV     0.183% (2.19 mV)       0.104% (1.25 mV)
-===============  ============  =====================  =====================
+===============  ============  ======================  ======================
+Level            Share         85 MHz, VDD and VSS     100 MHz, VDD and VSS
+===============  ============  ======================  ======================
+``dtsp_slice``   1.5%, 18 mV   0.028%, 0.026%          0.033%, 0.031%
+``dtsp_top``     1.5%, 18 mV   0.077%, 0.085%          0.090%, 0.100%
+===============  ============  ======================  ======================
 
-The sums add the worst point of each level wherever it lies, so they bound
-the block's drop from the straps. The drop in the chip's own grid down to the
-straps comes on top and is not included.
+The drop in the chip's own grid down to the straps comes on top and is not
+included.
 
 3.4 Power use
 -------------
 
-The top's sign-off run of r17 gives 42.04 mW for the whole block at the
-typical corner (1.20 V, 25 C), with the activity of the testbench's sustained
-workload in the functional mode and each slice counted with the 9.01 mW of its
-own run, so the four slices take 36.05 mW of it. That is about 35 mA from
-the supply. The activity comes from a simulation without cell delays, so
-glitch power is left out.
+The power of run r24 is given below, with the activity of the testbench's
+sustained workload run at each grade's period. The top's figure is that of the
+whole block, each slice counted with the power of its own run.
+
+=======  ==================  ===================
+Grade    One ``dtsp_slice``  Whole ``dtsp_top``
+=======  ==================  ===================
+85 MHz   9.070 mW            42.30 mW
+100 MHz  10.669 mW           49.64 mW
+=======  ==================  ===================
+
+With every region gated off, the standard-cell power is 11.5% of the
+acquisition power at 85 MHz (2.700 mW against 28.700 mW at the typical corner)
+and 11.2% at 100 MHz (``make own-checks`` at both grades, r24), against the
+specification's 15%. The activity comes from a simulation
+without cell delays, so glitch power is left out.
 
 
 4 Clocks
 ========
 
 The three clocks are asynchronous to one another, and every crossing between
-them is synchronized inside the block. They are listed below with their pins
-from the final DEF of r17.
+them is synchronized inside the block. They are listed below with their pins.
+Only ``clk_core`` differs between the grades.
 
-============  ===========  =====  ======  ==========  =======================================
-Clock         Period (ns)  Edge   Layer   Pin (um)    Source
-============  ===========  =====  ======  ==========  =======================================
-``clk_core``  11.764       west   Metal3  y = 852.60  the converter's 170 MS/s clock divided
-                                                      by two in the chip's clock block
-``clk_host``  20.0         south  Metal2  x = 817.92  host bus clock
-``clk_ring``  40.0         south  Metal2  x = 921.60  register ring clock
-============  ===========  =====  ======  ==========  =======================================
+============  =================  ==================  =====  ======  ==========  ===================================
+Clock         85 MHz grade (ns)  100 MHz grade (ns)  Edge   Layer   Pin (um)    Source
+============  =================  ==================  =====  ======  ==========  ===================================
+``clk_core``  11.764             10.0                west   Metal3  y = 852.60  the converter's clock (170 or
+                                                                                200 MS/s) halved in the chip's
+                                                                                clock block
+``clk_host``  20.0               20.0                south  Metal2  x = 817.92  host bus clock
+``clk_ring``  40.0               40.0                south  Metal2  x = 921.60  register ring clock
+============  =================  ==================  =====  ======  ==========  ===================================
+
+Setup uncertainty is 3% of each period, 0.353 ns or 0.30 ns for ``clk_core``
+by grade, 0.6 ns for ``clk_host`` and 1.2 ns for ``clk_ring``. Hold
+uncertainty is 0.05 ns at both grades.
 
 4.1 Core clock
 --------------
 
 ``clk_core`` enters at the west edge on the centre line of the slices' band
 and runs east along the band as a buffered trunk with a hop in each channel
-(Melfort-DTSP Specification, section 11.4), to 15,287 sinks in all. Its
-figures from ``make trunk-report`` of run r17, on sign-off's parasitics
-(``build/own_checks/trunk/``), are given below. Each arrival is the late
-arrival of the rising edge at a sink, with the derates of the constraints.
+(Melfort-DTSP Specification, section 11.4) to every core sink, the 18 SRAM
+clock pins among them. Its figures from the trunk report of
+``make own-checks`` on run r24, on sign-off's parasitics, are given
+below. Each arrival is the late arrival of the rising edge at a sink, with the
+derates of the constraints. The tree is the same at both grades, and so are
+these figures.
 
-=========================================  ===========  ===========  ===========
-Figure                                     Slow (ns)    Fast (ns)    Limit (ns)
-=========================================  ===========  ===========  ===========
-insertion delay, port to any core sink     2.716        1.337        5.1
-earliest core sink                         2.499        1.094
-skew over all core sinks                   0.217        0.243        0.7
-spread of the four slice clock entries     0.115        0.118        0.3
-=========================================  ===========  ===========  ===========
+======================================  ==========================  ==========================  ==========
+Figure                                  Slow (ns)                   Fast (ns)                   Limit (ns)
+======================================  ==========================  ==========================  ==========
+insertion delay, port to any core sink  2.740                       1.320                       5.1
+skew over all 15,310 core sinks         0.242                       0.238                       0.7
+spread of the four slice clock entries  0.116                       0.116                       0.3
+slice clock entries, slices 0 to 3      1.543, 1.428, 1.451, 1.522  0.697, 0.678, 0.723, 0.794
+register clock pins                     2.498 to 2.740              not recorded
+SRAM clock pins                         2.544 to 2.676              not recorded
+======================================  ==========================  ==========================  ==========
 
-The ADC and laser budgets of the Melfort-DTSP Interface, section 2, count from
-the mean arrival of ``clk_core`` at the block's port registers, not from the
-pin. The chip's clock block must therefore expect the latencies below behind
-the block's clock pins, and time the front end's side of the ADC and laser
-ports against the mean. The means are those of the top's sign-off run of r17
-(its ``clocks`` items).
+The skew over the registers alone is the same as over all core sinks, and the
+mean arrival at the 18 SRAM clock pins lies 0.030 ns ahead of that of the
+registers. The tightest enable path, to the regional gate of ``u_slice_2``,
+has +6.420 ns of setup in one cycle at 85 MHz and +4.708 ns at 100 MHz, and
+every enable holds by at least +0.606 ns (a copy of ``u_solve_gate``, fast
+corner). The far slice's gate clock arrives 1.27 to 1.33 ns before the clock
+of the flop that launches its enable.
 
-============  ==============  =========  ============  =========  ======================
-Clock         Port registers  Slow (ns)  Typical (ns)  Fast (ns)  Farthest from the mean
-============  ==============  =========  ============  =========  ======================
-``clk_core``  66              2.413      1.553         1.075      0.122 ns, fast
-``clk_host``  44              0.444      0.284         0.195      0.004 ns, slow
-``clk_ring``  135             0.795      0.506         0.349      0.005 ns, slow
-============  ==============  =========  ============  =========  ======================
+The ADC and laser budgets of the Melfort-DTSP Interface, section 2, count
+from the clock arrival of one register of the top, the one whose arrival lies
+nearest the mean arrival over all the top's ``clk_core`` registers at every
+corner (the slices, the macros and the clock gates left out). They count
+neither from the pin nor from the port's own registers. The chip's clock
+block must therefore expect the block's clock latency behind the clock pin
+and time the front end's side of the ADC and laser ports against that mean.
+On r24 every core register sees ``clk_core`` between 2.498 and 2.740 ns after
+the pin at the slow corner, so the mean lies in that range. The means of each
+clock at each corner on r24 (the ``clocks`` items of the top's sign-off) are
+not recorded in the specification.
 
-4.2 Host and ring clocks
+4.2 Port timing
+---------------
+
+The port budgets of the top are the same at both grades (Melfort-DTSP
+Interface, section 2). Those of ``clk_core`` do not scale with the period, so
+the 100 MHz grade leaves less time inside the block, as given below after the
+setup uncertainty (Melfort-DTSP Specification, sections 13 and 15.3). The
+input budget of 5.3 ns comes with 0.4 ns of hold, and the output budget is
+6.5 ns.
+
+================================  ==========================  ==============  ================  ==========================
+Ports                             Time inside                 85 MHz          100 MHz           Slack at 100 MHz
+================================  ==========================  ==============  ================  ==========================
+``adc_as_data``, ``adc_st_data``  to the input registers      6.1 ns          4.4 ns            about +3.65 ns (estimate)
+``laser_trig``, ``laser_code``    from the clock edge to the  4.911 ns        3.2 ns            about +1.75 ns (estimate)
+                                  pin
+================================  ==========================  ==============  ================  ==========================
+
+The estimates take the slack of the release 1.1 layout at 85 MHz (run r17),
++5.360 ns at the ADC inputs and +3.461 ns at the laser outputs, less the
+1.711 ns that the shorter period takes from every ``clk_core`` path. ADC hold
+(+0.331 ns at the fast corner, run r17) does not depend on the period. The
+port slacks of r24 are not recorded one by one, but the worst setup of the
+top's sign-off on r24, +3.154 ns at 85 MHz and +1.443 ns at 100 MHz, bounds
+every port path from below. The host and ring
+ports keep their clocks, budgets and time at both grades.
+
+The slice is signed off against port budgets of its own, which stand for the
+top's transport routes to and from each slice pin. Those routes take the same
+time at both grades, so both budgets are 1.0 ns lower at 100 MHz, as given
+below (Melfort-DTSP Specification, section 15.4). They concern only a user of
+the slice alone, since the top keeps them inside the block.
+
+=======  ========================================================================  ======  =======
+Slice    Ports                                                                     85 MHz  100 MHz
+=======  ========================================================================  ======  =======
+inputs   ``rst_core_n``, ``region_en``, ``code_sel``, ``acq_*``, ``dec_start``     6.0 ns  5.0 ns
+outputs  ``corr_valid``, ``corr_data``                                             7.0 ns  6.0 ns
+=======  ========================================================================  ======  =======
+
+4.3 Host and ring clocks
 ------------------------
 
 ``clk_host`` and ``clk_ring`` enter on the south edge, and each has its own
-tree in the top region. Their port budgets also count from the mean arrival at
-their port registers, given in the table above. Their phases against each
-other and against ``clk_core`` are free.
+tree in the top region. Their port budgets count in the same way, from the
+register of the top nearest the mean arrival over all the top's registers of
+that clock. Their phases against each other and against ``clk_core`` are
+free. Every crossing is bounded by one ``clk_core`` period, 11.764 ns or
+10.0 ns by grade. The tightest path under these bounds, through a scan lockup
+latch between ``clk_core`` and ``clk_host``, had +3.948 ns at 85 MHz (run
+r17), about +2.2 ns at 10 ns (estimate).
 
-4.3 Shift mode
+4.4 Shift mode
 --------------
 
 In the shift mode the tester drives all three clock pins in phase at 50 ns
-(20 MHz). Paths between the three clocks, the lockup latches included, are
-then timed as synchronous, with 1.5 ns of setup uncertainty and 50 ps of hold
-uncertainty. ``test_mode`` opens every clock gate through its test enable, so
-every flop is clocked in every shift cycle.
+(20 MHz), at either grade. Paths between the three clocks, the lockup latches
+included, are then timed as synchronous, with 1.5 ns of setup uncertainty and
+50 ps of hold uncertainty. ``test_mode`` opens every clock gate through its
+test enable, so every flop is clocked in every shift cycle. Flat timing of
+both levels in the shift mode gives the figures below on run r24, the same at
+both grades.
+
+======  ==========  =========
+Corner  Setup (ns)  Hold (ns)
+======  ==========  =========
+slow    +20.560     +0.314
+fast    +22.235     +0.010
+======  ==========  =========
+
+4.5 Two-cycle SRAM reads
+------------------------
+
+Every SRAM read has two ``clk_core`` cycles from release 2.0 on, at both
+grades. A macro reads at a clock edge and holds its output until its next
+access, and its capture flops load only at the second edge after the read
+edge (Melfort-DTSP Specification, section 15.3). The functional constraints
+of both levels declare each such path a multicycle path, ``-setup 2`` with
+``-hold 1``, so that setup is checked at the second edge and hold stays at the
+launching edge. The exceptions are listed below. The slice's cell names are
+preceded by ``slice_path``, which is empty for the slice alone.
+
+=============  ========  ===================================  =================================  ================================
+Reads          Capture   From                                 To                                 Set in
+               flops
+=============  ========  ===================================  =================================  ================================
+slice banks    256 in    ``u_accumulator.u_bank_*.u_macro``   ``u_accumulator.capture_word*``    ``dtsp_slice.reads.sdc``
+               each
+               slice
+offset macros  128       ``u_cal_store.u_offset_*.u_macro``   ``u_cal_store.capture_*``          ``dtsp_top.func_shared.sdc``,
+                                                                                                 section Offset reads
+=============  ========  ===================================  =================================  ================================
+
+The exception is true only while the macro takes no access at the edge after
+a read, because such an access would change its output before the capture.
+The RTL asserts this for each bank and each offset macro, with the assertions
+off in scan shift, where both kinds of macro are held idle. The checks below
+justify it.
+
+- ``make read-assertions`` runs the 19 bench runs of both levels (7 of the
+  slice, 12 of the top) on the RTL at 10 ns with the kit's SRAM model and the
+  assertions, and all 19 pass on run r24. ``make check-read-assertions-fails`` runs three
+  bad copies of the RTL, each of which fails through an assertion alone.
+- ``make read-proof`` proves by k-induction that no bank takes an access in
+  the cycle after its read, under three assumptions stated in its checker.
+  The k-induction succeeded on run r24.
+  ``make check-read-proof-fails`` shows that the proof refuses a held bank
+  enable. The offset store's property rests on the bench runs and the bad
+  copies alone.
+
+The slice's sign-off reads its exception through ``dtsp_slice.func_shared.sdc``
+with ``slice_path`` empty, and the top's sign-off times the slices through
+their Liberty models, which hold no path inside a slice. A flat analysis of
+the top with the slices' netlists must apply the slice's file once under each
+slice instance, with ``slice_path`` set to the instance name and a slash, as
+``scripts/flat_load.tcl`` does after it reads the top's functional
+constraints of the grade.
+
+.. code-block:: tcl
+
+   foreach slice {u_slice_0 u_slice_1 u_slice_2 u_slice_3} {
+     set slice_path $slice/
+     source constraints/dtsp_slice.reads.sdc
+   }
+
+Where the chip times the block flat under an instance of its own,
+``slice_path`` must hold the whole path of each slice instance, and the
+offset read exception must be given again with the block's instance path in
+front of its cell names, because the top's file names them from the top.
+Without these exceptions every read is checked in one cycle, against about
+9.0 ns from clock to ``A_DOUT`` in the macro's slow Liberty model (9.48 ns
+with derate), and the reads fail at 100 MHz. The shift constraints carry no
+read exception. In the functional sign-off of run r24 the slice has 6 timing
+exceptions, 3 of them multicycle paths, covering 512 endpoints, and the top
+has 32, 3 of them multicycle paths, covering 3,484 endpoints.
 
 
 5 Resets
@@ -346,10 +601,11 @@ Each clock domain has its own active-low reset port on the south edge. A reset
 is asserted asynchronously and released through a two-flop reset synchronizer
 (``dtsp_reset_sync``) on its own clock, so its release at the port need not
 meet any clock edge. The constraints bound only the propagation from each
-reset port, to one ``clk_core`` period (11.764 ns in the functional mode,
-50 ns in the shift mode), without a hold check. The resets are listed below
-with the time each must clear and its minimum length (Melfort-DTSP
-Specification, section 10.2).
+reset port, to one ``clk_core`` period (11.764 ns at 85 MHz and 10.0 ns at
+100 MHz in the functional mode, 50 ns in the shift mode), without a hold
+check. The resets are listed below with the time each must clear and its
+minimum length (Melfort-DTSP Specification, section 10.2). They are the same
+at both grades.
 
 ==============  ============  ================  ==============================  ===============================
 Reset           Domain        Synchronizer      Needed                          Minimum low
@@ -378,29 +634,21 @@ The block has 20 scan chains. Chains 0 to 15 run through the slices, four in
 each, on ``scan_in[15:0]`` and ``scan_out[15:0]``, where bits 4i to 4i + 3
 belong to ``u_slice_i``. Chains 16 to 19 are the top's own, on
 ``scan_in[19:16]`` and ``scan_out[19:16]``. Every chain begins and ends on a
-``clk_core`` flop. The lengths are given below from the chain orders of r17
-(``build/dtsp_slice/reports/3_scan.order.tsv``, the same in all four slices,
-and ``build/dtsp_top/reports/3_scan.order.tsv``).
+``clk_core`` flop, and the chains of each level are of about equal length.
+The flow writes the chain orders to
+``build/dtsp_slice/reports/3_scan.order.tsv``, the same in all four slices,
+and ``build/dtsp_top/reports/3_scan.order.tsv``. On run r24 the slice's 4
+chains hold 799 to 800 flops each, and the top's 20 chains hold 691 to 800
+flops, 15,562 in all, with 3 lockup latches. From release 2.0 the FLOOR_USED flop is an
+ordinary scan flop on one of the top's chains.
 
-=========================================  =====================  =====  ==============
-Ports                                      Chain                  Flops  Lockup latches
-=========================================  =====================  =====  ==============
-``scan_in[4i]``, ``scan_out[4i]``          ``u_slice_i``, 0       797    0
-``scan_in[4i+1]`` to ``[4i+3]``, the same  ``u_slice_i``, 1 to 3  798    0
-``scan_in[16]``, ``scan_out[16]``          top, 16                693    0
-``scan_in[17]``, ``scan_out[17]``          top, 17                694    0
-``scan_in[18]``, ``scan_out[18]``          top, 18                694    0
-``scan_in[19]``, ``scan_out[19]``          top, 19                694    3
-=========================================  =====================  =====  ==============
-
-The chains hold 15,539 flops in all, and the longest needs 798 shift cycles
-for a load, 39.9 us at 50 ns. Chain 19 passes from ``clk_core`` to
-``clk_host``, on to ``clk_ring`` and back to ``clk_core``, each time through a
-lockup latch (``scan_lockup_0`` to ``scan_lockup_2``, ``sg13g2_dllrq_1``). The
-latch is clocked by the launching clock, open while that clock is low, and
-adds no shift cycle. ``make scan-shift`` shifted every chain in order in r17
-(20 chains at the top, the slice's 4 on its own), in a simulation without
-delays.
+A chain of the top that passes from one clock to another does so through a
+lockup latch (``sg13g2_dllrq_1``) clocked by the launching clock, open while
+that clock is low, which adds no shift cycle. ``make scan-shift`` shifts every
+chain in order (20 chains at the top, the slice's 4 on its own) in a
+simulation without delays. On run r24 all 24 chains shifted, the top's in 832
+shift cycles at 50 ns. Shift timing rests on static timing in the shift
+mode (section 4.4).
 
 ``scan_en`` at 1 selects the scan input of every flop. ``test_mode`` at 1 opens
 every clock gate, passes the raw reset ports through the reset synchronizers
@@ -419,7 +667,7 @@ must start again from a reset.
 
 The block keeps the keep-outs below inside its outline. They serve its own
 placement and routing, and are listed from the flow's settings and the
-floorplan record of r17.
+floorplan (Melfort-DTSP Specification, sections 12.2 and 12.3).
 
 ===============  =========  ==================================================================
 Keep-out         Size (um)  Where
@@ -465,7 +713,7 @@ TopMetal2    none
 Both levels hold groups of spare cells for a fix by a change of the metal and
 via layers alone (Melfort-DTSP Specification, section 12.7). Every standard
 cell of a level has a group within 150 um. The groups are listed below by
-kind, from ``make spare-report`` on the final layouts of r17.
+kind.
 
 ========  ============  ============================================================  ======
 Kind      Level         Cells of one group                                            Cells
@@ -480,23 +728,23 @@ gates     top           ``sg13g2_inv_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``,
 ========  ============  ============================================================  ======
 
 The groups stand where the logic is, as given below. Each group takes two
-adjacent rows, about 24 um wide, with its flop and tie cells on the upper row.
-The top's counts do not include the slices' spares.
+adjacent rows, with its flop and tie cells on the upper row. The top's counts
+do not include the slices' spares.
 
 ============  ==========================================  ========================  =============
 Level         Area                                        Groups                    Spare cells
 ============  ==========================================  ========================  =============
-slice         band, at y = 729.54 and 903.42 um           14 full (7 x 2), from     168 (1.6%)
-                                                          x = 115.2 to 1,493.5 um
-top           logic column, x = 890.64 and 1,062.96 um    16 full (2 x 8)           390 (1.9%)
-top           band between the offset macros,             8 full (4 x 2)
-              y = 763.56 and 937.44 um
-top           channels 1 to 3, at y = 710.6 and           6 small, 12 gates
-              990.4 um small, elsewhere gates
+slice         logic band                                  14 full (7 x 2)           168 (1.6%)
+top           logic column with channel 0                 16 full (2 x 8)           390 (1.9%)
+top           band between the offset macros              8 full (4 x 2)
+top           channels 1 to 3, small groups at the        6 small, 12 gates
+              height of the slices' band, gates
+              elsewhere
 ============  ==========================================  ========================  =============
 
-The pictures below show the groups (highlighted) in the slice's band and in
-the top region, from ``make doc-images``.
+Every spare of release 2.0 is unused, the six of the top's group 5 among them
+(section 8.1). The pictures below show the groups (highlighted) in the slice's
+band and in the top region, from ``make doc-images``.
 
 .. figure:: images/dtsp_slice_spares.png
    :width: 50%
@@ -528,119 +776,186 @@ spare flop takes the clock of the register that it implements: the leaf net of
 that register's neighbours where it has a free load, or else the net one level
 up through the group's ``sg13g2_buf_4`` (its ``sg13g2_inv_2`` where the leaf
 cells invert), and in a channel a tap's output net or, through the buffer, the
-net into the tap. Such a net lies within 29.6 um of every slice group, 117.4 um
-of every group in the top region and 130.6 um of every channel group with a
-flop (``make spare-report``, release 1.1). Its ``RESET_B`` goes to the nearest
-reset net of its clock domain with a free load, or the flop stays in reset. Each such change must be timed again and run through the sign-off
-command with the frozen base layers.
+net into the tap. ``make spare-report`` gives, for each group with a flop, the
+distance to the nearest such net. The flop's ``RESET_B`` goes to the nearest
+reset net of its clock domain with a free load, or the flop stays in reset.
+Each such change must be timed again at both grades and run through the
+sign-off command with the frozen base layers.
 
-Release 1.2 is the first such change (Melfort-DTSP Specification, section 7,
-STATUS.FLOOR_USED). It changes Metal1 to Metal5, TopMetal1 and Via1 to Via4 of
-the top alone. The cells, their places, the fill cells, the pins, the pin
-order, the outline and every front-end layer are those of release 1.1, and the
-slice's GDS is unchanged. The spares that it uses, all of the top's group 5
-beside the register file, are listed below with the farthest cell that each
-one joins (``build/dtsp_top_eco/change/spares_used.tsv``).
+The spare report of run r24 gave the figures below.
 
-=====================  ==================  ===================================  ========
-Spare                  Function            Joins (farthest)                     Distance
-=====================  ==================  ===================================  ========
-``spare_g05_dfrbp_0``  FLOOR_USED flop     reset buffer ``load_slew36436``      31.0 um
-``spare_g05_nand2_0``  clear term          write data bit 12 (``fanout35533``)  106.0 um
-``spare_g05_a21oi_0``  next state          set term (``_20957_``, sequencer)    425.0 um
-``spare_g05_inv_0``    next state          group 5 only                         0.0 um
-``spare_g05_nor2_0``   STATUS read select  not-execute (``fanout35813``)        91.0 um
-``spare_g05_mux2_0``   answer bit 12       ``u_regfile.ack_data[12]``           106.5 um
-=====================  ==================  ===================================  ========
+=====  ======  ======  ===================  ==========================
+Level  Groups  Spares  Farthest cell (um)   Farthest free clock load
+                                            from a flop's group (um)
+=====  ======  ======  ===================  ==========================
+slice  14      168     143.0                not recorded
+top    42      390     142.1                146.7
+=====  ======  ======  ===================  ==========================
 
-The flop's clock is the ungated leaf net of the other sticky status bits
-(``clknet_leaf_14_trunk_tap_16_net``, 4 loads), and its reset the net of
-``done_flag`` (``net36436``, 8 loads). Group 5 keeps one ``sg13g2_inv_2``, the
-``sg13g2_o21ai_1``, the ``sg13g2_buf_4`` and its three tie cells. Every other
-group of the top (384 spares in all) and every slice group (168 in each
-instance) is unused.
+8.1 History
+-----------
 
-The picture below shows the register file's corner of the top region with the
-spare groups highlighted and the 17 nets of the change in the second colour,
-from ``make doc-images``. The long net to the east is the set term from the
-sequencer.
-
-.. figure:: images/dtsp_top_eco.png
-   :width: 50%
-
-   Release 1.2: the nets of the FLOOR_USED change around group 5.
+Release 1.2 added STATUS.FLOOR_USED as a metal-only change of the top on six
+spares of group 5, beside the register file, of the release 1.1 layout. From
+release 2.0 the bit is ordinary RTL, a sticky scan flop of the register file,
+so that change, its configuration and its stages are gone, and group 5 holds
+all its cells free again. Release 1.2 is rebuilt from commit 3f480be.
 
 
-9 Register map
-==============
+9 Register ring and host stream
+===============================
+
+9.1 Register map
+----------------
 
 The block is one node of the chip's register ring. The packets, the node's
 behaviour and its turnaround are specified in the Melfort-DTSP Interface,
 section 5, and the registers, their fields and the START and FILL commands in
 section 6 (6.1 to 6.3). Requests that meet on one register or resource are
-given in section 7.
+given in section 7. The register map is the same at both grades, and the
+firmware settings that depend on the grade are given in section 6.4.
+
+A ring read of an offset word (OFFSET_LO or OFFSET_HI) takes one ``clk_core``
+cycle more inside the block than in release 1.2, in the state SETTLE that the
+two-cycle read adds between READ and CAPTURE. The node's turnaround of at most
+16 ``clk_ring`` cycles is unchanged, and so are the host and ring interfaces.
+
+9.2 Host rate
+-------------
+
+Decode yields one temperature per ``clk_core`` cycle, packed two to a word,
+and the host port moves at most one word per ``clk_host`` cycle, 50 M
+words/s. The rates of the two grades are given below (Melfort-DTSP
+Specification, section 13).
+
+=======  ==================  ===================  =================================================
+Grade    Decode (M words/s)  Host port            ``host_ready`` during decode
+=======  ==================  ===================  =================================================
+85 MHz   42.5                50 M words/s         may be low for less than 15% of the ``clk_host``
+                                                  cycles
+100 MHz  50                  50 M words/s         should stay high throughout
+=======  ==================  ===================  =================================================
+
+At 100 MHz the decode fills the host port exactly. The FIFO absorbs a few
+words up to its almost-full level, and beyond that every ``clk_host`` cycle
+with ``host_ready`` low stalls the decode, which lengthens the profile by
+about two ``clk_core`` cycles. The margin of about 500 cycles to the profile
+limit of 17,000 cycles then allows about 250 such cycles during one decode
+(estimate). The host subsystem should therefore hold ``host_ready`` high while
+the block decodes at 100 MHz. No data is lost when it does not, but the
+profile limit can be missed (Melfort-DTSP Design Review, row G15).
 
 
-10 Open items
+10 Changes from release 1.2
+===========================
+
+The changes that reach the chip are listed below. Nothing changes at the
+ports, the pins, the pin order, the outline, the supply straps or the
+registers.
+
++--------------------------+--------------------------------------------------------------+
+| Item                     | Release 2.0                                                  |
++==========================+==============================================================+
+| layout                   | Full-layer respin of both levels, closed at 100 MHz. Every   |
+|                          | view is written anew, and only the abstract's outline and    |
+|                          | pins are those of release 1.2.                               |
++--------------------------+--------------------------------------------------------------+
+| speed grades             | 85 MHz and 100 MHz from one GDS, each with its own           |
+|                          | functional constraints and sign-off configurations           |
+|                          | (sections 2.2 and 2.3).                                      |
++--------------------------+--------------------------------------------------------------+
+| SRAM reads               | Two cycles, with multicycle exceptions that a flat analysis  |
+|                          | must apply (section 4.5). The slice has 6,965 cells after    |
+|                          | synthesis in run r24 and 11,050 placed cells after routing.  |
++--------------------------+--------------------------------------------------------------+
+| ring read of an offset   | One ``clk_core`` cycle more inside the block, with the same  |
+| word                     | turnaround (section 9.1).                                    |
++--------------------------+--------------------------------------------------------------+
+| host rate                | ``host_ready`` should stay high during decode at 100 MHz     |
+|                          | (section 9.2).                                               |
++--------------------------+--------------------------------------------------------------+
+| STATUS.FLOOR_USED        | Built from the RTL as a scan flop. The metal change of       |
+|                          | release 1.2 and its stages are gone, and every spare is free |
+|                          | (section 8.1).                                               |
++--------------------------+--------------------------------------------------------------+
+| hand-off constraints     | Both grades' files, the shared functional files and the      |
+|                          | slice's read exceptions (section 2.2).                       |
++--------------------------+--------------------------------------------------------------+
+
+
+11 Open items
 =============
 
-No item of either level stands in the sign-off pending list after r20. The
-items below were not run, not fully proved, or are left to the chip, each
-with its reason.
+The items below were not run, not recorded, not fully proved, or are left to
+the chip, each with its reason. The open rows of the Melfort-DTSP Design
+Review come first.
 
-======================  ========================================  ==============================================
-Item                    State                                     Reason
-======================  ========================================  ==============================================
-RTL against netlist     The change's sign-off of r20 proves       Synthesis merges and moves registers of the
-                        9,036 of 9,058 compare points and rests   solve pipeline, so those points have no
-                        22 of the solve unit on 64 random runs    partner in the RTL.
-                        of 20,000 cycles.
-surviving mutants       Top 4, 11 and 27 and seven of the slice   The equivalence checker proves slice mutant
-                        are not caught.                           24, and 105 with a model of the macro. The
-                                                                  others rest on the arguments of the
-                                                                  Melfort-DTSP Test Plan, sections 6.4 and 8.5.
-                                                                  Mutant 4 is caught only by a run with more
-                                                                  shot groups than sign-off can run.
-shift mode              The scan shift simulation runs without    Shift timing rests on static timing in the
-                        delays. No capture mode is timed and no   shift mode, which passed at both levels.
-                        test patterns exist.
-scan in sign-off        Equivalence is proved with ``scan_en``    The sign-off command compares the functional
-                        and ``test_mode`` at 0 only, and the      mode alone, and it does not search the shift
-                        shift mode is not searched for clock      mode, which only shifts chains.
-                        crossings.
-release run             Release 1.2 (run r20) passed              The release bars count the sign-off bench
-                        ``signoff run --release`` on the          alone, so the probe bench's latency and
-                        change's configuration, and release 1.1   headroom runs do not bind there.
-                        (run r18) at both levels.
-benches                 Both benches run at ``CODE_LENGTH`` 64    The test plan covers the other clock ratios
-                        only, and other clock ratios in three     with those three runs (Melfort-DTSP Test Plan,
-                        runs.                                     section 6.3).
-extra design rules      The kit's extra rules ran once on the     Routine top runs use the main rules, as a
-                        top's final GDS of r17 and of r19 and     release of over 10,000 cells does. The
-                        four M2.d markers lie inside slices 0,    markers are cut at a slice's edge, which the
-                        1 and 3 and are not counted.              top's run keeps as a black box; each whole
-                                                                  polygon measures 0.1449 um2, and the slice's
-                                                                  own run of the extra rules is clean.
-stricter antenna deck   The stricter copy of the kit's antenna    Sign-off does not run it. Its own antenna
-                        deck was not run on either level.         check on the routed wires passed at both
-                                                                  levels.
-metal density and fill  The GDS holds no metal fill, and no       Fill and density are left to the chip.
-                        density rule was checked.
-macros                  The SRAM macros are checked as black      They are the kit's own layouts. The slices
-                        boxes in the design rule and layout       are checked inside by their own sign-off run.
-                        versus schematic checks.
-flat timing             The top's sign-off times the slices       ``make flat-timing`` of r17 times both levels
-                        through their Liberty models.             flat, with setup +1.303 ns and hold +0.073 ns
-                                                                  in the functional mode, and setup +20.700 ns
-                                                                  and hold +0.099 ns in the shift mode.
-IR drop                 Only the static drop with ideal supplies  The sign-off command judges neither dynamic
-                        is checked, with no dynamic drop and no   drop nor current density.
-                        current density check.
-FLOOR_USED              The flop of release 1.2 is in no scan     A metal change cannot stitch a chain. A
-                        chain, and its set against a clear in     functional test step covers the flop, and the
-                        one cycle is driven by the register       case of one cycle cannot come from the ports
-                        file's bench on RTL only.                 (Melfort-DTSP Test Plan, section 9).
-top placement seeds     Release 1.0 was built and routed at       The handed-over layout is that of seed 2. The
-                        seeds 1 and 3 without violation, and      earlier seeds show that the route does not hang
-                        release 1.1 at seed 2 alone.              on the placement seed.
-======================  ========================================  ==============================================
+=======================  ========================================  ==============================================
+Item                     State                                     Reason
+=======================  ========================================  ==============================================
+host rate at 100 MHz     Open, design review row G15. The profile  The decode rate equals the host port's rate at
+                         limit holds only with ``host_ready``      100 MHz (section 9.2). The sustained workload
+                         high during decode.                       of the 100 MHz top sign-off on run r24 gives
+                                                                   16,492 cycles with ``host_ready`` as the bench
+                                                                   drives it.
+grade in firmware        Open, design review row G18. The block    Firmware takes the grade from the product
+                         does not know its grade.                  (Melfort-DTSP Interface, section 6.4). A
+                                                                   firmware that keeps its 85 MHz settings at 100
+                                                                   MHz decodes without any error bit.
+synchronizer phases      Open, design review row G11. Nine of the  At 10 ns the bench's clock ratios are exact,
+                         twelve top runs try the crossings at one  and only three runs take ``clk_host`` and
+                         phase only.                               ``clk_ring`` off the integer ratios.
+flat against sign-off    Open, design review row G6. Flat timing   The gap is not explained. It lies well inside
+                         took 0.345 ns more than the top's         the margins of r24.
+                         sign-off on the divider at 85 MHz.
+release runs             The release runs of all four              The whole runs of all four configurations pass
+                         configurations are in run r24's record.   on r24 (section 2.3), and this document gives
+                                                                   no figure of the release runs.
+slice view's period      The minimum period at which the top sees  On r21, before the two-cycle reads, it lay
+                         the slice view is not recorded on r24.    0.258 ns above 10 ns, set by the bank read.
+                                                                   The top's 100 MHz sign-off passes whole on
+                                                                   r24.
+offset read exception    Covered by bench runs and bad copies,     The proof covers the banks alone, under three
+                         without a proof.                          assumptions stated in its checker.
+port slack at 100 MHz    The ADC and laser figures are estimates   The worst setup of the top's sign-off bounds
+                         from release 1.1 (section 4.2).           them from below. The bank and bus reports at
+                                                                   100 MHz find no negative slack on r24.
+dynamic IR drop          No dynamic drop or current density is     The sign-off command judges neither. The
+                         checked.                                  static drop of r24 is given in section 3.3.
+100 MHz constraints      ``LEVEL.func_100mhz.sdc`` is copied into  The timing models come from the 85 MHz
+                         the views but not read back (section      constraints, and their arcs do not depend on
+                         2.4).                                     the period.
+RTL against netlist      On r24, 22 of the top's 9,028 compare     Synthesis merges and moves registers of the
+                         points, all in the solve unit, rest on    solve pipeline, so those points have no
+                         20,000 random cycles, and 9,006 are       partner in the RTL.
+                         proved.
+surviving mutants        On r24 the top kills 28 of 30 mutants     The equivalence checker proves some of them,
+                         and 20 of 20 control mutants, the slice   and one is caught only by a run with more shot
+                         26 of 30 and 15 of 20. The survivors      groups than sign-off can run (Melfort-DTSP
+                         rest on arguments.                        Test Plan, sections 6.4 and 8.5).
+shift mode               The scan shift simulation runs without    Shift timing rests on static timing in the
+                         delays. No capture mode is timed and no   shift mode. Equivalence is proved with
+                         test patterns exist.                      ``scan_en`` and ``test_mode`` at 0 only, and
+                                                                   the shift mode is not searched for crossings.
+benches                  Both benches run at ``CODE_LENGTH`` 64    The test plan covers the other clock ratios
+                         only, and other clock ratios in three     with those three runs (Melfort-DTSP Test Plan,
+                         runs.                                     section 6.3).
+probe bench              The ADC port to bank write latency and    Sign-off runs the probe bench as an extra
+                         the bins near their range ends are        bench, which a ``--release`` run leaves out.
+                         checked in the probe bench alone.         On r24 it counted 7 cycles for odd bins and 8
+                                                                   for even bins at both grades.
+hold at the SRAM inputs  The flat hold margin rests on a delay     Their count on r24 is not recorded (design
+                         cell at each SRAM input short of 0.15 ns  review, row G4).
+                         of hold.
+extra design rules       Not run on the top GDS of release 2.0. A  Routine top runs use the main rules, as a
+                         run on the GDS of r23 was stopped after   release of over 10,000 cells does. The kit's
+                         66 minutes, because it held 27 GB of      extra rules are meant to run once on each
+                         memory beside the release runs.           release's final top GDS.
+stricter antenna deck    Not run on either level.                  Sign-off does not run it. Its own antenna
+                                                                   check runs on the routed wires.
+metal density and fill   The GDS holds no metal fill, and no       Fill and density are left to the chip.
+                         density rule is checked.
+macros                   The SRAM macros are checked as black      They are the kit's own layouts. The slices are
+                         boxes in the design rule and layout       checked inside by their own sign-off run.
+                         versus schematic checks.
+=======================  ========================================  ==============================================

@@ -1354,8 +1354,8 @@ derived in section 15.3.
 +--------------------------+--------------------------+--------------------------+--------------------------+
 | ADC port to bank write   | 8 cycles, 10 at most     | 8 cycles, 10 at most     | planned stages           |
 +--------------------------+--------------------------+--------------------------+--------------------------+
-| far enable path          | one cycle, about 6 ns of | one cycle, +5.103 ns     | estimate, measured at    |
-|                          | slack                    | (run r22)                | 100 MHz                  |
+| far enable path          | one cycle, about 6 ns of | one cycle, +4.708 ns     | estimate, measured at    |
+|                          | slack                    | (run r24)                | 100 MHz                  |
 +--------------------------+--------------------------+--------------------------+--------------------------+
 | profile latency          | about 16,500 cycles,     | about 16,500 cycles,     | estimate, measured by    |
 |                          | 17,000 at most           | 17,000 at most           | the workload run         |
@@ -1408,9 +1408,9 @@ earlier than the launch. The data arrives at about ``(3.6 + 0.45 + 0.25 + 2.0)
 x 1.05 = 6.6 ns``. It is required by ``11.764 + 0.95 x 1.9 - 0.353 - 0.2 =
 13.0 ns`` at 85 MHz, which leaves about 6 ns, and by
 ``10.0 + 0.95 x 1.9 - 0.30 - 0.2 = 11.3 ns`` at 100 MHz, which leaves about
-4.7 ns (estimates). The layout of release 2.0 has +5.103 ns at 100 MHz, to the
-gate of ``u_slice_2``, and every enable holds by at least +0.633 ns (run r22,
-trunk report).
+4.7 ns (estimates). The layout of release 2.0 has +4.708 ns at 100 MHz and
++6.420 ns at 85 MHz, to the gate of ``u_slice_2``, and every enable holds by
+at least +0.606 ns (run r24, trunk report).
 
 Profile latency. Section 5.2 gives about 16,500 cycles without stall at both
 grades.
@@ -1906,8 +1906,8 @@ The costs are listed below.
 
 - An enable multiplexer in front of each capture flop, 256 in each slice and
   128 in the offset store, and two enable flops for each macro. The slice has
-  6,969 cells after synthesis in r22 against 6,366 in r21, and 11,136 placed
-  cells after routing.
+  6,965 cells after synthesis in run r24 against 6,366 in r21, and 11,050
+  placed cells after routing.
 - One ``clk_core`` cycle more for a ring read of an offset word. The ring's
   turnaround of at most 16 ``clk_ring`` cycles (Melfort-DTSP Interface,
   section 5.3) is unchanged.
@@ -1970,107 +1970,172 @@ flow closes them, to +1.300 ns at global route in r22. No register stage was
 added ahead of the channel sums.
 
 Results. The worst setup slack of each class at the slow corner, from the flow's
-reports at detail placement (before repair) and after routing, is given below
-for r21 and r22. A dash marks a figure that is not recorded for that run.
+reports at detail placement (ideal clocks, before repair) and after routing, is
+given below for r21 and for r23, the layout of the release, which is r22 with
+the outline of release 1.2. Each figure is the worst of the class among the
+stage's 200 worst endpoints, read by ``flow/paths_by_unit.py``. A class with
+no endpoint among them is marked "not listed", so its slack is larger than
+that of every listed endpoint.
 
-+----------------------+------------------+------------------+------------------+--------------+
-| Path class           | r21 detail       | r21 after        | r22 detail       | r22 after    |
-|                      | placement        | routing          | placement        | routing      |
-+======================+==================+==================+==================+==============+
-| bank reads, slice    | -0.095 ns        | -0.205 ns (200   | -                | -            |
-|                      |                  | and more         |                  |              |
-|                      |                  | endpoints)       |                  |              |
-+----------------------+------------------+------------------+------------------+--------------+
-| offset reads, top    | -                | -0.333 ns (128   | -                | -            |
-|                      |                  | endpoints)       |                  |              |
-+----------------------+------------------+------------------+------------------+--------------+
-| solve divider        | -0.377 ns (solve | +0.561 ns        | -                | -            |
-|                      | unit)            |                  |                  |              |
-+----------------------+------------------+------------------+------------------+--------------+
-| correlation legs     | -1.142 ns        | +0.56 ns         | -1.495 ns        | -            |
-| into the channel     |                  |                  | (+1.300 ns at    |              |
-| sums                 |                  |                  | global route)    |              |
-+----------------------+------------------+------------------+------------------+--------------+
-| every other class    | -                | -                | -                | -            |
-+----------------------+------------------+------------------+------------------+--------------+
-| worst of the slice   | -0.095 ns (bank  | -0.205 ns (bank  | +1.292 ns        | +1.111 ns    |
-|                      | reads)           | reads)           |                  |              |
-+----------------------+------------------+------------------+------------------+--------------+
-| worst of the top     | -1.142 ns        | -0.333 ns        | -1.495 ns        | +1.248 ns    |
-|                      | (correlation     | (offset reads)   | (correlation     |              |
-|                      | legs)            |                  | legs)            |              |
-+----------------------+------------------+------------------+------------------+--------------+
++----------------------+------------------+------------------+------------------+------------------+
+| Path class           | r21 detail       | r21 after        | r23 detail       | r23 after        |
+|                      | placement        | routing          | placement        | routing          |
++======================+==================+==================+==================+==================+
+| bank reads, slice    | -0.095 ns        | -0.205 ns        | not listed       | not listed       |
++----------------------+------------------+------------------+------------------+------------------+
+| offset reads, top    | -0.379 ns        | -0.333 ns        | not listed       | not listed       |
++----------------------+------------------+------------------+------------------+------------------+
+| solve pipeline       | -0.377 ns        | +0.662 ns        | -0.322 ns        | +1.017 ns        |
++----------------------+------------------+------------------+------------------+------------------+
+| START copy into the  | not listed       | +0.561 ns        | +1.005 ns        | +1.045 ns        |
+| divider              |                  |                  |                  |                  |
++----------------------+------------------+------------------+------------------+------------------+
+| correlation legs     | -1.142 ns        | not listed       | +0.356 ns        | +1.028 ns        |
+| into the channel     |                  |                  |                  |                  |
+| sums                 |                  |                  |                  |                  |
++----------------------+------------------+------------------+------------------+------------------+
+| slice correlator and | not listed       | +0.664 ns        | +1.199 ns        | +1.003 ns        |
+| its inputs           |                  |                  |                  |                  |
++----------------------+------------------+------------------+------------------+------------------+
+| worst of the slice   | -0.095 ns        | -0.205 ns        | +1.199 ns        | +1.003 ns        |
++----------------------+------------------+------------------+------------------+------------------+
+| worst of the top     | -1.142 ns        | -0.333 ns        | -0.322 ns        | +1.017 ns        |
++----------------------+------------------+------------------+------------------+------------------+
 
-Sign-off of both levels at 100 MHz gave the figures below on r21 and r22, and
-r22 was also timed at 85 MHz.
+The solve pipeline misses at placement in both runs and the correlation legs
+in r21. Both are met by the repair behind the tree, so they take no change of
+RTL. r22, with
+the slice one row taller, gave +1.111 ns at the slice and +1.248 ns at the top
+after routing.
+
+Sign-off of both levels at 100 MHz gave the figures below on r21 and on the
+release layout, built again from a clean checkout in run r24. The layouts of
+r24 are byte-identical to those of r23, which is r22 with the slice outline of
+release 1.2 (1,608.96 x 1,636.74 um) restored, so r22 had the slice one row
+taller. A dash marks a figure that is not recorded. The 85 MHz runs of the same
+layout are given in section 15.4.
 
 +--------------------------------+--------------------------------+--------------------------------+
-| Check at 100 MHz               | r21                            | r22                            |
+| Check at 100 MHz               | r21                            | r24                            |
 +================================+================================+================================+
-| slice setup                    | -0.179 ns (256 bank read       | +1.628 ns                      |
+| slice setup                    | -0.179 ns (256 bank read       | +1.515 ns                      |
 |                                | endpoints)                     |                                |
 +--------------------------------+--------------------------------+--------------------------------+
-| slice hold                     | +0.107 ns                      | +0.096 ns                      |
+| slice hold                     | +0.107 ns                      | +0.122 ns                      |
 +--------------------------------+--------------------------------+--------------------------------+
-| slice, whole run               | failed                         | SIGNOFF PASS (29 passed),      |
-|                                |                                | power 10.663 mW                |
+| slice, whole run               | failed                         | SIGNOFF PASS (29 passed)       |
 +--------------------------------+--------------------------------+--------------------------------+
-| top setup                      | -0.268 ns (128 offset read     | +1.566 ns                      |
+| top setup                      | -0.268 ns (128 offset read     | +1.443 ns                      |
 |                                | endpoints)                     |                                |
 +--------------------------------+--------------------------------+--------------------------------+
 | top, minimum period of the     | -0.258 ns (the slice's bank    | -                              |
 | slice view                     | read)                          |                                |
 +--------------------------------+--------------------------------+--------------------------------+
-| top hold                       | +0.127 ns                      | +0.112 ns                      |
+| top hold                       | +0.127 ns                      | +0.122 ns                      |
 +--------------------------------+--------------------------------+--------------------------------+
-| top electrical                 | failed, trunk_hop_0 drives 9   | -                              |
+| top electrical                 | failed, trunk_hop_0 drives 9   | passed                         |
 |                                | loads against 8                |                                |
 +--------------------------------+--------------------------------+--------------------------------+
-| slice setup and hold at 85     | -                              | +2.685 ns, +0.096 ns           |
-| MHz, same layout               |                                |                                |
-+--------------------------------+--------------------------------+--------------------------------+
-| top setup and hold at 85 MHz,  | -                              | +3.277 ns, +0.112 ns           |
-| same layout                    |                                |                                |
+| top, whole run                 | -                              | SIGNOFF PASS (30 passed)       |
 +--------------------------------+--------------------------------+--------------------------------+
 
-The project's own checks at 100 MHz (``make own-checks GRADE=100mhz``) on r22
-gave the figures below. The trunk report counts the SRAM clock pins among the
-core sinks, and finds exactly 18.
+The project's own checks ran at both grades on r24 (``make own-checks`` and
+``make own-checks GRADE=100mhz``), and all passed. Their timing figures are
+given below. The clock tree is the same at both grades, so the trunk report
+gives the same insertion, skew and arrivals at both. The skew over the
+registers alone equals that over all core sinks, and the mean arrival at the
+SRAM clock pins lies 0.030 ns ahead of that of the registers.
 
-+------------------------------------+----------------------------+--------------------+
-| Check on r22                       | Slow corner                | Fast corner        |
-+====================================+============================+====================+
-| flat timing, functional mode       | +1.215 ns setup (slice     | +0.076 ns hold     |
-| (setup, hold)                      | correlator)                |                    |
-+------------------------------------+----------------------------+--------------------+
-| flat timing, shift mode (setup,    | +20.752 ns setup           | +0.076 ns hold     |
-| hold)                              |                            |                    |
-+------------------------------------+----------------------------+--------------------+
-| insertion delay, port to any core  | 2.713 ns                   | 1.297 ns           |
-| sink (5.1 ns at most)              |                            |                    |
-+------------------------------------+----------------------------+--------------------+
-| skew over all core sinks, the 18   | 0.245 ns                   | 0.210 ns           |
-| SRAM clock pins included (0.7 ns   |                            |                    |
-| at most)                           |                            |                    |
-+------------------------------------+----------------------------+--------------------+
-| spread of the four slice entries   | 0.100 ns                   | 0.105 ns           |
-| (0.3 ns at most)                   |                            |                    |
-+------------------------------------+----------------------------+--------------------+
-| SRAM clock pins, against the       | 2.540 to 2.653 ns, against | -                  |
-| registers                          | 2.467 to 2.713 ns          |                    |
-+------------------------------------+----------------------------+--------------------+
-| worst enable path (one cycle)      | +5.103 ns setup            | +0.633 ns hold     |
-|                                    | (u_slice_2)                |                    |
-+------------------------------------+----------------------------+--------------------+
-| idle share of acquisition power    | 10.6% at 100 MHz, 10.8% at | -                  |
-| (15% at most)                      | 85 MHz                     |                    |
-+------------------------------------+----------------------------+--------------------+
++--------------------------------------+------------------------------+------------------------------+
+| Check on r24                         | Slow corner                  | Fast corner                  |
++======================================+==============================+==============================+
+| flat timing at 85 MHz, setup         | +2.799 ns (``u_slice_1``     | +4.476 ns (``laser_trig``)   |
+|                                      | correlator stage 5)          |                              |
++--------------------------------------+------------------------------+------------------------------+
+| flat timing at 85 MHz, hold          | +0.270 ns (``bank_data`` to  | +0.010 ns                    |
+|                                      | ``A_DIN``)                   | (``u_sequencer.laser_code``  |
+|                                      |                              | to the ``laser_code`` port)  |
++--------------------------------------+------------------------------+------------------------------+
+| flat timing at 100 MHz, setup        | +1.088 ns                    | +2.765 ns                    |
++--------------------------------------+------------------------------+------------------------------+
+| flat timing at 100 MHz, hold         | +0.270 ns                    | +0.010 ns                    |
++--------------------------------------+------------------------------+------------------------------+
+| flat timing, shift mode, setup       | +20.560 ns                   | +22.235 ns                   |
++--------------------------------------+------------------------------+------------------------------+
+| flat timing, shift mode, hold        | +0.314 ns                    | +0.010 ns                    |
++--------------------------------------+------------------------------+------------------------------+
+| insertion delay, port to any core    | 2.740 ns                     | 1.320 ns                     |
+| sink (5.1 ns at most)                |                              |                              |
++--------------------------------------+------------------------------+------------------------------+
+| skew over all 15,310 core sinks, the | 0.242 ns                     | 0.238 ns                     |
+| 18 SRAM clock pins included (0.7 ns  |                              |                              |
+| at most)                             |                              |                              |
++--------------------------------------+------------------------------+------------------------------+
+| slice entries, ``u_slice_0`` to      | 1.543, 1.428, 1.451 and      | 0.697, 0.678, 0.723 and      |
+| ``u_slice_3``                        | 1.522 ns                     | 0.794 ns                     |
++--------------------------------------+------------------------------+------------------------------+
+| spread of the slice entries (0.3 ns  | 0.116 ns                     | 0.116 ns                     |
+| at most)                             |                              |                              |
++--------------------------------------+------------------------------+------------------------------+
+| SRAM clock pins, against the         | 2.544 to 2.676 ns, against   | -                            |
+| registers                            | 2.498 to 2.740 ns            |                              |
++--------------------------------------+------------------------------+------------------------------+
+| worst enable path at 85 MHz (one     | +6.420 ns setup              | -                            |
+| cycle)                               | (``u_slice_2``)              |                              |
++--------------------------------------+------------------------------+------------------------------+
+| worst enable path at 100 MHz (one    | +4.708 ns setup              | -                            |
+| cycle)                               |                              |                              |
++--------------------------------------+------------------------------+------------------------------+
+| worst enable hold, both grades       | -                            | +0.606 ns (copy of           |
+|                                      |                              | ``u_solve_gate``)            |
++--------------------------------------+------------------------------+------------------------------+
+
+The worst flat hold at the fast corner is the ``laser_code`` output. The top's
+own sign-off gives +0.122 ns as its worst hold. The other checks of
+``make own-checks`` and the related targets gave the results below on r24.
+
++--------------------------------------+------------------------------------------------------------+
+| Check on r24                         | Result                                                     |
++======================================+============================================================+
+| idle share of acquisition power (15% | 11.5% at 85 MHz (2.700 mW idle, 28.700 mW in acquisition), |
+| at most, typical corner)             | 11.2% at 100 MHz                                           |
++--------------------------------------+------------------------------------------------------------+
+| core flops behind the regional gates | 95.0%, 239 flops ungated                                   |
+| (85% at least)                       |                                                            |
++--------------------------------------+------------------------------------------------------------+
+| slice utilization (52% +- 3)         | 53.5%                                                      |
++--------------------------------------+------------------------------------------------------------+
+| scan shift                           | 24 of 24 chains: the slice's 4 of 799 to 800 flops, and    |
+|                                      | the top's 20 of 691 to 800 flops (15,562 flops, 3 lockup   |
+|                                      | latches) in 832 shift cycles at 50 ns                      |
++--------------------------------------+------------------------------------------------------------+
+| spare reach, slice (150 um at most)  | 14 groups, 168 spares, farthest cell 143.0 um from a group |
++--------------------------------------+------------------------------------------------------------+
+| spare reach, top (150 um at most)    | 42 groups, 390 spares, none used, farthest cell 142.1 um   |
+|                                      | from a group, farthest free clock load 146.7 um from a     |
+|                                      | flop's group                                               |
++--------------------------------------+------------------------------------------------------------+
+| bus report                           | 12 buses, no negative slack                                |
++--------------------------------------+------------------------------------------------------------+
+| bank report                          | 18 macros, no negative slack                               |
++--------------------------------------+------------------------------------------------------------+
+| TopMetal2 spacing                    | passed                                                     |
++--------------------------------------+------------------------------------------------------------+
+| frozen outline                       | die and every pin of both levels (77 at the slice, 161 at  |
+|                                      | the top) as in release 1.2                                 |
++--------------------------------------+------------------------------------------------------------+
+| hand-off views                       | every view read back, every shape inside the outline at    |
+|                                      | both levels, pin order as documented                       |
++--------------------------------------+------------------------------------------------------------+
+| read assertions and read proof       | 19 of 19 bench runs pass at 10 ns, successful k-induction  |
++--------------------------------------+------------------------------------------------------------+
 
 The remaining items are as follows.
 
 - Far enable. The tightest enable path is the one to ``u_slice_2``, at
-  +5.103 ns in one cycle of 10 ns, with hold at least +0.633 ns (trunk report,
-  r22).
+  +4.708 ns in one cycle of 10 ns and +6.420 ns at 85 MHz, with hold at least
+  +0.606 ns (trunk report, r24). The far slice's gate clock arrives 1.27 to
+  1.33 ns before the clock of the launching flop.
 - ADC inputs. After the budget of 5.3 ns, 4.4 ns remain to the input registers.
   Setup had +5.360 ns at 85 MHz, about +3.65 ns at 10 ns (estimate). Hold
   (+0.331 ns at the fast corner, run r17) does not depend on the period.
@@ -2081,17 +2146,18 @@ The remaining items are as follows.
   between ``clk_core`` and ``clk_host``, had +3.948 ns at 85 MHz (run r17),
   about +2.2 ns at 10 ns (estimate). The host and ring ports keep their clocks
   and budgets.
-- IR drop and idle power. Static IR drop grows with the clock, from 0.155%
-  (top) and 0.028% (slice) of release 1.1 to about 0.18% and 0.03% (estimate),
-  against 1.5% per level. The idle share is 10.6% at 100 MHz and 10.8% at
-  85 MHz on r22.
+- IR drop and idle power. Static IR drop grows with the clock. On r24 it is
+  0.090% (VDD) and 0.100% (VSS) at the top and 0.033% and 0.031% at the slice
+  at 100 MHz, against 1.5% per level. The idle share is 11.2% at 100 MHz and
+  11.5% at 85 MHz.
 - Trunk fanout. On r21 ``trunk_hop_0`` drove 9 loads against the fanout limit of
   8. A channel with more taps than its hop can drive beside the next hop and
   the slice entry now takes them from a branch buffer beside the hop
-  (section 11.4). On r22 the hop's load count is back at 8, so no branch
-  buffer was needed.
-- Scan. The shift mode stays at 50 ns (20 MHz), with +20.752 ns of setup and
-  +0.076 ns of hold in flat timing on r22. FLOOR_USED joins the top's four
+  (section 11.4). From r22 on the hop's load count is back at 8, so no branch
+  buffer was needed, and the top's electrical check passes at both grades on
+  r24.
+- Scan. The shift mode stays at 50 ns (20 MHz), with +20.560 ns of setup and
+  +0.010 ns of hold in flat timing on r24. FLOOR_USED joins the top's four
   chains.
 
 15.4 Sign-off at both grades
@@ -2140,6 +2206,66 @@ acquisition inputs), +2.288 ns (recovery from ``rst_core_n``) and +2.825 ns
 (the outputs), about +3.29, +3.35, +1.58 and +2.11 ns at 100 MHz (estimates).
 On the top's side, the legs from the slice pins to the channel flops had at
 least +6.123 ns (bus report, run r17), about +4.4 ns at 10 ns.
+
+Release 2.0 was built from a clean checkout of commit eeeaf43 and signed off
+whole at both grades in run r24 (``make signoff`` with its runs recorded, 118
+minutes). Every run ended in SIGNOFF PASS, with the figures below. Setup is read
+at the slow corner and hold at the fast corner. The top's power counts each
+slice with the power of its own run, and the profile is the sustained workload
+at the grade's period.
+
++-----------------------+--------------------------+---------+---------+--------+----------------+----------+
+| Configuration         | Verdict                  | Setup   | Hold    | Power  | IR drop, VDD   | Profile  |
+|                       |                          | (ns)    | (ns)    | (mW)   | and VSS        | (cycles) |
++=======================+==========================+=========+=========+========+================+==========+
+| ``dtsp_slice``        | SIGNOFF PASS, 29 passed  | +2.646  | +0.122  | 9.070  | 0.028%, 0.026% | -        |
++-----------------------+--------------------------+---------+---------+--------+----------------+----------+
+| ``dtsp_top``          | SIGNOFF PASS, 30 passed  | +3.154  | +0.122  | 42.30  | 0.077%, 0.085% | 16,491   |
++-----------------------+--------------------------+---------+---------+--------+----------------+----------+
+| ``dtsp_slice_100mhz`` | SIGNOFF PASS, 29 passed  | +1.515  | +0.122  | 10.669 | 0.033%, 0.031% | -        |
++-----------------------+--------------------------+---------+---------+--------+----------------+----------+
+| ``dtsp_top_100mhz``   | SIGNOFF PASS, 30 passed  | +1.443  | +0.122  | 49.64  | 0.090%, 0.100% | 16,492   |
++-----------------------+--------------------------+---------+---------+--------+----------------+----------+
+
+The sizes and the bench figures of r24 are given below. Coverage and mutants
+come from the whole runs.
+
++----------------------------------+----------------------+----------------------+
+| Figure on r24                    | Slice                | Top                  |
++==================================+======================+======================+
+| cells after synthesis            | 6,965                | 13,936               |
++----------------------------------+----------------------+----------------------+
+| placed cells                     | 11,050               | 20,855               |
++----------------------------------+----------------------+----------------------+
+| cell area                        | 295,450 um2          | 368,160 um2          |
++----------------------------------+----------------------+----------------------+
+| wire length                      | 676,720 um           | 1,890,300 um         |
++----------------------------------+----------------------+----------------------+
+| timing exceptions                | 6, of them 3         | 32, of them 3        |
+|                                  | multicycle paths     | multicycle paths     |
++----------------------------------+----------------------+----------------------+
+| endpoints under an exception     | 512                  | 3,484                |
++----------------------------------+----------------------+----------------------+
+| line coverage                    | 100%                 | 99.63% (807 of 810)  |
++----------------------------------+----------------------+----------------------+
+| branch coverage                  | 100%                 | 99.125% (340 of 343) |
++----------------------------------+----------------------+----------------------+
+| mutants killed, all              | 86.7% (26 of 30)     | 93.3% (28 of 30)     |
++----------------------------------+----------------------+----------------------+
+| mutants killed, control          | 75% (15 of 20)       | 100% (20 of 20)      |
++----------------------------------+----------------------+----------------------+
+
+The top's RTL check proved 9,006 of its 9,028 compare points. The other 22,
+in the solve unit, rest on 20,000 random cycles. The probe bench of the
+coverage runs counted 7 cycles from the ADC port to the bank write for odd bins
+and 8 for even bins at both grades, and the ring's worst turnaround in the
+headroom run was 7 cycles. The release runs of all four configurations are in
+run r24's record.
+
+The kit's extra design rules were not run on the top GDS of release 2.0. A run
+on the GDS of r23 was stopped after 66 minutes, because it held 27 GB of memory
+beside the release runs. CI (``.ci/run``) passed 24 of 24 checks on a clean
+checkout of eeeaf43 in 12.4 minutes.
 
 
 16 Changes

@@ -50,6 +50,12 @@ r18    dtsp_slice  release          1.491       0.000      0.113        0       
 r18    dtsp_top    release          1.372       0.000      0.110        0         0      365,500
 r19    dtsp_top    metal change     1.372       0.000      0.110        0         0      365,500
 r20    dtsp_top    release          1.372       0.000      0.110        0         0      365,500
+r21    dtsp_slice  sign-off slack   -0.179      -34.810    0.107        0         0      288,735
+r21    dtsp_top    sign-off slack   -0.268      -18.530    0.127        0         0      366,200
+r22    dtsp_slice  sign-off         1.628       0.000      0.096        0         0      296,068
+r22    dtsp_top    sign-off         1.566       0.000      0.112        0         0      367,969
+r23    dtsp_slice  GDS              1.003       0.000      0.087        0         0      295,448
+r23    dtsp_top    GDS              1.017       0.000      0.113        0         0      368,164
 =====  ==========  ===============  ==========  =========  ===========  ========  =====  ===========
 
 Runs r01 to r03 used provisional constraints with the specification's clocks
@@ -60,6 +66,11 @@ corrections, named in the record of r04 to r06; r06 used the RTL as it stands.
 From r07 on, the layout times the functional constraints with ``scan_en`` and
 ``test_mode`` left free (``constraints/*.flow.sdc``), and sign-off's slack
 check was run on each routed level beside the flow.
+
+From r21 on, the layout is built against the 100 MHz grade, and the figures
+of the table are those of that grade: ``clk_core`` at 10.0 ns with 0.30 ns of
+setup uncertainty. r21 and r22 give sign-off's slack check (TNS is its total
+of missing slack), r23 the flow's final figures.
 
 2. Records
 ==========
@@ -102,3 +113,7 @@ The runs that decided something have a record of their own:
 - r20: ``r20_release.rst``, release 1.2 from a clean checkout: ``make
   signoff`` with the change, its release run, the extra design rules on the
   change's GDS, the mutant proofs and CI.
+- r21: ``r21_grade_baseline.rst``, the RTL with FLOOR_USED folded in, laid
+  out at 100 MHz with the flow of release 1.2, and the paths that miss.
+- r22 and r23: ``r22_two_cycle_reads.rst``, two-cycle SRAM reads, sign-off
+  at both grades, and the slice's outline held to release 1.2.
