@@ -56,6 +56,8 @@ r22    dtsp_slice  sign-off         1.628       0.000      0.096        0       
 r22    dtsp_top    sign-off         1.566       0.000      0.112        0         0      367,969
 r23    dtsp_slice  GDS              1.003       0.000      0.087        0         0      295,448
 r23    dtsp_top    GDS              1.017       0.000      0.113        0         0      368,164
+r24    dtsp_slice  release          1.515       0.000      0.122        0         0      295,448
+r24    dtsp_top    release          1.443       0.000      0.122        0         0      368,164
 =====  ==========  ===============  ==========  =========  ===========  ========  =====  ===========
 
 Runs r01 to r03 used provisional constraints with the specification's clocks
@@ -70,7 +72,8 @@ check was run on each routed level beside the flow.
 From r21 on, the layout is built against the 100 MHz grade, and the figures
 of the table are those of that grade: ``clk_core`` at 10.0 ns with 0.30 ns of
 setup uncertainty. r21 and r22 give sign-off's slack check (TNS is its total
-of missing slack), r23 the flow's final figures.
+of missing slack), r23 the flow's final figures and r24 the release's whole
+sign-off runs at 100 MHz.
 
 2. Records
 ==========
@@ -117,3 +120,6 @@ The runs that decided something have a record of their own:
   out at 100 MHz with the flow of release 1.2, and the paths that miss.
 - r22 and r23: ``r22_two_cycle_reads.rst``, two-cycle SRAM reads, sign-off
   at both grades, and the slice's outline held to release 1.2.
+- r24: ``r24_release.rst``, release 2.0 from a clean checkout: ``make
+  signoff`` at both grades with the records, the release runs of all four
+  configurations and CI.
