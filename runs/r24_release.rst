@@ -113,7 +113,9 @@ The kit's extra design rules were not run on the top GDS of release 2.0. A run
 on the GDS of r23 (SHA-256 beginning with 1821643f) with a copy of the
 configuration that sets ``extra_rules = true`` was stopped after 66 minutes,
 since its rule deck held 27 GB while the release runs' own rule checks were
-due, on a machine of 47 GB. ``make mutant-proofs`` was run on the working
+due, on a machine of 47 GB. A second run on the same GDS, started after the
+release runs, was stopped after 10 minutes, before its rule deck began, since
+it could not end within the time left for this release. ``make mutant-proofs`` was run on the working
 tree after its model units were given the slice clock alone (a later commit):
 14 proofs as listed, three of them equivalent.
 
@@ -122,4 +124,6 @@ tree after its model units were given the slice clock alone (a later commit):
 
 CI (``.ci/run``) on a clean clone of eeeaf43 passed 24 of 24 checks in 12.4
 minutes, among them the read assertions, the read proof, their bad cases and
-the early runs of both levels at 100 MHz.
+the early runs of both levels at 100 MHz. On a clean clone of ab90402, the
+commit of this record's first version, CI passed the same 24 checks in 15
+minutes.
