@@ -30,3 +30,10 @@ top_supply_layer = "TopMetal1"
 figure = "die_area_um2"
 min = 2607000
 max = 2660000
+
+# Power at the 100 MHz grade, on the sign-off workload: release 2.0 measured
+# 10.669 mW; the power-recovery release takes at least 10% off, on the same
+# bench, workload, outline, pins and timing bars
+[[goal]]
+figure = "power_mw"
+max = 9.60

@@ -84,3 +84,11 @@ figure = "strip_aspect"
 value = "die_width_um / die_height_um"
 min = 4.48
 max = 4.52
+
+# Power at the 100 MHz grade, on the sign-off workload, each slice counted
+# with its own run: release 2.0 measured 49.64 mW; the power-recovery release
+# takes at least 10% off, on the same bench, workload, outline, pins and
+# timing bars
+[[goal]]
+figure = "power_mw"
+max = 44.60
