@@ -555,23 +555,27 @@ such.
 | G6   | The 16-stage division rests on | medium   | Accepted. The division keeps 8 stages  | r22: top +1.248 ns after       |
 |      | an estimate that the first 10  |          | of two steps, and no multicycle path   | routing, top sign-off +1.566   |
 |      | ns layout does not bear out.   |          | from GAMMA is added. The gap of 0.345  | ns at 100 MHz, flat timing     |
-|      | With 8 stages its worst        |          | ns between flat timing and the top's   | +1.215 ns with the worst path  |
-|      | divider path has +0.561 ns at  |          | sign-off on the divider was not        | in a slice's correlator (make  |
-|      | 10 ns in the top's own final   |          | explained and stays open, well inside  | own-checks GRADE=100mhz).      |
-|      | timing, from the START copy of |          | the margins of r22.                    |                                |
-|      | GAMMA into the first           |          |                                        |                                |
-|      | remainder, and +0.696 ns       |          |                                        |                                |
-|      | inside the divider. The        |          |                                        |                                |
-|      | estimate of -0.41 ns comes     |          |                                        |                                |
-|      | from flat timing at 85 MHz     |          |                                        |                                |
-|      | (+1.303 ns, ``divide_low`` to  |          |                                        |                                |
-|      | ``divide_remainder``), which   |          |                                        |                                |
-|      | took 0.345 ns more than the    |          |                                        |                                |
-|      | top's sign-off (+1.648 ns) on  |          |                                        |                                |
-|      | a path entirely inside the     |          |                                        |                                |
-|      | top. That gap is not           |          |                                        |                                |
-|      | explained. The change costs    |          |                                        |                                |
-|      | about 520 flops and 8 cycles.  |          |                                        |                                |
+|      | With 8 stages its worst        |          | ns is explained (run r25). Flat timing | +1.215 ns with the worst path  |
+|      | divider path has +0.561 ns at  |          | reads the kit's standard-cell Liberty, | in a slice's correlator (make  |
+|      | 10 ns in the top's own final   |          | whose input pins carry capacitance     | own-checks GRADE=100mhz). r25: |
+|      | timing, from the START copy of |          | ranges, and the timer takes the upper  | flat timing with the ranges at |
+|      | GAMMA into the first           |          | end of each range on late paths and    | nominal gives +1.647 ns on     |
+|      | remainder, and +0.696 ns       |          | the lower end on early ones. Sign-off  | this path (sign-off +1.648     |
+|      | inside the divider. The        |          | reads the flow platform's views of the | ns), and +3.189 ns on the      |
+|      | estimate of -0.41 ns comes     |          | same cells, in which every range is    | worst ``divide_low`` path of   |
+|      | from flat timing at 85 MHz     |          | the nominal value. On this path flat   | release 2.0 at 85 MHz          |
+|      | (+1.303 ns, ``divide_low`` to  |          | timing has the data path 0.326 ns      | (sign-off +3.191 ns, flat      |
+|      | ``divide_remainder``), which   |          | slower, the launch clock 0.030 ns      | timing as built +2.860 ns).    |
+|      | took 0.345 ns more than the    |          | later, the capture clock 0.030 ns      |                                |
+|      | top's sign-off (+1.648 ns) on  |          | earlier and the setup time 0.002 ns    |                                |
+|      | a path entirely inside the     |          | longer, and clock reconvergence        |                                |
+|      | top. The change costs about    |          | pessimism removal returns 0.043 ns     |                                |
+|      | 520 flops and 8 cycles.        |          | more. Clock tree, derates,             |                                |
+|      |                                |          | uncertainty, parasitics and the        |                                |
+|      |                                |          | slice's model are alike in both. Flat  |                                |
+|      |                                |          | timing still reads the kit's views, so |                                |
+|      |                                |          | on such paths its setup slack stays    |                                |
+|      |                                |          | about 0.33 ns below sign-off's.        |                                |
 +------+--------------------------------+----------+----------------------------------------+--------------------------------+
 | G7   | The correlation legs into the  | medium   | Risk kept. No register stage was added | r22: -1.495 ns at detail       |
 |      | channel sums are not a pass of |          | ahead of the channel sums, and the     | placement before repair,       |
@@ -823,5 +827,7 @@ both levels have positive setup and hold at both grades in sign-off, and the
 slice's 100 MHz sign-off passes whole. The fanout fault of the trunk (G14) is
 fixed in the trunk script. Three rows stay open as documented risks: the
 synchronizer phases of the bench (G11), the host rate at 100 MHz (G15) and the
-firmware's knowledge of the grade (G18). The unexplained gap between flat
-timing and the top's sign-off (G6) also stays open.
+firmware's knowledge of the grade (G18). The gap between flat timing and the
+top's sign-off (G6) comes from the capacitance ranges of the kit's
+standard-cell views, which flat timing reads and sign-off does not, and that
+row is closed.

@@ -905,9 +905,10 @@ grade in firmware        Open, design review row G18. The block    Firmware take
 synchronizer phases      Open, design review row G11. Nine of the  At 10 ns the bench's clock ratios are exact,
                          twelve top runs try the crossings at one  and only three runs take ``clk_host`` and
                          phase only.                               ``clk_ring`` off the integer ratios.
-flat against sign-off    Open, design review row G6. Flat timing   The gap is not explained. It lies well inside
-                         took 0.345 ns more than the top's         the margins of r24.
-                         sign-off on the divider at 85 MHz.
+flat against sign-off    Closed, design review row G6. Flat timing The project's timing session reads the kit's
+                         took 0.345 ns more than the top's         Liberty, whose pin capacitance ranges load
+                         sign-off on the divider at 85 MHz.        late paths more than sign-off's Liberty does
+                                                                   (run r25). Flat timing is the safer figure.
 release runs             The release runs of all four              The whole runs of all four configurations pass
                          configurations are in run r24's record.   on r24 (section 2.3), and this document gives
                                                                    no figure of the release runs.

@@ -123,3 +123,6 @@ The runs that decided something have a record of their own:
 - r24: ``r24_release.rst``, release 2.0 from a clean checkout: ``make
   signoff`` at both grades with the records, the release runs of all four
   configurations and CI.
+- r25: ``r25_flat_gap.rst``, the gap between flat timing and the top's
+  sign-off on the divider (design review row G6), on the stored builds of
+  releases 1.2 and 2.0. It built no layout and has no row in the table.

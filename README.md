@@ -189,9 +189,9 @@ tool's proof. Each is written up where the run record or test plan names it.
   lengthens the profile (design review, row G15). The block does not know its
   grade, and firmware must program the grade's cycle counts and calibration
   (row G18).
-- The top's own sign-off and flat timing differed by 0.345 ns on a divider
-  path of the top in release 1.2, which is not explained (row G6); both have
-  margin at both grades.
+- Flat timing reads the kit's Liberty, whose pin capacitance ranges make
+  late paths about 0.33 ns slower than in sign-off on the divider (row G6,
+  run r25). Flat timing is the pessimistic side of that gap.
 - The scan shift simulation is zero-delay; shift timing rests on static
   timing in both modes.
 - The probe bench (ADC to bank latency, bins near their range ends) runs in
