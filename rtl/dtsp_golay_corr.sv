@@ -8,6 +8,7 @@ module dtsp_golay_corr #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_en,
 
   input  logic               clear,
   input  logic               code_sel,
@@ -25,6 +26,46 @@ module dtsp_golay_corr #(
   localparam int OUT_WIDTH    = IN_WIDTH + STAGES;
   localparam int FLUSH_WIDTH  = STAGES;
 
+  logic                   clk_pass;
+  logic [FLUSH_WIDTH-1:0] flush_count;
+  logic [STAGES-1:0]      stage_valid;
+
+  // --------------------------------------------------------------------------
+  // Pass clock
+  // --------------------------------------------------------------------------
+
+  // The data path runs from the edge after decode_start's register until
+  // the last output of the pass has left. Between passes every register
+  // holds zero, which is also what a free-running clock would shift in, so
+  // the stopped clock changes no output. The clock also runs in reset, so
+  // that a simulation whose reset is low from time zero clocks each flop
+  // into its reset state, and stops on the first edge after the release.
+  logic pass_active;
+  logic drained;
+
+  assign drained = !trace_valid && flush_count == '0 && stage_valid == '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_active <= 1'b1;
+    end else if (clear) begin
+      pass_active <= 1'b1;
+    end else if (drained) begin
+      pass_active <= 1'b0;
+    end
+  end
+
+  dtsp_clock_gate u_pass_gate (
+    .clk     (clk),
+    .enable  (pass_active),
+    .test_en (test_en),
+    .gclk    (clk_pass)
+  );
+
+  // Checked in functional mode only, since scan shift scrambles the state
+  assert property (@(posedge clk) disable iff (!rst_n || test_en)
+                   !pass_active |-> !trace_valid && trace_value == '0 && !corr_valid && corr_data == '0);
+
   // --------------------------------------------------------------------------
   // Flush
   // --------------------------------------------------------------------------
@@ -33,10 +74,9 @@ module dtsp_golay_corr #(
   // comes out and every delay line ends the pass empty. The input is zero
   // outside decode, so the data path needs no clear of its own.
 
-  logic [FLUSH_WIDTH-1:0] flush_count;
   logic                   input_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_pass or negedge rst_n) begin
     if (!rst_n) begin
       flush_count <= '0;
     end else if (clear) begin
@@ -54,9 +94,7 @@ module dtsp_golay_corr #(
   // Valid pipeline
   // --------------------------------------------------------------------------
 
-  logic [STAGES-1:0] stage_valid;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_pass or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
     end else if (clear) begin
@@ -94,7 +132,7 @@ module dtsp_golay_corr #(
     assign y_in      = y_tap[s-1][STAGE_WIDTH-1:0];
     assign x_delayed = delay_line[DELAY-1];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_pass or negedge rst_n) begin
       if (!rst_n) begin
         for (int i = 0; i < DELAY; i++) begin
           delay_line[i] <= '0;
@@ -111,7 +149,7 @@ module dtsp_golay_corr #(
       logic signed [STAGE_WIDTH:0] x_value;
       logic signed [STAGE_WIDTH:0] y_value;
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge clk_pass or negedge rst_n) begin
         if (!rst_n) begin
           x_value <= '0;
           y_value <= '0;
@@ -130,7 +168,7 @@ module dtsp_golay_corr #(
 
       assign addend = code_sel ? ~(STAGE_WIDTH+1)'(y_in) : (STAGE_WIDTH+1)'(y_in);
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge clk_pass or negedge rst_n) begin
         if (!rst_n) begin
           last_value <= '0;
         end else begin

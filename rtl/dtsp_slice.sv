@@ -118,6 +118,7 @@ module dtsp_slice #(
   ) u_golay_corr (
     .clk         (clk_region),
     .rst_n       (rst_core_n),
+    .test_en     (test_mode),
     .clear       (dec_start_q),
     .code_sel    (code_sel_q),
     .trace_valid (trace_valid),
