@@ -8,6 +8,7 @@ module dtsp_sequencer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        start,
   input  logic [19:0] shot_period,
@@ -105,6 +106,28 @@ module dtsp_sequencer #(
   assign window_end   = window_valid && (bin_count == 14'(BINS - 1));
 
   // ==========================================================================
+  // Count clock
+  // ==========================================================================
+
+  // Settings, counters, bin markers and the phase hold still in the idle
+  // phase, so their clock stops there and comes back on the edge that takes
+  // START. The region enables, the stall flag and the laser outputs stay on
+  // the free-running clock. The clock also runs in reset, so that a
+  // simulation whose reset is low from time zero clocks each flop into its
+  // reset state.
+  logic count_enable;
+  logic clk_count;
+
+  assign count_enable = !rst_n || start || (phase != PHASE_IDLE);
+
+  dtsp_clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (count_enable),
+    .test_en (test_mode),
+    .gclk    (clk_count)
+  );
+
+  // ==========================================================================
   // Settings taken at START
   // ==========================================================================
 
@@ -116,7 +139,7 @@ module dtsp_sequencer #(
                           (shot_groups > 14'd8192)  ? 14'd8192 :
                           shot_groups;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_count or negedge rst_n) begin
     if (!rst_n) begin
       period_last  <= '0;
       window_start <= '0;
@@ -136,7 +159,7 @@ module dtsp_sequencer #(
   // Phase
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_count or negedge rst_n) begin
     if (!rst_n) begin
       phase        <= PHASE_IDLE;
       drain_count  <= '0;
@@ -174,7 +197,7 @@ module dtsp_sequencer #(
   // Shot counters
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_count or negedge rst_n) begin
     if (!rst_n) begin
       shot_cycle  <= '0;
       shot_type   <= '0;
@@ -237,7 +260,7 @@ module dtsp_sequencer #(
 
   // The markers are high in the cycles that carry bin 0..16383 at the ADC
   // port, so the conditioner registers them together with the samples.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_count or negedge rst_n) begin
     if (!rst_n) begin
       window_valid <= 1'b0;
       window_first <= 1'b0;

@@ -168,6 +168,7 @@ module dtsp_top (
   dtsp_sequencer #(.CODE_LENGTH(CODE_LENGTH)) u_sequencer (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .start        (start),
     .shot_period  (shot_period),
     .trig_delay   (trig_delay),
@@ -229,9 +230,8 @@ module dtsp_top (
   // Bin transport
   // ==========================================================================
 
-  // One set per slice, so that each can sit at its own slice entry. These
-  // flops run on the ungated clock, and the slices read them only in
-  // their enabled cycles.
+  // One set per slice, so that each can sit at its own slice entry. The
+  // slices read them only in their enabled cycles, and only with acq_valid.
   logic [3:0]  acq_valid;
   logic [3:0]  acq_first;
   logic [3:0]  acq_code;
@@ -239,7 +239,32 @@ module dtsp_top (
   logic [3:0]  acq_init;
   logic [15:0] acq_data [4];
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  // The transport is clocked for each bin and for the edge after the last
+  // one, which clears acq_valid, and runs in reset like the regions. Its
+  // gate is copied into each channel by the layout.
+  logic bin_valid_q;
+  logic transport_enable;
+  logic clk_transport;
+
+  assign transport_enable = !core_rst_n || bin_valid || bin_valid_q;
+
+  dtsp_clock_gate u_transport_gate (
+    .clk     (clk_core),
+    .enable  (transport_enable),
+    .test_en (test_mode),
+    .gclk    (clk_transport)
+  );
+
+  always_ff @(posedge clk_transport or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bin_valid_q <= 1'b0;
+    end
+    else begin
+      bin_valid_q <= bin_valid;
+    end
+  end
+
+  always_ff @(posedge clk_transport or negedge core_rst_n) begin
     if (!core_rst_n) begin
       acq_valid <= '0;
       acq_first <= '0;
@@ -256,7 +281,7 @@ module dtsp_top (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_transport) begin
     acq_data[0] <= bin_as;
     acq_data[1] <= bin_as;
     acq_data[2] <= bin_st;
