@@ -38,6 +38,9 @@ set tree_args [list -sink_clustering_size $tree_cluster_size -max_skew $tree_max
 if {[info exists tree_nets]} {
   lappend tree_args -clk_nets $tree_nets
 }
+if {[info exists tree_buffers]} {
+  lappend tree_args -buf_list $tree_buffers
+}
 clock_tree_synthesis {*}$tree_args
 estimate_parasitics -placement
 report_clock_skew > $level_dir/reports/5_clock_tree.skew.rpt
@@ -110,24 +113,46 @@ if {[info exists trunk_taps]} {
   set tap_report {}
   dict for {tap pins} $members {
     set sample [lrange $pins 0 24]
-    set pads 0
     set mean [group_mean $sample $setup_corner]
+    lassign [[$block findInst $tap] getLocation] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+
+    # Delay cells while a whole one still fits below the target, then
+    # small buffers to the nearest step. A buffer chain costs about four
+    # times the power of a delay cell for the same delay, and it runs in
+    # every phase, idle included.
+    set delay_cells 0
     set step 0.0
-    while {$pads < 40} {
-      if {$mean + $step / 2.0 >= $target} {
+    while {$delay_cells < 40 && $mean + $step <= $target} {
+      set pad [insert_buffer -buffer_cell $tree_pad_cell -load_pins [get_pins $tap/A] -location $location \
+        -buffer_name ${tap}_pad -net_name ${tap}_pad_net]
+      incr delay_cells
+      estimate_parasitics -placement
+      set before $mean
+      set mean [group_mean $sample $setup_corner]
+      set step [expr {$mean - $before}]
+      if {$mean > $target} {
+        remove_buffers [list [get_full_name $pad]]
+        incr delay_cells -1
+        estimate_parasitics -placement
+        set mean [group_mean $sample $setup_corner]
         break
       }
-      lassign [[$block findInst $tap] getLocation] x y
-      insert_buffer -buffer_cell $tree_pad_cell -load_pins [get_pins $tap/A] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name ${tap}_pad -net_name ${tap}_pad_net
-      incr pads
+    }
+
+    set trims 0
+    set step 0.0
+    while {$trims < 40 && $mean + $step / 2.0 < $target} {
+      insert_buffer -buffer_cell $tree_trim_cell -load_pins [get_pins $tap/A] -location $location \
+        -buffer_name ${tap}_trim -net_name ${tap}_trim_net
+      incr trims
       estimate_parasitics -placement
       set before $mean
       set mean [group_mean $sample $setup_corner]
       set step [expr {$mean - $before}]
     }
-    lappend tap_report [format "%-14s %5d sinks %3d pads  mean %.3f ns" $tap [llength $pins] $pads $mean]
+    lappend tap_report [format "%-14s %5d sinks %3d delay cells %3d buffers  mean %.3f ns" $tap [llength $pins] \
+      $delay_cells $trims $mean]
   }
   detailed_placement -max_displacement $max_displacement
   puts "clock_tree: top groups against slice sinks at [format %.3f $target] ns (slow)"

@@ -177,6 +177,11 @@ foreach net [expr {[llength $slice_spans] > 0 ? [$block getNets] : {}}] {
       || $clock_port in [lmap bterm [$net getBTerms] {$bterm getName}]} {
     continue
   }
+  # A gated clock across the slices gets a copy of its gate in each channel
+  # at the trunk stage
+  if {"GCLK" in [lmap iterm [$net getITerms] {[$iterm getMTerm] getName}]} {
+    continue
+  }
   set xs [concat [lmap iterm [$net getITerms] {[$iterm getBBox] xMin}] \
     [lmap bterm [$net getBTerms] {[$bterm getBBox] xMin}]]
   if {[llength $xs] < 2} {

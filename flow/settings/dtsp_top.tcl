@@ -93,6 +93,10 @@ set scan_stripes          columns
 set pin_clock_gate        {}
 set tree_cluster_size     8
 set tree_max_skew         0.15
+# The top's trees hold a few hundred sinks each at most, and most of them run
+# in every phase, idle included. Their cells stop at buf_8, which drives a
+# cluster of eight clock pins with a sharp edge.
+set tree_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set hold_margin           0.10
 # Repair on estimated wires sees the slow corner's capacitance 12% lower than
 # sign-off's parasitics give it.
@@ -126,7 +130,10 @@ set trunk_tap_x           960.0
 set trunk_hop_offset      7.56
 set trunk_entry_spread    0.10
 set trunk_rule            trunk_rule
-set tree_pad_cell         sg13g2_buf_4
+# Top groups are raised to the slice sinks by delay cells, trimmed with the
+# smallest buffer
+set tree_pad_cell         sg13g2_dlygate4sd3_1
+set tree_trim_cell        sg13g2_buf_1
 
 # ----------------------------------------------------------------------------
 # Routing
