@@ -55,6 +55,7 @@ def main():
     # where any other flop so tied is a fault. A spare flop that a metal
     # change put on a clock counts as any other flop does.
     by_gate = Counter()
+    below_regional = Counter()
     other_clocks = Counter()
     unresolved = []
     tied_spares = 0
@@ -63,11 +64,25 @@ def main():
     for module_name, instance, parents in design.leaves():
         if not {"CLK", "Q"} <= set(design.masters[instance["master"]]):
             continue
-        kind, name = design.clock_source(module_name, instance["pins"].get("CLK", ""), parents)
+        # A local gate may stand below a regional one. The flop then counts
+        # with the regional gate, and with its local gate in a column of its own.
+        gates = []
+        kind, name = design.clock_source(module_name, instance["pins"].get("CLK", ""), parents, gates)
         path = "/".join([parent["name"] for _, parent in parents] + [instance["name"]])
         spare = instance["name"].rsplit("/", 1)[-1].startswith("spare_")
-        if kind == "gate":
-            by_gate[name.partition(".u_cell")[0]] += 1
+        names = [gate.partition(".u_cell")[0] for gate in gates]
+        regional_gates = [gate for gate in names if gate.split("/")[-1].startswith(REGIONAL)]
+        if gates and kind == "port" and name != args.clock:
+            other_clocks[name] += 1
+            continue
+        if gates and kind != "port":
+            unresolved.append(f"{instance['name']}: {kind} {name} beyond {names[-1]}")
+            continue
+        if gates:
+            by_gate[regional_gates[0] if regional_gates else names[0]] += 1
+            if regional_gates and names[0] != regional_gates[0]:
+                below_regional[names[0]] += 1
+            kind, name = "gate", gates[0]
         elif kind == "port" and name == args.clock:
             by_gate["(none)"] += 1
         elif kind == "port":
@@ -93,13 +108,16 @@ def main():
     for kind, group in (("regional", regional), ("local", local), ("none", {"(none)": by_gate["(none)"]})):
         for gate, count in sorted(group.items()):
             print(f"{gate:<36} {kind:<9} {count:>7}")
+    for gate, count in sorted(below_regional.items()):
+        print(f"{gate:<36} {'below':<9} {count:>7}")
     for port, count in sorted(other_clocks.items()):
         print(f"{port + ' (not core)':<36} {'port':<9} {count:>7}")
 
     share = sum(regional.values()) / core if core else 0.0
     ungated = by_gate["(none)"]
     print(f"core flops {core}, behind regional gates {sum(regional.values())} ({100 * share:.1f}%), "
-          f"behind local gates {sum(local.values())}, ungated {ungated}")
+          f"behind local gates {sum(local.values())}, ungated {ungated}; of those behind regional gates, "
+          f"{sum(below_regional.values())} are also behind a local gate")
     print(f"{tied_spares} spare flops with their clock tied off, not counted")
     if used_spares:
         print(f"used spare flops on a clock, counted: {', '.join(used_spares)}")

@@ -126,9 +126,11 @@ class Design:
             else:
                 yield module_name, instance, parents
 
-    def clock_source(self, module_name, net, parents):
+    def clock_source(self, module_name, net, parents, gates=None):
         """Follow a clock net back through buffers to a gate, ("gate", path),
-        or to a top port, ("port", name)."""
+        or to a top port, ("port", name). Given a list as gates, it goes on
+        through each gate's clock input, appends each gate's path to the list
+        on the way, and returns what lies beyond the last one."""
         for _ in range(500):
             path = "/".join(instance["name"] for _, instance in parents)
             if module_name not in self._drivers:
@@ -148,8 +150,12 @@ class Design:
                 instance = source[1]
                 pins = self.masters[instance["master"]]
                 inputs = [pin for pin, direction in pins.items() if direction == "input"]
-                if "GCLK" in pins:
+                if "GCLK" in pins and gates is None:
                     return ("gate", "/".join(filter(None, [path, instance["name"]])))
+                if "GCLK" in pins:
+                    gates.append("/".join(filter(None, [path, instance["name"]])))
+                    net = instance["pins"].get("CLK", "")
+                    continue
                 if len(inputs) != 1 or len(pins) != 2:
                     return ("other", f"{instance['master']} {path}/{instance['name']}")
                 net = instance["pins"].get(inputs[0], "")

@@ -115,6 +115,36 @@ foreach corner $corners {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Local gates
+# ----------------------------------------------------------------------------
+
+# Every other clock gate, with the copies the trunk made of it
+set locals {}
+foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+  set name [get_full_name $gate]
+  if {[string match *u_region_gate* $name] || [string match u_solve_gate* $name]} {
+    continue
+  }
+  lappend locals [get_pins $name/GATE]
+}
+foreach corner $corners {
+  foreach pin $locals {
+    set slack {}
+    set start {}
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -to $pin -path_delay $delay -scene $corner] 0]
+      if {$path eq ""} {
+        error "no $delay path to [get_full_name $pin] at $corner"
+      }
+      lappend slack [format %.4f [get_property $path slack]]
+      lappend start [get_full_name [get_property $path startpoint]]
+    }
+    puts $out "local_enable\t$corner\t[get_full_name $pin]\t[join $slack \t]\t[join $start ,]"
+  }
+}
+
 close $out
 puts "trunk_timing: [llength $sinks] register sinks, [llength $macro_pins] macro clock pins\
-  ($listed of them among the registers), [llength $enables] enables at $corners"
+  ($listed of them among the registers), [llength $enables] enables and [llength $locals] local gate\
+  enables at $corners"
