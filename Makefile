@@ -328,14 +328,16 @@ endef
         slice-utilization slice-utilization-placed trunk-report trunk-report-placed flat-timing \
         flat-timing-placed idle-power idle-power-synth idle-power-placed placed-parasitics \
         check-reset-xcheck-fails check-gated-flops-fails check-slice-utilization-fails \
-        check-trunk-report-fails check-flat-timing-fails check-idle-power-fails scan-shift \
+        check-trunk-report-fails check-flat-timing-fails check-idle-power-fails power-breakdown \
+        check-power-breakdown-fails scan-shift \
         check-scan-shift-fails tm2-spacing check-tm2-spacing-fails spare-report check-spare-report-fails \
         check-outline-fails check-spare-stage-fails frozen-outline check-frozen-outline-fails
 
 own-checks: reset-xcheck reset-xcheck-netlist gated-flops slice-utilization trunk-report flat-timing idle-power \
             scan-shift tm2-spacing spare-report frozen-outline
 own-checks-fail: check-reset-xcheck-fails check-gated-flops-fails check-slice-utilization-fails \
-                 check-trunk-report-fails check-flat-timing-fails check-idle-power-fails check-scan-shift-fails \
+                 check-trunk-report-fails check-flat-timing-fails check-idle-power-fails \
+                 check-power-breakdown-fails check-scan-shift-fails \
                  check-tm2-spacing-fails check-spare-report-fails check-outline-fails check-spare-stage-fails \
                  check-frozen-outline-fails
 
@@ -487,6 +489,38 @@ check-idle-power-fails:
 	$(call expect_failure,idle_power_period_bad,python3 scripts/idle_power --simulator "$(POWER_SIM)" \
 	  --timer "$(TIMING_SESSION)" $(SYNTH_NETLISTS) --sdc tests/cases/idle_power_bad/no_core_clock.sdc \
 	  --ideal-clocks --out $(CHECKS)/idle_power/bad/period,no clk_core clock in)
+
+# Power breakdown
+#
+# Each level's sign-off power is run again on the workload as a whole and in
+# its idle, acquisition and decode windows, and split by group and unit. The
+# layout and sign-off runs are those of POWER_BUILD. A build of an earlier
+# commit is read with that commit's sources, which POWER_COMMIT exports next
+# to the tables. POWER_FLAGS=--reuse takes a power run again where nothing
+# that it read has changed.
+POWER_BUILD     ?= $(BUILD)
+POWER_OUT       ?= $(POWER_BUILD)/power_breakdown$(GRADE_SUFFIX)
+POWER_COMMIT    ?=
+POWER_SOURCES   ?= $(if $(POWER_COMMIT),$(POWER_OUT)/sources,.)
+POWER_SESSION   ?= openroad -no_splash -no_init -threads 1 -exit
+POWER_FLAGS     ?=
+POWER_BREAKDOWN  = python3 scripts/power_breakdown --build $(POWER_BUILD) --sources $(POWER_SOURCES) \
+                   --session "$(POWER_SESSION)" $(POWER_FLAGS)
+
+power-breakdown:
+	$(if $(POWER_COMMIT),rm -rf $(POWER_SOURCES) && mkdir -p $(POWER_SOURCES) && \
+	  git archive $(POWER_COMMIT) | tar -x -C $(POWER_SOURCES))
+	$(POWER_BREAKDOWN) --config signoff/$(SLICE_SIGNOFF).toml \
+	  --simulator "$(call four_state_sim,dtsp_slice_tb power_marks)" --out $(POWER_OUT)/dtsp_slice
+	$(POWER_BREAKDOWN) --config signoff/$(TOP_SIGNOFF).toml \
+	  --simulator "$(call four_state_sim,dtsp_tb power_marks)" --out $(POWER_OUT)/dtsp_top
+
+# The bad windows name a FIGURE that the bench never prints, which the top's
+# RTL run shows before any power run starts.
+check-power-breakdown-fails:
+	$(call expect_failure,power_breakdown_bad,$(POWER_BREAKDOWN) --config signoff/$(TOP_SIGNOFF).toml \
+	  --simulator "$(call four_state_sim,dtsp_tb power_marks)" \
+	  --windows tests/cases/power_breakdown_bad/windows.txt --out $(CHECKS)/power_breakdown_bad,no FIGURE profile_end_ns)
 
 # Scan shift
 SCAN_SIM        := $(call four_state_sim,scan_shift_tb)
@@ -1079,6 +1113,40 @@ read-timed-mutants:
 	done 4< $(READ_TIMED)/mutants.txt; \
 	if [ $$unexpected -ne 0 ]; then echo "read-timed-mutants: FAIL, an outcome differs from $(READ_TIMED_LIST)"; exit 1; fi; \
 	echo "read-timed-mutants: PASS, the RTL passes and every mutant is as listed"
+
+# ----------------------------------------------------------------------------
+# Local clock gates
+# ----------------------------------------------------------------------------
+
+# A unit whose clock comes back one edge late must fail the bench's own
+# checks, not only the RTL assertion that guards its stopped data path. Each
+# case runs one bench run on a copy of the RTL with the late wake.
+GATE_CHECKS     := $(BUILD)/local_gates
+GATE_CASES      := tests/cases/local_gates
+
+# $(call wake_late_case,NAME,SED_FILE,CHANGED_FILE,DESIGN,RUN)
+define wake_late_case
+	rm -rf $(GATE_CHECKS)/$(1) && mkdir -p $(GATE_CHECKS)/$(1)
+	cp -r $(RTL_DIR) $(GATE_CHECKS)/$(1)/rtl
+	sed -f $(GATE_CASES)/$(2) $(RTL_DIR)/$(3) > $(GATE_CHECKS)/$(1)/rtl/$(3)
+	@if cmp -s $(RTL_DIR)/$(3) $(GATE_CHECKS)/$(1)/rtl/$(3); then \
+	  echo "gate-wake-late: $(2) changed nothing"; exit 1; fi
+	$(call read_bench_setup,$(4),$(GATE_CHECKS)/$(1)/rtl,$(GATE_CHECKS)/$(1),$(5))
+	@log=$(GATE_CHECKS)/$(1)/$(5).log; \
+	if ( $(call read_bench_runs,$(GATE_CHECKS)/$(1)) ); then \
+	  echo "$(1): the late wake passed the bench"; exit 1; fi; \
+	if [ "$$(tail -1 $$log)" != "BENCH FAIL" ]; then \
+	  echo "$(1): the run failed, but not by the bench's own checks"; exit 1; fi; \
+	echo "$(1): the $(4) bench's $(5) run failed its own checks ($$(grep -c 'ERROR' $$log) error lines), as it must"
+endef
+
+.PHONY: gate-wake-late
+
+gate-wake-late:
+	$(call wake_late_case,corr_slice,corr_wake_late.sed,dtsp_golay_corr.sv,dtsp_slice,workload)
+	$(call wake_late_case,corr_top,corr_wake_late.sed,dtsp_golay_corr.sv,dtsp_top,workload)
+	$(call wake_late_case,count,count_wake_late.sed,dtsp_sequencer.sv,dtsp_top,workload)
+	$(call wake_late_case,transport,transport_wake_late.sed,dtsp_top.sv,dtsp_top,workload)
 
 # ----------------------------------------------------------------------------
 # Housekeeping
