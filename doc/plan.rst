@@ -740,9 +740,11 @@ them only in its enabled cycles.
 
 Local gates (ordinary ``dtsp_clock_gate`` instances) stop the conditioner
 outside the bin windows and the register file while no request is pending.
-Only the sequencer, the synchronizers, the FIFO read-pointer synchronizer, the
-stall flag, the bin transport flops and the sticky status bits run on the
-ungated clock.
+From release 2.1 three more stop units that a phase leaves idle (section 16):
+the correlator of each slice outside its decode pass, the sequencer's counters
+in the idle phase and the bin transport between bins. Only the sequencer's
+region enables and stall flag, the laser flops, the synchronizers, the FIFO
+read-pointer synchronizer and the sticky status bits run on the ungated clock.
 
 11.2 Flop shares
 ----------------
@@ -2268,7 +2270,100 @@ beside the release runs. CI (``.ci/run``) passed 24 of 24 checks on a clean
 checkout of eeeaf43 in 12.4 minutes.
 
 
-16 Changes
+16 Power recovery
+=================
+
+Release 2.1 takes the block's power at 100 MHz down by at least 10% at both
+levels, to at most 9.60 mW for the slice and 44.60 mW for the top on the
+sign-off workload (release 2.0: 10.669 and 49.64 mW), with the function, cycle
+counts, outline, pins, both grades and every timing target of release 2.0
+kept.
+
+16.1 Breakdown
+--------------
+
+``make power-breakdown`` (with ``GRADE=100mhz`` for the grade) splits the
+sign-off's power figure by phase of the workload (idle, acquisition, decode),
+by group (SRAM macros, clock network, register data, combinational logic,
+leakage) and by unit. Its method and tables, before and after, are in the
+power document (Melfort-DTSP Power). The rows that set the work are the
+following (release 2.0 at 100 MHz, typical corner).
+
++--------------------------------------------+-----------------------------+
+| Row                                        | Release 2.0                 |
++============================================+=============================+
+| slice: correlator registers, whole workload| 6.07 of 10.669 mW           |
++--------------------------------------------+-----------------------------+
+| slice: clock tree                          | 2.11 mW                     |
++--------------------------------------------+-----------------------------+
+| top, idle: trunk pads (196 ``buf_4``)      | 0.95 of 2.95 mW             |
++--------------------------------------------+-----------------------------+
+| top, idle: trees of free-running groups    | 0.76 mW                     |
+| (``buf_8`` and ``buf_16``)                 |                             |
++--------------------------------------------+-----------------------------+
+| top, idle: free-running flops (239)        | 0.75 mW                     |
++--------------------------------------------+-----------------------------+
+
+The correlator's 2,473 registers are clocked by the regional gate through
+every acquisition cycle, in which they shift zeros. That is 57% of the slice's
+power for a unit that works only in decode.
+
+16.2 Local gates
+----------------
+
+Each unit that a phase leaves idle gets a ``dtsp_clock_gate`` below its
+regional gate, or below the trunk where it has none. Each gate runs in reset,
+so that a simulation whose reset is low from time zero clocks its flops into
+their reset state.
+
++---------------------------------+------------------------------------------+-------+
+| Gate                            | Open                                     | Flops |
++=================================+==========================================+=======+
+| ``u_golay_corr.u_pass_gate``,   | from the edge after ``dec_start``'s      | 2,473 |
+| each slice                      | register until the pass's last output    |       |
+|                                 | has left                                 |       |
++---------------------------------+------------------------------------------+-------+
+| ``u_sequencer.u_count_gate``    | on START and outside the idle phase      | 111   |
++---------------------------------+------------------------------------------+-------+
+| ``u_transport_gate``, copied    | for each bin and the edge after the last | 85    |
+| into each channel               | one                                      |       |
++---------------------------------+------------------------------------------+-------+
+
+Between passes every register of the correlator holds zero, which is also what
+a free-running clock would shift in, so the stopped clock changes no output.
+An assertion in the correlator checks that a stopped correlator sees no input
+and drives zero. The sequencer's stopped registers hold the idle phase, and the
+transport's hold a bin that no slice takes without ``acq_valid``. A gate that
+opens one edge late fails the locked bench's own checks (``make
+gate-wake-late``). The 85% share still counts every flop behind a regional
+gate, a local gate below it included (section 11.2).
+
+16.3 Idle share
+---------------
+
+A lower acquisition power raises the idle share, since the trunk and the
+free-running flops do not shrink with it. The correlator's gate alone took the
+idle share on the placed layout from 11.2% to 25.6%. The idle rows are
+therefore cut at their cause: the sequencer's counters and the bin transport
+stop in idle, the taps are raised to the slice sinks with delay cells
+(``sg13g2_dlygate4sd3_1``, trimmed with ``sg13g2_buf_1``), which cost about a
+quarter of the power of a ``buf_4`` chain for the same delay, and the top's
+trees are built from ``buf_2`` to ``buf_8``. The steps on the placed layout
+(``make idle-power-placed GRADE=100mhz``, estimated parasitics) are given below.
+
++----------------------------------------+-----------+-----------------+--------+
+| Layout                                 | Idle (mW) | Acquisition (mW)| Share  |
++========================================+===========+=================+========+
+| correlator gate                        | 3.161     | 12.350          | 25.6%  |
++----------------------------------------+-----------+-----------------+--------+
+| and delay cells as pads                | 2.341     | 11.550          | 20.3%  |
++----------------------------------------+-----------+-----------------+--------+
+| and the sequencer and transport gates  | 1.552     | 11.950          | 13.0%  |
++----------------------------------------+-----------+-----------------+--------+
+| and the top's trees up to ``buf_8``    | 1.431     | 11.350          | 12.6%  |
++----------------------------------------+-----------+-----------------+--------+
+
+17 Changes
 ==========
 
 The changes since release 1.0 are listed below.
