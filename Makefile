@@ -672,6 +672,7 @@ signoff:
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k own-checks GRADE=100mhz || status=1; \
 	$(MAKE) read-assertions read-proof || status=1; \
+	$(MAKE) gate-wake-late gate-idle-clocks || status=1; \
 	$(MAKE) -k risk-report-fails || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
@@ -1147,6 +1148,77 @@ gate-wake-late:
 	$(call wake_late_case,corr_top,corr_wake_late.sed,dtsp_golay_corr.sv,dtsp_top,workload)
 	$(call wake_late_case,count,count_wake_late.sed,dtsp_sequencer.sv,dtsp_top,workload)
 	$(call wake_late_case,transport,transport_wake_late.sed,dtsp_top.sv,dtsp_top,workload)
+
+# An enable that holds a local gate open too long costs power and changes no
+# output, so no bench check can see it. A checker bound into the three units
+# fails the run when a gated clock still rises a set number of edges into an
+# idle run of its unit, and its final block prints the edge counts of each
+# gate as GATES lines after the bench's verdict. The workloads of both
+# benches must pass on the RTL, and each mutant of the list, applied by sed
+# to a copy of the RTL, must end as the list says, killed meaning that the
+# checker failed the run.
+IDLE_CHECKS           := $(GATE_CHECKS)/idle_clocks
+IDLE_FILES_dtsp_slice := tests/local_gates/local_gate_check.sv tests/local_gates/slice_binds.sv
+IDLE_FILES_dtsp_top   := $(IDLE_FILES_dtsp_slice) tests/local_gates/top_binds.sv
+IDLE_MUTANTS          := $(GATE_CASES)/idle_mutants.tsv
+
+# Runs the workload prepared in FOLDER and sets log, exit_code, took, the
+# last line other than GATES (verdict) and the count of GATES lines.
+# $(call idle_clock_run,FOLDER)
+idle_clock_run = log=$(1)/workload.log; top=$$(cat $(1)/top.txt); exit_code=0; start=$$(date +%s%N); \
+                 $(call four_state_sim,$$top) $(1)/files.f $$(cat $(1)/runs.txt) +period_ns=$(READ_PERIOD) \
+                   < /dev/null > $$log 2>&1 || exit_code=$$?; \
+                 tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+                 took="$$((tenths / 10)).$$((tenths % 10)) s"; \
+                 verdict=$$(grep -v '^GATES ' $$log | tail -1); \
+                 gates=$$(grep -c '^GATES ' $$log || true)
+
+# $(call idle_clock_rtl,DESIGN,GATE_COUNT)
+define idle_clock_rtl
+	$(call read_bench_setup,$(1),$(RTL_DIR),$(IDLE_CHECKS)/rtl/$(1),workload)
+	@printf '%s\n' $(IDLE_FILES_$(1)) >> $(IDLE_CHECKS)/rtl/$(1)/files.f
+	@$(call idle_clock_run,$(IDLE_CHECKS)/rtl/$(1)); \
+	grep '^GATES ' $$log || true; \
+	if [ $$exit_code -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || [ "$$gates" -ne $(2) ]; then \
+	  grep -m 4 'ERROR' $$log || true; \
+	  echo "gate-idle-clocks: FAIL, the $(1) workload on the RTL ended with exit $$exit_code, \"$$verdict\" and $$gates of $(2) GATES lines"; \
+	  exit 1; fi; \
+	echo "gate-idle-clocks: the $(1) workload passes on the RTL in $$took"
+endef
+
+.PHONY: gate-idle-clocks
+
+gate-idle-clocks:
+	@rm -rf $(IDLE_CHECKS) && mkdir -p $(IDLE_CHECKS)
+	$(call idle_clock_rtl,dtsp_slice,1)
+	$(call idle_clock_rtl,dtsp_top,6)
+	@grep -v '^#' $(IDLE_MUTANTS) | tail -n +2 > $(IDLE_CHECKS)/mutants.txt
+	@tab=$$(printf '\t'); unexpected=0; \
+	while IFS="$$tab" read -r number level file change expected <&4; do \
+	  design=dtsp_$$level; \
+	  name=$${file#rtl/}; \
+	  folder=$(IDLE_CHECKS)/mutant_$$number; \
+	  mkdir -p $$folder; cp -r $(RTL_DIR) $$folder/rtl; \
+	  sed -i -e "$$change" $$folder/rtl/$$name; \
+	  if cmp -s $(RTL_DIR)/$$name $$folder/rtl/$$name; then \
+	    echo "mutant $$number: the change left $$file as it was"; unexpected=1; continue; fi; \
+	  cp $(IDLE_CHECKS)/rtl/$$design/top.txt $(IDLE_CHECKS)/rtl/$$design/runs.txt $$folder/; \
+	  sed 's|^$(RTL_DIR)/|'"$$folder"'/rtl/|' $(IDLE_CHECKS)/rtl/$$design/files.f > $$folder/files.f; \
+	  $(call idle_clock_run,$$folder); \
+	  first=$$(grep -h -m 1 'edges into an idle run, where' $$log || true); \
+	  late=$$(awk '$$1 == "GATES" && $$NF > 0 { printf "%s%s %s", separator, $$2, $$NF; separator = ", " }' $$log); \
+	  outcome=other; \
+	  if [ $$exit_code -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then outcome=survives; \
+	  elif [ $$exit_code -ne 0 ] && [ -n "$$first" ]; then outcome=killed; fi; \
+	  mark="as expected"; \
+	  if [ "$$outcome" != "$$expected" ]; then mark="expected $$expected"; unexpected=1; fi; \
+	  printf 'mutant %-12s %-6s %-9s %s, in %s\n' "$$number" "$$level" "$$outcome" "$$mark" "$$took"; \
+	  echo "    bench: $$verdict, exit $$exit_code"; \
+	  if [ -n "$$first" ]; then echo "    checker: $$first"; fi; \
+	  if [ -n "$$late" ]; then echo "    late edges: $$late"; fi; \
+	done 4< $(IDLE_CHECKS)/mutants.txt; \
+	if [ $$unexpected -ne 0 ]; then echo "gate-idle-clocks: FAIL, an outcome differs from $(IDLE_MUTANTS)"; exit 1; fi; \
+	echo "gate-idle-clocks: PASS, the RTL passes and every mutant is as listed"
 
 # ----------------------------------------------------------------------------
 # Housekeeping

@@ -791,6 +791,23 @@ whose answer is an argument has no run that kills it and no finished proof.
 | only         |                                                                  |
 +--------------+------------------------------------------------------------------+
 
+The sign-off's mutant check of the slice with the local gates of release 2.1
+left mutants 94 and 104 alive, each a term of the correlator's ``drained``
+stuck at 0. Both hold the pass gate open after the pass, which costs power and
+changes no output. ``make gate-idle-clocks`` binds a checker
+(``tests/local_gates``) into the correlator, the sequencer and the top, which
+fails the run when a local gated clock rises in an idle run of its unit
+beyond a small allowance. It allows 2 edges of ``clk_pass`` once the
+correlator is drained and not cleared, 1 of ``clk_count`` in the idle phase
+without START and 1 of ``clk_transport`` once ``bin_valid`` has been low for
+two cycles, of which the RTL uses 1, 0 and 0. The workloads of both
+testbenches pass with it on the RTL, and it fails each mutant of
+``tests/cases/local_gates/idle_mutants.tsv`` (94, 104 and one stuck enable
+term each of the sequencer and the transport) while the testbench passes, in
+about 13 s for the whole target. Its GATES lines give the rising edges of each
+gated clock and of its parent clock for every instance. These runs are outside
+the sign-off's bench, so the sign-off still counts 94 and 104 as survivors.
+
 7 Results
 =========
 

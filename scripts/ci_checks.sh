@@ -73,6 +73,11 @@ check read_assertions_bad  make check-read-assertions-fails
 check read_proof           make read-proof
 check read_proof_bad       make check-read-proof-fails
 
+# Local clock gates: a wake one edge late must fail the bench, and a gate
+# held open past its unit's work must fail the bound checker
+check gate_wake_late       make gate-wake-late
+check gate_idle_clocks     make gate-idle-clocks
+
 # -----------------------------------------------------------------------------
 # Slice flow through global placement, its gate and its equivalence
 # -----------------------------------------------------------------------------
