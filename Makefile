@@ -246,6 +246,9 @@ doc-images: $(SLICE)/final/dtsp_slice.gds $(TOP)/final/dtsp_top.gds
 	$(picture_env) DEF=$(SLICE)/final/dtsp_slice.def PICTURE=$(DOC_IMAGES)/dtsp_slice_bank_clocks.png WIDTH=800 \
 	  ROUTES=clock MACRO_CLOCKS=RM_IHPSG13_1P_2048x64_c2_bm_bist \
 	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_slice_bank_clocks.log 2>&1
+	$(picture_env) DEF=$(SLICE)/final/dtsp_slice.def PICTURE=$(DOC_IMAGES)/dtsp_slice_pass_gate.png WIDTH=800 \
+	  ROUTES=clock GATE_TREE=u_golay_corr.u_pass_gate.u_cell \
+	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_slice_pass_gate.log 2>&1
 	$(picture_env) DEF=$(TOP)/final/dtsp_top.def PICTURE=$(DOC_IMAGES)/dtsp_top_region_spares.png WIDTH=800 \
 	  WEST_END=1 SPARES=1 openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_top_spares.log 2>&1
 

@@ -52,6 +52,35 @@ if {[info exists ::env(MACRO_CLOCKS)]} {
   }
 }
 
+# With GATE_TREE, the clock tree below that clock gate stands out in the
+# first highlight colour, down to the register clock pins
+if {[info exists ::env(GATE_TREE)]} {
+  set gate [[ord::get_db_block] findInst $::env(GATE_TREE)]
+  if {$gate eq "NULL"} {
+    error "picture: no clock gate $::env(GATE_TREE)"
+  }
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  set tree_nets 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    select -type Net -name [$net getName] -highlight 0
+    incr tree_nets
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+            && [[$output getNet] getSigType] eq "CLOCK"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  puts "picture: $tree_nets clock nets below $::env(GATE_TREE)"
+}
+
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [list [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] \
