@@ -408,6 +408,8 @@ check-trunk-report-fails:
 	  $(BAD_TIMING) --sdc $(BAD_CLOCKS)/dtsp_top.func.sdc --out $(CHECKS)/trunk_bad,entry spread)
 	@grep -q '0 SRAM macro clock pins found, expected 18' $(CHECKS)/trunk_report_bad.log || \
 	  { echo "check-trunk-report-fails: the missing macro clock pins were not reported"; exit 1; }
+	@grep -q '^miss: no local enable path at slow for .*u_transport_gate.u_cell_region_3' $(CHECKS)/trunk_report_bad.log || \
+	  { echo "check-trunk-report-fails: the missing local gates were not reported"; exit 1; }
 
 flat-timing:
 	python3 scripts/flat_timing --timer "$(TIMING_SESSION)" $(FINAL_TIMING) $(FLAT_SDC) --out $(CHECKS)/flat

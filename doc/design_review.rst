@@ -831,3 +831,193 @@ firmware's knowledge of the grade (G18). The gap between flat timing and the
 top's sign-off (G6) comes from the capacitance ranges of the kit's
 standard-cell views, which flat timing reads and sign-off does not, and that
 row is closed.
+
+Review of the power recovery
+============================
+
+Release 2.1 takes the block's power at 100 MHz down with a pass gate in each
+correlator, gates on the sequencer's counters and on the bin transport, delay
+cells as tap pads and smaller buffers in the top's trees (Melfort-DTSP
+Specification, section 16, with sections 11, 13 and 15). The change was
+reviewed against the requirements and the locked limits of both grades. Cases
+were worked through the RTL of the change, the cases of
+``make gate-wake-late``, the kit's Liberty models and the reports of the placed
+layout, of the routed layout of the change with sign-off's parasitics and of
+the slice's 100 MHz sign-off of that layout. A figure of the placed layout
+rests on the flow's wire estimate. The faults found are given below, each with
+its fix or the reason for none and the test or run that covers it.
+
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| Id   | Failing case                   | Severity | Fix or reason for none                 | Test or run                    |
++======+================================+==========+========================================+================================+
+| W1   | A pass gate that never closes  | medium   | Not taken. The sign-off's mutant runs  | make gate-idle-clocks (94,     |
+|      | changes no output, so no check |          | simulate a netlist that Yosys writes   | 104, top 6 and one held-open   |
+|      | of the testbench can see it.   |          | from the mutated RTL, and that netlist | enable each of the sequencer   |
+|      | Two control mutants of         |          | holds no assertion, so an RTL          | and transport killed).         |
+|      | ``drained`` in                 |          | assertion kills no mutant there. make  | Sign-off mutants of both       |
+|      | ``dtsp_golay_corr``,           |          | gate-idle-clocks binds its checker     | levels in run r27: slice 26 of |
+|      | ``stage_valid == '0`` stuck at |          | into the three units and kills both    | 30 and 14 of 20, top 27 of 30  |
+|      | 0 and ``!trace_valid`` stuck   |          | survivors, and the top's survivor 6    | and 20 of 20.                  |
+|      | at 0, keep the correlator      |          | (pass_active stuck at 1 at the gate)   |                                |
+|      | clocked for good and survive   |          | as well. The slice's control class     |                                |
+|      | the slice's 100 MHz sign-off   |          | stays at 14 of 20, at its bar, which a |                                |
+|      | of the changed layout, which   |          | later draw can cross.                  |                                |
+|      | then catches 14 of 20 control  |          |                                        |                                |
+|      | mutants, exactly the bar of    |          |                                        |                                |
+|      | 70% (15 of 20 on r24). make    |          |                                        |                                |
+|      | gate-idle-clocks kills both,   |          |                                        |                                |
+|      | but outside the sign-off's     |          |                                        |                                |
+|      | bench, so one more survivor    |          |                                        |                                |
+|      | fails the slice. The count and |          |                                        |                                |
+|      | transport gates can give the   |          |                                        |                                |
+|      | top survivors of the same      |          |                                        |                                |
+|      | kind.                          |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| W2   | The pass gate adds a level     | medium   | Open, documents. Section 16 and the    | make trunk-report GRADE=100mhz |
+|      | above every correlator flop,   |          | release's entry in section 17 are to   | on the release layout, set     |
+|      | the rest of the slice tree is  |          | name the new clock latency, and the    | against r24. In this review    |
+|      | balanced to it, and the top's  |          | integration notes are to give it from  | the routed layout of the       |
+|      | taps are padded up to the      |          | the routed trunk report of the         | change with sign-off's         |
+|      | later slice sinks. On the      |          | release, so that the chip's clock      | parasitics gives insertion     |
+|      | routed layout of the change    |          | block is set again for release 2.1.    | 3.162 and 1.476 ns and skew    |
+|      | the core registers see         |          | The block's own targets need no change | 0.245 and 0.213 ns at the slow |
+|      | ``clk_core`` 2.917 to 3.162 ns |          | of the tree.                           | and fast corners, and entries  |
+|      | after the pin at the slow      |          |                                        | within 0.131 ns.               |
+|      | corner (r24 2.498 to 2.740     |          |                                        |                                |
+|      | ns). The mean of the top's     |          |                                        |                                |
+|      | registers, from which the ADC  |          |                                        |                                |
+|      | and laser budgets count, moves |          |                                        |                                |
+|      | from 2.642 to 3.023 ns at the  |          |                                        |                                |
+|      | slow corner and from 1.179 to  |          |                                        |                                |
+|      | 1.312 ns at the fast corner. A |          |                                        |                                |
+|      | chip clock block set for       |          |                                        |                                |
+|      | release 2.0 then leaves the    |          |                                        |                                |
+|      | ADC words about 0.27 ns of     |          |                                        |                                |
+|      | hold against that mean at the  |          |                                        |                                |
+|      | fast corner instead of 0.4 ns, |          |                                        |                                |
+|      | and the laser outputs leave    |          |                                        |                                |
+|      | 0.38 ns later at the slow      |          |                                        |                                |
+|      | corner. Section 16 keeps the   |          |                                        |                                |
+|      | pins and every timing target   |          |                                        |                                |
+|      | but does not name the latency, |          |                                        |                                |
+|      | and the Melfort-DTSP           |          |                                        |                                |
+|      | Integration Notes (section     |          |                                        |                                |
+|      | 4.1) still give the range of   |          |                                        |                                |
+|      | r24.                           |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| W3   | The idle share rises as        | low      | Closed without action, since both      | make idle-power and make       |
+|      | acquisition power falls, since |          | grades meet the target. Section 16.3   | idle-power GRADE=100mhz on the |
+|      | the trunk and the free-running |          | is to state the bound, and any further | release layout. In this review |
+|      | flops stay. On the routed      |          | acquisition saving must take idle      | both pass on the routed layout |
+|      | layout of the change it is     |          | power down with it. Of the idle 1.43   | of the change (13.3% and       |
+|      | 12.9% at 100 MHz (1.412 of     |          | mW (placed), the 44 free-running flops | 12.9%).                        |
+|      | 10.950 mW) and 13.3% at 85 MHz |          | draw 0.41 mW, 0.23 mW of it in one tap |                                |
+|      | (1.252 of 9.400 mW), against   |          | and 18 buffers spread over 0.56 by 1.2 |                                |
+|      | 12.6% on the placed estimate.  |          | mm for 39 of them, the trunk 0.30 mW,  |                                |
+|      | Release 2.0 gave 11.2% placed  |          | the ten taps that feed only a gate     |                                |
+|      | and routed. At 85 MHz only     |          | 0.24 mW with their pads, and the       |                                |
+|      | 0.16 mW more idle power, or    |          | ``clk_host`` and ``clk_ring`` domains  |                                |
+|      | 1.05 mW (11%) less acquisition |          | 0.34 mW. Pads placed below such a gate |                                |
+|      | power, takes the share past    |          | stop with it and would save about 0.15 |                                |
+|      | 15%. The slice trees alone     |          | mW, at the cost of enable setup.       |                                |
+|      | draw about 2.8 mW in a shot at |          |                                        |                                |
+|      | 100 MHz, so a later cut there  |          |                                        |                                |
+|      | can break the target. Section  |          |                                        |                                |
+|      | 16.3 gives the steps but not   |          |                                        |                                |
+|      | this bound.                    |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| W4   | The slice's tree is built      | low      | Accepted. A step aimed at 0.25 ns was  | Slice sign-off at both grades  |
+|      | again below the new level, and |          | tried on the slice: it delayed 312     | and make flat-timing in run    |
+|      | the slice runs no repair after |          | macro inputs and gave +0.057 ns in the | r27.                           |
+|      | routing. The slice's 100 MHz   |          | flow's final timing, still at a bank   |                                |
+|      | sign-off of the changed layout |          | input, and was not kept. Sign-off      |                                |
+|      | holds by +0.044 ns at the fast |          | holds at both grades, and flat timing  |                                |
+|      | corner at ``A_DIN[28]`` of     |          | across both levels holds too.          |                                |
+|      | ``u_bank_0``, behind two delay |          |                                        |                                |
+|      | cells, against +0.122 ns at    |          |                                        |                                |
+|      | the banks on r24. The flow's   |          |                                        |                                |
+|      | own final timing gives +0.041  |          |                                        |                                |
+|      | ns, below its hold margin of   |          |                                        |                                |
+|      | 0.10 ns. The delay cell step   |          |                                        |                                |
+|      | aims at 0.15 ns on estimated   |          |                                        |                                |
+|      | wires, which routing does not  |          |                                        |                                |
+|      | keep.                          |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| W5   | Parts of the specification     | low      | Open, documents. The sections are to   | Review of the text against     |
+|      | still describe release 2.0.    |          | be brought to release 2.1 with the     | make gated-flops and make      |
+|      | Section 2 lists the sequencer  |          | figures of the release layout.         | trunk-report on the release    |
+|      | as ungated and the correlator  |          |                                        | layout.                        |
+|      | in the slice region, and       |          |                                        |                                |
+|      | sections 11.1 and 14.3 put the |          |                                        |                                |
+|      | bin transport on the ungated   |          |                                        |                                |
+|      | clock. The table of section    |          |                                        |                                |
+|      | 11.2 gives 400 ungated flops   |          |                                        |                                |
+|      | (44 measured) and 500 behind   |          |                                        |                                |
+|      | local gates (718 beside the    |          |                                        |                                |
+|      | regional gates and 9,892 below |          |                                        |                                |
+|      | them), and its text lists what |          |                                        |                                |
+|      | a shot clocks as in release    |          |                                        |                                |
+|      | 2.0. Section 11.4 gives a copy |          |                                        |                                |
+|      | only to the solve and          |          |                                        |                                |
+|      | conditioner gates, while the   |          |                                        |                                |
+|      | transport gate has three.      |          |                                        |                                |
+|      | Section 13 names the far       |          |                                        |                                |
+|      | regional enable (+4.708 ns) as |          |                                        |                                |
+|      | the tightest, while the copy   |          |                                        |                                |
+|      | of the transport gate in       |          |                                        |                                |
+|      | channel 3 has +3.095 ns and    |          |                                        |                                |
+|      | the far regional enable +4.317 |          |                                        |                                |
+|      | ns on the routed layout of the |          |                                        |                                |
+|      | change. Section 16.2 cites     |          |                                        |                                |
+|      | section 11.2 for a counting    |          |                                        |                                |
+|      | rule that it does not state.   |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| W6   | The trunk report now fails on  | low      | Fixed. The trunk report expects each   | make check-trunk-report-fails: |
+|      | a missing local gate, but      |          | local gate and each of the transport   | the bad netlists lack every    |
+|      | finds each by a part of its    |          | gate's copies in channels 1 to 3 by    | local gate, and the check      |
+|      | name. With the copy of         |          | name, and lists every miss on a line   | requires the report's line for |
+|      | ``u_transport_gate`` in one    |          | of its own.                            | the copy in channel 3.         |
+|      | channel lost and that          |          |                                        |                                |
+|      | channel's 21 transport flops   |          |                                        |                                |
+|      | hung on another copy's tree    |          |                                        |                                |
+|      | along the strip, the name      |          |                                        |                                |
+|      | still matches, and the report  |          |                                        |                                |
+|      | passes with one enable path    |          |                                        |                                |
+|      | fewer.                         |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+
+The review found no case in which the new RTL changes an output. A clear that
+arrives while the pass gate is closed finds every correlator register at zero,
+since the gate closes only on the edge after the last output, and the first bin
+reaches the data path one edge after the clear. A second decode during the
+flush finds the gate open, as in release 2.0. A stall or a reset in the first
+cycle of a pass stops or clears the gate's enable together with the data path,
+and scan shift opens all three gates through ``test_mode``, with the block
+reset after shift as in the retention run. Each sed script of
+``make gate-wake-late`` delays one wake by exactly one edge, and the count case
+then loses the START pulse, which is what a late wake does there. The solve
+region is already off through a shot, since its gate output toggles about once
+in the shot window. In the functional mode the banks see no pin toggle while
+not enabled, and take at most one read and one write per word in each shot and
+in decode (the read and clear of the specification), besides the two reads of
+words 0 and 1 at the end of a pass. Hold and delay cells draw about 0.06 mW in
+a shot. Gating the 341 slice flops that hold still in decode (the sums, the
+bank write data and the acquisition inputs) would save about 1.4 mW per slice
+while decoding and about 0.15 mW of the slice's sign-off figure (estimates),
+and is not needed against the power goals of 9.60 and 44.60 mW.
+
+For the review, sign-off's design and bench checks were run at 100 MHz on both
+levels (slice 10 of 10 items, top 17 of 17, profile 16,492 cycles), and the
+seven slice runs on copies of the RTL with the assertion and the mutant of W1.
+The trunk report, flat timing at both grades and the power of each instance in
+the idle and acquisition windows were run on the placed layout, the trunk
+report and idle power of release 2.0's placed layout for comparison, and the
+trunk report and idle power at both grades on the routed layout of the change.
+Flat timing on the placed layout has +0.835 ns of setup at 100 MHz and +2.546
+ns at 85 MHz, and +0.100 ns of hold in both modes. The slice's figures of
+mutants, hold, equivalence and IR drop come from its 100 MHz sign-off of the
+changed layout, which passed every check but the goals and the record (a
+pending row that no longer fails and the recorded power of release 2.0). The
+top's sign-off and mutants, ``make gate-wake-late`` and
+``make gate-idle-clocks`` themselves, the scan shift simulation and the kit's
+extra design rules were not run for the review, and no target was relaxed.
