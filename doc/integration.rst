@@ -28,6 +28,15 @@ that r24 built and that is handed over is byte-identical to that of run r23.
 A figure that r24 does not give is named as not recorded, and a figure of the
 layout of release 1.1 (run r17) is marked with its run.
 
+Release 2.1 lowers the power at 100 MHz with local clock gates and smaller
+clock pads (Melfort-DTSP Specification, section 16). Its pins, pin order,
+outline, supply straps, registers and port budgets are those of release 2.0,
+but the clock latency behind the ``clk_core`` pin is longer, and the chip's
+clock block must be set again for it (section 4.1). The clock figures of
+section 4.1 are those of the layout of release 2.1 at 100 MHz (run r27, made
+before the release run). The other figures below are still those of release
+2.0.
+
 
 1 Outline and origin
 ====================
@@ -420,42 +429,69 @@ uncertainty is 0.05 ns at both grades.
 ``clk_core`` enters at the west edge on the centre line of the slices' band
 and runs east along the band as a buffered trunk with a hop in each channel
 (Melfort-DTSP Specification, section 11.4) to every core sink, the 18 SRAM
-clock pins among them. Its figures from the trunk report of
-``make own-checks`` on run r24, on sign-off's parasitics, are given
-below. Each arrival is the late arrival of the rising edge at a sink, with the
-derates of the constraints. The tree is the same at both grades, and so are
-these figures.
+clock pins among them. Release 2.1 adds a clock gate level above most of each
+slice's flops and pads the top's taps up to the later slice sinks, so the
+clock latency behind the pin is longer than in release 2.0 (Melfort-DTSP
+Specification, section 16.4). Its figures from the trunk report on the layout
+of release 2.1, on sign-off's parasitics (run r27,
+``make trunk-report GRADE=100mhz``), are given below. Each arrival is the late
+arrival of the rising edge at a sink, with the derates of the constraints. The
+tree is the same at both grades, and so are these figures.
 
 ======================================  ==========================  ==========================  ==========
 Figure                                  Slow (ns)                   Fast (ns)                   Limit (ns)
 ======================================  ==========================  ==========================  ==========
-insertion delay, port to any core sink  2.740                       1.320                       5.1
-skew over all 15,310 core sinks         0.242                       0.238                       0.7
-spread of the four slice clock entries  0.116                       0.116                       0.3
-slice clock entries, slices 0 to 3      1.543, 1.428, 1.451, 1.522  0.697, 0.678, 0.723, 0.794
-register clock pins                     2.498 to 2.740              not recorded
-SRAM clock pins                         2.544 to 2.676              not recorded
+insertion delay, port to any core sink  3.162                       1.476                       5.1
+skew over all 15,315 core sinks         0.245                       0.213                       0.7
+spread of the four slice clock entries  0.131                       0.077                       0.3
+slice clock entries, slices 0 to 3      1.552, 1.548, 1.421, 1.488  0.703, 0.735, 0.711, 0.781
+register clock pins                     2.917 to 3.162              1.263 to 1.476
+SRAM clock pins                         2.928 to 3.109              1.271 to 1.409
 ======================================  ==========================  ==========================  ==========
 
 The skew over the registers alone is the same as over all core sinks, and the
-mean arrival at the 18 SRAM clock pins lies 0.030 ns ahead of that of the
-registers. The tightest enable path, to the regional gate of ``u_slice_2``,
-has +6.420 ns of setup in one cycle at 85 MHz and +4.708 ns at 100 MHz, and
-every enable holds by at least +0.606 ns (a copy of ``u_solve_gate``, fast
-corner). The far slice's gate clock arrives 1.27 to 1.33 ns before the clock
-of the flop that launches its enable.
+mean arrival at the 18 SRAM clock pins lies 0.017 ns ahead of that of the
+registers at the slow corner and 0.027 ns at the fast corner.
+
+Every enable of a regional or local clock gate closes in one cycle. At 100 MHz
+on r27 the tightest setup is +3.095 ns, to the copy of the bin transport's
+gate in channel 3, and the far regional enable, to the gate of ``u_slice_3``,
+has +4.317 ns. Every enable holds by at least +0.434 ns at the fast corner (the
+sequencer's count gate). The far slice's gate clock arrives 1.716 ns before
+the clock of the flop that launches its enable at the slow corner. The enable
+paths at 85 MHz were not run on this layout. On release 2.0 (run r24) the
+tightest enable had +6.420 ns at 85 MHz and +4.708 ns at 100 MHz.
 
 The ADC and laser budgets of the Melfort-DTSP Interface, section 2, count
 from the clock arrival of one register of the top, the one whose arrival lies
 nearest the mean arrival over all the top's ``clk_core`` registers at every
-corner (the slices, the macros and the clock gates left out). They count
-neither from the pin nor from the port's own registers. The chip's clock
-block must therefore expect the block's clock latency behind the clock pin
-and time the front end's side of the ADC and laser ports against that mean.
-On r24 every core register sees ``clk_core`` between 2.498 and 2.740 ns after
-the pin at the slow corner, so the mean lies in that range. The means of each
-clock at each corner on r24 (the ``clocks`` items of the top's sign-off) are
-not recorded in the specification.
+corner (the slices, the macros and the clock gates left out). The arrival of
+each register is taken midway between its early and late arrival. The budgets
+count neither from the pin nor from the port's own registers. The chip's clock
+block must therefore expect the block's clock latency behind the clock pin and
+time the front end's side of the ADC and laser ports against that mean. The
+mean is given below for release 2.0 and release 2.1 (the ``clocks`` items of
+the top's 100 MHz sign-off, runs r24 and r27), with the mean late arrival of
+the same registers from the trunk report.
+
+==================================  =========  =========  ========  =========  =========  ========
+Mean over the top's registers       r24, slow  r27, slow  Change    r24, fast  r27, fast  Change
+==================================  =========  =========  ========  =========  =========  ========
+midway between early and late (ns)  2.494      2.856      +0.362    1.109      1.236      +0.127
+late arrival (ns)                   2.642      3.023      +0.381    1.179      1.312      +0.133
+==================================  =========  =========  ========  =========  =========  ========
+
+A chip clock block set for release 2.0 must be set again for release 2.1.
+Left as it was, it would give the ADC words about 0.27 ns of hold against the
+block's reference at the fast corner instead of the 0.4 ns of the interface,
+and the laser outputs would reach their pins 0.36 to 0.38 ns later at the
+slow corner than it expects. The clock block must therefore advance
+``clk_core`` at the block's pin against the converter's sample clock and the
+laser driver's clock, or delay those two clocks, by the change of the mean,
+0.36 ns at the slow corner and 0.13 ns at the fast corner. The port budgets
+themselves are unchanged, and the block meets them against the new mean in
+the top's 100 MHz sign-off of r27 (+1.315 ns of setup and +0.104 ns of hold as
+its worst figures).
 
 4.2 Port timing
 ---------------
@@ -882,6 +918,11 @@ registers.
 |                          | slice's read exceptions (section 2.2).                       |
 +--------------------------+--------------------------------------------------------------+
 
+Release 2.1 changes nothing at the ports, the pins, the pin order, the
+outline, the supply straps or the registers either. Of its changes, the chip
+must act on one: the longer clock latency behind the ``clk_core`` pin, for
+which the clock block is set again (section 4.1).
+
 
 11 Open items
 =============
@@ -905,8 +946,8 @@ grade in firmware        Open, design review row G18. The block    Firmware take
 synchronizer phases      Open, design review row G11. Nine of the  At 10 ns the bench's clock ratios are exact,
                          twelve top runs try the crossings at one  and only three runs take ``clk_host`` and
                          phase only.                               ``clk_ring`` off the integer ratios.
-flat against sign-off    Closed, design review row G6. Flat timing The project's timing session reads the kit's
-                         took 0.345 ns more than the top's         Liberty, whose pin capacitance ranges load
+flat against sign-off    Closed, design review row G6. Flat        The project's timing session reads the kit's
+                         timing took 0.345 ns more than the top's  Liberty, whose pin capacitance ranges load
                          sign-off on the divider at 85 MHz.        late paths more than sign-off's Liberty does
                                                                    (run r25). Flat timing is the safer figure.
 release runs             The release runs of all four              The whole runs of all four configurations pass

@@ -86,16 +86,19 @@ the data flow.
 |                      |         | each pair into one signed 16-bit   |                  |
 |                      |         | bin per channel.                   |                  |
 +----------------------+---------+------------------------------------+------------------+
-| ``dtsp_sequencer``   | top     | Shot timing, ``laser_trig`` and    | ungated          |
-|                      |         | ``laser_code``, bin windows,       |                  |
-|                      |         | phases and region enables.         |                  |
+| ``dtsp_sequencer``   | top     | Shot timing, ``laser_trig`` and    | local gate for   |
+|                      |         | ``laser_code``, bin windows,       | the counters,    |
+|                      |         | phases and region enables.         | ungated for the  |
+|                      |         |                                    | region enables,  |
+|                      |         |                                    | stall flag and   |
+|                      |         |                                    | laser flops      |
 +----------------------+---------+------------------------------------+------------------+
 | ``dtsp_accumulator`` | slice   | Read-modify-write of 32-bit bins   | slice region     |
 |                      |         | in four banks, read and clear      |                  |
 |                      |         | during decode.                     |                  |
 +----------------------+---------+------------------------------------+------------------+
-| ``dtsp_golay_corr``  | slice   | N add-subtract stages with delay   | slice region     |
-|                      |         | lines of L/2 down to 1 words (N =  |                  |
+| ``dtsp_golay_corr``  | slice   | N add-subtract stages with delay   | local gate below |
+|                      |         | lines of L/2 down to 1 words (N =  | the slice region |
 |                      |         | log2 L).                           |                  |
 +----------------------+---------+------------------------------------+------------------+
 | ``dtsp_solve``       | top     | Channel sums, log ratio,           | solve region     |
@@ -735,41 +738,89 @@ the first bin of a shot of its code until at least 12 cycles after that shot's
 last bin. During decode all five enables are on from at least 2 cycles before
 ``dec_start`` until the profile's last word is written into the FIFO, except
 for stall cycles. The solve enable is also held on while an offset access is
-pending. The bin transport flops run on the ungated clock, and a slice reads
-them only in its enabled cycles.
+pending. A slice reads the bin transport flops in the channels only in its
+enabled cycles.
 
 Local gates (ordinary ``dtsp_clock_gate`` instances) stop the conditioner
 outside the bin windows and the register file while no request is pending.
 From release 2.1 three more stop units that a phase leaves idle (section 16):
-the correlator of each slice outside its decode pass, the sequencer's counters
-in the idle phase and the bin transport between bins. Only the sequencer's
-region enables and stall flag, the laser flops, the synchronizers, the FIFO
-read-pointer synchronizer and the sticky status bits run on the ungated clock.
+the correlator of each slice outside its decode pass (``u_pass_gate``, below
+the slice's regional gate), the sequencer's counters in the idle phase
+(``u_count_gate``) and the bin transport, which is clocked only for each bin
+and for the edge after the last one (``u_transport_gate``). The 44 flops
+listed below run on the ungated clock, and no other core flop does.
+
++----------------------------------------------------+-------+
+| Ungated flops                                      | Flops |
++====================================================+=======+
+| sequencer: region enables (``slice_flop``,         | 8     |
+| ``solve_flop``), ``stall_n``, ``laser_trig`` and   |       |
+| ``laser_code``                                     |       |
++----------------------------------------------------+-------+
+| host output: stall flag and profile events         | 8     |
++----------------------------------------------------+-------+
+| register file: sticky status bits                  | 5     |
++----------------------------------------------------+-------+
+| FIFO read-pointer synchronizer                     | 15    |
++----------------------------------------------------+-------+
+| core reset synchronizer, host and ring reset       | 8     |
+| synchronizers into ``clk_core``, ring request      |       |
+| synchronizer                                       |       |
++----------------------------------------------------+-------+
 
 11.2 Flop shares
 ----------------
 
-The core flops are shared out as below (estimate, from about 17,200 core flops).
+A core flop is a flop clocked by ``clk_core``. It counts with the first
+regional gate on its clock path from the ``clk_core`` port, so a flop behind a
+local gate below a regional gate counts with the regional gate, and
+``make gated-flops`` lists that local gate on a line of its own. A flop behind a local gate that the trunk clocks
+directly counts with that local gate, and a flop with no gate on its clock
+path counts as ungated. The copies that the trunk stage makes of a gate count
+as that gate. Flops on ``clk_host`` and ``clk_ring`` and spare flops with
+their clock tied off are not core flops.
 
-+--------------------------------------+----------------+--------------+
-| Group                                | Flops          | Share        |
-+======================================+================+==============+
-| slices, behind ``u_region_gate``     | 14,000         | 81%          |
-+--------------------------------------+----------------+--------------+
-| solve region, behind                 | 2,300          | 13%          |
-| ``u_solve_gate``                     |                |              |
-+--------------------------------------+----------------+--------------+
-| conditioner and register file, local | 500            | 3%           |
-| gates                                |                |              |
-+--------------------------------------+----------------+--------------+
-| ungated                              | 400            | 2%           |
-+--------------------------------------+----------------+--------------+
+The core flops of release 2.1 are shared out as below (run r27,
+``make gated-flops`` on the final netlists).
 
-About 95% of the core flops sit behind a regional gate, against the target of
-85%. The ungated flops stay well inside their budget of about 1,000 (6%), which
-the idle power target sets. With all regions gated off, only those flops and the
-trunk are clocked, while a shot clocks two slices, the conditioner and the
-ungated flops.
++--------------------------------------------------+----------------+--------------+
+| Group                                            | Flops          | Share        |
++==================================================+================+==============+
+| slices, behind ``u_region_gate`` (4 x 3,200)     | 12,800         | 83.7%        |
++--------------------------------------------------+----------------+--------------+
+| of these, also behind the correlators'           | 9,892          | 64.7%        |
+| ``u_pass_gate`` (4 x 2,473)                      |                |              |
++--------------------------------------------------+----------------+--------------+
+| solve region, behind ``u_solve_gate``            | 1,735          | 11.3%        |
++--------------------------------------------------+----------------+--------------+
+| conditioner, local gate                          | 163            | 1.1%         |
++--------------------------------------------------+----------------+--------------+
+| register file, local gate                        | 359            | 2.3%         |
++--------------------------------------------------+----------------+--------------+
+| sequencer counters, local gate                   | 111            | 0.7%         |
++--------------------------------------------------+----------------+--------------+
+| bin transport, local gate                        | 85             | 0.6%         |
++--------------------------------------------------+----------------+--------------+
+| ungated (section 11.1)                           | 44             | 0.3%         |
++--------------------------------------------------+----------------+--------------+
+| all core flops                                   | 15,297         | 100%         |
++--------------------------------------------------+----------------+--------------+
+
+In all 14,535 of the 15,297 core flops (95.0%) sit behind the five regional
+gates, against the target of 85%, and 9,892 of them are also behind the
+correlators' pass gates. Another 718 sit behind the four local gates beside
+the regional ones, and 44 are ungated, well inside the budget of about 1,000
+(6%) that the idle power target sets. The 270 flops on ``clk_host`` and
+``clk_ring`` and the 86 unused spare flops stay out of the count.
+
+With all regions gated off in the idle phase, the trunk, the top's
+free-running trees and the ungated flops are clocked, and the register file
+only while it serves a request. A shot clocks the two slices of its code
+without their correlators (727 flops each), the conditioner in the bin window,
+the bin transport for each bin and for the edge after the last one, the
+sequencer's counters and the ungated flops. Decode clocks the four slices with
+their correlators, the solve region, the sequencer's counters and the ungated
+flops.
 
 11.3 Trunk
 ----------
@@ -864,50 +915,87 @@ added from release 2.0 after the first 10 ns layout (run r21) had 9 loads on
 ``trunk_hop_0``. The layout of release 2.0 (run r22) needs no branch buffer.
 The clock trees below the taps are built by the
 tree builder, then each tap gets pads until its group's mean arrival meets the
-slice sinks' mean arrival. A local or regional gate whose flops lie in more
-than one region gets a copy in each with the same enable and test enable. With
-the correlation capture flops in the top region, only the solve gate and the
-conditioner's gate have a copy (``_region_top``). No gated tree runs the
-length of the strip.
+slice sinks' mean arrival. On the layout of release 2.1 the 12 taps carry 21
+delay cells and 54 ``sg13g2_buf_1`` as pads (section 16.3), and the branches
+of slices 0 to 2 carry 6, 4 and 1 ``trunk_pad_*`` buffers.
 
-The arrivals reached after routing on the layout of release 1.1, on sign-off's
-parasitics (run r17, ``make trunk-report``), are given below. Section 15.3
-gives those of release 2.0.
+A local or regional gate whose flops lie in more than one region gets a copy
+in each, with the same enable and test enable, so that no gated tree runs the
+length of the strip. The trunk stage counts a cell up to 20 um west of a
+channel with that channel. The gates with copies on the layout of release 2.1
+(run r27) are listed below with the flops of each cell.
 
-+--------------------------------------------+----------------+----------------+
-| Figure                                     | Slow corner    | Fast corner    |
-+============================================+================+================+
-| slice entries 0 to 3 (ns)                  | 1.569, 1.453,  | 0.719, 0.701,  |
-|                                            | 1.488, 1.553   | 0.752, 0.819   |
-+--------------------------------------------+----------------+----------------+
-| spread of the four entries (ns), limit 0.3 | 0.115          | 0.118          |
-+--------------------------------------------+----------------+----------------+
-| slice sinks, insertion (ns)                | 2.601 to 2.716 | 1.219 to 1.337 |
-+--------------------------------------------+----------------+----------------+
-| skew within a slice (ns)                   | 0.056          | 0.034          |
-+--------------------------------------------+----------------+----------------+
-| solve region and other top sinks,          | 2.555, 2.700   | 1.151, 1.270   |
-| insertion (ns)                             |                |                |
-+--------------------------------------------+----------------+----------------+
-| insertion delay, port to any core sink     | 2.716          | 1.337          |
-| (ns), limit 5.1                            |                |                |
-+--------------------------------------------+----------------+----------------+
-| skew over all core sinks (ns), limit 0.7   | 0.217          | 0.243          |
-+--------------------------------------------+----------------+----------------+
++----------------------------+-----------------------------------+----------------+-------+
+| Gate                       | Cell                              | Region         | Flops |
++============================+===================================+================+=======+
+| ``u_solve_gate``           | ``u_cell``                        | top region     | 1,600 |
+|                            +-----------------------------------+----------------+-------+
+|                            | ``u_cell_region_0``               | channel 0      | 135   |
++----------------------------+-----------------------------------+----------------+-------+
+| ``u_conditioner.u_gate``   | ``u_cell``                        | channel 0      | 24    |
+|                            +-----------------------------------+----------------+-------+
+|                            | ``u_cell_region_top``             | top region     | 139   |
++----------------------------+-----------------------------------+----------------+-------+
+| ``u_transport_gate``       | ``u_cell``                        | channel 0      | 22    |
+|                            +-----------------------------------+----------------+-------+
+|                            | ``u_cell_region_1`` to            | channels 1, 2  | 21    |
+|                            | ``u_cell_region_3``               | and 3          | each  |
++----------------------------+-----------------------------------+----------------+-------+
 
-The insertion delay is about 0.9 ns below the estimate of section 11.3, since
-the slice tree takes less than planned and the regional gate stands at the
-slice pin. The laser flops see their clock at 2.405 ns at the slow corner
-(section 13).
+The transport gate's cell in channel 0 also clocks the flop that keeps the
+gate open for the edge after the last bin. The enable of each copy crosses the
+strip to its channel, and the copy in channel 3 has the tightest enable path
+of the block (below).
 
-Every enable path from the sequencer through its gate to a regional gate
-closes in one cycle. The tightest setup is 5.957 ns to the enable of
-``u_slice_3`` at the slow corner, through six cells (the sequencer's AND gate,
-four channel repeaters and the slice's input buffer), and the tightest hold is
-0.692 ns at the fast corner, to the gate of ``u_slice_0``. The far slice's gate
-clock arrives 1.25 ns before the sequencer flop's clock at the slow corner, and
-that early clock takes no more than the 1.43 ns of the slowest case (the solve
-gate's copy) from any enable path's cycle.
+The arrivals reached after routing, on sign-off's parasitics, are given below
+for the layout of release 1.1 (run r17, ``make trunk-report``) and for that of
+release 2.1 (run r27, ``make trunk-report GRADE=100mhz``). Section 15.3 gives
+those of release 2.0. The tree is the same at both grades, and so are these
+figures.
+
++--------------------------------------------+----------------+----------------+----------------+----------------+
+| Figure                                     | r17, slow      | r17, fast      | r27, slow      | r27, fast      |
++============================================+================+================+================+================+
+| slice entries 0 to 3 (ns)                  | 1.569, 1.453,  | 0.719, 0.701,  | 1.552, 1.548,  | 0.703, 0.735,  |
+|                                            | 1.488, 1.553   | 0.752, 0.819   | 1.421, 1.488   | 0.711, 0.781   |
++--------------------------------------------+----------------+----------------+----------------+----------------+
+| spread of the four entries (ns), limit 0.3 | 0.115          | 0.118          | 0.131          | 0.077          |
++--------------------------------------------+----------------+----------------+----------------+----------------+
+| slice sinks, insertion (ns)                | 2.601 to 2.716 | 1.219 to 1.337 | 2.928 to 3.162 | 1.320 to 1.450 |
++--------------------------------------------+----------------+----------------+----------------+----------------+
+| skew within a slice (ns)                   | 0.056          | 0.034          | 0.103          | 0.052          |
++--------------------------------------------+----------------+----------------+----------------+----------------+
+| solve region and other top sinks,          | 2.555, 2.700   | 1.151, 1.270   | 3.063, 3.139   | 1.317, 1.476   |
+| insertion (ns)                             |                |                |                |                |
++--------------------------------------------+----------------+----------------+----------------+----------------+
+| insertion delay, port to any core sink     | 2.716          | 1.337          | 3.162          | 1.476          |
+| (ns), limit 5.1                            |                |                |                |                |
++--------------------------------------------+----------------+----------------+----------------+----------------+
+| skew over all core sinks (ns), limit 0.7   | 0.217          | 0.243          | 0.245          | 0.213          |
++--------------------------------------------+----------------+----------------+----------------+----------------+
+
+On release 1.1 the insertion delay was about 0.9 ns below the estimate of
+section 11.3, since the slice tree takes less than planned and the regional
+gate stands at the slice pin. Release 2.1 puts the correlator's pass gate
+above 2,473 flops of each slice and balances the rest of the slice tree to it,
+and the top's taps are padded up to the later slice sinks. Its insertion delay
+is therefore 0.42 ns longer than that of release 2.0 (2.740 ns, run r24), and
+still about 0.4 ns below the estimate (section 16.4). The laser flops see their
+clock at 2.405 ns at the slow corner on r17 and at 3.037 ns on r27 (section
+13).
+
+Every enable path from the sequencer through its gate to a regional gate, and
+every enable of a local gate, closes in one cycle. On release 2.1 at 100 MHz
+(run r27) the tightest setup is +3.095 ns at the slow corner, to the copy of
+the transport gate in channel 3 (``u_transport_gate.u_cell_region_3``). The
+tightest regional enable is the far one, +4.317 ns to ``u_slice_3``, through
+eight cells (the enable's NOR gate, two inverters, four channel repeaters and
+the slice's input buffer). The tightest hold is +0.434 ns at the fast corner,
+to the sequencer's count gate, and +0.583 ns among the regional gates, to the
+solve gate's copy in channel 0. The far slice's gate clock arrives 1.716 ns
+before the clock of the flop that launches its enable at the slow corner (1.655
+to 1.775 ns over the four slices). On release 1.1 at 85 MHz (run r17) the far
+enable had +5.957 ns through six cells, and the tightest hold was +0.692 ns.
 
 
 
@@ -1356,8 +1444,12 @@ derived in section 15.3.
 +--------------------------+--------------------------+--------------------------+--------------------------+
 | ADC port to bank write   | 8 cycles, 10 at most     | 8 cycles, 10 at most     | planned stages           |
 +--------------------------+--------------------------+--------------------------+--------------------------+
-| far enable path          | one cycle, about 6 ns of | one cycle, +4.708 ns     | estimate, measured at    |
-|                          | slack                    | (run r24)                | 100 MHz                  |
+| far enable path          | one cycle, about 6 ns of | one cycle, +4.317 ns     | estimate, measured at    |
+|                          | slack                    | (run r27)                | 100 MHz                  |
++--------------------------+--------------------------+--------------------------+--------------------------+
+| tightest enable path     | one cycle                | one cycle, +3.095 ns     | measured at 100 MHz, the |
+|                          |                          | (run r27)                | transport gate's copy in |
+|                          |                          |                          | channel 3                |
 +--------------------------+--------------------------+--------------------------+--------------------------+
 | profile latency          | about 16,500 cycles,     | about 16,500 cycles,     | estimate, measured by    |
 |                          | 17,000 at most           | 17,000 at most           | the workload run         |
@@ -1382,7 +1474,7 @@ derived in section 15.3.
 | cells                    | slice 14,000, top        | slice 14,000, top        | estimate                 |
 |                          | 15,000, block 71,000     | 15,000, block 71,000     |                          |
 +--------------------------+--------------------------+--------------------------+--------------------------+
-| ungated core flops       | about 1,000 at most      | about 1,000 at most      | about 400, estimate      |
+| ungated core flops       | about 1,000 at most      | about 1,000 at most      | 44 (run r27)             |
 +--------------------------+--------------------------+--------------------------+--------------------------+
 | idle standard-cell power | 15% of acquisition power | 15% of acquisition power | measured on the routed   |
 |                          | at most                  | at 100 MHz at most       | netlist                  |
@@ -1410,9 +1502,15 @@ earlier than the launch. The data arrives at about ``(3.6 + 0.45 + 0.25 + 2.0)
 x 1.05 = 6.6 ns``. It is required by ``11.764 + 0.95 x 1.9 - 0.353 - 0.2 =
 13.0 ns`` at 85 MHz, which leaves about 6 ns, and by
 ``10.0 + 0.95 x 1.9 - 0.30 - 0.2 = 11.3 ns`` at 100 MHz, which leaves about
-4.7 ns (estimates). The layout of release 2.0 has +4.708 ns at 100 MHz and
-+6.420 ns at 85 MHz, to the gate of ``u_slice_2``, and every enable holds by
-at least +0.606 ns (run r24, trunk report).
+4.7 ns (estimates). The layout of release 2.0 had +4.708 ns at 100 MHz and
++6.420 ns at 85 MHz, to the gate of ``u_slice_2`` (run r24, trunk report).
+
+Tightest enable path. From release 2.1 the local gates' enables are timed as
+well, and the tightest enable is no longer a regional one. On the layout of
+release 2.1 at 100 MHz (run r27, trunk report) the copy of the transport gate
+in channel 3 has +3.095 ns of setup at the slow corner and the far regional
+enable, to ``u_slice_3``, has +4.317 ns. Every enable, regional or local,
+holds by at least +0.434 ns at the fast corner (section 11.4).
 
 Profile latency. Section 5.2 gives about 16,500 cycles without stall at both
 grades.
@@ -1451,8 +1549,11 @@ r17), inside the first bound and 0.07 ns past the second, and the laser path
 needs more than the 0.75 ns assumed. Counted from the pin, the 100 MHz grade
 would therefore miss the laser budget. The specification counts it from the
 mean arrival, and the chip's clock block must expect the block's clock latency
-behind the pin, about 2.41 ns at the slow corner (Melfort-DTSP Integration
-Notes, section 4.1).
+behind the pin. On the layout of release 2.1 the mean arrival that sets the
+reference lies 2.856 ns behind the pin at the slow corner and 1.236 ns at the
+fast corner, and the laser flops see their clock at 3.037 ns at the slow
+corner (run r27, section 16.4, and Melfort-DTSP Integration Notes, section
+4.1).
 
 ADC inputs. The samples are valid 5.3 ns after the edge, which leaves
 ``11.764 - 5.3 - 0.353 = 6.1 ns`` at 85 MHz and ``10.0 - 5.3 - 0.30 = 4.4 ns``
@@ -1632,9 +1733,13 @@ meaning in the functional mode, since the chains are stitched by the flow.
 14.3 Timing given by the top
 ----------------------------
 
-The top drives the inputs from ungated transport flops and keeps to the rules
-below. The acquisition inputs other than ``acq_valid`` carry no meaning in a
-cycle with ``acq_valid`` low and may hold any value there.
+The top drives the acquisition inputs from the transport flops in the
+channels and keeps to the rules below. From release 2.1 the transport flops
+sit behind the transport gate, which clocks them for each bin and for the edge
+after the last one, so ``acq_valid`` is low between shots and the other
+acquisition inputs hold their last value. The acquisition inputs other than
+``acq_valid`` carry no meaning in a cycle with ``acq_valid`` low and may hold
+any value there.
 
 +--------------------+--------------------------------------------------------------+
 | Item               | Rule                                                         |
@@ -2277,7 +2382,9 @@ Release 2.1 takes the block's power at 100 MHz down by at least 10% at both
 levels, to at most 9.60 mW for the slice and 44.60 mW for the top on the
 sign-off workload (release 2.0: 10.669 and 49.64 mW), with the function, cycle
 counts, outline, pins, both grades and every timing target of release 2.0
-kept.
+kept. The pass gates and the padded taps make the clock latency behind the
+``clk_core`` pin about 0.4 ns longer at the slow corner, so the chip's clock
+block must be set again for this release (section 16.4).
 
 16.1 Breakdown
 --------------
@@ -2325,8 +2432,8 @@ their reset state.
 +---------------------------------+------------------------------------------+-------+
 | ``u_sequencer.u_count_gate``    | on START and outside the idle phase      | 111   |
 +---------------------------------+------------------------------------------+-------+
-| ``u_transport_gate``, copied    | for each bin and the edge after the last | 85    |
-| into each channel               | one                                      |       |
+| ``u_transport_gate``, with a    | for each bin and the edge after the last | 85    |
+| copy in channels 1, 2 and 3     | one                                      |       |
 +---------------------------------+------------------------------------------+-------+
 
 Between passes every register of the correlator holds zero, which is also what
@@ -2335,8 +2442,9 @@ An assertion in the correlator checks that a stopped correlator sees no input
 and drives zero. The sequencer's stopped registers hold the idle phase, and the
 transport's hold a bin that no slice takes without ``acq_valid``. A gate that
 opens one edge late fails the locked bench's own checks (``make
-gate-wake-late``). The 85% share still counts every flop behind a regional
-gate, a local gate below it included (section 11.2).
+gate-wake-late``). A flop behind a local gate below a regional gate counts
+with the regional gate in the 85% share (section 11.2), so the pass gates leave
+the share at 95.0% (run r27).
 
 16.3 Idle share
 ---------------
@@ -2362,6 +2470,82 @@ trees are built from ``buf_2`` to ``buf_8``. The steps on the placed layout
 +----------------------------------------+-----------+-----------------+--------+
 | and the top's trees up to ``buf_8``    | 1.431     | 11.350          | 12.6%  |
 +----------------------------------------+-----------+-----------------+--------+
+
+On the routed layout with sign-off's parasitics (run r27, ``make idle-power``
+at both grades) the idle share is 12.9% at 100 MHz (1.412 of 10.950 mW) and
+13.3% at 85 MHz (1.252 of 9.400 mW), against 11.2% and 11.5% on release 2.0.
+Both meet the target of 15%, but with little to spare. At 85 MHz about 0.16 mW
+more idle power, or 11% (1.05 mW) less acquisition power, takes the share
+past 15%. Any later saving in acquisition power must therefore take idle power
+down with it, and a cut in the slice trees, which draw about 2.8 mW in a shot
+at 100 MHz, can break the target on its own.
+
+16.4 Clock latency
+------------------
+
+The pass gate adds a gate level above 2,473 flops of each slice, the rest of
+the slice tree is balanced to it, and the top's taps are padded up to the later
+slice sinks. The clock latency behind the ``clk_core`` pin therefore grows,
+while every trunk target still holds. The figures of the trunk report on
+sign-off's parasitics are given below for release 2.0 (run r24) and release
+2.1 (run r27, ``make trunk-report GRADE=100mhz``). The tree is the same at
+both grades, and so are these figures.
+
++----------------------------------------+----------------+----------------+----------------+----------------+
+| Figure                                 | r24, slow      | r27, slow      | r24, fast      | r27, fast      |
++========================================+================+================+================+================+
+| core registers, arrival after the pin  | 2.498 to 2.740 | 2.917 to 3.162 | 1.082 to 1.320 | 1.263 to 1.476 |
+| (ns)                                   |                |                |                |                |
++----------------------------------------+----------------+----------------+----------------+----------------+
+| mean late arrival over the top's       | 2.642          | 3.023          | 1.179          | 1.312          |
+| registers (ns)                         |                |                |                |                |
++----------------------------------------+----------------+----------------+----------------+----------------+
+| mean arrival over the top's registers, | 2.494          | 2.856          | 1.109          | 1.236          |
+| midway between early and late (ns)     |                |                |                |                |
++----------------------------------------+----------------+----------------+----------------+----------------+
+| insertion delay, port to any core sink | 2.740          | 3.162          | 1.320          | 1.476          |
+| (ns), limit 5.1                        |                |                |                |                |
++----------------------------------------+----------------+----------------+----------------+----------------+
+| skew over all core sinks (ns), limit   | 0.242          | 0.245          | 0.238          | 0.213          |
+| 0.7                                    |                |                |                |                |
++----------------------------------------+----------------+----------------+----------------+----------------+
+| spread of the slice entries (ns),      | 0.116          | 0.131          | 0.116          | 0.077          |
+| limit 0.3                              |                |                |                |                |
++----------------------------------------+----------------+----------------+----------------+----------------+
+
+Both means are taken over the top's 2,496 (r24) and 2,497 (r27) ``clk_core``
+registers, without the slices, the macros and the clock gates, with the
+derates of the constraints. The port budgets count from the register nearest
+the second mean at every corner (section 13), which is the clock arrival that
+the top's sign-off reports. It moves 0.362 ns later at the slow corner and
+0.127 ns later at the fast corner, and the mean late arrival 0.381 and
+0.133 ns. A chip clock block set for release 2.0 would therefore leave the ADC
+words about 0.27 ns of hold against the reference at the fast corner instead
+of 0.4 ns, and the laser outputs would reach their pins 0.36 to 0.38 ns later
+at the slow corner. The chip's clock block must be set again for release 2.1
+(Melfort-DTSP Integration Notes, section 4.1).
+
+Inside the block every timing target still holds. Flat timing across both
+levels at 100 MHz on r27 (``make flat-timing GRADE=100mhz``) has no negative
+slack, with the worst figures below.
+
++------------+--------------+----------------+----------------+
+| Mode       | Corner       | Setup (ns)     | Hold (ns)      |
++============+==============+================+================+
+| ``func``   | slow         | +1.010         | +0.205         |
++------------+--------------+----------------+----------------+
+| ``func``   | fast         | +2.495         | +0.039         |
++------------+--------------+----------------+----------------+
+| ``shift``  | slow         | +20.202        | +0.239         |
++------------+--------------+----------------+----------------+
+| ``shift``  | fast         | +22.066        | +0.086         |
++------------+--------------+----------------+----------------+
+
+The worst functional setup lies in a correlator stage of ``u_slice_0`` and the
+worst hold at a bank input of ``u_slice_3`` (``A_DIN[28]`` of ``u_bank_0``).
+Release 2.0 had +1.088 ns of setup and +0.010 ns of hold in the functional
+mode (run r24). Flat timing and the enable paths at 85 MHz were not run on
+r27.
 
 17 Changes
 ==========
