@@ -435,7 +435,7 @@ The items that remain open are listed below.
 | Metastability, unknown values          | unreachable      | Zero-delay two-state simulation. Gate-level    |
 |                                        |                  | runs of the sign-off start from random states. |
 |                                        |                  | A missing synchronizer stage shows only here   |
-|                                        |                  | (mutant 11, section 6.4).                      |
+|                                        |                  | (top mutant 12, section 6.4).                  |
 +----------------------------------------+------------------+------------------------------------------------+
 | Clock periods other than the four      | real gap         | Each further pair is a further run, and the    |
 | pairs of section 6.3                   |                  | bench has twelve runs at most. At 10.0 ns the  |
@@ -569,15 +569,64 @@ and ring runs, within the 16 cycles of the Melfort-DTSP Interface, section 5.3.
 6.4 Surviving mutants
 ---------------------
 
-The whole sign-off runs of release 2.0 at 100 MHz left two mutants of the top
-alive (4 and 11) and nine of the slice (section 8.5). The sign-off draws anew
-for each release, so the numbers differ from those of release 1.x. The
-changes of the earlier mutants 24 and 105 are now mutants 26 and 106, and the
-earlier mutant 12, which held one bank's ``A_REN`` high, is now mutant 13 and
-also loads that bank's settle flop. Mutants 96, 98, 4 and 11 keep their
-numbers. Two checks answer the survivors. A timed SRAM model shows the
-mutants that capture the read data too early, and the equivalence checker
-compares each of the others with the unchanged RTL.
+The sign-off runs of release 2.1 at 100 MHz left three mutants of the top
+alive (5, 6 and 12) and ten of the slice (section 8.5). The sign-off draws its
+mutants from the RTL of each release, and the local clock gates of release 2.1
+changed that RTL, so the numbers differ from those of release 2.0 in run r24's
+record. The mutants of the two releases are matched by their change (file,
+expression and kind of fault) and not by number or line. The accumulator's
+lines are unchanged, and the sequencer's group counter moved from line 195 to
+line 218. Both levels have a mutant 12, so a mutant of the top is always named
+as such below, and a bare number is a mutant of the slice. The match is given
+in the table below.
+
++-------------+-------------+------------------------------------------------------+
+| Release 2.0 | Release 2.1 | Change                                               |
++=============+=============+======================================================+
+| slice 12    | slice 12    | ``read_landing`` of bank 1 inverted                  |
++-------------+-------------+------------------------------------------------------+
+| slice 13    | slice 14    | ``bank_read_enable`` of ``u_bank_3`` stuck at 1      |
++-------------+-------------+------------------------------------------------------+
+| slice 14    | slice 15    | ``read_settling`` of bank 0 stuck at 1               |
++-------------+-------------+------------------------------------------------------+
+| slice 26    | slice 26    | ``~scan_en`` stuck at 1 in ``u_bank_1``'s            |
+|             |             | ``macro_enable``                                     |
++-------------+-------------+------------------------------------------------------+
+| slice 96    | slice 97    | ``!read_wraps`` stuck at 0 in ``read_request``       |
++-------------+-------------+------------------------------------------------------+
+| slice 98    | slice 99    | ``!stream_odd`` stuck at 1 in ``read_request``       |
++-------------+-------------+------------------------------------------------------+
+| slice 102   | slice 103   | ``read_settling`` of bank 3 inverted                 |
++-------------+-------------+------------------------------------------------------+
+| slice 106   | slice 108   | ``macro_enable`` of ``u_bank_3`` stuck at 1          |
++-------------+-------------+------------------------------------------------------+
+| slice 109   | not drawn   | ``read_settling`` of bank 1 inverted                 |
++-------------+-------------+------------------------------------------------------+
+| none        | slice 94    | ``stage_valid == '0`` stuck at 0 in the correlator's |
+|             |             | ``drained``                                          |
++-------------+-------------+------------------------------------------------------+
+| none        | slice 104   | ``!trace_valid`` stuck at 0 in the correlator's      |
+|             |             | ``drained``                                          |
++-------------+-------------+------------------------------------------------------+
+| top 4       | top 5       | bit 8 of ``group_index + 13'd1`` stuck at 0 in the   |
+|             |             | sequencer, at line 195 in release 2.0 and line 218   |
+|             |             | in release 2.1                                       |
++-------------+-------------+------------------------------------------------------+
+| top 11      | top 12      | ``release_first`` of ``u_host_reset`` never reset    |
++-------------+-------------+------------------------------------------------------+
+| none        | top 6       | ``pass_active`` stuck at 1 at the pass gate of       |
+|             |             | ``u_slice_2``                                        |
++-------------+-------------+------------------------------------------------------+
+
+Every survivor of release 2.0 but one is drawn again with the same change and
+survives again. Release 2.0's mutant 109 of the slice is not in release 2.1's
+draw, and its change stays in the timed list under the name ``settling_1``.
+Mutants 94 and 104 of the slice and mutant 6 of the top are new and come from
+the local gates. Four checks outside the sign-off answer the survivors. A timed
+SRAM model shows the mutants that capture the read data too early, the
+equivalence checker compares the others with the unchanged RTL, the groups run
+reaches the top's group counter, and a checker of the local gated clocks shows
+a gate that stays open.
 
 The kit's behavioural model of the macro drives ``A_DOUT`` at the read edge
 itself, so a simulation with it cannot tell a capture at the first edge after
@@ -598,50 +647,51 @@ this model on the RTL, and then on each mutant of
 ``tests/cases/read_paths/timed_mutants.tsv``, applied by sed to a copy of the
 RTL. A mutant counts as killed when a run ends with ``BENCH FAIL``, and as
 surviving when every run passes. Any other ending, or an outcome other than
-the listed one, fails the target. The RTL passes all seven runs, and the whole
-target takes about a minute. The outcomes are given below, together with
-the same mutated copies run by hand with the kit's model.
+the listed one, fails the target. The unchanged RTL of release 2.1 passes all
+seven runs, and the whole target took 65 s. The outcomes are given below,
+together with the same mutated copies run by hand with the kit's model.
 
-+--------+----------+----------------------------------+---------------------+---------------------+
-| Mutant | Draw     | Change                           | Timed model         | Kit's model         |
-+========+==========+==================================+=====================+=====================+
-| 12     | all      | ``read_landing`` of bank 1       | killed, 7 of 7 runs | passes              |
-|        |          | inverted                         | fail                |                     |
-+--------+----------+----------------------------------+---------------------+---------------------+
-| 102    | control  | ``read_settling`` of bank 3      | killed, 7 of 7 runs | passes              |
-|        |          | inverted                         | fail                |                     |
-+--------+----------+----------------------------------+---------------------+---------------------+
-| 109    | control  | ``read_settling`` of bank 1      | killed, 7 of 7 runs | passes              |
-|        |          | inverted                         | fail                |                     |
-+--------+----------+----------------------------------+---------------------+---------------------+
-| 98     | control  | ``read_request`` on odd bins too | killed, 7 of 7 runs | bench passes, the   |
-|        |          |                                  | fail                | RTL's assertion     |
-|        |          |                                  |                     | fails               |
-+--------+----------+----------------------------------+---------------------+---------------------+
-| 14     | all      | ``read_settling`` of bank 0      | survives            | passes              |
-|        |          | stuck at 1                       |                     |                     |
-+--------+----------+----------------------------------+---------------------+---------------------+
-| 13     | all      | ``bank_read_enable`` of          | survives            | passes              |
-|        |          | ``u_bank_3`` stuck at 1          |                     |                     |
-+--------+----------+----------------------------------+---------------------+---------------------+
-| 96     | control  | ``read_request`` not held off in | survives            | not run             |
-|        |          | a first shot                     |                     |                     |
-+--------+----------+----------------------------------+---------------------+---------------------+
-| 106    | control  | ``macro_enable`` of ``u_bank_3`` | survives            | not run             |
-|        |          | stuck at 1                       |                     |                     |
-+--------+----------+----------------------------------+---------------------+---------------------+
++----------------+---------+--------------------------------+---------------------+---------------------+
+| Mutant         | Draw    | Change                         | Timed model         | Kit's model         |
++================+=========+================================+=====================+=====================+
+| 12             | all     | ``read_landing`` of bank 1     | killed, 7 of 7 runs | passes              |
+|                |         | inverted                       | fail                |                     |
++----------------+---------+--------------------------------+---------------------+---------------------+
+| 103            | control | ``read_settling`` of bank 3    | killed, 7 of 7 runs | passes              |
+|                |         | inverted                       | fail                |                     |
++----------------+---------+--------------------------------+---------------------+---------------------+
+| ``settling_1`` | none    | ``read_settling`` of bank 1    | killed, 7 of 7 runs | passes              |
+|                |         | inverted, release 2.0's mutant | fail                |                     |
+|                |         | 109                            |                     |                     |
++----------------+---------+--------------------------------+---------------------+---------------------+
+| 99             | control | ``read_request`` on odd bins   | killed, 7 of 7 runs | bench passes, the   |
+|                |         | too                            | fail                | RTL's assertion     |
+|                |         |                                |                     | fails               |
++----------------+---------+--------------------------------+---------------------+---------------------+
+| 15             | all     | ``read_settling`` of bank 0    | survives            | passes              |
+|                |         | stuck at 1                     |                     |                     |
++----------------+---------+--------------------------------+---------------------+---------------------+
+| 14             | all     | ``bank_read_enable`` of        | survives            | passes              |
+|                |         | ``u_bank_3`` stuck at 1        |                     |                     |
++----------------+---------+--------------------------------+---------------------+---------------------+
+| 97             | control | ``read_request`` not held off  | survives            | passes              |
+|                |         | in a first shot                |                     |                     |
++----------------+---------+--------------------------------+---------------------+---------------------+
+| 108            | control | ``macro_enable`` of            | survives            | passes              |
+|                |         | ``u_bank_3`` stuck at 1        |                     |                     |
++----------------+---------+--------------------------------+---------------------+---------------------+
 
-In mutants 12, 102 and 109 the capture flop of the bank loads at every edge
-except the landing edge, so it takes the unknown output at the first edge
-after the read and keeps it through both bins of the word. Every run then
-reports wrong outputs (the workload's first is ``output 10 is 0, expected
--8077``). In mutant 98 the odd bin repeats each read one edge later, so the
-output is unknown again at the landing edge. The kit's model returns the same
-word at once, so there only the RTL's assertion that a bank takes no access in
-the cycle after a read fails, and the sign-off's mutants are applied to the
-logic that synthesis reads, without that assertion. The timed runs are
-outside the sign-off's bench, so the sign-off still counts these four as
-survivors.
+In mutants 12 and 103 and in ``settling_1`` the capture flop of the bank loads
+at every edge except the landing edge, so it takes the unknown output at the
+first edge after the read and keeps it through both bins of the word. Every run
+then reports wrong outputs (the first of mutant 12 in the workload run is
+``output 10 is 0, expected -2153``). In mutant 99 the odd bin repeats each read
+one edge later, so the output is unknown again at the landing edge. The kit's
+model returns the same word at once, so there only the RTL's assertion that a
+bank takes no access in the cycle after a read fails, 32,770 times in the
+workload run. The sign-off's mutants are applied to the logic that synthesis
+reads, without that assertion. The timed runs are outside the sign-off's
+bench, so the sign-off still counts mutants 12, 99 and 103 as survivors.
 
 The compare is set up as given below.
 
@@ -679,85 +729,92 @@ The compare is set up as given below.
 expression or a patch together with the verdict that it must give, and fails
 when a verdict differs from the list. The unchanged RTL is first proved
 against its own reference at each unit, so that a difference comes from the
-mutant alone. Release 2.0's read multicycle names the macro instances, which
-a model unit flattens, and synthesis of the model units stops on that
-constraint. The model units were therefore synthesized with the slice clock
-alone (``SLICE_SDC=tests/cases/mutants/model_clock.sdc``), and the other units
-with the grade's constraints, one compare at a time. The model units took
-69 s and the other units 19 minutes. The verdicts are given
-below with the first point at which the two designs differ and the frame of
-the checker's trace in which they do. Each time is the checker's wall time,
-and synthesis added about 1 s at the slice and 7 s at the top.
+mutant alone. The read multicycle of release 2.0 names the macro instances,
+which a model unit flattens, and synthesis of the model units stops on that
+constraint. The model units are therefore synthesized with the slice clock
+alone (``tests/cases/mutants/model_clock.sdc``), and the other units with the
+grade's constraints. On release 2.1's RTL the target ran two compares side by
+side with 2 threads each (``CHECK_THREADS=2 SYNTH_THREADS=2``) and passed in
+10 minutes. The verdicts are given below with the first point at which the
+two designs differ and the frame of the checker's trace in which they do. Each
+time is the checker's wall time, and synthesis added about 1.5 s at the slice
+and 10 s at the top.
 
 +--------+--------------+-------------+----------------------------------------+----------+
 | Mutant | Unit         | Verdict     | First difference                       | Time (s) |
 +========+==============+=============+========================================+==========+
-| 4      | top          | undecided   | None found. The budget ran out while   | 526      |
+| top 5  | top          | undecided   | None found. The budget ran out while   | 520      |
 |        |              |             | bit 8 of ``group_index`` was open.     |          |
 +--------+--------------+-------------+----------------------------------------+----------+
-| 11     | top          | undecided   | None found from a reset                | 549      |
+| top 12 | top          | different   | ``host_data[0]``, frame 12, from a     | 182      |
+|        |              |             | free start state                       |          |
 +--------+--------------+-------------+----------------------------------------+----------+
-| 13     | slice        | different   | ``A_REN`` of ``u_bank_3``, frame 1     | 3.9      |
+| 14     | slice        | different   | ``A_REN`` of ``u_bank_3``, frame 1     | 4.9      |
 +--------+--------------+-------------+----------------------------------------+----------+
-| 13     | slice, model | different   | Write data of the ``u_bank_3`` array,  | 19.5     |
-|        |              |             | frame 269                              |          |
+| 14     | slice, model | different   | ``corr_data[10]``, frame 69            | 20.3     |
 +--------+--------------+-------------+----------------------------------------+----------+
-| 14     | slice        | different   | ``A_DIN[55]`` of ``u_bank_0``, frame   | 3.7      |
-|        |              |             | 26                                     |          |
+| 15     | slice        | different   | ``A_DIN[63]`` of ``u_bank_0``, frame   | 6.0      |
+|        |              |             | 28                                     |          |
 +--------+--------------+-------------+----------------------------------------+----------+
-| 14     | slice, model | different   | ``corr_data[0]``, frame 56             | 12.5     |
+| 15     | slice, model | different   | ``corr_data[0]``, frame 56             | 16.3     |
 +--------+--------------+-------------+----------------------------------------+----------+
-| 26     | slice        | equivalent  |                                        | 1.3      |
+| 26     | slice        | equivalent  |                                        | 1.9      |
 +--------+--------------+-------------+----------------------------------------+----------+
-| 26     | slice, model | equivalent  |                                        | 1.5      |
+| 26     | slice, model | equivalent  |                                        | 2.4      |
 +--------+--------------+-------------+----------------------------------------+----------+
-| 96     | slice        | different   | ``A_REN`` of ``u_bank_2``, frame 4     | 2.7      |
+| 97     | slice        | different   | ``A_REN`` of ``u_bank_2``, frame 4     | 4.6      |
 +--------+--------------+-------------+----------------------------------------+----------+
-| 96     | slice, model | different   | Access of the ``u_bank_2`` array,      | 3.4      |
+| 97     | slice, model | different   | Access of the ``u_bank_2`` array,      | 5.2      |
 |        |              |             | frame 12                               |          |
 +--------+--------------+-------------+----------------------------------------+----------+
-| 98     | slice        | different   | ``A_REN`` of ``u_bank_2``, frame 6     | 2.6      |
+| 99     | slice        | different   | ``A_REN`` of ``u_bank_2``, frame 6     | 4.4      |
 +--------+--------------+-------------+----------------------------------------+----------+
-| 98     | slice, model | different   | Access of the ``u_bank_2`` array,      | 3.3      |
+| 99     | slice, model | different   | Access of the ``u_bank_2`` array,      | 5.2      |
 |        |              |             | frame 14                               |          |
 +--------+--------------+-------------+----------------------------------------+----------+
-| 106    | slice        | different   | ``A_MEN`` of ``u_bank_3``, frame 1     | 3.8      |
+| 108    | slice        | different   | ``A_MEN`` of ``u_bank_3``, frame 1     | 5.4      |
 +--------+--------------+-------------+----------------------------------------+----------+
-| 106    | slice, model | equivalent  |                                        | 17.4     |
+| 108    | slice, model | equivalent  |                                        | 21.6     |
 +--------+--------------+-------------+----------------------------------------+----------+
 
-Mutants 26 and 106. The checker proves both equal to the design in the
-functional mode, 26 at the macro pins and 106 with the macros taken as their
+Mutants 26 and 108. The checker proves both equal to the design in the
+functional mode, 26 at the macro pins and 108 with the macros taken as their
 behaviour. What remains is the shift mode, in which both read a bank that the
 design leaves idle. Section 8.5 shows that no output can carry such a read.
 
-Mutants 13, 14, 96 and 98. The checker finds each one different, and each
-difference needs an input sequence that breaks a rule of the Specification,
-section 14.3, such as a stream cut by ``acq_first`` or a change of
-``acq_init`` within a shot. No compare under those rules was run, because a
-pass of 16,384 bins lies far beyond a search from reset. Mutant 98 is killed
-by the timed runs. Mutants 13, 14 and 96 rest on the arguments of section
-8.5, and they pass the timed runs as well.
+Mutants 14, 15, 97 and 99. The checker admits any input and finds each one
+different. By the arguments of section 8.5, a difference needs an input
+sequence that breaks a rule of the Specification, section 14.3, such as a
+stream cut by ``acq_first`` or a change of ``acq_init`` within a shot, or a
+decode before the first own shot, whose bins section 14.6 leaves undefined.
+The differences at ``corr_data`` come at frames 56 and 69, long before a first
+own shot of 16,384 bins can end. No compare under those rules was run, because
+a pass of 16,384 bins lies far beyond a search from reset. Mutant 99 is killed
+by the timed runs. Mutants 14, 15 and 97 rest on the arguments of section 8.5,
+and they pass the timed runs as well.
 
-Mutant 4. The checker gives no answer. The two designs first differ after 256
-shot groups, about 17 million cycles after the START, far beyond a search from
-reset, and no relation between their registers holds, because they do differ.
-The groups run of the top testbench (``+test=groups``) sets SHOT_GROUPS to 257,
-holds the host in reset so that the decode of its random data is dropped, and
-requires 1,028 triggers and none after them. On release 2.0's RTL at 10.0 ns
-the run passes in 151 s. On the mutant it fails at cycle 17,232,814 with a
-trigger where no shot is due, the 1,029th, in 135 s, so the groups run kills
-mutant 4. The groups run is not one of the sign-off's runs, so the mutant still
-counts as a survivor there.
+Top mutant 5. The checker gives no answer. The two designs first differ after
+256 shot groups, about 17 million cycles after the START, far beyond a search
+from reset, and no relation between their registers holds, because they do
+differ. The groups run of the top testbench (``+test=groups``) sets
+SHOT_GROUPS to 257, holds the host in reset so that the decode of its random
+data is dropped, and requires 1,028 triggers and none after them. It was run
+by hand at 10.0 ns in a Verilator build of the top testbench with the kit's
+simulation models. On release 2.1's RTL it passes with 1,028 triggers in
+175 s. On the mutant it fails at cycle
+17,232,814 with a trigger where no shot is due, the 1,029th, in 151 s, so the
+groups run kills top mutant 5. The groups run is not one of the sign-off's
+runs, so the mutant still counts as a survivor there.
 
-Mutant 11. The checker gives no answer within its budget. It reports that
-the two designs differ from some power-up states and that it found no
-difference after a reset, so the verdict is undecided and nothing is proved.
-Release 1.x's compare of the same change found ``host_data[0]`` different 18
-frames into a trace from a free start state. Either way the mutant rests on
-the argument below, which compares the mutant with the design under an input
-that rises one ``clk_host`` period earlier, where the checker compares cycle
-by cycle for the same inputs. ``release_first`` drives nothing but
+Top mutant 12. The checker finds the mutant different at ``host_data[0]`` in
+frame 12 of a trace from a free start state, in 182 s with 2 threads and in
+80 s in a second run with 4 threads. Release 2.0's compare of the same change
+gave no answer within its budget, and release 1.x's found ``host_data[0]``
+different 18 frames into a trace from a free start state. The checker names
+the missing clear of ``release_first`` as the cause. It compares the two
+designs cycle by cycle for the same inputs, whereas the argument below compares
+the mutant with the design under an input that rises one ``clk_host`` period
+earlier, and the mutant rests on that argument. ``release_first`` drives nothing but
 ``release_second`` of its own synchronizer, and ``rst_host_n`` reaches the rest
 of the design only through ``u_host_reset``. While ``rst_host_n`` is low both
 hold ``release_second``, and with it the synchronized host reset, at 0. After
@@ -776,37 +833,39 @@ sequence of the mutant is thus one that the design gives for an allowed input.
 What the mutant loses is the time that a metastable first stage has to settle,
 which zero-delay simulation does not model.
 
-The answers to the survivors of release 2.0 are summed up below. A mutant
+Mutants 94 and 104 of the slice hold a term of the correlator's ``drained`` at
+0, and top mutant 6 holds the enable of ``u_slice_2``'s pass gate at 1. Each
+keeps a pass gate open after the pass, which costs power and changes no output.
+``make gate-idle-clocks`` binds a checker (``tests/local_gates``) into the
+correlator, the sequencer and the top, which fails the run when a local gated
+clock rises in an idle run of its unit beyond a small allowance. It allows 2
+edges of ``clk_pass`` once the correlator is drained and not cleared, 1 of
+``clk_count`` in the idle phase without START and 1 of ``clk_transport`` once
+``bin_valid`` has been low for two cycles, of which the RTL uses 1, 0 and 0.
+The workloads of both testbenches pass with it on the RTL. It fails each
+mutant of ``tests/cases/local_gates/idle_mutants.tsv`` while the testbench
+passes: 94, 104, ``top_6`` for top mutant 6 (the enable held at 1 in the
+correlator of every slice, since a sed change acts on the module), and one
+stuck enable term each of the sequencer and the transport. On release 2.1's
+RTL the whole target takes 15 s. Its GATES lines give the rising edges of each
+gated clock and of its parent clock for every instance. These runs are outside
+the sign-off's bench, so the sign-off still counts all three as survivors.
+
+The answers to the survivors of release 2.1 are summed up below. A mutant
 whose answer is an argument has no run that kills it and no finished proof.
 
 +--------------+------------------------------------------------------------------+
 | Answer       | Mutants                                                          |
 +==============+==================================================================+
-| Killed       | 12, 98, 102 and 109 by the timed runs, and 4 by the groups run   |
+| Killed       | 12, 99 and 103 by the timed runs, 94, 104 and top mutant 6 by    |
+|              | ``make gate-idle-clocks``, and top mutant 5 by the groups run    |
 +--------------+------------------------------------------------------------------+
-| Proved       | 26 and 106 in the functional mode, with the shift mode argued in |
+| Proved       | 26 and 108 in the functional mode, with the shift mode argued in |
 |              | section 8.5                                                      |
 +--------------+------------------------------------------------------------------+
-| Argument     | 13, 14 and 96 (section 8.5) and 11 (above)                       |
+| Argument     | 14, 15 and 97 (section 8.5) and top mutant 12 (above)            |
 | only         |                                                                  |
 +--------------+------------------------------------------------------------------+
-
-The sign-off's mutant check of the slice with the local gates of release 2.1
-left mutants 94 and 104 alive, each a term of the correlator's ``drained``
-stuck at 0. Both hold the pass gate open after the pass, which costs power and
-changes no output. ``make gate-idle-clocks`` binds a checker
-(``tests/local_gates``) into the correlator, the sequencer and the top, which
-fails the run when a local gated clock rises in an idle run of its unit
-beyond a small allowance. It allows 2 edges of ``clk_pass`` once the
-correlator is drained and not cleared, 1 of ``clk_count`` in the idle phase
-without START and 1 of ``clk_transport`` once ``bin_valid`` has been low for
-two cycles, of which the RTL uses 1, 0 and 0. The workloads of both
-testbenches pass with it on the RTL, and it fails each mutant of
-``tests/cases/local_gates/idle_mutants.tsv`` (94, 104 and one stuck enable
-term each of the sequencer and the transport) while the testbench passes, in
-about 13 s for the whole target. Its GATES lines give the rising edges of each
-gated clock and of its parent clock for every instance. These runs are outside
-the sign-off's bench, so the sign-off still counts 94 and 104 as survivors.
 
 7 Results
 =========
@@ -854,8 +913,8 @@ sign-off bench alone, and the mutants caught were 27 of 30 in the main draw and
 bench alone). The whole sign-off runs of release 1.1 (runs r17 and r18), whose
 netlists hold the spare cells, passed every run of the bench on RTL and
 netlists with the same coverage and mutant figures. Release 2.0's coverage and
-mutant figures are given in run r24's record, and its surviving mutants in
-section 6.4.
+mutant figures are given in run r24's record, release 2.1's mutant figures in
+run r27's record, and the surviving mutants of release 2.1 in section 6.4.
 
 The reset_sweep and retention runs first failed on one fault of the design: a
 ring read that a core reset met after the core side had served it, but before
@@ -993,9 +1052,9 @@ the sign-off command's default draw.
 +------------------------+--------------+----------------------------------------------+
 | Bank reads and capture | unreachable  | Equivalent under the rules of the            |
 | loads that no used     |              | Specification, section 14, as argued in      |
-| word sees (release     |              | section 8.5. The checker proves 26, and 106  |
-| 2.0's mutants 13, 14,  |              | with a macro model, in the functional mode   |
-| 26, 96 and 106)        |              | (section 6.4).                               |
+| word sees (release     |              | section 8.5. The checker proves 26, and 108  |
+| 2.1's mutants 14, 15,  |              | with a macro model, in the functional mode   |
+| 26, 97 and 108)        |              | (section 6.4).                               |
 +------------------------+--------------+----------------------------------------------+
 | ``test_mode`` high,    | hollow       | No meaning in the functional mode.           |
 | ``scan_out``           |              |                                              |
@@ -1043,7 +1102,7 @@ four-state runs at 10.0 ns in section 10.1.
 
 The sign-off command's checks of the slice level of release 1.x gave the
 results below. The second draw of mutants was taken with another seed.
-Release 2.0's draws are discussed in section 8.5.
+Release 2.1's draws are discussed in section 8.5.
 
 +------------------------+----------------------------------------------------------+
 | Check                  | Result                                                   |
@@ -1067,13 +1126,16 @@ Release 2.0's draws are discussed in section 8.5.
 8.5 Surviving mutants
 ---------------------
 
-Nine mutants of ``dtsp_accumulator`` in release 2.0's draws pass every run of
-the sign-off's bench, which runs in two-state simulation with the kit's SRAM
-model. Each of them changes only when a bank is read, when a capture flop
-loads, or a macro enable. The sign-off command's own proof admits any input
-and cuts the macros out, so it counts all nine as survivors. Both draws stay
-above their bars with 26 of 30 and 15 of 20 caught, and one more mutant of
-each draw proved equivalent.
+Ten mutants of the slice in release 2.1's draws pass every run of the
+sign-off's bench, which runs in two-state simulation with the kit's SRAM model.
+Eight of them belong to ``dtsp_accumulator``, and each of these changes only
+when a bank is read, when a capture flop loads, or a macro enable. The other
+two, 94 and 104, keep the correlator's pass gate open after a pass and change
+no output (section 6.4). The sign-off command's own proof admits any input and
+cuts the macros out, so it counts all ten as survivors. The main draw catches
+26 of 30 (86.7%, bar 85%), with one mutant set aside and drawn again. The
+control draw catches 14 of 20, exactly its bar of 70%, and one more of its
+mutants proved equivalent.
 
 The mutants are listed below with their answer. Section 6.4 gives the runs
 and the compares.
@@ -1083,36 +1145,41 @@ and the compares.
 +========+=========+======================================+===============================+
 | 12     | all     | ``read_landing`` of bank 1 inverted  | killed by the timed runs      |
 +--------+---------+--------------------------------------+-------------------------------+
-| 13     | all     | ``bank_read_enable`` of ``u_bank_3`` | argument below                |
+| 14     | all     | ``bank_read_enable`` of ``u_bank_3`` | argument below                |
 |        |         | stuck at 1, at ``A_REN`` and at the  |                               |
 |        |         | settle flop                          |                               |
 +--------+---------+--------------------------------------+-------------------------------+
-| 14     | all     | ``read_settling`` of bank 0 stuck at | argument below                |
+| 15     | all     | ``read_settling`` of bank 0 stuck at | argument below                |
 |        |         | 1, so that the capture flop loads at |                               |
 |        |         | every edge                           |                               |
 +--------+---------+--------------------------------------+-------------------------------+
 | 26     | all     | ``~scan_en`` stuck at 1 in           | proved in the functional      |
 |        |         | ``u_bank_1``'s ``macro_enable``      | mode, shift mode argued below |
 +--------+---------+--------------------------------------+-------------------------------+
-| 96     | control | ``read_request`` no longer held off  | argument below                |
+| 94     | control | ``stage_valid == '0`` stuck at 0 in  | killed by ``make              |
+|        |         | the correlator's ``drained``         | gate-idle-clocks``            |
++--------+---------+--------------------------------------+-------------------------------+
+| 97     | control | ``read_request`` no longer held off  | argument below                |
 |        |         | in a first shot                      |                               |
 +--------+---------+--------------------------------------+-------------------------------+
-| 98     | control | ``read_request`` on odd bins too     | killed by the timed runs      |
+| 99     | control | ``read_request`` on odd bins too     | killed by the timed runs      |
 +--------+---------+--------------------------------------+-------------------------------+
-| 102    | control | ``read_settling`` of bank 3 inverted | killed by the timed runs      |
+| 103    | control | ``read_settling`` of bank 3 inverted | killed by the timed runs      |
 +--------+---------+--------------------------------------+-------------------------------+
-| 106    | control | ``macro_enable`` of ``u_bank_3``     | proved with the macros as     |
+| 104    | control | ``!trace_valid`` stuck at 0 in the   | killed by ``make              |
+|        |         | correlator's ``drained``             | gate-idle-clocks``            |
++--------+---------+--------------------------------------+-------------------------------+
+| 108    | control | ``macro_enable`` of ``u_bank_3``     | proved with the macros as     |
 |        |         | stuck at 1                           | behaviour, shift mode argued  |
 |        |         |                                      | below                         |
 +--------+---------+--------------------------------------+-------------------------------+
-| 109    | control | ``read_settling`` of bank 1 inverted | killed by the timed runs      |
-+--------+---------+--------------------------------------+-------------------------------+
 
 The mutant list numbers ``bank_read_enable`` and ``macro_enable`` from the
-other end of the array, so mutants 13 and 106 act on ``u_bank_3`` and mutant
+other end of the array, so mutants 14 and 108 act on ``u_bank_3`` and mutant
 26 on ``u_bank_1``, as the sign-off's mutated netlist shows. The generate
-blocks keep the RTL's numbers, so mutant 14 acts on bank 0. The arguments
-hold for any bank.
+blocks keep the RTL's numbers, so mutant 15 acts on bank 0. The arguments
+hold for any bank. The accumulator is unchanged since release 2.0, so they
+carry over with the new numbers.
 
 Every flop and bank of the slice runs on the regional clock, so a stall removes
 edges and changes nothing else (section 14.2), and the arguments count enabled
@@ -1162,7 +1229,7 @@ registers bin 0 of that pass.
    (section 14.3). A decode before that shot reads bins that section 14.6
    leaves undefined, so its outputs are free.
 
-Mutant 14. The capture flop of bank 0 loads at every enabled edge from the
+Mutant 15. The capture flop of bank 0 loads at every enabled edge from the
 second edge after a reset, and not only at edge 0. Its loads at edge 0 are
 those of the design. Its load at edge 1 takes word w again, because the bank's
 output holds word w until edge 4 (fact 1), so both bins of the word see the
@@ -1177,21 +1244,21 @@ sum, every ``trace_value`` and every output is the same in both designs, with
 the macro's access time of the slow corner as well as with none. The mutant is
 therefore equivalent under the specification, and it passes the timed runs.
 
-Mutant 13. ``A_REN`` of ``u_bank_3`` is held high and the settle flop of bank 3
-is loaded with 1, so its capture flop loads at every edge as in mutant 14.
+Mutant 14. ``A_REN`` of ``u_bank_3`` is held high and the settle flop of bank 3
+is loaded with 1, so its capture flop loads at every edge as in mutant 15.
 ``A_REN`` does nothing while ``A_MEN`` is low, so the array sees the same
 accesses. During a write both models put the written word on the output, the
 timed one after the access time, and write the array as before. The capture
 flop thus takes the written word after edge 4, and nothing uses it before the
 load at edge 8, which follows the read of word w + 4 at edge 6. The rest of the
-argument for mutant 14 applies. The RTL's assertion that a bank takes no access
+argument for mutant 15 applies. The RTL's assertion that a bank takes no access
 in the cycle after a read would fail at each access of ``u_bank_3`` if it saw
 the stuck value, but the sign-off applies its mutants to the logic that
 synthesis reads, without assertions, and the sed copy keeps the flop in the
 assertion.
 
-Mutants 26 and 106. With ``scan_en`` low, the mutated expression of mutant 26
-has the value of the original. Mutant 106 holds ``A_MEN`` high, but ``A_WEN``
+Mutants 26 and 108. With ``scan_en`` low, the mutated expression of mutant 26
+has the value of the original. Mutant 108 holds ``A_MEN`` high, but ``A_WEN``
 and ``A_REN`` come from flops that are loaded at the same edge as
 ``bank_enable`` from its two terms and reset with it. Both are therefore low
 whenever ``bank_enable`` is low, and the macro stays idle in either design. In
@@ -1208,23 +1275,22 @@ first use, so no output can carry a macro output of the shift. A decode after
 the shift and the reset with no shot between would take words 0 and 1 from the
 capture flops, but section 14.6 leaves those bins undefined.
 
-Mutant 96. A shot with ``acq_init`` now reads like any later shot, at the same
+Mutant 97. A shot with ``acq_init`` now reads like any later shot, at the same
 edges, so its reads keep the schedule above. These reads change only capture
 flops whose words the shot does not use (fact 4). After the shot, the priming
 reads set banks 0 and 1 alike in both designs, and banks 2 and 3 are read again
 before their first use (fact 3). The mutant passes the timed runs.
 
-Mutants 12, 98, 102 and 109. Each loads a capture flop before the access time
-has passed, at the first edge after a read or at the landing edge of a read
-that was repeated one edge later, and the timed runs kill all four (section
-6.4). With the kit's model the word is on the output at the read edge itself,
-so the early load takes the right word, which is why the sign-off's bench
-passes them.
+Mutants 12, 99 and 103. Each loads a capture flop before the access time has
+passed, at the first edge after a read or at the landing edge of a read that
+was repeated one edge later, and the timed runs kill all three (section 6.4).
+With the kit's model the word is on the output at the read edge itself, so the
+early load takes the right word, which is why the sign-off's bench passes them.
 
 Within the rules, every word that a sum or ``trace_value`` takes is therefore
-the same in mutants 13, 14, 26, 96 and 106 as in the original, and so are every
-bank write and every output at every enabled edge. For 26 and 106 the
-equivalence checker proves this in the functional mode. For 13, 14 and 96 these
+the same in mutants 14, 15, 26, 97 and 108 as in the original, and so are every
+bank write and every output at every enabled edge. For 26 and 108 the
+equivalence checker proves this in the functional mode. For 14, 15 and 97 these
 are proofs by argument over the RTL and the specification alone, and no
 compare under the rules was run.
 
