@@ -130,7 +130,7 @@ def group_kind(masters, kinds):
 # Clock trees
 # ----------------------------------------------------------------------------
 
-BUFFER = re.compile(r"sg13g2_(?:clk)?buf_\d+$")
+BUFFER = re.compile(r"sg13g2_(?:(?:clk)?buf_\d+|dlygate4sd\d_\d+)$")
 INVERTER = re.compile(r"sg13g2_(?:clk)?inv_\d+$")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+$")
 TRUNK_HOP = re.compile(r"trunk_hop_(\d+)$")
