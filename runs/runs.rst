@@ -58,6 +58,10 @@ r23    dtsp_slice  GDS              1.003       0.000      0.087        0       
 r23    dtsp_top    GDS              1.017       0.000      0.113        0         0      368,164
 r24    dtsp_slice  release          1.515       0.000      0.122        0         0      295,448
 r24    dtsp_top    release          1.443       0.000      0.122        0         0      368,164
+r27    dtsp_slice  sign-off         1.436       0.000      0.044        0         0      297,059
+r27    dtsp_top    sign-off         1.315       0.000      0.104        0         0      367,538
+r28    dtsp_slice  release          1.436       0.000      0.044        0         0      297,059
+r28    dtsp_top    release          1.315       0.000      0.104        0         0      367,538
 =====  ==========  ===============  ==========  =========  ===========  ========  =====  ===========
 
 Runs r01 to r03 used provisional constraints with the specification's clocks
@@ -73,7 +77,9 @@ From r21 on, the layout is built against the 100 MHz grade, and the figures
 of the table are those of that grade: ``clk_core`` at 10.0 ns with 0.30 ns of
 setup uncertainty. r21 and r22 give sign-off's slack check (TNS is its total
 of missing slack), r23 the flow's final figures and r24 the release's whole
-sign-off runs at 100 MHz.
+sign-off runs at 100 MHz. r27 and r28 give the whole sign-off runs at 100 MHz
+of release 2.1's layout, in the working tree and in the release's clean
+checkout.
 
 2. Records
 ==========
@@ -126,3 +132,12 @@ The runs that decided something have a record of their own:
 - r25: ``r25_flat_gap.rst``, the gap between flat timing and the top's
   sign-off on the divider (design review row G6), on the stored builds of
   releases 1.2 and 2.0. It built no layout and has no row in the table.
+- r26: ``r26_release_20_items.rst``, release 2.0's open items: the kit's
+  extra design rules on its top GDS, which ended without a verdict, and its
+  power breakdown, the before column of release 2.1. It built no layout.
+- r27: ``r27_power_recovery.rst``, the power recovery at 100 MHz: local gates,
+  delay cells as pads and smaller top trees, judged on the placed layout by
+  the idle share, and the working tree's whole sign-off at 100 MHz.
+- r28: ``r28_release.rst``, release 2.1 from a clean checkout: ``make
+  signoff`` at both grades with the records, the release runs of all four
+  configurations, the power breakdown after, the extra design rules and CI.
