@@ -11,16 +11,25 @@ The power of each level is the sign-off figure ``power_mw``. The final netlist
 runs the testbench's sustained workload (``+test=workload``) with its extracted
 parasitics, at the grade's ``clk_core`` period, and the power is computed at
 the typical corner, typ_1p20V_25C, from the activity of that run. The top
-counts each slice at the figure of the slice's own run. Release 2.0 draws
-9.070 mW per slice and 42.303 mW for the top at 85 MHz, and 10.669 mW and
-49.643 mW at 100 MHz. The tables below take those figures apart by phase of
-the workload, by group of cells and by unit.
+counts each slice at the figure of the slice's own run. The figures of release
+2.0 and release 2.1 are given below.
 
-All figures below are those of the release 2.0 layout, from ``make
-power-breakdown`` on the build of be94c23 at both grades
-(``POWER_BUILD`` set to that build, ``POWER_COMMIT=be94c23``, and
-``GRADE=100mhz`` for the second grade). They are the reference against which a
-later layout is compared.
+==========  =======  ================  ================  ======
+Level       Grade    Release 2.0 (mW)  Release 2.1 (mW)  Change
+==========  =======  ================  ================  ======
+dtsp_slice  85 MHz   9.070             4.355             -52.0%
+dtsp_top    85 MHz   42.303            22.535            -46.7%
+dtsp_slice  100 MHz  10.669            5.122             -52.0%
+dtsp_top    100 MHz  49.643            26.398            -46.8%
+==========  =======  ================  ================  ======
+
+The tables below take those figures apart by phase of the workload, by group
+of cells and by unit, with the columns headed 2.0 and 2.1 for the two
+releases. All of them are the figures of ``make power-breakdown``. Release 2.0
+is the build of be94c23 (run r26), read with ``POWER_BUILD`` set to that build
+and ``POWER_COMMIT=be94c23``. Release 2.1 is the build of 9826ca0 (run r28),
+read in a checkout of that commit on its own build. Each release was run at
+both grades, the second with ``GRADE=100mhz``.
 
 
 1 Method
@@ -51,7 +60,7 @@ prints no FIGURE, so the slice's windows are taken from its own signals in an
 RTL run of the same workload (``region_en``, ``dec_start`` taken at an enabled
 edge, and the last fall of ``corr_valid``). The RTL and the netlist run with
 the same cycle timing, and the target fails if a sign-off run counted activity
-over another window.
+over another window. Both releases have the same windows.
 
 ==========  =====  ===============================  =======================  =======================
 Level       Phase  Window                           85 MHz (ns)              100 MHz (ns)
@@ -99,6 +108,13 @@ Combinational logic       every other cell, repeaters and hold buffers among the
 Slices (own runs)         at the top, each slice at its own run's ``power_mw``
 ========================  ====================================================================
 
+In release 2.1 the taps' pads are delay cells with small trim buffers, named
+as the pads were, so they stay in the trunk group. The local gates of release
+2.1 (the correlator's pass gate, the sequencer's count gate and the transport
+gates) are ``sg13g2_slgcp_1`` cells behind the same wrapper as the regional
+gates, so they fall in the group of regional and local gates. The slice holds
+two such cells against one in release 2.0, and the top ten against five.
+
 The clock pin's share is computed in an OpenROAD session on the run's own
 layout, parasitics and activity. Each flop's power is taken as annotated, and
 again with every pin but the clock pin at zero transitions and its duty kept,
@@ -138,8 +154,9 @@ per solved bin, of which each word serves four.
 
 The activity comes from a run without cell delays, so glitch power is left
 out. The flops' clock pins and the clock tree run only while their region is
-enabled, so the gated regions' power follows the windows exactly, and the
-trunk and the ungated flops run in every window.
+enabled and, in release 2.1, their local gate is open, so the gated power
+follows the windows exactly, and the trunk and the ungated flops run in every
+window.
 
 The sign-off power weighs each of the macro's ``A_CLK`` tables by the product
 of the separate duties of ``A_MEN``, ``A_WEN`` and ``A_REN``, which puts an
@@ -161,50 +178,83 @@ top's own cells. The slice's own tables give its power by phase.
 2.1 Power by group
 ------------------
 
-The slice's power by group is given below. Its region is gated off in the
-idle window, so the slice then draws leakage and a little input activity. In
-acquisition and decode the flops' clock pins take more than half of the power.
+The slice's region is gated off in the idle window, so the slice then draws
+leakage and a little input activity. The flops' clock pins take more than half
+of the power in acquisition and decode in release 2.0, and in decode alone in
+release 2.1. The slice's power by group at 85 MHz is given below.
 
 ========================  =======  =======  =======  =======  =======  =======  =======  =======
-\                         85 MHz                              100 MHz
-------------------------  ----------------------------------  ----------------------------------
-Group (mW)                Idle     Acq.     Decode   Whole    Idle     Acq.     Decode   Whole
+\                         Idle              Acquisition       Decode            Whole
+------------------------  ----------------  ----------------  ----------------  ----------------
+Group (mW)                2.0      2.1      2.0      2.1      2.0      2.1      2.0      2.1
 ========================  =======  =======  =======  =======  =======  =======  =======  =======
-SRAM macros               0.000    2.891    2.829    0.422    0.000    3.401    3.327    0.496
-Regional and local gates  0.001    0.004    0.004    0.003    0.002    0.004    0.004    0.003
-Tree buffers and wires    0.000    3.287    3.287    1.791    0.000    3.866    3.866    2.107
-Flop clock pins           0.000    11.298   10.847   6.114    0.000    13.291   12.760   7.193
-Register data             0.011    0.304    3.019    0.473    0.013    0.357    3.552    0.556
-Combinational logic       0.013    0.388    0.883    0.258    0.015    0.456    1.039    0.303
+SRAM macros               0.000    0.000    2.891    2.891    2.829    2.828    0.422    0.422
+Regional and local gates  0.001    0.001    0.004    0.004    0.004    0.008    0.003    0.003
+Tree buffers and wires    0.000    0.000    3.287    1.124    3.287    3.618    1.791    0.886
+Flop clock pins           0.000    0.000    11.298   2.274    10.847   10.848   6.114    2.307
+Register data             0.011    0.011    0.304    0.299    3.019    2.984    0.473    0.480
+Combinational logic       0.013    0.011    0.388    0.374    0.883    0.858    0.258    0.248
 Leakage                   0.010    0.010    0.010    0.010    0.010    0.010    0.010    0.010
-Total                     0.035    18.180   20.878   9.070    0.040    21.386   24.559   10.669
+Total                     0.035    0.033    18.180   6.976    20.878   21.154   9.070    4.355
+========================  =======  =======  =======  =======  =======  =======  =======  =======
+
+The slice's power by group at 100 MHz is given below.
+
+========================  =======  =======  =======  =======  =======  =======  =======  =======
+\                         Idle              Acquisition       Decode            Whole
+------------------------  ----------------  ----------------  ----------------  ----------------
+Group (mW)                2.0      2.1      2.0      2.1      2.0      2.1      2.0      2.1
+========================  =======  =======  =======  =======  =======  =======  =======  =======
+SRAM macros               0.000    0.000    3.401    3.401    3.327    3.327    0.496    0.496
+Regional and local gates  0.002    0.002    0.004    0.005    0.004    0.009    0.003    0.004
+Tree buffers and wires    0.000    0.000    3.866    1.322    3.866    4.256    2.107    1.042
+Flop clock pins           0.000    0.000    13.291   2.675    12.760   12.762   7.193    2.713
+Register data             0.013    0.013    0.357    0.352    3.552    3.510    0.556    0.564
+Combinational logic       0.015    0.012    0.456    0.440    1.039    1.010    0.303    0.292
+Leakage                   0.010    0.010    0.010    0.010    0.010    0.010    0.010    0.010
+Total                     0.040    0.037    21.386   8.205    24.559   24.884   10.669   5.122
 ========================  =======  =======  =======  =======  =======  =======  =======  =======
 
 2.2 Power by unit
 -----------------
 
-The slice's power by unit is given below. The correlator draws about half
-of the acquisition power, while its data stand still until ``dec_start``.
+In release 2.0 the correlator draws about half of the acquisition power, while
+its data stand still until ``dec_start``. In release 2.1 its pass gate stops
+it outside decode. The slice's power by unit at 85 MHz is given below.
 
 =============================  =======  =======  =======  =======  =======  =======  =======  =======
-\                              85 MHz                              100 MHz
------------------------------  ----------------------------------  ----------------------------------
-Unit (mW)                      Idle     Acq.     Decode   Whole    Idle     Acq.     Decode   Whole
+\                              Idle              Acquisition       Decode            Whole
+-----------------------------  ----------------  ----------------  ----------------  ----------------
+Unit (mW)                      2.0      2.1      2.0      2.1      2.0      2.1      2.0      2.1
 =============================  =======  =======  =======  =======  =======  =======  =======  =======
-``u_golay_corr``               0.002    9.040    11.556   5.214    0.002    10.635   13.594   6.133
-``u_accumulator``              0.008    5.719    5.756    1.967    0.008    6.726    6.770    2.313
-clock network                  0.002    3.290    3.291    1.794    0.002    3.871    3.871    2.110
-``dtsp_slice``                 0.024    0.131    0.276    0.095    0.028    0.154    0.324    0.112
+``u_golay_corr``               0.002    0.002    9.040    0.014    11.556   11.540   5.214    1.416
+``u_accumulator``              0.008    0.007    5.719    5.712    5.756    5.744    1.967    1.963
+clock network                  0.002    0.001    3.290    1.129    3.291    3.626    1.794    0.889
+``dtsp_slice``                 0.024    0.022    0.131    0.122    0.276    0.244    0.095    0.087
+=============================  =======  =======  =======  =======  =======  =======  =======  =======
+
+The slice's power by unit at 100 MHz is given below.
+
+=============================  =======  =======  =======  =======  =======  =======  =======  =======
+\                              Idle              Acquisition       Decode            Whole
+-----------------------------  ----------------  ----------------  ----------------  ----------------
+Unit (mW)                      2.0      2.1      2.0      2.1      2.0      2.1      2.0      2.1
+=============================  =======  =======  =======  =======  =======  =======  =======  =======
+``u_golay_corr``               0.002    0.002    10.635   0.016    13.594   13.575   6.133    1.666
+``u_accumulator``              0.008    0.007    6.726    6.718    6.770    6.756    2.313    2.308
+clock network                  0.002    0.002    3.871    1.328    3.871    4.266    2.110    1.046
+``dtsp_slice``                 0.028    0.026    0.154    0.143    0.324    0.287    0.112    0.102
 =============================  =======  =======  =======  =======  =======  =======  =======  =======
 
 2.3 SRAM accesses
 -----------------
 
-The four banks' accesses are given below for both grades, whose counts are
-the same. The banks take no access and no pin toggle in the idle window. Every
-word is read once and written once in each window, and no pin of a bank
-toggles while the bank is not enabled, so the banks' idle toggle power is
-zero.
+The banks take no access and no pin toggle in the idle window. Every word is
+read once and written once in each window, and no pin of a bank toggles while
+the bank is not enabled, so the banks' idle toggle power is zero. Both grades
+and both releases give the same counts and figures, apart from the 85 MHz
+sign-off figure in decode, which is 2.829 mW in release 2.0 and 2.828 mW in
+release 2.1. The four banks' accesses are given below.
 
 =====  =====  ======  =======  =======  =======  =============  =============
 Phase  Reads  Writes  Reads    Writes   Idle     Access (mW)    Sign-off (mW)
@@ -221,53 +271,96 @@ dec.   8,192  8,192   0.500    0.500    0        11.76 / 13.83  2.829 / 3.327
 3.1 Power by group
 ------------------
 
-The top's power by group is given below. The four slices stand at their own
-runs' figures in every phase (section 1.4), and the row of the top's own cells
-gives what changes. The trunk and the ungated flops draw the same power in
-every phase.
+The four slices stand at their own runs' figures in every phase (section 1.4),
+and the row of the top's own cells gives what changes. The trunk and the
+ungated flops draw the same power in every phase. The top's power by group at
+85 MHz is given below.
 
 ========================  =======  =======  =======  =======  =======  =======  =======  =======
-\                         85 MHz                              100 MHz
-------------------------  ----------------------------------  ----------------------------------
-Group (mW)                Idle     Acq.     Decode   Whole    Idle     Acq.     Decode   Whole
+\                         Idle              Acquisition       Decode            Whole
+------------------------  ----------------  ----------------  ----------------  ----------------
+Group (mW)                2.0      2.1      2.0      2.1      2.0      2.1      2.0      2.1
 ========================  =======  =======  =======  =======  =======  =======  =======  =======
-SRAM macros               0.000    0.000    0.332    0.003    0.000    0.000    0.388    0.004
-Clock trunk               1.156    1.156    1.156    1.156    1.360    1.360    1.360    1.360
-Regional and local gates  0.006    0.010    0.010    0.010    0.008    0.012    0.012    0.012
-Tree buffers and wires    0.786    1.276    3.314    1.521    0.885    1.462    3.853    1.747
-Flop clock pins           1.241    1.580    6.718    2.260    1.397    1.797    7.834    2.593
-Register data             0.098    0.355    2.082    0.545    0.115    0.418    2.443    0.639
-Combinational logic       0.030    0.315    2.319    0.519    0.036    0.371    2.714    0.607
+SRAM macros               0.000    0.000    0.000    0.000    0.332    0.332    0.003    0.003
+Clock trunk               1.156    0.502    1.156    0.502    1.156    0.502    1.156    0.502
+Regional and local gates  0.006    0.013    0.010    0.029    0.010    0.021    0.010    0.028
+Tree buffers and wires    0.786    0.345    1.276    1.032    3.314    3.058    1.521    1.265
+Flop clock pins           1.241    0.522    1.580    1.572    6.718    6.390    2.260    2.207
+Register data             0.098    0.098    0.355    0.348    2.082    2.170    0.545    0.549
+Combinational logic       0.030    0.062    0.315    0.341    2.319    2.388    0.519    0.550
 Leakage                   0.008    0.008    0.008    0.008    0.008    0.008    0.008    0.008
-Own cells                 3.326    4.701    15.940   6.022    3.808    5.427    18.613   6.969
-Slices (own runs)         36.281   36.281   36.281   36.281   42.674   42.674   42.674   42.674
-Total                     39.607   40.982   52.221   42.303   46.482   48.101   61.287   49.643
+Own cells                 3.326    1.549    4.701    3.834    15.940   14.869   6.022    5.113
+Slices (own runs)         36.281   17.421   36.281   17.421   36.281   17.421   36.281   17.421
+Total                     39.607   18.971   40.982   21.255   52.221   32.290   42.303   22.535
+========================  =======  =======  =======  =======  =======  =======  =======  =======
+
+The top's power by group at 100 MHz is given below.
+
+========================  =======  =======  =======  =======  =======  =======  =======  =======
+\                         Idle              Acquisition       Decode            Whole
+------------------------  ----------------  ----------------  ----------------  ----------------
+Group (mW)                2.0      2.1      2.0      2.1      2.0      2.1      2.0      2.1
+========================  =======  =======  =======  =======  =======  =======  =======  =======
+SRAM macros               0.000    0.000    0.000    0.000    0.388    0.388    0.004    0.004
+Clock trunk               1.360    0.591    1.360    0.591    1.360    0.591    1.360    0.591
+Regional and local gates  0.008    0.015    0.012    0.034    0.012    0.024    0.012    0.033
+Tree buffers and wires    0.885    0.378    1.462    1.187    3.853    3.564    1.747    1.457
+Flop clock pins           1.397    0.551    1.797    1.788    7.834    7.448    2.593    2.530
+Register data             0.115    0.115    0.418    0.410    2.443    2.545    0.639    0.644
+Combinational logic       0.036    0.072    0.371    0.401    2.714    2.793    0.607    0.643
+Leakage                   0.008    0.008    0.008    0.008    0.008    0.008    0.008    0.008
+Own cells                 3.808    1.731    5.427    4.420    18.613   17.361   6.969    5.910
+Slices (own runs)         42.674   20.487   42.674   20.487   42.674   20.487   42.674   20.487
+Total                     46.482   22.218   48.101   24.908   61.287   37.848   49.643   26.398
 ========================  =======  =======  =======  =======  =======  =======  =======  =======
 
 3.2 Power by unit
 -----------------
 
-The top's power by unit is given below. The solve region draws its power in
-decode alone, and the conditioner in acquisition. The sequencer and the ring
-node draw the same power in every phase.
+The solve region draws its power in decode alone, and the conditioner in
+acquisition. The ring node draws the same power in every phase. So does the
+sequencer in release 2.0, while in release 2.1 its counters stop in the idle
+window. The top's power by unit at 85 MHz is given below.
 
 =============================  =======  =======  =======  =======  =======  =======  =======  =======
-\                              85 MHz                              100 MHz
------------------------------  ----------------------------------  ----------------------------------
-Unit (mW)                      Idle     Acq.     Decode   Whole    Idle     Acq.     Decode   Whole
+\                              Idle              Acquisition       Decode            Whole
+-----------------------------  ----------------  ----------------  ----------------  ----------------
+Unit (mW)                      2.0      2.1      2.0      2.1      2.0      2.1      2.0      2.1
 =============================  =======  =======  =======  =======  =======  =======  =======  =======
-``u_slice_*`` (own runs)       36.281   36.281   36.281   36.281   42.674   42.674   42.674   42.674
-clock network                  1.949    2.443    4.481    2.688    2.253    2.834    5.225    3.119
-``u_solve``                    0.002    0.007    5.982    0.742    0.002    0.008    7.023    0.870
-``dtsp_top``                   0.310    0.583    1.685    0.691    0.364    0.686    1.979    0.810
-``u_conditioner``              0.128    0.714    0.139    0.627    0.151    0.840    0.164    0.735
-``u_host_out``                 0.225    0.227    2.019    0.469    0.241    0.243    2.340    0.527
-``u_sequencer``                0.438    0.457    0.442    0.441    0.515    0.538    0.520    0.519
-``u_ring_node``                0.224    0.218    0.218    0.217    0.224    0.218    0.221    0.219
-``u_cal_store``                0.003    0.004    0.904    0.077    0.003    0.004    1.059    0.090
-``u_regfile``                  0.034    0.034    0.055    0.056    0.039    0.040    0.065    0.066
-``u_core_reset``               0.007    0.007    0.007    0.007    0.009    0.009    0.009    0.009
-``u_host_reset``               0.004    0.004    0.005    0.004    0.004    0.004    0.004    0.004
+``u_slice_*`` (own runs)       36.281   17.421   36.281   17.421   36.281   17.421   36.281   17.421
+clock network                  1.949    0.860    2.443    1.565    4.481    3.581    2.688    1.796
+``u_solve``                    0.002    0.002    0.007    0.007    5.982    6.028    0.742    0.747
+``dtsp_top``                   0.310    0.001    0.583    0.592    1.685    1.429    0.691    0.674
+``u_conditioner``              0.128    0.159    0.714    0.721    0.139    0.163    0.627    0.636
+``u_host_out``                 0.225    0.226    0.227    0.227    2.019    2.038    0.469    0.471
+``u_sequencer``                0.438    0.030    0.457    0.455    0.442    0.437    0.441    0.427
+``u_ring_node``                0.224    0.222    0.218    0.215    0.218    0.214    0.217    0.214
+``u_cal_store``                0.003    0.003    0.004    0.004    0.904    0.910    0.077    0.078
+``u_regfile``                  0.034    0.034    0.034    0.035    0.055    0.053    0.056    0.057
+``u_core_reset``               0.007    0.007    0.007    0.007    0.007    0.007    0.007    0.007
+``u_host_reset``               0.004    0.004    0.004    0.004    0.005    0.005    0.004    0.004
+``u_ring_reset``               0.002    0.002    0.002    0.002    0.002    0.002    0.002    0.002
+=============================  =======  =======  =======  =======  =======  =======  =======  =======
+
+The top's power by unit at 100 MHz is given below.
+
+=============================  =======  =======  =======  =======  =======  =======  =======  =======
+\                              Idle              Acquisition       Decode            Whole
+-----------------------------  ----------------  ----------------  ----------------  ----------------
+Unit (mW)                      2.0      2.1      2.0      2.1      2.0      2.1      2.0      2.1
+=============================  =======  =======  =======  =======  =======  =======  =======  =======
+``u_slice_*`` (own runs)       42.674   20.487   42.674   20.487   42.674   20.487   42.674   20.487
+clock network                  2.253    0.985    2.834    1.813    5.225    4.179    3.119    2.081
+``u_solve``                    0.002    0.002    0.008    0.008    7.023    7.077    0.870    0.875
+``dtsp_top``                   0.364    0.001    0.686    0.696    1.979    1.678    0.810    0.790
+``u_conditioner``              0.151    0.188    0.840    0.848    0.164    0.192    0.735    0.746
+``u_host_out``                 0.241    0.242    0.243    0.243    2.340    2.359    0.527    0.529
+``u_sequencer``                0.515    0.035    0.538    0.535    0.520    0.513    0.519    0.500
+``u_ring_node``                0.224    0.222    0.218    0.216    0.221    0.217    0.219    0.216
+``u_cal_store``                0.003    0.003    0.004    0.004    1.059    1.066    0.090    0.091
+``u_regfile``                  0.039    0.039    0.040    0.041    0.065    0.063    0.066    0.067
+``u_core_reset``               0.009    0.009    0.009    0.009    0.009    0.009    0.009    0.009
+``u_host_reset``               0.004    0.004    0.004    0.004    0.004    0.005    0.004    0.004
 ``u_ring_reset``               0.002    0.002    0.002    0.002    0.002    0.002    0.002    0.002
 =============================  =======  =======  =======  =======  =======  =======  =======  =======
 
@@ -275,10 +368,11 @@ clock network                  1.949    2.443    4.481    2.688    2.253    2.83
 -----------------
 
 The accesses of the two offset macros (``u_cal_store``) and of the sixteen
-slice banks in the top's workload are given below, with the counts of the
-100 MHz run. Neither set takes an access in the idle window. The 85 MHz run
-differs by a few accesses at the windows' edges. The banks' power is part of
-the slices' own figures, so the top's run gives none for them.
+slice banks in the top's workload are given below, with the counts of the 100
+MHz run. Neither set takes an access in the idle window. The 85 MHz run
+differs by a few accesses at the windows' edges. Both releases give the same
+counts and figures at both grades. The banks' power is part of the slices' own
+figures, so the top's run gives none for them.
 
 =============  =====  =======  =======  =======  =======  =======  =============  =============
 Macros         Phase  Reads    Writes   Reads    Writes   Idle     Access (mW)    Sign-off (mW)
@@ -298,3 +392,37 @@ over the decode window, and no other pin of either set toggles with its macro
 not enabled. The slice banks' reads per bin in acquisition are below 0.5
 because the window holds each slice's first shot of its code, which writes
 without reading.
+
+
+4 Release 2.1 against release 2.0
+=================================
+
+The slice's power falls by 52% at both grades, almost all of it in
+acquisition. At 100 MHz the acquisition window falls from 21.386 to 8.205 mW,
+because the pass gate stops the clock of the correlator's 2,473 registers
+outside decode. There the correlator falls from 10.635 to 0.016 mW, the flops'
+clock pins from 13.291 to 2.675 mW, and the tree buffers and wires from 3.866
+to 1.322 mW, since the tree below the pass gate stops with it. The decode
+window rises from 24.559 to 24.884 mW. Its tree buffers and wires draw 4.256
+against 3.866 mW, because the pass gate adds a gate level with its own tree
+above the correlator's registers and the rest of the slice tree is balanced to
+it, and the gate cells draw 0.009 against 0.004 mW. At 85 MHz acquisition
+falls from 18.180 to 6.976 mW and decode rises from 20.878 to 21.154 mW.
+
+The top falls by about 47% at both grades, mostly through its four slices
+(42.674 to 20.487 mW at 100 MHz). Its own cells fall from 6.969 to 5.910 mW
+over the whole workload and from 3.808 to 1.731 mW in the idle window. The
+trunk draws 0.591 against 1.360 mW in every phase, because delay cells and
+small buffers have replaced the chains of ``sg13g2_buf_4`` that padded the
+taps (107 trunk cells against 234). In idle the flops' clock pins fall from
+1.397 to 0.551 mW, as the sequencer's counters and the transport registers
+stop behind their local gates (the sequencer falls from 0.515 to 0.035 mW and
+``dtsp_top`` from 0.364 to 0.001 mW). The tree buffers and wires fall there
+from 0.885 to 0.378 mW, with fewer free-running sinks and trees of ``buf_2``
+to ``buf_8``. The transport gates also take 0.301 mW off ``dtsp_top`` in
+decode. A few rows rise. The gate cells draw 0.033 against 0.012 mW over the
+whole workload, with ten cells against five. Combinational logic rises from
+0.607 to 0.643 mW (0.036 to 0.072 mW in idle), register data in decode from
+2.443 to 2.545 mW, and the conditioner in idle from 0.151 to 0.188 mW. These
+tables do not show the cause of those three rises. At 85 MHz the own cells'
+idle power falls from 3.326 to 1.549 mW and the trunk from 1.156 to 0.502 mW.
