@@ -1,72 +1,72 @@
 name,figure,value
-dtsp_slice,cell_area_um2,295448
+dtsp_slice,cell_area_um2,297059
 dtsp_slice,core_area_um2,540963
 dtsp_slice,die_area_um2,2.63345e+06
 dtsp_slice,excepted_endpoints,512
 dtsp_slice,exceptions,6
-dtsp_slice,hold_slack_ns,0.121876
+dtsp_slice,hold_slack_ns,0.043825
 dtsp_slice,multicycles,3
 dtsp_slice,period_ns,11.764
-dtsp_slice,power_mw,9.07028
-dtsp_slice,setup_slack_ns,2.64578
-dtsp_slice,synth_cells,6965
-dtsp_slice,timed_endpoints,18322
-dtsp_slice,wire_length_um,676721
-dtsp_slice_100mhz,cell_area_um2,295448
+dtsp_slice,power_mw,4.35532
+dtsp_slice,setup_slack_ns,2.45405
+dtsp_slice,synth_cells,6955
+dtsp_slice,timed_endpoints,18330
+dtsp_slice,wire_length_um,674109
+dtsp_slice_100mhz,cell_area_um2,297059
 dtsp_slice_100mhz,core_area_um2,540963
 dtsp_slice_100mhz,die_area_um2,2.63345e+06
 dtsp_slice_100mhz,excepted_endpoints,512
 dtsp_slice_100mhz,exceptions,6
-dtsp_slice_100mhz,hold_slack_ns,0.121876
+dtsp_slice_100mhz,hold_slack_ns,0.043825
 dtsp_slice_100mhz,multicycles,3
 dtsp_slice_100mhz,period_ns,10
-dtsp_slice_100mhz,power_mw,10.6685
-dtsp_slice_100mhz,setup_slack_ns,1.51517
-dtsp_slice_100mhz,synth_cells,6965
-dtsp_slice_100mhz,timed_endpoints,18322
-dtsp_slice_100mhz,wire_length_um,676721
+dtsp_slice_100mhz,power_mw,5.12185
+dtsp_slice_100mhz,setup_slack_ns,1.43598
+dtsp_slice_100mhz,synth_cells,6955
+dtsp_slice_100mhz,timed_endpoints,18330
+dtsp_slice_100mhz,wire_length_um,674109
 dtsp_top,bench_acquire_end_ns,1.64754e+06
 dtsp_top,bench_acquire_start_ns,64890
 dtsp_top,bench_decode_end_ns,1.84285e+06
 dtsp_top,bench_idle_end_ns,63170
 dtsp_top,bench_idle_start_ns,43170
 dtsp_top,bench_profile_cycles,16491
-dtsp_top,cell_area_um2,368164
+dtsp_top,cell_area_um2,367538
 dtsp_top,core_area_um2,1.3042e+07
 dtsp_top,die_area_um2,1.31017e+07
-dtsp_top,excepted_endpoints,3484
+dtsp_top,excepted_endpoints,3496
 dtsp_top,exceptions,32
-dtsp_top,hold_slack_ns,0.12156
+dtsp_top,hold_slack_ns,0.103753
 dtsp_top,max_delays_ns,61.764
 dtsp_top,multicycles,3
 dtsp_top,period_ns,11.764
-dtsp_top,power_mw,42.3035
-dtsp_top,setup_slack_ns,3.15442
+dtsp_top,power_mw,22.5348
+dtsp_top,setup_slack_ns,3.02581
 dtsp_top,strip_aspect,4.50808
-dtsp_top,synth_cells,13936
-dtsp_top,timed_endpoints,12977
-dtsp_top,wire_length_um,1.89025e+06
+dtsp_top,synth_cells,13946
+dtsp_top,timed_endpoints,12993
+dtsp_top,wire_length_um,1.89664e+06
 dtsp_top_100mhz,bench_acquire_end_ns,1.40616e+06
 dtsp_top_100mhz,bench_acquire_start_ns,60970
 dtsp_top_100mhz,bench_decode_end_ns,1.57249e+06
 dtsp_top_100mhz,bench_idle_end_ns,59290
 dtsp_top_100mhz,bench_idle_start_ns,39290
 dtsp_top_100mhz,bench_profile_cycles,16492
-dtsp_top_100mhz,cell_area_um2,368164
+dtsp_top_100mhz,cell_area_um2,367538
 dtsp_top_100mhz,core_area_um2,1.3042e+07
 dtsp_top_100mhz,die_area_um2,1.31017e+07
-dtsp_top_100mhz,excepted_endpoints,3484
+dtsp_top_100mhz,excepted_endpoints,3496
 dtsp_top_100mhz,exceptions,32
-dtsp_top_100mhz,hold_slack_ns,0.12156
+dtsp_top_100mhz,hold_slack_ns,0.103753
 dtsp_top_100mhz,max_delays_ns,60
 dtsp_top_100mhz,multicycles,3
 dtsp_top_100mhz,period_ns,10
-dtsp_top_100mhz,power_mw,49.6434
-dtsp_top_100mhz,setup_slack_ns,1.44343
+dtsp_top_100mhz,power_mw,26.3977
+dtsp_top_100mhz,setup_slack_ns,1.31481
 dtsp_top_100mhz,strip_aspect,4.50808
-dtsp_top_100mhz,synth_cells,13936
-dtsp_top_100mhz,timed_endpoints,12977
-dtsp_top_100mhz,wire_length_um,1.89025e+06
+dtsp_top_100mhz,synth_cells,13946
+dtsp_top_100mhz,timed_endpoints,12993
+dtsp_top_100mhz,wire_length_um,1.89664e+06
 dtsp_top_eco,bench_acquire_end_ns,1.64754e+06
 dtsp_top_eco,bench_acquire_start_ns,64890
 dtsp_top_eco,bench_decode_end_ns,1.84285e+06
