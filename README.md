@@ -24,35 +24,51 @@ section 6.4).
 
 ![Routed top level: top region at the west end, four slices eastwards, clock nets drawn](doc/images/dtsp_top.png)
 
-This is release 2.0, a full-layer respin of release 1.2 closed at 100 MHz and
-signed off at both grades on one layout, with the outline, pins and pin order
-of release 1.2. Its RTL is `rtl/` alone: FLOOR_USED (Melfort-DTSP Interface,
-section 6.2), a metal-only change in release 1.2, is now an ordinary sticky
-status register on a scan chain. The only change of behaviour is the timing of
-the SRAM reads: every read of a bank or an offset macro is captured at the
-second edge after the macro's, since the macro's 9.5 ns access at the slow
-corner leaves no room in a 10 ns cycle. The constraints give those paths two
-cycles, the RTL asserts the condition they rest on, the bench runs and a
-proof check it (Melfort-DTSP Specification, section 15.3), and no cycle is
-added to acquisition or decode. A ring read of an offset word takes one core
-cycle more.
+This is release 2.1, which takes the block's power at 100 MHz down by half on
+the layout of release 2.0, with the function, cycle counts, outline, pins,
+pin order and both grades of release 2.0 and every timing target met. The
+correlator of each slice, which the slice's regional gate clocked through
+every acquisition cycle while it shifted zeros, now runs only through its
+decode pass behind a local gate. The sequencer's counters stop in the idle
+phase, the bin transport between bins, the top's clock taps are raised to the
+slice sinks with delay cells in place of buffer chains, and the top's trees
+use buffers no larger than `buf_8`, so that idle power falls with acquisition
+power (Melfort-DTSP Specification, section 16; power by phase, group and unit
+in Melfort-DTSP Power, `doc/power.rst`). The clock latency behind the
+`clk_core` pin is about 0.36 ns longer at the slow corner than in release
+2.0, and the chip's clock block must be set again for it (Melfort-DTSP
+Integration Notes, section 4.1).
 
-Release 2.0 was built and signed off from a clean clone of commit eeeaf43 with
-`build/` a link to an empty folder (run r24, `runs/r24_release.rst`).
-There, `make signoff SIGNOFF_FLAGS=--record` ran in 118 minutes: it built both
+The power of each level on the sign-off workload is given below, before and
+after, each level counted as sign-off counts it (the top with each slice at
+its own run's figure).
+
+| Level and grade | Release 2.0 (r24) | Release 2.1 (r28) | Change | Goal |
+|---|---|---|---|---|
+| `dtsp_slice`, 85 MHz | 9.070 mW | 4.355 mW | -52.0% | |
+| `dtsp_top`, 85 MHz | 42.303 mW | 22.535 mW | -46.7% | |
+| `dtsp_slice`, 100 MHz | 10.669 mW | 5.122 mW | -52.0% | at most 9.60 mW |
+| `dtsp_top`, 100 MHz | 49.643 mW | 26.398 mW | -46.8% | at most 44.60 mW |
+
+Release 2.1 was built and signed off from a clean clone of commit 1bba06e
+with `build/` a link to an empty folder (run r28, `runs/r28_release.rst`).
+There, `make signoff SIGNOFF_FLAGS=--record` ran in 119 minutes: it built both
 levels once, ended the four whole sign-off runs in SIGNOFF PASS (slice 29
-passed and top 30, at each grade), passed every own check at both grades, the
-read assertions and the read proof, refused the risk reports' bad cases, and
-built and read back the views of both levels. The layouts came out
-byte-identical to those of run r23. The records that those runs wrote are
-commit be94c23, which differs from eeeaf43 in `runs/signoff.csv` and in the
-removal of two files that no build reads (the picture of release 1.2's metal
-change and an unused mutant patch), and
-`signoff run --release` then passed on all four configurations in that
-checkout at be94c23, comparing the records. No item is pending in
-`signoff/pending`, and CI passes 24 of 24 checks on eeeaf43.
-Later commits add tests, run records and documents, and correct the model
-units of `make mutant-proofs` (see Known limits).
+passed and top 30, at each grade), passed the read assertions, the read proof,
+both checks of the local gates and every own check at both grades but one,
+refused the risk reports' bad cases, and built and read back the views of
+both levels. The check that failed is the spare report. As committed, it
+stopped its clock trace at the taps' new delay-cell pads; with the trace
+mended in a later commit, four spare groups of the top still lie 168.5 to
+179.3 um from a free-running clock net, against 150 um, and the item stands
+in `signoff/pending` (see Known limits). The records that those runs wrote
+are commit 9826ca0, and `signoff run --release` then passed on all four
+configurations in that checkout, comparing the records (dtsp_slice 30
+passed, dtsp_slice_100mhz 30, dtsp_top 31, dtsp_top_100mhz 31). The layouts
+of the release build are byte-identical to those of the working tree in run
+r27. Later commits add documents, run records, the pictures and fixes of two
+own checks (the spare report's clock trace and a scan shift bad case), and CI
+passes 26 of 26 checks on 62da5af.
 
 | Release | Commit | Change |
 |---|---|---|
@@ -60,31 +76,44 @@ units of `make mutant-proofs` (see Known limits).
 | 1.1 | 74dd755 | rows inside the outline, spare groups, ground straps in the channels, delay cells at the SRAM inputs (runs r17, r18) |
 | 1.2 | 3f480be | STATUS.FLOOR_USED as a metal-only change of the top on the spares of 1.1; RTL is `rtl/` with `eco/floor_used.patch` (runs r19, r20) |
 | 2.0 | be94c23 | the 100 MHz grade beside the 85 MHz one on one layout, FLOOR_USED in the RTL, two-cycle SRAM reads; RTL is `rtl/` (runs r21 to r24) |
+| 2.1 | 9826ca0 | power at 100 MHz halved at both levels: local gates on the correlators, the sequencer's counters and the bin transport, delay cells as clock pads, smaller top trees (runs r25 to r28) |
 
-Releases 1.0 to 1.2 still rebuild: a checkout of their commit and `make
+Releases 1.0 to 2.0 still rebuild: a checkout of their commit and `make
 signoff` remake them as recorded. Their sign-off, however, no longer passes
-its lock check against the limits of release 2.0. `signoff lock` on a checkout
-of 3f480be (and the same on 1a40101 and 74dd755) says:
+its lock check against the limits of release 2.1, whose 100 MHz limits carry
+the power goals. `signoff lock` on a checkout of be94c23 (release 2.0) says:
+
+    fail files: 2 of 13 locked files are missing or changed: signoff/dtsp_slice_100mhz.limits.toml, signoff/dtsp_top_100mhz.limits.toml
+    pass pending: 0 pending rows are not on the locked list
+    LOCK FAIL
+
+and on a checkout of 3f480be (and the same on 1a40101 and 74dd755), checked
+in release 2.0:
 
     fail files: 5 of 13 locked files are missing or changed: signoff/dtsp_slice_100mhz.limits.toml, signoff/dtsp_top_100mhz.limits.toml, tb/dtsp_tb.sv, tb/dtsp_tb_pkg.sv, tb/dtsp_tb_regfile.sv
     pass pending: 0 pending rows are not on the locked list
     LOCK FAIL
 
 so each older release's SIGNOFF PASS stands in its own run records (r16, r18,
-r20) and not against today's lock.
+r20, r24) and not against today's lock.
 
 The top's routine design rule check runs the kit's main rules, as a release of
 over 10,000 cells does (`[decks]` in `signoff/dtsp_top.common.toml`); the extra
 rules are run once on each release's final top GDS (release 1.0: run r15,
 section 5; release 1.1: run r17, section 3; release 1.2: run r20, section 3;
-release 2.0: not run, see Known limits).
+release 2.0: run r26, without a verdict; release 2.1: run r28, section 5, without a verdict so far; see Known limits).
 
 The RTL was frozen at commit c3ab9ce. Each later RTL change names the report or
 test that called for it. In release 2.0 these are the fold-in of FLOOR_USED
 (release 1.2's change, commit ee2cead) and the two-cycle SRAM reads (commit
 214cf75), called for by the sign-off slack of run r21 at 100 MHz: -0.179 ns
 on the slice's bank reads (256 endpoints) and -0.268 ns on the top's offset
-reads (128 endpoints). The outline is fixed by the specification's locked
+reads (128 endpoints). In release 2.1 they are the correlator's pass gate (commit
+66d7c2d), called for by the breakdown row of the correlator's registers (6.13
+of the slice's 10.669 mW at 100 MHz, clocked through acquisition), and the
+gates on the sequencer's counters and on the bin transport (commit dc2caff),
+called for by the idle power check, which gave 25.6% of acquisition power on
+the placed layout with the correlator gated (runs r26 and r27). The outline is fixed by the specification's locked
 limits and held to that of release 1.2 (`make frozen-outline`), as given
 below.
 
@@ -105,38 +134,49 @@ highlighted).
 
 ![One slice: four banks, the cell band between them, clock nets drawn and the banks' clock nets highlighted](doc/images/dtsp_slice_bank_clocks.png)
 
+From release 2.1 the correlator's flops in the cell band take their clock from
+a tree below the correlator's pass gate, which stops outside decode (third
+picture, that tree highlighted over the rest of the slice's tree).
+
+![One slice: the clock tree below the correlator's pass gate highlighted](doc/images/dtsp_slice_pass_gate.png)
+
 The table below compares the specification's targets with the measured
-figures of release 2.0 at each grade. Every figure is from run r24, the
+figures of release 2.1 at each grade. Every figure is from run r28, the
 release build from a clean checkout: the whole sign-off runs at the two grades
 and `make own-checks` with and without `GRADE=100mhz` on the same layout.
 
 | Target | Specification | 85 MHz | 100 MHz | Check |
 |---|---|---|---|---|
+| Power on the sign-off workload, slice | at most 9.60 mW at 100 MHz | 4.355 mW | 5.122 mW | slice sign-off |
+| Power on the sign-off workload, top | at most 44.60 mW at 100 MHz | 22.535 mW | 26.398 mW | top sign-off |
 | Profile latency, last bin to last word | at most 17,000 cycles | 16,491 cycles | 16,492 cycles | sign-off bench, workload run |
 | ADC port to bank write | at most 10 cycles | 7 (odd bins) and 8 (even bins) | 7 and 8 | probe bench in sign-off |
-| Setup and hold, slice, every mode and corner | no negative slack | setup +2.646 ns, hold +0.122 ns | setup +1.515 ns, hold +0.122 ns | slice sign-off |
-| Setup and hold, top, every mode and corner | no negative slack | setup +3.154 ns, hold +0.122 ns | setup +1.443 ns, hold +0.122 ns | top sign-off |
-| Flat setup and hold across both levels | no negative slack | func setup +2.799 ns, hold +0.010 ns; shift met | func setup +1.088 ns, hold +0.010 ns; shift met | `make flat-timing` |
-| Trunk insertion, port to any core sink | at most 5.1 ns | 2.740 ns (slow) | 2.740 ns (slow) | `make trunk-report` |
-| Skew over all core sinks, the 18 SRAM clock pins among them | at most 0.7 ns | 0.242 ns slow, 0.238 ns fast | the same | `make trunk-report` |
-| Slice clock entries | within 0.3 ns | 0.116 ns slow and fast | the same | `make trunk-report` |
-| Every enable path in one cycle | 11.764 ns or 10.0 ns | setup +6.420 ns (far slice, slow), hold +0.606 ns (fast) | setup +4.708 ns, hold +0.606 ns | `make trunk-report` |
-| Core flops behind regional gates | at least 85% | 95.0% (239 ungated) | the same | `make gated-flops` |
-| Idle standard-cell power | at most 15% of acquisition | 11.5% | 11.2% | `make idle-power` |
-| Static IR drop per level | 1.5% | slice 0.028%, top 0.085% | slice 0.033%, top 0.100% | sign-off |
-| Slice utilization | 52% | 53.5%, inside the floorplan's 3 points | the same | `make slice-utilization` |
+| Setup and hold, slice, every mode and corner | no negative slack | setup +2.454 ns, hold +0.044 ns | setup +1.436 ns, hold +0.044 ns | slice sign-off |
+| Setup and hold, top, every mode and corner | no negative slack | setup +3.026 ns, hold +0.104 ns | setup +1.315 ns, hold +0.104 ns | top sign-off |
+| Flat setup and hold across both levels | no negative slack | func setup +2.721 ns, hold +0.039 ns; shift met | func setup +1.010 ns, hold +0.039 ns; shift met | `make flat-timing` |
+| Trunk insertion, port to any core sink | at most 5.1 ns | 3.162 ns (slow) | 3.162 ns (slow) | `make trunk-report` |
+| Skew over all core sinks, the 18 SRAM clock pins among them | at most 0.7 ns | 0.245 ns slow, 0.213 ns fast | the same | `make trunk-report` |
+| Slice clock entries | within 0.3 ns | 0.131 ns slow, 0.077 ns fast | the same | `make trunk-report` |
+| Every enable path in one cycle, regional and local gates | 11.764 ns or 10.0 ns | setup +4.806 ns (transport gate, channel 3, slow), far slice +6.028 ns; hold +0.434 ns (fast) | setup +3.095 ns, far slice +4.317 ns; hold +0.434 ns | `make trunk-report` |
+| Core flops behind regional gates | at least 85% | 95.0% (44 ungated) | the same | `make gated-flops` |
+| Idle standard-cell power | at most 15% of acquisition | 13.3% | 12.9% | `make idle-power` |
+| Static IR drop per level | 1.5% | slice 0.021%, top 0.069% | slice 0.024%, top 0.081% | sign-off |
+| Slice utilization | 52% | 53.8%, inside the floorplan's 3 points | the same | `make slice-utilization` |
 | Strip aspect ratio and area | 4.48 to 4.52:1, at most 13.15 mm2 | 4.508:1, 13.102 mm2 | the same | sign-off goals |
 | Outline, pins and pin order of release 1.2 | unchanged | die and all 77 and 161 pins as in release 1.2, pin order document matches | the same layout | `make frozen-outline`, `make views` |
 | TopMetal2 under the chip's grid | nothing drawn; TM2.bR kept | no shape on TopMetal2 at either level | the same | `make tm2-spacing` |
-| Spare groups within reach | a group within about 150 um of every cell | slice 143.0 um, top 142.1 um; a spare flop's clock net within 146.7 um | the same | `make spare-report` |
+| Spare groups within reach | a group within about 150 um of every cell, and a free clock net within reach of each group's flop | cells within 142.1 um of a group; four top groups 168.5 to 179.3 um from a free clock net (open, `signoff/pending`) | the same | `make spare-report` |
 | Scan chains, shift at 20 MHz | every chain flushes in order | 24 of 24 chains (4 slice, 20 top) | the same | `make scan-shift` |
-| Bench coverage, lines and branches | 90% | top 99.6% and 99.1%, slice 100% and 100% | the same | sign-off coverage |
-| Mutants caught, all and control | 85%, 70% | top 93.3% and 100%, slice 86.7% and 75% | the same | sign-off mutants |
+| Bench coverage, lines and branches | 90% | top 99.1% and 98.6%, slice 97.0% and 96.6% | the same | sign-off coverage |
+| Mutants caught, all and control | 85%, 70% | top 90.0% and 100%, slice 86.7% and 70.0% | the same | sign-off mutants |
 
-The worst setup path of each class at the slow corner, from the flow's reports
-at 100 MHz, is given below for the first layout with the flow of release 1.2
-(run r21) and for the layout of the release (run r23, built again in r24). A
-class with no endpoint among a stage's 200 worst is marked "not listed".
+Release 2.0 closed the 100 MHz grade. The worst setup path of each class at
+the slow corner, from the flow's reports at 100 MHz, is given below for the
+first layout with the flow of release 1.2 (run r21) and for the layout of
+release 2.0 (run r23, built again in r24). A class with no endpoint among a
+stage's 200 worst is marked "not listed". Release 2.1 keeps the classes
+closed (the slice correlator's stage 3 is the worst setup path in flat timing,
++1.010 ns at 100 MHz in r28).
 
 | Class | r21 placed | r21 routed | r23 placed | r23 routed |
 |---|---|---|---|---|
@@ -172,13 +212,17 @@ tool's proof. Each is written up where the run record or test plan names it.
 
 - Sign-off's equivalence of RTL and netlist at the top proves 9,006 of 9,028
   compare points and rests 22 of the solve unit on 20,000 random cycles.
-- Sign-off's mutant draw leaves slice mutants 12, 13, 14, 26, 96, 98, 102,
-  106 and 109 and top mutants 4 and 11 alive (test plan, sections 6.4 and
-  8.5). Our own model of the SRAM with its access time kills 12, 98, 102 and
-  109 (`make read-timed-mutants`), the groups run kills top 4 (too long for
-  sign-off, run by hand), the equivalence checker proves 26 and 106 in
-  functional mode (`make mutant-proofs`), and 13, 14, 96 and top 11 rest on
-  the test plan's arguments; the proofs of top 4 and 11 end undecided.
+- Sign-off's mutant draw of release 2.1 leaves slice mutants 12, 14, 15, 26,
+  94, 97, 99, 103, 104 and 108 and top mutants 5, 6 and 12 alive (test plan,
+  sections 6.4 and 8.5), and the slice's control class sits exactly at its bar
+  (14 of 20). Our own model of the SRAM with its access time kills 12, 99 and
+  103 (`make read-timed-mutants`), a checker of the local gated clocks kills
+  94, 104 and top 6, which only hold a gate open (`make gate-idle-clocks`),
+  and the groups run kills top 5 (too long for sign-off, run by hand). The
+  equivalence checker proves 26 and 108 in functional mode (`make
+  mutant-proofs`), and 14, 15, 97 and top 12 rest on the test plan's
+  arguments. The proof of top 5 ends undecided, and that of top 12 finds the
+  mutant different from a free start state, which the argument covers.
 - The two-cycle reads rest on RTL assertions, seen in every bench run, and on
   a proof of the bank schedule under three stated assumptions. The offset
   store's read schedule has no proof and rests on its assertion in the top's
@@ -198,20 +242,42 @@ tool's proof. Each is written up where the run record or test plan names it.
   sign-off as an extra bench, which a `--release` run leaves out.
 - Both benches run at `CODE_LENGTH` 64 only, and the clock pairs other than
   nominal are those of three runs (test plan, section 6.3; row G11).
-- The kit's extra design rules were not run on release 2.0's top GDS. A run on
-  the GDS of r23 was stopped after 66 minutes, since its 27 GB beside the
-  release runs' own rule checks would have passed the machine's memory.
+- Spare reach at the top (`signoff/pending`): four spare groups lie 168.5 to
+  179.3 um from a free-running clock net with a free load, against 150 um
+  (spare_g00 in the top region, spare_g26, spare_g32 and spare_g38 in
+  channels 1 to 3). Release 2.1 gated the transport flops and the sequencer's
+  counters whose taps gave those groups their clock, and no layout change was
+  made for it (run r28, section 2).
+- The kit's extra design rules have no verdict on release 2.0's top GDS (run
+  r26): the run's main part ended, but three of its processes were stopped
+  for lack of memory while other runs shared the machine. Its report holds
+  16,384 off-grid markers (the report's limit), and each one traced lies on a
+  Metal1 pin shape of the kit's SRAM cell `RM_IHPSG13_1P_BLDRV`, 1 nm off the
+  grid inside the kit's macro. On release 2.1's top GDS the extra rules
+  were started alone after the release runs and have no verdict in run r28.
   Routine top runs use the main rules, which pass.
-- Flat timing keeps +0.010 ns of hold at the fast corner on `laser_code`, an
-  output timed against the mean clock arrival over both levels' registers;
-  the top's own sign-off gives the same port +0.122 ns.
+- The slice's hold into its banks is +0.044 ns at the fast corner in
+  sign-off, and flat timing across both levels gives +0.039 ns on the same
+  path (`A_DIN[28]` of bank 0 in `u_slice_3`), against +0.122 ns in release
+  2.0's sign-off. The slice's tree was built again below the correlator's
+  gate, and the slice is not repaired after routing (design review, row W4).
+- The clock latency behind the `clk_core` pin grew by about 0.36 ns at the
+  slow corner and 0.13 ns at the fast corner, so a chip clock block set for
+  release 2.0 must be set again (Melfort-DTSP Integration Notes, section
+  4.1).
+- The idle share keeps about 2 points to its limit of 15%, so a later saving
+  of acquisition power must take idle power down with it (design review,
+  row W3).
+- The sign-off's SRAM power is about a quarter of the Liberty energy of the
+  banks' counted accesses (Melfort-DTSP Power, section 1.4). Both levels meet
+  their power goals at 100 MHz by either figure.
+- The correlator's clear branches are reached only when a decode starts
+  inside a pass, which neither testbench does, so the slice's coverage is
+  97.0% of lines and 96.6% of branches (release 2.0: 100%).
 - The flat hold margin rests on delay cells at the slice's SRAM inputs short
   of 0.15 ns; the slice's other hold paths keep the margin of 0.10 ns.
 - The bank report accepts up to two logic cells between a macro's read data
   and its capture flop, since the capture enable now stands there.
-- `make mutant-proofs` failed as committed in the release commit: the proofs
-  with the SRAM model read the slice's read exceptions, which name the macros
-  that the model flattens. A later commit gives those units the clock alone.
 
 ## Layout of the repository
 
@@ -246,10 +312,12 @@ and equivalence tools, their versions and the step each one runs are given in
 | `make own-checks` / `make own-checks GRADE=100mhz` | at the grade: trunk, bus and bank reports, flat timing, gating share, utilization, idle power, reset check, scan shift, TopMetal2 spacing, spare report, outline and pins against release 1.2 |
 | `make read-assertions` / `make read-proof` | the bench runs with the read assertions, and the proof of the bank schedule |
 | `make read-timed-mutants` | the slice bench on our SRAM model with its access time, on the design and on the read strobe's surviving mutants |
+| `make gate-wake-late` / `make gate-idle-clocks` | the benches on RTL copies whose local gates wake one edge late, and with a checker that fails a gated clock left running in idle, on the design and on the gates' surviving mutants |
+| `make power-breakdown` / `make power-breakdown GRADE=100mhz` | sign-off's power of each level by phase of the workload, by group and by unit, with the SRAM accesses (Melfort-DTSP Power) |
 | `make views` | hand-off views of both levels into `build/views`, read back, each GDS held to its LEF's outline, and the pin order checked |
 | `make doc-images` | the layout pictures of `doc/images` from the final layouts |
 | `make mutant-proofs` | the equivalence checker on the surviving mutants of sign-off |
-| `make signoff` | both levels from RTL once, the whole sign-off of each level at both grades, the own checks at both grades, the read checks and the views |
+| `make signoff` | both levels from RTL once, the whole sign-off of each level at both grades, the own checks at both grades, the read checks, the local gate checks and the views |
 | `signoff run signoff/dtsp_slice.toml` | whole sign-off of the slice at 85 MHz; the same for `dtsp_top`, and `_100mhz` for the other grade |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
@@ -259,8 +327,8 @@ committed files.
 
 The plan estimated 14,000 cells per slice and 71,000 in all. With
 `CODE_LENGTH` at 64, the largest legal value and the one that sizes the
-design most, a slice synthesizes to 6,965 cells and places at 11,050 with
-scan, tree and repair buffers and its spares, and the top places at 20,855, so
-the block comes to about 65,000 cells. The gap is the plan's estimate, not cut
-function: every unit of the plan is in, at full size, and no logic was added
-to reach a size.
+design most, a slice synthesizes to 6,955 cells and places at 11,186 with
+scan, tree and repair buffers and its spares, and the top places at 20,972, so
+the block comes to about 65,700 cells in release 2.1. The gap is the plan's
+estimate, not cut function: every unit of the plan is in, at full size, and
+no logic was added to reach a size.
