@@ -458,9 +458,10 @@ on r27 the tightest setup is +3.095 ns, to the copy of the bin transport's
 gate in channel 3, and the far regional enable, to the gate of ``u_slice_3``,
 has +4.317 ns. Every enable holds by at least +0.434 ns at the fast corner (the
 sequencer's count gate). The far slice's gate clock arrives 1.716 ns before
-the clock of the flop that launches its enable at the slow corner. The enable
-paths at 85 MHz were not run on this layout. On release 2.0 (run r24) the
-tightest enable had +6.420 ns at 85 MHz and +4.708 ns at 100 MHz.
+the clock of the flop that launches its enable at the slow corner. At 85 MHz on
+the release build (run r28) the tightest setup is +4.806 ns at the same copy
+and the far regional enable +6.028 ns. On release 2.0 (run r24) the tightest
+enable had +6.420 ns at 85 MHz and +4.708 ns at 100 MHz.
 
 The ADC and laser budgets of the Melfort-DTSP Interface, section 2, count
 from the clock arrival of one register of the top, the one whose arrival lies

@@ -1444,12 +1444,11 @@ derived in section 15.3.
 +--------------------------+--------------------------+--------------------------+--------------------------+
 | ADC port to bank write   | 8 cycles, 10 at most     | 8 cycles, 10 at most     | planned stages           |
 +--------------------------+--------------------------+--------------------------+--------------------------+
-| far enable path          | one cycle, about 6 ns of | one cycle, +4.317 ns     | estimate, measured at    |
-|                          | slack                    | (run r27)                | 100 MHz                  |
+| far enable path          | one cycle, +6.028 ns     | one cycle, +4.317 ns     | measured, trunk report   |
+|                          | (run r28)                | (run r28)                |                          |
 +--------------------------+--------------------------+--------------------------+--------------------------+
-| tightest enable path     | one cycle                | one cycle, +3.095 ns     | measured at 100 MHz, the |
-|                          |                          | (run r27)                | transport gate's copy in |
-|                          |                          |                          | channel 3                |
+| tightest enable path     | one cycle, +4.806 ns     | one cycle, +3.095 ns     | measured, the transport  |
+|                          | (run r28)                | (run r28)                | gate's copy in channel 3 |
 +--------------------------+--------------------------+--------------------------+--------------------------+
 | profile latency          | about 16,500 cycles,     | about 16,500 cycles,     | estimate, measured by    |
 |                          | 17,000 at most           | 17,000 at most           | the workload run         |
@@ -2369,9 +2368,10 @@ and 8 for even bins at both grades, and the ring's worst turnaround in the
 headroom run was 7 cycles. The release runs of all four configurations are in
 run r24's record.
 
-The kit's extra design rules were not run on the top GDS of release 2.0. A run
-on the GDS of r23 was stopped after 66 minutes, because it held 27 GB of memory
-beside the release runs. CI (``.ci/run``) passed 24 of 24 checks on a clean
+The kit's extra design rules have no verdict on the top GDS of release 2.0.
+A run on the GDS of r23 was stopped after 66 minutes, because it held 27 GB of
+memory beside the release runs, and a later run (r26) lost three of its
+processes to the same shortage. CI (``.ci/run``) passed 24 of 24 checks on a clean
 checkout of eeeaf43 in 12.4 minutes.
 
 
@@ -2544,8 +2544,10 @@ slack, with the worst figures below.
 The worst functional setup lies in a correlator stage of ``u_slice_0`` and the
 worst hold at a bank input of ``u_slice_3`` (``A_DIN[28]`` of ``u_bank_0``).
 Release 2.0 had +1.088 ns of setup and +0.010 ns of hold in the functional
-mode (run r24). Flat timing and the enable paths at 85 MHz were not run on
-r27.
+mode (run r24). At 85 MHz on the release build (run r28) flat timing has
+a functional setup of +2.721 ns and the same +0.039 ns of hold, the tightest
+enable +4.806 ns of setup (the transport gate's copy in channel 3), the far
+regional enable +6.028 ns and every enable +0.434 ns of hold or more.
 
 17 Changes
 ==========
@@ -2568,4 +2570,10 @@ The changes since release 1.0 are listed below.
 |         | block (section 15.3).                                                  |
 |         | STATUS.FLOOR_USED is built from the RTL and lies on a scan chain. No   |
 |         | change at the ports or in the registers.                               |
++---------+------------------------------------------------------------------------+
+| 2.1     | Power at 100 MHz halved at both levels (section 16): a pass gate in    |
+|         | each correlator, gates on the sequencer's counters and on the bin      |
+|         | transport, delay cells as tap pads and smaller top trees. Same pins,   |
+|         | outline, registers and cycle counts; the clock latency behind the      |
+|         | ``clk_core`` pin is about 0.36 ns longer at the slow corner.           |
 +---------+------------------------------------------------------------------------+
