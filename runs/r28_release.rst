@@ -108,14 +108,23 @@ layout pictures of ``doc/images`` were drawn from the same layouts.
 5. Extra design rules
 =====================
 
-The kit's extra design rules were started on the top GDS of release 2.1
-(SHA-256 beginning with fc54fcc1) after the release runs, alone on the
-machine, with a copy of ``signoff/dtsp_top.toml`` whose common file sets
-``[decks] extra_rules = true``, ``--only drc`` and a folder of its own. An
-earlier start beside the release runs was stopped after 14 minutes, before
-its rule deck began, to leave the release runs their memory. The result of
-the run is in the next record that names it. Until then the extra rules have
-no verdict on release 2.1.
+The kit's extra design rules were run on the top GDS of release 2.1 (SHA-256
+beginning with fc54fcc1) after the release runs, alone on the machine, with a
+copy of ``signoff/dtsp_top.toml`` whose common file sets ``[decks]
+extra_rules = true``, ``--only drc`` and a folder of its own. An earlier start
+beside the release runs had been stopped after 14 minutes, before its rule
+deck began, to leave the release runs their memory.
+
+The run wrote its checked GDS in 19 minutes and then started the extra rules'
+parts side by side, each of which grew to about 15 GB. About five minutes later the
+kernel stopped the first part for lack of memory (``Out of memory: Killed
+process ... (klayout.bin) ... anon-rss:12582684kB``), with three more parts at
+15 GB each and the machine's 47 GB taken. The run could no longer give a
+verdict, and it was stopped at 26 minutes. The extra rules therefore have no
+verdict on release 2.1 either. On this machine they need the parts one after
+the other, which the sign-off command does not offer, so the next run must be
+made with nothing else running and its memory watched, or the parts' memory
+found another way.
 
 6. CI
 =====

@@ -101,7 +101,7 @@ The top's routine design rule check runs the kit's main rules, as a release of
 over 10,000 cells does (`[decks]` in `signoff/dtsp_top.common.toml`); the extra
 rules are run once on each release's final top GDS (release 1.0: run r15,
 section 5; release 1.1: run r17, section 3; release 1.2: run r20, section 3;
-release 2.0: run r26, without a verdict; release 2.1: run r28, section 5, without a verdict so far; see Known limits).
+release 2.0: run r26 and release 2.1: run r28, section 5, both without a verdict; see Known limits).
 
 The RTL was frozen at commit c3ab9ce. Each later RTL change names the report or
 test that called for it. In release 2.0 these are the fold-in of FLOOR_USED
@@ -253,9 +253,10 @@ tool's proof. Each is written up where the run record or test plan names it.
   for lack of memory while other runs shared the machine. Its report holds
   16,384 off-grid markers (the report's limit), and each one traced lies on a
   Metal1 pin shape of the kit's SRAM cell `RM_IHPSG13_1P_BLDRV`, 1 nm off the
-  grid inside the kit's macro. On release 2.1's top GDS the extra rules
-  were started alone after the release runs and have no verdict in run r28.
-  Routine top runs use the main rules, which pass.
+  grid inside the kit's macro. On release 2.1's top GDS the extra rules ran
+  alone after the release runs and still had no verdict: their parts run side
+  by side at about 15 GB each, and the kernel stopped one for lack of memory
+  (run r28, section 5). Routine top runs use the main rules, which pass.
 - The slice's hold into its banks is +0.044 ns at the fast corner in
   sign-off, and flat timing across both levels gives +0.039 ns on the same
   path (`A_DIN[28]` of bank 0 in `u_slice_3`), against +0.122 ns in release
