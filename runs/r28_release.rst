@@ -116,8 +116,8 @@ beside the release runs had been stopped after 14 minutes, before its rule
 deck began, to leave the release runs their memory.
 
 The run wrote its checked GDS in 19 minutes and then started the extra rules'
-parts side by side, each of which grew to about 15 GB. About five minutes later the
-kernel stopped the first part for lack of memory (``Out of memory: Killed
+parts side by side, each of which grew to about 15 GB. About five minutes later
+the kernel stopped the first part for lack of memory (``Out of memory: Killed
 process ... (klayout.bin) ... anon-rss:12582684kB``), with three more parts at
 15 GB each and the machine's 47 GB taken. The run could no longer give a
 verdict, and it was stopped at 26 minutes. The extra rules therefore have no
