@@ -251,6 +251,9 @@ doc-images: $(SLICE)/final/dtsp_slice.gds $(TOP)/final/dtsp_top.gds
 	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_slice_pass_gate.log 2>&1
 	$(picture_env) DEF=$(TOP)/final/dtsp_top.def PICTURE=$(DOC_IMAGES)/dtsp_top_region_spares.png WIDTH=800 \
 	  WEST_END=1 SPARES=1 openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_top_spares.log 2>&1
+	$(picture_env) DEF=$(TOP)/final/dtsp_top.def PICTURE=$(DOC_IMAGES)/dtsp_top_channel_spares.png WIDTH=400 \
+	  AREA="2560 0 2990 1704.78" SPARES=1 NETS="trunk_tap_7*" \
+	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_top_channel_spares.log 2>&1
 
 .PHONY: pictures-final
 pictures-final: $(SLICE)/final/dtsp_slice.gds $(TOP)/final/dtsp_top.gds

@@ -985,6 +985,25 @@ its fix or the reason for none and the test or run that covers it.
 |      | passes with one enable path    |          |                                        |                                |
 |      | fewer.                         |          |                                        |                                |
 +------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| W7   | The spare report of the first  | medium   | Fixed in the layout. Each              | make spare-report on the       |
+|      | layout of release 2.1 (run     |          | channel's column of groups is          | release layout of release 2.1  |
+|      | r28) gave four flop groups     |          | centred on the trunk's height,         | (run r29): farthest free clock |
+|      | beyond the 150 um reach of a   |          | eight rows at 201.35 um, and           | load 136.0 um from a flop's    |
+|      | clock net with a free load.    |          | the two beside it are small;           | group, the channels' small     |
+|      | In channels 1 to 3 (168.5 to   |          | the rest hold gates. The two           | groups 67.0 to 134.5 um, and   |
+|      | 172.3 um) the transport flops, |          | groups at the west edge of the         | the farthest cell 146.0 um     |
+|      | whose tap nets once reached    |          | band between the offset macros         | from a group.                  |
+|      | out along the channel, stand   |          | hold gates alone. The top keeps        |                                |
+|      | behind one gate copy whose tap |          | 28 spare flops (was 30) in 48          |                                |
+|      | sits at the trunk's height,    |          | groups (was 42).                       |                                |
+|      | while the small groups stood   |          |                                        |                                |
+|      | at 710.6 and 990.4 um, about   |          |                                        |                                |
+|      | 140 um from it. In the band    |          |                                        |                                |
+|      | between the offset macros,     |          |                                        |                                |
+|      | spare_g00 (179.3 um) stands in |          |                                        |                                |
+|      | a strip with no register       |          |                                        |                                |
+|      | within 149 um.                 |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
 
 The review found no case in which the new RTL changes an output. A clear that
 arrives while the pass gate is closed finds every correlator register at zero,

@@ -772,14 +772,14 @@ do not include the slices' spares.
 Level         Area                                        Groups                    Spare cells
 ============  ==========================================  ========================  =============
 slice         logic band                                  14 full (7 x 2)           168 (1.6%)
-top           logic column with channel 0                 16 full (2 x 8)           390 (1.9%)
-top           band between the offset macros              8 full (4 x 2)
-top           channels 1 to 3, small groups at the        6 small, 12 gates
-              height of the slices' band, gates
-              elsewhere
+top           logic column with channel 0                 16 full (2 x 8)           406 (1.9%)
+top           band between the offset macros, gates at    6 full, 2 gates (4 x 2)
+              the west edge
+top           channels 1 to 3, two small groups beside    6 small, 18 gates (1 x 8
+              the trunk's height, gates elsewhere         each)
 ============  ==========================================  ========================  =============
 
-Every spare of release 2.0 is unused, the six of the top's group 5 among them
+Every spare of release 2.1 is unused, the six of the top's group 5 among them
 (section 8.1). The pictures below show the groups (highlighted) in the slice's
 band and in the top region, from ``make doc-images``.
 
@@ -792,7 +792,15 @@ band and in the top region, from ``make doc-images``.
    :width: 50%
 
    Spare groups of the top region: two columns of eight in the logic column
-   and two rows of four between the offset macros.
+   and two rows of four between the offset macros, the two at the west edge
+   groups of gates.
+
+.. figure:: images/dtsp_top_channel_spares.png
+   :width: 30%
+
+   Spare groups of channel 1 (highlighted) with the channel's tap nets: the
+   two small groups stand beside the trunk's height, where the tap and the
+   transport gate's copy are, and groups of gates above and below.
 
 The spares are named ``spare_gNN_KIND_I``, with NN the group's number on its
 level (numbered from the south-west), KIND the cell (``inv``, ``nand2``,

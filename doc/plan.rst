@@ -1368,17 +1368,27 @@ up to half a row from its grid point. The grids are listed below.
 |                                |                   | full   | 212.15     |             |
 +--------------------------------+-------------------+--------+------------+-------------+
 | top band between the offset    | 804.00 x 343.34   | 4 x 2  | 201.00 x   | 132.2       |
-| macros                         |                   | full   | 171.67     |             |
+| macros                         |                   | 6 full |  171.67    |             |
+|                                |                   | 2 gates|            |             |
 +--------------------------------+-------------------+--------+------------+-------------+
-| channels 1 to 3, each          | 32.64 x 1,697.22  | 1 x 6  | 282.87     | 142.4       |
+| channels 1 to 3, each          | 32.64 x 1,697.22  | 1 x 8  | 201.35     | 145.0       |
 |                                |                   | 2 small|            |             |
-|                                |                   | 4 gates|            |             |
+|                                |                   | 6 gates|            |             |
 +--------------------------------+-------------------+--------+------------+-------------+
 
-A channel group is small where its grid point lies within the reach of the
-slices' band (y = 680.72 to 1,024.06 um), and holds gates elsewhere. The slice
-then holds 14 groups (168 cells, 1.6% of its cells) and the top 24 full, 6
-small and 12 gates groups (390 cells, 1.9%). The groups stand in the logic
+A channel's clock cells (its trunk hop and entry, its tap with the tap's pads
+and trims, and its copy of the transport gate) stand at the trunk's height,
+the ``clk_core`` pin's at the centre of the slices' band (y = 852.39 um), and
+within 40 um of it. The channel's column of groups is therefore centred on
+that height, with an even number of rows, the fewest at which the two rows
+beside it lie within 105 um of it: the reach less the margin and those 40 um.
+Those two groups are small and the others hold gates. The two groups at the
+west edge of the band between the offset macros hold gates too. That strip
+holds the clock and reset pin buffers and the tie-offs of the macros' western
+pins, and the placer puts no register in it: in run r28 no register stood
+within 149 um of the strip's southern group. The slice then holds 14 groups
+(168 cells, 1.6% of its cells) and the top 22 full, 6 small and 20 gates
+groups (406 cells, 1.9%). The groups stand in the logic
 areas, never under the SRAMs or over the slices. Channel 0 has no groups of its
 own, because the column's east groups reach it. The rows north and south of the
 offset macros are kept free of cells, as the bands over the slices are, since

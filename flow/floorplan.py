@@ -102,18 +102,45 @@ def spare_grid(cover, reach):
             for row in range(rows) for column in range(columns)]
 
 
+def spare_column(cover, reach, anchor, near):
+    """Centres in one column along a narrow cover box, in rows centred on the
+    anchor height: an even number of rows, the fewest at which the two beside
+    the anchor stand within near of it, and every point of the box within
+    the reach of one."""
+    width = cover[2] - cover[0]
+    if width >= reach * math.sqrt(2):
+        sys.exit(f"floorplan: a column of spare groups cannot cover {width:.2f} um across")
+    half_along = math.sqrt(reach ** 2 - (width / 2) ** 2)
+    # Distance from the anchor that the outer rows must reach
+    span = max(anchor - cover[1], cover[3] - anchor) - half_along
+    rows = 2
+    while True:
+        pitch = max(span, 0.0) / ((rows - 1) / 2)
+        if pitch <= 2 * half_along and pitch / 2 <= near:
+            break
+        rows += 2
+    x = round((cover[0] + cover[2]) / 2, 4)
+    return [(x, round(anchor + (row - (rows - 1) / 2) * pitch, 4)) for row in range(rows)]
+
+
 def plan_spares(areas, reach):
     """Spare groups over the logic areas, numbered from south-west. Each area
-    gives the box its groups must cover, the box they may stand in, the kind
-    of group and, where only part of it has a clock, that part's height."""
+    gives the box its groups must cover, the box they may stand in and the
+    kind of group. Where only part of it has a clock, it gives the height
+    that the clock runs at and how near a group with a flop must stand to
+    it, or the strip along its west edge that holds no register."""
     groups = []
     for area in areas:
         low_x, low_y, high_x, high_y = area["place"]
-        for x, y in spare_grid(area["cover"], reach):
+        anchor = area.get("clock_y")
+        grid = (spare_column(area["cover"], reach, anchor, area["near"]) if anchor is not None
+                else spare_grid(area["cover"], reach))
+        for x, y in grid:
             kind = area["kind"]
             # Flops only where a clock runs within the reach
-            clocked = area.get("clocked")
-            if clocked and not clocked[0] - reach <= y <= clocked[1] + reach:
+            if anchor is not None and abs(y - anchor) > area["near"]:
+                kind = "gates"
+            if x < area.get("unclocked_west", -math.inf):
                 kind = "gates"
             groups.append({"kind": kind, "x": min(max(x, low_x), high_x),
                            "y": min(max(y, low_y), high_y)})
@@ -359,11 +386,17 @@ def plan_top(design, config, slice_plan):
               "place": [free_low, rows_box[1], free_high, rows_box[3]]}]
     if config["memory_side"] == "west":
         between = [rows_box[0], round(band_low, 4), free_low, round(band_high, 4)]
-        areas.append({"kind": "full", "cover": between, "place": between})
+        areas.append({"kind": "full", "cover": between, "place": between,
+                      "unclocked_west": rows_box[0] + config["spare_port_strip"]})
+    # A channel's clock cells (its trunk hop and entry, its taps with their
+    # pads and trims, and the copy of the transport gate) stand at the
+    # trunk's height, which is the clk_core pin's at the band's centre, so
+    # the column of groups is centred there and its groups with a flop stand
+    # within the reach of them.
     for x0, x1 in channels[1:]:
         channel_box = [x0, rows_box[1], x1, rows_box[3]]
-        areas.append({"kind": "small", "cover": channel_box, "place": channel_box,
-                      "clocked": [round(band_low, 4), round(band_high, 4)]})
+        areas.append({"kind": "small", "cover": channel_box, "place": channel_box, "clock_y": centre,
+                      "near": config["spare_reach"] - config["spare_margin"] - config["spare_trunk_spread"]})
     spares = plan_spares(areas, config["spare_reach"] - config["spare_margin"])
     bands = []
     for place in places[:len(blocks)]:

@@ -136,6 +136,21 @@ set tree_pad_cell         sg13g2_dlygate4sd3_1
 set tree_trim_cell        sg13g2_buf_1
 
 # ----------------------------------------------------------------------------
+# Spare groups
+# ----------------------------------------------------------------------------
+
+# A channel's clock cells stand within this height of the trunk's: its hop,
+# entry, tap, the tap's pads and trims and the transport gate's copy were
+# 21 to 36 um above it in release 2.1's first layout (run r28). A group with
+# a flop stands within the reach less this of the trunk's height.
+set spare_trunk_spread    40.0
+# The strip along the west edge of the band between the offset macros holds
+# the clock and reset pin buffers and the tie-offs of the macros' western
+# pins, and the placer puts no register there: in run r28 none stood within
+# 149 um of the strip's southern group. Its groups hold gates alone.
+set spare_port_strip      200.0
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
