@@ -31,42 +31,42 @@ dtsp_top,bench_decode_end_ns,1.84285e+06
 dtsp_top,bench_idle_end_ns,63170
 dtsp_top,bench_idle_start_ns,43170
 dtsp_top,bench_profile_cycles,16491
-dtsp_top,cell_area_um2,367538
+dtsp_top,cell_area_um2,366685
 dtsp_top,core_area_um2,1.3042e+07
 dtsp_top,die_area_um2,1.31017e+07
 dtsp_top,excepted_endpoints,3496
 dtsp_top,exceptions,32
-dtsp_top,hold_slack_ns,0.103753
+dtsp_top,hold_slack_ns,0.126834
 dtsp_top,max_delays_ns,61.764
 dtsp_top,multicycles,3
 dtsp_top,period_ns,11.764
-dtsp_top,power_mw,22.5348
-dtsp_top,setup_slack_ns,3.02581
+dtsp_top,power_mw,22.4405
+dtsp_top,setup_slack_ns,3.11376
 dtsp_top,strip_aspect,4.50808
 dtsp_top,synth_cells,13946
 dtsp_top,timed_endpoints,12993
-dtsp_top,wire_length_um,1.89664e+06
+dtsp_top,wire_length_um,1.93139e+06
 dtsp_top_100mhz,bench_acquire_end_ns,1.40616e+06
 dtsp_top_100mhz,bench_acquire_start_ns,60970
 dtsp_top_100mhz,bench_decode_end_ns,1.57249e+06
 dtsp_top_100mhz,bench_idle_end_ns,59290
 dtsp_top_100mhz,bench_idle_start_ns,39290
 dtsp_top_100mhz,bench_profile_cycles,16492
-dtsp_top_100mhz,cell_area_um2,367538
+dtsp_top_100mhz,cell_area_um2,366685
 dtsp_top_100mhz,core_area_um2,1.3042e+07
 dtsp_top_100mhz,die_area_um2,1.31017e+07
 dtsp_top_100mhz,excepted_endpoints,3496
 dtsp_top_100mhz,exceptions,32
-dtsp_top_100mhz,hold_slack_ns,0.103753
+dtsp_top_100mhz,hold_slack_ns,0.126834
 dtsp_top_100mhz,max_delays_ns,60
 dtsp_top_100mhz,multicycles,3
 dtsp_top_100mhz,period_ns,10
-dtsp_top_100mhz,power_mw,26.3977
-dtsp_top_100mhz,setup_slack_ns,1.31481
+dtsp_top_100mhz,power_mw,26.2827
+dtsp_top_100mhz,setup_slack_ns,1.40276
 dtsp_top_100mhz,strip_aspect,4.50808
 dtsp_top_100mhz,synth_cells,13946
 dtsp_top_100mhz,timed_endpoints,12993
-dtsp_top_100mhz,wire_length_um,1.89664e+06
+dtsp_top_100mhz,wire_length_um,1.93139e+06
 dtsp_top_eco,bench_acquire_end_ns,1.64754e+06
 dtsp_top_eco,bench_acquire_start_ns,64890
 dtsp_top_eco,bench_decode_end_ns,1.84285e+06
