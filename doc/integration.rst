@@ -433,34 +433,36 @@ clock pins among them. Release 2.1 adds a clock gate level above most of each
 slice's flops and pads the top's taps up to the later slice sinks, so the
 clock latency behind the pin is longer than in release 2.0 (Melfort-DTSP
 Specification, section 16.4). Its figures from the trunk report on the layout
-of release 2.1, on sign-off's parasitics (run r27,
-``make trunk-report GRADE=100mhz``), are given below. Each arrival is the late
+of release 2.1, on sign-off's parasitics (run r29,
+``make trunk-report GRADE=100mhz`` on the release build), are given below. Each arrival is the late
 arrival of the rising edge at a sink, with the derates of the constraints. The
 tree is the same at both grades, and so are these figures.
 
 ======================================  ==========================  ==========================  ==========
 Figure                                  Slow (ns)                   Fast (ns)                   Limit (ns)
 ======================================  ==========================  ==========================  ==========
-insertion delay, port to any core sink  3.162                       1.476                       5.1
-skew over all 15,315 core sinks         0.245                       0.213                       0.7
-spread of the four slice clock entries  0.131                       0.077                       0.3
-slice clock entries, slices 0 to 3      1.552, 1.548, 1.421, 1.488  0.703, 0.735, 0.711, 0.781
-register clock pins                     2.917 to 3.162              1.263 to 1.476
-SRAM clock pins                         2.928 to 3.109              1.271 to 1.409
+insertion delay, port to any core sink  3.207                       1.431                       5.1
+skew over all 15,315 core sinks         0.314                       0.149                       0.7
+spread of the four slice clock entries  0.135                       0.072                       0.3
+slice clock entries, slices 0 to 3      1.521, 1.511, 1.386, 1.453  0.691, 0.714, 0.692, 0.762
+register clock pins                     2.898 to 3.207              1.282 to 1.431
+SRAM clock pins                         2.893 to 3.079              1.297 to 1.391
 ======================================  ==========================  ==========================  ==========
 
-The skew over the registers alone is the same as over all core sinks, and the
-mean arrival at the 18 SRAM clock pins lies 0.017 ns ahead of that of the
-registers at the slow corner and 0.027 ns at the fast corner.
+The skew over the registers alone is 0.308 ns at the slow corner and the same
+as over all core sinks at the fast corner, and the mean arrival at the 18 SRAM
+clock pins lies 0.022 ns ahead of that of the registers at the slow corner and
+0.028 ns at the fast corner.
 
 Every enable of a regional or local clock gate closes in one cycle. At 100 MHz
-on r27 the tightest setup is +3.095 ns, to the copy of the bin transport's
-gate in channel 3, and the far regional enable, to the gate of ``u_slice_3``,
-has +4.317 ns. Every enable holds by at least +0.434 ns at the fast corner (the
-sequencer's count gate). The far slice's gate clock arrives 1.716 ns before
+on r29 the tightest setup is +3.498 ns, to the copy of the conditioner's gate
+in the top region, the copy of the bin transport's gate in channel 3 has
++3.921 ns, and the far regional enable, to the gate of ``u_slice_3``, has
++4.454 ns. Every enable holds by at least +0.375 ns at the fast corner (the
+sequencer's count gate). The far slice's gate clock arrives 1.742 ns before
 the clock of the flop that launches its enable at the slow corner. At 85 MHz on
-the release build (run r28) the tightest setup is +4.806 ns at the same copy
-and the far regional enable +6.028 ns. On release 2.0 (run r24) the tightest
+the same build the tightest setup is +5.209 ns at the same copy and the far
+regional enable +6.165 ns. On release 2.0 (run r24) the tightest
 enable had +6.420 ns at 85 MHz and +4.708 ns at 100 MHz.
 
 The ADC and laser budgets of the Melfort-DTSP Interface, section 2, count
@@ -472,27 +474,29 @@ count neither from the pin nor from the port's own registers. The chip's clock
 block must therefore expect the block's clock latency behind the clock pin and
 time the front end's side of the ADC and laser ports against that mean. The
 mean is given below for release 2.0 and release 2.1 (the ``clocks`` items of
-the top's 100 MHz sign-off, runs r24 and r27), with the mean late arrival of
+the top's 100 MHz sign-off, runs r24 and r29), with the mean late arrival of
 the same registers from the trunk report.
 
 ==================================  =========  =========  ========  =========  =========  ========
-Mean over the top's registers       r24, slow  r27, slow  Change    r24, fast  r27, fast  Change
+Mean over the top's registers       r24, slow  r29, slow  Change    r24, fast  r29, fast  Change
 ==================================  =========  =========  ========  =========  =========  ========
-midway between early and late (ns)  2.494      2.856      +0.362    1.109      1.236      +0.127
-late arrival (ns)                   2.642      3.023      +0.381    1.179      1.312      +0.133
+midway between early and late (ns)  2.494      2.914      +0.420    1.109      1.251      +0.142
+late arrival (ns)                   2.642      3.085      +0.443    1.179      1.328      +0.149
 ==================================  =========  =========  ========  =========  =========  ========
 
 A chip clock block set for release 2.0 must be set again for release 2.1.
-Left as it was, it would give the ADC words about 0.27 ns of hold against the
+Left as it was, it would give the ADC words about 0.26 ns of hold against the
 block's reference at the fast corner instead of the 0.4 ns of the interface,
-and the laser outputs would reach their pins 0.36 to 0.38 ns later at the
+and the laser outputs would reach their pins 0.42 to 0.44 ns later at the
 slow corner than it expects. The clock block must therefore advance
 ``clk_core`` at the block's pin against the converter's sample clock and the
 laser driver's clock, or delay those two clocks, by the change of the mean,
-0.36 ns at the slow corner and 0.13 ns at the fast corner. The port budgets
-themselves are unchanged, and the block meets them against the new mean in
-the top's 100 MHz sign-off of r27 (+1.315 ns of setup and +0.104 ns of hold as
-its worst figures).
+0.42 ns at the slow corner and 0.14 ns at the fast corner. The first build of
+release 2.1 (runs r27 and r28) moved the mean by 0.36 and 0.13 ns; its top
+region was placed again when the top's spare groups moved, and the figures
+above are those of the release. The port budgets themselves are unchanged,
+and the block meets them against the new mean in the top's 100 MHz sign-off
+of r29 (+1.403 ns of setup and +0.127 ns of hold as its worst figures).
 
 4.2 Port timing
 ---------------

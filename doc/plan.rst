@@ -945,33 +945,33 @@ channel with that channel. The gates with copies on the layout of release 2.1
 The transport gate's cell in channel 0 also clocks the flop that keeps the
 gate open for the edge after the last bin. The enable of each copy crosses the
 strip to its channel, and the copy in channel 3 has the tightest enable path
-of the block (below).
+of the channels (below).
 
 The arrivals reached after routing, on sign-off's parasitics, are given below
 for the layout of release 1.1 (run r17, ``make trunk-report``) and for that of
-release 2.1 (run r27, ``make trunk-report GRADE=100mhz``). Section 15.3 gives
+release 2.1 (run r29, ``make trunk-report GRADE=100mhz``). Section 15.3 gives
 those of release 2.0. The tree is the same at both grades, and so are these
 figures.
 
 +--------------------------------------------+----------------+----------------+----------------+----------------+
-| Figure                                     | r17, slow      | r17, fast      | r27, slow      | r27, fast      |
+| Figure                                     | r17, slow      | r17, fast      | r29, slow      | r29, fast      |
 +============================================+================+================+================+================+
-| slice entries 0 to 3 (ns)                  | 1.569, 1.453,  | 0.719, 0.701,  | 1.552, 1.548,  | 0.703, 0.735,  |
-|                                            | 1.488, 1.553   | 0.752, 0.819   | 1.421, 1.488   | 0.711, 0.781   |
+| slice entries 0 to 3 (ns)                  | 1.569, 1.453,  | 0.719, 0.701,  | 1.521, 1.511,  | 0.691, 0.714,  |
+|                                            | 1.488, 1.553   | 0.752, 0.819   | 1.386, 1.453   | 0.692, 0.762   |
 +--------------------------------------------+----------------+----------------+----------------+----------------+
-| spread of the four entries (ns), limit 0.3 | 0.115          | 0.118          | 0.131          | 0.077          |
+| spread of the four entries (ns), limit 0.3 | 0.115          | 0.118          | 0.135          | 0.072          |
 +--------------------------------------------+----------------+----------------+----------------+----------------+
-| slice sinks, insertion (ns)                | 2.601 to 2.716 | 1.219 to 1.337 | 2.928 to 3.162 | 1.320 to 1.450 |
+| slice sinks, insertion (ns)                | 2.601 to 2.716 | 1.219 to 1.337 | 2.893 to 3.131 | 1.307 to 1.431 |
 +--------------------------------------------+----------------+----------------+----------------+----------------+
 | skew within a slice (ns)                   | 0.056          | 0.034          | 0.103          | 0.052          |
 +--------------------------------------------+----------------+----------------+----------------+----------------+
-| solve region and other top sinks,          | 2.555, 2.700   | 1.151, 1.270   | 3.063, 3.139   | 1.317, 1.476   |
+| solve region and other top sinks,          | 2.555, 2.700   | 1.151, 1.270   | 3.108, 3.207   | 1.331, 1.417   |
 | insertion (ns)                             |                |                |                |                |
 +--------------------------------------------+----------------+----------------+----------------+----------------+
-| insertion delay, port to any core sink     | 2.716          | 1.337          | 3.162          | 1.476          |
+| insertion delay, port to any core sink     | 2.716          | 1.337          | 3.207          | 1.431          |
 | (ns), limit 5.1                            |                |                |                |                |
 +--------------------------------------------+----------------+----------------+----------------+----------------+
-| skew over all core sinks (ns), limit 0.7   | 0.217          | 0.243          | 0.245          | 0.213          |
+| skew over all core sinks (ns), limit 0.7   | 0.217          | 0.243          | 0.314          | 0.149          |
 +--------------------------------------------+----------------+----------------+----------------+----------------+
 
 On release 1.1 the insertion delay was about 0.9 ns below the estimate of
@@ -979,22 +979,24 @@ section 11.3, since the slice tree takes less than planned and the regional
 gate stands at the slice pin. Release 2.1 puts the correlator's pass gate
 above 2,473 flops of each slice and balances the rest of the slice tree to it,
 and the top's taps are padded up to the later slice sinks. Its insertion delay
-is therefore 0.42 ns longer than that of release 2.0 (2.740 ns, run r24), and
-still about 0.4 ns below the estimate (section 16.4). The laser flops see their
-clock at 2.405 ns at the slow corner on r17 and at 3.037 ns on r27 (section
+is therefore 0.47 ns longer than that of release 2.0 (2.740 ns, run r24), and
+still about 0.35 ns below the estimate (section 16.4). The laser flops see their
+clock at 2.405 ns at the slow corner on r17 and at 3.038 ns on r29 (section
 13).
 
 Every enable path from the sequencer through its gate to a regional gate, and
 every enable of a local gate, closes in one cycle. On release 2.1 at 100 MHz
-(run r27) the tightest setup is +3.095 ns at the slow corner, to the copy of
-the transport gate in channel 3 (``u_transport_gate.u_cell_region_3``). The
-tightest regional enable is the far one, +4.317 ns to ``u_slice_3``, through
-eight cells (the enable's NOR gate, two inverters, four channel repeaters and
-the slice's input buffer). The tightest hold is +0.434 ns at the fast corner,
-to the sequencer's count gate, and +0.583 ns among the regional gates, to the
-solve gate's copy in channel 0. The far slice's gate clock arrives 1.716 ns
-before the clock of the flop that launches its enable at the slow corner (1.655
-to 1.775 ns over the four slices). On release 1.1 at 85 MHz (run r17) the far
+(run r29) the tightest setup is +3.498 ns at the slow corner, to the copy of
+the conditioner's gate in the top region
+(``u_conditioner.u_gate.u_cell_region_top``), and +3.921 ns to the copy of the
+transport gate in channel 3 (``u_transport_gate.u_cell_region_3``). The
+tightest regional enable is the far one, +4.454 ns to ``u_slice_3``, through
+eight cells (three logic cells of the enable, four channel repeaters and the
+slice's input buffer). The tightest hold is +0.375 ns at the fast corner,
+to the sequencer's count gate, and +0.541 ns among the regional gates, to the
+solve gate's copy in channel 0. The far slice's gate clock arrives 1.742 ns
+before the clock of the flop that launches its enable at the slow corner (1.677
+to 1.802 ns over the four slices). On release 1.1 at 85 MHz (run r17) the far
 enable had +5.957 ns through six cells, and the tightest hold was +0.692 ns.
 
 
@@ -1454,11 +1456,12 @@ derived in section 15.3.
 +--------------------------+--------------------------+--------------------------+--------------------------+
 | ADC port to bank write   | 8 cycles, 10 at most     | 8 cycles, 10 at most     | planned stages           |
 +--------------------------+--------------------------+--------------------------+--------------------------+
-| far enable path          | one cycle, +6.028 ns     | one cycle, +4.317 ns     | measured, trunk report   |
-|                          | (run r28)                | (run r28)                |                          |
+| far enable path          | one cycle, +6.165 ns     | one cycle, +4.454 ns     | measured, trunk report   |
+|                          | (run r29)                | (run r29)                |                          |
 +--------------------------+--------------------------+--------------------------+--------------------------+
-| tightest enable path     | one cycle, +4.806 ns     | one cycle, +3.095 ns     | measured, the transport  |
-|                          | (run r28)                | (run r28)                | gate's copy in channel 3 |
+| tightest enable path     | one cycle, +5.209 ns     | one cycle, +3.498 ns     | measured, the            |
+|                          | (run r29)                | (run r29)                | conditioner's gate copy  |
+|                          |                          |                          | in the top region        |
 +--------------------------+--------------------------+--------------------------+--------------------------+
 | profile latency          | about 16,500 cycles,     | about 16,500 cycles,     | estimate, measured by    |
 |                          | 17,000 at most           | 17,000 at most           | the workload run         |
@@ -1516,10 +1519,11 @@ x 1.05 = 6.6 ns``. It is required by ``11.764 + 0.95 x 1.9 - 0.353 - 0.2 =
 
 Tightest enable path. From release 2.1 the local gates' enables are timed as
 well, and the tightest enable is no longer a regional one. On the layout of
-release 2.1 at 100 MHz (run r27, trunk report) the copy of the transport gate
-in channel 3 has +3.095 ns of setup at the slow corner and the far regional
-enable, to ``u_slice_3``, has +4.317 ns. Every enable, regional or local,
-holds by at least +0.434 ns at the fast corner (section 11.4).
+release 2.1 at 100 MHz (run r29, trunk report) the copy of the conditioner's
+gate in the top region has +3.498 ns of setup at the slow corner, the copy of
+the transport gate in channel 3 +3.921 ns, and the far regional enable, to
+``u_slice_3``, +4.454 ns. Every enable, regional or local, holds by at least
++0.375 ns at the fast corner (section 11.4).
 
 Profile latency. Section 5.2 gives about 16,500 cycles without stall at both
 grades.
@@ -1559,9 +1563,9 @@ needs more than the 0.75 ns assumed. Counted from the pin, the 100 MHz grade
 would therefore miss the laser budget. The specification counts it from the
 mean arrival, and the chip's clock block must expect the block's clock latency
 behind the pin. On the layout of release 2.1 the mean arrival that sets the
-reference lies 2.856 ns behind the pin at the slow corner and 1.236 ns at the
-fast corner, and the laser flops see their clock at 3.037 ns at the slow
-corner (run r27, section 16.4, and Melfort-DTSP Integration Notes, section
+reference lies 2.914 ns behind the pin at the slow corner and 1.251 ns at the
+fast corner, and the laser flops see their clock at 3.038 ns at the slow
+corner (run r29, section 16.4, and Melfort-DTSP Integration Notes, section
 4.1).
 
 ADC inputs. The samples are valid 5.3 ns after the edge, which leaves
@@ -2498,45 +2502,48 @@ the slice tree is balanced to it, and the top's taps are padded up to the later
 slice sinks. The clock latency behind the ``clk_core`` pin therefore grows,
 while every trunk target still holds. The figures of the trunk report on
 sign-off's parasitics are given below for release 2.0 (run r24) and release
-2.1 (run r27, ``make trunk-report GRADE=100mhz``). The tree is the same at
-both grades, and so are these figures.
+2.1 (run r29, ``make trunk-report GRADE=100mhz`` on the release build). The
+tree is the same at both grades, and so are these figures.
 
 +----------------------------------------+----------------+----------------+----------------+----------------+
-| Figure                                 | r24, slow      | r27, slow      | r24, fast      | r27, fast      |
+| Figure                                 | r24, slow      | r29, slow      | r24, fast      | r29, fast      |
 +========================================+================+================+================+================+
-| core registers, arrival after the pin  | 2.498 to 2.740 | 2.917 to 3.162 | 1.082 to 1.320 | 1.263 to 1.476 |
+| core registers, arrival after the pin  | 2.498 to 2.740 | 2.898 to 3.207 | 1.082 to 1.320 | 1.282 to 1.431 |
 | (ns)                                   |                |                |                |                |
 +----------------------------------------+----------------+----------------+----------------+----------------+
-| mean late arrival over the top's       | 2.642          | 3.023          | 1.179          | 1.312          |
+| mean late arrival over the top's       | 2.642          | 3.085          | 1.179          | 1.328          |
 | registers (ns)                         |                |                |                |                |
 +----------------------------------------+----------------+----------------+----------------+----------------+
-| mean arrival over the top's registers, | 2.494          | 2.856          | 1.109          | 1.236          |
+| mean arrival over the top's registers, | 2.494          | 2.914          | 1.109          | 1.251          |
 | midway between early and late (ns)     |                |                |                |                |
 +----------------------------------------+----------------+----------------+----------------+----------------+
-| insertion delay, port to any core sink | 2.740          | 3.162          | 1.320          | 1.476          |
+| insertion delay, port to any core sink | 2.740          | 3.207          | 1.320          | 1.431          |
 | (ns), limit 5.1                        |                |                |                |                |
 +----------------------------------------+----------------+----------------+----------------+----------------+
-| skew over all core sinks (ns), limit   | 0.242          | 0.245          | 0.238          | 0.213          |
+| skew over all core sinks (ns), limit   | 0.242          | 0.314          | 0.238          | 0.149          |
 | 0.7                                    |                |                |                |                |
 +----------------------------------------+----------------+----------------+----------------+----------------+
-| spread of the slice entries (ns),      | 0.116          | 0.131          | 0.116          | 0.077          |
+| spread of the slice entries (ns),      | 0.116          | 0.135          | 0.116          | 0.072          |
 | limit 0.3                              |                |                |                |                |
 +----------------------------------------+----------------+----------------+----------------+----------------+
 
-Both means are taken over the top's 2,496 (r24) and 2,497 (r27) ``clk_core``
+Both means are taken over the top's 2,496 (r24) and 2,497 (r29) ``clk_core``
 registers, without the slices, the macros and the clock gates, with the
 derates of the constraints. The port budgets count from the register nearest
 the second mean at every corner (section 13), which is the clock arrival that
-the top's sign-off reports. It moves 0.362 ns later at the slow corner and
-0.127 ns later at the fast corner, and the mean late arrival 0.381 and
-0.133 ns. A chip clock block set for release 2.0 would therefore leave the ADC
-words about 0.27 ns of hold against the reference at the fast corner instead
-of 0.4 ns, and the laser outputs would reach their pins 0.36 to 0.38 ns later
-at the slow corner. The chip's clock block must be set again for release 2.1
+the top's sign-off reports. It moves 0.420 ns later at the slow corner and
+0.142 ns later at the fast corner, and the mean late arrival 0.443 and
+0.149 ns. A chip clock block set for release 2.0 would therefore leave the ADC
+words about 0.26 ns of hold against the reference at the fast corner instead
+of 0.4 ns, and the laser outputs would reach their pins 0.42 to 0.44 ns later
+at the slow corner. The first build of release 2.1 (runs r27 and r28) had
+moved it by 0.362 and 0.127 ns; moving the top's spare groups changed the top
+region's placement and trees, and the top's registers came 0.058 ns later at
+the slow corner. The chip's clock block must be set again for release 2.1
 (Melfort-DTSP Integration Notes, section 4.1).
 
 Inside the block every timing target still holds. Flat timing across both
-levels at 100 MHz on r27 (``make flat-timing GRADE=100mhz``) has no negative
+levels at 100 MHz on r29 (``make flat-timing GRADE=100mhz``) has no negative
 slack, with the worst figures below.
 
 +------------+--------------+----------------+----------------+
@@ -2544,20 +2551,21 @@ slack, with the worst figures below.
 +============+==============+================+================+
 | ``func``   | slow         | +1.010         | +0.205         |
 +------------+--------------+----------------+----------------+
-| ``func``   | fast         | +2.495         | +0.039         |
+| ``func``   | fast         | +2.584         | +0.039         |
 +------------+--------------+----------------+----------------+
-| ``shift``  | slow         | +20.202        | +0.239         |
+| ``shift``  | slow         | +20.029        | +0.239         |
 +------------+--------------+----------------+----------------+
-| ``shift``  | fast         | +22.066        | +0.086         |
+| ``shift``  | fast         | +22.052        | +0.089         |
 +------------+--------------+----------------+----------------+
 
-The worst functional setup lies in a correlator stage of ``u_slice_0`` and the
+The worst functional setup lies in a correlator stage of ``u_slice_1`` and the
 worst hold at a bank input of ``u_slice_3`` (``A_DIN[28]`` of ``u_bank_0``).
 Release 2.0 had +1.088 ns of setup and +0.010 ns of hold in the functional
-mode (run r24). At 85 MHz on the release build (run r28) flat timing has
+mode (run r24). At 85 MHz on the release build (run r29) flat timing has
 a functional setup of +2.721 ns and the same +0.039 ns of hold, the tightest
-enable +4.806 ns of setup (the transport gate's copy in channel 3), the far
-regional enable +6.028 ns and every enable +0.434 ns of hold or more.
+enable +5.209 ns of setup (the conditioner's gate copy in the top region), the
+far regional enable +6.165 ns and every enable +0.375 ns of hold or more (the
+sequencer's count gate). At 100 MHz these are +3.498, +4.454 and +0.375 ns.
 
 17 Changes
 ==========
@@ -2585,5 +2593,8 @@ The changes since release 1.0 are listed below.
 |         | each correlator, gates on the sequencer's counters and on the bin      |
 |         | transport, delay cells as tap pads and smaller top trees. Same pins,   |
 |         | outline, registers and cycle counts; the clock latency behind the      |
-|         | ``clk_core`` pin is about 0.36 ns longer at the slow corner.           |
+|         | ``clk_core`` pin is about 0.42 ns longer at the slow corner. The top's |
+|         | spare groups with a flop stand beside the trunk's height in the        |
+|         | channels, and the band's western groups hold gates (section 12.7, 48   |
+|         | groups).                                                               |
 +---------+------------------------------------------------------------------------+

@@ -18,17 +18,20 @@ counts each slice at the figure of the slice's own run. The figures of release
 Level       Grade    Release 2.0 (mW)  Release 2.1 (mW)  Change
 ==========  =======  ================  ================  ======
 dtsp_slice  85 MHz   9.070             4.355             -52.0%
-dtsp_top    85 MHz   42.303            22.535            -46.7%
+dtsp_top    85 MHz   42.303            22.440            -47.0%
 dtsp_slice  100 MHz  10.669            5.122             -52.0%
-dtsp_top    100 MHz  49.643            26.398            -46.8%
+dtsp_top    100 MHz  49.643            26.283            -47.1%
 ==========  =======  ================  ================  ======
 
 The tables below take those figures apart by phase of the workload, by group
 of cells and by unit, with the columns headed 2.0 and 2.1 for the two
 releases. All of them are the figures of ``make power-breakdown``. Release 2.0
 is the build of be94c23 (run r26), read with ``POWER_BUILD`` set to that build
-and ``POWER_COMMIT=be94c23``. Release 2.1 is the build of 9826ca0 (run r28),
-read in a checkout of that commit on its own build. Each release was run at
+and ``POWER_COMMIT=be94c23``. Release 2.1 is the build of 39da0b1 (run r29),
+read in a checkout of that commit on its own build. Its slice is the same
+layout as in the first build of release 2.1 (run r28) and gives the same
+figures; the top's differ from r28's by the moved spare groups and the top
+region placed again around them. Each release was run at
 both grades, the second with ``GRADE=100mhz``.
 
 
@@ -282,16 +285,16 @@ ungated flops draw the same power in every phase. The top's power by group at
 Group (mW)                2.0      2.1      2.0      2.1      2.0      2.1      2.0      2.1
 ========================  =======  =======  =======  =======  =======  =======  =======  =======
 SRAM macros               0.000    0.000    0.000    0.000    0.332    0.332    0.003    0.003
-Clock trunk               1.156    0.502    1.156    0.502    1.156    0.502    1.156    0.502
-Regional and local gates  0.006    0.013    0.010    0.029    0.010    0.021    0.010    0.028
-Tree buffers and wires    0.786    0.345    1.276    1.032    3.314    3.058    1.521    1.265
-Flop clock pins           1.241    0.522    1.580    1.572    6.718    6.390    2.260    2.207
-Register data             0.098    0.098    0.355    0.348    2.082    2.170    0.545    0.549
-Combinational logic       0.030    0.062    0.315    0.341    2.319    2.388    0.519    0.550
+Clock trunk               1.156    0.494    1.156    0.494    1.156    0.494    1.156    0.494
+Regional and local gates  0.006    0.013    0.010    0.030    0.010    0.021    0.010    0.029
+Tree buffers and wires    0.786    0.349    1.276    0.968    3.314    2.825    1.521    1.184
+Flop clock pins           1.241    0.522    1.580    1.570    6.718    6.390    2.260    2.206
+Register data             0.098    0.098    0.355    0.356    2.082    2.205    0.545    0.560
+Combinational logic       0.030    0.070    0.315    0.320    2.319    2.422    0.519    0.536
 Leakage                   0.008    0.008    0.008    0.008    0.008    0.008    0.008    0.008
-Own cells                 3.326    1.549    4.701    3.834    15.940   14.869   6.022    5.113
+Own cells                 3.326    1.554    4.701    3.747    15.940   14.697   6.022    5.019
 Slices (own runs)         36.281   17.421   36.281   17.421   36.281   17.421   36.281   17.421
-Total                     39.607   18.971   40.982   21.255   52.221   32.290   42.303   22.535
+Total                     39.607   18.975   40.982   21.169   52.221   32.118   42.303   22.440
 ========================  =======  =======  =======  =======  =======  =======  =======  =======
 
 The top's power by group at 100 MHz is given below.
@@ -302,16 +305,16 @@ The top's power by group at 100 MHz is given below.
 Group (mW)                2.0      2.1      2.0      2.1      2.0      2.1      2.0      2.1
 ========================  =======  =======  =======  =======  =======  =======  =======  =======
 SRAM macros               0.000    0.000    0.000    0.000    0.388    0.388    0.004    0.004
-Clock trunk               1.360    0.591    1.360    0.591    1.360    0.591    1.360    0.591
-Regional and local gates  0.008    0.015    0.012    0.034    0.012    0.024    0.012    0.033
-Tree buffers and wires    0.885    0.378    1.462    1.187    3.853    3.564    1.747    1.457
-Flop clock pins           1.397    0.551    1.797    1.788    7.834    7.448    2.593    2.530
-Register data             0.115    0.115    0.418    0.410    2.443    2.545    0.639    0.644
-Combinational logic       0.036    0.072    0.371    0.401    2.714    2.793    0.607    0.643
+Clock trunk               1.360    0.581    1.360    0.581    1.360    0.581    1.360    0.581
+Regional and local gates  0.008    0.015    0.012    0.036    0.012    0.025    0.012    0.034
+Tree buffers and wires    0.885    0.379    1.462    1.107    3.853    3.285    1.747    1.357
+Flop clock pins           1.397    0.551    1.797    1.786    7.834    7.447    2.593    2.528
+Register data             0.115    0.115    0.418    0.419    2.443    2.586    0.639    0.656
+Combinational logic       0.036    0.083    0.371    0.377    2.714    2.833    0.607    0.627
 Leakage                   0.008    0.008    0.008    0.008    0.008    0.008    0.008    0.008
-Own cells                 3.808    1.731    5.427    4.420    18.613   17.361   6.969    5.910
+Own cells                 3.808    1.732    5.427    4.314    18.613   17.154   6.969    5.795
 Slices (own runs)         42.674   20.487   42.674   20.487   42.674   20.487   42.674   20.487
-Total                     46.482   22.218   48.101   24.908   61.287   37.848   49.643   26.398
+Total                     46.482   22.219   48.101   24.801   61.287   37.641   49.643   26.283
 ========================  =======  =======  =======  =======  =======  =======  =======  =======
 
 3.2 Power by unit
@@ -328,15 +331,15 @@ window. The top's power by unit at 85 MHz is given below.
 Unit (mW)                      2.0      2.1      2.0      2.1      2.0      2.1      2.0      2.1
 =============================  =======  =======  =======  =======  =======  =======  =======  =======
 ``u_slice_*`` (own runs)       36.281   17.421   36.281   17.421   36.281   17.421   36.281   17.421
-clock network                  1.949    0.860    2.443    1.565    4.481    3.581    2.688    1.796
-``u_solve``                    0.002    0.002    0.007    0.007    5.982    6.028    0.742    0.747
-``dtsp_top``                   0.310    0.001    0.583    0.592    1.685    1.429    0.691    0.674
-``u_conditioner``              0.128    0.159    0.714    0.721    0.139    0.163    0.627    0.636
-``u_host_out``                 0.225    0.226    0.227    0.227    2.019    2.038    0.469    0.471
-``u_sequencer``                0.438    0.030    0.457    0.455    0.442    0.437    0.441    0.427
-``u_ring_node``                0.224    0.222    0.218    0.215    0.218    0.214    0.217    0.214
-``u_cal_store``                0.003    0.003    0.004    0.004    0.904    0.910    0.077    0.078
-``u_regfile``                  0.034    0.034    0.034    0.035    0.055    0.053    0.056    0.057
+clock network                  1.949    0.856    2.443    1.493    4.481    3.340    2.688    1.707
+``u_solve``                    0.002    0.002    0.007    0.007    5.982    6.073    0.742    0.752
+``dtsp_top``                   0.310    0.002    0.583    0.573    1.685    1.438    0.691    0.658
+``u_conditioner``              0.128    0.168    0.714    0.725    0.139    0.172    0.627    0.641
+``u_host_out``                 0.225    0.224    0.227    0.226    2.019    2.035    0.469    0.469
+``u_sequencer``                0.438    0.030    0.457    0.455    0.442    0.440    0.441    0.427
+``u_ring_node``                0.224    0.222    0.218    0.216    0.218    0.214    0.217    0.215
+``u_cal_store``                0.003    0.003    0.004    0.004    0.904    0.913    0.077    0.078
+``u_regfile``                  0.034    0.034    0.034    0.035    0.055    0.057    0.056    0.058
 ``u_core_reset``               0.007    0.007    0.007    0.007    0.007    0.007    0.007    0.007
 ``u_host_reset``               0.004    0.004    0.004    0.004    0.005    0.005    0.004    0.004
 ``u_ring_reset``               0.002    0.002    0.002    0.002    0.002    0.002    0.002    0.002
@@ -350,15 +353,15 @@ The top's power by unit at 100 MHz is given below.
 Unit (mW)                      2.0      2.1      2.0      2.1      2.0      2.1      2.0      2.1
 =============================  =======  =======  =======  =======  =======  =======  =======  =======
 ``u_slice_*`` (own runs)       42.674   20.487   42.674   20.487   42.674   20.487   42.674   20.487
-clock network                  2.253    0.985    2.834    1.813    5.225    4.179    3.119    2.081
-``u_solve``                    0.002    0.002    0.008    0.008    7.023    7.077    0.870    0.875
-``dtsp_top``                   0.364    0.001    0.686    0.696    1.979    1.678    0.810    0.790
-``u_conditioner``              0.151    0.188    0.840    0.848    0.164    0.192    0.735    0.746
-``u_host_out``                 0.241    0.242    0.243    0.243    2.340    2.359    0.527    0.529
-``u_sequencer``                0.515    0.035    0.538    0.535    0.520    0.513    0.519    0.500
-``u_ring_node``                0.224    0.222    0.218    0.216    0.221    0.217    0.219    0.216
-``u_cal_store``                0.003    0.003    0.004    0.004    1.059    1.066    0.090    0.091
-``u_regfile``                  0.039    0.039    0.040    0.041    0.065    0.063    0.066    0.067
+clock network                  2.253    0.975    2.834    1.724    5.225    3.892    3.119    1.973
+``u_solve``                    0.002    0.002    0.008    0.008    7.023    7.129    0.870    0.881
+``dtsp_top``                   0.364    0.002    0.686    0.674    1.979    1.689    0.810    0.772
+``u_conditioner``              0.151    0.198    0.840    0.853    0.164    0.202    0.735    0.752
+``u_host_out``                 0.241    0.240    0.243    0.242    2.340    2.356    0.527    0.527
+``u_sequencer``                0.515    0.035    0.538    0.535    0.520    0.516    0.519    0.500
+``u_ring_node``                0.224    0.222    0.218    0.217    0.221    0.217    0.219    0.216
+``u_cal_store``                0.003    0.003    0.004    0.004    1.059    1.070    0.090    0.091
+``u_regfile``                  0.039    0.039    0.040    0.041    0.065    0.067    0.066    0.068
 ``u_core_reset``               0.009    0.009    0.009    0.009    0.009    0.009    0.009    0.009
 ``u_host_reset``               0.004    0.004    0.004    0.004    0.004    0.005    0.004    0.004
 ``u_ring_reset``               0.002    0.002    0.002    0.002    0.002    0.002    0.002    0.002
@@ -410,19 +413,19 @@ it, and the gate cells draw 0.009 against 0.004 mW. At 85 MHz acquisition
 falls from 18.180 to 6.976 mW and decode rises from 20.878 to 21.154 mW.
 
 The top falls by about 47% at both grades, mostly through its four slices
-(42.674 to 20.487 mW at 100 MHz). Its own cells fall from 6.969 to 5.910 mW
-over the whole workload and from 3.808 to 1.731 mW in the idle window. The
-trunk draws 0.591 against 1.360 mW in every phase, because delay cells and
+(42.674 to 20.487 mW at 100 MHz). Its own cells fall from 6.969 to 5.795 mW
+over the whole workload and from 3.808 to 1.732 mW in the idle window. The
+trunk draws 0.581 against 1.360 mW in every phase, because delay cells and
 small buffers have replaced the chains of ``sg13g2_buf_4`` that padded the
-taps (107 trunk cells against 234). In idle the flops' clock pins fall from
+taps (105 trunk cells against 234). In idle the flops' clock pins fall from
 1.397 to 0.551 mW, as the sequencer's counters and the transport registers
 stop behind their local gates (the sequencer falls from 0.515 to 0.035 mW and
-``dtsp_top`` from 0.364 to 0.001 mW). The tree buffers and wires fall there
-from 0.885 to 0.378 mW, with fewer free-running sinks and trees of ``buf_2``
-to ``buf_8``. The transport gates also take 0.301 mW off ``dtsp_top`` in
-decode. A few rows rise. The gate cells draw 0.033 against 0.012 mW over the
+``dtsp_top`` from 0.364 to 0.002 mW). The tree buffers and wires fall there
+from 0.885 to 0.379 mW, with fewer free-running sinks and trees of ``buf_2``
+to ``buf_8``. The transport gates also take 0.290 mW off ``dtsp_top`` in
+decode. A few rows rise. The gate cells draw 0.034 against 0.012 mW over the
 whole workload, with ten cells against five. Combinational logic rises from
-0.607 to 0.643 mW (0.036 to 0.072 mW in idle), register data in decode from
-2.443 to 2.545 mW, and the conditioner in idle from 0.151 to 0.188 mW. These
+0.607 to 0.627 mW (0.036 to 0.083 mW in idle), register data in decode from
+2.443 to 2.586 mW, and the conditioner in idle from 0.151 to 0.198 mW. These
 tables do not show the cause of those three rises. At 85 MHz the own cells'
-idle power falls from 3.326 to 1.549 mW and the trunk from 1.156 to 0.502 mW.
+idle power falls from 3.326 to 1.554 mW and the trunk from 1.156 to 0.494 mW.
