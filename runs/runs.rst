@@ -62,6 +62,8 @@ r27    dtsp_slice  sign-off         1.436       0.000      0.044        0       
 r27    dtsp_top    sign-off         1.315       0.000      0.104        0         0      367,538
 r28    dtsp_slice  release          1.436       0.000      0.044        0         0      297,059
 r28    dtsp_top    release          1.315       0.000      0.104        0         0      367,538
+r29    dtsp_slice  release          1.436       0.000      0.044        0         0      297,059
+r29    dtsp_top    release          1.403       0.000      0.127        0         0      366,685
 =====  ==========  ===============  ==========  =========  ===========  ========  =====  ===========
 
 Runs r01 to r03 used provisional constraints with the specification's clocks
@@ -78,8 +80,9 @@ of the table are those of that grade: ``clk_core`` at 10.0 ns with 0.30 ns of
 setup uncertainty. r21 and r22 give sign-off's slack check (TNS is its total
 of missing slack), r23 the flow's final figures and r24 the release's whole
 sign-off runs at 100 MHz. r27 and r28 give the whole sign-off runs at 100 MHz
-of release 2.1's layout, in the working tree and in the release's clean
-checkout.
+of release 2.1's first layout, in the working tree and in the release's clean
+checkout, and r29 those of release 2.1's layout with the top's spare groups
+moved, in its clean checkout.
 
 2. Records
 ==========
@@ -141,3 +144,8 @@ The runs that decided something have a record of their own:
 - r28: ``r28_release.rst``, release 2.1 from a clean checkout: ``make
   signoff`` at both grades with the records, the release runs of all four
   configurations, the power breakdown after, the extra design rules and CI.
+- r29: ``r29_release.rst``, release 2.1 with the top's spare groups beside
+  the trunk's height: ``make signoff`` at both grades with the records, the
+  release runs of all four configurations, the power breakdown after, the
+  extra design rules on the top GDS of releases 2.0 and 2.1, the top's excepted
+  endpoints and CI.

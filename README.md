@@ -35,7 +35,7 @@ slice sinks with delay cells in place of buffer chains, and the top's trees
 use buffers no larger than `buf_8`, so that idle power falls with acquisition
 power (Melfort-DTSP Specification, section 16; power by phase, group and unit
 in Melfort-DTSP Power, `doc/power.rst`). The clock latency behind the
-`clk_core` pin is about 0.36 ns longer at the slow corner than in release
+`clk_core` pin is about 0.42 ns longer at the slow corner than in release
 2.0, and the chip's clock block must be set again for it (Melfort-DTSP
 Integration Notes, section 4.1).
 
@@ -43,32 +43,35 @@ The power of each level on the sign-off workload is given below, before and
 after, each level counted as sign-off counts it (the top with each slice at
 its own run's figure).
 
-| Level and grade | Release 2.0 (r24) | Release 2.1 (r28) | Change | Goal |
+| Level and grade | Release 2.0 (r24) | Release 2.1 (r29) | Change | Goal |
 |---|---|---|---|---|
 | `dtsp_slice`, 85 MHz | 9.070 mW | 4.355 mW | -52.0% | |
-| `dtsp_top`, 85 MHz | 42.303 mW | 22.535 mW | -46.7% | |
+| `dtsp_top`, 85 MHz | 42.303 mW | 22.440 mW | -47.0% | |
 | `dtsp_slice`, 100 MHz | 10.669 mW | 5.122 mW | -52.0% | at most 9.60 mW |
-| `dtsp_top`, 100 MHz | 49.643 mW | 26.398 mW | -46.8% | at most 44.60 mW |
+| `dtsp_top`, 100 MHz | 49.643 mW | 26.283 mW | -47.1% | at most 44.60 mW |
 
-Release 2.1 was built and signed off from a clean clone of commit 1bba06e
-with `build/` a link to an empty folder (run r28, `runs/r28_release.rst`).
-There, `make signoff SIGNOFF_FLAGS=--record` ran in 119 minutes: it built both
+Release 2.1 was built and signed off from a clean clone of commit 60b80ab
+with `build/` a link to an empty folder (run r29, `runs/r29_release.rst`).
+There, `make signoff SIGNOFF_FLAGS=--record` ran in 118 minutes: it built both
 levels once, ended the four whole sign-off runs in SIGNOFF PASS (slice 29
 passed and top 30, at each grade), passed the read assertions, the read proof,
-both checks of the local gates and every own check at both grades but one,
-refused the risk reports' bad cases, and built and read back the views of
-both levels. The check that failed is the spare report. As committed, it
-stopped its clock trace at the taps' new delay-cell pads; with the trace
-mended in a later commit, four spare groups of the top still lie 168.5 to
-179.3 um from a free-running clock net, against 150 um, and the item stands
-in `signoff/pending` (see Known limits). The records that those runs wrote
-are commit 9826ca0, and `signoff run --release` then passed on all four
-configurations in that checkout, comparing the records (dtsp_slice 30
-passed, dtsp_slice_100mhz 30, dtsp_top 31, dtsp_top_100mhz 31). The layouts
-of the release build are byte-identical to those of the working tree in run
-r27. Later commits add documents, run records, the pictures and fixes of two
-own checks (the spare report's clock trace and a scan shift bad case), and CI
-passes 26 of 26 checks on 62da5af.
+both checks of the local gates and every own check at both grades, refused the
+risk reports' bad cases, and built and read back the views of both levels. The
+records that those runs wrote are commit 39da0b1, and `signoff run --release`
+then passed on all four configurations in that checkout, comparing the
+records (dtsp_slice 30 passed, dtsp_slice_100mhz 30, dtsp_top 31,
+dtsp_top_100mhz 31). The kit's extra design rules pass on the top GDS of
+this build and on that of release 2.0 (run r29, section 5).
+
+A first build of release 2.1, from commit 1bba06e (records 9826ca0, run r28),
+passed the same sign-off runs and `--release` runs but failed the spare
+report: four spare groups of the top stood 168.5 to 179.3 um from a clock net
+with a free load, against 150 um. Commit 60b80ab moves the top's spare groups
+and changes nothing else. Each channel's column of groups is centred on the
+trunk's height, with its two small groups beside it, and the two groups at
+the west edge of the band between the offset macros hold gates. The slice's
+layout is byte-identical to that of r28. Later commits add documents, run
+records and pictures, and CI passes 26 of 26 checks on 60b80ab.
 
 | Release | Commit | Change |
 |---|---|---|
@@ -76,7 +79,7 @@ passes 26 of 26 checks on 62da5af.
 | 1.1 | 74dd755 | rows inside the outline, spare groups, ground straps in the channels, delay cells at the SRAM inputs (runs r17, r18) |
 | 1.2 | 3f480be | STATUS.FLOOR_USED as a metal-only change of the top on the spares of 1.1; RTL is `rtl/` with `eco/floor_used.patch` (runs r19, r20) |
 | 2.0 | be94c23 | the 100 MHz grade beside the 85 MHz one on one layout, FLOOR_USED in the RTL, two-cycle SRAM reads; RTL is `rtl/` (runs r21 to r24) |
-| 2.1 | 9826ca0 | power at 100 MHz halved at both levels: local gates on the correlators, the sequencer's counters and the bin transport, delay cells as clock pads, smaller top trees (runs r25 to r28) |
+| 2.1 | 39da0b1 | power at 100 MHz halved at both levels: local gates on the correlators, the sequencer's counters and the bin transport, delay cells as clock pads, smaller top trees; the top's spare groups beside the trunk's height (runs r25 to r29) |
 
 Releases 1.0 to 2.0 still rebuild: a checkout of their commit and `make
 signoff` remake them as recorded. Their sign-off, however, no longer passes
@@ -101,7 +104,9 @@ The top's routine design rule check runs the kit's main rules, as a release of
 over 10,000 cells does (`[decks]` in `signoff/dtsp_top.common.toml`); the extra
 rules are run once on each release's final top GDS (release 1.0: run r15,
 section 5; release 1.1: run r17, section 3; release 1.2: run r20, section 3;
-release 2.0: run r26 and release 2.1: run r28, section 5, both without a verdict; see Known limits).
+release 2.0 and release 2.1: run r29, section 5, 862 rules and no marker on
+each, with the slice checked in its own runs; the attempts of runs r26 and r28
+gave no verdict, since they checked the slice inside).
 
 The RTL was frozen at commit c3ab9ce. Each later RTL change names the report or
 test that called for it. In release 2.0 these are the fold-in of FLOOR_USED
@@ -141,31 +146,31 @@ picture, that tree highlighted over the rest of the slice's tree).
 ![One slice: the clock tree below the correlator's pass gate highlighted](doc/images/dtsp_slice_pass_gate.png)
 
 The table below compares the specification's targets with the measured
-figures of release 2.1 at each grade. Every figure is from run r28, the
+figures of release 2.1 at each grade. Every figure is from run r29, the
 release build from a clean checkout: the whole sign-off runs at the two grades
 and `make own-checks` with and without `GRADE=100mhz` on the same layout.
 
 | Target | Specification | 85 MHz | 100 MHz | Check |
 |---|---|---|---|---|
 | Power on the sign-off workload, slice | at most 9.60 mW at 100 MHz | 4.355 mW | 5.122 mW | slice sign-off |
-| Power on the sign-off workload, top | at most 44.60 mW at 100 MHz | 22.535 mW | 26.398 mW | top sign-off |
+| Power on the sign-off workload, top | at most 44.60 mW at 100 MHz | 22.440 mW | 26.283 mW | top sign-off |
 | Profile latency, last bin to last word | at most 17,000 cycles | 16,491 cycles | 16,492 cycles | sign-off bench, workload run |
 | ADC port to bank write | at most 10 cycles | 7 (odd bins) and 8 (even bins) | 7 and 8 | probe bench in sign-off |
 | Setup and hold, slice, every mode and corner | no negative slack | setup +2.454 ns, hold +0.044 ns | setup +1.436 ns, hold +0.044 ns | slice sign-off |
-| Setup and hold, top, every mode and corner | no negative slack | setup +3.026 ns, hold +0.104 ns | setup +1.315 ns, hold +0.104 ns | top sign-off |
+| Setup and hold, top, every mode and corner | no negative slack | setup +3.114 ns, hold +0.127 ns | setup +1.403 ns, hold +0.127 ns | top sign-off |
 | Flat setup and hold across both levels | no negative slack | func setup +2.721 ns, hold +0.039 ns; shift met | func setup +1.010 ns, hold +0.039 ns; shift met | `make flat-timing` |
-| Trunk insertion, port to any core sink | at most 5.1 ns | 3.162 ns (slow) | 3.162 ns (slow) | `make trunk-report` |
-| Skew over all core sinks, the 18 SRAM clock pins among them | at most 0.7 ns | 0.245 ns slow, 0.213 ns fast | the same | `make trunk-report` |
-| Slice clock entries | within 0.3 ns | 0.131 ns slow, 0.077 ns fast | the same | `make trunk-report` |
-| Every enable path in one cycle, regional and local gates | 11.764 ns or 10.0 ns | setup +4.806 ns (transport gate, channel 3, slow), far slice +6.028 ns; hold +0.434 ns (fast) | setup +3.095 ns, far slice +4.317 ns; hold +0.434 ns | `make trunk-report` |
+| Trunk insertion, port to any core sink | at most 5.1 ns | 3.207 ns (slow) | 3.207 ns (slow) | `make trunk-report` |
+| Skew over all core sinks, the 18 SRAM clock pins among them | at most 0.7 ns | 0.314 ns slow, 0.149 ns fast | the same | `make trunk-report` |
+| Slice clock entries | within 0.3 ns | 0.135 ns slow, 0.072 ns fast | the same | `make trunk-report` |
+| Every enable path in one cycle, regional and local gates | 11.764 ns or 10.0 ns | setup +5.209 ns (the conditioner's gate copy in the top region, slow), far slice +6.165 ns; hold +0.375 ns (the sequencer's count gate, fast) | setup +3.498 ns, far slice +4.454 ns; hold +0.375 ns | `make trunk-report` |
 | Core flops behind regional gates | at least 85% | 95.0% (44 ungated) | the same | `make gated-flops` |
-| Idle standard-cell power | at most 15% of acquisition | 13.3% | 12.9% | `make idle-power` |
-| Static IR drop per level | 1.5% | slice 0.021%, top 0.069% | slice 0.024%, top 0.081% | sign-off |
+| Idle standard-cell power | at most 15% of acquisition | 13.6% | 13.0% | `make idle-power` |
+| Static IR drop per level | 1.5% | slice 0.021%, top 0.070% | slice 0.024%, top 0.082% | sign-off |
 | Slice utilization | 52% | 53.8%, inside the floorplan's 3 points | the same | `make slice-utilization` |
 | Strip aspect ratio and area | 4.48 to 4.52:1, at most 13.15 mm2 | 4.508:1, 13.102 mm2 | the same | sign-off goals |
 | Outline, pins and pin order of release 1.2 | unchanged | die and all 77 and 161 pins as in release 1.2, pin order document matches | the same layout | `make frozen-outline`, `make views` |
 | TopMetal2 under the chip's grid | nothing drawn; TM2.bR kept | no shape on TopMetal2 at either level | the same | `make tm2-spacing` |
-| Spare groups within reach | a group within about 150 um of every cell, and a free clock net within reach of each group's flop | cells within 142.1 um of a group; four top groups 168.5 to 179.3 um from a free clock net (open, `signoff/pending`) | the same | `make spare-report` |
+| Spare groups within reach | a group within about 150 um of every cell, and a free clock net within reach of each group's flop | top: cells within 146.0 um of a group, a clock net with a free load within 136.0 um of each flop's group; slice: 142.2 and 49.7 um | the same | `make spare-report` |
 | Scan chains, shift at 20 MHz | every chain flushes in order | 24 of 24 chains (4 slice, 20 top) | the same | `make scan-shift` |
 | Bench coverage, lines and branches | 90% | top 99.1% and 98.6%, slice 97.0% and 96.6% | the same | sign-off coverage |
 | Mutants caught, all and control | 85%, 70% | top 90.0% and 100%, slice 86.7% and 70.0% | the same | sign-off mutants |
@@ -176,7 +181,7 @@ first layout with the flow of release 1.2 (run r21) and for the layout of
 release 2.0 (run r23, built again in r24). A class with no endpoint among a
 stage's 200 worst is marked "not listed". Release 2.1 keeps the classes
 closed (the slice correlator's stage 3 is the worst setup path in flat timing,
-+1.010 ns at 100 MHz in r28).
++1.010 ns at 100 MHz in r29).
 
 | Class | r21 placed | r21 routed | r23 placed | r23 routed |
 |---|---|---|---|---|
@@ -242,33 +247,23 @@ tool's proof. Each is written up where the run record or test plan names it.
   sign-off as an extra bench, which a `--release` run leaves out.
 - Both benches run at `CODE_LENGTH` 64 only, and the clock pairs other than
   nominal are those of three runs (test plan, section 6.3; row G11).
-- Spare reach at the top (`signoff/pending`): four spare groups lie 168.5 to
-  179.3 um from a free-running clock net with a free load, against 150 um
-  (spare_g00 in the top region, spare_g26, spare_g32 and spare_g38 in
-  channels 1 to 3). Release 2.1 gated the transport flops and the sequencer's
-  counters whose taps gave those groups their clock, and no layout change was
-  made for it (run r28, section 2).
-- The kit's extra design rules have no verdict on release 2.0's top GDS (run
-  r26): the run's main part ended, but three of its processes were stopped
-  for lack of memory while other runs shared the machine. Its report holds
-  16,384 off-grid markers (the report's limit), and each one traced lies on a
-  Metal1 pin shape of the kit's SRAM cell `RM_IHPSG13_1P_BLDRV`, 1 nm off the
-  grid inside the kit's macro. On release 2.1's top GDS the extra rules ran
-  alone after the release runs and still had no verdict: their parts run side
-  by side at about 15 GB each, and the kernel stopped one for lack of memory
-  (run r28, section 5). Routine top runs use the main rules, which pass.
 - The slice's hold into its banks is +0.044 ns at the fast corner in
   sign-off, and flat timing across both levels gives +0.039 ns on the same
   path (`A_DIN[28]` of bank 0 in `u_slice_3`), against +0.122 ns in release
   2.0's sign-off. The slice's tree was built again below the correlator's
   gate, and the slice is not repaired after routing (design review, row W4).
-- The clock latency behind the `clk_core` pin grew by about 0.36 ns at the
-  slow corner and 0.13 ns at the fast corner, so a chip clock block set for
+- The clock latency behind the `clk_core` pin grew by about 0.42 ns at the
+  slow corner and 0.14 ns at the fast corner, so a chip clock block set for
   release 2.0 must be set again (Melfort-DTSP Integration Notes, section
   4.1).
 - The idle share keeps about 2 points to its limit of 15%, so a later saving
   of acquisition power must take idle power down with it (design review,
   row W3).
+- The top's farthest cell stands 146.0 um from a spare group, 4 um inside
+  the reach, at an end of a channel's column, and the nearest clock net with
+  a free load lies 136.0 um from a flop's group. The top keeps 28 spare flops,
+  two fewer than in release 2.0, since the western strip of the band between
+  the offset macros holds no register (run r29, section 1).
 - The sign-off's SRAM power is about a quarter of the Liberty energy of the
   banks' counted accesses (Melfort-DTSP Power, section 1.4). Both levels meet
   their power goals at 100 MHz by either figure.
@@ -329,7 +324,7 @@ committed files.
 The plan estimated 14,000 cells per slice and 71,000 in all. With
 `CODE_LENGTH` at 64, the largest legal value and the one that sizes the
 design most, a slice synthesizes to 6,955 cells and places at 11,186 with
-scan, tree and repair buffers and its spares, and the top places at 20,972, so
+scan, tree and repair buffers and its spares, and the top places at 20,943, so
 the block comes to about 65,700 cells in release 2.1. The gap is the plan's
 estimate, not cut function: every unit of the plan is in, at full size, and
 no logic was added to reach a size.
