@@ -873,18 +873,18 @@ its fix or the reason for none and the test or run that covers it.
 |      | top survivors of the same      |          |                                        |                                |
 |      | kind.                          |          |                                        |                                |
 +------+--------------------------------+----------+----------------------------------------+--------------------------------+
-| W2   | The pass gate adds a level     | medium   | Open, documents. Section 16 and the    | make trunk-report GRADE=100mhz |
-|      | above every correlator flop,   |          | release's entry in section 17 are to   | on the release layout, set     |
-|      | the rest of the slice tree is  |          | name the new clock latency, and the    | against r24. In this review    |
-|      | balanced to it, and the top's  |          | integration notes are to give it from  | the routed layout of the       |
-|      | taps are padded up to the      |          | the routed trunk report of the         | change with sign-off's         |
-|      | later slice sinks. On the      |          | release, so that the chip's clock      | parasitics gives insertion     |
-|      | routed layout of the change    |          | block is set again for release 2.1.    | 3.162 and 1.476 ns and skew    |
-|      | the core registers see         |          | The block's own targets need no change | 0.245 and 0.213 ns at the slow |
-|      | ``clk_core`` 2.917 to 3.162 ns |          | of the tree.                           | and fast corners, and entries  |
-|      | after the pin at the slow      |          |                                        | within 0.131 ns.               |
-|      | corner (r24 2.498 to 2.740     |          |                                        |                                |
-|      | ns). The mean of the top's     |          |                                        |                                |
+| W2   | The pass gate adds a level     | medium   | Fixed in the documents (faafc88).      | make trunk-report GRADE=100mhz |
+|      | above every correlator flop,   |          | Section 16.4 and release 2.1's entry   | on the release layout, set     |
+|      | the rest of the slice tree is  |          | in section 17 name the new clock       | against r24. In this review    |
+|      | balanced to it, and the top's  |          | latency, and the integration notes     | the routed layout of the       |
+|      | taps are padded up to the      |          | (section 4.1) give it from the trunk   | change with sign-off's         |
+|      | later slice sinks. On the      |          | report of the release build (e68222e,  | parasitics gives insertion     |
+|      | routed layout of the change    |          | run r29): the mean of the top's        | 3.162 and 1.476 ns and skew    |
+|      | the core registers see         |          | registers moves by +0.420 ns at the    | 0.245 and 0.213 ns at the slow |
+|      | ``clk_core`` 2.917 to 3.162 ns |          | slow corner and +0.142 ns at the fast  | and fast corners, and entries  |
+|      | after the pin at the slow      |          | corner against release 2.0. The        | within 0.131 ns.               |
+|      | corner (r24 2.498 to 2.740     |          | block's own targets needed no change   |                                |
+|      | ns). The mean of the top's     |          | of the tree.                           |                                |
 |      | registers, from which the ADC  |          |                                        |                                |
 |      | and laser budgets count, moves |          |                                        |                                |
 |      | from 2.642 to 3.023 ns at the  |          |                                        |                                |
@@ -943,17 +943,17 @@ its fix or the reason for none and the test or run that covers it.
 |      | wires, which routing does not  |          |                                        |                                |
 |      | keep.                          |          |                                        |                                |
 +------+--------------------------------+----------+----------------------------------------+--------------------------------+
-| W5   | Parts of the specification     | low      | Open, documents. The sections are to   | Review of the text against     |
-|      | still describe release 2.0.    |          | be brought to release 2.1 with the     | make gated-flops and make      |
-|      | Section 2 lists the sequencer  |          | figures of the release layout.         | trunk-report on the release    |
-|      | as ungated and the correlator  |          |                                        | layout.                        |
-|      | in the slice region, and       |          |                                        |                                |
-|      | sections 11.1 and 14.3 put the |          |                                        |                                |
-|      | bin transport on the ungated   |          |                                        |                                |
-|      | clock. The table of section    |          |                                        |                                |
-|      | 11.2 gives 400 ungated flops   |          |                                        |                                |
-|      | (44 measured) and 500 behind   |          |                                        |                                |
-|      | local gates (718 beside the    |          |                                        |                                |
+| W5   | Parts of the specification     | low      | Fixed in the documents (faafc88 and    | Review of the text against     |
+|      | still describe release 2.0.    |          | 70e2cf2, with the release build's      | make gated-flops and make      |
+|      | Section 2 lists the sequencer  |          | figures in e68222e). Sections 2, 11.1, | trunk-report on the release    |
+|      | as ungated and the correlator  |          | 11.2, 11.4, 13, 14.3 and 16.2 describe | layout.                        |
+|      | in the slice region, and       |          | release 2.1: the sequencer's counters  |                                |
+|      | sections 11.1 and 14.3 put the |          | and the bin transport behind local     |                                |
+|      | bin transport on the ungated   |          | gates, the flop shares of run r27 with |                                |
+|      | clock. The table of section    |          | the counting rule in section 11.2, the |                                |
+|      | 11.2 gives 400 ungated flops   |          | gate copies of the trunk, and the      |                                |
+|      | (44 measured) and 500 behind   |          | tightest enable path at the transport  |                                |
+|      | local gates (718 beside the    |          | gate's copy in channel 3 (run r29).    |                                |
 |      | regional gates and 9,892 below |          |                                        |                                |
 |      | them), and its text lists what |          |                                        |                                |
 |      | a shot clocks as in release    |          |                                        |                                |
