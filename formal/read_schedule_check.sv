@@ -32,8 +32,9 @@ module read_schedule_check (
     assume (!scan_en);
   end
 
-  // A shot and a decode pass each run from bin 0 to bin 16383 on successive
-  // enabled edges, so a pass never restarts in the cycle after an even bin.
+  // A shot and a decode pass each run from bin 0 to the last bin on
+  // successive enabled edges, so a pass never restarts in the cycle after an
+  // even bin.
   // Without this, two decode starts in a row read bank 2 twice in a row.
   logic even_bin_before;
 

@@ -3,7 +3,9 @@
 // Bin accumulation and read-clear over four banks
 // ============================================================================
 
-module dtsp_accumulator (
+module dtsp_accumulator #(
+  parameter int BINS = 16384
+) (
   input  logic               clk,
   input  logic               rst_n,
 
@@ -21,9 +23,13 @@ module dtsp_accumulator (
   output logic signed [31:0] trace_value
 );
 
-  localparam int          BANKS      = 4;
-  localparam logic [13:0] LAST_BIN   = 14'd16383;
-  localparam logic [12:0] READ_AHEAD = 13'd2;
+  localparam int BANKS        = 4;
+  localparam int INDEX_BITS   = $clog2(BINS);
+  localparam int WORD_BITS    = INDEX_BITS - 1;
+  localparam int ADDRESS_BITS = WORD_BITS - 2;
+
+  localparam logic [INDEX_BITS-1:0] LAST_BIN   = INDEX_BITS'(BINS - 1);
+  localparam logic [WORD_BITS-1:0]  READ_AHEAD = WORD_BITS'(2);
 
   // --------------------------------------------------------------------------
   // Bin stream
@@ -32,30 +38,30 @@ module dtsp_accumulator (
   // Acquisition bins and decode steps share one stream. Bin b sits in word
   // b/2, bank (b/2) mod 4, address b/8, and the odd bin in the upper half.
 
-  logic        decode_running;
-  logic [13:0] next_index;
+  logic                  decode_running;
+  logic [INDEX_BITS-1:0] next_index;
 
-  logic        decode_valid;
-  logic        stream_valid;
-  logic        stream_first;
-  logic [13:0] stream_index;
-  logic [12:0] stream_word;
-  logic [1:0]  stream_bank;
-  logic        stream_odd;
+  logic                  decode_valid;
+  logic                  stream_valid;
+  logic                  stream_first;
+  logic [INDEX_BITS-1:0] stream_index;
+  logic [WORD_BITS-1:0]  stream_word;
+  logic [1:0]            stream_bank;
+  logic                  stream_odd;
 
   assign decode_valid = decode_start | decode_running;
   assign stream_valid = bin_valid | decode_valid;
   assign stream_first = (bin_valid & bin_first) | decode_start;
-  assign stream_index = stream_first ? 14'd0 : next_index;
-  assign stream_word  = stream_index[13:1];
+  assign stream_index = stream_first ? '0 : next_index;
+  assign stream_word  = stream_index[INDEX_BITS-1:1];
   assign stream_bank  = stream_word[1:0];
   assign stream_odd   = stream_index[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_index <= 14'd0;
+      next_index <= '0;
     end else if (stream_valid) begin
-      next_index <= stream_index + 14'd1;
+      next_index <= stream_index + INDEX_BITS'(1);
     end
   end
 
@@ -110,10 +116,10 @@ module dtsp_accumulator (
   // The even half waits one cycle for its odd partner, and the full word is
   // written two edges after the odd bin leaves the stream.
 
-  logic [31:0] sum_low;
-  logic [31:0] sum_high;
-  logic        write_pending;
-  logic [12:0] write_word;
+  logic [31:0]          sum_low;
+  logic [31:0]          sum_high;
+  logic                 write_pending;
+  logic [WORD_BITS-1:0] write_word;
 
   always_ff @(posedge clk) begin
     if (stream_valid && !stream_odd) begin
@@ -127,7 +133,7 @@ module dtsp_accumulator (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
-      write_word    <= 13'd0;
+      write_word    <= '0;
     end else begin
       write_pending <= stream_valid & stream_odd;
       write_word    <= stream_word;
@@ -144,12 +150,12 @@ module dtsp_accumulator (
   // decode, which is why a first shot still makes those two reads and no
   // others.
 
-  logic        read_request;
-  logic [12:0] read_word;
-  logic        read_wraps;
+  logic                 read_request;
+  logic [WORD_BITS-1:0] read_word;
+  logic                 read_wraps;
 
   assign read_word    = stream_word + READ_AHEAD;
-  assign read_wraps   = stream_word[12:1] == 12'hfff;
+  assign read_wraps   = &stream_word[WORD_BITS-1:1];
   assign read_request = stream_valid & !stream_odd & !(bin_valid & bin_init & !read_wraps);
 
   // --------------------------------------------------------------------------
@@ -160,14 +166,14 @@ module dtsp_accumulator (
   // bank is loaded with the write three cycles later and with the read of the
   // word four ahead five cycles later, so a bank never sees both at once.
 
-  logic        bank_enable       [BANKS];
-  logic        bank_write_enable [BANKS];
-  logic        bank_read_enable  [BANKS];
-  logic [10:0] bank_address      [BANKS];
-  logic [63:0] bank_data         [BANKS];
-  logic [63:0] bank_dout         [BANKS];
-  logic        macro_enable      [BANKS];
-  logic        macro_store       [BANKS];
+  logic                    bank_enable       [BANKS];
+  logic                    bank_write_enable [BANKS];
+  logic                    bank_read_enable  [BANKS];
+  logic [ADDRESS_BITS-1:0] bank_address      [BANKS];
+  logic [63:0]             bank_data         [BANKS];
+  logic [63:0]             bank_dout         [BANKS];
+  logic                    macro_enable      [BANKS];
+  logic                    macro_store       [BANKS];
 
   for (genvar k = 0; k < BANKS; k++) begin : g_bank
     logic read_hit;
@@ -190,9 +196,9 @@ module dtsp_accumulator (
 
     always_ff @(posedge clk) begin
       if (write_hit) begin
-        bank_address[k] <= write_word[12:2];
+        bank_address[k] <= write_word[WORD_BITS-1:2];
       end else if (read_hit) begin
-        bank_address[k] <= read_word[12:2];
+        bank_address[k] <= read_word[WORD_BITS-1:2];
       end
       if (write_hit) begin
         bank_data[k] <= {sum_high, sum_low};
@@ -233,7 +239,22 @@ module dtsp_accumulator (
     assert property (@(posedge clk) disable iff (!rst_n || scan_en) bank_read_enable[k] |=> !bank_enable[k]);
   end
 
+  // The 8,192-bin design defines DTSP_SRAM_1024X64. A generate on BINS would
+  // add a scope to the macro names of the released design, so the define
+  // picks the wrapper and the assertion holds it to BINS.
+`ifdef DTSP_SRAM_1024X64
+  localparam int BANK_WORDS = 1024;
+`else
+  localparam int BANK_WORDS = 2048;
+`endif
+
+  assert property (@(posedge clk) BANK_WORDS * BANKS * 2 == BINS);
+
+`ifdef DTSP_SRAM_1024X64
+  dtsp_sram_1024x64 u_bank_0 (
+`else
   dtsp_sram_2048x64 u_bank_0 (
+`endif
     .clk  (clk),
     .men  (macro_enable[0]),
     .wen  (macro_store[0]),
@@ -243,7 +264,11 @@ module dtsp_accumulator (
     .dout (bank_dout[0])
   );
 
+`ifdef DTSP_SRAM_1024X64
+  dtsp_sram_1024x64 u_bank_1 (
+`else
   dtsp_sram_2048x64 u_bank_1 (
+`endif
     .clk  (clk),
     .men  (macro_enable[1]),
     .wen  (macro_store[1]),
@@ -253,7 +278,11 @@ module dtsp_accumulator (
     .dout (bank_dout[1])
   );
 
+`ifdef DTSP_SRAM_1024X64
+  dtsp_sram_1024x64 u_bank_2 (
+`else
   dtsp_sram_2048x64 u_bank_2 (
+`endif
     .clk  (clk),
     .men  (macro_enable[2]),
     .wen  (macro_store[2]),
@@ -263,7 +292,11 @@ module dtsp_accumulator (
     .dout (bank_dout[2])
   );
 
+`ifdef DTSP_SRAM_1024X64
+  dtsp_sram_1024x64 u_bank_3 (
+`else
   dtsp_sram_2048x64 u_bank_3 (
+`endif
     .clk  (clk),
     .men  (macro_enable[3]),
     .wen  (macro_store[3]),

@@ -1,26 +1,32 @@
 // ============================================================================
 // dtsp_cal_store.sv
-// Per-bin offset tables in two 2048x64 macros
+// Per-bin offset tables in two SRAM macros
 // ============================================================================
 
-module dtsp_cal_store (
-  input  logic        clk_solve,
-  input  logic        rst_core_n,
-  input  logic        scan_en,
+module dtsp_cal_store #(
+  parameter int BINS = 16384
+) (
+  input  logic                        clk_solve,
+  input  logic                        rst_core_n,
+  input  logic                        scan_en,
 
-  input  logic        decode_read,
-  input  logic [11:0] decode_word,
-  output logic [63:0] decode_data,
+  input  logic                        decode_read,
+  input  logic [$clog2(BINS / 4)-1:0] decode_word,
+  output logic [63:0]                 decode_data,
 
-  input  logic        cal_req,
-  input  logic        cal_write,
-  input  logic        cal_fill,
-  input  logic [11:0] cal_word,
-  input  logic [63:0] cal_wdata,
-  output logic        cal_ack,
-  output logic [63:0] cal_rdata,
-  output logic        cal_pending
+  input  logic                        cal_req,
+  input  logic                        cal_write,
+  input  logic                        cal_fill,
+  input  logic [$clog2(BINS / 4)-1:0] cal_word,
+  input  logic [63:0]                 cal_wdata,
+  output logic                        cal_ack,
+  output logic [63:0]                 cal_rdata,
+  output logic                        cal_pending
 );
+
+  // Four bins per word, the lower half of the words in u_offset_0
+  localparam int WORD_BITS    = $clog2(BINS / 4);
+  localparam int ADDRESS_BITS = WORD_BITS - 1;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -32,9 +38,9 @@ module dtsp_cal_store (
     ACKNOWLEDGE
   } access_state_t;
 
-  access_state_t state;
-  logic [10:0]   fill_address;
-  logic          data_macro;
+  access_state_t           state;
+  logic [ADDRESS_BITS-1:0] fill_address;
+  logic                    data_macro;
 
   // --------------------------------------------------------------------------
   // Register access sequence
@@ -43,7 +49,7 @@ module dtsp_cal_store (
   always_ff @(posedge clk_solve or negedge rst_core_n) begin
     if (!rst_core_n) begin
       state <= IDLE;
-      fill_address <= 11'd0;
+      fill_address <= '0;
       cal_ack <= 1'b0;
     end
     else begin
@@ -74,8 +80,8 @@ module dtsp_cal_store (
           cal_ack <= 1'b1;
         end
         FILL: begin
-          fill_address <= fill_address + 11'd1;
-          if (fill_address == 11'd2047) begin
+          fill_address <= fill_address + ADDRESS_BITS'(1);
+          if (&fill_address) begin
             state <= ACKNOWLEDGE;
             cal_ack <= 1'b1;
           end
@@ -98,23 +104,23 @@ module dtsp_cal_store (
   // Macro pins
   // --------------------------------------------------------------------------
 
-  logic        access_read;
-  logic        access_write;
-  logic        filling;
-  logic [1:0]  macro_enable;
-  logic [1:0]  macro_store;
-  logic [1:0]  macro_write;
-  logic [1:0]  macro_read;
-  logic [10:0] macro_address;
+  logic                    access_read;
+  logic                    access_write;
+  logic                    filling;
+  logic [1:0]              macro_enable;
+  logic [1:0]              macro_store;
+  logic [1:0]              macro_write;
+  logic [1:0]              macro_read;
+  logic [ADDRESS_BITS-1:0] macro_address;
 
   assign access_read = state == READ;
   assign access_write = state == WRITE;
   assign filling = state == FILL;
 
-  assign macro_read[0] = (decode_read & ~decode_word[11]) | (access_read & ~cal_word[11]);
-  assign macro_read[1] = (decode_read & decode_word[11]) | (access_read & cal_word[11]);
-  assign macro_write[0] = filling | (access_write & ~cal_word[11]);
-  assign macro_write[1] = filling | (access_write & cal_word[11]);
+  assign macro_read[0] = (decode_read & ~decode_word[WORD_BITS-1]) | (access_read & ~cal_word[WORD_BITS-1]);
+  assign macro_read[1] = (decode_read & decode_word[WORD_BITS-1]) | (access_read & cal_word[WORD_BITS-1]);
+  assign macro_write[0] = filling | (access_write & ~cal_word[WORD_BITS-1]);
+  assign macro_write[1] = filling | (access_write & cal_word[WORD_BITS-1]);
 
   // Scan shift keeps both macros idle, because the access flops shift random values
   assign macro_enable = (macro_read | macro_write) & ~{2{scan_en}};
@@ -122,20 +128,34 @@ module dtsp_cal_store (
 
   always_comb begin
     if (decode_read) begin
-      macro_address = decode_word[10:0];
+      macro_address = decode_word[ADDRESS_BITS-1:0];
     end
     else if (filling) begin
       macro_address = fill_address;
     end
     else begin
-      macro_address = cal_word[10:0];
+      macro_address = cal_word[ADDRESS_BITS-1:0];
     end
   end
 
   logic [63:0] macro_dout_0;
   logic [63:0] macro_dout_1;
 
+  // Offset macros, 1024x64 where DTSP_SRAM_1024X64 is defined, and four
+  // bins in each of their words
+`ifdef DTSP_SRAM_1024X64
+  localparam int MACRO_WORDS = 1024;
+`else
+  localparam int MACRO_WORDS = 2048;
+`endif
+
+  assert property (@(posedge clk_solve) MACRO_WORDS * 2 * 4 == BINS);
+
+`ifdef DTSP_SRAM_1024X64
+  dtsp_sram_1024x64 u_offset_0 (
+`else
   dtsp_sram_2048x64 u_offset_0 (
+`endif
     .clk  (clk_solve),
     .men  (macro_enable[0]),
     .wen  (macro_store[0]),
@@ -145,7 +165,11 @@ module dtsp_cal_store (
     .dout (macro_dout_0)
   );
 
+`ifdef DTSP_SRAM_1024X64
+  dtsp_sram_1024x64 u_offset_1 (
+`else
   dtsp_sram_2048x64 u_offset_1 (
+`endif
     .clk  (clk_solve),
     .men  (macro_enable[1]),
     .wen  (macro_store[1]),

@@ -4,48 +4,49 @@
 // ============================================================================
 
 module dtsp_regfile #(
-  parameter int CODE_LENGTH = dtsp_pkg::CODE_LENGTH
+  parameter int CODE_LENGTH = dtsp_pkg::CODE_LENGTH,
+  parameter int BINS        = 16384
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        test_mode,
-  input  logic        ring_rst_n,
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        test_mode,
+  input  logic                        ring_rst_n,
 
   // ring handshake
-  input  logic        req,
-  input  logic        req_write,
-  input  logic [15:0] req_addr,
-  input  logic [31:0] req_data,
-  output logic        ack,
-  output logic        ack_refused,
-  output logic [31:0] ack_data,
+  input  logic                        req,
+  input  logic                        req_write,
+  input  logic [15:0]                 req_addr,
+  input  logic [31:0]                 req_data,
+  output logic                        ack,
+  output logic                        ack_refused,
+  output logic [31:0]                 ack_data,
 
   // status sources
-  input  logic        busy,
-  input  logic        acquire,
-  input  logic        decode,
-  input  logic        profile_done,
-  input  logic        profile_cut,
-  input  logic        floor_start,
+  input  logic                        busy,
+  input  logic                        acquire,
+  input  logic                        decode,
+  input  logic                        profile_done,
+  input  logic                        profile_cut,
+  input  logic                        floor_start,
 
   // working copies
-  output logic        start,
-  output logic [19:0] shot_period,
-  output logic [9:0]  trig_delay,
-  output logic [13:0] shot_groups,
-  output logic [13:0] dark_as,
-  output logic [13:0] dark_st,
-  output logic [15:0] atten,
-  output logic [31:0] gamma,
+  output logic                        start,
+  output logic [19:0]                 shot_period,
+  output logic [9:0]                  trig_delay,
+  output logic [13:0]                 shot_groups,
+  output logic [13:0]                 dark_as,
+  output logic [13:0]                 dark_st,
+  output logic [15:0]                 atten,
+  output logic [31:0]                 gamma,
 
   // offset store
-  output logic        cal_req,
-  output logic        cal_write,
-  output logic        cal_fill,
-  output logic [11:0] cal_word,
-  output logic [63:0] cal_wdata,
-  input  logic        cal_ack,
-  input  logic [63:0] cal_rdata
+  output logic                        cal_req,
+  output logic                        cal_write,
+  output logic                        cal_fill,
+  output logic [$clog2(BINS / 4)-1:0] cal_word,
+  output logic [63:0]                 cal_wdata,
+  input  logic                        cal_ack,
+  input  logic [63:0]                 cal_rdata
 );
 
   // ==========================================================================
@@ -68,7 +69,12 @@ module dtsp_regfile #(
   localparam logic [15:0] ADDR_OFFSET_HI   = 16'h000D;
 
   localparam logic [31:0] ID_VALUE     = 32'h4454_5350;
-  localparam logic [31:0] CONFIG_VALUE = {16'h4000, 8'd4, 8'(CODE_LENGTH)};
+  localparam logic [31:0] CONFIG_VALUE = {16'(BINS), 8'd4, 8'(CODE_LENGTH)};
+
+  // OFFSET_ADDR keeps its 12 bits with either table, and an offset access
+  // at a word beyond the table is refused rather than wrapped
+  localparam int OFFSET_WORDS     = BINS / 4;
+  localparam int OFFSET_WORD_BITS = $clog2(OFFSET_WORDS);
 
   typedef enum logic [1:0] {
     ACCESS_IDLE    = 2'd0,
@@ -140,6 +146,7 @@ module dtsp_regfile #(
   logic        setting_write;
   logic        filling;
   logic        offset_locked;
+  logic        offset_beyond;
   logic        is_offset;
   logic        mapped;
   logic        read_only;
@@ -172,6 +179,7 @@ module dtsp_regfile #(
   assign execute       = (access_state == ACCESS_EXECUTE);
   assign setting_write = execute && req_write && !refuse;
   assign offset_locked = busy || filling;
+  assign offset_beyond = 32'(offset_addr) >= OFFSET_WORDS;
   assign is_offset     = (req_addr == ADDR_OFFSET_LO) || (req_addr == ADDR_OFFSET_HI);
   assign mapped        = (req_addr <= ADDR_OFFSET_HI);
   assign read_only     = (req_addr == ADDR_ID) || (req_addr == ADDR_CONFIG);
@@ -180,12 +188,12 @@ module dtsp_regfile #(
   assign control_both  = control_start && control_fill;
   assign start_ok      = control_start && !control_fill && !offset_locked;
   assign fill_ok       = control_fill && !control_start && !offset_locked;
-  assign offset_ok     = is_offset && !offset_locked;
+  assign offset_ok     = is_offset && !offset_locked && !offset_beyond;
 
   // START together with FILL is refused whole and changes nothing
   assign refuse = !mapped ||
                   (req_write && read_only) ||
-                  (is_offset && offset_locked) ||
+                  (is_offset && (offset_locked || offset_beyond)) ||
                   (control_fill && !control_start && offset_locked) ||
                   control_both;
 
@@ -319,14 +327,16 @@ module dtsp_regfile #(
         end
       endcase
 
+      // The pointer wraps at the table's end, as it does at 4,095 in the
+      // full table, so that a load in sequence never runs beyond it
       if (cal_done && cal_write)
-        offset_addr <= offset_addr + 12'd1;
+        offset_addr <= 12'(offset_addr[OFFSET_WORD_BITS-1:0] + OFFSET_WORD_BITS'(1));
       else if (setting_write && (req_addr == ADDR_OFFSET_ADDR))
         offset_addr <= req_data[11:0];
     end
   end
 
-  assign cal_word  = offset_addr;
+  assign cal_word  = offset_addr[OFFSET_WORD_BITS-1:0];
   assign cal_wdata = {offset_hi, offset_lo};
 
   // ==========================================================================
@@ -419,7 +429,7 @@ module dtsp_regfile #(
       else if (status_clear && req_data[8])
         done_flag <= 1'b0;
 
-      if (execute && req_write && ((is_offset && offset_locked) || (control_fill && !control_start && offset_locked)))
+      if (execute && req_write && ((is_offset && (offset_locked || offset_beyond)) || (control_fill && !control_start && offset_locked)))
         offset_refused <= 1'b1;
       else if (status_clear && req_data[9])
         offset_refused <= 1'b0;

@@ -4,7 +4,8 @@
 // ============================================================================
 
 module dtsp_sequencer #(
-  parameter int CODE_LENGTH = dtsp_pkg::CODE_LENGTH
+  parameter int CODE_LENGTH = dtsp_pkg::CODE_LENGTH,
+  parameter int BINS        = 16384
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -44,13 +45,14 @@ module dtsp_sequencer #(
   // A shot opens its slices' region LEAD cycles ahead of the trigger and
   // closes it TAIL cycles after the last bin at the ADC port, which covers
   // the four-edge transport and the slice's own write latency. DRAIN runs
-  // from the last bin of the last shot to dec_start.
+  // from the last bin of the last shot to dec_start. FIBER_BINS is the
+  // round trip of the longest fiber, 20 km or 10 km, in bins of 1.2 m.
   localparam int CODE_BITS    = $clog2(CODE_LENGTH);
+  localparam int BIN_BITS     = $clog2(BINS);
   localparam int LEAD         = 8;
   localparam int TAIL         = 24;
   localparam int DRAIN        = 12;
-  localparam int BINS         = 16384;
-  localparam int FIBER_BINS   = 16667;
+  localparam int FIBER_BINS   = (BINS == 16384) ? 16667 : 8334;
   localparam int FLOOR_MARGIN = 32;
 
   // Laser bits, bit k sent k + 1 cycles after the trigger. The 32-bit codes
@@ -81,7 +83,7 @@ module dtsp_sequencer #(
   logic [12:0]             group_index;
   logic                    shot_enable;
   logic [4:0]              tail_count;
-  logic [13:0]             bin_count;
+  logic [BIN_BITS-1:0]     bin_count;
   logic [3:0]              drain_count;
   logic [3:0]              slice_flop;
   logic                    solve_flop;
@@ -103,7 +105,7 @@ module dtsp_sequencer #(
   assign last_shot    = (shot_type == 2'd3) && (group_index == groups_last);
   assign shot_end     = (phase == PHASE_ACQUIRE) && (shot_cycle == period_last) && !last_shot;
   assign window_open  = (phase == PHASE_ACQUIRE) && (shot_cycle == {9'd0, window_start});
-  assign window_end   = window_valid && (bin_count == 14'(BINS - 1));
+  assign window_end   = window_valid && (bin_count == BIN_BITS'(BINS - 1));
 
   // ==========================================================================
   // Count clock
@@ -131,7 +133,7 @@ module dtsp_sequencer #(
   // Settings taken at START
   // ==========================================================================
 
-  // Peff = max(SHOT_PERIOD, TD + 16667 + L + 32), stored as Peff - 1
+  // Peff = max(SHOT_PERIOD, TD + FIBER_BINS + L + 32), stored as Peff - 1
   assign period_floor   = 21'(trig_delay) + 21'(FIBER_BINS + CODE_LENGTH + FLOOR_MARGIN);
   assign period_low     = !({1'b0, shot_period} > period_floor);
   assign floor_start    = start_accept && period_low;
@@ -258,7 +260,7 @@ module dtsp_sequencer #(
   // Bin window markers
   // ==========================================================================
 
-  // The markers are high in the cycles that carry bin 0..16383 at the ADC
+  // The markers are high in the cycles that carry bins 0 to BINS-1 at the ADC
   // port, so the conditioner registers them together with the samples.
   always_ff @(posedge clk_count or negedge rst_n) begin
     if (!rst_n) begin
@@ -282,7 +284,7 @@ module dtsp_sequencer #(
         window_valid <= 1'b0;
       end
       else if (window_valid) begin
-        bin_count <= bin_count + 14'd1;
+        bin_count <= bin_count + BIN_BITS'(1);
       end
     end
   end

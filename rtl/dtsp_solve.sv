@@ -4,31 +4,33 @@
 // ============================================================================
 
 module dtsp_solve #(
-  parameter int CODE_LENGTH = dtsp_pkg::CODE_LENGTH
+  parameter int CODE_LENGTH = dtsp_pkg::CODE_LENGTH,
+  parameter int BINS        = 16384
 ) (
-  input  logic        clk_solve,
-  input  logic        rst_core_n,
+  input  logic                    clk_solve,
+  input  logic                    rst_core_n,
 
-  input  logic        corr_valid,
-  input  logic [37:0] corr_data_0,
-  input  logic [37:0] corr_data_1,
-  input  logic [37:0] corr_data_2,
-  input  logic [37:0] corr_data_3,
+  input  logic                    corr_valid,
+  input  logic [37:0]             corr_data_0,
+  input  logic [37:0]             corr_data_1,
+  input  logic [37:0]             corr_data_2,
+  input  logic [37:0]             corr_data_3,
 
-  input  logic [15:0] atten,
-  input  logic [31:0] gamma,
+  input  logic [15:0]             atten,
+  input  logic [31:0]             gamma,
 
-  output logic        offset_read,
-  output logic [11:0] offset_word,
-  input  logic [63:0] offset_data,
+  output logic                    offset_read,
+  output logic [$clog2(BINS)-3:0] offset_word,
+  input  logic [63:0]             offset_data,
 
-  output logic        word_valid,
-  output logic [31:0] word_data,
-  output logic        word_last
+  output logic                    word_valid,
+  output logic [31:0]             word_data,
+  output logic                    word_last
 );
 
   localparam int SKIP_OUTPUTS   = CODE_LENGTH - 1;
-  localparam int LAST_EXACT_BIN = 16384 - CODE_LENGTH;
+  localparam int BIN_BITS       = $clog2(BINS);
+  localparam int LAST_EXACT_BIN = BINS - CODE_LENGTH;
   localparam int DIVIDE_STAGES  = 8;
 
   // Log table: entry i is {Ltab[i+1] - Ltab[i], Ltab[i]} with
@@ -133,13 +135,13 @@ module dtsp_solve #(
   // Bin count
   // --------------------------------------------------------------------------
 
-  logic [5:0]  skip_count;
-  logic [13:0] bin_count;
-  logic        bin_accept;
-  logic        bin_wrap;
+  logic [5:0]          skip_count;
+  logic [BIN_BITS-1:0] bin_count;
+  logic                bin_accept;
+  logic                bin_wrap;
 
   assign bin_accept = corr_valid & (skip_count == 6'd0);
-  assign bin_wrap = bin_accept & (bin_count == 14'd16383);
+  assign bin_wrap = bin_accept & (bin_count == BIN_BITS'(BINS - 1));
 
   // The first CODE_LENGTH-1 correlator outputs of a profile carry no bin
   always_ff @(posedge clk_solve or negedge rst_core_n) begin
@@ -156,10 +158,10 @@ module dtsp_solve #(
 
   always_ff @(posedge clk_solve or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      bin_count <= 14'd0;
+      bin_count <= '0;
     end
     else if (bin_accept) begin
-      bin_count <= bin_count + 14'd1;
+      bin_count <= bin_count + BIN_BITS'(1);
     end
   end
 
@@ -187,14 +189,14 @@ module dtsp_solve #(
   // because the read takes two cycles to land and stage 4 of that bin takes
   // the lane three edges later
   assign offset_read = bin_accept & (bin_count[1:0] == 2'd0);
-  assign offset_word = bin_count[13:2];
+  assign offset_word = bin_count[BIN_BITS-1:2];
 
   always_ff @(posedge clk_solve) begin
     anti_stokes_1 <= {corr_data_0[37], corr_data_0} + {corr_data_1[37], corr_data_1};
     stokes_1 <= {corr_data_2[37], corr_data_2} + {corr_data_3[37], corr_data_3};
     lane_1 <= bin_count[1:0];
-    beyond_1 <= bin_count > 14'(LAST_EXACT_BIN);
-    last_1 <= bin_count == 14'd16383;
+    beyond_1 <= bin_count > BIN_BITS'(LAST_EXACT_BIN);
+    last_1 <= bin_count == BIN_BITS'(BINS - 1);
   end
 
   // --------------------------------------------------------------------------
