@@ -19,13 +19,13 @@ LAYOUT_THREADS ?= 8
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# $(call run_synthesis,LEVEL,OUT_DIR,SDC,BLACKBOXES,RTL,LIBERTY,LEF,RESETS)
+# $(call run_synthesis,LEVEL,OUT_DIR,SDC,BLACKBOXES,RTL,LIBERTY,LEF,RESETS[,DEFINES])
 # SDC_HELPER_DIR is a folder outside the repository that the constraints may
-# source from.
+# source from. The RTL's defines go ahead of its files, as read_rtl options.
 SYNTH_SCRIPT   := tools/synth.tcl
 run_synthesis   = $(GATESYN) --run-record $(2)/run.json $(SYNTH_SCRIPT) \
                     level $(1) out $(2) sdc $(3) sdc_dir "$(SDC_HELPER_DIR)" \
-                    blackboxes "$(4)" rtl "$(5)" \
+                    blackboxes "$(4)" rtl "$(foreach define,$(9),-define $(define) )$(5)" \
                     threads $(SYNTH_THREADS) liberty "$(6)" lef "$(7)" resets "$(8)" \
                     > $(2)/synth.log 2>&1
 
