@@ -16,10 +16,13 @@ file mkdir $view_dir
 # ----------------------------------------------------------------------------
 
 # The views are written from a copy of the constraints without the driving
-# cells, which would otherwise add the clock driver's delay to every arc.
+# cells, which would otherwise add the clock driver's delay to every arc. A
+# derivative's constraints source those of its shared level, which are
+# copied with them.
 set sdc_copy $view_dir/sdc
 file mkdir $sdc_copy
-foreach file [glob [file dirname $sdc_file]/$level.*.sdc] {
+set sdc_levels [expr {[info exists shared_level] ? [list $level $shared_level] : [list $level]}]
+foreach file [concat {*}[lmap sdc_level $sdc_levels {glob [file dirname $sdc_file]/$sdc_level.*.sdc}]] {
   set in [open $file]
   set out [open $sdc_copy/[file tail $file] w]
   foreach line [split [read $in] "\n"] {

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-if {$level eq "dtsp_top"} {
+if {[info exists slice_master]} {
   read_stage 5_trunk
   source $level_dir/trunk/taps.tcl
 } else {

@@ -294,15 +294,29 @@ def plan_top(design, config, slice_plan):
     east_margin = snap(config["block_halo"], site, "up")
     memory_width = max(m["width"] for m in memories)
     memory_height = max(m["height"] for m in memories)
-    choices = []
-    for rows in range(math.ceil(margin / row - 1e-9), math.ceil(margin / row) + 200):
-        slice_y = round(rows * row, 4)
+    band_rows = config.get("strip_band_rows")
+    if band_rows not in (None, []):
+        # Bands of a fixed number of rows set the height instead. The region
+        # west of the logic column then holds only the band between the
+        # offset macros, and the region is as wide as its logic needs over
+        # all its free area.
+        slice_y = round(int(band_rows) * row, 4)
         height = round(slice_height + 2 * slice_y, 4)
-        logic_width = design["cell_area"] * config["cell_area_growth"] / (config["region_utilization"] * height)
-        first = snap(memory_width + 2 * halo + logic_width + channel, pitch, "up")
+        slice_band = slice_plan["band"][3] - slice_plan["band"][1]
+        kept_out = (memory_width + 2 * halo) * (height - slice_band)
+        logic_area = design["cell_area"] * config["cell_area_growth"] / config["region_utilization"]
+        first = snap((logic_area + kept_out) / height + channel, pitch, "up")
         width = snap(first + slices_width + east_margin, site, "up")
-        choices.append((abs(width / height - config["strip_aspect"]), slice_y, height, first, width))
-    _, slice_y, height, first, width = min(choices)
+    else:
+        choices = []
+        for rows in range(math.ceil(margin / row - 1e-9), math.ceil(margin / row) + 200):
+            slice_y = round(rows * row, 4)
+            height = round(slice_height + 2 * slice_y, 4)
+            logic_width = design["cell_area"] * config["cell_area_growth"] / (config["region_utilization"] * height)
+            first = snap(memory_width + 2 * halo + logic_width + channel, pitch, "up")
+            width = snap(first + slices_width + east_margin, site, "up")
+            choices.append((abs(width / height - config["strip_aspect"]), slice_y, height, first, width))
+        _, slice_y, height, first, width = min(choices)
     region = round(first - channel, 4)
     die = [0.0, 0.0, width, height]
     core = [config["core_margin"], config["core_margin"],
@@ -433,6 +447,28 @@ def plan_top(design, config, slice_plan):
 
 
 # ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+def level_settings(level):
+    """Settings of a level. The settings file of a derivative's level names
+    the level whose file it sources first (shared_level), and its own lines
+    override that level's."""
+    values = settings.read(level)
+    shared = values.get("shared_level")
+    if shared in (None, []):
+        return values
+    values = level_settings(shared)
+    path = settings.FLOW_DIR / "settings" / f"{level}.tcl"
+    for line in path.read_text().splitlines():
+        match = settings.SETTING.match(line)
+        if line.rstrip().endswith("\\") or not match or "$" in match.group(2) or "[" in match.group(2):
+            continue
+        values[match.group(1)] = settings._value(match.group(2))
+    return values
+
+
+# ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
 
@@ -477,8 +513,8 @@ def main():
     args = parser.parse_args()
 
     design = json.loads(Path(args.design).read_text())
-    config = settings.read(design["level"])
-    if design["level"] == "dtsp_slice":
+    config = level_settings(design["level"])
+    if "slice_master" not in config:
         plan = plan_slice(design, config)
     else:
         if not args.slice_plan:

@@ -47,7 +47,7 @@ puts $out " \"macros\": \[[join $macros ",\n  "]\]}"
 close $out
 
 set plan_command [list python3 $flow_dir/floorplan.py --design $plan_dir/design.json --out $plan_dir]
-if {$level eq "dtsp_top"} {
+if {[info exists slice_master]} {
   lappend plan_command --slice-plan $::env(SLICE_DIR)/floorplan/plan.json
 }
 puts [exec {*}$plan_command]

@@ -27,18 +27,18 @@ foreach corner $corners {
   foreach liberty [set ${corner}_liberty] {
     read_liberty -corner $corner $liberty
   }
-  if {$level eq "dtsp_top"} {
-    read_liberty -corner $corner $::env(SLICE_DIR)/abstract/dtsp_slice_$corner.lib
+  if {[info exists slice_master]} {
+    read_liberty -corner $corner $::env(SLICE_DIR)/abstract/${slice_master}_$corner.lib
   }
 }
 
 proc read_physical_views {} {
-  global tech_lef cell_lef sram_lef level
+  global tech_lef cell_lef sram_lef slice_master
   read_lef $tech_lef
   read_lef $cell_lef
   read_lef $sram_lef
-  if {$level eq "dtsp_top"} {
-    read_lef $::env(SLICE_DIR)/abstract/dtsp_slice.lef
+  if {[info exists slice_master]} {
+    read_lef $::env(SLICE_DIR)/abstract/$slice_master.lef
   }
 }
 

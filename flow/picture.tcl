@@ -6,7 +6,9 @@
 set lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 read_lef $lef_dir/sg13g2_tech.lef
 read_lef $lef_dir/sg13g2_stdcell.lef
+# The 16,384-bin design's SRAM macro and the derivative's
 read_lef $lef_dir/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef
+read_lef $lef_dir/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 if {[info exists ::env(SLICE_LEF)]} {
   read_lef $::env(SLICE_LEF)
 }

@@ -49,7 +49,9 @@ if {"netlist" in $views} {
 if {"timing" in $views} {
   set sdc_copy $work_dir/sdc
   file mkdir $sdc_copy
-  foreach file [glob [file dirname $sdc_file]/$level.*.sdc] {
+  # A derivative's constraints source those of its shared level
+  set sdc_levels [expr {[info exists shared_level] ? [list $level $shared_level] : [list $level]}]
+  foreach file [concat {*}[lmap sdc_level $sdc_levels {glob [file dirname $sdc_file]/$sdc_level.*.sdc}]] {
     set in [open $file]
     set out [open $sdc_copy/[file tail $file] w]
     foreach line [split [read $in] "\n"] {

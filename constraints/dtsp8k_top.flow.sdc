@@ -1,0 +1,7 @@
+# ==============================================================================
+#  dtsp8k_top.flow.sdc       8,192-bin top constraints for the layout flow
+# ==============================================================================
+
+# The layout closes the 100 MHz grade, with scan_en and test_mode free, as
+# for the 16,384-bin top.
+source [file join [file dirname [info script]] dtsp_top.flow.sdc]
