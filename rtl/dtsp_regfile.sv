@@ -327,10 +327,10 @@ module dtsp_regfile #(
         end
       endcase
 
-      // The pointer wraps at the table's end, as it does at 4,095 in the
-      // full table, so that a load in sequence never runs beyond it
+      // At 8,192 bins the pointer steps from 2,047 to 2,048, beyond the
+      // table, where the next offset access is refused
       if (cal_done && cal_write)
-        offset_addr <= 12'(offset_addr[OFFSET_WORD_BITS-1:0] + OFFSET_WORD_BITS'(1));
+        offset_addr <= offset_addr + 12'd1;
       else if (setting_write && (req_addr == ADDR_OFFSET_ADDR))
         offset_addr <= req_data[11:0];
     end
