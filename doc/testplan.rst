@@ -1542,3 +1542,228 @@ The open items are judged as in section 6 and listed below.
 |                               |              | runs do not check them. The netlists rest on the   |
 |                               |              | sign-off's equivalence check against the RTL.      |
 +-------------------------------+--------------+----------------------------------------------------+
+
+
+11 The 8,192-bin derivative
+===========================
+
+The derivative ``dtsp8k`` is verified by the two testbenches of sections 1 and
+8, built with the bench define ``DTSP8K`` that the bench block of its design
+files sets. With the define, ``dut`` is ``dtsp8k_top`` or ``dtsp8k_slice`` and
+every number tied to the bin count follows the derivative. Without it, the
+benches are those of sections 1 to 10, with the same runs, arguments, checks
+and results. At both sizes the benches override no parameter and never reach
+inside the design, and the reference model takes the bin count as an option
+(``--bins``, 16,384 by default).
+
+11.1 Sizes
+----------
+
+The values that the define selects are given below. Points inside a profile
+or a pass (the host words at which a run changes ``host_ready``, asserts a
+reset or writes settings, and the bins and edges at which the slice testbench
+cuts a shot or a pass or stalls it) are given for 16,384 bins and halved.
+
++--------------------------------------+------------------------+------------------------+
+| Item                                 | 16,384 bins            | 8,192 bins             |
++======================================+========================+========================+
+| Bins per shot and profile            | 16,384                 | 8,192                  |
++--------------------------------------+------------------------+------------------------+
+| Host words, ``host_last`` on         | 8,192, word 8,191      | 4,096, word 4,095      |
++--------------------------------------+------------------------+------------------------+
+| Exact bins at L = 64                 | 0 to 16,320            | 0 to 8,128             |
++--------------------------------------+------------------------+------------------------+
+| Shot-period floor                    | TD + 16,667 + L + 32   | TD + 8,334 + L + 32    |
++--------------------------------------+------------------------+------------------------+
+| Least gap between shots, slice bench | 379 cycles             | 238 cycles             |
++--------------------------------------+------------------------+------------------------+
+| Correlator outputs per pass          | 16,447                 | 8,255                  |
++--------------------------------------+------------------------+------------------------+
+| ``FIGURE profile_cycles``, fails     | above 17,000 or below  | above 8,500 or below   |
+|                                      | 16,384                 | 8,192                  |
++--------------------------------------+------------------------+------------------------+
+| Offset table words, FILL time        | 4,096, 2,048 cycles    | 2,048, 1,024 cycles    |
++--------------------------------------+------------------------+------------------------+
+| CONFIG at L = 64                     | 0x40000440             | 0x20000440             |
++--------------------------------------+------------------------+------------------------+
+| Macro of the bank probe              | 2048x64, 11-bit        | 1024x64, 10-bit        |
+|                                      | address                | address                |
++--------------------------------------+------------------------+------------------------+
+| Headroom peaks                       | bins 4, 8,000, 12,000, | bins 4, 4,000, 6,000,  |
+|                                      | 12,100, 14,000, 16,320 | 6,100, 7,000, 8,128    |
++--------------------------------------+------------------------+------------------------+
+| T at the valid headroom peaks        | 0x240A, 0x2D55         | 0x240A, 0x2823         |
++--------------------------------------+------------------------+------------------------+
+| Test cases                           | ``tests/cases/NAME``   | ``tests/cases/dtsp8k/  |
+|                                      |                        | NAME``                 |
++--------------------------------------+------------------------+------------------------+
+
+The headroom peaks keep 100 bins or more between them, so no two of them share
+a bin. The reference model's self-tests add the same peaks to the first_shot
+case of each size and find these two values and no other changed word. The
+derivative's cases are described in Test Cases, section 1. The bench compares
+CONFIG with its own size at power-up, so a bench of one size fails on the
+design of the other.
+
+11.2 Offsets beyond the table
+-----------------------------
+
+OFFSET_ADDR keeps its 12 bits in the derivative, and the table holds words 0 to
+2,047. An OFFSET_LO or OFFSET_HI read or write with OFFSET_ADDR at 2,048 or
+above is refused. A refused write sets OFFSET_REFUSED and changes neither the
+table nor the address nor a holding register. An OFFSET_HI write to word
+2,047 steps the address to 2,048, and FILL writes the 2,048 words at any
+address. The register model of the bench applies this rule to every offset
+access of every run, so the register patterns of the ring run and its address
+wrap at word 4,095 meet the refusal. The runs below add the cases of the
+table's end, which are skipped at 16,384 bins, where no address lies beyond
+the table.
+
++------------+---------------------------------------------------------------+
+| Run        | Cases added at 8,192 bins                                     |
++============+===============================================================+
+| ring       | OFFSET_HI at word 2,047 and the step to 2,048, reads and      |
+|            | writes of both halves at 2,048 refused, OFFSET_REFUSED set    |
+|            | and cleared, the address unchanged, the holding register      |
+|            | unchanged by the refused OFFSET_LO write (read back through a |
+|            | word written after it), FILL with the address beyond the      |
+|            | table                                                         |
++------------+---------------------------------------------------------------+
+| offsets    | Writes of both halves to the address 2,048 above twelve       |
+|            | single words of the case (the ends of both macros among them) |
+|            | refused, then every single word read back and the profile     |
+|            | decoded, so a write that wrapped onto a lower word would show |
+|            | in the read-back and in the host words                        |
++------------+---------------------------------------------------------------+
+
+The wrap of OFFSET_ADDR after word 4,095 cannot be reached in the derivative,
+because only a stored word steps the address.
+
+11.3 Cases
+----------
+
+The derivative's cases are generated by the same ``model/gen_cases.py`` run as
+those of 16,384 bins. Its fiber is the first 9.8 km of the same fiber, so its
+returns never fall as low as those of the last kilometres of 20 km. Its period
+case therefore takes a third of the return, and the model's self-tests require
+that the derivative's cases reach every leading bit of the channel sums
+(2^11 to 2^16 for anti-Stokes, 2^13 to 2^17 for Stokes) that the 16,384-bin
+cases reach. Without it, a stuck condition of the leading-one search at bit 14
+of the Stokes sum passed every run at 8,192 bins.
+
+11.4 Results
+------------
+
+The runs of both benches were taken by the sign-off command (checks design,
+bench and coverage) at 11.764 ns on the RTL of the derivative. All twelve runs
+of the top bench pass, as given below. The workload prints ``FIGURE
+profile_cycles 8298`` (limit 8,500), and the runs take 21.5 s of simulation
+together. The worst ring turnaround is the one that each run printed.
+
++--------------+---------+------------------+-----------+------------------+
+| Run          | Result  | Simulated (us)   | Wall (s)  | Worst turnaround |
+|              |         |                  |           | (clk_ring)       |
++==============+=========+==================+===========+==================+
+| workload     | PASS    | 953.3            | 0.8       | 8                |
++--------------+---------+------------------+-----------+------------------+
+| reflectors   | PASS    | 556.7            | 0.5       | 7                |
++--------------+---------+------------------+-----------+------------------+
+| offsets      | PASS    | 1,186.4          | 1.0       | 9                |
++--------------+---------+------------------+-----------+------------------+
+| limits       | PASS    | 551.8            | 0.4       | 8                |
++--------------+---------+------------------+-----------+------------------+
+| first_shot   | PASS    | 819.5            | 0.7       | 8                |
++--------------+---------+------------------+-----------+------------------+
+| period       | PASS    | 8,887.7          | 6.2       | 8                |
++--------------+---------+------------------+-----------+------------------+
+| stall        | PASS    | 1,042.0          | 0.7       | 8                |
++--------------+---------+------------------+-----------+------------------+
+| resets       | PASS    | 2,006.8          | 1.9       | 8                |
++--------------+---------+------------------+-----------+------------------+
+| reset_sweep  | PASS    | 6,010.4          | 5.2       | 8                |
++--------------+---------+------------------+-----------+------------------+
+| settings     | PASS    | 1,504.4          | 1.3       | 7                |
++--------------+---------+------------------+-----------+------------------+
+| ring         | PASS    | 433.1            | 0.4       | 8                |
++--------------+---------+------------------+-----------+------------------+
+| retention    | PASS    | 2,535.4          | 2.2       | 8                |
++--------------+---------+------------------+-----------+------------------+
+
+The seven runs of the slice bench pass in 2.3 s of simulation together. Each
+pass gives its 8,255 outputs, and the stall run counts 5,990 stall cycles
+(16,384 bins: 11,542), above its bar of 4,000.
+
+The probe bench, built by hand with the define and the kit's 1024x64 model,
+passes all twelve runs and the headroom run. Every bin of every shot of every
+run is written 7 cycles (odd bin) or 8 cycles (even bin) after the ADC port,
+as at 16,384 bins. With the design files of the 100 MHz grade (10.0 ns), every
+run of both benches passes as well, and the workload prints ``FIGURE
+profile_cycles 8299``. The assertion runs of section 10.1 (``make DESIGN=dtsp8k
+read-assertions``) pass all 19 runs in the four-state simulator with no
+assertion failed.
+
+11.5 Coverage and mutants
+-------------------------
+
+The sign-off command's coverage and mutant checks gave the results below at
+8,192 bins. The 16,384-bin figures were taken the same way on the same RTL,
+which is also parameterised for the bin count.
+
++--------------------------+-------------------------+-------------------------+
+| Check                    | 16,384 bins             | 8,192 bins              |
++==========================+=========================+=========================+
+| top, lines and branches  | 99.1% (815 of 822),     | 99.1% (815 of 822),     |
+|                          | 98.6% (344 of 349)      | 98.6% (344 of 349)      |
++--------------------------+-------------------------+-------------------------+
+| slice, lines and         | 97.0% (129 of 133),     | 97.0% (129 of 133),     |
+| branches                 | 96.6% (57 of 59)        | 96.6% (57 of 59)        |
++--------------------------+-------------------------+-------------------------+
+| top mutants, all and     | not run                 | 27 of 30 (90.0%), 20 of |
+| control                  |                         | 20 (100%)               |
++--------------------------+-------------------------+-------------------------+
+| slice mutants, all and   | 25 of 30 (83.3%), 15 of | 25 of 30 (83.3%), 15 of |
+| control                  | 20 (75%)                | 20 (75%)                |
++--------------------------+-------------------------+-------------------------+
+
+The same branches stay uncovered at both sizes: the clear of two correlator
+stages at both levels, and at the top a default item of the register file, an
+else of the ring node and the clamp of SHOT_GROUPS above 8,192.
+The top's survivors at 8,192 bins are those of release 2.1 (section 6.4): the
+group counter's bit 8 (mutant 5), the pass gate of ``u_slice_2`` held open
+(mutant 6) and ``release_first`` of ``u_host_reset`` never reset (mutant 12).
+The groups run, outside the sign-off's runs, passes at 8,192 bins with 1,028
+triggers in 70 s, and on the sed copy of mutant 5 it fails at cycle 8,666,434
+with the 1,029th trigger, as at 16,384 bins.
+
+The slice's main draw misses its bar of 85% at both sizes by one mutant. The
+bin-count parameter changed the text of the accumulator, from which the
+command draws, and the new draw holds mutant 5, which holds the read port of
+bank 0's address register enabled. The register then takes the read word's
+address in every cycle, also in the cycle that sets up a write of bank 0. That
+write is of a word 4a, and the stream is then at word 4a + 1, so the read
+word, two ahead, is 4a + 3 and has the same bank address a. Every access of
+bank 0 therefore sees the address of the original design, and only the address
+pins of the idle bank differ. In banks 1 to 3 the same change would move the
+write to the next address. The other four survivors
+of the main draw and the five of the control draw are the changes of release
+2.1's survivors 12, 14, 15, 26, 94, 97, 99, 103 and 104 (section 8.5) under the
+new numbers 13, 15, 16, 26, 96, 100, 102, 107 and 108.
+
+11.6 Not covered
+----------------
+
+The items below are specific to the derivative and judged as in section 6.
+
++--------------------------------+--------------+----------------------------------------------+
+| Item                           | Judgement    | Reason                                       |
++================================+==============+==============================================+
+| OFFSET_ADDR wrap after 4,095   | unreachable  | Only a stored word steps the address, and    |
+| through an increment           |              | no word is stored beyond 2,047.              |
++--------------------------------+--------------+----------------------------------------------+
+| Slice mutant 5                 | unreachable  | Equal to the design at every bank access     |
+|                                |              | under the read schedule (section 11.5). No   |
+|                                |              | compare was run.                             |
++--------------------------------+--------------+----------------------------------------------+
+| Timed SRAM model at 8,192 bins | real gap     | The timed model of section 6.4 has the       |
+|                                |              | 2048x64 macro's name and ports only.         |
++--------------------------------+--------------+----------------------------------------------+

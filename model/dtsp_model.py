@@ -2,6 +2,7 @@
 # dtsp_model.py          Bit-exact reference model of Melfort-DTSP
 # =============================================================================
 
+import argparse
 import sys
 from dataclasses import dataclass, field
 from decimal import Decimal, getcontext, ROUND_HALF_UP
@@ -9,12 +10,11 @@ from decimal import Decimal, getcontext, ROUND_HALF_UP
 import numpy as np
 
 BINS          = 16384
-HOST_WORDS    = BINS // 2
-OFFSET_WORDS  = BINS // 4
+OFFSET_SPAN   = 4096
 INVALID       = 0xFFFF
 QUOTIENT_MAX  = 0xFFFF
-FIBER_BINS    = 16667
 PIPELINE      = 32
+SLICES        = 4
 MAX_GROUPS    = 8192
 SAMPLE_MAX    = 0x3FFF
 BANK_BITS     = 32
@@ -43,6 +43,45 @@ def check_length(length):
     if length not in LENGTHS:
         raise ValueError(f"CODE_LENGTH {length} is not one of {LENGTHS}")
     return length.bit_length() - 1
+
+
+# =============================================================================
+# Bin count
+# =============================================================================
+
+# Bins of the fiber that the shot-period floor keeps clear: 20 km of the
+# 16,384-bin design and 10 km of the 8,192-bin derivative, in bins of 1.2 m
+# rounded up.
+FIBER_BINS    = {16384: 16667, 8192: 8334}
+
+
+def check_bins(bins):
+    if bins not in FIBER_BINS:
+        raise ValueError(f"bin count {bins} is not one of {sorted(FIBER_BINS)}")
+    return bins
+
+
+def host_words(bins=BINS):
+    return check_bins(bins) // 2
+
+
+def offset_words(bins=BINS):
+    """Words of the offset table, four bins each, half in each macro."""
+    return check_bins(bins) // 4
+
+
+def last_exact_bin(length, bins=BINS):
+    return check_bins(bins) - length
+
+
+def host_last(word, bins=BINS):
+    return word == host_words(bins) - 1
+
+
+def config_value(length, bins=BINS):
+    """CONFIG register: bin count, slices and CODE_LENGTH."""
+    check_length(length)
+    return (check_bins(bins) << 16) | (SLICES << 8) | length
 
 
 # =============================================================================
@@ -152,6 +191,7 @@ class Case:
     fill_hi:       int = 0
     offset_words:  list = field(default_factory=list)
     segments:      list = field(default_factory=list)
+    bins:          int = BINS
 
     @property
     def groups(self):
@@ -181,22 +221,22 @@ def effective_groups(shot_groups):
     return min(max(shot_groups & 0x3FFF, 1), MAX_GROUPS)
 
 
-def period_floor(trig_delay, length):
-    return (trig_delay & 0x3FF) + FIBER_BINS + length + PIPELINE
+def period_floor(trig_delay, length, bins=BINS):
+    return (trig_delay & 0x3FF) + FIBER_BINS[check_bins(bins)] + length + PIPELINE
 
 
-def effective_period(shot_period, trig_delay, length):
-    return max(shot_period & 0xFFFFF, period_floor(trig_delay, length))
+def effective_period(shot_period, trig_delay, length, bins=BINS):
+    return max(shot_period & 0xFFFFF, period_floor(trig_delay, length, bins))
 
 
-def floor_used(shot_period, trig_delay, length):
+def floor_used(shot_period, trig_delay, length, bins=BINS):
     """STATUS.FLOOR_USED as set by a START that starts a measurement with these copies."""
-    return (shot_period & 0xFFFFF) <= period_floor(trig_delay, length)
+    return (shot_period & 0xFFFFF) <= period_floor(trig_delay, length, bins)
 
 
 def shot_schedule(case):
     """Shots in order, with trigger and first-bin cycles counted from the first trigger."""
-    period = effective_period(case.shot_period, case.trig_delay, case.length)
+    period = effective_period(case.shot_period, case.trig_delay, case.length, case.bins)
     delay = case.trig_delay & 0x3FF
     shots = []
     for index in range(4 * case.groups):
@@ -216,15 +256,17 @@ def shot_schedule(case):
 # ADC stimulus
 # =============================================================================
 
-def responses(segments):
+def responses(segments, bins=BINS):
     """Per-bin responses h_as and h_st from the segment list."""
-    h_as = np.zeros(BINS, dtype=np.int64)
-    h_st = np.zeros(BINS, dtype=np.int64)
+    h_as = np.zeros(check_bins(bins), dtype=np.int64)
+    h_st = np.zeros(bins, dtype=np.int64)
     starts = [segment[0] for segment in segments]
     if not segments or starts[0] != 0 or starts != sorted(starts):
         raise ValueError("segments must be sorted and start at bin 0")
+    if starts[-1] >= bins:
+        raise ValueError(f"segment at bin {starts[-1]} beyond the {bins} bins")
     for number, (start, value_as, value_st) in enumerate(segments):
-        end = segments[number + 1][0] if number + 1 < len(segments) else BINS
+        end = segments[number + 1][0] if number + 1 < len(segments) else bins
         h_as[start:end] = to_signed(value_as, 32)
         h_st[start:end] = to_signed(value_st, 32)
     return h_as, h_st
@@ -232,7 +274,7 @@ def responses(segments):
 
 def received(response, bits, background):
     """v[b] = background + sum over k of u[k] * h[b - k]."""
-    return background + np.convolve(response, bits)[:BINS]
+    return background + np.convolve(response, bits)[:len(response)]
 
 
 def xorshift_noise(seed, amp, count):
@@ -260,17 +302,18 @@ def sample_pair(level, noise):
 def adc_words(case):
     """ADC words per shot and bin: array [shot, bin, channel] of 28-bit words."""
     shots = shot_schedule(case)
-    h_as, h_st = responses(case.segments)
+    bins = case.bins
+    h_as, h_st = responses(case.segments, bins)
     levels = {}
     for kind in range(4):
         bits = laser_bits(kind, case.length)
         levels[kind] = (received(h_as, bits, case.background_as),
                         received(h_st, bits, case.background_st))
 
-    noise = xorshift_noise(case.noise_seed, case.noise_amp, len(shots) * BINS * 2)
-    noise = noise.reshape(len(shots), BINS, 2)
+    noise = xorshift_noise(case.noise_seed, case.noise_amp, len(shots) * bins * 2)
+    noise = noise.reshape(len(shots), bins, 2)
 
-    words = np.zeros((len(shots), BINS, 2), dtype=np.int64)
+    words = np.zeros((len(shots), bins, 2), dtype=np.int64)
     for shot in shots:
         for channel in (CHANNEL_AS, CHANNEL_ST):
             level = levels[shot.kind][channel]
@@ -330,7 +373,7 @@ def slice_traces(case):
 # =============================================================================
 
 def channel_sums(traces, length, correlate=fast_correlate):
-    """AS(z) and S(z) for z = 0..16383."""
+    """AS(z) and S(z) for every bin z of the traces."""
     outputs = [aligned(correlate(trace, length, number & 1), length)
                for number, trace in enumerate(traces)]
     return outputs[0] + outputs[1], outputs[2] + outputs[3]
@@ -366,17 +409,22 @@ def log2fix(value):
 
 
 def offset_table(case):
-    """Offset words after the fill and the single writes: 4096 words of 64 bits."""
+    """Offset words after the fill and the single writes, 64 bits each."""
     fill = ((case.fill_hi & 0xFFFFFFFF) << 32) | (case.fill_lo & 0xFFFFFFFF)
-    table = [fill] * OFFSET_WORDS
+    table = [fill] * offset_words(case.bins)
     for word, low, high in case.offset_words:
-        table[word & 0xFFF] = ((high & 0xFFFFFFFF) << 32) | (low & 0xFFFFFFFF)
+        word &= OFFSET_SPAN - 1
+        if word >= len(table):
+            raise ValueError(f"offset word {word} beyond the table of {len(table)} words")
+        table[word] = ((high & 0xFFFFFFFF) << 32) | (low & 0xFFFFFFFF)
     return table
 
 
-def offset_location(bin_index):
+def offset_location(bin_index, bins=BINS):
     """(macro, address, lane) of a bin's offset."""
-    return bin_index >> 13, (bin_index >> 2) & 2047, bin_index & 3
+    macro_words = offset_words(bins) // 2
+    word = bin_index >> 2
+    return word // macro_words, word % macro_words, bin_index & 3
 
 
 def bin_offsets(table):
@@ -400,7 +448,7 @@ class BinResult:
     reason:      str = "valid"
 
 
-def solve_bin(bin_index, anti_stokes, stokes, offset, atten, gamma, length):
+def solve_bin(bin_index, anti_stokes, stokes, offset, atten, gamma, length, bins=BINS):
     gamma &= 0xFFFFFFFF
     atten_value = atten_term(atten, bin_index)
     offset_value = offset << 4
@@ -414,16 +462,17 @@ def solve_bin(bin_index, anti_stokes, stokes, offset, atten, gamma, length):
         result.reason = "divisor"
     elif gamma >= QUOTIENT_MAX * divisor:
         result.reason = "overflow"
-    elif bin_index > BINS - length:
+    elif bin_index > last_exact_bin(length, bins):
         result.reason = "far end"
     else:
         result.temperature = gamma // divisor
     return result
 
 
-def solve(anti_stokes, stokes, offsets, atten, gamma, length):
-    return [solve_bin(z, int(anti_stokes[z]), int(stokes[z]), offsets[z], atten, gamma, length)
-            for z in range(BINS)]
+def solve(anti_stokes, stokes, offsets, atten, gamma, length, bins=BINS):
+    return [solve_bin(z, int(anti_stokes[z]), int(stokes[z]), offsets[z], atten, gamma, length,
+                      bins)
+            for z in range(bins)]
 
 
 # =============================================================================
@@ -432,7 +481,7 @@ def solve(anti_stokes, stokes, offsets, atten, gamma, length):
 
 def pack(temperatures):
     return [(temperatures[2 * word + 1] << 16) | temperatures[2 * word]
-            for word in range(HOST_WORDS)]
+            for word in range(len(temperatures) // 2)]
 
 
 # =============================================================================
@@ -454,10 +503,11 @@ class Profile:
 
 def run(case, correlate=fast_correlate):
     check_length(case.length)
+    check_bins(case.bins)
     traces = slice_traces(case)
     anti_stokes, stokes = channel_sums(traces, case.length, correlate)
     offsets = bin_offsets(offset_table(case))
-    bins = solve(anti_stokes, stokes, offsets, case.atten, case.gamma, case.length)
+    bins = solve(anti_stokes, stokes, offsets, case.atten, case.gamma, case.length, case.bins)
     words = pack([result.temperature for result in bins])
     return Profile(traces, anti_stokes, stokes, bins, words)
 
@@ -482,14 +532,15 @@ def case_words(case):
     return [word & 0xFFFFFFFF for word in words]
 
 
-def parse_case(words):
+def parse_case(words, bins=BINS):
+    """A case of the given bin count, which the file does not hold."""
     if words[0] != MAGIC:
         raise ValueError(f"bad magic {words[0]:08x}")
     case = Case(length=words[1], trig_delay=words[2], shot_period=words[3],
                 shot_groups=words[4], dark_as=words[5], dark_st=words[6],
                 atten=words[7] & 0xFFFF, gamma=words[8], background_as=words[9],
                 background_st=words[10], noise_amp=words[11], noise_seed=words[12],
-                fill_lo=words[13], fill_hi=words[14])
+                fill_lo=words[13], fill_hi=words[14], bins=check_bins(bins))
     position = 16
     for _ in range(words[15]):
         case.offset_words.append(tuple(words[position:position + 3]))
@@ -521,8 +572,8 @@ def write_memh(path, words, comments):
             handle.write(f"{word & 0xFFFFFFFF:08x}\n")
 
 
-def read_case(path):
-    return parse_case(read_memh(path))
+def read_case(path, bins=BINS):
+    return parse_case(read_memh(path), bins)
 
 
 # =============================================================================
@@ -531,13 +582,20 @@ def read_case(path):
 
 def main(arguments):
     """Recompute a case and compare it with its expected words."""
-    if len(arguments) != 1:
-        print("usage: dtsp_model.py tests/cases/NAME")
-        return 2
-    folder = arguments[0].rstrip("/")
-    profile = run(read_case(f"{folder}/case.memh"))
+    parser = argparse.ArgumentParser(prog="dtsp_model.py",
+                                     description="Recompute a test case of the testbench.")
+    parser.add_argument("--bins", type=int, default=BINS, choices=sorted(FIBER_BINS),
+                        help="bins per profile (default %(default)s)")
+    parser.add_argument("folder", help="case folder, e.g. tests/cases/workload")
+    options = parser.parse_args(arguments)
+    folder = options.folder.rstrip("/")
+    profile = run(read_case(f"{folder}/case.memh", options.bins))
     expected = read_memh(f"{folder}/expected.memh")
-    mismatches = [word for word in range(HOST_WORDS) if expected[word] != profile.words[word]]
+    if len(expected) != host_words(options.bins):
+        print(f"{folder}: expected.memh holds {len(expected)} words, "
+              f"{host_words(options.bins)} at {options.bins} bins")
+        return 1
+    mismatches = [word for word in range(len(expected)) if expected[word] != profile.words[word]]
     valid = sum(result.temperature != INVALID for result in profile.bins)
     print(f"{folder}: {valid} valid bins, {len(mismatches)} words differ from expected.memh")
     return 1 if mismatches else 0

@@ -116,7 +116,11 @@ module dtsp_tb;
   logic [19:0] scan_out;
   int          acquisitions;
 
+`ifdef DTSP8K
+  dtsp8k_top dut (
+`else
   dtsp_top dut (
+`endif
     .clk_core       (clk_core),
     .clk_host       (clk_host),
     .clk_ring       (clk_ring),
@@ -180,8 +184,8 @@ module dtsp_tb;
   // ===========================================================================
 
   logic [31:0] shadow [16];
-  logic [63:0] offset_memory [4096];
-  bit          offset_known [4096];
+  logic [63:0] offset_memory [OFFSET_SPAN];
+  bit          offset_known [OFFSET_SPAN];
   logic [31:0] holding_lo;
   logic [31:0] holding_hi;
   bit          holding_lo_known;
@@ -207,6 +211,13 @@ module dtsp_tb;
 
   always @(negedge rst_core_n)
     reset_register_model();
+
+  // OFFSET_ADDR spans 4,096 words, and the derivative's table only the first
+  // 2,048. Offset accesses beyond the table are refused.
+  function automatic bit offset_beyond(logic [15:0] addr);
+    return addr inside {ADDR_OFFSET_LO, ADDR_OFFSET_HI}
+           && int'(shadow[ADDR_OFFSET_ADDR][11:0]) >= OFFSET_WORDS;
+  endfunction
 
   function automatic string register_name(logic [15:0] addr);
     case (addr)
@@ -261,7 +272,7 @@ module dtsp_tb;
   endfunction
 
   function automatic void note_fill();
-    foreach (offset_memory[i]) begin
+    for (int i = 0; i < OFFSET_WORDS; i++) begin
       offset_memory[i] = {holding_hi, holding_lo};
       offset_known[i]  = holding_lo_known;
     end
@@ -278,6 +289,9 @@ module dtsp_tb;
     bit          responded;
     logic [1:0]  status;
     logic [31:0] value;
+    bit          beyond = offset_beyond(addr);
+    if (beyond)
+      expected = RING_REFUSED;
     ring.access(1'b1, addr, data, responded, status, value);
     write_status = responded ? status : RING_REQUEST;
     if (!responded)
@@ -287,6 +301,8 @@ module dtsp_tb;
                      expected));
     if (status == RING_DONE)
       note_write(addr, data);
+    else if (beyond)
+      sticky[STATUS_OFFSET_REFUSED] = 1'b1;
   endtask
 
   task automatic do_read(input logic [15:0] addr, output logic [31:0] value,
@@ -299,7 +315,7 @@ module dtsp_tb;
   endtask
 
   function automatic logic [31:0] config_value();
-    return {16'h4000, 8'd4, 8'(code_length)};
+    return {CONFIG_BINS, 8'd4, 8'(code_length)};
   endfunction
 
   // Reads a register and compares it with the model where the model knows it.
@@ -308,6 +324,10 @@ module dtsp_tb;
     logic [31:0] expected;
     logic [11:0] word;
     bit          known = 1;
+    if (offset_beyond(addr)) begin
+      do_read(addr, value, RING_REFUSED);
+      return;
+    end
     do_read(addr, value, RING_DONE);
     word = shadow[ADDR_OFFSET_ADDR][11:0];
     case (addr)
@@ -458,7 +478,7 @@ module dtsp_tb;
     join
     ring.idle(12);
     read_reg(ADDR_CONFIG, value);
-    if (value[15:8] != 8'd4 || value[31:16] != 16'h4000
+    if (value[15:8] != 8'd4 || value[31:16] != CONFIG_BINS
         || (value[7:0] != 8'd64 && value[7:0] != 8'd32))
       fail($sformatf("CONFIG reads %h", value));
     code_length = value[7:0];
@@ -479,7 +499,7 @@ module dtsp_tb;
       return cases[name];
     item = new(name);
     if (!$value$plusargs("cases=%s", folder))
-      folder = "tests/cases";
+      folder = CASE_FOLDER;
     void'(item.load(folder));
     cases[name] = item;
     return item;
@@ -500,8 +520,9 @@ module dtsp_tb;
       check_reg(16'(addr));
   endtask
 
-  // FILLING lasts at least the 2048 macro writes after the FILL write, which
-  // lies inside the request's turnaround, and ends soon after them.
+  // FILLING lasts at least the macro writes of the fill, one word of each
+  // macro per cycle after the FILL write, which lies inside the request's
+  // turnaround, and ends soon after them.
   task automatic fill_offsets();
     longint      written_after;
     longint      written_before;
@@ -514,10 +535,10 @@ module dtsp_tb;
     forever begin
       read_reg(ADDR_STATUS, value);
       polls++;
-      if (ring.response_core < written_after + 2048 && !value[STATUS_FILLING])
+      if (ring.response_core < written_after + FILL_CYCLES && !value[STATUS_FILLING])
         fail($sformatf("FILLING clear %0d cycles after the FILL write", ring.response_core
                        - written_after));
-      if (ring.request_core > written_before + 2048 + 64 && value[STATUS_FILLING])
+      if (ring.request_core > written_before + FILL_CYCLES + 64 && value[STATUS_FILLING])
         fail($sformatf("FILLING still set %0d cycles after the FILL write", ring.request_core
                        - written_before));
       if (value[STATUS_BUSY] || value[STATUS_ACQUIRE] || value[STATUS_DECODE])
@@ -582,7 +603,7 @@ module dtsp_tb;
       fail($sformatf("only %0d host words of %0d", host.index, count));
   endtask
 
-  // Waits for word 8191 and checks the status that follows it.
+  // Waits for the profile's last word and checks the status that follows it.
   task automatic finish_profile(string where, bit idle_after = 1);
     int done_before = host.profiles_done;
     longint limit   = core_cycle + profile_budget();
@@ -637,7 +658,7 @@ module dtsp_tb;
     check_status(PHASE_ACQUIRE, "during the third shot");
     wait_words(1);
     $display("FIGURE acquire_end_ns %0d", longint'($realtime));
-    wait_words(3000);
+    wait_words(scaled(3000));
     check_status(PHASE_DECODE, "during decode");
     finish_profile("workload");
     $display("FIGURE decode_end_ns %0d", longint'($realtime));
@@ -645,14 +666,15 @@ module dtsp_tb;
   endtask
 
   // Cycles from the last shot's final bin at the ADC port to the clk_core
-  // cycle in which the host took word 8191. That cycle is the one in
+  // cycle in which the host took the last word. That cycle is the one in
   // progress at the accepting clk_host edge.
   task automatic report_profile_cycles();
     longint cycles = host.last_accept_core - shots.final_bin_cycle;
     $display("FIGURE profile_cycles %0d", cycles);
-    if (cycles > 17000)
-      fail($sformatf("profile took %0d cycles after the final bin, limit 17000", cycles));
-    if (cycles < 16384)
+    if (cycles > PROFILE_MAX)
+      fail($sformatf("profile took %0d cycles after the final bin, limit %0d", cycles,
+                     PROFILE_MAX));
+    if (cycles < BINS)
       fail($sformatf("profile took only %0d cycles after the final bin", cycles));
   endtask
 
@@ -667,9 +689,36 @@ module dtsp_tb;
     start_profile(item);
     wait_shots(2);
     check_status(PHASE_ACQUIRE, "during the second shot");
-    wait_words(4000);
+    wait_words(scaled(4000));
     check_status(PHASE_DECODE, "during decode");
     finish_profile(name);
+  endtask
+
+  // Writes to the addresses one table length above single words of the
+  // case are refused, so these words keep their values and the decode shows
+  // that nothing wrapped onto them.
+  task automatic check_beyond_words(dtsp_case item);
+    int word;
+    bit macro_end;
+    foreach (item.offset_word[k]) begin
+      word      = item.offset_word[k];
+      macro_end = word inside {0, OFFSET_WORDS / 2 - 1, OFFSET_WORDS / 2, OFFSET_WORDS - 1};
+      if (k % 8 != 0 && !macro_end)
+        continue;
+      write_reg(ADDR_OFFSET_ADDR, word + OFFSET_WORDS);
+      write_reg(ADDR_OFFSET_LO, ~item.offset_lo[k]);
+      write_reg(ADDR_OFFSET_HI, ~item.offset_hi[k]);
+      check_reg(ADDR_OFFSET_ADDR);
+      check_reg(ADDR_OFFSET_LO);
+      check_reg(ADDR_OFFSET_HI);
+    end
+    check_status(PHASE_IDLE, "after offset writes beyond the table");
+    write_reg(ADDR_STATUS, 32'h1 << STATUS_OFFSET_REFUSED);
+    foreach (item.offset_word[k]) begin
+      write_reg(ADDR_OFFSET_ADDR, item.offset_word[k]);
+      check_reg(ADDR_OFFSET_LO);
+      check_reg(ADDR_OFFSET_HI);
+    end
   endtask
 
   // Offsets written while idle, read back, refused while busy, then decoded.
@@ -682,7 +731,8 @@ module dtsp_tb;
     if (!item.loaded)
       return;
 
-    // Word 0 is written last, through the address wrap after word 4095.
+    // Word 0 is written last. Where the table spans all 4,096 addresses, the
+    // address wraps to it after word 4095.
     write_settings(item);
     write_reg(ADDR_OFFSET_LO, item.fill_lo);
     write_reg(ADDR_OFFSET_HI, item.fill_hi);
@@ -716,11 +766,13 @@ module dtsp_tb;
       check_reg(ADDR_OFFSET_HI);
     end
     for (int i = 0; i < 8; i++) begin
-      write_reg(ADDR_OFFSET_ADDR, $urandom_range(4095));
+      write_reg(ADDR_OFFSET_ADDR, $urandom_range(OFFSET_WORDS - 1));
       check_reg(ADDR_OFFSET_HI);
       check_reg(ADDR_OFFSET_LO);
     end
     check_reg(ADDR_OFFSET_ADDR);
+    if (OFFSET_WORDS < OFFSET_SPAN)
+      check_beyond_words(item);
 
     // Refused while the profile runs
     host.ready_mode    = host.READY_RANDOM;
@@ -739,7 +791,7 @@ module dtsp_tb;
     check_status(PHASE_ACQUIRE, "after a refused FILL");
     write_reg(ADDR_STATUS, 32'h1 << STATUS_OFFSET_REFUSED);
     write_reg(ADDR_OFFSET_ADDR, 32'd5);
-    wait_words(2000);
+    wait_words(scaled(2000));
     write_reg(ADDR_OFFSET_HI, 32'hDEAD_0002, RING_REFUSED);
     sticky[STATUS_OFFSET_REFUSED] = 1'b1;
     check_status(PHASE_DECODE, "after a refused OFFSET_HI write");
@@ -753,7 +805,7 @@ module dtsp_tb;
       check_reg(ADDR_OFFSET_LO);
       check_reg(ADDR_OFFSET_HI);
     end
-    word = 12'($urandom_range(4095));
+    word = 12'($urandom_range(OFFSET_WORDS - 1));
     write_reg(ADDR_OFFSET_ADDR, 32'(word));
     write_reg(ADDR_OFFSET_HI, 32'h1234_5678);
     write_reg(ADDR_OFFSET_ADDR, 32'(word));
@@ -838,12 +890,12 @@ module dtsp_tb;
     program_case(item);
     host.ready_mode = host.READY_TOGGLE;
     start_profile(item);
-    wait_words(3000);
+    wait_words(scaled(3000));
     check_status(PHASE_DECODE, "while host_ready toggles");
     host.ready_mode       = host.READY_STRETCH;
     host.stretch_low_max  = 60;
     host.stretch_high_max = 40;
-    wait_words(6000);
+    wait_words(scaled(6000));
     host.hold_after = host.index;
     waiting         = host.wait_cycles;
     ring.idle(400);
@@ -854,8 +906,8 @@ module dtsp_tb;
       fail($sformatf("a word was offered in only %0d of about 800 cycles with host_ready low",
                      host.wait_cycles - waiting));
     host.hold_after = -1;
-    wait_words(8181);
-    host.hold_after = 8181;
+    wait_words(WORDS - 11);
+    host.hold_after = WORDS - 11;
     ring.idle(150);
     sticky[STATUS_DONE] = 1'b1;
     check_status(PHASE_IDLE, "with the last words waiting in the FIFO");
@@ -884,7 +936,7 @@ module dtsp_tb;
     sticky[STATUS_START_IGNORED] = 1'b1;
     check_status(PHASE_ACQUIRE, "after START during acquisition");
     write_reg(ADDR_STATUS, 32'h1 << STATUS_START_IGNORED);
-    wait_words(1000);
+    wait_words(scaled(1000));
     write_reg(ADDR_DARK_ST, second.dark_st);
     write_reg(ADDR_ATTEN, 32'(second.atten));
     write_reg(ADDR_GAMMA, second.gamma);
@@ -989,6 +1041,41 @@ module dtsp_tb;
     check_reg(ADDR_GAMMA);
   endtask
 
+  // The address steps from the table's last word to the first word beyond
+  // it. There every offset access is refused, a write sets OFFSET_REFUSED
+  // and changes neither the address nor a holding register.
+  task automatic check_table_end();
+    logic [31:0] value;
+    logic [31:0] stored_lo = $urandom;
+    write_reg(ADDR_OFFSET_ADDR, OFFSET_WORDS - 1);
+    write_reg(ADDR_OFFSET_LO, stored_lo);
+    write_reg(ADDR_OFFSET_HI, $urandom);
+    check_reg(ADDR_OFFSET_ADDR);
+    check_reg(ADDR_OFFSET_LO);
+    read_reg(ADDR_OFFSET_HI, value, RING_REFUSED);
+    check_status(PHASE_IDLE, "after offset reads beyond the table");
+    write_reg(ADDR_OFFSET_LO, ~stored_lo);
+    check_status(PHASE_IDLE, "after an OFFSET_LO write beyond the table");
+    write_reg(ADDR_STATUS, 32'h1 << STATUS_OFFSET_REFUSED);
+    write_reg(ADDR_OFFSET_HI, $urandom);
+    check_reg(ADDR_OFFSET_ADDR);
+    check_status(PHASE_IDLE, "after an OFFSET_HI write beyond the table");
+    write_reg(ADDR_STATUS, 32'h1 << STATUS_OFFSET_REFUSED);
+
+    // The holding register still has the value before the refused write.
+    write_reg(ADDR_OFFSET_ADDR, OFFSET_WORDS - 2);
+    write_reg(ADDR_OFFSET_HI, $urandom);
+    write_reg(ADDR_OFFSET_ADDR, OFFSET_WORDS - 2);
+    check_reg(ADDR_OFFSET_LO);
+    check_reg(ADDR_OFFSET_HI);
+    write_reg(ADDR_OFFSET_ADDR, OFFSET_WORDS - 1);
+    check_reg(ADDR_OFFSET_LO);
+    check_reg(ADDR_OFFSET_HI);
+    write_reg(ADDR_OFFSET_ADDR, OFFSET_WORDS);
+    check_reg(ADDR_OFFSET_HI);
+    check_status(PHASE_IDLE, "after the table end");
+  endtask
+
   task automatic run_ring();
     logic [31:0] patterns [4];
     logic [15:0] unmapped [10] = '{16'h000E, 16'h000F, 16'h0010, 16'h0014, 16'h0080, 16'h0104,
@@ -1025,7 +1112,7 @@ module dtsp_tb;
     check_burst();
     check_all_registers();
 
-    // Address wrap after word 4095
+    // Address wrap after word 4095, which lies beyond the derivative's table
     write_reg(ADDR_OFFSET_ADDR, 32'd4095);
     write_reg(ADDR_OFFSET_LO, $urandom);
     write_reg(ADDR_OFFSET_HI, $urandom);
@@ -1033,6 +1120,8 @@ module dtsp_tb;
     write_reg(ADDR_OFFSET_ADDR, 32'd4095);
     check_reg(ADDR_OFFSET_LO);
     check_reg(ADDR_OFFSET_HI);
+    if (OFFSET_WORDS < OFFSET_SPAN)
+      check_table_end();
 
     // START and FILL together start nothing.
     write_reg(ADDR_CONTROL, CONTROL_START | CONTROL_FILL, RING_REFUSED);
@@ -1062,7 +1151,7 @@ module dtsp_tb;
     write_reg(ADDR_STATUS, 32'h1 << STATUS_OFFSET_REFUSED);
     check_status(PHASE_IDLE, "after clearing OFFSET_REFUSED");
     for (int i = 0; i < 6; i++) begin
-      write_reg(ADDR_OFFSET_ADDR, $urandom_range(4095));
+      write_reg(ADDR_OFFSET_ADDR, $urandom_range(OFFSET_WORDS - 1));
       check_reg(ADDR_OFFSET_LO);
       check_reg(ADDR_OFFSET_HI);
     end
@@ -1306,7 +1395,7 @@ module dtsp_tb;
     ring_reset_in_packet();
     check_settings();
     check_status(PHASE_ACQUIRE, "after a ring reset");
-    wait_words(1500);
+    wait_words(scaled(1500));
     host_reset_in_stream();
 
     // Whole profile after the host reset, started while rst_host_n is low,
@@ -1320,7 +1409,7 @@ module dtsp_tb;
           fail("START was not written during the host reset");
       end
     join
-    wait_words(2500);
+    wait_words(scaled(2500));
     ring_reset_in_response();
     check_status(PHASE_DECODE, "after a ring reset in decode");
     finish_profile("profile after the host reset");
@@ -1328,7 +1417,7 @@ module dtsp_tb;
     // Core reset in decode, then a whole profile with a host reset during
     // its acquisition, which must leave it whole
     start_profile(item);
-    wait_words(3500);
+    wait_words(scaled(3500));
     core_reset_in_stream(item);
     start_profile(item);
     wait_shots(2);
@@ -1492,10 +1581,11 @@ module dtsp_tb;
     program_case(item);
     for (int step = 0; step < word_steps; step++) begin
       start_profile(item);
-      word_step(item, step % 2 == 0 ? KIND_HOST : KIND_CORE, step / 2, 700 + 400 * step);
+      word_step(item, step % 2 == 0 ? KIND_HOST : KIND_CORE, step / 2,
+                scaled(700 + 400 * step));
     end
     start_profile(item);
-    word_step(item, KIND_ALL, 1, 1200);
+    word_step(item, KIND_ALL, 1, scaled(1200));
     start_profile(item);
     finish_profile("profile after the reset steps");
   endtask
@@ -1522,7 +1612,7 @@ module dtsp_tb;
     int word;
     bit used;
     do begin
-      word = $urandom_range(4095);
+      word = $urandom_range(OFFSET_WORDS - 1);
       used = (word == taken);
       foreach (item.offset_word[k])
         if (item.offset_word[k] == word)
@@ -1694,7 +1784,7 @@ module dtsp_tb;
     check_status(PHASE_IDLE, "after scan shift and the resets");
     check_offset_words(item);
     for (int i = 0; i < 8; i++) begin
-      write_reg(ADDR_OFFSET_ADDR, $urandom_range(4095));
+      write_reg(ADDR_OFFSET_ADDR, $urandom_range(OFFSET_WORDS - 1));
       check_reg(ADDR_OFFSET_LO);
       check_reg(ADDR_OFFSET_HI);
     end
@@ -1737,10 +1827,10 @@ module dtsp_tb;
     peak_t result;
     case (index)
       0:       result = '{4, 1, 1};
-      1:       result = '{8000, -1, -1};
-      2:       result = '{12000, 1, -1};
-      3:       result = '{12100, -1, 1};
-      4:       result = '{14000, 1, 0};
+      1:       result = '{scaled(8000), -1, -1};
+      2:       result = '{scaled(12000), 1, -1};
+      3:       result = '{scaled(12000) + 100, -1, 1};
+      4:       result = '{scaled(14000), 1, 0};
       default: result = '{BINS - code_length, 1, 1};
     endcase
     return result;
@@ -1800,7 +1890,7 @@ module dtsp_tb;
       return;
     end
     if (!$value$plusargs("cases=%s", folder))
-      folder = "tests/cases";
+      folder = CASE_FOLDER;
     if (!item.load(folder))
       return;
     if (item.shot_groups != 1)
@@ -1940,7 +2030,7 @@ module dtsp_tb;
     ring.idle(6);
     check_status(PHASE_ACQUIRE, "after a ring reset");
     check_other_registers(1);
-    wait_words(1500);
+    wait_words(scaled(1500));
     @(posedge clk_host);
     #(7.0);
     pulse_resets(0, host_reset_min(), 0);

@@ -10,11 +10,36 @@ package dtsp_tb_pkg;
   // Sizes and register map
   // ===========================================================================
 
-  localparam int BINS       = 16384;
-  localparam int WORDS      = 8192;
-  localparam int MAX_LENGTH = 64;
-  localparam int CASE_MAGIC = 32'h44540001;
-  localparam int CASE_SIZE  = 8192;
+  // The bench define DTSP8K selects the 8,192-bin derivative, whose cases
+  // stand in a folder of their own.
+`ifdef DTSP8K
+  localparam int          BINS        = 8192;
+  localparam int          FIBER_BINS  = 8334;
+  localparam int          PROFILE_MAX = 8500;
+  localparam logic [15:0] CONFIG_BINS = 16'h2000;
+  localparam string       CASE_FOLDER = "tests/cases/dtsp8k";
+`else
+  localparam int          BINS        = 16384;
+  localparam int          FIBER_BINS  = 16667;
+  localparam int          PROFILE_MAX = 17000;
+  localparam logic [15:0] CONFIG_BINS = 16'h4000;
+  localparam string       CASE_FOLDER = "tests/cases";
+`endif
+
+  localparam int WORDS             = BINS / 2;
+  localparam int OFFSET_WORDS      = BINS / 4;
+  localparam int BANK_ADDRESS_BITS = $clog2(BINS / 8);
+  localparam int OFFSET_SPAN       = 4096;
+  localparam int FILL_CYCLES       = OFFSET_WORDS / 2;
+  localparam int MAX_LENGTH        = 64;
+  localparam int CASE_MAGIC        = 32'h44540001;
+  localparam int CASE_SIZE         = 8192;
+
+  // Points within a profile are given for 16,384 bins and scale with the
+  // bin count.
+  function automatic int scaled(int count);
+    return count * BINS / 16384;
+  endfunction
 
   localparam logic [15:0] ADDR_ID          = 16'h0000;
   localparam logic [15:0] ADDR_CONFIG      = 16'h0001;
@@ -81,7 +106,7 @@ package dtsp_tb_pkg;
   endfunction
 
   function automatic int period_floor(int trig_delay, int length);
-    return trig_delay + 16667 + length + 32;
+    return trig_delay + FIBER_BINS + length + 32;
   endfunction
 
   // A START that starts a measurement sets FLOOR_USED from its copies.

@@ -4,14 +4,14 @@
 
 `timescale 1ns/1ps
 
-module dtsp_tb_bank_probe (
-  input logic        A_CLK,
-  input logic        A_MEN,
-  input logic        A_WEN,
-  input logic [10:0] A_ADDR
-);
-
+module dtsp_tb_bank_probe
   import dtsp_tb_pkg::*;
+(
+  input logic                         A_CLK,
+  input logic                         A_MEN,
+  input logic                         A_WEN,
+  input logic [BANK_ADDRESS_BITS-1:0] A_ADDR
+);
 
   int slice = -1;
   int bank  = -1;
@@ -51,8 +51,8 @@ module dtsp_tb_bank_probe (
   // The pins are sampled in the low phase of the macro clock and the write
   // is timed at the rising edge that follows, because the flops that drive
   // the pins change in the same simulation step as that edge.
-  bit          write_due     = 0;
-  logic [10:0] write_address = '0;
+  bit                           write_due     = 0;
+  logic [BANK_ADDRESS_BITS-1:0] write_address = '0;
 
   always @(negedge A_CLK) begin
     write_due     = A_MEN === 1'b1 && A_WEN === 1'b1;
@@ -67,7 +67,12 @@ module dtsp_tb_bank_probe (
 
 endmodule
 
+// Banks and offset tables of the derivative are 1024x64 macros.
+`ifdef DTSP8K
+bind RM_IHPSG13_1P_1024x64_c2_bm_bist dtsp_tb_bank_probe bank_probe (
+`else
 bind RM_IHPSG13_1P_2048x64_c2_bm_bist dtsp_tb_bank_probe bank_probe (
+`endif
   .A_CLK  (A_CLK),
   .A_MEN  (A_MEN),
   .A_WEN  (A_WEN),

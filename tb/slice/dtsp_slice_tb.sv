@@ -49,7 +49,11 @@ module dtsp_slice_tb;
   logic [3:0]  scan_in    = '0;
   logic [3:0]  scan_out;
 
+`ifdef DTSP8K
+  dtsp8k_slice dut (
+`else
   dtsp_slice dut (
+`endif
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
     .region_en  (region_en),
@@ -359,8 +363,8 @@ module dtsp_slice_tb;
     resets++;
   endtask
 
-  // One shot of 16,384 bins after gap cycles without a bin. A cut_bin of 0
-  // or more asserts the core reset in place of that bin.
+  // One shot of BINS bins after gap cycles without a bin. A cut_bin of 0 or
+  // more asserts the core reset in place of that bin.
   task automatic shot(bit code, bit complement, bit first, int gap, int cut_bin = -1);
     bit own = (code == code_sel);
     for (int c = 0; c < gap; c++) begin
@@ -553,8 +557,8 @@ module dtsp_slice_tb;
     free_stretch  = 40;
     stall_percent = 35;
     stall_stretch = 24;
-    toggle_edges  = 3000;
-    long_stall_at = 9000;
+    toggle_edges  = scaled(3000);
+    long_stall_at = scaled(9000);
     long_stall    = 600;
     power_up();
     measurement(1, 30, SHOT_GAP + 20);
@@ -583,9 +587,9 @@ module dtsp_slice_tb;
     stall_stretch = 8;
     power_up();
     shot(1'b0, 1'b0, 1'b1, 16);
-    shot(1'b0, 1'b1, 1'b0, SHOT_GAP, $urandom_range(15000, 1000));
+    shot(1'b0, 1'b1, 1'b0, SHOT_GAP, $urandom_range(scaled(15000), scaled(1000)));
     measurement(1, 0, SHOT_GAP);
-    decode(DECODE_GAP, 20, $urandom_range(12000, 2000));
+    decode(DECODE_GAP, 20, $urandom_range(scaled(12000), scaled(2000)));
     measurement(1, 0, SHOT_GAP);
     decode(DECODE_GAP, 20, $urandom_range(BINS + CODE_LENGTH - 2, BINS + 2));
     measurement(1, 0, SHOT_GAP);

@@ -11,21 +11,37 @@ package dtsp_slice_tb_pkg;
   // ===========================================================================
 
   // The testbench overrides no parameter, so it is sized for the default
-  // code length.
+  // code length. The bench define DTSP8K selects the 8,192-bin derivative.
   localparam int CODE_LENGTH = 64;
+`ifdef DTSP8K
+  localparam int BINS        = 8192;
+`else
   localparam int BINS        = 16384;
+`endif
   localparam int OUTPUTS     = BINS + CODE_LENGTH - 1;
   localparam int BIN_LIMIT   = 32766;
 
   // Enabled edges from the edge that registers dec_start to output 0
   localparam int CORR_LATENCY = 7;
 
-  // Least windows and gaps that the top gives, in cycles
+  // Least windows and gaps that the top gives, in cycles. The gap between
+  // shots is the floor period at TD 0 less the bins, so it follows the
+  // fiber bins of the floor (16,667 or 8,334).
   localparam int SHOT_LEAD    = 4;
   localparam int SHOT_TAIL    = 12;
+`ifdef DTSP8K
+  localparam int SHOT_GAP     = 238;
+`else
   localparam int SHOT_GAP     = 379;
+`endif
   localparam int DECODE_LEAD  = 2;
   localparam int DECODE_GAP   = 8;
+
+  // Points within a pass are given for 16,384 bins and scale with the bin
+  // count.
+  function automatic int scaled(int count);
+    return count * BINS / 16384;
+  endfunction
 
   // 640 ns of core reset at the nominal period
   localparam int RESET_CYCLES = 55;
