@@ -21,35 +21,55 @@ RC_FILE        ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 SDC_HELPER_DIR ?= /opt/signoff
 export PDK_ROOT FLOW_HOME
 
+# DESIGN picks the 16,384-bin design (dtsp) or the 8,192-bin one (dtsp8k).
+# Both build from one source tree, and each level of each design is a
+# module of its own. The derivative's banks and offset tables are the
+# 1024x64 macro, which its RTL takes by define.
+DESIGN         ?= dtsp
+DESIGNS        := dtsp dtsp8k
+$(if $(filter-out 1,$(words $(filter $(DESIGN),$(DESIGNS)))),$(error DESIGN must be one of $(DESIGNS)))
+SLICE_LEVEL    := $(DESIGN)_slice
+TOP_LEVEL      := $(DESIGN)_top
+sram_dtsp      := RM_IHPSG13_1P_2048x64_c2_bm_bist
+sram_dtsp8k    := RM_IHPSG13_1P_1024x64_c2_bm_bist
+defines_dtsp8k := DTSP_SRAM_1024X64
+SRAM_MACRO     := $(sram_$(DESIGN))
+SYNTH_DEFINES  := $(defines_$(DESIGN))
+
 BUILD          := build
 RTL_DIR        ?= rtl
 RTL_PACKAGE    := $(RTL_DIR)/dtsp_pkg.sv
 RTL_FILES      := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard $(RTL_DIR)/*.sv)))
 # Synthesis and layout are built against the 100 MHz grade, the faster of
 # the two, and the same layout is signed off at both.
-SLICE_SDC      ?= constraints/dtsp_slice.func_100mhz.sdc
-TOP_SDC        ?= constraints/dtsp_top.func_100mhz.sdc
-SLICE_FLOW_SDC ?= constraints/dtsp_slice.flow.sdc
-TOP_FLOW_SDC   ?= constraints/dtsp_top.flow.sdc
+SLICE_SDC      ?= constraints/$(SLICE_LEVEL).func_100mhz.sdc
+TOP_SDC        ?= constraints/$(TOP_LEVEL).func_100mhz.sdc
+SLICE_FLOW_SDC ?= constraints/$(SLICE_LEVEL).flow.sdc
+TOP_FLOW_SDC   ?= constraints/$(TOP_LEVEL).flow.sdc
 
 SLOW_LIBERTY   := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
+                  $(KIT)/sg13g2_sram/lib/$(SRAM_MACRO)_slow_1p08V_125C.lib
 # The flow platform's LEFs are the ones sign-off reads, so the layout uses
 # only their layers and via rules.
 PLATFORM_LEF   := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 LEF_FILES      := $(PLATFORM_LEF)/sg13g2_tech.lef \
                   $(PLATFORM_LEF)/sg13g2_stdcell.lef \
-                  $(PLATFORM_LEF)/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef
+                  $(PLATFORM_LEF)/$(SRAM_MACRO).lef
 
-SLICE          := $(BUILD)/dtsp_slice
-TOP            := $(BUILD)/dtsp_top
+SLICE          := $(BUILD)/$(SLICE_LEVEL)
+TOP            := $(BUILD)/$(TOP_LEVEL)
 FLOW_COMMON    := flow/load.tcl flow/settings/common.tcl flow/settings.py
-SLICE_VIEWS_ONLY := $(SLICE)/abstract/dtsp_slice.lef $(SLICE)/abstract/dtsp_slice_slow.lib \
-                  $(SLICE)/abstract/dtsp_slice_typ.lib $(SLICE)/abstract/dtsp_slice_fast.lib
+SLICE_VIEWS_ONLY := $(SLICE)/abstract/$(SLICE_LEVEL).lef $(SLICE)/abstract/$(SLICE_LEVEL)_slow.lib \
+                  $(SLICE)/abstract/$(SLICE_LEVEL)_typ.lib $(SLICE)/abstract/$(SLICE_LEVEL)_fast.lib
 SLICE_VIEWS    := $(SLICE_VIEWS_ONLY) $(SLICE)/floorplan/plan.json
 
+# A derivative's level sources the settings and constraints of the same
+# level of the 16,384-bin design, so those count as its inputs too.
+shared_level    = $(patsubst $(DESIGN)_%,dtsp_%,$(1))
+settings_files  = $(sort flow/settings/$(1).tcl flow/settings/$(call shared_level,$(1)).tcl)
+
 # A level's constraints file sources its neighbours, so all count as inputs.
-sdc_files       = $(sort $(2) $(wildcard $(dir $(2))$(1).*.sdc))
+sdc_files       = $(sort $(2) $(wildcard $(dir $(2))$(1).*.sdc $(dir $(2))$(call shared_level,$(1)).*.sdc))
 LAYOUT_ENV      = mkdir -p $(BUILD)/$(1)/logs && LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SDC_FILE=$(2) \
                   RC_FILE=$(RC_FILE) SLICE_DIR=$(SLICE) NETLIST=$(BUILD)/$(1)/synth/$(1).v
 
@@ -82,24 +102,24 @@ endef
 # $(eval $(call synthesis_rules,LEVEL,SDC,BLACKBOXES,RESETS,BLOCK_LIBERTY,BLOCK_LEF))
 define synthesis_rules
 $(BUILD)/$(1)/sums/synth.sum: $(RTL_FILES) $(call sdc_files,$(1),$(2)) $(SYNTH_SCRIPT) tools/tools.mk $(5) $(6) FORCE
-	$$(call content_sum,$$(call run_synthesis,$(1),OUT,$(2),$(3),RTL,LIB,LEF,$(4)) $(SLOW_LIBERTY) $(LEF_FILES))
+	$$(call content_sum,$$(call run_synthesis,$(1),OUT,$(2),$(3),RTL,LIB,LEF,$(4),$(SYNTH_DEFINES)) $(SLOW_LIBERTY) $(LEF_FILES))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/sums/synth.sum
 	@mkdir -p $$(@D)
-	$$(call run_synthesis,$(1),$$(@D),$(2),$(3),$(RTL_FILES),$(SLOW_LIBERTY) $(5),$(LEF_FILES) $(6),$(4))
+	$$(call run_synthesis,$(1),$$(@D),$(2),$(3),$(RTL_FILES),$(SLOW_LIBERTY) $(5),$(LEF_FILES) $(6),$(4),$(SYNTH_DEFINES))
 	@grep -h '^cells\|^registers\|^area' $$(@D)/results.rpt | tr '\n' ' ' | sed 's/^/$(1): /'; echo
 endef
 
-$(eval $(call synthesis_rules,dtsp_slice,$(SLICE_SDC),,rst_core_n,,))
-$(eval $(call synthesis_rules,dtsp_top,$(TOP_SDC),dtsp_slice,rst_core_n rst_host_n rst_ring_n,$(SLICE)/abstract/dtsp_slice_slow.lib,$(SLICE)/abstract/dtsp_slice.lef))
+$(eval $(call synthesis_rules,$(SLICE_LEVEL),$(SLICE_SDC),,rst_core_n,,))
+$(eval $(call synthesis_rules,$(TOP_LEVEL),$(TOP_SDC),$(SLICE_LEVEL),rst_core_n rst_host_n rst_ring_n,$(SLICE)/abstract/$(SLICE_LEVEL)_slow.lib,$(SLICE)/abstract/$(SLICE_LEVEL).lef))
 
 .PHONY: slice-synth top-synth slice-equivalence top-equivalence
-slice-synth: $(SLICE)/synth/dtsp_slice.v
-top-synth: $(TOP)/synth/dtsp_top.v
+slice-synth: $(SLICE)/synth/$(SLICE_LEVEL).v
+top-synth: $(TOP)/synth/$(TOP_LEVEL).v
 
-slice-equivalence: $(SLICE)/synth/dtsp_slice.v
+slice-equivalence: $(SLICE)/synth/$(SLICE_LEVEL).v
 	$(call run_equivalence,$(SLICE))
-top-equivalence: $(TOP)/synth/dtsp_top.v
+top-equivalence: $(TOP)/synth/$(TOP_LEVEL).v
 	$(call run_equivalence,$(TOP))
 
 # ----------------------------------------------------------------------------
@@ -111,7 +131,7 @@ top-equivalence: $(TOP)/synth/dtsp_top.v
 # timing views, which the database does not hold.
 # $(eval $(call layout_stage,LEVEL,SDC,SCRIPT,INPUT,OUTPUT,EXTRA_INPUTS))
 define layout_stage
-$(BUILD)/$(1)/sums/$(5).sum: $(4) $(call sdc_files,$(1),$(2)) flow/$(3).tcl flow/settings/$(1).tcl $(FLOW_COMMON) $(6) FORCE
+$(BUILD)/$(1)/sums/$(5).sum: $(4) $(call sdc_files,$(1),$(2)) flow/$(3).tcl $(call settings_files,$(1)) $(FLOW_COMMON) $(6) FORCE
 	$$(call content_sum,$$(call run_layout,flow/$(3).tcl,LOG))
 
 $(BUILD)/$(1)/$(5).odb: $(BUILD)/$(1)/sums/$(5).sum
@@ -148,11 +168,11 @@ endef
 
 KLAYOUT        ?= klayout
 LAYER_MAP      := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
-CELL_GDS       := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_2048x64_c2_bm_bist.gds
+CELL_GDS       := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM_MACRO).gds
 
-$(eval $(call layout_rules,dtsp_slice,$(SLICE_FLOW_SDC),,4_detail_place,,))
-$(eval $(call layout_rules,dtsp_top,$(TOP_FLOW_SDC),$(SLICE_VIEWS),5_trunk,$(SLICE)/final/dtsp_slice.gds,$(SLICE)/abstract/dtsp_slice.lef))
-$(eval $(call layout_stage,dtsp_top,$(TOP_FLOW_SDC),trunk,$(TOP)/4_detail_place.odb,5_trunk,$(SLICE_VIEWS)))
+$(eval $(call layout_rules,$(SLICE_LEVEL),$(SLICE_FLOW_SDC),,4_detail_place,,))
+$(eval $(call layout_rules,$(TOP_LEVEL),$(TOP_FLOW_SDC),$(SLICE_VIEWS),5_trunk,$(SLICE)/final/$(SLICE_LEVEL).gds,$(SLICE)/abstract/$(SLICE_LEVEL).lef))
+$(eval $(call layout_stage,$(TOP_LEVEL),$(TOP_FLOW_SDC),trunk,$(TOP)/4_detail_place.odb,5_trunk,$(SLICE_VIEWS)))
 
 # ----------------------------------------------------------------------------
 # Slice views for the top
@@ -160,16 +180,16 @@ $(eval $(call layout_stage,dtsp_top,$(TOP_FLOW_SDC),trunk,$(TOP)/4_detail_place.
 
 # One session for each corner, since a session with several corners gives
 # every view the slow clock-to-output times.
-$(SLICE)/sums/abstract.sum: $(SLICE)/7_final.odb $(call sdc_files,dtsp_slice,$(SLICE_SDC)) flow/abstract.tcl $(FLOW_COMMON) FORCE
+$(SLICE)/sums/abstract.sum: $(SLICE)/7_final.odb $(call sdc_files,$(SLICE_LEVEL),$(SLICE_SDC)) flow/abstract.tcl $(FLOW_COMMON) FORCE
 	$(call content_sum,$(call run_layout,flow/abstract.tcl,LOG))
 
 $(SLICE_VIEWS_ONLY) &: $(SLICE)/sums/abstract.sum
 	@mkdir -p $(SLICE)/abstract
-	$(call LAYOUT_ENV,dtsp_slice,$(SLICE_SDC)) CORNERS=slow \
+	$(call LAYOUT_ENV,$(SLICE_LEVEL),$(SLICE_SDC)) CORNERS=slow \
 	  $(call run_layout,flow/abstract.tcl,$(SLICE)/logs/8_abstract_slow.log)
-	$(call LAYOUT_ENV,dtsp_slice,$(SLICE_SDC)) CORNERS=typ \
+	$(call LAYOUT_ENV,$(SLICE_LEVEL),$(SLICE_SDC)) CORNERS=typ \
 	  $(call run_layout,flow/abstract.tcl,$(SLICE)/logs/8_abstract_typ.log)
-	$(call LAYOUT_ENV,dtsp_slice,$(SLICE_SDC)) CORNERS=fast \
+	$(call LAYOUT_ENV,$(SLICE_LEVEL),$(SLICE_SDC)) CORNERS=fast \
 	  $(call run_layout,flow/abstract.tcl,$(SLICE)/logs/8_abstract_fast.log)
 
 $(SLICE)/floorplan/plan.json: $(SLICE)/1_floorplan.odb
@@ -185,7 +205,7 @@ slice-pdn:       $(SLICE)/2_pdn.odb
 slice-place:     $(SLICE)/4_detail_place.odb
 slice-clock:     $(SLICE)/5_clock_tree.odb
 slice-route:     $(SLICE)/6_route.odb
-slice-final:     $(SLICE)/final/dtsp_slice.gds
+slice-final:     $(SLICE)/final/$(SLICE_LEVEL).gds
 slice-abstract:  $(SLICE_VIEWS)
 top-floorplan:   $(TOP)/1_floorplan.odb
 top-pdn:         $(TOP)/2_pdn.odb
@@ -193,7 +213,7 @@ top-place:       $(TOP)/4_detail_place.odb
 top-trunk:       $(TOP)/5_trunk.odb
 top-clock:       $(TOP)/5_clock_tree.odb
 top-route:       $(TOP)/6_route.odb
-top-final:       $(TOP)/final/dtsp_top.gds
+top-final:       $(TOP)/final/$(TOP_LEVEL).gds
 
 # ----------------------------------------------------------------------------
 # Floorplan checks
@@ -201,7 +221,7 @@ top-final:       $(TOP)/final/dtsp_top.gds
 
 .PHONY: check-floorplan check-floorplan-fails
 check-floorplan: $(SLICE)/5_clock_tree.odb $(TOP)/5_clock_tree.odb
-	python3 scripts/check_floorplan.py --slice $(SLICE) --top $(TOP)
+	python3 scripts/check_floorplan.py --slice $(SLICE) --top $(TOP)$(LEVELS_ARG)
 
 # The bad case must be refused, so this target fails if the check passes.
 check-floorplan-fails:
@@ -219,59 +239,59 @@ PICTURES       := $(BUILD)/pictures
 .PHONY: pictures
 pictures: $(SLICE)/4_detail_place.odb $(TOP)/4_detail_place.odb
 	@mkdir -p $(PICTURES)
-	QT_QPA_PLATFORM=offscreen DEF=$(SLICE)/4_detail_place.def PICTURE=$(PICTURES)/dtsp_slice_placed.png \
-	  WIDTH=1600 openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/dtsp_slice.log 2>&1
-	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/4_detail_place.def PICTURE=$(PICTURES)/dtsp_top_placed.png \
-	  WIDTH=4000 SLICE_LEF=$(SLICE)/abstract/dtsp_slice.lef \
-	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/dtsp_top.log 2>&1
-	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/4_detail_place.def PICTURE=$(PICTURES)/dtsp_top_region_placed.png \
-	  WIDTH=1600 WEST_END=1 SLICE_LEF=$(SLICE)/abstract/dtsp_slice.lef \
-	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/dtsp_top_region.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(SLICE)/4_detail_place.def PICTURE=$(PICTURES)/$(SLICE_LEVEL)_placed.png \
+	  WIDTH=1600 openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/$(SLICE_LEVEL).log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/4_detail_place.def PICTURE=$(PICTURES)/$(TOP_LEVEL)_placed.png \
+	  WIDTH=4000 SLICE_LEF=$(SLICE)/abstract/$(SLICE_LEVEL).lef \
+	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/$(TOP_LEVEL).log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/4_detail_place.def PICTURE=$(PICTURES)/$(TOP_LEVEL)_region_placed.png \
+	  WIDTH=1600 WEST_END=1 SLICE_LEF=$(SLICE)/abstract/$(SLICE_LEVEL).lef \
+	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/$(TOP_LEVEL)_region.log 2>&1
 
 # The pictures that the documents show, at the size they are shown, written
 # into doc/images from the final layouts.
 DOC_IMAGES     := doc/images
-picture_env     = QT_QPA_PLATFORM=offscreen SLICE_LEF=$(SLICE)/abstract/dtsp_slice.lef
+picture_env     = QT_QPA_PLATFORM=offscreen SLICE_LEF=$(SLICE)/abstract/$(SLICE_LEVEL).lef
 .PHONY: doc-images
-doc-images: $(SLICE)/final/dtsp_slice.gds $(TOP)/final/dtsp_top.gds
+doc-images: $(SLICE)/final/$(SLICE_LEVEL).gds $(TOP)/final/$(TOP_LEVEL).gds
 	@mkdir -p $(PICTURES)
-	$(picture_env) DEF=$(TOP)/final/dtsp_top.def PICTURE=$(DOC_IMAGES)/dtsp_top.png WIDTH=1600 ROUTES=clock \
+	$(picture_env) DEF=$(TOP)/final/$(TOP_LEVEL).def PICTURE=$(DOC_IMAGES)/$(TOP_LEVEL).png WIDTH=1600 ROUTES=clock \
 	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_top.log 2>&1
-	$(picture_env) DEF=$(TOP)/final/dtsp_top.def PICTURE=$(DOC_IMAGES)/dtsp_top_region.png WIDTH=800 WEST_END=1 \
+	$(picture_env) DEF=$(TOP)/final/$(TOP_LEVEL).def PICTURE=$(DOC_IMAGES)/$(TOP_LEVEL)_region.png WIDTH=800 WEST_END=1 \
 	  ROUTES=signal openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_top_region.log 2>&1
-	$(picture_env) DEF=$(SLICE)/final/dtsp_slice.def PICTURE=$(DOC_IMAGES)/dtsp_slice.png WIDTH=800 ROUTES=signal \
+	$(picture_env) DEF=$(SLICE)/final/$(SLICE_LEVEL).def PICTURE=$(DOC_IMAGES)/$(SLICE_LEVEL).png WIDTH=800 ROUTES=signal \
 	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_slice.log 2>&1
-	$(picture_env) DEF=$(SLICE)/final/dtsp_slice.def PICTURE=$(DOC_IMAGES)/dtsp_slice_spares.png WIDTH=800 SPARES=1 \
+	$(picture_env) DEF=$(SLICE)/final/$(SLICE_LEVEL).def PICTURE=$(DOC_IMAGES)/$(SLICE_LEVEL)_spares.png WIDTH=800 SPARES=1 \
 	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_slice_spares.log 2>&1
-	$(picture_env) DEF=$(SLICE)/final/dtsp_slice.def PICTURE=$(DOC_IMAGES)/dtsp_slice_bank_clocks.png WIDTH=800 \
-	  ROUTES=clock MACRO_CLOCKS=RM_IHPSG13_1P_2048x64_c2_bm_bist \
+	$(picture_env) DEF=$(SLICE)/final/$(SLICE_LEVEL).def PICTURE=$(DOC_IMAGES)/$(SLICE_LEVEL)_bank_clocks.png WIDTH=800 \
+	  ROUTES=clock MACRO_CLOCKS=$(SRAM_MACRO) \
 	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_slice_bank_clocks.log 2>&1
-	$(picture_env) DEF=$(SLICE)/final/dtsp_slice.def PICTURE=$(DOC_IMAGES)/dtsp_slice_pass_gate.png WIDTH=800 \
+	$(picture_env) DEF=$(SLICE)/final/$(SLICE_LEVEL).def PICTURE=$(DOC_IMAGES)/$(SLICE_LEVEL)_pass_gate.png WIDTH=800 \
 	  ROUTES=clock GATE_TREE=u_golay_corr.u_pass_gate.u_cell \
 	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_slice_pass_gate.log 2>&1
-	$(picture_env) DEF=$(TOP)/final/dtsp_top.def PICTURE=$(DOC_IMAGES)/dtsp_top_region_spares.png WIDTH=800 \
+	$(picture_env) DEF=$(TOP)/final/$(TOP_LEVEL).def PICTURE=$(DOC_IMAGES)/$(TOP_LEVEL)_region_spares.png WIDTH=800 \
 	  WEST_END=1 SPARES=1 openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_top_spares.log 2>&1
-	$(picture_env) DEF=$(TOP)/final/dtsp_top.def PICTURE=$(DOC_IMAGES)/dtsp_top_channel_spares.png WIDTH=400 \
+	$(picture_env) DEF=$(TOP)/final/$(TOP_LEVEL).def PICTURE=$(DOC_IMAGES)/$(TOP_LEVEL)_channel_spares.png WIDTH=400 \
 	  AREA="2560 0 2990 1704.78" SPARES=1 NETS="trunk_tap_7*" \
 	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_top_channel_spares.log 2>&1
 
 .PHONY: pictures-final
-pictures-final: $(SLICE)/final/dtsp_slice.gds $(TOP)/final/dtsp_top.gds
+pictures-final: $(SLICE)/final/$(SLICE_LEVEL).gds $(TOP)/final/$(TOP_LEVEL).gds
 	@mkdir -p $(PICTURES)
-	QT_QPA_PLATFORM=offscreen DEF=$(SLICE)/final/dtsp_slice.def PICTURE=$(PICTURES)/dtsp_slice_routed.png \
+	QT_QPA_PLATFORM=offscreen DEF=$(SLICE)/final/$(SLICE_LEVEL).def PICTURE=$(PICTURES)/$(SLICE_LEVEL)_routed.png \
 	  WIDTH=1600 ROUTES=signal openroad -threads 4 -gui -no_splash flow/picture.tcl \
-	  > $(PICTURES)/dtsp_slice_routed.log 2>&1
-	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final/dtsp_top.def PICTURE=$(PICTURES)/dtsp_top_clock.png \
-	  WIDTH=4000 ROUTES=clock SLICE_LEF=$(SLICE)/abstract/dtsp_slice.lef \
-	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/dtsp_top_clock.log 2>&1
-	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final/dtsp_top.def PICTURE=$(PICTURES)/dtsp_top_region_routed.png \
-	  WIDTH=1600 WEST_END=1 ROUTES=signal SLICE_LEF=$(SLICE)/abstract/dtsp_slice.lef \
-	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/dtsp_top_region_routed.log 2>&1
-	QT_QPA_PLATFORM=offscreen DEF=$(SLICE)/final/dtsp_slice.def PICTURE=$(PICTURES)/dtsp_slice_spares.png \
-	  WIDTH=800 SPARES=1 openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/dtsp_slice_spares.log 2>&1
-	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final/dtsp_top.def PICTURE=$(PICTURES)/dtsp_top_region_spares.png \
-	  WIDTH=800 WEST_END=1 SPARES=1 SLICE_LEF=$(SLICE)/abstract/dtsp_slice.lef \
-	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/dtsp_top_region_spares.log 2>&1
+	  > $(PICTURES)/$(SLICE_LEVEL)_routed.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final/$(TOP_LEVEL).def PICTURE=$(PICTURES)/$(TOP_LEVEL)_clock.png \
+	  WIDTH=4000 ROUTES=clock SLICE_LEF=$(SLICE)/abstract/$(SLICE_LEVEL).lef \
+	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/$(TOP_LEVEL)_clock.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final/$(TOP_LEVEL).def PICTURE=$(PICTURES)/$(TOP_LEVEL)_region_routed.png \
+	  WIDTH=1600 WEST_END=1 ROUTES=signal SLICE_LEF=$(SLICE)/abstract/$(SLICE_LEVEL).lef \
+	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/$(TOP_LEVEL)_region_routed.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(SLICE)/final/$(SLICE_LEVEL).def PICTURE=$(PICTURES)/$(SLICE_LEVEL)_spares.png \
+	  WIDTH=800 SPARES=1 openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/$(SLICE_LEVEL)_spares.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final/$(TOP_LEVEL).def PICTURE=$(PICTURES)/$(TOP_LEVEL)_region_spares.png \
+	  WIDTH=800 WEST_END=1 SPARES=1 SLICE_LEF=$(SLICE)/abstract/$(SLICE_LEVEL).lef \
+	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/$(TOP_LEVEL)_region_spares.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Own checks of the specification's targets
@@ -289,31 +309,40 @@ GRADES          := 85mhz 100mhz
 GRADE           ?= 85mhz
 $(if $(filter-out 1,$(words $(filter $(GRADE),$(GRADES)))),$(error GRADE must be one of $(GRADES)))
 GRADE_SUFFIX    := $(if $(filter 85mhz,$(GRADE)),,_$(GRADE))
-CHECKS          := $(BUILD)/own_checks$(GRADE_SUFFIX)
-TOP_FUNC_SDC    ?= constraints/dtsp_top.func$(GRADE_SUFFIX).sdc
-TOP_SHIFT_SDC   ?= constraints/dtsp_top.shift.sdc
-SLICE_READS_SDC ?= constraints/dtsp_slice.reads.sdc
-SLICE_NETLIST   ?= $(SLICE)/final/dtsp_slice.v
-TOP_NETLIST     ?= $(TOP)/final/dtsp_top.v
-SLICE_DEF       ?= $(SLICE)/final/dtsp_slice.def
+# Another design's checks write folders of its own, read its levels and SRAM
+# macro from its top's design file, and pass them to the scripts, whose
+# defaults are those of the 16,384-bin design.
+DERIVATIVE      := $(filter-out dtsp,$(DESIGN))
+DESIGN_SUFFIX   := $(if $(DERIVATIVE),_$(DESIGN))
+LEVELS_FILE     := designs/$(TOP_LEVEL).json
+check_space     := $() $()
+LEVELS_ARG      := $(if $(DERIVATIVE),$(check_space)--levels $(LEVELS_FILE))
+LEVELS_ENV      := $(if $(DERIVATIVE),TOP_MODULE=$(TOP_LEVEL) SLICE_MODULE=$(SLICE_LEVEL) SRAM_CELL=$(SRAM_MACRO)$(check_space))
+CHECKS          := $(BUILD)/own_checks$(DESIGN_SUFFIX)$(GRADE_SUFFIX)
+TOP_FUNC_SDC    ?= constraints/$(TOP_LEVEL).func$(GRADE_SUFFIX).sdc
+TOP_SHIFT_SDC   ?= constraints/$(TOP_LEVEL).shift.sdc
+SLICE_READS_SDC ?= constraints/$(SLICE_LEVEL).reads.sdc
+SLICE_NETLIST   ?= $(SLICE)/final/$(SLICE_LEVEL).v
+TOP_NETLIST     ?= $(TOP)/final/$(TOP_LEVEL).v
+SLICE_DEF       ?= $(SLICE)/final/$(SLICE_LEVEL).def
 SIGNOFF_DIR     ?= $(BUILD)/signoff
 PLACED_STAGE    ?= 5_clock_tree
 PLACED          := $(CHECKS)/$(PLACED_STAGE)
-SYNTH_NETLISTS  := --top $(TOP)/synth/dtsp_top.v --slice $(SLICE)/synth/dtsp_slice.v
-PLACED_NETLISTS := --top $(PLACED)/dtsp_top/dtsp_top.v --slice $(PLACED)/dtsp_slice/dtsp_slice.v
+SYNTH_NETLISTS  := --top $(TOP)/synth/$(TOP_LEVEL).v --slice $(SLICE)/synth/$(SLICE_LEVEL).v
+PLACED_NETLISTS := --top $(PLACED)/$(TOP_LEVEL)/$(TOP_LEVEL).v --slice $(PLACED)/$(SLICE_LEVEL)/$(SLICE_LEVEL).v
 BAD_CLOCKS      := tests/cases/clock_tree_bad
-TOP_SIGNOFF     ?= dtsp_top$(GRADE_SUFFIX)
-SLICE_SIGNOFF   ?= dtsp_slice$(GRADE_SUFFIX)
-TOP_DESIGN      ?= designs/dtsp_top$(GRADE_SUFFIX).json
-TOP_GDS         ?= $(TOP)/final/dtsp_top.gds
+TOP_SIGNOFF     ?= $(TOP_LEVEL)$(GRADE_SUFFIX)
+SLICE_SIGNOFF   ?= $(SLICE_LEVEL)$(GRADE_SUFFIX)
+TOP_DESIGN      ?= designs/$(TOP_LEVEL)$(GRADE_SUFFIX).json
+TOP_GDS         ?= $(TOP)/final/$(TOP_LEVEL).gds
 spef            = $(SIGNOFF_DIR)/$(1)/parasitics/$(2).spef
 FINAL_TIMING    := --top $(TOP_NETLIST) --slice $(SLICE_NETLIST) --slice-sdc $(SLICE_READS_SDC) \
                    --top-spef $(call spef,$(TOP_SIGNOFF),slow_1p08V_125C) $(call spef,$(TOP_SIGNOFF),fast_1p32V_m40C) \
                    --slice-spef $(call spef,$(SLICE_SIGNOFF),slow_1p08V_125C) \
-                   $(call spef,$(SLICE_SIGNOFF),fast_1p32V_m40C)
+                   $(call spef,$(SLICE_SIGNOFF),fast_1p32V_m40C)$(LEVELS_ARG)
 PLACED_TIMING   := $(PLACED_NETLISTS) --slice-sdc $(SLICE_READS_SDC) \
-                   --top-spef $(PLACED)/dtsp_top/estimated_slow.spef $(PLACED)/dtsp_top/estimated_fast.spef \
-                   --slice-spef $(PLACED)/dtsp_slice/estimated_slow.spef $(PLACED)/dtsp_slice/estimated_fast.spef
+                   --top-spef $(PLACED)/$(TOP_LEVEL)/estimated_slow.spef $(PLACED)/$(TOP_LEVEL)/estimated_fast.spef \
+                   --slice-spef $(PLACED)/$(SLICE_LEVEL)/estimated_slow.spef $(PLACED)/$(SLICE_LEVEL)/estimated_fast.spef$(LEVELS_ARG)
 BAD_TIMING      := --top $(BAD_CLOCKS)/dtsp_top.v --slice $(BAD_CLOCKS)/dtsp_slice.v \
                    --top-spef $(BAD_CLOCKS)/top.spef $(BAD_CLOCKS)/top.spef \
                    --slice-spef $(BAD_CLOCKS)/slice.spef $(BAD_CLOCKS)/slice.spef
@@ -348,13 +377,13 @@ own-checks-fail: check-reset-xcheck-fails check-gated-flops-fails check-slice-ut
                  check-frozen-outline-fails
 
 # Four-state reset
-XCHECK_NETLISTS ?= $(TOP)/synth/dtsp_top.v $(SLICE)/synth/dtsp_slice.v
+XCHECK_NETLISTS ?= $(TOP)/synth/$(TOP_LEVEL).v $(SLICE)/synth/$(SLICE_LEVEL).v
 reset-xcheck:
 	python3 scripts/reset_xcheck --simulator "$(call four_state_sim,reset_xcheck_tb)" \
-	  --out $(CHECKS)/reset_xcheck/rtl $(RTL_FILES)
+	  --out $(CHECKS)/reset_xcheck/rtl$(LEVELS_ARG) $(RTL_FILES)
 reset-xcheck-netlist:
 	python3 scripts/reset_xcheck --simulator "$(call four_state_sim,reset_xcheck_tb)" \
-	  --out $(CHECKS)/reset_xcheck/netlist $(XCHECK_NETLISTS)
+	  --out $(CHECKS)/reset_xcheck/netlist$(LEVELS_ARG) $(XCHECK_NETLISTS)
 
 # The patch takes the reset off laser_trig's flop and gives it a load
 # enable, so that it keeps its unknown start value until the first shot.
@@ -368,18 +397,18 @@ check-reset-xcheck-fails:
 
 # Gated flop share
 gated-flops:
-	python3 scripts/gated_flops.py --top $(TOP_NETLIST) --slice $(SLICE_NETLIST)
+	python3 scripts/gated_flops.py --top $(TOP_NETLIST) --slice $(SLICE_NETLIST)$(LEVELS_ARG)
 gated-flops-synth:
-	python3 scripts/gated_flops.py $(SYNTH_NETLISTS)
+	python3 scripts/gated_flops.py $(SYNTH_NETLISTS)$(LEVELS_ARG)
 check-gated-flops-fails:
 	$(call expect_failure,gated_flops_bad,python3 scripts/gated_flops.py \
 	  --top $(BAD_CLOCKS)/dtsp_top.v --slice $(BAD_CLOCKS)/dtsp_slice.v,regional share)
 
 # Slice utilization
 slice-utilization:
-	python3 scripts/slice_utilization.py $(SLICE_DEF)
+	python3 scripts/slice_utilization.py $(SLICE_DEF)$(LEVELS_ARG)
 slice-utilization-placed:
-	python3 scripts/slice_utilization.py $(SLICE)/$(PLACED_STAGE).def
+	python3 scripts/slice_utilization.py $(SLICE)/$(PLACED_STAGE).def$(LEVELS_ARG)
 check-slice-utilization-fails:
 	$(call expect_failure,slice_utilization_bad,python3 scripts/slice_utilization.py \
 	  tests/cases/slice_utilization_bad/dtsp_slice.def,outside 52%)
@@ -387,9 +416,9 @@ check-slice-utilization-fails:
 # Netlists and estimated parasitics of placed levels, for the -placed targets
 placed-parasitics:
 	@mkdir -p $(PLACED)
-	for level in dtsp_slice dtsp_top; do \
+	for level in $(SLICE_LEVEL) $(TOP_LEVEL); do \
 	  LEVEL=$$level OUT_DIR=$(PLACED)/$$level DATABASE=$(BUILD)/$$level/$(PLACED_STAGE).odb \
-	  SLICE_ABSTRACT=$(SLICE)/abstract RC_FILE=$(RC_FILE) \
+	  SLICE_ABSTRACT=$(SLICE)/abstract RC_FILE=$(RC_FILE) $(LEVELS_ENV)\
 	  $(TIMING_SESSION) scripts/placed_parasitics.tcl > $(PLACED)/$$level.log 2>&1 || \
 	  { tail -5 $(PLACED)/$$level.log; exit 1; }; \
 	done
@@ -429,9 +458,12 @@ check-flat-timing-fails:
 # and read the sign-off parasitics, which CI does not build, so they run
 # with risk-report-fails and stay out of own-checks-fail.
 RISK            := $(CHECKS)/risk
-TOP_DEF         ?= $(TOP)/final/dtsp_top.def
+TOP_DEF         ?= $(TOP)/final/$(TOP_LEVEL).def
 BAD_BUS         := tests/cases/bus_report_bad/cut_acq_valid.sed
 BAD_BANK        := tests/cases/bank_report_bad/cut_read_bit.sed
+# The bus case finds the far slice by its module, which a derivative names
+# in a copy of the script.
+BAD_BUS_SED     := $(if $(DERIVATIVE),$(RISK)/bad/$(notdir $(BAD_BUS)),$(BAD_BUS))
 
 .PHONY: risk-report risk-report-fails bus-report bank-report check-bus-report-fails check-bank-report-fails
 own-checks: bus-report bank-report
@@ -449,7 +481,8 @@ bank-report:
 
 check-bus-report-fails:
 	@mkdir -p $(RISK)/bad
-	sed -f $(BAD_BUS) $(TOP_NETLIST) > $(RISK)/bad/dtsp_top.v
+	$(if $(DERIVATIVE),sed 's/\<dtsp_slice\>/$(SLICE_LEVEL)/' $(BAD_BUS) > $(BAD_BUS_SED))
+	sed -f $(BAD_BUS_SED) $(TOP_NETLIST) > $(RISK)/bad/dtsp_top.v
 	@if cmp -s $(TOP_NETLIST) $(RISK)/bad/dtsp_top.v; then \
 	  echo "check-bus-report-fails: $(BAD_BUS) changed nothing"; exit 1; fi
 	$(call expect_failure,risk/bus_report_bad,python3 scripts/bus_report --timer "$(TIMING_SESSION)" \
@@ -466,6 +499,8 @@ check-bank-report-fails:
 
 # Idle power
 POWER_SIM       := $(call four_state_sim,dtsp_tb power_dump)
+# The runs without parasitics take the bench of the design file as well
+IDLE_DESIGN     := $(if $(DERIVATIVE),$(check_space)--design $(TOP_DESIGN))
 idle-power:
 	python3 scripts/idle_power --simulator "$(POWER_SIM)" --timer "$(TIMING_SESSION)" \
 	  --top $(TOP_NETLIST) --slice $(SLICE_NETLIST) \
@@ -474,29 +509,29 @@ idle-power:
 	  --out $(CHECKS)/idle_power/final
 idle-power-synth:
 	python3 scripts/idle_power --simulator "$(POWER_SIM)" --timer "$(TIMING_SESSION)" $(SYNTH_NETLISTS) \
-	  $(GRADE_SDC) --ideal-clocks --out $(CHECKS)/idle_power/synth
+	  $(GRADE_SDC) --ideal-clocks --out $(CHECKS)/idle_power/synth$(IDLE_DESIGN)
 
 # The estimate uses one wire model at every corner, so its slow file
 # serves for the typical corner.
 idle-power-placed: placed-parasitics
 	python3 scripts/idle_power --simulator "$(POWER_SIM)" --timer "$(TIMING_SESSION)" $(PLACED_NETLISTS) \
-	  --top-spef $(PLACED)/dtsp_top/estimated_slow.spef --slice-spef $(PLACED)/dtsp_slice/estimated_slow.spef \
-	  $(GRADE_SDC) --out $(CHECKS)/idle_power/placed
+	  --top-spef $(PLACED)/$(TOP_LEVEL)/estimated_slow.spef --slice-spef $(PLACED)/$(SLICE_LEVEL)/estimated_slow.spef \
+	  $(GRADE_SDC) --out $(CHECKS)/idle_power/placed$(IDLE_DESIGN)
 
 # The sed script ties every regional enable high in a copy of the
 # synthesized top, so that all regions run through the idle window. The
 # constraints without clk_core leave the workload without a period.
 check-idle-power-fails:
 	@mkdir -p $(CHECKS)/idle_power/bad
-	sed -f tests/cases/idle_power_bad/regions_always_on.sed $(TOP)/synth/dtsp_top.v \
+	sed -f tests/cases/idle_power_bad/regions_always_on.sed $(TOP)/synth/$(TOP_LEVEL).v \
 	  > $(CHECKS)/idle_power/bad/dtsp_top.v
 	$(call expect_failure,idle_power_bad,python3 scripts/idle_power --simulator "$(POWER_SIM)" \
 	  --timer "$(TIMING_SESSION)" --top $(CHECKS)/idle_power/bad/dtsp_top.v \
-	  --slice $(SLICE)/synth/dtsp_slice.v $(GRADE_SDC) --ideal-clocks \
-	  --out $(CHECKS)/idle_power/bad/run,regional clocks run)
+	  --slice $(SLICE)/synth/$(SLICE_LEVEL).v $(GRADE_SDC) --ideal-clocks \
+	  --out $(CHECKS)/idle_power/bad/run$(IDLE_DESIGN),regional clocks run)
 	$(call expect_failure,idle_power_period_bad,python3 scripts/idle_power --simulator "$(POWER_SIM)" \
 	  --timer "$(TIMING_SESSION)" $(SYNTH_NETLISTS) --sdc tests/cases/idle_power_bad/no_core_clock.sdc \
-	  --ideal-clocks --out $(CHECKS)/idle_power/bad/period,no clk_core clock in)
+	  --ideal-clocks --out $(CHECKS)/idle_power/bad/period$(IDLE_DESIGN),no clk_core clock in)
 
 # Power breakdown
 #
@@ -507,7 +542,7 @@ check-idle-power-fails:
 # to the tables. POWER_FLAGS=--reuse takes a power run again where nothing
 # that it read has changed.
 POWER_BUILD     ?= $(BUILD)
-POWER_OUT       ?= $(POWER_BUILD)/power_breakdown$(GRADE_SUFFIX)
+POWER_OUT       ?= $(POWER_BUILD)/power_breakdown$(DESIGN_SUFFIX)$(GRADE_SUFFIX)
 POWER_COMMIT    ?=
 POWER_SOURCES   ?= $(if $(POWER_COMMIT),$(POWER_OUT)/sources,.)
 POWER_SESSION   ?= openroad -no_splash -no_init -threads 1 -exit
@@ -519,9 +554,9 @@ power-breakdown:
 	$(if $(POWER_COMMIT),rm -rf $(POWER_SOURCES) && mkdir -p $(POWER_SOURCES) && \
 	  git archive $(POWER_COMMIT) | tar -x -C $(POWER_SOURCES))
 	$(POWER_BREAKDOWN) --config signoff/$(SLICE_SIGNOFF).toml \
-	  --simulator "$(call four_state_sim,dtsp_slice_tb power_marks)" --out $(POWER_OUT)/dtsp_slice
+	  --simulator "$(call four_state_sim,dtsp_slice_tb power_marks)" --out $(POWER_OUT)/$(SLICE_LEVEL)
 	$(POWER_BREAKDOWN) --config signoff/$(TOP_SIGNOFF).toml \
-	  --simulator "$(call four_state_sim,dtsp_tb power_marks)" --out $(POWER_OUT)/dtsp_top
+	  --simulator "$(call four_state_sim,dtsp_tb power_marks)" --out $(POWER_OUT)/$(TOP_LEVEL)
 
 # The bad windows name a FIGURE that the bench never prints, which the top's
 # RTL run shows before any power run starts.
@@ -540,20 +575,20 @@ BAD_SCAN        := tests/cases/scan_shift_bad/swap_two_flops.sed
 scan-shift:
 	status=0; \
 	python3 scripts/scan_shift --simulator "$(SCAN_SIM)" --slice $(SLICE_NETLIST) $(SLICE_ORDER) \
-	  --out $(CHECKS)/scan_shift/dtsp_slice || status=1; \
+	  --out $(CHECKS)/scan_shift/$(SLICE_LEVEL)$(LEVELS_ARG) || status=1; \
 	python3 scripts/scan_shift --simulator "$(SCAN_SIM)" --slice $(SLICE_NETLIST) $(SLICE_ORDER) \
-	  --top $(TOP_NETLIST) $(TOP_ORDER) --out $(CHECKS)/scan_shift/dtsp_top || status=1; \
+	  --top $(TOP_NETLIST) $(TOP_ORDER) --out $(CHECKS)/scan_shift/$(TOP_LEVEL)$(LEVELS_ARG) || status=1; \
 	exit $$status
 
 # The sed script exchanges the places of two neighbouring flops of one slice
 # chain, which leaves the chain's length and its flush unchanged.
-check-scan-shift-fails: $(SLICE)/final/dtsp_slice.gds
+check-scan-shift-fails: $(SLICE)/final/$(SLICE_LEVEL).gds
 	@mkdir -p $(CHECKS)/scan_shift/bad
 	sed -f $(BAD_SCAN) $(SLICE_NETLIST) > $(CHECKS)/scan_shift/bad/dtsp_slice.v
 	@if cmp -s $(SLICE_NETLIST) $(CHECKS)/scan_shift/bad/dtsp_slice.v; then \
 	  echo "check-scan-shift-fails: $(BAD_SCAN) changed nothing"; exit 1; fi
 	$(call expect_failure,scan_shift_bad,python3 scripts/scan_shift --simulator "$(SCAN_SIM)" \
-	  --slice $(CHECKS)/scan_shift/bad/dtsp_slice.v $(SLICE_ORDER) --out $(CHECKS)/scan_shift/bad/run,differ from the order)
+	  --slice $(CHECKS)/scan_shift/bad/dtsp_slice.v $(SLICE_ORDER) --out $(CHECKS)/scan_shift/bad/run$(LEVELS_ARG),differ from the order)
 
 # TopMetal2 spacing and clearance
 PYTHON_EXE      ?= python3
@@ -561,7 +596,7 @@ KIT_LAYER_MAP   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 TM2_SPACING     := $(PYTHON_EXE) scripts/tm2_spacing.py --layer-map $(KIT_LAYER_MAP)
 TM2_CASES       := $(CHECKS)/tm2_spacing
 tm2-spacing:
-	$(TM2_SPACING) $(SLICE)/final/dtsp_slice.gds $(TOP_GDS)
+	$(TM2_SPACING) $(SLICE)/final/$(SLICE_LEVEL).gds $(TOP_GDS)
 
 # The generated lines hold two TM2.bR violations among pairs that each miss
 # a limit of the rule, and those near misses alone must pass. The clearance
@@ -588,9 +623,9 @@ spare-report:
 	@mkdir -p $(SPARES_DIR)
 	status=0; \
 	python3 scripts/spare_report.py --max-distance $(SPARE_REACH) --plan $(SLICE)/floorplan/plan.json \
-	  $(SLICE)/final/dtsp_slice.def | tee $(SPARES_DIR)/dtsp_slice.txt || status=1; \
-	python3 scripts/spare_report.py --max-distance $(SPARE_REACH) --plan $(BUILD)/dtsp_top/floorplan/plan.json \
-	  $(if $(SPARES_USED),--used $(SPARES_USED)) $(TOP)/final/dtsp_top.def | tee $(SPARES_DIR)/dtsp_top.txt || status=1; \
+	  $(SLICE)/final/$(SLICE_LEVEL).def | tee $(SPARES_DIR)/$(SLICE_LEVEL).txt || status=1; \
+	python3 scripts/spare_report.py --max-distance $(SPARE_REACH) --plan $(BUILD)/$(TOP_LEVEL)/floorplan/plan.json \
+	  $(if $(SPARES_USED),--used $(SPARES_USED)) $(TOP)/final/$(TOP_LEVEL).def | tee $(SPARES_DIR)/$(TOP_LEVEL).txt || status=1; \
 	exit $$status
 
 # The good group of the bad case must raise nothing, and each of the three
@@ -615,7 +650,7 @@ check-spare-report-fails:
 # lost, one input rewired and one output connected. The stages' own check
 # must report all four.
 check-spare-stage-fails: $(SLICE)/3_scan.odb
-	$(call expect_failure,spare_stage_bad,$(call LAYOUT_ENV,dtsp_slice,$(SLICE_SDC)) \
+	$(call expect_failure,spare_stage_bad,$(call LAYOUT_ENV,$(SLICE_LEVEL),$(SLICE_SDC)) \
 	  $(call run_layout_check,tests/cases/spare_stage_bad/alter.tcl,$(CHECKS)/spare_stage_bad.session.log) \
 	  || { cat $(CHECKS)/spare_stage_bad.session.log; false; },spare_g00_nand2_0 moved)
 	@for fault in 'spare_g01_inv_1 lost' 'spare_g02_nor2_0/A on' 'spare_g03_buf_0/X on'; do \
@@ -634,13 +669,20 @@ check-outline-fails:
 	  { echo "check-outline-fails: the label outside was not reported"; exit 1; }
 
 # Release 1.2 outline and pins
+#
+# The derivative's outline is fixed at its own RTL freeze, when its tables
+# are written with --write from the final DEFs of the freeze. Until then
+# each level is held to the outline and pins that its flow settings give,
+# and the check says that it is not frozen.
 FROZEN_OUTLINE  := tests/cases/outline_release_1_2
+FROZEN_TABLES   := $(if $(DERIVATIVE),tests/cases/outline_$(DESIGN)_freeze,$(FROZEN_OUTLINE))
 FROZEN_CASES    := $(CHECKS)/frozen_outline
 CHECK_FROZEN    := python3 scripts/check_frozen_outline.py
+frozen_settings  = $(if $(DERIVATIVE),$(check_space)--settings $(1) --build $(BUILD))
 frozen-outline:
 	status=0; \
-	$(CHECK_FROZEN) $(FROZEN_OUTLINE)/dtsp_slice.tsv $(SLICE)/final/dtsp_slice.def || status=1; \
-	$(CHECK_FROZEN) $(FROZEN_OUTLINE)/dtsp_top.tsv $(TOP)/final/dtsp_top.def || status=1; \
+	$(CHECK_FROZEN)$(call frozen_settings,$(SLICE_LEVEL)) $(FROZEN_TABLES)/$(SLICE_LEVEL).tsv $(SLICE)/final/$(SLICE_LEVEL).def || status=1; \
+	$(CHECK_FROZEN)$(call frozen_settings,$(TOP_LEVEL)) $(FROZEN_TABLES)/$(TOP_LEVEL).tsv $(TOP)/final/$(TOP_LEVEL).def || status=1; \
 	exit $$status
 
 # The small case must pass as written, and fail with one pin moved by a
@@ -666,21 +708,24 @@ check-frozen-outline-fails:
 # level at both grades (the top's run reading the slice's run of its grade),
 # the project's own checks at both grades with the bad cases that need them,
 # the assertion runs and proof of the two-cycle reads, and the hand-off
-# views. Every step runs; the target fails if any did.
+# views. Every step runs; the target fails if any did. With DESIGN=dtsp8k
+# the same runs take the derivative's levels, less the late-wake and idle
+# clock cases of the local gates, whose checkers are bound to the 16,384-bin
+# levels and run on that design's benches.
 # SIGNOFF_FLAGS=--record renews the run records as the runs go.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	status=0; \
 	$(MAKE) slice top || status=1; \
-	signoff run signoff/dtsp_slice.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/dtsp_top.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/dtsp_slice_100mhz.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/dtsp_top_100mhz.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(SLICE_LEVEL).toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP_LEVEL).toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(SLICE_LEVEL)_100mhz.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP_LEVEL)_100mhz.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k own-checks GRADE=100mhz || status=1; \
 	$(MAKE) read-assertions read-proof || status=1; \
-	$(MAKE) gate-wake-late gate-idle-clocks || status=1; \
+	$(if $(DERIVATIVE),,$(MAKE) gate-wake-late gate-idle-clocks || status=1;) \
 	$(MAKE) -k risk-report-fails || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
@@ -824,18 +869,24 @@ mutant-equivalence:
 # They follow those files by content, through a sum taken on every call,
 # so that nothing here rebuilds a level or writes into its folders. The
 # target then reads every view back and checks the committed pin order.
-VIEWS_DIR       ?= $(BUILD)/views
+VIEWS_DIR       ?= $(BUILD)/views$(DESIGN_SUFFIX)
 VIEW_WORK       := $(VIEWS_DIR)/work
 VIEW_CORNERS    := slow typ fast
 VIEW_MODES      := func shift
 corner_slow     := slow_1p08V_125C
 corner_typ      := typ_1p20V_25C
 corner_fast     := fast_1p32V_m40C
-view_sdc         = $(filter-out %.flow.sdc,$(wildcard constraints/$(1).*.sdc))
+# A derivative's constraints source those of its shared level, which are
+# handed over with them.
+view_sdc         = $(filter-out %.flow.sdc,$(wildcard constraints/$(1).*.sdc \
+                   $(if $(DERIVATIVE),constraints/$(call shared_level,$(1)).*.sdc)))
 # A level's layout and sign-off folders; the top's may be those of its metal
 # change (TOP and TOP_SIGNOFF given on the command line).
-level_path       = $(if $(filter dtsp_top,$(1)),$(TOP),$(BUILD)/$(1))
-signoff_name     = $(if $(filter dtsp_top,$(1)),$(TOP_SIGNOFF),$(1))
+level_path       = $(if $(filter $(TOP_LEVEL),$(1)),$(TOP),$(BUILD)/$(1))
+signoff_name     = $(if $(filter $(TOP_LEVEL),$(1)),$(TOP_SIGNOFF),$(1))
+PIN_ORDER_DOC   := doc/pin_order$(DESIGN_SUFFIX).rst
+PIN_ORDER_ARGS  := $(if $(DERIVATIVE),$(check_space)--sdc constraints/$(TOP_LEVEL).func.sdc \
+                   --shift-sdc constraints/$(TOP_LEVEL).shift.sdc --config signoff/$(TOP_LEVEL).toml)
 view_inputs      = $(call level_path,$(1))/7_final.odb $(call level_path,$(1))/final/$(1).def \
                    $(call level_path,$(1))/final/$(1).gds $(SIGNOFF_DIR)/$(call signoff_name,$(1))/layout/final.def \
                    $(SLICE_VIEWS_ONLY) \
@@ -876,27 +927,27 @@ define view_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(VIEW_WORK)/dtsp_slice.sum: flow/views.tcl flow/settings/dtsp_slice.tcl $(FLOW_COMMON) \
-                             $(call view_sdc,dtsp_slice) FORCE
-	$(call view_sum,dtsp_slice)
-$(VIEW_WORK)/dtsp_top.sum: flow/views.tcl flow/settings/dtsp_top.tcl $(FLOW_COMMON) \
-                           $(call view_sdc,dtsp_top) FORCE
-	$(call view_sum,dtsp_top)
+$(VIEW_WORK)/$(SLICE_LEVEL).sum: flow/views.tcl $(call settings_files,$(SLICE_LEVEL)) $(FLOW_COMMON) \
+                             $(call view_sdc,$(SLICE_LEVEL)) FORCE
+	$(call view_sum,$(SLICE_LEVEL))
+$(VIEW_WORK)/$(TOP_LEVEL).sum: flow/views.tcl $(call settings_files,$(TOP_LEVEL)) $(FLOW_COMMON) \
+                           $(call view_sdc,$(TOP_LEVEL)) FORCE
+	$(call view_sum,$(TOP_LEVEL))
 
 # The slice's abstract and timing views are the ones the top was built on.
-$(VIEWS_DIR)/dtsp_slice/manifest.tsv: $(VIEW_WORK)/dtsp_slice.sum
-	$(call start_views,dtsp_slice)
-	cp $(SLICE_VIEWS_ONLY) $(VIEWS_DIR)/dtsp_slice/
-	$(call write_views,dtsp_slice,slow,netlist)
-	$(call view_manifest,dtsp_slice)
+$(VIEWS_DIR)/$(SLICE_LEVEL)/manifest.tsv: $(VIEW_WORK)/$(SLICE_LEVEL).sum
+	$(call start_views,$(SLICE_LEVEL))
+	cp $(SLICE_VIEWS_ONLY) $(VIEWS_DIR)/$(SLICE_LEVEL)/
+	$(call write_views,$(SLICE_LEVEL),slow,netlist)
+	$(call view_manifest,$(SLICE_LEVEL))
 
 # One session for each corner, as for the slice's views.
-$(VIEWS_DIR)/dtsp_top/manifest.tsv: $(VIEW_WORK)/dtsp_top.sum
-	$(call start_views,dtsp_top)
-	$(call write_views,dtsp_top,slow,netlist timing abstract)
-	$(call write_views,dtsp_top,typ,timing)
-	$(call write_views,dtsp_top,fast,timing)
-	$(call view_manifest,dtsp_top)
+$(VIEWS_DIR)/$(TOP_LEVEL)/manifest.tsv: $(VIEW_WORK)/$(TOP_LEVEL).sum
+	$(call start_views,$(TOP_LEVEL))
+	$(call write_views,$(TOP_LEVEL),slow,netlist timing abstract)
+	$(call write_views,$(TOP_LEVEL),typ,timing)
+	$(call write_views,$(TOP_LEVEL),fast,timing)
+	$(call view_manifest,$(TOP_LEVEL))
 
 # Every read-back runs, and the target fails if any failed. Each level's
 # abstract and timing views are linked in a holder at each corner, its
@@ -904,25 +955,25 @@ $(VIEWS_DIR)/dtsp_top/manifest.tsv: $(VIEW_WORK)/dtsp_top.sum
 # constraints of both modes are read once. Every shape of its GDS must lie
 # inside the outline of its abstract.
 .PHONY: views
-views: $(VIEWS_DIR)/dtsp_slice/manifest.tsv $(VIEWS_DIR)/dtsp_top/manifest.tsv
+views: $(VIEWS_DIR)/$(SLICE_LEVEL)/manifest.tsv $(VIEWS_DIR)/$(TOP_LEVEL)/manifest.tsv
 	status=0; \
-	for level in dtsp_slice dtsp_top; do \
+	for level in $(SLICE_LEVEL) $(TOP_LEVEL); do \
 	  mkdir -p $(VIEW_WORK)/$$level/check; \
 	  for corner in $(VIEW_CORNERS); do \
 	    modes=; if [ $$corner = slow ]; then modes="$(VIEW_MODES)"; fi; \
 	    for part in abstract netlist; do \
 	      log=$(VIEW_WORK)/$$level/check/$${part}_$$corner.out; \
 	      LEVEL=$$level PART=$$part CORNER=$$corner MODES="$$modes" VIEW_DIR=$(VIEWS_DIR)/$$level \
-	        WORK_DIR=$(VIEW_WORK)/$$level/check SLICE_VIEW_DIR=$(VIEWS_DIR)/dtsp_slice \
-	        $(TIMING_SESSION) scripts/check_views.tcl > $$log 2>&1 || status=1; \
+	        WORK_DIR=$(VIEW_WORK)/$$level/check SLICE_VIEW_DIR=$(VIEWS_DIR)/$(SLICE_LEVEL) \
+	        $(LEVELS_ENV)$(TIMING_SESSION) scripts/check_views.tcl > $$log 2>&1 || status=1; \
 	      grep -h '^check_views' $$log || { tail -3 $$log; status=1; }; \
 	    done; \
 	  done; \
 	  $(KLAYOUT) -zz -r scripts/check_gds.py -rd gds=$(VIEWS_DIR)/$$level/$$level.gds -rd top=$$level || status=1; \
 	  $(call check_outline,$(VIEWS_DIR)/$$level/$$level,$$level) || status=1; \
 	done; \
-	python3 scripts/pin_order.py --def $(TOP)/final/dtsp_top.def --out $(VIEWS_DIR)/pin_order.rst \
-	  --check doc/pin_order.rst || status=1; \
+	python3 scripts/pin_order.py --def $(TOP)/final/$(TOP_LEVEL).def --out $(VIEWS_DIR)/pin_order.rst$(PIN_ORDER_ARGS) \
+	  --check $(PIN_ORDER_DOC) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -957,13 +1008,17 @@ regfile-bench:
 # file on the RTL, with the kit's SRAM model, and a run passes only where the
 # simulator exits with 0, which a failed assertion prevents, and its last
 # line is BENCH PASS.
-READ_CHECKS     := $(BUILD)/read_paths
+READ_CHECKS     := $(BUILD)/read_paths$(DESIGN_SUFFIX)
 READ_CASES      := tests/cases/read_paths
 READ_PERIOD     := 10.0
 READ_MODELS     := +define+FUNCTIONAL $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                    $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-                   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
+                   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v$(if $(DERIVATIVE), $(KIT)/sg13g2_sram/verilog/$(SRAM_MACRO).v) \
                    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+# A derivative's design files name the defines of its RTL and bench
+read_defines     = python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+                     print("".join(f"+define+{name}\n" for name in (design.get("defines") or []) + \
+                                   (design["bench"].get("defines") or [])), end="")' $(1); 
 
 # Writes the bench top, its file list with the RTL taken from RTL_FOLDER,
 # and its runs, or only the one named.
@@ -973,7 +1028,7 @@ define read_bench_setup
 	@python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' \
 	  designs/$(1)_100mhz.json > $(3)/top.txt
 	@{ printf '%s\n' $(READ_MODELS); \
-	   python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	   $(if $(DERIVATIVE),$(call read_defines,designs/$(1)_100mhz.json))python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 	     print("\n".join(design["files"] + design["bench"]["files"]))' designs/$(1)_100mhz.json | \
 	   sed 's|^rtl/|$(2)/|'; } > $(3)/files.f
 	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
@@ -1030,9 +1085,9 @@ endef
 .PHONY: read-assertions check-read-assertions-fails read-proof check-read-proof-fails
 
 read-assertions:
-	$(call read_bench_setup,dtsp_slice,$(RTL_DIR),$(READ_CHECKS)/rtl/dtsp_slice)
-	$(call read_bench_setup,dtsp_top,$(RTL_DIR),$(READ_CHECKS)/rtl/dtsp_top)
-	@$(call read_bench_runs,$(READ_CHECKS)/rtl/dtsp_slice $(READ_CHECKS)/rtl/dtsp_top)
+	$(call read_bench_setup,$(SLICE_LEVEL),$(RTL_DIR),$(READ_CHECKS)/rtl/$(SLICE_LEVEL))
+	$(call read_bench_setup,$(TOP_LEVEL),$(RTL_DIR),$(READ_CHECKS)/rtl/$(TOP_LEVEL))
+	@$(call read_bench_runs,$(READ_CHECKS)/rtl/$(SLICE_LEVEL) $(READ_CHECKS)/rtl/$(TOP_LEVEL))
 
 # The first case holds a bank enabled in the cycle after each of its reads.
 # The second repeats a ring read of the offset store in its settle cycle,
@@ -1047,11 +1102,15 @@ check-read-assertions-fails:
 # Only a finished proof passes. A failed or undecided one fails the target.
 READ_PROOF      := $(READ_CHECKS)/proof
 READ_PROOF_BAD  := $(READ_CHECKS)/proof_bad
+# The derivative's proof takes its banks' size and wrapper, and a copy of
+# its file names the copy of the RTL in the derivative's own folder.
+READ_SBY        := $(if $(DERIVATIVE),$(READ_PROOF)/read_schedule.sby,formal/read_schedule.sby)
 read-proof:
 	@mkdir -p $(READ_PROOF)
 	sed -f formal/strip_assertions.sed $(RTL_DIR)/dtsp_accumulator.sv > $(READ_PROOF)/dtsp_accumulator.sv
+	$(if $(DERIVATIVE),sed 's|build/read_paths/proof/|$(READ_PROOF)/|' formal/read_schedule_$(DESIGN).sby > $(READ_SBY))
 	@status=0; \
-	sby -f formal/read_schedule.sby -d $(READ_PROOF)/run > $(READ_PROOF)/sby.log 2>&1 || status=$$?; \
+	sby -f $(READ_SBY) -d $(READ_PROOF)/run > $(READ_PROOF)/sby.log 2>&1 || status=$$?; \
 	grep -h 'summary: \(engine\|successful\|failed\)\|Trying induction\|DONE' $(READ_PROOF)/sby.log || tail -5 $(READ_PROOF)/sby.log; \
 	exit $$status
 

@@ -13,7 +13,8 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
-import settings  # noqa: E402
+import floorplan  # noqa: E402
+import levels  # noqa: E402
 
 NORTH_FACING = {"N": "south", "FS": "north"}
 
@@ -187,7 +188,7 @@ def check_level(level, layout, config, sizes, report):
 
 def check_slice(layout, config, sizes, report):
     die = layout["die"]
-    cells, memories, _ = check_level("dtsp_slice", layout, config, sizes, report)
+    cells, memories, _ = check_level(report.level, layout, config, sizes, report)
     halo = config["macro_halo"]
     centre = (die[1] + die[3]) / 2
     north = [box for _, box in memories if (box[1] + box[3]) / 2 > centre]
@@ -235,7 +236,7 @@ def check_slice(layout, config, sizes, report):
 
 def check_top(layout, config, sizes, report, plan):
     die = layout["die"]
-    _, memories, blocks = check_level("dtsp_top", layout, config, sizes, report)
+    _, memories, blocks = check_level(report.level, layout, config, sizes, report)
 
     # Slices in instance order eastwards, channels within the limit. The
     # first channel is counted from the top region's east edge.
@@ -263,11 +264,16 @@ def check_top(layout, config, sizes, report, plan):
                   f"{len(signal)} signal pins on their edges" if not stray
                   else f"{len(stray)} pins off their edge, such as {stray[0]}")
     # Strip aspect within the specification's window around 4.5 : 1, and the
-    # die within its area limit
+    # die within its area limit. Bands of a fixed number of rows set the
+    # height of a strip that has no aspect target.
     aspect = (die[2] - die[0]) / (die[3] - die[1])
-    ok = abs(aspect - config["strip_aspect"]) <= config["aspect_tolerance"] + 1e-9
-    report.result("strip aspect", ok, f"{aspect:.3f} : 1 against {config['strip_aspect']} : 1 "
-                  f"+- {config['aspect_tolerance']}")
+    if config.get("strip_band_rows") not in (None, []):
+        report.not_checked("strip aspect", f"{aspect:.3f} : 1, no target, since bands of "
+                           f"{config['strip_band_rows']} rows set the height")
+    else:
+        ok = abs(aspect - config["strip_aspect"]) <= config["aspect_tolerance"] + 1e-9
+        report.result("strip aspect", ok, f"{aspect:.3f} : 1 against {config['strip_aspect']} : 1 "
+                      f"+- {config['aspect_tolerance']}")
     area = (die[2] - die[0]) * (die[3] - die[1])
     report.result("die area", area <= config["die_area_max"],
                   f"{area / 1e6:.3f} mm2 against {config['die_area_max'] / 1e6:.3f} mm2 at most")
@@ -283,24 +289,26 @@ def main():
     parser.add_argument("--top", help="folder with the top's placed DEF")
     parser.add_argument("--stage", default="4_detail_place", help="stage whose DEF is read")
     parser.add_argument("--ir-stage", default="5_clock_tree", help="stage whose IR estimate is read")
+    levels.add_argument(parser)
     args = parser.parse_args()
     if not args.slice and not args.top:
         sys.exit("check_floorplan: name --slice, --top or both")
 
+    names = levels.read(args.levels)
     kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
     lefs = [kit / "sg13g2_stdcell/lef/sg13g2_stdcell.lef",
-            kit / "sg13g2_sram/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef"]
+            kit / f"sg13g2_sram/lef/{names.sram_cell}.lef"]
     failed = []
     if args.slice:
-        config = settings.read("dtsp_slice")
-        report = Report("dtsp_slice")
+        config = floorplan.level_settings(names.slice)
+        report = Report(names.slice)
         check_slice(read_def(Path(args.slice) / f"{args.stage}.def"), config, lef_sizes(lefs), report)
         check_ir(args.slice, args.ir_stage, config, report)
         failed += report.failed
     if args.top:
-        config = settings.read("dtsp_top")
-        report = Report("dtsp_top")
-        abstract = Path(args.slice or "build/dtsp_slice") / "abstract" / "dtsp_slice.lef"
+        config = floorplan.level_settings(names.top)
+        report = Report(names.top)
+        abstract = Path(args.slice or f"build/{names.slice}") / "abstract" / f"{names.slice}.lef"
         plan = json.loads((Path(args.top) / "floorplan" / "plan.json").read_text())
         check_top(read_def(Path(args.top) / f"{args.stage}.def"), config, lef_sizes(lefs + [abstract]), report, plan)
         check_ir(args.top, args.ir_stage, config, report)

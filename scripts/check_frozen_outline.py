@@ -6,6 +6,7 @@
 
 import argparse
 import hashlib
+import json
 import os
 import re
 import sys
@@ -277,6 +278,92 @@ def check(table, path):
 
 
 # ----------------------------------------------------------------------------
+# Outline of the settings, before a freeze
+# ----------------------------------------------------------------------------
+
+def settings_plan(level, build):
+    """The plan that a level's flow settings give, from the objects that its
+    floorplan stage found, with a top's slice planned from its own settings."""
+    sys.path.insert(0, str(REPOSITORY / "flow"))
+    import floorplan
+    config = floorplan.level_settings(level)
+    objects_file = Path(build) / level / "floorplan" / "design.json"
+    if not objects_file.is_file():
+        raise Unreadable(f"{objects_file} is missing")
+    objects = json.loads(objects_file.read_text())
+    if "slice_master" in config:
+        slice_plan, _ = settings_plan(config["slice_master"], build)
+        return floorplan.plan_top(objects, config, slice_plan), config
+    return floorplan.plan_slice(objects, config), config
+
+
+def pin_box(rows):
+    """The one shape of a signal pin, placed, in DEF units."""
+    shapes = [row for row in rows.elements() if row[1] != "-" and row[4] != "-"]
+    if len(shapes) != 1:
+        return None, None
+    layer, x, y, _, xl, yl, xh, yh = shapes[0]
+    return layer, (x + xl, y + yl, x + xh, y + yh)
+
+
+def check_settings(level, build, path):
+    """The DEF's die and signal pins against the plan of the settings."""
+    plan, config = settings_plan(level, build)
+    design, units, die, pins = read_def(path)
+    if design != level:
+        return [f"{path} holds {design}, not {level}"], plan, config, units
+    failures = []
+    planned = tuple(round(value * units) for value in plan["die"])
+    if die != planned:
+        failures.append(f"die is {box_size(die, units)}, the settings give {box_size(planned, units)}")
+    edges = {"west": (0, 1), "south": (1, 0), "east": (2, 1), "north": (3, 0)}
+    for pin in plan["pins"]:
+        if pin["name"] not in pins:
+            failures.append(f"pin {pin['name']} is missing")
+            continue
+        layer, box = pin_box(pins[pin["name"]])
+        if box is None:
+            failures.append(f"pin {pin['name']} has other than one placed shape")
+            continue
+        side, along = edges[pin["edge"]]
+        centre = (box[along] + box[along + 2]) / 2
+        wanted = round((pin["y"] if along else pin["x"]) * units)
+        if layer != pin["layer"] or box[side] != die[side] or abs(centre - wanted) > 1:
+            failures.append(f"pin {pin['name']} is {describe(next(iter(pins[pin['name']])), units)}, the "
+                            f"settings place it on {pin['layer']} on the {pin['edge']} edge at "
+                            f"{microns(wanted, units)} um")
+    supplies = {config.get("supply_net"), config.get("ground_net")}
+    added = sorted((name for name in pins if name not in {pin["name"] for pin in plan["pins"]}
+                    and name not in supplies), key=natural)
+    failures += [f"pin {name} is added" for name in added]
+    return failures, plan, config, units
+
+
+def report_settings(level, build, table, path):
+    print(f"check_frozen_outline: {level} is not frozen, since {table} does not exist. Its final DEF is "
+          "held to the outline and pins that its flow settings give.")
+    failures, plan, config, units = check_settings(level, build, path)
+    for failure in failures:
+        print(f"FAIL {level}: {failure}")
+    width, height = plan["die"][2] - plan["die"][0], plan["die"][3] - plan["die"][1]
+    if config.get("band_height") not in (None, []):
+        basis = f"the band height of {config['band_height']} um set in its settings"
+    elif "slice_master" in config:
+        basis = f"its slice's plan and its synthesized area of {plan['synthesized_cell_area']:.0f} um2"
+    else:
+        basis = (f"a band height of {plan['band_height']:.2f} um from its synthesized area of "
+                 f"{plan['synthesized_cell_area']:.0f} um2, since its settings fix none")
+    print(f"check_frozen_outline: the settings give {level} a die of {width:.2f} x {height:.2f} um "
+          f"({width * height / 1e6:.3f} mm2) with {len(plan['pins'])} signal pins, from {basis}")
+    if failures:
+        places = "1 place" if len(failures) == 1 else f"{len(failures)} places"
+        print(f"check_frozen_outline: {level} differs from its settings in {places}; not frozen")
+        return 1
+    print(f"check_frozen_outline: {level} die and pins as its settings give them; not frozen")
+    return 0
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -286,6 +373,9 @@ def main():
     parser.add_argument("def_file", metavar="def", help="final DEF of the level")
     parser.add_argument("--write", action="store_true", help="write the table from the DEF instead of checking")
     parser.add_argument("--source", default="release 1.2", help="what the DEF of --write is, as messages name it")
+    parser.add_argument("--settings", metavar="LEVEL",
+                        help="a level not yet frozen: with no table, hold the DEF to the outline of its settings")
+    parser.add_argument("--build", default="build", help="build folder of the floorplan objects, for --settings")
     args = parser.parse_args()
 
     try:
@@ -294,10 +384,12 @@ def main():
         if args.write:
             write_table(args.table, args.def_file, args.source)
             return 0
+        if args.settings and not Path(args.table).is_file():
+            return report_settings(args.settings, args.build, args.table, args.def_file)
         if not Path(args.table).is_file():
             raise Unreadable(f"{args.table} is missing")
         failures, design, die, units, source, count = check(args.table, args.def_file)
-    except (Unreadable, ValueError, IndexError) as error:
+    except (Unreadable, ValueError, IndexError, KeyError) as error:
         print(f"FAIL check_frozen_outline: {error}")
         return 1
 

@@ -5,6 +5,7 @@
 
 set flow_dir [file join [file dirname [info script]] .. flow]
 source $flow_dir/settings/common.tcl
+source [file join [file dirname [info script]] levels.tcl]
 
 set level    $::env(LEVEL)
 set part     $::env(PART)
@@ -47,9 +48,9 @@ read_lef $sram_lef
 foreach liberty [set ${corner}_liberty] {
   read_liberty $liberty
 }
-if {$level eq "dtsp_top"} {
-  read_back "slice LEF" [list read_lef $::env(SLICE_VIEW_DIR)/dtsp_slice.lef]
-  read_back "slice Liberty" [list read_liberty $::env(SLICE_VIEW_DIR)/dtsp_slice_$corner.lib]
+if {$level eq $top_module} {
+  read_back "slice LEF" [list read_lef $::env(SLICE_VIEW_DIR)/$slice_module.lef]
+  read_back "slice Liberty" [list read_liberty $::env(SLICE_VIEW_DIR)/${slice_module}_$corner.lib]
 }
 
 # ----------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 
 set flow_dir [file join [file dirname [info script]] .. flow]
 source $flow_dir/settings/common.tcl
+source [file join [file dirname [info script]] levels.tcl]
 
 set slices {u_slice_0 u_slice_1 u_slice_2 u_slice_3}
 
@@ -20,7 +21,7 @@ foreach corner $corners {
 }
 read_verilog $::env(SLICE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-link_design dtsp_top
+link_design $top_module
 
 # ----------------------------------------------------------------------------
 # Parasitics

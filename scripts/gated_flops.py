@@ -10,6 +10,7 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+import levels
 import netlist
 
 REGIONAL = ("u_region_gate", "u_solve_gate")
@@ -37,18 +38,23 @@ def main():
     parser.add_argument("--top", required=True, help="netlist of dtsp_top")
     parser.add_argument("--slice", required=True, help="netlist of dtsp_slice")
     parser.add_argument("--clock", default="clk_core")
+    levels.add_argument(parser)
     args = parser.parse_args()
 
-    lefs = netlist.platform_lefs()
+    try:
+        names = levels.read(args.levels)
+    except (OSError, ValueError) as error:
+        fail(str(error))
+    lefs = netlist.platform_lefs(names.sram_cell)
     for path in [args.top, args.slice] + lefs:
         if not Path(path).is_file():
             fail(f"missing input {path}")
     try:
-        design = netlist.Design([args.slice, args.top], lefs, "dtsp_top")
+        design = netlist.Design([args.slice, args.top], lefs, names.top)
     except ValueError as error:
         fail(str(error))
-    if "dtsp_slice" not in design.modules:
-        fail(f"netlists hold {sorted(design.modules)}, no dtsp_slice")
+    if names.slice not in design.modules:
+        fail(f"netlists hold {sorted(design.modules)}, no {names.slice}")
 
     # Trace every flop. Copies that the tree makes of a gate's cell count as
     # that gate. A spare flop whose clock is tied off stays out of the share,

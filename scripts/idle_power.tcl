@@ -5,6 +5,7 @@
 
 set flow_dir [file join [file dirname [info script]] .. flow]
 source $flow_dir/settings/common.tcl
+source [file join [file dirname [info script]] levels.tcl]
 
 # ----------------------------------------------------------------------------
 # Netlists and parasitics
@@ -15,7 +16,7 @@ foreach liberty $typ_liberty {
 }
 read_verilog $::env(SLICE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-link_design dtsp_top
+link_design $top_module
 
 if {$::env(TOP_SPEF) ne ""} {
   read_spef $::env(TOP_SPEF)

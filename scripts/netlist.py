@@ -12,10 +12,10 @@ INSTANCE = re.compile(r"^(\\\S+|[\w$]+)\s+(#\s*\(.*?\)\s*)?(\\\S+|[\w$]+)\s*\((.
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
 
 
-def platform_lefs():
+def platform_lefs(sram_cell="RM_IHPSG13_1P_2048x64_c2_bm_bist"):
     """The flow platform's cell and SRAM LEFs, which sign-off also reads."""
     folder = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/lef"
-    return [folder / "sg13g2_stdcell.lef", folder / "RM_IHPSG13_1P_2048x64_c2_bm_bist.lef"]
+    return [folder / "sg13g2_stdcell.lef", folder / f"{sram_cell}.lef"]
 
 
 def plain(name):

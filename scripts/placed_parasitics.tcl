@@ -8,6 +8,7 @@
 
 set flow_dir [file join [file dirname [info script]] .. flow]
 source $flow_dir/settings/common.tcl
+source [file join [file dirname [info script]] levels.tcl]
 
 set level $::env(LEVEL)
 set out   $::env(OUT_DIR)
@@ -22,8 +23,8 @@ foreach corner $corners {
   foreach liberty [set ${corner}_liberty] {
     read_liberty -corner $corner $liberty
   }
-  if {$level eq "dtsp_top"} {
-    read_liberty -corner $corner $::env(SLICE_ABSTRACT)/dtsp_slice_$corner.lib
+  if {$level eq $top_module} {
+    read_liberty -corner $corner $::env(SLICE_ABSTRACT)/${slice_module}_$corner.lib
   }
 }
 read_db $::env(DATABASE)

@@ -5,15 +5,15 @@
 # ============================================================================
 
 import argparse
-import os
 import re
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
 import check_floorplan  # noqa: E402
+import floorplan  # noqa: E402
+import levels  # noqa: E402
 import netlist  # noqa: E402
-import settings  # noqa: E402
 
 EXCLUDED_CLASSES = {"SPACER", "ANTENNACELL", "WELLTAP", "ENDCAP"}
 
@@ -44,14 +44,18 @@ def union_area(boxes):
 def main():
     parser = argparse.ArgumentParser(description="Slice utilization against the specification's target")
     parser.add_argument("def_file", help="placed or final DEF of dtsp_slice")
+    levels.add_argument(parser)
     args = parser.parse_args()
 
-    lef_dir = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/lef"
-    lefs = [lef_dir / "sg13g2_stdcell.lef", lef_dir / "RM_IHPSG13_1P_2048x64_c2_bm_bist.lef"]
+    try:
+        names = levels.read(args.levels)
+    except (OSError, ValueError) as error:
+        fail(str(error))
+    lefs = netlist.platform_lefs(names.sram_cell)
     for path in [Path(args.def_file)] + lefs:
         if not path.is_file():
             fail(f"missing input {path}")
-    config = settings.read("dtsp_slice")
+    config = floorplan.level_settings(names.slice)
     sizes = check_floorplan.lef_sizes(lefs)
     classes = netlist.lef_classes(lefs)
     layout = check_floorplan.read_def(args.def_file)

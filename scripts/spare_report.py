@@ -16,7 +16,7 @@ import check_floorplan
 import netlist
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
-import settings  # noqa: E402
+import floorplan  # noqa: E402
 
 SPARE_NAME = re.compile(r"spare_g(\d{2})_\w+$")
 PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|COVER|UNPLACED)(?:\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+))?")
@@ -198,8 +198,7 @@ def main():
         print(f"spare_report: FAIL {level}: {message}")
         sys.exit(1)
 
-    lefs = netlist.platform_lefs()
-    for path in [Path(args.def_file)] + lefs + [Path(name) for name in (args.plan, args.used) if name]:
+    for path in [Path(args.def_file)] + [Path(name) for name in (args.plan, args.used) if name]:
         if not path.is_file():
             stop(f"missing input {path}")
     try:
@@ -207,9 +206,13 @@ def main():
     except ValueError as error:
         stop(str(error))
     try:
-        config = settings.read(level)
+        config = floorplan.level_settings(level)
     except OSError:
         stop(f"no flow settings for {level}")
+    lefs = netlist.platform_lefs(config.get("sram_cell", "RM_IHPSG13_1P_2048x64_c2_bm_bist"))
+    for path in lefs:
+        if not path.is_file():
+            stop(f"missing input {path}")
     for key in ("spare_full", "spare_small", "spare_gates", "spare_tie", "spare_tie_fanout", "clock_port",
                 "channel_max"):
         if key not in config:

@@ -9,6 +9,8 @@ import shlex
 import subprocess
 from pathlib import Path
 
+import levels
+
 CORNERS = ("slow", "fast")
 
 
@@ -21,6 +23,7 @@ def add_arguments(parser):
     parser.add_argument("--slice-sdc", default="",
                         help="functional exceptions of the slice, applied under each slice instance")
     parser.add_argument("--out", required=True, help="folder for the timing tables and logs")
+    levels.add_argument(parser)
 
 
 def missing(args, *more):
@@ -39,7 +42,8 @@ def run(args, script, sdc, name, extra=None, slice_sdc=True):
     log = out / f"{name}.log"
     table.unlink(missing_ok=True)
     environment = dict(os.environ, TOP_NETLIST=args.top, SLICE_NETLIST=args.slice, SDC_FILE=sdc,
-                       SLICE_EXCEPTIONS=args.slice_sdc if slice_sdc else "", TIMING_TABLE=str(table), **(extra or {}))
+                       SLICE_EXCEPTIONS=args.slice_sdc if slice_sdc else "", TIMING_TABLE=str(table),
+                       **levels.read(args.levels).environment(), **(extra or {}))
     for index, corner in enumerate(CORNERS):
         environment[f"TOP_SPEF_{corner}"] = args.top_spef[index]
         environment[f"SLICE_SPEF_{corner}"] = args.slice_spef[index]
