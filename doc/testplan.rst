@@ -412,7 +412,8 @@ The items that remain open are listed below.
 +----------------------------------------+------------------+------------------------------------------------+
 | Bank contents through scan shift       | unreachable      | The first shots of every measurement overwrite |
 |                                        |                  | the banks, so their contents never reach a     |
-|                                        |                  | port.                                          |
+|                                        |                  | port. The slice testbench checks them (section |
+|                                        |                  | 8.2).                                          |
 +----------------------------------------+------------------+------------------------------------------------+
 | Data outputs while their valid is low  | hollow           | No meaning by the Melfort-DTSP Interface.      |
 +----------------------------------------+------------------+------------------------------------------------+
@@ -640,7 +641,11 @@ access time is 12 ns (``+sram_access_ns``), longer than the 10.0 ns period and
 shorter than two periods, because the slow corner's 9.45 ns access with the
 capture flop's setup and the clock spread exceeds one period. The model stops
 the run when the access time does not lie between one and two periods of
-``+period_ns``.
+``+period_ns``. ``tests/cases/read_paths/timed_sram_1024x64.sv`` is the same
+model with the name and 10-bit ports of the derivative's 1024x64 macro, and
+with the same rule for the access time. The 1024x64 reads faster (7.58 ns at
+the slow corner), but the model keeps 12 ns, so that it shows any capture
+before the second edge, which the two-cycle read of both designs requires.
 
 ``make read-timed-mutants`` runs the seven runs of the slice testbench with
 this model on the RTL, and then on each mutant of
@@ -649,7 +654,9 @@ RTL. A mutant counts as killed when a run ends with ``BENCH FAIL``, and as
 surviving when every run passes. Any other ending, or an outcome other than
 the listed one, fails the target. The unchanged RTL of release 2.1 passes all
 seven runs, and the whole target took 65 s. The outcomes are given below,
-together with the same mutated copies run by hand with the kit's model.
+together with the same mutated copies run by hand with the kit's model. The
+list carries release 2.1's numbers and, as 5 and 26, the two survivors of the
+present draw that have no row of release 2.1 (section 11.5).
 
 +----------------+---------+--------------------------------+---------------------+---------------------+
 | Mutant         | Draw    | Change                         | Timed model         | Kit's model         |
@@ -679,6 +686,13 @@ together with the same mutated copies run by hand with the kit's model.
 +----------------+---------+--------------------------------+---------------------+---------------------+
 | 108            | control | ``macro_enable`` of            | survives            | passes              |
 |                |         | ``u_bank_3`` stuck at 1        |                     |                     |
++----------------+---------+--------------------------------+---------------------+---------------------+
+| 5              | all     | address of bank 0 taken from   | survives            | passes              |
+|                |         | the read word at every edge    |                     |                     |
++----------------+---------+--------------------------------+---------------------+---------------------+
+| 26             | all     | ``~scan_en`` stuck at 1 in     | killed, reset run   | killed, reset run   |
+|                |         | ``u_bank_1``'s                 | fails               | fails               |
+|                |         | ``macro_enable``               |                     |                     |
 +----------------+---------+--------------------------------+---------------------+---------------------+
 
 In mutants 12 and 103 and in ``settling_1`` the capture flop of the bank loads
@@ -968,7 +982,8 @@ Every shot of the slice's own code keeps the least region window of section
 pattern. Where ``acq_valid`` is low the other acquisition inputs are random, and
 in every cycle that no enabled edge ends, reset cycles included, bins and
 ``dec_start`` pulses are driven at random, which the slice must not take.
-``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
+``scan_en``, ``test_mode`` and ``scan_in`` are held at 0, except in the scan
+shift of the reset run.
 
 Each run counts what it judged and fails unless the counts reach its purpose
 (Under-Constrained False Proofs, section 4): whole passes, held edges, stall
@@ -1013,7 +1028,9 @@ drives.
 |                | stall at a random point of a pass and in the flush   |              |
 |                | of another. Each is followed by bin 0 of a new       |              |
 |                | measurement in the first cycle after it, and the     |              |
-|                | last pass is whole.                                  |              |
+|                | next pass is whole. Then a measurement, 1,000        |              |
+|                | cycles of scan shift ended by a core reset, and a    |              |
+|                | whole pass of the bins stored before the shift.      |              |
 +----------------+------------------------------------------------------+--------------+
 | reset_sweep    | Code B, the core reset stepped through each of the   | concurrent,  |
 |                | 21 cycles from the last bin of a first shot to 12    | boundary     |
@@ -1026,6 +1043,29 @@ drives.
 |                | cycles of lead, the region off right after the last  |              |
 |                | output and the next measurement 4 cycles later.      |              |
 +----------------+------------------------------------------------------+--------------+
+
+The scan shift of the reset run holds the slice to the rule of the
+Specification, section 14.2, that no bank is read or written while ``scan_en``
+is high. ``scan_en`` and ``test_mode`` rise together, and ``scan_in`` and every
+other input are random in each cycle, with a valid bin in half of them and a
+``dec_start`` in about one of 256. The RTL's flops do not shift, so these
+inputs stand in for the random contents that stitched chains give them, and
+the bank enables rise as they would in a shift. The core reset is asserted
+four cycles before ``scan_en`` and ``test_mode`` fall and is held for 55 more
+cycles, as the top's retention run does, so that no shifted state runs in the
+functional mode. No output is judged during the shift. The stored bins of the
+reference are kept through this reset, and the next pass is compared with
+them, so a bank read in the shift shows in the captured word of bank 0 or 1,
+and a write anywhere. Stitched chains also shift the capture flops of words 0
+and 1. A run in which ``scan_out`` moves during the shift, which happens only
+on a netlist with chains, therefore takes bins 0 to 3 as unknown and leaves the
+first 67 outputs uncompared, with their timing still checked.
+
+Note that section 14.6 of the Specification leaves the stored bins undefined
+after any reset. The pass after the shift therefore checks more than the
+specification promises, namely that a core reset between whole shots keeps the
+banks and the captured words of banks 0 and 1. The design keeps both, because
+the reset clears neither.
 
 8.3 Not covered
 ---------------
@@ -1044,17 +1084,17 @@ the sign-off command's default draw.
 |                        |              | upper bits of the bins and of ``corr_data``  |
 |                        |              | are seen only as sign bits.                  |
 +------------------------+--------------+----------------------------------------------+
-| ``scan_en`` high       | hollow       | The scan flops shift their chains, and the   |
+| State after scan shift | hollow       | The scan flops shift their chains, and the   |
 |                        |              | slice is defined again only from the core    |
-|                        |              | reset that follows. The next first shot then |
-|                        |              | rewrites every bank word. The scan shift has |
-|                        |              | its own script.                              |
+|                        |              | reset that follows. The reset run checks the |
+|                        |              | banks through a shift (section 8.2). The     |
+|                        |              | chains have their own script.                |
 +------------------------+--------------+----------------------------------------------+
 | Bank reads and capture | unreachable  | Equivalent under the rules of the            |
 | loads that no used     |              | Specification, section 14, as argued in      |
-| word sees (release     |              | section 8.5. The checker proves 26, and 108  |
-| 2.1's mutants 14, 15,  |              | with a macro model, in the functional mode   |
-| 26, 97 and 108)        |              | (section 6.4).                               |
+| word sees (release     |              | section 8.5. The checker proves 108 with a   |
+| 2.1's mutants 14, 15,  |              | macro model in the functional mode (section  |
+| 97 and 108)            |              | 6.4).                                        |
 +------------------------+--------------+----------------------------------------------+
 | ``test_mode`` high,    | hollow       | No meaning in the functional mode.           |
 | ``scan_out``           |              |                                              |
@@ -1154,7 +1194,9 @@ and the compares.
 |        |         | every edge                           |                               |
 +--------+---------+--------------------------------------+-------------------------------+
 | 26     | all     | ``~scan_en`` stuck at 1 in           | proved in the functional      |
-|        |         | ``u_bank_1``'s ``macro_enable``      | mode, shift mode argued below |
+|        |         | ``u_bank_1``'s ``macro_enable``      | mode, killed by the reset     |
+|        |         |                                      | run's scan shift (section     |
+|        |         |                                      | 11.5)                         |
 +--------+---------+--------------------------------------+-------------------------------+
 | 94     | control | ``stage_valid == '0`` stuck at 0 in  | killed by ``make              |
 |        |         | the correlator's ``drained``         | gate-idle-clocks``            |
@@ -1273,7 +1315,10 @@ defined again only from the core reset that ends the shift. From there facts 2,
 prime banks 0 and 1 with fresh reads, and banks 2 and 3 are read before their
 first use, so no output can carry a macro output of the shift. A decode after
 the shift and the reset with no shot between would take words 0 and 1 from the
-capture flops, but section 14.6 leaves those bins undefined.
+capture flops, but section 14.6 leaves those bins undefined. The reset run
+now makes exactly this decode (section 8.2), and it kills mutant 26 in both
+designs, while mutant 108 reads only bank 3 in the shift, whose words the
+pass reads again before it uses them.
 
 Mutant 97. A shot with ``acq_init`` now reads like any later shot, at the same
 edges, so its reads keep the schedule above. These reads change only capture
@@ -1629,15 +1674,26 @@ the table.
 |            | word written after it), FILL with the address beyond the      |
 |            | table                                                         |
 +------------+---------------------------------------------------------------+
-| offsets    | Writes of both halves to the address 2,048 above twelve       |
-|            | single words of the case (the ends of both macros among them) |
-|            | refused, then every single word read back and the profile     |
-|            | decoded, so a write that wrapped onto a lower word would show |
-|            | in the read-back and in the host words                        |
+| offsets    | First all 2,048 words written in sequence from OFFSET_ADDR 0, |
+|            | OFFSET_ADDR read as 2,048, and an OFFSET_LO and an OFFSET_HI  |
+|            | write of the fill pattern refused, each setting               |
+|            | OFFSET_REFUSED. Then OFFSET_ADDR 0, the load procedure of the |
+|            | Melfort-DTSP Interface, section 6.3, with the case's fill     |
+|            | pattern, and words 0, 1,023, 1,024 and 2,047 read back after  |
+|            | the FILL. After the single words, writes of both halves to    |
+|            | the address 2,048 above twelve of them (the ends of both      |
+|            | macros among them) refused, then every single word read back  |
+|            | and the profile decoded, so a write that wrapped onto a lower |
+|            | word would show in the read-back and in the host words        |
 +------------+---------------------------------------------------------------+
 
-The wrap of OFFSET_ADDR after word 4,095 cannot be reached in the derivative,
-because only a stored word steps the address.
+The sequential load is the case in which a FILL after a full table, with both
+holding writes refused beyond it, would store the holding pair of word 2,047
+everywhere. The sequence pattern differs from the fill pattern in every word,
+so the four read-backs and every filled bin of the decoded profile show such a
+FILL. The load takes 4,096 ring writes and adds about 3.6 ms of simulated time
+to the run. The wrap of OFFSET_ADDR after word 4,095 cannot be reached in the
+derivative, because only a stored word steps the address.
 
 11.3 Cases
 ----------
@@ -1651,6 +1707,14 @@ that the derivative's cases reach every leading bit of the channel sums
 cases reach. Without it, a stuck condition of the leading-one search at bit 14
 of the Stokes sum passed every run at 8,192 bins.
 
+The period case has TD 1,023 and SHOT_PERIOD 9,452, one cycle below the
+derivative's floor of 1,023 + 8,334 + 64 + 32 = 9,453, so its shots must
+follow one another at the floor and the START must set FLOOR_USED. The period
+run fails at once when its case lies above the floor. It checks every trigger
+spacing on ``laser_trig`` against the floor and FLOOR_USED in STATUS after the
+profile, and it prints the case's period, the floor and the spacing. A
+sequencer without the clamp gives a spacing of 9,452 and fails (section 11.4).
+
 11.4 Results
 ------------
 
@@ -1658,56 +1722,98 @@ The runs of both benches were taken by the sign-off command (checks design,
 bench and coverage) at 11.764 ns on the RTL of the derivative. All twelve runs
 of the top bench pass, as given below. The workload prints ``FIGURE
 profile_cycles 8298`` (limit 8,500), and the runs take 21.5 s of simulation
-together. The worst ring turnaround is the one that each run printed.
+together. The offsets run holds the load of the whole table (section 11.2).
+The worst ring turnaround is the one that each run printed.
 
 +--------------+---------+------------------+-----------+------------------+
 | Run          | Result  | Simulated (us)   | Wall (s)  | Worst turnaround |
 |              |         |                  |           | (clk_ring)       |
 +==============+=========+==================+===========+==================+
-| workload     | PASS    | 953.3            | 0.8       | 8                |
+| workload     | PASS    | 953.3            | 0.6       | 8                |
 +--------------+---------+------------------+-----------+------------------+
 | reflectors   | PASS    | 556.7            | 0.5       | 7                |
 +--------------+---------+------------------+-----------+------------------+
-| offsets      | PASS    | 1,186.4          | 1.0       | 9                |
+| offsets      | PASS    | 4,766.2          | 3.8       | 9                |
 +--------------+---------+------------------+-----------+------------------+
-| limits       | PASS    | 551.8            | 0.4       | 8                |
+| limits       | PASS    | 551.8            | 0.3       | 8                |
 +--------------+---------+------------------+-----------+------------------+
-| first_shot   | PASS    | 819.5            | 0.7       | 8                |
+| first_shot   | PASS    | 819.5            | 0.5       | 8                |
 +--------------+---------+------------------+-----------+------------------+
-| period       | PASS    | 8,887.7          | 6.2       | 8                |
+| period       | PASS    | 8,887.7          | 6.7       | 8                |
 +--------------+---------+------------------+-----------+------------------+
-| stall        | PASS    | 1,042.0          | 0.7       | 8                |
+| stall        | PASS    | 1,042.0          | 1.0       | 8                |
 +--------------+---------+------------------+-----------+------------------+
-| resets       | PASS    | 2,006.8          | 1.9       | 8                |
+| resets       | PASS    | 2,006.8          | 1.5       | 8                |
 +--------------+---------+------------------+-----------+------------------+
-| reset_sweep  | PASS    | 6,010.4          | 5.2       | 8                |
+| reset_sweep  | PASS    | 6,010.4          | 3.9       | 8                |
 +--------------+---------+------------------+-----------+------------------+
-| settings     | PASS    | 1,504.4          | 1.3       | 7                |
+| settings     | PASS    | 1,504.4          | 0.9       | 7                |
 +--------------+---------+------------------+-----------+------------------+
-| ring         | PASS    | 433.1            | 0.4       | 8                |
+| ring         | PASS    | 433.1            | 0.3       | 8                |
 +--------------+---------+------------------+-----------+------------------+
-| retention    | PASS    | 2,535.4          | 2.2       | 8                |
+| retention    | PASS    | 2,535.4          | 1.7       | 8                |
 +--------------+---------+------------------+-----------+------------------+
 
-The seven runs of the slice bench pass in 2.3 s of simulation together. Each
+The period run prints ``SUMMARY period case: TD 1023, SHOT_PERIOD 9452, floor
+9453, 4 triggers at 9453 cycles``. On a copy of the RTL whose sequencer never
+clamps, the same run fails at its second trigger with ``laser_trig 9452 cycles
+after the previous one, expected 9453``.
+
+The seven runs of the slice bench pass in 2.6 s of simulation together. Each
 pass gives its 8,255 outputs, and the stall run counts 5,990 stall cycles
-(16,384 bins: 11,542), above its bar of 4,000.
+(16,384 bins: 11,542), above its bar of 4,000. The reset run takes 183,217
+cycles with its scan shift (16,384 bins: 355,894) and checks 28,118 outputs,
+two passes of them whole, and ``scan_out`` stays quiet in the shift, as the RTL
+ties it low.
 
 The probe bench, built by hand with the define and the kit's 1024x64 model,
 passes all twelve runs and the headroom run. Every bin of every shot of every
 run is written 7 cycles (odd bin) or 8 cycles (even bin) after the ADC port,
 as at 16,384 bins. With the design files of the 100 MHz grade (10.0 ns), every
 run of both benches passes as well, and the workload prints ``FIGURE
-profile_cycles 8299``. The assertion runs of section 10.1 (``make DESIGN=dtsp8k
-read-assertions``) pass all 19 runs in the four-state simulator with no
-assertion failed.
+profile_cycles 8299``.
+
+The two-cycle read checks of section 10 were run at 8,192 bins in the
+four-state simulator, with the derivative's design files, its defines, the
+kit's 1024x64 model and, for the timed runs, the 1024x64 timed model. The
+recipes of ``check-read-assertions-fails``, ``check-read-proof-fails`` and
+``read-timed-mutants`` still name the 16,384-bin levels, the 2048x64 timed
+model and the 16,384-bin proof, so their commands were run with the
+derivative's files in place of those. The results are given below.
+
++--------------------------------+------------------------------------------------------------+
+| Check                          | Result at 8,192 bins                                       |
++================================+============================================================+
+| assertion runs                 | all 19 runs pass at 10.0 ns, exit 0, no assertion failed   |
++--------------------------------+------------------------------------------------------------+
+| bad read schedules             | each fails at its guarded assertion alone, with the        |
+|                                | bench's own checks passing: ``bank_enable_held`` 16,386    |
+|                                | times, ``ring_read_twice`` 302 and ``offset_read_twice``   |
+|                                | 2,048                                                      |
++--------------------------------+------------------------------------------------------------+
+| proof of the bank schedule     | successful proof by k-induction, and on the copy with      |
+|                                | ``bank_enable_held`` the checker's assertion fails at step |
+|                                | 3                                                          |
++--------------------------------+------------------------------------------------------------+
+| timed runs                     | the RTL passes all seven slice runs, and every mutant of   |
+|                                | the list ends as listed, as it does at 16,384 bins         |
++--------------------------------+------------------------------------------------------------+
+
+The counts are one failure for each read, as in section 10.2: 2 + 4 x 4,096
+bank reads, one for each of the 2,048 offset words of the profile, and each ring
+read of an offset word in the offsets run. That run reads 136 more words than at
+16,384 bins, the four macro ends after its FILL and every single word again
+after the writes beyond the table.
 
 11.5 Coverage and mutants
 -------------------------
 
-The sign-off command's coverage and mutant checks gave the results below at
-8,192 bins. The 16,384-bin figures were taken the same way on the same RTL,
-which is also parameterised for the bin count.
+The sign-off command's coverage and mutant checks gave the results below. Both
+designs share one RTL, and the command draws its mutants from the text of the
+RTL, so both sizes and both grades have the same draw. The slice figures were
+taken at both sizes and, at 8,192 bins, at both grades. The top figures of
+16,384 bins are those of the same bench before the offsets change, which does
+not run at that size.
 
 +--------------------------+-------------------------+-------------------------+
 | Check                    | 16,384 bins             | 8,192 bins              |
@@ -1715,39 +1821,92 @@ which is also parameterised for the bin count.
 | top, lines and branches  | 99.1% (815 of 822),     | 99.1% (815 of 822),     |
 |                          | 98.6% (344 of 349)      | 98.6% (344 of 349)      |
 +--------------------------+-------------------------+-------------------------+
-| slice, lines and         | 97.0% (129 of 133),     | 97.0% (129 of 133),     |
-| branches                 | 96.6% (57 of 59)        | 96.6% (57 of 59)        |
+| slice, lines and         | 100% (133 of 133),      | 100% (133 of 133),      |
+| branches                 | 100% (59 of 59)         | 100% (59 of 59)         |
 +--------------------------+-------------------------+-------------------------+
 | top mutants, all and     | not run                 | 27 of 30 (90.0%), 20 of |
 | control                  |                         | 20 (100%)               |
 +--------------------------+-------------------------+-------------------------+
-| slice mutants, all and   | 25 of 30 (83.3%), 15 of | 25 of 30 (83.3%), 15 of |
-| control                  | 20 (75%)                | 20 (75%)                |
+| slice mutants, all and   | 26 of 30 (86.7%), 15 of | 26 of 30 (86.7%), 15 of |
+| control                  | 20 (75%)                | 20 (75%), at both       |
+|                          |                         | grades                  |
 +--------------------------+-------------------------+-------------------------+
 
-The same branches stay uncovered at both sizes: the clear of two correlator
-stages at both levels, and at the top a default item of the register file, an
-else of the ring node and the clamp of SHOT_GROUPS above 8,192.
-The top's survivors at 8,192 bins are those of release 2.1 (section 6.4): the
-group counter's bit 8 (mutant 5), the pass gate of ``u_slice_2`` held open
-(mutant 6) and ``release_first`` of ``u_host_reset`` never reset (mutant 12).
-The groups run, outside the sign-off's runs, passes at 8,192 bins with 1,028
-triggers in 70 s, and on the sed copy of mutant 5 it fails at cycle 8,666,434
-with the 1,029th trigger, as at 16,384 bins.
+The clears of two correlator stages are now reached in the slice, during the
+scan shift of the reset run, where ``test_mode`` opens the pass gate and a
+random ``dec_start`` comes with the gate open. They stay unreached in the top,
+whose shift starts no decode. The top also leaves a default item of the
+register file, an else of the ring node and the clamp of SHOT_GROUPS above
+8,192 unreached. The top's survivors at 8,192 bins are those of release 2.1
+(section 6.4): the group counter's bit 8 (mutant 5), the pass gate of
+``u_slice_2`` held open (mutant 6) and ``release_first`` of ``u_host_reset``
+never reset (mutant 12). The groups run, outside the sign-off's runs, passes
+at 8,192 bins with 1,028 triggers in 70 s, and on the sed copy of mutant 5 it
+fails at cycle 8,666,434 with the 1,029th trigger, as at 16,384 bins.
 
-The slice's main draw misses its bar of 85% at both sizes by one mutant. The
-bin-count parameter changed the text of the accumulator, from which the
-command draws, and the new draw holds mutant 5, which holds the read port of
-bank 0's address register enabled. The register then takes the read word's
-address in every cycle, also in the cycle that sets up a write of bank 0. That
-write is of a word 4a, and the stream is then at word 4a + 1, so the read
-word, two ahead, is 4a + 3 and has the same bank address a. Every access of
-bank 0 therefore sees the address of the original design, and only the address
-pins of the idle bank differ. In banks 1 to 3 the same change would move the
-write to the next address. The other four survivors
-of the main draw and the five of the control draw are the changes of release
-2.1's survivors 12, 14, 15, 26, 94, 97, 99, 103 and 104 (section 8.5) under the
-new numbers 13, 15, 16, 26, 96, 100, 102, 107 and 108.
+The bin-count parameter changed the text of the accumulator, so the slice's
+draw is not release 2.1's. It caught 25 of its 30 main mutants with the
+benches of release 2.1, one below the bar. Mutant 26 holds ``~scan_en`` at 1 in
+the ``macro_enable`` of ``u_bank_1``, so that bank is read in a scan shift. The
+reset run's scan shift (section 8.2) now kills it at both sizes, because the
+pass after the shift takes bins 2 and 3 from a word of bank 1 that the shift
+read (``output 2 is -49582, expected -56272`` at 16,384 bins). The survivors of
+both draws, and why no legal input of the sign-off's bench changes an output
+of them, are listed below. The arguments use the schedule and the facts of
+section 8.5, which hold at both sizes. Only the runs named in the table were
+run, and no proof was run.
+
++--------+---------+------------------------------------+----------------------------------------+
+| Mutant | Draw    | Change (release 2.1's mutant)      | Why it passes the sign-off's bench     |
++========+=========+====================================+========================================+
+| 5      | all     | address register of bank 0 takes   | At the edge that sets up a write of    |
+|        |         | the read word's address at every   | word 4a the stream stands at the even  |
+|        |         | edge (none)                        | bin of word 4a + 1, because no bin 0   |
+|        |         |                                    | and no ``dec_start`` follows an odd    |
+|        |         |                                    | bin of a bank 0 word, and a reset      |
+|        |         |                                    | clears the pending write. The read     |
+|        |         |                                    | word 4a + 3 then has the same address  |
+|        |         |                                    | a, so only the idle bank's address     |
+|        |         |                                    | pins differ. The timed runs pass it.   |
++--------+---------+------------------------------------+----------------------------------------+
+| 13     | all     | ``read_landing`` of bank 1         | Changes outputs, but only where the    |
+|        |         | inverted (12)                      | macro's word comes later than the next |
+|        |         |                                    | edge. The kit's model shows it at the  |
+|        |         |                                    | read edge, so the early load takes the |
+|        |         |                                    | right word. The timed runs kill it.    |
++--------+---------+------------------------------------+----------------------------------------+
+| 15     | all     | ``bank_read_enable`` of            | Equivalent under the rules (section    |
+|        |         | ``u_bank_3`` stuck at 1 (14)       | 8.5).                                  |
++--------+---------+------------------------------------+----------------------------------------+
+| 16     | all     | ``read_settling`` of bank 0 stuck  | Equivalent under the rules (section    |
+|        |         | at 1 (15)                          | 8.5).                                  |
++--------+---------+------------------------------------+----------------------------------------+
+| 96,    | control | ``stage_valid == '0`` and          | The pass gate stays open after a pass, |
+| 108    |         | ``!trace_valid`` stuck at 0 in the | while every correlator register holds  |
+|        |         | correlator's ``drained`` (94,      | zero, so no output changes. ``make     |
+|        |         | 104)                               | gate-idle-clocks`` kills both.         |
++--------+---------+------------------------------------+----------------------------------------+
+| 100    | control | ``read_request`` not held off in a | Equivalent under the rules (section    |
+|        |         | first shot (97)                    | 8.5).                                  |
++--------+---------+------------------------------------+----------------------------------------+
+| 102    | control | ``read_request`` on odd bins too   | Changes outputs only with an access    |
+|        |         | (99)                               | time, like 13. The timed runs kill it, |
+|        |         |                                    | and so does the RTL's assertion, which |
+|        |         |                                    | the sign-off leaves out of its         |
+|        |         |                                    | mutants.                               |
++--------+---------+------------------------------------+----------------------------------------+
+| 107    | control | ``read_settling`` of bank 3        | Changes outputs only with an access    |
+|        |         | inverted (103)                     | time, like 13. The timed runs kill it. |
++--------+---------+------------------------------------+----------------------------------------+
+
+Mutants 5, 15, 16 and 100 therefore change no output under legal inputs, and
+96 and 108 change only the clock power. Mutants 13, 102 and 107 are faults that
+the sign-off's bench cannot see, because its SRAM model has no access time.
+The timed list of section 6.4 holds a row for each of them under release 2.1's
+number and a row for mutants 5 and 26, and ``make read-timed-mutants`` passes
+at both sizes. The sign-off set aside one more mutant without proof, by its
+rule for RAM pins and unused reads (12, ``bank_enable`` of ``u_bank_3`` stuck
+at 1 in ``macro_enable``), and drew another in its place.
 
 11.6 Not covered
 ----------------
@@ -1760,10 +1919,21 @@ The items below are specific to the derivative and judged as in section 6.
 | OFFSET_ADDR wrap after 4,095   | unreachable  | Only a stored word steps the address, and    |
 | through an increment           |              | no word is stored beyond 2,047.              |
 +--------------------------------+--------------+----------------------------------------------+
-| Slice mutant 5                 | unreachable  | Equal to the design at every bank access     |
-|                                |              | under the read schedule (section 11.5). No   |
+| Slice mutants 5, 15, 16 and    | unreachable  | Equal to the design at every bank access     |
+| 100                            |              | under the read schedule (section 11.5). No   |
 |                                |              | compare was run.                             |
 +--------------------------------+--------------+----------------------------------------------+
-| Timed SRAM model at 8,192 bins | real gap     | The timed model of section 6.4 has the       |
-|                                |              | 2048x64 macro's name and ports only.         |
+| Slice mutants 13, 102 and 107  | real gap     | The sign-off's bench has the kit's SRAM      |
+| in the sign-off                |              | model, which has no access time. The timed   |
+|                                |              | runs kill them outside the sign-off.         |
++--------------------------------+--------------+----------------------------------------------+
+| Bins 0 to 3 after scan shift   | hollow       | Stitched chains shift the capture flops of   |
+| on a netlist with chains       |              | words 0 and 1, so these bins are defined     |
+|                                |              | again only by the next first shot. The other |
+|                                |              | bins of that pass are compared.              |
++--------------------------------+--------------+----------------------------------------------+
+| Read-path targets with         | real gap     | Three recipes still take the 16,384-bin      |
+| ``DESIGN=dtsp8k``              |              | levels and files (section 11.4), so they     |
+|                                |              | check the 16,384-bin design when asked for   |
+|                                |              | the derivative.                              |
 +--------------------------------+--------------+----------------------------------------------+

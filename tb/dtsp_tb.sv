@@ -721,6 +721,44 @@ module dtsp_tb;
     end
   endtask
 
+  // Words in sequence over the whole table leave OFFSET_ADDR one beyond its
+  // last word, where both holding writes are refused. The load procedure
+  // must then start from an OFFSET_ADDR inside the table, as firmware does.
+  int sequence_words = 0;
+
+  task automatic load_whole_table(dtsp_case item);
+    logic [31:0] value;
+    write_reg(ADDR_OFFSET_ADDR, 0);
+    for (int word = 0; word < OFFSET_WORDS; word++) begin
+      write_reg(ADDR_OFFSET_LO, {4'hA, 12'(word), 4'h5, 12'(~word)});
+      write_reg(ADDR_OFFSET_HI, {4'hC, 12'(~word), 4'h3, 12'(word)});
+      sequence_words++;
+    end
+    read_reg(ADDR_OFFSET_ADDR, value);
+    if (value != OFFSET_WORDS)
+      fail($sformatf("OFFSET_ADDR reads %0d after %0d words in sequence, expected %0d",
+                     value, OFFSET_WORDS, OFFSET_WORDS));
+
+    write_reg(ADDR_OFFSET_LO, item.fill_lo);
+    check_status(PHASE_IDLE, "after an OFFSET_LO write beyond the loaded table");
+    write_reg(ADDR_STATUS, 32'h1 << STATUS_OFFSET_REFUSED);
+    write_reg(ADDR_OFFSET_HI, item.fill_hi);
+    check_status(PHASE_IDLE, "after an OFFSET_HI write beyond the loaded table");
+    write_reg(ADDR_STATUS, 32'h1 << STATUS_OFFSET_REFUSED);
+    check_reg(ADDR_OFFSET_ADDR);
+    write_reg(ADDR_OFFSET_ADDR, 0);
+  endtask
+
+  // Both ends of both macros after a FILL
+  task automatic check_macro_ends();
+    int ends [4] = '{0, OFFSET_WORDS / 2 - 1, OFFSET_WORDS / 2, OFFSET_WORDS - 1};
+    foreach (ends[k]) begin
+      write_reg(ADDR_OFFSET_ADDR, ends[k]);
+      check_reg(ADDR_OFFSET_LO);
+      check_reg(ADDR_OFFSET_HI);
+    end
+  endtask
+
   // Offsets written while idle, read back, refused while busy, then decoded.
   task automatic run_offsets();
     dtsp_case    item = load_case("offsets");
@@ -734,10 +772,14 @@ module dtsp_tb;
     // Word 0 is written last. Where the table spans all 4,096 addresses, the
     // address wraps to it after word 4095.
     write_settings(item);
+    if (OFFSET_WORDS < OFFSET_SPAN)
+      load_whole_table(item);
     write_reg(ADDR_OFFSET_LO, item.fill_lo);
     write_reg(ADDR_OFFSET_HI, item.fill_hi);
     check_reg(ADDR_OFFSET_ADDR);
     fill_offsets();
+    if (OFFSET_WORDS < OFFSET_SPAN)
+      check_macro_ends();
     first_word = -1;
     foreach (item.offset_word[k]) begin
       if (item.offset_word[k] == 0) begin
@@ -845,6 +887,12 @@ module dtsp_tb;
     bring_up(1000.0, 1000.0, 1000.0);
     if (!item.loaded)
       return;
+
+    // The case must clamp, or a sequencer without the floor would pass it
+    floor_value = period_floor(item.trig_delay, item.length);
+    if (!floor_used(item.shot_period, item.trig_delay, item.length))
+      fail($sformatf("period: the case's SHOT_PERIOD %0d lies above the floor %0d at TD %0d",
+                     item.shot_period, floor_value, item.trig_delay));
     program_case(item, item.shot_groups == 1 ? 0 : item.shot_groups);
     check_reg(ADDR_SHOT_GROUPS);
     start_profile(item);
@@ -852,6 +900,8 @@ module dtsp_tb;
     finish_profile("period");
     if (shots.triggers_checked < 4)
       fail("period: trigger spacing was not measured");
+    $display("SUMMARY period case: TD %0d, SHOT_PERIOD %0d, floor %0d, %0d triggers at %0d cycles",
+             item.trig_delay, item.shot_period, floor_value, shots.triggers_checked, shots.period);
 
     floor_value = period_floor(0, code_length);
     write_reg(ADDR_TRIG_DELAY, 0);
@@ -2160,6 +2210,7 @@ module dtsp_tb;
       "retention":          return 8.0e6;
       "period":             return 1.6e7;
       "floor_used":         return 6.0e6;
+      "offsets":            return (OFFSET_WORDS < OFFSET_SPAN) ? 9.0e6 : 3.0e6;
       "groups":             return 2.2e8;
       default:              return 3.0e6;
     endcase
@@ -2255,8 +2306,13 @@ module dtsp_tb;
     require(shots.idle_cycles_checked > 1000, "the idle laser outputs");
     require(host.idle_checked > 1000, "the idle host port");
     case (test_name)
-      "workload", "reflectors", "offsets", "limits", "first_shot", "headroom":
+      "workload", "reflectors", "limits", "first_shot", "headroom":
         require(host.profiles_done == 1 && host.words_checked == WORDS, "one full profile");
+      "offsets": begin
+        require(host.profiles_done == 1 && host.words_checked == WORDS, "one full profile");
+        if (OFFSET_WORDS < OFFSET_SPAN)
+          require(sequence_words == OFFSET_WORDS, "a load of the whole table in sequence");
+      end
       "period": begin
         require(period_profiles == 1 && period_triggers >= 7, "the trigger spacing");
         require(floor_cases_checked == FLOOR_CASES && host.profiles_cut == 1

@@ -81,6 +81,7 @@ module dtsp_slice_tb;
   bit                     stored_known [BINS];
   int                     trace [BINS];
   longint                 expected [OUTPUTS];
+  bit                     expected_known [OUTPUTS];
   logic [CODE_LENGTH-1:0] code_bits = '0;
   logic [CODE_LENGTH-1:0] code_a_laser;
   logic [CODE_LENGTH-1:0] code_b_laser;
@@ -105,24 +106,32 @@ module dtsp_slice_tb;
     end
   endfunction
 
-  // Read and clear, then correlate directly with the slice's code
-  function automatic void load_decode();
+  // Read and clear, then correlate directly with the slice's code. An
+  // output whose window holds an unknown bin is timed but not compared, and
+  // only where the caller allows unknown bins.
+  function automatic void load_decode(bit allow_unknown = 0);
     int unknown = 0;
+    bit trace_known [BINS];
     for (int b = 0; b < BINS; b++) begin
       if (!stored_known[b])
         unknown++;
-      trace[b]  = stored[b];
-      stored[b] = 0;
+      trace[b]       = stored[b];
+      trace_known[b] = stored_known[b];
+      stored[b]      = 0;
     end
-    if (unknown > 0)
+    if (unknown > 0 && !allow_unknown)
       fail($sformatf("decode of %0d bins that no first shot has written", unknown));
 
     for (int n = 0; n < OUTPUTS; n++) begin
       longint sum = 0;
+      expected_known[n] = 1;
       for (int j = 0; j < CODE_LENGTH; j++) begin
         int bin = n - (CODE_LENGTH - 1) + j;
-        if (bin >= 0 && bin < BINS)
+        if (bin >= 0 && bin < BINS) begin
           sum += code_bits[j] ? longint'(trace[bin]) : -longint'(trace[bin]);
+          if (!trace_known[bin])
+            expected_known[n] = 0;
+        end
       end
       expected[n] = sum;
     end
@@ -144,9 +153,13 @@ module dtsp_slice_tb;
   int     pass_outputs  = 0;
   bit     decoding      = 0;
 
+  // In a scan shift window test_mode opens the gate at every edge, and the
+  // inputs there are no stimulus of the functional mode.
+  bit     shifting      = 0;
+
   always @(posedge clk_core) begin
     cycles++;
-    edge_enabled = rst_core_n && region_en;
+    edge_enabled = rst_core_n && region_en && !shifting;
     if (decoding && !region_en)
       stall_cycles++;
     if (edge_enabled) begin
@@ -174,6 +187,7 @@ module dtsp_slice_tb;
   longint      quiet_clocked   = 0;
   longint      hold_checks     = 0;
   longint      reset_checks    = 0;
+  longint      unjudged        = 0;
 
   function automatic void judge_outputs();
     if (!rst_core_n) begin
@@ -192,7 +206,9 @@ module dtsp_slice_tb;
       else if (due) begin
         int     n     = int'(offset) - CORR_LATENCY;
         longint value = longint'($signed(corr_data));
-        if (value != expected[n])
+        if (!expected_known[n])
+          unjudged++;
+        else if (value != expected[n])
           fail($sformatf("output %0d is %0d, expected %0d", n, value, expected[n]));
         outputs_checked++;
         pass_outputs++;
@@ -250,6 +266,8 @@ module dtsp_slice_tb;
   int   other_shots   = 0;
   int   resets        = 0;
   int   decodes       = 0;
+  int   shift_windows = 0;
+  bit   chains_seen   = 0;
 
   // ===========================================================================
   // Stimulus
@@ -363,6 +381,69 @@ module dtsp_slice_tb;
     resets++;
   endtask
 
+  // The RTL's flops do not shift, so in shift they take random inputs in
+  // place of the chains' random contents. The bank enables then rise as a
+  // shift leaves them, and the banks must stay idle.
+  function automatic void shift_inputs();
+    region_en = 1'($urandom);
+    acq_valid = 1'($urandom);
+    acq_first = ($urandom_range(63) == 0);
+    acq_code  = ($urandom_range(3) == 0) ? !code_sel : code_sel;
+    acq_comp  = 1'($urandom);
+    acq_init  = ($urandom_range(7) == 0);
+    acq_data  = 16'($urandom);
+    dec_start = ($urandom_range(255) == 0);
+    scan_in   = 4'($urandom);
+  endfunction
+
+  // Scan shift ended by a core reset, as at the top. The reset is asserted
+  // before the shift ends, so that no shifted state runs in the functional
+  // mode, and held for its length after the return to it. The stored bins
+  // are kept, since no bank may be read or written in shift. Stitched chains
+  // move scan_out and shift the capture flops of words 0 and 1 as well, so
+  // their bins are then left unknown.
+  task automatic scan_shift(int count);
+    shifting  = 1;
+    judging   = 0;
+    scan_en   = 1'b1;
+    test_mode = 1'b1;
+    repeat (count) begin
+      shift_inputs();
+      tick();
+      if (scan_out !== 4'b0000)
+        chains_seen = 1;
+    end
+
+    rst_core_n = 1'b0;
+    hold_high  = 0;
+    decoding   = 0;
+    repeat (4) begin
+      shift_inputs();
+      region_en = 1'b1;
+      tick();
+    end
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    scan_in   = '0;
+    region_en = 1'b1;
+    idle_inputs(1'b0);
+    shifting  = 0;
+    judging   = 1;
+    repeat (RESET_CYCLES) begin
+      tick();
+      idle_inputs(1'b0);
+    end
+    rst_core_n = 1'b1;
+    resets++;
+    shift_windows++;
+
+    if (chains_seen) begin
+      note("scan_out moved in shift, so bins 0 to 3 are left unknown");
+      for (int b = 0; b < 4; b++)
+        stored_known[b] = 0;
+    end
+  endtask
+
   // One shot of BINS bins after gap cycles without a bin. A cut_bin of 0 or
   // more asserts the core reset in place of that bin.
   task automatic shot(bit code, bit complement, bit first, int gap, int cut_bin = -1);
@@ -420,12 +501,13 @@ module dtsp_slice_tb;
   // enabled edges. A cut_edge of 0 or more asserts the core reset after that
   // many enabled edges, in a stall of three cycles. A cut_cycle of 0 or more
   // asserts it in that cycle, counted from the first cycle of the gap.
-  task automatic decode(int gap, int tail, int cut_edge = -1, int cut_cycle = -1);
+  task automatic decode(int gap, int tail, int cut_edge = -1, int cut_cycle = -1,
+                        bit allow_unknown = 0);
     longint offset;
     int     elapsed = 0;
     longint limit   = 40 * (CORR_LATENCY + OUTPUTS + tail) + long_stall;
 
-    load_decode();
+    load_decode(allow_unknown);
     for (int c = 0; c < gap; c++) begin
       if (c == cut_cycle) begin
         note($sformatf("core reset %0d cycles after the last bin", c));
@@ -595,6 +677,13 @@ module dtsp_slice_tb;
     measurement(1, 0, SHOT_GAP);
     decode(DECODE_GAP, 20);
     idle(100);
+
+    // Scan shift after whole shots, then a pass of the bins stored before it
+    measurement(1, 0, SHOT_GAP);
+    idle(SHOT_TAIL);
+    scan_shift(SHIFT_CYCLES);
+    decode(DECODE_GAP, 20, -1, -1, chains_seen);
+    idle(100);
   endtask
 
   // The reset stepped through every cycle from a shot's last bin to the
@@ -641,6 +730,9 @@ module dtsp_slice_tb;
              zero_checks, quiet_clocked, hold_checks, stall_cycles);
     $display("SUMMARY %0d other-code bins at enabled edges, %0d resets, %0d reset checks",
              foreign_bins, resets, reset_checks);
+    if (shift_windows > 0)
+      $display("SUMMARY %0d scan shift windows, scan_out %s, %0d outputs timed but not compared",
+               shift_windows, chains_seen ? "moved" : "quiet", unjudged);
     $display("SUMMARY %0d errors in %0d cycles, %0.1f us simulated", errors, cycles,
              $realtime / 1000.0);
   endfunction
@@ -682,7 +774,8 @@ module dtsp_slice_tb;
         require(passes_checked == 1 && own_shots == 4 && foreign_bins == 4 * BINS,
                 "code B with every code A bin at an enabled edge");
       "reset":
-        require(passes_checked == 1 && decodes == 1 && resets == 3, "three cuts and one whole pass");
+        require(passes_checked == 2 && decodes == 2 && resets == 4 && shift_windows == 1,
+                "three cuts, a scan shift and two whole passes");
       "reset_sweep":
         require(passes_checked == 1 && resets == DECODE_GAP + 13 && outputs_checked > OUTPUTS,
                 "every step and one whole pass");

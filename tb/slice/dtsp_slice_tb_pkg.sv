@@ -46,6 +46,9 @@ package dtsp_slice_tb_pkg;
   // 640 ns of core reset at the nominal period
   localparam int RESET_CYCLES = 55;
 
+  // Longer than each of the slice's four chains of 800 flops
+  localparam int SHIFT_CYCLES = 1000;
+
   // Laser bits of the codes, bit 0 first
   localparam string CODE_A_BITS =
     "1110110111100010111011010001110111101101111000100001001011100010";
