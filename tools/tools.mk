@@ -73,9 +73,9 @@ run_layout_check = $(LAYPNR) -threads $(CHECK_THREADS) -no_splash -log $(2) -exi
 
 # The RTL written as synthesis writes its reference, less the named output
 # ports, which a placed netlist drives from its scan chains.
-# $(call write_reference,TOP,OUT_DIR,RTL,LIBERTY,REMOVED_PORTS)
+# $(call write_reference,TOP,OUT_DIR,RTL,LIBERTY,REMOVED_PORTS[,DEFINES])
 write_reference = $(GATESYN) ref --top $(1) $(foreach file,$(4),--lib $(file)) \
-                    $(foreach port,$(5),--remove-port $(port)) \
+                    $(foreach port,$(5),--remove-port $(port)) $(foreach define,$(6),-D $(define) )\
                     --findings $(2)/reference.findings -o $(2)/reference.v $(3) > $(2)/reference.log 2>&1
 
 # Job paths are relative to the level folder, and the reference, netlist
