@@ -751,7 +751,7 @@ CI_STAGE        := 3_scan
 CI_STAGES       := 1_floorplan 1_scan 2_pdn 2_spares 3_global_place 3_scan
 CI_CHECK        := $(SLICE)/reports/$(CI_STAGE).check.rpt
 CI_CHECK_LOG    := $(SLICE)/logs/$(CI_STAGE)_check.log
-CI_NETLIST      := $(SLICE)/equivalence/dtsp_slice.no_scan_out.v
+CI_NETLIST      := $(SLICE)/equivalence/$(SLICE_LEVEL).no_scan_out.v
 CI_REFERENCE    := $(SLICE)/equivalence/reference.v
 CI_CLOCKS       := clk_core
 CI_CONSTANTS    := scan_en=0 test_mode=0
@@ -762,7 +762,7 @@ BAD_NETLIST     := tests/cases/equivalence_bad/nand_to_nor.sed
 .PHONY: ci-slice-flow ci-slice-equivalence check-stage-fails check-equivalence-fails
 
 ci-slice-flow: $(SLICE)/$(CI_STAGE).odb
-	$(call LAYOUT_ENV,dtsp_slice,$(SLICE_SDC)) STAGE=$(CI_STAGE) REPORT=$(CI_CHECK) \
+	$(call LAYOUT_ENV,$(SLICE_LEVEL),$(SLICE_SDC)) STAGE=$(CI_STAGE) REPORT=$(CI_CHECK) \
 	  $(call run_layout_check,scripts/check_placed.tcl,$(CI_CHECK_LOG))
 	@grep -h '^check_placed' $(CI_CHECK_LOG)
 	python3 scripts/check_stage.py $(SLICE) --stages $(CI_STAGES) --setup-report $(CI_CHECK) \
@@ -770,17 +770,17 @@ ci-slice-flow: $(SLICE)/$(CI_STAGE).odb
 
 # Both netlists leave out fill and tap cells, and the second one the scan
 # outputs too.
-$(CI_NETLIST): $(SLICE)/$(CI_STAGE).odb scripts/write_placed_netlist.tcl flow/settings/dtsp_slice.tcl
+$(CI_NETLIST): $(SLICE)/$(CI_STAGE).odb scripts/write_placed_netlist.tcl $(call settings_files,$(SLICE_LEVEL))
 	@mkdir -p $(@D)
-	$(call LAYOUT_ENV,dtsp_slice,$(SLICE_SDC)) STAGE=$(CI_STAGE) OUT_DIR=$(@D) \
+	$(call LAYOUT_ENV,$(SLICE_LEVEL),$(SLICE_SDC)) STAGE=$(CI_STAGE) OUT_DIR=$(@D) \
 	  $(call run_layout_check,scripts/write_placed_netlist.tcl,$(SLICE)/logs/$(CI_STAGE)_netlist.log)
 
 $(CI_REFERENCE): $(RTL_FILES) tools/tools.mk
 	@mkdir -p $(@D)
-	$(call write_reference,dtsp_slice,$(@D),$(RTL_FILES),$(SLOW_LIBERTY),$(CI_SCAN_OUTPUTS))
+	$(call write_reference,$(SLICE_LEVEL),$(@D),$(RTL_FILES),$(SLOW_LIBERTY),$(CI_SCAN_OUTPUTS),$(SYNTH_DEFINES))
 
-ci-slice-equivalence: $(CI_NETLIST) $(CI_REFERENCE) $(SLICE)/synth/dtsp_slice.v
-	$(call write_equivalence_job,$(SLICE),equivalence,equivalence,equivalence/$(notdir $(CI_NETLIST)),dtsp_slice,$(SLOW_LIBERTY),$(CI_CLOCKS),$(CI_CONSTANTS))
+ci-slice-equivalence: $(CI_NETLIST) $(CI_REFERENCE) $(SLICE)/synth/$(SLICE_LEVEL).v
+	$(call write_equivalence_job,$(SLICE),equivalence,equivalence,equivalence/$(notdir $(CI_NETLIST)),$(SLICE_LEVEL),$(SLOW_LIBERTY),$(CI_CLOCKS),$(CI_CONSTANTS))
 	$(call run_equivalence_job,$(SLICE),equivalence)
 
 # The bad constraints name a port that the slice lacks and take the output
@@ -1094,9 +1094,9 @@ read-assertions:
 # and the third reads each offset word on two bins in a row. The macro
 # model's output changes only on a read, so the data stay right.
 check-read-assertions-fails:
-	$(call read_bad_case,bank_enable_held,bank_enable_held.sed,dtsp_accumulator.sv,dtsp_slice,workload,dtsp_accumulator.sv,|=> !bank_enable[k])
-	$(call read_bad_case,ring_read_twice,ring_read_twice.sed,dtsp_cal_store.sv,dtsp_top,offsets,dtsp_cal_store.sv,|=> !macro_enable[macro])
-	$(call read_bad_case,offset_read_twice,offset_read_twice.sed,dtsp_solve.sv,dtsp_top,workload,dtsp_cal_store.sv,|=> !macro_enable[macro])
+	$(call read_bad_case,bank_enable_held,bank_enable_held.sed,dtsp_accumulator.sv,$(SLICE_LEVEL),workload,dtsp_accumulator.sv,|=> !bank_enable[k])
+	$(call read_bad_case,ring_read_twice,ring_read_twice.sed,dtsp_cal_store.sv,$(TOP_LEVEL),offsets,dtsp_cal_store.sv,|=> !macro_enable[macro])
+	$(call read_bad_case,offset_read_twice,offset_read_twice.sed,dtsp_solve.sv,$(TOP_LEVEL),workload,dtsp_cal_store.sv,|=> !macro_enable[macro])
 
 # The proof's file names the copy's path, so READ_PROOF stays where it is.
 # Only a finished proof passes. A failed or undecided one fails the target.
@@ -1122,7 +1122,8 @@ check-read-proof-fails:
 	  > $(READ_PROOF_BAD)/dtsp_accumulator.sv
 	@if sed -f formal/strip_assertions.sed $(RTL_DIR)/dtsp_accumulator.sv | cmp -s - $(READ_PROOF_BAD)/dtsp_accumulator.sv; then \
 	  echo "check-read-proof-fails: bank_enable_held.sed changed nothing"; exit 1; fi
-	sed 's|$(READ_PROOF)/|$(READ_PROOF_BAD)/|' formal/read_schedule.sby > $(READ_PROOF_BAD)/read_schedule.sby
+	sed 's|build/read_paths/proof/|$(READ_PROOF_BAD)/|' $(if $(DERIVATIVE),formal/read_schedule_$(DESIGN).sby,formal/read_schedule.sby) \
+	  > $(READ_PROOF_BAD)/read_schedule.sby
 	@status=0; \
 	sby -f $(READ_PROOF_BAD)/read_schedule.sby -d $(READ_PROOF_BAD)/run > $(READ_PROOF_BAD)/sby.log 2>&1 || status=$$?; \
 	grep -h 'summary: *failed assertion\|DONE' $(READ_PROOF_BAD)/sby.log || tail -5 $(READ_PROOF_BAD)/sby.log; \
@@ -1140,16 +1141,17 @@ check-read-proof-fails:
 # (survives), as the list says.
 READ_TIMED       := $(READ_CHECKS)/timed
 READ_TIMED_LIST  := $(READ_CASES)/timed_mutants.tsv
-READ_TIMED_MODEL := $(READ_CASES)/timed_sram_2048x64.sv
+READ_TIMED_MODEL := $(READ_CASES)/timed_sram_$(if $(DERIVATIVE),1024x64,2048x64).sv
 READ_ACCESS      := 12.0
 
 .PHONY: read-timed-mutants
 
 read-timed-mutants:
 	@rm -rf $(READ_TIMED) && mkdir -p $(READ_TIMED)
-	$(call read_bench_setup,dtsp_slice,$(RTL_DIR),$(READ_TIMED)/rtl)
+	$(call read_bench_setup,$(SLICE_LEVEL),$(RTL_DIR),$(READ_TIMED)/rtl)
 	@sed -i -e '\|/RM_IHPSG13_1P_core_behavioral_bm_bist\.v$$|d' \
-	  -e 's|^.*/RM_IHPSG13_1P_2048x64_c2_bm_bist\.v$$|$(READ_TIMED_MODEL)|' $(READ_TIMED)/rtl/files.f
+	  -e 's|^.*/$(SRAM_MACRO)\.v$$|$(READ_TIMED_MODEL)|' \
+	  $(if $(DERIVATIVE),-e '\|/RM_IHPSG13_1P_2048x64_c2_bm_bist\.v$$|d' )$(READ_TIMED)/rtl/files.f
 	@grep -qxF '$(READ_TIMED_MODEL)' $(READ_TIMED)/rtl/files.f
 	@sed -i 's/$$/ +sram_access_ns=$(READ_ACCESS)/' $(READ_TIMED)/rtl/runs.txt
 	@if ! ( $(call read_bench_runs,$(READ_TIMED)/rtl) ); then \

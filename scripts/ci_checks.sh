@@ -93,6 +93,11 @@ check stage_check_fails    make check-stage-fails
 check equivalence_fails    make check-equivalence-fails
 check floorplan_fails      make check-floorplan-fails
 
+# The same for the 8,192-bin derivative
+check slice8k_flow         make DESIGN=dtsp8k ci-slice-flow
+check slice8k_equivalence  make DESIGN=dtsp8k ci-slice-equivalence
+check floorplan8k          make DESIGN=dtsp8k check-floorplan
+
 # -----------------------------------------------------------------------------
 # Early sign-off of every level
 # -----------------------------------------------------------------------------
@@ -101,6 +106,10 @@ check slice_early          signoff_level dtsp_slice --early build/dtsp_slice/3_s
 check top_early            signoff_level dtsp_top   --early build/dtsp_top/synth/dtsp_top.v --out "$OUT/top_early"
 check slice_early_100mhz   signoff_level dtsp_slice_100mhz --early build/dtsp_slice/3_scan.def --out "$OUT/slice_early_100mhz"
 check top_early_100mhz     signoff_level dtsp_top_100mhz   --early build/dtsp_top/synth/dtsp_top.v --out "$OUT/top_early_100mhz"
+check slice8k_early        signoff_level dtsp8k_slice --early build/dtsp8k_slice/3_scan.def --out "$OUT/slice8k_early"
+check top8k_early          signoff_level dtsp8k_top   --early build/dtsp8k_top/synth/dtsp8k_top.v --out "$OUT/top8k_early"
+check slice8k_early_100mhz signoff_level dtsp8k_slice_100mhz --early build/dtsp8k_slice/3_scan.def --out "$OUT/slice8k_early_100mhz"
+check top8k_early_100mhz   signoff_level dtsp8k_top_100mhz   --early build/dtsp8k_top/synth/dtsp8k_top.v --out "$OUT/top8k_early_100mhz"
 
 # -----------------------------------------------------------------------------
 # Own checks on bad inputs
