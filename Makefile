@@ -259,6 +259,8 @@ doc-images: $(SLICE)/final/$(SLICE_LEVEL).gds $(TOP)/final/$(TOP_LEVEL).gds
 	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_top.log 2>&1
 	$(picture_env) DEF=$(TOP)/final/$(TOP_LEVEL).def PICTURE=$(DOC_IMAGES)/$(TOP_LEVEL)_region.png WIDTH=800 WEST_END=1 \
 	  ROUTES=signal openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_top_region.log 2>&1
+	$(if $(DERIVATIVE),$(picture_env) DEF=$(TOP)/4_detail_place.def PICTURE=$(DOC_IMAGES)/$(TOP_LEVEL)_placed.png WIDTH=1600 \
+	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_top_placed.log 2>&1)
 	$(picture_env) DEF=$(SLICE)/final/$(SLICE_LEVEL).def PICTURE=$(DOC_IMAGES)/$(SLICE_LEVEL).png WIDTH=800 ROUTES=signal \
 	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_slice.log 2>&1
 	$(picture_env) DEF=$(SLICE)/final/$(SLICE_LEVEL).def PICTURE=$(DOC_IMAGES)/$(SLICE_LEVEL)_spares.png WIDTH=800 SPARES=1 \
@@ -271,9 +273,9 @@ doc-images: $(SLICE)/final/$(SLICE_LEVEL).gds $(TOP)/final/$(TOP_LEVEL).gds
 	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_slice_pass_gate.log 2>&1
 	$(picture_env) DEF=$(TOP)/final/$(TOP_LEVEL).def PICTURE=$(DOC_IMAGES)/$(TOP_LEVEL)_region_spares.png WIDTH=800 \
 	  WEST_END=1 SPARES=1 openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_top_spares.log 2>&1
-	$(picture_env) DEF=$(TOP)/final/$(TOP_LEVEL).def PICTURE=$(DOC_IMAGES)/$(TOP_LEVEL)_channel_spares.png WIDTH=400 \
+	$(if $(DERIVATIVE),,$(picture_env) DEF=$(TOP)/final/$(TOP_LEVEL).def PICTURE=$(DOC_IMAGES)/$(TOP_LEVEL)_channel_spares.png WIDTH=400 \
 	  AREA="2560 0 2990 1704.78" SPARES=1 NETS="trunk_tap_7*" \
-	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_top_channel_spares.log 2>&1
+	  openroad -threads 4 -gui -no_splash flow/picture.tcl > $(PICTURES)/doc_top_channel_spares.log 2>&1)
 
 .PHONY: pictures-final
 pictures-final: $(SLICE)/final/$(SLICE_LEVEL).gds $(TOP)/final/$(TOP_LEVEL).gds
