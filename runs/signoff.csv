@@ -1,4 +1,70 @@
 name,figure,value
+dtsp8k_slice,cell_area_um2,300065
+dtsp8k_slice,core_area_um2,565276
+dtsp8k_slice,die_area_um2,1.72117e+06
+dtsp8k_slice,excepted_endpoints,512
+dtsp8k_slice,exceptions,6
+dtsp8k_slice,hold_slack_ns,0.140943
+dtsp8k_slice,multicycles,3
+dtsp8k_slice,period_ns,11.764
+dtsp8k_slice,power_mw,4.25175
+dtsp8k_slice,setup_slack_ns,2.59249
+dtsp8k_slice,synth_cells,6935
+dtsp8k_slice,timed_endpoints,18298
+dtsp8k_slice,wire_length_um,663241
+dtsp8k_slice_100mhz,cell_area_um2,300065
+dtsp8k_slice_100mhz,core_area_um2,565276
+dtsp8k_slice_100mhz,die_area_um2,1.72117e+06
+dtsp8k_slice_100mhz,excepted_endpoints,512
+dtsp8k_slice_100mhz,exceptions,6
+dtsp8k_slice_100mhz,hold_slack_ns,0.140943
+dtsp8k_slice_100mhz,multicycles,3
+dtsp8k_slice_100mhz,period_ns,10
+dtsp8k_slice_100mhz,power_mw,5.00056
+dtsp8k_slice_100mhz,setup_slack_ns,1.44338
+dtsp8k_slice_100mhz,synth_cells,6935
+dtsp8k_slice_100mhz,timed_endpoints,18298
+dtsp8k_slice_100mhz,wire_length_um,663241
+dtsp8k_top,bench_acquire_end_ns,852803
+dtsp8k_top,bench_acquire_start_ns,52770
+dtsp8k_top,bench_decode_end_ns,951730
+dtsp8k_top,bench_idle_end_ns,51010
+dtsp8k_top,bench_idle_start_ns,31010
+dtsp8k_top,bench_profile_cycles,8298
+dtsp8k_top,cell_area_um2,374948
+dtsp8k_top,core_area_um2,8.68497e+06
+dtsp8k_top,die_area_um2,8.74416e+06
+dtsp8k_top,excepted_endpoints,3494
+dtsp8k_top,exceptions,32
+dtsp8k_top,hold_slack_ns,0.127331
+dtsp8k_top,max_delays_ns,61.764
+dtsp8k_top,multicycles,3
+dtsp8k_top,period_ns,11.764
+dtsp8k_top,power_mw,21.8636
+dtsp8k_top,setup_slack_ns,3.10263
+dtsp8k_top,synth_cells,13964
+dtsp8k_top,timed_endpoints,12977
+dtsp8k_top,wire_length_um,1.83266e+06
+dtsp8k_top_100mhz,bench_acquire_end_ns,730843
+dtsp8k_top_100mhz,bench_acquire_start_ns,50890
+dtsp8k_top_100mhz,bench_decode_end_ns,815250
+dtsp8k_top_100mhz,bench_idle_end_ns,49210
+dtsp8k_top_100mhz,bench_idle_start_ns,29210
+dtsp8k_top_100mhz,bench_profile_cycles,8299
+dtsp8k_top_100mhz,cell_area_um2,374948
+dtsp8k_top_100mhz,core_area_um2,8.68497e+06
+dtsp8k_top_100mhz,die_area_um2,8.74416e+06
+dtsp8k_top_100mhz,excepted_endpoints,3494
+dtsp8k_top_100mhz,exceptions,32
+dtsp8k_top_100mhz,hold_slack_ns,0.127331
+dtsp8k_top_100mhz,max_delays_ns,60
+dtsp8k_top_100mhz,multicycles,3
+dtsp8k_top_100mhz,period_ns,10
+dtsp8k_top_100mhz,power_mw,25.5894
+dtsp8k_top_100mhz,setup_slack_ns,1.39163
+dtsp8k_top_100mhz,synth_cells,13964
+dtsp8k_top_100mhz,timed_endpoints,12977
+dtsp8k_top_100mhz,wire_length_um,1.83266e+06
 dtsp_slice,cell_area_um2,297059
 dtsp_slice,core_area_um2,540963
 dtsp_slice,die_area_um2,2.63345e+06
