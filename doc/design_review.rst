@@ -1040,3 +1040,161 @@ pending row that no longer fails and the recorded power of release 2.0). The
 top's sign-off and mutants, ``make gate-wake-late`` and
 ``make gate-idle-clocks`` themselves, the scan shift simulation and the kit's
 extra design rules were not run for the review, and no target was relaxed.
+
+Review of the 8,192-bin derivative
+==================================
+
+The derivative ``dtsp8k`` (Melfort-DTSP Specification, section 18) was
+reviewed against the requirements, the locked limits of its four
+configurations and the plan for it, on the RTL as it was being parameterised.
+Cases were worked through the RTL, the model, the benches, the floorplan
+script run on the derivative's sizes, and the kit's Liberty and LEF of both
+SRAM macros, and two faults were shown in simulation (D1 and D3). The faults
+found are given below, each with its fix or the reason for none and the test
+or run that covers it.
+
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| Id   | Failing case                   | Severity | Fix or reason for none                 | Test or run                    |
++======+================================+==========+========================================+================================+
+| D1   | At 8,192 bins the read-ahead's | high     | Fixed in the RTL (ede091f). The wrap   | bench runs reflectors and      |
+|      | wrap test of the 16,384-bin    |          | test is the last two words of a pass   | first_shot at 8,192 bins, and  |
+|      | accumulator (stream_word[12:1] |          | at any BINS,                           | gate-level runs from random    |
+|      | all ones) never fires, so the  |          | &stream_word[WORD_BITS-1:1].           | starts in the derivative's     |
+|      | first shot of a code issues no |          |                                        | sign-off (run r30)             |
+|      | priming read and the           |          |                                        |                                |
+|      | complement shot takes words 0  |          |                                        |                                |
+|      | and 1 from stale capture       |          |                                        |                                |
+|      | flops. In simulation, equal A  |          |                                        |                                |
+|      | and A' shots left -100 to -103 |          |                                        |                                |
+|      | in bins 0 to 3 instead of 0.   |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| D2   | The sequencer ends decode on   | high     | Fixed in the RTL (ede091f). The        | bench runs workload (profile   |
+|      | the last host word, which the  |          | accumulator, the solve unit and the    | of 8,298 cycles, bar 8,500)    |
+|      | solve unit marks at bin        |          | sequencer take one BINS from the level | and settings (two profiles     |
+|      | 16,383. With 8,192 bins no     |          | module, for the last bin, the          | back to back) at 8,192 bins    |
+|      | word carries host_last and     |          | exact-bin limit, the bin window and    |                                |
+|      | BUSY never clears. With only   |          | host_last.                             |                                |
+|      | the accumulator sized, a pass  |          |                                        |                                |
+|      | streams 16,384 bins and the    |          |                                        |                                |
+|      | next START's first shot meets  |          |                                        |                                |
+|      | a running decode.              |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| D3   | With OFFSET_LO and OFFSET_HI   | high     | Rule kept, since a refused access      | bench run offsets at 8,192     |
+|      | refused at OFFSET_ADDR 2,048   |          | changes nothing and no access may      | bins: a sequential load of all |
+|      | and above, a load of all 2,048 |          | reach a lower word. The refusals are   | words, the refused writes at   |
+|      | words in sequence leaves the   |          | answered and OFFSET_REFUSED is set,    | 2,048, then OFFSET_ADDR 0 and  |
+|      | pointer at 2,048. The          |          | and the Melfort-DTSP Interface         | the FILL procedure, read back  |
+|      | interface's load procedure     |          | (section 6.5) tells firmware to write  | and decoded (de6ce22, run r30) |
+|      | then has both fill-pattern     |          | OFFSET_ADDR inside the table before    |                                |
+|      | writes refused and FILL        |          | the load procedure.                    |                                |
+|      | accepted, so every word takes  |          |                                        |                                |
+|      | the pair of word 2,047.        |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| D4   | The offset store of the        | high     | Fixed in the RTL (ede091f). The macro  | bench runs offsets and ring at |
+|      | 16,384-bin design selects its  |          | is word bit 10 with a 10-bit address,  | 8,192 bins (words 0, 1,023,    |
+|      | macro by word bit 11 and       |          | FILL writes 1,024 addresses in both    | 1,024 and 2,047, writes at     |
+|      | drives 11 address bits, so on  |          | macros, and accesses beyond the table  | 2,048 and 4,095, FILL of 1,024 |
+|      | 1024x64 macros bins 4,096 to   |          | are refused.                           | cycles)                        |
+|      | 8,191 take the offsets of bins |          |                                        |                                |
+|      | 0 to 4,095, and OFFSET_ADDR    |          |                                        |                                |
+|      | 2,048 would write word 0. FILL |          |                                        |                                |
+|      | would take 2,048 cycles.       |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| D5   | The macro wrapper is chosen by | medium   | Fixed in the RTL (ede091f). An         | the derivative's slice bench   |
+|      | the define DTSP_SRAM_1024X64   |          | assertion in the accumulator and in    | built without the define fails |
+|      | and the sizes by BINS. Built   |          | the offset store holds the macro's     | all seven runs on that         |
+|      | without the define,            |          | word count to BINS.                    | assertion (run r30)            |
+|      | dtsp8k_slice takes the 2048x64 |          |                                        |                                |
+|      | macro on a 10-bit address, and |          |                                        |                                |
+|      | the bench passes with only a   |          |                                        |                                |
+|      | width warning.                 |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| D6   | The read-schedule proof reads  | medium   | Fixed. A second proof runs at BINS     | make DESIGN=dtsp8k read-proof, |
+|      | the accumulator at its default |          | 8,192 with the define                  | read-assertions (19 runs),     |
+|      | size, and the read checks list |          | (formal/read_schedule_dtsp8k.sby), and | read-timed-mutants and their   |
+|      | only the 2048x64 models, so    |          | make read-assertions lists the 1024x64 | bad cases in run r30           |
+|      | nothing proves the two-cycle   |          | model for the derivative. The timed    |                                |
+|      | read at 8,192 bins.            |          | read checks take a 1024x64 timed model |                                |
+|      |                                |          | for the derivative (de6ce22).          |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| D7   | The bench's probe binds only   | medium   | Fixed in the bench (dd02cb5). The      | probe bench at 8,192 bins:     |
+|      | into the 2048x64 macro, so at  |          | probe binds into the 1024x64 with its  | every bin written 7 (odd) or 8 |
+|      | 8,192 bins the ADC port to     |          | 10-bit address, and the peaks lie      | (even) cycles after the ADC    |
+|      | bank write bound goes          |          | within the profile.                    | port, limit 10                 |
+|      | unmeasured without a word, and |          |                                        |                                |
+|      | the headroom peaks lie beyond  |          |                                        |                                |
+|      | bin 8,191.                     |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| D8   | The period case sets           | low      | No change of the case was needed. The  | bench run period at 8,192      |
+|      | SHOT_PERIOD 17,785, above the  |          | derivative's own period case           | bins: trigger spacing 9,453    |
+|      | derivative's floor of 9,453 at |          | (tests/cases/dtsp8k) sets SHOT_PERIOD  | cycles on laser_trig and       |
+|      | TD 1,023, so the period run at |          | 9,452 at TD 1,023, one below its floor | FLOOR_USED set                 |
+|      | 8,192 bins passes a sequencer  |          | of 9,453, and the run now fails where  |                                |
+|      | with no clamp.                 |          | a case lies above the floor (de6ce22). |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| D9   | The bench's bounds are tied to | medium   | Fixed in the bench (dd02cb5). Bounds,  | bench runs workload, offsets   |
+|      | 16,384 bins: a correct profile |          | word counts, FILL time and the least   | and the slice bench at 8,192   |
+|      | of 8,299 cycles fails the      |          | gap follow the bench define DTSP8K.    | bins                           |
+|      | lower bound, a correct FILL of |          |                                        |                                |
+|      | 1,024 cycles fails, and the    |          |                                        |                                |
+|      | slice bench never drives the   |          |                                        |                                |
+|      | derivative's least gap of 238  |          |                                        |                                |
+|      | cycles.                        |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| D10  | The requirements ask for a     | medium   | Accepted, as the plan for the          | make DESIGN=dtsp8k             |
+|      | 4.5:1 strip. The derivative's  |          | derivative and its locked limits       | check-floorplan (aspect        |
+|      | strip cannot be 4.5:1 with     |          | state. The strip keeps the slices in a | reported, not held) and        |
+|      | four slices of two 784 um      |          | row with bands of nine rows, 7,685.28  | frozen-outline; top placement  |
+|      | banks side by side, and the    |          | x 1,137.78 um (6.755:1, 8.744 mm2, not | without overflow in run r30    |
+|      | stock floorplan would have     |          | the 8.4 mm2 estimated), and the        |                                |
+|      | given 7,685.28 x 1,704.78 um   |          | specification (section 18.4) gives it  |                                |
+|      | with empty bands of 283.5 um   |          | as the derivative's outline.           |                                |
+|      | and no saving in area.         |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| D11  | The plan checks the 1024x64's  | low      | Fixed in the specification (section    | bank report at the fast corner |
+|      | shorter access for hold at the |          | 18.3) and the settings. The            | (+0.143 ns at the SRAM inputs) |
+|      | fast corner, where the read    |          | derivative's settings name the 1024x64 | and flat hold (+0.117 ns) in   |
+|      | capture keeps about 2.3 ns.    |          | cell, so the delay cells are placed as | run r30                        |
+|      | The hold-critical SRAM paths   |          | in the 16,384-bin design, and the SRAM |                                |
+|      | are the inputs, whose delay    |          | inputs are the fast-corner hold check. |                                |
+|      | cells the flow picks by the    |          |                                        |                                |
+|      | macro's cell name.             |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| D12  | The interface and the          | low      | Fixed in the documents. The            | model self-tests at 8,192      |
+|      | specification give only the    |          | Melfort-DTSP Interface (section 6.5)   | bins; limits and reflectors    |
+|      | 16,384-bin figures: host       |          | and the specification (section 18)     | runs                           |
+|      | words, exact bins, CONFIG,     |          | give the derivative's values and the   |                                |
+|      | OFFSET_ADDR, FILL, the floor,  |          | firmware rule for SHOT_PERIOD at 100   |                                |
+|      | the least gap and the profile  |          | MHz.                                   |                                |
+|      | limit. At 100 MHz the floor's  |          |                                        |                                |
+|      | 8,334 bins keep only 8.3 km of |          |                                        |                                |
+|      | the product's 10 km clear.     |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| D13  | The plan keeps every power     | low      | Fixed in the specification (section    | make DESIGN=dtsp8k idle-power  |
+|      | target of release 2.1, but the |          | 18.5). The idle share of 15% is the    | and power-breakdown at both    |
+|      | locked limits of the           |          | bar, and the power at both grades is   | grades in run r30              |
+|      | derivative hold no power goal, |          | reported beside release 2.1's goals.   |                                |
+|      | and its one-cycle read figure  |          | The one-cycle read figure is 1.6 ns    |                                |
+|      | of 1.9 ns is about 1.6 ns.     |          | (section 18.3).                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| D14  | The spare report read its      | low      | Fixed in the scripts (558d740). The    | make DESIGN=dtsp8k             |
+|      | settings without the shared    |          | report reads settings through the      | spare-report: farthest cell    |
+|      | level of a derivative's        |          | floorplan's reader, which follows the  | 133.8 um at the slice and      |
+|      | settings file and stopped with |          | shared level.                          | 145.8 um at the top (reach 150 |
+|      | no clock_port.                 |          |                                        | um)                            |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+
+
+The review recomputed the following and found them within budget. The
+1024x64 gives read data 7.17 to 7.58 ns after its clock at the slow corner,
+against 8.88 to 9.29 ns, and its input setup and hold tables and pin
+capacitances equal the 2048x64's, so the delay cells at the SRAM inputs keep
+their size. A read costs 25% less energy and a write 28.6% less, and the
+leakage halves. The idle share does not depend on the macros, since the
+idle-power script leaves them out of both windows. The slice's outline at 52%
+is 1,608.96 x 1,069.74 um, its 43 outputs need 110.9 um of the 178.4 um half
+band at the pin pitch, and the Metal5 corridor of 189 um fits in the band. The
+strap pitch, the channels, the far enable, the trunk and the spare grid keep
+their figures, since the strip is as long as the 16,384-bin strip. The profile
+takes about 8,299 cycles against 8,500, and a bin reaches its bank 7 or 8
+cycles after the ADC port. The measured figures are in run r30.

@@ -677,6 +677,65 @@ not whether the fiber is clear. The profile covers 16,384 bins, 19.7 km at
 85 MHz and 16.4 km at 100 MHz.
 
 
+6.5 The 8,192-bin design
+------------------------
+
+``dtsp8k_top`` is the block with 8,192 bins, for fiber up to 10 km. Its ports,
+pin order, clocks, resets, ring protocol and register map are those of
+``dtsp_top``, and every item not listed below is the same. Firmware tells the
+designs apart by CONFIG bits 31:16, which read the number of bins. The items
+that differ are listed below.
+
++---------------------------+------------------------------+------------------------------+
+| Item                      | ``dtsp_top``                 | ``dtsp8k_top``               |
++===========================+==============================+==============================+
+| CONFIG, L = 64 and 32     | 0x40000440, 0x40000420       | 0x20000440, 0x20000420       |
++---------------------------+------------------------------+------------------------------+
+| bins, fiber at 85 and     | 16,384, 19.7 and 16.4 km     | 8,192, 9.8 and 8.2 km        |
+| 100 MHz                   |                              |                              |
++---------------------------+------------------------------+------------------------------+
+| words of a profile        | 8,192, ``host_last`` with    | 4,096, ``host_last`` with    |
+|                           | word 8,191                   | word 4,095                   |
++---------------------------+------------------------------+------------------------------+
+| exact bins, L = 64        | 0 to 16,320 (invalid from    | 0 to 8,128 (invalid: bits    |
+|                           | bits 31:16 of word 8,160)    | 31:16 of word 4,064, words   |
+|                           |                              | 4,065 to 4,095)              |
++---------------------------+------------------------------+------------------------------+
+| exact bins, L = 32        | 0 to 16,352                  | 0 to 8,160 (invalid: bits    |
+|                           |                              | 31:16 of word 4,080, words   |
+|                           |                              | 4,081 to 4,095)              |
++---------------------------+------------------------------+------------------------------+
+| offset words              | 4,096, OFFSET_ADDR 0 to      | 2,048, OFFSET_ADDR 0 to      |
+|                           | 4,095                        | 2,047                        |
++---------------------------+------------------------------+------------------------------+
+| OFFSET_HI write at the    | OFFSET_ADDR steps from 4,095 | OFFSET_ADDR steps from 2,047 |
+| last word                 | to 0                         | to 2,048, beyond the table   |
++---------------------------+------------------------------+------------------------------+
+| FILL                      | 4,096 words in 2,048 cycles  | 2,048 words in 1,024 cycles  |
++---------------------------+------------------------------+------------------------------+
+| floor of the shot period  | TD + 16,667 + L + 32         | TD + 8,334 + L + 32          |
++---------------------------+------------------------------+------------------------------+
+| profile latency           | 17,000 cycles at most        | 8,500 cycles at most         |
++---------------------------+------------------------------+------------------------------+
+
+OFFSET_ADDR keeps its 12 bits and reads back any value written, but only words
+0 to 2,047 exist. An OFFSET_LO or OFFSET_HI access while OFFSET_ADDR is 2,048
+or above is refused and changes nothing, so a word beyond the table never
+reaches a lower word. A refused write sets OFFSET_REFUSED, and a refused read
+sets no status bit. Both refusals add to those of section 5.4.
+
+A load of all 2,048 words in sequence leaves OFFSET_ADDR at 2,048. FILL takes
+the holding pair whatever OFFSET_ADDR holds, so a fill pattern written there is
+refused and FILL then stores the pair held before. Firmware therefore writes
+OFFSET_ADDR inside the table (0, for example) before step 1 of the load
+procedure of section 6.3, which the 16,384-bin design accepts as well.
+
+The floor's 8,334 bins are the round trip of 10 km at 85 MHz but of 8.3 km at
+100 MHz. At 100 MHz, for a fiber longer than 8.3 km, firmware must write
+SHOT_PERIOD as at least TD + n + L + 32 as in section 6.4. A stall of the host
+stream delays the profile as in ``dtsp_top``, and the margin to the profile
+limit is about 200 cycles (Melfort-DTSP Specification, section 18).
+
 7 Requests that meet
 ====================
 

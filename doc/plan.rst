@@ -15,7 +15,8 @@ sends one 16-bit temperature for each range bin to the host. The block is
 built on IHP SG13G2 as one hard block in a 4.5:1 strip between the analog front
 end (north) and the host subsystem (south). One layout serves two speed grades,
 with the core clock at 85 MHz and bins of 1.2 m, or at 100 MHz and bins of
-1.0 m (section 15).
+1.0 m (section 15). A derivative with 8,192 bins for fiber up to 10 km,
+``dtsp8k``, is built from the same source tree (section 18).
 
 The design has two levels. The slice (``dtsp_slice``) holds the four
 accumulation banks and the correlator of one channel and one code. It is
@@ -2598,3 +2599,194 @@ The changes since release 1.0 are listed below.
 |         | channels, and the band's western groups hold gates (section 12.7, 48   |
 |         | groups).                                                               |
 +---------+------------------------------------------------------------------------+
+
+
+18 The 8,192-bin derivative
+===========================
+
+``dtsp8k`` is the block with 8,192 bins of 1.2 m for fiber up to 10 km, on 18
+single-port ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros (784.48 x 336.46 um).
+Every unit, ``CODE_LENGTH``, the four slices with their codes and channels,
+the three clocks, both grades on one layout, the modes, the port budgets, the
+ring protocol, the register map and the local gates are those of release 2.1,
+and so is every trunk, gate, power, IR, scan and spare target. The levels are
+``dtsp8k_slice`` and ``dtsp8k_top``, modules of their own because a hardened
+block is instantiated without a parameter override. Both designs build from
+one source tree, with the bin count as the sizing parameter ``BINS`` beside
+``CODE_LENGTH`` and ``make DESIGN=dtsp8k`` for the derivative. The
+differences at the ports and in the registers are given in the Melfort-DTSP
+Interface, section 6.5.
+
+18.1 Sizes and mapping
+----------------------
+
+The sizes that follow the bin count are listed below.
+
++--------------------------------------------+--------------------------+--------------------------+
+| Item                                       | 16,384-bin design        | 8,192-bin design         |
++============================================+==========================+==========================+
+| fiber covered at 85 and 100 MHz            | 19.7 and 16.4 km         | 9.8 and 8.2 km           |
++--------------------------------------------+--------------------------+--------------------------+
+| bank words and address (section 4.2)       | 2,048, 11 bits           | 1,024, 10 bits           |
++--------------------------------------------+--------------------------+--------------------------+
+| offset words, bins in ``u_offset_0``       | 4,096, bins 0 to 8,191   | 2,048, bins 0 to 4,095   |
++--------------------------------------------+--------------------------+--------------------------+
+| fiber bins of the period floor (section 7) | 16,667 (20 km)           | 8,334 (10 km)            |
++--------------------------------------------+--------------------------+--------------------------+
+| floor at L = 64, TD = 0 and TD = 1,023     | 16,763 and 17,786 cycles | 8,430 and 9,453 cycles   |
++--------------------------------------------+--------------------------+--------------------------+
+| least gap between shots at the floor       | TD + 379 cycles          | TD + 238 cycles          |
++--------------------------------------------+--------------------------+--------------------------+
+| exact bins                                 | 0 to 16,384 - L          | 0 to 8,192 - L           |
++--------------------------------------------+--------------------------+--------------------------+
+| profile latency (section 5.2), at most     | 17,000 cycles            | 8,500 cycles             |
++--------------------------------------------+--------------------------+--------------------------+
+| CONFIG bits 31:16                          | 0x4000                   | 0x2000                   |
++--------------------------------------------+--------------------------+--------------------------+
+
+Bin b lives in word ``w = b >> 1`` at bank ``w[1:0]`` and address ``w >> 2``,
+as in section 4.2, with bins 8,190 and 8,191 in word 4,095 of bank 3 at
+address 1,023. The read-ahead of section 4.3 wraps from the last two words of a
+pass to words 0 and 1. Offset word w lies in macro ``w >> 10`` at address
+``w & 1,023``, so FILL writes 1,024 addresses in both macros at once. The
+decode pipeline of section 5.2 keeps its stages, and the bins and flush take
+8,192 + L - 1 cycles, about 8,300 in all. The ADC port to bank write path keeps
+its 7 cycles for an odd bin and 8 for an even one.
+
+The macro wrappers are chosen by the define ``DTSP_SRAM_1024X64`` rather than
+by a generate on ``BINS``, because a generate scope would rename the macros of
+the released design. An assertion in the accumulator and in the offset store
+holds the macro's word count to ``BINS``, so a derivative built without the
+define fails every bench run.
+
+18.2 Offset table
+-----------------
+
+OFFSET_ADDR keeps its 12 bits, and words 2,048 to 4,095 lie beyond the table.
+An OFFSET_LO or OFFSET_HI access there is refused and changes nothing, so no
+access reaches a lower word. An OFFSET_HI write at word 2,047 steps OFFSET_ADDR
+to 2,048, where the next access is refused, and the load procedure of the
+interface starts with an OFFSET_ADDR write inside the table. FILL takes the
+holding pair whatever OFFSET_ADDR holds.
+
+18.3 Memories and read timing
+-----------------------------
+
+The 1024x64 macro gives read data 7.17 to 7.58 ns after its clock at the slow
+corner, against 8.88 to 9.29 ns for the 2048x64. The two-cycle read of section
+15.3 is kept, so that one RTL and one read proof serve both designs. A one-cycle
+read would leave about 1.6 ns at 100 MHz. The read exceptions match the macro
+paths ``u_accumulator.u_bank_*.u_macro`` and ``u_cal_store.u_offset_*.u_macro``
+and the capture flops by name, and both designs keep those names. The read
+proof runs at both sizes.
+
+The 1024x64's input setup and hold tables and pin capacitances are those of the
+2048x64, so the delay cells at the SRAM inputs keep their size and their hold
+margin of 0.15 ns. The fast-corner hold of the derivative is therefore judged
+at the SRAM inputs, where the shorter clock-to-output changes nothing, and the
+read capture keeps more than 2 ns of hold. The slice keeps the flow's hold
+margin of 0.10 ns after routing with a hold repair on the routed database.
+
+18.4 Floorplan and outline
+--------------------------
+
+The slice keeps the width of 1,608.96 um, the banks two by two with the north
+row in R0 and the south row in MX facing the central band, the west-edge pins
+in the band and the Metal5 corridor. Its band is the free variable. The trial
+layout grew from 191,731 um2 synthesized to 296,894 um2 with scan flops, tree,
+hold and repair buffers (1.55 times), and at 52% over the width that takes a
+band of ``296,894 / (0.52 x 1,608.96) = 354.85 um``. With the bank rows of
+``2 x (336.46 + 2 x 10) = 712.92 um`` the core rounds up to 283 rows, a band of
+356.82 um and an outline of 1,608.96 x 1,069.74 um.
+
+A strip of 4.5:1 would leave each slice about 1.25 mm of width, too narrow for
+two 784 um banks side by side. The derivative's strip therefore keeps the four
+slices in a row with channels of 32.64 um, is as long as the 16,384-bin strip
+and two thirds as high, and does not meet the 4.5:1 of the specification's
+floorplan for the 16,384-bin design. The slices stand nine rows (34.02 um) above
+the south edge with nine rows to the north. The top region is the least whole
+number of strap pitches, less channel 0, whose area beside the offset macros
+holds 1.54 times the top's synthesized cell area at 60%, which gives 14
+pitches, as in the 16,384-bin strip. The offset macros stand at its west side
+in line with the slices' bank rows. The pins keep their edges and order, with
+the ADC pins at x = 878 to 1,037 um in the west third of the north edge
+(Melfort-DTSP dtsp8k_top Pin Order). The TopMetal1 straps keep their pitch of
+82.08 um, and nothing is drawn on TopMetal2. The trunk starts at the west
+``clk_core`` pin with the regional and local gates of release 2.1.
+
+The outlines are listed below.
+
++--------------------------+---------------------------+---------------------------+
+| Figure                   | ``dtsp8k_slice``          | ``dtsp8k_top`` (strip)    |
++==========================+===========================+===========================+
+| outline                  | 1,608.96 x 1,069.74 um    | 7,685.28 x 1,137.78 um    |
++--------------------------+---------------------------+---------------------------+
+| die area                 | 1.721 mm2                 | 8.744 mm2                 |
++--------------------------+---------------------------+---------------------------+
+| band or aspect           | band y = 356.46 to        | 6.755:1                   |
+|                          | 713.28 um                 |                           |
++--------------------------+---------------------------+---------------------------+
+| Metal5 corridor          | y = 440.58 to 629.58 um   | slices at y = 34.02 um    |
++--------------------------+---------------------------+---------------------------+
+
+The derivative's RTL was frozen at commit 8db4f50, the last RTL change that
+its first full pass called for, and its outline was fixed there: the slice at
+1,608.96 x 1,069.74 um (1,721,169 um2) from 52% slice utilization as section
+12.1 defines it, and the strip at 7,685.28 x 1,137.78 um (8,744,240 um2) from
+four slices, three channels and the top region. ``make DESIGN=dtsp8k
+frozen-outline`` holds both final DEFs to the die and pins of that freeze, and
+the locked limits can take both die areas as goals on ``die_area_um2``.
+
+18.5 Targets and figures
+------------------------
+
+The targets that the derivative keeps are listed below with its figures on
+its first routed layout (run r30). Time targets are read against each grade's
+clock, and one layout serves both grades.
+
++--------------------------------------------+--------------------+--------------------+--------------------+
+| Target                                     | Limit              | 85 MHz             | 100 MHz            |
++============================================+====================+====================+====================+
+| insertion delay, port to any core sink     | 5.1 ns at most     | 3.076 ns           | 3.076 ns           |
++--------------------------------------------+--------------------+--------------------+--------------------+
+| skew over all core sinks                   | 0.7 ns at most     | 0.246 ns           | 0.246 ns           |
++--------------------------------------------+--------------------+--------------------+--------------------+
+| arrival at the four slice clock entries    | within 0.3 ns      | 0.140 ns           | 0.140 ns           |
++--------------------------------------------+--------------------+--------------------+--------------------+
+| tightest enable path, one cycle            | positive slack     | +6.107 ns          | +4.396 ns          |
++--------------------------------------------+--------------------+--------------------+--------------------+
+| core flops behind the regional gates       | 85% at least       | 95.0%              | 95.0%              |
++--------------------------------------------+--------------------+--------------------+--------------------+
+| idle standard-cell power                   | 15% at most        | 13.6%              | 13.0%              |
++--------------------------------------------+--------------------+--------------------+--------------------+
+| ADC port to bank write                     | 10 cycles at most  | 8 cycles           | 8 cycles           |
++--------------------------------------------+--------------------+--------------------+--------------------+
+| profile latency                            | 8,500 cycles at    | 8,298 cycles       | 8,299 cycles       |
+|                                            | most               |                    |                    |
++--------------------------------------------+--------------------+--------------------+--------------------+
+| slice utilization                          | 52%                | 52.3%              | 52.3%              |
++--------------------------------------------+--------------------+--------------------+--------------------+
+| spare reach, slice and top                 | 150 um at most     | 133.8 and 145.8 um | 133.8 and 145.8 um |
++--------------------------------------------+--------------------+--------------------+--------------------+
+| static IR drop, slice and top              | 1.5% at most each  | 0.025% and 0.072%  | 0.030% and 0.084%  |
++--------------------------------------------+--------------------+--------------------+--------------------+
+| channels                                   | 40 um at most      | 32.64 um           | 32.64 um           |
++--------------------------------------------+--------------------+--------------------+--------------------+
+| setup, slice and top (slow corner)         | positive slack     | +2.592 and +3.103  | +1.443 and +1.392  |
+|                                            |                    | ns                 | ns                 |
++--------------------------------------------+--------------------+--------------------+--------------------+
+| hold, slice and top (fast corner)          | positive slack     | +0.141 and +0.127  | +0.141 and +0.127  |
+|                                            |                    | ns                 | ns                 |
++--------------------------------------------+--------------------+--------------------+--------------------+
+| flat timing across both levels, setup and  | positive slack     | +2.802 and +0.117  | +1.091 and +0.117  |
+| hold                                       |                    | ns                 | ns                 |
++--------------------------------------------+--------------------+--------------------+--------------------+
+
+The power of the sign-off workload is reported and is not a bar of the
+derivative. It is 4.252 mW for the slice and 21.864 mW for the top with its
+four slices at 85 MHz, and 5.001 and 25.589 mW at 100 MHz, against release
+2.1's goals at 100 MHz of 9.60 and 44.60 mW. The slice holds 6,935 cells at
+synthesis and 11,597 when placed, and the top 13,964 of its own at synthesis
+and 22,134 when placed (16,384-bin design: 6,955, 11,186, 13,946 and 20,943).
+The derivative's hold at the slice's bank inputs keeps the flow's margin of
+0.10 ns, so row W4 of the design review does not carry over.

@@ -1813,7 +1813,8 @@ designs share one RTL, and the command draws its mutants from the text of the
 RTL, so both sizes and both grades have the same draw. The slice figures were
 taken at both sizes and, at 8,192 bins, at both grades. The top figures of
 16,384 bins are those of the same bench before the offsets change, which does
-not run at that size.
+not run at that size, and its top mutants are those of release 2.1 (5, 6 and
+12).
 
 +--------------------------+-------------------------+-------------------------+
 | Check                    | 16,384 bins             | 8,192 bins              |
@@ -1824,8 +1825,8 @@ not run at that size.
 | slice, lines and         | 100% (133 of 133),      | 100% (133 of 133),      |
 | branches                 | 100% (59 of 59)         | 100% (59 of 59)         |
 +--------------------------+-------------------------+-------------------------+
-| top mutants, all and     | not run                 | 27 of 30 (90.0%), 20 of |
-| control                  |                         | 20 (100%)               |
+| top mutants, all and     | 27 of 30 (90.0%), 20 of | 27 of 30 (90.0%), 20 of |
+| control                  | 20 (100%)               | 20 (100%)               |
 +--------------------------+-------------------------+-------------------------+
 | slice mutants, all and   | 26 of 30 (86.7%), 15 of | 26 of 30 (86.7%), 15 of |
 | control                  | 20 (75%)                | 20 (75%), at both       |
