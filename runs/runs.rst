@@ -19,52 +19,56 @@ produced, and n/r one that was not recorded.
 
 The runs are listed in the order they were made.
 
-=====  ==========  ===============  ==========  =========  ===========  ========  =====  ===========
-Run    Level       Stage reached    Setup WNS   Setup TNS  Hold WNS     Overflow  DRC    Area (um2)
-                                    (ns)        (ns)       (ns)
-=====  ==========  ===============  ==========  =========  ===========  ========  =====  ===========
-r01    dtsp_slice  detail place     1.639       0.000      -0.309       0.0993    --     220,417
-r02    dtsp_top    detail place     -27.554     -861.402   -0.302       0.0997    --     255,685
-r03    dtsp_top    detail place     0.830       0.000      -0.304       n/r       --     247,196
-r04    dtsp_slice  detail place     1.744       0.000      -0.306       0.0984    --     201,816
-r05    dtsp_top    detail place     0.267       0.000      -0.297       0.0985    --     261,139
-r06    dtsp_top    detail place     0.698       0.000      -0.306       0.0999    --     261,301
-r07    dtsp_slice  GDS              1.553       0.000      0.070        0         0      285,570
-r08    dtsp_top    clock tree       1.440       0.000      0.100        --        --     342,385
-r09    dtsp_top    GDS              1.177       0.000      0.054        0         0      339,850
-r10    dtsp_slice  GDS              1.553       0.000      0.070        0         0      285,570
-r10    dtsp_top    GDS              1.182       0.000      0.045        0         0      339,271
-r11    dtsp_slice  GDS              1.515       0.000      0.076        0         0      285,597
-r11    dtsp_top    GDS              0.810       0.000      0.060        0         0      341,200
-r12    dtsp_slice  sign-off         1.563       0.000      0.083        0         0      285,597
-r13    dtsp_top    sign-off         -0.142      -0.142     0.067        0         0      341,200
-r14    dtsp_slice  sign-off         1.562       0.000      0.089        0         0      285,592
-r14    dtsp_top    sign-off         0.738       0.000      0.085        0         0      343,700
-r15    dtsp_slice  sign-off         1.562       0.000      0.089        0         0      285,592
-r15    dtsp_top    sign-off         1.286       0.000      0.130        0         0      359,643
-r16    dtsp_slice  release          1.562       0.000      0.089        0         0      285,592
-r16    dtsp_top    release          1.286       0.000      0.130        0         0      359,643
-r17    dtsp_slice  sign-off         1.491       0.000      0.113        0         0      288,101
-r17    dtsp_top    sign-off         1.372       0.000      0.110        0         0      365,500
-r18    dtsp_slice  release          1.491       0.000      0.113        0         0      288,101
-r18    dtsp_top    release          1.372       0.000      0.110        0         0      365,500
-r19    dtsp_top    metal change     1.372       0.000      0.110        0         0      365,500
-r20    dtsp_top    release          1.372       0.000      0.110        0         0      365,500
-r21    dtsp_slice  sign-off slack   -0.179      -34.810    0.107        0         0      288,735
-r21    dtsp_top    sign-off slack   -0.268      -18.530    0.127        0         0      366,200
-r22    dtsp_slice  sign-off         1.628       0.000      0.096        0         0      296,068
-r22    dtsp_top    sign-off         1.566       0.000      0.112        0         0      367,969
-r23    dtsp_slice  GDS              1.003       0.000      0.087        0         0      295,448
-r23    dtsp_top    GDS              1.017       0.000      0.113        0         0      368,164
-r24    dtsp_slice  release          1.515       0.000      0.122        0         0      295,448
-r24    dtsp_top    release          1.443       0.000      0.122        0         0      368,164
-r27    dtsp_slice  sign-off         1.436       0.000      0.044        0         0      297,059
-r27    dtsp_top    sign-off         1.315       0.000      0.104        0         0      367,538
-r28    dtsp_slice  release          1.436       0.000      0.044        0         0      297,059
-r28    dtsp_top    release          1.315       0.000      0.104        0         0      367,538
-r29    dtsp_slice  release          1.436       0.000      0.044        0         0      297,059
-r29    dtsp_top    release          1.403       0.000      0.127        0         0      366,685
-=====  ==========  ===============  ==========  =========  ===========  ========  =====  ===========
+=====  ==============  ===============  ==========  =========  ===========  ========  =====  ===========
+Run    Level           Stage reached    Setup WNS   Setup TNS  Hold WNS     Overflow  DRC    Area (um2)
+                                        (ns)        (ns)       (ns)
+=====  ==============  ===============  ==========  =========  ===========  ========  =====  ===========
+r01    dtsp_slice      detail place     1.639       0.000      -0.309       0.0993    --     220,417
+r02    dtsp_top        detail place     -27.554     -861.402   -0.302       0.0997    --     255,685
+r03    dtsp_top        detail place     0.830       0.000      -0.304       n/r       --     247,196
+r04    dtsp_slice      detail place     1.744       0.000      -0.306       0.0984    --     201,816
+r05    dtsp_top        detail place     0.267       0.000      -0.297       0.0985    --     261,139
+r06    dtsp_top        detail place     0.698       0.000      -0.306       0.0999    --     261,301
+r07    dtsp_slice      GDS              1.553       0.000      0.070        0         0      285,570
+r08    dtsp_top        clock tree       1.440       0.000      0.100        --        --     342,385
+r09    dtsp_top        GDS              1.177       0.000      0.054        0         0      339,850
+r10    dtsp_slice      GDS              1.553       0.000      0.070        0         0      285,570
+r10    dtsp_top        GDS              1.182       0.000      0.045        0         0      339,271
+r11    dtsp_slice      GDS              1.515       0.000      0.076        0         0      285,597
+r11    dtsp_top        GDS              0.810       0.000      0.060        0         0      341,200
+r12    dtsp_slice      sign-off         1.563       0.000      0.083        0         0      285,597
+r13    dtsp_top        sign-off         -0.142      -0.142     0.067        0         0      341,200
+r14    dtsp_slice      sign-off         1.562       0.000      0.089        0         0      285,592
+r14    dtsp_top        sign-off         0.738       0.000      0.085        0         0      343,700
+r15    dtsp_slice      sign-off         1.562       0.000      0.089        0         0      285,592
+r15    dtsp_top        sign-off         1.286       0.000      0.130        0         0      359,643
+r16    dtsp_slice      release          1.562       0.000      0.089        0         0      285,592
+r16    dtsp_top        release          1.286       0.000      0.130        0         0      359,643
+r17    dtsp_slice      sign-off         1.491       0.000      0.113        0         0      288,101
+r17    dtsp_top        sign-off         1.372       0.000      0.110        0         0      365,500
+r18    dtsp_slice      release          1.491       0.000      0.113        0         0      288,101
+r18    dtsp_top        release          1.372       0.000      0.110        0         0      365,500
+r19    dtsp_top        metal change     1.372       0.000      0.110        0         0      365,500
+r20    dtsp_top        release          1.372       0.000      0.110        0         0      365,500
+r21    dtsp_slice      sign-off slack   -0.179      -34.810    0.107        0         0      288,735
+r21    dtsp_top        sign-off slack   -0.268      -18.530    0.127        0         0      366,200
+r22    dtsp_slice      sign-off         1.628       0.000      0.096        0         0      296,068
+r22    dtsp_top        sign-off         1.566       0.000      0.112        0         0      367,969
+r23    dtsp_slice      GDS              1.003       0.000      0.087        0         0      295,448
+r23    dtsp_top        GDS              1.017       0.000      0.113        0         0      368,164
+r24    dtsp_slice      release          1.515       0.000      0.122        0         0      295,448
+r24    dtsp_top        release          1.443       0.000      0.122        0         0      368,164
+r27    dtsp_slice      sign-off         1.436       0.000      0.044        0         0      297,059
+r27    dtsp_top        sign-off         1.315       0.000      0.104        0         0      367,538
+r28    dtsp_slice      release          1.436       0.000      0.044        0         0      297,059
+r28    dtsp_top        release          1.315       0.000      0.104        0         0      367,538
+r29    dtsp_slice      release          1.436       0.000      0.044        0         0      297,059
+r29    dtsp_top        release          1.403       0.000      0.127        0         0      366,685
+r30    dtsp8k_slice    placed           0.956       0.000      --           --        --     278,692
+r30    dtsp8k_top      placed           -0.084      -0.128     --           --        --     339,066
+r30    dtsp8k_slice    sign-off         1.443       0.000      0.141        0         0      300,065
+r30    dtsp8k_top      sign-off         1.392       0.000      0.127        0         0      374,948
+=====  ==============  ===============  ==========  =========  ===========  ========  =====  ===========
 
 Runs r01 to r03 used provisional constraints with the specification's clocks
 and port delays of 5 ns, as the project's constraints did not exist yet. Runs
@@ -83,6 +87,11 @@ sign-off runs at 100 MHz. r27 and r28 give the whole sign-off runs at 100 MHz
 of release 2.1's first layout, in the working tree and in the release's clean
 checkout, and r29 those of release 2.1's layout with the top's spare groups
 moved, in its clean checkout.
+
+r30 is the first full pass of the 8,192-bin derivative (levels
+``dtsp8k_slice`` and ``dtsp8k_top``): the placed rows give the flow's timing
+at placement at 100 MHz with ideal clocks, and the sign-off rows the whole
+sign-off runs at 100 MHz of its first routed layout.
 
 2. Records
 ==========
@@ -149,3 +158,8 @@ The runs that decided something have a record of their own:
   release runs of all four configurations, the power breakdown after, the
   extra design rules on the top GDS of releases 2.0 and 2.1, the top's excepted
   endpoints and CI.
+- r30: ``r30_dtsp8k_first_pass.rst``, the first full pass of the 8,192-bin
+  derivative: its placement, the whole sign-off runs of its four
+  configurations, the slice's mutant draw and its better test, the RTL freeze
+  and outline, every own check and the power breakdown at both grades, and the
+  16,384-bin design rebuilt byte for byte.

@@ -8,7 +8,10 @@ Golay correlator, solves for temperature and streams one 16-bit result per
 bin to the host. The block has two levels: `dtsp_slice`, hardened once and
 placed four times, and `dtsp_top`, which adds the conditioner, sequencer,
 register ring, solve unit and host output with 18 SRAM macros in all. One
-layout serves two speed grades, given below.
+layout serves two speed grades, given below. The same source tree builds a
+derivative with 8,192 bins for fiber up to 10 km, `dtsp8k` (levels
+`dtsp8k_slice` and `dtsp8k_top`, `make DESIGN=dtsp8k`), which has reached its
+first full pass and is described in its own section below.
 
 | Grade | Converter | `clk_core` | Setup uncertainty | Bin | Fiber in 16,384 bins |
 |---|---|---|---|---|---|
@@ -72,6 +75,17 @@ trunk's height, with its two small groups beside it, and the two groups at
 the west edge of the band between the offset macros hold gates. The slice's
 layout is byte-identical to that of r28. Later commits add documents, run
 records and pictures, and CI passes 26 of 26 checks on 60b80ab.
+
+The derivative's commits keep this design as released. Both levels rebuilt
+from a clean clone of commit 558d740, with every RTL, flow and Make change of
+the derivative in, give GDS byte-identical to release 2.1's (SHA-256
+c9169bdb... and d9395043..., run r30, section 5), and the synthesized
+netlists stay identical after every later RTL commit. The slice bench's new
+scan-shift window (commit de6ce22) keeps the slice's bench, coverage,
+mutants, gate-level runs, power and record passing on the release layout,
+and the top's bench, gate-level runs and record (its power was not judged
+there, since that checkout held no whole run of the slice). CI runs the
+top's mutants.
 
 | Release | Commit | Change |
 |---|---|---|
@@ -196,6 +210,74 @@ Sign-off at 100 MHz on r21 missed by 0.179 ns at the slice and 0.268 ns at the
 top, on the SRAM reads alone. The other classes were met by the flow's repair
 behind the clock tree, so the reads were the only class fixed in the RTL.
 
+## The 8,192-bin derivative
+
+`dtsp8k` is the block with 8,192 bins on 18 `RM_IHPSG13_1P_1024x64_c2_bm_bist`
+macros, for a short-range interrogator (9.8 km at 85 MHz, 8.2 km at
+100 MHz). Every unit, `CODE_LENGTH` 64, the four slices, the clocks, both
+grades on one layout, the modes, the port budgets, the ring protocol and the
+register map are those of release 2.1 (Melfort-DTSP Specification,
+section 18; register differences in Melfort-DTSP Interface, section 6.5).
+Its strip keeps the four slices in a row and is not 4.5:1 (design review, row
+D10).
+
+![Routed top of the derivative: top region at the west end, four slices eastwards, clock nets drawn](doc/images/dtsp8k_top.png)
+
+The derivative has reached its first full pass: scan chains, trunk and
+trees, routing and GDS at both levels, every sign-off configuration run whole,
+every own check at both grades and the power breakdown. Its RTL was frozen at
+commit 8db4f50 and its outline fixed there (slice 1,608.96 x 1,069.74 um,
+1.721 mm2; strip 7,685.28 x 1,137.78 um, 8.744 mm2; `make DESIGN=dtsp8k
+frozen-outline`). It is not released: closure and release 3.0 follow, and
+its configurations have not been run with `--release`. The sign-off runs of
+run r30, made on the tree of commit de6ce22 with the records committed after
+them, are given below.
+
+| Configuration | First runs, on the first routed GDS | Runs with `--record` after the slice's better test |
+|---|---|---|
+| `dtsp8k_slice` | FAIL: 27 passed; mutants (25 of 30, bar 26), record (no row yet) | PASS: 28 passed |
+| `dtsp8k_slice_100mhz` | FAIL: 27 passed; mutants, record | PASS: 28 passed |
+| `dtsp8k_top` | FAIL: 29 passed; levels (the slice's run said FAIL), record | PASS: 30 passed |
+| `dtsp8k_top_100mhz` | FAIL: 29 passed; levels, record | PASS: 30 passed |
+
+No layout, timing, electrical, power, IR, DRC or LVS check failed in any of
+them. The slice's draw had moved with the accumulator's parameterised text,
+and a scan-shift window in the slice bench's reset run now catches the bank
+enable left on in shift (commit de6ce22); the layout was not changed between
+the two rounds.
+
+Its figures at both grades on that layout are given below (run r30).
+
+| Target | Specification | 85 MHz | 100 MHz | Check |
+|---|---|---|---|---|
+| Profile latency, last bin to last word | at most 8,500 cycles | 8,298 cycles | 8,299 cycles | sign-off bench, workload run |
+| ADC port to bank write | at most 10 cycles | 7 (odd bins) and 8 (even bins) | 7 and 8 | probe bench in sign-off |
+| Setup and hold, slice | no negative slack | setup +2.592 ns, hold +0.141 ns | setup +1.443 ns, hold +0.141 ns | slice sign-off |
+| Setup and hold, top | no negative slack | setup +3.103 ns, hold +0.127 ns | setup +1.392 ns, hold +0.127 ns | top sign-off |
+| Flat setup and hold across both levels | no negative slack | setup +2.802 ns, hold +0.117 ns | setup +1.091 ns, hold +0.117 ns | `make DESIGN=dtsp8k flat-timing` |
+| Trunk insertion, skew, slice entries | 5.1, 0.7 and 0.3 ns at most | 3.076, 0.246 and 0.140 ns (slow) | the same tree | `make DESIGN=dtsp8k trunk-report` |
+| Every enable path in one cycle | 11.764 ns or 10.0 ns | tightest +6.107 ns (far slice, slow), hold +0.300 ns | tightest +4.396 ns, hold +0.300 ns | `make DESIGN=dtsp8k trunk-report` |
+| Core flops behind regional gates | at least 85% | 95.0% (44 ungated) | the same | `make DESIGN=dtsp8k gated-flops` |
+| Idle standard-cell power | at most 15% of acquisition | 13.6% | 13.0% | `make DESIGN=dtsp8k idle-power` |
+| Power on the sign-off workload, slice and top | reported (release 2.1's goals at 100 MHz: 9.60 and 44.60 mW) | 4.252 and 21.864 mW | 5.001 and 25.589 mW | sign-off, `make DESIGN=dtsp8k power-breakdown` |
+| Static IR drop per level, slice and top | 1.5% | 0.025% and 0.072% | 0.030% and 0.084% | sign-off |
+| Slice utilization | 52% | 52.3% | the same | `make DESIGN=dtsp8k slice-utilization` |
+| Outline at the RTL freeze | fixed at freeze | slice 1.721 mm2, strip 8.744 mm2, 6.755:1 | the same layout | `make DESIGN=dtsp8k frozen-outline` |
+| TopMetal2 under the chip's grid | nothing drawn | no shape at either level | the same | `make DESIGN=dtsp8k tm2-spacing` |
+| Spare groups within reach | about 150 um | slice 133.8 um, top 145.8 um | the same | `make DESIGN=dtsp8k spare-report` |
+| Scan chains, shift at 20 MHz | every chain flushes in order | 24 of 24 chains (4 slice, 20 top) | the same | `make DESIGN=dtsp8k scan-shift` |
+| Bench coverage, lines and branches | 90% | top 99.1% and 98.6%, slice 100% and 100% | the same | sign-off coverage |
+| Mutants caught, all and control | 85%, 70% | top 90.0% and 100%, slice 86.7% and 75.0% | the same | sign-off mutants |
+
+The kit's extra design rules pass on the derivative's top GDS (862 rules, no
+marker, the slice a black box that passed in its own run). Open for the
+derivative: the local gate checks (`make gate-wake-late`, `make gate-idle-clocks`), which exist for
+the 16,384-bin levels only, the own checks' bad cases with `DESIGN=dtsp8k`,
+and a `--release` run. The slice's main mutant draw sits exactly at its bar
+(26 of 30), as does the 16,384-bin slice's after its draw moved (below). The
+level modules `dtsp8k_slice` and `dtsp8k_top` follow `dtsp_slice` and
+`dtsp_top` line for line, so a change to one level is made to both.
+
 ## Hand-off
 
 The hand-off list is the following, each built by `make signoff` or committed:
@@ -209,6 +291,7 @@ The hand-off list is the following, each built by `make signoff` or committed:
 | Pin orders of both neighbours | `doc/pin_order.rst` (generated by `scripts/pin_order.py`), unchanged from release 1.2 |
 | Ring register map | Melfort-DTSP Interface (`doc/interface.rst`) |
 | Integration notes, the two-cycle read exceptions for flat timing, spare cells | `doc/integration.rst` |
+| The same items of the 8,192-bin derivative (first pass, not released) | `make DESIGN=dtsp8k views` into `build/views_dtsp8k`; `constraints/dtsp8k_*.sdc`, `signoff/dtsp8k_*.toml`, `doc/pin_order_dtsp8k.rst` (generated) |
 
 ## Known limits
 
@@ -228,6 +311,11 @@ tool's proof. Each is written up where the run record or test plan names it.
   mutant-proofs`), and 14, 15, 97 and top 12 rest on the test plan's
   arguments. The proof of top 5 ends undecided, and that of top 12 finds the
   mutant different from a free start state, which the argument covers.
+  On the present tree the slice's draw moved with the accumulator's
+  parameterised text, at both bin counts: it catches 26 of 30 and 15 of 20,
+  and leaves 5, 13, 15 and 16 of the main draw and 96, 100, 102, 107 and 108
+  of control alive (test plan, section 11.5). The timed SRAM model kills 13,
+  102 and 107, and 96 and 108 only hold the correlator's gate open.
 - The two-cycle reads rest on RTL assertions, seen in every bench run, and on
   a proof of the bank schedule under three stated assumptions. The offset
   store's read schedule has no proof and rests on its assertion in the top's
@@ -268,8 +356,11 @@ tool's proof. Each is written up where the run record or test plan names it.
   banks' counted accesses (Melfort-DTSP Power, section 1.4). Both levels meet
   their power goals at 100 MHz by either figure.
 - The correlator's clear branches are reached only when a decode starts
-  inside a pass, which neither testbench does, so the slice's coverage is
-  97.0% of lines and 96.6% of branches (release 2.0: 100%).
+  inside a pass, which neither testbench does in the functional mode, so the
+  slice's coverage of release 2.1 is 97.0% of lines and 96.6% of branches.
+  On the present tree the reset run reaches them in a scan-shift window,
+  where `test_mode` opens the pass gate, so the figure reads 100% without a
+  functional case for them.
 - The flat hold margin rests on delay cells at the slice's SRAM inputs short
   of 0.15 ns; the slice's other hold paths keep the margin of 0.10 ns.
 - The bank report accepts up to two logic cells between a macro's read data
@@ -315,6 +406,7 @@ and equivalence tools, their versions and the step each one runs are given in
 | `make mutant-proofs` | the equivalence checker on the surviving mutants of sign-off |
 | `make signoff` | both levels from RTL once, the whole sign-off of each level at both grades, the own checks at both grades, the read checks, the local gate checks and the views |
 | `signoff run signoff/dtsp_slice.toml` | whole sign-off of the slice at 85 MHz; the same for `dtsp_top`, and `_100mhz` for the other grade |
+| `make DESIGN=dtsp8k TARGET` | the build, check, view and sign-off targets above for the 8,192-bin derivative, in `build/dtsp8k_slice`, `build/dtsp8k_top` and folders of its own; its configurations are `signoff/dtsp8k_*.toml` |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
 committed files.
@@ -323,8 +415,17 @@ committed files.
 
 The plan estimated 14,000 cells per slice and 71,000 in all. With
 `CODE_LENGTH` at 64, the largest legal value and the one that sizes the
-design most, a slice synthesizes to 6,955 cells and places at 11,186 with
-scan, tree and repair buffers and its spares, and the top places at 20,943, so
-the block comes to about 65,700 cells in release 2.1. The gap is the plan's
-estimate, not cut function: every unit of the plan is in, at full size, and
-no logic was added to reach a size.
+design most, the cell counts of both designs are given below (sign-off's
+counts; the placed figures include scan, tree, repair and hold buffers and
+the spares).
+
+| Design | Slice, synthesized | Slice, placed | Top's own, synthesized | Top's own, placed | Block, placed | Run |
+|---|---|---|---|---|---|---|
+| 16,384 bins, release 2.1 | 6,955 | 11,186 | 13,946 | 20,943 | 65,687 | r29 |
+| 8,192 bins, `dtsp8k` | 6,935 | 11,597 | 13,964 | 22,134 | 68,522 | r30 |
+
+The derivative loses only address bits at synthesis, and places more cells
+because its slice is repaired for hold after routing and its top region is
+denser. The gap to the plan is the plan's estimate, not cut function: every
+unit of the plan is in, at full size, and no logic was added to reach a
+size.
