@@ -1846,7 +1846,11 @@ each output is counted once, at its own enabled edge.
 While ``rst_core_n`` is low, ``corr_valid`` and ``corr_data`` are 0 and no
 input is taken. A reset may fall in any cycle of a shot, a pass or its flush.
 It ends the pass, and the stored bins are undefined until the next first shot
-of the slice's code has written them.
+of the slice's code has written them. A reset while no shot, pass or flush
+runs leaves the banks as they are, and so does scan shift (Melfort-DTSP
+Interface, section 1.5). Scan shift does load the capture flops that hold
+words 0 and 1 for the next pass, so after a shift bins 0 to 3 of a decode
+without a shot between are undefined.
 
 
 15 Speed grades
