@@ -166,6 +166,10 @@ frozen outline           both DEFs as at the freeze        the same
 bus and bank reports     no negative slack                 no negative slack
 =======================  ================================  ================================
 
+``make DESIGN=dtsp8k views`` wrote and read back the hand-off views of both
+levels, found every shape inside each outline and the generated pin order
+document equal to the final top's.
+
 ``make DESIGN=dtsp8k power-breakdown`` and the same at ``GRADE=100mhz`` passed
 at both levels, each within 0.000% of its sign-off run. The top's own cells
 draw 4.857 mW of its 21.864 mW at 85 MHz and 5.587 of 25.589 mW at 100 MHz,
