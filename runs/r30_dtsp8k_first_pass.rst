@@ -216,7 +216,17 @@ The bad cases of the read checks fail as they must at 8,192 bins (``make
 DESIGN=dtsp8k check-read-assertions-fails check-read-proof-fails``), and the
 timed read mutants end as listed.
 
-7. Not run
+7. CI
+=====
+
+CI (``.ci/run`` in a clean clone of commit 7ad7b57, with an empty HOME) ended
+with ``35 passed, 0 failed`` in 15 minutes. Its nine new checks are the
+derivative's lock, design and bench checks at both levels (25 and 24 s), its
+flow through global placement with its equivalence and floorplan check, and
+the early sign-off of its four configurations; ``slice_function`` passes the
+16,384-bin slice's mutants again at 26 of 30.
+
+8. Not run
 ==========
 
 The kit's extra design rules were run on the top GDS only, with the slice a

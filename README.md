@@ -85,7 +85,8 @@ scan-shift window (commit de6ce22) keeps the slice's bench, coverage,
 mutants, gate-level runs, power and record passing on the release layout,
 and the top's bench, gate-level runs and record (its power was not judged
 there, since that checkout held no whole run of the slice). CI runs the
-top's mutants.
+top's mutants, and on commit 7ad7b57 it passes 35 of 35 checks in 15
+minutes, the derivative's nine among them.
 
 | Release | Commit | Change |
 |---|---|---|
