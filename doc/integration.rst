@@ -880,8 +880,8 @@ Specification, section 13).
 =======  ==================  ===================  =================================================
 Grade    Decode (M words/s)  Host port            ``host_ready`` during decode
 =======  ==================  ===================  =================================================
-85 MHz   42.5                50 M words/s         may be low for less than 15% of the ``clk_host``
-                                                  cycles
+85 MHz   42.5                50 M words/s         may be low for at most 8 of any 54 consecutive
+                                                  ``clk_host`` cycles
 100 MHz  50                  50 M words/s         should stay high throughout
 =======  ==================  ===================  =================================================
 

@@ -404,7 +404,8 @@ The node stores each packet whole and then acts on it as given below.
 +============================+================+====================================+
 | STATUS 00, HOP not 0       | forward        | HOP - 1, all other bytes unchanged |
 +----------------------------+----------------+------------------------------------+
-| STATUS 00, HOP 0           | execute        | STATUS 01 or 10, HOP 0, DATA as    |
+| STATUS 00, HOP 0           | execute        | STATUS 01 or 10, HOP 0, CMD bits   |
+|                            |                | 5:0 and ADDR unchanged, DATA as    |
 |                            |                | below                              |
 +----------------------------+----------------+------------------------------------+
 | STATUS 01, 10 or 11        | forward        | unchanged                          |
@@ -425,8 +426,9 @@ least 8 cycles with ``ring_out_valid`` low separate two packets.
 ``ring_out_data`` carries no meaning while ``ring_out_valid`` is low.
 
 A cycle with ``ring_in_valid`` low inside a packet discards the bytes received
-so far, and nothing is sent for them. A sender that breaks the other rules above
-gets no defined result.
+so far, and nothing is sent for them. A discarded fragment counts as a packet
+for the gap of 8 cycles. A sender that breaks the other rules above gets no
+defined result.
 
 5.4 Refusals
 ------------
@@ -454,11 +456,16 @@ turnaround, and a refusal caused by a core reset never waits for the core side.
 | OFFSET_LO or OFFSET_HI read while BUSY or    | none                         |
 | FILLING                                      |                              |
 +----------------------------------------------+------------------------------+
-| CONTROL write with FILL while BUSY or        | OFFSET_REFUSED               |
+| CONTROL write with FILL alone while BUSY or  | OFFSET_REFUSED               |
 | FILLING                                      |                              |
 +----------------------------------------------+------------------------------+
 | CONTROL write with START and FILL both set   | none                         |
 +----------------------------------------------+------------------------------+
+
+An access whose answer leaves less than 3 ``clk_ring`` cycles after a core
+reset falls may be answered done instead. The core side performed it, and the
+reset clears its effect, apart from what it wrote into the offset tables or the
+holding pair, which keep their contents (section 6.3).
 
 
 6 Registers
@@ -588,6 +595,9 @@ units, and bin 4w + j sits in bits 16j + 15 to 16j of word w.
 
 6.3 Commands
 ------------
+
+A START or a FILL is a CONTROL write with that bit set and the other bit clear.
+A write with both bits set is refused and changes nothing (section 5.4).
 
 START while idle copies SHOT_PERIOD, TRIG_DELAY, SHOT_GROUPS, DARK_AS, DARK_ST,
 ATTEN and GAMMA into working copies and sets BUSY and ACQUIRE. BUSY is set
@@ -758,23 +768,26 @@ occur and how to tell them apart.
 | offset access while FILLING        | Refused, and a write sets                |
 |                                    | OFFSET_REFUSED. The fill completes.      |
 +------------------------------------+------------------------------------------+
-| FILL while BUSY or FILLING         | Refused, OFFSET_REFUSED set. Nothing     |
+| FILL alone while BUSY or FILLING   | Refused, OFFSET_REFUSED set. Nothing     |
 |                                    | else changes.                            |
 +------------------------------------+------------------------------------------+
-| START during a profile             | Done, ignored, START_IGNORED set. The    |
+| START alone during a profile       | Done, ignored, START_IGNORED set. The    |
 |                                    | profile is unchanged.                    |
 +------------------------------------+------------------------------------------+
-| START while FILLING                | Done, ignored, START_IGNORED set. The    |
+| START alone while FILLING          | Done, ignored, START_IGNORED set. The    |
 |                                    | fill completes.                          |
 +------------------------------------+------------------------------------------+
-| offset write that a core reset     | Refused. The word may or may not have    |
-| interrupts                         | been stored, so the tables are reloaded  |
-|                                    | after a core reset.                      |
+| offset write that a core reset     | Refused, or done within the window of    |
+| interrupts                         | section 5.4, and then the word is        |
+|                                    | stored. A refused word may or may not    |
+|                                    | have been stored, so the tables are      |
+|                                    | reloaded after a core reset.             |
 +------------------------------------+------------------------------------------+
 | START while ``rst_core_n`` is low  | Refused. No measurement starts.          |
 +------------------------------------+------------------------------------------+
-| START that a core reset interrupts | Refused. No measurement runs after the   |
-|                                    | reset.                                   |
+| START that a core reset interrupts | Refused, or done within the window of    |
+|                                    | section 5.4. No measurement runs after   |
+|                                    | the reset.                               |
 +------------------------------------+------------------------------------------+
 | START while ``rst_host_n`` is low  | Done. The measurement runs, and its      |
 |                                    | profile is cut as in section 8.2 if the  |
@@ -859,9 +872,10 @@ asserted alone and after its release.
 | ``adc_*``       | Ignored until a START after    | Unchanged.                     | Unchanged.                     |
 |                 | the release.                   |                                |                                |
 +-----------------+--------------------------------+--------------------------------+--------------------------------+
-| ``host_valid``  | Falls within 3 ``clk_host``    | Low at once. Low until the     | Unchanged.                     |
-|                 | cycles, even if the offered    | first word of the next         |                                |
-|                 | word was not taken. Low until  | profile.                       |                                |
+| ``host_valid``  | Low from the third rising      | Low at once. Low until the     | Unchanged.                     |
+|                 | ``clk_host`` edge after the    | first word of the next         |                                |
+|                 | assertion, even if the offered | profile.                       |                                |
+|                 | word was not taken. Low until  |                                |                                |
 |                 | the first word of the next     |                                |                                |
 |                 | profile.                       |                                |                                |
 +-----------------+--------------------------------+--------------------------------+--------------------------------+
@@ -870,8 +884,9 @@ asserted alone and after its release.
 +-----------------+--------------------------------+--------------------------------+--------------------------------+
 | ``ring_out_*``  | The node keeps forwarding, and | Unchanged.                     | ``ring_out_valid`` low at      |
 |                 | refuses accesses to its        |                                | once. A packet held or being   |
-|                 | registers until it has seen    |                                | sent is lost.                  |
-|                 | the release.                   |                                |                                |
+|                 | registers from when it sees    |                                | sent is lost.                  |
+|                 | the reset until it has seen    |                                |                                |
+|                 | the release (section 5.4).     |                                |                                |
 +-----------------+--------------------------------+--------------------------------+--------------------------------+
 | ``ring_in_*``   | Accesses refused as above.     | Unchanged.                     | Ignored during the reset and   |
 |                 |                                |                                | in the first cycles after it   |
@@ -893,7 +908,8 @@ asserted alone and after its release.
 +-----------------+--------------------------------+--------------------------------+--------------------------------+
 
 Words taken by the host before ``host_valid`` falls are correct words of their
-profile.
+profile. Nothing on the stream marks the next profile's word 0 after a core
+reset, so the host's receiver must learn of the reset from the chip.
 
 A host reset cuts a profile when it is seen in ``clk_core`` while the words of
 that profile are being written into the FIFO (from its first word to its last),

@@ -686,8 +686,8 @@ Melfort-DTSP Interface, section 8.
 A reset must stay low until the synchronizers of the other domains have seen it
 and the handshakes behind it have returned to idle. A two-flop synchronizer
 shows an asynchronous edge within three cycles of its clock, and the logic
-behind it needs one more cycle to act. The table below gives what each reset
-must clear, the time that needs, and the specified minimum.
+behind it needs at most one more cycle to act. The table below gives what each
+reset must clear, the time that needs, and the specified minimum.
 
 +----------------+------------------------------------------+----------------+----------------+
 | Reset          | Must clear                               | Needed         | Minimum        |
@@ -696,11 +696,10 @@ must clear, the time that needs, and the specified minimum.
 |                | ``clk_ring`` cycles) and drops its       | cycles (160    | ``clk_ring``   |
 |                | request (1), which must happen before    | ns)            | cycles (640    |
 |                | the core side restarts. The host side    |                | ns)            |
-|                | sees it (3 ``clk_host`` cycles) and      |                |                |
-|                | clears its read pointer and              |                |                |
-|                | ``host_valid`` (1) before the core       |                |                |
-|                | side's read pointer synchronizer         |                |                |
-|                | restarts.                                |                |                |
+|                | sees it and clears its read pointer and  |                |                |
+|                | ``host_valid`` within 3 ``clk_host``     |                |                |
+|                | cycles, before the core side's read      |                |                |
+|                | pointer synchronizer restarts.           |                |                |
 +----------------+------------------------------------------+----------------+----------------+
 | ``rst_host_n`` | The core side sees the reset (3          | 3 ``clk_host`` | 16             |
 |                | ``clk_core`` cycles), clears its write   | cycles (60 ns) | ``clk_host``   |
@@ -1531,11 +1530,11 @@ grades.
 
 Host rate. Decode yields one temperature per cycle, packed two per word, and
 the host port moves up to one word per ``clk_host`` cycle, 50 M words/s. At
-85 MHz decode gives 42.5 M words/s, and the stream keeps up as long as the host
-holds ``host_ready`` low for less than 15% of its cycles during decode. At
-100 MHz decode gives 100 M temperatures/s, that is 50 M words/s, exactly the
-host port's rate. The stream then keeps up only while ``host_ready`` stays high
-throughout the decode. The FIFO absorbs a few words up to its almost-full
+85 MHz decode gives 42.5 M words/s. During decode ``host_ready`` may be low for
+at most 8 of any 54 consecutive ``clk_host`` cycles, and the stream still keeps
+up. At 100 MHz decode gives 100 M temperatures/s, that is 50 M words/s, exactly
+the host port's rate. The stream then keeps up only while ``host_ready`` stays
+high throughout the decode. The FIFO absorbs a few words up to its almost-full
 level, and beyond that every ``clk_host`` cycle with ``host_ready`` low stalls
 the decode, so the profile latency grows by about two ``clk_core`` cycles for
 each such cycle. The margin of about 500 cycles to the profile limit of 17,000
