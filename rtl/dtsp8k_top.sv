@@ -46,6 +46,7 @@ module dtsp8k_top (
   logic core_rst_n;
   logic host_rst_n;
   logic ring_rst_n;
+  logic take_rst_n;
 
   dtsp_reset_sync u_core_reset (
     .clk        (clk_core),
@@ -66,6 +67,15 @@ module dtsp8k_top (
     .rst_n      (rst_ring_n),
     .test_mode  (test_mode),
     .rst_sync_n (ring_rst_n)
+  );
+
+  // The host output's count of taken words lives on clk_host but is cleared
+  // only by the core reset
+  dtsp_reset_sync u_take_reset (
+    .clk        (clk_host),
+    .rst_n      (rst_core_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (take_rst_n)
   );
 
   // ==========================================================================
@@ -471,6 +481,7 @@ module dtsp8k_top (
     .clk_host     (clk_host),
     .rst_core_n   (core_rst_n),
     .rst_host_n   (host_rst_n),
+    .rst_take_n   (take_rst_n),
     .test_mode    (test_mode),
     .word_valid   (word_valid),
     .word_data    (word_data),

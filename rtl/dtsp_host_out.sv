@@ -9,6 +9,7 @@ module dtsp_host_out (
   input  logic        clk_host,
   input  logic        rst_core_n,
   input  logic        rst_host_n,
+  input  logic        rst_take_n,
   input  logic        test_mode,
 
   input  logic        word_valid,
@@ -99,6 +100,21 @@ module dtsp_host_out (
     .q     (read_gray_core)
   );
 
+  // Words taken by the host. Only the core reset clears this count, so it
+  // still holds every take before a host reset when the core side reads it.
+  logic [4:0] take_gray;
+  logic [4:0] take_gray_core;
+
+  dtsp_sync #(
+    .WIDTH  (5),
+    .STAGES (3)
+  ) u_take_pointer_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (take_gray),
+    .q     (take_gray_core)
+  );
+
   // --------------------------------------------------------------------------
   // Write side
   // --------------------------------------------------------------------------
@@ -108,6 +124,8 @@ module dtsp_host_out (
   logic [4:0]  write_pointer_next;
   logic [4:0]  read_pointer_core;
   logic [4:0]  write_level;
+  logic [4:0]  write_count;
+  logic [4:0]  take_count_core;
   logic        fifo_write;
 
   logic        cut_request_toggle;
@@ -121,6 +139,7 @@ module dtsp_host_out (
 
   for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : g_read_binary
     assign read_pointer_core[bit_index] = ^read_gray_core[4:bit_index];
+    assign take_count_core[bit_index] = ^take_gray_core[4:bit_index];
   end
 
   assign write_level = write_pointer - read_pointer_core;
@@ -146,6 +165,16 @@ module dtsp_host_out (
     else if (fifo_write) begin
       write_pointer <= write_pointer_next;
       write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+    end
+  end
+
+  // Words written since the core reset, which a host reset leaves alone
+  always_ff @(posedge clk_solve or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      write_count <= 5'd0;
+    end
+    else if (fifo_write) begin
+      write_count <= write_count + 5'd1;
     end
   end
 
@@ -184,19 +213,32 @@ module dtsp_host_out (
   // Stall flag and pulses on the ungated clock
   // --------------------------------------------------------------------------
 
-  logic host_running_last;
-  logic host_went_down;
-  logic fifo_holds_words;
-  logic cut_toggle_seen;
-  logic done_toggle_seen;
+  logic       host_running_last;
+  logic       host_went_down;
+  logic [2:0] host_down_delay;
+  logic [2:0] profile_closed_delay;
+  logic [4:0] drop_count;
+  logic [4:0] words_untaken;
+  logic       cut_toggle_seen;
+  logic       done_toggle_seen;
 
   assign host_went_down = host_running_last & ~host_running;
+
+  // A host reset seen between profiles cuts one only if words that were
+  // written have not all been taken. The take count is read four cycles
+  // after host_running falls. A take just before the reset can reach the
+  // synchronizer up to one clk_core period late, so the first safe sample
+  // is a cycle after the reset is seen, and three stages follow it. Words
+  // that the reset drops from the FIFO count as dropped from then on.
+  assign words_untaken = write_count - drop_count - take_count_core;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       stall_n <= 1'b1;
-      fifo_holds_words <= 1'b0;
       host_running_last <= 1'b0;
+      host_down_delay <= 3'd0;
+      profile_closed_delay <= 3'd0;
+      drop_count <= 5'd0;
       cut_request_toggle <= 1'b0;
       cut_toggle_seen <= 1'b0;
       done_toggle_seen <= 1'b0;
@@ -205,12 +247,16 @@ module dtsp_host_out (
     end
     else begin
       stall_n <= write_level < ALMOST_FULL;
-      fifo_holds_words <= write_level != 5'd0;
       host_running_last <= host_running;
+      host_down_delay <= {host_down_delay[1:0], host_went_down};
+      profile_closed_delay <= {profile_closed_delay[1:0], host_went_down & ~in_profile & ~word_valid};
+      if (host_down_delay[2]) begin
+        drop_count <= write_count - take_count_core;
+      end
       cut_request_toggle <= cut_request_toggle ^ host_went_down;
       cut_toggle_seen <= cut_toggle;
       done_toggle_seen <= done_toggle;
-      profile_cut <= (host_went_down & fifo_holds_words & ~in_profile) | (cut_toggle ^ cut_toggle_seen);
+      profile_cut <= (profile_closed_delay[2] & (words_untaken != 5'd0)) | (cut_toggle ^ cut_toggle_seen);
       profile_done <= done_toggle ^ done_toggle_seen;
     end
   end
@@ -221,12 +267,17 @@ module dtsp_host_out (
 
   logic [4:0] read_pointer;
   logic [4:0] read_pointer_next;
+  logic [4:0] take_count;
+  logic [4:0] take_count_next;
   logic       fifo_empty;
   logic       host_load;
+  logic       host_take;
 
   assign read_pointer_next = read_pointer + 5'd1;
+  assign take_count_next = take_count + 5'd1;
   assign fifo_empty = read_gray == write_gray_host;
   assign host_load = ~fifo_empty & (~host_valid | host_ready);
+  assign host_take = host_valid & host_ready;
 
   always_ff @(posedge clk_host or negedge read_clear_n) begin
     if (!read_clear_n) begin
@@ -245,6 +296,17 @@ module dtsp_host_out (
     end
     else if (host_ready) begin
       host_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_host or negedge rst_take_n) begin
+    if (!rst_take_n) begin
+      take_count <= 5'd0;
+      take_gray <= 5'd0;
+    end
+    else if (host_take) begin
+      take_count <= take_count_next;
+      take_gray <= take_count_next ^ (take_count_next >> 1);
     end
   end
 
