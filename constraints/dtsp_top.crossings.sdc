@@ -35,6 +35,14 @@ set read_gray_sync [get_cells u_host_out.u_read_pointer_sync.sync_stage*]
 set_max_delay -ignore_clock_latency $core_period -from $read_gray -to $read_gray_sync
 set_false_path -hold -from $read_gray -to $read_gray_sync
 
+# Count of words taken by the host into clk_core, Gray-coded in the same
+# way. The core side reads it a clk_core period after it can have arrived,
+# which the bound below makes safe.
+set take_gray      [get_cells u_host_out.take_gray*]
+set take_gray_sync [get_cells u_host_out.u_take_pointer_sync.sync_stage*]
+set_max_delay -ignore_clock_latency $core_period -from $take_gray -to $take_gray_sync
+set_false_path -hold -from $take_gray -to $take_gray_sync
+
 # A word is read only after its write pointer has passed the synchronizer,
 # at least two clk_host cycles after the write, so its path from the FIFO
 # store to the host port registers needs only the same bound.

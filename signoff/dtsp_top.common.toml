@@ -109,9 +109,9 @@ reason = "test_mode bypasses the reset synchronizers so that the tester controls
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_host_out.write_gray", "u_host_out.read_gray"]
+from   = ["u_host_out.write_gray", "u_host_out.read_gray", "u_host_out.take_gray"]
 stages = 3
-reason = "Gray-coded FIFO pointers change one bit per write or read and pass three-stage synchronizers"
+reason = "Gray-coded FIFO pointers and the count of taken words change one bit per write, read or take and pass three-stage synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
