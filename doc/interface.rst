@@ -834,7 +834,20 @@ occur and how to tell them apart.
 |                                    | the word is written into the FIFO, not   |
 |                                    | when it is taken. A new START is         |
 |                                    | accepted at once, and its words follow   |
-|                                    | after the held word.                     |
+|                                    | after the held word. A host reset while  |
+|                                    | the word waits discards it and sets      |
+|                                    | PROFILE_CUT.                             |
++------------------------------------+------------------------------------------+
+| ``rst_host_n`` falling near the    | A reset that falls after that edge       |
+| ``clk_host`` edge at which the     | leaves the word taken. One that falls    |
+| host takes a word                  | less than 14 ns before it (the 9.0 ns    |
+|                                    | output budget and up to 4 ns from        |
+|                                    | ``rst_host_n`` to ``host_valid``) can    |
+|                                    | reach the host after it has taken the    |
+|                                    | word, while the block counts the word as |
+|                                    | discarded. The order is free, and        |
+|                                    | PROFILE_CUT may then be set although the |
+|                                    | host holds every word of the profile.    |
 +------------------------------------+------------------------------------------+
 | ``host_ready`` low for long        | The decode stalls and resumes without    |
 | stretches during decode            | loss, and the profile takes longer.      |
@@ -913,9 +926,13 @@ reset, so the host's receiver must learn of the reset from the chip.
 
 A host reset cuts a profile when it is seen in ``clk_core`` while the words of
 that profile are being written into the FIFO (from its first word to its last),
-while the FIFO still holds words of a profile, or when a word of the profile is
-ready while the host reset is still seen. The words from that point to the end
-of the profile are dropped, and PROFILE_CUT is set. BUSY and DONE change when
+while a word of the profile that was written into the FIFO has not been taken
+by the host, or when a word of the profile is ready while the host reset is
+still seen. A word offered on ``host_data`` with ``host_ready`` low has not
+been taken. The words from that point to the end of the profile are dropped,
+and PROFILE_CUT is set within 10 ``clk_core`` cycles of the fall of
+``rst_host_n``. A profile whose words the host had all taken when
+``rst_host_n`` fell is not cut, whatever the phase of the two clocks. BUSY and DONE change when
 the profile's last word would have been written. The stream then restarts with
 word 0 of the next profile, and the host cannot take the rest of a cut profile
 for the start of a new one. A host reset that begins and ends before the first
@@ -951,4 +968,9 @@ The changes to this interface since release 1.0 are listed below.
 | 2.0     | A second speed grade with ``clk_core`` at 100 MHz (sections 1.1, 2   |
 |         | and 6.4). FLOOR_USED is now built from the RTL and lies on a scan    |
 |         | chain. No change at the ports or in the registers.                   |
++---------+----------------------------------------------------------------------+
+| 2.1     | No change at the ports or registers.                                 |
++---------+----------------------------------------------------------------------+
+| 2.2     | PROFILE_CUT follows the words that the host has taken (sections 7    |
+|         | and 8.2). Every other bit of every register reads as before.         |
 +---------+----------------------------------------------------------------------+

@@ -623,6 +623,9 @@ with the clock latency left out, and only its hold check is cut.
 | FIFO read pointer (Gray, 5 | ``clk_host``   | ``clk_core``   | three flops                |
 | bits)                      |                |                |                            |
 +----------------------------+----------------+----------------+----------------------------+
+| count of words taken by    | ``clk_host``   | ``clk_core``   | three flops                |
+| the host (Gray, 5 bits)    |                |                |                            |
++----------------------------+----------------+----------------+----------------------------+
 | FIFO words                 | ``clk_core``   | ``clk_host``   | read behind the            |
 |                            |                |                | synchronized write pointer |
 +----------------------------+----------------+----------------+----------------------------+
@@ -644,10 +647,23 @@ with the clock latency left out, and only its hold check is cut.
 | reset ports                | outside        | own domain     | ``dtsp_reset_sync``, two   |
 |                            |                |                | flops                      |
 +----------------------------+----------------+----------------+----------------------------+
+| ``rst_core_n`` for the     | outside        | ``clk_host``   | ``dtsp_reset_sync``        |
+| count of taken words       |                |                | (``u_take_reset``), two    |
+|                            |                |                | flops                      |
++----------------------------+----------------+----------------+----------------------------+
 
 The pointer synchronizers are one stage longer than the reset synchronizers, so
 that a pointer which a reset changed in several bits at once arrives after the
 clear that comes with it.
+
+The count of words taken by the host decides PROFILE_CUT after a host reset
+(Melfort-DTSP Interface, section 8.2), so a host reset must leave it as it is.
+Only the core reset clears it, on both sides at once, and so no reset changes
+it while its synchronizer runs. The core side compares it with its own count of
+written words four ``clk_core`` cycles after it has seen a host reset. A take
+just before the reset reaches the synchronizer within one ``clk_core`` period of
+data path, so it is sampled a cycle after the reset is seen and passes the three
+stages by then.
 
 9.3 Modes
 ---------
@@ -675,7 +691,9 @@ reset. At each crossing (FIFO and ring handshake) each side is cleared by the
 reset of its domain and by the other domain's reset, which enters through a
 ``dtsp_sync`` on the local ungated clock. That clear is therefore asserted and
 released synchronously, and no running logic sees an asynchronous edge from
-another domain. Where it acts on gated flops it drives their asynchronous reset
+another domain. The host output's count of taken words is the one flop group
+on ``clk_host`` that a host reset leaves alone. The core reset clears it
+through a ``dtsp_reset_sync`` of its own on ``clk_host`` (``u_take_reset``). Where it acts on gated flops it drives their asynchronous reset
 pins from the ungated synchronizer flop and does not wait for a gated clock. The
 behaviour seen at the ports during and after each reset is given in the
 Melfort-DTSP Interface, section 8.
@@ -701,11 +719,14 @@ reset must clear, the time that needs, and the specified minimum.
 |                | cycles, before the core side's read      |                |                |
 |                | pointer synchronizer restarts.           |                |                |
 +----------------+------------------------------------------+----------------+----------------+
-| ``rst_host_n`` | The core side sees the reset (3          | 3 ``clk_host`` | 16             |
-|                | ``clk_core`` cycles), clears its write   | cycles (60 ns) | ``clk_host``   |
-|                | pointer and marks the profile as cut     |                | cycles (320    |
-|                | (1), before the host side's write        |                | ns)            |
-|                | pointer synchronizer restarts.           |                |                |
+| ``rst_host_n`` | The core side sees the reset (3          | 8 ``clk_core`` | 16             |
+|                | ``clk_core`` cycles) and clears its      | cycles (94 ns) | ``clk_host``   |
+|                | write pointer before the host side's     |                | cycles (320    |
+|                | write pointer synchronizer restarts. It  |                | ns)            |
+|                | waits 4 cycles for the takes before the  |                |                |
+|                | reset to pass their synchronizer, and    |                |                |
+|                | marks the profile as cut (1) before a    |                |                |
+|                | word can be written again.               |                |                |
 +----------------+------------------------------------------+----------------+----------------+
 | ``rst_ring_n`` | The core side sees the reset (3          | 2 ``clk_ring`` | 16             |
 |                | ``clk_core`` cycles) and drops its       | cycles (80 ns) | ``clk_ring``   |
@@ -714,7 +735,7 @@ reset must clear, the time that needs, and the specified minimum.
 +----------------+------------------------------------------+----------------+----------------+
 
 Each minimum is 16 cycles of the slowest clock that the reset must reach, which
-is at least four times what the chain needs. A shorter reset can be missed by
+is more than three times what the chain needs. A shorter reset can be missed by
 the synchronizer of another domain and is outside the specification.
 
 
@@ -2602,6 +2623,11 @@ The changes since release 1.0 are listed below.
 |         | channels, and the band's western groups hold gates (section 12.7, 48   |
 |         | groups).                                                               |
 +---------+------------------------------------------------------------------------+
+| 2.2     | PROFILE_CUT is decided from a count of the words that the host took,   |
+|         | which crosses into ``clk_core`` like the FIFO pointers (sections 9.2   |
+|         | and 10). New layout of the top on the slice of release 2.1, with the   |
+|         | same outline, pins and targets.                                        |
++---------+------------------------------------------------------------------------+
 
 
 18 The 8,192-bin derivative
@@ -2611,7 +2637,7 @@ The changes since release 1.0 are listed below.
 single-port ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros (784.48 x 336.46 um).
 Every unit, ``CODE_LENGTH``, the four slices with their codes and channels,
 the three clocks, both grades on one layout, the modes, the port budgets, the
-ring protocol, the register map and the local gates are those of release 2.1,
+ring protocol, the register map and the local gates are those of release 2.2,
 and so is every trunk, gate, power, IR, scan and spare target. The levels are
 ``dtsp8k_slice`` and ``dtsp8k_top``, modules of their own because a hardened
 block is instantiated without a parameter override. Both designs build from
