@@ -215,10 +215,13 @@ stand outside them: floor_used (section 9.1) and groups (section 6.4).
 |              |                   | last 10 words in the FIFO while BUSY clears.       |
 +--------------+-------------------+----------------------------------------------------+
 | resets       | first_shot        | Ring reset inside a request during acquisition,    |
-|              |                   | host reset while words flow, START during a host   |
-|              |                   | reset, ring reset while an answer leaves, core     |
-|              |                   | reset while words flow with a request during it,   |
-|              |                   | whole profiles after each.                         |
+|              |                   | host reset while words flow, four host resets 0.3  |
+|              |                   | to 3.0 ns after the take of word 8,191, each with  |
+|              |                   | the next ``clk_core`` edge less than 3.5 ns after  |
+|              |                   | the take (0.6 to 3.4 ns at 85 MHz, 2.0 ns at 100   |
+|              |                   | MHz), START during a host reset, ring reset while  |
+|              |                   | an answer leaves, core reset while words flow with |
+|              |                   | a request during it, whole profiles after each.    |
 +--------------+-------------------+----------------------------------------------------+
 | reset_sweep  | first_shot        | Power-up and every reset at the minimum length.    |
 |              |                   | Random settings, data, traffic and backpressure,   |
@@ -228,8 +231,11 @@ stand outside them: floor_used (section 9.1) and groups (section 6.4).
 |              |                   | one core cycle, all together 34), with a request   |
 |              |                   | at the first edge that must drop or take it. Host  |
 |              |                   | and core resets at 4 successive ``clk_host``       |
-|              |                   | cycles of a host word, all together once, and a    |
-|              |                   | whole profile after each.                          |
+|              |                   | cycles of a host word, all together once, then     |
+|              |                   | host resets 1, 2, 3 and 200 cycles into the wait   |
+|              |                   | of word 8,191 with ``host_ready`` low. Each next   |
+|              |                   | profile restarts at word 0, and the last one is    |
+|              |                   | whole.                                             |
 +--------------+-------------------+----------------------------------------------------+
 | settings     | settings_a,       | Settings of the second case written during the     |
 |              | settings_b        | first one's acquisition and decode, START ignored  |
@@ -297,7 +303,10 @@ gives the scenarios and the runs that hold them.
 | Host stream   | host always ready          | last 10 words held while   | none defined               | backpressure every other   |
 |               | (workload)                 | BUSY clears, word 8,191,   |                            | cycle and in stretches     |
 |               |                            | profile time (workload,    |                            | (stall); host reset while  |
-|               |                            | stall)                     |                            | words flow (resets)        |
+|               |                            | stall)                     |                            | words flow and just after  |
+|               |                            |                            |                            | the last take (resets),    |
+|               |                            |                            |                            | and while the last word    |
+|               |                            |                            |                            | waits (reset_sweep)        |
 +---------------+----------------------------+----------------------------+----------------------------+----------------------------+
 | Register ring | every register and field,  | HOP 1 and 255, burst at    | unmapped and read-only     | requests during and right  |
 |               | forwarding by HOP and      | exactly 8 idle cycles,     | addresses, START with      | after each reset           |
@@ -355,7 +364,12 @@ The rows of the Melfort-DTSP Design Review are covered as given below.
 |      | ring answers and the next profile checked after each step    |                      |
 +------+--------------------------------------------------------------+----------------------+
 | S2   | Host reset in mid-profile: PROFILE_CUT, no stale word, next  | resets, reset_sweep  |
-|      | profile whole from word 0                                    |                      |
+|      | profile whole from word 0. Host reset 0.3 to 3.0 ns after    |                      |
+|      | the take of word 8,191, with the next ``clk_core`` edge less |                      |
+|      | than 3.5 ns after the take: PROFILE_CUT clear (resets). Host |                      |
+|      | reset 1, 2, 3 and 200 cycles into the wait of word 8,191     |                      |
+|      | with ``host_ready`` low: PROFILE_CUT set, the word never     |                      |
+|      | delivered (reset_sweep)                                      |                      |
 +------+--------------------------------------------------------------+----------------------+
 | S3   | Ring accesses that the core cannot perform are refused       | ring, resets,        |
 |      | within the turnaround                                        | reset_sweep,         |
@@ -422,6 +436,12 @@ The items that remain open are listed below.
 | after a core reset, host reset between |                  | whose last byte arrives in the core reset      |
 | the final bin and the first word       |                  | window must leave GAMMA as its answer says     |
 |                                        |                  | (ring run).                                    |
++----------------------------------------+------------------+------------------------------------------------+
+| Host reset less than 14 ns before the  | hollow           | Both outcomes are allowed (Melfort-DTSP        |
+| take of a profile's last word          |                  | Interface, section 7), and in the simulation   |
+|                                        |                  | ``host_valid`` falls at once. The resets after |
+|                                        |                  | the last take fall 0.3 ns or more after it     |
+|                                        |                  | (resets run).                                  |
 +----------------------------------------+------------------+------------------------------------------------+
 | Offset write or START cut by a ring    | real gap         | The ring reset steps write and read GAMMA      |
 | reset                                  |                  | only.                                          |

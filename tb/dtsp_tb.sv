@@ -94,6 +94,31 @@ module dtsp_tb;
   always @(posedge clk_ring)
     ring_cycle <= ring_cycle + 1;
 
+  // Edge times and periods as seen, which the delays round to the time
+  // precision
+  real core_rise_ns     = 0.0;
+  real core_period_seen = 0.0;
+  real host_rise_ns     = 0.0;
+  real host_period_seen = 0.0;
+
+  always @(posedge clk_core) begin
+    if (core_rise_ns > 0.0)
+      core_period_seen = $realtime - core_rise_ns;
+    core_rise_ns = $realtime;
+  end
+
+  always @(posedge clk_host) begin
+    if (host_rise_ns > 0.0)
+      host_period_seen = $realtime - host_rise_ns;
+    host_rise_ns = $realtime;
+  end
+
+  // Time from a moment to the next clk_core rising edge after it
+  function automatic real core_edge_lead(real moment);
+    real since = moment - core_rise_ns;
+    return core_period_seen - (since - core_period_seen * $floor(since / core_period_seen));
+  endfunction
+
   // ===========================================================================
   // Design and bench components
   // ===========================================================================
@@ -1312,6 +1337,180 @@ module dtsp_tb;
   endtask
 
   // ===========================================================================
+  // Host resets at a profile's last word
+  // ===========================================================================
+
+  // The host holds the last words of a profile and then takes them one per
+  // cycle, so the last word is loaded at the edge before its take edge H with
+  // host_ready high at both. H is chosen from the edge times seen, so that
+  // the next clk_core edge comes less than 3.5 ns after it. The take and a
+  // reset that follows it closely then reach the same clk_core edge.
+  localparam int  LAST_HELD     = 4;
+  localparam int  LAST_SEARCH   = 2000;
+  localparam real LAST_LEAD_MAX = 3.5;
+  localparam int  LAST_SETTLE   = 450;
+
+  int  last_take_cases    = 0;
+  int  last_take_early    = 0;
+  real last_take_lead_min = 1.0e9;
+  real last_take_lead_max = 0.0;
+  int  last_wait_cases    = 0;
+
+  function automatic real distance(real first, real second);
+    return (first > second) ? first - second : second - first;
+  endfunction
+
+  // Release edge, in clk_host cycles from now, whose take edge is followed
+  // by a clk_core edge nearest the target lead
+  function automatic int last_release_edge(real target_lead, output real lead);
+    real first_take = host_rise_ns + (LAST_HELD + 1) * host_period_seen;
+    real candidate;
+    int  best = -1;
+    lead = 0.0;
+    for (int edge_count = 0; edge_count < LAST_SEARCH; edge_count++) begin
+      candidate = core_edge_lead(first_take + edge_count * host_period_seen);
+      if (candidate < 0.1 || candidate >= LAST_LEAD_MAX)
+        continue;
+      if (best < 0 || distance(candidate, target_lead) < distance(lead, target_lead)) begin
+        best = edge_count;
+        lead = candidate;
+      end
+      if (distance(lead, target_lead) < 0.02)
+        break;
+    end
+    return best;
+  endfunction
+
+  // Every word taken, then rst_host_n falls reset_ns after the take of the
+  // last one. No word was discarded, so PROFILE_CUT must stay clear.
+  task automatic host_reset_after_last(dtsp_case item, real reset_ns, real target_lead);
+    int    done_before = host.profiles_done;
+    int    release_edge;
+    real   lead;
+    real   lead_seen;
+    real   take_edge;
+    string where;
+
+    start_profile(item);
+    host.hold_after = WORDS - LAST_HELD - 1;
+    wait_words(WORDS - LAST_HELD);
+    wait_not_busy("with the last words held");
+
+    // Release at the chosen edge
+    @(posedge clk_host);
+    #(5.0);
+    release_edge = last_release_edge(target_lead, lead);
+    if (release_edge < 0) begin
+      fail($sformatf("no clk_host edge with a clk_core edge less than %0.1f ns after it",
+                     LAST_LEAD_MAX));
+      host.hold_after = -1;
+      finish_profile("profile with no take edge", 0);
+      return;
+    end
+    repeat (release_edge)
+      @(posedge clk_host);
+    #(5.0);
+    take_edge       = host_rise_ns + (LAST_HELD + 1) * host_period_seen;
+    host.hold_after = -1;
+
+    // Last word loaded at H - 1, taken at H
+    repeat (LAST_HELD - 1)
+      @(posedge clk_host);
+    #(host_period_seen - 1.0);
+    if (host_valid !== 1'b1 || host_last !== 1'b0 || host_ready !== 1'b1)
+      fail("the word before the last one is not being taken");
+    @(posedge clk_host);
+    #(host_period_seen - 1.0);
+    if (host_valid !== 1'b1 || host_last !== 1'b1 || host_ready !== 1'b1)
+      fail("the last word is not being taken");
+    @(posedge clk_host);
+    if (distance($realtime, take_edge) > 0.001)
+      fail($sformatf("last word taken at %0.3f ns, planned at %0.3f ns", $realtime, take_edge));
+    if (host.profiles_done != done_before + 1)
+      fail("the profile was not complete at the last take");
+
+    fork
+      begin
+        #(reset_ns);
+        pulse_resets(0, host_reset_min(), 0);
+      end
+      begin
+        @(posedge clk_core);
+        lead_seen = $realtime - take_edge;
+      end
+    join
+    where = $sformatf("after a host reset %0.1f ns after the last take, next clk_core edge %0.3f ns after it",
+                      reset_ns, lead_seen);
+    if (distance(lead_seen, lead) > 0.001)
+      fail($sformatf("clk_core edge %0.3f ns after the last take, planned %0.3f ns", lead_seen,
+                     lead));
+
+    // STATUS once PROFILE_CUT has settled
+    repeat (LAST_SETTLE)
+      @(posedge clk_core);
+    wait_not_busy(where);
+    sticky[STATUS_DONE] = 1'b1;
+    check_status(PHASE_IDLE, where);
+    write_reg(ADDR_STATUS, (32'h1 << STATUS_DONE) | (32'h1 << STATUS_PROFILE_CUT));
+    check_status(PHASE_IDLE, "after clearing DONE and PROFILE_CUT");
+
+    last_take_cases++;
+    if (reset_ns < lead_seen)
+      last_take_early++;
+    if (lead_seen < last_take_lead_min)
+      last_take_lead_min = lead_seen;
+    if (lead_seen > last_take_lead_max)
+      last_take_lead_max = lead_seen;
+  endtask
+
+  // host_ready is low from the edge that loads the last word, and
+  // rst_host_n falls while it waits. The word is discarded, so the profile
+  // is cut and PROFILE_CUT must be set.
+  task automatic host_reset_last_waiting(dtsp_case item, int cycles);
+    int     cut_before = host.profiles_cut;
+    longint limit;
+    string  where      = $sformatf("after a host reset while the last word waits (cycle %0d)",
+                                   cycles);
+
+    start_profile(item);
+    host.hold_after = WORDS - 2;
+    wait_words(WORDS - 2);
+    limit = core_cycle + profile_budget();
+    do begin
+      @(posedge clk_host);
+      #(1.0);
+    end while (!(host.index == WORDS - 1 && host_valid === 1'b1 && host_last === 1'b1)
+               && core_cycle < limit);
+    if (host.index != WORDS - 1 || host_valid !== 1'b1 || host_last !== 1'b1) begin
+      fail("the last word was never offered");
+      host.hold_after = -1;
+      return;
+    end
+
+    // Reset while the word waits
+    repeat (cycles)
+      @(posedge clk_host);
+    #(7.0);
+    if (host.index != WORDS - 1 || host_valid !== 1'b1)
+      fail($sformatf("the last word was not held through cycle %0d", cycles));
+    pulse_resets(0, host_reset_min(), 0);
+    host.hold_after = -1;
+    if (host.profiles_cut != cut_before + 1)
+      fail("the host reset did not find the last word due");
+
+    // STATUS once PROFILE_CUT has settled
+    repeat (LAST_SETTLE)
+      @(posedge clk_core);
+    wait_not_busy(where);
+    sticky[STATUS_DONE]        = 1'b1;
+    sticky[STATUS_PROFILE_CUT] = 1'b1;
+    check_status(PHASE_IDLE, where);
+    write_reg(ADDR_STATUS, (32'h1 << STATUS_DONE) | (32'h1 << STATUS_PROFILE_CUT));
+    check_status(PHASE_IDLE, "after clearing DONE and PROFILE_CUT");
+    last_wait_cases++;
+  endtask
+
+  // ===========================================================================
   // Reset runs
   // ===========================================================================
 
@@ -1448,6 +1647,14 @@ module dtsp_tb;
     wait_words(scaled(1500));
     host_reset_in_stream();
 
+    // Host resets shortly after the last word was taken
+    host_reset_after_last(item, 0.3, 0.6);
+    host_reset_after_last(item, 1.5, 2.0);
+    host_reset_after_last(item, 0.3, 3.4);
+    host_reset_after_last(item, 3.0, 3.4);
+    $display("SUMMARY host reset after the last take: %0d cases, %0d before the next clk_core edge, which came %0.3f to %0.3f ns after the take",
+             last_take_cases, last_take_early, last_take_lead_min, last_take_lead_max);
+
     // Whole profile after the host reset, started while rst_host_n is low,
     // with a ring reset in decode
     fork
@@ -1475,7 +1682,9 @@ module dtsp_tb;
     check_status(PHASE_ACQUIRE, "after a host reset in acquisition");
     finish_profile("profile after the core reset");
 
-    require(host.profiles_done == 2 && host.profiles_cut == 1, "the reset cases");
+    require(host.profiles_done == 6 && host.profiles_cut == 1, "the reset cases");
+    require(last_take_cases == 4 && last_take_early > 0, "host resets after the last take");
+    require(last_take_lead_max < LAST_LEAD_MAX, "a clk_core edge soon after the last take");
   endtask
 
   // One reset kind asserted at a chosen moment of a ring register access,
@@ -1636,6 +1845,16 @@ module dtsp_tb;
     end
     start_profile(item);
     word_step(item, KIND_ALL, 1, scaled(1200));
+
+    // Host reset while the last word waits
+    host_reset_last_waiting(item, 1);
+    host_reset_last_waiting(item, 2);
+    host_reset_last_waiting(item, 3);
+    host_reset_last_waiting(item, 200);
+    $display("SUMMARY host reset with the last word waiting: %0d cases, after 1, 2, 3 and 200 cycles",
+             last_wait_cases);
+    require(last_wait_cases == 4, "host resets with the last word waiting");
+
     start_profile(item);
     finish_profile("profile after the reset steps");
   endtask
@@ -2204,8 +2423,8 @@ module dtsp_tb;
     case (name)
       "workload", "stall":  return 3.0e6;
       "settings":           return 5.0e6;
-      "resets":             return 6.0e6;
-      "reset_sweep":        return 1.5e7;
+      "resets":             return 1.2e7;
+      "reset_sweep":        return 2.2e7;
       "ring":               return 1.5e6;
       "retention":          return 8.0e6;
       "period":             return 1.6e7;
