@@ -388,7 +388,11 @@ module dtsp_solve #(
 
   assign denominator_bad = denominator_5[23] | (denominator_5 == 24'd0) | ({7'd0, gamma[31:16]} >= denominator_5[22:0]);
 
-  logic        divide_valid     [DIVIDE_STAGES];
+  // A packed vector, so that stage k's flop is divide_valid[k] in the RTL as
+  // well as in the netlist. Flattened as an unpacked array, stage 0 would be
+  // its top bit and the register proof would pair the stages end to end.
+  logic [DIVIDE_STAGES-1:0] divide_valid;
+
   logic        divide_invalid   [DIVIDE_STAGES];
   logic        divide_last      [DIVIDE_STAGES];
   logic [22:0] divide_divisor   [DIVIDE_STAGES];
