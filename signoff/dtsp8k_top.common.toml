@@ -164,17 +164,6 @@ reason = "lockup latches where a top scan chain passes between clk_core, clk_hos
 workload = "test=workload"
 
 # ------------------------------------------------------------------------------
-#  Registers that synthesis restructured
-# ------------------------------------------------------------------------------
-
-# The solve pipeline is the 16,384-bin design's with a narrower bin count.
-# Synthesis removes 46 of its registers as merged, as it does at 16,384 bins,
-# where the register-by-register proof could not pair the rest.
-[[retimed]]
-registers = ["u_solve.*"]
-reason    = "synthesis merges and moves registers of the solve pipeline; the netlist is proved equal to the RTL with registers unpaired"
-
-# ------------------------------------------------------------------------------
 #  Design rule decks
 # ------------------------------------------------------------------------------
 

@@ -164,18 +164,6 @@ reason = "lockup latches where a top scan chain passes between clk_core, clk_hos
 workload = "test=workload"
 
 # ------------------------------------------------------------------------------
-#  Registers that synthesis restructured
-# ------------------------------------------------------------------------------
-
-# The register-by-register proof found 59 solve registers whose next state
-# differs from the RTL's and 42 undecided, while the equivalence tool proves
-# the synthesized top equal to the RTL with registers free to be merged or
-# moved, and every bench run passes on the final netlist.
-[[retimed]]
-registers = ["u_solve.*"]
-reason    = "synthesis merges and moves registers of the solve pipeline; the netlist is proved equal to the RTL with registers unpaired"
-
-# ------------------------------------------------------------------------------
 #  Design rule decks
 # ------------------------------------------------------------------------------
 
