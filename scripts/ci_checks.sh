@@ -62,9 +62,9 @@ check signoff_lock         signoff lock
 check top_function         signoff_level dtsp_top   --only lock,design,bench,coverage,mutants --out "$OUT/top_function"
 check slice_function       signoff_level dtsp_slice --only lock,design,bench,coverage,mutants --out "$OUT/slice_function"
 
-# The 8,192-bin derivative's sources and bench at both levels
-check top8k_function       signoff_level dtsp8k_top   --only lock,design,bench --out "$OUT/top8k_function"
-check slice8k_function     signoff_level dtsp8k_slice --only lock,design,bench --out "$OUT/slice8k_function"
+# The same for the 8,192-bin derivative
+check top8k_function       signoff_level dtsp8k_top   --only lock,design,bench,coverage,mutants --out "$OUT/top8k_function"
+check slice8k_function     signoff_level dtsp8k_slice --only lock,design,bench,coverage,mutants --out "$OUT/slice8k_function"
 
 # The register file's unit bench drives what the ports can't reach.
 check regfile_bench        make regfile-bench
