@@ -29,6 +29,39 @@ check() {
   fi
 }
 
+# The same, started in the background; collect() waits for every one started
+# and counts them in the order given.
+check_parallel() {
+  local name=$1
+  shift
+  rm -f "$OUT/$name.status"
+  (
+    local start=$SECONDS
+    if "$@" > "$OUT/$name.log" 2>&1; then
+      echo "PASS $((SECONDS - start))" > "$OUT/$name.status"
+    else
+      echo "FAIL $((SECONDS - start))" > "$OUT/$name.status"
+    fi
+  ) &
+}
+
+collect() {
+  local name verdict seconds
+  wait
+  for name in "$@"; do
+    read -r verdict seconds < "$OUT/$name.status" || { verdict=FAIL; seconds=0; }
+    if [ "$verdict" = PASS ]; then
+      passed=$((passed + 1))
+      printf 'PASS  %-24s %5d s\n' "$name" "$seconds"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      printf 'FAIL  %-24s %5d s   (%s)\n' "$name" "$seconds" "$OUT/$name.log"
+      tail -n 15 "$OUT/$name.log" | sed 's/^/      /'
+    fi
+  done
+}
+
 cases_unchanged() {
   python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases
 }
@@ -59,12 +92,14 @@ check documents            documents_build
 # -----------------------------------------------------------------------------
 
 check signoff_lock         signoff lock
-check top_function         signoff_level dtsp_top   --only lock,design,bench,coverage,mutants --out "$OUT/top_function"
-check slice_function       signoff_level dtsp_slice --only lock,design,bench,coverage,mutants --out "$OUT/slice_function"
 
-# The same for the 8,192-bin derivative
-check top8k_function       signoff_level dtsp8k_top   --only lock,design,bench,coverage,mutants --out "$OUT/top8k_function"
-check slice8k_function     signoff_level dtsp8k_slice --only lock,design,bench,coverage,mutants --out "$OUT/slice8k_function"
+# Both designs' levels side by side, each run in a folder of its own; the
+# tops' mutants take most of the time
+check_parallel top_function     signoff_level dtsp_top     --only lock,design,bench,coverage,mutants --out "$OUT/top_function"
+check_parallel slice_function   signoff_level dtsp_slice   --only lock,design,bench,coverage,mutants --out "$OUT/slice_function"
+check_parallel top8k_function   signoff_level dtsp8k_top   --only lock,design,bench,coverage,mutants --out "$OUT/top8k_function"
+check_parallel slice8k_function signoff_level dtsp8k_slice --only lock,design,bench,coverage,mutants --out "$OUT/slice8k_function"
+collect top_function slice_function top8k_function slice8k_function
 
 # The register file's unit bench drives what the ports can't reach.
 check regfile_bench        make regfile-bench
