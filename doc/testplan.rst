@@ -885,6 +885,32 @@ RTL the whole target takes 15 s. Its GATES lines give the rising edges of each
 gated clock and of its parent clock for every instance. These runs are outside
 the sign-off's bench, so the sign-off still counts all three as survivors.
 
+Release 2.2 changes the host output and the declaration of the solve
+unit's division valid bits, so the sign-off draws the top's mutants again;
+the slice's RTL and draw are those of release 2.1. Both designs' tops leave
+four alive (run r31). Top mutants 5 and 7 are release 2.1's top mutants 5
+and 6, with the same answers. Release 2.1's top mutant 12 is not drawn, and
+its proof row and argument stand for the change itself. The other two act on
+the counts behind PROFILE_CUT: top mutant 11 leaves bit 4 of the
+synchronized Gray count of taken words out of bit 2 of its binary value, and
+control mutant 111 inverts bit 1 of the written-word count at its
+increment. Neither changes what a port shows. PROFILE_CUT reads the written
+count less the dropped count less the taken count, and every host reset takes
+the dropped count again from the other two. Between two host resets the words
+written are whole profiles of 8,192 words (4,096 in the derivative), a
+multiple of 32, because the rest of a cut profile is discarded, so the written
+count modulo 32 is the same at both and the taken count differs by the k words
+left untaken (0 to 17). Mutant 111's error depends on the written count
+modulo 32 alone and cancels. Mutant 11's error is 4 in either direction where
+the taken count modulo 32 lies in 16 to 31, and the untaken count it computes
+is k plus the error at the last reset less the error now, which is zero only
+for k of 0 at every one of the 32 counts. ``scripts/cut_counts.py`` models
+the three counts over random runs of whole, partly taken and cut profiles. It
+gives the same PROFILE_CUT sequence for both mutants as for the design at both
+profile lengths, and a different one at a length of 8,191 words, which it
+requires. No run can kill either, and both
+rest on this argument.
+
 The answers to the survivors of release 2.1 are summed up below. A mutant
 whose answer is an argument has no run that kills it and no finished proof.
 
@@ -899,6 +925,9 @@ whose answer is an argument has no run that kills it and no finished proof.
 +--------------+------------------------------------------------------------------+
 | Argument     | 14, 15 and 97 (section 8.5) and top mutant 12 (above)            |
 | only         |                                                                  |
++--------------+------------------------------------------------------------------+
+| Argument     | top mutant 11 and control mutant 111 of release 2.2 (above), at  |
+| only, 2.2    | both bin counts                                                  |
 +--------------+------------------------------------------------------------------+
 
 7 Results
