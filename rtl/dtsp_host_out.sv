@@ -217,6 +217,7 @@ module dtsp_host_out (
   logic       host_went_down;
   logic [2:0] host_down_delay;
   logic [2:0] profile_closed_delay;
+  logic [4:0] write_count_seen;
   logic [4:0] drop_count;
   logic [4:0] words_untaken;
   logic       cut_toggle_seen;
@@ -229,8 +230,10 @@ module dtsp_host_out (
   // after host_running falls. A take just before the reset can reach the
   // synchronizer up to one clk_core period late, so the first safe sample
   // is a cycle after the reset is seen, and three stages follow it. Words
-  // that the reset drops from the FIFO count as dropped from then on.
-  assign words_untaken = write_count - drop_count - take_count_core;
+  // that the reset drops from the FIFO count as dropped from then on. The
+  // write count is taken when the reset is seen, so that words written after
+  // an early release never count as dropped.
+  assign words_untaken = write_count_seen - drop_count - take_count_core;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -238,6 +241,7 @@ module dtsp_host_out (
       host_running_last <= 1'b0;
       host_down_delay <= 3'd0;
       profile_closed_delay <= 3'd0;
+      write_count_seen <= 5'd0;
       drop_count <= 5'd0;
       cut_request_toggle <= 1'b0;
       cut_toggle_seen <= 1'b0;
@@ -250,8 +254,11 @@ module dtsp_host_out (
       host_running_last <= host_running;
       host_down_delay <= {host_down_delay[1:0], host_went_down};
       profile_closed_delay <= {profile_closed_delay[1:0], host_went_down & ~in_profile & ~word_valid};
+      if (host_went_down) begin
+        write_count_seen <= write_count;
+      end
       if (host_down_delay[2]) begin
-        drop_count <= write_count - take_count_core;
+        drop_count <= write_count_seen - take_count_core;
       end
       cut_request_toggle <= cut_request_toggle ^ host_went_down;
       cut_toggle_seen <= cut_toggle;
@@ -275,6 +282,10 @@ module dtsp_host_out (
 
   assign read_pointer_next = read_pointer + 5'd1;
   assign take_count_next = take_count + 5'd1;
+
+  for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : g_take_binary
+    assign take_count[bit_index] = ^take_gray[4:bit_index];
+  end
   assign fifo_empty = read_gray == write_gray_host;
   assign host_load = ~fifo_empty & (~host_valid | host_ready);
   assign host_take = host_valid & host_ready;
@@ -299,15 +310,20 @@ module dtsp_host_out (
     end
   end
 
+  // The take count is held in Gray code alone. A host reset clears
+  // host_valid at any time, so a take's enable can fall inside the setup
+  // window; then only the one flop that the take changes is in doubt, and it
+  // settles to the old or the new count.
   always_ff @(posedge clk_host or negedge rst_take_n) begin
     if (!rst_take_n) begin
-      take_count <= 5'd0;
       take_gray <= 5'd0;
     end
     else if (host_take) begin
-      take_count <= take_count_next;
       take_gray <= take_count_next ^ (take_count_next >> 1);
     end
   end
+
+  // One bit per take
+  assert property (@(posedge clk_host) disable iff (!rst_take_n) $countones(take_gray ^ $past(take_gray)) <= 1);
 
 endmodule
