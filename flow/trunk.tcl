@@ -103,36 +103,57 @@ proc pin_x {iterm} {
   return [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
 }
 
+proc load_centre {loads} {
+  global dbu
+  set x 0.0
+  set y 0.0
+  foreach load $loads {
+    set box [$load getBBox]
+    set x [expr {$x + [pin_x $load] / [llength $loads]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $loads]}]
+  }
+  return [list $x $y]
+}
+
 # A clock gate whose loads spread over several regions is copied into each
 # further region, with the same enable and test enable, so that no gated
-# tree runs the length of the strip.
+# tree runs the length of the strip. The gate itself serves the region that
+# holds most of its loads. A gate that placement left near a region's edge,
+# away from most of its loads, is moved to their centre, so that SRAM clock
+# pins stay on the gate that the RTL names.
 set gate_master [$db findMaster sg13g2_slgcp_1]
 set clones 0
+set moved 0
 foreach iterm $top_sinks {
   set gate [$iterm getInst]
   if {[$gate getMaster] ne $gate_master} {
     continue
   }
-  set home [region_of [pin_x $iterm]]
+  set own [region_of [pin_x $iterm]]
   set gated_net [[$gate findITerm GCLK] getNet]
-  set away [dict create]
+  set by_region [dict create]
   foreach load [$gated_net getITerms] {
-    if {[$load isInputSignal] || [[$load getMTerm] getSigType] eq "CLOCK"} {
-      set region [region_of [pin_x $load]]
-      if {$region ne $home && [$load getInst] ne $gate} {
-        dict lappend away $region $load
-      }
+    if {[$load getInst] ne $gate && ([$load isInputSignal] || [[$load getMTerm] getSigType] eq "CLOCK")} {
+      dict lappend by_region [region_of [pin_x $load]] $load
     }
   }
+  set home $own
+  set most [expr {[dict exists $by_region $own] ? [llength [dict get $by_region $own]] : 0}]
+  dict for {region loads} $by_region {
+    if {[llength $loads] > $most} {
+      set home $region
+      set most [llength $loads]
+    }
+  }
+  if {$home ne $own} {
+    lassign [load_centre [dict get $by_region $home]] x y
+    $gate setLocation [um $x] [um $y]
+    incr moved
+  }
+  set away [dict remove $by_region $home]
   dict for {region loads} $away {
     set clone [odb::dbInst_create $block $gate_master "[$gate getName]_region_$region"]
-    set x 0.0
-    set y 0.0
-    foreach load $loads {
-      set box [$load getBBox]
-      set x [expr {$x + [pin_x $load] / [llength $loads]}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $loads]}]
-    }
+    lassign [load_centre $loads] x y
     $clone setLocation [um $x] [um $y]
     $clone setPlacementStatus PLACED
     foreach pin {GATE SCE} {
@@ -225,7 +246,7 @@ foreach {key sinks} $tap_groups {
   lappend taps [list trunk_tap_$tap_index $region $group [llength $sinks]]
   incr tap_index
 }
-puts "trunk: $clones gate copies, [llength $taps] taps: [lmap tap $taps {lrange $tap 1 end}]"
+puts "trunk: $clones gate copies, $moved gates moved, [llength $taps] taps: [lmap tap $taps {lrange $tap 1 end}]"
 
 detailed_placement -max_displacement $max_displacement
 
