@@ -1198,3 +1198,66 @@ strap pitch, the channels, the far enable, the trunk and the spare grid keep
 their figures, since the strip is as long as the 16,384-bin strip. The profile
 takes about 8,299 cycles against 8,500, and a bin reaches its bank 7 or 8
 cycles after the ADC port. The measured figures are in run r30.
+
+Review of the PROFILE_CUT change
+================================
+
+Release 2.2 decides PROFILE_CUT from a count of the words that the host took,
+which crosses into ``clk_core`` beside the FIFO pointers (Melfort-DTSP
+Specification, sections 9.2 and 10). The change was reviewed against the
+requirements, the specification and the interface, on its RTL and on the
+routed tops of its first layout. Cases were worked through a bench of the
+host output with its reset synchronizers and a gated solve clock at both
+grades, and through static timing of both tops. The faults found are given
+below.
+
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| Id   | Failing case                   | Severity | Fix or reason for none                 | Test or run                    |
++======+================================+==========+========================================+================================+
+| P1   | The take count was held twice, | high     | Fixed in the RTL. The count is held in | RTL assertion that the Gray    |
+|      | in binary and in Gray code,    |          | Gray code alone and read in binary     | count changes at most one bit  |
+|      | and a host reset leaves both.  |          | through a decoder, so a late enable    | per ``clk_host`` edge, in      |
+|      | ``rst_host_n`` clears          |          | puts only the one flop that the take   | every top bench run at both    |
+|      | ``host_valid`` 4.04 ns before  |          | changes in doubt, and it settles to    | bin counts and grades, and     |
+|      | it reaches bits 4:1 of the     |          | the old or the new count.              | run r31's sign-off             |
+|      | binary count at the slow       |          |                                        |                                |
+|      | corner. A reset 4.04 to 4.31   |          |                                        |                                |
+|      | ns before the edge of take 8   |          |                                        |                                |
+|      | loaded 9 into the binary count |          |                                        |                                |
+|      | and gray(8) into the Gray one. |          |                                        |                                |
+|      | That reset lies in the window  |          |                                        |                                |
+|      | of Interface section 7, but    |          |                                        |                                |
+|      | every later host reset between |          |                                        |                                |
+|      | profiles was then judged one   |          |                                        |                                |
+|      | word off.                      |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+| P2   | A low pulse of 1 to 3 ns on    | low      | Fixed in the RTL. The written count is | Review bench of the host       |
+|      | ``rst_host_n`` 18 to 26 ns     |          | taken when the host reset is seen, and | output, scenario 10; not a     |
+|      | before word 0, far below the   |          | the comparison and the dropped count   | case of the top bench, since   |
+|      | minimum length, was seen for   |          | use that copy, so a word written after | the pulse is outside the       |
+|      | about 3 ``clk_core`` cycles.   |          | an early release is never counted as   | specification                  |
+|      | Word 0 was written before the  |          | dropped.                               |                                |
+|      | comparison, counted as         |          |                                        |                                |
+|      | dropped, and a later host      |          |                                        |                                |
+|      | reset with every word taken    |          |                                        |                                |
+|      | set PROFILE_CUT.               |          |                                        |                                |
++------+--------------------------------+----------+----------------------------------------+--------------------------------+
+
+The review found no fault in the following and recomputed them. Host resets
+0.1 to 19.9 ns after the last take, ``host_ready`` low at the last word for
+1, 2, 3 and 200 cycles, a reset while the FIFO level stalls the decode, resets
+at word 0, a START during a reset, back-to-back resets, host and core resets
+overlapping in five orders, and 40 profiles with 80 wraps of the count all
+gave the outcome of Interface section 8.2. At most 17 words can be untaken, so
+the five-bit counts cannot alias. The take count reaches its synchronizer
+0.39 ns after its edge against the bound of one ``clk_core`` period, and the
+sample comes two periods after the host reset arrives there. PROFILE_CUT
+follows the fall of ``rst_host_n`` by 6 or 7 ``clk_core`` cycles, within the
+10 of Interface section 8.2, and the minimum of 320 ns is at least 27
+``clk_core`` cycles against the 8 needed. ``u_take_reset`` releases before
+``core_running`` can rise, its recovery and removal are timed, and its
+``test_mode`` bypass is that of the other reset synchronizers.
+``rst_host_n`` reaches the ``host_valid`` port in 3.58 ns on the 16,384-bin
+top and 3.54 ns on the derivative's, inside the 14 ns window of Interface
+section 7. That figure is not timed by the constraints, so a later layout
+could move it unseen.

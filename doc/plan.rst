@@ -663,7 +663,12 @@ it while its synchronizer runs. The core side compares it with its own count of
 written words four ``clk_core`` cycles after it has seen a host reset. A take
 just before the reset reaches the synchronizer within one ``clk_core`` period of
 data path, so it is sampled a cycle after the reset is seen and passes the three
-stages by then.
+stages by then. The written count is taken at the cycle in which the reset is
+seen, so a word written after an early release never counts as dropped. The
+take count is held in Gray code alone, with no binary copy. A host reset clears
+``host_valid`` at any time, so a take's enable can fall inside the setup window
+of the count's flops; only the one flop that the take changes is then in
+doubt, and it settles to the old or the new count.
 
 9.3 Modes
 ---------
