@@ -980,14 +980,16 @@ dynamic IR drop          No dynamic drop or current density is     The sign-off 
 100 MHz constraints      ``LEVEL.func_100mhz.sdc`` is copied into  The timing models come from the 85 MHz
                          the views but not read back (section      constraints, and their arcs do not depend on
                          2.4).                                     the period.
-RTL against netlist      On r24, 22 of the top's 9,028 compare     Synthesis merges and moves registers of the
-                         points, all in the solve unit, rest on    solve pipeline, so those points have no
-                         20,000 random cycles, and 9,006 are       partner in the RTL.
-                         proved.
-surviving mutants        On r24 the top kills 28 of 30 mutants     The equivalence checker proves some of them,
-                         and 20 of 20 control mutants, the slice   and one is caught only by a run with more shot
-                         26 of 30 and 15 of 20. The survivors      groups than sign-off can run (Melfort-DTSP
-                         rest on arguments.                        Test Plan, sections 6.4 and 8.5).
+RTL against netlist      On r31, 20 of the top's 9,159 compare     Synthesis restructures the solve unit's
+                         points (23 of 9,146 in the derivative)    interpolation products and its
+                         rest on 20,000 random cycles, and the     denominator sum, so the proof leaves those
+                         rest are proved, with no register         points undecided.
+                         waived.
+surviving mutants        On r31 the top kills 27 of 30 mutants     The equivalence checker proves some of them,
+                         and 19 of 20 control mutants at both bin  others are caught by runs outside sign-off,
+                         counts, the slice 26 of 30 and 15 of 20.  and two of the top change no port
+                         The survivors rest on arguments.          (Melfort-DTSP Test Plan, sections 6.4, 8.5
+                                                                   and 11.5).
 shift mode               The scan shift simulation runs without    Shift timing rests on static timing in the
                          delays. No capture mode is timed and no   shift mode. Equivalence is proved with
                          test patterns exist.                      ``scan_en`` and ``test_mode`` at 0 only, and

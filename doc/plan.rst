@@ -946,21 +946,26 @@ delay cells and 54 ``sg13g2_buf_1`` as pads (section 16.3), and the branches
 of slices 0 to 2 carry 6, 4 and 1 ``trunk_pad_*`` buffers.
 
 A local or regional gate whose flops lie in more than one region gets a copy
-in each, with the same enable and test enable, so that no gated tree runs the
-length of the strip. The trunk stage counts a cell up to 20 um west of a
-channel with that channel. The gates with copies on the layout of release 2.1
-(run r27) are listed below with the flops of each cell.
+in each further region, with the same enable and test enable, so that no
+gated tree runs the length of the strip. The trunk stage counts a cell up to
+20 um west of a channel with that channel. The gate itself serves the region
+that holds most of its loads, and a gate that placement left in another
+region is moved to the centre of those loads before the copies are made, so
+that the offset macros' clock pins stay on the solve region's gate. The gates
+with copies on the 16,384-bin layout of release 2.2 (run r31) are listed
+below with the flops of each cell.
 
 +----------------------------+-----------------------------------+----------------+-------+
 | Gate                       | Cell                              | Region         | Flops |
 +============================+===================================+================+=======+
-| ``u_solve_gate``           | ``u_cell``                        | top region     | 1,600 |
+| ``u_solve_gate``           | ``u_cell`` (and both offset       | top region     | 1,600 |
+|                            | macros)                           |                |       |
 |                            +-----------------------------------+----------------+-------+
-|                            | ``u_cell_region_0``               | channel 0      | 135   |
+|                            | ``u_cell_region_0``               | channel 0      | 140   |
 +----------------------------+-----------------------------------+----------------+-------+
-| ``u_conditioner.u_gate``   | ``u_cell``                        | channel 0      | 24    |
+| ``u_conditioner.u_gate``   | ``u_cell``                        | top region     | 140   |
 |                            +-----------------------------------+----------------+-------+
-|                            | ``u_cell_region_top``             | top region     | 139   |
+|                            | ``u_cell_region_0``               | channel 0      | 23    |
 +----------------------------+-----------------------------------+----------------+-------+
 | ``u_transport_gate``       | ``u_cell``                        | channel 0      | 22    |
 |                            +-----------------------------------+----------------+-------+
@@ -1024,6 +1029,11 @@ solve gate's copy in channel 0. The far slice's gate clock arrives 1.742 ns
 before the clock of the flop that launches its enable at the slow corner (1.677
 to 1.802 ns over the four slices). On release 1.1 at 85 MHz (run r17) the far
 enable had +5.957 ns through six cells, and the tightest hold was +0.692 ns.
+On the layout of release 2.2 at 100 MHz (run r31), where the conditioner's
+gate stands in the top region with its copy in channel 0, the tightest setup
+is +3.492 ns, to the transport gate's copy in channel 3, the far regional
+enable has +4.643 ns, and the tightest hold is +0.381 ns, to the
+conditioner's gate.
 
 
 
