@@ -31,40 +31,40 @@ dtsp8k_top,bench_decode_end_ns,951730
 dtsp8k_top,bench_idle_end_ns,51010
 dtsp8k_top,bench_idle_start_ns,31010
 dtsp8k_top,bench_profile_cycles,8298
-dtsp8k_top,cell_area_um2,374948
+dtsp8k_top,cell_area_um2,375525
 dtsp8k_top,core_area_um2,8.68497e+06
 dtsp8k_top,die_area_um2,8.74416e+06
-dtsp8k_top,excepted_endpoints,3494
-dtsp8k_top,exceptions,32
-dtsp8k_top,hold_slack_ns,0.127331
+dtsp8k_top,excepted_endpoints,3602
+dtsp8k_top,exceptions,34
+dtsp8k_top,hold_slack_ns,0.12507
 dtsp8k_top,max_delays_ns,61.764
 dtsp8k_top,multicycles,3
 dtsp8k_top,period_ns,11.764
-dtsp8k_top,power_mw,21.8636
-dtsp8k_top,setup_slack_ns,3.10263
-dtsp8k_top,synth_cells,13964
-dtsp8k_top,timed_endpoints,12977
-dtsp8k_top,wire_length_um,1.83266e+06
+dtsp8k_top,power_mw,22.0016
+dtsp8k_top,setup_slack_ns,2.97416
+dtsp8k_top,synth_cells,14119
+dtsp8k_top,timed_endpoints,13226
+dtsp8k_top,wire_length_um,1.84394e+06
 dtsp8k_top_100mhz,bench_acquire_end_ns,730843
 dtsp8k_top_100mhz,bench_acquire_start_ns,50890
 dtsp8k_top_100mhz,bench_decode_end_ns,815250
 dtsp8k_top_100mhz,bench_idle_end_ns,49210
 dtsp8k_top_100mhz,bench_idle_start_ns,29210
 dtsp8k_top_100mhz,bench_profile_cycles,8299
-dtsp8k_top_100mhz,cell_area_um2,374948
+dtsp8k_top_100mhz,cell_area_um2,375525
 dtsp8k_top_100mhz,core_area_um2,8.68497e+06
 dtsp8k_top_100mhz,die_area_um2,8.74416e+06
-dtsp8k_top_100mhz,excepted_endpoints,3494
-dtsp8k_top_100mhz,exceptions,32
-dtsp8k_top_100mhz,hold_slack_ns,0.127331
+dtsp8k_top_100mhz,excepted_endpoints,3602
+dtsp8k_top_100mhz,exceptions,34
+dtsp8k_top_100mhz,hold_slack_ns,0.12507
 dtsp8k_top_100mhz,max_delays_ns,60
 dtsp8k_top_100mhz,multicycles,3
 dtsp8k_top_100mhz,period_ns,10
-dtsp8k_top_100mhz,power_mw,25.5894
-dtsp8k_top_100mhz,setup_slack_ns,1.39163
-dtsp8k_top_100mhz,synth_cells,13964
-dtsp8k_top_100mhz,timed_endpoints,12977
-dtsp8k_top_100mhz,wire_length_um,1.83266e+06
+dtsp8k_top_100mhz,power_mw,25.7465
+dtsp8k_top_100mhz,setup_slack_ns,1.26316
+dtsp8k_top_100mhz,synth_cells,14119
+dtsp8k_top_100mhz,timed_endpoints,13226
+dtsp8k_top_100mhz,wire_length_um,1.84394e+06
 dtsp_slice,cell_area_um2,297059
 dtsp_slice,core_area_um2,540963
 dtsp_slice,die_area_um2,2.63345e+06
@@ -97,42 +97,42 @@ dtsp_top,bench_decode_end_ns,1.84285e+06
 dtsp_top,bench_idle_end_ns,63170
 dtsp_top,bench_idle_start_ns,43170
 dtsp_top,bench_profile_cycles,16491
-dtsp_top,cell_area_um2,366685
+dtsp_top,cell_area_um2,370270
 dtsp_top,core_area_um2,1.3042e+07
 dtsp_top,die_area_um2,1.31017e+07
-dtsp_top,excepted_endpoints,3496
-dtsp_top,exceptions,32
-dtsp_top,hold_slack_ns,0.126834
+dtsp_top,excepted_endpoints,3606
+dtsp_top,exceptions,34
+dtsp_top,hold_slack_ns,0.12073
 dtsp_top,max_delays_ns,61.764
 dtsp_top,multicycles,3
 dtsp_top,period_ns,11.764
-dtsp_top,power_mw,22.4405
-dtsp_top,setup_slack_ns,3.11376
+dtsp_top,power_mw,22.6352
+dtsp_top,setup_slack_ns,3.2305
 dtsp_top,strip_aspect,4.50808
-dtsp_top,synth_cells,13946
-dtsp_top,timed_endpoints,12993
-dtsp_top,wire_length_um,1.93139e+06
+dtsp_top,synth_cells,14097
+dtsp_top,timed_endpoints,13244
+dtsp_top,wire_length_um,1.91275e+06
 dtsp_top_100mhz,bench_acquire_end_ns,1.40616e+06
 dtsp_top_100mhz,bench_acquire_start_ns,60970
 dtsp_top_100mhz,bench_decode_end_ns,1.57249e+06
 dtsp_top_100mhz,bench_idle_end_ns,59290
 dtsp_top_100mhz,bench_idle_start_ns,39290
 dtsp_top_100mhz,bench_profile_cycles,16492
-dtsp_top_100mhz,cell_area_um2,366685
+dtsp_top_100mhz,cell_area_um2,370270
 dtsp_top_100mhz,core_area_um2,1.3042e+07
 dtsp_top_100mhz,die_area_um2,1.31017e+07
-dtsp_top_100mhz,excepted_endpoints,3496
-dtsp_top_100mhz,exceptions,32
-dtsp_top_100mhz,hold_slack_ns,0.126834
+dtsp_top_100mhz,excepted_endpoints,3606
+dtsp_top_100mhz,exceptions,34
+dtsp_top_100mhz,hold_slack_ns,0.12073
 dtsp_top_100mhz,max_delays_ns,60
 dtsp_top_100mhz,multicycles,3
 dtsp_top_100mhz,period_ns,10
-dtsp_top_100mhz,power_mw,26.2827
-dtsp_top_100mhz,setup_slack_ns,1.40276
+dtsp_top_100mhz,power_mw,26.5099
+dtsp_top_100mhz,setup_slack_ns,1.5195
 dtsp_top_100mhz,strip_aspect,4.50808
-dtsp_top_100mhz,synth_cells,13946
-dtsp_top_100mhz,timed_endpoints,12993
-dtsp_top_100mhz,wire_length_um,1.93139e+06
+dtsp_top_100mhz,synth_cells,14097
+dtsp_top_100mhz,timed_endpoints,13244
+dtsp_top_100mhz,wire_length_um,1.91275e+06
 dtsp_top_eco,bench_acquire_end_ns,1.64754e+06
 dtsp_top_eco,bench_acquire_start_ns,64890
 dtsp_top_eco,bench_decode_end_ns,1.84285e+06
