@@ -68,6 +68,8 @@ r30    dtsp8k_slice    placed           0.956       0.000      --           --  
 r30    dtsp8k_top      placed           -0.084      -0.128     --           --        --     339,066
 r30    dtsp8k_slice    sign-off         1.443       0.000      0.141        0         0      300,065
 r30    dtsp8k_top      sign-off         1.392       0.000      0.127        0         0      374,948
+r31    dtsp_top        sign-off         1.519       0.000      0.121        0         0      370,270
+r31    dtsp8k_top      sign-off         1.263       0.000      0.125        0         0      375,525
 =====  ==============  ===============  ==========  =========  ===========  ========  =====  ===========
 
 Runs r01 to r03 used provisional constraints with the specification's clocks
@@ -92,6 +94,10 @@ r30 is the first full pass of the 8,192-bin derivative (levels
 ``dtsp8k_slice`` and ``dtsp8k_top``): the placed rows give the flow's timing
 at placement at 100 MHz with ideal clocks, and the sign-off rows the whole
 sign-off runs at 100 MHz of its first routed layout.
+
+r31 lays out the top of both designs again with the host output's count of
+taken words, on the unchanged slices. Its rows give the whole sign-off runs at
+100 MHz of the two new tops.
 
 2. Records
 ==========
@@ -163,3 +169,7 @@ The runs that decided something have a record of their own:
   configurations, the slice's mutant draw and its better test, the RTL freeze
   and outline, every own check and the power breakdown at both grades, and the
   16,384-bin design rebuilt byte for byte.
+- r31: ``r31_profile_cut.rst``, PROFILE_CUT from the count of words the host
+  took, the bench's cases at a profile's last word, the register proof
+  without a waiver, the trunk's gate copies, and the whole sign-off runs of
+  all eight configurations of both designs with both new tops.
