@@ -10,8 +10,8 @@ placed four times, and `dtsp_top`, which adds the conditioner, sequencer,
 register ring, solve unit and host output with 18 SRAM macros in all. One
 layout serves two speed grades, given below. The same source tree builds a
 derivative with 8,192 bins for fiber up to 10 km, `dtsp8k` (levels
-`dtsp8k_slice` and `dtsp8k_top`, `make DESIGN=dtsp8k`), which has reached its
-first full pass and is described in its own section below.
+`dtsp8k_slice` and `dtsp8k_top`, `make DESIGN=dtsp8k`), which is described
+in its own section below and is not yet released.
 
 | Grade | Converter | `clk_core` | Setup uncertainty | Bin | Fiber in 16,384 bins |
 |---|---|---|---|---|---|
@@ -27,66 +27,52 @@ section 6.4).
 
 ![Routed top level: top region at the west end, four slices eastwards, clock nets drawn](doc/images/dtsp_top.png)
 
-This is release 2.1, which takes the block's power at 100 MHz down by half on
-the layout of release 2.0, with the function, cycle counts, outline, pins,
-pin order and both grades of release 2.0 and every timing target met. The
-correlator of each slice, which the slice's regional gate clocked through
-every acquisition cycle while it shifted zeros, now runs only through its
-decode pass behind a local gate. The sequencer's counters stop in the idle
-phase, the bin transport between bins, the top's clock taps are raised to the
-slice sinks with delay cells in place of buffer chains, and the top's trees
-use buffers no larger than `buf_8`, so that idle power falls with acquisition
-power (Melfort-DTSP Specification, section 16; power by phase, group and unit
-in Melfort-DTSP Power, `doc/power.rst`). The clock latency behind the
-`clk_core` pin is about 0.42 ns longer at the slow corner than in release
-2.0, and the chip's clock block must be set again for it (Melfort-DTSP
-Integration Notes, section 4.1).
+The present tree is release 2.1 with one change of function, which is to
+become release 2.2. STATUS.PROFILE_CUT follows the words that the host has
+taken (Melfort-DTSP Interface, sections 7 and 8.2): the host output counts
+taken words on `clk_host` in a Gray-coded count that only the core reset
+clears, and the core side compares it with the words written four cycles
+after it has seen a host reset (Melfort-DTSP Specification, sections 9.2 and
+10). The slices are those of release 2.1 byte for byte, and the
+top is laid out again with the same outline, pins, pin order, cycle counts and
+both grades. Sign-off's register proof of RTL and netlist passes at both tops
+with no register waived. Release 2.1 took the block's power at 100 MHz down
+by half on the layout of release 2.0 (Melfort-DTSP Specification, section 16;
+power by phase, group and unit in Melfort-DTSP Power, `doc/power.rst`), and
+its clock latency behind the `clk_core` pin, about 0.42 ns longer at the slow
+corner than in release 2.0, is kept (Melfort-DTSP Integration Notes, section
+4.1).
 
-The power of each level on the sign-off workload is given below, before and
-after, each level counted as sign-off counts it (the top with each slice at
-its own run's figure).
+The power of each level on the sign-off workload is given below, each level
+counted as sign-off counts it (the top with each slice at its own run's
+figure).
 
-| Level and grade | Release 2.0 (r24) | Release 2.1 (r29) | Change | Goal |
+| Level and grade | Release 2.0 (r24) | Release 2.1 (r29) | Present tree (r31) | Goal |
 |---|---|---|---|---|
-| `dtsp_slice`, 85 MHz | 9.070 mW | 4.355 mW | -52.0% | |
-| `dtsp_top`, 85 MHz | 42.303 mW | 22.440 mW | -47.0% | |
-| `dtsp_slice`, 100 MHz | 10.669 mW | 5.122 mW | -52.0% | at most 9.60 mW |
-| `dtsp_top`, 100 MHz | 49.643 mW | 26.283 mW | -47.1% | at most 44.60 mW |
+| `dtsp_slice`, 85 MHz | 9.070 mW | 4.355 mW | 4.355 mW | |
+| `dtsp_top`, 85 MHz | 42.303 mW | 22.440 mW | 22.635 mW | |
+| `dtsp_slice`, 100 MHz | 10.669 mW | 5.122 mW | 5.122 mW | at most 9.60 mW |
+| `dtsp_top`, 100 MHz | 49.643 mW | 26.283 mW | 26.510 mW | at most 44.60 mW |
+
+The present tree's layouts were built by `make` in a build folder that was
+empty at the start of run r31 (`runs/r31_profile_cut.rst`): the slices from
+commit a679240, byte for byte as before, and the tops again on commit 4ccb109.
+Each of the eight sign-off configurations of
+both designs was then run whole, one at a time: the four slice runs on the
+unchanged slices and the four top runs with `--record`, whose records are
+commit 759fece. Every run ended in SIGNOFF PASS (the 16,384-bin slice with
+30 checks passed at each grade, the 8,192-bin slice with 29, and each top
+with 30), and every own check passed at both grades with both designs. The
+kit's extra design rules pass on both new top GDS, with no marker on either
+(run r31, section 6). `signoff run --release` has not been run on this tree,
+so release 2.2 is not yet released.
 
 Release 2.1 was built and signed off from a clean clone of commit 60b80ab
-with `build/` a link to an empty folder (run r29, `runs/r29_release.rst`).
-There, `make signoff SIGNOFF_FLAGS=--record` ran in 118 minutes: it built both
-levels once, ended the four whole sign-off runs in SIGNOFF PASS (slice 29
-passed and top 30, at each grade), passed the read assertions, the read proof,
-both checks of the local gates and every own check at both grades, refused the
-risk reports' bad cases, and built and read back the views of both levels. The
-records that those runs wrote are commit 39da0b1, and `signoff run --release`
-then passed on all four configurations in that checkout, comparing the
-records (dtsp_slice 30 passed, dtsp_slice_100mhz 30, dtsp_top 31,
-dtsp_top_100mhz 31). The kit's extra design rules pass on the top GDS of
-this build and on that of release 2.0 (run r29, section 5).
-
-A first build of release 2.1, from commit 1bba06e (records 9826ca0, run r28),
-passed the same sign-off runs and `--release` runs but failed the spare
-report: four spare groups of the top stood 168.5 to 179.3 um from a clock net
-with a free load, against 150 um. Commit 60b80ab moves the top's spare groups
-and changes nothing else. Each channel's column of groups is centred on the
-trunk's height, with its two small groups beside it, and the two groups at
-the west edge of the band between the offset macros hold gates. The slice's
-layout is byte-identical to that of r28. Later commits add documents, run
-records and pictures, and CI passes 26 of 26 checks on 60b80ab.
-
-The derivative's commits keep this design as released. Both levels rebuilt
-from a clean clone of commit 558d740, with every RTL, flow and Make change of
-the derivative in, give GDS byte-identical to release 2.1's (SHA-256
-c9169bdb... and d9395043..., run r30, section 5), and the synthesized
-netlists stay identical after every later RTL commit. The slice bench's new
-scan-shift window (commit de6ce22) keeps the slice's bench, coverage,
-mutants, gate-level runs, power and record passing on the release layout,
-and the top's bench, gate-level runs and record (its power was not judged
-there, since that checkout held no whole run of the slice). CI runs the
-top's mutants, and on commit 7ad7b57 it passes 35 of 35 checks in 15
-minutes, the derivative's nine among them.
+(run r29): `make signoff SIGNOFF_FLAGS=--record` ended its four whole runs in
+SIGNOFF PASS, every own check passed at both grades, and `signoff run
+--release` passed on all four configurations against its records (commit
+39da0b1). Its first build, from commit 1bba06e (run r28), failed only the
+spare report, which commit 60b80ab mended by moving the top's spare groups.
 
 | Release | Commit | Change |
 |---|---|---|
@@ -95,6 +81,7 @@ minutes, the derivative's nine among them.
 | 1.2 | 3f480be | STATUS.FLOOR_USED as a metal-only change of the top on the spares of 1.1; RTL is `rtl/` with `eco/floor_used.patch` (runs r19, r20) |
 | 2.0 | be94c23 | the 100 MHz grade beside the 85 MHz one on one layout, FLOOR_USED in the RTL, two-cycle SRAM reads; RTL is `rtl/` (runs r21 to r24) |
 | 2.1 | 39da0b1 | power at 100 MHz halved at both levels: local gates on the correlators, the sequencer's counters and the bin transport, delay cells as clock pads, smaller top trees; the top's spare groups beside the trunk's height (runs r25 to r29) |
+| 2.2, not yet released | 759fece | PROFILE_CUT from the count of words the host took, new top layout on the slice of 2.1, register proof with no waiver (run r31) |
 
 Releases 1.0 to 2.0 still rebuild: a checkout of their commit and `make
 signoff` remake them as recorded. Their sign-off, however, no longer passes
@@ -121,7 +108,8 @@ rules are run once on each release's final top GDS (release 1.0: run r15,
 section 5; release 1.1: run r17, section 3; release 1.2: run r20, section 3;
 release 2.0 and release 2.1: run r29, section 5, 862 rules and no marker on
 each, with the slice checked in its own runs; the attempts of runs r26 and r28
-gave no verdict, since they checked the slice inside).
+gave no verdict, since they checked the slice inside; the present tree: run
+r31, on the top GDS of both designs).
 
 The RTL was frozen at commit c3ab9ce. Each later RTL change names the report or
 test that called for it. In release 2.0 these are the fold-in of FLOOR_USED
@@ -133,7 +121,13 @@ reads (128 endpoints). In release 2.1 they are the correlator's pass gate (commi
 of the slice's 10.669 mW at 100 MHz, clocked through acquisition), and the
 gates on the sequencer's counters and on the bin transport (commit dc2caff),
 called for by the idle power check, which gave 25.6% of acquisition power on
-the placed layout with the correlator gated (runs r26 and r27). The outline is fixed by the specification's locked
+the placed layout with the correlator gated (runs r26 and r27). On the
+present tree they are the host output's count of taken words (commits baaa5f3
+and fbcd2f4), called for by the bench's cases at a profile's last word, which
+fail on release 2.1's RTL, and by the review rows P1 and P2, and the solve
+unit's valid bits as a packed vector (commit 7eeea40), called for by the
+register proof without a waiver, which read 59 next-state differences in the
+unpacked array's bit order (run r31). The outline is fixed by the specification's locked
 limits and held to that of release 1.2 (`make frozen-outline`), as given
 below.
 
@@ -161,34 +155,34 @@ picture, that tree highlighted over the rest of the slice's tree).
 ![One slice: the clock tree below the correlator's pass gate highlighted](doc/images/dtsp_slice_pass_gate.png)
 
 The table below compares the specification's targets with the measured
-figures of release 2.1 at each grade. Every figure is from run r29, the
-release build from a clean checkout: the whole sign-off runs at the two grades
-and `make own-checks` with and without `GRADE=100mhz` on the same layout.
+figures of the present tree at each grade. Every figure is from run r31: the
+whole sign-off runs at the two grades and `make own-checks` with and without
+`GRADE=100mhz` on the same layout.
 
 | Target | Specification | 85 MHz | 100 MHz | Check |
 |---|---|---|---|---|
 | Power on the sign-off workload, slice | at most 9.60 mW at 100 MHz | 4.355 mW | 5.122 mW | slice sign-off |
-| Power on the sign-off workload, top | at most 44.60 mW at 100 MHz | 22.440 mW | 26.283 mW | top sign-off |
-| Profile latency, last bin to last word | at most 17,000 cycles | 16,491 cycles | 16,492 cycles | sign-off bench, workload run |
+| Power on the sign-off workload, top | at most 44.60 mW at 100 MHz | 22.635 mW | 26.510 mW | top sign-off |
+| Profile latency, last bin to last word | at most 17,000 cycles | 16,491 cycles | 26.510 mWROF | sign-off bench, workload run |
 | ADC port to bank write | at most 10 cycles | 7 (odd bins) and 8 (even bins) | 7 and 8 | probe bench in sign-off |
 | Setup and hold, slice, every mode and corner | no negative slack | setup +2.454 ns, hold +0.044 ns | setup +1.436 ns, hold +0.044 ns | slice sign-off |
-| Setup and hold, top, every mode and corner | no negative slack | setup +3.114 ns, hold +0.127 ns | setup +1.403 ns, hold +0.127 ns | top sign-off |
+| Setup and hold, top, every mode and corner | no negative slack | setup +3.230 ns, hold +0.121 ns | setup +1.519 ns, hold +0.121 ns | top sign-off |
 | Flat setup and hold across both levels | no negative slack | func setup +2.721 ns, hold +0.039 ns; shift met | func setup +1.010 ns, hold +0.039 ns; shift met | `make flat-timing` |
-| Trunk insertion, port to any core sink | at most 5.1 ns | 3.207 ns (slow) | 3.207 ns (slow) | `make trunk-report` |
-| Skew over all core sinks, the 18 SRAM clock pins among them | at most 0.7 ns | 0.314 ns slow, 0.149 ns fast | the same | `make trunk-report` |
-| Slice clock entries | within 0.3 ns | 0.135 ns slow, 0.072 ns fast | the same | `make trunk-report` |
-| Every enable path in one cycle, regional and local gates | 11.764 ns or 10.0 ns | setup +5.209 ns (the conditioner's gate copy in the top region, slow), far slice +6.165 ns; hold +0.375 ns (the sequencer's count gate, fast) | setup +3.498 ns, far slice +4.454 ns; hold +0.375 ns | `make trunk-report` |
-| Core flops behind regional gates | at least 85% | 95.0% (44 ungated) | the same | `make gated-flops` |
-| Idle standard-cell power | at most 15% of acquisition | 13.6% | 13.0% | `make idle-power` |
-| Static IR drop per level | 1.5% | slice 0.021%, top 0.070% | slice 0.024%, top 0.082% | sign-off |
+| Trunk insertion, port to any core sink | at most 5.1 ns | 3.155 ns (slow) | the same tree | `make trunk-report` |
+| Skew over all core sinks, the 18 SRAM clock pins among them | at most 0.7 ns | 0.216 ns slow, 0.173 ns fast | the same | `make trunk-report` |
+| Slice clock entries | within 0.3 ns | 0.113 ns slow, 0.112 ns fast | the same | `make trunk-report` |
+| Every enable path in one cycle, regional and local gates | 11.764 ns or 10.0 ns | setup +5.203 ns (the transport gate's copy in channel 3, slow), far slice +6.354 ns; hold +0.381 ns (the conditioner's gate, fast) | setup +3.492 ns, far slice +4.643 ns; hold +0.381 ns | `make trunk-report` |
+| Core flops behind regional gates | at least 85% | 94.8% (74 ungated) | the same | `make gated-flops` |
+| Idle standard-cell power | at most 15% of acquisition | 14.0% | 13.5% | `make idle-power` |
+| Static IR drop per level | 1.5% | slice 0.021%, top 0.072% | slice 0.024%, top 0.085% | sign-off |
 | Slice utilization | 52% | 53.8%, inside the floorplan's 3 points | the same | `make slice-utilization` |
 | Strip aspect ratio and area | 4.48 to 4.52:1, at most 13.15 mm2 | 4.508:1, 13.102 mm2 | the same | sign-off goals |
-| Outline, pins and pin order of release 1.2 | unchanged | die and all 77 and 161 pins as in release 1.2, pin order document matches | the same layout | `make frozen-outline`, `make views` |
+| Outline, pins and pin order of release 1.2 | unchanged | die and all 77 and 161 pins as in release 1.2 | the same layout | `make frozen-outline` |
 | TopMetal2 under the chip's grid | nothing drawn; TM2.bR kept | no shape on TopMetal2 at either level | the same | `make tm2-spacing` |
-| Spare groups within reach | a group within about 150 um of every cell, and a free clock net within reach of each group's flop | top: cells within 146.0 um of a group, a clock net with a free load within 136.0 um of each flop's group; slice: 142.2 and 49.7 um | the same | `make spare-report` |
+| Spare groups within reach | a group within about 150 um of every cell, and a free clock net within reach of each group's flop | top: cells within 145.9 um of a group, a clock net with a free load within 139.0 um of each flop's group; slice: 142.2 and 49.7 um | the same | `make spare-report` |
 | Scan chains, shift at 20 MHz | every chain flushes in order | 24 of 24 chains (4 slice, 20 top) | the same | `make scan-shift` |
-| Bench coverage, lines and branches | 90% | top 99.1% and 98.6%, slice 97.0% and 96.6% | the same | sign-off coverage |
-| Mutants caught, all and control | 85%, 70% | top 90.0% and 100%, slice 86.7% and 70.0% | the same | sign-off mutants |
+| Bench coverage, lines and branches | 90% | top 99.2% and 98.6%, slice 100% and 100% | the same | sign-off coverage |
+| Mutants caught, all and control | 85%, 70% | top 90.0% and 95.0%, slice 86.7% and 75.0% | the same | sign-off mutants |
 
 Release 2.0 closed the 100 MHz grade. The worst setup path of each class at
 the slow corner, from the flow's reports at 100 MHz, is given below for the
@@ -224,54 +218,51 @@ D10).
 
 ![Routed top of the derivative: top region at the west end, four slices eastwards, clock nets drawn](doc/images/dtsp8k_top.png)
 
-The derivative has reached its first full pass: scan chains, trunk and
-trees, routing and GDS at both levels, every sign-off configuration run whole,
-every own check at both grades and the power breakdown. Its RTL was frozen at
-commit 8db4f50 and its outline fixed there (slice 1,608.96 x 1,069.74 um,
-1.721 mm2; strip 7,685.28 x 1,137.78 um, 8.744 mm2; `make DESIGN=dtsp8k
-frozen-outline`). It is not released: closure and release 3.0 follow, and
-its configurations have not been run with `--release`. The sign-off runs of
-run r30, made on the tree of commit de6ce22 with the records committed after
-them, are given below.
+The derivative reached its first full pass in run r30 and was frozen there
+(RTL at commit 8db4f50; slice 1,608.96 x 1,069.74 um, 1.721 mm2; strip
+7,685.28 x 1,137.78 um, 8.744 mm2; `make DESIGN=dtsp8k frozen-outline`). It
+takes the host output of the present tree, so its top was laid out again on
+the unchanged slice, and its four configurations were run whole again (run
+r31). It is not released: its configurations have not been run with
+`--release`. The whole runs of both passes are given below.
 
-| Configuration | First runs, on the first routed GDS | Runs with `--record` after the slice's better test |
-|---|---|---|
-| `dtsp8k_slice` | FAIL: 27 passed; mutants (25 of 30, bar 26), record (no row yet) | PASS: 28 passed |
-| `dtsp8k_slice_100mhz` | FAIL: 27 passed; mutants, record | PASS: 28 passed |
-| `dtsp8k_top` | FAIL: 29 passed; levels (the slice's run said FAIL), record | PASS: 30 passed |
-| `dtsp8k_top_100mhz` | FAIL: 29 passed; levels, record | PASS: 30 passed |
+| Configuration | First runs (r30) | Runs with `--record` (r30) | Present tree (r31) |
+|---|---|---|---|
+| `dtsp8k_slice` | FAIL: 27 passed; mutants (25 of 30, bar 26), record (no row yet) | PASS: 28 passed | PASS: 29 passed |
+| `dtsp8k_slice_100mhz` | FAIL: 27 passed; mutants, record | PASS: 28 passed | PASS: 29 passed |
+| `dtsp8k_top` | FAIL: 29 passed; levels (the slice's run said FAIL), record | PASS: 30 passed | PASS: 30 passed |
+| `dtsp8k_top_100mhz` | FAIL: 29 passed; levels, record | PASS: 30 passed | PASS: 30 passed |
 
 No layout, timing, electrical, power, IR, DRC or LVS check failed in any of
-them. The slice's draw had moved with the accumulator's parameterised text,
-and a scan-shift window in the slice bench's reset run now catches the bank
-enable left on in shift (commit de6ce22); the layout was not changed between
-the two rounds.
+them. In r30 the slice's draw had moved with the accumulator's parameterised
+text, and a scan-shift window in the slice bench's reset run now catches the
+bank enable left on in shift (commit de6ce22).
 
-Its figures at both grades on that layout are given below (run r30).
+Its figures at both grades on the present layout are given below (run r31).
 
 | Target | Specification | 85 MHz | 100 MHz | Check |
 |---|---|---|---|---|
 | Profile latency, last bin to last word | at most 8,500 cycles | 8,298 cycles | 8,299 cycles | sign-off bench, workload run |
 | ADC port to bank write | at most 10 cycles | 7 (odd bins) and 8 (even bins) | 7 and 8 | probe bench in sign-off |
 | Setup and hold, slice | no negative slack | setup +2.592 ns, hold +0.141 ns | setup +1.443 ns, hold +0.141 ns | slice sign-off |
-| Setup and hold, top | no negative slack | setup +3.103 ns, hold +0.127 ns | setup +1.392 ns, hold +0.127 ns | top sign-off |
-| Flat setup and hold across both levels | no negative slack | setup +2.802 ns, hold +0.117 ns | setup +1.091 ns, hold +0.117 ns | `make DESIGN=dtsp8k flat-timing` |
-| Trunk insertion, skew, slice entries | 5.1, 0.7 and 0.3 ns at most | 3.076, 0.246 and 0.140 ns (slow) | the same tree | `make DESIGN=dtsp8k trunk-report` |
-| Every enable path in one cycle | 11.764 ns or 10.0 ns | tightest +6.107 ns (far slice, slow), hold +0.300 ns | tightest +4.396 ns, hold +0.300 ns | `make DESIGN=dtsp8k trunk-report` |
-| Core flops behind regional gates | at least 85% | 95.0% (44 ungated) | the same | `make DESIGN=dtsp8k gated-flops` |
-| Idle standard-cell power | at most 15% of acquisition | 13.6% | 13.0% | `make DESIGN=dtsp8k idle-power` |
-| Power on the sign-off workload, slice and top | reported (release 2.1's goals at 100 MHz: 9.60 and 44.60 mW) | 4.252 and 21.864 mW | 5.001 and 25.589 mW | sign-off, `make DESIGN=dtsp8k power-breakdown` |
-| Static IR drop per level, slice and top | 1.5% | 0.025% and 0.072% | 0.030% and 0.084% | sign-off |
+| Setup and hold, top | no negative slack | setup +2.974 ns, hold +0.125 ns | setup +1.263 ns, hold +0.125 ns | top sign-off |
+| Flat setup and hold across both levels | no negative slack | setup +2.773 ns, hold +0.112 ns | setup +1.062 ns, hold +0.112 ns | `make DESIGN=dtsp8k flat-timing` |
+| Trunk insertion, skew, slice entries | 5.1, 0.7 and 0.3 ns at most | 3.041, 0.228 and 0.122 ns (slow) | the same tree | `make DESIGN=dtsp8k trunk-report` |
+| Every enable path in one cycle | 11.764 ns or 10.0 ns | tightest +5.741 ns (the transport gate's copy in channel 3, slow), far slice +7.106 ns, hold +0.324 ns | tightest +4.030 ns, far slice +5.395 ns, hold +0.324 ns | `make DESIGN=dtsp8k trunk-report` |
+| Core flops behind regional gates | at least 85% | 94.8% (74 ungated) | the same | `make DESIGN=dtsp8k gated-flops` |
+| Idle standard-cell power | at most 15% of acquisition | 13.5% | 13.1% | `make DESIGN=dtsp8k idle-power` |
+| Power on the sign-off workload, slice and top | reported (release 2.1's goals at 100 MHz: 9.60 and 44.60 mW) | 4.252 and 22.002 mW | 5.001 and 25.746 mW | sign-off |
+| Static IR drop per level, slice and top | 1.5% | 0.025% and 0.081% | 0.030% and 0.096% | sign-off |
 | Slice utilization | 52% | 52.3% | the same | `make DESIGN=dtsp8k slice-utilization` |
 | Outline at the RTL freeze | fixed at freeze | slice 1.721 mm2, strip 8.744 mm2, 6.755:1 | the same layout | `make DESIGN=dtsp8k frozen-outline` |
 | TopMetal2 under the chip's grid | nothing drawn | no shape at either level | the same | `make DESIGN=dtsp8k tm2-spacing` |
-| Spare groups within reach | about 150 um | slice 133.8 um, top 145.8 um | the same | `make DESIGN=dtsp8k spare-report` |
+| Spare groups within reach | about 150 um | slice 133.8 um, top 145.9 um | the same | `make DESIGN=dtsp8k spare-report` |
 | Scan chains, shift at 20 MHz | every chain flushes in order | 24 of 24 chains (4 slice, 20 top) | the same | `make DESIGN=dtsp8k scan-shift` |
-| Bench coverage, lines and branches | 90% | top 99.1% and 98.6%, slice 100% and 100% | the same | sign-off coverage |
-| Mutants caught, all and control | 85%, 70% | top 90.0% and 100%, slice 86.7% and 75.0% | the same | sign-off mutants |
+| Bench coverage, lines and branches | 90% | top 99.2% and 98.6%, slice 100% and 100% | the same | sign-off coverage |
+| Mutants caught, all and control | 85%, 70% | top 90.0% and 95.0%, slice 86.7% and 75.0% | the same | sign-off mutants |
 
-The kit's extra design rules pass on the derivative's top GDS (862 rules, no
-marker, the slice a black box that passed in its own run). Open for the
+The kit's extra design rules pass on the derivative's new top GDS (run r31,
+no marker, the slice a black box that passed in its own run). Open for the
 derivative: the local gate checks (`make gate-wake-late`, `make gate-idle-clocks`), which exist for
 the 16,384-bin levels only, the own checks' bad cases with `DESIGN=dtsp8k`,
 and a `--release` run. The slice's main mutant draw sits exactly at its bar
@@ -299,24 +290,26 @@ The hand-off list is the following, each built by `make signoff` or committed:
 The items below were not run in full or rest on an argument rather than a
 tool's proof. Each is written up where the run record or test plan names it.
 
-- Sign-off's equivalence of RTL and netlist at the top proves 9,006 of 9,028
-  compare points and rests 22 of the solve unit on 20,000 random cycles.
-- Sign-off's mutant draw of release 2.1 leaves slice mutants 12, 14, 15, 26,
-  94, 97, 99, 103, 104 and 108 and top mutants 5, 6 and 12 alive (test plan,
-  sections 6.4 and 8.5), and the slice's control class sits exactly at its bar
-  (14 of 20). Our own model of the SRAM with its access time kills 12, 99 and
-  103 (`make read-timed-mutants`), a checker of the local gated clocks kills
-  94, 104 and top 6, which only hold a gate open (`make gate-idle-clocks`),
-  and the groups run kills top 5 (too long for sign-off, run by hand). The
-  equivalence checker proves 26 and 108 in functional mode (`make
-  mutant-proofs`), and 14, 15, 97 and top 12 rest on the test plan's
-  arguments. The proof of top 5 ends undecided, and that of top 12 finds the
-  mutant different from a free start state, which the argument covers.
-  On the present tree the slice's draw moved with the accumulator's
-  parameterised text, at both bin counts: it catches 26 of 30 and 15 of 20,
-  and leaves 5, 13, 15 and 16 of the main draw and 96, 100, 102, 107 and 108
-  of control alive (test plan, section 11.5). The timed SRAM model kills 13,
-  102 and 107, and 96 and 108 only hold the correlator's gate open.
+- Sign-off's register proof of RTL and netlist at the top runs with no
+  register waived. It proves all but 20 of 9,159 compare points of
+  `dtsp_top` and 23 of 9,146 of `dtsp8k_top`, which lie in the solve unit's
+  interpolation products and denominator sum, whose arithmetic synthesis
+  restructures, and rest on 64 random runs of 20,000 cycles (run r31).
+- CI runs sign-off's lock, design, bench, coverage and mutant checks on all
+  four levels of both designs, side by side, and took 32 minutes on a machine
+  that was running a whole sign-off run beside it, against its aim of 20.
+- Sign-off's mutant draw of the slice, which moved with the accumulator's
+  parameterised text, is the same at both bin counts: it catches 26 of 30 and
+  15 of 20, exactly at its bar, and leaves 5, 13, 15 and 16 of the main draw
+  and 96, 100, 102, 107 and 108 of control alive (test plan, section 11.5).
+  The timed SRAM model kills 13, 102 and 107 (`make read-timed-mutants`), and
+  96 and 108 only hold the correlator's gate open. The top's draw of release
+  2.2 leaves top mutants 5, 7 and 11 and control mutant 111 alive at both bin
+  counts. The groups run kills 5 (too long for sign-off, run by hand), the
+  checker of the local gated clocks kills 7, which only holds a gate open
+  (`make gate-idle-clocks`), and 11 and 111, which act on the counts behind
+  PROFILE_CUT, change no port and rest on the test plan's argument and
+  `scripts/cut_counts.py` (section 6.4).
 - The two-cycle reads rest on RTL assertions, seen in every bench run, and on
   a proof of the bank schedule under three stated assumptions. The offset
   store's read schedule has no proof and rests on its assertion in the top's
@@ -345,14 +338,18 @@ tool's proof. Each is written up where the run record or test plan names it.
   slow corner and 0.14 ns at the fast corner, so a chip clock block set for
   release 2.0 must be set again (Melfort-DTSP Integration Notes, section
   4.1).
-- The idle share keeps about 2 points to its limit of 15%, so a later saving
-  of acquisition power must take idle power down with it (design review,
-  row W3).
-- The top's farthest cell stands 146.0 um from a spare group, 4 um inside
+- The idle share keeps 1.0 point to its limit of 15% at 85 MHz (14.0%, run
+  r31), since the count of taken words added 30 ungated flops, so a later
+  saving of acquisition power must take idle power down with it (design
+  review, row W3).
+- The top's farthest cell stands 145.9 um from a spare group, 4 um inside
   the reach, at an end of a channel's column, and the nearest clock net with
-  a free load lies 136.0 um from a flop's group. The top keeps 28 spare flops,
-  two fewer than in release 2.0, since the western strip of the band between
-  the offset macros holds no register (run r29, section 1).
+  a free load lies 139.0 um from a flop's group (run r31). The top keeps 28
+  spare flops, two fewer than in release 2.0, since the western strip of the
+  band between the offset macros holds no register (run r29, section 1).
+- The window of Melfort-DTSP Interface, section 7, for a host reset near a
+  take edge rests on the 3.6 to 3.9 ns from `rst_host_n` to `host_valid`
+  measured on the new tops, which no constraint holds.
 - The sign-off's SRAM power is about a quarter of the Liberty energy of the
   banks' counted accesses (Melfort-DTSP Power, section 1.4). Both levels meet
   their power goals at 100 MHz by either figure.
@@ -423,7 +420,9 @@ the spares).
 | Design | Slice, synthesized | Slice, placed | Top's own, synthesized | Top's own, placed | Block, placed | Run |
 |---|---|---|---|---|---|---|
 | 16,384 bins, release 2.1 | 6,955 | 11,186 | 13,946 | 20,943 | 65,687 | r29 |
+| 16,384 bins, present tree | 6,955 | 11,186 | 14,097 | 21,153 | 65,897 | r31 |
 | 8,192 bins, `dtsp8k` | 6,935 | 11,597 | 13,964 | 22,134 | 68,522 | r30 |
+| 8,192 bins, present tree | 6,935 | 11,597 | 14,119 | 21,979 | 68,367 | r31 |
 
 The derivative loses only address bits at synthesis, and places more cells
 because its slice is repaired for hold after routing and its top region is
