@@ -931,9 +931,10 @@ by the host, or when a word of the profile is ready while the host reset is
 still seen. A word offered on ``host_data`` with ``host_ready`` low has not
 been taken. The words from that point to the end of the profile are dropped,
 and PROFILE_CUT is set within 10 ``clk_core`` cycles of the fall of
-``rst_host_n``. A profile whose words the host had all taken when
-``rst_host_n`` fell is not cut, whatever the phase of the two clocks. BUSY and DONE change when
-the profile's last word would have been written. The stream then restarts with
+``rst_host_n``, or in the last case when that word is ready. A profile whose
+words the host had all taken when ``rst_host_n`` fell is not cut, whatever the
+phase of the two clocks. BUSY and DONE change when the profile's last word
+would have been written. The stream then restarts with
 word 0 of the next profile, and the host cannot take the rest of a cut profile
 for the start of a new one. A host reset that begins and ends before the first
 word of a profile is ready leaves that profile whole.

@@ -233,3 +233,17 @@ top bench has no case for a host reset shorter than its minimum (design
 review, row P2), which the specification leaves out. The figure of 3.9 ns from
 ``rst_host_n`` to ``host_valid`` that the window of Interface section 7 rests
 on is not held by a constraint.
+
+10. Later correction of Interface section 8.2
+=============================================
+
+After this run, the sentence of Interface section 8.2 that gave PROFILE_CUT
+a settle time of 10 ``clk_core`` cycles from the fall of ``rst_host_n`` was
+found to hold for only two of the section's three cases: a reset seen while a
+profile's words are written, and a reset while a written word waits for the
+host. In the third case, a reset that is still seen when the profile's first
+word is ready, the block cannot know at the fall that the profile will be
+cut. In ``dtsp_host_out`` the cut is then taken when the word arrives with the
+host side not running (``cut_now``), and PROFILE_CUT follows in the next
+cycles. Section 8.2 now says so. The RTL was read for this; no run was made,
+and the layouts and figures above are unchanged.
